@@ -1,0 +1,358 @@
+Microarchitecture
+=================
+
+This document fixes the units of the RTL, their files and the signals between
+them. The behaviour seen at the ports is in *armidale-vcat receiver
+interface*, and the line format in *armidale-vcat member interface*.
+
+Conventions
+-----------
+
+The RTL is Verilog-2005. Resets are active high and named ``*_reset``. Every
+domain reset is asserted asynchronously and released synchronously to its own
+clock by ``domain_reset``, and lasts at least 16 cycles of its clock. Flip-flops
+that hold only data have no reset. Signals that cross a clock domain do so only
+through the modules in ``rtl/common``.
+
+The subsystem (``rtl/core``, ``rtl/asic``) is written as ASIC RTL. Memories are
+instances of the SRAM wrappers in ``rtl/asic``, which map to DP16KD on the
+FPGA. A clock gate is written as a clock enable. No module in ``rtl/core`` or
+``rtl/tx`` instantiates an FPGA primitive. The FPGA-only shell (``rtl/shell``)
+holds every primitive: PLL, edge clocks, DDR I/O and LVDS buffers.
+
+Frame size
+~~~~~~~~~~
+
+Every module that knows the frame takes ``parameter FRAME_COLUMNS = 256`` and
+derives the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Full frame
+     - Short frame (CI)
+     - Derivation
+   * - ``FRAME_COLUMNS``
+     - 256
+     - 64
+     - parameter
+   * - ``FRAME_BYTES``
+     - 1,024
+     - 256
+     - 4 x ``FRAME_COLUMNS``
+   * - ``POSITION_BITS``
+     - 10
+     - 8
+     - log2 ``FRAME_BYTES``
+   * - ``EXTENDED_BITS``
+     - 18
+     - 16
+     - 8 + ``POSITION_BITS``
+   * - ``PAYLOAD_BYTES``
+     - 960
+     - 192
+     - 4 x (``FRAME_COLUMNS`` - 16)
+
+An extended position is ``{MFAS[7:0], pos}``. Distances between extended
+positions are taken modulo 2^``EXTENDED_BITS`` and read as signed numbers.
+The deskew buffer address is the low 14 bits of the extended position for
+either frame size, so the buffer always holds 16,384 bytes.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock signal
+     - Reset signal
+     - Frequency
+   * - lane_l, lane_r
+     - ``lane_clock[side]``
+     - ``lane_reset[side]``
+     - 90 MHz (``SCLK``), with a 180 MHz edge clock
+   * - core
+     - ``core_clock``
+     - ``core_reset``
+     - 50 MHz
+   * - tx
+     - ``tx_clock``
+     - ``tx_reset``
+     - 100 MHz, divided from the left 200 MHz edge clock
+   * - tx_r
+     - ``tx_right_clock``
+     - ``tx_right_reset``
+     - 100 MHz, divided from the right 200 MHz edge clock
+   * - sdram
+     - ``sdram_clock``
+     - ``sdram_reset``
+     - 100 MHz
+   * - bridge
+     - ``bridge_clock``
+     - ``bridge_reset``
+     - 60 MHz from ``usb_clk``
+
+The tx domain runs every client and lane transmitter. The right output lanes
+cross into tx_r through one 32-bit elastic FIFO in the shell, because their
+DDR cells need the right edge clock's own divided clock.
+
+Common modules (rtl/common)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Use
+   * - ``sync_bit``
+     - two-flop synchronizer for a level
+   * - ``sync_pulse``
+     - toggle-based pulse synchronizer
+   * - ``domain_reset``
+     - asynchronous assert, synchronous release, 16-cycle minimum
+   * - ``async_fifo``
+     - Gray-pointer FIFO with the reset handshake below, first-word fall-through
+   * - ``bundle_crossing``
+     - request and acknowledge handshake for a multi-bit value
+   * - ``register_crossing``
+     - bridge-side master to domain-side local register bus
+   * - ``clock_activity``
+     - divider toggle on a monitored clock, and its timeout in the monitoring domain
+
+``async_fifo`` has the parameters ``WIDTH``, ``DEPTH_LOG2`` and ``MEMORY``
+(``"registers"`` or ``"sram"``, the latter through ``rtl/asic`` wrappers
+chosen by width) and these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Function
+   * - ``write_clock``, ``write_reset``
+     - write
+     - write domain clock and domain reset
+   * - ``write_enable``, ``write_data``
+     - write
+     - one word is written when ``write_enable`` and ``write_ready``
+   * - ``write_ready``
+     - write
+     - not full and open
+   * - ``write_fill``
+     - write
+     - words in the FIFO as seen by the writer
+   * - ``read_clock``, ``read_reset``
+     - read
+     - read domain clock and domain reset
+   * - ``read_enable``, ``read_data``
+     - read
+     - ``read_data`` is the head word, popped when ``read_enable`` and ``read_valid``
+   * - ``read_valid``
+     - read
+     - not empty and open
+   * - ``read_fill``
+     - read
+     - words in the FIFO as seen by the reader
+
+FIFO reset
+~~~~~~~~~~
+
+A crossing FIFO is reset as a unit. Each side has a FIFO reset, which is its
+own domain reset (asserted asynchronously, since its own logic is reset too)
+or the other side's domain reset, synchronized by two flops. The other side's
+reset is therefore both asserted and released synchronously to this side's
+clock, so the port flags never change between clock edges while the logic
+that samples them is running. While its FIFO reset is asserted, a side clears
+its pointer and its copy of the other side's pointer, and shows
+``write_ready`` or ``read_valid`` low. A side opens only when its own FIFO
+reset is released and it has seen, through two flops, that the other side's
+FIFO reset is released too. The 16-cycle minimum of every domain reset lets
+the slower side see a reset of the faster one.
+
+When a side's clock is stopped, that side does nothing until the clock
+returns. A returning lane clock is always followed by a lane reset hold, so
+the side is cleared before it opens.
+
+Register bus
+~~~~~~~~~~~~
+
+Each domain with registers has a local bus driven by ``register_crossing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction (seen by the register block)
+     - Function
+   * - ``local_strobe``
+     - in
+     - one-cycle access request
+   * - ``local_write``
+     - in
+     - write when set, read otherwise
+   * - ``local_address``
+     - in
+     - 12-bit word address within the domain
+   * - ``local_write_data``
+     - in
+     - 32 bits
+   * - ``local_done``
+     - out
+     - one cycle, at least one cycle after ``local_strobe``
+   * - ``local_read_data``
+     - out
+     - valid with ``local_done``
+   * - ``local_error``
+     - out
+     - no register at this address, valid with ``local_done``
+
+The bridge side of ``register_crossing`` takes a request toggle with a 4-bit
+transfer number and returns an acknowledge toggle with the same number. The
+bridge ignores an acknowledge whose number does not match the access in
+progress.
+
+Lane domain (rtl/lane)
+----------------------
+
+``lane_receiver`` (one per member) takes the four bits of each ``SCLK`` cycle
+from the shell, oldest bit in bit 3, finds the byte boundary by searching for
+F6 F6 28 28 across all eight bit offsets, and then produces one byte every
+second cycle with ``byte_valid``. A pulse on ``realign`` from the core starts
+a new search. ``lane_registers`` serves the lane registers.
+
+Each side has one ``clock_activity`` divider, cleared only by power-on reset,
+whose toggle is watched by the core.
+
+Core domain (rtl/core)
+----------------------
+
+Member path
+~~~~~~~~~~~
+
+``member_framer`` reads its member FIFO (it never stalls it), frames on FAS
+with the fill rule, and writes every frame byte of an in-frame member to its
+deskew buffer at its extended position. In frame is declared at the second
+FAS found at the expected distance, and writing starts with the frame after
+the one whose MFAS was first read. Out of frame is declared after four
+consecutive errored FAS, or two consecutive frames with an unexpected MFAS.
+An unexpected MFAS is counted, and the framer keeps its own MFAS count for
+the addresses. A member that hunts for more than two frames pulses
+``realign`` to its lane receiver.
+
+``deskew_buffer`` holds 16,384 bytes with even parity per byte, in eight
+``sram_2kx9`` instances. It reports, in the core domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Function
+   * - ``in_frame``
+     - 1
+     - the member is writing frames
+   * - ``write_position``
+     - ``EXTENDED_BITS``
+     - the next extended position to be written
+   * - ``start_position``
+     - ``EXTENDED_BITS``
+     - the first extended position written since ``in_frame`` rose
+   * - ``read_enable``, ``read_position``
+     - 1, ``EXTENDED_BITS``
+     - from the member's group reader
+   * - ``read_data``, ``read_parity_error``
+     - 8, 1
+     - two cycles after ``read_enable``
+
+It also holds the member's parity error counter and peak delay register.
+
+Group path
+~~~~~~~~~~
+
+``group_reader`` (one per group) decides when its group may read and where.
+Its reader position advances by one, with ``read_enable``, in a cycle when
+every member included in the group has ``write_position`` at least the guard
+(64 bytes) plus the pipeline depth of its distance calculation ahead of the
+reader. Included members are the provisioned members, except an idle member
+that has failed. When such a member is excluded, the reader holds its present
+distance behind the remaining members. The excluded member is included again
+once it is in frame, its ``start_position`` is at or behind the reader and its
+``write_position`` is at least the guard ahead. Until then its MST shows
+FAIL.
+
+The reader starts when every provisioned member is in frame and the skew is
+at most 15,360 bytes. It starts at the first frame start at or after every
+member's ``start_position``. It drops the group and stops on any cause listed
+for ``GROUP_STATUS``, and then starts again by itself.
+
+``group_resequencer`` (one per group) takes the read bytes of all 16 members,
+keeps those of its group, and decodes the VCOH and JC bytes of every
+provisioned member from the aligned stream. At each packet's CRC byte it
+writes a pending table, and when the first byte of the next packet reaches
+its crossbar stage it applies the table: the active set, the SQ-to-member map,
+``m`` and ``P``. Cn is captured from the JC bytes of each group frame and
+applied with the next one in the same way. It passes each payload column to
+the demapper in SQ order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Function
+   * - ``column_valid``
+     - 1
+     - a payload column of the group
+   * - ``column_frame_start``
+     - 1
+     - first payload column of a group frame
+   * - ``column_data``
+     - 16 x 8
+     - bytes in SQ order, byte ``s`` in bits ``8s+7:8s``
+   * - ``column_count``
+     - 5
+     - ``m`` for this group frame
+   * - ``frame_cn``, ``frame_size``
+     - 14, 14
+     - Cn and ``P`` for this group frame
+   * - ``group_live``
+     - 1
+     - aligned and demapping, set only from a group frame start
+
+The group is aligned once the reader runs, a whole packet has been read with
+a good CRC on every provisioned member, MFI2 and GID agree across them, a
+valid active set has been applied, and a Cn has been captured.
+
+``gmp_demapper`` (one per group) marks the client bytes of each column with
+the sigma-delta rule, compacts them and packs them into client FIFO entries of
+exactly ``L`` bytes, ``L`` being the client's lane count. An entry holds 16
+bytes and 16 flag bits. Flag bit 0 marks the first entry after the group
+became live, so the tx side can discard what it holds from before. The
+demapper also sums Cn and counts core cycles over each 16-frame window for
+the rate NCO.
+
+``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
+``sram_512x36`` wrappers.
+
+Tx domain (rtl/tx)
+------------------
+
+``client_transmitter`` (one per client) paces the client with a rate NCO,
+whose feed-forward comes from the window Cn sum and core cycles, with a fill
+term holding the FIFO at its target fill of 4 µs. It sends a data column when
+the NCO asks for one and an entry is there, and an idle column otherwise.
+``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
+cycles), inserts the marker columns and hands each lane its symbol.
+``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
+cycle, oldest bit in bit 3.
+
+Shell (rtl/shell)
+-----------------
+
+``armidale_top`` holds the ports, ``clock_plan`` (PLL, edge clock
+synchronizers and dividers), ``ddr_input`` and ``ddr_output`` (IDDRX2F and
+ODDRX2F with their LVDS buffers), the right-side elastic FIFO, the USB FIFO
+bridge and register master, and the SDRAM pins. Simulation models of the
+primitives are in ``sim/ecp5``.
