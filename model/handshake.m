@@ -39,7 +39,7 @@ var
   lc_last: set_t;
   lc_next_byte: byte_t;
   lc_target: member_t;
-  lc_add_sent: boolean;
+  lc_pending: boolean;
   lc_ack_base: boolean;
   lc_seen_mst: array [member_t] of boolean;
   lc_seen_ack: boolean;
@@ -162,11 +162,13 @@ var m: count_t;
 begin
   m := payload_count(map);
   for x: member_t do
-    if carries(map[x]) & !pkt[x].has_byte then
-      error "receiver: no payload on a member it holds active";
-    endif;
-    if !carries(map[x]) & pkt[x].has_byte then
-      error "receiver: payload on a member it holds idle";
+    if included[x] then
+      if carries(map[x]) & !pkt[x].has_byte then
+        error "receiver: no payload on a member it holds active";
+      endif;
+      if !carries(map[x]) & pkt[x].has_byte then
+        error "receiver: payload on a member it holds idle";
+      endif;
     endif;
   endfor;
 
@@ -198,7 +200,7 @@ begin
   lc_last := lc_send;
   lc_next_byte := 0;
   undefine lc_target;
-  undefine lc_add_sent;
+  lc_pending := false;
   lc_ack_base := false;
   lc_seen_ack := false;
 
@@ -244,7 +246,7 @@ begin
 
   lc_next_byte := (lc_next_byte + payload_count(lc_last)) % BYTE_MOD;
   lc_last := lc_send;
-  if lc_state = WAIT_MST then lc_add_sent := true; endif;
+  lc_pending := false;
 end;
 
 rule "line card samples the reverse word"
@@ -258,9 +260,10 @@ end;
 
 -- Line card: procedures
 
+-- Every CTRL value goes out in at least one packet before the next change
 function may_start_change(): boolean;
 begin
-  return lc_state = STEADY;
+  return lc_state = STEADY & !lc_pending;
 end;
 
 ruleset x: member_t do
@@ -272,7 +275,7 @@ ruleset x: member_t do
     lc_send[x].ctrl := ADD;
     lc_send[x].sq := payload_count(lc_send);
     lc_target := x;
-    lc_add_sent := false;
+    lc_pending := true;
     lc_state := WAIT_MST;
   end;
 
@@ -281,6 +284,7 @@ ruleset x: member_t do
   ==>
   begin
     remove_member(x, IDLE);
+    lc_pending := true;
     lc_state := WAIT_ACK;
   end;
 
@@ -289,22 +293,24 @@ ruleset x: member_t do
   ==>
   begin
     remove_member(x, DNU);
+    lc_pending := true;
     lc_state := WAIT_ACK;
   end;
 
   -- A DNU member that is OK again goes back to IDLE, and only a grow makes
   -- it active again.
   rule "line card returns a recovered member to idle"
-    lc_state = STEADY & lc_send[x].ctrl = DNU & lc_seen_mst[x]
+    may_start_change() & lc_send[x].ctrl = DNU & lc_seen_mst[x]
   ==>
   begin
     lc_send[x].ctrl := IDLE;
+    lc_pending := true;
   end;
 
 endruleset;
 
 rule "line card switches the added member in"
-  lc_state = WAIT_MST & lc_add_sent & lc_seen_mst[lc_target]
+  lc_state = WAIT_MST & !lc_pending & lc_seen_mst[lc_target]
 ==>
 begin
   for x: member_t do
@@ -312,7 +318,7 @@ begin
   endfor;
   lc_send[lc_target].ctrl := EOS;
   undefine lc_target;
-  undefine lc_add_sent;
+  lc_pending := true;
   lc_state := WAIT_ACK;
 end;
 
@@ -342,6 +348,7 @@ ruleset x: member_t do
   begin
     in_frame[x] := false;
     included[x] := false;
+    if carries(active[x]) then group_up := false; endif;
     fill[x] := 0;
     undefine pipe[x];
     undefine last_rx[x];
@@ -399,17 +406,6 @@ begin
     endif;
   endfor;
 
-  -- Payload of this packet under the set of the packet before
-  squelch := !group_up;
-  for x: member_t do
-    if carries(active[x]) & !included[x] then squelch := true; endif;
-  endfor;
-  if squelch then
-    undefine expect;
-  else
-    demap(pkt, active);
-  endif;
-
   -- Capture, taking a member outside the reader as DNU
   for x: member_t do
     if included[x] then
@@ -424,6 +420,17 @@ begin
       undefine captured[x].sq;
     endif;
   endfor;
+
+  -- Payload of this packet under the set of the packet before
+  squelch := !group_up;
+  for x: member_t do
+    if carries(active[x]) & !included[x] then squelch := true; endif;
+  endfor;
+  if squelch then
+    undefine expect;
+  else
+    demap(pkt, active);
+  endif;
 
   -- Apply to the next packet
   if set_good(captured) then
@@ -450,6 +457,9 @@ invariant "line card sends a well-formed set"
 invariant "each payload position has exactly one owner"
   group_up -> set_good(active);
 
+invariant "an up group reads every member it holds active"
+  group_up -> forall x: member_t do carries(active[x]) -> included[x] endforall;
+
 invariant "members in the reader hold the same packets"
   forall x: member_t do forall y: member_t do
     (included[x] & included[y]) -> fill[x] = fill[y]
@@ -466,6 +476,9 @@ cover "two members carry payload"
 
 cover "failed member removed with DNU"
   exists x: member_t do lc_send[x].ctrl = DNU endexists & group_up;
+
+cover "first member shrunk away"
+  group_up & active[0].ctrl = IDLE & active[1].ctrl = EOS;
 
 cover "grow waits on a failed member"
   lc_state = WAIT_MST & !in_frame[lc_target];

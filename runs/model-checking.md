@@ -1,0 +1,50 @@
+# Model checking of the resize handshake and the resequencer control pipeline
+
+Command: `make -C model` (rumur v2025.02.02-1 from the Debian package, verifiers built with `cc -O2 -mcx16 -lpthread`, two threads each). The machine was shared with other jobs, load average about 7.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| handshake | 564,632 | 2,374,912 | 11 s | no error, liveness proved, all covers hit |
+| pipeline (2-frame packets) | 5,619,128 | 23,826,128 | 122 s | no error, liveness proved, all covers hit |
+| pipeline (1-frame packets) | 8,272,104 | 38,712,864 | 201 s | no error, liveness proved, all covers hit |
+
+The full run took 6 min 4 s of wall time. The one-frame pipeline run is the closest to the five-minute limit per model, and took 194 s on an idle machine.
+
+## Broken variants
+
+Every variant must be reported as failing. The lines below are from `make -C model broken`, run again after `handshake-eos-optional` was added.
+
+```
+PASS handshake-ack-on-bad-set fails as it must: line card: RS-Ack toggled with no change waiting for it (0s wall)
+PASS handshake-apply-same-packet fails as it must: receiver: no payload on a member it holds active (0s wall)
+PASS handshake-eos-optional fails as it must: receiver: payload on a member it holds idle (0s wall)
+PASS handshake-no-ack-wait fails as it must: line card: RS-Ack toggled with no change waiting for it (0s wall)
+PASS pipeline-apply-at-read fails as it must: crossbar: client byte dropped as stuff (0s wall)
+PASS pipeline-deeper-than-capture fails as it must: crossbar: client byte dropped as stuff (0s wall)
+PASS pipeline-status-at-crossbar fails as it must: crossbar: byte from a failed member reached the client (0s wall)
+```
+
+With rumur taken off the PATH, `run.sh` stops with `FAIL handshake: rumur is not installed` and status 1.
+
+## Counterexamples and fixes
+
+The handshake model as first written found `receiver: client byte lost or repeated`. Member A, the only active member, went out of frame and came back between two aligned reads. No APPLY had run in between, so the receiver still held A active and demapped A's next packet, whose predecessor was lost. We now drop the group at the moment a member that the applied set holds active leaves the reader.
+
+The next run found `receiver: ADD on a DNU member`. A was removed with DNU, came back, and the line card put it back to IDLE and started a grow before any packet went out, so the receiver saw DNU followed by ADD. The line card now sends every CTRL value in at least one packet before the member's next change.
+
+The pipeline model as first written found `crossbar: byte from a failed or unprovisioned member`. A failed for two cycles just after the first byte of a packet was read. The group dropped, but A was back in frame when that byte reached the crossbar, so APPLY brought the group up on the bytes read while A was out. The member valid flags are now read with the bytes and carried through the D stages, APPLY uses the flags of the frame's first byte, and an invalid byte from an active member drops the group.
+
+The first passing pipeline model let the line card change CTRL and the stuffing in any cycle, and took 570 s for 20,369,984 states, 278 s of it exploring and the rest proving liveness. Changes now happen only at the read that sees them, which leaves the receiver's view unchanged.
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| handshake, first | 1,086 | 0 s | byte lost after a failure between reads |
+| handshake, failure drops at once | 122,798 | 1 s | DNU then ADD at the receiver |
+| handshake, CTRL held one packet | 564,632 | 10 s | no error |
+| pipeline, first | 1,199 | 0 s | bad bytes after fail and return across an apply |
+| pipeline, valid flags carried | 20,369,984 | 570 s | no error, over the time limit |
+| pipeline, changes at their read | 5,619,128 | 126 s | no error |
+
+## Not checked
+
+Liveness in rumur is "a good state stays reachable", not "a good state is reached". Packets of four frames, more than two members, CRC errors on good members, GID, MFI2 and FIXED groups were not modelled. The pipeline model takes Cn from any member in frame instead of the first good copy in SQ order.
