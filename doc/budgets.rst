@@ -1,0 +1,439 @@
+Budgets
+=======
+
+Every size in the receiver follows from three rates: the member lane at
+45 MB/s, the core clock at 50 MHz and the output lane at 44.44 M symbols/s.
+This document works out the buffer depths, limits and margins from them and
+sets the resource and pin counts against the device. Where the requirements
+give a figure and our arithmetic gives another, we keep the requirement's
+figure as the target and write down both.
+
+Rates
+-----
+
+*armidale-vcat member interface* derives the member rates. We use them as
+follows, with MB meaning 10^6 bytes throughout.
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Lane byte rate
+     - 360 Mb/s / 8, one byte every second 90 MHz lane cycle
+     - 45.00 MB/s
+   * - Member byte rate (frame bytes, fill excluded)
+     - 45 x 1,024 / 1,025
+     - 44.96 MB/s
+   * - Frame period
+     - 1,025 / 45 MB/s
+     - 22.78 µs
+   * - Payload rate of one member
+     - 960 / 22.78 µs
+     - 42.15 MB/s
+   * - Largest client (16 members)
+     - 16 x 42.15 MB/s
+     - 674.3 MB/s
+   * - Output lane symbol rate
+     - 400 Mb/s / 9
+     - 44.44 M symbols/s
+
+The lane clocks are within 100 ppm of nominal. The board oscillator, which
+drives core, tx and sdram, is taken to be within 100 ppm as well (an assumed
+figure). A 100 ppm error moves any of the rates above by 0.01%, which is
+below every margin in this document except the two that the rate NCO
+handles (see `Rate NCO`_).
+
+Core occupancy
+--------------
+
+The core reads at most one byte per member per cycle from the member FIFO,
+fill bytes included, because the framer drops fill only after reading it.
+A lane delivers 45 MB/s into a 50 MHz core, so 45 / 50 = 90% of core cycles
+carry a byte. With the lane 100 ppm fast and the oscillator 100 ppm slow
+this becomes 90.02%. The reader side of the member FIFO is therefore always
+faster than the writer, the framer never stalls the FIFO, and the FIFO only
+needs to cover the latency of its own pointer crossing.
+
+Deskew buffer
+-------------
+
+Each member writes every frame byte at address ``{MFAS[3:0], pos[9:0]}``,
+so its buffer holds 16 frames. That is 16 x 1,024 = 16,384 bytes, stored
+with byte parity in eight 2K x 9 blocks. At the member byte rate the buffer
+spans 16,384 / 44.96 MB/s = 364.4 µs. The same 16,384 bytes are kept with
+the 64-column frame used in CI, where they hold 64 frames.
+
+Distances are taken on the 18-bit extended position ``{MFAS[7:0],
+pos[9:0]}``, which wraps after 262,144 bytes (256 frames, 5.83 ms). Read as
+signed numbers they are unambiguous up to 131,072 bytes (2.9 ms) either
+way, far beyond any skew that a group accepts. A member a whole multiple of
+256 frames away looks aligned on MFAS alone, which is why MFI2 is compared
+as well.
+
+Skew limit
+~~~~~~~~~~
+
+The requirement is 320 µs of differential delay. At the member byte rate that
+is 320 µs x 44.96 MB/s = 14,385.95 bytes, or 14.05 frames. The architecture
+rounds it to 14,387 bytes, and we test at that figure, which is 320.02 µs at
+the nominal rate and 320 µs with the line card 100 ppm fast.
+
+A group accepts up to 15,360 bytes (15 frames, 341.7 µs) between its
+earliest and latest provisioned member. The 973 bytes (21.6 µs) above the
+required 14,387 cover wander and the line card's own tolerance.
+
+The limit is set by overflow. The reader advances only when every included
+member is at least 67 bytes ahead of it, which is the guard of 64 bytes plus
+3 bytes for the three cycles by which its distances lag its position. The
+earliest member of a group at the limit therefore writes up to 15,360 + 67
+= 15,427 bytes ahead of the reader. A write overwrites the byte 16,384
+positions behind it, and that byte must already have been read. The reader
+declares an overflow, and drops the group, as soon as a member is 16,128
+bytes ahead, 256 bytes short of the real overwrite, so that the distance
+pipeline and the two-cycle read can never let a stale byte through.
+
+.. list-table:: Deskew buffer margin
+   :header-rows: 1
+
+   * - Item
+     - Bytes
+   * - Buffer
+     - 16,384
+   * - Largest accepted skew
+     - -15,360
+   * - Guard
+     - -64
+   * - Left beyond the guard
+     - 960
+   * - Distance pipeline allowance
+     - -3
+   * - Early overflow detection
+     - -256
+   * - Margin before an overflow is declared
+     - 701 (15.6 µs)
+
+The margin matters when the reader stops. If the clock of the latest member
+is lost, that member stops writing and the reader stalls behind it, while
+the other members go on writing 44.96 bytes per microsecond. The loss is
+flagged after 5.3 µs (see `Loss detection`_), or 239 bytes, and drops the
+group well before the earliest member reaches the overflow limit. Even at
+the 10 µs limit, 450 bytes would fit.
+
+The skew is compared with 15,360 bytes to the byte, because the
+``skew_15360_accept`` and ``skew_15361_reject`` cases sit on either side of
+it. A member writes 0.9 bytes per core cycle, so positions that are sampled
+even a few cycles apart while the reader is stopped shift the measured skew
+by several bytes. The positions compared must therefore be taken in the same
+cycle, or while the reader runs, when every distance to the reader stays
+constant to within the fill.
+
+Loss detection
+--------------
+
+A lost forwarded clock or member must be flagged within 100 µs.
+
+.. list-table:: Detection time
+   :header-rows: 1
+
+   * - Fault
+     - Rule
+     - Worst case
+   * - Forwarded clock lost
+     - no activity toggle edge for 256 core cycles
+     - 5.3 µs
+   * - Member data lost or corrupted
+     - four consecutive errored FAS, the fault starting just after a good one
+     - 4 x 22.78 µs = 91.1 µs
+   * - Member multiframe lost
+     - two consecutive frames with an unexpected MFAS
+     - 3 x 22.78 µs = 68.3 µs
+
+The activity toggle changes every 8 lane cycles (88.9 ns), and the loss
+timeout of 256 core cycles (5.12 µs) starts at the last edge seen through
+the two synchronizer flops, so a lost clock is flagged within 5.3 µs. The
+architecture asks for 10 µs in this case, which keeps a reader stalled
+behind the lost member clear of the overflow limit, 15.6 µs away at the
+largest skew.
+
+The group drops in the cycle in which its member is marked failed, and the
+squelch reaches tx through the group status handshake in well under a
+microsecond. The slowest case therefore squelches the client 92 µs after
+the fault, 8 µs inside the limit. With the 64-column frame used in CI a
+frame lasts 5.71 µs, so the FAS rule takes 22.8 µs there.
+
+Latency
+-------
+
+Client output must follow the latest member by at most 20 µs. We measure
+from a byte at the pins of the latest provisioned member to the same client
+byte at an output lane. The stages are:
+
+.. list-table:: Latency
+   :header-rows: 1
+
+   * - Stage
+     - Derivation
+     - Budget
+   * - Lane receiver, aligner and member FIFO
+     - deserializer, byte alignment and a Gray-pointer crossing
+     - 0.3 µs
+   * - Framer and deskew guard
+     - 64 bytes / 44.96 MB/s = 1.42 µs, plus the framer and reader pipelines
+     - 1.6 µs
+   * - Resequencer and demapper
+     - crossbar, sigma-delta marking and compaction pipelines
+     - 0.3 µs
+   * - Client FIFO at its target fill
+     - target set in time
+     - 4 µs
+   * - Transmitter and markers
+     - NCO, lane scheduler, serializer and one marker slot
+     - 0.5 µs
+   * - Total
+     -
+     - 6.7 µs
+
+The 13.3 µs left against 20 µs is room for the pipelining that timing
+closure adds in the core, at 20 ns per stage. The run that measures latency
+is the testbench's latency check (``check_latency``). It reads
+``GROUP_LATENCY``, the distance from the latest provisioned member to the
+reader, which is the part of the budget that a resize or a member failure
+could move.
+
+Client FIFO
+-----------
+
+A 16-member client carries 674.3 MB/s, which is 674.3 / 50 = 13.49 bytes per
+core cycle. The demapper writes at most one entry per cycle. An entry holds
+exactly ``L`` client bytes, ``L`` being the lane count, and since ``L`` is at
+least the number of active members, no column completes more than one
+entry. An entry therefore needs room for 16 bytes and their 16 flag bits,
+144 bits, which is four 512 x 36 blocks side by side. Two blocks (72 bits,
+8 bytes a cycle) would carry only 400 MB/s.
+
+The FIFO is 512 entries deep. For a 16-lane client that is 512 x 16 = 8,192
+bytes, or 8 KB. In time the depth is 512 x ``L`` / (``m`` x 42.15 MB/s),
+which is 12.15 µs when the lane count equals the member count and more when
+it exceeds it. The target fill of 4 µs (169 entries for a 16-member client)
+leaves 8.1 µs of headroom above it and 4 µs below.
+
+The requirements estimate two blocks per demapper and 146 block RAMs in
+all. We keep 146 as the customer's estimate and record that the client FIFO
+needs four blocks per demapper, which gives 154 (see `Block RAM`_). The
+design uses what its function needs.
+
+Output lanes
+------------
+
+A lane sends 400 / 9 = 44.44 M symbols/s. One slot in 2,048 is a marker, so
+44.44 x 2,047 / 2,048 = 44.42 M slots/s are left for data. One member
+carries 42.15 MB/s, so a lane per member is 94.9% full. A 16-lane client has
+16 x 44.42 = 710.8 M data slots/s against 674.3 MB/s, also 94.9%. The margin
+of 5.1% is far above the 200 ppm by which the line card and our oscillator
+can differ.
+
+Rate NCO
+--------
+
+One symbol slot lasts 9 / 400 Mb/s = 22.5 ns, which is 2.25 tx cycles or
+1.125 core cycles. For every window of 16 group frames the core sends the
+sum of Cn over the window (``Cn_sum``) and the core cycles that the window
+took (``cycles``). The client rate is ``Cn_sum`` / (``cycles`` x 20 ns), and
+each data column carries ``L`` bytes, so the fraction of slots that must
+carry data is
+
+   probability = ``Cn_sum`` x 1.125 / (``cycles`` x ``L``)
+
+For example, a 16-member client with Cn = 15,360 in every frame has
+``Cn_sum`` = 245,760 and ``cycles`` = 16 x 22.78 µs x 50 MHz = 18,222. With
+16 lanes the NCO must send data in 245,760 x 1.125 / (18,222 x 16) = 94.8%
+of the slots. The NCO is not advanced in marker slots, so its increment is
+larger by 2,048 / 2,047, which gives 94.9%.
+
+The NCO phase has 24 fractional bits, and the transmitter works out the
+increment once per window with a sequential divider, in about 60 tx cycles.
+Core and tx run from the same oscillator, so the ratio needs no conversion
+between clocks. The cycle count of a window is only known to one cycle in
+18,222 (55 ppm), but the windows meet end to end, so the error does not
+build up in the FIFO. A fill term adds 2^-10 of a column per slot for every
+entry above the target and settles in about 1,000 slots (23 µs). The target
+itself is the increment times 178 slots, and 178 x 22.5 ns = 4.005 µs.
+
+Drift without the feed-forward
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the case that made the NCO take its rate from the window. With the
+line card 100 ppm fast, a 16-member client arrives 67.4 kB/s faster than an
+NCO that assumes the nominal frame period. Starting from the target fill of
+2,697 bytes, the remaining 5,495 bytes of the 8 KB FIFO fill in 81.5 ms.
+With the line card 100 ppm slow the 2,697 bytes drain in 40 ms. The
+``drift_100ppm`` case runs both directions with the feed-forward in place.
+
+Trace capture
+-------------
+
+Trace capture writes the raw lane bytes of four members, fill included, to
+the SDRAM.
+
+.. list-table:: SDRAM bandwidth and depth
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Capture rate
+     - 4 x 45 MB/s
+     - 180 MB/s
+   * - SDRAM peak
+     - 32 bits x 100 MHz
+     - 400 MB/s
+   * - SDRAM usable (70% efficiency, an assumed figure)
+     - 0.7 x 400 MB/s
+     - 280 MB/s
+   * - Load
+     - 180 / 280
+     - 64%
+   * - Capacity
+     - 256 Mbit = 2^25 bytes
+     - 33.5 MB
+   * - Capture depth
+     - 33.5 MB / 180 MB/s
+     - 186 ms
+
+The requirements give the depth as about 180 ms. The 70% efficiency stands
+for refresh, row changes and bus turnaround, and must be checked against
+the controller's command schedule when it is written. Trace capture is
+not built yet (its register space is marked so in *armidale-vcat receiver
+interface*), so these figures are a budget for that unit and not yet a
+property of the design.
+
+Resources
+---------
+
+Block RAM
+~~~~~~~~~
+
+The device has 208 DP16KD blocks of 18 Kbit.
+
+.. list-table:: Block RAM
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Blocks each
+     - Blocks
+     - Requirements' estimate
+   * - Deskew buffer (16,384 x 9 bits)
+     - 16
+     - 8
+     - 128
+     - 128
+   * - Client FIFO (512 x 144 bits)
+     - 4
+     - 4
+     - 16
+     - 8
+   * - Trace capture FIFOs
+     - 1
+     - 6
+     - 6
+     - 6
+   * - Host bridge, registers and counters
+     - 1
+     - 4
+     - 4
+     - 4
+   * - Total
+     -
+     -
+     - 154 (74%)
+     - 146
+
+The member FIFOs, the right-side elastic FIFO and the register crossings
+are held in flip-flops and use no block RAM. The bridge keeps its registers
+and counters in flip-flops too, and trace capture is not built yet, so their
+10 blocks are a budget. The RTL as it stands instantiates 144 blocks (128 +
+16). The synthesis report gives the final count, because yosys may also put
+a small array such as the demapper's delay line into block RAM.
+
+Multipliers and LUTs
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate two multipliers per demapper, eight of the
+device's 156 18 x 18 multipliers, and 49,700 LUTs of its 83,640 (59%). We
+keep both as targets. The design needs fewer multipliers than estimated.
+The rate NCO divides with shifts and subtractions once per window, and the
+only product in the demapper path, the group frame size ``m`` x 960, has a
+constant factor. The synthesis report gives the count actually used.
+
+The later change adds a parity error counter and a peak differential delay
+register to each deskew buffer controller within a tenth of its 600 LUTs.
+The limit is therefore 60 LUTs per controller and 960 LUTs in all.
+
+Pins
+----
+
+The counts below come from the port table of *armidale-vcat receiver
+interface* and the bank sizes of the CABGA554 package in the device
+database, and they agree with the bank totals of *armidale-vcat pin and bank
+plan*, which gives every package pin. An LVDS pair counts as two pins.
+
+.. list-table:: Pins per bank
+   :header-rows: 1
+
+   * - Bank
+     - VCCIO
+     - Used
+     - In bank
+     - Contents
+   * - 0 (top)
+     - 3.3 V
+     - 32
+     - 32
+     - oscillator, USB FIFO bridge (clock, 8 data, 6 control), SDRAM command, bank and address bits 9:0
+   * - 1 (top)
+     - 3.3 V
+     - 38
+     - 40
+     - SDRAM clock, CKE, 32 data and 4 masks
+   * - 4 (bottom)
+     - 3.3 V
+     - 7
+     - 14
+     - SDRAM address bits 11:10, reset and 4 status LEDs
+   * - 7 (left)
+     - 2.5 V
+     - 20
+     - 32
+     - 8 member C/D pairs, forwarded clock and reverse overhead on 2 of the 8 A/B pairs
+   * - 6 (left)
+     - 2.5 V
+     - 18
+     - 48
+     - 8 output lanes and their clock on 9 of the 12 A/B pairs
+   * - 2 (right)
+     - 2.5 V
+     - 20
+     - 32
+     - as bank 7
+   * - 3 (right)
+     - 2.5 V
+     - 18
+     - 48
+     - as bank 6
+   * - 8 (configuration)
+     - 
+     - 0
+     - 13
+     -
+   * - Total
+     -
+     - 153
+     - 259
+     -
+
+The requirements give about 155 pins of 259, and we count 153. Bank 0 is
+exactly full, so any further 3.3 V signal goes to bank 4 or to one of the
+two spare pins of bank 1.

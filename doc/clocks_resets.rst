@@ -1,0 +1,403 @@
+Clock and reset plan
+====================
+
+The receiver has seven clock domains. The two lane domains run on the line
+card's forwarded clocks, the bridge runs on the USB bridge's clock, and
+everything else comes from two PLLs on the board oscillator. Each domain has
+its own reset, and every signal that passes between domains goes through
+one of the modules in ``rtl/common``.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Domain
+     - Clock signal
+     - Frequency
+     - Source
+     - Contents
+   * - lane_l
+     - ``lane_clock[0]``
+     - 90 MHz
+     - ``member_l_clk`` (180 MHz, PCLKT7_1), ECLKSYNCB and CLKDIVF by 2
+     - IDDRX2F (on the 180 MHz edge clock), lane receivers, member FIFO write side, lane registers
+   * - lane_r
+     - ``lane_clock[1]``
+     - 90 MHz
+     - ``member_r_clk`` (180 MHz, PCLKT2_1), ECLKSYNCB and CLKDIVF by 2
+     - as lane_l, for members 8 to 15
+   * - core
+     - ``core_clock``
+     - 50 MHz
+     - left PLL on ``osc_clk``
+     - framers to client FIFO write side, reverse overhead, lane monitors, transmit edge clock restart
+   * - tx
+     - ``tx_clock``
+     - 100 MHz
+     - left PLL 200 MHz output, ECLKBRIDGECS, ECLKSYNCB (bank 6) and CLKDIVF by 2
+     - client FIFO read side, rate NCOs, lane scheduler, lane transmitters, left ODDRX2F
+   * - tx_r
+     - ``tx_right_clock``
+     - 100 MHz
+     - right PLL, whose 200 MHz output drives the bank 3 ECLKSYNCB
+     - right elastic FIFO read side, right ODDRX2F
+   * - sdram
+     - ``sdram_clock``
+     - 100 MHz
+     - left PLL, with a copy 2.5 ns (90 degrees) later for read capture
+     - trace capture, SDRAM controller
+   * - bridge
+     - ``bridge_clock``
+     - 60 MHz
+     - ``usb_clk`` (PCLKT0_0)
+     - USB FIFO bridge, register master, bridge registers
+
+The oscillator is taken as 100 MHz (an assumed figure). Both PLLs run their
+VCO at 600 MHz from it. Core, tx, tx_r and sdram therefore share one
+reference and have no frequency offset between them. The oscillator itself
+clocks only the power-on reset. The lane clocks are within 100 ppm of
+nominal and independent of each other and of the oscillator. The bridge
+clock is independent of everything. The shifted SDRAM clock is generated
+but not used until trace capture is built.
+
+tx and tx_r have the same frequency but not a known phase. A PLL reaches
+only the edge clocks on its own side of the device, and the right side's
+second CLKDIVF is not free alongside the receive divider, so the right
+transmit bank gets both its edge clock and its 100 MHz clock from a second
+PLL. The ODDRX2F cells of a side must be clocked by that side's own clocks,
+so the right lanes take their bits through an elastic FIFO from tx into
+tx_r. Its reader starts at a fill of 4 words and then reads every cycle, so
+the fill stays where it started. The architecture preferred one tx domain and
+allowed for two, and the shell uses two.
+
+When both PLLs have locked, a 32-cycle sequence on the core clock stops
+both transmit edge clocks for the first 24 cycles, releases the CLKDIVF and
+the DDR output cells from reset at cycle 16, and raises ``tx_edge_ready`` at
+cycle 31. The edge clocks then restart together with their DDR cells out of
+reset, which fixes the word phase of every output lane. The tx and tx_r
+resets wait for ``tx_edge_ready``.
+
+Crossings
+---------
+
+Every crossing is listed below. Latency is counted from the source clock
+edge that launches a change to the destination edge at which the logic
+behind the synchronizer can first use it. The routed bound is the largest
+delay allowed from the source flop to the first destination flop.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Module
+     - Latency
+     - Routed bound
+   * - lane_l, lane_r
+     - core
+     - member bytes
+     - ``async_fifo``, 16 x 8 bits in registers, one per member
+     - 1 lane + 3 core cycles
+     - Gray pointer bits 11.1 ns, storage 40 ns
+   * - core
+     - lane_l, lane_r
+     - member FIFO read pointer
+     - same FIFO
+     - 1 core + 3 lane cycles
+     - Gray pointer bits 11.1 ns
+   * - core
+     - lane_l, lane_r
+     - byte boundary search request (``realign``)
+     - ``sync_pulse``
+     - 3 lane cycles
+     - 11.1 ns
+   * - lane_l, lane_r
+     - core
+     - clock activity toggle
+     - ``clock_activity``
+     - 3 core cycles
+     - 20 ns
+   * - core
+     - tx
+     - client entries
+     - ``async_fifo``, 512 x 144 bits on four ``sram_512x36``, one per client
+     - 1 core + 3 tx cycles, then the SRAM read
+     - Gray pointer bits 10 ns
+   * - tx
+     - core
+     - client FIFO read pointer
+     - same FIFO
+     - 1 tx + 3 core cycles
+     - Gray pointer bits 10 ns
+   * - core
+     - tx
+     - group status, and ``Cn_sum`` and ``cycles`` of each 16-frame window
+     - ``bundle_crossing``, one per client
+     - 3 tx cycles for the value, 3 core cycles for the acknowledge
+     - held value 20 ns, request and acknowledge 10 ns
+   * - tx
+     - tx_r
+     - right lane bits (32 bits a cycle)
+     - ``right_lane_elastic``, ``async_fifo`` of 16 x 32 bits in registers
+     - 1 tx + 3 tx_r cycles, then 4 words of fill
+     - Gray pointer bits 10 ns, storage 20 ns
+   * - bridge
+     - core, lane_l, lane_r, tx
+     - register access
+     - ``register_crossing``, one per domain
+     - 3 local cycles
+     - request fields two local periods, toggle one local period
+   * - core, lane_l, lane_r, tx
+     - bridge
+     - register answer
+     - ``register_crossing``
+     - 3 bridge cycles
+     - answer fields 33 ns, toggle 16.7 ns
+   * - core, lane_l, lane_r, tx, sdram
+     - bridge
+     - clock activity, for answering an access to a stopped domain at once
+     - ``clock_activity`` per domain, timeout 64 bridge cycles
+     - 1.07 µs after the last toggle edge
+     - 16.7 ns
+   * - core, lane_l, lane_r, tx, sdram
+     - bridge
+     - domain in reset (``DOMAIN_STATUS``)
+     - ``sync_bit``
+     - 2 bridge cycles
+     - 16.7 ns
+   * - core
+     - bridge
+     - group alignment for ``status_led``
+     - ``sync_bit``
+     - 2 bridge cycles
+     - 16.7 ns
+   * - bridge, core, oscillator
+     - each domain
+     - reset causes (host ``DOMAIN_RESET``, lane monitor hold, ``tx_edge_ready``, PLL lock, power-on reset)
+     - ``domain_reset`` in ``reset_plan``
+     - asserted at once, released after 2 + 16 cycles of the domain
+     - release path one domain period
+   * - core
+     - tx and tx_r edge clocks
+     - edge clock stop, CLKDIVF and DDR output reset
+     - restart sequence in ``clock_plan``
+     - changes only while the edge clocks are stopped
+     - 8 core cycles (160 ns) from the DDR release to the restart
+   * - lane_l, lane_r
+     - sdram
+     - raw bytes of four members
+     - capture FIFO per member
+     - not built
+     - not built
+   * - sdram
+     - bridge
+     - trace readback
+     - ``async_fifo``
+     - not built
+     - not built
+
+A Gray pointer changes at most once per cycle of its own clock, so a
+capturing flop sees either the old or the new value as long as the pointer's
+bits arrive within one period of each other. We bound their delay by the
+period of the faster of the two clocks, which keeps the skew under one
+period on both sides and the latency as counted above. The member FIFO reads
+its storage flops straight from the core domain, and those paths must settle
+within the two core cycles that the write pointer takes to cross. The
+``bundle_crossing`` and ``register_crossing`` hold their value until the
+request has passed two destination flops, so their data paths only have to
+arrive within two destination periods.
+
+The member FIFO never fills. The core reads faster than the lane writes,
+and the round trip of the pointers is 4 lane cycles plus 4 core cycles,
+124 ns, in which a lane delivers fewer than six bytes against a depth of 16.
+
+Every reset release is made by a flop of its own domain, so it is timed like
+any other path of that domain. The asynchronous assertion needs no timing.
+
+The routed check of the crossings is a release item, run on the routed
+design for the committed seed. It takes every path whose start and end are
+clocked from different domains, finds its row in the table above by the
+destination synchronizer, and fails on a path that matches no row or whose
+delay exceeds the bound. A path that the report leaves untimed counts as
+unmatched. The check has not been written or run yet.
+
+FIFO reset
+----------
+
+A crossing FIFO is reset as a unit. Take a tx reset in mid-traffic, with the
+client FIFO holding 40 entries:
+
+1. ``tx_reset`` is asserted asynchronously. The read side clears its pointer
+   and its copy of the write pointer at once, and ``read_valid`` goes low.
+2. Within two core cycles the core side sees ``tx_reset`` through its two
+   synchronizer flops. ``write_ready`` goes low at once, and the core side
+   clears its own pointer and its copy of the read pointer at the next core
+   edge. Entries written in those two cycles are lost with the rest.
+3. ``tx_reset`` is released 16 tx cycles or more after it rose. The core side
+   sees the release through its two flops and lifts its closed flag. The tx
+   side opens when it sees that flag low through its own two flops, and the
+   core side opens when it sees the tx side's closed flag low.
+
+Neither side ever counts against a pointer that the other has cleared. Each
+side takes its fill one flop after the synchronizer, and the other side's
+reset reaches the closing logic through the same two flops, so a cleared
+pointer can only reach the flags of a side that is already closed.
+
+The other side's reset is asserted synchronously because that side is
+running. If ``tx_reset`` cleared the core side's pointers directly,
+``write_ready`` would fall at an arbitrary time within a core cycle. The
+demapper, which samples it, could see it change in its setup window and take
+half an action, or leave its own flops metastable. Through two flops the
+change comes at a core edge, like every other input of the demapper. The
+price is two cycles in which the running side may still write or read words
+that are then discarded, which does no harm because the FIFO is emptied as a
+unit.
+
+When the clock of one side stops, that side does nothing until the clock
+returns, and its own reset still takes effect at once because it is
+asserted asynchronously. The other side keeps its clock and closes as soon
+as the stopped side's reset reaches it. A lane clock is the only clock that
+the board can lose in operation, and its return is always followed by a lane
+reset hold, so a lane side is cleared before it opens again.
+
+Resets
+------
+
+Every domain reset is built in ``reset_plan`` by a ``domain_reset`` from the
+causes in the table below. It is asserted asynchronously, released on the
+domain's own clock through two flops, and lasts at least 16 cycles of that
+clock. The power-on reset is ``reset_n`` passed through the same module on
+the oscillator, which needs no PLL.
+
+.. list-table:: Reset causes
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released on
+   * - power-on reset
+     - ``reset_n`` low
+     - ``osc_clk``
+   * - ``bridge_reset``
+     - power-on reset only
+     - ``usb_clk``
+   * - ``core_reset``
+     - power-on reset, left PLL not locked, ``DOMAIN_RESET`` bit 1
+     - ``core_clock``
+   * - ``lane_reset[side]``
+     - power-on reset, the side's lane monitor, ``DOMAIN_RESET`` bit 2 or 3
+     - the side's ``lane_clock``
+   * - ``tx_reset``, ``tx_right_reset``
+     - power-on reset, ``tx_edge_ready`` low, ``DOMAIN_RESET`` bit 4
+     - ``tx_clock`` and ``tx_right_clock``
+   * - ``sdram_reset``
+     - power-on reset, left PLL not locked, ``DOMAIN_RESET`` bit 5
+     - ``sdram_clock``
+   * - activity dividers (lane monitors and the bridge's domain watch)
+     - power-on reset only
+     - their own clocks, without a synchronizer
+
+The activity dividers are released without a synchronizer because their
+clock may be absent at the time, and a late first toggle does no harm.
+
+Power on
+~~~~~~~~
+
+While ``reset_n`` is low every domain and every activity divider is held.
+When it rises, the power-on reset ends 18 oscillator cycles later, the
+dividers start, and the bridge comes out of reset on ``usb_clk``. Core and
+sdram leave reset when the left PLL has locked. tx and tx_r wait until both
+PLLs have locked and the transmit edge clock restart has finished.
+``DOMAIN_RESET`` is a bridge register and clears only with the bridge, so a
+domain that the host holds stays held until power-on.
+
+The lane domains come out last. Each lane monitor keeps ``lane_reset``
+asserted until its side's clock has run for 10 µs and the hold that follows
+has passed. The aligners then search for the byte boundary, the framers
+come into frame and the groups form by themselves.
+
+Lane monitor
+~~~~~~~~~~~~
+
+Each side's activity toggle comes from a divider on the lane clock that only
+the power-on reset clears. It keeps running while the lane domain is held in
+reset, which is what lets a side come back after its clock has been lost.
+The toggle changes every 8 lane cycles, one edge per 4.4 core cycles on
+average. The lane monitor in the core counts in core cycles:
+
+.. list-table:: Lane monitor
+   :header-rows: 1
+
+   * - State
+     - ``lane_reset``
+     - Leaves when
+   * - stopped
+     - asserted
+     - a toggle edge is seen
+   * - waiting
+     - asserted
+     - 500 core cycles (10 µs) have passed, or back to stopped if 16 core cycles pass without an edge or the loss timeout expires
+   * - holding
+     - asserted
+     - 64 core cycles (1.28 µs) have passed, with the loss timeout ignored
+   * - running
+     - released
+     - no toggle edge for 256 core cycles (5.12 µs), back to stopped
+
+The hold is counted in core cycles because the lane domain's own counters
+are held in reset, and the loss timeout is ignored during it so that it
+cannot restart itself. The 16-cycle gap rule catches a clock that stutters
+as it returns, which the 256-cycle timeout is too slow to see. While the
+monitor is in any state but running, the side is marked stopped, its eight
+members are out of frame, and ``lane_reset`` is asserted. The monitor
+starts in stopped after a core reset, so a core reset also takes both lane
+domains through the 10 µs wait and the hold again.
+
+Reset of one domain
+-------------------
+
+Any domain but the bridge can be reset alone through ``DOMAIN_RESET``, and
+the lane domains are also reset by their monitors. No port accepts a
+transfer while the logic behind it is in reset. The effect on traffic is:
+
+.. list-table:: Reset of one domain in mid-traffic
+   :header-rows: 1
+
+   * - Domain
+     - What stops
+     - What the host sees
+     - How traffic recovers
+   * - core
+     - Every group drops. The member FIFOs and client FIFOs close on their far side, so tx squelches every client. Both lane monitors restart, which holds both lane domains in reset. The reverse overhead outputs are held low.
+     - ``DOMAIN_STATUS`` bits 1 to 3 clear, core and lane register accesses answered with status 0x01, core counters cleared
+     - After release the lane monitors wait 10 µs and hold for 1.28 µs, the aligners and framers lock, the groups re-form, and each client is unsquelched once its FIFO reaches its target fill.
+   * - tx (with tx_r)
+     - Every output lane is held at 0, with no symbols and no markers, while the forwarded clocks keep running. The client FIFOs and the right elastic FIFO are reset as a unit, and the core side of each client FIFO closes synchronously. The demapper drops client bytes while its FIFO is closed and counts no overflow. Groups stay aligned.
+     - ``DOMAIN_STATUS`` bit 4 clear, tx register accesses answered with 0x01, tx counters cleared, ``CLIENT_BYTES`` stops counting
+     - After release the slot numbering restarts from 0, so a marker column goes out at once. The demapper starts each client with a new first entry, and each client is unsquelched once its FIFO reaches its target fill.
+   * - lane_l or lane_r
+     - The side's lane receivers stop, its member FIFOs close on the core side, and its eight members go out of frame. Groups that use one of them drop. Groups that use only the other side carry on.
+     - ``DOMAIN_STATUS`` bit 2 or 3 clear, lane register accesses answered with 0x01, ``OOF_EVENTS`` and ``GROUP_DROPS`` counted, MST FAIL for the side's members
+     - After release the aligners search, the members come into frame, and their groups re-form without host action.
+   * - sdram
+     - Nothing that carries traffic. Trace capture is not built, and the member traffic never waits for it.
+     - ``DOMAIN_STATUS`` bit 5 clear, sdram register accesses answered with 0x01
+     - Nothing to recover.
+   * - bridge
+     - Reset only at power-on, with every other domain.
+     -
+     -
+
+The bridge learns of a domain's reset through two flops and of a stopped
+clock through its own activity watch. A register access that reaches the
+bridge within two bridge cycles after a reset ends is therefore answered
+with status 0x01, and later ones are carried out. Either answer is correct
+for an access in the first cycle after the reset, but the access must never
+hang or be answered twice. An access made in the first 1.07 µs after a
+domain's clock stops waits until the watch times out and is then answered
+with 0x01. A request that was in flight when a reset began is dropped by
+``register_crossing``, and its late acknowledge is discarded because its
+transfer number no longer matches.
