@@ -1,0 +1,285 @@
+// Gray-pointer crossing FIFO with first-word fall-through
+//
+// Each side runs its own FIFO reset, which is its domain reset or the other
+// side's domain reset seen through two flops, and clears its pointer and its
+// copy of the other pointer while that is asserted. A side opens only once
+// its own FIFO reset is released and it has seen the other side's released,
+// so a reset of either domain alone empties the FIFO as a unit. With MEMORY
+// "sram" the words sit in SRAM wrappers and the head word is held in the
+// wrapper's read register.
+module async_fifo #(
+    parameter WIDTH      = 8,
+    parameter DEPTH_LOG2 = 4,
+    parameter MEMORY     = "registers"
+) (
+    input  wire                  write_clock,
+    // Each domain reset also feeds the other side's synchronizer.
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire                  write_reset,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire                  write_enable,
+    input  wire [WIDTH-1:0]      write_data,
+    output wire                  write_ready,
+    output wire [DEPTH_LOG2:0]   write_fill,
+
+    input  wire                  read_clock,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire                  read_reset,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire                  read_enable,
+    output wire [WIDTH-1:0]      read_data,
+    output wire                  read_valid,
+    output wire [DEPTH_LOG2:0]   read_fill
+);
+
+    localparam DEPTH        = 1 << DEPTH_LOG2;
+    localparam POINTER_BITS = DEPTH_LOG2 + 1;
+    localparam USE_SRAM     = (MEMORY == "sram") && (DEPTH_LOG2 <= 11);
+
+    function [POINTER_BITS-1:0] to_gray;
+        input [POINTER_BITS-1:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [POINTER_BITS-1:0] from_gray;
+        input [POINTER_BITS-1:0] value;
+        integer i;
+        begin
+            from_gray[POINTER_BITS-1] = value[POINTER_BITS-1];
+            for (i = POINTER_BITS - 2; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i+1] ^ value[i];
+        end
+    endfunction
+
+    // Reset handshake, write side
+
+    wire read_reset_at_write;
+    wire read_closed_at_write;
+    reg  read_closed;
+
+    sync_bit #(.RESET_VALUE(1'b1)) read_reset_sync (
+        .clock(write_clock), .reset(write_reset),
+        .data_in(read_reset), .data_out(read_reset_at_write)
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) read_closed_sync (
+        .clock(write_clock), .reset(write_reset),
+        .data_in(read_closed), .data_out(read_closed_at_write)
+    );
+
+    wire write_fifo_reset = write_reset | read_reset_at_write;
+    wire write_open       = ~write_fifo_reset & ~read_closed_at_write;
+
+    // The other side sees our FIFO reset through a flop, never through the
+    // OR gate above, so a glitch there cannot open it for a cycle.
+    reg write_closed;
+
+    always @(posedge write_clock or posedge write_reset) begin
+        if (write_reset)
+            write_closed <= 1'b1;
+        else
+            write_closed <= read_reset_at_write;
+    end
+
+    // Reset handshake, read side
+
+    wire write_reset_at_read;
+    wire write_closed_at_read;
+
+    sync_bit #(.RESET_VALUE(1'b1)) write_reset_sync (
+        .clock(read_clock), .reset(read_reset),
+        .data_in(write_reset), .data_out(write_reset_at_read)
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) write_closed_sync (
+        .clock(read_clock), .reset(read_reset),
+        .data_in(write_closed), .data_out(write_closed_at_read)
+    );
+
+    wire read_fifo_reset = read_reset | write_reset_at_read;
+    wire read_open       = ~read_fifo_reset & ~write_closed_at_read;
+
+    always @(posedge read_clock or posedge read_reset) begin
+        if (read_reset)
+            read_closed <= 1'b1;
+        else
+            read_closed <= write_reset_at_read;
+    end
+
+    // Write pointer
+
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS-1:0] write_gray;
+    reg  [POINTER_BITS-1:0] read_gray_meta;
+    reg  [POINTER_BITS-1:0] read_gray_at_write;
+    reg  [POINTER_BITS-1:0] write_count;
+    wire [POINTER_BITS-1:0] read_gray;
+
+    wire                    push               = write_enable & write_ready;
+    wire [POINTER_BITS-1:0] write_pointer_next = write_pointer + {{DEPTH_LOG2{1'b0}}, push};
+
+    always @(posedge write_clock or posedge write_reset) begin
+        if (write_reset) begin
+            write_pointer      <= {POINTER_BITS{1'b0}};
+            write_gray         <= {POINTER_BITS{1'b0}};
+            read_gray_meta     <= {POINTER_BITS{1'b0}};
+            read_gray_at_write <= {POINTER_BITS{1'b0}};
+            write_count        <= {POINTER_BITS{1'b0}};
+        end else if (read_reset_at_write) begin
+            write_pointer      <= {POINTER_BITS{1'b0}};
+            write_gray         <= {POINTER_BITS{1'b0}};
+            read_gray_meta     <= {POINTER_BITS{1'b0}};
+            read_gray_at_write <= {POINTER_BITS{1'b0}};
+            write_count        <= {POINTER_BITS{1'b0}};
+        end else begin
+            write_pointer      <= write_pointer_next;
+            write_gray         <= to_gray(write_pointer_next);
+            read_gray_meta     <= read_gray;
+            read_gray_at_write <= read_gray_meta;
+            write_count        <= write_pointer_next - from_gray(read_gray_at_write);
+        end
+    end
+
+    // The count is taken one flop after the synchronizer. A pointer cleared
+    // by the other side's reset can then never reach the flags before that
+    // reset closes this side.
+    assign write_ready = write_open & (write_count != DEPTH[POINTER_BITS-1:0]);
+    assign write_fill  = write_count;
+
+    // Read pointer
+
+    reg  [POINTER_BITS-1:0] read_pointer;
+    reg  [POINTER_BITS-1:0] write_gray_meta;
+    reg  [POINTER_BITS-1:0] write_gray_at_read;
+    reg  [POINTER_BITS-1:0] stored_count;
+    wire                    fetch;
+    wire [POINTER_BITS-1:0] read_pointer_next = read_pointer + {{DEPTH_LOG2{1'b0}}, fetch};
+
+    always @(posedge read_clock or posedge read_reset) begin
+        if (read_reset) begin
+            read_pointer       <= {POINTER_BITS{1'b0}};
+            write_gray_meta    <= {POINTER_BITS{1'b0}};
+            write_gray_at_read <= {POINTER_BITS{1'b0}};
+            stored_count       <= {POINTER_BITS{1'b0}};
+        end else if (write_reset_at_read) begin
+            read_pointer       <= {POINTER_BITS{1'b0}};
+            write_gray_meta    <= {POINTER_BITS{1'b0}};
+            write_gray_at_read <= {POINTER_BITS{1'b0}};
+            stored_count       <= {POINTER_BITS{1'b0}};
+        end else begin
+            read_pointer       <= read_pointer_next;
+            write_gray_meta    <= write_gray;
+            write_gray_at_read <= write_gray_meta;
+            stored_count       <= from_gray(write_gray_at_read) - read_pointer_next;
+        end
+    end
+
+    reg [POINTER_BITS-1:0] read_gray_register;
+
+    always @(posedge read_clock or posedge read_reset) begin
+        if (read_reset)
+            read_gray_register <= {POINTER_BITS{1'b0}};
+        else if (write_reset_at_read)
+            read_gray_register <= {POINTER_BITS{1'b0}};
+        else
+            read_gray_register <= to_gray(read_pointer_next);
+    end
+
+    assign read_gray = read_gray_register;
+
+    // Storage
+
+    wire [DEPTH_LOG2-1:0] write_address = write_pointer[DEPTH_LOG2-1:0];
+    wire [DEPTH_LOG2-1:0] read_address  = read_pointer[DEPTH_LOG2-1:0];
+    wire                  pop           = read_enable & read_valid;
+
+    generate
+        if (USE_SRAM) begin : sram_storage
+            localparam SLICE_WIDTH = (DEPTH_LOG2 <= 9) ? 36 : 9;
+            localparam SLICES      = (WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
+            localparam PAD         = SLICES * SLICE_WIDTH - WIDTH;
+            localparam ADDRESS_PAD = ((DEPTH_LOG2 <= 9) ? 9 : 11) - DEPTH_LOG2;
+
+            wire [SLICES*SLICE_WIDTH-1:0] slice_write_data;
+            // padding bits of the last slice are never read
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [SLICES*SLICE_WIDTH-1:0] slice_read_data;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [DEPTH_LOG2+ADDRESS_PAD-1:0] slice_write_address;
+            wire [DEPTH_LOG2+ADDRESS_PAD-1:0] slice_read_address;
+
+            if (PAD > 0) begin : data_pad
+                assign slice_write_data = {{PAD{1'b0}}, write_data};
+            end else begin : data_exact
+                assign slice_write_data = write_data;
+            end
+
+            if (ADDRESS_PAD > 0) begin : address_pad
+                assign slice_write_address = {{ADDRESS_PAD{1'b0}}, write_address};
+                assign slice_read_address  = {{ADDRESS_PAD{1'b0}}, read_address};
+            end else begin : address_exact
+                assign slice_write_address = write_address;
+                assign slice_read_address  = read_address;
+            end
+
+            // head word in the SRAM read register
+            reg head_valid;
+
+            assign fetch = (stored_count != {POINTER_BITS{1'b0}}) & (~head_valid | pop);
+
+            always @(posedge read_clock or posedge read_reset) begin
+                if (read_reset)
+                    head_valid <= 1'b0;
+                else if (write_reset_at_read)
+                    head_valid <= 1'b0;
+                else
+                    head_valid <= fetch | (head_valid & ~pop);
+            end
+
+            genvar s;
+            for (s = 0; s < SLICES; s = s + 1) begin : slice
+                if (DEPTH_LOG2 <= 9) begin : wide
+                    sram_512x36 ram (
+                        .write_clock  (write_clock),
+                        .write_enable (push),
+                        .write_address(slice_write_address),
+                        .write_data   (slice_write_data[36*s +: 36]),
+                        .read_clock   (read_clock),
+                        .read_enable  (fetch),
+                        .read_address (slice_read_address),
+                        .read_data    (slice_read_data[36*s +: 36])
+                    );
+                end else begin : deep
+                    sram_2kx9 ram (
+                        .write_clock  (write_clock),
+                        .write_enable (push),
+                        .write_address(slice_write_address),
+                        .write_data   (slice_write_data[9*s +: 9]),
+                        .read_clock   (read_clock),
+                        .read_enable  (fetch),
+                        .read_address (slice_read_address),
+                        .read_data    (slice_read_data[9*s +: 9])
+                    );
+                end
+            end
+
+            assign read_data  = slice_read_data[WIDTH-1:0];
+            assign read_valid = read_open & head_valid;
+            assign read_fill  = stored_count + {{DEPTH_LOG2{1'b0}}, head_valid};
+
+        end else begin : register_storage
+            reg [WIDTH-1:0] storage [0:DEPTH-1];
+
+            always @(posedge write_clock) begin
+                if (push)
+                    storage[write_address] <= write_data;
+            end
+
+            assign fetch      = pop;
+            assign read_data  = storage[read_address];
+            assign read_valid = read_open & (stored_count != {POINTER_BITS{1'b0}});
+            assign read_fill  = stored_count;
+        end
+    endgenerate
+
+endmodule

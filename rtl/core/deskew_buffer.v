@@ -1,0 +1,133 @@
+// Deskew buffer of one member, 16 KB with even parity per byte
+//
+// The framer writes every frame byte at the low 14 bits of its extended
+// position, and the group reader reads at its own position, so the buffer
+// itself never compares positions. It reports where the member writes,
+// counts parity errors on reads and keeps the peak distance of the member
+// behind its group's leading member.
+module deskew_buffer #(
+    parameter FRAME_COLUMNS = 256,
+    // derived, never set
+    parameter EXTENDED_BITS = 8 + $clog2(4 * FRAME_COLUMNS)
+) (
+    input  wire                     core_clock,
+    input  wire                     core_reset,
+
+    input  wire                     frame_write_enable,
+    input  wire [EXTENDED_BITS-1:0] frame_position,
+    input  wire [7:0]               frame_data,
+    input  wire                     frame_in_frame,
+
+    output reg                      in_frame,
+    output reg  [EXTENDED_BITS-1:0] write_position,
+    output reg  [EXTENDED_BITS-1:0] start_position,
+
+    input  wire                     read_enable,
+    // the reader keeps the extended form, and only the ring address is used here
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [EXTENDED_BITS-1:0] read_position,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg  [7:0]               read_data,
+    output reg                      read_parity_error,
+
+    input  wire [EXTENDED_BITS-1:0] group_lead_position,
+    input  wire                     peak_enable,
+    input  wire                     peak_clear,
+    output reg  [31:0]              parity_errors,
+    output reg  [EXTENDED_BITS-2:0] peak_delay
+);
+
+    localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
+    localparam POSITION_BITS = $clog2(FRAME_BYTES);
+
+    // Write side
+    wire [2:0]  write_block   = frame_position[13:11];
+    wire [10:0] write_address = frame_position[10:0];
+    wire [8:0]  write_word    = {^frame_data, frame_data};
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            in_frame       <= 1'b0;
+            write_position <= {EXTENDED_BITS{1'b0}};
+            start_position <= {EXTENDED_BITS{1'b0}};
+        end else begin
+            in_frame <= frame_in_frame;
+            if (frame_write_enable)
+                write_position <= frame_position + 1'b1;
+            if (frame_in_frame && !in_frame)
+                start_position <= {frame_position[EXTENDED_BITS-1:POSITION_BITS], {POSITION_BITS{1'b0}}};
+        end
+    end
+
+    // Storage
+    wire [2:0]  read_block   = read_position[13:11];
+    wire [10:0] read_address = read_position[10:0];
+    wire [71:0] block_data;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : block
+            sram_2kx9 ram (
+                .write_clock  (core_clock),
+                .write_enable (frame_write_enable && write_block == b),
+                .write_address(write_address),
+                .write_data   (write_word),
+                .read_clock   (core_clock),
+                .read_enable  (read_enable && read_block == b),
+                .read_address (read_address),
+                .read_data    (block_data[9*b +: 9])
+            );
+        end
+    endgenerate
+
+    // Read data and parity, two cycles after read_enable
+    reg       read_pending;
+    reg [2:0] read_select;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            read_pending      <= 1'b0;
+            read_parity_error <= 1'b0;
+        end else begin
+            read_pending      <= read_enable;
+            read_parity_error <= read_pending & ^block_data[9*read_select +: 9];
+        end
+    end
+
+    always @(posedge core_clock) begin
+        if (read_enable)
+            read_select <= read_block;
+        read_data <= block_data[9*read_select +: 8];
+    end
+
+    // Parity counter
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            parity_errors <= 32'd0;
+        else if (read_parity_error)
+            parity_errors <= parity_errors + 1'b1;
+    end
+
+    // Peak distance behind the leading member
+    reg [EXTENDED_BITS-1:0] lead_distance;
+    reg                     lead_distance_valid;
+
+    always @(posedge core_clock) begin
+        lead_distance <= group_lead_position - write_position;
+    end
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            lead_distance_valid <= 1'b0;
+            peak_delay          <= {(EXTENDED_BITS-1){1'b0}};
+        end else begin
+            lead_distance_valid <= peak_enable & in_frame;
+            if (peak_clear)
+                peak_delay <= {(EXTENDED_BITS-1){1'b0}};
+            else if (lead_distance_valid && !lead_distance[EXTENDED_BITS-1]
+                     && lead_distance[EXTENDED_BITS-2:0] > peak_delay)
+                peak_delay <= lead_distance[EXTENDED_BITS-2:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,456 @@
+// Core of the receiver, from the member FIFOs to the client FIFOs
+//
+// Every member has a FIFO from its lane, a framer and a deskew buffer. The
+// four group readers address the deskew buffers, each buffer reading at the
+// position of the group that its member is assigned to, and every
+// resequencer sees the read bytes of all 16 members and keeps its own. The
+// demappers fill the client FIFOs, whose read sides and status crossings
+// face the tx domain.
+module vcat_core #(
+    parameter FRAME_COLUMNS = 256,
+    parameter LOSS_CYCLES   = 256,
+    parameter RUN_CYCLES    = 500,
+    parameter HOLD_CYCLES   = 64,
+    // derived, never set
+    parameter EXTENDED_BITS = 8 + $clog2(4 * FRAME_COLUMNS)
+) (
+    input  wire          power_on_reset,
+
+    // lane domains
+    input  wire [1:0]    lane_clock,
+    input  wire [1:0]    lane_reset,
+    input  wire [127:0]  member_byte,
+    input  wire [15:0]   member_byte_valid,
+    output wire [15:0]   member_realign,
+
+    // core domain
+    input  wire          core_clock,
+    input  wire          core_reset,
+    output wire [1:0]    side_stopped,
+    output wire [1:0]    lane_hold_reset,
+
+    input  wire          local_strobe,
+    input  wire          local_write,
+    input  wire [11:0]   local_address,
+    input  wire [31:0]   local_write_data,
+    output wire          local_done,
+    output wire [31:0]   local_read_data,
+    output wire          local_error,
+
+    output wire [15:0]   member_fail,
+    output wire [3:0]    group_rs_ack,
+    output wire [3:0]    group_aligned,
+
+    // tx domain
+    input  wire          tx_clock,
+    input  wire          tx_reset,
+    input  wire [3:0]    client_read_enable,
+    output wire [575:0]  client_read_data,
+    output wire [3:0]    client_read_valid,
+    output wire [39:0]   client_read_fill,
+    output wire [199:0]  client_status,
+    output wire [3:0]    client_status_valid
+);
+
+    localparam EB = EXTENDED_BITS;
+
+    genvar i;
+    genvar g;
+
+    // Configuration and status shared between units
+
+    wire [15:0]    provisioned;
+    wire [31:0]    member_group;
+    wire [15:0]    peak_clear;
+    wire [3:0]     client_enable;
+    wire [19:0]    client_lane_count;
+    wire [15:0]    client_first_lane;
+
+    wire [15:0]    in_frame;
+    wire [16*EB-1:0] write_position;
+    wire [16*EB-1:0] start_position;
+    wire [127:0]   read_data;
+    wire [15:0]    read_parity_error;
+
+    wire [3:0]     group_read_enable;
+    wire [4*EB-1:0] group_read_position;
+    wire [3:0]     group_running;
+    wire [63:0]    group_included;
+    wire [63:0]    group_member_ok;
+    wire [3:0]     group_lead_valid;
+    wire [4*EB-1:0] group_lead_position;
+    wire [4*EB-1:0] group_skew;
+    wire [4*EB-1:0] group_latency;
+    wire [3:0]     group_drop;
+    wire [31:0]    group_drop_cause;
+    wire [3:0]     group_overflow;
+
+    wire [63:0]    group_active;
+    wire [19:0]    group_active_count;
+    wire [3:0]     group_resize;
+    wire [55:0]    group_cn;
+    wire [255:0]   group_member_ctrl;
+    wire [255:0]   group_member_sq;
+    wire [63:0]    group_member_gid;
+    wire [63:0]    group_vcoh_error;
+    wire [63:0]    group_jc_error;
+
+    wire [3:0]     client_overflow_drop;
+    wire [127:0]   client_bytes;
+    wire [127:0]   client_overflows;
+
+    // Lane monitors
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : side
+            lane_monitor #(
+                .LOSS_CYCLES(LOSS_CYCLES),
+                .RUN_CYCLES (RUN_CYCLES),
+                .HOLD_CYCLES(HOLD_CYCLES)
+            ) monitor (
+                .lane_clock     (lane_clock[i]),
+                .power_on_reset (power_on_reset),
+                .core_clock     (core_clock),
+                .core_reset     (core_reset),
+                .side_stopped   (side_stopped[i]),
+                .lane_hold_reset(lane_hold_reset[i])
+            );
+        end
+    endgenerate
+
+    // Member paths
+
+    wire [15:0]    member_mst_ok;
+    wire [15:0]    member_active;
+    wire [63:0]    member_ctrl;
+    wire [63:0]    member_sq;
+    wire [15:0]    member_gid;
+    wire [15:0]    member_vcoh_error;
+    wire [15:0]    member_jc_error;
+    wire [511:0]   member_fas_errors;
+    wire [511:0]   member_mfas_errors;
+    wire [511:0]   member_oof_events;
+    wire [511:0]   member_parity_errors;
+    wire [16*(EB-1)-1:0] member_peak_delay;
+    wire [127:0]   member_psi;
+
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : member
+            localparam SIDE = i / 8;
+
+            wire [1:0]    assigned_group = member_group[2*i +: 2];
+            wire          fifo_valid;
+            wire          fifo_read;
+            wire [7:0]    fifo_data;
+            wire          realign;
+            wire          write_enable;
+            wire [EB-1:0] frame_position;
+            wire [7:0]    frame_data;
+            wire          framer_in_frame;
+
+            // The FIFO never fills, because the core reads faster than the
+            // lane writes, so write_ready is not watched.
+            /* verilator lint_off PINCONNECTEMPTY */
+            async_fifo #(
+                .WIDTH     (8),
+                .DEPTH_LOG2(4),
+                .MEMORY    ("registers")
+            ) fifo (
+                .write_clock (lane_clock[SIDE]),
+                .write_reset (lane_reset[SIDE]),
+                .write_enable(member_byte_valid[i]),
+                .write_data  (member_byte[8*i +: 8]),
+                .write_ready (),
+                .write_fill  (),
+                .read_clock  (core_clock),
+                .read_reset  (core_reset),
+                .read_enable (fifo_read),
+                .read_data   (fifo_data),
+                .read_valid  (fifo_valid),
+                .read_fill   ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            sync_pulse realign_sync (
+                .source_clock     (core_clock),
+                .source_reset     (core_reset),
+                .source_pulse     (realign),
+                .destination_clock(lane_clock[SIDE]),
+                .destination_reset(lane_reset[SIDE]),
+                .destination_pulse(member_realign[i])
+            );
+
+            member_framer #(.FRAME_COLUMNS(FRAME_COLUMNS)) framer (
+                .core_clock    (core_clock),
+                .core_reset    (core_reset),
+                .member_valid  (fifo_valid),
+                .member_data   (fifo_data),
+                .member_read   (fifo_read),
+                .lane_lost     (side_stopped[SIDE]),
+                .realign       (realign),
+                .write_enable  (write_enable),
+                .write_position(frame_position),
+                .write_data    (frame_data),
+                .in_frame      (framer_in_frame),
+                .psi           (member_psi[8*i +: 8]),
+                .fas_errors    (member_fas_errors[32*i +: 32]),
+                .mfas_errors   (member_mfas_errors[32*i +: 32]),
+                .oof_events    (member_oof_events[32*i +: 32])
+            );
+
+            // read address from the member's own group
+            wire included = group_included[16*assigned_group + i];
+
+            deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) deskew (
+                .core_clock         (core_clock),
+                .core_reset         (core_reset),
+                .frame_write_enable (write_enable),
+                .frame_position     (frame_position),
+                .frame_data         (frame_data),
+                .frame_in_frame     (framer_in_frame),
+                .in_frame           (in_frame[i]),
+                .write_position     (write_position[EB*i +: EB]),
+                .start_position     (start_position[EB*i +: EB]),
+                .read_enable        (group_read_enable[assigned_group] & included),
+                .read_position      (group_read_position[EB*assigned_group +: EB]),
+                .read_data          (read_data[8*i +: 8]),
+                .read_parity_error  (read_parity_error[i]),
+                .group_lead_position(group_lead_position[EB*assigned_group +: EB]),
+                .peak_enable        (included & group_lead_valid[assigned_group]),
+                .peak_clear         (peak_clear[i]),
+                .parity_errors      (member_parity_errors[32*i +: 32]),
+                .peak_delay         (member_peak_delay[(EB-1)*i +: (EB-1)])
+            );
+
+            // status from the member's group
+            assign member_mst_ok[i]     = provisioned[i] & group_member_ok[16*assigned_group + i];
+            assign member_active[i]     = provisioned[i] & group_active[16*assigned_group + i];
+            assign member_ctrl[4*i +: 4] = group_member_ctrl[64*assigned_group + 4*i +: 4];
+            assign member_sq[4*i +: 4]   = group_member_sq[64*assigned_group + 4*i +: 4];
+            assign member_gid[i]        = group_member_gid[16*assigned_group + i];
+            assign member_vcoh_error[i] = provisioned[i] & group_vcoh_error[16*assigned_group + i];
+            assign member_jc_error[i]   = provisioned[i] & group_jc_error[16*assigned_group + i];
+        end
+    endgenerate
+
+    assign member_fail = ~member_mst_ok;
+
+    // Group paths
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : group
+            wire [15:0]  members;
+            wire         column_valid;
+            wire         column_frame_start;
+            wire [127:0] column_data;
+            wire [4:0]   column_count;
+            wire [13:0]  frame_cn;
+            wire [13:0]  frame_size;
+            wire         group_live;
+            wire         fifo_write_enable;
+            wire [143:0] fifo_write_data;
+            wire         fifo_write_ready;
+            wire [9:0]   fifo_write_fill;
+            wire [49:0]  status;
+
+            wire         sequence_aligned;
+            wire         bad_set;
+            wire         mfi2_mismatch;
+            wire         gid_mismatch;
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            group_reader #(
+                .FRAME_COLUMNS(FRAME_COLUMNS),
+                .GROUP_INDEX  (g)
+            ) reader (
+                .core_clock        (core_clock),
+                .core_reset        (core_reset),
+                .member_provisioned(provisioned),
+                .member_group      (member_group),
+                .in_frame          (in_frame),
+                .write_position    (write_position),
+                .start_position    (start_position),
+                .active_members    (group_active[16*g +: 16]),
+                .group_aligned     (sequence_aligned),
+                .bad_set           (bad_set),
+                .mfi2_mismatch     (mfi2_mismatch),
+                .gid_mismatch      (gid_mismatch),
+                .client_overflow   (client_overflow_drop[g]),
+                .read_enable       (group_read_enable[g]),
+                .read_position     (group_read_position[EB*g +: EB]),
+                .running           (group_running[g]),
+                .aligned           (group_aligned[g]),
+                .provisioned       (members),
+                .included          (group_included[16*g +: 16]),
+                .member_ok         (group_member_ok[16*g +: 16]),
+                .drop              (),
+                .aligned_drop      (group_drop[g]),
+                .overflow          (group_overflow[g]),
+                .drop_cause        (group_drop_cause[8*g +: 8]),
+                .skew              (group_skew[EB*g +: EB]),
+                .latency           (group_latency[EB*g +: EB]),
+                .leading_position  (group_lead_position[EB*g +: EB]),
+                .leading_valid     (group_lead_valid[g])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+
+            group_resequencer #(
+                .FRAME_COLUMNS(FRAME_COLUMNS),
+                .GROUP_INDEX  (g)
+            ) resequencer (
+                .core_clock        (core_clock),
+                .core_reset        (core_reset),
+                .read_enable       (group_read_enable[g]),
+                .read_position     (group_read_position[EB*g +: EB]),
+                .read_data         (read_data),
+                .read_parity_error (read_parity_error),
+                .provisioned       (members),
+                .included          (group_included[16*g +: 16]),
+                .running           (group_running[g]),
+                .column_valid      (column_valid),
+                .column_frame_start(column_frame_start),
+                .column_data       (column_data),
+                .column_count      (column_count),
+                .frame_cn          (frame_cn),
+                .frame_size        (frame_size),
+                .group_live        (group_live),
+                .aligned           (sequence_aligned),
+                .active_members    (group_active[16*g +: 16]),
+                .bad_set           (bad_set),
+                .mfi2_mismatch     (mfi2_mismatch),
+                .gid_mismatch      (gid_mismatch),
+                .set_changed       (group_resize[g]),
+                .vcoh_error        (group_vcoh_error[16*g +: 16]),
+                .jc_error          (group_jc_error[16*g +: 16]),
+                .member_ctrl       (group_member_ctrl[64*g +: 64]),
+                .member_sq         (group_member_sq[64*g +: 64]),
+                .member_gid        (group_member_gid[16*g +: 16])
+            );
+
+            assign group_cn[14*g +: 14] = frame_cn;
+
+            // active member count and RS-Ack
+            reg [4:0] active_count;
+            reg       rs_ack;
+            integer   m;
+
+            always @(*) begin
+                active_count = 5'd0;
+                for (m = 0; m < 16; m = m + 1)
+                    active_count = active_count + {4'd0, group_active[16*g + m]};
+            end
+
+            always @(posedge core_clock or posedge core_reset) begin
+                if (core_reset)
+                    rs_ack <= 1'b0;
+                else if (group_resize[g])
+                    rs_ack <= ~rs_ack;
+            end
+
+            assign group_active_count[5*g +: 5] = active_count;
+            assign group_rs_ack[g]              = rs_ack;
+
+            gmp_demapper #(.FRAME_COLUMNS(FRAME_COLUMNS)) demapper (
+                .core_clock        (core_clock),
+                .core_reset        (core_reset),
+                .column_valid      (column_valid),
+                .column_frame_start(column_frame_start),
+                .column_data       (column_data),
+                .column_count      (column_count),
+                .frame_cn          (frame_cn),
+                .frame_size        (frame_size),
+                .group_live        (group_live),
+                .client_enable     (client_enable[g]),
+                .lane_count        (client_lane_count[5*g +: 5]),
+                .first_lane        (client_first_lane[4*g +: 4]),
+                .fifo_write_enable (fifo_write_enable),
+                .fifo_write_data   (fifo_write_data),
+                .fifo_write_ready  (fifo_write_ready),
+                .fifo_write_fill   (fifo_write_fill),
+                .client_bytes      (client_bytes[32*g +: 32]),
+                .client_overflows  (client_overflows[32*g +: 32]),
+                .overflow_drop     (client_overflow_drop[g]),
+                .client_status     (status)
+            );
+
+            client_fifo fifo (
+                .write_clock (core_clock),
+                .write_reset (core_reset),
+                .write_enable(fifo_write_enable),
+                .write_data  (fifo_write_data),
+                .write_ready (fifo_write_ready),
+                .write_fill  (fifo_write_fill),
+                .read_clock  (tx_clock),
+                .read_reset  (tx_reset),
+                .read_enable (client_read_enable[g]),
+                .read_data   (client_read_data[144*g +: 144]),
+                .read_valid  (client_read_valid[g]),
+                .read_fill   (client_read_fill[10*g +: 10])
+            );
+
+            // The status is offered continuously, so the tx side gets a
+            // fresh copy every few cycles.
+            /* verilator lint_off PINCONNECTEMPTY */
+            bundle_crossing #(.WIDTH(50)) status_crossing (
+                .source_clock     (core_clock),
+                .source_reset     (core_reset),
+                .source_valid     (1'b1),
+                .source_data      (status),
+                .source_ready     (),
+                .destination_clock(tx_clock),
+                .destination_reset(tx_reset),
+                .destination_valid(client_status_valid[g]),
+                .destination_data (client_status[50*g +: 50])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
+
+    // Registers
+
+    core_registers #(.EXTENDED_BITS(EB)) registers (
+        .core_clock          (core_clock),
+        .core_reset          (core_reset),
+        .local_strobe        (local_strobe),
+        .local_write         (local_write),
+        .local_address       (local_address),
+        .local_write_data    (local_write_data),
+        .local_done          (local_done),
+        .local_read_data     (local_read_data),
+        .local_error         (local_error),
+        .member_provisioned  (provisioned),
+        .member_group        (member_group),
+        .peak_clear          (peak_clear),
+        .client_enable       (client_enable),
+        .client_lane_count   (client_lane_count),
+        .client_first_lane   (client_first_lane),
+        .member_in_frame     (in_frame),
+        .member_mst_ok       (member_mst_ok),
+        .member_active       (member_active),
+        .member_ctrl         (member_ctrl),
+        .member_sq           (member_sq),
+        .member_gid          (member_gid),
+        .member_fas_errors   (member_fas_errors),
+        .member_mfas_errors  (member_mfas_errors),
+        .member_vcoh_error   (member_vcoh_error),
+        .member_jc_error     (member_jc_error),
+        .member_parity_errors(member_parity_errors),
+        .member_peak_delay   (member_peak_delay),
+        .member_psi          (member_psi),
+        .member_oof_events   (member_oof_events),
+        .group_aligned       (group_aligned),
+        .group_running       (group_running),
+        .group_active_count  (group_active_count),
+        .group_drop_cause    (group_drop_cause),
+        .group_active        (group_active),
+        .group_skew          (group_skew),
+        .group_cn            (group_cn),
+        .group_drop          (group_drop),
+        .group_overflow      (group_overflow),
+        .group_resize        (group_resize),
+        .group_latency       (group_latency),
+        .client_bytes        (client_bytes),
+        .client_overflows    (client_overflows)
+    );
+
+endmodule

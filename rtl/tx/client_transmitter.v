@@ -1,0 +1,323 @@
+// Rate NCO and squelch control for one client
+//
+// The NCO adds a column probability to its phase in every slot that is not a
+// marker, and a carry asks for a data column. The probability is the window
+// rate Cn_sum * 1.125 / (cycles * L) from a sequential divider, plus a term
+// proportional to the distance of the FIFO fill from its target of 4 µs.
+// After a squelch the FIFO is flushed up to the first entry of the period
+// that the core reports live, and data starts once the fill reaches target.
+module client_transmitter (
+    input  wire         tx_clock,
+    input  wire         tx_reset,
+
+    input  wire         status_valid,
+    input  wire [49:0]  status_data,
+
+    output wire         fifo_read_enable,
+    // flag bits above the period are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [143:0] fifo_read_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         fifo_read_valid,
+    input  wire [9:0]   fifo_read_fill,
+
+    input  wire         slot_request,
+    input  wire         slot_marker,
+    output reg          column_valid,
+    output reg  [127:0] column_data,
+
+    output wire         client_enable,
+    output wire [3:0]   first_lane,
+    output wire [4:0]   lane_count,
+    output wire         squelched,
+
+    output reg  [31:0]  underflows,
+    output reg  [31:0]  columns,
+    output reg  [24:0]  increment,
+    output wire [9:0]   fill
+);
+
+    localparam FLUSH = 2'd0;
+    localparam FILL  = 2'd1;
+    localparam RUN   = 2'd2;
+
+    localparam [24:0] ONE = 25'h1000000;
+
+    // Status from the core
+
+    reg        status_seen;
+    reg [17:0] cn_sum;
+    reg [17:0] cycles;
+    reg        live;
+    reg        enable;
+    reg [3:0]  status_first_lane;
+    reg [4:0]  status_lane_count;
+    reg [2:0]  period;
+
+    always @(posedge tx_clock or posedge tx_reset) begin
+        if (tx_reset) begin
+            status_seen       <= 1'b0;
+            cn_sum            <= 18'd0;
+            cycles            <= 18'd0;
+            live              <= 1'b0;
+            enable            <= 1'b0;
+            status_first_lane <= 4'd0;
+            status_lane_count <= 5'd1;
+            period            <= 3'd0;
+        end else if (status_valid) begin
+            status_seen <= 1'b1;
+            {cn_sum, cycles, live, enable, status_first_lane, status_lane_count, period} <= status_data;
+        end
+    end
+
+    assign client_enable = enable;
+    assign first_lane    = status_first_lane;
+    assign lane_count    = status_lane_count;
+    assign fill          = fifo_read_fill;
+
+    // Rate divider
+
+    // rate = 9 * Cn_sum * 2^24 / (8 * cycles * L), restoring division one
+    // quotient bit a cycle. A window comes every 16 frames, so the 60-odd
+    // cycles that this takes do not matter.
+    localparam IDLE     = 3'd0;
+    localparam MULTIPLY = 3'd1;
+    localparam DIVIDE   = 3'd2;
+    localparam MARKERS  = 3'd3;
+    localparam CLAMP    = 3'd4;
+    localparam TARGET   = 3'd5;
+
+    reg  [2:0]  divider_state;
+    reg  [5:0]  divider_step;
+    reg  [17:0] used_cn_sum;
+    reg  [17:0] used_cycles;
+    reg  [4:0]  used_lane_count;
+    reg  [22:0] product;
+    reg  [25:0] remainder;
+    reg  [45:0] quotient;
+    reg  [32:0] target_sum;
+    reg  [24:0] new_rate;
+    reg  [24:0] rate;
+    reg  [9:0]  target;
+    reg         rate_known;
+
+    wire        window_changed = (cn_sum != used_cn_sum) || (cycles != used_cycles) ||
+                                 (status_lane_count != used_lane_count);
+    wire [21:0] cn_times_nine  = {cn_sum, 3'd0} + {3'd0, cn_sum};
+    wire [26:0] trial          = {remainder[25:0], quotient[45]} - {1'b0, product, 3'd0};
+
+    // 178 slots of 22.5 ns make the 4 µs target.
+    localparam [8:0] TARGET_SLOTS = 9'd178;
+
+    always @(posedge tx_clock or posedge tx_reset) begin
+        if (tx_reset) begin
+            divider_state   <= IDLE;
+            divider_step    <= 6'd0;
+            used_cn_sum     <= 18'd0;
+            used_cycles     <= 18'd0;
+            used_lane_count <= 5'd0;
+            rate            <= 25'd0;
+            target          <= 10'd0;
+            rate_known      <= 1'b0;
+        end else begin
+            case (divider_state)
+                IDLE: begin
+                    if (status_seen && window_changed) begin
+                        used_cn_sum     <= cn_sum;
+                        used_cycles     <= cycles;
+                        used_lane_count <= status_lane_count;
+                        divider_step    <= 6'd0;
+                        if (cycles == 18'd0 || cn_sum == 18'd0 || status_lane_count == 5'd0) begin
+                            rate       <= 25'd0;
+                            target     <= 10'd0;
+                            rate_known <= cycles != 18'd0;
+                        end else begin
+                            divider_state <= MULTIPLY;
+                        end
+                    end
+                end
+                MULTIPLY: begin
+                    divider_step <= divider_step + 6'd1;
+                    if (divider_step == 6'd4) begin
+                        divider_state <= DIVIDE;
+                        divider_step  <= 6'd0;
+                    end
+                end
+                DIVIDE: begin
+                    divider_step <= divider_step + 6'd1;
+                    if (divider_step == 6'd45)
+                        divider_state <= MARKERS;
+                end
+                MARKERS:
+                    divider_state <= CLAMP;
+                CLAMP: begin
+                    divider_state <= TARGET;
+                    divider_step  <= 6'd0;
+                end
+                TARGET: begin
+                    divider_step <= divider_step + 6'd1;
+                    if (divider_step == 6'd10) begin
+                        divider_state <= IDLE;
+                        rate          <= new_rate;
+                        target        <= {1'b0, target_sum[32:24]};
+                        rate_known    <= 1'b1;
+                    end
+                end
+                default: divider_state <= IDLE;
+            endcase
+        end
+    end
+
+    reg [22:0] multiplicand;
+    reg [4:0]  multiplier;
+    reg [32:0] addend;
+    reg [8:0]  slots;
+    reg [25:0] scaled;
+    reg        saturated;
+
+    always @(posedge tx_clock) begin
+        case (divider_state)
+            IDLE: begin
+                multiplicand <= {5'd0, cycles};
+                multiplier   <= status_lane_count;
+                product      <= 23'd0;
+                remainder    <= 26'd0;
+                quotient     <= {cn_times_nine, 24'd0};
+            end
+            MULTIPLY: begin
+                if (multiplier[0])
+                    product <= product + multiplicand;
+                multiplicand <= {multiplicand[21:0], 1'b0};
+                multiplier   <= {1'b0, multiplier[4:1]};
+            end
+            DIVIDE: begin
+                if (!trial[26]) begin
+                    remainder <= trial[25:0];
+                    quotient  <= {quotient[44:0], 1'b1};
+                end else begin
+                    remainder <= {remainder[24:0], quotient[45]};
+                    quotient  <= {quotient[44:0], 1'b0};
+                end
+            end
+            MARKERS: begin
+                // The NCO skips marker slots, so scale by 2048 / 2047.
+                scaled    <= {1'b0, quotient[24:0]} + {12'd0, quotient[24:11]};
+                saturated <= |quotient[45:25];
+            end
+            CLAMP: begin
+                new_rate   <= (saturated || scaled > {1'b0, ONE}) ? ONE : scaled[24:0];
+                target_sum <= 33'd0;
+                slots      <= TARGET_SLOTS;
+            end
+            TARGET: begin
+                if (divider_step == 6'd0)
+                    addend <= {8'd0, new_rate};
+                else begin
+                    if (slots[0])
+                        target_sum <= target_sum + addend;
+                    addend <= {addend[31:0], 1'b0};
+                    slots  <= {1'b0, slots[8:1]};
+                end
+            end
+            default: ;
+        endcase
+    end
+
+    // Transmit state
+
+    reg  [1:0]  state;
+    reg  [23:0] phase;
+
+    wire        running    = live & enable;
+    wire        head_first = fifo_read_data[128];
+    wire [2:0]  head_age   = fifo_read_data[131:129] - period;
+    wire        head_next  = head_age == 3'd1;
+
+    // Slots are at least two cycles apart, so the sum can be taken a cycle
+    // ahead of the request that uses it.
+    reg  [24:0] phase_sum;
+
+    always @(posedge tx_clock)
+        phase_sum <= {1'b0, phase} + increment;
+
+    wire        wanted     = state == RUN && slot_request && !slot_marker && phase_sum[24];
+    wire        flush_pop  = state == FLUSH && status_seen && fifo_read_valid &&
+                             !(head_first && ((head_age == 3'd0 && running) || head_next));
+    wire        send       = wanted && fifo_read_valid;
+
+    assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
+    assign squelched        = state != RUN;
+
+    always @(posedge tx_clock or posedge tx_reset) begin
+        if (tx_reset) begin
+            state        <= FLUSH;
+            phase        <= 24'd0;
+            column_valid <= 1'b0;
+            underflows   <= 32'd0;
+            columns      <= 32'd0;
+        end else begin
+            case (state)
+                FLUSH:
+                    if (status_seen && fifo_read_valid && head_first && head_age == 3'd0 && running)
+                        state <= FILL;
+                FILL:
+                    if (!running)
+                        state <= FLUSH;
+                    else if (rate_known && fifo_read_fill >= target) begin
+                        state <= RUN;
+                        phase <= 24'd0;
+                    end
+                RUN:
+                    if (!running)
+                        state <= FLUSH;
+                    else if (wanted && !fifo_read_valid)
+                        state <= FILL;
+                default:
+                    state <= FLUSH;
+            endcase
+
+            if (state == RUN && slot_request && !slot_marker)
+                phase <= phase_sum[23:0];
+
+            if (slot_request)
+                column_valid <= send;
+
+            if (send)
+                columns <= columns + 32'd1;
+            if (wanted && !fifo_read_valid)
+                underflows <= underflows + 32'd1;
+        end
+    end
+
+    always @(posedge tx_clock) begin
+        if (slot_request)
+            column_data <= send ? fifo_read_data[127:0] : 128'd0;
+    end
+
+    // NCO increment
+
+    // The fill term adds 2^-10 of a column per slot for every entry above
+    // target, which settles in about 1,000 slots (23 µs).
+    wire signed [10:0] fill_error = $signed({1'b0, fifo_read_fill}) - $signed({1'b0, target});
+    wire signed [26:0] fill_term  = {{2{fill_error[10]}}, fill_error, 14'd0};
+    wire signed [26:0] adjusted   = $signed({2'b00, rate}) + fill_term;
+
+    always @(posedge tx_clock or posedge tx_reset) begin
+        if (tx_reset)
+            increment <= 25'd0;
+        else if (adjusted < 0)
+            increment <= 25'd0;
+        else if (adjusted > $signed({2'b00, ONE}))
+            increment <= ONE;
+        else
+            increment <= adjusted[24:0];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge tx_clock) begin
+        if (fifo_read_enable && !fifo_read_valid)
+            $error("client_transmitter: pop of an empty client FIFO");
+    end
+`endif
+
+endmodule

@@ -1,0 +1,27 @@
+// Nine-bit symbols to four bits a cycle, most significant bit first
+module lane_transmitter (
+    input  wire       tx_clock,
+    input  wire       tx_reset,
+    input  wire       symbol_load,
+    input  wire [1:0] symbol_offset,
+    input  wire [8:0] symbol,
+    output reg  [3:0] lane_bits
+);
+
+    // Bits still to send sit at the top of the buffer, so a new symbol goes
+    // in below them, 3 - offset places up from the bottom.
+    reg  [11:0] buffer;
+    wire [11:0] loaded = buffer | ({3'd0, symbol} << (2'd3 - symbol_offset));
+    wire [11:0] merged = symbol_load ? loaded : buffer;
+
+    always @(posedge tx_clock or posedge tx_reset) begin
+        if (tx_reset) begin
+            buffer    <= 12'd0;
+            lane_bits <= 4'd0;
+        end else begin
+            buffer    <= {merged[7:0], 4'd0};
+            lane_bits <= merged[11:8];
+        end
+    end
+
+endmodule
