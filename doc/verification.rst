@@ -1,0 +1,441 @@
+Verification
+============
+
+Scenario files
+--------------
+
+A scenario is a plain text file in ``tests/cases`` with the extension
+``.scn``. It describes the line card (sides, groups, members and their
+clients), the host's register script and the faults to inject, all in one
+place, so that the reference model can both drive the receiver and predict
+what it must do. Each line holds one statement, and everything after ``#`` is
+a comment. Times are in microseconds of simulation time, and numbers may be
+written in decimal or as ``0x`` hexadecimal.
+
+A short example with one group of three left members:
+
+.. code-block:: text
+
+   frame_columns 64
+   seed 11
+   end 600
+
+   group 0 ppm 10 rate 90 lcas
+   member 0 group 0 sq 0 delay 0
+   member 1 group 0 sq 1 delay 37
+   member 2 group 0 sq 2 delay 300
+   client 0 lanes 3 first 0
+
+   at 20 provision
+   at 300 check_group 0 aligned
+   at 500 check_counters
+
+The first statements set up the run and the line card:
+
+.. list-table:: Setup statements
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``frame_columns C``
+     - ``FRAME_COLUMNS`` of the run (17 to 256, 64 in CI)
+   * - ``seed S``
+     - seed of the client sources, lane bit offsets and frame phases
+   * - ``end T``
+     - end of the run
+   * - ``reset T``
+     - ``reset_n`` is held low until ``T`` (2 µs if not given)
+   * - ``reform T``
+     - time a disturbed client is given to carry data again (derived per group if not given)
+   * - ``side left|right ppm P``
+     - frequency offset of that side's forwarded clock, within 100 ppm
+   * - ``group G ppm P rate R [lcas|fixed] [gid random|ones|zeros] [mfi M] [no_data]``
+     - group ``G`` with its source offset, its client rate in MB/s, its control mode, its GID pattern and the MFI of the frame sent at time 0. ``no_data`` marks a group that must never align.
+   * - ``member I group G [sq S] [delay D] [offset B] [idle] [unprovisioned]``
+     - member ``I`` of group ``G``, its SQ, its delay in bytes of extended position, the bit offset of its bytes on the lane, whether it starts idle, and whether the host leaves it out of the provisioned set
+   * - ``client G lanes L first F``
+     - output lanes of the client of group ``G``
+
+Members that are not declared send 0x00. A delay ``D`` sends frame ``n`` of the
+member when a member with no delay sends frame ``n + D div FRAME_BYTES``, plus
+``D mod FRAME_BYTES`` byte times, so two members on one side whose delays differ
+by whole frames start their frames on the same clock edge.
+
+Timed statements begin with ``at T`` and must be in time order:
+
+.. list-table:: Timed commands
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``provision``
+     - reads ``ID`` and ``VERSION``, then writes ``MEMBER_CONFIG`` of every provisioned member and ``CLIENT_CONFIG`` of every client
+   * - ``write A D [status S]``
+     - register write, with the expected status (0x00 if not given)
+   * - ``read A [equals V] [mask M] [range L H] [delta D] [status S] [within T]``
+     - register read with an expected value, range, or step from the previous read of the same address, the expected status and a response time limit
+   * - ``check_counters``
+     - reads the error counters of every provisioned member and the overflow counters of every group and client, and compares them with the model's prediction
+   * - ``check_group G aligned|unaligned``
+     - reads ``GROUP_STATUS``, expecting the aligned and running bits and ``m``, or the aligned bit clear
+   * - ``check_members G``
+     - reads ``GROUP_MEMBERS`` against the provisioned and active sets
+   * - ``check_skew G [D]``
+     - reads ``GROUP_SKEW`` against the delays of the provisioned members, or ``D``
+   * - ``check_latency G``
+     - reads ``GROUP_LATENCY`` against its bound
+   * - ``check_cause G BITS``
+     - reads ``GROUP_STATUS`` and expects no drop cause outside ``BITS`` (bits 31:16, given shifted down)
+   * - ``fas_errors I N``
+     - errors the FAS of member ``I`` in ``N`` consecutive frames
+   * - ``jc_errors I N``
+     - errors the JC CRC of member ``I`` in ``N`` consecutive frames
+   * - ``vcoh_errors I N``
+     - errors the VCOH CRC of member ``I`` in ``N`` consecutive packets
+   * - ``bit_errors I N``
+     - flips one payload bit of member ``I`` in each of ``N`` consecutive frames
+   * - ``fill_extremes G N``
+     - for ``N`` frames, every member of group ``G`` uses fill of 0 and 2 bytes in turn where it would use 1
+   * - ``member_off I``
+     - member ``I`` sends 0x00 from now on
+   * - ``member_on I [delay D]``
+     - member ``I`` picks up its schedule again, with a new delay if given
+   * - ``clock_stop left|right``, ``clock_start left|right``
+     - stops and restarts that side's forwarded clock
+   * - ``grow G I``, ``shrink G I``
+     - adds idle member ``I`` to group ``G``, or removes active member ``I``, by the handshake
+   * - ``domain_reset D T``
+     - holds domain ``D`` (``core``, ``lane_l``, ``lane_r``, ``tx`` or ``sdram``) in reset through ``DOMAIN_RESET`` for ``T``, then releases it and sends three reads of that domain right behind the release
+   * - ``deprovision I``
+     - writes ``MEMBER_CONFIG`` of member ``I`` to 0
+
+Reference model
+---------------
+
+The reference model (``model/vcat``) is a C++ program that plays the line
+card and the host and predicts what the receiver sends. It is written from
+the member interface and receiver interface documents only, so it checks the
+RTL independently. The top-level testbench calls it through the C functions
+of ``vcat_model.h``.
+
+Line card
+~~~~~~~~~
+
+Each client has a pseudo-random byte source that the model can index at any
+byte number. For every group frame the model computes Cn by a sigma-delta of
+the client rate against the group's frame rate, maps the client bytes with
+GMP into ``P = m * PAYLOAD_BYTES`` positions and deals them out byte by byte
+in SQ order. Each member frame carries FAS, MFAS, its part of the VCOH packet
+(MFI2, CTRL and SQ, GID, CRC-8), the JC bytes with the Cn of the next group
+frame on every member of the group, and PSI 0x08.
+
+Frame timing is kept in absolute time for each group, from the group's
+source offset. At the end of every member frame the model picks 0, 1 or 2
+fill bytes so that the next frame starts as close as possible to its
+scheduled time on that side's lane clock. Members on opposite sides
+therefore keep the same long-term frame rate, and their frame starts differ
+by less than a byte from the schedule. When a clock stops, the members of
+that side pick up the schedule where it stands once the clock returns, so
+the frames sent during the stop are lost.
+
+The handshake follows the member interface. A grow sends ADD with SQ ``m``,
+waits for MST OK in a reverse overhead word, then sends EOS on the new member
+and NORM on the old EOS member, and waits for RS-Ack to toggle. A shrink
+sends IDLE on the member, renumbers the members above it and waits for the
+toggle. Every step has 1 ms to be answered.
+
+What it checks
+~~~~~~~~~~~~~~
+
+Every data column of a client must continue the client's source byte by
+byte. After alignment, and after every squelch, the first data column must
+be the first client byte of a group frame that the latest provisioned member
+has already carried, at or after the last byte that was checked, so no byte
+is repeated. A tx reset loses the bytes in flight and the core keeps writing
+whole entries, so after it the stream may resume at any later byte. Payload
+bit errors that the model injects are expected in the output at the client
+byte that they hit.
+
+Each data byte must leave within 20 µs of the time at which the latest
+provisioned member carried its group frame position, and never before it.
+Markers must carry lane indices 0 to ``L - 1`` and the client number, and a
+fault marker must never stand between two data columns.
+
+Faults (member loss, clock stop, a reset, a host change of the provisioned
+set) are disturbances of the groups that they touch. A failed idle member
+disturbs no group. While a group is disturbed, and for its skew plus 150 µs
+after the disturbance ends, wrong bytes and squelches are allowed until the
+client restarts. Outside disturbances both are failures. After each
+disturbance the client must carry data again within 200 µs plus the group's
+skew plus 16 group frames. A group marked ``no_data`` must never send data
+or a marker without the fault bit.
+
+Counters are predicted from what the model injected. A count becomes exact
+once the latest provisioned member has carried the errored byte and 30 µs
+have passed, and may lag by the injection count before that. Errored FAS
+count one each below the out-of-frame threshold, the fourth may or may not
+be counted, and the burst adds one to ``OOF_EVENTS``. A member loss, clock
+stop or lane reset leaves the member's error counters without an upper
+bound. It adds one to ``OOF_EVENTS`` of a member that was carrying data, or
+up to two across a clock stop or lane reset. A core
+reset clears every core counter. ``PARITY_ERRORS``, ``GROUP_OVERFLOWS`` and
+``CLIENT_OVERFLOWS`` must stay 0.
+
+``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
+to 2 bytes and the two sides' member FIFOs cross at different core cycles.
+``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
+rate. ``GROUP_RESIZES`` is checked by its step between two reads, which
+leaves open whether the first active set counts.
+
+Each reverse overhead word must have its sync, a good CRC and a count one
+above the word before it on the same side, unless more than 13 µs passed
+between the two. MST must show FAIL for a lost member within 111 µs (the
+100 µs limit plus two words), and at the end of the run the aligned bits and
+MST must show every undisturbed group aligned with its members OK.
+
+For the accesses right behind a domain's release, each answer must have
+status 0x01 until the first one with status 0x00, which must carry the right
+data, and no 0x01 may follow it. An access to a stopped domain must be
+answered within the scenario's ``within`` limit, and every other access
+within 50 µs.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model does not predict when the receiver aligns, only a bound on it, and
+it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
+``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
+``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
+with a range only. It has no model of the output lanes or of the USB FIFO
+chip, which belong to the testbench, and none of trace capture. The line card
+answers MST FAIL of an active member only in a grow, and never sends DNU by
+itself. Bit errors are injected only into payload bytes.
+
+Self-test
+~~~~~~~~~
+
+``model_test.cpp`` checks the CRC-8 against its check value, the GMP rule
+against the worked example of the member interface, the framing, fill and
+overhead of the generated lanes, the drift between sides, and each handshake
+step. It then runs the scenarios through an ideal receiver
+(``loopback.cpp``) that frames the lanes, aligns on MFI, demaps and answers
+the host, and shows that a wrong client byte and an RS-Ack that never
+toggles both fail the run. It is built and run from the project root with:
+
+.. code-block:: sh
+
+   g++ -std=c++17 -O2 -Imodel/vcat model/vcat/*.cpp -o build/model/model_test
+   build/model/model_test tests/cases
+
+The ideal receiver does not model domain resets, clock loss, idle member
+exclusion or the lane registers, so the scenarios that need them are not part
+of the self-test.
+
+Testbench
+---------
+
+The top-level testbench runs ``armidale_top`` in Verilator against the
+reference model. The SystemVerilog top ``armidale_tb`` (``tb/armidale_tb.sv``)
+holds the design, a model of the USB FIFO bridge chip
+(``tb/usb_fifo_chip.sv``) and the clock generators. It calls into C++ through
+DPI. ``tb/tb_main.cpp`` opens the scenario with the model, runs Verilator's
+timing loop and passes pins to and from the model, and the decoders of the
+output lanes (``tb/output_lanes.cpp``) and of the reverse overhead
+(``tb/reverse_overhead.cpp``) turn the design's outputs into the columns and
+words that the model checks. The model owns the line card, the host script
+and every expected value, and the testbench owns the pins.
+
+Clocks and inputs
+~~~~~~~~~~~~~~~~~
+
+Simulation time is kept in femtoseconds, since rounding a 2.78 ns half period
+to 1 ps would already be a 360 ppm error. Each clock that enters the FPGA is
+toggled by a delay loop whose half period comes from the model, with the
+side's or source's offset included, and a clock stops while the model says it
+is stopped.
+
+.. list-table:: Clocks made by the testbench
+   :header-rows: 1
+
+   * - Clock
+     - Nominal
+     - Notes
+   * - ``osc_clk``
+     - 100 MHz
+     - reference of the PLL model
+   * - ``member_l_clk``, ``member_r_clk``
+     - 180 MHz
+     - each side's own offset, stops with ``clock_stop``
+   * - ``usb_clk``
+     - 60 MHz
+     - made by the bridge chip on the board
+
+At every edge of a forwarded clock the testbench asks the model for the next
+bit of each of the side's eight lanes and changes the lanes a quarter period
+later, so the data is centre-aligned. ``reset_n`` is taken from the model
+every 10 ns. It starts high and takes the model's level 1 fs after time zero,
+because Verilator gives no edge at time zero and the asynchronous resets
+would otherwise wait for the first clock edge. Every clock inside the design
+comes from the simulation models
+of the ECP5 primitives in ``sim/ecp5``. The PLL model makes ideal clocks from
+its parameters and does not look at its reference, so an offset or a stop of
+``osc_clk`` does not reach the core and tx clocks.
+
+USB FIFO bridge chip
+~~~~~~~~~~~~~~~~~~~~
+
+The chip model follows the synchronous FIFO mode of the receiver interface.
+It drives ``usb_data`` while ``usb_oe_n`` is low, and changes ``usb_rxf_n``,
+``usb_txe_n`` and its data 5 ns after each rising edge of ``usb_clk``. Each
+8-byte request of the model's host script is queued, and every 8 bytes the
+design writes are handed back to the model as one response. Both flags are
+also taken high in short random bursts (1 to 8 cycles, about 20% of the
+time by default, ``+usb_stall=PERCENT``), so the bridge sees the stalls of a
+real chip. The chip flags a read strobe without ``usb_oe_n`` low a cycle
+earlier, a write strobe while it drives the bus, and ``usb_siwu_n`` low.
+Verilator resolves two drivers on ``usb_data`` to their OR, so while
+``usb_oe_n`` is low the chip also compares the bus with its own byte, which
+shows the bridge driving against it.
+
+Output lanes
+~~~~~~~~~~~~
+
+Each side's eight lanes are sampled half a bit after every edge of the
+side's forwarded clock, where half a bit is measured from the last two edges.
+A lane has no byte or symbol boundary of its own, so the decoder tries all
+nine bit phases and locks on one of two patterns:
+
+* two markers exactly 2,048 slots apart with the same client and lane fields,
+  no invalid symbol between them and at least one idle, or
+* 2,048 idles in a row, which is a lane of no enabled client.
+
+The idle is required because a squelched lane one bit late also shows two
+equal markers a period apart, with symbols that read as data 0x01 between
+them. Once locked, a lane counts slots and must carry a marker or an idle in
+every marker slot, never a marker elsewhere and never an invalid code. All
+lanes of one side must lock on the same bit phase, and a lane of no client
+takes its slot count from a locked lane of its side, so a slipped idle lane
+is caught as well.
+
+Lanes are grouped into clients by the client and lane fields of their
+markers. A client is formed 256 slots after its first marker arrived, which
+leaves time for the later output side, and its lanes must then carry lane
+indices 0 to ``L - 1``, at the latest by the sixth marker period. From there a column is taken from all of the
+client's lanes at once. A column must be all data, all idle or, in a marker
+slot, markers with the same fault bit on every lane. The columns go to the
+model in order, each with the time of its last symbol, and for a marker
+column the low 8 bits of each lane's marker. A marker column of idles ends
+the client, since the client was disabled, and a change of fields or of the
+lanes claiming the client forms it again.
+
+A tx reset restarts the slot numbering, and a board reset or a gap of more
+than 4 ns in a forwarded clock can move the bit phase. The testbench sees the
+first through the host's write to ``DOMAIN_RESET`` and the others directly,
+and the side's lanes then hunt again without an error.
+
+Reverse overhead
+~~~~~~~~~~~~~~~~
+
+``overhead_l`` and ``overhead_r`` carry no clock. The decoder measures each
+run between two edges and rounds it to whole 80 ns bits. A run that is not
+within a quarter bit of a whole number, or is longer than a word, puts it
+back to hunting. It locks on a 64-bit window with the sync 0xF628 and a good
+CRC-8, and from then on takes a word every 64 bits. A word with the sync and
+a bad CRC, a count that is not one above the word before, or a reserved byte
+other than 0 is an error. Every good word goes to the model. A core reset,
+seen through ``DOMAIN_RESET`` or ``reset_n``, stops the word, so the decoder
+hunts again.
+
+What is checked where
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - bytes, order, latency and fault bits of every client
+     - model, from the testbench's columns
+   * - symbol codes, marker slots, lane phase, column shape, lane grouping
+     - testbench, output lane decoder
+   * - reverse overhead CRC, count and reserved byte
+     - testbench, then the model for MST, RS-Ack and the aligned bits
+   * - register answers, statuses and counters
+     - model, from the bridge responses
+   * - bridge strobes against the chip's rules
+     - testbench, chip model
+   * - no read passes a write, FIFO pops, demapper pipeline
+     - RTL assertions (``$error`` under ``ifndef SYNTHESIS``)
+
+An RTL assertion ends the run at once, and the run then fails with the
+model's report printed. A scenario passes only when the model reports no
+failed check, the testbench counted no error and the run reached the
+scenario's end time.
+
+Running it
+~~~~~~~~~~
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``sim-build FRAME_COLUMNS=64``
+     - builds ``build/tb/fc64/Varmidale_tb``
+   * - ``sim SCENARIO=tests/cases/NAME.scn``
+     - runs one scenario, log in ``build/tb/NAME.log``
+   * - ``sim-all``
+     - runs every scenario with ``frame_columns 64`` in parallel, and prints a line per scenario and ``N passed, N failed``
+   * - ``sim-full``
+     - the same for the full frame (``FRAME_COLUMNS=256``)
+   * - ``sim-broken-reader``
+     - builds the design with ``BREAK_READER_GUARD``, which sets the group reader's guard to 0, and passes only if the read-after-write assertion stops the run
+   * - ``coverage``
+     - runs every short-frame scenario with line coverage, merges the results and prints the line coverage of ``rtl/``, failing below 90%
+   * - ``sim-build-debug``
+     - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
+
+``TB_JOBS`` sets the number of runs side by side (all cores by default),
+``TB_TIMEOUT`` the wall-clock limit of one run in seconds (600 by default),
+and ``TB_THREADS`` the Verilator threads of the normal build. A crash, a
+time-out, a missing scenario or testbench, or a failed build counts as a
+failed scenario. A run can also be started by hand, for example
+``build/tb/fc64/Varmidale_tb +scenario=tests/cases/reset_tx.scn +trace``,
+where ``+trace`` prints every bridge request and response and every reverse
+overhead word, and ``+usb_stall=0`` turns the chip's stalls off.
+
+Line coverage is Verilator's, which counts the statements of procedural
+blocks and leaves out continuous assignments. Files with no such statement
+are listed with no line points.
+
+Speed
+~~~~~
+
+The figures below were measured with Verilator 5.046 on the 15-core build
+machine while other jobs were running on it, so they are a guide only.
+
+.. list-table:: Simulation speed
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Simulated time per second
+   * - one short-frame scenario alone (600 µs)
+     - 1.5 to 2.6 s
+     - 230 to 400 µs
+   * - eight short-frame scenarios side by side, one thread each
+     - 3.1 to 6.9 s each
+     - 185 to 220 µs
+   * - the same eight with ``--threads 2``
+     - 10.7 to 21.9 s each
+     - 55 to 70 µs
+   * - one full-frame scenario (1,500 µs, 16 members)
+     - 4.5 s
+     - 330 µs
+   * - a build of the design with the model
+     - 75 to 90 s
+     -
+
+One thread per run is the default, because the second thread costs more in
+synchronization than it gains on a design of this size. Every short-frame
+scenario together takes about half a minute with two runs side by side.

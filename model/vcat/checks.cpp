@@ -1,0 +1,383 @@
+// Output, reverse overhead and end-of-run checks
+#include <algorithm>
+#include <cstdio>
+
+#include "model.h"
+#include "policy.h"
+
+namespace vcat {
+
+namespace {
+
+std::string us(int64_t fs)
+{
+    char text[32];
+    snprintf(text, sizeof text, "%.2f us", double(fs) / FS_PER_US);
+    return text;
+}
+
+constexpr size_t MAX_NOTES = 6;
+constexpr size_t SEARCH_BYTES = 64;
+
+}  // namespace
+
+void ClientCheck::note(const std::string &text)
+{
+    if (notes.size() < MAX_NOTES)
+        notes.push_back(text);
+}
+
+void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *bytes, int fault, int64_t now)
+{
+    if (lane_count != lanes) {
+        if (lane_count_errors++ == 0)
+            note("column of " + std::to_string(lane_count) + " lanes at " + us(now));
+        lane_count = std::min(lane_count, lanes);
+    }
+
+    // markers
+    if (kind == 2) {
+        markers++;
+        bool bad = false;
+        for (int i = 0; i < lane_count; i++) {
+            uint8_t symbol = bytes[i];
+            bad |= !(symbol & 0x80) || (symbol & 15) != i || ((symbol >> 4) & 3) != index ||
+                   ((symbol >> 6) & 1) != (fault & 1);
+        }
+        if (bad && marker_errors++ == 0) {
+            char text[96];
+            snprintf(text, sizeof text, "marker lane 0 symbol 0x%02X at %s", bytes[0], us(now).c_str());
+            note(text);
+        }
+        if (!fault && model.scenario.groups[index].expect_no_data && clear_markers++ == 0)
+            note("marker without fault at " + us(now));
+        if (fault) {
+            if (!squelched && state == CLIENT_RUN && !model.disturbed(index, now)) {
+                unexpected_squelch++;
+                note("squelched at " + us(now) + " with no disturbance");
+            }
+            if (state == CLIENT_RUN)
+                floor_index = next_index;
+            state = CLIENT_WAIT;
+            candidates.clear();
+            pending.clear();
+        }
+        squelched = fault != 0;
+        fault_after_data = fault && previous_kind == 1;
+        previous_kind = 2;
+        return;
+    }
+    if (kind != 1) {
+        fault_after_data = false;
+        previous_kind = kind;
+        return;
+    }
+
+    // A squelched client sends no data, so a fault marker cannot sit inside a run of data.
+    if (fault_after_data && previous_kind == 2 && data_while_squelched++ == 0)
+        note("fault marker between data columns at " + us(now));
+    fault_after_data = false;
+    previous_kind = 1;
+    last_data_fs = now;
+    if (model.scenario.groups[index].expect_no_data) {
+        unexpected_data += lane_count;
+        return;
+    }
+
+    int i = 0;
+    if (state == CLIENT_RUN) {
+        for (; i < lane_count; i++) {
+            uint8_t expected = model.expected_byte(index, next_index);
+            if (bytes[i] != expected) {
+                if (!model.disturbed(index, now) && mismatches++ < 3) {
+                    char text[128];
+                    snprintf(text, sizeof text, "byte %lld read 0x%02X, expected 0x%02X at %s", (long long)next_index,
+                             bytes[i], expected, us(now).c_str());
+                    note(text);
+                }
+                break;
+            }
+            check_latency(model, next_index, now);
+            next_index++;
+            bytes_checked++;
+        }
+        if (i == lane_count)
+            return;
+        state = CLIENT_LOST;
+        floor_index = next_index;
+        if (i > 0)
+            return;
+    }
+
+    // restart search, column by column
+    ClientState before = state;
+    if (state != CLIENT_SEARCH) {
+        start_search(model, now);
+        if (candidates.empty() && before == CLIENT_WAIT && !model.disturbed(index, now) && bad_restarts++ < 3)
+            note("no group frame holds the data at " + us(now));
+    }
+    for (i = 0; i < lane_count && !candidates.empty(); i++) {
+        size_t offset = pending.size();
+        std::vector<int64_t> kept;
+        for (int64_t start : candidates)
+            if (model.expected_byte(index, start + int64_t(offset)) == bytes[i])
+                kept.push_back(start);
+        candidates.swap(kept);
+        pending.push_back(bytes[i]);
+    }
+    if (candidates.empty()) {
+        if (before == CLIENT_SEARCH && !model.disturbed(index, now) && bad_restarts++ < 3)
+            note("restart matched no group frame at " + us(now));
+        state = before == CLIENT_LOST ? CLIENT_LOST : CLIENT_LOST;
+        pending.clear();
+        return;
+    }
+    if (candidates.size() == 1 || pending.size() >= SEARCH_BYTES) {
+        int64_t start = candidates.front();
+        state = CLIENT_RUN;
+        restarts++;
+        run_since_fs = now;
+        if (first_run_fs == NEVER)
+            first_run_fs = now;
+        for (size_t k = 0; k < pending.size(); k++)
+            check_latency(model, start + int64_t(k), now);
+        bytes_checked += int64_t(pending.size());
+        next_index = start + int64_t(pending.size());
+        pending.clear();
+        candidates.clear();
+        return;
+    }
+    state = CLIENT_SEARCH;
+}
+
+void ClientCheck::start_search(Model &model, int64_t now)
+{
+    candidates.clear();
+    pending.clear();
+    pending_fs = now;
+    const Group &group = model.groups[index];
+
+    anywhere = false;
+    if (policy::tx_reset_restart_anywhere) {
+        int64_t tail = model.group_skew_fs(index) + policy::disturb_tail_fs;
+        for (const Disturbance &event : disturbances)
+            if (event.tx_reset && now >= event.start_fs && (event.end_fs == NEVER || now <= event.end_fs + tail))
+                anywhere = true;
+    }
+
+    if (anywhere) {
+        int64_t high = group.frames.back().client_start;
+        for (int64_t start = floor_index; start < high; start++)
+            candidates.push_back(start);
+        return;
+    }
+    for (const FrameInfo &frame : group.frames) {
+        if (frame.cn == 0 || frame.client_start < floor_index)
+            continue;
+        int64_t carried = model.latest_carry_fs(index, frame.n, 0);
+        if (carried >= 0 && carried <= now)
+            candidates.push_back(frame.client_start);
+    }
+}
+
+void ClientCheck::check_latency(Model &model, int64_t client_index, int64_t now)
+{
+    const FrameInfo *frame = model.groups[index].frame_of_client_byte(client_index);
+    if (!frame || frame->m == 0)
+        return;
+    const int columns = model.frame_columns - 16;
+    int64_t j = gmp_position(client_index - frame->client_start, frame->cn, frame->p);
+    int64_t k = (j - 1) / frame->m;
+    int pos = int((k / columns) * model.frame_columns + 16 + k % columns);
+    int64_t carried = model.latest_carry_fs(index, frame->n, pos);
+    if (carried < 0)
+        return;
+    int64_t latency = now - carried;
+    latency_checked++;
+    latency_max = std::max(latency_max, latency);
+    latency_min = std::min(latency_min, latency);
+    if (latency > policy::latency_limit_fs && latency_late++ == 0)
+        note("byte " + std::to_string(client_index) + " left " + us(latency) + " after the latest member carried it");
+    if (latency < 0 && latency_early++ == 0)
+        note("byte " + std::to_string(client_index) + " left before the latest member carried it");
+}
+
+void Model::client_column(int client, int kind, int lanes, const uint8_t *bytes, int fault, int64_t now)
+{
+    advance(now);
+    if (client < 0 || client >= GROUPS || !scenario.clients[client].used) {
+        if (!stray_column_reported)
+            report.add("column for client " + std::to_string(client), false, "client is not in the scenario");
+        stray_column_reported = true;
+        return;
+    }
+    clients[client].column(*this, kind, lanes, bytes, fault, now);
+}
+
+// reverse overhead
+
+void Model::reverse(int side, uint64_t word, int64_t now)
+{
+    advance(now);
+    words[side]++;
+    uint8_t body[5] = {uint8_t(word >> 40), uint8_t(word >> 32), uint8_t(word >> 24), uint8_t(word >> 16),
+                       uint8_t(word >> 8)};
+    if ((word >> 48) != 0xF628 || crc8(body, 5) != uint8_t(word)) {
+        bad_words++;
+        return;
+    }
+
+    // Count steps across a gap (core reset, start) are not judged.
+    int count = int(word >> 16) & 0xFF;
+    if (last_count[side] >= 0 && now - last_word_fs[side] <= 13 * FS_PER_US) {
+        if (((count - last_count[side]) & 0xFF) == 1)
+            count_steps_good++;
+        else
+            count_steps_bad++;
+    }
+    last_count[side] = count;
+    last_word_fs[side] = now;
+
+    last_mst = uint16_t(word >> 32);
+    last_rs_ack = int(word >> 28) & 15;
+    last_aligned = int(word >> 24) & 15;
+    have_word = true;
+
+    // handshake progress
+    for (int g = 0; g < GROUPS; g++) {
+        Group &group = groups[g];
+        if (group.hs_state == HS_ADD_SENT && now > group.hs_step_fs && !((last_mst >> group.hs_request.member) & 1)) {
+            group.hs_state = HS_EOS_DUE;
+            group.hs_step_fs = now;
+        } else if (group.hs_state == HS_WAIT_ACK && now > group.hs_step_fs &&
+                   ((last_rs_ack >> g) & 1) != group.hs_ack_reference) {
+            report.set(group.hs_check, true, "RS-Ack toggled " + us(now - group.hs_step_fs) + " after the change");
+            group.hs_state = HS_IDLE;
+        }
+    }
+
+    for (MstWatch &watch : mst_watches) {
+        if (watch.done || now < watch.from_fs || !((last_mst >> watch.member) & 1))
+            continue;
+        report.set(watch.check, true, "flagged after " + us(now - watch.from_fs));
+        watch.done = true;
+    }
+}
+
+// end of run
+
+void Model::finish_checks()
+{
+    if (finished_checks)
+        return;
+    finished_checks = true;
+    const int64_t end = now_fs;
+
+    for (int g = 0; g < GROUPS; g++) {
+        if (!scenario.groups[g].used || !scenario.clients[g].used)
+            continue;
+        ClientCheck &client = clients[g];
+        std::string name = "client " + std::to_string(g);
+        std::string notes;
+        for (const std::string &text : client.notes)
+            notes += "; " + text;
+
+        if (scenario.groups[g].expect_no_data) {
+            report.add(name + " carries no data", client.unexpected_data == 0 && client.markers > 0,
+                       std::to_string(client.unexpected_data) + " data bytes, " + std::to_string(client.markers) +
+                           " markers");
+        } else {
+            report.add(name + " bytes follow the source",
+                       client.mismatches == 0 && client.bad_restarts == 0 && client.bytes_checked > 0,
+                       std::to_string(client.bytes_checked) + " bytes checked, " + std::to_string(client.restarts) +
+                           " starts, " + std::to_string(client.mismatches) + " wrong, " +
+                           std::to_string(client.bad_restarts) + " bad starts" + notes);
+            char text[128];
+            snprintf(text, sizeof text, "%lld bytes, %.2f to %.2f us", (long long)client.latency_checked,
+                     client.latency_checked ? double(client.latency_min) / FS_PER_US : 0.0,
+                     double(client.latency_max) / FS_PER_US);
+            report.add(name + " latency within 20 us",
+                       client.latency_late == 0 && client.latency_early == 0 && client.latency_checked > 0, text);
+            report.add(name + " data flowing at the end",
+                       client.state == CLIENT_RUN && end - client.last_data_fs < 50 * FS_PER_US,
+                       client.first_run_fs == NEVER ? "never aligned" : "first data at " + us(client.first_run_fs));
+        }
+        report.add(name + " markers", client.marker_errors == 0 && client.lane_count_errors == 0 && client.markers > 0,
+                   std::to_string(client.markers) + " markers" + notes);
+        report.add(name + " fault bit",
+                   client.data_while_squelched == 0 && client.unexpected_squelch == 0 && client.clear_markers == 0,
+                   std::to_string(client.data_while_squelched) + " fault markers inside data, " +
+                       std::to_string(client.unexpected_squelch) + " squelches with no disturbance, " +
+                       std::to_string(client.clear_markers) + " markers without fault where no data may flow");
+
+        for (const Disturbance &event : client.disturbances)
+            if (event.reform_check >= 0 && !event.reformed)
+                report.set(event.reform_check, false, "scenario ended first");
+    }
+
+    for (MstWatch &watch : mst_watches)
+        if (!watch.done)
+            report.set(watch.check, false, "scenario ended first");
+
+    // reverse overhead
+    report.add("reverse overhead words", words[0] > 0 && words[1] > 0 && bad_words == 0 && count_steps_bad == 0,
+               std::to_string(words[0]) + " left, " + std::to_string(words[1]) + " right, " +
+                   std::to_string(bad_words) + " bad, " + std::to_string(count_steps_bad) + " count steps wrong of " +
+                   std::to_string(count_steps_good + count_steps_bad));
+    int want_aligned = 0, want_unaligned = 0;
+    uint16_t want_ok = 0;
+    for (int g = 0; g < GROUPS; g++) {
+        if (!scenario.groups[g].used)
+            continue;
+        if (scenario.groups[g].expect_no_data) {
+            want_unaligned |= 1 << g;
+            continue;
+        }
+        if (disturbed(g, end))
+            continue;
+        want_aligned |= 1 << g;
+        for (int i = 0; i < MEMBERS; i++)
+            if (((provisioned[g] >> i) & 1) && members[i].on && members[i].group == g)
+                want_ok |= uint16_t(1 << i);
+    }
+    char text[128];
+    snprintf(text, sizeof text, "aligned 0x%X, expected set 0x%X and clear 0x%X", last_aligned, want_aligned,
+             want_unaligned);
+    report.add("aligned bits at the end", have_word && (last_aligned & want_aligned) == want_aligned &&
+                                              (last_aligned & want_unaligned) == 0, text);
+    snprintf(text, sizeof text, "MST 0x%04X, expected OK for 0x%04X", last_mst, want_ok);
+    report.add("MST OK at the end", have_word && (last_mst & want_ok) == 0, text);
+
+    // host
+    report.add("host accesses answered", host_pending.empty() && host_issued.empty(),
+               std::to_string(responses) + " responses, " + std::to_string(plain_accesses) + " plain accesses done, " +
+                   std::to_string(host_pending.size() + host_issued.size()) + " left");
+
+    // fill
+    for (int g = 0; g < GROUPS; g++) {
+        bool asked = false;
+        for (const Command &command : scenario.commands)
+            asked |= command.verb == "fill_extremes" && command.args[0] == std::to_string(g);
+        if (!asked)
+            continue;
+        bool both = true;
+        std::string counts;
+        for (const MemberTx &member : members) {
+            if (member.group != g)
+                continue;
+            both &= member.fill_counts[0] > 0 && member.fill_counts[2] > 0;
+            counts += " " + std::to_string(member.index) + ":" + std::to_string(member.fill_counts[0]) + "/" +
+                      std::to_string(member.fill_counts[1]) + "/" + std::to_string(member.fill_counts[2]);
+        }
+        report.add("group " + std::to_string(g) + " fill at 0 and 2 bytes", both, "member:0/1/2" + counts);
+    }
+}
+
+int Model::final_report()
+{
+    finish_checks();
+    printf("scenario %s at %.1f us\n", scenario.path.c_str(), double(now_fs) / FS_PER_US);
+    return report.print(stdout);
+}
+
+}  // namespace vcat

@@ -1,0 +1,704 @@
+// Scenario execution, member bits and the events that disturb groups
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+#include "model.h"
+#include "policy.h"
+
+namespace vcat {
+
+namespace {
+
+const char *domain_names[] = {"bridge", "core", "lane_l", "lane_r", "tx", "sdram"};
+
+int domain_number(const std::string &name)
+{
+    for (int d = 1; d < 6; d++)
+        if (name == domain_names[d])
+            return d;
+    return -1;
+}
+
+int64_t number(const std::string &text)
+{
+    return int64_t(strtoll(text.c_str(), nullptr, 0));
+}
+
+std::string us(int64_t fs)
+{
+    char text[32];
+    snprintf(text, sizeof text, "%.2f us", double(fs) / FS_PER_US);
+    return text;
+}
+
+}  // namespace
+
+uint64_t Model::client_seed(int group) const
+{
+    uint64_t x = (scenario.seed + 1) * 0x9E3779B97F4A7C15ULL ^ uint64_t(group + 1) * 0xC2B2AE3D27D4EB4FULL;
+    x ^= x >> 29;
+    return x * 0xBF58476D1CE4E5B9ULL;
+}
+
+bool Model::open(const std::string &path)
+{
+    std::string error;
+    if (!scenario.parse(path, error) || !setup(error)) {
+        fprintf(stderr, "vcat model: %s\n", error.c_str());
+        return false;
+    }
+    return true;
+}
+
+bool Model::setup(std::string &error)
+{
+    frame_columns = scenario.frame_columns;
+    frame_bytes = 4 * frame_columns;
+    payload_bytes = 4 * (frame_columns - 16);
+
+    for (int side = 0; side < SIDES; side++)
+        sides[side].half_period_fs = llround(NOMINAL_BIT_FS / (1 + scenario.side_ppm[side] * 1e-6));
+
+    // clock stops known ahead, for vm_clock_running
+    for (const Command &command : scenario.commands) {
+        if (command.verb != "clock_stop" && command.verb != "clock_start")
+            continue;
+        int side = command.args[0] == "left" || command.args[0] == "0" ? 0 : 1;
+        auto &stops = sides[side].stops;
+        if (command.verb == "clock_stop")
+            stops.push_back({command.time, NEVER});
+        else if (!stops.empty() && stops.back().second == NEVER)
+            stops.back().second = command.time;
+        else {
+            error = "clock_start without clock_stop";
+            return false;
+        }
+    }
+
+    for (int i = 0; i < MEMBERS; i++) {
+        member_group[i] = -1;
+        fas_burst[i] = 0;
+        fas_last_frame[i] = -10;
+    }
+    for (int g = 0; g < GROUPS; g++)
+        if (scenario.groups[g].used)
+            groups[g].setup(*this, g);
+
+    for (int i = 0; i < MEMBERS; i++) {
+        const MemberSpec &spec = scenario.members[i];
+        MemberTx &member = members[i];
+        member.index = i;
+        member.side = i / LANES_PER_SIDE;
+        member.group = spec.used ? spec.group : -1;
+        member.on = spec.used;
+        member.delay = spec.delay;
+        member.bit_offset = spec.bit_offset >= 0 ? spec.bit_offset : int(client_seed(i + 7) % 8);
+        if (spec.delay < 0) {
+            error = "member delay must not be negative";
+            return false;
+        }
+    }
+
+    for (int g = 0; g < GROUPS; g++) {
+        clients[g].index = g;
+        clients[g].lanes = scenario.clients[g].lanes;
+        if (scenario.clients[g].used && !scenario.groups[g].used) {
+            error = "client " + std::to_string(g) + " has no group";
+            return false;
+        }
+    }
+    return true;
+}
+
+void Model::advance(int64_t now)
+{
+    if (now > now_fs)
+        now_fs = now;
+    while (next_command < scenario.commands.size() && scenario.commands[next_command].time <= now_fs)
+        execute(scenario.commands[next_command++]);
+    timed_checks(now_fs);
+}
+
+int64_t Model::half_period(int clock) const
+{
+    switch (clock) {
+    case 0: return 5000000;
+    case 1: return sides[0].half_period_fs;
+    case 2: return sides[1].half_period_fs;
+    case 3: return 8333333;
+    default: return 0;
+    }
+}
+
+int Model::clock_running(int clock, int64_t now) const
+{
+    if (clock != 1 && clock != 2)
+        return 1;
+    for (const auto &stop : sides[clock - 1].stops)
+        if (now >= stop.first && now < stop.second)
+            return 0;
+    return 1;
+}
+
+int Model::member_bits(int side, int64_t now)
+{
+    advance(now);
+    SideTx &lane_side = sides[side];
+    const int64_t bit_fs = lane_side.half_period_fs;
+
+    // A gap in the edges is a stopped clock: the line card picks up its schedule again.
+    if (lane_side.last_fs >= 0 && now - lane_side.last_fs > 4 * bit_fs)
+        for (int lane = 0; lane < LANES_PER_SIDE; lane++)
+            members[side * LANES_PER_SIDE + lane].started = false;
+    lane_side.last_fs = now;
+
+    int bits = 0;
+    for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
+        MemberTx &member = members[side * LANES_PER_SIDE + lane];
+        int phase = int(((lane_side.bit_count - member.bit_offset) % 8 + 8) % 8);
+        if (phase == 0)
+            member.byte = member.next_byte(*this, now, 8 * bit_fs);
+        bits |= ((member.byte >> (7 - phase)) & 1) << lane;
+    }
+    lane_side.bit_count++;
+    return bits;
+}
+
+// group timing
+
+int64_t Model::group_skew_fs(int group) const
+{
+    int64_t low = NEVER, high = -NEVER;
+    for (int i = 0; i < MEMBERS; i++) {
+        if (members[i].group != group)
+            continue;
+        low = std::min(low, members[i].delay);
+        high = std::max(high, members[i].delay);
+    }
+    if (low > high)
+        return 0;
+    return int64_t(double(high - low) * 8 * NOMINAL_BIT_FS * (frame_bytes + 1) / frame_bytes);
+}
+
+int64_t Model::reform_limit_fs(int group) const
+{
+    if (scenario.reform_fs > 0)
+        return scenario.reform_fs;
+    return policy::reform_base_fs + group_skew_fs(group) + 16 * groups[group].period_fs;
+}
+
+int64_t Model::latest_carry_fs(int group, int64_t n, int pos) const
+{
+    int64_t latest = -1;
+    for (int i = 0; i < MEMBERS; i++) {
+        if (!((provisioned[group] >> i) & 1) || members[i].group != group)
+            continue;
+        int64_t start = members[i].start_of(n);
+        if (start == NEVER)
+            continue;
+        latest = std::max(latest, start + (pos + 1) * byte_time(members[i].side));
+    }
+    return latest;
+}
+
+uint8_t Model::expected_byte(int group, int64_t index) const
+{
+    uint8_t value = source_byte(client_seed(group), index);
+    auto found = corruption[group].find(index);
+    return found == corruption[group].end() ? value : uint8_t(value ^ found->second);
+}
+
+// disturbances
+
+bool Model::disturbed(int group, int64_t now) const
+{
+    int64_t tail = group_skew_fs(group) + policy::disturb_tail_fs;
+    const int64_t restarted = clients[group].run_since_fs;
+    for (const Disturbance &event : clients[group].disturbances) {
+        if (event.end_fs != NEVER && restarted != NEVER && restarted > event.end_fs)
+            continue;
+        if (now >= event.start_fs && (event.end_fs == NEVER || now <= event.end_fs + tail))
+            return true;
+    }
+    return false;
+}
+
+void Model::disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset)
+{
+    if (group < 0 || !scenario.groups[group].used)
+        return;
+    Disturbance event;
+    event.start_fs = start;
+    event.end_fs = end;
+    event.tx_reset = tx_reset;
+    event.what = what;
+    if (end != NEVER && !scenario.groups[group].expect_no_data && scenario.clients[group].used)
+        event.reform_check = report.add("client " + std::to_string(group) + " carries data again after " + what,
+                                        false, "pending");
+    clients[group].disturbances.push_back(event);
+}
+
+void Model::end_disturbance(int group, int64_t end, const std::string &what)
+{
+    for (auto event = clients[group].disturbances.rbegin(); event != clients[group].disturbances.rend(); ++event) {
+        if (event->end_fs != NEVER)
+            continue;
+        event->end_fs = end;
+        if (!scenario.groups[group].expect_no_data && scenario.clients[group].used)
+            event->reform_check = report.add("client " + std::to_string(group) + " carries data again after " +
+                                             event->what + " and " + what, false, "pending");
+        return;
+    }
+}
+
+// counters
+
+void Model::counter_add(int member, int counter, int64_t time, int64_t low, int64_t high, int64_t certain)
+{
+    counter_events.push_back({member, counter, time, low, high, certain});
+}
+
+void Model::counters_unsettled(int member, int64_t time, int oof_low, int oof_high)
+{
+    const int64_t unbounded = int64_t(1) << 40;
+    for (int counter : {2, 3, 4, 5})
+        counter_add(member, counter, time, 0, unbounded, time);
+    counter_add(member, 9, time, oof_low, oof_high, time + policy::flag_limit_fs);
+}
+
+void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool counted)
+{
+    int group = members[member].group;
+    int64_t settle = policy::count_settle_fs;
+
+    if (kind == 2) {
+        fas_burst[member] = (fas_last_frame[member] == n - 1) ? fas_burst[member] + 1 : 1;
+        fas_last_frame[member] = n;
+        int burst = fas_burst[member];
+        if (burst < policy::fas_errors_per_oof_high)
+            counter_add(member, 2, sent, burst <= policy::fas_errors_per_oof_low ? 1 : 0, 1, sent + settle);
+        else if (burst == policy::fas_errors_per_oof_high) {
+            counter_add(member, 2, sent, 0, 1, sent + settle);
+            counter_add(member, 9, sent, 1, 1, sent + settle);
+        }
+        return;
+    }
+
+    if (!counted)
+        return;
+    bool certain = clients[group].state == CLIENT_RUN && !disturbed(group, sent);
+    int64_t certain_fs = sent + 4 * groups[group].period_fs + group_skew_fs(group) + settle;
+    counter_add(member, kind, sent, certain ? 1 : 0, 1, certain_fs);
+}
+
+// scenario commands
+
+void Model::execute(const Command &command)
+{
+    const std::vector<std::string> &args = command.args;
+    const std::string &verb = command.verb;
+    const int64_t now = command.time;
+    auto member_arg = [&](size_t i) {
+        int member = i < args.size() ? int(number(args[i])) : -1;
+        return member >= 0 && member < MEMBERS ? member : 0;
+    };
+    auto group_arg = [&](size_t i) {
+        int group = i < args.size() ? int(number(args[i])) : -1;
+        return group >= 0 && group < GROUPS ? group : 0;
+    };
+    auto side_arg = [&](size_t i) { return args[i] == "left" || args[i] == "0" ? 0 : 1; };
+
+    if (verb == "provision") {
+        queue_provision(now, command.line);
+    } else if (verb == "write") {
+        HostAccess access;
+        access.due_fs = now;
+        access.write = true;
+        access.address = uint16_t(number(args[0]));
+        access.data = uint32_t(number(args[1]));
+        access.line = command.line;
+        if (args.size() == 4 && args[2] == "status")
+            access.expect_status = int(number(args[3]));
+        access.name = "write " + args[0] + " (line " + std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "read") {
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(number(args[0]));
+        access.line = command.line;
+        access.kind = EXPECT_NONE;
+        access.name = "read " + args[0] + " (line " + std::to_string(command.line) + ")";
+        for (size_t i = 1; i < args.size(); i++) {
+            const std::string &word = args[i];
+            if (word == "equals" && i + 1 < args.size()) {
+                access.kind = EXPECT_EQUAL;
+                access.low = number(args[++i]);
+            } else if (word == "mask" && i + 1 < args.size()) {
+                access.mask = uint32_t(number(args[++i]));
+            } else if (word == "range" && i + 2 < args.size()) {
+                access.kind = EXPECT_RANGE;
+                access.low = number(args[i + 1]);
+                access.high = number(args[i + 2]);
+                i += 2;
+            } else if (word == "delta" && i + 1 < args.size()) {
+                access.kind = EXPECT_DELTA;
+                access.low = number(args[++i]);
+            } else if (word == "status" && i + 1 < args.size()) {
+                access.expect_status = int(number(args[++i]));
+            } else if (word == "within" && i + 1 < args.size()) {
+                access.response_limit = int64_t(strtod(args[++i].c_str(), nullptr) * FS_PER_US);
+            } else {
+                report.add(access.name, false, "cannot read the expectation " + word);
+            }
+        }
+        queue_access(access);
+    } else if (verb == "check_counters") {
+        queue_counters(now, command.line);
+    } else if (verb == "check_group") {
+        int group = group_arg(0);
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1100 + 16 * group);
+        access.kind = EXPECT_EQUAL;
+        access.line = command.line;
+        if (args[1] == "aligned") {
+            access.mask = 0x1F3;
+            access.low = groups[group].active_count() << 4 | 3;
+        } else {
+            access.mask = 0x1;
+            access.low = 0;
+        }
+        access.name = "group " + args[0] + " " + args[1] + " in GROUP_STATUS (line " + std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "check_members") {
+        int group = group_arg(0);
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1101 + 16 * group);
+        access.kind = EXPECT_EQUAL;
+        access.low = int64_t(provisioned[group]) | int64_t(groups[group].active_mask() & provisioned[group]) << 16;
+        access.line = command.line;
+        access.name = "group " + args[0] + " GROUP_MEMBERS (line " + std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "check_skew") {
+        int group = group_arg(0);
+        int64_t skew = 0;
+        if (args.size() > 1) {
+            skew = number(args[1]);
+        } else {
+            int64_t low = NEVER, high = -NEVER;
+            for (int i = 0; i < MEMBERS; i++) {
+                if (!((provisioned[group] >> i) & 1) || !members[i].on)
+                    continue;
+                low = std::min(low, members[i].delay);
+                high = std::max(high, members[i].delay);
+            }
+            skew = high >= low ? high - low : 0;
+        }
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1102 + 16 * group);
+        access.kind = EXPECT_RANGE;
+        access.low = skew - policy::skew_tolerance_bytes;
+        access.high = skew + policy::skew_tolerance_bytes;
+        access.line = command.line;
+        access.name = "group " + args[0] + " GROUP_SKEW near " + std::to_string(skew) + " (line " +
+                      std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "check_latency") {
+        int group = group_arg(0);
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1107 + 16 * group);
+        access.kind = EXPECT_RANGE;
+        access.low = policy::group_latency_low;
+        access.high = policy::group_latency_high;
+        access.line = command.line;
+        access.name = "group " + args[0] + " GROUP_LATENCY (line " + std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "check_cause") {
+        int group = group_arg(0);
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1100 + 16 * group);
+        access.kind = EXPECT_CAUSE;
+        access.low = number(args[1]);
+        access.line = command.line;
+        access.name = "group " + args[0] + " drop cause within " + args[1] + " (line " + std::to_string(command.line) + ")";
+        queue_access(access);
+    } else if (verb == "fas_errors") {
+        int member = member_arg(0);
+        int frames = int(number(args[1]));
+        members[member].fas_errors_left += frames;
+        int group = members[member].group;
+        if (frames >= 4) {
+            int64_t length = (frames + 2) * groups[group].period_fs;
+            if (carries_payload(groups[group].ctrl[member]))
+                disturb(group, now, now + length, "errored FAS on member " + args[0]);
+            watch_mst(member, now + groups[group].period_fs);
+        }
+    } else if (verb == "jc_errors") {
+        members[member_arg(0)].jc_errors_left += int(number(args[1]));
+    } else if (verb == "vcoh_errors") {
+        members[member_arg(0)].vcoh_errors_left += int(number(args[1]));
+    } else if (verb == "bit_errors") {
+        members[member_arg(0)].bit_errors_left += int(number(args[1]));
+    } else if (verb == "fill_extremes") {
+        int group = group_arg(0);
+        for (MemberTx &member : members)
+            if (member.group == group)
+                member.extreme_fill_frames = int(number(args[1]));
+    } else if (verb == "member_off") {
+        member_off(member_arg(0), now);
+    } else if (verb == "member_on") {
+        int64_t delay = -1;
+        if (args.size() == 3 && args[1] == "delay")
+            delay = number(args[2]);
+        member_on(member_arg(0), now, delay);
+    } else if (verb == "clock_stop") {
+        clock_stop(side_arg(0), now);
+    } else if (verb == "clock_start") {
+        clock_start(side_arg(0), now);
+    } else if (verb == "grow" || verb == "shrink") {
+        int group = group_arg(0);
+        int member = member_arg(1);
+        if (!scenario.groups[group].lcas || members[member].group != group) {
+            report.add(verb + " on line " + std::to_string(command.line), false,
+                       "needs an LCAS group and one of its members");
+            return;
+        }
+        groups[group].resize_queue.push_back({verb == "grow", member, now});
+    } else if (verb == "domain_reset") {
+        int domain = domain_number(args[0]);
+        if (domain < 0) {
+            report.add("domain_reset on line " + std::to_string(command.line), false, "unknown domain " + args[0]);
+            return;
+        }
+        domain_reset(domain, now, int64_t(strtod(args[1].c_str(), nullptr) * FS_PER_US), command.line);
+    } else if (verb == "deprovision") {
+        int member = member_arg(0);
+        int group = members[member].group;
+        HostAccess access;
+        access.due_fs = now;
+        access.write = true;
+        access.address = uint16_t(0x1000 + 16 * member);
+        access.data = 0;
+        access.line = command.line;
+        access.name = "deprovision member " + args[0];
+        queue_access(access);
+        if (group >= 0) {
+            provisioned[group] &= uint16_t(~(1 << member));
+            disturb(group, now, now + 10 * FS_PER_US, "deprovisioning member " + args[0]);
+        }
+    }
+}
+
+void Model::member_off(int member, int64_t now)
+{
+    MemberTx &tx = members[member];
+    int group = tx.group;
+    if (!tx.on || group < 0)
+        return;
+    tx.on = false;
+    tx.started = false;
+    if ((provisioned[group] >> member) & 1) {
+        bool steady = clients[group].state == CLIENT_RUN;
+        counters_unsettled(member, now, steady ? 1 : 0, 1);
+        watch_mst(member, now);
+    }
+    if (carries_payload(groups[group].ctrl[member]) || groups[group].ctrl[member] == CTRL_ADD)
+        disturb(group, now, NEVER, "member " + std::to_string(member) + " failure");
+}
+
+void Model::member_on(int member, int64_t now, int64_t delay)
+{
+    MemberTx &tx = members[member];
+    if (tx.on || tx.group < 0)
+        return;
+    tx.on = true;
+    tx.started = false;
+    if (delay >= 0)
+        tx.delay = delay;
+    end_disturbance(tx.group, now, "its return");
+}
+
+void Model::clock_stop(int side, int64_t now)
+{
+    bool hit[GROUPS] = {false, false, false, false};
+    for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
+        int member = side * LANES_PER_SIDE + lane;
+        int group = members[member].group;
+        if (group < 0 || !((provisioned[group] >> member) & 1))
+            continue;
+        counters_unsettled(member, now, clients[group].state == CLIENT_RUN ? 1 : 0, 2);
+        watch_mst(member, now);
+        if (carries_payload(groups[group].ctrl[member]))
+            hit[group] = true;
+    }
+    for (int g = 0; g < GROUPS; g++)
+        if (hit[g])
+            disturb(g, now, NEVER, std::string(side ? "right" : "left") + " clock stop");
+}
+
+void Model::clock_start(int side, int64_t now)
+{
+    for (int g = 0; g < GROUPS; g++) {
+        bool open = false;
+        for (const Disturbance &event : clients[g].disturbances)
+            open |= event.end_fs == NEVER && event.what.find("clock stop") != std::string::npos;
+        if (open)
+            end_disturbance(g, now, std::string(side ? "right" : "left") + " clock restart");
+    }
+}
+
+void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
+{
+    const int64_t release = now + duration;
+    std::string label = std::string(domain_names[domain]) + " reset";
+
+    HostAccess hold;
+    hold.due_fs = now;
+    hold.write = true;
+    hold.address = 0x0004;
+    hold.data = 1u << domain;
+    hold.line = line;
+    hold.name = "DOMAIN_RESET hold " + std::string(domain_names[domain]);
+    queue_access(hold);
+
+    HostAccess free = hold;
+    free.due_fs = release;
+    free.data = 0;
+    free.name = "DOMAIN_RESET release " + std::string(domain_names[domain]);
+    queue_access(free);
+
+    // accesses right behind the release
+    uint16_t address = domain == 1 ? 0x1002 : domain == 2 ? 0x2000 : domain == 3 ? 0x3000 : domain == 4 ? 0x4001 : 0x5000;
+    if (domain == 1) {
+        for (int i = 0; i < MEMBERS; i++)
+            if (members[i].group >= 0 && scenario.members[i].provision) {
+                address = uint16_t(0x1002 + 16 * i);
+                break;
+            }
+    }
+    int sequence = int(sequence_state.size());
+    sequence_state[sequence] = 0;
+    for (int k = 0; k < 3; k++) {
+        HostAccess access;
+        access.due_fs = release;
+        access.address = address;
+        access.kind = EXPECT_AFTER_RESET;
+        access.low = 0;
+        access.mask = domain == 1 ? 0xFFFFFFFF : 0;
+        access.expect_status = -1;
+        access.sequence = sequence;
+        access.line = line;
+        access.name = "access " + std::to_string(k + 1) + " after " + label + " release";
+        queue_access(access);
+    }
+
+    HostAccess status;
+    status.due_fs = release + policy::reprovision_after_release_fs;
+    status.address = 0x0003;
+    status.kind = EXPECT_EQUAL;
+    status.mask = 1u << domain;
+    status.low = 1u << domain;
+    status.line = line;
+    status.name = "DOMAIN_STATUS after " + label;
+    queue_access(status);
+
+    if (domain == 1) {
+        core_clears.push_back(release);
+        if (policy::core_reset_clears_config)
+            queue_provision(release + policy::reprovision_after_release_fs, line);
+        for (int g = 0; g < GROUPS; g++)
+            disturb(g, now, release + policy::reprovision_after_release_fs, label);
+    } else if (domain == 2 || domain == 3) {
+        int side = domain - 2;
+        bool hit[GROUPS] = {false, false, false, false};
+        for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
+            int member = side * LANES_PER_SIDE + lane;
+            int group = members[member].group;
+            if (group < 0 || !((provisioned[group] >> member) & 1))
+                continue;
+            counters_unsettled(member, now, clients[group].state == CLIENT_RUN ? 1 : 0, 2);
+            watch_mst(member, now);
+            if (carries_payload(groups[group].ctrl[member]))
+                hit[group] = true;
+        }
+        for (int g = 0; g < GROUPS; g++)
+            if (hit[g])
+                disturb(g, now, release, label);
+    } else if (domain == 4) {
+        for (int g = 0; g < GROUPS; g++)
+            if (scenario.clients[g].used)
+                disturb(g, now, release, label, true);
+    }
+}
+
+void Model::watch_mst(int member, int64_t now)
+{
+    int group = members[member].group;
+    if (group < 0 || !((provisioned[group] >> member) & 1))
+        return;
+    for (const MstWatch &watch : mst_watches)
+        if (watch.member == member && !watch.done)
+            return;
+    int check = report.add("MST FAIL for member " + std::to_string(member) + " after " + us(now), false, "pending");
+    mst_watches.push_back({member, now, now + policy::flag_limit_fs, check, false});
+}
+
+// checks that fall due in time
+
+void Model::timed_checks(int64_t now)
+{
+    for (int g = 0; g < GROUPS; g++) {
+        ClientCheck &client = clients[g];
+        for (size_t k = 0; k < client.disturbances.size(); k++) {
+            Disturbance &event = client.disturbances[k];
+            if (event.reform_check < 0 || event.reformed || event.end_fs == NEVER)
+                continue;
+            bool later = false;
+            for (size_t other = k + 1; other < client.disturbances.size(); other++)
+                later |= client.disturbances[other].start_fs <= now &&
+                         client.disturbances[other].start_fs < event.end_fs + reform_limit_fs(g);
+            if (client.state == CLIENT_RUN && client.last_data_fs > event.end_fs &&
+                client.run_since_fs <= now) {
+                int64_t back = std::max(client.run_since_fs, event.end_fs) - event.end_fs;
+                report.set(event.reform_check, true, "after " + us(back) + ", limit " + us(reform_limit_fs(g)));
+                event.reformed = true;
+            } else if (later) {
+                report.set(event.reform_check, true, "overtaken by a later disturbance");
+                event.reformed = true;
+            } else if (now > event.end_fs + reform_limit_fs(g)) {
+                report.set(event.reform_check, false, "no data within " + us(reform_limit_fs(g)));
+                event.reformed = true;
+            }
+        }
+
+        Group &group = groups[g];
+        if (group.hs_state != HS_IDLE && now - group.hs_step_fs > policy::handshake_step_limit_fs) {
+            report.set(group.hs_check, false,
+                       group.hs_state == HS_ADD_SENT ? "MST never showed the member OK" : "RS-Ack never toggled");
+            group.hs_state = HS_IDLE;
+        }
+    }
+
+    for (MstWatch &watch : mst_watches) {
+        if (!watch.done && now > watch.deadline_fs) {
+            report.set(watch.check, false, "not flagged within " + us(policy::flag_limit_fs));
+            watch.done = true;
+        }
+    }
+
+    while (!host_issued.empty()) {
+        const HostAccess &access = host_issued.front();
+        int64_t limit = access.response_limit > 0 ? access.response_limit : policy::response_limit_fs;
+        if (now - access.issued_fs <= limit)
+            break;
+        report.add(access.name, false, "no response within " + us(limit));
+        host_issued.pop_front();
+    }
+}
+
+}  // namespace vcat

@@ -1,0 +1,413 @@
+// Line card, host and output checks of the bit-exact model
+#ifndef VCAT_MODEL_INTERNAL_H
+#define VCAT_MODEL_INTERNAL_H
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace vcat {
+
+constexpr int MEMBERS = 16;
+constexpr int GROUPS = 4;
+constexpr int SIDES = 2;
+constexpr int LANES_PER_SIDE = 8;
+constexpr int64_t FS_PER_US = 1000000000;
+constexpr int64_t NEVER = INT64_MAX / 4;
+
+// Lane bit time: 360 Mb/s, one bit per edge of the 180 MHz forwarded clock
+constexpr double NOMINAL_BIT_FS = 1e15 / 360e6;
+
+enum Ctrl { CTRL_FIXED = 0x0, CTRL_ADD = 0x1, CTRL_NORM = 0x2, CTRL_EOS = 0x3, CTRL_IDLE = 0x5, CTRL_DNU = 0xF };
+
+inline bool carries_payload(int ctrl) { return ctrl == CTRL_FIXED || ctrl == CTRL_NORM || ctrl == CTRL_EOS; }
+
+// line format
+uint8_t crc8(const uint8_t *data, int length);
+uint8_t source_byte(uint64_t seed, int64_t index);
+bool gmp_is_data(int64_t j, int64_t cn, int64_t p);
+int64_t gmp_position(int64_t c, int64_t cn, int64_t p);
+uint64_t reverse_word(uint16_t mst, int rs_ack, int aligned, int count);
+int64_t floor_div(int64_t a, int64_t b);
+
+// scenario
+
+struct GroupSpec {
+    bool used = false;
+    double ppm = 0;
+    double rate_mbps = 0;
+    bool lcas = true;
+    int gid_mode = 0;  // 0 pseudo-random, 1 all ones, 2 all zeros
+    int mfi_start = -1;
+    bool expect_no_data = false;
+};
+
+struct MemberSpec {
+    bool used = false;
+    int group = -1;
+    int sq = 0;
+    bool idle = false;
+    int64_t delay = 0;
+    int bit_offset = -1;
+    bool provision = true;
+};
+
+struct ClientSpec {
+    bool used = false;
+    int lanes = 1;
+    int first = 0;
+};
+
+struct Command {
+    int64_t time = 0;
+    std::string verb;
+    std::vector<std::string> args;
+    int line = 0;
+};
+
+struct Scenario {
+    std::string path;
+    int frame_columns = 64;
+    uint64_t seed = 1;
+    int64_t end_fs = 1000 * FS_PER_US;
+    int64_t reset_fs = 2 * FS_PER_US;
+    int64_t reform_fs = -1;
+    double side_ppm[SIDES] = {0, 0};
+    GroupSpec groups[GROUPS];
+    MemberSpec members[MEMBERS];
+    ClientSpec clients[GROUPS];
+    std::vector<Command> commands;
+
+    bool parse(const std::string &file, std::string &error);
+    bool parse_text(const std::string &text, std::string &error);
+};
+
+// check results
+
+struct Check {
+    std::string name;
+    bool passed = true;
+    std::string detail;
+};
+
+class Report {
+public:
+    int add(const std::string &name, bool passed, const std::string &detail = "");
+    void set(int index, bool passed, const std::string &detail);
+    const std::vector<Check> &checks() const { return list; }
+    int failed() const;
+    int print(FILE *out) const;
+
+private:
+    std::vector<Check> list;
+};
+
+// line card
+
+struct FrameInfo {
+    int64_t n = 0;
+    uint32_t mfi = 0;
+    int m = 0;
+    int64_t p = 0;
+    int64_t cn = 0;
+    int64_t client_start = 0;
+    int8_t member_at_sq[MEMBERS];
+    int8_t sq_of_member[MEMBERS];
+    uint8_t packet_ctrl[MEMBERS];
+    uint8_t packet_sq[MEMBERS];
+    int gid = 0;
+    int64_t generated_fs = 0;
+};
+
+enum HandshakeState { HS_IDLE, HS_ADD_SENT, HS_EOS_DUE, HS_WAIT_ACK };
+
+struct ResizeRequest {
+    bool grow = true;
+    int member = 0;
+    int64_t issued_fs = 0;
+};
+
+class Model;
+
+class Group {
+public:
+    int index = 0;
+    GroupSpec spec;
+    int64_t period_fs = 0;
+    int64_t base_fs = 0;
+    int64_t first_frame = 0;
+    std::vector<FrameInfo> frames;
+
+    uint8_t ctrl[MEMBERS];
+    uint8_t sq[MEMBERS];
+    uint8_t payload_ctrl[MEMBERS];
+    uint8_t payload_sq[MEMBERS];
+    uint64_t cn_mean_fixed = 0;  // client bytes per frame, 32 fractional bits
+    uint64_t cn_accumulator = 0;
+    uint32_t gid_state = 0x5A5;
+
+    std::deque<ResizeRequest> resize_queue;
+    HandshakeState hs_state = HS_IDLE;
+    ResizeRequest hs_request;
+    int64_t hs_step_fs = 0;
+    int hs_ack_reference = 0;
+    int hs_check = -1;
+
+    void setup(Model &model, int group_index);
+    const FrameInfo &frame(Model &model, int64_t n);
+    int64_t frame_start(int64_t n) const { return base_fs + n * period_fs; }
+    int active_count() const;
+    uint16_t active_mask() const;
+    const FrameInfo *frame_of_client_byte(int64_t index) const;
+
+private:
+    void generate(Model &model);
+    void start_packet(Model &model, int64_t now);
+};
+
+struct FrameStamp {
+    int64_t n = -1;
+    int64_t start_fs = 0;
+};
+
+class MemberTx {
+public:
+    int index = 0;
+    int side = 0;
+    int group = -1;
+    bool on = false;
+    bool started = false;
+    int64_t delay = 0;
+    int bit_offset = 0;
+    int64_t frame = 0;
+    int pos = 0;
+    int fill_left = 0;
+    uint8_t byte = 0;
+
+    int fas_errors_left = 0;
+    int jc_errors_left = 0;
+    int vcoh_errors_left = 0;
+    int bit_errors_left = 0;
+    int extreme_fill_frames = 0;
+    bool extreme_toggle = false;
+    int64_t fas_errored_frame = -1;
+    int64_t jc_errored_frame = -1;
+    int64_t vcoh_errored_packet = -1;
+    int64_t bit_error_frame = -1;
+    int bit_error_pos = -1;
+    uint8_t bit_error_mask = 0;
+
+    int fill_counts[3] = {0, 0, 0};
+    std::vector<FrameStamp> stamps;
+
+    uint8_t next_byte(Model &model, int64_t now, int64_t byte_fs);
+    int64_t schedule(const Group &group, int64_t n, int frame_bytes) const;
+    int64_t start_of(int64_t n) const;
+
+private:
+    void start(Model &model, int64_t now, int64_t byte_fs);
+    void begin_frame(Model &model, int64_t now);
+    uint8_t frame_byte(Model &model, int64_t n, int p);
+};
+
+struct SideTx {
+    int64_t half_period_fs = 0;
+    int64_t bit_count = 0;
+    int64_t last_fs = -1;
+    std::vector<std::pair<int64_t, int64_t>> stops;
+};
+
+// host
+
+enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
+                  EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE };
+
+struct HostAccess {
+    int64_t due_fs = 0;
+    bool write = false;
+    int opcode = 0;
+    uint16_t address = 0;
+    uint32_t data = 0;
+    int expect_status = 0;  // -1 any
+    ExpectKind kind = EXPECT_NONE;
+    uint32_t mask = 0xFFFFFFFF;
+    int64_t low = 0, high = 0;
+    int member = -1, counter = -1, group = -1;
+    int sequence = -1;  // reads after a reset release
+    int64_t response_limit = 0;
+    std::string name;
+    int line = 0;
+    // filled in on issue
+    int tag = 0;
+    int64_t issued_fs = 0;
+};
+
+struct CounterEvent {
+    int member = 0;
+    int counter = 0;
+    int64_t time_fs = 0;
+    int64_t low = 0, high = 0;
+    int64_t certain_fs = 0;
+};
+
+// output check
+
+enum ClientState { CLIENT_WAIT, CLIENT_SEARCH, CLIENT_RUN, CLIENT_LOST };
+
+struct Disturbance {
+    int64_t start_fs = 0;
+    int64_t end_fs = NEVER;
+    bool tx_reset = false;
+    std::string what;
+    int reform_check = -1;
+    bool reformed = false;
+};
+
+class ClientCheck {
+public:
+    int index = 0;
+    bool enabled = false;
+    int lanes = 1;
+    ClientState state = CLIENT_WAIT;
+    bool squelched = true;
+    int64_t next_index = 0;
+    int64_t floor_index = 0;
+    std::vector<int64_t> candidates;
+    std::vector<uint8_t> pending;
+    int64_t pending_fs = 0;
+    bool anywhere = false;
+
+    int64_t bytes_checked = 0;
+    int64_t mismatches = 0;
+    int64_t data_while_squelched = 0;
+    int64_t clear_markers = 0;
+    bool fault_after_data = false;
+    int previous_kind = 0;
+    int64_t unexpected_squelch = 0;
+    int64_t bad_restarts = 0;
+    int64_t restarts = 0;
+    int64_t marker_errors = 0;
+    int64_t markers = 0;
+    int64_t lane_count_errors = 0;
+    int64_t latency_checked = 0;
+    int64_t latency_late = 0;
+    int64_t latency_early = 0;
+    int64_t latency_max = 0;
+    int64_t latency_min = NEVER;
+    int64_t first_run_fs = NEVER;
+    int64_t run_since_fs = NEVER;
+    int64_t last_data_fs = -1;
+    int64_t unexpected_data = 0;
+    std::vector<std::string> notes;
+
+    std::vector<Disturbance> disturbances;
+
+    void column(Model &model, int kind, int lane_count, const uint8_t *bytes, int fault, int64_t now);
+
+private:
+    void data_byte(Model &model, uint8_t value, int64_t now);
+    void start_search(Model &model, int64_t now);
+    void check_latency(Model &model, int64_t index, int64_t now);
+    void note(const std::string &text);
+};
+
+// model
+
+class Model {
+public:
+    Scenario scenario;
+    Report report;
+    int frame_columns = 64;
+    int frame_bytes = 256;
+    int payload_bytes = 192;
+    int64_t now_fs = 0;
+
+    SideTx sides[SIDES];
+    MemberTx members[MEMBERS];
+    Group groups[GROUPS];
+    ClientCheck clients[GROUPS];
+
+    // host's view of the receiver's configuration
+    uint16_t provisioned[GROUPS] = {0, 0, 0, 0};
+    int member_group[MEMBERS];
+    bool client_enabled[GROUPS] = {false, false, false, false};
+
+    std::deque<HostAccess> host_pending;
+    std::deque<HostAccess> host_issued;
+    int next_tag = 1;
+    int64_t responses = 0;
+    int64_t plain_accesses = 0;
+    std::map<uint16_t, uint32_t> last_read;
+    std::map<int, int> sequence_state;
+
+    std::vector<CounterEvent> counter_events;
+    std::vector<int64_t> core_clears;
+    int fas_burst[MEMBERS];
+    int64_t fas_last_frame[MEMBERS];
+
+    // reverse overhead
+    int64_t words[SIDES] = {0, 0};
+    int last_count[SIDES] = {-1, -1};
+    int64_t count_steps_good = 0, count_steps_bad = 0, bad_words = 0;
+    uint16_t last_mst = 0xFFFF;
+    int last_rs_ack = 0, last_aligned = 0;
+    bool have_word = false;
+    int64_t last_word_fs[SIDES] = {-1, -1};
+    struct MstWatch { int member; int64_t from_fs, deadline_fs; int check; bool done; };
+    std::vector<MstWatch> mst_watches;
+
+    size_t next_command = 0;
+    bool finished_checks = false;
+    bool stray_column_reported = false;
+
+    bool open(const std::string &path);
+    bool setup(std::string &error);
+    void advance(int64_t now);
+
+    int member_bits(int side, int64_t now);
+    int host_request(int64_t now, uint8_t request[8]);
+    void host_response(int64_t now, const uint8_t response[8]);
+    void reverse(int side, uint64_t word, int64_t now);
+    void client_column(int client, int kind, int lanes, const uint8_t *bytes, int fault, int64_t now);
+    int clock_running(int clock, int64_t now) const;
+    int64_t half_period(int clock) const;
+    int final_report();
+    void finish_checks();
+
+    // used by the parts
+    int64_t byte_time(int side) const { return 8 * sides[side].half_period_fs; }
+    int64_t group_skew_fs(int group) const;
+    int64_t reform_limit_fs(int group) const;
+    bool disturbed(int group, int64_t now) const;
+    void disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset = false);
+    void end_disturbance(int group, int64_t end, const std::string &what);
+    int64_t latest_carry_fs(int group, int64_t n, int pos) const;
+    uint8_t expected_byte(int group, int64_t index) const;
+    std::map<int64_t, uint8_t> corruption[GROUPS];
+    uint64_t client_seed(int group) const;
+    void record_injection(int kind, int member, int64_t n, int64_t sent, bool counted);
+    void counter_add(int member, int counter, int64_t time, int64_t low, int64_t high, int64_t certain);
+    void counters_unsettled(int member, int64_t time, int oof_low, int oof_high);
+
+private:
+    void execute(const Command &command);
+    void queue_access(HostAccess access);
+    void queue_provision(int64_t due, int line);
+    void queue_read(int64_t due, uint16_t address, ExpectKind kind, const std::string &name, int line);
+    void queue_counters(int64_t due, int line);
+    bool evaluate(const HostAccess &access, const uint8_t response[8], std::string &detail);
+    void predicted_counter(const HostAccess &access, int64_t now, int64_t &low, int64_t &high);
+    void member_off(int member, int64_t now);
+    void member_on(int member, int64_t now, int64_t delay);
+    void domain_reset(int domain, int64_t now, int64_t duration, int line);
+    void clock_stop(int side, int64_t now);
+    void clock_start(int side, int64_t now);
+    void watch_mst(int member, int64_t now);
+    void timed_checks(int64_t now);
+};
+
+}  // namespace vcat
+
+#endif

@@ -1,0 +1,67 @@
+// Choices the model makes where the specification leaves the receiver's behaviour open
+#ifndef VCAT_POLICY_H
+#define VCAT_POLICY_H
+
+#include <cstdint>
+
+namespace vcat {
+namespace policy {
+
+constexpr int64_t US = 1000000000;
+
+// output timing
+constexpr int64_t latency_limit_fs = 20 * US;
+
+// Loss of a member or clock must be flagged within 100 µs. MST travels in a 5.12 µs word that
+// may have just started, so we allow two words on top.
+constexpr int64_t flag_limit_fs = 100 * US + 11 * US;
+
+// host bridge
+constexpr int64_t response_limit_fs = 50 * US;
+constexpr int64_t stopped_response_limit_fs = 5 * US;
+
+// A core reset is taken to clear the core's configuration registers too, so the host writes
+// MEMBER_CONFIG and CLIENT_CONFIG again after it.
+constexpr bool core_reset_clears_config = true;
+constexpr int64_t reprovision_after_release_fs = 20 * US;
+
+// Every bad JC copy on an active member counts, whether or not another member had a good one.
+constexpr bool jc_count_every_bad_copy = true;
+
+// The errored FAS that declares out of frame may or may not be counted in FAS_ERRORS.
+constexpr int fas_errors_per_oof_low = 3;
+constexpr int fas_errors_per_oof_high = 4;
+
+// JC bytes are sent on every member of the group, idle ones included.
+constexpr bool jc_on_idle_members = true;
+
+// SQ sent by an idle member
+constexpr int idle_sq = 0;
+
+// After a tx reset the client may restart at any later byte, because the core keeps writing
+// whole entries while the FIFO is closed. After a group drop it restarts at a group frame.
+constexpr bool tx_reset_restart_anywhere = true;
+
+// A disturbed client must carry data again within this time plus the group's skew and 16
+// group frames after the disturbance ends.
+constexpr int64_t reform_base_fs = 200 * US;
+
+// Effects of a disturbance reach the output up to the group's skew plus this time later.
+constexpr int64_t disturb_tail_fs = 150 * US;
+
+// Skew and latency reads. Fill moves a member by up to 2 bytes and the member FIFOs of the two
+// sides cross at different core cycles, so skew is allowed 8 bytes either way.
+constexpr int64_t skew_tolerance_bytes = 8;
+constexpr int64_t group_latency_low = 0;
+constexpr int64_t group_latency_high = 900;
+
+// Each handshake step must be answered within this time.
+constexpr int64_t handshake_step_limit_fs = 1000 * US;
+
+// Counter effects of an injection are certain this long after the latest member carried it.
+constexpr int64_t count_settle_fs = 30 * US;
+
+}  // namespace policy
+}  // namespace vcat
+
+#endif

@@ -1,0 +1,47 @@
+/* Bit-exact model of the armidale-vcat receiver, called by the top-level testbench */
+#ifndef VCAT_MODEL_H
+#define VCAT_MODEL_H
+
+#include <stdint.h>
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+/* Times are femtoseconds of simulation time. Clock ids: 0 osc_clk, 1 member_l_clk,
+ * 2 member_r_clk, 3 usb_clk. */
+int      vm_open(const char *scenario_path);
+int      vm_frame_columns(int h);
+int64_t  vm_half_period_fs(int h, int clock_id);
+int      vm_clock_running(int h, int clock_id, int64_t now_fs);
+int      vm_reset_n(int h, int64_t now_fs);
+
+/* One call per edge of the side's forwarded clock, in time order. Bit i is lane i of the side. */
+int      vm_member_bits(int h, int side, int64_t now_fs);
+
+/* Host script. req and resp are the 8-byte request and response of the host bridge. */
+int      vm_host_request(int h, int64_t now_fs, uint8_t req[8]);
+void     vm_host_response(int h, int64_t now_fs, const uint8_t resp[8]);
+
+/* A reverse overhead word with a good CRC, side 0 overhead_l and 1 overhead_r */
+void     vm_reverse_word(int h, int side, uint64_t word, int64_t now_fs);
+
+/* One column of an enabled client: kind 0 idle, 1 data, 2 marker. For a data column bytes[i]
+ * is the byte of client lane i. For a marker column bytes[i] is the low 8 bits of lane i's
+ * marker symbol (0x80 | f << 6 | client << 4 | lane), and fault is its f bit. */
+void     vm_client_column(int h, int client, int kind, int lanes, const uint8_t *bytes, int fault,
+                          int64_t now_fs);
+
+int      vm_done(int h, int64_t now_fs);
+int      vm_report(int h);
+
+/* Additions: end time, failed checks without printing, release of a handle */
+int64_t  vm_end_fs(int h);
+int      vm_failures(int h);
+void     vm_close(int h);
+
+#ifdef __cplusplus
+}
+#endif
+
+#endif
