@@ -1,0 +1,86 @@
+# Top-level testbench in Verilator, included by the top make file
+
+FRAME_COLUMNS ?= 64
+TB_BUILD := build/tb
+TB_JOBS ?= $(shell nproc)
+TB_TIMEOUT ?= 600
+TB_THREADS ?= 1
+TB_COVERAGE_MIN ?= 90
+TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
+TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
+
+TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv
+TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
+TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
+TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
+
+# tb_build: directory, frame columns, extra Verilator options
+define tb_build
+	@mkdir -p $(1)
+	@echo "verilator: $(1) (FRAME_COLUMNS=$(2))"
+	@verilator --cc --exe --build --timing --no-sched-zero-delay -O2 -j 2 \
+	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) $(3) \
+	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+	  -Mdir $(1) $(TB_BENCH) $(TB_RTL) $(TB_CPP) $(TB_MODEL) > $(1)/build.log 2>&1 \
+	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
+endef
+
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-broken-reader coverage
+
+# builds
+sim-build: $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb
+
+$(TB_BUILD)/fc%/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),$*,--threads $(TB_THREADS))
+
+# Unknowns are kept distinct in the debug build. Run it with
+# +verilator+rand+reset+2 so that every register starts random.
+sim-build-debug: $(TB_BUILD)/debug$(FRAME_COLUMNS)/Varmidale_tb
+
+$(TB_BUILD)/debug%/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),$*,--x-assign unique --x-initial unique -CFLAGS -g)
+
+$(TB_BUILD)/coverage%/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),$*,--coverage-line)
+
+$(TB_BUILD)/broken-reader/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),64,+define+$(TB_BROKEN_DEFINE))
+
+# one scenario
+sim: sim-build
+	@test -n "$(SCENARIO)" || { echo "sim: give SCENARIO=tests/cases/NAME.scn"; exit 1; }
+	tb/run_scenarios.sh $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb $(FRAME_COLUMNS) 1 $(TB_TIMEOUT) "" $(SCENARIO)
+
+# every short-frame scenario, and every full-frame one
+sim-all:
+	@$(MAKE) --no-print-directory sim-build FRAME_COLUMNS=64 || true
+	tb/run_scenarios.sh $(TB_BUILD)/fc64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
+
+sim-full:
+	@$(MAKE) --no-print-directory sim-build FRAME_COLUMNS=256 || true
+	tb/run_scenarios.sh $(TB_BUILD)/fc256/Varmidale_tb 256 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
+
+# The read guard is broken on purpose, and the run passes only if the
+# group reader's assertion stops it.
+sim-broken-reader: $(TB_BUILD)/broken-reader/Varmidale_tb
+	@grep -q "$(TB_BROKEN_DEFINE)" rtl/core/group_reader.v \
+	  || { echo "sim-broken-reader: FAIL, rtl/core/group_reader.v has no $(TB_BROKEN_DEFINE)"; exit 1; }
+	@timeout $(TB_TIMEOUT) $< +scenario=$(TB_BROKEN_SCENARIO) > $(TB_BUILD)/broken-reader.log 2>&1 || true
+	@if grep -q "stopped by an RTL assertion" $(TB_BUILD)/broken-reader.log \
+	  && grep -q "passes a write" $(TB_BUILD)/broken-reader.log; then \
+	  grep -m1 "passes a write" $(TB_BUILD)/broken-reader.log; \
+	  echo "sim-broken-reader: PASS, the assertion fired"; \
+	else \
+	  tail -5 $(TB_BUILD)/broken-reader.log; \
+	  echo "sim-broken-reader: FAIL, the assertion did not fire"; exit 1; \
+	fi
+
+# line coverage of rtl/ over every short-frame scenario
+coverage:
+	@rm -rf $(TB_BUILD)/coverage
+	@$(MAKE) --no-print-directory $(TB_BUILD)/coverage64/Varmidale_tb || true
+	tb/run_scenarios.sh $(TB_BUILD)/coverage64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) $(TB_BUILD)/coverage tests/cases/*.scn || true
+	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/*.dat
+	python3 tb/line_coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ $(TB_COVERAGE_MIN)

@@ -1,0 +1,243 @@
+// Top-level testbench driver and DPI functions
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <memory>
+#include <string>
+
+#include "Varmidale_tb.h"
+#include "Varmidale_tb__Dpi.h"
+#include "output_lanes.h"
+#include "reverse_overhead.h"
+#include "verilated.h"
+#include "verilated_cov.h"
+#include "vcat_model.h"
+
+#ifndef TB_FRAME_COLUMNS
+#error TB_FRAME_COLUMNS must match the FRAME_COLUMNS the design is built with
+#endif
+
+namespace {
+
+int model = -1;
+uint64_t errors = 0;
+constexpr uint64_t PRINTED_ERRORS = 25;
+
+void fail(int64_t now_fs, const std::string &message) {
+    if (++errors <= PRINTED_ERRORS)
+        std::printf("tb: error at %.3f us: %s\n", now_fs * 1e-9, message.c_str());
+    if (errors == PRINTED_ERRORS) std::printf("tb: further errors are counted only\n");
+}
+
+bool trace = false;
+
+OutputDecoder outputs(
+    [](int client, int kind, int lanes, const uint8_t *bytes, int fault, int64_t now_fs) {
+        vm_client_column(model, client, kind, lanes, bytes, fault, now_fs);
+    },
+    fail);
+
+void reverse_word(int side, uint64_t word, int64_t now_fs) {
+    if (trace) std::printf("tb: %.3f us overhead %d word %016llx\n", now_fs * 1e-9, side, (unsigned long long)word);
+    vm_reverse_word(model, side, word, now_fs);
+}
+
+OverheadDecoder overheads[2] = {OverheadDecoder(0, reverse_word, fail), OverheadDecoder(1, reverse_word, fail)};
+
+// host bridge traffic
+std::deque<uint8_t> to_device;
+uint8_t response[8];
+int response_bytes = 0;
+uint64_t requests = 0, responses = 0, discarded_bytes = 0;
+uint32_t domain_reset = 0;
+int reset_level = 1;
+
+// stall pattern of the bridge chip
+uint32_t stall_random = 0x1d872b41;
+int stall_percent = 20;
+int rx_stall = 0, tx_stall = 0;
+
+int random_percent() {
+    stall_random ^= stall_random << 13;
+    stall_random ^= stall_random >> 17;
+    stall_random ^= stall_random << 5;
+    return stall_random % 100;
+}
+
+// A reset of tx restarts the slot count and a reset of core the reverse
+// overhead word, so the decoders hunt again from the request on.
+void watch_request(const uint8_t *request) {
+    unsigned address = (request[2] << 8) | request[3];
+    if (request[0] != 0x57 || address != 0x0004) return;
+    uint32_t data = (uint32_t(request[4]) << 24) | (request[5] << 16) | (request[6] << 8) | request[7];
+    uint32_t changed = data ^ domain_reset;
+    domain_reset = data;
+    if (changed & 0x10) {
+        outputs.disturb(0);
+        outputs.disturb(1);
+    }
+    if (changed & 0x02) {
+        overheads[0].resync();
+        overheads[1].resync();
+    }
+}
+
+const char *plusarg(int argc, char **argv, const char *name) {
+    size_t length = std::strlen(name);
+    for (int i = 1; i < argc; i++)
+        if (argv[i][0] == '+' && !std::strncmp(argv[i] + 1, name, length) && argv[i][1 + length] == '=')
+            return argv[i] + 2 + length;
+    return nullptr;
+}
+
+}  // namespace
+
+// clocks and reset
+long long tb_half_period(int clock) { return vm_half_period_fs(model, clock); }
+
+int tb_clock_running(int clock, long long now_fs) { return vm_clock_running(model, clock, now_fs); }
+
+int tb_reset_n(long long now_fs) {
+    int level = vm_reset_n(model, now_fs);
+    if (!level) {
+        outputs.disturb(0);
+        outputs.disturb(1);
+        overheads[0].resync();
+        overheads[1].resync();
+        if (reset_level) {
+            discarded_bytes += response_bytes;
+            response_bytes = 0;
+            domain_reset = 0;
+        }
+    }
+    reset_level = level;
+    return level;
+}
+
+int tb_done(long long now_fs) { return vm_done(model, now_fs); }
+
+// member lanes
+int tb_member_bits(int side, long long now_fs) { return vm_member_bits(model, side, now_fs) & 0xff; }
+
+// output lanes and reverse overhead
+void tb_lane_bits(int side, int bits, long long now_fs) { outputs.bits(side, bits, now_fs); }
+
+void tb_overhead_edge(int side, int level, long long now_fs) { overheads[side].edge(level, now_fs); }
+
+// bridge chip
+void tb_usb_read(long long now_fs) {
+    if (to_device.empty()) {
+        fail(now_fs, "bridge read with no byte to give");
+        return;
+    }
+    to_device.pop_front();
+}
+
+void tb_usb_write(int byte, long long now_fs) {
+    response[response_bytes++] = uint8_t(byte);
+    if (response_bytes < 8) return;
+    response_bytes = 0;
+    responses++;
+    if (trace)
+        std::printf("tb: %.3f us response %02x tag %02x address %02x%02x data %02x%02x%02x%02x\n", now_fs * 1e-9,
+                    response[0], response[1], response[2], response[3], response[4], response[5], response[6],
+                    response[7]);
+    vm_host_response(model, now_fs, response);
+}
+
+int tb_usb_next(long long now_fs) {
+    uint8_t request[8];
+    if (vm_host_request(model, now_fs, request)) {
+        requests++;
+        if (trace)
+            std::printf("tb: %.3f us request %02x tag %02x address %02x%02x data %02x%02x%02x%02x\n", now_fs * 1e-9,
+                        request[0], request[1], request[2], request[3], request[4], request[5], request[6],
+                        request[7]);
+        watch_request(request);
+        to_device.insert(to_device.end(), request, request + 8);
+    }
+
+    if (rx_stall) rx_stall--;
+    else if (random_percent() < stall_percent / 4) rx_stall = 1 + random_percent() % 8;
+    if (tx_stall) tx_stall--;
+    else if (random_percent() < stall_percent / 4) tx_stall = 1 + random_percent() % 8;
+
+    int rxf_n = to_device.empty() || rx_stall ? 1 : 0;
+    int txe_n = tx_stall ? 1 : 0;
+    int head = to_device.empty() ? 0 : to_device.front();
+    return (txe_n << 9) | (rxf_n << 8) | head;
+}
+
+void tb_fail(const char *message, long long now_fs) { fail(now_fs, message); }
+
+int main(int argc, char **argv) {
+    const char *scenario = plusarg(argc, argv, "scenario");
+    if (!scenario) {
+        std::fprintf(stderr, "usage: %s +scenario=FILE [+usb_stall=PERCENT] [+trace] [+frame_columns]\n", argv[0]);
+        return 2;
+    }
+
+    model = vm_open(scenario);
+    if (model < 0) {
+        std::printf("tb: cannot open scenario %s\n", scenario);
+        return 1;
+    }
+    int columns = vm_frame_columns(model);
+    for (int i = 1; i < argc; i++)
+        if (!std::strcmp(argv[i], "+frame_columns")) {
+            std::printf("%d\n", columns);
+            return 0;
+        }
+    if (columns != TB_FRAME_COLUMNS) {
+        std::printf("tb: scenario needs FRAME_COLUMNS=%d, this build has %d\n", columns, TB_FRAME_COLUMNS);
+        return 1;
+    }
+    if (const char *value = plusarg(argc, argv, "usb_stall")) stall_percent = std::atoi(value);
+    for (int i = 1; i < argc; i++)
+        if (!std::strcmp(argv[i], "+trace")) trace = true;
+    overheads[0].set_bit_time(16 * vm_half_period_fs(model, 0));
+    overheads[1].set_bit_time(16 * vm_half_period_fs(model, 0));
+
+    // An RTL $error ends the run here, with the model's report, instead of aborting.
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    context->fatalOnError(false);
+    auto top = std::make_unique<Varmidale_tb>(context.get());
+
+    while (!context->gotFinish()) {
+        top->eval();
+        if (!top->eventsPending()) break;
+        context->time(top->nextTimeSlot());
+    }
+    bool ended = context->gotFinish() && !context->gotError();
+    int64_t end_fs = context->time();
+    top->final();
+
+#if VM_COVERAGE
+    const char *coverage = plusarg(argc, argv, "coverage");
+    context->coveragep()->write(coverage ? coverage : "coverage.dat");
+#endif
+
+    std::printf("tb: ended at %.3f us\n", end_fs * 1e-9);
+    outputs.summary();
+    for (int side = 0; side < 2; side++)
+        std::printf("tb: reverse overhead %s: %llu words, %llu CRC errors, %llu losses of sync\n",
+                    side ? "right" : "left", (unsigned long long)overheads[side].words(),
+                    (unsigned long long)overheads[side].bad_words(), (unsigned long long)overheads[side].losses());
+    std::printf("tb: bridge: %llu requests, %llu responses, %llu bytes queued, %llu response bytes cut by reset\n",
+                (unsigned long long)requests, (unsigned long long)responses,
+                (unsigned long long)to_device.size(), (unsigned long long)discarded_bytes);
+    if (!ended)
+        std::printf("tb: error: the run %s\n",
+                    context->gotError() ? "was stopped by an RTL assertion" : "ran out of events");
+    std::printf("tb: %llu testbench errors\n", (unsigned long long)errors);
+    std::fflush(stdout);
+
+    int failed = vm_report(model);
+    bool pass = ended && errors == 0 && failed == 0;
+    std::printf("tb: RESULT %s\n", pass ? "PASS" : "FAIL");
+    std::fflush(stdout);
+    return pass ? 0 : 1;
+}
