@@ -49,8 +49,8 @@ The first statements set up the run and the line card:
      - time a disturbed client is given to carry data again (derived per group if not given)
    * - ``side left|right ppm P``
      - frequency offset of that side's forwarded clock, within 100 ppm
-   * - ``group G ppm P rate R [lcas|fixed] [gid random|ones|zeros] [mfi M] [no_data]``
-     - group ``G`` with its source offset, its client rate in MB/s, its control mode, its GID pattern and the MFI of the frame sent at time 0. ``no_data`` marks a group that must never align.
+   * - ``group G ppm P rate R [lcas|fixed] [gid random|ones|zeros] [mfi M] [swing S] [no_data]``
+     - group ``G`` with its source offset, its client rate in MB/s, its control mode, its GID pattern and the MFI of the frame sent at time 0. ``swing S`` adds ``S`` to Cn in odd group frames and takes it off in even ones, so Cn changes in every frame. ``no_data`` marks a group that must never align.
    * - ``member I group G [sq S] [delay D] [offset B] [idle] [unprovisioned]``
      - member ``I`` of group ``G``, its SQ, its delay in bytes of extended position, the bit offset of its bytes on the lane, whether it starts idle, and whether the host leaves it out of the provisioned set
    * - ``client G lanes L first F``
@@ -86,8 +86,10 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``GROUP_LATENCY`` against its bound
    * - ``check_cause G BITS``
      - reads ``GROUP_STATUS`` and expects no drop cause outside ``BITS`` (bits 31:16, given shifted down)
-   * - ``fas_errors I N``
-     - errors the FAS of member ``I`` in ``N`` consecutive frames
+   * - ``check_resizes G``
+     - reads ``GROUP_RESIZES`` against the changes predicted so far
+   * - ``fas_errors I N [mfas R]``
+     - errors the FAS of member ``I`` in ``N`` consecutive frames, starting at the next frame or at the next one with MFAS mod 4 = ``R``
    * - ``jc_errors I N``
      - errors the JC CRC of member ``I`` in ``N`` consecutive frames
    * - ``vcoh_errors I N``
@@ -102,8 +104,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - member ``I`` picks up its schedule again, with a new delay if given
    * - ``clock_stop left|right``, ``clock_start left|right``
      - stops and restarts that side's forwarded clock
-   * - ``grow G I``, ``shrink G I``
-     - adds idle member ``I`` to group ``G``, or removes active member ``I``, by the handshake
+   * - ``grow G I [fail_at_eos N]``, ``shrink G I``, ``dnu G I``
+     - adds idle member ``I`` to group ``G``, or removes active member ``I`` with IDLE or DNU, by the handshake. ``fail_at_eos N`` errors the FAS of the new member in ``N`` frames from the first frame of the packet that switches it in with EOS.
    * - ``domain_reset D T``
      - holds domain ``D`` (``core``, ``lane_l``, ``lane_r``, ``tx`` or ``sdram``) in reset through ``DOMAIN_RESET`` for ``T``, then releases it and sends three reads of that domain right behind the release
    * - ``deprovision I``
@@ -151,7 +153,7 @@ Every data column of a client must continue the client's source byte by
 byte. After alignment, and after every squelch, the first data column must
 be the first client byte of a group frame that the latest provisioned member
 has already carried, at or after the last byte that was checked, so no byte
-is repeated. A tx reset loses the bytes in flight and the core keeps writing
+is repeated. A tx reset holds the output lanes at 0 and loses the bytes in flight and the core keeps writing
 whole entries, so after it the stream may resume at any later byte. Payload
 bit errors that the model injects are expected in the output at the client
 byte that they hit.
@@ -164,40 +166,68 @@ fault marker must never stand between two data columns.
 Faults (member loss, clock stop, a reset, a host change of the provisioned
 set) are disturbances of the groups that they touch. A failed idle member
 disturbs no group. While a group is disturbed, and for its skew plus 150 µs
-after the disturbance ends, wrong bytes and squelches are allowed until the
-client restarts. Outside disturbances both are failures. After each
+after the disturbance ends, squelches are allowed, and so are wrong bytes until
+the client restarts. Outside disturbances both are failures.
+
+A burst of errored FAS and a failure at the EOS packet leave the payload
+intact, so the receiver can drop the group before any byte of the outage
+reaches the client. For these the model allows the squelch but no wrong
+byte. Every data column must either continue the client or be the first
+column of a restart at a later group frame. This is what catches a group
+that demaps a packet with a member that was out while it was read. After each
 disturbance the client must carry data again within 200 µs plus the group's
 skew plus 16 group frames. A group marked ``no_data`` must never send data
 or a marker without the fault bit.
 
 Counters are predicted from what the model injected. A count becomes exact
 once the latest provisioned member has carried the errored byte and 30 µs
-have passed, and may lag by the injection count before that. Errored FAS
-count one each below the out-of-frame threshold, the fourth may or may not
-be counted, and the burst adds one to ``OOF_EVENTS``. A member loss, clock
+have passed, and may lag by the injection count before that. Every errored
+FAS seen in frame counts, including the fourth one, which declares out of
+frame. The framer then hunts and sees no more of the burst, so a burst of
+``N`` frames adds ``min(N, 4)`` to ``FAS_ERRORS`` and, for ``N`` of 4 or
+more, one to ``OOF_EVENTS``. The packet and JC copy cut by the member's
+return may each be read once with a bad CRC. ``JC_ERRORS`` counts every bad
+copy on an active member, even when another member's copy was good. A member loss, clock
 stop or lane reset leaves the member's error counters without an upper
 bound. It adds one to ``OOF_EVENTS`` of a member that was carrying data, or
-up to two across a clock stop or lane reset. A core
-reset clears every core counter. ``PARITY_ERRORS``, ``GROUP_OVERFLOWS`` and
-``CLIENT_OVERFLOWS`` must stay 0.
+up to two across a clock stop or lane reset. A core reset clears every core
+counter, and ``MEMBER_CONFIG`` and ``CLIENT_CONFIG`` as well. The host reads
+both at 0 10 µs after the release and writes them again 10 µs later.
+``PARITY_ERRORS``, ``GROUP_OVERFLOWS`` and ``CLIENT_OVERFLOWS`` must stay 0.
 
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
 ``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
-rate. ``GROUP_RESIZES`` is checked by its step between two reads, which
-leaves open whether the first active set counts.
+rate.
+
+``GROUP_RESIZES`` counts every good applied set that differs from the last
+good set, the first one after a reset included, and RS-Ack toggles on
+exactly those. A drop and re-form with the same set counts nothing. The
+model allows one toggle for the first set after power-on or a core reset
+and one for each change the line card sends (a shrink, a DNU removal, the
+EOS step of a grow). A toggle beyond those, a toggle while the line card
+waits for MST, or an aligned bit before the group's first toggle fails the
+run. ``check_counters`` and ``check_resizes`` read ``GROUP_RESIZES``, which
+must lie between the toggles seen so far and the toggles allowed, so it is
+exact once every change has been acknowledged.
 
 Each reverse overhead word must have its sync, a good CRC and a count one
-above the word before it on the same side, unless more than 13 µs passed
-between the two. MST must show FAIL for a lost member within 111 µs (the
+above the word before it on the same side. Across a core reset that the
+scenario issued, the count restarts at 0, and the first word seen after the
+release may carry any count up to the number of whole words since the
+release, because the decoder hunts first. A missing word anywhere else is a
+count step error. MST must show FAIL for a lost member within 111 µs (the
 100 µs limit plus two words), and at the end of the run the aligned bits and
 MST must show every undisturbed group aligned with its members OK.
 
 For the accesses right behind a domain's release, each answer must have
 status 0x01 until the first one with status 0x00, which must carry the right
-data, and no 0x01 may follow it. An access to a stopped domain must be
-answered within the scenario's ``within`` limit, and every other access
-within 50 µs.
+data, and no 0x01 may follow it. The bridge answers one request at a time,
+and ``check_counters`` alone queues about a hundred, so each response limit
+runs from the later of the request's issue and the previous response. An
+access to a stopped domain must be answered within the scenario's ``within``
+limit of that time, and every other access within 50 µs of it. A bridge that
+stops answering therefore still fails 50 µs after its last response.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -208,8 +238,12 @@ it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
 ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
 with a range only. It has no model of the output lanes or of the USB FIFO
 chip, which belong to the testbench, and none of trace capture. The line card
-answers MST FAIL of an active member only in a grow, and never sends DNU by
-itself. Bit errors are injected only into payload bytes.
+sends DNU only when a scenario asks for it with ``dnu``, not on its own view
+of MST FAIL, because the receiver may show every member of a dropped group
+as FAIL. It sends a recovered DNU member as IDLE as soon as MST shows it OK,
+and makes at most one change per packet, so every CTRL value is sent in at
+least one packet before the next. Bit errors are injected only into payload
+bytes.
 
 Self-test
 ~~~~~~~~~
@@ -219,8 +253,9 @@ against the worked example of the member interface, the framing, fill and
 overhead of the generated lanes, the drift between sides, and each handshake
 step. It then runs the scenarios through an ideal receiver
 (``loopback.cpp``) that frames the lanes, aligns on MFI, demaps and answers
-the host, and shows that a wrong client byte and an RS-Ack that never
-toggles both fail the run. It is built and run from the project root with:
+the host, and shows that a wrong client byte, an RS-Ack that never toggles
+and an RS-Ack toggled by a re-formed group (``resize_no_ack_on_failure``) all
+fail the run. It is built and run from the project root with:
 
 .. code-block:: sh
 
@@ -229,7 +264,54 @@ toggles both fail the run. It is built and run from the project root with:
 
 The ideal receiver does not model domain resets, clock loss, idle member
 exclusion or the lane registers, so the scenarios that need them are not part
-of the self-test.
+of the self-test. It stops a group whenever one of its members is out of
+frame, so it never applies a set with a failed member taken as DNU, and a
+set check without the EOS rule cannot be shown to fail on it.
+
+Tests from counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine ``resize_*`` scenarios named in the resize document's table come as
+close to each counterexample as the line format and the host allow. Every
+one runs with 64-column frames, checks the client against the model outside
+and inside its disturbances, and reads ``GROUP_RESIZES`` against the
+predicted changes. None of them can place a reader stall in a given core
+cycle. Stalls come from the reader catching up with the latest member, and
+``fill_extremes`` moves them against the apply.
+
+.. list-table:: What each counterexample test reaches
+   :header-rows: 1
+
+   * - Test
+     - What it drives
+     - What it does not reach
+   * - ``resize_active_fails_between_packets``
+     - four errored FAS from MFAS mod 4 = 2, so the member is out of frame from the second FAS of a packet and back at its fourth, on the latest member and on a middle one
+     - an outage shorter than two frames, since framing needs four errored FAS to lose frame and two good ones to regain it
+   * - ``resize_regrow_after_dnu``
+     - an active member fails, is removed with DNU, and a grow of it waits until it is back, then goes DNU, IDLE, ADD in three packets
+     - a line card that breaks rule 7, which the model never plays
+   * - ``resize_fail_recover_across_apply``
+     - four errored FAS from MFAS mod 4 = 0 and 1, so the member is out while the first frame of a packet is read and back two frames later, with fill at both extremes
+     - an outage of two core cycles around the apply
+   * - ``resize_no_ack_on_failure``
+     - the only active member lost and returned, then out of frame for two frames, with RS-Ack and ``GROUP_RESIZES`` checked to stay put
+     - nothing left out
+   * - ``resize_eos_member_fails``
+     - four or five errored FAS from the first frame of the EOS packet of a grow, so the new member is captured as DNU at that packet's CRC byte, once on the latest member and once near the earliest
+     - a failure that starts and ends within the packet's CRC byte
+   * - ``resize_change_before_ack``
+     - grow, shrink and grow again asked for at once, with no RS-Ack allowed while the line card waits for MST
+     - a line card that does not wait for RS-Ack, which the model never plays
+   * - ``resize_apply_same_packet``
+     - grow, shrink of a middle member and grow back with most payload positions carrying data and no disturbance
+     - nothing left out
+   * - ``resize_grow_one_frame_off``
+     - a one-member group at its full payload rate growing to two and shrinking back, so the old packet's last bytes carry data at every switch
+     - a chosen stall pattern in the D cycles around the apply
+   * - ``resize_cn_at_capture_distance``
+     - Cn swinging by 20 in every frame through a grow and a shrink
+     - a pipeline depth at the JC3 distance, which needs the 17-column frame (49 reads) and a build for it, while CI builds 64 columns (143 reads)
 
 Testbench
 ---------

@@ -84,12 +84,16 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         return;
     }
 
+    // A drop that the receiver sees at once (a clean disturbance) may squelch the client and
+    // restart it at a later group frame, but never pass on a wrong byte.
+    const bool disturbed = model.disturbed(index, now);
+    const bool strict = !model.disturbed(index, now, true);
     int i = 0;
     if (state == CLIENT_RUN) {
         for (; i < lane_count; i++) {
             uint8_t expected = model.expected_byte(index, next_index);
             if (bytes[i] != expected) {
-                if (!model.disturbed(index, now) && mismatches++ < 3) {
+                if ((!disturbed || (strict && i > 0)) && mismatches++ < 3) {
                     char text[128];
                     snprintf(text, sizeof text, "byte %lld read 0x%02X, expected 0x%02X at %s", (long long)next_index,
                              bytes[i], expected, us(now).c_str());
@@ -113,7 +117,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     ClientState before = state;
     if (state != CLIENT_SEARCH) {
         start_search(model, now);
-        if (candidates.empty() && before == CLIENT_WAIT && !model.disturbed(index, now) && bad_restarts++ < 3)
+        if (candidates.empty() && (before == CLIENT_WAIT || disturbed) && strict && bad_restarts++ < 3)
             note("no group frame holds the data at " + us(now));
     }
     for (i = 0; i < lane_count && !candidates.empty(); i++) {
@@ -126,7 +130,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         pending.push_back(bytes[i]);
     }
     if (candidates.empty()) {
-        if (before == CLIENT_SEARCH && !model.disturbed(index, now) && bad_restarts++ < 3)
+        if (before == CLIENT_SEARCH && strict && bad_restarts++ < 3)
             note("restart matched no group frame at " + us(now));
         state = before == CLIENT_LOST ? CLIENT_LOST : CLIENT_LOST;
         pending.clear();
@@ -227,13 +231,21 @@ void Model::reverse(int side, uint64_t word, int64_t now)
         return;
     }
 
-    // Count steps across a gap (core reset, start) are not judged.
+    // A core reset that the scenario issued between two words restarts the count at 0, and the
+    // decoder may miss the first words while it hunts.
     int count = int(word >> 16) & 0xFF;
-    if (last_count[side] >= 0 && now - last_word_fs[side] <= 13 * FS_PER_US) {
-        if (((count - last_count[side]) & 0xFF) == 1)
-            count_steps_good++;
-        else
-            count_steps_bad++;
+    bool across_reset = false;
+    int64_t release = NEVER;
+    for (const CoreReset &reset : core_resets) {
+        if (reset.hold_fs <= now && (reset.release_fs == NEVER || reset.release_fs >= last_word_fs[side])) {
+            across_reset = true;
+            release = reset.release_fs;
+        }
+    }
+    if (last_count[side] >= 0) {
+        bool good = across_reset && release != NEVER ? count <= (now - release) / policy::reverse_word_fs
+                                                     : ((count - last_count[side]) & 0xFF) == 1;
+        (good ? count_steps_good : count_steps_bad)++;
     }
     last_count[side] = count;
     last_word_fs[side] = now;
@@ -242,6 +254,21 @@ void Model::reverse(int side, uint64_t word, int64_t now)
     last_rs_ack = int(word >> 28) & 15;
     last_aligned = int(word >> 24) & 15;
     have_word = true;
+
+    // RS-Ack toggles only for the first good set after a reset and for a change the line card sent
+    if (ack_last[side] >= 0 && !(across_reset && release != NEVER)) {
+        for (int g = 0; g < GROUPS; g++) {
+            if (((last_rs_ack ^ ack_last[side]) >> g) & 1) {
+                bool waiting_mst = groups[g].hs_state == HS_ADD_SENT || groups[g].hs_state == HS_EOS_DUE;
+                if ((++ack_toggles[side][g] > ack_credits[g] || waiting_mst) && ack_errors++ == 0)
+                    ack_note = "group " + std::to_string(g) + " RS-Ack toggled at " + us(now) +
+                               (waiting_mst ? " while the line card waited for MST" : " with no change pending");
+            }
+            if (((last_aligned >> g) & 1) && ack_toggles[side][g] == 0 && ack_errors++ == 0)
+                ack_note = "group " + std::to_string(g) + " aligned at " + us(now) + " with no RS-Ack toggle";
+        }
+    }
+    ack_last[side] = last_rs_ack;
 
     // handshake progress
     for (int g = 0; g < GROUPS; g++) {
@@ -324,6 +351,13 @@ void Model::finish_checks()
                std::to_string(words[0]) + " left, " + std::to_string(words[1]) + " right, " +
                    std::to_string(bad_words) + " bad, " + std::to_string(count_steps_bad) + " count steps wrong of " +
                    std::to_string(count_steps_good + count_steps_bad));
+    std::string toggles;
+    for (int g = 0; g < GROUPS; g++)
+        if (scenario.groups[g].used)
+            toggles += " " + std::to_string(ack_toggles[0][g]) + "/" + std::to_string(ack_toggles[1][g]) + "/" +
+                       std::to_string(ack_credits[g]);
+    report.add("RS-Ack toggles only for applied changes", ack_errors == 0,
+               "toggles left/right/allowed per group:" + toggles + (ack_note.empty() ? "" : "; " + ack_note));
     int want_aligned = 0, want_unaligned = 0;
     uint16_t want_ok = 0;
     for (int g = 0; g < GROUPS; g++) {

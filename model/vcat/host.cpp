@@ -1,4 +1,5 @@
 // Host script: register accesses over the bridge and their expected answers
+#include <algorithm>
 #include <cstdio>
 
 #include "model.h"
@@ -86,9 +87,14 @@ void Model::queue_provision(int64_t due, int line)
         client_enabled[g] = true;
         clients[g].enabled = true;
     }
-    for (int g = 0; g < GROUPS; g++)
-        if (touched[g])
-            disturb(g, due, due + 10 * FS_PER_US, "provisioning at " + std::to_string(due / FS_PER_US) + " us");
+    for (int g = 0; g < GROUPS; g++) {
+        if (!touched[g])
+            continue;
+        disturb(g, due, due + 10 * FS_PER_US, "provisioning at " + std::to_string(due / FS_PER_US) + " us");
+        if (!first_credit_given[g])
+            ack_credits[g]++;
+        first_credit_given[g] = true;
+    }
 }
 
 void Model::queue_counters(int64_t due, int line)
@@ -121,6 +127,12 @@ void Model::queue_counters(int64_t due, int line)
         access.address = uint16_t(0x1105 + 16 * g);
         access.name = "GROUP_OVERFLOWS group " + std::to_string(g) + " at " + std::to_string(due / FS_PER_US) + " us";
         queue_access(access);
+        HostAccess resizes = access;
+        resizes.address = uint16_t(0x1106 + 16 * g);
+        resizes.kind = EXPECT_RESIZES;
+        resizes.group = g;
+        resizes.name = "GROUP_RESIZES group " + std::to_string(g) + " at " + std::to_string(due / FS_PER_US) + " us";
+        queue_access(resizes);
         if (!scenario.clients[g].used)
             continue;
         access.address = uint16_t(0x1202 + 16 * g);
@@ -140,6 +152,13 @@ int Model::host_request(int64_t now, uint8_t request[8])
     next_tag = (next_tag + 1) & 0xFF;
     access.issued_fs = now;
     uint32_t data = access.write ? access.data : 0;
+
+    if (access.write && access.address == 0x0004) {
+        if ((data >> 1) & 1)
+            core_reset_issued(now);
+        else if (!core_resets.empty() && core_resets.back().release_fs == NEVER)
+            core_resets.back().release_fs = now;
+    }
     request[0] = uint8_t(access.opcode ? access.opcode : access.write ? 0x57 : 0x52);
     request[1] = uint8_t(access.tag);
     request[2] = uint8_t(access.address >> 8);
@@ -187,8 +206,9 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
         detail = "address " + hex(address) + " in the response";
         return false;
     }
-    if (now_fs - access.issued_fs > limit) {
-        detail = "answered after " + std::to_string((now_fs - access.issued_fs) / 1000000) + " ns";
+    if (now_fs - response_start(access) > limit) {
+        detail = "answered " + std::to_string((now_fs - response_start(access)) / 1000000) +
+                 " ns after the previous response or its issue";
         return false;
     }
 
@@ -253,6 +273,14 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
         detail = "went from " + std::to_string(previous) + " to " + std::to_string(data) + ", expected a step of " +
                  std::to_string(access.low);
         return uint32_t(data - previous) == uint32_t(access.low);
+    case EXPECT_RESIZES: {
+        int g = access.group;
+        int64_t low = std::max(ack_toggles[0][g], ack_toggles[1][g]), high = ack_credits[g];
+        detail = "read " + std::to_string(data) + ", expected " +
+                 (low == high ? std::to_string(low) : std::to_string(low) + " to " + std::to_string(high)) +
+                 " from the RS-Ack toggles seen and the changes sent";
+        return int64_t(data) >= low && int64_t(data) <= high;
+    }
     case EXPECT_CAUSE:
         detail = "GROUP_STATUS " + hex(data);
         return (((data >> 16) & ~uint32_t(access.low)) & 0xFFFF) == 0;
@@ -274,6 +302,7 @@ void Model::host_response(int64_t now, const uint8_t response[8])
     host_issued.pop_front();
     std::string detail;
     bool passed = evaluate(access, response, detail);
+    last_response_fs = now;
     if (passed && access.kind == EXPECT_NONE && access.expect_status == 0) {
         plain_accesses++;
         return;

@@ -1,4 +1,5 @@
 // Line card: GMP mapping, VCAT distribution, framing, fill and the source side of the handshake
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
@@ -120,7 +121,7 @@ void Group::generate(Model &model)
             payload_ctrl[i] = frames.empty() ? payload_ctrl[i] : frames.back().packet_ctrl[i];
             payload_sq[i] = frames.empty() ? payload_sq[i] : frames.back().packet_sq[i];
         }
-        start_packet(model, model.now_fs);
+        start_packet(model, model.now_fs, info.n);
         for (int i = 0; i < MEMBERS; i++) {
             info.packet_ctrl[i] = ctrl[i];
             info.packet_sq[i] = sq[i];
@@ -160,6 +161,10 @@ void Group::generate(Model &model)
     cn_accumulator += cn_mean_fixed;
     info.cn = int64_t(cn_accumulator >> 32);
     cn_accumulator &= 0xFFFFFFFFULL;
+    if (spec.swing != 0) {
+        info.cn += (info.n & 1) ? spec.swing : -spec.swing;
+        info.cn = std::max<int64_t>(0, info.cn);
+    }
     if (info.cn > info.p) {
         static bool warned = false;
         if (!warned)
@@ -171,14 +176,33 @@ void Group::generate(Model &model)
     frames.push_back(info);
 }
 
-void Group::start_packet(Model &model, int64_t now)
+// One change per packet, so every CTRL value goes out in at least one packet before the next.
+void Group::start_packet(Model &model, int64_t now, int64_t n)
 {
+    auto mst_ok = [&](int i) { return model.have_word && !((model.last_mst >> i) & 1); };
+
+    // A DNU member that MST shows OK again goes back to IDLE.
+    if (hs_state == HS_IDLE) {
+        for (int i = 0; i < MEMBERS; i++) {
+            if (ctrl[i] == CTRL_DNU && mst_ok(i)) {
+                ctrl[i] = CTRL_IDLE;
+                sq[i] = policy::idle_sq;
+                return;
+            }
+        }
+    }
+
+    // A grow of a member that is still DNU waits until the line card has sent it as IDLE.
     if (hs_state == HS_IDLE && !resize_queue.empty()) {
+        if (resize_queue.front().grow && ctrl[resize_queue.front().member] == CTRL_DNU &&
+            now - resize_queue.front().issued_fs < policy::handshake_step_limit_fs)
+            return;
         hs_request = resize_queue.front();
         resize_queue.pop_front();
         int member = hs_request.member;
-        std::string name = "group " + std::to_string(index) + (hs_request.grow ? " grow" : " shrink") +
-                           " member " + std::to_string(member);
+        std::string name = "group " + std::to_string(index) +
+                           (hs_request.grow ? " grow" : hs_request.dnu ? " DNU removal of" : " shrink") + " member " +
+                           std::to_string(member);
         if (hs_request.grow) {
             if (ctrl[member] != CTRL_IDLE) {
                 model.report.add(name, false, "member is not idle at the line card");
@@ -192,23 +216,7 @@ void Group::start_packet(Model &model, int64_t now)
                 model.report.add(name, false, "member is not active at the line card");
                 return;
             }
-            int removed = sq[member];
-            ctrl[member] = CTRL_IDLE;
-            sq[member] = policy::idle_sq;
-            int highest = -1;
-            for (int i = 0; i < MEMBERS; i++) {
-                if (!carries_payload(ctrl[i]))
-                    continue;
-                if (sq[i] > removed)
-                    sq[i]--;
-                ctrl[i] = CTRL_NORM;
-                if (highest < 0 || sq[i] > sq[highest])
-                    highest = i;
-            }
-            if (highest >= 0)
-                ctrl[highest] = CTRL_EOS;
-            hs_state = HS_WAIT_ACK;
-            hs_ack_reference = (model.last_rs_ack >> index) & 1;
+            remove(model, member, hs_request.dnu ? CTRL_DNU : CTRL_IDLE, now);
         }
         hs_step_fs = now;
         hs_check = model.report.add(name, false, "not finished");
@@ -224,7 +232,42 @@ void Group::start_packet(Model &model, int64_t now)
         hs_state = HS_WAIT_ACK;
         hs_ack_reference = (model.last_rs_ack >> index) & 1;
         hs_step_fs = now;
+        model.ack_credits[index]++;
+
+        // failure of the new member from the first frame of the packet that switches it in
+        if (hs_request.fail_frames > 0) {
+            MemberTx &tx = model.members[member];
+            tx.fas_errors_left += hs_request.fail_frames;
+            tx.fas_from_frame = n;
+            tx.fas_phase = int(n & 3);
+            model.disturb(index, now, now + (hs_request.fail_frames + 12) * period_fs,
+                          "failure of member " + std::to_string(member) + " at its EOS packet", false, true);
+            model.watch_mst(member, now);
+        }
     }
+}
+
+void Group::remove(Model &model, int member, int code, int64_t now)
+{
+    int removed = sq[member];
+    ctrl[member] = uint8_t(code);
+    sq[member] = policy::idle_sq;
+    int highest = -1;
+    for (int i = 0; i < MEMBERS; i++) {
+        if (!carries_payload(ctrl[i]))
+            continue;
+        if (sq[i] > removed)
+            sq[i]--;
+        ctrl[i] = CTRL_NORM;
+        if (highest < 0 || sq[i] > sq[highest])
+            highest = i;
+    }
+    if (highest >= 0)
+        ctrl[highest] = CTRL_EOS;
+    hs_state = HS_WAIT_ACK;
+    hs_ack_reference = (model.last_rs_ack >> index) & 1;
+    hs_step_fs = now;
+    model.ack_credits[index]++;
 }
 
 int64_t MemberTx::schedule(const Group &group, int64_t n, int frame_bytes) const
@@ -307,9 +350,12 @@ void MemberTx::begin_frame(Model &model, int64_t now)
     const FrameInfo &info = g.frame(model, frame);
     bool provisioned = (model.provisioned[group] >> index) & 1;
 
-    if (fas_errors_left > 0) {
+    if (fas_errors_left > 0 && frame >= fas_from_frame &&
+        (fas_running || fas_phase < 0 || (frame & 3) == fas_phase)) {
         fas_errored_frame = frame;
-        fas_errors_left--;
+        fas_running = --fas_errors_left > 0;
+        if (!fas_running)
+            fas_phase = -1;
         model.record_injection(2, index, frame, now, true);
     }
     if (jc_errors_left > 0) {

@@ -30,10 +30,11 @@ bool Loopback::provisioned(int member, int g) const
     return (member_config[member] & 0x100) && int(member_config[member] & 3) == g;
 }
 
-int Loopback::run(const std::string &path, bool quiet, int64_t corrupt, bool freeze_rs_ack)
+int Loopback::run(const std::string &path, bool quiet, int64_t corrupt, bool freeze_rs_ack, Variant broken)
 {
     corrupt_at = corrupt;
     hold_rs_ack = freeze_rs_ack;
+    variant = broken;
     handle = vm_open(path.c_str());
     if (handle < 0)
         return -1;
@@ -224,6 +225,8 @@ void Loopback::read_groups(int64_t now)
         int start = -(1 << 30);
         int64_t low = INT64_MAX, high = INT64_MIN;
         for (int i : members) {
+            if (!lanes[i].locked || lanes[i].frames.empty())
+                continue;
             start = std::max(start, lanes[i].frames.begin()->first);
             int64_t position = position_of(i);
             low = std::min(low, position);
@@ -246,6 +249,8 @@ void Loopback::read_groups(int64_t now)
             group.next_key = (start + 3) & ~3;
             group.running = true;
             group.have_set = group.have_cn = group.pending = false;
+            if (variant == ACK_ON_REFORM)
+                group.have_good = false;
             group.m = 0;
             for (int s = 0; s < 16; s++)
                 group.member_at_sq[s] = -1;
@@ -270,22 +275,44 @@ void Loopback::read_frame(int g, int key, int64_t now)
 
     // new active set at the packet boundary
     if (key % 4 == 0 && group.pending) {
-        int at_sq[16], m = 0;
+        int at_sq[16], m = 0, eos = -1, eos_count = 0, fixed = 0;
+        bool good = true;
         for (int s = 0; s < 16; s++)
             at_sq[s] = -1;
-        for (int i = 0; i < 16; i++)
-            if (provisioned(i, g) && carries_payload(group.pending_ctrl[i]) && group.pending_sq[i] < 16) {
-                at_sq[group.pending_sq[i]] = i;
-                m++;
+        for (int i = 0; i < 16; i++) {
+            if (!provisioned(i, g) || !carries_payload(group.pending_ctrl[i]))
+                continue;
+            int s = group.pending_sq[i];
+            good &= at_sq[s] < 0;
+            at_sq[s] = i;
+            m++;
+            fixed += group.pending_ctrl[i] == CTRL_FIXED;
+            if (group.pending_ctrl[i] == CTRL_EOS) {
+                eos = s;
+                eos_count++;
             }
-        if (!group.have_set || m != group.m || !std::equal(at_sq, at_sq + 16, group.member_at_sq)) {
+        }
+        for (int s = 0; s < m; s++)
+            good &= at_sq[s] >= 0;
+        good &= m > 0 && (fixed == m || (fixed == 0 && eos_count == 1 && eos == m - 1));
+
+        // RS-Ack and GROUP_RESIZES follow the last good set, which a re-form keeps
+        if (good && (!group.have_good || m != group.good_m || !std::equal(at_sq, at_sq + 16, group.good_at_sq))) {
             if (!hold_rs_ack)
                 group.rs_ack ^= 1;
             group.resizes++;
+            std::copy(at_sq, at_sq + 16, group.good_at_sq);
+            group.good_m = m;
+            group.have_good = true;
         }
         std::copy(at_sq, at_sq + 16, group.member_at_sq);
         group.m = m;
-        group.have_set = true;
+        if (group.have_set && !good) {
+            group.fifo.clear();
+            group.have_set = false;
+            emit(g, now, true);
+        }
+        group.have_set = good;
     }
 
     // demap
@@ -306,9 +333,10 @@ void Loopback::read_frame(int g, int key, int64_t now)
     bool found = false;
     for (int s = 0; s < 16; s++) {
         int member = group.have_set ? group.member_at_sq[s] : (provisioned(s, g) ? s : -1);
-        if (member < 0)
+        auto copy = member < 0 ? lanes[0].frames.end() : lanes[member].frames.find(key);
+        if (member < 0 || copy == lanes[member].frames.end())
             continue;
-        const std::vector<uint8_t> &frame = lanes[member].frames[key];
+        const std::vector<uint8_t> &frame = copy->second;
         uint8_t jc[2] = {frame[15], frame[size_t(columns + 15)]};
         if (crc8(jc, 2) == frame[size_t(2 * columns + 15)]) {
             if (!found)

@@ -13,8 +13,10 @@ class Loopback {
 public:
     // Runs a scenario against the ideal receiver and returns the model's failure count.
     // A non-zero corrupt_at flips one client byte after that many output bytes, and
-    // freeze_rs_ack keeps RS-Ack from toggling.
-    int run(const std::string &path, bool quiet, int64_t corrupt_at = 0, bool freeze_rs_ack = false);
+    // freeze_rs_ack keeps RS-Ack from toggling. A broken variant weakens the receiver in one way.
+    enum Variant { SOUND, ACK_ON_REFORM };
+    int run(const std::string &path, bool quiet, int64_t corrupt_at = 0, bool freeze_rs_ack = false,
+            Variant broken = SOUND);
 
 private:
     struct Lane {
@@ -41,6 +43,9 @@ private:
         int64_t cn = 0;
         uint8_t pending_ctrl[16], pending_sq[16];
         bool pending = false;
+        bool have_good = false;
+        int good_at_sq[16];
+        int good_m = 0;
         int rs_ack = 0;
         std::vector<uint8_t> fifo;
         uint32_t drops = 0, resizes = 0;
@@ -58,6 +63,7 @@ private:
     int64_t bytes_out = 0;
     int64_t corrupt_at = 0;
     bool hold_rs_ack = false;
+    Variant variant = SOUND;
     bool dirty = false;
 
     void bit(int member, int value, int64_t now);

@@ -211,12 +211,14 @@ uint8_t Model::expected_byte(int group, int64_t index) const
 
 // disturbances
 
-bool Model::disturbed(int group, int64_t now) const
+bool Model::disturbed(int group, int64_t now, bool wrong_bytes_only) const
 {
     int64_t tail = group_skew_fs(group) + policy::disturb_tail_fs;
     const int64_t restarted = clients[group].run_since_fs;
     for (const Disturbance &event : clients[group].disturbances) {
         if (event.end_fs != NEVER && restarted != NEVER && restarted > event.end_fs)
+            continue;
+        if (wrong_bytes_only && event.clean)
             continue;
         if (now >= event.start_fs && (event.end_fs == NEVER || now <= event.end_fs + tail))
             return true;
@@ -224,7 +226,7 @@ bool Model::disturbed(int group, int64_t now) const
     return false;
 }
 
-void Model::disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset)
+void Model::disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset, bool clean)
 {
     if (group < 0 || !scenario.groups[group].used)
         return;
@@ -232,6 +234,7 @@ void Model::disturb(int group, int64_t start, int64_t end, const std::string &wh
     event.start_fs = start;
     event.end_fs = end;
     event.tx_reset = tx_reset;
+    event.clean = clean;
     event.what = what;
     if (end != NEVER && !scenario.groups[group].expect_no_data && scenario.clients[group].used)
         event.reform_check = report.add("client " + std::to_string(group) + " carries data again after " + what,
@@ -272,15 +275,18 @@ void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool
     int group = members[member].group;
     int64_t settle = policy::count_settle_fs;
 
+    // The framer hunts after the fourth errored FAS and sees no more of the burst. The packet or
+    // JC copy cut by its return may be read once with a bad CRC.
     if (kind == 2) {
         fas_burst[member] = (fas_last_frame[member] == n - 1) ? fas_burst[member] + 1 : 1;
         fas_last_frame[member] = n;
         int burst = fas_burst[member];
-        if (burst < policy::fas_errors_per_oof_high)
-            counter_add(member, 2, sent, burst <= policy::fas_errors_per_oof_low ? 1 : 0, 1, sent + settle);
-        else if (burst == policy::fas_errors_per_oof_high) {
-            counter_add(member, 2, sent, 0, 1, sent + settle);
+        if (burst <= policy::fas_errors_per_oof)
+            counter_add(member, 2, sent, 1, 1, sent + settle);
+        if (burst == policy::fas_errors_per_oof) {
             counter_add(member, 9, sent, 1, 1, sent + settle);
+            counter_add(member, 4, sent, 0, 1, sent);
+            counter_add(member, 5, sent, 0, 1, sent);
         }
         return;
     }
@@ -430,14 +436,27 @@ void Model::execute(const Command &command)
     } else if (verb == "fas_errors") {
         int member = member_arg(0);
         int frames = int(number(args[1]));
-        members[member].fas_errors_left += frames;
-        int group = members[member].group;
-        if (frames >= 4) {
-            int64_t length = (frames + 2) * groups[group].period_fs;
+        MemberTx &tx = members[member];
+        tx.fas_errors_left += frames;
+        if (args.size() == 4 && args[2] == "mfas")
+            tx.fas_phase = int(number(args[3])) & 3;
+        int group = tx.group;
+        if (frames >= policy::fas_errors_per_oof) {
+            int64_t length = (frames + 6) * groups[group].period_fs;
             if (carries_payload(groups[group].ctrl[member]))
-                disturb(group, now, now + length, "errored FAS on member " + args[0]);
-            watch_mst(member, now + groups[group].period_fs);
+                disturb(group, now, now + length, "errored FAS on member " + args[0], false, true);
+            watch_mst(member, now);
         }
+    } else if (verb == "check_resizes") {
+        int group = group_arg(0);
+        HostAccess access;
+        access.due_fs = now;
+        access.address = uint16_t(0x1106 + 16 * group);
+        access.kind = EXPECT_RESIZES;
+        access.group = group;
+        access.line = command.line;
+        access.name = "group " + args[0] + " GROUP_RESIZES (line " + std::to_string(command.line) + ")";
+        queue_access(access);
     } else if (verb == "jc_errors") {
         members[member_arg(0)].jc_errors_left += int(number(args[1]));
     } else if (verb == "vcoh_errors") {
@@ -460,7 +479,7 @@ void Model::execute(const Command &command)
         clock_stop(side_arg(0), now);
     } else if (verb == "clock_start") {
         clock_start(side_arg(0), now);
-    } else if (verb == "grow" || verb == "shrink") {
+    } else if (verb == "grow" || verb == "shrink" || verb == "dnu") {
         int group = group_arg(0);
         int member = member_arg(1);
         if (!scenario.groups[group].lcas || members[member].group != group) {
@@ -468,7 +487,14 @@ void Model::execute(const Command &command)
                        "needs an LCAS group and one of its members");
             return;
         }
-        groups[group].resize_queue.push_back({verb == "grow", member, now});
+        ResizeRequest request{verb == "grow", member, now, 0, verb == "dnu"};
+        if (args.size() == 4 && args[2] == "fail_at_eos" && verb == "grow")
+            request.fail_frames = int(number(args[3]));
+        else if (args.size() != 2) {
+            report.add(verb + " on line " + std::to_string(command.line), false, "unknown option " + args[2]);
+            return;
+        }
+        groups[group].resize_queue.push_back(request);
     } else if (verb == "domain_reset") {
         int domain = domain_number(args[0]);
         if (domain < 0) {
@@ -490,6 +516,7 @@ void Model::execute(const Command &command)
         if (group >= 0) {
             provisioned[group] &= uint16_t(~(1 << member));
             disturb(group, now, now + 10 * FS_PER_US, "deprovisioning member " + args[0]);
+            ack_credits[group]++;
         }
     }
 }
@@ -609,8 +636,22 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
 
     if (domain == 1) {
         core_clears.push_back(release);
-        if (policy::core_reset_clears_config)
-            queue_provision(release + policy::reprovision_after_release_fs, line);
+        HostAccess cleared;
+        cleared.due_fs = release + policy::config_check_after_release_fs;
+        cleared.address = address & 0xFFF0;
+        cleared.kind = EXPECT_EQUAL;
+        cleared.low = 0;
+        cleared.line = line;
+        cleared.name = "MEMBER_CONFIG cleared by the core reset";
+        queue_access(cleared);
+        for (int g = 0; g < GROUPS; g++) {
+            if (!scenario.clients[g].used)
+                continue;
+            cleared.address = uint16_t(0x1200 + 16 * g);
+            cleared.name = "CLIENT_CONFIG " + std::to_string(g) + " cleared by the core reset";
+            queue_access(cleared);
+        }
+        queue_provision(release + policy::reprovision_after_release_fs, line);
         for (int g = 0; g < GROUPS; g++)
             disturb(g, now, release + policy::reprovision_after_release_fs, label);
     } else if (domain == 2 || domain == 3) {
@@ -646,6 +687,23 @@ void Model::watch_mst(int member, int64_t now)
             return;
     int check = report.add("MST FAIL for member " + std::to_string(member) + " after " + us(now), false, "pending");
     mst_watches.push_back({member, now, now + policy::flag_limit_fs, check, false});
+}
+
+int64_t Model::response_start(const HostAccess &access) const
+{
+    return std::max(access.issued_fs, last_response_fs);
+}
+
+// The core's counters, RS-Ack and configuration restart from the hold.
+void Model::core_reset_issued(int64_t now)
+{
+    core_resets.push_back({now, NEVER});
+    for (int g = 0; g < GROUPS; g++) {
+        ack_credits[g] = provisioned[g] ? 1 : 0;
+        first_credit_given[g] = true;
+        ack_toggles[0][g] = ack_toggles[1][g] = 0;
+    }
+    ack_last[0] = ack_last[1] = -1;
 }
 
 // checks that fall due in time
@@ -694,7 +752,7 @@ void Model::timed_checks(int64_t now)
     while (!host_issued.empty()) {
         const HostAccess &access = host_issued.front();
         int64_t limit = access.response_limit > 0 ? access.response_limit : policy::response_limit_fs;
-        if (now - access.issued_fs <= limit)
+        if (now - response_start(access) <= limit)
             break;
         report.add(access.name, false, "no response within " + us(limit));
         host_issued.pop_front();

@@ -42,6 +42,7 @@ struct GroupSpec {
     int gid_mode = 0;  // 0 pseudo-random, 1 all ones, 2 all zeros
     int mfi_start = -1;
     bool expect_no_data = false;
+    int swing = 0;
 };
 
 struct MemberSpec {
@@ -127,6 +128,8 @@ struct ResizeRequest {
     bool grow = true;
     int member = 0;
     int64_t issued_fs = 0;
+    int fail_frames = 0;
+    bool dnu = false;
 };
 
 class Model;
@@ -164,7 +167,8 @@ public:
 
 private:
     void generate(Model &model);
-    void start_packet(Model &model, int64_t now);
+    void start_packet(Model &model, int64_t now, int64_t n);
+    void remove(Model &model, int member, int code, int64_t now);
 };
 
 struct FrameStamp {
@@ -187,6 +191,9 @@ public:
     uint8_t byte = 0;
 
     int fas_errors_left = 0;
+    int64_t fas_from_frame = 0;
+    int fas_phase = -1;
+    bool fas_running = false;
     int jc_errors_left = 0;
     int vcoh_errors_left = 0;
     int bit_errors_left = 0;
@@ -222,7 +229,8 @@ struct SideTx {
 // host
 
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
-                  EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE };
+                  EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
+                  EXPECT_RESIZES };
 
 struct HostAccess {
     int64_t due_fs = 0;
@@ -260,6 +268,7 @@ struct Disturbance {
     int64_t start_fs = 0;
     int64_t end_fs = NEVER;
     bool tx_reset = false;
+    bool clean = false;  // the receiver can drop without passing on a wrong byte
     std::string what;
     int reform_check = -1;
     bool reformed = false;
@@ -338,6 +347,9 @@ public:
     std::deque<HostAccess> host_issued;
     int next_tag = 1;
     int64_t responses = 0;
+    int64_t last_response_fs = 0;
+    struct CoreReset { int64_t hold_fs, release_fs; };
+    std::vector<CoreReset> core_resets;
     int64_t plain_accesses = 0;
     std::map<uint16_t, uint32_t> last_read;
     std::map<int, int> sequence_state;
@@ -355,6 +367,16 @@ public:
     int last_rs_ack = 0, last_aligned = 0;
     bool have_word = false;
     int64_t last_word_fs[SIDES] = {-1, -1};
+
+    // RS-Ack: toggles allowed since the last core reset (the first good set and every change the
+    // line card sent), and toggles seen on each side
+    int ack_credits[GROUPS] = {0, 0, 0, 0};
+    bool first_credit_given[GROUPS] = {false, false, false, false};
+    int ack_toggles[SIDES][GROUPS] = {{0, 0, 0, 0}, {0, 0, 0, 0}};
+    int ack_last[SIDES] = {-1, -1};
+    int64_t ack_errors = 0;
+    std::string ack_note;
+
     struct MstWatch { int member; int64_t from_fs, deadline_fs; int check; bool done; };
     std::vector<MstWatch> mst_watches;
 
@@ -380,8 +402,9 @@ public:
     int64_t byte_time(int side) const { return 8 * sides[side].half_period_fs; }
     int64_t group_skew_fs(int group) const;
     int64_t reform_limit_fs(int group) const;
-    bool disturbed(int group, int64_t now) const;
-    void disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset = false);
+    bool disturbed(int group, int64_t now, bool wrong_bytes_only = false) const;
+    void disturb(int group, int64_t start, int64_t end, const std::string &what, bool tx_reset = false,
+                 bool clean = false);
     void end_disturbance(int group, int64_t end, const std::string &what);
     int64_t latest_carry_fs(int group, int64_t n, int pos) const;
     uint8_t expected_byte(int group, int64_t index) const;
@@ -390,6 +413,8 @@ public:
     void record_injection(int kind, int member, int64_t n, int64_t sent, bool counted);
     void counter_add(int member, int counter, int64_t time, int64_t low, int64_t high, int64_t certain);
     void counters_unsettled(int member, int64_t time, int oof_low, int oof_high);
+    void watch_mst(int member, int64_t now);
+    void core_reset_issued(int64_t now);
 
 private:
     void execute(const Command &command);
@@ -404,8 +429,8 @@ private:
     void domain_reset(int domain, int64_t now, int64_t duration, int line);
     void clock_stop(int side, int64_t now);
     void clock_start(int side, int64_t now);
-    void watch_mst(int member, int64_t now);
     void timed_checks(int64_t now);
+    int64_t response_start(const HostAccess &access) const;
 };
 
 }  // namespace vcat

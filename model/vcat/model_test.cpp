@@ -372,7 +372,10 @@ void test_loopback(const std::string &cases)
 {
     const char *clean[] = {"basic_three_members", "four_groups", "drift_100ppm", "skew_15360_accept",
                            "skew_15361_reject", "skew_16member_14387", "member_late_in_frame", "multiframe_apart",
-                           "resize_grow_shrink", "fas_errors_and_stalls"};
+                           "resize_grow_shrink", "fas_errors_and_stalls", "resize_active_fails_between_packets",
+                           "resize_fail_recover_across_apply", "resize_no_ack_on_failure", "resize_eos_member_fails",
+                           "resize_regrow_after_dnu", "resize_change_before_ack", "resize_apply_same_packet",
+                           "resize_grow_one_frame_off", "resize_cn_at_capture_distance"};
     for (const char *name : clean) {
         Loopback loopback;
         int result = loopback.run(cases + "/" + name + ".scn", true);
@@ -385,6 +388,9 @@ void test_loopback(const std::string &cases)
     expect(corrupt.run(cases + "/basic_three_members.scn", true, 5000) > 0, "one wrong client byte fails the run");
     Loopback frozen;
     expect(frozen.run(cases + "/resize_grow_shrink.scn", true, 0, true) > 0, "RS-Ack that never toggles fails the run");
+    Loopback forgetful;
+    expect(forgetful.run(cases + "/resize_no_ack_on_failure.scn", true, 0, false, Loopback::ACK_ON_REFORM) > 0,
+           "RS-Ack toggled by a re-formed group fails resize_no_ack_on_failure");
 }
 
 }  // namespace

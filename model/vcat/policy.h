@@ -16,21 +16,22 @@ constexpr int64_t latency_limit_fs = 20 * US;
 // may have just started, so we allow two words on top.
 constexpr int64_t flag_limit_fs = 100 * US + 11 * US;
 
-// host bridge
+// host bridge. The bridge answers one request at a time, so the limit runs from the later of the
+// request's issue and the previous response.
 constexpr int64_t response_limit_fs = 50 * US;
 constexpr int64_t stopped_response_limit_fs = 5 * US;
 
-// A core reset is taken to clear the core's configuration registers too, so the host writes
-// MEMBER_CONFIG and CLIENT_CONFIG again after it.
-constexpr bool core_reset_clears_config = true;
+// A core reset clears MEMBER_CONFIG and CLIENT_CONFIG, so the host checks them at 0 and writes
+// them again.
+constexpr int64_t config_check_after_release_fs = 10 * US;
 constexpr int64_t reprovision_after_release_fs = 20 * US;
 
-// Every bad JC copy on an active member counts, whether or not another member had a good one.
-constexpr bool jc_count_every_bad_copy = true;
+// Every errored FAS seen in frame counts, the one that declares out of frame included, so a
+// burst of four or more gives exactly 4.
+constexpr int fas_errors_per_oof = 4;
 
-// The errored FAS that declares out of frame may or may not be counted in FAS_ERRORS.
-constexpr int fas_errors_per_oof_low = 3;
-constexpr int fas_errors_per_oof_high = 4;
+// reverse overhead word, 64 bits at 12.5 Mb/s
+constexpr int64_t reverse_word_fs = 5120 * US / 1000;
 
 // JC bytes are sent on every member of the group, idle ones included.
 constexpr bool jc_on_idle_members = true;

@@ -588,15 +588,18 @@ module gmp_demapper #(
             mark_total = mark_total + {4'd0, d_mark[mark]};
     end
 
+    // Data flops have no reset, so checks wait for the core reset to end.
     always @(posedge core_clock) begin
-        if (fifo_write_enable && !fifo_write_ready && fifo_full && !overflow)
-            $error("gmp_demapper: entry dropped at a full FIFO without an overflow");
-        if (frame_begin && in_live && ((|delay_valid) || b_valid || c_valid))
-            $error("gmp_demapper: frame start with the previous frame still in the table pipeline");
-        if (a_valid && build_step != 4'd0)
-            $error("gmp_demapper: column reached the phase stage before its table was built");
-        if (d_column && pack_valid != ((16'd1 << mark_total) - 16'd1))
-            $error("gmp_demapper: compaction did not close up the marked bytes");
+        if (!core_reset) begin
+            if (fifo_write_enable && !fifo_write_ready && fifo_full && !overflow)
+                $error("gmp_demapper: entry dropped at a full FIFO without an overflow");
+            if (frame_begin && in_live && ((|delay_valid) || b_valid || c_valid))
+                $error("gmp_demapper: frame start with the previous frame still in the table pipeline");
+            if (a_valid && build_step != 4'd0)
+                $error("gmp_demapper: column reached the phase stage before its table was built");
+            if (d_column && pack_valid != ((16'd1 << mark_total) - 16'd1))
+                $error("gmp_demapper: compaction did not close up the marked bytes");
+        end
     end
 `endif
 

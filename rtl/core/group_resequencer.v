@@ -576,8 +576,9 @@ module group_resequencer #(
 `ifndef SYNTHESIS
     // Both passes must end before the next frame's first byte reaches the
     // crossbar, which holds for frames of 32 columns or more.
+    // Data flops have no reset, so checks wait for the core reset to end.
     always @(posedge core_clock) begin
-        if (group_start && (set_busy || set_finish || packet_end || cn_busy || cn_fetch || jc_end))
+        if (!core_reset && group_start && (set_busy || set_finish || packet_end || cn_busy || cn_fetch || jc_end))
             $error("group_resequencer %0d: frame start while a set or Cn pass is running", GROUP_INDEX);
     end
 

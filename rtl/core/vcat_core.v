@@ -118,6 +118,18 @@ module vcat_core #(
         end
     endgenerate
 
+    // A lane reset from the host stops the side's bytes without stopping its
+    // clock, so the framers must see it as a lost lane as well.
+    wire [1:0] lane_reset_seen;
+    wire [1:0] lane_lost = side_stopped | lane_reset_seen;
+
+    sync_bit #(.WIDTH(2), .RESET_VALUE(2'b11)) lane_reset_sync (
+        .clock   (core_clock),
+        .reset   (core_reset),
+        .data_in (lane_reset),
+        .data_out(lane_reset_seen)
+    );
+
     // Member paths
 
     wire [15:0]    member_mst_ok;
@@ -186,7 +198,7 @@ module vcat_core #(
                 .member_valid  (fifo_valid),
                 .member_data   (fifo_data),
                 .member_read   (fifo_read),
-                .lane_lost     (side_stopped[SIDE]),
+                .lane_lost     (lane_lost[SIDE]),
                 .realign       (realign),
                 .write_enable  (write_enable),
                 .write_position(frame_position),
