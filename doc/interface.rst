@@ -277,7 +277,11 @@ span both output sides. A lane that belongs to no enabled client sends idle
 in every slot, markers included.
 
 A client is squelched while its group is not aligned, while the client is not
-enabled and while its FIFO is being refilled after an underflow. A squelched
+enabled and while its FIFO fills to its target after the group comes up or
+after an underflow. While the tx domain is in reset, every output lane sends
+zeros, which carry no markers, so a downstream receiver loses its alignment.
+After a tx reset the client resumes at a later byte of its stream, never
+repeating one. A squelched
 client sends idle columns and markers with the fault bit set, and no data.
 
 The lane count must be at least the largest number of active members that
@@ -381,8 +385,10 @@ Registers
 
 Registers are 32 bits wide and addressed by word. Bits 15:12 of the address
 select the clock domain. Counters are 32 bits, wrap, and are cleared only by
-a reset of their domain. Fields not listed read as 0, and writes to read-only
-registers are ignored.
+a reset of their domain. Configuration registers are cleared by a reset of
+their domain too, so the host writes them again after a core reset. Fields
+not listed read as 0, and writes to read-only registers complete without
+effect. An address that is not in the tables below answers status 0x02.
 
 .. list-table:: Address space
    :header-rows: 1
@@ -469,7 +475,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 2
      - ``FAS_ERRORS``
      - R
-     - errored frame alignment signals while in frame
+     - errored frame alignment signals while in frame, the one that declares out of frame included
    * - 3
      - ``MFAS_ERRORS``
      - R
@@ -489,7 +495,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 7
      - ``PEAK_DELAY``
      - R, write clears
-     - largest distance in bytes from the group's leading member since cleared
+     - largest distance in bytes behind the group's leading member since cleared, taken while the member is included
    * - 8
      - ``PSI``
      - R
@@ -517,7 +523,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 2
      - ``GROUP_SKEW``
      - R
-     - present distance in bytes between the earliest and latest provisioned member
+     - distance in bytes between the earliest and latest provisioned member, updated every 16 core cycles
    * - 3
      - ``GROUP_CN``
      - R
@@ -545,7 +551,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - Bit
      - Cause
    * - 16
-     - a provisioned member out of frame
+     - an included member out of frame (a failed idle member is excluded instead)
    * - 17
      - skew above 15,360 bytes
    * - 18

@@ -74,8 +74,9 @@ columns 17 to 256 of each row, 960 bytes per member frame. Payload index
 240 + (column - 17)``.
 
 For simulation the frame can be shortened by a parameter ``FRAME_COLUMNS``
-(256 by default). The overhead stays in columns 1 to 16, so a frame of ``C``
-columns has ``4 * C`` bytes and ``4 * (C - 16)`` payload bytes. The short
+(256 by default), which must be a power of two of at least 64. The overhead
+stays in columns 1 to 16, so a frame of ``C`` columns has ``4 * C`` bytes and
+``4 * (C - 16)`` payload bytes. The short
 frame used in CI has 64 columns, 256 bytes and 192 payload bytes. Every
 other figure in this document, and every limit counted in bytes (skew, guard,
 buffer size), keeps its value when the frame is shortened.
@@ -253,10 +254,17 @@ GMP places the client's bytes in the group frame in order. Position ``j``
 carries a client byte when ``(j * Cn) mod P < Cn``, and a stuff byte (sent as
 0x00, ignored) otherwise. Cn lies between 0 and ``P``.
 
+The line card derives Cn from a client of constant rate, so Cn changes by at
+most 1 from one group frame to the next, except at a resize, where it follows
+the change of ``P``. The receiver's client FIFO holds about 4 µs of the
+client, which absorbs this and the spread of Cn across a 16-frame window, but
+not a Cn that swings by a large part of a frame from one frame to the next.
+
 Worked example
 ~~~~~~~~~~~~~~
 
-Take a short frame of 17 columns, so each member frame has 4 payload bytes,
+Take a frame of 17 columns, far shorter than any the RTL accepts, so each
+member frame has 4 payload bytes,
 and a group of ``m = 2`` members with Cn = 5 in the current frame. Then ``P =
 8``:
 
@@ -354,7 +362,14 @@ When MST shows an active member as FAIL, the line card removes it as for a
 shrink, with CTRL = DNU in place of IDLE. The receiver treats DNU as IDLE. A
 group of FIXED members has no handshake and never changes its active set.
 
+The line card sends every CTRL value in at least one packet before it
+changes the member's CTRL again. A member that was removed with DNU and is OK
+again goes back to IDLE, and only a full grow makes it active again.
+
 The receiver checks every applied set. The active members' SQ values must be
-0 to ``m - 1`` with none repeated, and only the highest may carry EOS. A set
-that fails the check drops the group, as described in the receiver's
-interface document.
+0 to ``m - 1`` with none repeated, and EOS must be on exactly the member with
+SQ ``m - 1``. A set whose members all send FIXED needs no EOS, while a set
+that mixes FIXED with NORM or EOS, or has no active member, is bad. A bad set
+drops the group, as described in the receiver's interface document. The
+reasons for these rules, and the model checking that found them, are in
+*armidale-vcat resize handshake*.

@@ -24,7 +24,8 @@ Frame size
 ~~~~~~~~~~
 
 Every module that knows the frame takes ``parameter FRAME_COLUMNS = 256`` and
-derives the rest:
+derives the rest. ``FRAME_COLUMNS`` must be a power of two of at least 64,
+which simulation checks:
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ Clock domains
    * - tx_r
      - ``tx_right_clock``
      - ``tx_right_reset``
-     - 100 MHz, divided from the right 200 MHz edge clock
+     - 100 MHz from a second PLL, with the right 200 MHz edge clock
    * - sdram
      - ``sdram_clock``
      - ``sdram_reset``
@@ -94,9 +95,12 @@ Clock domains
      - ``bridge_reset``
      - 60 MHz from ``usb_clk``
 
-The tx domain runs every client and lane transmitter. The right output lanes
-cross into tx_r through one 32-bit elastic FIFO in the shell, because their
-DDR cells need the right edge clock's own divided clock.
+The tx domain runs every client and lane transmitter. A PLL reaches only the
+edge clocks of its own side, and the right side's second divider cannot be
+used beside the receive divider, so the right transmit bank takes its edge
+clock and its 100 MHz clock from a second PLL on the same oscillator. The
+right output lanes cross into tx_r through one 32-bit elastic FIFO in the
+shell. The run that decided this is recorded in runs/ (clocking probe).
 
 Common modules (rtl/common)
 ---------------------------
@@ -273,9 +277,13 @@ Group path
 
 ``group_reader`` (one per group) decides when its group may read and where.
 Its reader position advances by one, with ``read_enable``, in a cycle when
-every member included in the group has ``write_position`` at least the guard
-(64 bytes) plus the pipeline depth of its distance calculation ahead of the
-reader. Included members are the provisioned members, except an idle member
+every member included in the group has ``write_position`` at least 67 bytes
+ahead of the reader, which is the guard of 64 bytes plus the three cycles of
+its distance pipeline. A member whose ``write_position`` reaches 16,128 bytes
+ahead of the reader (256 bytes short of the buffer) is an overflow. The guard
+and overflow checks run on all 16 members every cycle. Skew, latency, the
+start point and readmission come from a scanner that visits one member per
+cycle and works on one snapshot of all positions per 16-cycle round. Included members are the provisioned members, except an idle member
 that has failed. When such a member is excluded, the reader holds its present
 distance behind the remaining members. The excluded member is included again
 once it is in frame, its ``start_position`` is at or behind the reader and its
@@ -284,14 +292,21 @@ FAIL.
 
 The reader starts when every provisioned member is in frame and the skew is
 at most 15,360 bytes. It starts at the first frame start at or after every
-member's ``start_position``. It drops the group and stops on any cause listed
+member's ``start_position`` and at or after the latest member's
+``write_position``, so that it never restarts in data that has since been
+overwritten. A ``start_position`` more than 16,384 bytes old is ignored,
+because it aliases. Before the group has aligned, any provisioned member
+failing drops it. A failed idle member is held out with a distance 48 bytes
+larger than measured, and readmitted once its distance is at least 91 bytes
+(the threshold plus the age of the snapshot). It drops the group and stops on any cause listed
 for ``GROUP_STATUS``, and then starts again by itself.
 
 ``group_resequencer`` (one per group) takes the read bytes of all 16 members,
 keeps those of its group, and decodes the VCOH and JC bytes of every
-provisioned member from the aligned stream. At each packet's CRC byte it
-writes a pending table, and when the first byte of the next packet reaches
-its crossbar stage it applies the table: the active set, the SQ-to-member map,
+provisioned member from the aligned stream, three cycles after the read
+(the crossbar stage). At each packet's CRC byte it writes a pending table, and
+when the first byte of the next packet reaches the same stage it applies the
+table: the active set, the SQ-to-member map,
 ``m`` and ``P``. Cn is captured from the JC bytes of each group frame and
 applied with the next one in the same way. It passes each payload column to
 the demapper in SQ order:
@@ -334,7 +349,10 @@ demapper also sums Cn and counts core cycles over each 16-frame window for
 the rate NCO.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
-``sram_512x36`` wrappers.
+``sram_512x36`` wrappers. The SRAM wrappers have separate write and read
+clocks for this use. ``vcat_core`` also carries each client's status (window
+Cn sum, window cycles, live, enable and lane range) into the tx domain through
+one ``bundle_crossing`` per client.
 
 Tx domain (rtl/tx)
 ------------------
