@@ -1,0 +1,382 @@
+// armidale-vcat receiver, FPGA top level
+module armidale_top #(
+    parameter FRAME_COLUMNS = 256
+) (
+    input  wire        osc_clk,
+    input  wire        reset_n,
+
+    input  wire [7:0]  member_l,
+    input  wire        member_l_clk,
+    input  wire [7:0]  member_r,
+    input  wire        member_r_clk,
+    output wire        overhead_l,
+    output wire        overhead_r,
+
+    output wire [7:0]  lane_l,
+    output wire        lane_l_clk,
+    output wire [7:0]  lane_r,
+    output wire        lane_r_clk,
+
+    input  wire        usb_clk,
+    inout  wire [7:0]  usb_data,
+    input  wire        usb_rxf_n,
+    input  wire        usb_txe_n,
+    output wire        usb_rd_n,
+    output wire        usb_wr_n,
+    output wire        usb_oe_n,
+    output wire        usb_siwu_n,
+
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    inout  wire [31:0] sdram_dq,
+    output wire [3:0]  sdram_dqm,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [11:0] sdram_a,
+
+    output wire [3:0]  status_led
+);
+
+    // Clocks
+    wire [1:0] lane_edge_clock;
+    wire [1:0] lane_clock;
+    wire       core_clock;
+    wire       tx_edge_clock;
+    wire       tx_clock;
+    wire       tx_right_edge_clock;
+    wire       tx_right_clock;
+    wire       sdram_clock;
+    wire       bridge_clock = usb_clk;
+    wire       pll_locked;
+    wire       tx_ddr_reset;
+    wire       tx_right_ddr_reset;
+    wire       tx_edge_ready;
+
+    // The shifted SDRAM clock waits for trace capture.
+    /* verilator lint_off PINCONNECTEMPTY */
+    clock_plan clocks (
+        .osc_clk             (osc_clk),
+        .member_l_clk        (member_l_clk),
+        .member_r_clk        (member_r_clk),
+        .lane_edge_clock     (lane_edge_clock),
+        .lane_clock          (lane_clock),
+        .core_clock          (core_clock),
+        .tx_edge_clock       (tx_edge_clock),
+        .tx_clock            (tx_clock),
+        .tx_right_edge_clock (tx_right_edge_clock),
+        .tx_right_clock      (tx_right_clock),
+        .sdram_clock         (sdram_clock),
+        .sdram_capture_clock (),
+        .pll_locked          (pll_locked),
+        .tx_ddr_reset        (tx_ddr_reset),
+        .tx_right_ddr_reset  (tx_right_ddr_reset),
+        .tx_edge_ready       (tx_edge_ready)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Resets
+    wire       power_on_reset;
+    wire       core_reset;
+    wire [1:0] lane_reset;
+    wire       tx_reset;
+    wire       tx_right_reset;
+    wire       sdram_reset;
+    wire       bridge_reset;
+    wire [1:0] lane_hold_reset;
+    wire [5:1] host_domain_reset;
+
+    reset_plan resets (
+        .osc_clk           (osc_clk),
+        .reset_n           (reset_n),
+        .pll_locked        (pll_locked),
+        .tx_edge_ready     (tx_edge_ready),
+        .lane_hold_reset   (lane_hold_reset),
+        .host_domain_reset (host_domain_reset),
+        .core_clock        (core_clock),
+        .lane_clock        (lane_clock),
+        .tx_clock          (tx_clock),
+        .tx_right_clock    (tx_right_clock),
+        .sdram_clock       (sdram_clock),
+        .bridge_clock      (bridge_clock),
+        .power_on_reset    (power_on_reset),
+        .core_reset        (core_reset),
+        .lane_reset        (lane_reset),
+        .tx_reset          (tx_reset),
+        .tx_right_reset    (tx_right_reset),
+        .sdram_reset       (sdram_reset),
+        .bridge_reset      (bridge_reset)
+    );
+
+    // Member lanes
+    wire [15:0] member_pins = {member_r, member_l};
+    wire [63:0] member_bits;
+
+    ddr_input left_input (
+        .edge_clock (lane_edge_clock[0]),
+        .lane_clock (lane_clock[0]),
+        .lane_reset (lane_reset[0]),
+        .pins       (member_pins[7:0]),
+        .bits       (member_bits[31:0])
+    );
+
+    ddr_input right_input (
+        .edge_clock (lane_edge_clock[1]),
+        .lane_clock (lane_clock[1]),
+        .lane_reset (lane_reset[1]),
+        .pins       (member_pins[15:8]),
+        .bits       (member_bits[63:32])
+    );
+
+    wire [127:0] member_byte;
+    wire [15:0]  member_byte_valid;
+    wire [15:0]  member_realign;
+    wire [15:0]  lane_locked;
+    wire [47:0]  lane_bit_offset;
+    wire [511:0] lane_realigns;
+
+    genvar member;
+    generate
+        for (member = 0; member < 16; member = member + 1) begin : receiver
+            lane_receiver lane (
+                .lane_clock    (lane_clock[member / 8]),
+                .lane_reset    (lane_reset[member / 8]),
+                .lane_bits     (member_bits[4*member +: 4]),
+                .realign       (member_realign[member]),
+                .byte_data     (member_byte[8*member +: 8]),
+                .byte_valid    (member_byte_valid[member]),
+                .locked        (lane_locked[member]),
+                .bit_offset    (lane_bit_offset[3*member +: 3]),
+                .realign_count (lane_realigns[32*member +: 32])
+            );
+        end
+    endgenerate
+
+    // Register buses, domains 1 core, 2 lane_l, 3 lane_r, 4 tx
+    wire [4:1]    local_strobe;
+    wire [4:1]    local_write;
+    wire [4*12:1] local_address;
+    wire [4*32:1] local_write_data;
+    wire [4:1]    local_done;
+    wire [4*32:1] local_read_data;
+    wire [4:1]    local_error;
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : lane_bus
+            lane_registers registers (
+                .clock            (lane_clock[side]),
+                .reset            (lane_reset[side]),
+                .local_strobe     (local_strobe[side+2]),
+                .local_write      (local_write[side+2]),
+                .local_address    (local_address[12*(side+2) -: 12]),
+                .local_write_data (local_write_data[32*(side+2) -: 32]),
+                .local_done       (local_done[side+2]),
+                .local_read_data  (local_read_data[32*(side+2) -: 32]),
+                .local_error      (local_error[side+2]),
+                .lane_locked      (lane_locked[8*side +: 8]),
+                .lane_offset      (lane_bit_offset[24*side +: 24]),
+                .lane_realigns    (lane_realigns[256*side +: 256])
+            );
+        end
+    endgenerate
+
+    // Core
+    wire [575:0] client_read_data;
+    wire [3:0]   client_read_valid;
+    wire [3:0]   client_read_enable;
+    wire [39:0]  client_read_fill;
+    wire [199:0] client_status;
+    wire [15:0]  member_fail;
+    wire [3:0]   group_rs_ack;
+    wire [3:0]   group_aligned;
+
+    // The bridge watches the lane clocks itself, and tx_core takes the
+    // status on its own handshake.
+    /* verilator lint_off PINCONNECTEMPTY */
+    vcat_core #(
+        .FRAME_COLUMNS (FRAME_COLUMNS)
+    ) core (
+        .power_on_reset      (power_on_reset),
+        .lane_clock          (lane_clock),
+        .lane_reset          (lane_reset),
+        .member_byte         (member_byte),
+        .member_byte_valid   (member_byte_valid),
+        .member_realign      (member_realign),
+        .core_clock          (core_clock),
+        .core_reset          (core_reset),
+        .side_stopped        (),
+        .lane_hold_reset     (lane_hold_reset),
+        .local_strobe        (local_strobe[1]),
+        .local_write         (local_write[1]),
+        .local_address       (local_address[12:1]),
+        .local_write_data    (local_write_data[32:1]),
+        .local_done          (local_done[1]),
+        .local_read_data     (local_read_data[32:1]),
+        .local_error         (local_error[1]),
+        .member_fail         (member_fail),
+        .group_rs_ack        (group_rs_ack),
+        .group_aligned       (group_aligned),
+        .tx_clock            (tx_clock),
+        .tx_reset            (tx_reset),
+        .client_read_enable  (client_read_enable),
+        .client_read_data    (client_read_data),
+        .client_read_valid   (client_read_valid),
+        .client_read_fill    (client_read_fill),
+        .client_status       (client_status),
+        .client_status_valid ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire overhead;
+
+    reverse_overhead overhead_sender (
+        .core_clock    (core_clock),
+        .core_reset    (core_reset),
+        .member_fail   (member_fail),
+        .group_rs_ack  (group_rs_ack),
+        .group_aligned (group_aligned),
+        .overhead      (overhead)
+    );
+
+    assign overhead_l = overhead;
+    assign overhead_r = overhead;
+
+    // Transmit
+    wire [63:0] lane_bits;
+
+    // client_status already arrives in the tx domain from vcat_core, so the
+    // second status handshake inside tx_core runs on the tx clock at both
+    // ends and never samples a word that is changing.
+    tx_core transmit (
+        .tx_clock         (tx_clock),
+        .tx_reset         (tx_reset),
+        .core_clock       (tx_clock),
+        .core_reset       (tx_reset),
+        .client_status    (client_status),
+        .fifo_read_enable (client_read_enable),
+        .fifo_read_data   (client_read_data),
+        .fifo_read_valid  (client_read_valid),
+        .fifo_read_fill   (client_read_fill),
+        .local_strobe     (local_strobe[4]),
+        .local_write      (local_write[4]),
+        .local_address    (local_address[48:37]),
+        .local_write_data (local_write_data[128:97]),
+        .local_done       (local_done[4]),
+        .local_read_data  (local_read_data[128:97]),
+        .local_error      (local_error[4]),
+        .lane_bits        (lane_bits)
+    );
+
+    wire [31:0] right_lane_bits;
+
+    right_lane_elastic right_elastic (
+        .tx_clock       (tx_clock),
+        .tx_reset       (tx_reset),
+        .tx_bits        (lane_bits[63:32]),
+        .tx_right_clock (tx_right_clock),
+        .tx_right_reset (tx_right_reset),
+        .tx_right_bits  (right_lane_bits)
+    );
+
+    ddr_output left_output (
+        .edge_clock     (tx_edge_clock),
+        .transmit_clock (tx_clock),
+        .ddr_reset      (tx_ddr_reset),
+        .bits           (lane_bits[31:0]),
+        .pins           (lane_l),
+        .clock_pin      (lane_l_clk)
+    );
+
+    ddr_output right_output (
+        .edge_clock     (tx_right_edge_clock),
+        .transmit_clock (tx_right_clock),
+        .ddr_reset      (tx_right_ddr_reset),
+        .bits           (right_lane_bits),
+        .pins           (lane_r),
+        .clock_pin      (lane_r_clk)
+    );
+
+    // Host bridge
+    wire [7:0]  usb_data_out;
+    wire        usb_data_drive;
+    wire        request_valid;
+    wire [7:0]  request_opcode;
+    wire [15:0] request_address;
+    wire [31:0] request_data;
+    wire        response_valid;
+    wire [7:0]  response_status;
+    wire [31:0] response_data;
+
+    // The tag is echoed by the bridge and needs no decoding.
+    /* verilator lint_off PINCONNECTEMPTY */
+    usb_bridge bridge (
+        .bridge_clock    (bridge_clock),
+        .bridge_reset    (bridge_reset),
+        .usb_data_in     (usb_data),
+        .usb_data_out    (usb_data_out),
+        .usb_data_drive  (usb_data_drive),
+        .usb_rxf_n       (usb_rxf_n),
+        .usb_txe_n       (usb_txe_n),
+        .usb_rd_n        (usb_rd_n),
+        .usb_wr_n        (usb_wr_n),
+        .usb_oe_n        (usb_oe_n),
+        .request_valid   (request_valid),
+        .request_opcode  (request_opcode),
+        .request_tag     (),
+        .request_address (request_address),
+        .request_data    (request_data),
+        .response_valid  (response_valid),
+        .response_status (response_status),
+        .response_data   (response_data)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign usb_data   = usb_data_drive ? usb_data_out : 8'bzzzzzzzz;
+    assign usb_siwu_n = 1'b1;
+
+    register_master registers (
+        .bridge_clock      (bridge_clock),
+        .bridge_reset      (bridge_reset),
+        .power_on_reset    (power_on_reset),
+        .request_valid     (request_valid),
+        .request_opcode    (request_opcode),
+        .request_address   (request_address),
+        .request_data      (request_data),
+        .response_valid    (response_valid),
+        .response_status   (response_status),
+        .response_data     (response_data),
+        .host_domain_reset (host_domain_reset),
+        .domain_clock      ({sdram_clock, tx_clock, lane_clock[1], lane_clock[0], core_clock}),
+        .domain_reset      ({sdram_reset, tx_reset, lane_reset[1], lane_reset[0], core_reset}),
+        .local_strobe      (local_strobe),
+        .local_write       (local_write),
+        .local_address     (local_address),
+        .local_write_data  (local_write_data),
+        .local_done        (local_done),
+        .local_read_data   (local_read_data),
+        .local_error       (local_error)
+    );
+
+    sync_bit #(.WIDTH(4)) aligned_sync (
+        .clock    (bridge_clock),
+        .reset    (bridge_reset),
+        .data_in  (group_aligned),
+        .data_out (status_led)
+    );
+
+    // SDRAM held idle: clock enable low, deselected, data released
+    assign sdram_clk   = 1'b0;
+    assign sdram_cke   = 1'b0;
+    assign sdram_dq    = 32'bz;
+    assign sdram_dqm   = 4'hf;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_ba    = 2'b00;
+    assign sdram_a     = 12'h000;
+
+endmodule

@@ -1,0 +1,82 @@
+// Domain resets
+//
+// Every domain reset is asserted asynchronously by any of its causes and
+// released on its own clock by domain_reset. The board reset resets every
+// domain; a PLL that loses lock resets the domains it clocks; the core holds
+// a lane side in reset after its clock returns; and the host can hold any
+// domain but the bridge through DOMAIN_RESET.
+module reset_plan (
+    input  wire       osc_clk,
+    input  wire       reset_n,
+    input  wire       pll_locked,
+    input  wire       tx_edge_ready,
+    input  wire [1:0] lane_hold_reset,
+    input  wire [5:1] host_domain_reset,
+
+    input  wire       core_clock,
+    input  wire [1:0] lane_clock,
+    input  wire       tx_clock,
+    input  wire       tx_right_clock,
+    input  wire       sdram_clock,
+    input  wire       bridge_clock,
+
+    output wire       power_on_reset,
+    output wire       core_reset,
+    output wire [1:0] lane_reset,
+    output wire       tx_reset,
+    output wire       tx_right_reset,
+    output wire       sdram_reset,
+    output wire       bridge_reset
+);
+
+    // Power-on reset on the oscillator, which needs no PLL
+    domain_reset power_on (
+        .clock     (osc_clk),
+        .reset_in  (~reset_n),
+        .reset_out (power_on_reset)
+    );
+
+    domain_reset bridge (
+        .clock     (bridge_clock),
+        .reset_in  (power_on_reset),
+        .reset_out (bridge_reset)
+    );
+
+    domain_reset core (
+        .clock     (core_clock),
+        .reset_in  (power_on_reset | ~pll_locked | host_domain_reset[1]),
+        .reset_out (core_reset)
+    );
+
+    domain_reset lane_left (
+        .clock     (lane_clock[0]),
+        .reset_in  (power_on_reset | lane_hold_reset[0] | host_domain_reset[2]),
+        .reset_out (lane_reset[0])
+    );
+
+    domain_reset lane_right (
+        .clock     (lane_clock[1]),
+        .reset_in  (power_on_reset | lane_hold_reset[1] | host_domain_reset[3]),
+        .reset_out (lane_reset[1])
+    );
+
+    // Both transmit domains wait for the edge clock restart.
+    domain_reset transmit (
+        .clock     (tx_clock),
+        .reset_in  (power_on_reset | ~tx_edge_ready | host_domain_reset[4]),
+        .reset_out (tx_reset)
+    );
+
+    domain_reset transmit_right (
+        .clock     (tx_right_clock),
+        .reset_in  (power_on_reset | ~tx_edge_ready | host_domain_reset[4]),
+        .reset_out (tx_right_reset)
+    );
+
+    domain_reset sdram (
+        .clock     (sdram_clock),
+        .reset_in  (power_on_reset | ~pll_locked | host_domain_reset[5]),
+        .reset_out (sdram_reset)
+    );
+
+endmodule

@@ -1,0 +1,70 @@
+// Right output lanes from the tx domain into tx_r
+//
+// Both transmit clocks come from the same oscillator, so the FIFO only has
+// to absorb their fixed phase offset. The reader waits for START_FILL words
+// before it starts, then takes one word every cycle and never catches the
+// writer. If the FIFO ever runs dry, after a reset of either side, the
+// reader sends zeros and waits for the preset fill again.
+module right_lane_elastic #(
+    parameter WIDTH      = 32,
+    parameter DEPTH_LOG2 = 4,
+    parameter START_FILL = 4
+) (
+    input  wire             tx_clock,
+    input  wire             tx_reset,
+    input  wire [WIDTH-1:0] tx_bits,
+
+    input  wire             tx_right_clock,
+    input  wire             tx_right_reset,
+    output reg  [WIDTH-1:0] tx_right_bits
+);
+
+    wire                  read_valid;
+    wire [WIDTH-1:0]      read_data;
+    wire [DEPTH_LOG2:0]   read_fill;
+    reg                   running;
+
+    // write fill and ready are not needed, the reader paces the FIFO
+    /* verilator lint_off PINCONNECTEMPTY */
+    async_fifo #(
+        .WIDTH      (WIDTH),
+        .DEPTH_LOG2 (DEPTH_LOG2),
+        .MEMORY     ("registers")
+    ) elastic (
+        .write_clock  (tx_clock),
+        .write_reset  (tx_reset),
+        .write_enable (1'b1),
+        .write_data   (tx_bits),
+        .write_ready  (),
+        .write_fill   (),
+        .read_clock   (tx_right_clock),
+        .read_reset   (tx_right_reset),
+        .read_enable  (running),
+        .read_data    (read_data),
+        .read_valid   (read_valid),
+        .read_fill    (read_fill)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always @(posedge tx_right_clock or posedge tx_right_reset) begin
+        if (tx_right_reset)
+            running <= 1'b0;
+        else if (!read_valid)
+            running <= 1'b0;
+        else if (read_fill >= START_FILL[DEPTH_LOG2:0])
+            running <= 1'b1;
+    end
+
+    // Two output registers, because the FIFO storage sits with its writer,
+    // which may be far from the right transmit bank.
+    reg [WIDTH-1:0] fifo_bits;
+
+    always @(posedge tx_right_clock) begin
+        if (running && read_valid)
+            fifo_bits <= read_data;
+        else
+            fifo_bits <= {WIDTH{1'b0}};
+        tx_right_bits <= fifo_bits;
+    end
+
+endmodule
