@@ -84,6 +84,8 @@ module group_reader #(
     localparam [6:0] STEADY_CYCLES  = 7'd64;
 
     integer i;
+    integer member;
+    integer slot;
     genvar  g;
 
     // Unsigned value >= constant limit as plain logic, because yosys would
@@ -215,14 +217,14 @@ module group_reader #(
             aged   <= 16'h0;
             steady <= 16'h0;
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
-                if (!frame_sample[i]) begin
-                    aged[i]   <= 1'b0;
-                    steady[i] <= 1'b0;
-                end else if (scan_select[i] && scan_snapshot_frame) begin
-                    steady[i] <= 1'b1;
+            for (member = 0; member < 16; member = member + 1) begin
+                if (!frame_sample[member]) begin
+                    aged[member]   <= 1'b0;
+                    steady[member] <= 1'b0;
+                end else if (scan_select[member] && scan_snapshot_frame) begin
+                    steady[member] <= 1'b1;
                     if (scan_aged)
-                        aged[i] <= 1'b1;
+                        aged[member] <= 1'b1;
                 end
             end
         end
@@ -496,11 +498,11 @@ module group_reader #(
                             hold_valid    <= excluded != 16'h0;
                             hold_distance <= acc_min + HOLD_VALUE;
                         end
-                        for (i = 0; i < 16; i = i + 1) begin
-                            if (new_exclusion[i])
-                                excluded[i] <= 1'b1;
-                            else if (readmit && scan_select[i])
-                                excluded[i] <= 1'b0;
+                        for (slot = 0; slot < 16; slot = slot + 1) begin
+                            if (new_exclusion[slot])
+                                excluded[slot] <= 1'b1;
+                            else if (readmit && scan_select[slot])
+                                excluded[slot] <= 1'b0;
                         end
                     end
                 end
