@@ -588,9 +588,19 @@ module gmp_demapper #(
             mark_total = mark_total + {4'd0, d_mark[mark]};
     end
 
-    // Data flops have no reset, so checks wait for the core reset to end.
+    // Data flops have no reset, so checks start one cycle after the core
+    // reset ends.
+    reg checks_on;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            checks_on <= 1'b0;
+        else
+            checks_on <= 1'b1;
+    end
+
     always @(posedge core_clock) begin
-        if (!core_reset) begin
+        if (checks_on) begin
             if (fifo_write_enable && !fifo_write_ready && fifo_full && !overflow)
                 $error("gmp_demapper: entry dropped at a full FIFO without an overflow");
             if (frame_begin && in_live && ((|delay_valid) || b_valid || c_valid))

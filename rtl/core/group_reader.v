@@ -84,7 +84,7 @@ module group_reader #(
     localparam [6:0] STEADY_CYCLES  = 7'd64;
 
     integer i;
-    integer member;
+    integer index;
     integer slot;
     genvar  g;
 
@@ -217,14 +217,14 @@ module group_reader #(
             aged   <= 16'h0;
             steady <= 16'h0;
         end else begin
-            for (member = 0; member < 16; member = member + 1) begin
-                if (!frame_sample[member]) begin
-                    aged[member]   <= 1'b0;
-                    steady[member] <= 1'b0;
-                end else if (scan_select[member] && scan_snapshot_frame) begin
-                    steady[member] <= 1'b1;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (!frame_sample[index]) begin
+                    aged[index]   <= 1'b0;
+                    steady[index] <= 1'b0;
+                end else if (scan_select[index] && scan_snapshot_frame) begin
+                    steady[index] <= 1'b1;
                     if (scan_aged)
-                        aged[member] <= 1'b1;
+                        aged[index] <= 1'b1;
                 end
             end
         end

@@ -576,9 +576,19 @@ module group_resequencer #(
 `ifndef SYNTHESIS
     // Both passes must end before the next frame's first byte reaches the
     // crossbar, which holds for frames of 32 columns or more.
-    // Data flops have no reset, so checks wait for the core reset to end.
+    // Data flops have no reset, so checks start one cycle after the core
+    // reset ends.
+    reg checks_on;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            checks_on <= 1'b0;
+        else
+            checks_on <= 1'b1;
+    end
+
     always @(posedge core_clock) begin
-        if (!core_reset && group_start && (set_busy || set_finish || packet_end || cn_busy || cn_fetch || jc_end))
+        if (checks_on && group_start && (set_busy || set_finish || packet_end || cn_busy || cn_fetch || jc_end))
             $error("group_resequencer %0d: frame start while a set or Cn pass is running", GROUP_INDEX);
     end
 
