@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 FRAME_COLUMNS ?= 64
 
-.PHONY: all ci model full clean
+.PHONY: all ci model full clean unit pin-check faults
 
 all: ci
 
@@ -15,7 +15,22 @@ model:
 	$(MAKE) -C model
 
 # the checks CI runs on every landing
-ci: lint sim-all sim-broken-reader ci-synth
+ci: lint pin-check unit sim-all sim-broken-reader ci-synth faults
+
+# unit benches of the member path and crossings
+unit:
+	tb/unit/run_units.sh
+
+# the committed constraints and pin plan must be what their generator writes
+pin-check:
+	@mkdir -p build/pin-check
+	python3 flow/pin_plan.py --lpf build/pin-check/armidale.lpf --doc build/pin-check/pin_plan.rst
+	diff -u constraints/armidale.lpf build/pin-check/armidale.lpf
+	diff -u doc/pin_plan.rst build/pin-check/pin_plan.rst
+
+# planted faults, each of which CI's checks must catch
+faults:
+	python3 flow/plant_faults.py run --jobs 3
 
 # full-size runs, outside CI
 full: pnr sim-full
