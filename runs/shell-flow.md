@@ -63,6 +63,41 @@ pin_plan: 6 errors, nothing written
 in bank 2, 18 in bank 3, 7 in bank 4, 18 in bank 6 and 20 in bank 7. Bank 0
 is full.
 
+## Place and route
+
+`make -f flow/flow.mk pnr` (seed 1) was started on the netlist synthesized at
+the time above, before the extra output registers of ddr_output and
+right_lane_elastic were added. It packed with every FREQUENCY constraint
+found and the edge clocks as in the clocking probe, and the static placer
+with its refinement took about 20 minutes (SA refinement 513 s). The
+estimates after placement were:
+
+| Clock | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core_clock | 50 | 44.18 | 43.64 |
+| tx_clock | 100 | 64.35 | 63.45 |
+| tx_right_clock | 100 | 67.14 | 77.69 |
+| lane_clock[0] | 90 | 90.99 | 100.68 |
+| lane_clock[1] | 90 | 85.99 | 109.36 |
+| sdram_clock | 100 | 478.93 | 554.32 |
+| osc_clk | 100 | 279.80 | 497.02 |
+| usb_clk | 60 | 112.23 | 116.89 |
+
+The router had 39,411 overused wires left after 2,955 s, and the run had not
+finished when this record was written, so there is no routed timing and no
+bitstream of the whole design yet. Seed 2 was run by hand on the same
+netlist to compare placements and was stopped during routing, where it
+still had 190,000 overused wires after 1,650 s. The logic fills 74% of the
+device's LUTs, which makes routing slow.
+
+Out of context at their target clocks, the shell's own modules have ample
+margin (`make -f flow/flow.mk ooc`): right_lane_elastic 155.1 MHz on tx_clock
+and 159.9 MHz on tx_right_clock, register_master 145.0 MHz on the bridge
+clock, reverse_overhead 281.1 MHz, usb_bridge 296.3 MHz. The failing
+tx_right_clock estimate therefore comes from the distance between the FIFO,
+which sits with its writer, and bank 3, and the second output register was
+added for that. It has not yet been placed and routed.
+
 ## Not run
 
 A testbench of the shell alone was run during development (DDR loopback
