@@ -189,6 +189,7 @@ module armidale_top #(
     wire [3:0]   client_read_enable;
     wire [39:0]  client_read_fill;
     wire [199:0] client_status;
+    wire [3:0]   client_status_valid;
     wire [15:0]  member_fail;
     wire [3:0]   group_rs_ack;
     wire [3:0]   group_aligned;
@@ -226,7 +227,7 @@ module armidale_top #(
         .client_read_valid   (client_read_valid),
         .client_read_fill    (client_read_fill),
         .client_status       (client_status),
-        .client_status_valid ()
+        .client_status_valid (client_status_valid)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -247,15 +248,11 @@ module armidale_top #(
     // Transmit
     wire [63:0] lane_bits;
 
-    // client_status already arrives in the tx domain from vcat_core, so the
-    // second status handshake inside tx_core runs on the tx clock at both
-    // ends and never samples a word that is changing.
     tx_core transmit (
-        .tx_clock         (tx_clock),
-        .tx_reset         (tx_reset),
-        .core_clock       (tx_clock),
-        .core_reset       (tx_reset),
-        .client_status    (client_status),
+        .tx_clock            (tx_clock),
+        .tx_reset            (tx_reset),
+        .client_status       (client_status),
+        .client_status_valid (client_status_valid),
         .fifo_read_enable (client_read_enable),
         .fifo_read_data   (client_read_data),
         .fifo_read_valid  (client_read_valid),

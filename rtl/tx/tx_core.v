@@ -2,10 +2,9 @@
 module tx_core (
     input  wire            tx_clock,
     input  wire            tx_reset,
-    input  wire            core_clock,
-    input  wire            core_reset,
 
     input  wire [4*50-1:0] client_status,
+    input  wire [3:0]      client_status_valid,
 
     output wire [3:0]      fifo_read_enable,
     input  wire [4*144-1:0] fifo_read_data,
@@ -41,29 +40,11 @@ module tx_core (
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : client
-            wire        status_valid;
-            wire [49:0] status_data;
-            // offered every time the crossing is free, so tx always holds
-            // a recent copy
-            /* verilator lint_off PINCONNECTEMPTY */
-            bundle_crossing #(.WIDTH(50)) status_crossing (
-                .source_clock     (core_clock),
-                .source_reset     (core_reset),
-                .source_valid     (1'b1),
-                .source_data      (client_status[50*g +: 50]),
-                .source_ready     (),
-                .destination_clock(tx_clock),
-                .destination_reset(tx_reset),
-                .destination_valid(status_valid),
-                .destination_data (status_data)
-            );
-            /* verilator lint_on PINCONNECTEMPTY */
-
             client_transmitter transmitter (
                 .tx_clock        (tx_clock),
                 .tx_reset        (tx_reset),
-                .status_valid    (status_valid),
-                .status_data     (status_data),
+                .status_valid    (client_status_valid[g]),
+                .status_data     (client_status[50*g +: 50]),
                 .fifo_read_enable(fifo_read_enable[g]),
                 .fifo_read_data  (fifo_read_data[144*g +: 144]),
                 .fifo_read_valid (fifo_read_valid[g]),
