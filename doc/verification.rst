@@ -90,6 +90,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``GROUP_RESIZES`` against the changes predicted so far
    * - ``fas_errors I N [mfas R]``
      - errors the FAS of member ``I`` in ``N`` consecutive frames, starting at the next frame or at the next one with MFAS mod 4 = ``R``
+   * - ``mfas_errors I N [gap G]``
+     - errors the MFAS of member ``I`` in ``N`` frames, each followed by ``G`` good frames (1 if not given, so the errors are isolated, and 0 for ``N`` errored frames in a row), with the FAS left good
    * - ``jc_errors I N``
      - errors the JC CRC of member ``I`` in ``N`` consecutive frames
    * - ``vcoh_errors I N``
@@ -195,6 +197,21 @@ counter, and ``MEMBER_CONFIG`` and ``CLIENT_CONFIG`` as well. The host reads
 both at 0 10 µs after the release and writes them again 10 µs later.
 ``PARITY_ERRORS``, ``GROUP_OVERFLOWS`` and ``CLIENT_OVERFLOWS`` must stay 0.
 
+An errored MFAS is the expected value XOR 0xA5, which is never the expected
+value and differs in its low bits as well, so a framer that took it for its
+count would write the frame into another slot. Every errored MFAS seen in
+frame adds one to ``MFAS_ERRORS``. Isolated errors (``gap`` of 1 or more)
+leave the member in frame and ``OOF_EVENTS`` unchanged, and they never
+disturb the group, because the framer addresses by its own MFAS count. A
+squelch or a wrong, lost or repeated byte is then a failure. Two errors in a
+row take the member out of frame at the second, which adds two to
+``MFAS_ERRORS`` and one to ``OOF_EVENTS`` and disturbs the group like a burst
+of errored FAS until it re-forms. A third error in a row falls while the
+framer hunts and is not counted. From the fourth on, the framer may find
+frame again on an errored MFAS and take it as its count, which the
+specification leaves open, so the model leaves the member's counters without
+an upper bound and allows wrong bytes.
+
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
 ``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
@@ -250,12 +267,14 @@ Self-test
 
 ``model_test.cpp`` checks the CRC-8 against its check value, the GMP rule
 against the worked example of the member interface, the framing, fill and
-overhead of the generated lanes, the drift between sides, and each handshake
-step. It then runs the scenarios through an ideal receiver
-(``loopback.cpp``) that frames the lanes, aligns on MFI, demaps and answers
-the host, and shows that a wrong client byte, an RS-Ack that never toggles
-and an RS-Ack toggled by a re-formed group (``resize_no_ack_on_failure``) all
-fail the run. It is built and run from the project root with:
+overhead of the generated lanes, the placement and predicted counts of errored
+MFAS, the drift between sides, and each handshake step. It then runs the
+scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
+checks MFAS against its own count, aligns on MFI, demaps and answers the host.
+It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack
+toggled by a re-formed group (``resize_no_ack_on_failure``) and a receiver
+that loses frame on one errored MFAS (``mfas_errors``) all fail the run. It is
+built and run from the project root with:
 
 .. code-block:: sh
 

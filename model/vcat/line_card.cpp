@@ -358,6 +358,16 @@ void MemberTx::begin_frame(Model &model, int64_t now)
             fas_phase = -1;
         model.record_injection(2, index, frame, now, true);
     }
+    if (mfas_errors_left > 0) {
+        if (mfas_wait > 0) {
+            mfas_wait--;
+        } else {
+            mfas_errored_frame = frame;
+            mfas_errors_left--;
+            mfas_wait = mfas_gap;
+            model.record_injection(3, index, frame, now, true);
+        }
+    }
     if (jc_errors_left > 0) {
         jc_errored_frame = frame;
         jc_errors_left--;
@@ -404,8 +414,10 @@ uint8_t MemberTx::frame_byte(Model &model, int64_t n, int p)
             value ^= 0x01;
         return value;
     }
+    // An errored MFAS differs in its low bits too, so a framer that took it for its count would
+    // write the frame into another slot and be caught.
     if (row == 0 && column == 6)
-        return uint8_t(info.mfi);
+        return uint8_t(info.mfi ^ (mfas_errored_frame == n ? 0xA5u : 0u));
 
     // VCOH and PSI
     if (column == 14) {

@@ -67,6 +67,7 @@ int Loopback::run(const std::string &path, bool quiet, int64_t corrupt, bool fre
                     lanes[side * 8 + lane].locked = false;
                     lanes[side * 8 + lane].frames.clear();
                     lanes[side * 8 + lane].mfi2 = -1;
+                    lanes[side * 8 + lane].mfas = -1;
                 }
                 read_groups(now);
             }
@@ -133,6 +134,8 @@ void Loopback::bit(int member, int value, int64_t now)
             lane.pos = 6;
             lane.fill = 0;
             lane.bad_fas = 0;
+            lane.mfas = -1;
+            lane.bad_mfas = 0;
             std::copy(fas, fas + 6, lane.buffer.begin());
         }
         return;
@@ -159,25 +162,49 @@ void Loopback::byte(int member, uint8_t value, int64_t now)
         if (!std::equal(fas, fas + 6, lane.buffer.begin())) {
             lane.fas_errors++;
             if (++lane.bad_fas >= 4) {
-                lane.locked = false;
-                lane.oof_events++;
-                lane.frames.clear();
-                lane.mfi2 = -1;
-                dirty = true;
+                lose_frame(member);
                 return;
             }
         } else {
             lane.bad_fas = 0;
         }
     }
+
+    // MFAS against our own count, seeded by the first one after locking
+    if (lane.pos == 7) {
+        const int limit = variant == OOF_ON_ONE_MFAS ? 1 : 2;
+        if (lane.mfas < 0) {
+            lane.mfas = value;
+        } else if (value != lane.mfas) {
+            lane.mfas_errors++;
+            if (++lane.bad_mfas >= limit) {
+                lose_frame(member);
+                return;
+            }
+        } else {
+            lane.bad_mfas = 0;
+        }
+    }
     if (lane.pos == frame_bytes)
         frame_done(member, now);
+}
+
+void Loopback::lose_frame(int member)
+{
+    Lane &lane = lanes[member];
+    lane.locked = false;
+    lane.oof_events++;
+    lane.frames.clear();
+    lane.mfi2 = -1;
+    lane.mfas = -1;
+    dirty = true;
 }
 
 void Loopback::frame_done(int member, int64_t)
 {
     Lane &lane = lanes[member];
-    int mfas = lane.buffer[6];
+    int mfas = lane.mfas;
+    lane.mfas = (lane.mfas + 1) & 255;
     if (mfas % 4 == 0)
         lane.mfi2 = lane.buffer[14];
     if (lane.mfi2 < 0)
@@ -422,6 +449,7 @@ uint32_t Loopback::register_read(uint16_t address, int &status)
         switch (address & 15) {
         case 0: return member_config[member];
         case 2: return lane.fas_errors;
+        case 3: return lane.mfas_errors;
         case 4: return lane.vcoh_errors;
         case 5: return lane.jc_errors;
         case 8: return 0x08;

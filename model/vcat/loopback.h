@@ -14,7 +14,7 @@ public:
     // Runs a scenario against the ideal receiver and returns the model's failure count.
     // A non-zero corrupt_at flips one client byte after that many output bytes, and
     // freeze_rs_ack keeps RS-Ack from toggling. A broken variant weakens the receiver in one way.
-    enum Variant { SOUND, ACK_ON_REFORM };
+    enum Variant { SOUND, ACK_ON_REFORM, OOF_ON_ONE_MFAS };
     int run(const std::string &path, bool quiet, int64_t corrupt_at = 0, bool freeze_rs_ack = false,
             Variant broken = SOUND);
 
@@ -26,11 +26,13 @@ private:
         int pos = 0;
         int fill = 0;
         int bad_fas = 0;
+        int mfas = -1;
+        int bad_mfas = 0;
         int mfi2 = -1;
         std::vector<uint8_t> buffer;
         std::map<int, std::vector<uint8_t>> frames;
         int newest = -1;
-        uint32_t fas_errors = 0, oof_events = 0, vcoh_errors = 0, jc_errors = 0;
+        uint32_t fas_errors = 0, mfas_errors = 0, oof_events = 0, vcoh_errors = 0, jc_errors = 0;
     };
 
     struct GroupRx {
@@ -69,6 +71,7 @@ private:
     void bit(int member, int value, int64_t now);
     void byte(int member, uint8_t value, int64_t now);
     void frame_done(int member, int64_t now);
+    void lose_frame(int member);
     void read_groups(int64_t now);
     void read_frame(int g, int key, int64_t now);
     void emit(int g, int64_t now, bool marker);

@@ -80,6 +80,8 @@ bool Model::setup(std::string &error)
         member_group[i] = -1;
         fas_burst[i] = 0;
         fas_last_frame[i] = -10;
+        mfas_burst[i] = 0;
+        mfas_last_frame[i] = -10;
     }
     for (int g = 0; g < GROUPS; g++)
         if (scenario.groups[g].used)
@@ -291,6 +293,24 @@ void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool
         return;
     }
 
+    // The third errored MFAS in a row falls while the framer hunts. From the fourth on, the framer
+    // may regain frame on an errored MFAS and take it as its count, so its counters are left open.
+    if (kind == 3) {
+        mfas_burst[member] = (mfas_last_frame[member] == n - 1) ? mfas_burst[member] + 1 : 1;
+        mfas_last_frame[member] = n;
+        int burst = mfas_burst[member];
+        if (burst <= policy::mfas_errors_per_oof)
+            counter_add(member, 3, sent, 1, 1, sent + settle);
+        if (burst == policy::mfas_errors_per_oof) {
+            counter_add(member, 9, sent, 1, 1, sent + settle);
+            counter_add(member, 4, sent, 0, 1, sent);
+            counter_add(member, 5, sent, 0, 1, sent);
+        }
+        if (burst > policy::mfas_errors_per_oof + 1)
+            counters_unsettled(member, sent, 0, 1);
+        return;
+    }
+
     if (!counted)
         return;
     bool certain = clients[group].state == CLIENT_RUN && !disturbed(group, sent);
@@ -445,6 +465,28 @@ void Model::execute(const Command &command)
             int64_t length = (frames + 6) * groups[group].period_fs;
             if (carries_payload(groups[group].ctrl[member]))
                 disturb(group, now, now + length, "errored FAS on member " + args[0], false, true);
+            watch_mst(member, now);
+        }
+    } else if (verb == "mfas_errors") {
+        int member = member_arg(0);
+        int frames = int(number(args[1]));
+        int gap = 1;
+        if (args.size() == 4 && args[2] == "gap") {
+            gap = std::max(0, int(number(args[3])));
+        } else if (args.size() != 2) {
+            report.add("mfas_errors on line " + std::to_string(command.line), false, "expected: mfas_errors I N [gap G]");
+            return;
+        }
+        MemberTx &tx = members[member];
+        tx.mfas_errors_left += frames;
+        tx.mfas_gap = gap;
+        int group = tx.group;
+        if (gap == 0 && frames >= policy::mfas_errors_per_oof) {
+            // A run short enough to end while the framer hunts leaves the payload intact.
+            bool clean = frames <= policy::mfas_errors_per_oof + 1;
+            int64_t length = (frames + 6) * groups[group].period_fs;
+            if (carries_payload(groups[group].ctrl[member]))
+                disturb(group, now, now + length, "errored MFAS on member " + args[0], false, clean);
             watch_mst(member, now);
         }
     } else if (verb == "check_resizes") {

@@ -194,12 +194,16 @@ public:
     int64_t fas_from_frame = 0;
     int fas_phase = -1;
     bool fas_running = false;
+    int mfas_errors_left = 0;
+    int mfas_gap = 1;
+    int mfas_wait = 0;
     int jc_errors_left = 0;
     int vcoh_errors_left = 0;
     int bit_errors_left = 0;
     int extreme_fill_frames = 0;
     bool extreme_toggle = false;
     int64_t fas_errored_frame = -1;
+    int64_t mfas_errored_frame = -1;
     int64_t jc_errored_frame = -1;
     int64_t vcoh_errored_packet = -1;
     int64_t bit_error_frame = -1;
@@ -358,6 +362,8 @@ public:
     std::vector<int64_t> core_clears;
     int fas_burst[MEMBERS];
     int64_t fas_last_frame[MEMBERS];
+    int mfas_burst[MEMBERS];
+    int64_t mfas_last_frame[MEMBERS];
 
     // reverse overhead
     int64_t words[SIDES] = {0, 0};

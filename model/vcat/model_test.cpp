@@ -213,6 +213,52 @@ void test_framing()
     expect(fields, "CTRL and SQ as provisioned (EOS on the highest SQ, IDLE on the idle member)");
 }
 
+void test_mfas_injection()
+{
+    Model model;
+    if (!build(model, "frame_columns 64\nseed 9\ngroup 0 rate 50 lcas\nmember 0 group 0 sq 0\n"
+                      "member 1 group 0 sq 1 delay 40\nat 10 mfas_errors 0 3 gap 2\nat 10 mfas_errors 1 3 gap 0\n"))
+        return expect(false, "MFAS injection scenario");
+    std::vector<Framer> framers(16);
+    run_edges(model, 2 * 8 * 257 * 45, &framers);
+
+    // errored frames by their distance from the MFAS count of the first frame
+    std::vector<size_t> errored[2];
+    bool fas = true;
+    for (int member : {0, 1}) {
+        const Framer &lane = framers[size_t(member)];
+        for (size_t f = 0; f < lane.frames.size(); f++) {
+            const std::vector<uint8_t> &frame = lane.frames[f];
+            fas &= frame[0] == 0xF6 && frame[5] == 0x28;
+            if (frame[6] != uint8_t(lane.frames[0][6] + f))
+                errored[member].push_back(f);
+        }
+    }
+    auto spacing = [](const std::vector<size_t> &frames, size_t step) {
+        bool even = frames.size() == 3;
+        for (size_t k = 1; even && k < frames.size(); k++)
+            even = frames[k] - frames[k - 1] == step;
+        return even;
+    };
+    expect(fas, "FAS stays good under MFAS errors");
+    expect(spacing(errored[0], 3), "gap 2 errors every third MFAS", std::to_string(errored[0].size()) + " errored");
+    expect(spacing(errored[1], 1), "gap 0 errors consecutive MFAS", std::to_string(errored[1].size()) + " errored");
+
+    // predicted counts, the third error in a row falling while the framer hunts
+    int64_t mfas[2] = {0, 0}, oof[2] = {0, 0};
+    bool exact = true;
+    for (const CounterEvent &event : model.counter_events) {
+        if (event.member > 1 || (event.counter != 3 && event.counter != 9))
+            continue;
+        exact &= event.low == event.high;
+        (event.counter == 3 ? mfas : oof)[event.member] += event.high;
+    }
+    expect(exact && mfas[0] == 3 && oof[0] == 0, "isolated MFAS errors counted, no out of frame",
+           std::to_string(mfas[0]) + " MFAS, " + std::to_string(oof[0]) + " OOF");
+    expect(exact && mfas[1] == 2 && oof[1] == 1, "three MFAS errors in a row count two and one out of frame",
+           std::to_string(mfas[1]) + " MFAS, " + std::to_string(oof[1]) + " OOF");
+}
+
 void test_worked_example()
 {
     Model model;
@@ -375,7 +421,7 @@ void test_loopback(const std::string &cases)
                            "resize_grow_shrink", "fas_errors_and_stalls", "resize_active_fails_between_packets",
                            "resize_fail_recover_across_apply", "resize_no_ack_on_failure", "resize_eos_member_fails",
                            "resize_regrow_after_dnu", "resize_change_before_ack", "resize_apply_same_packet",
-                           "resize_grow_one_frame_off", "resize_cn_at_capture_distance"};
+                           "resize_grow_one_frame_off", "resize_cn_at_capture_distance", "mfas_errors"};
     for (const char *name : clean) {
         Loopback loopback;
         int result = loopback.run(cases + "/" + name + ".scn", true);
@@ -391,6 +437,9 @@ void test_loopback(const std::string &cases)
     Loopback forgetful;
     expect(forgetful.run(cases + "/resize_no_ack_on_failure.scn", true, 0, false, Loopback::ACK_ON_REFORM) > 0,
            "RS-Ack toggled by a re-formed group fails resize_no_ack_on_failure");
+    Loopback hasty;
+    expect(hasty.run(cases + "/mfas_errors.scn", true, 0, false, Loopback::OOF_ON_ONE_MFAS) > 0,
+           "out of frame on one errored MFAS fails mfas_errors");
 }
 
 }  // namespace
@@ -401,6 +450,7 @@ int main(int argc, char **argv)
     test_crc_and_gmp();
     test_parser();
     test_framing();
+    test_mfas_injection();
     test_worked_example();
     test_fill_rates();
     test_handshake();

@@ -30,6 +30,10 @@ constexpr int64_t reprovision_after_release_fs = 20 * US;
 // burst of four or more gives exactly 4.
 constexpr int fas_errors_per_oof = 4;
 
+// Two consecutive frames with an unexpected MFAS declare out of frame. Isolated ones are counted
+// and change nothing else, because the framer addresses by its own MFAS count.
+constexpr int mfas_errors_per_oof = 2;
+
 // reverse overhead word, 64 bits at 12.5 Mb/s
 constexpr int64_t reverse_word_fs = 5120 * US / 1000;
 

@@ -22,6 +22,7 @@ const VerbShape verbs[] = {
     {"bit_errors", 2, 2},    {"fill_extremes", 2, 2}, {"member_off", 1, 1},  {"member_on", 1, 3},
     {"clock_stop", 1, 1},    {"clock_start", 1, 1},  {"grow", 2, 4},         {"shrink", 2, 2},
     {"domain_reset", 2, 2},  {"deprovision", 1, 1},  {"check_resizes", 1, 1}, {"dnu", 2, 2},
+    {"mfas_errors", 2, 4},
 };
 
 bool number(const std::string &text, double &value)
