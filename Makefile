@@ -1,7 +1,6 @@
 # armidale-vcat top-level make file
 
 SHELL := /bin/bash
-FRAME_COLUMNS ?= 64
 
 .PHONY: all ci model full clean unit pin-check faults
 
@@ -15,7 +14,7 @@ model:
 	$(MAKE) -C model
 
 # the checks CI runs on every landing
-ci: lint pin-check unit sim-all sim-broken-reader ci-synth faults
+ci: lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
 
 # unit benches of the member path and crossings
 unit:

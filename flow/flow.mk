@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 
 BUILD         ?= build
 SEED          ?= 1
-FRAME_COLUMNS ?= 256
+SYNTH_FRAME_COLUMNS ?= 256
 EXTRA_RTL     ?=
 
 RTL_DIRS := rtl/common rtl/asic rtl/lane rtl/core rtl/tx rtl/shell
@@ -49,12 +49,12 @@ $(BUILD)/pins/pins.ok: $(BUILD)/pins/inputs.sha256
 synth: $(BUILD)/synth/armidale.json
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call hash_inputs,$(RTL) flow/synth.ys,$(FRAME_COLUMNS))
+	$(call hash_inputs,$(RTL) flow/synth.ys,$(SYNTH_FRAME_COLUMNS))
 
 $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 	/usr/bin/time -f "synth wall %e s, max rss %M kB" -o $(BUILD)/synth/time.txt \
 		yosys -q -l $(BUILD)/synth/yosys.log \
-		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(FRAME_COLUMNS); script flow/synth.ys"
+		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
 	cat $(BUILD)/synth/time.txt
 
 # CI: whole design synthesized and its cell counts checked. Placing and

@@ -4,7 +4,8 @@ Pre-silicon prototype of the receive half of a multiservice OTN mapper on a
 Lattice LFE5U-85F-7BG554. It takes 16 virtually concatenated members on LVDS
 at 360 Mb/s, realigns each group across 320 µs of differential delay,
 resequences and GMP-demaps up to four clients onto 16 LVDS output lanes at
-400 Mb/s, with a register bus over a USB FIFO bridge.
+400 Mb/s, and has a register bus over a USB FIFO bridge. The subsystem is
+ASIC-style Verilog at 50 MHz. The I/O shell and host bridge run at full rate.
 
 ## Test command
 
@@ -12,11 +13,81 @@ resequences and GMP-demaps up to four clients onto 16 LVDS output lanes at
 make ci
 ```
 
-`.ci/run` calls it on a clean checkout. It lints the RTL, runs every
-short-frame scenario of the top-level testbench against the bit-exact model,
-runs the deliberately broken reader build that the deskew assertion must
-catch, and synthesizes the whole design for the device.
+`.ci/run` calls it on a clean checkout. It runs, in order:
+
+| Target | What it checks |
+|---|---|
+| `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models |
+| `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
+| `unit` | Icarus unit benches of the member path and crossing FIFOs, and a planted FIFO reset fault they must catch |
+| `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model |
+| `sim-full` | the full-frame scenario |
+| `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
+| `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked |
+| `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
+
+Outside CI: `make model` runs the Murphi models of the resize handshake and
+the resequencer's control pipeline (rumur, about 6 minutes), and `make full`
+places, routes and packs the whole design and runs the full-frame
+simulations. `make coverage` reports the testbench's line coverage of rtl/.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification: member interface, receiver interface, resize handshake, microarchitecture, clock and reset plan, budgets, pin plan, verification, review table |
+| `rtl/` | `core`, `lane`, `tx` and `common` (ASIC-style subsystem), `asic` (SRAM macro wrappers), `shell` (FPGA top level, clocking, DDR I/O, bridge) |
+| `model/` | Murphi protocol models, and the bit-exact C++ model in `model/vcat` |
+| `tb/` | Verilator top-level testbench, Icarus unit benches in `tb/unit` |
+| `sim/ecp5/` | simulation models of the ECP5 primitives used |
+| `constraints/`, `flow/` | generated LPF, pin plan generator, synthesis and place-and-route flow, planted-fault script |
+| `tests/cases/` | scenario files and the planted-fault table |
+| `runs/` | records of the runs that decided something |
+
+`build/` is scratch space. It can be a link to a folder elsewhere, and every
+stage reruns when the content of its inputs changes.
 
 ## Status
 
-Work in progress; see the sections below as they land.
+Figures below come from commit `STATUS_COMMIT` unless a run record says
+otherwise.
+
+### Met
+
+- The whole receive path at full size: 16 lane receivers, framers and deskew
+  buffers (128 block RAMs), 4 group readers and resequencers with resize
+  control, 4 GMP demappers with client FIFOs and rate NCOs, 16 client lane
+  transmitters, the USB FIFO bridge with registers for every domain, and the
+  reverse overhead port. Every port is on its pin, bank and I/O standard.
+- The top-level testbench passes every scenario against the bit-exact model
+  (25 short-frame scenarios and 1 full-frame), covering skew of 14,387 and
+  15,360 bytes accepted and 15,361 rejected, four groups at once, sides
+  100 ppm apart, FAS, MFAS, JC and VCOH errors, each domain reset alone,
+  a lost and returning forwarded clock, a member back in frame late,
+  members a multiframe apart, an idle member failing, and grow and shrink with
+  the counterexamples of the protocol models. Line coverage of rtl/ by the
+  scenarios is in `runs/`.
+- Both Murphi models pass, and seven broken variants fail
+  (`runs/model-checking.md`).
+- Each hard unit meets 67 MHz out of context (core) and the tx units about
+  133 MHz (`runs/ooc-*.md`).
+
+### Open
+
+- Timing of the full device is not met. See `runs/full-size-pnr.md` for the
+  achieved frequency of every clock, the run and its cause.
+- The bitstream is packed by `make full`, not by CI, because placing and
+  routing the whole design takes about an hour, far beyond CI's budget.
+  CI synthesizes the whole design and checks its cells.
+- Trace capture and the SDRAM controller are not built. Their pins are
+  placed and held idle, and their register space answers "no register".
+- The design is larger than the customer's estimate: about 62,000 LUTs
+  against 49,700, with the group resequencer, demapper and register block
+  each two to three times their estimate (`doc/budgets.rst`). It uses 144
+  block RAMs against the estimate of 146 and 4 multipliers against 8.
+- Release items not yet run: hold timing (the nextpnr report used has no hold
+  figures), the routed-delay check of every clock crossing, the netlist
+  smoke test, the four-state Icarus run of the whole design, and full-length
+  runs that show the stated rates over several multiframes.
+- Weaknesses found while building are listed with their reasons in
+  `doc/verification.rst` and the run records.
