@@ -14,7 +14,8 @@ model:
 	$(MAKE) -C model
 
 # the checks CI runs on every landing
-ci: lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
+ci:
+	flow/ci_targets.sh lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
 
 # unit benches of the member path and crossings
 unit:
