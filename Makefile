@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci model full clean unit pin-check faults
+.PHONY: all ci model full clean unit pin-check faults docs-check
 
 all: ci
 
@@ -15,7 +15,11 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
+	flow/ci_targets.sh docs-check lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
+
+# every document renders without a warning
+docs-check:
+	python3 flow/docs_check.py
 
 # unit benches of the member path and crossings
 unit:

@@ -11,7 +11,7 @@ figure as the target and write down both.
 Rates
 -----
 
-*armidale-vcat member interface* derives the member rates. We use them as
+*Member interface* derives the member rates. We use them as
 follows, with MB meaning 10^6 bytes throughout.
 
 .. list-table:: Rates
@@ -305,8 +305,7 @@ the SDRAM.
 The requirements give the depth as about 180 ms. The 70% efficiency stands
 for refresh, row changes and bus turnaround, and must be checked against
 the controller's command schedule when it is written. Trace capture is
-not built yet (its register space is marked so in *armidale-vcat receiver
-interface*), so these figures are a budget for that unit and not yet a
+not built yet (its register space is marked so in *Receiver interface*), so these figures are a budget for that unit and not yet a
 property of the design.
 
 Resources
@@ -375,10 +374,8 @@ The limit is therefore 60 LUTs per controller and 960 LUTs in all.
 Pins
 ----
 
-The counts below come from the port table of *armidale-vcat receiver
-interface* and the bank sizes of the CABGA554 package in the device
-database, and they agree with the bank totals of *armidale-vcat pin and bank
-plan*, which gives every package pin. An LVDS pair counts as two pins.
+The counts below come from the port table of *Receiver interface* and the bank sizes of the CABGA554 package in the device
+database, and they agree with the bank totals of *Pin and bank plan*, which gives every package pin. An LVDS pair counts as two pins.
 
 .. list-table:: Pins per bank
    :header-rows: 1

@@ -106,7 +106,7 @@ Protocol models
 
 The resize handshake and the resequencer's control pipeline are model
 checked in Murphi by ``make model``, which also runs a broken variant for
-each rule and expects every variant to fail. *armidale-vcat resize* gives the
+each rule and expects every variant to fail. *Resize* gives the
 rules and what the models leave out. Every counterexample, on a model as
 first written or on a broken variant, is a required top-level test.
 

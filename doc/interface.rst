@@ -2,9 +2,7 @@ Receiver interface
 ==================
 
 This document describes everything that can be seen at the FPGA's ports and
-registers. The line format of the members is in *armidale-vcat member
-interface*, and the clocks and resets behind the ports are in *armidale-vcat
-clock and reset plan*.
+registers. The line format of the members is in *Member interface*, and the clocks and resets behind the ports are in *Clock and reset plan*.
 
 The receiver takes 16 members on LVDS pairs, eight per side, each side with
 its own forwarded clock. It realigns each group, resequences it and demaps one
@@ -226,7 +224,7 @@ is placed by the tools, and its name in the pin plan ends in ``_n``.
      - bridge
      - alignment of groups 0 to 3
 
-The package pin of every port is in *armidale-vcat pin and bank plan*, which
+The package pin of every port is in *Pin and bank plan*, which
 is generated from the device database together with the constraint file.
 
 Member lanes

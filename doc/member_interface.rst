@@ -372,4 +372,4 @@ SQ ``m - 1``. A set whose members all send FIXED needs no EOS, while a set
 that mixes FIXED with NORM or EOS, or has no active member, is bad. A bad set
 drops the group, as described in the receiver's interface document. The
 reasons for these rules, and the model checking that found them, are in
-*armidale-vcat resize handshake*.
+*Resize*.

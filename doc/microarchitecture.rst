@@ -2,8 +2,7 @@ Microarchitecture
 =================
 
 This document fixes the units of the RTL, their files and the signals between
-them. The behaviour seen at the ports is in *armidale-vcat receiver
-interface*, and the line format in *armidale-vcat member interface*.
+them. The behaviour seen at the ports is in *Receiver interface*, and the line format in *Member interface*.
 
 Conventions
 -----------
