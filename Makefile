@@ -8,6 +8,7 @@ all: ci
 
 include flow/flow.mk
 include tb/tb.mk
+include tb/four_state/four_state.mk
 
 # protocol models, outside CI
 model:
@@ -15,7 +16,7 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh docs-check lint pin-check unit sim-all sim-full sim-broken-reader ci-synth faults
+	flow/ci_targets.sh docs-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader ci-synth faults
 
 # every document renders without a warning
 docs-check:
