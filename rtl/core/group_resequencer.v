@@ -132,9 +132,14 @@ module group_resequencer #(
         end
     end
 
+    // Loading on the group's own read keeps synthesis from merging the four
+    // groups' copies into one register set, whose fanout to every crossbar
+    // congested the routing.
     always @(posedge core_clock) begin
-        data_a   <= read_data;
-        parity_a <= read_parity_error;
+        if (enable_delay[1]) begin
+            data_a   <= read_data;
+            parity_a <= read_parity_error;
+        end
     end
 
     wire vcoh_byte   = valid_a && vcoh_a;
