@@ -38,7 +38,7 @@ faults:
 	python3 flow/plant_faults.py run --jobs 3
 
 # full-size runs, outside CI
-full: pnr sim-full
+full: pnr-report sim-full
 
 clean:
 	rm -rf build/*

@@ -15,7 +15,7 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth pack-check pnr ooc pins FORCE
+.PHONY: lint synth ci-synth pack-check pnr pnr-report ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -64,17 +64,20 @@ ci-synth pack-check: $(BUILD)/synth/armidale.json
 	python3 flow/utilisation_check.py $(BUILD)/synth/utilisation.txt
 
 # Place, route and pack
+ROUTER ?= router1
+
+# Sign-off run: nextpnr itself fails on missed timing and writes nothing.
 pnr: $(BUILD)/pnr/armidale.bit
 
 $(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
-	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF),$(SEED))
+	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF),$(SEED) $(ROUTER))
 
 # The timing summary is printed even when nextpnr stops on failed timing.
 $(BUILD)/pnr/armidale.config: $(BUILD)/pnr/inputs.sha256
 	rm -f $@ $(BUILD)/pnr/report.json
 	/usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(BUILD)/pnr/time.txt \
 		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
-		--placer static --seed $(SEED) \
+		--placer static --router $(ROUTER) --seed $(SEED) \
 		--json $(BUILD)/synth/armidale.json \
 		--textcfg $@ --report $(BUILD)/pnr/report.json \
 		--log $(BUILD)/pnr/nextpnr.log; \
@@ -82,6 +85,29 @@ $(BUILD)/pnr/armidale.config: $(BUILD)/pnr/inputs.sha256
 	python3 flow/timing_summary.py $(BUILD)/pnr/report.json && exit $$status
 
 $(BUILD)/pnr/armidale.bit: $(BUILD)/pnr/armidale.config
+	ecppack --compress $< $@
+
+# Run while timing is still open: nextpnr keeps its outputs when timing
+# fails, so the design is packed and pictured, and the target still fails
+# on the timing summary afterwards.
+pnr-report: $(BUILD)/pnr-report/armidale.bit
+	python3 flow/timing_summary.py $(BUILD)/pnr-report/report.json
+
+$(BUILD)/pnr-report/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
+	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF),$(SEED) $(ROUTER))
+
+$(BUILD)/pnr-report/armidale.config: $(BUILD)/pnr-report/inputs.sha256
+	rm -f $@ $(BUILD)/pnr-report/report.json
+	/usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(BUILD)/pnr-report/time.txt \
+		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
+		--placer static --router $(ROUTER) --seed $(SEED) --timing-allow-fail \
+		--json $(BUILD)/synth/armidale.json \
+		--textcfg $@ --report $(BUILD)/pnr-report/report.json \
+		--write $(BUILD)/pnr-report/routed.json \
+		--log $(BUILD)/pnr-report/nextpnr.log
+	python3 flow/placement_picture.py $(BUILD)/pnr-report/routed.json $(BUILD)/pnr-report/placement.png
+
+$(BUILD)/pnr-report/armidale.bit: $(BUILD)/pnr-report/armidale.config
 	ecppack --compress $< $@
 
 # Out-of-context timing of one module
