@@ -361,11 +361,65 @@ Multipliers and LUTs
 ~~~~~~~~~~~~~~~~~~~~
 
 The requirements estimate two multipliers per demapper, eight of the
-device's 156 18 x 18 multipliers, and 49,700 LUTs of its 83,640 (59%). We
-keep both as targets. The design needs fewer multipliers than estimated.
-The rate NCO divides with shifts and subtractions once per window, and the
-only product in the demapper path, the group frame size ``m`` x 960, has a
-constant factor. The synthesis report gives the count actually used.
+device's 156 18 x 18 multipliers, and 49,700 LUTs of its 83,640 (59%). These
+are estimates, so the design uses what its function needs and we record the
+difference. The design needs fewer multipliers than estimated. The rate NCO
+divides with shifts and subtractions once per window, and the only product in
+the demapper path, the group frame size ``m`` x 960, has a constant factor.
+Synthesis maps four products onto MULT18X18D.
+
+The design needs more LUTs than estimated. The table gives each unit's LUTs
+from a synthesis that keeps the hierarchy (``synth_ecp5 -nowidelut
+-noflatten`` at commit 97cf5a8, counting a CCU2C carry cell as two LUTs).
+The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
+74% of the device (runs/full-size-pnr.md).
+
+.. list-table:: LUTs per unit against the estimate
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each
+     - Estimate each
+   * - Lane receiver and word aligner
+     - 16
+     - 94
+     - 250
+   * - Member framer, overhead decoder and member FIFO
+     - 16
+     - 374
+     - 700
+   * - Deskew buffer controller with parity
+     - 16
+     - 195
+     - 600
+   * - Group reader and resequencer with resize control
+     - 4
+     - 4,830
+     - 1,800
+   * - GMP demapper, client FIFO and rate NCO
+     - 4
+     - 3,761
+     - 2,200
+   * - Client lane transmitter, with the shared lane scheduler spread over 16
+     - 16
+     - 168
+     - 150
+   * - Host bridge, registers and counters
+     - 1
+     - 6,954
+     - 3,000
+   * - Group read address multiplexers and status (core glue)
+     - 1
+     - 2,622
+     - none
+
+The resequencer's per-member decoding of the VCOH and JC bytes is repeated in
+each of the four groups, and each group has its own 16 x 16 byte crossbar.
+Because each member belongs to one group only, one shared decoder per member
+and one shared crossbar would remove most of that repetition. The register
+block holds about 200 registers behind one read multiplexer, fed by 32-bit
+counters from every member.
 
 The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller within a tenth of its 600 LUTs.
