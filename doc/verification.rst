@@ -540,3 +540,32 @@ machine while other jobs were running on it, so they are a guide only.
 One thread per run is the default, because the second thread costs more in
 synchronization than it gains on a design of this size. Every short-frame
 scenario together takes about half a minute with two runs side by side.
+
+Unit benches and other checks
+-----------------------------
+
+Besides the top-level testbench, CI runs these checks. The unit benches were
+written by the designers of the units they test, while the top-level
+testbench and the model were written from the specification by others.
+
+.. list-table:: Other checks
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail on
+   * - ``unit``
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing
+     - a FIFO whose read side ignores the write side's reset (run every time)
+   * - ``four-state``
+     - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
+     - ``four-state-broken``, an output left uninitialized (run every time)
+   * - ``pin-check``
+     - the pin plan generator again, compared with the committed constraints and pin plan
+     - planted fault 1 of ``tests/cases/planted_faults.csv``
+   * - ``docs-check``
+     - every document rendered with docutils, failing on any warning
+     - a document with an unterminated inline literal
+   * - ``faults``
+     - each planted fault in a copy of the tree, which lint, the scenarios or the pin check must catch
+     - a planted fault in the framer's MFAS rule was first missed, which led to the ``mfas_errors`` scenario

@@ -59,7 +59,7 @@ var
   expect: byte_t;
 
 
--- Set helpers
+-- Set operations
 
 function carries(c: control_t): boolean;
 begin

@@ -74,7 +74,7 @@ var
   expect: byte_t;
 
 
--- Set helpers
+-- Set operations
 
 function carries(e: entry_t): boolean;
 begin
