@@ -19,17 +19,20 @@ make ci
 |---|---|
 | `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
+| `docs-check` | every document renders without a warning |
 | `unit` | Icarus unit benches of the member path and crossing FIFOs, and a planted FIFO reset fault they must catch |
+| `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
 | `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
+| `coverage` | line coverage of rtl/ over the short-frame scenarios, at least 90% |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake and
 the resequencer's control pipeline (rumur, about 6 minutes), and `make full`
 places, routes and packs the whole design and runs the full-frame
-simulations. `make coverage` reports the testbench's line coverage of rtl/.
+simulations.
 
 ## Layout
 
