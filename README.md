@@ -52,45 +52,58 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit `STATUS_COMMIT` unless a run record says
-otherwise.
+Figures below come from commit `STATUS_COMMIT`, except the place-and-route
+figures, whose commits are named in `runs/full-size-pnr.md`.
 
 ### Met
 
 - The whole receive path at full size: 16 lane receivers, framers and deskew
-  buffers (128 block RAMs), 4 group readers and resequencers with resize
-  control, 4 GMP demappers with client FIFOs and rate NCOs, 16 client lane
-  transmitters, the USB FIFO bridge with registers for every domain, and the
-  reverse overhead port. Every port is on its pin, bank and I/O standard.
-- The top-level testbench passes every scenario against the bit-exact model
-  (25 short-frame scenarios and 1 full-frame), covering skew of 14,387 and
-  15,360 bytes accepted and 15,361 rejected, four groups at once, sides
-  100 ppm apart, FAS, MFAS, JC and VCOH errors, each domain reset alone,
-  a lost and returning forwarded clock, a member back in frame late,
-  members a multiframe apart, an idle member failing, and grow and shrink with
-  the counterexamples of the protocol models. Line coverage of rtl/ by the
-  scenarios is in `runs/`.
+  buffers (128 block RAMs, with parity counters and peak delay registers),
+  4 group readers and resequencers with resize control, 4 GMP demappers with
+  client FIFOs and rate NCOs, 16 client lane transmitters, the USB FIFO bridge
+  with registers for every domain, and the reverse overhead port. Every port
+  is on its pin, bank and I/O standard (`doc/pin_plan.rst`, 153 pins).
+- The top-level testbench passes every scenario against the bit-exact model:
+  25 short-frame scenarios and 1 full-frame scenario, covering skew of 14,387
+  and 15,360 bytes accepted and 15,361 rejected, four groups at once, sides
+  100 ppm apart, FAS, MFAS, JC and VCOH errors, each domain reset alone, a lost
+  and returning forwarded clock, a member back in frame late, members a
+  multiframe apart, an idle member failing, and grow and shrink with the
+  counterexamples of the protocol models. The scenarios cover 97.6% of the
+  RTL's countable lines (`runs/coverage.md`). A clean clone passed `.ci/run`
+  in 13 min 28 s.
+- No output is unknown after power-on reset in the four-state Icarus run
+  (`runs/four-state.md`).
 - Both Murphi models pass, and seven broken variants fail
   (`runs/model-checking.md`).
-- Each hard unit meets 67 MHz out of context (core) and the tx units about
-  133 MHz (`runs/ooc-*.md`).
+- Each hard unit meets 67 MHz alone out of context for the core and about
+  133 MHz for the tx units (`runs/ooc-*.md`).
 
 ### Open
 
-- Timing of the full device is not met. See `runs/full-size-pnr.md` for the
-  achieved frequency of every clock, the run and its cause.
-- The bitstream is packed by `make full`, not by CI, because placing and
-  routing the whole design takes about an hour, far beyond CI's budget.
-  CI synthesizes the whole design and checks its cells.
-- Trace capture and the SDRAM controller are not built. Their pins are
-  placed and held idle, and their register space answers "no register".
+- The full design places but has not routed. Every router run diverged or was
+  still ripping up when stopped, so there is no bitstream and no routed timing
+  yet. The placer's estimates put the core at 37 to 42 MHz against 50, tx at
+  54 to 70 against 100 and the lane clocks at 76 to 109 against 90. The
+  congestion heatmap puts half of the congestion in the resequencers, whose
+  four copies each take all 16 members and repeat their decoding
+  (`runs/full-size-pnr.md`).
+- CI does not pack the bitstream, because place and route takes far longer
+  than CI's budget. CI synthesizes the whole design and checks its cells, and
+  `make full` places, routes and packs.
 - The design is larger than the customer's estimate: about 62,000 LUTs
-  against 49,700, with the group resequencer, demapper and register block
-  each two to three times their estimate (`doc/budgets.rst`). It uses 144
-  block RAMs against the estimate of 146 and 4 multipliers against 8.
-- Release items not yet run: hold timing (the nextpnr report used has no hold
-  figures), the routed-delay check of every clock crossing, the netlist
-  smoke test, the four-state Icarus run of the whole design, and full-length
-  runs that show the stated rates over several multiframes.
-- Weaknesses found while building are listed with their reasons in
-  `doc/verification.rst` and the run records.
+  against 49,700. The resequencers, demappers and register block are each two
+  to three times their estimate (`doc/budgets.rst`). It uses 144 block RAMs
+  against the estimate of 146 and 4 multipliers against 8.
+- Trace capture and the SDRAM controller are not built. Their pins are placed
+  and held idle, and their register space answers "no register".
+- Release items not yet run: hold timing (the nextpnr report has no hold
+  figures), the routed-delay check of every clock crossing, the netlist smoke
+  test, and full-length runs that show the stated rates over several
+  multiframes, including the drift case of the design review over tens of
+  milliseconds.
+- The right transmit bank's divided clock comes from a second PLL rather than
+  a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
+  not timed (`runs/clocking-probe.md`).
+- The top-level tests reach the protocol models' counterexamples at frame
+  granularity, not at the models' cycle timing (`doc/verification.rst`).

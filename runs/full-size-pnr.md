@@ -3,8 +3,21 @@
 These are the first place-and-route runs of the whole design on the
 LFE5U-85F-7BG554, at the full frame of 256 columns. Tools: yosys 0.69
 (`synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1 (`--85k --package CABGA554
---speed 7 --lpf constraints/armidale.lpf`), ecppack. Every run placed with
-`--placer static`. Timing was expected to miss at this stage.
+--speed 7 --lpf constraints/armidale.lpf`), ecppack. Timing was expected to
+miss at this stage. The outcome is that the design places but has not yet
+routed: every router run either diverged or was still ripping up when the
+session's time ran out, so there is no bitstream and no routed timing yet.
+
+![placement](full-size-placement.png)
+
+The picture is run B's placement (commit 4c68e3a, seed 1), one pixel block
+per tile, coloured by the unit with the most cells in it: lane receivers
+orange, framers and member FIFOs light blue, deskew buffers blue, group
+readers pink, resequencers brown, demappers and client FIFOs green, transmit
+yellow, registers, bridge and resets grey. It was drawn by
+`flow/placement_picture.py` from nextpnr's written JSON. The deskew buffers
+take the block RAM rows across the top, the resequencers the middle and the
+demappers the bottom, with the transmit logic between the two output banks.
 
 ## Synthesis
 
@@ -17,58 +30,87 @@ After packing, nextpnr counts 62,186 TRELLIS_COMB of 83,640 (74%), 44,269
 flip-flops (52%), 144 DP16KD of 208 (69%), 4 MULT18X18D of 156, 34 IOLOGIC
 and 115 I/O pins (commit 4c68e3a).
 
-## First attempts: routing did not converge
+## Runs
 
-| Run | Netlist | Placement, routing | Outcome |
+Every run placed with `--placer static` unless stated. Placement takes about
+20 minutes (756 s of it in the annealing refinement). The command of run B,
+for example, was:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/armidale.lpf \
+    --placer static --router router2 --seed 1 --json build/full/armidale.json \
+    --textcfg build/full/armidale.config --report build/full/report.json \
+    --write build/full/routed.json --log build/full/nextpnr.log
+```
+
+| Run | Netlist | Seed, router | Outcome |
 |---|---|---|---|
-| A | uncommitted tree of 14:55 | seed 1, router1 | 34,482 wires still overused after 57 min of routing, stopped |
-| B | 4c68e3a | seed 1, router2 | overuse fell from 87,057 to 6,894 wires by iteration 19, then rose to 13,524 by iteration 36, stopped after 60 min |
-| C | 4c68e3a | seed 2, router1 | RESULT_C |
-| D | 4c68e3a | heap placer, router2 | RESULT_D |
+| A | working tree before 15502fa | 1, router1 | 34,482 wires still overused after 57 min of routing, stopped |
+| B | 4c68e3a | 1, router2 | overuse fell from 87,057 wires to 6,894 by iteration 19, then rose to 13,524 by iteration 36, stopped after about 60 min |
+| B2 | run B's placement | router2 with heatmaps | 7,446 overused at iteration 22, 19,373 at iteration 38, stopped |
+| B3 | run B's placement | router1 | RESULT_B3 |
+| B4 | run B's placement | router1, writing its outputs | RESULT_B4 |
+| C | 4c68e3a | 2, router1 | RESULT_C |
+| D | 4c68e3a | 1, heap placer, router2 | 21,609 overused at iteration 9, 22,955 at iteration 15, stopped |
+| E | 18afe76 | 1, router2 | 8,813 overused at iteration 13, 14,782 at iteration 22, stopped |
+| E1 | 18afe76 | 1, router1 | 236,771 arcs still unrouted after 30 min, about ten times slower than run B3 at the same point, stopped |
 
-The placer's estimates after placement (run B) already showed every fabric
-clock but the bridge, the left lane clock and the SDRAM clock short of
-target:
+The placer's estimates after placement already showed every fabric clock but
+the bridge and the SDRAM clock short of target on at least one side:
 
-```
-Info: Max frequency for clock        '$glbnet$tx_right_clock': 61.03 MHz (FAIL at 100.00 MHz)
-Info: Max frequency for clock         '$glbnet$lane_clock[1]': 75.81 MHz (FAIL at 90.00 MHz)
-Info: Max frequency for clock         '$glbnet$lane_clock[0]': 95.95 MHz (PASS at 90.00 MHz)
-Info: Max frequency for clock              '$glbnet$tx_clock': 58.48 MHz (FAIL at 100.00 MHz)
-Info: Max frequency for clock            '$glbnet$core_clock': 40.17 MHz (FAIL at 50.00 MHz)
-Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 98.84 MHz (PASS at 60.00 MHz)
-```
+| Clock | Target | Run B | Run C | Run E |
+|---|---|---|---|---|
+| core_clock | 50 MHz | 40.17 | 41.57 | 36.54 |
+| tx_clock | 100 MHz | 58.48 | 53.50 | 70.12 |
+| tx_right_clock | 100 MHz | 61.03 | 59.99 | 68.11 |
+| lane_clock[0] | 90 MHz | 95.95 | 78.34 | 77.91 |
+| lane_clock[1] | 90 MHz | 75.81 | 84.95 | 108.52 |
+| usb_clk | 60 MHz | 98.84 | 117.45 | 119.45 |
+| sdram_clock | 100 MHz | 435.54 | 497.02 | 578.70 |
 
-## Cause
+These are placement estimates, not routed figures. No routed critical path
+has been reported yet, so the paths behind the core and tx figures are not
+known.
 
-We routed run B's placement again with router2's congestion heatmap
-(`--router2-heatmap`). After eight iterations the most congested nets were
-the two big asynchronous resets and then, one after another, the 128 bits of
+## Cause of the congestion
+
+Run B2 routed run B's placement with `--router2-heatmap`. Summed by unit,
+the resequencers held half of the congested wire uses at iteration 9 (10,400
+of 20,412), then the deskew buffers (2,381), the demappers (1,947) and the
+readers (1,447). The single most congested nets were the two big
+asynchronous resets and then, one after another, the 128 bits of
 `core.group[0].resequencer.data_a`:
 
 ```
-core_reset,103
-tx_reset,63
-core.group[0].resequencer.data_a[47],60
-core.group[0].resequencer.data_a[26],60
-core.group[0].resequencer.data_a[79],57
+core_reset,89
+core.member_jc_error_LUT4_Z_10_D_..._LUT4_D_Z[1],69
+tx_reset,58
+core.group[0].resequencer.data_a[79],55
+core.group[0].resequencer.data_a[117],54
 ```
 
 `data_a` is the resequencer's input register, which holds the read bytes of
-all 16 members. The four resequencers register the same bytes on every cycle,
-so synthesis merged their four copies into one, which then fed the crossbars
-of all four groups: 128 nets with 64 loads each, spread over the middle of
-the device. The fix in 18afe76 loads each copy only on its own group's read,
-so the copies differ and stay next to their crossbars. All 25 short-frame
-scenarios pass with it.
+all 16 members. The four resequencers registered the same bytes on every
+cycle, so synthesis merged their four copies into one, which fed the
+crossbars of all four groups: 128 nets with 64 loads each, spread over the
+middle of the device. Commit 18afe76 loads each copy only on its own group's
+read, so the copies stay apart and next to their crossbars, and all 25
+short-frame scenarios pass with it. Run E shows no improvement from that
+change in router2's first 22 iterations, so the fix is not enough on its own.
 
-## Run on 18afe76
-
-RESULT_MAIN
+The wiring that remains is inherent in the present split of the work. Each
+of the four resequencers takes the bytes of all 16 members and has its own
+16 x 16 byte crossbar, and each repeats the VCOH and JC decoding of all 16
+members, although a member belongs to one group only. The register block
+gathers 32-bit counters from every member into one read multiplexer. The
+next step is one decoder per member and one shared crossbar, whose 16 output
+slots the groups divide between them, counters kept beside their units with a
+narrow read path, and the core and tx resets on global nets.
 
 ## Not checked
 
 Hold timing is not in the report that nextpnr writes, so only setup is
 summarized. The routed delays of the clock crossings have not been checked.
-The runs used `--timing-allow-fail` only so that nextpnr keeps its outputs
-while timing is open (the sign-off target `make pnr` runs without it).
+Runs B2, B3, B4, E and E1 used `--timing-allow-fail` only so that nextpnr keeps
+its outputs while timing is open (the sign-off target `make pnr` runs
+without it).
