@@ -236,13 +236,16 @@ Member path
 
 ``member_framer`` reads its member FIFO (it never stalls it), frames on FAS
 with the fill rule, and writes every frame byte of an in-frame member to its
-deskew buffer at its extended position. In frame is declared at the second
-FAS found at the expected distance, and writing starts with the frame after
-the one whose MFAS was first read. Out of frame is declared after four
-consecutive errored FAS, or two consecutive frames with an unexpected MFAS.
-An unexpected MFAS is counted, and the framer keeps its own MFAS count for
-the addresses. A member that hunts for more than two frames pulses
-``realign`` to its lane receiver.
+deskew buffer at its extended position. The first FAS found gives the MFAS
+count, and the frame after it is written at once. In frame is declared when
+that frame's FAS is good, so its first bytes are written just before
+``in_frame`` rises and ``start_position`` is its first byte. Out of frame is
+declared after four consecutive errored FAS, two consecutive frames with an
+unexpected MFAS, or a lost lane (the side's clock stopped or its lane domain
+in reset). An unexpected MFAS is counted, and the framer keeps its own MFAS
+count for the addresses. A member that hunts for two frames and 16 bytes
+pulses ``realign`` to its lane receiver. ``FRAME_COLUMNS`` must be a power of
+two because the position counter wraps.
 
 ``deskew_buffer`` holds 16,384 bytes with even parity per byte, in eight
 ``sram_2kx9`` instances. It reports, in the core domain:
