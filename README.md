@@ -52,7 +52,7 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit `STATUS_COMMIT`, except the place-and-route
+Figures below come from commit `5f3537f`, except the place-and-route
 figures, whose commits are named in `runs/full-size-pnr.md`.
 
 ### Met
@@ -81,13 +81,15 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
 
 ### Open
 
-- The full design places but has not routed. Every router run diverged or was
-  still ripping up when stopped, so there is no bitstream and no routed timing
-  yet. The placer's estimates put the core at 37 to 42 MHz against 50, tx at
-  54 to 70 against 100 and the lane clocks at 76 to 109 against 90. The
-  congestion heatmap puts half of the congestion in the resequencers, whose
-  four copies each take all 16 members and repeat their decoding
-  (`runs/full-size-pnr.md`).
+- Timing of the full device is not met. The design placed with the clock
+  targets, but no router run with the targets converged. Routed again without
+  them, it met the core clock (55.75 MHz against 50, an 11% margin), both lane
+  clocks, the bridge and the SDRAM clock, and missed tx (70.4 MHz against
+  100) and tx_r (82.7 MHz against 100). The tx critical path runs from the
+  client FIFO's block RAM output through the scheduler into the FIFO's read
+  pointer in one cycle. The congestion heatmap puts half of the congestion in
+  the resequencers, whose four copies each take all 16 members and repeat
+  their decoding (`runs/full-size-pnr.md`).
 - CI does not pack the bitstream, because place and route takes far longer
   than CI's budget. CI synthesizes the whole design and checks its cells, and
   `make full` places, routes and packs.

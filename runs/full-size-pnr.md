@@ -4,9 +4,11 @@ These are the first place-and-route runs of the whole design on the
 LFE5U-85F-7BG554, at the full frame of 256 columns. Tools: yosys 0.69
 (`synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1 (`--85k --package CABGA554
 --speed 7 --lpf constraints/armidale.lpf`), ecppack. Timing was expected to
-miss at this stage. The outcome is that the design places but has not yet
-routed: every router run either diverged or was still ripping up when the
-session's time ran out, so there is no bitstream and no routed timing yet.
+miss at this stage. Every run with the clock targets either diverged or was
+still ripping up when stopped. One run that routed run B's placement again,
+without the targets, completed in 83 minutes (run B3 below), which gives the
+first routed figures: the core, lane, bridge and SDRAM clocks meet their
+targets, and both tx clocks miss.
 
 ![placement](full-size-placement.png)
 
@@ -48,8 +50,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/armidale.lpf \
 | A | working tree before 15502fa | 1, router1 | 34,482 wires still overused after 57 min of routing, stopped |
 | B | 4c68e3a | 1, router2 | overuse fell from 87,057 wires to 6,894 by iteration 19, then rose to 13,524 by iteration 36, stopped after about 60 min |
 | B2 | run B's placement | router2 with heatmaps | 7,446 overused at iteration 22, 19,373 at iteration 38, stopped |
-| B3 | run B's placement | router1 | RESULT_B3 |
-| B4 | run B's placement | router1, writing its outputs | RESULT_B4 |
+| B3 | run B's placement | router1, without the clock targets | routed in 4,963 s, figures below |
+| B4 | run B's placement | as B3, writing the configuration and routed netlist | RESULT_B4 |
 | C | 4c68e3a | 2, router1 | RESULT_C |
 | D | 4c68e3a | 1, heap placer, router2 | 21,609 overused at iteration 9, 22,955 at iteration 15, stopped |
 | E | 18afe76 | 1, router2 | 8,813 overused at iteration 13, 14,782 at iteration 22, stopped |
@@ -68,9 +70,52 @@ the bridge and the SDRAM clock short of target on at least one side:
 | usb_clk | 60 MHz | 98.84 | 117.45 | 119.45 |
 | sdram_clock | 100 MHz | 435.54 | 497.02 | 578.70 |
 
-These are placement estimates, not routed figures. No routed critical path
-has been reported yet, so the paths behind the core and tx figures are not
-known.
+These are placement estimates, not routed figures.
+
+## Routed figures (run B3)
+
+Runs B2 to B4 load run B's placed netlist with `--no-pack --no-place`.
+nextpnr does not carry the LPF's FREQUENCY constraints into such a run, so
+every clock was timed against its default of 12 MHz. The router therefore
+worked for routability alone, and the achieved frequencies below are those
+of a routing that was not driven toward the targets. `flow/timing_summary.py`
+flags each clock of this report as constrained at 12 MHz, so it cannot be
+mistaken for a sign-off run.
+
+| Clock | Target | Achieved | Result |
+|---|---|---|---|
+| core_clock | 50 MHz | 55.75 MHz | met, with 11% margin |
+| lane_clock[0] | 90 MHz | 118.16 MHz | met |
+| lane_clock[1] | 90 MHz | 101.10 MHz | met |
+| tx_clock | 100 MHz | 70.39 MHz | missed |
+| tx_right_clock | 100 MHz | 82.73 MHz | missed |
+| usb_clk | 60 MHz | 122.64 MHz | met |
+| sdram_clock | 100 MHz | 395.41 MHz | met |
+| osc_clk | 100 MHz | 454.96 MHz | met |
+
+The tx critical path starts at the client FIFO's block RAM, whose read data
+(5.05 ns clock to output, no output register) decides in the same cycle
+whether the head entry starts a new period, which feeds the slot scheduler
+and then the FIFO's read pointer increment and its fill arithmetic:
+
+```
+clk-to-q  5.05  5.05 Source core.group[3].fifo.fifo.sram_storage.slice[3].wide.ram.storage.0.0.DOB3
+routing   1.02  6.07 Net client_read_data[561] (26,82) -> (27,80)
+...
+routing   1.44  8.91 Net transmit.scheduler.slot_marker_LUT4_D_B_... (27,80) -> (41,69)
+routing   0.64 10.16 Net core.group[3].fifo.fifo.fetch (41,69) -> (39,68)
+```
+
+A registered head entry in the FIFO's read side would break this loop. The
+core critical path (17.94 ns) runs from the core reset synchronizer through
+a member FIFO's read-side open flag, the framer's FAS and byte position logic
+and a 4.28 ns route across the device into a deskew buffer.
+
+The targets matter for routability. With them, router1 and router2 both
+failed to converge on the same placement, while router1 without them
+finished. Timing-driven rip-up towards 100 MHz on the tx paths, which cannot
+meet it as written, is the likely reason, so the tx loop above is the first
+fix before the next full run.
 
 ## Cause of the congestion
 
