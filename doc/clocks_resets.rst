@@ -124,7 +124,7 @@ delay allowed from the source flop to the first destination flop.
      - tx
      - client entries
      - ``async_fifo``, 512 x 144 bits on four ``sram_512x36``, one per client
-     - 1 core + 3 tx cycles, then the SRAM read
+     - 1 core + 3 tx cycles, then the SRAM read and the head register
      - Gray pointer bits 10 ns
    * - tx
      - core

@@ -159,6 +159,14 @@ chosen by width) and these ports:
      - read
      - words in the FIFO as seen by the reader
 
+With ``MEMORY`` set to ``"sram"``, the head word sits in a head register and
+the word behind it waits in the SRAM's read register. The reader's pop
+decision therefore starts from flops and never waits for the block RAM's
+clock to output (about 5 ns), and a pop every cycle is still served. A new
+word reaches ``read_valid`` one read clock later than it would with the head
+word in the SRAM's read register. ``read_fill`` counts both registers, so it
+can reach ``DEPTH`` + 2 while the writer sees a full FIFO.
+
 FIFO reset
 ~~~~~~~~~~
 

@@ -5,8 +5,8 @@
 // copy of the other pointer while that is asserted. A side opens only once
 // its own FIFO reset is released and it has seen the other side's released,
 // so a reset of either domain alone empties the FIFO as a unit. With MEMORY
-// "sram" the words sit in SRAM wrappers and the head word is held in the
-// wrapper's read register.
+// "sram" the words sit in SRAM wrappers, the next word waits in the
+// wrapper's read register and the head word in a head register.
 module async_fifo #(
     parameter WIDTH      = 8,
     parameter DEPTH_LOG2 = 4,
@@ -153,7 +153,14 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] write_gray_at_read;
     reg  [POINTER_BITS-1:0] stored_count;
     wire                    fetch;
-    wire [POINTER_BITS-1:0] read_pointer_next = read_pointer + {{DEPTH_LOG2{1'b0}}, fetch};
+
+    // Both outcomes of a fetch are summed from flops and fetch only selects,
+    // because it arrives late from the reader's pop decision.
+    wire [POINTER_BITS-1:0] write_pointer_at_read = from_gray(write_gray_at_read);
+    wire [POINTER_BITS-1:0] read_pointer_advanced = read_pointer + 1'b1;
+    wire [POINTER_BITS-1:0] read_pointer_next     = fetch ? read_pointer_advanced : read_pointer;
+    wire [POINTER_BITS-1:0] stored_count_next     = fetch ? write_pointer_at_read - read_pointer_advanced
+                                                          : write_pointer_at_read - read_pointer;
 
     always @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
@@ -170,7 +177,7 @@ module async_fifo #(
             read_pointer       <= read_pointer_next;
             write_gray_meta    <= write_gray;
             write_gray_at_read <= write_gray_meta;
-            stored_count       <= from_gray(write_gray_at_read) - read_pointer_next;
+            stored_count       <= stored_count_next;
         end
     end
 
@@ -222,18 +229,34 @@ module async_fifo #(
                 assign slice_read_address  = read_address;
             end
 
-            // head word in the SRAM read register
-            reg head_valid;
+            // Prefetch and head registers
+            // The head word is held in flops, so the reader's pop decision never
+            // waits for the SRAM's clock to output. The word behind it waits in
+            // the SRAM read register, so the reader can still pop every cycle.
+            reg             prefetch_valid;
+            reg             head_valid;
+            reg [WIDTH-1:0] head_data;
 
-            assign fetch = (stored_count != {POINTER_BITS{1'b0}}) & (~head_valid | pop);
+            wire head_load = prefetch_valid & (~head_valid | pop);
+
+            assign fetch = (stored_count != {POINTER_BITS{1'b0}}) & (~prefetch_valid | head_load);
 
             always @(posedge read_clock or posedge read_reset) begin
-                if (read_reset)
-                    head_valid <= 1'b0;
-                else if (write_reset_at_read)
-                    head_valid <= 1'b0;
-                else
-                    head_valid <= fetch | (head_valid & ~pop);
+                if (read_reset) begin
+                    prefetch_valid <= 1'b0;
+                    head_valid     <= 1'b0;
+                end else if (write_reset_at_read) begin
+                    prefetch_valid <= 1'b0;
+                    head_valid     <= 1'b0;
+                end else begin
+                    prefetch_valid <= fetch | (prefetch_valid & ~head_load);
+                    head_valid     <= head_load | (head_valid & ~pop);
+                end
+            end
+
+            always @(posedge read_clock) begin
+                if (head_load)
+                    head_data <= slice_read_data[WIDTH-1:0];
             end
 
             genvar s;
@@ -263,9 +286,10 @@ module async_fifo #(
                 end
             end
 
-            assign read_data  = slice_read_data[WIDTH-1:0];
+            assign read_data  = head_data;
             assign read_valid = read_open & head_valid;
-            assign read_fill  = stored_count + {{DEPTH_LOG2{1'b0}}, head_valid};
+            assign read_fill  = stored_count + {{DEPTH_LOG2{1'b0}}, prefetch_valid} +
+                                {{DEPTH_LOG2{1'b0}}, head_valid};
 
         end else begin : register_storage
             reg [WIDTH-1:0] storage [0:DEPTH-1];
