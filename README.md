@@ -89,7 +89,9 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
   client FIFO's block RAM output through the scheduler into the FIFO's read
   pointer in one cycle. The congestion heatmap puts half of the congestion in
   the resequencers, whose four copies each take all 16 members and repeat
-  their decoding (`runs/full-size-pnr.md`).
+  their decoding (`runs/full-size-pnr.md`). Commit 2b49477 holds the client
+  FIFO's head word in flops, which took that path from 82.2 to 119.6 MHz out
+  of context; the full design has not been routed again since.
 - CI does not pack the bitstream, because place and route takes far longer
   than CI's budget. CI synthesizes the whole design and checks its cells, and
   `make full` places, routes and packs.

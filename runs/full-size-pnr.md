@@ -106,7 +106,12 @@ routing   1.44  8.91 Net transmit.scheduler.slot_marker_LUT4_D_B_... (27,80) -> 
 routing   0.64 10.16 Net core.group[3].fifo.fifo.fetch (41,69) -> (39,68)
 ```
 
-A registered head entry in the FIFO's read side would break this loop. The
+Commit 2b49477 breaks this loop: the FIFO's read side keeps the head word in
+flops, with the next word in the SRAM's read register, and forms both pointer
+sums from flops. Out of context, one client FIFO feeding tx_core
+(`--out-of-context --freq 133`, `--timing-allow-fail` so the report is kept)
+went from 82.18 MHz to 119.60 MHz on the tx clock. The full design has not
+been routed again with it. The
 core critical path (17.94 ns) runs from the core reset synchronizer through
 a member FIFO's read-side open flag, the framer's FAS and byte position logic
 and a 4.28 ns route across the device into a deskew buffer.
@@ -114,8 +119,9 @@ and a 4.28 ns route across the device into a deskew buffer.
 The targets matter for routability. With them, router1 and router2 both
 failed to converge on the same placement, while router1 without them
 finished. Timing-driven rip-up towards 100 MHz on the tx paths, which cannot
-meet it as written, is the likely reason, so the tx loop above is the first
-fix before the next full run.
+meet it as written, is the likely reason, so the tx loop above was the first
+fix, and the next full run should show whether it lets the router converge
+with the targets.
 
 ## Cause of the congestion
 
