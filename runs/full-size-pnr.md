@@ -51,8 +51,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/armidale.lpf \
 | B | 4c68e3a | 1, router2 | overuse fell from 87,057 wires to 6,894 by iteration 19, then rose to 13,524 by iteration 36, stopped after about 60 min |
 | B2 | run B's placement | router2 with heatmaps | 7,446 overused at iteration 22, 19,373 at iteration 38, stopped |
 | B3 | run B's placement | router1, without the clock targets | routed in 4,963 s, figures below |
-| B4 | run B's placement | as B3, writing the configuration and routed netlist | RESULT_B4 |
-| C | 4c68e3a | 2, router1 | RESULT_C |
+| B4 | run B's placement | as B3, writing the configuration and routed netlist | routed in 3,902 s, packed by ecppack into a 1,646,175-byte bitstream (not committed) |
+| C | 4c68e3a | 2, router1 | 23,022 arcs still unrouted after 135 min, still rip-up bound, stopped |
 | D | 4c68e3a | 1, heap placer, router2 | 21,609 overused at iteration 9, 22,955 at iteration 15, stopped |
 | E | 18afe76 | 1, router2 | 8,813 overused at iteration 13, 14,782 at iteration 22, stopped |
 | E1 | 18afe76 | 1, router1 | 236,771 arcs still unrouted after 30 min, about ten times slower than run B3 at the same point, stopped |
@@ -82,16 +82,24 @@ of a routing that was not driven toward the targets. `flow/timing_summary.py`
 flags each clock of this report as constrained at 12 MHz, so it cannot be
 mistaken for a sign-off run.
 
-| Clock | Target | Achieved | Result |
-|---|---|---|---|
-| core_clock | 50 MHz | 55.75 MHz | met, with 11% margin |
-| lane_clock[0] | 90 MHz | 118.16 MHz | met |
-| lane_clock[1] | 90 MHz | 101.10 MHz | met |
-| tx_clock | 100 MHz | 70.39 MHz | missed |
-| tx_right_clock | 100 MHz | 82.73 MHz | missed |
-| usb_clk | 60 MHz | 122.64 MHz | met |
-| sdram_clock | 100 MHz | 395.41 MHz | met |
-| osc_clk | 100 MHz | 454.96 MHz | met |
+| Clock | Target | B3 | B4 | Result |
+|---|---|---|---|---|
+| core_clock | 50 MHz | 55.75 MHz | 56.80 MHz | met, with 11 to 14% margin |
+| lane_clock[0] | 90 MHz | 118.16 MHz | 118.16 MHz | met |
+| lane_clock[1] | 90 MHz | 101.10 MHz | 100.63 MHz | met |
+| tx_clock | 100 MHz | 70.39 MHz | 69.55 MHz | missed |
+| tx_right_clock | 100 MHz | 82.73 MHz | 81.62 MHz | missed |
+| usb_clk | 60 MHz | 122.64 MHz | 121.30 MHz | met |
+| sdram_clock | 100 MHz | 395.41 MHz | 395.41 MHz | met |
+| osc_clk | 100 MHz | 454.96 MHz | 448.43 MHz | met |
+
+B3 and B4 route the same placement with the same router and differ a little,
+so the router is not bit-for-bit repeatable here. B4's routed design was
+packed:
+
+```
+ecppack --compress build/route1/armidale.config build/route1/armidale.bit
+```
 
 The tx critical path starts at the client FIFO's block RAM, whose read data
 (5.05 ns clock to output, no output register) decides in the same cycle
