@@ -83,7 +83,7 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
 
 - Timing of the full device is not met. The design placed with the clock
   targets, but no router run with the targets converged. Routed again without
-  them, it met the core clock (55.75 MHz against 50, an 11% margin), both lane
+  them and packed into a bitstream, it met the core clock (55.75 MHz against 50, an 11% margin), both lane
   clocks, the bridge and the SDRAM clock, and missed tx (70.4 MHz against
   100) and tx_r (82.7 MHz against 100). The tx critical path runs from the
   client FIFO's block RAM output through the scheduler into the FIFO's read
@@ -92,9 +92,9 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
   their decoding (`runs/full-size-pnr.md`). Commit 2b49477 holds the client
   FIFO's head word in flops, which took that path from 82.2 to 119.6 MHz out
   of context; the full design has not been routed again since.
-- CI does not pack the bitstream, because place and route takes far longer
-  than CI's budget. CI synthesizes the whole design and checks its cells, and
-  `make full` places, routes and packs.
+- CI does not pack the bitstream, because place and route takes an hour or
+  more, far beyond CI's budget. CI synthesizes the whole design and checks its
+  cells, and `make full` places, routes and packs.
 - The design is larger than the customer's estimate: about 62,000 LUTs
   against 49,700. The resequencers, demappers and register block are each two
   to three times their estimate (`doc/budgets.rst`). It uses 144 block RAMs
