@@ -31,43 +31,43 @@ Findings
      - serious
      - The core sends the Cn sum of each 16-frame window together with the core cycles that the window took. The NCO uses their ratio as feed-forward and a fill term holds its target fill.
      - ``drift_100ppm`` at +100 and -100 ppm with the fill at both extremes, and its full-length run at release
-     - short-frame run passed (CI run at 5f3537f). It lasts 1.2 ms, far shorter than the 40 ms in which the fault emptied the FIFO, so the run long enough to show the fill bounded has not been run
+     - short-frame run passed (CI run at 0298a73). It lasts 1.2 ms, far shorter than the 40 ms in which the fault emptied the FIFO, so the run long enough to show the fill bounded has not been run
    * - R2
      - A four-member group whose latest member, 200 µs behind the other three, is removed by the handshake. A reader that trailed only the active members either jumped 200 µs ahead, which put about 25 kB of the three members' payload into the 8 KB client FIFO at once, or kept its place 206.7 µs behind them, far beyond 20 µs.
      - serious
      - The reader trails every provisioned member, active or idle. A removed member keeps sending IDLE frames, so a resize never moves the read point. Removing a member from the provisioned set is a host action that re-forms the group.
      - ``resize_grow_shrink``, which shrinks away and grows back the latest member at 320 µs of skew with no byte lost or repeated and latency within 20 µs of the latest provisioned member
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R3
      - Two members exactly 320 µs apart are 14,387 bytes apart, 51 bytes more than 14 frames. A skew window of 14 whole frames saw their MFIs 15 apart during part of every frame, so the group never aligned or dropped every frame.
      - serious
      - Skew is judged in bytes on extended positions and accepted up to 15,360 bytes, which leaves 960 bytes of the 16,384-byte buffer beyond the guard.
      - ``skew_16member_14387`` and ``skew_15360_accept`` (aligned and bit-exact), ``skew_15361_reject`` (never aligns)
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R4
      - A member coming into frame 150 µs behind the latest one writes 6,679 bytes behind the reader. On the 16,384-byte ring that looks like 9,705 bytes ahead, so the reader took that member's bytes from 16 frames earlier without any alarm. A member returning after a 1 ms failure did the same.
      - serious
      - Distances are signed and taken on ``{MFAS[7:0], pos}``. A reader starts only at a position that every member has written since it last came into frame.
      - ``member_late_in_frame``, and the testbench assertion that no read passes a write on extended positions, which must fire on ``sim-broken-reader``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R5
      - A tx reset alone with the client FIFO's write pointer at 700 and read pointer at 660. The read pointer went to 0, the core saw a full FIFO, and tx replayed up to 700 stale entries. Core and lane resets did the same to their FIFOs, and a member FIFO was read while its writer was in reset.
      - serious
      - Every crossing FIFO is reset as a unit. Each side's reset is carried into the other domain, and both ports stay not ready until both sides are out of reset.
      - ``reset_core``, ``reset_tx`` and ``reset_lane_l``, each in mid-traffic with a register access in the first cycle after the reset ends, checked against the model
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R6
      - The left forwarded clock stops and comes back. The lane reset froze the activity toggle that the core was watching, so the reset never ended. Counting the hold in core cycles alone let the loss timeout fire during the hold, so the reset repeated every few microseconds.
      - serious
      - Activity comes from a divider on the lane clock that only power-on reset clears. The hold starts after 10 µs of continuous activity, is counted in core cycles, and masks the loss timeout.
      - ``clock_stop_left``, which stops the clock mid-frame and restarts it, with the right side's groups undisturbed and the left side's groups re-formed without host action
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R7
      - The host reads a lane_l register after the left clock is lost. The access was never acknowledged, so every later access blocked, trace readback included. A plain timeout instead let a late acknowledge be taken as the answer to a newer access.
      - moderate
      - An access to a domain that is stopped or in reset completes at once with status 0x01. Every transfer carries a number, and an acknowledge with the wrong number is discarded.
      - ``clock_stop_left`` (read with the clock stopped) and ``reset_lane_l`` (read in the first cycle after the reset ends)
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
 
 Second review
 -------------
@@ -87,19 +87,19 @@ Second review
      - serious
      - MFI2 is read from the aligned stream of every provisioned member and must be equal on all of them. It is checked in every control packet, not only at alignment, and a mismatch drops the group.
      - ``multiframe_apart``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R9
      - An idle member that carries no client data fails. Because the reader trailed it and the alignment rules required it in frame, the failure took down a client that was working.
      - serious
      - A failed idle member is left out of the advance and alignment rules, and the reader holds its present distance behind the remaining members. The member is included again only when it is in frame and safely ahead of the reader, and its MST shows FAIL until then.
      - ``idle_member_failure``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - R10
      - A reset of one domain cleared the FIFO logic in the other domain asynchronously, while running logic there sampled the FIFO's flags. The flags could change between clock edges and leave that logic half-updated or metastable.
      - serious
      - The other side's reset is asserted, as well as released, synchronously into a running domain through two flops. Only a domain's own reset is asserted asynchronously.
      - ``reset_tx``, ``reset_core`` and ``reset_lane_l``, and the testbench's reset checks on ``async_fifo``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
 
 Protocol models
 ---------------
@@ -125,58 +125,58 @@ first written or on a broken variant, is a required top-level test.
      - serious
      - A failure of a member that the applied set holds active drops the group at once, not at the next APPLY.
      - ``resize_active_fails_between_packets``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M2
      - Handshake model as first written. A member removed with DNU returns, goes to IDLE and is grown again before a packet has carried the IDLE, so the receiver sees DNU followed by ADD and rejects the grow.
      - moderate
      - The line card sends every CTRL value in at least one packet before the member's next change.
      - ``resize_regrow_after_dnu``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M3
      - Pipeline model as first written. An active member fails for two cycles while the first byte of a packet is in the pipeline and is back in frame when that byte reaches the crossbar. APPLY brought the group up on bytes read while the member was out.
      - serious
      - Each member's valid flag travels with its byte through the pipeline. APPLY needs every active member valid at the frame's first byte, and an invalid byte from an active member drops the group.
      - ``resize_fail_recover_across_apply``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M4
      - Broken variant in which the status is sampled at the crossbar. Bytes read during a short failure reach the client.
      - serious
      - As M3.
      - ``resize_fail_recover_across_apply``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M5
      - Broken variant in which a bad set toggles RS-Ack. The only active member fails, and the line card sees a toggle while no change is waiting.
      - moderate
      - RS-Ack toggles only for a good set that differs from the last good set.
      - ``resize_no_ack_on_failure``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M6
      - Broken variant in which EOS is only required to be absent below the highest SQ. A member that fails as it is switched in with EOS leaves a set that passes, and its bytes are dropped.
      - serious
      - The set check requires EOS on exactly the member with SQ m - 1.
      - ``resize_eos_member_fails``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M7
      - Broken variant in which the line card does not wait for RS-Ack. It grows, shrinks and grows again, and the late toggles arrive while it waits for MST.
      - moderate
      - The line card waits for RS-Ack before it starts another change.
      - ``resize_change_before_ack``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M8
      - Broken variant in which a packet's CTRL applies to its own payload. The receiver looked for a byte on a member that carried none yet.
      - serious
      - A packet applies to the payload of the next packet.
      - ``resize_apply_same_packet``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M9
      - Broken variant in which APPLY happens at the read stage. The last payload bytes of the old packet, still in the pipeline, are taken with the new map.
      - serious
      - APPLY happens when the frame's first byte reaches the crossbar.
      - ``resize_grow_one_frame_off``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)
    * - M10
      - Broken variant with a pipeline one stage deeper than the distance from a frame's first byte to its JC3 byte. The next frame's Cn replaces pending Cn before it is applied.
      - serious
      - The pipeline depth D must not exceed 2 x FRAME_COLUMNS + 15 reads, and the RTL asserts it.
      - ``resize_cn_at_capture_distance``
-     - passed (CI run at 5f3537f)
+     - passed (CI run at 0298a73)

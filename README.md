@@ -52,7 +52,7 @@ stage reruns when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit `5f3537f`, except the place-and-route
+Figures below come from commit `0298a73`, except the place-and-route
 figures, whose commits are named in `runs/full-size-pnr.md`.
 
 ### Met
@@ -71,7 +71,7 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
   multiframe apart, an idle member failing, and grow and shrink with the
   counterexamples of the protocol models. The scenarios cover 97.6% of the
   RTL's countable lines (`runs/coverage.md`). A clean clone passed `.ci/run`
-  in 13 min 28 s.
+  in 15 min 9 s.
 - No output is unknown after power-on reset in the four-state Icarus run
   (`runs/four-state.md`).
 - Both Murphi models pass, and seven broken variants fail
