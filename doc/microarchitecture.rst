@@ -311,15 +311,80 @@ larger than measured, and readmitted once its distance is at least 91 bytes
 (the threshold plus the age of the snapshot). It drops the group and stops on any cause listed
 for ``GROUP_STATUS``, and then starts again by itself.
 
-``group_resequencer`` (one per group) takes the read bytes of all 16 members,
-keeps those of its group, and decodes the VCOH and JC bytes of every
-provisioned member from the aligned stream, three cycles after the read
-(the crossbar stage). At each packet's CRC byte it writes a pending table, and
-when the first byte of the next packet reaches the same stage it applies the
-table: the active set, the SQ-to-member map,
-``m`` and ``P``. Cn is captured from the JC bytes of each group frame and
-applied with the next one in the same way. It passes each payload column to
-the demapper in SQ order:
+The bytes that a group reads pass through three units on their way to the
+demapper. Each member decodes its own overhead, one crossbar puts every
+group's bytes into SQ order, and each group's resequencer runs the control
+pipeline of *Resize* on the decoded fields of its members.
+
+Cycle numbers below count from the cycle ``R`` in which a group reader
+presents ``read_enable`` and ``read_position``. Every member reads at the
+position of the group that ``MEMBER_CONFIG`` assigns it to, so in any cycle
+the 16 read bytes can belong to four groups at four different positions.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - ``R``
+     - ``group_reader``
+     - read position and enable to the deskew buffers of the group's members
+   * - ``R`` + 2
+     - ``deskew_buffer``
+     - read byte and parity error
+   * - ``R`` + 3 (stage A)
+     - ``member_overhead``
+     - registered byte, column, row and MFAS mod 4 of the read; CRC step, field
+       capture and pending entry on VCOH and JC bytes
+   * - ``R`` + 3 (stage A)
+     - ``group_resequencer``
+     - APPLY at the first byte of a packet, Cn apply at the first byte of a frame
+   * - ``R`` + 4, ``R`` + 5
+     - ``column_crossbar``
+     - two AND-OR levels of eight members, column to the demapper
+
+``member_overhead`` (one per member) takes its own read byte and the read
+stage of its group, chosen by its group field, and loads them only on a read
+of that group. It keeps the CRC of the VCOH packet and of the JC bytes, and
+the captured fields. At the packet's CRC byte it writes its pending entry:
+CTRL, SQ, GID, MFI2 and whether the packet was good. A bad packet leaves the
+entry as it was. A provisioned member that is outside the reader at the CRC
+byte is entered as DNU, because a stale entry could still mark it active. At
+JC3 of every frame it keeps Cn and whether this copy was good. It reports a
+VCOH error pulse for every bad packet it was included in and a JC error pulse
+for every bad copy, which the core counts only while the member is active.
+
+``column_crossbar`` (one for the core) registers nothing of its own before
+the first level, since each member's byte is already a register in its
+``member_overhead``. Each group has its own 256 select bits (one per SQ slot
+and member), written by its resequencer at APPLY, and each output byte of a
+group is the OR of the member bytes that its select bits pick. A member's
+select bits can only be set in its own group, so a byte read for one group
+never reaches another group's column.
+
+``group_resequencer`` (one per group) holds no member data. It makes the
+read stage of its group (valid, column, row, MFAS mod 4) and hands it to the
+members. After the CRC byte it runs the set pass, one member per cycle for
+16 cycles, reading the pending entries of the members included in the group
+through a 16-to-1 multiplexer. The pass builds the next active set, the
+SQ-to-member map, the next select bits, ``m`` and ``P``, and checks that
+MFI2 and GID agree across the group's good entries. When the first byte of
+the next packet reaches stage A, APPLY loads the set, provided the pass
+finished, the packet was good on every included member and no member of the
+new set has left the reader since the pass. After JC3 the Cn pass visits the
+applied slots in SQ order and takes Cn from the first member whose copy was
+good. The next frame's first byte at stage A applies it, so Cn is always one
+frame ahead of the payload it sizes. Both passes must end before the next
+frame's first byte reaches stage A. For a frame of 64 columns the last JC
+byte (row 2, column 15) is read 113 bytes before the next frame's first byte,
+and each pass needs 18 cycles. A stall only adds cycles between reads, so the
+limit holds for any stall pattern.
+
+The pipeline depth ``D`` between the read and APPLY is 3 cycles, as before
+the decoders moved into the members, so the control pipeline model of
+*Resize* still applies without change. The resequencer passes each payload
+column to the demapper in SQ order:
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +400,7 @@ the demapper in SQ order:
      - first payload column of a group frame
    * - ``column_data``
      - 16 x 8
-     - bytes in SQ order, byte ``s`` in bits ``8s+7:8s``
+     - bytes in SQ order, byte ``s`` in bits ``8s+7:8s``, from ``column_crossbar``
    * - ``column_count``
      - 5
      - ``m`` for this group frame
@@ -349,6 +414,12 @@ the demapper in SQ order:
 The group is aligned once the reader runs, a whole packet has been read with
 a good CRC on every provisioned member, MFI2 and GID agree across them, a
 valid active set has been applied, and a Cn has been captured.
+
+A member moved to another group by the host changes the provisioned set of
+both groups, so both drop and re-form. Its pending entry still holds a value
+from its old group, and the new group cannot apply before a whole packet has
+been read with a good CRC on every included member, which rewrites that
+entry first.
 
 ``gmp_demapper`` (one per group) marks the client bytes of each column with
 the sigma-delta rule, compacts them and packs them into client FIFO entries of
