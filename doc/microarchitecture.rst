@@ -345,15 +345,21 @@ the 16 read bytes can belong to four groups at four different positions.
      - two AND-OR levels of eight members, column to the demapper
 
 ``member_overhead`` (one per member) takes its own read byte and the read
-stage of its group, chosen by its group field, and loads them only on a read
-of that group. It keeps the CRC of the VCOH packet and of the JC bytes, and
-the captured fields. At the packet's CRC byte it writes its pending entry:
-CTRL, SQ, GID, MFI2 and whether the packet was good. A bad packet leaves the
-entry as it was. A provisioned member that is outside the reader at the CRC
-byte is entered as DNU, because a stale entry could still mark it active. At
-JC3 of every frame it keeps Cn and whether this copy was good. It reports a
-VCOH error pulse for every bad packet it was included in and a JC error pulse
-for every bad copy, which the core counts only while the member is active.
+stage of the group that issued the read. The member's group field is sampled
+with the read in cycle ``R`` and travels with it to stage A, so a byte read
+for one group is always decoded and tagged as that group's, even in the
+cycles around a host write that moves the member. The unit keeps the CRC of
+the VCOH packet and of the JC bytes, and the captured fields. At every
+packet's CRC byte it writes whether the packet was good. A good packet also
+writes CTRL, SQ, GID and MFI2 into the pending entry, and a bad one leaves
+them as they were. A provisioned member that is outside the reader at the
+CRC byte is entered as DNU, because a stale entry could still mark it
+active. A packet counts only if the member captured it from its first byte,
+so the packet that straddles a reader restart is never taken. At JC3 of
+every frame the unit keeps Cn and whether this copy was good. It reports a
+VCOH error pulse for every bad packet it was included in and a JC error
+pulse for every bad copy, which the core counts only while the member is
+active.
 
 ``column_crossbar`` (one for the core) registers nothing of its own before
 the first level, since each member's byte is already a register in its
@@ -374,7 +380,7 @@ the next packet reaches stage A, APPLY loads the set, provided the pass
 finished, the packet was good on every included member and no member of the
 new set has left the reader since the pass. After JC3 the Cn pass visits the
 applied slots in SQ order and takes Cn from the first member whose copy was
-good. The next frame's first byte at stage A applies it, so Cn is always one
+good. When no active member has a good copy, the previous Cn is kept. The next frame's first byte at stage A applies it, so Cn is always one
 frame ahead of the payload it sizes. Both passes must end before the next
 frame's first byte reaches stage A. For a frame of 64 columns the last JC
 byte (row 2, column 15) is read 113 bytes before the next frame's first byte,
@@ -416,7 +422,8 @@ a good CRC on every provisioned member, MFI2 and GID agree across them, a
 valid active set has been applied, and a Cn has been captured.
 
 A member moved to another group by the host changes the provisioned set of
-both groups, so both drop and re-form. Its pending entry still holds a value
+both groups, so both drop in the next cycle (cause bit 22), cancel any pass
+or APPLY in progress, and re-form. Its pending entry still holds a value
 from its old group, and the new group cannot apply before a whole packet has
 been read with a good CRC on every included member, which rewrites that
 entry first.
