@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci model full clean unit pin-check faults docs-check
+.PHONY: all ci model full clean unit pin-check faults docs-check timing-summary-check
 
 all: ci
 
@@ -16,7 +16,7 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh docs-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader coverage ci-synth faults
+	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader coverage ci-synth faults
 
 # every document renders without a warning
 docs-check:
@@ -37,8 +37,13 @@ pin-check:
 faults:
 	python3 flow/plant_faults.py run --jobs 3
 
+# the timing summary passes a clean routed log and fails one with hold violations
+timing-summary-check:
+	python3 flow/timing_summary.py --log tests/cases/timing/clean.log
+	! python3 flow/timing_summary.py --log tests/cases/timing/hold_violation.log
+
 # full-size runs, outside CI
-full: pnr-report sim-full
+full: pnr-seeds pnr sim-full
 
 clean:
 	rm -rf build/*

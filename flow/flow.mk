@@ -1,5 +1,5 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
-#   make -f flow/flow.mk lint | synth | ci-synth | pnr | ooc UNIT=<module> FREQ=<MHz>
+#   make -f flow/flow.mk lint | synth | ci-synth | pnr | pnr-seeds | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -15,13 +15,13 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth pack-check pnr pnr-report ooc pins FORCE
+.PHONY: lint synth ci-synth pack-check pnr pnr-seeds ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo "$(2)"; } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Lint
@@ -57,58 +57,71 @@ $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
 	cat $(BUILD)/synth/time.txt
 
-# CI: whole design synthesized and its cell counts checked. Placing and
-# routing the whole design takes too long for CI, so the bitstream is packed
-# only by the pnr target.
-ci-synth pack-check: $(BUILD)/synth/armidale.json
+# CI: the whole design synthesized, its cells checked, and packed for the
+# device with the pin constraints, which checks every cell and I/O against
+# the device in well under a minute. Placing and routing take an hour.
+ci-synth pack-check: $(BUILD)/pack/pack.ok
+
+$(BUILD)/pack/pack.ok: $(BUILD)/synth/armidale.json $(LPF)
+	@mkdir -p $(@D)
 	python3 flow/utilisation_check.py $(BUILD)/synth/utilisation.txt
+	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) --pack-only \
+		--json $(BUILD)/synth/armidale.json --log $(BUILD)/pack/nextpnr.log
+	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | grep -E "TRELLIS_(IO|COMB|FF)|DP16KD|MULT18|EHXPLLL"
+	touch $@
 
-# Place, route and pack
+# Place, route and pack. A sign-off run has every clock target of the LPF
+# and no allow-fail option, so nextpnr itself stops on a missed target. The
+# placement is dumped before routing, so every run leaves its picture.
 ROUTER ?= router1
+SEEDS  ?= 1 2 3 4
 
-# Sign-off run: nextpnr itself fails on missed timing and writes nothing.
-pnr: $(BUILD)/pnr/armidale.bit
+pnr: $(BUILD)/pnr/seed$(SEED)/armidale.bit
 
-$(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
-	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF),$(SEED) $(ROUTER))
+# every seed side by side, each reported whether it meets timing or not.
+# The committed seed and at least one other must meet every clock.
+pnr-seeds: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok
+	status=0; \
+	for seed in $(SEEDS); do \
+		$(MAKE) --no-print-directory -f flow/flow.mk $(BUILD)/pnr/seed$$seed/summary.txt SEED=$$seed \
+			> $(BUILD)/pnr-seed$$seed.out 2>&1 & \
+	done; wait; \
+	others=0; \
+	for seed in $(SEEDS); do \
+		echo "seed $$seed:"; cat $(BUILD)/pnr/seed$$seed/summary.txt 2>/dev/null || echo "  no summary"; \
+		if grep -q "^result: met" $(BUILD)/pnr/seed$$seed/summary.txt 2>/dev/null; then \
+			[ $$seed = $(SEED) ] || others=$$((others + 1)); \
+		elif [ $$seed = $(SEED) ]; then status=1; fi; \
+	done; \
+	echo "pnr-seeds: committed seed $(SEED) $$([ $$status = 0 ] && echo met || echo 'not met'), $$others other seed(s) met"; \
+	[ $$status = 0 ] && [ $$others -ge 1 ]
 
-# The timing summary is printed even when nextpnr stops on failed timing.
-$(BUILD)/pnr/armidale.config: $(BUILD)/pnr/inputs.sha256
-	rm -f $@ $(BUILD)/pnr/report.json
-	/usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(BUILD)/pnr/time.txt \
+$(BUILD)/pnr/seed%/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
+	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py,$* $(ROUTER))
+
+# nextpnr's exit status is kept in the summary, which the timing summary
+# ends with its own verdict.
+$(BUILD)/pnr/seed%/summary.txt: $(BUILD)/pnr/seed%/inputs.sha256
+	rm -f $(@D)/armidale.config $(@D)/report.json $@
+	PLACEMENT_DUMP=$(@D)/placement.tsv /usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(@D)/time.txt \
 		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
-		--placer static --router $(ROUTER) --seed $(SEED) \
+		--placer static --router $(ROUTER) --seed $* \
+		--pre-route flow/placement_dump.py \
 		--json $(BUILD)/synth/armidale.json \
-		--textcfg $@ --report $(BUILD)/pnr/report.json \
-		--log $(BUILD)/pnr/nextpnr.log; \
-	status=$$?; \
-	python3 flow/timing_summary.py $(BUILD)/pnr/report.json && exit $$status
+		--textcfg $(@D)/armidale.config --report $(@D)/report.json \
+		--log $(@D)/nextpnr.log; \
+	echo "nextpnr exit $$?" > $@.new
+	cat $(@D)/time.txt >> $@.new
+	-python3 flow/placement_picture.py $(@D)/placement.tsv $(@D)/placement.png > /dev/null
+	if python3 flow/timing_summary.py --log $(@D)/nextpnr.log >> $@.new 2>&1 \
+		&& grep -q "nextpnr exit 0" $@.new; then echo "result: met" >> $@.new; \
+	else echo "result: not met" >> $@.new; fi
+	mv $@.new $@
 
-$(BUILD)/pnr/armidale.bit: $(BUILD)/pnr/armidale.config
-	ecppack --compress $< $@
-
-# Run while timing is still open: nextpnr keeps its outputs when timing
-# fails, so the design is packed and pictured, and the target still fails
-# on the timing summary afterwards.
-pnr-report: $(BUILD)/pnr-report/armidale.bit
-	python3 flow/timing_summary.py $(BUILD)/pnr-report/report.json
-
-$(BUILD)/pnr-report/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
-	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF),$(SEED) $(ROUTER))
-
-$(BUILD)/pnr-report/armidale.config: $(BUILD)/pnr-report/inputs.sha256
-	rm -f $@ $(BUILD)/pnr-report/report.json
-	/usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(BUILD)/pnr-report/time.txt \
-		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
-		--placer static --router $(ROUTER) --seed $(SEED) --timing-allow-fail \
-		--json $(BUILD)/synth/armidale.json \
-		--textcfg $@ --report $(BUILD)/pnr-report/report.json \
-		--write $(BUILD)/pnr-report/routed.json \
-		--log $(BUILD)/pnr-report/nextpnr.log
-	python3 flow/placement_picture.py $(BUILD)/pnr-report/routed.json $(BUILD)/pnr-report/placement.png
-
-$(BUILD)/pnr-report/armidale.bit: $(BUILD)/pnr-report/armidale.config
-	ecppack --compress $< $@
+$(BUILD)/pnr/seed%/armidale.bit: $(BUILD)/pnr/seed%/summary.txt
+	cat $<
+	grep -q "^result: met" $<
+	ecppack --compress $(@D)/armidale.config $@
 
 # Out-of-context timing of one module
 UNIT ?=

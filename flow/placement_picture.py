@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small PNG of a placed design, one colour per unit, from nextpnr's written JSON."""
+"""Small PNG of a placed design, one colour per unit, from nextpnr's written JSON or a placement dump."""
 
 import json
 import re
@@ -13,9 +13,10 @@ UNITS = [
     ("framers and member FIFOs", re.compile(r"\.framer|member\[\d+\]\.(fifo|realign)"), (86, 180, 233)),
     ("deskew buffers", re.compile(r"\.deskew"), (0, 114, 178)),
     ("group readers", re.compile(r"\.reader"), (204, 121, 167)),
-    ("resequencers", re.compile(r"\.resequencer"), (120, 40, 0)),
+    ("resequencers, overhead decoders and crossbar", re.compile(r"\.resequencer|\.overhead|crossbar"), (120, 40, 0)),
     ("demappers and client FIFOs", re.compile(r"\.demapper|group\[\d+\]\.(fifo|status)"), (0, 158, 115)),
     ("transmit", re.compile(r"^transmit|^right_elastic"), (240, 228, 66)),
+    ("trace capture and SDRAM", re.compile(r"trace|sdram"), (213, 94, 0)),
     ("registers, bridge and resets", re.compile(r"registers|^core\.member_|bridge|^resets|watch"), (120, 120, 120)),
 ]
 OTHER = (200, 200, 200)
@@ -47,13 +48,17 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) != 3:
-        print("usage: placement_picture.py PLACED.json OUT.png")
+        print("usage: placement_picture.py PLACED.json|PLACEMENT.tsv OUT.png")
         return 1
-    design = json.load(open(sys.argv[1]))
-    top = next(iter(design["modules"].values()))
+    if sys.argv[1].endswith(".tsv"):
+        placed = [line.rstrip("\n").split("\t") for line in open(sys.argv[1]) if "\t" in line]
+    else:
+        design = json.load(open(sys.argv[1]))
+        top = next(iter(design["modules"].values()))
+        placed = [(name, cell.get("attributes", {}).get("NEXTPNR_BEL"))
+                  for name, cell in top["cells"].items()]
     tiles = {}
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, bel in placed:
         if not bel:
             continue
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
