@@ -24,7 +24,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Lint
+# Lint, of the FPGA and the ASIC mapping of the wrappers
 lint: $(BUILD)/lint/lint.ok
 
 $(BUILD)/lint/inputs.sha256: FORCE
@@ -33,6 +33,8 @@ $(BUILD)/lint/inputs.sha256: FORCE
 $(BUILD)/lint/lint.ok: $(BUILD)/lint/inputs.sha256
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module armidale_top \
 		flow/lint.vlt $(RTL) $(MODELS) 2>&1 | tee $(BUILD)/lint/lint.log
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module armidale_top +define+ASIC \
+		flow/lint.vlt $(RTL) $(MODELS) 2>&1 | tee $(BUILD)/lint/lint_asic.log
 	touch $@
 
 # Pins and constraints, written into the source tree

@@ -43,6 +43,7 @@ module armidale_top #(
     // Clocks
     wire [1:0] lane_edge_clock;
     wire [1:0] lane_clock;
+    wire       pll_core_clock;
     wire       core_clock;
     wire       tx_edge_clock;
     wire       tx_clock;
@@ -63,7 +64,7 @@ module armidale_top #(
         .member_r_clk        (member_r_clk),
         .lane_edge_clock     (lane_edge_clock),
         .lane_clock          (lane_clock),
-        .core_clock          (core_clock),
+        .core_clock          (pll_core_clock),
         .tx_edge_clock       (tx_edge_clock),
         .tx_clock            (tx_clock),
         .tx_right_edge_clock (tx_right_edge_clock),
@@ -108,6 +109,15 @@ module armidale_top #(
         .tx_right_reset    (tx_right_reset),
         .sdram_reset       (sdram_reset),
         .bridge_reset      (bridge_reset)
+    );
+
+    // The ASIC divides tx_clock by two for the core. Here the left PLL makes
+    // the same clock, and the wrapper passes it on.
+    clock_divider core_divider (
+        .source_clock  (tx_clock),
+        .reset         (power_on_reset),
+        .pll_clock     (pll_core_clock),
+        .divided_clock (core_clock)
     );
 
     // Member lanes
