@@ -27,7 +27,7 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-broken-reader coverage
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-asic sim-broken-reader coverage
 
 # builds
 sim-build: $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb
@@ -45,6 +45,10 @@ $(TB_BUILD)/debug%/Varmidale_tb: $(TB_DEPENDS)
 $(TB_BUILD)/coverage%/Varmidale_tb: $(TB_DEPENDS)
 	$(call tb_build,$(@D),$*,--coverage-line)
 
+# ASIC mapping of the wrappers: latch and AND clock gates, core clock divided from tx
+$(TB_BUILD)/asic64/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),64,+define+ASIC)
+
 $(TB_BUILD)/broken-reader/Varmidale_tb: $(TB_DEPENDS)
 	$(call tb_build,$(@D),64,+define+$(TB_BROKEN_DEFINE))
 
@@ -61,6 +65,11 @@ sim-all:
 sim-full:
 	@$(MAKE) --no-print-directory sim-build FRAME_COLUMNS=256 || true
 	tb/run_scenarios.sh $(TB_BUILD)/fc256/Varmidale_tb 256 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
+
+# every short-frame scenario on the ASIC mapping, outside CI
+sim-asic:
+	@$(MAKE) --no-print-directory $(TB_BUILD)/asic64/Varmidale_tb || true
+	tb/run_scenarios.sh $(TB_BUILD)/asic64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
 
 # The read guard is broken on purpose, and the run passes only if the
 # group reader's assertion stops it.

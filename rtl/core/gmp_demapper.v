@@ -356,6 +356,24 @@ module gmp_demapper #(
         end
     end
 
+    // Clock gate for stages D to F
+
+    // The data flops of the later stages load only while a column is packed
+    // or still on its way to the FIFO. Each stage's data is used only with
+    // its column flag, which stays on the free clock, so a closed gate never
+    // changes what is written.
+    wire gate_enable;
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
+    );
+
     reg         d_column;
     reg         d_emit;
     reg         d_first;
@@ -379,7 +397,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         d_first  <= starting | first_pending;
         d_period <= starting ? period + 3'd1 : period;
         d_fill   <= fill_before;
@@ -447,7 +465,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         e_first  <= d_first;
         e_period <= d_period;
         e_fill   <= d_fill;
@@ -481,7 +499,9 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    assign gate_enable = packing | d_column | e_column | f_column;
+
+    always @(posedge gated_clock) if (clock_enable) begin
         f_first   <= e_first;
         f_period  <= e_period;
         f_fill    <= e_fill;
@@ -504,7 +524,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (f_column)
             partial <= f_emit ? f_carry : merged;
     end
@@ -525,7 +545,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         entry_first     <= f_first;
         entry_length    <= f_length;
         fifo_write_data <= {12'd0, f_period, f_first, entry};

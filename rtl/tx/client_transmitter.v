@@ -75,6 +75,20 @@ module client_transmitter (
     assign lane_count    = status_lane_count;
     assign fill          = fifo_read_fill;
 
+    // Clock gate
+
+    wire gate_enable;
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (tx_clock),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
+    );
+
     // Rate divider
 
     // rate = 9 * Cn_sum * 2^24 / (8 * cycles * L), restoring division one
@@ -109,7 +123,7 @@ module client_transmitter (
     // 178 slots of 22.5 ns make the 4 µs target.
     localparam [8:0] TARGET_SLOTS = 9'd178;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
+    always @(posedge gated_clock or posedge tx_reset) begin
         if (tx_reset) begin
             divider_state   <= IDLE;
             divider_step    <= 6'd0;
@@ -119,7 +133,7 @@ module client_transmitter (
             rate            <= 25'd0;
             target          <= 10'd0;
             rate_known      <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             case (divider_state)
                 IDLE: begin
                     if (status_seen && window_changed) begin
@@ -175,7 +189,7 @@ module client_transmitter (
     reg [25:0] scaled;
     reg        saturated;
 
-    always @(posedge tx_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         case (divider_state)
             IDLE: begin
                 multiplicand <= {5'd0, cycles};
@@ -237,7 +251,7 @@ module client_transmitter (
     // ahead of the request that uses it.
     reg  [24:0] phase_sum;
 
-    always @(posedge tx_clock)
+    always @(posedge gated_clock) if (clock_enable)
         phase_sum <= {1'b0, phase} + increment;
 
     wire        wanted     = state == RUN && slot_request && !slot_marker && phase_sum[24];
@@ -245,17 +259,25 @@ module client_transmitter (
                              !(head_first && ((head_age == 3'd0 && running) || head_next));
     wire        send       = wanted && fifo_read_valid;
 
+    // The gate is open while the client runs, until the state and the last
+    // column are idle again, and while the divider has a window to work on.
+    // Nothing that a closed gate holds back is used later, because the
+    // divider takes its operands as it starts and phase_sum is read only in
+    // RUN, two or more cycles after the gate opens.
+    assign gate_enable = running || state != FLUSH || column_valid ||
+                         divider_state != IDLE || (status_seen && window_changed);
+
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
     assign squelched        = state != RUN;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
+    always @(posedge gated_clock or posedge tx_reset) begin
         if (tx_reset) begin
             state        <= FLUSH;
             phase        <= 24'd0;
             column_valid <= 1'b0;
             underflows   <= 32'd0;
             columns      <= 32'd0;
-        end else begin
+        end else if (clock_enable) begin
             case (state)
                 FLUSH:
                     if (status_seen && fifo_read_valid && head_first && head_age == 3'd0 && running)
