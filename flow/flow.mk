@@ -1,5 +1,5 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
-#   make -f flow/flow.mk lint | synth | ci-synth | pnr | ooc UNIT=<module> FREQ=<MHz>
+#   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -15,7 +15,7 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth pack-check pnr pnr-report ooc pins FORCE
+.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-report ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -59,11 +59,41 @@ $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
 	cat $(BUILD)/synth/time.txt
 
-# CI: whole design synthesized and its cell counts checked. Placing and
-# routing the whole design takes too long for CI, so the bitstream is packed
-# only by the pnr target.
+# CI: whole design synthesized, its cell counts checked and every clock pin
+# traced to a clock input or clock primitive. Placing and routing the whole
+# design takes too long for CI, so the bitstream is packed only by the pnr
+# target.
 ci-synth pack-check: $(BUILD)/synth/armidale.json
 	python3 flow/utilisation_check.py $(BUILD)/synth/utilisation.txt
+	python3 flow/clock_check.py --lpf $(LPF) $< | tee $(BUILD)/synth/clock_check.txt
+
+# The clock check must pass a probe whose gate and divider are the wrappers,
+# and fail the same probe with an AND gate and a toggle flop in its clocks.
+PROBE       := tests/cases/clock_check_probe.v
+PROBE_LPF   := tests/cases/clock_check_probe.lpf
+PROBE_RTL   := rtl/asic/clock_gate.v rtl/asic/clock_divider.v $(PROBE)
+PROBE_BUILD := $(BUILD)/clock-check
+
+clock-check-broken:
+	@mkdir -p $(PROBE_BUILD)
+	@rm -f $(PROBE_BUILD)/*.json $(PROBE_BUILD)/*.txt
+	@grep -q PLANT_FABRIC_CLOCKS $(PROBE) \
+	  || { echo "clock-check-broken: FAIL, $(PROBE) has no PLANT_FABRIC_CLOCKS"; exit 1; }
+	yosys -q -l $(PROBE_BUILD)/clean.log -p "read_verilog $(PROBE_RTL); \
+		synth_ecp5 -nowidelut -top clock_check_probe -json $(PROBE_BUILD)/clean.json"
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/clean.json
+	yosys -q -l $(PROBE_BUILD)/planted.log -p "read_verilog -DPLANT_FABRIC_CLOCKS $(PROBE_RTL); \
+		synth_ecp5 -nowidelut -top clock_check_probe -json $(PROBE_BUILD)/planted.json"
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/planted.json > $(PROBE_BUILD)/planted.txt \
+	  && { cat $(PROBE_BUILD)/planted.txt; echo "clock-check-broken: FAIL, the planted clocks passed"; exit 1; } || true
+	@grep "FAIL, net" $(PROBE_BUILD)/planted.txt || true
+	@grep -q "net gated_clock .* driven by LUT4" $(PROBE_BUILD)/planted.txt \
+	  && grep -q "net half .* driven by TRELLIS_FF" $(PROBE_BUILD)/planted.txt \
+	  || { echo "clock-check-broken: FAIL, the gated or the divided clock was not named"; exit 1; }
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/missing.json > $(PROBE_BUILD)/missing.txt \
+	  && { echo "clock-check-broken: FAIL, a missing netlist passed"; exit 1; } || true
+	@cat $(PROBE_BUILD)/missing.txt
+	@echo "clock-check-broken: PASS, the check failed both planted clocks and the missing netlist"
 
 # Place, route and pack
 ROUTER ?= router1

@@ -17,7 +17,7 @@ make ci
 
 | Target | What it checks |
 |---|---|
-| `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models |
+| `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models, with the FPGA and the ASIC mapping of the clock wrappers |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
 | `docs-check` | every document renders without a warning |
 | `unit` | Icarus unit benches of the member path and crossing FIFOs, and a planted FIFO reset fault they must catch |
@@ -26,20 +26,22 @@ make ci
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
 | `coverage` | line coverage of rtl/ over the short-frame scenarios, at least 90% |
-| `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked |
+| `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked and every clock pin traced to a clock input or clock primitive |
+| `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake and
 the resequencer's control pipeline (rumur, about 6 minutes), and `make full`
 places, routes and packs the whole design and runs the full-frame
-simulations.
+simulations. `make sim-asic` runs the short-frame scenarios on the ASIC
+mapping of the clock wrappers.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification: member interface, receiver interface, resize handshake, microarchitecture, clock and reset plan, budgets, pin plan, verification, review table |
-| `rtl/` | `core`, `lane`, `tx` and `common` (ASIC-style subsystem), `asic` (SRAM macro wrappers), `shell` (FPGA top level, clocking, DDR I/O, bridge) |
+| `rtl/` | `core`, `lane`, `tx` and `common` (ASIC-style subsystem), `asic` (wrappers of the SRAM macros, the clock gate and the clock divider), `shell` (FPGA top level, clocking, DDR I/O, bridge) |
 | `model/` | Murphi protocol models, and the bit-exact C++ model in `model/vcat` |
 | `tb/` | Verilator top-level testbench, Icarus unit benches in `tb/unit` |
 | `sim/ecp5/` | simulation models of the ECP5 primitives used |
