@@ -31,7 +31,7 @@ Clocks
    * - core
      - ``core_clock``
      - 50 MHz
-     - left PLL on ``osc_clk``
+     - left PLL on ``osc_clk`` (CLKOS3), through ``clock_divider``
      - framers to client FIFO write side, reverse overhead, lane monitors, transmit edge clock restart
    * - tx
      - ``tx_clock``
@@ -78,6 +78,225 @@ the DDR output cells from reset at cycle 16, and raises ``tx_edge_ready`` at
 cycle 31. The edge clocks then restart together with their DDR cells out of
 reset, which fixes the word phase of every output lane. The tx and tx_r
 resets wait for ``tx_edge_ready``.
+
+Core clock divider
+------------------
+
+On the ASIC the core clock is ``tx_clock`` divided by two. The lane clocks
+come from the line card and the bridge clock from the USB chip, so the core
+clock is the only subsystem clock that is an exact fraction of another.
+
+On the FPGA the left PLL already makes a 50 MHz core clock (CLKOS3) from the
+same 600 MHz VCO as the transmit edge clock, and ``clock_divider`` passes it
+through. ``armidale_top`` places the wrapper between ``clock_plan`` and every
+user of the core clock, so ``reset_plan``, ``vcat_core``,
+``reverse_overhead`` and the register master's activity watch all take
+``core_clock`` from it. Only the transmit edge clock restart inside
+``clock_plan`` uses the PLL output directly, because ``tx_clock`` is stopped
+while the restart runs. The ASIC has no such restart.
+
+.. list-table:: clock_divider ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - ASIC
+     - FPGA
+   * - ``source_clock``
+     - in
+     - clock to divide (``tx_clock``)
+     - unused
+   * - ``reset``
+     - in
+     - clears the divider flop (power-on reset)
+     - unused
+   * - ``pll_clock``
+     - in
+     - unused
+     - PLL output at the divided rate (``pll_core_clock``)
+   * - ``divided_clock``
+     - out
+     - toggle flop on ``source_clock``
+     - ``pll_clock``
+
+The two builds differ in the phase between core and tx. On the ASIC every
+core edge falls on a rising tx edge. On the FPGA the ratio is exact, but the
+phase depends on when the transmit CLKDIVF leaves reset and on the delay of
+the edge clock path, so it is not known. We rely on neither. Every signal
+between core and tx passes an ``async_fifo``, a ``bundle_crossing`` or a
+``register_crossing`` (see Crossings), and each of them works at any phase.
+No path between the two domains may be timed as synchronous in either build.
+
+A port on the divided clock gets that clock at the boundary, and no module
+derives it from ``tx_clock`` itself. ``vcat_core`` takes ``core_clock`` and
+``tx_clock`` as separate ports, and each of its other ports belongs to one
+clock:
+
+.. list-table:: Clocks of the vcat_core ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+   * - ``member_byte``, ``member_byte_valid``, ``member_realign``
+     - ``lane_clock[side]``
+   * - ``local_*``, ``member_fail``, ``group_rs_ack``, ``group_aligned``, ``side_stopped``, ``lane_hold_reset``
+     - ``core_clock``
+   * - ``client_read_*``, ``client_status``, ``client_status_valid``
+     - ``tx_clock``
+   * - ``power_on_reset``, ``lane_reset``, ``core_reset``, ``tx_reset``
+     - asserted asynchronously, released on their own clock
+
+``reset_plan`` releases ``core_reset`` on the wrapper's output, so in both
+builds the core leaves reset on the clock it runs on.
+
+Clock gates
+-----------
+
+The ASIC stops the clock of logic that has nothing to do. Each gate is an
+instance of ``clock_gate``, and every flop behind it is written as below,
+with its asynchronous reset where it has one:
+
+.. code-block:: verilog
+
+   always @(posedge gated_clock) if (clock_enable)
+
+On the ASIC ``gated_clock`` is the clock through a latch and an AND gate,
+and ``clock_enable`` is 1. On the FPGA ``gated_clock`` is the clock itself,
+and ``clock_enable`` is ``enable`` or ``test_enable``. The latch is open
+while the clock is low, so a rising edge passes the gate exactly when
+``enable`` was high before it, which is also what a clock enable samples at
+that edge. Both builds therefore load the same flops on the same edges. A
+flop on ``gated_clock`` without the ``clock_enable`` condition would break
+this, because it would keep running in the FPGA build.
+
+.. list-table:: clock_gate ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - ASIC
+     - FPGA
+   * - ``clock``
+     - in
+     - free-running clock
+     - free-running clock
+   * - ``enable``
+     - in
+     - opens the gate from the next rising edge
+     - as ASIC
+   * - ``test_enable``
+     - in
+     - opens the gate for scan, tied low in the RTL
+     - as ASIC
+   * - ``gated_clock``
+     - out
+     - ``clock`` AND the latched enable
+     - ``clock``
+   * - ``clock_enable``
+     - out
+     - 1
+     - ``enable`` or ``test_enable``
+
+The FPGA build never defines ``ASIC``. Yosys stops at the latch in
+``synth_ecp5``, so the ASIC mapping cannot reach the FPGA by mistake. Lint
+covers both mappings, and ``make sim-asic`` runs the short-frame scenarios
+on the ASIC mapping, with real gates and the core clock divided from tx.
+
+Two units are gated. A disabled client, or a client whose group is down,
+shuts both of its gates, and the demapper's gate is also shut in every cycle
+without a column.
+
+.. list-table:: Gated places
+   :header-rows: 1
+
+   * - Unit
+     - Gated flops
+     - Enable
+   * - ``gmp_demapper``, one per group
+     - data of stages D, E and F, the partial entry and the FIFO entry (912 of its flop bits)
+     - ``packing``, or a column in stage D, E or F
+   * - ``client_transmitter``, one per client
+     - rate divider, ``state``, ``phase``, ``column_valid``, the TX_COLUMNS and TX_UNDERFLOWS counters, and ``phase_sum`` (452 of 656 flop bits)
+     - ``running``, a state other than FLUSH, ``column_valid``, the divider busy, or a new rate window seen
+
+We chose these flops because nothing they hold is used while the gate is
+shut, and whatever is used after it opens has been loaded again. In the
+demapper each stage's data is used only with its column flag (``d_column``,
+``e_column``, ``f_column`` and ``entry_valid``), and the flags stay on the
+free clock. The gate is open in the cycle a column is packed and while the
+column moves through the stages, so the first column after a client is
+enabled again loads fresh data at every stage. The frame table, the frame
+phase, the rate window, the counters and the status stay on the free clock.
+A client that is enabled in mid-frame therefore starts packing at its next
+column with the current table, just as it would without a gate.
+
+The transmitter's gate shuts only when no gated flop would change at the
+next edge, apart from two that are never used in that state. The divider
+loads its operands in every IDLE cycle but uses only those it loaded as it
+starts, and ``phase_sum`` is read only in RUN, which comes two or more
+cycles after the gate opens. The status register stays on the free clock
+because it must see the enable return. ``column_data`` stays there too,
+because the lane scheduler ORs the columns of all clients, and a gate shut
+from reset would leave it unknown. ``increment`` stays on the free clock
+because the host reads it as TX_RATE.
+
+For example, when the host clears the enable of client 2, its demapper
+stops packing at once, the last column leaves stage F a few cycles later,
+and the gate shuts. The status bundle carries the cleared enable to tx, the
+transmitter goes to FLUSH at its next edge and clears its column at the
+next slot, and its gate shuts until a new rate window arrives or the client
+is enabled again.
+
+Clock check
+-----------
+
+CI checks the synthesized netlist for gated or fabric clocks.
+``flow/clock_check.py`` reads ``build/synth/armidale.json`` and traces the
+driver of every clock pin: CLK of TRELLIS_FF, WCK of TRELLIS_DPR16X4, CLKA
+and CLKB of DP16KD, CLK0 to CLK3 of MULT18X18D and ALU54B, SCLK and ECLK of
+the DDR cells, and the clock inputs of EHXPLLL, ECLKSYNCB, ECLKBRIDGECS,
+CLKDIVF, DCCA and DCSC. A pin passes if its net is driven by an input port
+that has a FREQUENCY PORT line in the LPF, by an input buffer on such a
+port, or by a clock output of EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF,
+DCCA, DCSC or OSCG. Any other driver fails the check, which then names the
+net, its driver and the first pin it clocks. The check also fails on an
+undriven clock pin, on a cell type that it does not know, and on a netlist
+that is missing or cannot be read. ``ci-synth`` runs it after the cell
+counts.
+
+``clock-check-broken`` shows that the check fails. It synthesizes
+``tests/cases/clock_check_probe.v``, a gate and a divider through the
+wrappers, which must pass. It then synthesizes the same probe with
+``PLANT_FABRIC_CLOCKS`` defined, where an AND gate and a toggle flop make
+the clocks, and the check must fail it and name both nets. A missing
+netlist must fail as well. The target takes a few seconds.
+
+.. list-table:: Clock check at commit 5edb68a (``make ci-synth``, ``make clock-check-broken``)
+   :header-rows: 1
+
+   * - Netlist
+     - Clock pins
+     - Clock nets
+     - Offending nets
+     - Result
+   * - whole design, full frame
+     - 45,202
+     - 17
+     - 0
+     - pass
+   * - probe through the wrappers
+     - 16
+     - 2
+     - 0
+     - pass
+   * - probe with ``PLANT_FABRIC_CLOCKS``
+     - 18
+     - 3
+     - 2 (``gated_clock`` from a LUT4, ``half`` from a TRELLIS_FF)
+     - fail, as required
+
+The check looks at the synthesized netlist only. nextpnr adds DCCA cells
+and global routing afterwards, which the check does not see.
 
 Crossings
 ---------

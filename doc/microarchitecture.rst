@@ -15,9 +15,16 @@ through the modules in ``rtl/common``.
 
 The subsystem (``rtl/core``, ``rtl/asic``) is written as ASIC RTL. Memories are
 instances of the SRAM wrappers in ``rtl/asic``, which map to DP16KD on the
-FPGA. A clock gate is written as a clock enable. No module in ``rtl/core`` or
-``rtl/tx`` instantiates an FPGA primitive. The FPGA-only shell (``rtl/shell``)
-holds every primitive: PLL, edge clocks, DDR I/O and LVDS buffers.
+FPGA. A clock gate is an instance of ``clock_gate``, and the flops behind it
+are written ``always @(posedge gated_clock) if (clock_enable)``, with no
+exception. The ASIC build (``ASIC`` defined) reads this as a latch-based gate,
+and the FPGA build as a clock enable on the free clock. The core clock passes
+through ``clock_divider``, which divides ``tx_clock`` by two on the ASIC and
+passes the PLL's core clock on the FPGA. Both wrappers are described in
+*Clock and reset plan*, sections Core clock divider and Clock gates. No
+module in ``rtl/core`` or ``rtl/tx`` instantiates an FPGA primitive. The
+FPGA-only shell (``rtl/shell``) holds every primitive: PLL, edge clocks, DDR
+I/O and LVDS buffers.
 
 Frame size
 ~~~~~~~~~~
@@ -76,7 +83,7 @@ Clock domains
    * - core
      - ``core_clock``
      - ``core_reset``
-     - 50 MHz
+     - 50 MHz, ``tx_clock`` divided by two on the ASIC
    * - tx
      - ``tx_clock``
      - ``tx_reset``
@@ -451,7 +458,7 @@ Shell (rtl/shell)
 -----------------
 
 ``armidale_top`` holds the ports, ``clock_plan`` (PLL, edge clock
-synchronizers and dividers), ``ddr_input`` and ``ddr_output`` (IDDRX2F and
+synchronizers and dividers), the core clock's ``clock_divider``, ``ddr_input`` and ``ddr_output`` (IDDRX2F and
 ODDRX2F with their LVDS buffers), the right-side elastic FIFO, the USB FIFO
 bridge and register master, and the SDRAM pins. Simulation models of the
 primitives are in ``sim/ecp5``.

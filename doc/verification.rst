@@ -560,6 +560,12 @@ testbench and the model were written from the specification by others.
    * - ``four-state``
      - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
      - ``four-state-broken``, an output left uninitialized (run every time)
+   * - ``ci-synth`` clock check
+     - every clock pin of the synthesized netlist traced to a constrained clock input or a clock primitive
+     - ``clock-check-broken``, a probe with an AND-gated and a flop-divided clock (run every time)
+   * - ``sim-asic`` (outside CI)
+     - every short-frame scenario on the ASIC mapping of the clock wrappers
+     - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios
    * - ``pin-check``
      - the pin plan generator again, compared with the committed constraints and pin plan
      - planted fault 1 of ``tests/cases/planted_faults.csv``
