@@ -69,6 +69,12 @@ clock_check: 45202 clock pins checked on 17 nets, 0 tied to a constant, 0 offend
 clock_check: PASS
 ```
 
+The PLL output is now also named `pll_core_clock`, so we packed the netlist
+with `nextpnr-ecp5 --pack-only` and the committed LPF to see that the
+`FREQUENCY NET "core_clock"` line still finds its net. It does
+(`constraining clock net 'core_clock' to 50.00 MHz`), along with the other
+13 clock lines.
+
 `make clock-check-broken` takes about 3 s:
 
 ```
