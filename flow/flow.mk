@@ -1,5 +1,5 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
-#   make -f flow/flow.mk lint | synth | ci-synth | pnr | pnr-seeds | ooc UNIT=<module> FREQ=<MHz>
+#   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | pnr-seeds | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -15,7 +15,7 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth pack-check pnr pnr-seeds ooc pins FORCE
+.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -24,7 +24,7 @@ define hash_inputs
 		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-# Lint
+# Lint, of the FPGA and the ASIC mapping of the wrappers
 lint: $(BUILD)/lint/lint.ok
 
 $(BUILD)/lint/inputs.sha256: FORCE
@@ -33,6 +33,8 @@ $(BUILD)/lint/inputs.sha256: FORCE
 $(BUILD)/lint/lint.ok: $(BUILD)/lint/inputs.sha256
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module armidale_top \
 		flow/lint.vlt $(RTL) $(MODELS) 2>&1 | tee $(BUILD)/lint/lint.log
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module armidale_top +define+ASIC \
+		flow/lint.vlt $(RTL) $(MODELS) 2>&1 | tee $(BUILD)/lint/lint_asic.log
 	touch $@
 
 # Pins and constraints, written into the source tree
@@ -57,18 +59,48 @@ $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
 	cat $(BUILD)/synth/time.txt
 
-# CI: the whole design synthesized, its cells checked, and packed for the
-# device with the pin constraints, which checks every cell and I/O against
-# the device in well under a minute. Placing and routing take an hour.
+# CI: the whole design synthesized, its cells checked, every clock pin traced
+# to a clock input or clock primitive, and the netlist packed for the device
+# with the pin constraints, which checks every cell and I/O against the
+# device in well under a minute. Placing and routing take an hour.
 ci-synth pack-check: $(BUILD)/pack/pack.ok
 
 $(BUILD)/pack/pack.ok: $(BUILD)/synth/armidale.json $(LPF)
 	@mkdir -p $(@D)
 	python3 flow/utilisation_check.py $(BUILD)/synth/utilisation.txt
+	python3 flow/clock_check.py --lpf $(LPF) $(BUILD)/synth/armidale.json | tee $(BUILD)/synth/clock_check.txt
 	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) --pack-only \
 		--json $(BUILD)/synth/armidale.json --log $(BUILD)/pack/nextpnr.log
 	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | grep -E "TRELLIS_(IO|COMB|FF)|DP16KD|MULT18|EHXPLLL"
 	touch $@
+
+# The clock check must pass a probe whose gate and divider are the wrappers,
+# and fail the same probe with an AND gate and a toggle flop in its clocks.
+PROBE       := tests/cases/clock_check_probe.v
+PROBE_LPF   := tests/cases/clock_check_probe.lpf
+PROBE_RTL   := rtl/asic/clock_gate.v rtl/asic/clock_divider.v $(PROBE)
+PROBE_BUILD := $(BUILD)/clock-check
+
+clock-check-broken:
+	@mkdir -p $(PROBE_BUILD)
+	@rm -f $(PROBE_BUILD)/*.json $(PROBE_BUILD)/*.txt
+	@grep -q PLANT_FABRIC_CLOCKS $(PROBE) \
+	  || { echo "clock-check-broken: FAIL, $(PROBE) has no PLANT_FABRIC_CLOCKS"; exit 1; }
+	yosys -q -l $(PROBE_BUILD)/clean.log -p "read_verilog $(PROBE_RTL); \
+		synth_ecp5 -nowidelut -top clock_check_probe -json $(PROBE_BUILD)/clean.json"
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/clean.json
+	yosys -q -l $(PROBE_BUILD)/planted.log -p "read_verilog -DPLANT_FABRIC_CLOCKS $(PROBE_RTL); \
+		synth_ecp5 -nowidelut -top clock_check_probe -json $(PROBE_BUILD)/planted.json"
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/planted.json > $(PROBE_BUILD)/planted.txt \
+	  && { cat $(PROBE_BUILD)/planted.txt; echo "clock-check-broken: FAIL, the planted clocks passed"; exit 1; } || true
+	@grep "FAIL, net" $(PROBE_BUILD)/planted.txt || true
+	@grep -q "net gated_clock .* driven by LUT4" $(PROBE_BUILD)/planted.txt \
+	  && grep -q "net half .* driven by TRELLIS_FF" $(PROBE_BUILD)/planted.txt \
+	  || { echo "clock-check-broken: FAIL, the gated or the divided clock was not named"; exit 1; }
+	python3 flow/clock_check.py --lpf $(PROBE_LPF) $(PROBE_BUILD)/missing.json > $(PROBE_BUILD)/missing.txt \
+	  && { echo "clock-check-broken: FAIL, a missing netlist passed"; exit 1; } || true
+	@cat $(PROBE_BUILD)/missing.txt
+	@echo "clock-check-broken: PASS, the check failed both planted clocks and the missing netlist"
 
 # Place, route and pack. A sign-off run has every clock target of the LPF
 # and no allow-fail option, so nextpnr itself stops on a missed target. The
