@@ -326,6 +326,87 @@ sync pattern.
 MST and RS-Ack are defined in the member interface. The word takes 5.12 µs,
 so a change reaches the line card within about 11 µs.
 
+Failed members
+--------------
+
+A provisioned member fails when its framer goes out of frame or its lane is
+lost. What follows depends on whether the group has aligned since its reader
+last started, and on whether the member carries payload in the applied set.
+
+.. list-table:: Outcome of a member failure
+   :header-rows: 1
+
+   * - Group
+     - Failed member
+     - Outcome
+     - Seen in the registers
+   * - reader running, not yet aligned
+     - any provisioned member
+     - the group drops, and its reader starts again only once every
+       provisioned member is in frame
+     - drop cause bit 24
+   * - aligned
+     - active
+     - the group drops and re-forms by itself
+     - drop cause bit 16, ``GROUP_DROPS``
+   * - aligned
+     - not active (IDLE, ADD or DNU)
+     - the member is held out of the reader and the group stays up
+     - ``HELD`` 1, MST FAIL
+
+So a group that loses a member before it first aligns stays down until that
+member is back in frame, or until the host removes it from the provisioned
+set. The same holds for a group that drops for any cause while one of its
+provisioned members is out of frame.
+
+A held-out member is readmitted by itself, without a hit, once it is back in
+frame, the reader has reached the first byte that it wrote since its return,
+and its write position is at least 91 bytes ahead of the reader. Until then
+its MST shows FAIL and ``HELD`` shows why. While any member is held out, the
+reader keeps its distance behind the members that remain, and every
+exclusion or readmission in the group stalls it by another 48 bytes. Once no
+member is held out, the reader closes up to the latest member again.
+
+The reader never moves back to wait for a member, so whether a returning
+member is readmitted depends on its new delay. Take ``D`` as the largest
+delay among the members that were included just before it failed, its own
+included, and ``n`` as the number of other exclusions and readmissions in the
+group since the last time no member was held out. Delays are in bytes of
+extended position. Since ``n`` grows with every later exclusion or
+readmission, the outcome is decided again at each of them.
+
+.. list-table:: Return of a held-out member
+   :header-rows: 1
+
+   * - New delay of the member
+     - Outcome
+   * - at most ``D`` + 48 ``n``
+     - readmitted (``HELD`` 3 while the reader reaches its first byte, then 0)
+   * - more than ``D`` + 48 ``n`` + 64
+     - held out with ``HELD`` 2, until the group drops for another cause or
+       ``n`` has grown enough
+   * - between the two
+     - either, depending on fill and the reader's stall pattern
+
+For example, idle member 9 of a group whose latest member has a delay of
+800 bytes fails and comes back, with no other member held out. With a delay
+of 800 it is readmitted about 3 µs after it is in frame, and with a smaller
+delay once the reader has covered the difference at the member rate. With a
+delay of 900 it stays held out, shows ``HELD`` 2, and the host sees MST FAIL
+although the member is in frame.
+
+When a group drops for another cause and re-forms, every provisioned member
+is in the new alignment, a held-out member included, since the reader starts
+only once all of them are in frame and the skew is at most 15,360 bytes. A
+member that came back too late is therefore taken in at the next re-formation
+of its group. The host can force one by taking the member out of the
+provisioned set and back in.
+
+A held-out member cannot be grown, because the line card waits for its MST to
+show OK. Its pending entry is captured as DNU at every CRC byte while it is
+out of the reader, so ``MEMBER_STATUS`` shows CTRL 0xF until it is readmitted
+and a whole packet has been read from it.
+
 Host bridge
 -----------
 
@@ -469,7 +550,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 1
      - ``MEMBER_STATUS``
      - R
-     - bit 0 in frame, bit 1 MST OK, bit 2 active, bits 7:4 CTRL, bits 11:8 SQ, bit 12 GID
+     - bit 0 in frame, bit 1 MST OK, bit 2 active, bits 7:4 CTRL, bits 11:8 SQ, bit 12 GID, bits 14:13 ``HELD``
    * - 2
      - ``FAS_ERRORS``
      - R
@@ -502,6 +583,23 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - ``OOF_EVENTS``
      - R
      - transitions from in frame to out of frame
+
+.. list-table:: Held-out reason (``MEMBER_STATUS`` bits 14:13)
+   :header-rows: 1
+
+   * - ``HELD``
+     - Meaning
+   * - 0
+     - not held out (included, or the group's reader is stopped)
+   * - 1
+     - out of frame, or back in frame for less than one 16-cycle scan round
+   * - 2
+     - back in frame, with its write position less than 91 bytes ahead of the
+       reader (it returned with more delay than the reader allows)
+   * - 3
+     - back in frame and far enough ahead, waiting for the reader to reach the
+       first byte that it wrote since its return. A member 16,128 bytes or
+       more ahead of the reader, which is beyond the skew limit, stays here.
 
 .. list-table:: Group registers
    :header-rows: 1
@@ -549,7 +647,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - Bit
      - Cause
    * - 16
-     - an included member out of frame (a failed idle member is excluded instead)
+     - an active member out of frame while the group is aligned
    * - 17
      - skew above 15,360 bytes
    * - 18
@@ -564,6 +662,8 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - provisioned set changed by the host
    * - 23
      - client FIFO overflow
+   * - 24
+     - a provisioned member out of frame before the group aligned
 
 .. list-table:: Client registers
    :header-rows: 1

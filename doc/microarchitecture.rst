@@ -293,23 +293,46 @@ its distance pipeline. A member whose ``write_position`` reaches 16,128 bytes
 ahead of the reader (256 bytes short of the buffer) is an overflow. The guard
 and overflow checks run on all 16 members every cycle. Skew, latency, the
 start point and readmission come from a scanner that visits one member per
-cycle and works on one snapshot of all positions per 16-cycle round. Included members are the provisioned members, except an idle member
-that has failed. When such a member is excluded, the reader holds its present
-distance behind the remaining members. The excluded member is included again
-once it is in frame, its ``start_position`` is at or behind the reader and its
-``write_position`` is at least the guard ahead. Until then its MST shows
-FAIL.
+cycle and works on one snapshot of all positions per 16-cycle round.
 
 The reader starts when every provisioned member is in frame and the skew is
 at most 15,360 bytes. It starts at the first frame start at or after every
 member's ``start_position`` and at or after the latest member's
 ``write_position``, so that it never restarts in data that has since been
 overwritten. A ``start_position`` more than 16,384 bytes old is ignored,
-because it aliases. Before the group has aligned, any provisioned member
-failing drops it. A failed idle member is held out with a distance 48 bytes
-larger than measured, and readmitted once its distance is at least 91 bytes
-(the threshold plus the age of the snapshot). It drops the group and stops on any cause listed
+because it aliases. The reader drops the group and stops on any cause listed
 for ``GROUP_STATUS``, and then starts again by itself.
+
+While the reader runs, the included members are the provisioned ones less the
+excluded ones. An included member that leaves frame is excluded when the
+group is aligned and the member is not active in the applied set. Any other
+failure of an included member drops the group, with cause bit 16 when the
+group is aligned and bit 24 before. The group's aligned flag stays set from
+the first good apply until the reader drops, so "before" means since the
+reader last started.
+
+Every exclusion and every readmission arms a hold. The reader takes the
+smallest distance of the included members over the next whole scan round,
+adds 48 bytes, and from then on advances only while that smallest distance is
+at least the hold. The 48 bytes cover the few bytes that the reader gains
+while the round is taken, and put a member that returns with its old delay
+well past the readmission distance. The hold is taken again at each later
+exclusion or readmission while some member is still excluded, so each one
+costs another 48 bytes of latency, and it is released when none is left.
+
+The scanner readmits an excluded member when, in one snapshot, the member was
+in frame for a whole round, its ``start_position`` is at or behind the reader
+(or aged), and its distance is at least 91 bytes and below the overflow
+limit. The 91 bytes are the threshold plus 24 bytes that the reader can gain
+between the snapshot and the member counting again. The same visit writes
+the member's ``HELD`` code (1 when it is out of frame or not yet steady, 2
+when its distance is below 91 bytes, 3 otherwise). A readmission clears the
+code, and so does a drop, which clears the whole excluded set. A member that
+came back with more delay than the reader allows never reaches 91 bytes,
+because the reader follows the remaining members and is never moved back.
+It is taken in at the next start instead, since that start waits for every
+provisioned member to be in frame and counts them all in its skew and start
+point.
 
 The bytes that a group reads pass through three units on their way to the
 demapper. Each member decodes its own overhead, one crossbar puts every

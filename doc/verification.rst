@@ -84,8 +84,10 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``GROUP_SKEW`` against the delays of the provisioned members, or ``D``
    * - ``check_latency G``
      - reads ``GROUP_LATENCY`` against its bound
-   * - ``check_cause G BITS``
-     - reads ``GROUP_STATUS`` and expects no drop cause outside ``BITS`` (bits 31:16, given shifted down)
+   * - ``check_cause G BITS [exact]``
+     - reads ``GROUP_STATUS`` and expects no drop cause outside ``BITS`` (bits 31:16, given shifted down), or with ``exact`` the cause field equal to ``BITS``
+   * - ``check_member I``
+     - reads ``MEMBER_STATUS`` of member ``I`` and compares ``HELD`` and MST OK with the model's prediction
    * - ``check_resizes G``
      - reads ``GROUP_RESIZES`` against the changes predicted so far
    * - ``fas_errors I N [mfas R]``
@@ -103,7 +105,7 @@ Timed statements begin with ``at T`` and must be in time order:
    * - ``member_off I``
      - member ``I`` sends 0x00 from now on
    * - ``member_on I [delay D]``
-     - member ``I`` picks up its schedule again, with a new delay if given
+     - member ``I`` picks up its schedule again, with a new delay if given (the member's frames then start ``D`` bytes after the undelayed schedule, as in ``member``)
    * - ``clock_stop left|right``, ``clock_start left|right``
      - stops and restarts that side's forwarded clock
    * - ``grow G I [fail_at_eos N]``, ``shrink G I``, ``dnu G I``
@@ -167,7 +169,9 @@ fault marker must never stand between two data columns.
 
 Faults (member loss, clock stop, a reset, a host change of the provisioned
 set) are disturbances of the groups that they touch. A failed idle member
-disturbs no group. While a group is disturbed, and for its skew plus 150 µs
+disturbs no group once the group has aligned. A group that drops while one of
+its provisioned members is out of frame stays disturbed until that member is
+back. While a group is disturbed, and for its skew plus 150 µs
 after the disturbance ends, squelches are allowed, and so are wrong bytes until
 the client restarts. Outside disturbances both are failures.
 
@@ -211,6 +215,38 @@ framer hunts and is not counted. From the fourth on, the framer may find
 frame again on an errored MFAS and take it as its count, which the
 specification leaves open, so the model leaves the member's counters without
 an upper bound and allows wrong bytes.
+
+Failed members follow the outcome table of the receiver interface. The
+model keeps, per group, whether the reader has certainly aligned (the client
+has carried data since the group last started), certainly not aligned, or
+either. A group has certainly not aligned until four group frames after its
+provisioning, after the start of a disturbance that drops it, or after the
+return of a member that its start waits for. Nor has it while a provisioned
+member's VCOH CRC has been errored in every packet since then.
+The model takes a member out of frame three to five group frames after
+``member_off`` or the start of a burst of four errored FAS, and at once on a
+clock stop or lane reset. Where the group has certainly not aligned at the
+latest of these times, the failure is a disturbance that lasts until the
+member is back, and the drop cause is bit 24. Where the group has certainly
+aligned at the earliest of them and the member is not active, the member is
+held out and nothing is disturbed. Otherwise both outcomes are allowed. To
+place a failure before alignment for certain, a scenario keeps the group
+from aligning with ``vcoh_errors`` on another member, or stops the clock of
+the member's side within four group frames of the provisioning.
+
+For a held-out member the model applies the delay rule of the receiver
+interface with the delays it sends, counting exclusions and readmissions per
+group. ``check_member`` then expects ``HELD`` 1 and MST FAIL while the member
+is out, and 0 or 2 once it is back. In the five group frames after a failure
+the old value is allowed as well, and after a return 1 and 3 are allowed for
+ten group frames plus the time for the reader to cover the member's distance
+at 45 MB/s. Where the delay falls between the two bounds, 0 and 2 are both
+allowed from then on. A drop of the group clears ``HELD`` of every member and
+the re-formed group takes every member in, so ``check_member`` expects 0 and
+MST OK once the client carries data again. MST OK is expected only while the
+group is undisturbed. A member that is held out at the end of the run must
+show MST FAIL there. Held-out members are left out of the latest member for
+the latency check and out of the delays for ``check_skew``.
 
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
