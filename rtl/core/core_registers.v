@@ -33,6 +33,7 @@ module core_registers #(
     input  wire [15:0]                member_in_frame,
     input  wire [15:0]                member_mst_ok,
     input  wire [15:0]                member_active,
+    input  wire [31:0]                member_held,
     input  wire [63:0]                member_ctrl,
     input  wire [63:0]                member_sq,
     input  wire [15:0]                member_gid,
@@ -49,7 +50,7 @@ module core_registers #(
     input  wire [3:0]                 group_aligned,
     input  wire [3:0]                 group_running,
     input  wire [19:0]                group_active_count,
-    input  wire [31:0]                group_drop_cause,
+    input  wire [35:0]                group_drop_cause,
     input  wire [63:0]                group_active,
     input  wire [4*EXTENDED_BITS-1:0] group_skew,
     input  wire [55:0]                group_cn,
@@ -171,7 +172,7 @@ module core_registers #(
     always @(*) begin
         case (read_register)
             4'd0:    member_word = {23'd0, member_provisioned[read_index], 6'd0, member_group[2*read_index +: 2]};
-            4'd1:    member_word = {19'd0, member_gid[read_index], member_sq[4*read_index +: 4],
+            4'd1:    member_word = {17'd0, member_held[2*read_index +: 2], member_gid[read_index], member_sq[4*read_index +: 4],
                                     member_ctrl[4*read_index +: 4], 1'b0, member_active[read_index],
                                     member_mst_ok[read_index], member_in_frame[read_index]};
             4'd2:    member_word = member_fas_errors[32*read_index +: 32];
@@ -188,7 +189,7 @@ module core_registers #(
 
     always @(*) begin
         case (read_register)
-            4'd0:    group_word = {8'd0, group_drop_cause[8*group_index +: 8], 7'd0,
+            4'd0:    group_word = {7'd0, group_drop_cause[9*group_index +: 9], 7'd0,
                                    group_active_count[5*group_index +: 5], 2'd0,
                                    group_running[group_index], group_aligned[group_index]};
             4'd1:    group_word = {group_active[16*group_index +: 16], group_members(group_index)};

@@ -40,7 +40,8 @@ module group_reader #(
     output reg                         drop,
     output reg                         aligned_drop,
     output reg                         overflow,
-    output reg  [7:0]                  drop_cause,
+    output reg  [8:0]                  drop_cause,
+    output wire [31:0]                 held,
     output reg  [EXTENDED_BITS-1:0]    skew,
     output reg  [EXTENDED_BITS-1:0]    latency,
     output reg  [EXTENDED_BITS-1:0]    leading_position,
@@ -86,6 +87,7 @@ module group_reader #(
     integer i;
     integer index;
     integer slot;
+    integer k;
     genvar  g;
 
     // Unsigned value >= constant limit as plain logic, because yosys would
@@ -361,21 +363,48 @@ module group_reader #(
                    && !scan_distance[EB-1] && at_least(scan_distance, READMIT_VALUE)
                    && !at_least(scan_distance, OVERFLOW_VALUE);
 
-    // Drop causes, GROUP_STATUS bits 23:16
+    // Held-out reason, written at each visit of an excluded member
+    reg  [31:0] held_reason;
+
+    wire [1:0] visit_reason = !(scan_frame && steady[scan_member]) ? 2'd1
+                            : scan_distance[EB-1] || !at_least(scan_distance, READMIT_VALUE) ? 2'd2
+                            : 2'd3;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            held_reason <= 32'h0;
+        end else begin
+            for (k = 0; k < 16; k = k + 1) begin
+                if (!excluded[k])
+                    held_reason[2*k +: 2] <= 2'd1;
+                else if (scan_select[k])
+                    held_reason[2*k +: 2] <= visit_reason;
+            end
+        end
+    end
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : held_member
+            assign held[2*g +: 2] = excluded[g] ? held_reason[2*g +: 2] : 2'd0;
+        end
+    endgenerate
+
+    // Drop causes, GROUP_STATUS bits 24:16
     wire [15:0] failing       = included & ~excluded & ~frame_sample;
     wire [15:0] may_exclude   = group_aligned ? ~active_members : 16'h0;
     wire [15:0] new_exclusion = failing & may_exclude;
     reg  [2:0]  settle;
     wire        settled       = settle == 3'd0;
 
-    wire [7:0] cause = {client_overflow,
+    wire [8:0] cause = {!group_aligned && failing != 16'h0,
+                        client_overflow,
                         provision_change,
                         settled && any_overrun,
                         bad_set,
                         gid_mismatch,
                         mfi2_mismatch,
                         check && running && round_any && skew_over,
-                        |(failing & ~may_exclude)};
+                        group_aligned && (failing & active_members) != 16'h0};
 
     // Start frame: the first frame start at or after every fresh start
     // position and at or after the latest member's write position.
@@ -398,7 +427,7 @@ module group_reader #(
             STOPPED: invalidate = invalidate || (round_ready && round_any
                                   && (round_far || (holdoff == 7'd0 && steady_count == STEADY_CYCLES)));
             SEEKING: invalidate = invalidate || !all_in_frame || (check && seek_round);
-            default: invalidate = invalidate || cause != 8'h0 || new_exclusion != 16'h0 || readmit;
+            default: invalidate = invalidate || cause != 9'h0 || new_exclusion != 16'h0 || readmit;
         endcase
     end
 
@@ -421,7 +450,7 @@ module group_reader #(
             drop          <= 1'b0;
             aligned_drop  <= 1'b0;
             overflow      <= 1'b0;
-            drop_cause    <= 8'h0;
+            drop_cause    <= 9'h0;
         end else begin
             provisioned  <= provisioned_next;
             included     <= running ? provisioned & ~excluded : 16'h0;
@@ -474,7 +503,7 @@ module group_reader #(
                 end
 
                 default: begin
-                    if (cause != 8'h0) begin
+                    if (cause != 9'h0) begin
                         drop         <= 1'b1;
                         aligned_drop <= group_aligned;
                         overflow     <= cause[5];

@@ -82,7 +82,8 @@ module vcat_core #(
     wire [4*EB-1:0] group_skew;
     wire [4*EB-1:0] group_latency;
     wire [3:0]     group_drop;
-    wire [31:0]    group_drop_cause;
+    wire [35:0]    group_drop_cause;
+    wire [127:0]   group_held;
     wire [3:0]     group_overflow;
 
     wire [63:0]    group_active;
@@ -134,6 +135,7 @@ module vcat_core #(
 
     wire [15:0]    member_mst_ok;
     wire [15:0]    member_active;
+    wire [31:0]    member_held;
     wire [63:0]    member_ctrl;
     wire [63:0]    member_sq;
     wire [15:0]    member_gid;
@@ -237,6 +239,7 @@ module vcat_core #(
             // status from the member's group
             assign member_mst_ok[i]     = provisioned[i] & group_member_ok[16*assigned_group + i];
             assign member_active[i]     = provisioned[i] & group_active[16*assigned_group + i];
+            assign member_held[2*i +: 2] = {2{provisioned[i]}} & group_held[32*assigned_group + 2*i +: 2];
             assign member_ctrl[4*i +: 4] = group_member_ctrl[64*assigned_group + 4*i +: 4];
             assign member_sq[4*i +: 4]   = group_member_sq[64*assigned_group + 4*i +: 4];
             assign member_gid[i]        = group_member_gid[16*assigned_group + i];
@@ -298,7 +301,8 @@ module vcat_core #(
                 .drop              (),
                 .aligned_drop      (group_drop[g]),
                 .overflow          (group_overflow[g]),
-                .drop_cause        (group_drop_cause[8*g +: 8]),
+                .drop_cause        (group_drop_cause[9*g +: 9]),
+                .held              (group_held[32*g +: 32]),
                 .skew              (group_skew[EB*g +: EB]),
                 .latency           (group_latency[EB*g +: EB]),
                 .leading_position  (group_lead_position[EB*g +: EB]),
@@ -439,6 +443,7 @@ module vcat_core #(
         .member_in_frame     (in_frame),
         .member_mst_ok       (member_mst_ok),
         .member_active       (member_active),
+        .member_held         (member_held),
         .member_ctrl         (member_ctrl),
         .member_sq           (member_sq),
         .member_gid          (member_gid),

@@ -15,11 +15,11 @@ module tb_regs;
     core_registers r (.core_clock(cclk), .core_reset(creset), .local_strobe(strobe), .local_write(lwrite),
         .local_address(laddr), .local_write_data(lwdata), .local_done(done), .local_read_data(lrdata), .local_error(lerr),
         .member_provisioned(prov), .member_group(grp), .peak_clear(pclear), .client_enable(cen), .client_lane_count(lc),
-        .client_first_lane(fl), .member_in_frame(16'h00ff), .member_mst_ok(16'h000f), .member_active(16'h0003),
+        .client_first_lane(fl), .member_in_frame(16'h00ff), .member_mst_ok(16'h000f), .member_active(16'h0003), .member_held(32'h0000_0080),
         .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_errors(512'd0), .member_mfas_errors(512'd0),
         .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_errors(512'd0), .member_peak_delay({16{17'd5}}),
         .member_psi(psi), .member_oof_events(512'd0), .group_aligned(4'b0101), .group_running(4'b0111),
-        .group_active_count(20'd3), .group_drop_cause(32'h00000004), .group_active(64'h3), .group_skew(72'd0),
+        .group_active_count(20'd3), .group_drop_cause(36'h000000104), .group_active(64'h3), .group_skew(72'd0),
         .group_cn(56'd100), .group_drop(4'd0), .group_overflow(4'd0), .group_resize(4'd0), .group_latency(72'd0),
         .client_bytes(128'd0), .client_overflows(128'd0));
     integer errors = 0;
@@ -39,9 +39,9 @@ module tb_regs;
         access(0, 12'h030, 0, q, e); if (q !== 32'h102 || e) begin $display("ERROR config %h", q); errors = errors + 1; end
         if (!prov[3] || grp[7:6] != 2) begin $display("ERROR config outputs"); errors = errors + 1; end
         access(0, 12'h038, 0, q, e); if (q !== 32'h13) begin $display("ERROR psi %h", q); errors = errors + 1; end
-        access(0, 12'h031, 0, q, e); if (q !== 32'h3) begin $display("ERROR status %h", q); errors = errors + 1; end
+        access(0, 12'h031, 0, q, e); if (q !== 32'h4003) begin $display("ERROR status %h", q); errors = errors + 1; end
         access(0, 12'h03A, 0, q, e); if (!e || q !== 0) begin $display("ERROR no error r10"); errors = errors + 1; end
-        access(0, 12'h100, 0, q, e); if (q !== 32'h0004_0033) begin $display("ERROR group status %h", q); errors = errors + 1; end
+        access(0, 12'h100, 0, q, e); if (q !== 32'h0104_0033) begin $display("ERROR group status %h", q); errors = errors + 1; end
         access(1, 12'h210, 32'h8000_0403, q, e);
         access(0, 12'h210, 0, q, e); if (q !== 32'h8000_0403) begin $display("ERROR client %h", q); errors = errors + 1; end
         access(0, 12'h300, 0, q, e); if (!e) begin $display("ERROR no error 0x300"); errors = errors + 1; end
