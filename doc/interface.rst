@@ -365,7 +365,10 @@ and its write position is at least 91 bytes ahead of the reader. Until then
 its MST shows FAIL and ``HELD`` shows why. While any member is held out, the
 reader keeps its distance behind the members that remain, and every
 exclusion or readmission in the group stalls it by another 48 bytes. Once no
-member is held out, the reader closes up to the latest member again.
+member is held out, the reader closes up to the latest member again. Note
+that the client keeps the delay of the held-out member's old place meanwhile.
+If that member was the latest, the client follows the latest remaining member
+by the difference of their delays as well, and ``GROUP_LATENCY`` grows by it.
 
 The reader never moves back to wait for a member, so whether a returning
 member is readmitted depends on its new delay. Take ``D`` as the largest
@@ -380,9 +383,9 @@ readmission, the outcome is decided again at each of them.
 
    * - New delay of the member
      - Outcome
-   * - at most ``D`` + 48 ``n``
+   * - at most ``D`` + 40 ``n``
      - readmitted (``HELD`` 3 while the reader reaches its first byte, then 0)
-   * - more than ``D`` + 48 ``n`` + 64
+   * - more than ``D`` + 96 + 80 ``n``
      - held out with ``HELD`` 2, until the group drops for another cause or
        ``n`` has grown enough
    * - between the two
@@ -392,7 +395,7 @@ For example, idle member 9 of a group whose latest member has a delay of
 800 bytes fails and comes back, with no other member held out. With a delay
 of 800 it is readmitted about 3 µs after it is in frame, and with a smaller
 delay once the reader has covered the difference at the member rate. With a
-delay of 900 it stays held out, shows ``HELD`` 2, and the host sees MST FAIL
+delay of 1,000 it stays held out, shows ``HELD`` 2, and the host sees MST FAIL
 although the member is in frame.
 
 When a group drops for another cause and re-forms, every provisioned member
@@ -619,7 +622,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 2
      - ``GROUP_SKEW``
      - R
-     - distance in bytes between the earliest and latest provisioned member, updated every 16 core cycles
+     - distance in bytes between the earliest and latest included member (every provisioned member in frame while the reader is stopped), updated every 16 core cycles
    * - 3
      - ``GROUP_CN``
      - R
@@ -639,7 +642,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 7
      - ``GROUP_LATENCY``
      - R
-     - present distance in bytes from the latest provisioned member to the reader
+     - present distance in bytes from the latest included member to the reader
 
 .. list-table:: Drop causes (bits of ``GROUP_STATUS`` 31:16)
    :header-rows: 1

@@ -320,6 +320,19 @@ well past the readmission distance. The hold is taken again at each later
 exclusion or readmission while some member is still excluded, so each one
 costs another 48 bytes of latency, and it is released when none is left.
 
+The hold is compared with a round minimum that is 20 to 36 cycles old, so the
+reader stops and starts a round at a time, and its distance hovers up to
+about 30 bytes above the hold while the members write 0.9 bytes per cycle.
+A member that failed while the reader trailed it at the guard (67 to 72
+bytes) therefore finds the reader 110 to about 150 bytes behind its old place.
+It is readmitted if it returns no later than that place, since 110 bytes is
+past the 91 needed, and never if it returns more than 59 bytes later. The
+delay rule of *Receiver interface* states 96 bytes to keep a margin. Each
+further exclusion or readmission moves the reader back by 48 bytes of hold,
+less up to 5 bytes that it gains while the new hold is measured, plus up to
+30 bytes of hover, so the rule counts 40 bytes for it on the readmitted side
+and 80 on the held-out side.
+
 The scanner readmits an excluded member when, in one snapshot, the member was
 in frame for a whole round, its ``start_position`` is at or behind the reader
 (or aged), and its distance is at least 91 bytes and below the overflow

@@ -223,30 +223,40 @@ either. A group has certainly not aligned until four group frames after its
 provisioning, after the start of a disturbance that drops it, or after the
 return of a member that its start waits for. Nor has it while a provisioned
 member's VCOH CRC has been errored in every packet since then.
-The model takes a member out of frame three to five group frames after
-``member_off`` or the start of a burst of four errored FAS, and at once on a
-clock stop or lane reset. Where the group has certainly not aligned at the
-latest of these times, the failure is a disturbance that lasts until the
-member is back, and the drop cause is bit 24. Where the group has certainly
-aligned at the earliest of them and the member is not active, the member is
-held out and nothing is disturbed. Otherwise both outcomes are allowed. To
-place a failure before alignment for certain, a scenario keeps the group
-from aligning with ``vcoh_errors`` on another member, or stops the clock of
-the member's side within four group frames of the provisioning.
+
+The model takes a member out of frame two to five group frames after
+``member_off``, one to ``N`` + 5 group frames after ``fas_errors I N`` and
+one to ``N`` + 2 after ``mfas_errors I N gap 0``, and within 10 µs of a clock
+stop or lane reset. Where the group has certainly not aligned at the latest of these
+times, the failure is a disturbance that lasts until the member is back, and
+the drop cause is bit 24. Where the group has certainly aligned at the
+earliest of them and the member is not active, the member is held out and
+nothing is disturbed. Otherwise both outcomes are allowed. To place a
+failure before alignment for certain, a scenario keeps the group from
+aligning with ``vcoh_errors`` on another member, given at or before the
+provisioning, or stops the clock of the member's side within four group
+frames of the provisioning.
 
 For a held-out member the model applies the delay rule of the receiver
-interface with the delays it sends, counting exclusions and readmissions per
-group. ``check_member`` then expects ``HELD`` 1 and MST FAIL while the member
-is out, and 0 or 2 once it is back. In the five group frames after a failure
-the old value is allowed as well, and after a return 1 and 3 are allowed for
-ten group frames plus the time for the reader to cover the member's distance
-at 45 MB/s. Where the delay falls between the two bounds, 0 and 2 are both
-allowed from then on. A drop of the group clears ``HELD`` of every member and
-the re-formed group takes every member in, so ``check_member`` expects 0 and
-MST OK once the client carries data again. MST OK is expected only while the
-group is undisturbed. A member that is held out at the end of the run must
-show MST FAIL there. Held-out members are left out of the latest member for
-the latency check and out of the delays for ``check_skew``.
+interface with the delays it sends. For the readmitted bound it counts the
+exclusions and readmissions that have certainly happened since the group may
+last have had no member held out, and for the held-out bound every one that
+may have happened since the group certainly had none. ``check_member`` expects ``HELD`` 1 and MST FAIL while the
+member is out, and the rule's value once it is back. While the member may or
+may not be out of frame yet, 0 is allowed as well. After a return, 1 and 3
+are allowed for ten group frames, plus 10 µs, plus the time in which the
+member sends 200 bytes more than the reader must cover to reach its first
+byte, and 30 µs more after a clock stop. Where the delay falls between the
+two bounds, 0 and 2 are both allowed from then on. A drop of the group clears
+``HELD`` of every member and the re-formed group takes every member in, so
+``check_member`` expects 0 after a certain drop and allows 0 after a possible
+one. MST OK is expected only when the group is undisturbed, the client
+carries data and the member has settled. A member that is held out at the end
+of the run must show MST FAIL there. A member that may be held out is left
+out of the delays for ``check_skew`` and out of the latest member for the
+check that no byte leaves early. For the 20 µs limit it counts with its delay
+from before the failure, from the failure on, because the reader keeps that
+place.
 
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
@@ -304,7 +314,10 @@ Self-test
 ``model_test.cpp`` checks the CRC-8 against its check value, the GMP rule
 against the worked example of the member interface, the framing, fill and
 overhead of the generated lanes, the placement and predicted counts of errored
-MFAS, the drift between sides, and each handshake step. It then runs the
+MFAS, the drift between sides, and each handshake step. It checks the ``HELD``
+prediction for a return with the same delay, one 200 bytes later and one
+within the band, for a failure before alignment and for a drop for another
+cause, and that ``check_member`` refuses wrong answers. It then runs the
 scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
 checks MFAS against its own count, aligns on MFI, demaps and answers the host.
 It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack

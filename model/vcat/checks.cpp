@@ -197,10 +197,12 @@ void ClientCheck::check_latency(Model &model, int64_t client_index, int64_t now)
     if (carried < 0)
         return;
     int64_t latency = now - carried;
+    // The reader keeps its place behind a held-out member, so lateness counts from that place.
+    int64_t trailing = now - std::max(carried, model.held_carry_fs(index, frame->n, pos, now));
     latency_checked++;
-    latency_max = std::max(latency_max, latency);
+    latency_max = std::max(latency_max, trailing);
     latency_min = std::min(latency_min, latency);
-    if (latency > policy::latency_limit_fs && latency_late++ == 0)
+    if (trailing > policy::latency_limit_fs && latency_late++ == 0)
         note("byte " + std::to_string(client_index) + " left " + us(latency) + " after the latest member carried it");
     if (latency < 0 && latency_early++ == 0)
         note("byte " + std::to_string(client_index) + " left before the latest member carried it");
@@ -371,7 +373,7 @@ void Model::finish_checks()
             continue;
         want_aligned |= 1 << g;
         for (int i = 0; i < MEMBERS; i++)
-            if (((provisioned[g] >> i) & 1) && members[i].on && members[i].group == g)
+            if (((provisioned[g] >> i) & 1) && members[i].on && members[i].group == g && !may_be_held(i, end))
                 want_ok |= uint16_t(1 << i);
     }
     char text[128];
@@ -381,6 +383,7 @@ void Model::finish_checks()
                                               (last_aligned & want_unaligned) == 0, text);
     snprintf(text, sizeof text, "MST 0x%04X, expected OK for 0x%04X", last_mst, want_ok);
     report.add("MST OK at the end", have_word && (last_mst & want_ok) == 0, text);
+    held_final_checks(end);
 
     // host
     report.add("host accesses answered", host_pending.empty() && host_issued.empty(),

@@ -91,6 +91,7 @@ void Model::queue_provision(int64_t due, int line)
         if (!touched[g])
             continue;
         disturb(g, due, due + 10 * FS_PER_US, "provisioning at " + std::to_string(due / FS_PER_US) + " us");
+        reader_drops(g, due, due + policy::host_write_fs);
         if (!first_credit_given[g])
             ack_credits[g]++;
         first_credit_given[g] = true;
@@ -284,6 +285,11 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
     case EXPECT_CAUSE:
         detail = "GROUP_STATUS " + hex(data);
         return (((data >> 16) & ~uint32_t(access.low)) & 0xFFFF) == 0;
+    case EXPECT_CAUSE_EXACT:
+        detail = "GROUP_STATUS " + hex(data) + ", expected cause " + hex(uint32_t(access.low));
+        return ((data >> 16) & 0xFFFF) == (uint32_t(access.low) & 0xFFFF);
+    case EXPECT_MEMBER:
+        return evaluate_member(access, data, detail);
     default:
         detail = "read " + hex(data);
         return true;

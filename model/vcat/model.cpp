@@ -194,7 +194,7 @@ int64_t Model::latest_carry_fs(int group, int64_t n, int pos) const
 {
     int64_t latest = -1;
     for (int i = 0; i < MEMBERS; i++) {
-        if (!((provisioned[group] >> i) & 1) || members[i].group != group)
+        if (!((provisioned[group] >> i) & 1) || members[i].group != group || may_be_held(i, now_fs))
             continue;
         int64_t start = members[i].start_of(n);
         if (start == NEVER)
@@ -232,6 +232,8 @@ void Model::disturb(int group, int64_t start, int64_t end, const std::string &wh
 {
     if (group < 0 || !scenario.groups[group].used)
         return;
+    if (!tx_reset)
+        reader_may_drop(group, start);
     Disturbance event;
     event.start_fs = start;
     event.end_fs = end;
@@ -247,7 +249,7 @@ void Model::disturb(int group, int64_t start, int64_t end, const std::string &wh
 void Model::end_disturbance(int group, int64_t end, const std::string &what)
 {
     for (auto event = clients[group].disturbances.rbegin(); event != clients[group].disturbances.rend(); ++event) {
-        if (event->end_fs != NEVER)
+        if (event->end_fs != NEVER || event->member >= 0)
             continue;
         event->end_fs = end;
         if (!scenario.groups[group].expect_no_data && scenario.clients[group].used)
@@ -409,25 +411,19 @@ void Model::execute(const Command &command)
         queue_access(access);
     } else if (verb == "check_skew") {
         int group = group_arg(0);
-        int64_t skew = 0;
+        int64_t skew = 0, skew_with_held = 0;
         if (args.size() > 1) {
-            skew = number(args[1]);
+            skew = skew_with_held = number(args[1]);
         } else {
-            int64_t low = NEVER, high = -NEVER;
-            for (int i = 0; i < MEMBERS; i++) {
-                if (!((provisioned[group] >> i) & 1) || !members[i].on)
-                    continue;
-                low = std::min(low, members[i].delay);
-                high = std::max(high, members[i].delay);
-            }
-            skew = high >= low ? high - low : 0;
+            skew = included_skew(group, now, false);
+            skew_with_held = included_skew(group, now, true);
         }
         HostAccess access;
         access.due_fs = now;
         access.address = uint16_t(0x1102 + 16 * group);
         access.kind = EXPECT_RANGE;
-        access.low = skew - policy::skew_tolerance_bytes;
-        access.high = skew + policy::skew_tolerance_bytes;
+        access.low = std::min(skew, skew_with_held) - policy::skew_tolerance_bytes;
+        access.high = std::max(skew, skew_with_held) + policy::skew_tolerance_bytes;
         access.line = command.line;
         access.name = "group " + args[0] + " GROUP_SKEW near " + std::to_string(skew) + " (line " +
                       std::to_string(command.line) + ")";
@@ -448,7 +444,7 @@ void Model::execute(const Command &command)
         HostAccess access;
         access.due_fs = now;
         access.address = uint16_t(0x1100 + 16 * group);
-        access.kind = EXPECT_CAUSE;
+        access.kind = args.size() == 3 && args[2] == "exact" ? EXPECT_CAUSE_EXACT : EXPECT_CAUSE;
         access.low = number(args[1]);
         access.line = command.line;
         access.name = "group " + args[0] + " drop cause within " + args[1] + " (line " + std::to_string(command.line) + ")";
@@ -466,6 +462,7 @@ void Model::execute(const Command &command)
             if (carries_payload(groups[group].ctrl[member]))
                 disturb(group, now, now + length, "errored FAS on member " + args[0], false, true);
             watch_mst(member, now);
+            burst_failure(member, now, frames + 4);
         }
     } else if (verb == "mfas_errors") {
         int member = member_arg(0);
@@ -488,6 +485,7 @@ void Model::execute(const Command &command)
             if (carries_payload(groups[group].ctrl[member]))
                 disturb(group, now, now + length, "errored MFAS on member " + args[0], false, clean);
             watch_mst(member, now);
+            burst_failure(member, now, frames + 1, frames > policy::mfas_errors_per_oof + 1);
         }
     } else if (verb == "check_resizes") {
         int group = group_arg(0);
@@ -499,9 +497,13 @@ void Model::execute(const Command &command)
         access.line = command.line;
         access.name = "group " + args[0] + " GROUP_RESIZES (line " + std::to_string(command.line) + ")";
         queue_access(access);
+    } else if (verb == "check_member") {
+        queue_member_check(member_arg(0), now, command.line);
     } else if (verb == "jc_errors") {
         members[member_arg(0)].jc_errors_left += int(number(args[1]));
     } else if (verb == "vcoh_errors") {
+        if (members[member_arg(0)].vcoh_errors_left == 0)
+            vcoh_command_fs[member_arg(0)] = now;
         members[member_arg(0)].vcoh_errors_left += int(number(args[1]));
     } else if (verb == "bit_errors") {
         members[member_arg(0)].bit_errors_left += int(number(args[1]));
@@ -558,6 +560,7 @@ void Model::execute(const Command &command)
         if (group >= 0) {
             provisioned[group] &= uint16_t(~(1 << member));
             disturb(group, now, now + 10 * FS_PER_US, "deprovisioning member " + args[0]);
+            reader_drops(group, now, now + policy::host_write_fs);
             ack_credits[group]++;
         }
     }
@@ -578,6 +581,8 @@ void Model::member_off(int member, int64_t now)
     }
     if (carries_payload(groups[group].ctrl[member]) || groups[group].ctrl[member] == CTRL_ADD)
         disturb(group, now, NEVER, "member " + std::to_string(member) + " failure");
+    member_lost(member, now, policy::oof_frames_early * groups[group].period_fs,
+                policy::oof_frames_late * groups[group].period_fs);
 }
 
 void Model::member_on(int member, int64_t now, int64_t delay)
@@ -590,6 +595,7 @@ void Model::member_on(int member, int64_t now, int64_t delay)
     if (delay >= 0)
         tx.delay = delay;
     end_disturbance(tx.group, now, "its return");
+    member_back(member, now);
 }
 
 void Model::clock_stop(int side, int64_t now)
@@ -608,6 +614,7 @@ void Model::clock_stop(int side, int64_t now)
     for (int g = 0; g < GROUPS; g++)
         if (hit[g])
             disturb(g, now, NEVER, std::string(side ? "right" : "left") + " clock stop");
+    side_lost(side, now, NEVER);
 }
 
 void Model::clock_start(int side, int64_t now)
@@ -619,6 +626,8 @@ void Model::clock_start(int side, int64_t now)
         if (open)
             end_disturbance(g, now, std::string(side ? "right" : "left") + " clock restart");
     }
+    for (int lane = 0; lane < LANES_PER_SIDE; lane++)
+        member_back(side * LANES_PER_SIDE + lane, now, policy::clock_return_fs);
 }
 
 void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
@@ -696,6 +705,9 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
         queue_provision(release + policy::reprovision_after_release_fs, line);
         for (int g = 0; g < GROUPS; g++)
             disturb(g, now, release + policy::reprovision_after_release_fs, label);
+        for (int g = 0; g < GROUPS; g++)
+            if (scenario.groups[g].used)
+                reader_drops(g, now, now + policy::host_write_fs);
     } else if (domain == 2 || domain == 3) {
         int side = domain - 2;
         bool hit[GROUPS] = {false, false, false, false};
@@ -712,6 +724,7 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
         for (int g = 0; g < GROUPS; g++)
             if (hit[g])
                 disturb(g, now, release, label);
+        side_lost(side, now, release);
     } else if (domain == 4) {
         for (int g = 0; g < GROUPS; g++)
             if (scenario.clients[g].used)

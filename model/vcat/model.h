@@ -234,7 +234,7 @@ struct SideTx {
 
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
                   EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
-                  EXPECT_RESIZES };
+                  EXPECT_RESIZES, EXPECT_CAUSE_EXACT, EXPECT_MEMBER };
 
 struct HostAccess {
     int64_t due_fs = 0;
@@ -275,6 +275,7 @@ struct Disturbance {
     bool clean = false;  // the receiver can drop without passing on a wrong byte
     std::string what;
     int reform_check = -1;
+    int member = -1;  // ended only by this member's return
     bool reformed = false;
 };
 
@@ -324,6 +325,36 @@ private:
     void start_search(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
     void note(const std::string &text);
+};
+
+// held-out members
+
+enum HeldMode { HELD_NONE, HELD_OUT, HELD_EARLY, HELD_EITHER };
+enum Alignment { NOT_ALIGNED, ALIGNED, ALIGNMENT_UNKNOWN };
+
+// One failure of an idle member and what may follow it. HELD values are kept as a bit mask, bit v
+// for value v.
+struct HeldRecord {
+    HeldMode mode = HELD_NONE;
+    int64_t failed_fs = 0;
+    int64_t out_early_fs = 0, out_late_fs = 0;
+    bool back = false;
+    int64_t back_fs = NEVER;
+    int64_t settle_fs = NEVER;
+    int64_t reference_delay = 0;
+    int64_t return_delay = 0;
+    bool delay_unknown = false;
+    int exclusion_event = -1;
+    int64_t count_from_fs = 0;   // stalls counted for readmission from here
+    int64_t drop_fs = NEVER;     // a drop of the group may have cleared it from here
+    int64_t cleared_fs = NEVER;  // and has certainly cleared it from here
+};
+
+// An exclusion or readmission, from its earliest time, and from when it has certainly happened
+struct HeldEvent {
+    int64_t time_fs;
+    int64_t certain_fs;
+    int member;
 };
 
 // model
@@ -386,6 +417,17 @@ public:
     struct MstWatch { int member; int64_t from_fs, deadline_fs; int check; bool done; };
     std::vector<MstWatch> mst_watches;
 
+    HeldRecord held[MEMBERS];
+    std::vector<HeldEvent> held_events[GROUPS];
+    int64_t held_events_from[GROUPS] = {0, 0, 0, 0};
+    int64_t possible_clear_fs[GROUPS] = {0, 0, 0, 0};
+    int64_t restart_fs[GROUPS] = {0, 0, 0, 0};
+    int64_t possible_drop_fs[GROUPS] = {0, 0, 0, 0};
+    uint16_t start_blockers[GROUPS] = {0, 0, 0, 0};
+    int64_t start_unblocked_fs[GROUPS] = {0, 0, 0, 0};
+    int64_t vcoh_command_fs[MEMBERS] = {};
+    int64_t member_busy_fs[MEMBERS] = {};
+
     size_t next_command = 0;
     bool finished_checks = false;
     bool stray_column_reported = false;
@@ -421,6 +463,25 @@ public:
     void counters_unsettled(int member, int64_t time, int oof_low, int oof_high);
     void watch_mst(int member, int64_t now);
     void core_reset_issued(int64_t now);
+
+    // held-out members
+    void idle_member_failed(int member, int64_t now, int64_t early, int64_t late, int64_t back_fs = NEVER,
+                            int64_t settle_fs = NEVER, bool delay_unknown = false);
+    void member_back(int member, int64_t now, int64_t extra_fs = 0);
+    void member_lost(int member, int64_t now, int64_t early_after, int64_t late_after);
+    void side_lost(int side, int64_t now, int64_t back_fs);
+    void burst_failure(int member, int64_t now, int frames_out, bool delay_unknown = false);
+    void reader_drops(int group, int64_t now, int64_t late);
+    void reader_may_drop(int group, int64_t now);
+    void member_busy(int member, int64_t until);
+    unsigned held_allowed(int member, int64_t now) const;
+    bool may_be_held(int member, int64_t now) const;
+    int64_t included_skew(int group, int64_t now, bool with_readmitted) const;
+    Alignment alignment(int group, int64_t early, int64_t late) const;
+    int64_t held_carry_fs(int group, int64_t n, int pos, int64_t now) const;
+    bool evaluate_member(const HostAccess &access, uint32_t data, std::string &detail) const;
+    void queue_member_check(int member, int64_t due, int line);
+    void held_final_checks(int64_t end);
 
 private:
     void execute(const Command &command);

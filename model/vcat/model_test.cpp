@@ -414,6 +414,73 @@ void test_handshake()
     expect(group.hs_state == HS_WAIT_ACK, "shrink waits for RS-Ack");
 }
 
+// HELD predictions of a failed idle member, with the client's run standing in for alignment
+void test_held()
+{
+    const std::string base = "frame_columns 64\ngroup 0 rate 60 lcas\nmember 0 group 0 sq 0 delay 0\n"
+                             "member 1 group 0 sq 1 delay 300\nmember 9 group 0 idle delay 800\nclient 0 lanes 3\n"
+                             "at 20 provision\n";
+    const int64_t us = FS_PER_US;
+    auto aligned = [](Model &model) {
+        model.clients[0].state = CLIENT_RUN;
+        model.clients[0].run_since_fs = 200 * FS_PER_US;
+    };
+
+    int64_t delays[3] = {800, 1000, 850};
+    unsigned wanted[3] = {1, 4, 5};
+    const char *names[3] = {"same delay is readmitted", "200 bytes later is held out with HELD 2",
+                            "within the band either outcome is allowed"};
+    for (int k = 0; k < 3; k++) {
+        Model model;
+        std::string text = base + "at 300 member_off 9\nat 450 member_on 9 delay " + std::to_string(delays[k]) + "\n";
+        if (!build(model, text))
+            return expect(false, "held scenario");
+        model.advance(250 * us);
+        aligned(model);
+        model.advance(400 * us);
+        bool out = model.held[9].mode == HELD_OUT && model.held_allowed(9, 400 * us) == 2;
+        model.advance(460 * us);
+        expect(out && model.held_allowed(9, 800 * us) == wanted[k], std::string("held-out member: ") + names[k],
+               "HELD mask " + std::to_string(model.held_allowed(9, 800 * us)));
+    }
+
+    // failure while VCOH errors keep the group from aligning
+    Model early;
+    if (!build(early, base + "at 20 vcoh_errors 0 12\nat 100 member_off 9\nat 300 member_on 9\n"))
+        return expect(false, "early scenario");
+    early.advance(150 * us);
+    bool open = false;
+    for (const Disturbance &event : early.clients[0].disturbances)
+        open |= event.member == 9 && event.end_fs == NEVER;
+    early.advance(310 * us);
+    bool closed = true;
+    for (const Disturbance &event : early.clients[0].disturbances)
+        closed &= !(event.member == 9 && event.end_fs == NEVER);
+    expect(early.held[9].mode == HELD_EARLY && open && closed && early.held_allowed(9, 200 * us) == 1,
+           "failure before alignment drops the group until the member is back");
+
+    // a drop of the group clears HELD, and the member is in the next start
+    Model reform;
+    if (!build(reform, base + "at 300 member_off 9\nat 400 member_on 9 delay 1200\nat 600 fas_errors 0 5\n"))
+        return expect(false, "re-form scenario");
+    reform.advance(250 * us);
+    aligned(reform);
+    reform.advance(590 * us);
+    unsigned before = reform.held_allowed(9, 590 * us);
+    reform.advance(610 * us);
+    expect(before == 4 && reform.held_allowed(9, 700 * us) == 1, "a drop for another cause takes the member back",
+           "HELD mask " + std::to_string(before) + " then " + std::to_string(reform.held_allowed(9, 700 * us)));
+
+    // MEMBER_STATUS answers that the check must refuse
+    HostAccess access;
+    access.member = 9;
+    std::string detail;
+    reform.now_fs = 590 * us;
+    expect(reform.evaluate_member(access, 0x000050F1, detail) && !reform.evaluate_member(access, 0x00000053, detail) &&
+               !reform.evaluate_member(access, 0x000050F3, detail) && !reform.evaluate_member(access, 0x000070F1, detail),
+           "check_member takes HELD 2 and refuses HELD 0, MST OK while held out and HELD 3");
+}
+
 void test_loopback(const std::string &cases)
 {
     const char *clean[] = {"basic_three_members", "four_groups", "drift_100ppm", "skew_15360_accept",
@@ -454,6 +521,7 @@ int main(int argc, char **argv)
     test_worked_example();
     test_fill_rates();
     test_handshake();
+    test_held();
     test_loopback(cases);
     printf("%d passed, %d failed\n", passed, failed);
     return failed != 0;

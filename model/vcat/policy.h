@@ -66,6 +66,29 @@ constexpr int64_t handshake_step_limit_fs = 1000 * US;
 // Counter effects of an injection are certain this long after the latest member carried it.
 constexpr int64_t count_settle_fs = 30 * US;
 
+// A group reads a whole packet of four frames before it can align, so it has not aligned until
+// four group frames after it last started.
+constexpr int align_frames_min = 4;
+
+// A returning member is in frame and readmitted, or shows HELD 2, within this many group frames,
+// plus the time the reader needs to cover its distance, plus a fixed margin.
+constexpr int held_settle_frames = 10;
+constexpr int64_t held_settle_bytes = 200;
+constexpr int64_t held_settle_fs = 10 * US;
+
+// Out of frame follows member_off or the start of an FAS burst within these many group frames.
+constexpr int oof_frames_early = 2;
+constexpr int oof_frames_late = 5;
+
+// A lost clock or a lane reset takes the side's members out of frame within this time.
+constexpr int64_t lane_loss_fs = 10 * US;
+
+// A restarted clock is seen after the lane monitor's run time and a lane reset hold.
+constexpr int64_t clock_return_fs = 30 * US;
+
+// A host write reaches the core within this time of its due time, queued accesses included.
+constexpr int64_t host_write_fs = 50 * US;
+
 }  // namespace policy
 }  // namespace vcat
 

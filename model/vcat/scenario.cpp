@@ -18,11 +18,12 @@ struct VerbShape {
 const VerbShape verbs[] = {
     {"provision", 0, 0},     {"write", 2, 4},        {"read", 1, 9},         {"check_counters", 0, 0},
     {"check_group", 2, 2},   {"check_members", 1, 1}, {"check_skew", 1, 2},  {"check_latency", 1, 1},
-    {"check_cause", 2, 2},   {"fas_errors", 2, 4},   {"jc_errors", 2, 2},    {"vcoh_errors", 2, 2},
+    {"check_cause", 2, 3},   {"fas_errors", 2, 4},   {"jc_errors", 2, 2},    {"vcoh_errors", 2, 2},
     {"bit_errors", 2, 2},    {"fill_extremes", 2, 2}, {"member_off", 1, 1},  {"member_on", 1, 3},
     {"clock_stop", 1, 1},    {"clock_start", 1, 1},  {"grow", 2, 4},         {"shrink", 2, 2},
     {"domain_reset", 2, 2},  {"deprovision", 1, 1},  {"check_resizes", 1, 1}, {"dnu", 2, 2},
     {"mfas_errors", 2, 4},
+    {"check_member", 1, 1},
 };
 
 bool number(const std::string &text, double &value)
