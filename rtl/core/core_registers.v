@@ -1,9 +1,11 @@
 // Member, group and client registers on the core local bus
 //
-// Configuration lives here, status comes in from the units, and the event
-// counters that no unit keeps for itself are counted here. A read is
-// answered two cycles after its strobe, from a registered address, so the
-// wide read multiplexer has a whole core cycle.
+// Configuration is held here in flops, status comes in from the units, and
+// every event counter lives in the counter bank. An access is registered at
+// its strobe and taken in the next cycle, or once the bank has cleared its
+// words after a reset. Read data then passes one registered stage for the
+// member, group or client, one for the register and one for the family, and
+// local_done follows four cycles after the take.
 module core_registers #(
     parameter EXTENDED_BITS = 18
 ) (
@@ -29,23 +31,23 @@ module core_registers #(
     output reg  [19:0]                client_lane_count,
     output reg  [15:0]                client_first_lane,
 
-    // member status
+    // member status and events
     input  wire [15:0]                member_in_frame,
     input  wire [15:0]                member_mst_ok,
     input  wire [15:0]                member_active,
     input  wire [63:0]                member_ctrl,
     input  wire [63:0]                member_sq,
     input  wire [15:0]                member_gid,
-    input  wire [511:0]               member_fas_errors,
-    input  wire [511:0]               member_mfas_errors,
+    input  wire [15:0]                member_fas_error,
+    input  wire [15:0]                member_mfas_error,
     input  wire [15:0]                member_vcoh_error,
     input  wire [15:0]                member_jc_error,
-    input  wire [511:0]               member_parity_errors,
+    input  wire [15:0]                member_parity_error,
     input  wire [16*EXTENDED_BITS-17:0] member_peak_delay,
     input  wire [127:0]               member_psi,
-    input  wire [511:0]               member_oof_events,
+    input  wire [15:0]                member_oof_event,
 
-    // group status
+    // group status and events
     input  wire [3:0]                 group_aligned,
     input  wire [3:0]                 group_running,
     input  wire [19:0]                group_active_count,
@@ -58,46 +60,13 @@ module core_registers #(
     input  wire [3:0]                 group_resize,
     input  wire [4*EXTENDED_BITS-1:0] group_latency,
 
-    // client status
-    input  wire [127:0]               client_bytes,
-    input  wire [127:0]               client_overflows
+    // client events, bytes written per cycle (0 to 16) and overflows
+    input  wire [19:0]                client_bytes,
+    input  wire [3:0]                 client_overflow
 );
 
+    localparam EB        = EXTENDED_BITS;
     localparam PEAK_BITS = EXTENDED_BITS - 1;
-
-    integer i;
-
-    // Event counters
-    reg [511:0] vcoh_errors;
-    reg [511:0] jc_errors;
-    reg [127:0] group_drops;
-    reg [127:0] group_overflows;
-    reg [127:0] group_resizes;
-
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
-            vcoh_errors     <= 512'd0;
-            jc_errors       <= 512'd0;
-            group_drops     <= 128'd0;
-            group_overflows <= 128'd0;
-            group_resizes   <= 128'd0;
-        end else begin
-            for (i = 0; i < 16; i = i + 1) begin
-                if (member_vcoh_error[i])
-                    vcoh_errors[32*i +: 32] <= vcoh_errors[32*i +: 32] + 1'b1;
-                if (member_jc_error[i])
-                    jc_errors[32*i +: 32] <= jc_errors[32*i +: 32] + 1'b1;
-            end
-            for (i = 0; i < 4; i = i + 1) begin
-                if (group_drop[i])
-                    group_drops[32*i +: 32] <= group_drops[32*i +: 32] + 1'b1;
-                if (group_overflow[i])
-                    group_overflows[32*i +: 32] <= group_overflows[32*i +: 32] + 1'b1;
-                if (group_resize[i])
-                    group_resizes[32*i +: 32] <= group_resizes[32*i +: 32] + 1'b1;
-            end
-        end
-    end
 
     // Address decode
     wire [3:0] index    = local_address[7:4];
@@ -106,8 +75,85 @@ module core_registers #(
     wire       group_space  = (local_address[11:6] == 6'b0001_00);
     wire       client_space = (local_address[11:6] == 6'b0010_00);
 
+    // Counter words in the bank, {family, index}
+    reg       counter_hit;
+    reg [6:0] counter_word;
+
+    always @(*) begin
+        counter_hit  = 1'b1;
+        counter_word = 7'd0;
+        if (member_space) begin
+            case (register)
+                4'd2:    counter_word = {3'd0, index};
+                4'd3:    counter_word = {3'd1, index};
+                4'd4:    counter_word = {3'd2, index};
+                4'd5:    counter_word = {3'd3, index};
+                4'd6:    counter_word = {3'd4, index};
+                4'd9:    counter_word = {3'd5, index};
+                default: counter_hit  = 1'b0;
+            endcase
+        end else if (group_space) begin
+            case (register)
+                4'd4:    counter_word = {3'd6, 2'd0, index[1:0]};
+                4'd5:    counter_word = {3'd6, 2'd1, index[1:0]};
+                4'd6:    counter_word = {3'd6, 2'd2, index[1:0]};
+                default: counter_hit  = 1'b0;
+            endcase
+        end else if (client_space) begin
+            case (register)
+                4'd1:    counter_word = {3'd7, 2'd0, index[1:0]};
+                4'd2:    counter_word = {3'd7, 2'd1, index[1:0]};
+                default: counter_hit  = 1'b0;
+            endcase
+        end else begin
+            counter_hit = 1'b0;
+        end
+    end
+
+    // Request, held until the access is taken
+    reg        request_pending;
+    reg        request_write;
+    reg        request_member;
+    reg        request_group;
+    reg        request_counter;
+    reg        request_error;
+    reg [3:0]  request_index;
+    reg [3:0]  request_register;
+    reg [6:0]  request_word;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [31:0] request_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire counters_ready;
+    wire take = request_pending & counters_ready;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            request_pending <= 1'b0;
+        else if (local_strobe)
+            request_pending <= 1'b1;
+        else if (take)
+            request_pending <= 1'b0;
+    end
+
+    always @(posedge core_clock) begin
+        if (local_strobe) begin
+            request_write    <= local_write;
+            request_member   <= member_space;
+            request_group    <= group_space;
+            request_counter  <= counter_hit & ~local_write;
+            request_error    <= ~((member_space && register <= 4'd9)
+                                || (group_space && register <= 4'd7)
+                                || (client_space && register <= 4'd2));
+            request_index    <= index;
+            request_register <= register;
+            request_word     <= counter_word;
+            request_data     <= local_write_data;
+        end
+    end
+
     // Configuration writes
-    wire write = local_strobe & local_write;
+    wire write = take & request_write & ~request_error;
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
@@ -119,120 +165,149 @@ module core_registers #(
             client_first_lane  <= 16'd0;
         end else begin
             peak_clear <= 16'd0;
-            if (write && member_space && register == 4'd0) begin
-                member_provisioned[index]  <= local_write_data[8];
-                member_group[2*index +: 2] <= local_write_data[1:0];
+            if (write && request_member && request_register == 4'd0) begin
+                member_provisioned[request_index]  <= request_data[8];
+                member_group[2*request_index +: 2] <= request_data[1:0];
             end
-            if (write && member_space && register == 4'd7)
-                peak_clear[index] <= 1'b1;
-            if (write && client_space && register == 4'd0) begin
-                client_enable[index[1:0]]         <= local_write_data[31];
-                client_lane_count[5*index[1:0] +: 5] <= local_write_data[12:8];
-                client_first_lane[4*index[1:0] +: 4] <= local_write_data[3:0];
+            if (write && request_member && request_register == 4'd7)
+                peak_clear[request_index] <= 1'b1;
+            if (write && !request_member && !request_group && request_register == 4'd0) begin
+                client_enable[request_index[1:0]]            <= request_data[31];
+                client_lane_count[5*request_index[1:0] +: 5] <= request_data[12:8];
+                client_first_lane[4*request_index[1:0] +: 4] <= request_data[3:0];
             end
         end
     end
 
-    // Read, one cycle to latch the address and one for the multiplexer
-    reg        read_pending;
-    reg        read_member;
-    reg        read_group;
-    reg [3:0]  read_index;
-    reg [3:0]  read_register;
-    reg        read_error;
+    // Counter bank
+    wire        counter_valid;
+    wire [31:0] counter_data;
+
+    counter_bank counters (
+        .core_clock     (core_clock),
+        .core_reset     (core_reset),
+        .fas_error      (member_fas_error),
+        .mfas_error     (member_mfas_error),
+        .vcoh_error     (member_vcoh_error),
+        .jc_error       (member_jc_error),
+        .parity_error   (member_parity_error),
+        .oof_event      (member_oof_event),
+        .group_drop     (group_drop),
+        .group_overflow (group_overflow),
+        .group_resize   (group_resize),
+        .client_bytes   (client_bytes),
+        .client_overflow(client_overflow),
+        .ready          (counters_ready),
+        .read_enable    (take & request_counter),
+        .read_counter   (request_word),
+        .read_valid     (counter_valid),
+        .read_data      (counter_data)
+    );
+
+    // Answer stages after the take
+    reg [2:0] stage;
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
-            read_pending <= 1'b0;
-            local_done   <= 1'b0;
+            stage      <= 3'd0;
+            local_done <= 1'b0;
         end else begin
-            read_pending <= local_strobe;
-            local_done   <= read_pending;
+            stage      <= {stage[1:0], take};
+            local_done <= stage[2];
         end
     end
+
+    // First stage, the member, group or client
+    wire [1:0] group_index = request_index[1:0];
+
+    reg [2:0]           member_config;
+    reg [11:0]          member_status;
+    reg [PEAK_BITS-1:0] member_peak;
+    reg [7:0]           member_structure;
+    reg [14:0]          group_status;
+    reg [31:0]          group_members;
+    reg [EB-1:0]        group_skew_field;
+    reg [13:0]          group_cn_field;
+    reg [EB-1:0]        group_latency_field;
+    reg [9:0]           client_config;
 
     always @(posedge core_clock) begin
-        if (local_strobe) begin
-            read_member   <= member_space;
-            read_group    <= group_space;
-            read_index    <= index;
-            read_register <= register;
-            read_error    <= ~((member_space && register <= 4'd9)
-                             || (group_space && register <= 4'd7)
-                             || (client_space && register <= 4'd2));
+        if (take) begin
+            member_config       <= {member_provisioned[request_index], member_group[2*request_index +: 2]};
+            member_status       <= {member_gid[request_index], member_sq[4*request_index +: 4],
+                                    member_ctrl[4*request_index +: 4], member_active[request_index],
+                                    member_mst_ok[request_index], member_in_frame[request_index]};
+            member_peak         <= member_peak_delay[PEAK_BITS*request_index +: PEAK_BITS];
+            member_structure    <= member_psi[8*request_index +: 8];
+            group_status        <= {group_drop_cause[8*group_index +: 8], group_active_count[5*group_index +: 5],
+                                    group_running[group_index], group_aligned[group_index]};
+            group_members       <= {group_active[16*group_index +: 16], provisioned_in(group_index)};
+            group_skew_field    <= group_skew[EB*group_index +: EB];
+            group_cn_field      <= group_cn[14*group_index +: 14];
+            group_latency_field <= group_latency[EB*group_index +: EB];
+            client_config       <= {client_enable[group_index], client_lane_count[5*group_index +: 5],
+                                    client_first_lane[4*group_index +: 4]};
         end
     end
 
-    wire [1:0] group_index = read_index[1:0];
-    reg [31:0] member_word;
-    reg [31:0] group_word;
-    reg [31:0] client_word;
-
-    always @(*) begin
-        case (read_register)
-            4'd0:    member_word = {23'd0, member_provisioned[read_index], 6'd0, member_group[2*read_index +: 2]};
-            4'd1:    member_word = {19'd0, member_gid[read_index], member_sq[4*read_index +: 4],
-                                    member_ctrl[4*read_index +: 4], 1'b0, member_active[read_index],
-                                    member_mst_ok[read_index], member_in_frame[read_index]};
-            4'd2:    member_word = member_fas_errors[32*read_index +: 32];
-            4'd3:    member_word = member_mfas_errors[32*read_index +: 32];
-            4'd4:    member_word = vcoh_errors[32*read_index +: 32];
-            4'd5:    member_word = jc_errors[32*read_index +: 32];
-            4'd6:    member_word = member_parity_errors[32*read_index +: 32];
-            4'd7:    member_word = {{(32-PEAK_BITS){1'b0}}, member_peak_delay[PEAK_BITS*read_index +: PEAK_BITS]};
-            4'd8:    member_word = {24'd0, member_psi[8*read_index +: 8]};
-            4'd9:    member_word = member_oof_events[32*read_index +: 32];
-            default: member_word = 32'd0;
-        endcase
-    end
-
-    always @(*) begin
-        case (read_register)
-            4'd0:    group_word = {8'd0, group_drop_cause[8*group_index +: 8], 7'd0,
-                                   group_active_count[5*group_index +: 5], 2'd0,
-                                   group_running[group_index], group_aligned[group_index]};
-            4'd1:    group_word = {group_active[16*group_index +: 16], group_members(group_index)};
-            4'd2:    group_word = {{(32-EXTENDED_BITS){1'b0}}, group_skew[EXTENDED_BITS*group_index +: EXTENDED_BITS]};
-            4'd3:    group_word = {18'd0, group_cn[14*group_index +: 14]};
-            4'd4:    group_word = group_drops[32*group_index +: 32];
-            4'd5:    group_word = group_overflows[32*group_index +: 32];
-            4'd6:    group_word = group_resizes[32*group_index +: 32];
-            4'd7:    group_word = {{(32-EXTENDED_BITS){1'b0}}, group_latency[EXTENDED_BITS*group_index +: EXTENDED_BITS]};
-            default: group_word = 32'd0;
-        endcase
-    end
-
-    always @(*) begin
-        case (read_register)
-            4'd0:    client_word = {client_enable[group_index], 18'd0, client_lane_count[5*group_index +: 5],
-                                    4'd0, client_first_lane[4*group_index +: 4]};
-            4'd1:    client_word = client_bytes[32*group_index +: 32];
-            4'd2:    client_word = client_overflows[32*group_index +: 32];
-            default: client_word = 32'd0;
-        endcase
-    end
-
-    function [15:0] group_members;
+    function [15:0] provisioned_in;
         input [1:0] group;
         integer m;
         begin
             for (m = 0; m < 16; m = m + 1)
-                group_members[m] = member_provisioned[m] && member_group[2*m +: 2] == group;
+                provisioned_in[m] = member_provisioned[m] && member_group[2*m +: 2] == group;
         end
     endfunction
 
+    // Second stage, the register
+    reg [31:0] member_word;
+    reg [31:0] group_word;
+    reg [31:0] client_word;
+
     always @(posedge core_clock) begin
-        if (read_pending) begin
-            local_error <= read_error;
-            if (read_error)
+        if (stage[0]) begin
+            case (request_register)
+                4'd0:    member_word <= {23'd0, member_config[2], 6'd0, member_config[1:0]};
+                4'd1:    member_word <= {19'd0, member_status[11], member_status[10:7], member_status[6:3],
+                                         1'b0, member_status[2:0]};
+                4'd7:    member_word <= {{(32-PEAK_BITS){1'b0}}, member_peak};
+                default: member_word <= {24'd0, member_structure};
+            endcase
+
+            case (request_register)
+                4'd0:    group_word <= {8'd0, group_status[14:7], 7'd0, group_status[6:2], 2'd0, group_status[1:0]};
+                4'd1:    group_word <= group_members;
+                4'd2:    group_word <= {{(32-EB){1'b0}}, group_skew_field};
+                4'd3:    group_word <= {18'd0, group_cn_field};
+                default: group_word <= {{(32-EB){1'b0}}, group_latency_field};
+            endcase
+
+            client_word <= {client_config[9], 18'd0, client_config[8:4], 4'd0, client_config[3:0]};
+        end
+    end
+
+    // Third stage, the family, with the counter from the bank
+    always @(posedge core_clock) begin
+        if (stage[2]) begin
+            local_error <= request_error;
+            if (request_error)
                 local_read_data <= 32'd0;
-            else if (read_member)
+            else if (request_counter)
+                local_read_data <= counter_data;
+            else if (request_member)
                 local_read_data <= member_word;
-            else if (read_group)
+            else if (request_group)
                 local_read_data <= group_word;
             else
                 local_read_data <= client_word;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clock) begin
+        if (!core_reset && stage[2] && request_counter && !counter_valid)
+            $error("core_registers: counter answer out of step with the bank");
+    end
+`endif
 
 endmodule

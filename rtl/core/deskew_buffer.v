@@ -3,7 +3,7 @@
 // The framer writes every frame byte at the low 14 bits of its extended
 // position, and the group reader reads at its own position, so the buffer
 // itself never compares positions. It reports where the member writes,
-// counts parity errors on reads and keeps the peak distance of the member
+// flags parity errors on reads and keeps the peak distance of the member
 // behind its group's leading member.
 module deskew_buffer #(
     parameter FRAME_COLUMNS = 256,
@@ -33,7 +33,6 @@ module deskew_buffer #(
     input  wire [EXTENDED_BITS-1:0] group_lead_position,
     input  wire                     peak_enable,
     input  wire                     peak_clear,
-    output reg  [31:0]              parity_errors,
     output reg  [EXTENDED_BITS-2:0] peak_delay
 );
 
@@ -100,14 +99,6 @@ module deskew_buffer #(
         read_data <= block_data[9*read_select +: 8];
     end
 
-    // Parity counter
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
-            parity_errors <= 32'd0;
-        else if (read_parity_error)
-            parity_errors <= parity_errors + 1'b1;
-    end
-
     // Peak distance behind the leading member
     reg [EXTENDED_BITS-1:0] lead_distance;
     reg                     lead_distance_valid;
@@ -116,6 +107,10 @@ module deskew_buffer #(
         lead_distance <= group_lead_position - write_position;
     end
 
+    wire peak_sample = lead_distance_valid & ~lead_distance[EXTENDED_BITS-1];
+
+    // A clear restarts the peak from this cycle's distance, so that no
+    // distance is lost between the old peak and the new one.
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
             lead_distance_valid <= 1'b0;
@@ -123,9 +118,8 @@ module deskew_buffer #(
         end else begin
             lead_distance_valid <= peak_enable & in_frame;
             if (peak_clear)
-                peak_delay <= {(EXTENDED_BITS-1){1'b0}};
-            else if (lead_distance_valid && !lead_distance[EXTENDED_BITS-1]
-                     && lead_distance[EXTENDED_BITS-2:0] > peak_delay)
+                peak_delay <= peak_sample ? lead_distance[EXTENDED_BITS-2:0] : {(EXTENDED_BITS-1){1'b0}};
+            else if (peak_sample && lead_distance[EXTENDED_BITS-2:0] > peak_delay)
                 peak_delay <= lead_distance[EXTENDED_BITS-2:0];
         end
     end

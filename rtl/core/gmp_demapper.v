@@ -31,8 +31,8 @@ module gmp_demapper #(
     input  wire         fifo_write_ready,
     input  wire [9:0]   fifo_write_fill,
 
-    output reg  [31:0]  client_bytes,
-    output reg  [31:0]  client_overflows,
+    // counter events, the overflow also dropping the group
+    output reg  [4:0]   written_bytes,
     output reg          overflow_drop,
 
     // {cn_sum[17:0], cycles[17:0], live, enable, first_lane[3:0],
@@ -549,8 +549,7 @@ module gmp_demapper #(
             restart          <= 1'b1;
             overflow_event   <= 1'b0;
             overflow_drop    <= 1'b0;
-            client_bytes     <= 32'd0;
-            client_overflows <= 32'd0;
+            written_bytes    <= 5'd0;
         end else begin
             restart        <= fifo_closed;
             overflow_event <= overflow;
@@ -561,10 +560,7 @@ module gmp_demapper #(
             else if (written)
                 blocked <= 1'b0;
 
-            if (written)
-                client_bytes <= client_bytes + {27'd0, entry_length};
-            if (overflow)
-                client_overflows <= client_overflows + 32'd1;
+            written_bytes <= written ? entry_length : 5'd0;
         end
     end
 

@@ -26,9 +26,9 @@ module member_framer #(
     output reg                      in_frame,
 
     output reg  [7:0]               psi,
-    output reg  [31:0]              fas_errors,
-    output reg  [31:0]              mfas_errors,
-    output reg  [31:0]              oof_events
+    output reg                      fas_error,
+    output reg                      mfas_error,
+    output reg                      oof_event
 );
 
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
@@ -198,7 +198,7 @@ module member_framer #(
         write_data     <= member_data;
     end
 
-    // Overhead and counters
+    // Overhead and counter events
     wire in_sync = (state == SYNC);
 
     always @(posedge core_clock) begin
@@ -208,16 +208,13 @@ module member_framer #(
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
-            fas_errors  <= 32'd0;
-            mfas_errors <= 32'd0;
-            oof_events  <= 32'd0;
+            fas_error  <= 1'b0;
+            mfas_error <= 1'b0;
+            oof_event  <= 1'b0;
         end else begin
-            if (in_sync && fas_end && !fas_ok)
-                fas_errors <= fas_errors + 1'b1;
-            if (in_sync && mfas_byte && !mfas_ok)
-                mfas_errors <= mfas_errors + 1'b1;
-            if (in_sync && drop)
-                oof_events <= oof_events + 1'b1;
+            fas_error  <= in_sync & fas_end & ~fas_ok;
+            mfas_error <= in_sync & mfas_byte & ~mfas_ok;
+            oof_event  <= in_sync & drop;
         end
     end
 

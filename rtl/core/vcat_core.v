@@ -96,8 +96,7 @@ module vcat_core #(
     wire [63:0]    group_jc_error;
 
     wire [3:0]     client_overflow_drop;
-    wire [127:0]   client_bytes;
-    wire [127:0]   client_overflows;
+    wire [19:0]    client_written_bytes;
 
     // Lane monitors
 
@@ -139,10 +138,9 @@ module vcat_core #(
     wire [15:0]    member_gid;
     wire [15:0]    member_vcoh_error;
     wire [15:0]    member_jc_error;
-    wire [511:0]   member_fas_errors;
-    wire [511:0]   member_mfas_errors;
-    wire [511:0]   member_oof_events;
-    wire [511:0]   member_parity_errors;
+    wire [15:0]    member_fas_error;
+    wire [15:0]    member_mfas_error;
+    wire [15:0]    member_oof_event;
     wire [16*(EB-1)-1:0] member_peak_delay;
     wire [127:0]   member_psi;
 
@@ -205,9 +203,9 @@ module vcat_core #(
                 .write_data    (frame_data),
                 .in_frame      (framer_in_frame),
                 .psi           (member_psi[8*i +: 8]),
-                .fas_errors    (member_fas_errors[32*i +: 32]),
-                .mfas_errors   (member_mfas_errors[32*i +: 32]),
-                .oof_events    (member_oof_events[32*i +: 32])
+                .fas_error     (member_fas_error[i]),
+                .mfas_error    (member_mfas_error[i]),
+                .oof_event     (member_oof_event[i])
             );
 
             // read address from the member's own group
@@ -230,7 +228,6 @@ module vcat_core #(
                 .group_lead_position(group_lead_position[EB*assigned_group +: EB]),
                 .peak_enable        (included & group_lead_valid[assigned_group]),
                 .peak_clear         (peak_clear[i]),
-                .parity_errors      (member_parity_errors[32*i +: 32]),
                 .peak_delay         (member_peak_delay[(EB-1)*i +: (EB-1)])
             );
 
@@ -379,8 +376,7 @@ module vcat_core #(
                 .fifo_write_data   (fifo_write_data),
                 .fifo_write_ready  (fifo_write_ready),
                 .fifo_write_fill   (fifo_write_fill),
-                .client_bytes      (client_bytes[32*g +: 32]),
-                .client_overflows  (client_overflows[32*g +: 32]),
+                .written_bytes     (client_written_bytes[5*g +: 5]),
                 .overflow_drop     (client_overflow_drop[g]),
                 .client_status     (status)
             );
@@ -442,14 +438,14 @@ module vcat_core #(
         .member_ctrl         (member_ctrl),
         .member_sq           (member_sq),
         .member_gid          (member_gid),
-        .member_fas_errors   (member_fas_errors),
-        .member_mfas_errors  (member_mfas_errors),
+        .member_fas_error    (member_fas_error),
+        .member_mfas_error   (member_mfas_error),
         .member_vcoh_error   (member_vcoh_error),
         .member_jc_error     (member_jc_error),
-        .member_parity_errors(member_parity_errors),
+        .member_parity_error (read_parity_error),
         .member_peak_delay   (member_peak_delay),
         .member_psi          (member_psi),
-        .member_oof_events   (member_oof_events),
+        .member_oof_event    (member_oof_event),
         .group_aligned       (group_aligned),
         .group_running       (group_running),
         .group_active_count  (group_active_count),
@@ -461,8 +457,8 @@ module vcat_core #(
         .group_overflow      (group_overflow),
         .group_resize        (group_resize),
         .group_latency       (group_latency),
-        .client_bytes        (client_bytes),
-        .client_overflows    (client_overflows)
+        .client_bytes        (client_written_bytes),
+        .client_overflow     (client_overflow_drop)
     );
 
 endmodule

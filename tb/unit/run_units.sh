@@ -11,7 +11,7 @@ run() {
     local name=$1; shift
     local log="$out/$name.log"
     if iverilog -g2005 -o "$out/$name.vvp" "$@" > "$log" 2>&1 && vvp -n "$out/$name.vvp" >> "$log" 2>&1 \
-        && grep -q "^PASS" "$log" && ! grep -q "^FAIL" "$log"; then
+        && grep -q "^PASS" "$log" && ! grep -q -E "^(FAIL|ERROR)" "$log"; then
         passed=$((passed + 1)); echo "PASS  $name"
     else
         failed=$((failed + 1)); echo "FAIL  $name (see $log)"
@@ -32,7 +32,9 @@ done
 run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v
 run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v
 run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v
-run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/common/register_crossing.v
+run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
+    rtl/common/register_crossing.v
+run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v
 
 # The FIFO bench must catch a read side that ignores the write side's reset.
 mkdir -p "$out/broken"
@@ -50,6 +52,22 @@ else
         passed=$((passed + 1)); echo "PASS  async_fifo_broken (bench caught the planted fault)"
     else
         failed=$((failed + 1)); echo "FAIL  async_fifo_broken (bench missed the planted fault)"
+    fi
+fi
+
+# The counter bench must catch an event lost in the cycle that its count is taken.
+sed -e "s/{9'd0, step};/{9'd0, (visit_address == WORD) ? 5'd0 : step};/" \
+    rtl/core/counter_bank.v > "$out/broken/counter_bank.v"
+if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank.v"; then
+    failed=$((failed + 1)); echo "FAIL  counter_bank_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_counters.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v \
+        "$out/broken/counter_bank.v" rtl/asic/sram_512x36.v > "$out/broken_counters.log" 2>&1
+    vvp -n "$out/broken_counters.vvp" >> "$out/broken_counters.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_counters.log"; then
+        passed=$((passed + 1)); echo "PASS  counter_bank_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  counter_bank_broken (bench missed the planted fault)"
     fi
 fi
 

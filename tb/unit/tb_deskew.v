@@ -6,13 +6,14 @@ module tb_deskew;
     reg we = 0, fin = 0, re = 0, peak_enable = 0, peak_clear = 0;
     reg [EB-1:0] wpos = 0, rpos = 0, lead = 0; reg [7:0] wdata = 0;
     wire in_frame, perr; wire [EB-1:0] write_position, start_position; wire [7:0] rdata;
-    wire [31:0] parity_errors; wire [EB-2:0] peak;
+    integer parity_errors = 0; wire [EB-2:0] peak;
+    always @(negedge clk) parity_errors = parity_errors + perr;
     deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (.core_clock(clk), .core_reset(rst),
         .frame_write_enable(we), .frame_position(wpos), .frame_data(wdata), .frame_in_frame(fin),
         .in_frame(in_frame), .write_position(write_position), .start_position(start_position),
         .read_enable(re), .read_position(rpos), .read_data(rdata), .read_parity_error(perr),
         .group_lead_position(lead), .peak_enable(peak_enable), .peak_clear(peak_clear),
-        .parity_errors(parity_errors), .peak_delay(peak));
+        .peak_delay(peak));
     function [7:0] pattern(input [EB-1:0] p); pattern = p[7:0] ^ {p[EB-1:EB-4], p[11:8]} ^ 8'h5a; endfunction
     integer errors = 0, reads = 0, n;
     reg [EB-1:0] pending [0:2]; reg pv [0:2];
@@ -43,6 +44,8 @@ module tb_deskew;
             if (write_position !== wpos) begin $display("ERROR wpos %h %h", write_position, wpos); errors = errors + 1; end
             if (n == 19999 && peak !== 400+37+1 && peak !== 400 + 37) begin $display("ERROR peak %0d", peak); errors = errors + 1; end
             if (n == 20005 && peak > 40) begin $display("ERROR peak after clear %0d", peak); errors = errors + 1; end
+            // the clear keeps the distance of its own cycle
+            if (n == 20000 && (peak < 37 || peak > 40)) begin $display("ERROR peak in the clear cycle %0d", peak); errors = errors + 1; end
             // corrupt the stored word at position 300 of the next lap before it is read
             if (n == 100) dut.block[0].ram.storage[800] = dut.block[0].ram.storage[800] ^ 9'h001;
         end

@@ -11,14 +11,21 @@ module tb_framer;
     reg valid = 0; reg [7:0] data = 0; reg lane_lost = 0;
     wire member_read, realign, write_enable, in_frame;
     wire [EB-1:0] write_position; wire [7:0] write_data, psi;
-    wire [31:0] fas_errors, mfas_errors, oof_events;
+    wire fas_error, mfas_error, oof_event;
+    integer fas_errors = 0, mfas_errors = 0, oof_events = 0;
+
+    always @(negedge clk) begin
+        fas_errors  = fas_errors + fas_error;
+        mfas_errors = mfas_errors + mfas_error;
+        oof_events  = oof_events + oof_event;
+    end
 
     member_framer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (
         .core_clock(clk), .core_reset(rst), .member_valid(valid), .member_data(data),
         .member_read(member_read), .lane_lost(lane_lost), .realign(realign),
         .write_enable(write_enable), .write_position(write_position), .write_data(write_data),
-        .in_frame(in_frame), .psi(psi), .fas_errors(fas_errors), .mfas_errors(mfas_errors),
-        .oof_events(oof_events));
+        .in_frame(in_frame), .psi(psi), .fas_error(fas_error), .mfas_error(mfas_error),
+        .oof_event(oof_event));
 
     reg [7:0] sent [0:256*FB-1];
     reg       sent_ok [0:256*FB-1];

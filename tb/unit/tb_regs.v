@@ -16,12 +16,12 @@ module tb_regs;
         .local_address(laddr), .local_write_data(lwdata), .local_done(done), .local_read_data(lrdata), .local_error(lerr),
         .member_provisioned(prov), .member_group(grp), .peak_clear(pclear), .client_enable(cen), .client_lane_count(lc),
         .client_first_lane(fl), .member_in_frame(16'h00ff), .member_mst_ok(16'h000f), .member_active(16'h0003),
-        .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_errors(512'd0), .member_mfas_errors(512'd0),
-        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_errors(512'd0), .member_peak_delay({16{17'd5}}),
-        .member_psi(psi), .member_oof_events(512'd0), .group_aligned(4'b0101), .group_running(4'b0111),
+        .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_error(16'h0), .member_mfas_error(16'h0),
+        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_peak_delay({16{17'd5}}),
+        .member_psi(psi), .member_oof_event(16'h0), .group_aligned(4'b0101), .group_running(4'b0111),
         .group_active_count(20'd3), .group_drop_cause(32'h00000004), .group_active(64'h3), .group_skew(72'd0),
         .group_cn(56'd100), .group_drop(4'd0), .group_overflow(4'd0), .group_resize(4'd0), .group_latency(72'd0),
-        .client_bytes(128'd0), .client_overflows(128'd0));
+        .client_bytes(20'd0), .client_overflow(4'd0));
     integer errors = 0;
     task access(input w, input [11:0] a, input [31:0] d, output [31:0] q, output e);
         begin
