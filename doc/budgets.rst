@@ -339,23 +339,26 @@ The device has 208 DP16KD blocks of 18 Kbit.
      - 6
      - 6
      - 6
-   * - Host bridge, registers and counters
+   * - Core counter bank (512 x 36 bits)
      - 1
-     - 4
-     - 4
-     - 4
+     - 1
+     - 1
+     - 4 (host bridge, registers and counters)
    * - Total
      -
      -
-     - 154 (74%)
+     - 151 (73%)
      - 146
 
 The member FIFOs, the right-side elastic FIFO and the register crossings
-are held in flip-flops and use no block RAM. The bridge keeps its registers
-and counters in flip-flops too, and trace capture is not built yet, so their
-10 blocks are a budget. The RTL as it stands instantiates 144 blocks (128 +
-16). The synthesis report gives the final count, because yosys may also put
-a small array such as the demapper's delay line into block RAM.
+are held in flip-flops and use no block RAM. The core's 116 event counters
+take one block (see *Microarchitecture*, section Registers and counters),
+while the bridge and the lane and transmit registers keep theirs in
+flip-flops. Trace capture is not built yet, so its 6 blocks are a budget.
+The RTL as it stands instantiates 145 blocks (128 + 16 + 1), which is also
+the count that the hierarchical synthesis of runs/ooc-registers.md reports.
+The synthesis report gives the final count, because yosys may also put a
+small array such as the demapper's delay line into block RAM.
 
 Multipliers and LUTs
 ~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +410,7 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
      - 150
    * - Host bridge, registers and counters
      - 1
-     - 6,954
+     - 3,920
      - 3,000
    * - Group read address multiplexers and status (core glue)
      - 1
@@ -417,9 +420,16 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
 The resequencer's per-member decoding of the VCOH and JC bytes is repeated in
 each of the four groups, and each group has its own 16 x 16 byte crossbar.
 Because each member belongs to one group only, one shared decoder per member
-and one shared crossbar would remove most of that repetition. The register
-block holds about 200 registers behind one read multiplexer, fed by 32-bit
-counters from every member.
+and one shared crossbar would remove most of that repetition.
+
+The register row comes from the same kind of synthesis at commit 293b893,
+after the core counters moved into one block RAM (runs/ooc-registers.md). At
+97cf5a8 it was 6,954 LUTs, with about 200 registers behind one read
+multiplexer fed by 32-bit counters from every member. The move also took
+2,596 LUTs out of the framers, deskew buffers and demappers, which their
+rows, still from 97cf5a8, do not show. The row is 920 LUTs above the
+estimate, and 1,254 of its LUTs are the bridge and the lane and transmit
+register blocks.
 
 The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller within a tenth of its 600 LUTs.

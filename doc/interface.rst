@@ -585,6 +585,36 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - R
      - client FIFO overflows
 
+Core access timing
+~~~~~~~~~~~~~~~~~~
+
+Cycles here are core cycles, counted from the cycle ``S`` in which an access
+reaches the core's local register bus (``local_strobe`` in *Microarchitecture*,
+section Register bus). Each event is signalled to the counters in one cycle,
+and no counter misses an event at any rate that the units can produce, up
+to a parity error on every read byte and 16 client bytes a cycle.
+
+A read of a core counter is atomic. It returns one 32-bit value that counts
+every event signalled before cycle ``S`` and none from cycle ``S`` on. An
+event signalled in cycle ``S`` itself is in the next read of that counter.
+No event is lost or counted twice, however reads and events meet. For
+example, if member 5 errs its FAS in cycle ``S`` and again 300 cycles later,
+a read of its ``FAS_ERRORS`` at ``S`` returns the count without either error,
+and a read made after the second one returns two more.
+
+Every other core register is read as it stood in cycle ``S`` + 1, and a
+write takes effect at the end of that cycle. A write to ``PEAK_DELAY``
+restarts the peak from the distance measured in cycle ``S`` + 1, so that
+distance and every later one count towards the new peak, and every earlier
+one is dropped with the old peak.
+
+After a core reset the core clears every counter word, which takes the
+first 128 cycles after ``core_reset`` is released (2.56 µs), cycle 0 being
+the first cycle with ``core_reset`` low. A core register access that arrives
+meanwhile is held and completes after the clear, as if it had arrived in
+cycle 127. A read of a counter then counts the events signalled in cycles 0
+to 126, and none before the reset.
+
 Lane registers
 ~~~~~~~~~~~~~~
 

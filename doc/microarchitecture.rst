@@ -280,7 +280,9 @@ two because the position counter wraps.
      - 8, 1
      - two cycles after ``read_enable``
 
-It also holds the member's parity error counter and peak delay register.
+It also holds the member's peak delay register. A clear of the peak restarts
+it from the distance of the clear's own cycle, so that no distance falls
+between the old peak and the new one.
 
 Group path
 ~~~~~~~~~~
@@ -434,6 +436,74 @@ the rate NCO.
 clocks for this use. ``vcat_core`` also carries each client's status (window
 Cn sum, window cycles, live, enable and lane range) into the tx domain through
 one ``bundle_crossing`` per client.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_registers`` holds the configuration in flops and takes status straight
+from the units. It registers an access at ``local_strobe`` and takes it in the
+next cycle, or once the counter bank has finished its clear after a reset. The
+read data then passes three registered stages, which pick the member, group or
+client, then the register, then the family, so no stage has more than a
+16-to-1 multiplexer. ``local_done`` follows four cycles after the take, five
+after the strobe.
+
+``counter_bank`` keeps every core counter as a 32-bit word of one
+``sram_512x36``. The units give events instead of counts. The framer pulses
+its FAS errors, MFAS errors and OOF events, the deskew buffer its read parity
+errors, the overhead decoders their VCOH and JC errors, the group reader its
+drops and overflows, the resequencer its new active sets, and the demapper
+the bytes it writes in each cycle (0 to 16) and its overflows. The bank
+registers the events and adds each to a small pending count in flops.
+
+Word ``{family, index}`` holds families 0 to 5 (``FAS_ERRORS``,
+``MFAS_ERRORS``, ``VCOH_ERRORS``, ``JC_ERRORS``, ``PARITY_ERRORS``,
+``OOF_EVENTS``) for member ``index``. Family 6 holds the group counters at
+index ``4k + g`` (drops, overflows and resizes for ``k`` of 0 to 2) and family 7
+the client counters at ``4k + g`` (bytes and overflows). 116 of the 128 words
+are used, and the sweep visits all 128 so that its address is a plain counter.
+
+A sweep visits one word per cycle, in three stages. Cycle ``T`` is the take.
+The pending count goes to a register of its family, the count restarts from
+the event of that cycle, and the SRAM is read. In ``T`` + 1 the family's count
+is picked and the word arrives. In ``T`` + 2 the two are added, and the sum is
+written back and kept in a register. The read in ``T`` misses the write of the
+visit taken in ``T`` - 1, which is still in its add stage, and meets the write
+of the visit taken in ``T`` - 2 in the same cycle, which the macro leaves
+undefined. So the word is taken from the add stage's sum, or from the
+registered sum of the visit before it, when their address matches. Only a
+host read and a sweep visit can meet like this, because the sweep comes back
+to a word only after 128 visits.
+
+A host read is a visit out of turn. The sweep waits for that cycle, and the
+registered sum answers the read in ``T`` + 3. Reads are at least six cycles
+apart, so the sweep returns to every word within 160 cycles. The pending
+counts are sized for 256 cycles, and a simulation assertion stops the run if
+one would wrap:
+
+.. list-table:: Pending counts
+   :header-rows: 1
+
+   * - Counters
+     - Fastest events
+     - Bits
+   * - ``FAS_ERRORS``, ``MFAS_ERRORS``, ``VCOH_ERRORS``, ``JC_ERRORS``, ``OOF_EVENTS``
+     - one per frame, and a frame takes at least 256 cycles
+     - 2
+   * - ``GROUP_DROPS``, ``GROUP_OVERFLOWS``, ``GROUP_RESIZES``
+     - a drop at most every 64 cycles (the reader's hold-off), a new set at most once per packet
+     - 3
+   * - ``PARITY_ERRORS``, ``CLIENT_OVERFLOWS``
+     - one per cycle
+     - 9
+   * - ``CLIENT_BYTES``
+     - 16 per cycle
+     - 13
+
+After a reset the first pass of the sweep, 128 cycles long, adds the pending
+counts to zero instead of to the SRAM word, which holds whatever it held
+before. The bank's ``ready`` rises after that pass, and ``core_registers``
+holds any access until then.
 
 Tx domain (rtl/tx)
 ------------------

@@ -465,7 +465,7 @@ What is checked where
      - model, from the bridge responses
    * - bridge strobes against the chip's rules
      - testbench, chip model
-   * - no read passes a write, FIFO pops, demapper pipeline
+   * - no read passes a write, FIFO pops, demapper pipeline, counter bank pending counts
      - RTL assertions (``$error`` under ``ifndef SYNTHESIS``)
 
 An RTL assertion ends the run at once, and the run then fails with the
@@ -555,8 +555,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing
-     - a FIFO whose read side ignores the write side's reset (run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count
+     - a FIFO whose read side ignores the write side's reset, and a counter bank that drops the event of the take cycle (both run every time)
    * - ``four-state``
      - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
      - ``four-state-broken``, an output left uninitialized (run every time)

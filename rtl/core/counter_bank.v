@@ -1,11 +1,10 @@
 // Event counters of the core, kept as 32-bit words in one SRAM
 //
 // Every counter has a small pending count in flops that takes its events,
-// and a sweep visits one word per cycle: it takes the pending count, reads
-// the word, adds the two and writes the sum back. A host read is a visit
-// out of turn whose sum is also returned, so it is one atomic value, and
-// forwarding covers a visit that meets another one of the same word still in
-// flight. After a reset the first sweep writes the pending counts over the
+// and a sweep visits one word per cycle, adding the pending count to the word
+// and writing the sum back. A host read is a visit out of turn whose sum is
+// also returned, and forwarding covers two visits of one word in flight at
+// once. After a reset the first sweep writes the pending counts over the
 // words, and the bank takes no read until that sweep has finished.
 module counter_bank (
     input  wire         core_clock,
@@ -74,11 +73,11 @@ module counter_bank (
 
     // Pending counts
     //
-    // A word is visited again within 160 cycles, because a read steals one
-    // cycle and reads are at least five cycles apart. Each count is sized for
-    // 256 cycles: one event per frame of at least 256 cycles, a group drop at
-    // most every 64 cycles, a parity error or client overflow every cycle,
-    // and 16 client bytes a cycle.
+    // A word is visited again within 160 cycles, because each read steals a
+    // cycle and reads are at least six cycles apart. The counts are sized for
+    // 256 cycles, which still holds with a read every other cycle, at one
+    // event per frame of at least 256 cycles, a group event every 64 cycles,
+    // a parity error or client overflow every cycle and 16 client bytes a cycle.
     wire [12:0] pending [0:WORDS-1];
 
     genvar s;
