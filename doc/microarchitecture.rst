@@ -477,7 +477,8 @@ to a word only after 128 visits.
 
 A host read is a visit out of turn. The sweep waits for that cycle, and the
 registered sum answers the read in ``T`` + 3. Reads are at least six cycles
-apart, so the sweep returns to every word within 160 cycles. The pending
+apart, because the next strobe waits for ``local_done``, so the sweep returns
+to every word within 160 cycles. The pending
 counts are sized for 256 cycles, and a simulation assertion stops the run if
 one would wrap:
 
