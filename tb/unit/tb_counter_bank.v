@@ -29,7 +29,8 @@ module tb_counter_bank;
     reg [127:0] psi;
     reg [3:0]  aligned, running;
     reg [19:0] active_count;
-    reg [31:0] drop_cause;
+    reg [35:0] drop_cause;
+    reg [31:0] held;
     reg [63:0] group_active;
     reg [4*EB-1:0] skew, latency;
     reg [55:0] cn;
@@ -46,7 +47,7 @@ module tb_counter_bank;
         .member_provisioned(provisioned), .member_group(member_group), .peak_clear(peak_clear),
         .client_enable(client_enable), .client_lane_count(lane_count), .client_first_lane(first_lane),
         .member_in_frame(in_frame), .member_mst_ok(mst_ok), .member_active(active), .member_ctrl(ctrl),
-        .member_sq(sq), .member_gid(gid), .member_fas_error(fas), .member_mfas_error(mfas),
+        .member_sq(sq), .member_gid(gid), .member_held(held), .member_fas_error(fas), .member_mfas_error(mfas),
         .member_vcoh_error(vcoh), .member_jc_error(jc), .member_parity_error(parity),
         .member_peak_delay(peak), .member_psi(psi), .member_oof_event(oof),
         .group_aligned(aligned), .group_running(running), .group_active_count(active_count),
@@ -142,7 +143,7 @@ module tb_counter_bank;
             if (a[11:8] == 4'h0) begin
                 case (a[3:0])
                     4'd0: status_word = {23'd0, model_provisioned[unit], 6'd0, model_group[2*unit +: 2]};
-                    4'd1: status_word = {19'd0, gid[unit], sq[4*unit +: 4], ctrl[4*unit +: 4], 1'b0,
+                    4'd1: status_word = {17'd0, held[2*unit +: 2], gid[unit], sq[4*unit +: 4], ctrl[4*unit +: 4], 1'b0,
                                          active[unit], mst_ok[unit], in_frame[unit]};
                     4'd7: status_word = {{(32-PEAK){1'b0}}, peak[PEAK*unit +: PEAK]};
                     4'd8: status_word = {24'd0, psi[8*unit +: 8]};
@@ -152,7 +153,7 @@ module tb_counter_bank;
                 for (m = 0; m < 16; m = m + 1)
                     members[m] = model_provisioned[m] && model_group[2*m +: 2] == unit[1:0];
                 case (a[3:0])
-                    4'd0: status_word = {8'd0, drop_cause[8*unit +: 8], 7'd0, active_count[5*unit +: 5], 2'd0,
+                    4'd0: status_word = {7'd0, drop_cause[9*unit +: 9], 7'd0, active_count[5*unit +: 5], 2'd0,
                                          running[unit], aligned[unit]};
                     4'd1: status_word = {group_active[16*unit +: 16], members};
                     4'd2: status_word = {{(32-EB){1'b0}}, skew[EB*unit +: EB]};
@@ -251,7 +252,7 @@ module tb_counter_bank;
             peak = peak + {16{17'h0b3c5}};
             psi = psi + 128'h0102_0304_0506_0708_090a_0b0c_0d0e_0f11;
             aligned = gid[3:0]; running = gid[7:4]; active_count = {gid, gid[15:12]};
-            drop_cause = {$random(seed)}; group_active = {group_active[62:0], group_active[63]} ^ {2{drop_cause}};
+            drop_cause = {$random(seed), $random(seed)}; held = $random(seed); group_active = {group_active[62:0], group_active[63]} ^ {2{drop_cause}};
             skew = skew + {4{18'h2d2d3}}; latency = latency - {4{18'h1f0e1}};
             cn = cn + 56'h00f0_e0d0_c0b0_a1;
         end
