@@ -79,6 +79,8 @@ module armidale_tb #(
       .usb_data  (usb_data)
   );
 
+  tb_hooks hooks ();
+
   // oscillator and bridge clock
   longint osc_half, usb_half;
 

@@ -10,7 +10,7 @@ TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
 TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
-TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv
 TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk

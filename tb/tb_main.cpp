@@ -84,6 +84,48 @@ void watch_request(const uint8_t *request) {
     }
 }
 
+// Timed accesses. A request that the model gates is held back at one byte (its last, or its
+// first for the bridge's own reset) until the given number of bridge cycles after the domain's
+// reset output falls, counted from the first usb_clk edge after the fall.
+uint64_t bytes_queued = 0, bytes_taken = 0;
+int64_t usb_edges = 0;
+int64_t release_edge[6], release_fs[6] = {-1, -1, -1, -1, -1, -1};
+bool gate_active = false, gate_missed = false;
+int gate_domain = 0, gate_cycles = 0;
+uint64_t gated_byte = 0;
+int64_t gate_armed_fs = 0;
+int held_domains = 0;
+const char *domain_names[] = {"bridge", "core", "lane_l", "lane_r", "tx", "sdram"};
+int64_t watched_release_edge = -1;
+int watched_domain = -1;
+
+void arm_gate(int gate, int64_t now_fs) {
+    if (gate < 0) return;
+    if (gate_active) fail(now_fs, "two timed accesses at once");
+    gate_active = true;
+    gate_domain = (gate >> 8) & 7;
+    gate_cycles = gate & 0xff;
+    gated_byte = bytes_queued - 8 + (gate_domain ? 7 : 0);
+    gate_armed_fs = now_fs;
+}
+
+bool gate_holds(int64_t now_fs) {
+    if (!gate_active) return false;
+    bool released = release_fs[gate_domain] > gate_armed_fs;
+    bool open = released && usb_edges >= release_edge[gate_domain] + 1 + gate_cycles;
+    if (!open) return bytes_taken == gated_byte;
+    gate_active = false;
+    if (bytes_taken != gated_byte) {
+        fail(now_fs, std::string("timed access to ") + domain_names[gate_domain] +
+                         " was not waiting at its byte when the reset ended");
+        return false;
+    }
+    rx_stall = 0;
+    std::printf("tb: %.3f us timed access offered %d bridge cycles after the %s reset ended\n", now_fs * 1e-9,
+                int(usb_edges - release_edge[gate_domain] - 1), domain_names[gate_domain]);
+    return false;
+}
+
 const char *plusarg(int argc, char **argv, const char *name) {
     size_t length = std::strlen(name);
     for (int i = 1; i < argc; i++)
@@ -133,6 +175,11 @@ void tb_usb_read(long long now_fs) {
         return;
     }
     to_device.pop_front();
+    if (++bytes_taken % 8 == 0 && watched_domain >= 0) {
+        std::printf("tb: %.3f us first request after the %s reset completed %lld bridge cycles after its release\n",
+                    now_fs * 1e-9, domain_names[watched_domain], (long long)(usb_edges - watched_release_edge));
+        watched_domain = -1;
+    }
 }
 
 void tb_usb_write(int byte, long long now_fs) {
@@ -157,20 +204,57 @@ int tb_usb_next(long long now_fs) {
                         request[7]);
         watch_request(request);
         to_device.insert(to_device.end(), request, request + 8);
+        bytes_queued += 8;
+        arm_gate(vm_request_gate(model), now_fs);
     }
+    usb_edges++;
 
     if (rx_stall) rx_stall--;
     else if (random_percent() < stall_percent / 4) rx_stall = 1 + random_percent() % 8;
     if (tx_stall) tx_stall--;
     else if (random_percent() < stall_percent / 4) tx_stall = 1 + random_percent() % 8;
 
-    int rxf_n = to_device.empty() || rx_stall ? 1 : 0;
+    bool held = gate_holds(now_fs);
+    int rxf_n = to_device.empty() || rx_stall || held ? 1 : 0;
     int txe_n = tx_stall ? 1 : 0;
     int head = to_device.empty() ? 0 : to_device.front();
     return (txe_n << 9) | (rxf_n << 8) | head;
 }
 
 void tb_fail(const char *message, long long now_fs) { fail(now_fs, message); }
+
+// held resets and deskew upsets
+int tb_hook_hold(long long now_fs) {
+    int hold = vm_hold_domains(model, now_fs);
+    int changed = hold ^ held_domains;
+    held_domains = hold;
+    if (changed & 0x10) {
+        outputs.disturb(0);
+        outputs.disturb(1);
+    }
+    if (changed & 0x02) {
+        overheads[0].resync();
+        overheads[1].resync();
+    }
+    return hold;
+}
+
+long long tb_hook_upset(long long now_fs) {
+    long long upset = vm_upset(model, now_fs);
+    if (upset >= 0)
+        std::printf("tb: %.3f us upset of member %lld address 0x%04llx bit %lld\n", now_fs * 1e-9, upset >> 24,
+                    (upset >> 8) & 0x3fff, upset & 15);
+    return upset;
+}
+
+void tb_hook_reset(int domain, int level, long long now_fs) {
+    vm_reset_edge(model, domain, level, now_fs);
+    if (level || domain < 0 || domain > 5) return;
+    release_edge[domain] = usb_edges;
+    release_fs[domain] = now_fs;
+    watched_domain = domain;
+    watched_release_edge = usb_edges;
+}
 
 int main(int argc, char **argv) {
     const char *scenario = plusarg(argc, argv, "scenario");

@@ -92,7 +92,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     if (state == CLIENT_RUN) {
         for (; i < lane_count; i++) {
             uint8_t expected = model.expected_byte(index, next_index);
-            if (bytes[i] != expected) {
+            if (bytes[i] != expected && !model.loose_byte(index, next_index, bytes[i])) {
                 if ((!disturbed || (strict && i > 0)) && mismatches++ < 3) {
                     char text[128];
                     snprintf(text, sizeof text, "byte %lld read 0x%02X, expected 0x%02X at %s", (long long)next_index,
@@ -289,6 +289,7 @@ void Model::reverse(int side, uint64_t word, int64_t now)
         report.set(watch.check, true, "flagged after " + us(now - watch.from_fs));
         watch.done = true;
     }
+    check_word_fields(side, word, now);
 }
 
 // end of run
@@ -381,6 +382,8 @@ void Model::finish_checks()
                                               (last_aligned & want_unaligned) == 0, text);
     snprintf(text, sizeof text, "MST 0x%04X, expected OK for 0x%04X", last_mst, want_ok);
     report.add("MST OK at the end", have_word && (last_mst & want_ok) == 0, text);
+
+    finish_added();
 
     // host
     report.add("host accesses answered", host_pending.empty() && host_issued.empty(),

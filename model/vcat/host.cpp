@@ -152,6 +152,7 @@ int Model::host_request(int64_t now, uint8_t request[8])
     next_tag = (next_tag + 1) & 0xFF;
     access.issued_fs = now;
     uint32_t data = access.write ? access.data : 0;
+    note_request(access, now);
 
     if (access.write && access.address == 0x0004) {
         if ((data >> 1) & 1)
@@ -159,7 +160,7 @@ int Model::host_request(int64_t now, uint8_t request[8])
         else if (!core_resets.empty() && core_resets.back().release_fs == NEVER)
             core_resets.back().release_fs = now;
     }
-    request[0] = uint8_t(access.opcode ? access.opcode : access.write ? 0x57 : 0x52);
+    request[0] = uint8_t(access.opcode >= 0 ? access.opcode : access.write ? 0x57 : 0x52);
     request[1] = uint8_t(access.tag);
     request[2] = uint8_t(access.address >> 8);
     request[3] = uint8_t(access.address);
@@ -285,8 +286,7 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
         detail = "GROUP_STATUS " + hex(data);
         return (((data >> 16) & ~uint32_t(access.low)) & 0xFFFF) == 0;
     default:
-        detail = "read " + hex(data);
-        return true;
+        return evaluate_added(access, data, previous, have_previous, detail);
     }
 }
 
@@ -303,6 +303,8 @@ void Model::host_response(int64_t now, const uint8_t response[8])
     std::string detail;
     bool passed = evaluate(access, response, detail);
     last_response_fs = now;
+    if (response[0] != 0)
+        error_answers++;
     if (passed && access.kind == EXPECT_NONE && access.expect_status == 0) {
         plain_accesses++;
         return;

@@ -120,6 +120,7 @@ void Model::advance(int64_t now)
     while (next_command < scenario.commands.size() && scenario.commands[next_command].time <= now_fs)
         execute(scenario.commands[next_command++]);
     timed_checks(now_fs);
+    track_distances(now_fs);
 }
 
 int64_t Model::half_period(int clock) const
@@ -325,6 +326,8 @@ void Model::execute(const Command &command)
     const std::vector<std::string> &args = command.args;
     const std::string &verb = command.verb;
     const int64_t now = command.time;
+    if (execute_added(command))
+        return;
     auto member_arg = [&](size_t i) {
         int member = i < args.size() ? int(number(args[i])) : -1;
         return member >= 0 && member < MEMBERS ? member : 0;
@@ -364,6 +367,11 @@ void Model::execute(const Command &command)
                 access.mask = uint32_t(number(args[++i]));
             } else if (word == "range" && i + 2 < args.size()) {
                 access.kind = EXPECT_RANGE;
+                access.low = number(args[i + 1]);
+                access.high = number(args[i + 2]);
+                i += 2;
+            } else if (word == "step" && i + 2 < args.size()) {
+                access.kind = EXPECT_STEP;
                 access.low = number(args[i + 1]);
                 access.high = number(args[i + 2]);
                 i += 2;
@@ -621,10 +629,11 @@ void Model::clock_start(int side, int64_t now)
     }
 }
 
-void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
+void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, int offer)
 {
     const int64_t release = now + duration;
-    std::string label = std::string(domain_names[domain]) + " reset";
+    const bool held = offer != NOT_HELD;
+    std::string label = std::string(domain_names[domain]) + (held ? " held reset" : " reset");
 
     HostAccess hold;
     hold.due_fs = now;
@@ -633,13 +642,15 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
     hold.data = 1u << domain;
     hold.line = line;
     hold.name = "DOMAIN_RESET hold " + std::string(domain_names[domain]);
-    queue_access(hold);
+    if (!held)
+        queue_access(hold);
 
     HostAccess free = hold;
     free.due_fs = release;
     free.data = 0;
     free.name = "DOMAIN_RESET release " + std::string(domain_names[domain]);
-    queue_access(free);
+    if (!held)
+        queue_access(free);
 
     // accesses right behind the release
     uint16_t address = domain == 1 ? 0x1002 : domain == 2 ? 0x2000 : domain == 3 ? 0x3000 : domain == 4 ? 0x4001 : 0x5000;
@@ -663,6 +674,13 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line)
         access.sequence = sequence;
         access.line = line;
         access.name = "access " + std::to_string(k + 1) + " after " + label + " release";
+        if (held && k == 0) {
+            access.due_fs = release - policy::held_access_lead_fs;
+            if (offer >= 0) {
+                access.gate = domain << 8 | offer;
+                access.name += ", offered " + std::to_string(offer) + " bridge cycles after it";
+            }
+        }
         queue_access(access);
     }
 

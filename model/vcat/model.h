@@ -16,6 +16,7 @@ constexpr int SIDES = 2;
 constexpr int LANES_PER_SIDE = 8;
 constexpr int64_t FS_PER_US = 1000000000;
 constexpr int64_t NEVER = INT64_MAX / 4;
+constexpr int NOT_HELD = -2;
 
 // Lane bit time: 360 Mb/s, one bit per edge of the 180 MHz forwarded clock
 constexpr double NOMINAL_BIT_FS = 1e15 / 360e6;
@@ -234,12 +235,12 @@ struct SideTx {
 
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
                   EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
-                  EXPECT_RESIZES };
+                  EXPECT_RESIZES, EXPECT_STEP, EXPECT_ERRORS, EXPECT_MEMBER_STATUS, EXPECT_PEAK, EXPECT_CN };
 
 struct HostAccess {
     int64_t due_fs = 0;
     bool write = false;
-    int opcode = 0;
+    int opcode = -1;
     uint16_t address = 0;
     uint32_t data = 0;
     int expect_status = 0;  // -1 any
@@ -251,6 +252,7 @@ struct HostAccess {
     int64_t response_limit = 0;
     std::string name;
     int line = 0;
+    int gate = -1;  // domain << 8 | bridge cycles after its reset release, for a held reset
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -422,6 +424,37 @@ public:
     void watch_mst(int member, int64_t now);
     void core_reset_issued(int64_t now);
 
+    // held resets, upsets and the register checks of host_checks.cpp
+    struct HeldReset { int domain; int64_t start_fs, end_fs; bool rose, fell; };
+    std::vector<HeldReset> held_resets;
+    struct Upset { int64_t due_fs; int member; int address; int bit; bool done; };
+    std::vector<Upset> upsets;
+    int last_gate = -1;
+    int64_t error_answers = 0;
+    int64_t last_config_write_fs = -NEVER;
+    std::vector<int64_t> peak_clears[MEMBERS];
+    struct Distances { int64_t time_fs; int16_t distance[MEMBERS]; };
+    std::vector<Distances> distance_history;
+    int64_t next_track_fs = 0;
+    std::map<int64_t, uint8_t> loose_bytes[GROUPS];
+    uint64_t side_word[SIDES] = {0, 0};
+    int64_t side_word_fs[SIDES] = {-1, -1};
+    int64_t sides_compared = 0, sides_differ = 0, mst_checked = 0, mst_wrong = 0, aligned_checked = 0,
+            aligned_wrong = 0;
+    std::string sides_note, mst_note, aligned_note;
+
+    bool execute_added(const Command &command);
+    bool evaluate_added(const HostAccess &access, uint32_t data, uint32_t previous, bool have_previous,
+                        std::string &detail);
+    int hold_domains(int64_t now);
+    int64_t take_upset(int64_t now);
+    void reset_edge(int domain, int level, int64_t now);
+    void note_request(const HostAccess &access, int64_t now);
+    void track_distances(int64_t now);
+    void check_word_fields(int side, uint64_t word, int64_t now);
+    void finish_added();
+    bool loose_byte(int group, int64_t index, uint8_t value) const;
+
 private:
     void execute(const Command &command);
     void queue_access(HostAccess access);
@@ -432,7 +465,7 @@ private:
     void predicted_counter(const HostAccess &access, int64_t now, int64_t &low, int64_t &high);
     void member_off(int member, int64_t now);
     void member_on(int member, int64_t now, int64_t delay);
-    void domain_reset(int domain, int64_t now, int64_t duration, int line);
+    void domain_reset(int domain, int64_t now, int64_t duration, int line, int offer = NOT_HELD);
     void clock_stop(int side, int64_t now);
     void clock_start(int side, int64_t now);
     void timed_checks(int64_t now);

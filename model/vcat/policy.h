@@ -66,6 +66,22 @@ constexpr int64_t handshake_step_limit_fs = 1000 * US;
 // Counter effects of an injection are certain this long after the latest member carried it.
 constexpr int64_t count_settle_fs = 30 * US;
 
+// A read timed to a held reset's release is queued this long before the release, so that the
+// bridge has taken all but its last byte when the reset ends.
+constexpr int64_t held_access_lead_fs = 2 * US;
+
+// PEAK_DELAY is allowed the skew tolerance, and a distance counts as taken once the member has
+// been included this long after a clear.
+constexpr int64_t peak_settle_fs = 10 * US;
+
+// MST and the aligned bits are checked in every word while the model is sure of them: a member
+// and its group untouched for the group's re-form time, and a lost member or a dropped group
+// once the flag limit has passed. Provisioning changes are given this long to reach the word.
+constexpr int64_t config_settle_fs = 20 * US;
+
+// GROUP_CN is the Cn of a frame that the latest member started at most this long before the read.
+constexpr int64_t cn_window_fs = 60 * US;
+
 }  // namespace policy
 }  // namespace vcat
 

@@ -125,4 +125,28 @@ void vm_close(int h)
         models[size_t(h)].reset();
 }
 
+int vm_hold_domains(int h, int64_t now_fs)
+{
+    vcat::Model *model = get(h);
+    return model ? model->hold_domains(now_fs) : 0;
+}
+
+int64_t vm_upset(int h, int64_t now_fs)
+{
+    vcat::Model *model = get(h);
+    return model ? model->take_upset(now_fs) : -1;
+}
+
+int vm_request_gate(int h)
+{
+    vcat::Model *model = get(h);
+    return model ? model->last_gate : -1;
+}
+
+void vm_reset_edge(int h, int domain, int level, int64_t now_fs)
+{
+    if (vcat::Model *model = get(h))
+        model->reset_edge(domain, level, now_fs);
+}
+
 }

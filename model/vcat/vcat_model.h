@@ -40,6 +40,14 @@ int64_t  vm_end_fs(int h);
 int      vm_failures(int h);
 void     vm_close(int h);
 
+/* Testbench hooks: domains to hold in reset (bit d, 0 bridge to 5 sdram), the next deskew upset
+ * (-1 or member << 24 | address << 8 | bit), the timing gate of the request just handed out (-1
+ * or domain << 8 | bridge cycles after that domain's reset release), and reset edges seen. */
+int      vm_hold_domains(int h, int64_t now_fs);
+int64_t  vm_upset(int h, int64_t now_fs);
+int      vm_request_gate(int h);
+void     vm_reset_edge(int h, int domain, int level, int64_t now_fs);
+
 #ifdef __cplusplus
 }
 #endif

@@ -1,0 +1,91 @@
+// Testbench hooks into the design: held domain resets and planted memory upsets
+`timescale 1fs / 1fs
+
+module tb_hooks;
+
+  import "DPI-C" function int tb_hook_hold(input longint now_fs);
+  import "DPI-C" function longint tb_hook_upset(input longint now_fs);
+  import "DPI-C" function void tb_hook_reset(input int domain, input int level, input longint now_fs);
+  import "DPI-C" function void tb_fail(input string message, input longint now_fs);
+
+  localparam int BRIDGE = 0, CORE = 1, LANE_L = 2, LANE_R = 3, TX = 4, SDRAM = 5;
+
+  // Domain resets are held through the same cause as DOMAIN_RESET, and the
+  // bridge through its power-on cause, so the host never sees the hold.
+  int held = 0, hold = 0;
+
+  initial begin
+    #1;
+    forever begin
+      hold = tb_hook_hold($time);
+      if (hold != held) begin
+        if (hold[BRIDGE]) force armidale_tb.dut.resets.bridge.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.bridge.reset_in;
+        if (hold[CORE]) force armidale_tb.dut.resets.core.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.core.reset_in;
+        if (hold[LANE_L]) force armidale_tb.dut.resets.lane_left.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.lane_left.reset_in;
+        if (hold[LANE_R]) force armidale_tb.dut.resets.lane_right.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.lane_right.reset_in;
+        if (hold[TX]) begin
+          force armidale_tb.dut.resets.transmit.reset_in = 1'b1;
+          force armidale_tb.dut.resets.transmit_right.reset_in = 1'b1;
+        end else begin
+          release armidale_tb.dut.resets.transmit.reset_in;
+          release armidale_tb.dut.resets.transmit_right.reset_in;
+        end
+        if (hold[SDRAM]) force armidale_tb.dut.resets.sdram.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.sdram.reset_in;
+        held = hold;
+      end
+      #10_000_000;
+    end
+  end
+
+  // reset releases, for accesses timed to them
+  always @(armidale_tb.dut.bridge_reset) tb_hook_reset(BRIDGE, {31'd0, armidale_tb.dut.bridge_reset}, $time);
+  always @(armidale_tb.dut.core_reset) tb_hook_reset(CORE, {31'd0, armidale_tb.dut.core_reset}, $time);
+  always @(armidale_tb.dut.lane_reset[0]) tb_hook_reset(LANE_L, {31'd0, armidale_tb.dut.lane_reset[0]}, $time);
+  always @(armidale_tb.dut.lane_reset[1]) tb_hook_reset(LANE_R, {31'd0, armidale_tb.dut.lane_reset[1]}, $time);
+  always @(armidale_tb.dut.tx_reset) tb_hook_reset(TX, {31'd0, armidale_tb.dut.tx_reset}, $time);
+  always @(armidale_tb.dut.sdram_reset) tb_hook_reset(SDRAM, {31'd0, armidale_tb.dut.sdram_reset}, $time);
+
+  // No transfer on the bridge port while the bridge is in reset
+  always @(posedge armidale_tb.usb_clk)
+    if (armidale_tb.dut.bridge_reset && (!armidale_tb.usb_rd_n || !armidale_tb.usb_wr_n))
+      tb_fail("bridge strobe while the bridge is in reset", $time);
+
+  // Upsets flip one stored bit of a deskew buffer word. The deskew address
+  // is {block, word} with the block in bits 13:11.
+  longint upset = -1;
+  int     upset_member, upset_block, upset_word, upset_bit;
+  event   upset_now;
+
+  initial begin
+    #2;
+    forever begin
+      upset = tb_hook_upset($time);
+      if (upset >= 0) begin
+        upset_member = int'(upset >> 24) & 15;
+        upset_block  = int'(upset >> 19) & 7;
+        upset_word   = int'(upset >> 8) & 2047;
+        upset_bit    = int'(upset) & 15;
+        ->upset_now;
+      end
+      #10_000_000;
+    end
+  end
+
+  genvar m, b;
+  generate
+    for (m = 0; m < 16; m = m + 1) begin : member
+      for (b = 0; b < 8; b = b + 1) begin : block
+        always @(upset_now)
+          if (upset_member == m && upset_block == b)
+            armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[upset_word][upset_bit] =
+                !armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[upset_word][upset_bit];
+      end
+    end
+  endgenerate
+
+endmodule
