@@ -237,10 +237,12 @@ void Model::reset_edge(int domain, int level, int64_t now)
     }
 }
 
-bool Model::loose_byte(int group, int64_t index, uint8_t value) const
+bool Model::loose_byte(int group, int64_t index, uint8_t value)
 {
     auto found = loose_bytes[group].find(index);
-    return found != loose_bytes[group].end() && value == (expected_byte(group, index) ^ found->second);
+    bool flipped = found != loose_bytes[group].end() && value == (expected_byte(group, index) ^ found->second);
+    loose_taken += flipped;
+    return flipped;
 }
 
 // Distance of every included member behind its group's leading member, kept as a history of
@@ -469,6 +471,12 @@ void Model::finish_added()
                std::to_string(aligned_checked) + " group bits checked, " + std::to_string(aligned_wrong) +
                    " wrong" + (aligned_note.empty() ? "" : "; first " + aligned_note));
 
+    size_t loose = 0;
+    for (const auto &bytes : loose_bytes)
+        loose += bytes.size();
+    if (loose > 0)
+        report.add("client bytes under a data upset", true,
+                   std::to_string(loose_taken) + " of " + std::to_string(loose) + " passed on with the bit flipped");
     for (const Upset &upset : upsets)
         report.add("upset planted in member " + std::to_string(upset.member) + " at " + us(upset.due_fs),
                    upset.done, upset.done ? "" : "the testbench never took it");

@@ -453,7 +453,8 @@ public:
     void track_distances(int64_t now);
     void check_word_fields(int side, uint64_t word, int64_t now);
     void finish_added();
-    bool loose_byte(int group, int64_t index, uint8_t value) const;
+    bool loose_byte(int group, int64_t index, uint8_t value);
+    int64_t loose_taken = 0;
 
 private:
     void execute(const Command &command);
