@@ -298,9 +298,11 @@ bool Model::evaluate_added(const HostAccess &access, uint32_t data, uint32_t pre
         if (provisioned_member) {
             const Group &g = groups[group];
             bool running = clients[group].state == CLIENT_RUN && !disturbed(group, now_fs);
-            expected |= (members[i].on && running ? 2u : 0u) | (carries_payload(g.ctrl[i]) ? 4u : 0u) |
+            // The active set is only known while the group runs with the member in it.
+            running &= members[i].on;
+            expected |= (running ? 2u : 0u) | (running && carries_payload(g.ctrl[i]) ? 4u : 0u) |
                         uint32_t(g.ctrl[i]) << 4 | uint32_t(g.sq[i] & 15) << 8;
-            mask = 0xFF7;
+            mask = running ? 0xFF7 : 0xFF3;
             if (g.spec.gid_mode != 0) {
                 expected |= uint32_t(g.spec.gid_mode == 1) << 12;
                 mask |= 0x1000;
