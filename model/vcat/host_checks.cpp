@@ -149,7 +149,7 @@ bool Model::execute_added(const Command &command)
     HostAccess access;
     access.due_fs = now;
     access.line = command.line;
-    if (verb == "check_member") {
+    if (verb == "check_member_status") {
         access.member = index_arg(MEMBERS);
         access.address = uint16_t(0x1001 + 16 * access.member);
         access.kind = EXPECT_MEMBER_STATUS;
@@ -389,9 +389,10 @@ void Model::check_word_fields(int side, uint64_t word, int64_t now)
     int aligned = int(word >> 24) & 15;
 
     // last loss and return of each member
-    int64_t lost[MEMBERS], touched[MEMBERS];
+    // A member that returns with a new delay may be held out until its group re-forms.
+    int64_t lost[MEMBERS], touched[MEMBERS], moved[MEMBERS];
     for (int i = 0; i < MEMBERS; i++)
-        lost[i] = touched[i] = -NEVER;
+        lost[i] = touched[i] = moved[i] = -NEVER;
     for (const Command &command : scenario.commands) {
         if (command.time > now)
             break;
@@ -409,6 +410,8 @@ void Model::check_word_fields(int side, uint64_t word, int64_t now)
             if ((named && command.verb == "member_off") ||
                 (command.verb == "clock_stop" && names_side(command, members[i].side)))
                 lost[i] = command.time;
+            if (named && command.verb == "member_on" && command.args.size() == 3)
+                moved[i] = command.time;
             if ((named && command.verb == "member_on") ||
                 (command.verb == "clock_start" && names_side(command, members[i].side)))
                 lost[i] = -NEVER;
@@ -431,7 +434,8 @@ void Model::check_word_fields(int side, uint64_t word, int64_t now)
                 want = 1;
             else if (lost[i] > -NEVER && now - lost[i] >= policy::flag_limit_fs)
                 want = 1;
-            else if (lost[i] == -NEVER && quiet(group) && now - touched[i] >= reform_limit_fs(group))
+            else if (lost[i] == -NEVER && quiet(group) && now - touched[i] >= reform_limit_fs(group) &&
+                     clients[group].run_since_fs > moved[i])
                 want = 0;
             if (want < 0)
                 continue;

@@ -23,7 +23,7 @@ const VerbShape verbs[] = {
     {"clock_stop", 1, 1},    {"clock_start", 1, 1},  {"grow", 2, 4},         {"shrink", 2, 2},
     {"domain_reset", 2, 2},  {"deprovision", 1, 1},  {"check_resizes", 1, 1}, {"dnu", 2, 2},
     {"mfas_errors", 2, 4},
-    {"hold_reset", 2, 4},    {"upset", 1, 2},        {"check_member", 1, 1}, {"check_peak", 1, 1},
+    {"hold_reset", 2, 4},    {"upset", 1, 2},        {"check_member_status", 1, 1}, {"check_peak", 1, 1},
     {"check_cn", 1, 1},      {"check_errors", 0, 0}, {"request", 2, 5},
 };
 
