@@ -72,8 +72,12 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``ID`` and ``VERSION``, then writes ``MEMBER_CONFIG`` of every provisioned member and ``CLIENT_CONFIG`` of every client
    * - ``write A D [status S]``
      - register write, with the expected status (0x00 if not given)
-   * - ``read A [equals V] [mask M] [range L H] [delta D] [status S] [within T]``
-     - register read with an expected value, range, or step from the previous read of the same address, the expected status and a response time limit
+   * - ``read A [equals V] [mask M] [range L H] [delta D] [step L H] [status S] [within T]``
+     - register read with an expected value, range, or step from the previous read of the same address (exact, or between ``L`` and ``H``), the expected status and a response time limit
+   * - ``request OP A [D] [status S]``
+     - a request with opcode ``OP``, expecting status 0x03 unless given
+   * - ``check_errors``
+     - reads ``ERROR_COUNT`` against the answers with an error status since power-on or the last bridge reset
    * - ``check_counters``
      - reads the error counters of every provisioned member and the overflow counters of every group and client, and compares them with the model's prediction
    * - ``check_group G aligned|unaligned``
@@ -112,6 +116,16 @@ Timed statements begin with ``at T`` and must be in time order:
      - holds domain ``D`` (``core``, ``lane_l``, ``lane_r``, ``tx`` or ``sdram``) in reset through ``DOMAIN_RESET`` for ``T``, then releases it and sends three reads of that domain right behind the release
    * - ``deprovision I``
      - writes ``MEMBER_CONFIG`` of member ``I`` to 0
+   * - ``hold_reset D T [offer K | waiting]``
+     - holds domain ``D`` (``bridge`` or any of ``domain_reset``) in reset for ``T`` through its reset cause, without the host, and times the first of the three reads so that its last byte is offered ``K`` bridge cycles after the domain's reset output falls (0 if not given), or is waiting before the release. For the bridge the read is of ``ERROR_COUNT``, and its whole request is held back.
+   * - ``upset I [parity|data]``
+     - flips the parity bit, or a data bit, of a stored byte in member ``I``'s deskew buffer that carries a client byte and has been written but not read
+   * - ``check_member_status I``
+     - reads ``MEMBER_STATUS`` against the model's in frame, MST, active, CTRL, SQ and, for a GID of ones or zeros, GID
+   * - ``check_peak I``
+     - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear
+   * - ``check_cn G``
+     - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs
 
 Reference model
 ---------------
@@ -237,6 +251,18 @@ count step error. MST must show FAIL for a lost member within 111 µs (the
 100 µs limit plus two words), and at the end of the run the aligned bits and
 MST must show every undisturbed group aligned with its members OK.
 
+Every reverse overhead word is also checked against the model's view
+wherever it is sure of it. The left and right words with the same count
+must be equal. MST must show FAIL for a member outside every provisioned
+set and for a lost member once the flag limit has passed, and OK for a
+provisioned member whose group carries data undisturbed and that nothing
+has touched for the group's re-form time. A member back with a new delay is
+expected OK only after its group has started again, because it may be held
+out until then. The aligned bit must be set while the group carries data
+undisturbed, and clear for a ``no_data`` group and while an active member has
+been lost for longer than the flag limit. These checks are skipped for 20 µs
+after a write to ``MEMBER_CONFIG`` or ``DOMAIN_RESET``.
+
 For the accesses right behind a domain's release, each answer must have
 status 0x01 until the first one with status 0x00, which must carry the right
 data, and no 0x01 may follow it. The bridge answers one request at a time,
@@ -246,12 +272,38 @@ access to a stopped domain must be answered within the scenario's ``within``
 limit of that time, and every other access within 50 µs of it. A bridge that
 stops answering therefore still fails 50 µs after its last response.
 
+``ERROR_COUNT`` must equal the number of answers with a status other than
+0x00 since power-on or the last bridge reset, which the model counts as the
+responses come in. ``MEMBER_STATUS`` is compared bit for bit, with every
+unlisted bit at 0. While the member's group is not carrying data, or the
+member is lost, the active bit is left open, since no active set is applied.
+
+``PEAK_DELAY`` is predicted from a history of the included members' delays.
+A member's distance is its delay less the smallest delay of the included
+members of its group, and a member is included while it is provisioned, on
+and its side's clock runs. The read must lie between the largest distance
+that was certainly taken and the largest that may have been, with the skew
+tolerance on both sides. A distance counts as taken 10 µs after a clear
+when it was already in place, and the group's re-form time after it began
+otherwise. A write to ``PEAK_DELAY`` clears it, whatever the data, and so
+does a core reset.
+
+An upset is counted once in ``PARITY_ERRORS`` of its member. The
+specification says nothing else about a parity error, so the model expects
+no drop and no squelch, and accepts the client byte under a data upset either
+as sent or with the bit flipped. The report says how many were flipped.
+
+Held resets have the effects of ``domain_reset``. A reset of the bridge
+clears ``ERROR_COUNT``, ``SCRATCH`` and ``DOMAIN_RESET`` and must touch no
+traffic. The report fails a held reset whose domain reset was not seen to
+rise during the hold and fall within 1 µs of its end, and an upset that the
+testbench never took.
+
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The model does not predict when the receiver aligns, only a bound on it, and
-it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
-``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
+it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
 ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
 with a range only. It has no model of the output lanes or of the USB FIFO
 chip, which belong to the testbench, and none of trace capture. The line card
@@ -444,8 +496,29 @@ back to hunting. It locks on a 64-bit window with the sync 0xF628 and a good
 CRC-8, and from then on takes a word every 64 bits. A word with the sync and
 a bad CRC, a count that is not one above the word before, or a reserved byte
 other than 0 is an error. Every good word goes to the model. A core reset,
-seen through ``DOMAIN_RESET`` or ``reset_n``, stops the word, so the decoder
-hunts again.
+seen through ``DOMAIN_RESET``, a held reset or ``reset_n``, stops the word, so
+the decoder hunts again.
+
+Hooks
+~~~~~
+
+``tb/tb_hooks.sv`` reaches into the design for what the ports cannot do. A
+held reset forces the ``reset_in`` of the domain's ``domain_reset`` in
+``reset_plan`` high, both transmit ones for tx, so the design sees the same
+reset as from ``DOMAIN_RESET`` but the host does not. This is the only way to
+reset the bridge alone, and the only way to end a reset while a request
+waits at the bridge, because a host release leaves the bridge busy with the
+write's response until 10 to 20 bridge cycles after the release. The hooks
+report every edge of the domain resets. The chip model then holds back the
+timed request's last byte (its first for the bridge) until the given number
+of ``usb_clk`` edges after the fall, with no stall on that byte, and counts
+an error if the bytes before it have not all been taken by then. The log
+gives, for every reset release, how many bridge cycles later the next
+request was complete.
+
+An upset inverts one bit of a ``sram_2kx9`` storage word in the member's
+deskew buffer, at the block and word of the deskew address. While the bridge
+is in reset, a low ``usb_rd_n`` or ``usb_wr_n`` is an error.
 
 What is checked where
 ~~~~~~~~~~~~~~~~~~~~~
@@ -463,8 +536,10 @@ What is checked where
      - testbench, then the model for MST, RS-Ack and the aligned bits
    * - register answers, statuses and counters
      - model, from the bridge responses
-   * - bridge strobes against the chip's rules
-     - testbench, chip model
+   * - bridge strobes against the chip's rules, and none during a bridge reset
+     - testbench, chip model and hooks
+   * - both reverse overhead sides equal, MST and aligned bits in every word
+     - model
    * - no read passes a write, FIFO pops, demapper pipeline
      - RTL assertions (``$error`` under ``ifndef SYNTHESIS``)
 
