@@ -303,8 +303,8 @@ What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The model does not predict when the receiver aligns, only a bound on it, and
-it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
-``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
+it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
+``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
 with a range only. It has no model of the output lanes or of the USB FIFO
 chip, which belong to the testbench, and none of trace capture. The line card
 sends DNU only when a scenario asks for it with ``dnu``, not on its own view
@@ -507,8 +507,9 @@ held reset forces the ``reset_in`` of the domain's ``domain_reset`` in
 ``reset_plan`` high, both transmit ones for tx, so the design sees the same
 reset as from ``DOMAIN_RESET`` but the host does not. This is the only way to
 reset the bridge alone, and the only way to end a reset while a request
-waits at the bridge, because a host release leaves the bridge busy with the
-write's response until 10 to 20 bridge cycles after the release. The hooks
+waits at the bridge. After a host release the bridge is still busy with the
+write's response, and the next request completed 10 bridge cycles after the
+release in ``reset_lane_l``, 11 in ``reset_tx`` and 1 in ``reset_core``. The hooks
 report every edge of the domain resets. The chip model then holds back the
 timed request's last byte (its first for the bridge) until the given number
 of ``usb_clk`` edges after the fall, with no stall on that byte, and counts
