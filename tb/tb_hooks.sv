@@ -43,17 +43,50 @@ module tb_hooks;
   end
 
   // reset releases, for accesses timed to them
-  always @(armidale_tb.dut.bridge_reset) tb_hook_reset(BRIDGE, {31'd0, armidale_tb.dut.bridge_reset}, $time);
-  always @(armidale_tb.dut.core_reset) tb_hook_reset(CORE, {31'd0, armidale_tb.dut.core_reset}, $time);
-  always @(armidale_tb.dut.lane_reset[0]) tb_hook_reset(LANE_L, {31'd0, armidale_tb.dut.lane_reset[0]}, $time);
-  always @(armidale_tb.dut.lane_reset[1]) tb_hook_reset(LANE_R, {31'd0, armidale_tb.dut.lane_reset[1]}, $time);
-  always @(armidale_tb.dut.tx_reset) tb_hook_reset(TX, {31'd0, armidale_tb.dut.tx_reset}, $time);
-  always @(armidale_tb.dut.sdram_reset) tb_hook_reset(SDRAM, {31'd0, armidale_tb.dut.sdram_reset}, $time);
+  always @(posedge armidale_tb.dut.bridge_reset or negedge armidale_tb.dut.bridge_reset)
+    tb_hook_reset(BRIDGE, {31'd0, armidale_tb.dut.bridge_reset}, $time);
+  always @(posedge armidale_tb.dut.core_reset or negedge armidale_tb.dut.core_reset)
+    tb_hook_reset(CORE, {31'd0, armidale_tb.dut.core_reset}, $time);
+  always @(posedge armidale_tb.dut.lane_reset[0] or negedge armidale_tb.dut.lane_reset[0])
+    tb_hook_reset(LANE_L, {31'd0, armidale_tb.dut.lane_reset[0]}, $time);
+  always @(posedge armidale_tb.dut.lane_reset[1] or negedge armidale_tb.dut.lane_reset[1])
+    tb_hook_reset(LANE_R, {31'd0, armidale_tb.dut.lane_reset[1]}, $time);
+  always @(posedge armidale_tb.dut.tx_reset or negedge armidale_tb.dut.tx_reset)
+    tb_hook_reset(TX, {31'd0, armidale_tb.dut.tx_reset}, $time);
+  always @(posedge armidale_tb.dut.sdram_reset or negedge armidale_tb.dut.sdram_reset)
+    tb_hook_reset(SDRAM, {31'd0, armidale_tb.dut.sdram_reset}, $time);
 
   // No transfer on the bridge port while the bridge is in reset
   always @(posedge armidale_tb.usb_clk)
     if (armidale_tb.dut.bridge_reset && (!armidale_tb.usb_rd_n || !armidale_tb.usb_wr_n))
       tb_fail("bridge strobe while the bridge is in reset", $time);
+
+  // Outputs held at 0 in reset: the reverse overhead while core is in reset, and
+  // every output lane while tx is. They are sampled from 1 us into the reset,
+  // which leaves the output registers time to follow it.
+  longint core_reset_since = -1, tx_reset_since = -1;
+  bit     overhead_reported = 0, lanes_reported = 0;
+
+  always @(posedge armidale_tb.dut.core_reset or negedge armidale_tb.dut.core_reset)
+    core_reset_since = armidale_tb.dut.core_reset ? $time : -1;
+  always @(posedge armidale_tb.dut.tx_reset or negedge armidale_tb.dut.tx_reset)
+    tx_reset_since = armidale_tb.dut.tx_reset ? $time : -1;
+
+  initial begin
+    forever begin
+      #100_000_000;
+      if (core_reset_since >= 0 && $time - core_reset_since > 1_000_000_000 && !overhead_reported
+          && (armidale_tb.overhead_l || armidale_tb.overhead_r)) begin
+        tb_fail("reverse overhead not held low while core is in reset", $time);
+        overhead_reported = 1;
+      end
+      if (tx_reset_since >= 0 && $time - tx_reset_since > 1_000_000_000 && !lanes_reported
+          && (armidale_tb.lane_l != 8'd0 || armidale_tb.lane_r != 8'd0)) begin
+        tb_fail("output lanes not held at 0 while tx is in reset", $time);
+        lanes_reported = 1;
+      end
+    end
+  end
 
   // Upsets flip one stored bit of a deskew buffer word. The deskew address
   // is {block, word} with the block in bits 13:11.
