@@ -521,7 +521,9 @@ An upset inverts one bit of a ``sram_2kx9`` storage word in the member's
 deskew buffer, at the block and word of the deskew address. While the bridge
 is in reset, a low ``usb_rd_n`` or ``usb_wr_n`` is an error. From 1 µs into a
 core reset the reverse overhead pins must be low, and from 1 µs into a tx
-reset every output lane must be at 0, sampled every 100 ns. The reset edges
+reset every output lane must be at 0, sampled every 100 ns. ``status_led``
+must equal the aligned bits of every left reverse overhead word once it has
+been still for 11 µs, which is two words. The reset edges
 are watched with explicit edge events, because Verilator takes a plain
 ``always @(signal)`` on another module's net for combinational logic and
 runs it at every evaluation.

@@ -7,6 +7,7 @@ module tb_hooks;
   import "DPI-C" function longint tb_hook_upset(input longint now_fs);
   import "DPI-C" function void tb_hook_reset(input int domain, input int level, input longint now_fs);
   import "DPI-C" function void tb_fail(input string message, input longint now_fs);
+  import "DPI-C" function void tb_hook_led(input int value, input longint now_fs);
 
   localparam int BRIDGE = 0, CORE = 1, LANE_L = 2, LANE_R = 3, TX = 4, SDRAM = 5;
 
@@ -85,6 +86,14 @@ module tb_hooks;
         tb_fail("output lanes not held at 0 while tx is in reset", $time);
         lanes_reported = 1;
       end
+    end
+  end
+
+  // status_led, compared with the aligned bits of the reverse overhead
+  initial begin
+    forever begin
+      @(armidale_tb.status_led);
+      tb_hook_led({28'd0, armidale_tb.status_led}, $time);
     end
   end
 

@@ -39,9 +39,22 @@ OutputDecoder outputs(
     },
     fail);
 
+// status_led must show the aligned bits of the reverse overhead once both have
+// been still for two words.
+int led = 0;
+int64_t led_changed_fs = 0;
+uint64_t led_compared = 0;
+constexpr int64_t LED_SETTLE_FS = 11000000000LL;
+
 void reverse_word(int side, uint64_t word, int64_t now_fs) {
     if (trace) std::printf("tb: %.3f us overhead %d word %016llx\n", now_fs * 1e-9, side, (unsigned long long)word);
     vm_reverse_word(model, side, word, now_fs);
+    if (side == 0 && now_fs - led_changed_fs > LED_SETTLE_FS) {
+        led_compared++;
+        if (int((word >> 24) & 15) != led)
+            fail(now_fs, "status_led " + std::to_string(led) + " against aligned bits " +
+                             std::to_string(int((word >> 24) & 15)));
+    }
 }
 
 OverheadDecoder overheads[2] = {OverheadDecoder(0, reverse_word, fail), OverheadDecoder(1, reverse_word, fail)};
@@ -247,6 +260,11 @@ long long tb_hook_upset(long long now_fs) {
     return upset;
 }
 
+void tb_hook_led(int value, long long now_fs) {
+    led = value & 15;
+    led_changed_fs = now_fs;
+}
+
 void tb_hook_reset(int domain, int level, long long now_fs) {
     vm_reset_edge(model, domain, level, now_fs);
     if (level || domain < 0 || domain > 5) return;
@@ -310,6 +328,7 @@ int main(int argc, char **argv) {
         std::printf("tb: reverse overhead %s: %llu words, %llu CRC errors, %llu losses of sync\n",
                     side ? "right" : "left", (unsigned long long)overheads[side].words(),
                     (unsigned long long)overheads[side].bad_words(), (unsigned long long)overheads[side].losses());
+    std::printf("tb: status_led compared with %llu words\n", (unsigned long long)led_compared);
     std::printf("tb: bridge: %llu requests, %llu responses, %llu bytes queued, %llu response bytes cut by reset\n",
                 (unsigned long long)requests, (unsigned long long)responses,
                 (unsigned long long)to_device.size(), (unsigned long long)discarded_bytes);
