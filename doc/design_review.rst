@@ -55,7 +55,7 @@ Findings
      - serious
      - Every crossing FIFO is reset as a unit. Each side's reset is carried into the other domain, and both ports stay not ready until both sides are out of reset.
      - ``reset_core``, ``reset_tx`` and ``reset_lane_l`` in mid-traffic, checked against the model, and ``reset_held_core``, ``reset_held_lane_l``, ``reset_held_lane_r``, ``reset_held_tx`` and ``reset_held_bridge``, which add a register access offered in the first bridge cycle after the reset ends
-     - passed (CI run at 0298a73, and ``sim-all`` at 3b3acb5 for the ``reset_held`` scenarios)
+     - passed (CI run at 0298a73, and ``sim-all`` at 0645754 for the ``reset_held`` scenarios)
    * - R6
      - The left forwarded clock stops and comes back. The lane reset froze the activity toggle that the core was watching, so the reset never ended. Counting the hold in core cycles alone let the loss timeout fire during the hold, so the reset repeated every few microseconds.
      - serious
