@@ -24,6 +24,8 @@ const VerbShape verbs[] = {
     {"domain_reset", 2, 2},  {"deprovision", 1, 1},  {"check_resizes", 1, 1}, {"dnu", 2, 2},
     {"mfas_errors", 2, 4},
     {"check_member", 1, 1},
+    {"hold_reset", 2, 4},    {"upset", 1, 2},        {"check_member_status", 1, 1}, {"check_peak", 1, 1},
+    {"check_cn", 1, 1},      {"check_errors", 0, 0}, {"request", 2, 5},
 };
 
 bool number(const std::string &text, double &value)
