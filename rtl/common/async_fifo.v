@@ -1,31 +1,26 @@
 // Gray-pointer crossing FIFO with first-word fall-through
 //
-// Each side runs its own FIFO reset, which is its domain reset or the other
-// side's domain reset seen through two flops, and clears its pointer and its
-// copy of the other pointer while that is asserted. A side opens only once
-// its own FIFO reset is released and it has seen the other side's released,
-// so a reset of either domain alone empties the FIFO as a unit. With MEMORY
-// "sram" the words sit in SRAM wrappers, the next word waits in the
-// wrapper's read register and the head word in a head register.
+// Each side takes its own copy of its domain reset and closes while that or
+// the other side's copy, seen through two flops, is asserted, clearing its
+// pointer and its copy of the other pointer. A side opens only once it has
+// seen the other side's closed flag fall, so a reset of either domain alone
+// empties the FIFO as a unit. With MEMORY "sram" the words sit in SRAM
+// wrappers, the next word waits in the wrapper's read register and the head
+// word in a head register.
 module async_fifo #(
     parameter WIDTH      = 8,
     parameter DEPTH_LOG2 = 4,
     parameter MEMORY     = "registers"
 ) (
     input  wire                  write_clock,
-    // Each domain reset also feeds the other side's synchronizer.
-    /* verilator lint_off SYNCASYNCNET */
     input  wire                  write_reset,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire                  write_enable,
     input  wire [WIDTH-1:0]      write_data,
     output wire                  write_ready,
     output wire [DEPTH_LOG2:0]   write_fill,
 
     input  wire                  read_clock,
-    /* verilator lint_off SYNCASYNCNET */
     input  wire                  read_reset,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire                  read_enable,
     output wire [WIDTH-1:0]      read_data,
     output wire                  read_valid,
@@ -51,59 +46,72 @@ module async_fifo #(
         end
     endfunction
 
+    // Local resets
+
+    // Each side's copy also feeds the other side's synchronizer.
+    wire write_local_reset;
+    wire read_local_reset;
+
+    reset_branch write_branch (
+        .clock      (write_clock),
+        .root_reset (write_reset),
+        .local_reset(write_local_reset)
+    );
+
+    reset_branch read_branch (
+        .clock      (read_clock),
+        .root_reset (read_reset),
+        .local_reset(read_local_reset)
+    );
+
     // Reset handshake, write side
 
-    wire read_reset_at_write;
-    wire read_closed_at_write;
-    reg  read_closed;
-
-    sync_bit #(.RESET_VALUE(1'b1)) read_reset_sync (
-        .clock(write_clock), .reset(write_reset),
-        .data_in(read_reset), .data_out(read_reset_at_write)
-    );
-
-    sync_bit #(.RESET_VALUE(1'b1)) read_closed_sync (
-        .clock(write_clock), .reset(write_reset),
-        .data_in(read_closed), .data_out(read_closed_at_write)
-    );
-
-    wire write_fifo_reset = write_reset | read_reset_at_write;
-    wire write_open       = ~write_fifo_reset & ~read_closed_at_write;
-
-    // The other side sees our FIFO reset through a flop, never through the
-    // OR gate above, so a glitch there cannot open it for a cycle.
+    // The open flag is a second flop on the synchronizers' first stage, so
+    // write_ready and read_valid start at flops instead of at the reset nets.
+    reg read_reset_meta;
+    reg read_closed_meta;
+    reg read_reset_at_write;
+    reg write_open;
     reg write_closed;
+    reg read_closed;
 
-    always @(posedge write_clock or posedge write_reset) begin
-        if (write_reset)
-            write_closed <= 1'b1;
-        else
-            write_closed <= read_reset_at_write;
+    always @(posedge write_clock or posedge write_local_reset) begin
+        if (write_local_reset) begin
+            read_reset_meta      <= 1'b1;
+            read_closed_meta     <= 1'b1;
+            read_reset_at_write  <= 1'b1;
+            write_open           <= 1'b0;
+            write_closed         <= 1'b1;
+        end else begin
+            read_reset_meta      <= read_local_reset;
+            read_closed_meta     <= read_closed;
+            read_reset_at_write  <= read_reset_meta;
+            write_open           <= ~read_reset_meta & ~read_closed_meta;
+            write_closed         <= read_reset_at_write;
+        end
     end
 
     // Reset handshake, read side
 
-    wire write_reset_at_read;
-    wire write_closed_at_read;
+    reg write_reset_meta;
+    reg write_closed_meta;
+    reg write_reset_at_read;
+    reg read_open;
 
-    sync_bit #(.RESET_VALUE(1'b1)) write_reset_sync (
-        .clock(read_clock), .reset(read_reset),
-        .data_in(write_reset), .data_out(write_reset_at_read)
-    );
-
-    sync_bit #(.RESET_VALUE(1'b1)) write_closed_sync (
-        .clock(read_clock), .reset(read_reset),
-        .data_in(write_closed), .data_out(write_closed_at_read)
-    );
-
-    wire read_fifo_reset = read_reset | write_reset_at_read;
-    wire read_open       = ~read_fifo_reset & ~write_closed_at_read;
-
-    always @(posedge read_clock or posedge read_reset) begin
-        if (read_reset)
-            read_closed <= 1'b1;
-        else
-            read_closed <= write_reset_at_read;
+    always @(posedge read_clock or posedge read_local_reset) begin
+        if (read_local_reset) begin
+            write_reset_meta     <= 1'b1;
+            write_closed_meta    <= 1'b1;
+            write_reset_at_read  <= 1'b1;
+            read_open            <= 1'b0;
+            read_closed          <= 1'b1;
+        end else begin
+            write_reset_meta     <= write_local_reset;
+            write_closed_meta    <= write_closed;
+            write_reset_at_read  <= write_reset_meta;
+            read_open            <= ~write_reset_meta & ~write_closed_meta;
+            read_closed          <= write_reset_at_read;
+        end
     end
 
     // Write pointer
@@ -118,8 +126,8 @@ module async_fifo #(
     wire                    push               = write_enable & write_ready;
     wire [POINTER_BITS-1:0] write_pointer_next = write_pointer + {{DEPTH_LOG2{1'b0}}, push};
 
-    always @(posedge write_clock or posedge write_reset) begin
-        if (write_reset) begin
+    always @(posedge write_clock or posedge write_local_reset) begin
+        if (write_local_reset) begin
             write_pointer      <= {POINTER_BITS{1'b0}};
             write_gray         <= {POINTER_BITS{1'b0}};
             read_gray_meta     <= {POINTER_BITS{1'b0}};
@@ -152,6 +160,7 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] write_gray_meta;
     reg  [POINTER_BITS-1:0] write_gray_at_read;
     reg  [POINTER_BITS-1:0] stored_count;
+    reg                     stored_any;
     wire                    fetch;
 
     // Both outcomes of a fetch are summed from flops and fetch only selects,
@@ -162,29 +171,32 @@ module async_fifo #(
     wire [POINTER_BITS-1:0] stored_count_next     = fetch ? write_pointer_at_read - read_pointer_advanced
                                                           : write_pointer_at_read - read_pointer;
 
-    always @(posedge read_clock or posedge read_reset) begin
-        if (read_reset) begin
+    always @(posedge read_clock or posedge read_local_reset) begin
+        if (read_local_reset) begin
             read_pointer       <= {POINTER_BITS{1'b0}};
             write_gray_meta    <= {POINTER_BITS{1'b0}};
             write_gray_at_read <= {POINTER_BITS{1'b0}};
             stored_count       <= {POINTER_BITS{1'b0}};
+            stored_any         <= 1'b0;
         end else if (write_reset_at_read) begin
             read_pointer       <= {POINTER_BITS{1'b0}};
             write_gray_meta    <= {POINTER_BITS{1'b0}};
             write_gray_at_read <= {POINTER_BITS{1'b0}};
             stored_count       <= {POINTER_BITS{1'b0}};
+            stored_any         <= 1'b0;
         end else begin
             read_pointer       <= read_pointer_next;
             write_gray_meta    <= write_gray;
             write_gray_at_read <= write_gray_meta;
             stored_count       <= stored_count_next;
+            stored_any         <= stored_count_next != {POINTER_BITS{1'b0}};
         end
     end
 
     reg [POINTER_BITS-1:0] read_gray_register;
 
-    always @(posedge read_clock or posedge read_reset) begin
-        if (read_reset)
+    always @(posedge read_clock or posedge read_local_reset) begin
+        if (read_local_reset)
             read_gray_register <= {POINTER_BITS{1'b0}};
         else if (write_reset_at_read)
             read_gray_register <= {POINTER_BITS{1'b0}};
@@ -239,10 +251,10 @@ module async_fifo #(
 
             wire head_load = prefetch_valid & (~head_valid | pop);
 
-            assign fetch = (stored_count != {POINTER_BITS{1'b0}}) & (~prefetch_valid | head_load);
+            assign fetch = stored_any & (~prefetch_valid | head_load);
 
-            always @(posedge read_clock or posedge read_reset) begin
-                if (read_reset) begin
+            always @(posedge read_clock or posedge read_local_reset) begin
+                if (read_local_reset) begin
                     prefetch_valid <= 1'b0;
                     head_valid     <= 1'b0;
                 end else if (write_reset_at_read) begin
@@ -301,7 +313,7 @@ module async_fifo #(
 
             assign fetch      = pop;
             assign read_data  = storage[read_address];
-            assign read_valid = read_open & (stored_count != {POINTER_BITS{1'b0}});
+            assign read_valid = read_open & stored_any;
             assign read_fill  = stored_count;
         end
     endgenerate

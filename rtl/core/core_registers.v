@@ -63,6 +63,14 @@ module core_registers #(
     input  wire [127:0]               client_overflows
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam PEAK_BITS = EXTENDED_BITS - 1;
 
     integer i;
@@ -74,8 +82,8 @@ module core_registers #(
     reg [127:0] group_overflows;
     reg [127:0] group_resizes;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             vcoh_errors     <= 512'd0;
             jc_errors       <= 512'd0;
             group_drops     <= 128'd0;
@@ -109,8 +117,8 @@ module core_registers #(
     // Configuration writes
     wire write = local_strobe & local_write;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             member_provisioned <= 16'd0;
             member_group       <= 32'd0;
             peak_clear         <= 16'd0;
@@ -141,8 +149,8 @@ module core_registers #(
     reg [3:0]  read_register;
     reg        read_error;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             read_pending <= 1'b0;
             local_done   <= 1'b0;
         end else begin

@@ -37,6 +37,14 @@ module deskew_buffer #(
     output reg  [EXTENDED_BITS-2:0] peak_delay
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
 
@@ -45,8 +53,8 @@ module deskew_buffer #(
     wire [10:0] write_address = frame_position[10:0];
     wire [8:0]  write_word    = {^frame_data, frame_data};
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             in_frame       <= 1'b0;
             write_position <= {EXTENDED_BITS{1'b0}};
             start_position <= {EXTENDED_BITS{1'b0}};
@@ -84,8 +92,8 @@ module deskew_buffer #(
     reg       read_pending;
     reg [2:0] read_select;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             read_pending      <= 1'b0;
             read_parity_error <= 1'b0;
         end else begin
@@ -101,8 +109,8 @@ module deskew_buffer #(
     end
 
     // Parity counter
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             parity_errors <= 32'd0;
         else if (read_parity_error)
             parity_errors <= parity_errors + 1'b1;
@@ -116,8 +124,8 @@ module deskew_buffer #(
         lead_distance <= group_lead_position - write_position;
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             lead_distance_valid <= 1'b0;
             peak_delay          <= {(EXTENDED_BITS-1){1'b0}};
         end else begin

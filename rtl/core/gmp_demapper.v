@@ -40,6 +40,14 @@ module gmp_demapper #(
     output reg  [49:0]  client_status
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     // Stage A must see the finished table when the frame's first column
     // reaches it, and the table build takes 11 cycles.
     localparam DELAY = 11;
@@ -59,8 +67,8 @@ module gmp_demapper #(
     reg [13:0]  in_cn;
     reg [13:0]  in_size;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             in_valid <= 1'b0;
             in_start <= 1'b0;
             in_live  <= 1'b0;
@@ -87,7 +95,7 @@ module gmp_demapper #(
 
     rate_window #(.FRAME_COLUMNS(FRAME_COLUMNS)) window (
         .core_clock (core_clock),
-        .core_reset (core_reset),
+        .core_reset (local_reset),
         .frame_start(frame_begin),
         .frame_cn   (in_cn),
         .group_live (in_live),
@@ -139,8 +147,8 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             build_step <= 4'd0;
         else if (frame_begin)
             build_step <= 4'd1;
@@ -190,8 +198,8 @@ module gmp_demapper #(
     reg [DELAY-1:0] delay_live;
     reg [127:0]     delay_data [0:DELAY-1];
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             delay_valid <= {DELAY{1'b0}};
             delay_start <= {DELAY{1'b0}};
             delay_live  <= {DELAY{1'b0}};
@@ -229,8 +237,8 @@ module gmp_demapper #(
     reg [127:0] b_data;
     reg [13:0]  b_phase;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             b_valid <= 1'b0;
             b_start <= 1'b0;
             b_live  <= 1'b0;
@@ -254,8 +262,8 @@ module gmp_demapper #(
     reg [127:0] c_data;
     reg [16:0]  c_above;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             c_valid <= 1'b0;
             c_start <= 1'b0;
             c_live  <= 1'b0;
@@ -318,8 +326,8 @@ module gmp_demapper #(
     wire        excess      = packing && (total >= {use_length, 1'b0});
     wire [4:0]  fill_after  = emit ? total[4:0] - use_length : total[4:0];
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             active        <= 1'b0;
             frame_seen    <= 1'b0;
             overflow_hold <= 1'b0;
@@ -367,8 +375,8 @@ module gmp_demapper #(
     reg [15:0]  d_mark;
     reg [63:0]  d_shift;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             d_column <= 1'b0;
             d_emit   <= 1'b0;
             d_excess <= 1'b0;
@@ -435,8 +443,8 @@ module gmp_demapper #(
     reg [4:0]   e_length;
     reg [127:0] e_data;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             e_column <= 1'b0;
             e_emit   <= 1'b0;
             e_excess <= 1'b0;
@@ -469,8 +477,8 @@ module gmp_demapper #(
     reg [127:0] f_current;
     reg [127:0] f_carry;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             f_column <= 1'b0;
             f_emit   <= 1'b0;
             f_excess <= 1'b0;
@@ -515,8 +523,8 @@ module gmp_demapper #(
     reg [4:0]  entry_length;
     reg        blocked;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             entry_valid  <= 1'b0;
             entry_excess <= 1'b0;
         end else begin
@@ -543,8 +551,8 @@ module gmp_demapper #(
     wire written     = fifo_write_enable & fifo_write_ready;
     wire overflow    = (fifo_write_enable & ~fifo_write_ready & fifo_full) | entry_excess;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             blocked          <= 1'b1;
             restart          <= 1'b1;
             overflow_event   <= 1'b0;
@@ -570,8 +578,8 @@ module gmp_demapper #(
 
     // Status bundle for tx
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             client_status <= 50'd0;
         else
             client_status <= {window_cn_sum, window_cycles, active, enable_ok,
@@ -592,8 +600,8 @@ module gmp_demapper #(
     // reset ends.
     reg checks_on;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             checks_on <= 1'b0;
         else
             checks_on <= 1'b1;

@@ -47,6 +47,14 @@ module group_reader #(
     output reg                         leading_valid
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam EB            = EXTENDED_BITS;
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
 
@@ -134,8 +142,8 @@ module group_reader #(
         end
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             frame_sample <= 16'h0;
             advance_ok   <= 1'b0;
             any_overrun  <= 1'b0;
@@ -152,8 +160,8 @@ module group_reader #(
     reg  [EB-1:0] scan_reference;
     reg  [EB-1:0] scan_start;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             scan_index  <= 4'd0;
             scan_member <= 4'd0;
         end else begin
@@ -171,8 +179,8 @@ module group_reader #(
     reg  [EB-1:0]    scan_write;
     reg              scan_snapshot_frame;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             frame_snapshot      <= 16'h0;
             scan_snapshot_frame <= 1'b0;
         end else begin
@@ -212,8 +220,8 @@ module group_reader #(
     // past it, because older values alias on the extended ring. The snapshot
     // can predate a new start by a round, which gives a negative age that must
     // not count as old.
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             aged   <= 16'h0;
             steady <= 16'h0;
         end else begin
@@ -248,8 +256,8 @@ module group_reader #(
     wire is_higher  = !acc_open || $signed(scan_distance) > $signed(acc_max);
     wire is_later   = !start_open || $signed(start_offset) > $signed(acc_start);
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             acc_any       <= 1'b0;
             acc_far       <= 1'b0;
             acc_start_any <= 1'b0;
@@ -293,8 +301,8 @@ module group_reader #(
     wire check        = check_delay[2];
     reg  invalidate;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             round_done  <= 1'b0;
             round_skip  <= 2'd2;
             round_any   <= 1'b0;
@@ -336,8 +344,8 @@ module group_reader #(
 
     wire [EB-1:0] round_skew = round_max - round_min;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             skew             <= {EB{1'b0}};
             latency          <= {EB{1'b0}};
             leading_position <= {EB{1'b0}};
@@ -402,8 +410,8 @@ module group_reader #(
         endcase
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             state         <= STOPPED;
             running       <= 1'b0;
             position      <= {EB{1'b0}};

@@ -19,6 +19,14 @@ module lane_monitor #(
     output reg  lane_hold_reset
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam COUNT_BITS = $clog2(((RUN_CYCLES > HOLD_CYCLES) ? RUN_CYCLES : HOLD_CYCLES) + 1);
     localparam integer RUN_LAST  = RUN_CYCLES - 1;
     localparam integer HOLD_LAST = HOLD_CYCLES - 1;
@@ -35,7 +43,7 @@ module lane_monitor #(
         .monitored_clock(lane_clock),
         .power_on_reset (power_on_reset),
         .monitor_clock  (core_clock),
-        .monitor_reset  (core_reset),
+        .monitor_reset  (local_reset),
         .activity       (activity),
         .clock_running  (clock_running)
     );
@@ -45,8 +53,8 @@ module lane_monitor #(
     // its edges. A toggle edge comes every 4.4 core cycles.
     reg [4:0] quiet;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             quiet <= 5'd0;
         else if (activity)
             quiet <= 5'd0;
@@ -59,8 +67,8 @@ module lane_monitor #(
     reg [1:0]            state;
     reg [COUNT_BITS-1:0] count;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             state <= STOPPED;
             count <= {COUNT_BITS{1'b0}};
         end else begin
@@ -96,8 +104,8 @@ module lane_monitor #(
         end
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             side_stopped    <= 1'b1;
             lane_hold_reset <= 1'b1;
         end else begin

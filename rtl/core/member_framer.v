@@ -31,6 +31,14 @@ module member_framer #(
     output reg  [31:0]              oof_events
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
     localparam HUNT_BITS     = POSITION_BITS + 2;
@@ -98,8 +106,8 @@ module member_framer #(
     wire drop        = lane_lost | fas_lost | mfas_lost;
     wire hunt_expire = (state != SYNC) & member_valid & (hunt_count == HUNT_LIMIT);
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             state        <= HUNT;
             in_gap       <= 1'b0;
             fill_count   <= 2'd0;
@@ -164,8 +172,8 @@ module member_framer #(
     end
 
     // Hunt timer and realign request
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             hunt_count <= {HUNT_BITS{1'b0}};
             realign    <= 1'b0;
         end else begin
@@ -180,8 +188,8 @@ module member_framer #(
     // Deskew buffer write
     wire writing = (state == SECOND) | (state == SYNC);
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             write_enable <= 1'b0;
             in_frame     <= 1'b0;
         end else begin
@@ -206,8 +214,8 @@ module member_framer #(
             psi <= member_data;
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             fas_errors  <= 32'd0;
             mfas_errors <= 32'd0;
             oof_events  <= 32'd0;

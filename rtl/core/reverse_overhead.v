@@ -14,14 +14,22 @@ module reverse_overhead (
     output reg         overhead
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam [15:0] SYNC = 16'hF628;
 
     // bit timing
     reg [1:0] phase;
     wire      next_bit = phase == 2'd3;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             phase <= 2'd0;
         else
             phase <= phase + 2'd1;
@@ -38,8 +46,8 @@ module reverse_overhead (
     wire in_crc_tail = bit_index >= 6'd56;
     wire crc_feedback = crc[7] ^ shifter[63];
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             bit_index  <= 6'd63;
             shifter    <= 64'd0;
             word_count <= 8'd0;

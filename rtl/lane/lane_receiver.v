@@ -19,6 +19,14 @@ module lane_receiver (
     output reg  [31:0] realign_count
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (lane_clock),
+        .root_reset (lane_reset),
+        .local_reset(local_reset)
+    );
+
     localparam [31:0] PATTERN = 32'hF6F62828;
 
     // Bit history, newest bit in bit 0
@@ -29,8 +37,8 @@ module lane_receiver (
         history <= {history[30:0], lane_bits};
     end
 
-    always @(posedge lane_clock or posedge lane_reset) begin
-        if (lane_reset)
+    always @(posedge lane_clock or posedge local_reset) begin
+        if (local_reset)
             phase <= 1'b0;
         else
             phase <= ~phase;
@@ -59,8 +67,8 @@ module lane_receiver (
     end
 
     // Lock and realign
-    always @(posedge lane_clock or posedge lane_reset) begin
-        if (lane_reset) begin
+    always @(posedge lane_clock or posedge local_reset) begin
+        if (local_reset) begin
             locked        <= 1'b0;
             bit_offset    <= 3'd0;
             realign_count <= 32'd0;
@@ -75,8 +83,8 @@ module lane_receiver (
 
     // Byte output. The match result is one cycle old, so the byte boundary
     // comes round again when the phase equals the phase of the match.
-    always @(posedge lane_clock or posedge lane_reset) begin
-        if (lane_reset)
+    always @(posedge lane_clock or posedge local_reset) begin
+        if (local_reset)
             byte_valid <= 1'b0;
         else
             byte_valid <= locked & ~realign & (phase == bit_offset[2]);

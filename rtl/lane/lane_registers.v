@@ -19,12 +19,20 @@ module lane_registers (
     input  wire [255:0] lane_realigns
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (clock),
+        .root_reset (reset),
+        .local_reset(local_reset)
+    );
+
     wire [2:0] lane     = local_address[4:2];
     wire [1:0] register = local_address[1:0];
     wire       in_range = (local_address[11:5] == 7'd0) & ~register[1];
 
-    always @(posedge clock or posedge reset) begin
-        if (reset)
+    always @(posedge clock or posedge local_reset) begin
+        if (local_reset)
             local_done <= 1'b0;
         else
             local_done <= local_strobe;

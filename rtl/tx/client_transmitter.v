@@ -37,6 +37,14 @@ module client_transmitter (
     output wire [9:0]   fill
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (tx_clock),
+        .root_reset (tx_reset),
+        .local_reset(local_reset)
+    );
+
     localparam FLUSH = 2'd0;
     localparam FILL  = 2'd1;
     localparam RUN   = 2'd2;
@@ -54,8 +62,8 @@ module client_transmitter (
     reg [4:0]  status_lane_count;
     reg [2:0]  period;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             status_seen       <= 1'b0;
             cn_sum            <= 18'd0;
             cycles            <= 18'd0;
@@ -109,8 +117,8 @@ module client_transmitter (
     // 178 slots of 22.5 ns make the 4 µs target.
     localparam [8:0] TARGET_SLOTS = 9'd178;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             divider_state   <= IDLE;
             divider_step    <= 6'd0;
             used_cn_sum     <= 18'd0;
@@ -248,8 +256,8 @@ module client_transmitter (
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
     assign squelched        = state != RUN;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             state        <= FLUSH;
             phase        <= 24'd0;
             column_valid <= 1'b0;
@@ -302,8 +310,8 @@ module client_transmitter (
     wire signed [26:0] fill_term  = {{2{fill_error[10]}}, fill_error, 14'd0};
     wire signed [26:0] adjusted   = $signed({2'b00, rate}) + fill_term;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
             increment <= 25'd0;
         else if (adjusted < 0)
             increment <= 25'd0;

@@ -26,6 +26,14 @@ module lane_scheduler (
     output reg  [16*9-1:0]  lane_symbol
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (tx_clock),
+        .root_reset (tx_reset),
+        .local_reset(local_reset)
+    );
+
     localparam [8:0] IDLE = 9'h100;
 
     // Slot timing
@@ -37,8 +45,8 @@ module lane_scheduler (
     reg        shift_second;
     reg        shift_done;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             cycle         <= 4'd0;
             slot          <= 11'd0;
             slot_request  <= 1'b0;
@@ -79,8 +87,8 @@ module lane_scheduler (
     reg [3:0]     range_enable;
     integer       client;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             range_start  <= 20'd0;
             range_end    <= 20'd0;
             range_enable <= 4'd0;
@@ -120,8 +128,8 @@ module lane_scheduler (
     reg [2*16-1:0] lane_owner;
     reg [4*16-1:0] lane_index;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             lane_owned <= 16'd0;
             lane_owner <= 32'd0;
             lane_index <= 64'd0;
@@ -193,8 +201,8 @@ module lane_scheduler (
         end
     end
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
             lane_symbol <= {16{IDLE}};
         else if (shift_done)
             lane_symbol <= symbol_next;

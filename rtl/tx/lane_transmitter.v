@@ -8,14 +8,22 @@ module lane_transmitter (
     output reg  [3:0] lane_bits
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (tx_clock),
+        .root_reset (tx_reset),
+        .local_reset(local_reset)
+    );
+
     // Bits still to send sit at the top of the buffer, so a new symbol goes
     // in below them, 3 - offset places up from the bottom.
     reg  [11:0] buffer;
     wire [11:0] loaded = buffer | ({3'd0, symbol} << (2'd3 - symbol_offset));
     wire [11:0] merged = symbol_load ? loaded : buffer;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             buffer    <= 12'd0;
             lane_bits <= 4'd0;
         end else begin

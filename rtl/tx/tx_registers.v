@@ -18,13 +18,21 @@ module tx_registers (
     input  wire [4*25-1:0] increment
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (tx_clock),
+        .root_reset (tx_reset),
+        .local_reset(local_reset)
+    );
+
     // registers are read-only, so write data is ignored
     wire [31:0] unused_write_data = local_write_data;
 
     wire [1:0] client = local_address[3:2];
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             local_done      <= 1'b0;
             local_error     <= 1'b0;
             local_read_data <= 32'd0;

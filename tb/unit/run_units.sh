@@ -27,16 +27,16 @@ for config in "8 4 registers 20.0 11.1" "8 4 registers 11.1 20.0" "144 9 sram 20
 done
 
 for columns in 64 256; do
-    run "member_framer_$columns" -Ptb_framer.FRAME_COLUMNS=$columns tb/unit/tb_framer.v rtl/core/member_framer.v
+    run "member_framer_$columns" -Ptb_framer.FRAME_COLUMNS=$columns tb/unit/tb_framer.v rtl/core/member_framer.v rtl/common/reset_branch.v
 done
-run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v
-run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v
-run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v
-run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/common/register_crossing.v
+run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v rtl/common/reset_branch.v
+run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v rtl/common/reset_branch.v
+run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v rtl/common/reset_branch.v
+run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/common/register_crossing.v rtl/common/reset_branch.v
 
 # The FIFO bench must catch a read side that ignores the write side's reset.
 mkdir -p "$out/broken"
-sed -e 's/wire read_fifo_reset = read_reset | write_reset_at_read;/wire read_fifo_reset = read_reset;/' \
+sed -e 's/read_open            <= ~write_reset_meta \& ~write_closed_meta;/read_open            <= ~write_closed_meta;/' \
     -e 's/end else if (write_reset_at_read) begin/end else if (1'"'"'b0) begin/' \
     rtl/common/async_fifo.v > "$out/broken/async_fifo.v"
 if cmp -s rtl/common/async_fifo.v "$out/broken/async_fifo.v"; then

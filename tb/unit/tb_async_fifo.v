@@ -44,7 +44,7 @@ module tb_async_fifo;
     // writer
     always @(posedge write_clock) begin
         if (!dut.write_open) write_was_closed <= 1;
-        if (write_ready && (dut.write_fifo_reset || !dut.write_open)) begin
+        if (write_ready && (dut.write_local_reset || dut.read_reset_at_write || !dut.write_open)) begin
             $display("ERROR %0t write_ready while closed", $time); errors = errors + 1;
         end
         if (write_enable && write_ready) begin
@@ -61,7 +61,7 @@ module tb_async_fifo;
     // reader
     always @(posedge read_clock) begin
         if (!dut.read_open) read_was_closed <= 1;
-        if (read_valid && (dut.read_fifo_reset || !dut.read_open)) begin
+        if (read_valid && (dut.read_local_reset || dut.write_reset_at_read || !dut.read_open)) begin
             $display("ERROR %0t read_valid while closed", $time); errors = errors + 1;
         end
         if (read_enable && read_valid) begin

@@ -27,7 +27,9 @@ module tb_deskew;
         end
     end
     initial begin
+        // the buffer's own reset ends one cycle after the domain reset
         repeat (5) @(posedge clk); rst = 0;
+        @(posedge clk);
         // write from mfas 3, reader trails by 100 positions, one frame of fill gaps
         wpos = {8'd3, {PB{1'b0}}} + 2; rpos = wpos;
         for (n = 0; n < 40000; n = n + 1) begin
