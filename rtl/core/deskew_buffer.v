@@ -48,10 +48,34 @@ module deskew_buffer #(
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
 
+    // Write port register
+    // The framer sits by its lane and the buffer by its block RAMs, often
+    // across the device, so the framer's write is registered again here and
+    // that route gets a whole cycle.
+    reg                     incoming_write;
+    reg                     incoming_in_frame;
+    reg [EXTENDED_BITS-1:0] incoming_position;
+    reg [7:0]               incoming_data;
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
+            incoming_write    <= 1'b0;
+            incoming_in_frame <= 1'b0;
+        end else begin
+            incoming_write    <= frame_write_enable;
+            incoming_in_frame <= frame_in_frame;
+        end
+    end
+
+    always @(posedge core_clock) begin
+        incoming_position <= frame_position;
+        incoming_data     <= frame_data;
+    end
+
     // Write side
-    wire [2:0]  write_block   = frame_position[13:11];
-    wire [10:0] write_address = frame_position[10:0];
-    wire [8:0]  write_word    = {^frame_data, frame_data};
+    wire [2:0]  write_block   = incoming_position[13:11];
+    wire [10:0] write_address = incoming_position[10:0];
+    wire [8:0]  write_word    = {^incoming_data, incoming_data};
 
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -59,11 +83,11 @@ module deskew_buffer #(
             write_position <= {EXTENDED_BITS{1'b0}};
             start_position <= {EXTENDED_BITS{1'b0}};
         end else begin
-            in_frame <= frame_in_frame;
-            if (frame_write_enable)
-                write_position <= frame_position + 1'b1;
-            if (frame_in_frame && !in_frame)
-                start_position <= {frame_position[EXTENDED_BITS-1:POSITION_BITS], {POSITION_BITS{1'b0}}};
+            in_frame <= incoming_in_frame;
+            if (incoming_write)
+                write_position <= incoming_position + 1'b1;
+            if (incoming_in_frame && !in_frame)
+                start_position <= {incoming_position[EXTENDED_BITS-1:POSITION_BITS], {POSITION_BITS{1'b0}}};
         end
     end
 
@@ -77,7 +101,7 @@ module deskew_buffer #(
         for (b = 0; b < 8; b = b + 1) begin : block
             sram_2kx9 ram (
                 .write_clock  (core_clock),
-                .write_enable (frame_write_enable && write_block == b),
+                .write_enable (incoming_write && write_block == b),
                 .write_address(write_address),
                 .write_data   (write_word),
                 .read_clock   (core_clock),

@@ -4,7 +4,7 @@ module tb_deskew;
     localparam FB = 4*FRAME_COLUMNS, PB = $clog2(FB), EB = 8 + PB;
     reg clk = 0, rst = 1; always #10 clk = ~clk;
     reg we = 0, fin = 0, re = 0, peak_enable = 0, peak_clear = 0;
-    reg [EB-1:0] wpos = 0, rpos = 0, lead = 0; reg [7:0] wdata = 0;
+    reg [EB-1:0] wpos = 0, wpos_seen = 0, rpos = 0, lead = 0; reg [7:0] wdata = 0;
     wire in_frame, perr; wire [EB-1:0] write_position, start_position; wire [7:0] rdata;
     wire [31:0] parity_errors; wire [EB-2:0] peak;
     deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (.core_clock(clk), .core_reset(rst),
@@ -38,11 +38,13 @@ module tb_deskew;
             re = (n > 120) && (n % 5 != 1) && (wpos - rpos > 70);
             lead = wpos + 37 + (n % 1000 == 500 ? 400 : 0); peak_enable = 1;
             peak_clear = (n == 20000);
+            // the buffer registers the framer's write before it acts on it
             @(posedge clk); #1;
+            wpos_seen = wpos;
             if (we) wpos = wpos + 1;
             if (re) rpos = rpos + 1;
-            if (n == 6 && start_position !== {8'd3, {PB{1'b0}}}) begin $display("ERROR start %h", start_position); errors = errors + 1; end
-            if (write_position !== wpos) begin $display("ERROR wpos %h %h", write_position, wpos); errors = errors + 1; end
+            if (n == 7 && start_position !== {8'd3, {PB{1'b0}}}) begin $display("ERROR start %h", start_position); errors = errors + 1; end
+            if (n > 0 && write_position !== wpos_seen) begin $display("ERROR wpos %h %h", write_position, wpos_seen); errors = errors + 1; end
             if (n == 19999 && peak !== 400+37+1 && peak !== 400 + 37) begin $display("ERROR peak %0d", peak); errors = errors + 1; end
             if (n == 20005 && peak > 40) begin $display("ERROR peak after clear %0d", peak); errors = errors + 1; end
             // corrupt the stored word at position 300 of the next lap before it is read
