@@ -122,28 +122,35 @@ module gmp_demapper #(
 
     // lo[s] steps down by (Cn mod P) or (2 Cn mod P), wrapping into 1..P.
     // z[s] = s - floor(s * Cn / P) counts the stuff bytes before byte s.
-    wire [14:0] odd_difference  = {1'b0, build_lo} - {1'b0, step_one};
-    wire        odd_wrap        = odd_difference[14] | (odd_difference == 15'd0);
-    wire [13:0] odd_lo          = odd_wrap ? odd_difference[13:0] + size : odd_difference[13:0];
-    wire [4:0]  odd_z           = build_z + 5'd1 - {3'd0, quotient_one} - {4'd0, odd_wrap};
-    wire [14:0] even_difference = {1'b0, build_lo} - {1'b0, step_two};
-    wire        even_wrap       = even_difference[14] | (even_difference == 15'd0);
-    wire [13:0] even_lo         = even_wrap ? even_difference[13:0] + size : even_difference[13:0];
-    wire [4:0]  even_z          = build_z + 5'd2 - {3'd0, quotient_two} - {4'd0, even_wrap};
+    // The wrap comes from a compare instead of the sign and zero test of the
+    // difference, and both z values are formed before it is known, which
+    // keeps each build step well inside a core cycle.
+    wire [13:0] odd_difference  = build_lo - step_one;
+    wire        odd_wrap        = build_lo <= step_one;
+    wire [13:0] odd_lo          = odd_wrap ? odd_difference + size : odd_difference;
+    wire [4:0]  odd_z_kept      = build_z + 5'd1 - {3'd0, quotient_one};
+    wire [4:0]  odd_z           = odd_wrap ? odd_z_kept - 5'd1 : odd_z_kept;
+    wire [13:0] even_difference = build_lo - step_two;
+    wire        even_wrap       = build_lo <= step_two;
+    wire [13:0] even_lo         = even_wrap ? even_difference + size : even_difference;
+    wire [4:0]  even_z_kept     = build_z + 5'd2 - {3'd0, quotient_two};
+    wire [4:0]  even_z          = even_wrap ? even_z_kept - 5'd1 : even_z_kept;
     wire [14:0] doubled         = {step_one, 1'b0};
     wire        doubled_wrap    = doubled >= {1'b0, size};
 
     reg [13:0] selected_lo;
     reg [4:0]  selected_z;
 
+    // At most one entry matches, so the entries are merged by OR instead of
+    // a priority chain of 16 multiplexers.
+    wire none_selected = (count == 5'd0) || (count > 5'd16);
+
     always @(*) begin
-        selected_lo = size;
-        selected_z  = count;
+        selected_lo = {14{none_selected}} & size;
+        selected_z  = {5{none_selected}} & count;
         for (k = 0; k < 16; k = k + 1) begin
-            if ({27'd0, count} == k + 1) begin
-                selected_lo = lo_table[k*14 +: 14];
-                selected_z  = z_table[k*5 +: 5];
-            end
+            selected_lo = selected_lo | ({14{{27'd0, count} == k + 1}} & lo_table[k*14 +: 14]);
+            selected_z  = selected_z | ({5{{27'd0, count} == k + 1}} & z_table[k*5 +: 5]);
         end
     end
 
@@ -261,6 +268,7 @@ module gmp_demapper #(
     reg         c_live;
     reg [127:0] c_data;
     reg [16:0]  c_above;
+    reg [4:0]   c_column_bytes;
 
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -279,6 +287,11 @@ module gmp_demapper #(
         c_above[0] <= 1'b0;
         for (bound = 1; bound <= 16; bound = bound + 1)
             c_above[bound] <= b_phase >= lo_table[(bound-1)*14 +: 14];
+
+        // The column's client byte count closes the packing loop in stage C,
+        // so it is formed here. lo_m is the table entry that c_above[count]
+        // compares against, so one comparison replaces a 16-way select.
+        c_column_bytes <= q_m + {4'd0, (count != 5'd0) && (b_phase >= lo_m)};
     end
 
     // Stage C, marks, shifts and packing state
@@ -302,8 +315,6 @@ module gmp_demapper #(
         end
     end
 
-    wire        above_m     = c_above[count];
-    wire [4:0]  column_bytes = q_m + {4'd0, above_m};
     wire        enable_ok   = client_enable & (lane_count != 5'd0) & (lane_count <= 5'd16);
 
     reg         active;
@@ -321,7 +332,7 @@ module gmp_demapper #(
     wire        packing     = keep && c_valid && (active || starting);
     wire [4:0]  use_length  = starting ? lane_count : length;
     wire [4:0]  fill_before = starting ? 5'd0 : fill;
-    wire [5:0]  total       = {1'b0, fill_before} + {1'b0, column_bytes};
+    wire [5:0]  total       = {1'b0, fill_before} + {1'b0, c_column_bytes};
     wire        emit        = total >= {1'b0, use_length};
     wire        excess      = packing && (total >= {use_length, 1'b0});
     wire [4:0]  fill_after  = emit ? total[4:0] - use_length : total[4:0];
