@@ -109,13 +109,32 @@ module client_transmitter (
     reg  [9:0]  target;
     reg         rate_known;
 
-    wire        window_changed = (cn_sum != used_cn_sum) || (cycles != used_cycles) ||
-                                 (status_lane_count != used_lane_count);
+    reg         window_changed;
+    reg         window_empty;
+    reg         window_timed;
     wire [21:0] cn_times_nine  = {cn_sum, 3'd0} + {3'd0, cn_sum};
     wire [26:0] trial          = {remainder[25:0], quotient[45]} - {1'b0, product, 3'd0};
 
     // 178 slots of 22.5 ns make the 4 µs target.
     localparam [8:0] TARGET_SLOTS = 9'd178;
+
+    // The window tests are registered because they are wide and start far
+    // from the divider. Status arrives at most once per crossing handshake,
+    // several cycles apart, so the tests always match the values that the
+    // divider takes, and an idle divider that sees one change twice only
+    // reloads the same window.
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            window_changed <= 1'b0;
+            window_empty   <= 1'b1;
+            window_timed   <= 1'b0;
+        end else begin
+            window_changed <= (cn_sum != used_cn_sum) || (cycles != used_cycles) ||
+                              (status_lane_count != used_lane_count);
+            window_empty   <= (cycles == 18'd0) || (cn_sum == 18'd0) || (status_lane_count == 5'd0);
+            window_timed   <= cycles != 18'd0;
+        end
+    end
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -135,10 +154,10 @@ module client_transmitter (
                         used_cycles     <= cycles;
                         used_lane_count <= status_lane_count;
                         divider_step    <= 6'd0;
-                        if (cycles == 18'd0 || cn_sum == 18'd0 || status_lane_count == 5'd0) begin
+                        if (window_empty) begin
                             rate       <= 25'd0;
                             target     <= 10'd0;
-                            rate_known <= cycles != 18'd0;
+                            rate_known <= window_timed;
                         end else begin
                             divider_state <= MULTIPLY;
                         end
@@ -297,9 +316,11 @@ module client_transmitter (
         end
     end
 
+    // No clear here, because send arrives late and would reach 128 flops.
+    // The scheduler clears an idle column as it shifts it.
     always @(posedge tx_clock) begin
         if (slot_request)
-            column_data <= send ? fifo_read_data[127:0] : 128'd0;
+            column_data <= fifo_read_data[127:0];
     end
 
     // NCO increment

@@ -5,8 +5,9 @@
 // client transmitters four cycles ahead. Their columns are shifted up to
 // each client's first lane by two shifters, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is all zero. Every slot whose number is a
-// multiple of 2,048 is a marker column on the lanes of enabled clients.
+// lane count and an idle column is cleared as it is shifted. Every slot
+// whose number is a multiple of 2,048 is a marker column on the lanes of
+// enabled clients.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -80,8 +81,9 @@ module lane_scheduler (
 
     // Lane owners
 
-    // Two register stages, since the configuration is static and this
-    // compare and priority chain does not fit one tx cycle.
+    // Three register stages, since the configuration is static and this
+    // compare and priority chain does not fit one tx cycle: the ranges, then
+    // which clients cover each lane, then the winner and its lane index.
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
     reg [3:0]     range_enable;
@@ -101,6 +103,26 @@ module lane_scheduler (
         end
     end
 
+    reg [4*16-1:0] covered;
+    reg [4*4-1:0]  covered_start;
+    integer        cover_client;
+    integer        cover_lane;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            covered       <= 64'd0;
+            covered_start <= 16'd0;
+        end else begin
+            for (cover_client = 0; cover_client < 4; cover_client = cover_client + 1) begin
+                for (cover_lane = 0; cover_lane < 16; cover_lane = cover_lane + 1)
+                    covered[16*cover_client + cover_lane] <= range_enable[cover_client] &&
+                                                             cover_lane >= range_start[5*cover_client +: 5] &&
+                                                             cover_lane < range_end[5*cover_client +: 5];
+                covered_start[4*cover_client +: 4] <= range_start[5*cover_client +: 4];
+            end
+        end
+    end
+
     reg [15:0]     owned_next;
     reg [2*16-1:0] owner_next;
     reg [4*16-1:0] index_next;
@@ -114,11 +136,10 @@ module lane_scheduler (
         index_next = 64'd0;
         for (lane = 0; lane < 16; lane = lane + 1) begin
             for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
-                if (range_enable[candidate] &&
-                    lane >= range_start[5*candidate +: 5] && lane < range_end[5*candidate +: 5]) begin
+                if (covered[16*candidate + lane]) begin
                     owned_next[lane]        = 1'b1;
                     owner_next[2*lane +: 2] = candidate[1:0];
-                    index_next[4*lane +: 4] = lane[3:0] - range_start[5*candidate +: 4];
+                    index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
                 end
             end
         end
@@ -154,10 +175,22 @@ module lane_scheduler (
         end
     endfunction
 
+    // Each shifter's amount is chosen a cycle early from the registered
+    // ranges, since first_lane comes from flops in the client transmitters.
+    // shift_first pulses are at least two cycles apart, so the cycle after
+    // one is always shift_second.
+    reg [3:0] low_amount;
+    reg [3:0] high_amount;
+
+    always @(posedge tx_clock) begin
+        low_amount  <= shift_first ? range_start[1*5 +: 4] : range_start[0*5 +: 4];
+        high_amount <= shift_first ? range_start[3*5 +: 4] : range_start[2*5 +: 4];
+    end
+
     wire [127:0] low_pair  = shift_bytes(shift_second ? column_data[1*128 +: 128] : column_data[0*128 +: 128],
-                                         shift_second ? first_lane[1*4 +: 4] : first_lane[0*4 +: 4]);
+                                         low_amount);
     wire [127:0] high_pair = shift_bytes(shift_second ? column_data[3*128 +: 128] : column_data[2*128 +: 128],
-                                         shift_second ? first_lane[3*4 +: 4] : first_lane[2*4 +: 4]);
+                                         high_amount);
 
     reg [4*128-1:0] shifted;
     reg [3:0]       slot_valid;
@@ -166,12 +199,12 @@ module lane_scheduler (
 
     always @(posedge tx_clock) begin
         if (shift_first) begin
-            shifted[0*128 +: 128] <= low_pair;
-            shifted[2*128 +: 128] <= high_pair;
+            shifted[0*128 +: 128] <= column_valid[0] ? low_pair : 128'd0;
+            shifted[2*128 +: 128] <= column_valid[2] ? high_pair : 128'd0;
         end
         if (shift_second) begin
-            shifted[1*128 +: 128] <= low_pair;
-            shifted[3*128 +: 128] <= high_pair;
+            shifted[1*128 +: 128] <= column_valid[1] ? low_pair : 128'd0;
+            shifted[3*128 +: 128] <= column_valid[3] ? high_pair : 128'd0;
             slot_valid     <= column_valid;
             slot_squelched <= squelched;
             slot_is_marker <= column_marker;
