@@ -178,7 +178,7 @@ delay allowed from the source flop to the first destination flop.
      - each domain
      - reset causes (host ``DOMAIN_RESET``, lane monitor hold, ``tx_edge_ready``, PLL lock, power-on reset)
      - ``domain_reset`` in ``reset_plan``
-     - asserted at once, released after 2 + 16 cycles of the domain
+     - asserted at once, released after 2 + 16 cycles of the domain, and each unit's copy one cycle later
      - release path one domain period
    * - core
      - tx and tx_r edge clocks
@@ -227,8 +227,10 @@ unmatched. The check has not been written or run yet.
 FIFO reset
 ----------
 
-A crossing FIFO is reset as a unit. Take a tx reset in mid-traffic, with the
-client FIFO holding 40 entries:
+A crossing FIFO is reset as a unit. Each side acts on its own copy of its
+domain reset (see `Distribution`_), and that copy is what ``tx_reset`` means
+in the steps below. Take a tx reset in mid-traffic, with the client FIFO
+holding 40 entries:
 
 1. ``tx_reset`` is asserted asynchronously. The read side clears its pointer
    and its copy of the write pointer at once, and ``read_valid`` goes low.
@@ -242,9 +244,12 @@ client FIFO holding 40 entries:
    core side opens when it sees the tx side's closed flag low.
 
 Neither side ever counts against a pointer that the other has cleared. Each
-side takes its fill one flop after the synchronizer, and the other side's
-reset reaches the closing logic through the same two flops, so a cleared
-pointer can only reach the flags of a side that is already closed.
+side takes its fill one flop after the pointer synchronizer, three flops from
+the other side, while the other side's reset reaches the open flag in two.
+The open flag samples the first synchronizer flop beside the second, so it
+changes on the same edge as the synchronizer's output, and ``read_valid`` and
+``write_ready`` start at flops. A cleared pointer can therefore only reach
+the flags of a side that is already closed.
 
 The other side's reset is asserted synchronously because that side is
 running. If ``tx_reset`` cleared the core side's pointers directly,
@@ -302,6 +307,68 @@ the oscillator, which needs no PLL.
 
 The activity dividers are released without a synchronizer because their
 clock may be absent at the time, and a late first toggle does no harm.
+
+Distribution
+~~~~~~~~~~~~
+
+The last flop of each ``domain_reset`` is the root of its domain's reset, and
+it drives little beyond the branches. Every unit instantiates one
+``reset_branch`` from the domain reset at its input and resets its own flops
+from that copy. Each side of an ``async_fifo`` has its own branch. Data flops
+still have no reset.
+
+.. list-table:: reset_branch ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clock``
+     - in
+     - the domain clock
+   * - ``root_reset``
+     - in
+     - the domain reset
+   * - ``local_reset``
+     - out
+     - the unit's copy, set at once by ``root_reset`` and cleared on the first clock edge after it is released
+
+A branch is a single flop, marked ``keep`` so that synthesis does not merge
+the copies of a domain back into one net. Every copy in a domain is released
+on the same edge, one cycle after the root. The release paths from the root
+to the branches, and from each branch to its flops, are timed like any other
+path of the domain, because nextpnr times an LSR input as it times a data
+input. Each of these paths has a whole cycle.
+
+We chose branches because ``core_reset`` and ``tx_reset`` were the two most
+congested nets of the first full routing, and the core's critical path
+started at the core reset flop. The synthesized netlist of commit dd19518
+hangs 13,387 flip-flop LSR pins on ``core_reset`` and 1,827 on ``tx_reset``,
+spread over the whole device. With the branches ``tx_reset`` reaches 45 pins
+and ``core_reset`` 5,058, of which 4,836 are in the four resequencers, which
+still use the root. The largest of the 122 branches is the core register
+block's, with 1,514 pins inside that unit (runs/ooc-closure.md).
+
+A global net would have been the other way. nextpnr-ecp5 promotes a net to a
+global only when it drives at least five clock pins, so a reset would need a
+DCCA in the shell, and only globals 0 to 7 can reach fabric inputs such as
+LSR. The full-size run already routes its eight fabric clocks on globals 0 to
+7, which leaves none for a reset.
+
+The reset rules hold with the branches:
+
+- Assertion stays asynchronous, because the root sets every branch without a
+  clock.
+- Release stays synchronous to the domain clock, and every copy lasts one
+  cycle longer than its root, so at least 17 cycles.
+- Each FIFO side samples the other side's branch, so the handshake of `FIFO
+  reset`_ is unchanged.
+- The units of a domain leave reset together, one cycle after the root. A
+  flop still on the root (the resequencers, the synchronizers of the
+  crossings and ``register_crossing``) can first change on that same edge,
+  so whatever it passes on is sampled a cycle later by a unit that is
+  already out of reset. No port therefore accepts a transfer while the logic
+  behind it is in reset.
 
 Power on
 ~~~~~~~~
