@@ -180,7 +180,7 @@ byte at an output lane. The stages are:
      - deserializer, byte alignment and a Gray-pointer crossing
      - 0.3 µs
    * - Framer and deskew guard
-     - 64 bytes / 44.96 MB/s = 1.42 µs, plus the framer and reader pipelines
+     - 64 bytes / 44.96 MB/s = 1.42 µs, plus the framer and reader pipelines and the deskew write register
      - 1.6 µs
    * - Resequencer and demapper
      - crossbar, sigma-delta marking and compaction pipelines
@@ -196,7 +196,45 @@ byte at an output lane. The stages are:
      - 6.7 µs
 
 The 13.3 µs left against 20 µs is room for the pipelining that timing
-closure adds in the core, at 20 ns per stage. The run that measures latency
+closure adds in the core, at 20 ns per stage. The stages added so far are
+listed below. Only the deskew buffer's write register lies on the path of
+the client bytes, and it adds 20 ns, which the 0.1 µs of rounding in the
+framer row already covers. The others act on configuration, status or
+reset release.
+
+.. list-table:: Stages added for timing
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Cycles
+     - On the byte path
+   * - Write port register
+     - ``deskew_buffer``
+     - 1 core cycle (20 ns)
+     - yes
+   * - Column byte count formed in stage B
+     - ``gmp_demapper``
+     - 0, within the existing stage
+     - yes
+   * - Lane coverage register before the owner decode
+     - ``lane_scheduler``
+     - 1 tx cycle after a configuration change
+     - no
+   * - Shift amount register
+     - ``lane_scheduler``
+     - 0, chosen a cycle ahead
+     - no
+   * - Window test register before the rate divider
+     - ``client_transmitter``
+     - 1 tx cycle per new window
+     - no
+   * - Reset branch in every unit
+     - all
+     - 1 cycle at each reset release
+     - no
+
+The run that measures latency
 is the testbench's latency check (``check_latency``). It reads
 ``GROUP_LATENCY``, the distance from the latest provisioned member to the
 reader, which is the part of the budget that a resize or a member failure

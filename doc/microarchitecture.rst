@@ -9,8 +9,10 @@ Conventions
 
 The RTL is Verilog-2005. Resets are active high and named ``*_reset``. Every
 domain reset is asserted asynchronously and released synchronously to its own
-clock by ``domain_reset``, and lasts at least 16 cycles of its clock. Flip-flops
-that hold only data have no reset. Signals that cross a clock domain do so only
+clock by ``domain_reset``, and lasts at least 16 cycles of its clock. Each unit
+resets its flops from its own ``reset_branch`` copy of the domain reset
+(*Clock and reset plan*, section Distribution). Flip-flops that hold only data
+have no reset. Signals that cross a clock domain do so only
 through the modules in ``rtl/common``.
 
 The subsystem (``rtl/core``, ``rtl/asic``) is written as ASIC RTL. Memories are
