@@ -66,8 +66,9 @@ module async_fifo #(
 
     // Reset handshake, write side
 
-    // The open flag is a second flop on the synchronizers' first stage, so
-    // write_ready and read_valid start at flops instead of at the reset nets.
+    // The open flag samples the synchronizers' first stage beside their
+    // second, so it changes on the same edge as their output would have
+    // closed the side, and write_ready and read_valid start at flops.
     reg read_reset_meta;
     reg read_closed_meta;
     reg read_reset_at_write;
