@@ -351,9 +351,11 @@ block's, with 1,514 pins inside that unit (runs/ooc-closure.md).
 
 A global net would have been the other way. nextpnr-ecp5 promotes a net to a
 global only when it drives at least five clock pins, so a reset would need a
-DCCA in the shell, and only globals 0 to 7 can reach fabric inputs such as
-LSR. The full-size run already routes its eight fabric clocks on globals 0 to
-7, which leaves none for a reset.
+DCCA in the shell, and nextpnr lets only globals 0 to 7 reach fabric inputs
+such as LSR. The full-size run already routes its eight clocks on globals 0
+to 7, and nextpnr hands out globals in the order of the DCCA names, so a
+reset would get one of them only by the accident of its name. We did not try
+it, because the branches need no help from the router.
 
 The reset rules hold with the branches:
 
