@@ -716,7 +716,9 @@ first 128 cycles after ``core_reset`` is released (2.56 µs), cycle 0 being
 the first cycle with ``core_reset`` low. A core register access that arrives
 meanwhile is held and completes after the clear, as if it had arrived in
 cycle 127. A read of a counter then counts the events signalled in cycles 0
-to 126, and none before the reset.
+to 126, and none before the reset. The register block itself leaves reset
+one cycle after ``core_reset``, in cycle 1, which is still before the
+earliest access that the register crossing can deliver (cycle 2).
 
 Lane registers
 ~~~~~~~~~~~~~~

@@ -66,6 +66,14 @@ module core_registers #(
     input  wire [3:0]                 client_overflow
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam EB        = EXTENDED_BITS;
     localparam PEAK_BITS = EXTENDED_BITS - 1;
 
@@ -128,8 +136,8 @@ module core_registers #(
     wire counters_ready;
     wire take = request_pending & counters_ready;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             request_pending <= 1'b0;
         else if (local_strobe)
             request_pending <= 1'b1;
@@ -156,8 +164,8 @@ module core_registers #(
     // Configuration writes
     wire write = take & request_write & ~request_error;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             member_provisioned <= 16'd0;
             member_group       <= 32'd0;
             peak_clear         <= 16'd0;
@@ -208,8 +216,8 @@ module core_registers #(
     // Answer stages after the take
     reg [2:0] stage;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             stage      <= 3'd0;
             local_done <= 1'b0;
         end else begin

@@ -36,25 +36,57 @@ module deskew_buffer #(
     output reg  [EXTENDED_BITS-2:0] peak_delay
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
 
-    // Write side
-    wire [2:0]  write_block   = frame_position[13:11];
-    wire [10:0] write_address = frame_position[10:0];
-    wire [8:0]  write_word    = {^frame_data, frame_data};
+    // Write port register
+    // The framer sits by its lane and the buffer by its block RAMs, often
+    // across the device, so the framer's write is registered again here and
+    // that route gets a whole cycle.
+    reg                     incoming_write;
+    reg                     incoming_in_frame;
+    reg [EXTENDED_BITS-1:0] incoming_position;
+    reg [7:0]               incoming_data;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
+            incoming_write    <= 1'b0;
+            incoming_in_frame <= 1'b0;
+        end else begin
+            incoming_write    <= frame_write_enable;
+            incoming_in_frame <= frame_in_frame;
+        end
+    end
+
+    always @(posedge core_clock) begin
+        incoming_position <= frame_position;
+        incoming_data     <= frame_data;
+    end
+
+    // Write side
+    wire [2:0]  write_block   = incoming_position[13:11];
+    wire [10:0] write_address = incoming_position[10:0];
+    wire [8:0]  write_word    = {^incoming_data, incoming_data};
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             in_frame       <= 1'b0;
             write_position <= {EXTENDED_BITS{1'b0}};
             start_position <= {EXTENDED_BITS{1'b0}};
         end else begin
-            in_frame <= frame_in_frame;
-            if (frame_write_enable)
-                write_position <= frame_position + 1'b1;
-            if (frame_in_frame && !in_frame)
-                start_position <= {frame_position[EXTENDED_BITS-1:POSITION_BITS], {POSITION_BITS{1'b0}}};
+            in_frame <= incoming_in_frame;
+            if (incoming_write)
+                write_position <= incoming_position + 1'b1;
+            if (incoming_in_frame && !in_frame)
+                start_position <= {incoming_position[EXTENDED_BITS-1:POSITION_BITS], {POSITION_BITS{1'b0}}};
         end
     end
 
@@ -68,7 +100,7 @@ module deskew_buffer #(
         for (b = 0; b < 8; b = b + 1) begin : block
             sram_2kx9 ram (
                 .write_clock  (core_clock),
-                .write_enable (frame_write_enable && write_block == b),
+                .write_enable (incoming_write && write_block == b),
                 .write_address(write_address),
                 .write_data   (write_word),
                 .read_clock   (core_clock),
@@ -83,8 +115,8 @@ module deskew_buffer #(
     reg       read_pending;
     reg [2:0] read_select;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             read_pending      <= 1'b0;
             read_parity_error <= 1'b0;
         end else begin
@@ -111,8 +143,8 @@ module deskew_buffer #(
 
     // A clear restarts the peak from this cycle's distance, so that no
     // distance is lost between the old peak and the new one.
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             lead_distance_valid <= 1'b0;
             peak_delay          <= {(EXTENDED_BITS-1){1'b0}};
         end else begin

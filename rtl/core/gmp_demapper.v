@@ -40,6 +40,14 @@ module gmp_demapper #(
     output reg  [49:0]  client_status
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (core_clock),
+        .root_reset (core_reset),
+        .local_reset(local_reset)
+    );
+
     // Stage A must see the finished table when the frame's first column
     // reaches it, and the table build takes 11 cycles.
     localparam DELAY = 11;
@@ -59,8 +67,8 @@ module gmp_demapper #(
     reg [13:0]  in_cn;
     reg [13:0]  in_size;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             in_valid <= 1'b0;
             in_start <= 1'b0;
             in_live  <= 1'b0;
@@ -87,7 +95,7 @@ module gmp_demapper #(
 
     rate_window #(.FRAME_COLUMNS(FRAME_COLUMNS)) window (
         .core_clock (core_clock),
-        .core_reset (core_reset),
+        .core_reset (local_reset),
         .frame_start(frame_begin),
         .frame_cn   (in_cn),
         .group_live (in_live),
@@ -114,33 +122,40 @@ module gmp_demapper #(
 
     // lo[s] steps down by (Cn mod P) or (2 Cn mod P), wrapping into 1..P.
     // z[s] = s - floor(s * Cn / P) counts the stuff bytes before byte s.
-    wire [14:0] odd_difference  = {1'b0, build_lo} - {1'b0, step_one};
-    wire        odd_wrap        = odd_difference[14] | (odd_difference == 15'd0);
-    wire [13:0] odd_lo          = odd_wrap ? odd_difference[13:0] + size : odd_difference[13:0];
-    wire [4:0]  odd_z           = build_z + 5'd1 - {3'd0, quotient_one} - {4'd0, odd_wrap};
-    wire [14:0] even_difference = {1'b0, build_lo} - {1'b0, step_two};
-    wire        even_wrap       = even_difference[14] | (even_difference == 15'd0);
-    wire [13:0] even_lo         = even_wrap ? even_difference[13:0] + size : even_difference[13:0];
-    wire [4:0]  even_z          = build_z + 5'd2 - {3'd0, quotient_two} - {4'd0, even_wrap};
+    // The wrap comes from a compare instead of the sign and zero test of the
+    // difference, and both z values are formed before it is known, which
+    // keeps each build step well inside a core cycle.
+    wire [13:0] odd_difference  = build_lo - step_one;
+    wire        odd_wrap        = build_lo <= step_one;
+    wire [13:0] odd_lo          = odd_wrap ? odd_difference + size : odd_difference;
+    wire [4:0]  odd_z_kept      = build_z + 5'd1 - {3'd0, quotient_one};
+    wire [4:0]  odd_z           = odd_wrap ? odd_z_kept - 5'd1 : odd_z_kept;
+    wire [13:0] even_difference = build_lo - step_two;
+    wire        even_wrap       = build_lo <= step_two;
+    wire [13:0] even_lo         = even_wrap ? even_difference + size : even_difference;
+    wire [4:0]  even_z_kept     = build_z + 5'd2 - {3'd0, quotient_two};
+    wire [4:0]  even_z          = even_wrap ? even_z_kept - 5'd1 : even_z_kept;
     wire [14:0] doubled         = {step_one, 1'b0};
     wire        doubled_wrap    = doubled >= {1'b0, size};
 
     reg [13:0] selected_lo;
     reg [4:0]  selected_z;
 
+    // At most one entry matches, so the entries are merged by OR instead of
+    // a priority chain of 16 multiplexers.
+    wire none_selected = (count == 5'd0) || (count > 5'd16);
+
     always @(*) begin
-        selected_lo = size;
-        selected_z  = count;
+        selected_lo = {14{none_selected}} & size;
+        selected_z  = {5{none_selected}} & count;
         for (k = 0; k < 16; k = k + 1) begin
-            if ({27'd0, count} == k + 1) begin
-                selected_lo = lo_table[k*14 +: 14];
-                selected_z  = z_table[k*5 +: 5];
-            end
+            selected_lo = selected_lo | ({14{{27'd0, count} == k + 1}} & lo_table[k*14 +: 14]);
+            selected_z  = selected_z | ({5{{27'd0, count} == k + 1}} & z_table[k*5 +: 5]);
         end
     end
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             build_step <= 4'd0;
         else if (frame_begin)
             build_step <= 4'd1;
@@ -190,8 +205,8 @@ module gmp_demapper #(
     reg [DELAY-1:0] delay_live;
     reg [127:0]     delay_data [0:DELAY-1];
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             delay_valid <= {DELAY{1'b0}};
             delay_start <= {DELAY{1'b0}};
             delay_live  <= {DELAY{1'b0}};
@@ -229,8 +244,8 @@ module gmp_demapper #(
     reg [127:0] b_data;
     reg [13:0]  b_phase;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             b_valid <= 1'b0;
             b_start <= 1'b0;
             b_live  <= 1'b0;
@@ -253,9 +268,10 @@ module gmp_demapper #(
     reg         c_live;
     reg [127:0] c_data;
     reg [16:0]  c_above;
+    reg [4:0]   c_column_bytes;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             c_valid <= 1'b0;
             c_start <= 1'b0;
             c_live  <= 1'b0;
@@ -271,6 +287,11 @@ module gmp_demapper #(
         c_above[0] <= 1'b0;
         for (bound = 1; bound <= 16; bound = bound + 1)
             c_above[bound] <= b_phase >= lo_table[(bound-1)*14 +: 14];
+
+        // The column's client byte count closes the packing loop in stage C,
+        // so it is formed here. lo_m is the table entry that c_above[count]
+        // compares against, so one comparison replaces a 16-way select.
+        c_column_bytes <= q_m + {4'd0, (count != 5'd0) && (b_phase >= lo_m)};
     end
 
     // Stage C, marks, shifts and packing state
@@ -294,8 +315,6 @@ module gmp_demapper #(
         end
     end
 
-    wire        above_m     = c_above[count];
-    wire [4:0]  column_bytes = q_m + {4'd0, above_m};
     wire        enable_ok   = client_enable & (lane_count != 5'd0) & (lane_count <= 5'd16);
 
     reg         active;
@@ -313,13 +332,13 @@ module gmp_demapper #(
     wire        packing     = keep && c_valid && (active || starting);
     wire [4:0]  use_length  = starting ? lane_count : length;
     wire [4:0]  fill_before = starting ? 5'd0 : fill;
-    wire [5:0]  total       = {1'b0, fill_before} + {1'b0, column_bytes};
+    wire [5:0]  total       = {1'b0, fill_before} + {1'b0, c_column_bytes};
     wire        emit        = total >= {1'b0, use_length};
     wire        excess      = packing && (total >= {use_length, 1'b0});
     wire [4:0]  fill_after  = emit ? total[4:0] - use_length : total[4:0];
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             active        <= 1'b0;
             frame_seen    <= 1'b0;
             overflow_hold <= 1'b0;
@@ -385,8 +404,8 @@ module gmp_demapper #(
     reg [15:0]  d_mark;
     reg [63:0]  d_shift;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             d_column <= 1'b0;
             d_emit   <= 1'b0;
             d_excess <= 1'b0;
@@ -453,8 +472,8 @@ module gmp_demapper #(
     reg [4:0]   e_length;
     reg [127:0] e_data;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             e_column <= 1'b0;
             e_emit   <= 1'b0;
             e_excess <= 1'b0;
@@ -487,8 +506,8 @@ module gmp_demapper #(
     reg [127:0] f_current;
     reg [127:0] f_carry;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             f_column <= 1'b0;
             f_emit   <= 1'b0;
             f_excess <= 1'b0;
@@ -535,8 +554,8 @@ module gmp_demapper #(
     reg [4:0]  entry_length;
     reg        blocked;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             entry_valid  <= 1'b0;
             entry_excess <= 1'b0;
         end else begin
@@ -563,8 +582,8 @@ module gmp_demapper #(
     wire written     = fifo_write_enable & fifo_write_ready;
     wire overflow    = (fifo_write_enable & ~fifo_write_ready & fifo_full) | entry_excess;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset) begin
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
             blocked          <= 1'b1;
             restart          <= 1'b1;
             overflow_event   <= 1'b0;
@@ -586,8 +605,8 @@ module gmp_demapper #(
 
     // Status bundle for tx
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             client_status <= 50'd0;
         else
             client_status <= {window_cn_sum, window_cycles, active, enable_ok,
@@ -608,8 +627,8 @@ module gmp_demapper #(
     // reset ends.
     reg checks_on;
 
-    always @(posedge core_clock or posedge core_reset) begin
-        if (core_reset)
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
             checks_on <= 1'b0;
         else
             checks_on <= 1'b1;

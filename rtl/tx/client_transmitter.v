@@ -37,6 +37,14 @@ module client_transmitter (
     output wire [9:0]   fill
 );
 
+    wire local_reset;
+
+    reset_branch branch (
+        .clock      (tx_clock),
+        .root_reset (tx_reset),
+        .local_reset(local_reset)
+    );
+
     localparam FLUSH = 2'd0;
     localparam FILL  = 2'd1;
     localparam RUN   = 2'd2;
@@ -54,8 +62,8 @@ module client_transmitter (
     reg [4:0]  status_lane_count;
     reg [2:0]  period;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
             status_seen       <= 1'b0;
             cn_sum            <= 18'd0;
             cycles            <= 18'd0;
@@ -115,16 +123,35 @@ module client_transmitter (
     reg  [9:0]  target;
     reg         rate_known;
 
-    wire        window_changed = (cn_sum != used_cn_sum) || (cycles != used_cycles) ||
-                                 (status_lane_count != used_lane_count);
+    reg         window_changed;
+    reg         window_empty;
+    reg         window_timed;
     wire [21:0] cn_times_nine  = {cn_sum, 3'd0} + {3'd0, cn_sum};
     wire [26:0] trial          = {remainder[25:0], quotient[45]} - {1'b0, product, 3'd0};
 
     // 178 slots of 22.5 ns make the 4 µs target.
     localparam [8:0] TARGET_SLOTS = 9'd178;
 
-    always @(posedge gated_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    // The window tests are registered because they are wide and start far
+    // from the divider. Status arrives at most once per crossing handshake,
+    // several cycles apart, so the tests always match the values that the
+    // divider takes, and an idle divider that sees one change twice only
+    // reloads the same window.
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            window_changed <= 1'b0;
+            window_empty   <= 1'b1;
+            window_timed   <= 1'b0;
+        end else begin
+            window_changed <= (cn_sum != used_cn_sum) || (cycles != used_cycles) ||
+                              (status_lane_count != used_lane_count);
+            window_empty   <= (cycles == 18'd0) || (cn_sum == 18'd0) || (status_lane_count == 5'd0);
+            window_timed   <= cycles != 18'd0;
+        end
+    end
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
             divider_state   <= IDLE;
             divider_step    <= 6'd0;
             used_cn_sum     <= 18'd0;
@@ -141,10 +168,10 @@ module client_transmitter (
                         used_cycles     <= cycles;
                         used_lane_count <= status_lane_count;
                         divider_step    <= 6'd0;
-                        if (cycles == 18'd0 || cn_sum == 18'd0 || status_lane_count == 5'd0) begin
+                        if (window_empty) begin
                             rate       <= 25'd0;
                             target     <= 10'd0;
-                            rate_known <= cycles != 18'd0;
+                            rate_known <= window_timed;
                         end else begin
                             divider_state <= MULTIPLY;
                         end
@@ -270,8 +297,8 @@ module client_transmitter (
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
     assign squelched        = state != RUN;
 
-    always @(posedge gated_clock or posedge tx_reset) begin
-        if (tx_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
             state        <= FLUSH;
             phase        <= 24'd0;
             column_valid <= 1'b0;
@@ -311,9 +338,11 @@ module client_transmitter (
         end
     end
 
+    // No clear here, because send arrives late and would reach 128 flops.
+    // The scheduler clears an idle column as it shifts it.
     always @(posedge tx_clock) begin
         if (slot_request)
-            column_data <= send ? fifo_read_data[127:0] : 128'd0;
+            column_data <= fifo_read_data[127:0];
     end
 
     // NCO increment
@@ -324,8 +353,8 @@ module client_transmitter (
     wire signed [26:0] fill_term  = {{2{fill_error[10]}}, fill_error, 14'd0};
     wire signed [26:0] adjusted   = $signed({2'b00, rate}) + fill_term;
 
-    always @(posedge tx_clock or posedge tx_reset) begin
-        if (tx_reset)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
             increment <= 25'd0;
         else if (adjusted < 0)
             increment <= 25'd0;

@@ -333,10 +333,10 @@ module tb_counter_bank;
             end else if (global == release_at) begin
                 rst = 0;
                 case (random_below(4))
-                    0: first_strobe = random_below(2);
+                    0: first_strobe = 1 + random_below(2);
                     1: first_strobe = CLEAR_CYCLES - 3 + random_below(5);
-                    2: first_strobe = random_below(CLEAR_CYCLES);
-                    default: first_strobe = 0;
+                    2: first_strobe = 1 + random_below(CLEAR_CYCLES - 1);
+                    default: first_strobe = 1;
                 endcase
             end
             if (!rst) now = now + 1;
