@@ -556,6 +556,26 @@ counts to zero instead of to the SRAM word, which holds whatever it held
 before. The bank's ``ready`` rises after that pass, and ``core_registers``
 holds any access until then.
 
+We model check the bank's pipeline in Murphi (``model/counter_bank.m``, run
+by ``make model``). The model steps the take, load and add stages cycle by
+cycle, with the SRAM words, the pending counts, the take registers and both
+forwarding paths, on two words in two families with counts modulo 8. Either
+word can have an event in any cycle, a core reset can come in any cycle, and
+a read strobe can come in any cycle in which ``core_registers`` holds no
+access, so reads can be two cycles apart instead of six. With two words the
+sweep also meets its own earlier visit, which never happens with 128. SRAM
+data read in the cycle that its word is written, and a word that the clear
+has not reached, are undefined in the model, and any use of them stops the
+run. The model keeps its own count of the events signalled and checks that
+every read returns exactly the events signalled before its strobe (or before
+the last clear cycle, for a read held through the clear), that the SRAM word,
+the visits in flight and the pending count of each counter always add up to
+that count, and that every read is answered three cycles after its take. It
+leaves out the widths of the pending counts, which the table above and the
+simulation assertion cover, more than one event per cycle, writes and status
+reads, which never reach the bank, and the ``PEAK_DELAY`` restart. A
+three-word model did not finish within the five minutes allowed.
+
 Tx domain (rtl/tx)
 ------------------
 

@@ -1,4 +1,5 @@
-# Murphi models of the resize handshake and the resequencer control pipeline
+# Murphi models of the resize handshake, the resequencer control pipeline and
+# the core counter bank
 
 BUILD := $(abspath ../build/murphi)
 BROKEN := $(basename $(notdir $(wildcard broken/*.sed)))
@@ -15,6 +16,7 @@ models:
 	@sed 's/^  PACKET_FRAMES: 2;$$/  PACKET_FRAMES: 1;/' pipeline.m > $(BUILD)/pipeline-one-frame.m
 	@! cmp -s pipeline.m $(BUILD)/pipeline-one-frame.m || { echo "FAIL pipeline-one-frame: PACKET_FRAMES not found" >&2; exit 1; }
 	@./run.sh pass $(BUILD)/pipeline-one-frame.m pipeline-one-frame $(BUILD)
+	@./run.sh pass counter_bank.m counter_bank $(BUILD)
 
 # Each variant comes from its model by one sed script, and the script must
 # change the model, or the variant proves nothing.

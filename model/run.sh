@@ -30,6 +30,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | sed 's/^[[:space:]]*//')
 found=$(grep -A2 'error trace for the error' "$build/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
+[ -n "$found" ] || found=$(grep -m1 ' not hit$' "$build/$name.log" | sed 's/^[[:space:]]*//')
 
 case "$want:$status" in
   pass:0)

@@ -1,4 +1,4 @@
-# Model checking of the resize handshake and the resequencer control pipeline
+# Model checking of the resize handshake, the resequencer control pipeline and the counter bank
 
 Command: `make -C model` (rumur v2025.02.02-1 from the Debian package, verifiers built with `cc -O2 -mcx16 -lpthread`, two threads each). The machine was shared with other jobs, load average about 7.
 
@@ -48,3 +48,48 @@ The first passing pipeline model let the line card change CTRL and the stuffing 
 ## Not checked
 
 Liveness in rumur is "a good state stays reachable", not "a good state is reached". Packets of four frames, more than two members, CRC errors on good members, GID, MFI2 and FIXED groups were not modelled. The pipeline model takes Cn from any member in frame instead of the first good copy in SQ order.
+
+## Counter bank
+
+The counter bank model (`model/counter_bank.m`) was added later and run with the others by `make model` on the same rumur, load average about 7. It passed as first written, with counts modulo 4 (2,891 states), and now keeps them modulo 8 because a take can hold up to four events when reads come every other cycle. A run with counts modulo 16 and an extra invariant showed that no pending count or take goes above four (12,123 states). All models of this run:
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| handshake | 564,632 | 2,374,912 | 10 s | no error |
+| pipeline (2-frame packets) | 5,619,128 | 23,826,128 | 122 s | no error |
+| pipeline (1-frame packets) | 8,272,104 | 38,712,864 | 195 s | no error |
+| counter_bank | 6,091 | 56,143 | 0 s | no error, all five covers hit |
+
+The whole run, broken variants included, took 6 min 3 s of wall time. Bigger sizes did not finish in the 300 s limit:
+
+| Size | States explored at the limit | Result |
+|---|---|---|
+| 3 words, counts modulo 8 | more than 6,000,000 | time limit |
+| 4 words, counts modulo 4 | more than 9,900,000 | time limit |
+
+The five broken variants fail as they must:
+
+```
+PASS counter_bank-no-add-forward fails as it must: invariant "no event is lost or counted twice" failed (0s wall)
+PASS counter_bank-no-sum-forward fails as it must: load: undefined SRAM data used (0s wall)
+PASS counter_bank-ready-early fails as it must: word counted before the clear reached it (0s wall)
+PASS counter_bank-take-drops-event fails as it must: invariant "no event is lost or counted twice" failed (0s wall)
+PASS counter_bank-take-includes-event fails as it must: invariant "a read returns the events signalled before its strobe" failed (0s wall)
+```
+
+The verifier runs two threads, so a variant that breaks two checks can report either one. In an earlier run `counter_bank-no-add-forward` stopped on `load: undefined SRAM data used`, with a read taken in the first cycle after the clear meeting the clear's visit of its word. Likewise `pipeline-apply-at-read` reported `crossbar: byte from a member that carries no payload` in this run.
+
+We made the same five changes to `rtl/core/counter_bank.v` in a scratch copy and ran the counter bank unit bench (Icarus, seed 1, 80,000 cycles) on each. The bench catches all five, the early `ready` only by its answer timing, because word 127, which it leaves uncleared, is unused.
+
+| RTL | Bench result | First error |
+|---|---|---|
+| as committed | PASS, 7,636 counter reads, 2,898 meets, 2,490 near the sweep | none |
+| no forwarding from the add stage | FAIL | cycle 517, `0d6` got `b2`, expected `fb` |
+| no forwarding from the registered sum | FAIL | cycle 252, `105` got `2`, expected `4` |
+| `ready` one visit early | FAIL | cycle 131, `local_done` out of turn (take 128) |
+| take includes the take cycle's event | FAIL | cycle 137, `211` got `45e`, expected `456` |
+| take cycle's event dropped | FAIL | cycle 137, `211` got `44f`, expected `456` |
+
+The last row is the fault that `make unit` already plants as `counter_bank_broken`.
+
+Not checked by this model: more than two words, pending count widths and their overflow, more than one event per cycle, writes and status reads, and the `PEAK_DELAY` restart. Its reads can come every other cycle, closer than the six cycles that the bus allows.
