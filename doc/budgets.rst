@@ -308,6 +308,97 @@ the controller's command schedule when it is written. Trace capture is
 not built yet (its register space is marked so in *Receiver interface*), so these figures are a budget for that unit and not yet a
 property of the design.
 
+SDRAM device figures
+~~~~~~~~~~~~~~~~~~~~
+
+The memory is a generic 256 Mbit SDR SDRAM organised as 8M x 32 (4 banks,
+4,096 rows, 512 columns) and run at 100 MHz, so one cycle is 10 ns. No
+particular part is chosen yet, so every figure below is an assumed one,
+picked at the slow end of what such parts give at 100 MHz. A time is
+rounded up to whole cycles. The controller and the testbench's SDRAM model
+both take the cycle counts as parameters under the names in the first
+column, and a part chosen later must meet or beat every line.
+
+.. list-table:: SDRAM device figures (all assumed)
+   :header-rows: 1
+
+   * - Parameter
+     - Figure
+     - Time
+     - Cycles at 100 MHz
+   * - ``CAS_LATENCY``
+     - CAS latency
+     -
+     - 3
+   * - ``T_RCD``
+     - activate to read or write (tRCD)
+     - 20 ns
+     - 2
+   * - ``T_RP``
+     - precharge to activate or refresh (tRP)
+     - 20 ns
+     - 2
+   * - ``T_RAS``
+     - activate to precharge, minimum (tRAS)
+     - 42 ns
+     - 5
+   * - ``T_RC``
+     - activate to activate in one bank, or refresh to refresh (tRC)
+     - 63 ns
+     - 7
+   * - ``T_RFC``
+     - refresh to any command (tRFC)
+     - 70 ns
+     - 7
+   * - ``T_WR``
+     - last write data to precharge (tWR)
+     - 20 ns
+     - 2
+   * - ``T_MRD``
+     - mode register set to any command (tMRD)
+     -
+     - 2
+   * - ``T_RRD``
+     - activate to activate in another bank (tRRD)
+     - 14 ns
+     - 2
+   * - ``REFRESH_INTERVAL``
+     - average refresh interval, 8,192 refreshes per 64 ms (7.8125 µs)
+     - 7.80 µs
+     - 780
+   * - ``POWER_UP_WAIT``
+     - stable clock and CKE before the first command
+     - 200 µs
+     - 20,000
+   * - ``BURST_LENGTH``
+     - burst length, sequential
+     -
+     - 8
+   * - ``T_AC``
+     - clock to read data valid (tAC, CAS latency 3)
+     - 6.0 ns
+     -
+   * - ``T_OH``
+     - read data hold after the clock (tOH)
+     - 2.5 ns
+     -
+   * - ``T_IS``
+     - input setup to the clock (tIS, for address, command, data and mask)
+     - 2.0 ns
+     -
+   * - ``T_IH``
+     - input hold after the clock (tIH)
+     - 1.0 ns
+     -
+
+The refresh interval is taken as 780 cycles rather than 781 so that the
+oscillator can be 100 ppm slow and the average still stays inside 7.8125
+µs. The refresh counter runs freely, so a refresh that waits for a burst
+in flight does not lengthen the average. CAS latency 2 would also work at
+100 MHz on most parts, but 3 is the setting that every speed grade
+accepts. Simulation may give a shorter ``POWER_UP_WAIT`` to the controller
+and the model alike, as long as both get the same value.
+
 Resources
 ---------
 
