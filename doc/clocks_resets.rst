@@ -145,14 +145,14 @@ delay allowed from the source flop to the first destination flop.
      - 1 tx + 3 tx_r cycles, then 4 words of fill
      - Gray pointer bits 10 ns, storage 20 ns
    * - bridge
-     - core, lane_l, lane_r, tx
-     - register access
-     - ``register_crossing``, one per domain
+     - core, lane_l, lane_r, tx, sdram
+     - register access, and the burst read command into sdram
+     - ``register_crossing``, one per domain and one more for the burst read
      - 3 local cycles
      - request fields two local periods, toggle one local period
-   * - core, lane_l, lane_r, tx
+   * - core, lane_l, lane_r, tx, sdram
      - bridge
-     - register answer
+     - register answer, burst read acknowledge
      - ``register_crossing``
      - 3 bridge cycles
      - answer fields 33 ns, toggle 16.7 ns
@@ -188,16 +188,46 @@ delay allowed from the source flop to the first destination flop.
      - 8 core cycles (160 ns) from the DDR release to the restart
    * - lane_l, lane_r
      - sdram
-     - raw bytes of four members
-     - capture FIFO per member
-     - not built
-     - not built
+     - capture words of the channels on the side
+     - ``async_fifo``, 512 x 36 bits on one ``sram_512x36``, one per side
+     - 1 lane + 3 sdram cycles, then the SRAM read and the head register
+     - Gray pointer bits 10 ns
+   * - sdram
+     - lane_l, lane_r
+     - capture FIFO read pointer
+     - same FIFO
+     - 1 sdram + 3 lane cycles
+     - Gray pointer bits 10 ns
+   * - sdram
+     - lane_l, lane_r
+     - capture run, epoch and channel selection
+     - ``sync_bit``, the selection and epoch held while run is high
+     - 3 lane cycles
+     - 10 ns
+   * - core, lane_l, lane_r
+     - sdram
+     - trigger event levels (in frame, multiframe lock, lane lock, side stopped)
+     - ``sync_bit``
+     - 3 sdram cycles
+     - 10 ns
    * - sdram
      - bridge
-     - trace readback
-     - ``async_fifo``
-     - not built
-     - not built
+     - burst read words
+     - ``async_fifo``, 512 x 32 bits on one ``sram_512x36``
+     - 1 sdram + 3 bridge cycles, then the SRAM read and the head register
+     - Gray pointer bits 10 ns
+   * - bridge
+     - sdram
+     - burst read FIFO read pointer
+     - same FIFO
+     - 1 bridge + 3 sdram cycles
+     - Gray pointer bits 10 ns
+   * - sdram
+     - bridge
+     - SDRAM controller ready
+     - ``sync_bit``
+     - 2 bridge cycles
+     - 16.7 ns
 
 A Gray pointer changes at most once per cycle of its own clock, so a
 capturing flop sees either the old or the new value as long as the pointer's
@@ -209,6 +239,12 @@ within the two core cycles that the write pointer takes to cross. The
 ``bundle_crossing`` and ``register_crossing`` hold their value until the
 request has passed two destination flops, so their data paths only have to
 arrive within two destination periods.
+
+The capture's channel selection and epoch reach the lane sides through
+plain two-flop synchronizers. They change only while the run level is low,
+and run rises 8 sdram cycles (80 ns) after them, which is more than the
+three lane cycles that a synchronizer takes, so every lane side packs with
+a settled selection from its first word on.
 
 The member FIFO never fills. The core reads faster than the lane writes,
 and the round trip of the pointers is 4 lane cycles plus 4 core cycles,
@@ -383,9 +419,9 @@ transfer while the logic behind it is in reset. The effect on traffic is:
      - ``DOMAIN_STATUS`` bit 2 or 3 clear, lane register accesses answered with 0x01, ``OOF_EVENTS`` and ``GROUP_DROPS`` counted, MST FAIL for the side's members
      - After release the aligners search, the members come into frame, and their groups re-form without host action.
    * - sdram
-     - Nothing that carries traffic. Trace capture is not built, and the member traffic never waits for it.
-     - ``DOMAIN_STATUS`` bit 5 clear, sdram register accesses answered with 0x01
-     - Nothing to recover.
+     - Trace capture and the SDRAM controller. The capture FIFOs and the burst read FIFO are reset as a unit, and the lane sides stop packing once they see the capture's run level fall. Member traffic never waits for capture.
+     - ``DOMAIN_STATUS`` bit 5 clear, sdram register accesses and burst reads answered with 0x01, trace registers and ``TRACE_OVERRUNS`` cleared
+     - After release the controller runs its 200 µs power-up sequence, and the host can then arm a new capture.
    * - bridge
      - Reset only at power-on, with every other domain.
      -

@@ -336,8 +336,11 @@ it holds ``usb_rd_n`` low and the bridge holds ``usb_rxf_n`` low. It drives
 byte on every rising edge at which it holds ``usb_wr_n`` low and the bridge
 holds ``usb_txe_n`` low.
 
-The host sends 8-byte requests, and the receiver answers each with one 8-byte
-response, in order. Multi-byte fields are big-endian.
+The host sends 8-byte requests, and the receiver answers each in order,
+finishing one answer before it reads the next request. A register access is
+answered with one 8-byte response. A burst read of the SDRAM is answered
+with the same 8-byte header followed by its data. Multi-byte fields are
+big-endian.
 
 .. list-table:: Request and response
    :header-rows: 1
@@ -346,17 +349,17 @@ response, in order. Multi-byte fields are big-endian.
      - Request
      - Response
    * - 0
-     - opcode: 0x52 read, 0x57 write
+     - opcode: 0x52 read, 0x57 write, 0x42 burst read
      - status
    * - 1
      - tag
      - tag of the request
    * - 2 to 3
-     - register address
-     - register address
+     - register address, or the length of a burst read in blocks of 256 words
+     - the same field as in the request
    * - 4 to 7
-     - write data (ignored for a read)
-     - read data (0 for a write or an error)
+     - write data (ignored for a read), or the start word address of a burst read
+     - read data, or the start word address of a burst read (0 for a write or an error)
 
 .. list-table:: Response status
    :header-rows: 1
@@ -366,9 +369,9 @@ response, in order. Multi-byte fields are big-endian.
    * - 0x00
      - done
    * - 0x01
-     - the register's clock domain is stopped or in reset, access not done
+     - the register's clock domain is stopped or in reset, access not done. A burst read also gets 0x01 while the SDRAM controller has not finished its power-up sequence.
    * - 0x02
-     - no register at this address
+     - no register at this address, or a burst read with a bad length or address
    * - 0x03
      - unknown opcode
 
@@ -377,6 +380,170 @@ status 0x01, so a lost clock never blocks the bridge. Each access carries an
 internal transfer number as well as the host's tag, and a late acknowledge
 from a domain is discarded when its number does not match the access in
 progress.
+
+Burst read
+~~~~~~~~~~
+
+A burst read (opcode 0x42) fetches ``L`` blocks of 256 words from the SDRAM,
+starting at word address ``A``. ``L`` must be 1 to 32,768, ``A`` must be a
+multiple of 256, and ``A + 256 L`` must not exceed 2^23, the number of words
+in the memory. Otherwise the status is 0x02. With any status other than 0x00
+the response is the header alone. With status 0x00 the header is followed by
+``1,024 L`` bytes, which are the words from ``A`` upwards, each sent most
+significant byte first. A host can therefore fetch the whole memory with one
+request of 32,768 blocks from address 0.
+
+A word address has the bank in bits 22:21, the row in bits 20:9 and the
+column in bits 8:0. For example, the request ``42 07 00 08 00 20 00 00``
+reads 8 blocks (2,048 words, 8,192 bytes) from the start of bank 1, and the
+response begins ``00 07 00 08 00 20 00 00``.
+
+If the sdram domain is reset or its clock stops while the data is being
+sent, the bridge sends the rest of the response as 0x00 bytes, so that the
+response keeps its length, and counts the cut in ``READBACK_CUTS``. The host
+cannot cause this itself, because its own ``DOMAIN_RESET`` write waits behind
+the response, so it follows only a loss of PLL lock.
+
+Trace capture
+-------------
+
+Trace capture records the raw bytes of up to four members in the SDRAM, as
+the lane receivers deliver them after byte alignment and with the fill
+bytes. Each of the four channels takes one member from either side, chosen in
+``TRACE_SELECT``, and writes it into a ring of its own. Channel ``c`` uses
+bank ``c``, from word address ``c * 2^21`` to ``c * 2^21 + R - 1``, where the
+ring size ``R`` is 2^(9 + ``TRACE_ROW_BITS``) words and reads from
+``TRACE_RING``. The full-size design has ``TRACE_ROW_BITS`` = 12, which gives
+each channel 2,097,152 words (8 MB, 186 ms of one member). The CI build uses
+2, which gives 2,048 words (182 µs).
+
+A word holds four lane bytes in the order they arrived, the first in bits
+31:24. A burst read of a ring in address order therefore returns the bytes
+in the order the line card sent them. Ring positions count words from the
+start of the ring, and a channel writes its ring in bursts of 8 words.
+
+A capture runs as follows:
+
+1. The host writes ``TRACE_SELECT``, ``TRACE_TRIGGER`` and ``TRACE_POST``.
+   Their values are taken at the next arm, so they can be written at any
+   time.
+2. Arm (``TRACE_CONTROL`` bit 0) starts every enabled channel at ring
+   position 0. ``TRACE_STATUS`` shows armed.
+3. The channels write round their rings until the trigger, which is the
+   event chosen in ``TRACE_TRIGGER`` or the host's trigger command
+   (``TRACE_CONTROL`` bit 2). At the trigger each channel records in
+   ``TRACE_TRIGGER_POSITION`` the ring position of its first word after the
+   trigger.
+4. Each channel then takes ``TRACE_POST`` more words, rounded up to a whole
+   burst, and finishes. Once every enabled channel has finished and its last
+   burst is written, the capture has stopped.
+5. Stop (``TRACE_CONTROL`` bit 1) ends the capture at any time after the arm.
+   The words of each channel that do not yet fill a burst, at most 7, are
+   dropped.
+
+To read a capture, the host waits for the stopped bit and then reads
+``TRACE_WRITE_POSITION`` ``W`` of each channel. If the channel's wrapped bit
+is set, its oldest word is at ``W`` and the capture runs round the ring to
+``W - 1``. Otherwise it runs from 0 to ``W - 1``. A channel that finished on
+its post-trigger count ends at ``W`` = ``T`` + ``TRACE_POST``, rounded up to a
+multiple of 8 and taken modulo ``R``, where ``T`` is its trigger position.
+For example, with ``TRACE_POST`` = 1,000 and ``T`` = 1,900 in a ring of 2,048
+words, the channel stops at ``W`` = 856 (2,900 rounded up to 2,904, less
+2,048), and a host that wants the 500 words before the trigger reads from
+ring position 1,400.
+
+.. list-table:: Trigger events
+   :header-rows: 1
+
+   * - ``TRACE_TRIGGER`` bits 2:0
+     - Event
+     - Seen as
+     - Event byte
+   * - 0, 5 to 7
+     - none, host trigger only
+     -
+     -
+   * - 1
+     - loss of frame of member ``I``
+     - in frame (``MEMBER_STATUS`` bit 0) falls
+     - last FAS byte of the frame that declares out of frame
+   * - 2
+     - loss of multiframe of member ``I``
+     - the framer's multiframe lock falls, which it does on every unexpected MFAS in frame and on loss of frame
+     - the unexpected MFAS byte
+   * - 3
+     - lane loss of member ``I``
+     - byte boundary lock (``LANE_STATUS`` bit 0) falls, on a realign or a lane reset
+     -
+   * - 4
+     - clock loss of side ``S``
+     - the side's lane monitor leaves running (clock lost, lane hold or core reset)
+     -
+
+The event levels are taken into the sdram domain through two flops, and an
+event counts only while the capture is armed and not yet triggered. A word
+reaches its ring position through a FIFO of 512 words per side, while the
+event travels through the framer and a synchronizer, so the trigger position
+is close to the event byte but not exactly on it. Where the event has an
+event byte, the first byte of the word at ``T`` was sent on its lane no
+later than 1 µs after the event byte, and no earlier than the event byte
+less the time in which the channel's side fills 512 words (45.5 µs divided
+by the number of enabled channels on that side). For the host trigger the
+same rule holds from the moment the write of ``TRACE_CONTROL`` reaches the
+receiver to its response.
+
+Capture needs 45 MB/s per channel, 180 MB/s for four, which the SDRAM
+carries with room for a burst read at the bridge's 60 MB/s. If a side's FIFO
+is nevertheless full, the word that cannot enter is lost. The status shows
+overrun until the next arm, ``TRACE_OVERRUNS`` counts one for each run of
+lost words of a channel, and the capture carries on, so the ring has a gap
+there. A lane reset or a lost forwarded clock empties that side's FIFO and
+stops its lane bytes, so the last words of its channels before the loss are
+not written either. That is not counted as an overrun, and the lane loss
+and clock loss events show it.
+
+A burst read may run while a capture is in progress. The capture's writes go
+first at the SDRAM controller, and the read takes the slots between them.
+Each 8-word burst of the ring is read either before or after the capture
+writes it, so a burst read returns old or new bursts but never a mix within
+one burst.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - arm while armed, or before the controller is ready (``TRACE_STATUS`` bit 16 clear)
+     - ignored, the status is unchanged
+   * - stop or trigger command while not armed, or trigger after the trigger
+     - ignored
+   * - stop and trigger in one write, or a stop in the cycle of a trigger event
+     - the stop wins, and no trigger is recorded
+   * - a trigger event and the host trigger together
+     - one trigger
+   * - ``TRACE_SELECT``, ``TRACE_TRIGGER`` or ``TRACE_POST`` written while armed
+     - stored and read back, used from the next arm
+   * - one member selected in two channels
+     - both channels capture the same bytes
+   * - a channel whose member delivers no bytes (lane not locked, clock lost)
+     - the channel writes nothing and never finishes its post-trigger count, so the host stops the capture
+   * - burst read while capturing
+     - carried out, as above
+   * - register access during the controller's power-up
+     - carried out, with ready clear in ``TRACE_STATUS``
+   * - burst read during the controller's power-up
+     - status 0x01, header only
+   * - register access or burst read while the sdram domain is stopped or in reset
+     - status 0x01, header only
+
+While the sdram domain is in reset, the capture and any burst read stop, and
+no member traffic waits for them. After the release every trace register
+reads as 0 except ``TRACE_RING`` and ``SDRAM_CYCLES``, and the capture is
+neither armed nor stopped. The controller then runs its power-up sequence
+again, which takes 200 µs, before ready is set and an arm or a burst read is
+taken. The SDRAM's contents are not cleared, but they are not refreshed
+during the reset and the power-up, and the positions that located a capture
+are gone, so a host takes an earlier capture as lost.
 
 Registers
 ---------
@@ -411,7 +578,7 @@ effect. An address that is not in the tables below answers status 0x02.
      - client transmitters
    * - 0x5000 to 0x5FFF
      - sdram
-     - trace capture (not built)
+     - trace capture
 
 Bridge registers
 ~~~~~~~~~~~~~~~~
@@ -447,6 +614,10 @@ Bridge registers
      - ``ERROR_COUNT``
      - R
      - accesses answered with a status other than 0x00
+   * - 0x0006
+     - ``READBACK_CUTS``
+     - R
+     - burst reads whose data was cut by a reset or a stopped clock of the sdram domain
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -635,3 +806,71 @@ Client ``g`` has 4 registers at ``0x4000 + 4 * g + r``.
      - ``TX_RATE``
      - R
      - NCO increment in use
+
+Trace registers
+~~~~~~~~~~~~~~~
+
+The sdram domain has its registers at ``0x5000 + r``. Channel ``c`` is 0 to 3.
+
+.. list-table:: Trace registers
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``TRACE_CONTROL``
+     - W
+     - commands: bit 0 arm, bit 1 stop, bit 2 trigger. Reads as 0.
+   * - 0x001
+     - ``TRACE_STATUS``
+     - R
+     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 overrun, bit ``4 + c`` channel ``c`` has wrapped, bit ``8 + c`` channel ``c`` has finished, bit 16 SDRAM controller ready
+   * - 0x002
+     - ``TRACE_SELECT``
+     - RW
+     - bits ``8c + 3`` to ``8c`` member of channel ``c``, bit ``8c + 7`` channel ``c`` enabled
+   * - 0x003
+     - ``TRACE_TRIGGER``
+     - RW
+     - bits 2:0 event, bits 11:8 member ``I``, or bit 8 side ``S`` (0 left, 1 right)
+   * - 0x004
+     - ``TRACE_POST``
+     - RW
+     - bits 23:0 words each channel takes after the trigger
+   * - 0x005
+     - ``TRACE_RING``
+     - R
+     - ring size ``R`` in words
+   * - 0x006
+     - ``TRACE_OVERRUNS``
+     - R
+     - runs of capture words lost because a side's FIFO was full
+   * - 0x008 + ``c``
+     - ``TRACE_WRITE_POSITION``
+     - R
+     - ring position of channel ``c``'s next burst, a multiple of 8
+   * - 0x00C + ``c``
+     - ``TRACE_TRIGGER_POSITION``
+     - R
+     - ring position of channel ``c``'s first word after the trigger
+   * - 0x010
+     - ``SDRAM_WRITE_BURSTS``
+     - R
+     - write bursts issued by the SDRAM controller
+   * - 0x011
+     - ``SDRAM_READ_BURSTS``
+     - R
+     - read bursts issued by the SDRAM controller
+   * - 0x012
+     - ``SDRAM_REFRESHES``
+     - R
+     - auto refreshes issued by the SDRAM controller, those of its power-up sequence included
+   * - 0x013
+     - ``SDRAM_CYCLES``
+     - R
+     - sdram clock cycles since the domain's reset
+
+The SDRAM's data bus is busy for 8 cycles per burst, so its efficiency over
+a run is 8 times the change in bursts over the change in ``SDRAM_CYCLES``.

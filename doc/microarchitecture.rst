@@ -447,11 +447,126 @@ cycles), inserts the marker columns and hands each lane its symbol.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
 
+Trace capture (rtl/trace)
+-------------------------
+
+Trace capture is FPGA-only logic at full rate. It packs the lane bytes of
+the four chosen members into words on the lane side, carries them into the
+sdram domain through one FIFO per side, gathers each channel's words into
+bursts of 8 and writes the bursts round the channel's ring. Burst reads from
+the bridge share the SDRAM controller with it. The ring layout, registers
+and commands are those of *Receiver interface*, section Trace capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Function
+   * - ``trace_packer``
+     - lane_l, lane_r (one per side)
+     - packs the bytes of each channel whose member is on its side into words, one word into the side's FIFO per cycle
+   * - ``trace_control``
+     - sdram
+     - trace registers, capture state, trigger events, run level, epoch and selection for the packers
+   * - ``trace_writer``
+     - sdram
+     - pops both capture FIFOs, keeps the burst buffer and the ring positions, and offers write bursts
+   * - ``trace_readback``
+     - sdram, bridge
+     - takes a burst read command, issues read bursts while its FIFO has room, and passes the words to the bridge
+   * - ``trace_capture``
+     - all of the above
+     - the units above, the capture FIFOs and the choice between write and read bursts at the controller
+   * - ``sdram_controller``
+     - sdram
+     - command queue, bank and refresh timing, power-up sequence
+   * - ``sdram_io`` (rtl/shell)
+     - sdram
+     - SDRAM pins with their registers in the I/O cells
+
+Lane side
+~~~~~~~~~
+
+Each ``trace_packer`` sees the eight bytes and byte valid flags of its side.
+A channel belongs to the side when it is enabled and bit 3 of its member
+number equals the side. Its packer shifts the member's bytes into a word, the
+first byte into bits 31:24, and when the fourth byte arrives it moves the
+word into the channel's output register. A member delivers a byte every
+second lane cycle, so a channel completes a word every 8 lane cycles, and
+four channels need at most 4 of them to empty their output registers, one
+word per cycle with the lowest channel first. A word that finds its output
+register still full, because the FIFO was full, is lost, and the channel's
+next word that enters the FIFO carries a gap flag. While the run level is
+low the packer clears its words and its gap flags.
+
+A FIFO entry is 36 bits: epoch, gap flag, channel and word. The epoch is a
+bit that toggles at every arm. It travels with the selection, so words still
+in a FIFO from an earlier capture are recognised and dropped in the sdram
+domain. The FIFOs are ``async_fifo`` with ``MEMORY`` = "sram", 512 entries
+deep, one ``sram_512x36`` each.
+
+Sdram side
+~~~~~~~~~~
+
+``trace_writer`` pops at most one word per cycle, taking the two sides in
+turn when both have one. A word is dropped when its epoch is not the current
+one, when the capture is not running, or when its channel has finished.
+Otherwise it goes into the burst buffer, one ``sram_512x36`` that gives each
+channel four burst slots of 8 words. A word whose channel has all four slots
+full stays at the head of its FIFO until a slot frees. A gap flag counts one
+overrun.
+
+Full slots wait in a queue in the order they filled. A fetch stage reads the
+queued slots word by word through a prefetch register and a head register,
+the same way as ``async_fifo`` with SRAM storage, and the head register drives
+the controller's ``write_data``. The write command for a slot is offered once
+its first word has been fetched, and the slot is free again once its last
+word has been fetched. The controller takes a command into its two-entry
+queue and asks for the 8 words later with ``write_data_next``, one per cycle
+and back to back across bursts, and the fetch stage keeps two words ahead of
+it, so bursts to open rows follow each other without a gap.
+
+Each channel counts the words that entered the burst buffer since the arm
+(its entry position) and the bursts whose command the controller accepted
+(its write position). The trigger takes the entry positions as trigger
+positions, and from then on a channel finishes at the first burst boundary
+at or after ``TRACE_POST`` more words.
+
+``trace_control`` takes each event level through a ``sync_bit`` and keeps the
+previous value to find its edge. It moves through idle, arming, armed,
+triggered, stopping and stopped. Arming lasts 8 cycles, in which the new
+selection and epoch settle at the lane sides before run rises. Stopping
+lowers run, drops the partial bursts and lasts until the queue of full slots
+is empty.
+
+``trace_readback`` takes its command through a ``register_crossing`` of its
+own, so a command that is in flight when the sdram domain is reset is
+dropped and never carried out after the release. It issues a read burst
+whenever the words already in its FIFO, plus those still due from earlier
+bursts, leave room for 8 more, so the controller's read data never waits.
+The FIFO is an ``async_fifo`` of 512 words into the bridge domain.
+
+The write and read commands meet at one command port. A write burst goes
+first, and a command that has been offered stays offered until the
+controller accepts it.
+
+Bridge
+~~~~~~
+
+``register_master`` checks a burst read (opcode 0x42) like an access, with
+the sdram domain's readiness and the controller's ready flag, and sends the
+command through the burst read's crossing. Once the command is acknowledged
+it answers with the header, and ``usb_bridge`` then sends ``1,024 L`` bytes
+from the burst read FIFO. If the sdram domain stops being ready while these
+go out, ``usb_bridge`` sends the rest as 0x00 and pulses the cut counter, so
+it never waits for words that will not come.
+
 Shell (rtl/shell)
 -----------------
 
 ``armidale_top`` holds the ports, ``clock_plan`` (PLL, edge clock
 synchronizers and dividers), ``ddr_input`` and ``ddr_output`` (IDDRX2F and
 ODDRX2F with their LVDS buffers), the right-side elastic FIFO, the USB FIFO
-bridge and register master, and the SDRAM pins. Simulation models of the
-primitives are in ``sim/ecp5``.
+bridge and register master, the SDRAM controller and ``sdram_io``, and trace
+capture. Simulation models of the primitives are in ``sim/ecp5``.

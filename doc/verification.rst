@@ -112,6 +112,16 @@ Timed statements begin with ``at T`` and must be in time order:
      - holds domain ``D`` (``core``, ``lane_l``, ``lane_r``, ``tx`` or ``sdram``) in reset through ``DOMAIN_RESET`` for ``T``, then releases it and sends three reads of that domain right behind the release
    * - ``deprovision I``
      - writes ``MEMBER_CONFIG`` of member ``I`` to 0
+   * - ``trace_select M0 M1 M2 M3``
+     - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
+   * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
+     - writes ``TRACE_TRIGGER`` with that event and ``TRACE_POST`` with ``P`` (0 if not given)
+   * - ``trace_arm``, ``trace_stop``, ``trace_force``
+     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command
+   * - ``check_trace C [gaps N]``
+     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below
+   * - ``trace_readback A L [status S] [rate R]``
+     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s
 
 Reference model
 ---------------
@@ -212,6 +222,36 @@ frame again on an errored MFAS and take it as its count, which the
 specification leaves open, so the model leaves the member's counters without
 an upper bound and allows wrong bytes.
 
+Trace capture
+^^^^^^^^^^^^^
+
+The model keeps every byte that each declared member sends on its lane,
+fill bytes included, with the time it was sent. For ``check_trace`` it
+rebuilds the channel's capture from the ring, oldest word first, by the rules
+of the receiver interface, and looks for it in the lane bytes of the member
+that the channel had at the last ``trace_arm``. The capture must match byte
+for byte from its first byte to its last. The lane receiver delivers no
+bytes while it searches for the byte boundary, so a capture across a
+realign, a lane reset or a clock loss has a gap. ``gaps N`` allows ``N``
+places where the capture skips forward in the member's bytes, and any other
+difference fails. The capture must not be empty, the status must show
+stopped and no overrun, and ``TRACE_RING`` must be the ring size of the
+build.
+
+When the trigger is a loss of frame or of multiframe of a member, or the
+host trigger, the model also checks the trigger position by the rule of the
+receiver interface. The event byte is the last FAS byte of the fourth
+errored frame in a row, or the first errored MFAS byte, that the model sent
+after the arm, and for the host trigger the window runs from the issue of
+the ``TRACE_CONTROL`` write to its response. When the capture stopped on its
+post-trigger count (no ``trace_stop`` since the arm), the write position must
+be the trigger position plus ``TRACE_POST``, rounded up to a multiple of 8,
+modulo the ring size.
+
+A burst read must be answered within 50 µs plus 50 ns per data byte (a rate
+of 20 MB/s). The model reports the rate of every burst read, data bytes over
+the time from the first header byte to the last data byte.
+
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
 ``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
@@ -253,8 +293,13 @@ The model does not predict when the receiver aligns, only a bound on it, and
 it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
 ``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
 ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
-with a range only. It has no model of the output lanes or of the USB FIFO
-chip, which belong to the testbench, and none of trace capture. The line card
+with a range only. It has no model of the output lanes, the USB FIFO
+chip or the SDRAM, which belong to the testbench. It does not check the
+trigger position for the lane loss and clock loss events, whose timing
+depends on the lane receiver's search and the lane monitor, and it does not
+compare the data of a ``trace_readback``. A burst read cut by a reset of the
+sdram domain cannot be reached from the host (see *Receiver interface*,
+section Burst read), so the scenarios never cut one. The line card
 sends DNU only when a scenario asks for it with ``dnu``, not on its own view
 of MST FAIL, because the receiver may show every member of a dropped group
 as FAIL. It sends a recovered DNU member as IDLE as soon as MST shows it OK,
@@ -389,7 +434,9 @@ The chip model follows the synchronous FIFO mode of the receiver interface.
 It drives ``usb_data`` while ``usb_oe_n`` is low, and changes ``usb_rxf_n``,
 ``usb_txe_n`` and its data 5 ns after each rising edge of ``usb_clk``. Each
 8-byte request of the model's host script is queued, and every 8 bytes the
-design writes are handed back to the model as one response. Both flags are
+design writes are handed back to the model as one response. After the
+header of a burst read with status 0x00, the chip collects the
+``1,024 L`` data bytes that follow and hands them back with the header. Both flags are
 also taken high in short random bursts (1 to 8 cycles, about 20% of the
 time by default, ``+usb_stall=PERCENT``), so the bridge sees the stalls of a
 real chip. The chip flags a read strobe without ``usb_oe_n`` low a cycle
@@ -397,6 +444,39 @@ earlier, a write strobe while it drives the bus, and ``usb_siwu_n`` low.
 Verilator resolves two drivers on ``usb_data`` to their OR, so while
 ``usb_oe_n`` is low the chip also compares the bus with its own byte, which
 shows the bridge driving against it.
+
+SDRAM model
+~~~~~~~~~~~
+
+``tb/sdram_model.sv`` stands for the 8M x 32 SDR SDRAM. It takes every
+figure of *Budgets*, section SDRAM device figures, as a parameter of the
+same name, stores the words written to it and returns them on reads. A word
+never written reads as its own address XOR 0xA5A50000. It stops the run with
+an error on any of these:
+
+* a command within ``POWER_UP_WAIT`` cycles of the clock enable rising, a
+  first command other than a precharge of all banks, or an activate before
+  two refreshes and a mode register set have followed it;
+* a mode register value other than burst length 8, sequential, CAS latency
+  ``CAS_LATENCY`` and burst writes;
+* any of ``T_RCD``, ``T_RP``, ``T_RAS``, ``T_RC``, ``T_RFC``, ``T_WR``,
+  ``T_MRD`` and ``T_RRD`` broken;
+* a read or write to a bank with no open row, an activate of a bank with a
+  row open, a refresh or mode register set with a row open;
+* a read or write that cuts the previous burst short, or a precharge that
+  cuts a read burst or comes within ``T_WR`` of a write burst's last word;
+* refresh falling behind, which is more than one ``REFRESH_INTERVAL`` of
+  refreshes owed, counted from the mode register set;
+* a command, address, mask or write data pin changing within ``T_IS`` before
+  or ``T_IH`` after a rising edge of ``sdram_clk``;
+* the design driving ``sdram_dq`` while the model does.
+
+The model drives read data from ``T_AC`` after the edge before the one at
+which the word is due to ``T_OH`` after it, and an inverted word in between,
+so a capture register sampling outside that window gets wrong data. While
+``sdram_cke`` is low the model decodes no command, and when it rises the
+power-up checks and the refresh count start again, with the stored words
+kept. This is how the model sees a reset of the sdram domain.
 
 Output lanes
 ~~~~~~~~~~~~
@@ -482,7 +562,7 @@ Running it
    * - Target
      - Action
    * - ``sim-build FRAME_COLUMNS=64``
-     - builds ``build/tb/fc64/Varmidale_tb``
+     - builds ``build/tb/fc64/Varmidale_tb``, with ``TRACE_ROW_BITS`` = 2 for every build of the testbench
    * - ``sim SCENARIO=tests/cases/NAME.scn``
      - runs one scenario, log in ``build/tb/NAME.log``
    * - ``sim-all``
@@ -493,6 +573,8 @@ Running it
      - builds the design with ``BREAK_READER_GUARD``, which sets the group reader's guard to 0, and passes only if the read-after-write assertion stops the run
    * - ``coverage``
      - runs every short-frame scenario with line coverage, merges the results and prints the line coverage of ``rtl/``, failing below 90%
+   * - ``sim-broken-sdram``
+     - builds a small bench that drives bad command sequences into the SDRAM model, one per run, and passes only if the model stops every one of them with the expected error and lets a good sequence through
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
 
