@@ -10,7 +10,7 @@ SEED          ?= 1
 SYNTH_FRAME_COLUMNS ?= 256
 EXTRA_RTL     ?=
 
-RTL_DIRS := rtl/common rtl/asic rtl/lane rtl/core rtl/tx rtl/shell
+RTL_DIRS := rtl/common rtl/asic rtl/lane rtl/core rtl/tx rtl/shell rtl/trace
 RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
