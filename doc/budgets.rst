@@ -289,12 +289,12 @@ the SDRAM.
    * - SDRAM peak
      - 32 bits x 100 MHz
      - 400 MB/s
-   * - SDRAM usable (70% efficiency, an assumed figure)
-     - 0.7 x 400 MB/s
-     - 280 MB/s
+   * - SDRAM usable (75.1% efficiency, measured)
+     - 0.751 x 400 MB/s
+     - 300 MB/s
    * - Load
-     - 180 / 280
-     - 64%
+     - 180 / 300
+     - 60%
    * - Capacity
      - 256 Mbit = 2^25 bytes
      - 33.5 MB
@@ -302,11 +302,69 @@ the SDRAM.
      - 33.5 MB / 180 MB/s
      - 186 ms
 
-The requirements give the depth as about 180 ms. The 70% efficiency stands
-for refresh, row changes and bus turnaround, and must be checked against
-the controller's command schedule when it is written. Trace capture is
-not built yet (its register space is marked so in *Receiver interface*), so these figures are a budget for that unit and not yet a
-property of the design.
+The requirements give the depth as about 180 ms, and they assume 70%
+efficiency (280 MB/s). We measured the efficiency in the unit bench, which
+drives ``sdram_controller`` and ``sdram_io`` into a timed SDRAM model with
+the figures below. Each capture channel offers one 8-word burst every
+0.711 µs on average (45 MB/s with the lane 100 ppm fast and our clock
+100 ppm slow), writing bank ``c`` in sequence, so its row changes every 64
+bursts. The readback stream reads bank after bank as fast as the controller
+takes it, in rows that capture is not writing, so it also forces row
+changes in the bank that a channel is writing. Refresh runs throughout.
+Each run lasts 10 ms after the power-up, and the efficiency is the share of
+cycles that carry a data word on the bus. The runs are
+``tb_sdram_controller`` with ``RUN_CYCLES`` = 1,000,000 and ``CAPTURE``,
+``READBACK`` and ``BATCH_WRITES`` as in the table, typical I/O delays,
+seed 1.
+
+.. list-table:: SDRAM efficiency (unit bench, 10 ms each)
+   :header-rows: 1
+
+   * - Traffic
+     - Cycles with data
+     - Capture
+     - Readback
+     - Worst capture wait
+     - Largest capture backlog
+   * - capture alone
+     - 45.0%
+     - 180.0 MB/s
+     -
+     - 13 cycles
+     - 1 burst
+   * - capture and readback, writes first
+     - 75.1%
+     - 180.0 MB/s
+     - 152.7 MB/s
+     - 48 cycles (0.48 µs)
+     - 1 burst
+   * - capture and readback, writes held until two wait or one has waited 40 cycles
+     - 75.2%
+     - 180.0 MB/s
+     - 153.0 MB/s
+     - 90 cycles
+     - 2 bursts
+   * - readback alone
+     - 97.9%
+     -
+     - 391.4 MB/s
+     -
+     -
+
+The load is sustained in every run: the controller took all 56,260 capture
+bursts offered in 10 ms, and no channel ever had more than two bursts
+waiting. The 75.1% with writes first is the figure we use. Most of the
+missing quarter is bus turnaround. Each capture burst lands between two
+reads, and a write must wait 12 cycles after a read instead of 8 (see `SDRAM
+I/O timing`_), so the 5,626 capture bursts per millisecond cost about 22% of
+the cycles. Refresh costs about 1.5%, and row changes take the last
+percent or so, since most of them are hidden behind the burst on the bus. Holding writes back to pair them gains nothing measurable
+and doubles the wait, so trace capture offers its writes first.
+
+Alongside a full capture the controller can therefore give a burst read
+about 150 MB/s, far more than the bridge's 60 MB/s, and the capture never
+waits more than 0.5 µs for a burst, which is less than one burst of a
+channel (0.71 µs).
 
 SDRAM device figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -390,6 +448,10 @@ column, and a part chosen later must meet or beat every line.
      - input hold after the clock (tIH)
      - 1.0 ns
      -
+   * - ``T_HZ``
+     - clock to data bus released after a read (tHZ)
+     - 6.0 ns
+     -
 
 The refresh interval is taken as 780 cycles rather than 781 so that the
 oscillator can be 100 ppm slow and the average still stays inside 7.8125
@@ -398,6 +460,145 @@ in flight does not lengthen the average. CAS latency 2 would also work at
 100 MHz on most parts, but 3 is the setting that every speed grade
 accepts. Simulation may give a shorter ``POWER_UP_WAIT`` to the controller
 and the model alike, as long as both get the same value.
+
+SDRAM I/O timing
+~~~~~~~~~~~~~~~~
+
+Every SDRAM pin has its register in the I/O cell, clocked by
+``sdram_clock``, and the SDRAM gets ``sdram_clock`` inverted from an
+ODDRX1F. The SDRAM therefore samples our commands and write data in the
+middle of their 10 ns cycle, and its read data comes back centred on our
+own rising edge. We measure every time from the rising edge of
+``sdram_clock`` at the I/O cells that launches a command.
+
+The I/O cell and buffer delays are those that nextpnr times against, from
+the *Project Trellis ECP5 database*, section Timing, speed grade 7, cell
+types IOLOGIC and PIO (LVCMOS33). They should be checked against the
+device data sheet's external switching figures before the board is laid
+out. The board figures are assumed.
+
+.. list-table:: I/O delays
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Minimum
+     - Maximum
+   * - output register to I/O buffer (OREG)
+     - Trellis, speed grade 7
+     - 1.109 ns
+     - 1.109 ns
+   * - tristate register to I/O buffer (TSREG)
+     - Trellis, speed grade 7
+     - 0.898 ns
+     - 0.898 ns
+   * - ODDRX1F to I/O buffer
+     - Trellis, speed grade 7
+     - 0.861 ns
+     - 0.865 ns
+   * - LVCMOS33 output buffer to pad
+     - Trellis, speed grade 7
+     - 1.903 ns
+     - 2.433 ns
+   * - LVCMOS33 output enable to pad
+     - Trellis, speed grade 7
+     - 2.158 ns
+     - 2.783 ns
+   * - LVCMOS33 pad to input register
+     - Trellis, speed grade 7
+     - 0.956 ns
+     - 1.055 ns
+   * - input register setup and hold (IREG)
+     - Trellis, speed grade 7
+     - 0.378 ns setup
+     - 0.285 ns hold
+   * - board trace, any SDRAM signal
+     - assumed
+     - 0.5 ns
+     - 1.0 ns
+   * - clock skew between the I/O cells of banks 0, 1 and 4
+     - assumed
+     - -0.3 ns
+     - 0.3 ns
+
+Each margin below takes the worst combination of minimum and maximum
+figures, even though all pins of one device track each other.
+
+.. list-table:: SDRAM I/O budget at 100 MHz, CAS latency 3
+   :header-rows: 1
+
+   * - Check
+     - Derivation
+     - Available
+     - Required
+     - Margin
+   * - SDRAM clock edge
+     - 5 + (0.861 to 0.865) + (1.903 to 2.433) + (0.5 to 1.0)
+     - 8.26 to 9.30 ns
+     -
+     -
+   * - command, address, mask or data at the SDRAM
+     - (1.109) + (1.903 to 2.433) + (0.5 to 1.0)
+     - 3.51 to 4.54 ns
+     -
+     -
+   * - setup at the SDRAM
+     - 8.26 - 4.54 - 0.3
+     - 3.42 ns
+     - ``T_IS`` 2.0 ns
+     - 1.42 ns
+   * - hold at the SDRAM
+     - 10 + 3.51 - 9.30 - 0.3
+     - 3.91 ns
+     - ``T_IH`` 1.0 ns
+     - 2.91 ns
+   * - read word valid at the input register
+     - from 9.30 + 20 + ``T_AC`` + 2.06 to 8.26 + 30 + ``T_OH`` + 1.46
+     - 37.36 to 42.22 ns
+     -
+     -
+   * - read setup, captured at 40 ns
+     - 40 - 0.3 - 37.36
+     - 2.34 ns
+     - 0.378 ns
+     - 1.96 ns
+   * - read hold, captured at 40 ns
+     - 42.22 - 40 - 0.3
+     - 1.92 ns
+     - 0.285 ns
+     - 1.64 ns
+   * - bus released by the SDRAM after a read
+     - 9.30 + 100 + ``T_HZ``
+     - 115.30 ns
+     -
+     -
+   * - our write data driven, 12 cycles after the read
+     - 120 + 0.898 + 2.158 + 0.5 - 0.3
+     - 123.26 ns
+     - after 115.30 ns
+     - 7.96 ns
+
+The read word is captured by the rising edge 4 cycles (``CAS_LATENCY`` + 1)
+after the command left its register, 0.2 ns after the middle of the window.
+The 90 degree ``sdram_capture_clock`` of ``clock_plan`` is therefore not
+used. It would capture at 42.5 ns, 0.58 ns after the window has closed, and
+it could not clock the input registers anyway, because the three registers
+of a data pin share one I/O cell and that cell has a single clock.
+
+The turnaround sets the controller's ``READ_TO_WRITE`` to ``CAS_LATENCY`` +
+8 + 1 = 12 cycles from a read command to the next write command. With 11
+cycles we would start driving at 113.26 ns, 2 ns before the SDRAM lets go.
+A read may follow a write directly, because we release the bus 4.68 ns
+after the last write word at the latest, while the SDRAM drives no earlier
+than two cycles after the read command.
+
+The unit bench (``tb_sdram_controller``) puts these delays between the pins
+and its SDRAM model, with the model's read window narrowed by the input
+register's setup and hold, and checks ``T_IS``, ``T_IH`` and bus contention
+at three corners: typical, late read (clock and input path slow, outputs
+fast) and early read (the reverse). All three pass. With ``READ_TO_WRITE``
+one cycle shorter the late-read corner fails on contention, which shows
+that the check can fail.
 
 Resources
 ---------

@@ -562,6 +562,175 @@ from the burst read FIFO. If the sdram domain stops being ready while these
 go out, ``usb_bridge`` sends the rest as 0x00 and pulses the cut counter, so
 it never waits for words that will not come.
 
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+``sdram_controller`` carries out 8-word read and write bursts in the order
+it accepts them. It keeps one row open in each bank and closes it only when
+a command needs another row of that bank or a refresh is due. The command at
+the head of its two-entry queue precharges and activates its bank while the
+burst in front of it is still on the bus, so bursts to open rows follow each
+other every 8 cycles, and a row change in another bank costs nothing. Every
+timing figure is a parameter named after *Budgets*, section SDRAM device
+figures, and is counted in sdram cycles by its own small countdown
+(``sdram_timer``), one per bank where the figure is per bank.
+
+.. list-table:: ``sdram_controller`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``sdram_clock``, ``sdram_reset``
+     - in
+     - 1
+     - domain clock and reset
+   * - ``command_valid``
+     - in
+     - 1
+     - a burst command is offered
+   * - ``command_ready``
+     - out
+     - 1
+     - the command is taken at this edge. Driven from flops only, low while ``sdram_reset`` is asserted and in the first cycle after it.
+   * - ``command_write``
+     - in
+     - 1
+     - 1 for a write burst, 0 for a read burst
+   * - ``command_address``
+     - in
+     - 23
+     - word address of the burst, a multiple of 8: bank in 22:21, row in 20:9, column in 8:0
+   * - ``write_data_next``
+     - out
+     - 1
+     - high for 8 consecutive cycles per write burst, in command order and no earlier than the cycle after the command was taken. ``write_data`` must hold the next word of the burst in each of them.
+   * - ``write_data``
+     - in
+     - 32
+     - write word, word 0 of the burst first
+   * - ``read_data_valid``, ``read_data``
+     - out
+     - 1, 32
+     - the words of a read burst in order, in 8 consecutive cycles. They start ``CAS_LATENCY`` + ``READ_PIPELINE`` = 7 cycles after the read command is issued.
+   * - ``ready``
+     - out
+     - 1
+     - the power-up sequence has finished
+   * - ``refresh_pulse``
+     - out
+     - 1
+     - one cycle for each auto refresh, those of the power-up sequence included
+   * - ``write_bursts``, ``read_bursts``, ``refreshes``
+     - out
+     - 32 each
+     - bursts and refreshes issued since the reset, for ``SDRAM_WRITE_BURSTS``, ``SDRAM_READ_BURSTS`` and ``SDRAM_REFRESHES``
+   * - ``io_command``, ``io_bank``, ``io_address``, ``io_mask``, ``io_write_data``, ``io_write_enable``
+     - out
+     - 4, 2, 12, 4, 32, 1
+     - to ``sdram_io``. ``io_command`` is {cs_n, ras_n, cas_n, we_n}.
+   * - ``io_read_data``
+     - in
+     - 32
+     - from the input registers of ``sdram_io``
+
+Commands, once taken, are never reordered or dropped, so a read taken after
+a write to the same burst returns the words of that write. The requester
+chooses which burst goes first. Our trace capture offers writes ahead of
+reads.
+
+Each cycle the controller issues at most one SDRAM command, chosen in this
+order: the power-up sequence, the refresh, then the head of the queue. The
+head issues its read or write when its row is open and ``T_RCD``, the
+previous burst (8 cycles) and, for a write, ``READ_TO_WRITE`` allow it. If
+its bank has another row open, it precharges once ``T_RAS`` and the last
+burst of that bank allow, and if its bank is closed, it activates once
+``T_RP``, ``T_RC`` and ``T_RRD`` allow. ``READ_TO_WRITE`` is 12 cycles, the
+bus turnaround worked out in *Budgets*, section SDRAM I/O timing. A read
+after a write needs no gap.
+
+A refresh falls due every ``REFRESH_INTERVAL`` (780) cycles, counted by a
+free-running counter. While it is due the queue waits. The controller
+precharges all banks as soon as every open bank allows it, issues one auto
+refresh ``T_RP`` later and lets the queue go on ``T_RFC`` after that, with
+every row closed.
+
+The command leaves the controller through two registers, the second in step
+with the write data, so a write's first word reaches the pins with its
+command. ``sdram_io`` adds the I/O cell registers. A read word is caught by
+the input register ``CAS_LATENCY`` + 1 cycles after its command left the
+output register, and ``READ_PIPELINE`` (4) covers the two command
+registers, that extra cycle and ``read_data``.
+
+Power-up and reset
+^^^^^^^^^^^^^^^^^^
+
+After ``sdram_reset`` the controller waits ``POWER_UP_WAIT`` cycles
+(200 µs) with the SDRAM deselected, precharges all banks, gives two auto
+refreshes and sets the mode register (burst length 8, sequential, CAS
+latency 3, burst writes). It raises ``ready`` and starts the refresh counter
+when the mode register is set. Commands taken before then wait at the head
+of the queue.
+
+A reset of the sdram domain alone restarts the controller from the
+power-up sequence, whatever the SDRAM was doing. While ``sdram_reset`` is
+asserted no command starts: chip select and the masks are preset high and
+the clock enable is cleared in the I/O cells, asynchronously, and the data
+pins are released. A burst that the reset catches is suspended by the low
+clock enable and finishes during the 200 µs wait, with the data bus
+released by us. The SDRAM is not refreshed during the reset and the wait,
+so its contents are not kept.
+
+SDRAM pins
+^^^^^^^^^^
+
+``sdram_io`` (in ``rtl/shell``) holds every register that touches an SDRAM
+pin, each in its I/O cell: OFS1P3DX for the command, bank, address, clock
+enable and write data, OFS1P3BX for chip select, the masks and the data
+output enables, and IFS1P3DX for read data. yosys maps these to flip-flops
+marked for the I/O cell, which nextpnr places in the IOLOGIC of the pin and
+fails on if it cannot. ``sdram_clk`` is ``sdram_clock`` inverted, from an
+ODDRX1F with D0 = 0 and D1 = 1. Every register is clocked by
+``sdram_clock``, and ``sdram_capture_clock`` is not needed. The reasons and
+the margins are in *Budgets*, section SDRAM I/O timing.
+
+.. list-table:: ``sdram_io`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``sdram_clock``, ``sdram_reset``
+     - in
+     - 1
+     - sdram domain clock and reset
+   * - ``io_command``, ``io_bank``, ``io_address``, ``io_mask``
+     - in
+     - 4, 2, 12, 4
+     - from ``sdram_controller``
+   * - ``io_write_data``, ``io_write_enable``
+     - in
+     - 32, 1
+     - write word and the data pins' output enable, from ``sdram_controller``
+   * - ``io_read_data``
+     - out
+     - 32
+     - input registers, to ``sdram_controller``
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - out
+     - 1, 1, 1, 1, 1, 1, 2, 12, 4
+     - SDRAM pins, connected straight to the top-level ports
+   * - ``sdram_dq``
+     - inout
+     - 32
+     - SDRAM data pins, connected straight to the top-level port
+
+The registers in the I/O cells are packed only if nothing else uses the pin
+signal, so the top level must connect these ports to its own ports with no
+logic between.
+
 Shell (rtl/shell)
 -----------------
 

@@ -53,5 +53,35 @@ else
     fi
 fi
 
+# SDRAM controller with its pins and a timed SDRAM model, at three delay corners:
+# typical, late read and early read (see Budgets, SDRAM I/O timing)
+sdram_sources="rtl/trace/sdram_controller.v rtl/trace/sdram_timer.v rtl/shell/sdram_io.v sim/ecp5/*.v"
+for corner in "typical 3.78 4.03 4.12 1.76" "late_read 4.30 3.51 3.56 2.06" "early_read 3.26 4.54 4.68 1.46"; do
+    set -- $corner
+    run "sdram_controller_$1" -stb_sdram_controller -Ptb_sdram_controller.RUN_CYCLES=20000 \
+        -Ptb_sdram_controller.CLOCK_DELAY=$2 -Ptb_sdram_controller.OUTPUT_DELAY=$3 \
+        -Ptb_sdram_controller.ENABLE_DELAY=$4 -Ptb_sdram_controller.INPUT_DELAY=$5 \
+        tb/unit/tb_sdram_controller.v $sdram_sources
+done
+
+# The SDRAM bench must catch a write that follows a read one cycle too early.
+sed -e 's/localparam READ_TO_WRITE = CAS_LATENCY + BURST_LENGTH + 1;/localparam READ_TO_WRITE = CAS_LATENCY + BURST_LENGTH;/' \
+    rtl/trace/sdram_controller.v > "$out/broken/sdram_controller.v"
+if cmp -s rtl/trace/sdram_controller.v "$out/broken/sdram_controller.v"; then
+    failed=$((failed + 1)); echo "FAIL  sdram_controller_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_sdram.vvp" -stb_sdram_controller -Ptb_sdram_controller.RUN_CYCLES=20000 \
+        -Ptb_sdram_controller.CLOCK_DELAY=4.30 -Ptb_sdram_controller.OUTPUT_DELAY=3.51 \
+        -Ptb_sdram_controller.ENABLE_DELAY=3.56 -Ptb_sdram_controller.INPUT_DELAY=2.06 \
+        tb/unit/tb_sdram_controller.v "$out/broken/sdram_controller.v" rtl/trace/sdram_timer.v \
+        rtl/shell/sdram_io.v sim/ecp5/*.v > "$out/broken_sdram.log" 2>&1
+    vvp -n "$out/broken_sdram.vvp" >> "$out/broken_sdram.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_sdram.log"; then
+        passed=$((passed + 1)); echo "PASS  sdram_controller_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  sdram_controller_broken (bench missed the planted fault)"
+    fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
