@@ -116,12 +116,12 @@ Timed statements begin with ``at T`` and must be in time order:
      - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
    * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
      - writes ``TRACE_TRIGGER`` with that event and ``TRACE_POST`` with ``P`` (0 if not given)
-   * - ``trace_arm``, ``trace_stop``, ``trace_force``
-     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command
+   * - ``trace_arm [ignored]``, ``trace_stop``, ``trace_force``
+     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command. ``ignored`` marks an arm that the receiver must not take (while armed, or before the controller is ready), so the model keeps the setup of the arm before it.
    * - ``check_trace C [gaps N]``
      - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below
-   * - ``trace_readback A L [status S] [rate R]``
-     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s
+   * - ``trace_readback A L [status S] [rate R] [unwritten]``
+     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored.
 
 Reference model
 ---------------
@@ -465,18 +465,27 @@ an error on any of these:
   row open, a refresh or mode register set with a row open;
 * a read or write that cuts the previous burst short, or a precharge that
   cuts a read burst or comes within ``T_WR`` of a write burst's last word;
-* refresh falling behind, which is more than one ``REFRESH_INTERVAL`` of
-  refreshes owed, counted from the mode register set;
-* a command, address, mask or write data pin changing within ``T_IS`` before
-  or ``T_IH`` after a rising edge of ``sdram_clk``;
+* refresh falling behind, which is two or more refreshes owed at any command,
+  counted at one per ``REFRESH_INTERVAL`` from the mode register set;
+* a command, address, mask or write data pin changing within ``T_IS``
+  before or ``T_IH`` after a rising edge of ``sdram_clk``. A rise of
+  ``sdram_cs_n`` or of a mask bit is left out, because it can only turn a
+  command into a deselect or mask a byte, which is what the asynchronous
+  reset of the sdram domain does to those pins;
 * the design driving ``sdram_dq`` while the model does.
 
 The model drives read data from ``T_AC`` after the edge before the one at
 which the word is due to ``T_OH`` after it, and an inverted word in between,
-so a capture register sampling outside that window gets wrong data. While
-``sdram_cke`` is low the model decodes no command, and when it rises the
-power-up checks and the refresh count start again, with the stored words
-kept. This is how the model sees a reset of the sdram domain.
+so a capture register sampling outside that window gets wrong data. The
+simulated pins change exactly at the clock edges, so the testbench delays
+the read window by 5.75 ns. That centres it on the capture edge 40 ns after
+the command, where *Budgets*, section SDRAM I/O timing, places it with the
+I/O and board delays. While ``sdram_cke`` is low the
+model decodes no command. A precharge of all banks after at least
+``POWER_UP_WAIT`` cycles without a command starts the power-up checks and the
+refresh count again, with the stored words kept. This is how the model sees
+a reset of the sdram domain, after which the controller waits again before
+it starts.
 
 Output lanes
 ~~~~~~~~~~~~

@@ -2,7 +2,8 @@
 `timescale 1fs / 1fs
 
 module armidale_tb #(
-    parameter int FRAME_COLUMNS = 64
+    parameter int FRAME_COLUMNS  = 64,
+    parameter int TRACE_ROW_BITS = 2
 );
 
   import "DPI-C" function longint tb_half_period(input int clock);
@@ -14,6 +15,10 @@ module armidale_tb #(
   import "DPI-C" function void tb_overhead_edge(input int side, input int level, input longint now_fs);
 
   localparam int OSC = 0, MEMBER_L = 1, MEMBER_R = 2, USB = 3;
+
+  // The pins change at the clock edges in simulation, so the SDRAM's read
+  // data is delayed by the pad and board delays of the SDRAM I/O budget.
+  localparam int SDRAM_BOARD_DELAY = 5750;
 
   logic       osc_clk = 1'b0;
   logic       reset_n = 1'b1;
@@ -33,7 +38,8 @@ module armidale_tb #(
   wire  [3:0] status_led;
 
   armidale_top #(
-      .FRAME_COLUMNS(FRAME_COLUMNS)
+      .FRAME_COLUMNS (FRAME_COLUMNS),
+      .TRACE_ROW_BITS(TRACE_ROW_BITS)
   ) dut (
       .osc_clk     (osc_clk),
       .reset_n     (reset_n),
@@ -77,6 +83,21 @@ module armidale_tb #(
       .usb_rxf_n (usb_rxf_n),
       .usb_txe_n (usb_txe_n),
       .usb_data  (usb_data)
+  );
+
+  sdram_model #(
+      .BOARD_DELAY(SDRAM_BOARD_DELAY)
+  ) sdram (
+      .sdram_clk  (sdram_clk),
+      .sdram_cke  (sdram_cke),
+      .sdram_cs_n (sdram_cs_n),
+      .sdram_ras_n(sdram_ras_n),
+      .sdram_cas_n(sdram_cas_n),
+      .sdram_we_n (sdram_we_n),
+      .sdram_ba   (sdram_ba),
+      .sdram_a    (sdram_a),
+      .sdram_dqm  (sdram_dqm),
+      .sdram_dq   (sdram_dq)
   );
 
   // oscillator and bridge clock

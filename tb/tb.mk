@@ -1,6 +1,7 @@
 # Top-level testbench in Verilator, included by the top make file
 
 FRAME_COLUMNS ?= 64
+TRACE_ROW_BITS ?= 2
 TB_BUILD := build/tb
 TB_JOBS ?= $(shell nproc)
 TB_TIMEOUT ?= 600
@@ -10,7 +11,7 @@ TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
 TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
-TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/sdram_model.sv
 TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
@@ -20,8 +21,8 @@ define tb_build
 	@mkdir -p $(1)
 	@echo "verilator: $(1) (FRAME_COLUMNS=$(2))"
 	@verilator --cc --exe --build --timing --no-sched-zero-delay -O2 -j 2 \
-	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) $(3) \
-	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
+	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) -GTRACE_ROW_BITS=$(TRACE_ROW_BITS) $(3) \
+	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -DTB_TRACE_ROW_BITS=$(TRACE_ROW_BITS) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
 	  -Mdir $(1) $(TB_BENCH) $(TB_RTL) $(TB_CPP) $(TB_MODEL) > $(1)/build.log 2>&1 \
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }

@@ -6,6 +6,7 @@
 #include <deque>
 #include <memory>
 #include <string>
+#include <vector>
 
 #include "Varmidale_tb.h"
 #include "Varmidale_tb__Dpi.h"
@@ -17,6 +18,9 @@
 
 #ifndef TB_FRAME_COLUMNS
 #error TB_FRAME_COLUMNS must match the FRAME_COLUMNS the design is built with
+#endif
+#ifndef TB_TRACE_ROW_BITS
+#error TB_TRACE_ROW_BITS must match the TRACE_ROW_BITS the design is built with
 #endif
 
 namespace {
@@ -46,10 +50,14 @@ void reverse_word(int side, uint64_t word, int64_t now_fs) {
 
 OverheadDecoder overheads[2] = {OverheadDecoder(0, reverse_word, fail), OverheadDecoder(1, reverse_word, fail)};
 
-// host bridge traffic
+// host bridge traffic. A burst read's response is collected whole, its
+// length known from its header.
 std::deque<uint8_t> to_device;
-uint8_t response[8];
-int response_bytes = 0;
+std::deque<uint8_t> request_opcodes;
+std::vector<uint8_t> response;
+int64_t response_bytes = 0;
+int64_t response_length = 8;
+int64_t header_fs = 0;
 uint64_t requests = 0, responses = 0, discarded_bytes = 0;
 uint32_t domain_reset = 0;
 int reset_level = 1;
@@ -109,6 +117,8 @@ int tb_reset_n(long long now_fs) {
         if (reset_level) {
             discarded_bytes += response_bytes;
             response_bytes = 0;
+            response_length = 8;
+            request_opcodes.clear();
             domain_reset = 0;
         }
     }
@@ -136,15 +146,28 @@ void tb_usb_read(long long now_fs) {
 }
 
 void tb_usb_write(int byte, long long now_fs) {
-    response[response_bytes++] = uint8_t(byte);
-    if (response_bytes < 8) return;
-    response_bytes = 0;
+    if (response_bytes == 0) {
+        header_fs = now_fs;
+        response.resize(8);
+    }
+    if (response_bytes >= int64_t(response.size())) response.resize(size_t(response_length));
+    response[size_t(response_bytes++)] = uint8_t(byte);
+    bool burst = !request_opcodes.empty() && request_opcodes.front() == 0x42;
+    if (response_bytes == 8 && burst && response[0] == 0x00)
+        response_length = 8 + int64_t((response[2] << 8) | response[3]) * 1024;
+    if (response_bytes < response_length) return;
     responses++;
     if (trace)
-        std::printf("tb: %.3f us response %02x tag %02x address %02x%02x data %02x%02x%02x%02x\n", now_fs * 1e-9,
-                    response[0], response[1], response[2], response[3], response[4], response[5], response[6],
-                    response[7]);
-    vm_host_response(model, now_fs, response);
+        std::printf("tb: %.3f us response %02x tag %02x address %02x%02x data %02x%02x%02x%02x, %lld bytes\n",
+                    now_fs * 1e-9, response[0], response[1], response[2], response[3], response[4], response[5],
+                    response[6], response[7], (long long)response_bytes);
+    if (!request_opcodes.empty()) request_opcodes.pop_front();
+    if (burst)
+        vm_host_burst(model, now_fs, header_fs, response.data(), response_bytes);
+    else
+        vm_host_response(model, now_fs, response.data());
+    response_bytes = 0;
+    response_length = 8;
 }
 
 int tb_usb_next(long long now_fs) {
@@ -156,6 +179,7 @@ int tb_usb_next(long long now_fs) {
                         request[0], request[1], request[2], request[3], request[4], request[5], request[6],
                         request[7]);
         watch_request(request);
+        request_opcodes.push_back(request[0]);
         to_device.insert(to_device.end(), request, request + 8);
     }
 
@@ -194,6 +218,7 @@ int main(int argc, char **argv) {
         std::printf("tb: scenario needs FRAME_COLUMNS=%d, this build has %d\n", columns, TB_FRAME_COLUMNS);
         return 1;
     }
+    vm_trace_ring(model, int64_t(1) << (9 + TB_TRACE_ROW_BITS));
     if (const char *value = plusarg(argc, argv, "usb_stall")) stall_percent = std::atoi(value);
     for (int i = 1; i < argc; i++)
         if (!std::strcmp(argv[i], "+trace")) trace = true;

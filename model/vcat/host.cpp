@@ -151,7 +151,9 @@ int Model::host_request(int64_t now, uint8_t request[8])
     access.tag = next_tag;
     next_tag = (next_tag + 1) & 0xFF;
     access.issued_fs = now;
-    uint32_t data = access.write ? access.data : 0;
+    uint32_t data = access.write || access.opcode == 0x42 ? access.data : 0;
+    if (access.trace_force)
+        trace_setup.force_issued_fs = now;
 
     if (access.write && access.address == 0x0004) {
         if ((data >> 1) & 1)
@@ -239,6 +241,10 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
         detail = "status " + std::to_string(status);
         return data == 0;
     }
+    if (access.opcode == 0x42) {
+        detail = "start address " + hex(data) + " in the header";
+        return data == access.data;
+    }
 
     uint32_t previous = 0;
     bool have_previous = false;
@@ -281,6 +287,13 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
                  " from the RS-Ack toggles seen and the changes sent";
         return int64_t(data) >= low && int64_t(data) <= high;
     }
+    case EXPECT_TRACE_VALUE: {
+        TraceCheck &check = trace_checks[size_t(access.trace_check)];
+        check.values[access.trace_value] = data;
+        check.have[access.trace_value] = true;
+        detail = "read " + hex(data);
+        return true;
+    }
     case EXPECT_CAUSE:
         detail = "GROUP_STATUS " + hex(data);
         return (((data >> 16) & ~uint32_t(access.low)) & 0xFFFF) == 0;
@@ -303,7 +316,13 @@ void Model::host_response(int64_t now, const uint8_t response[8])
     std::string detail;
     bool passed = evaluate(access, response, detail);
     last_response_fs = now;
-    if (passed && access.kind == EXPECT_NONE && access.expect_status == 0) {
+    if (access.trace_force)
+        trace_setup.force_answered_fs = now;
+    if (access.opcode == 0x42) {
+        passed = false;
+        detail = "a burst read handed back as a register response";
+    }
+    if (passed && (access.kind == EXPECT_NONE || access.kind == EXPECT_TRACE_VALUE) && access.expect_status == 0) {
         plain_accesses++;
         return;
     }

@@ -76,6 +76,9 @@ bool Model::setup(std::string &error)
         }
     }
 
+    for (const Command &command : scenario.commands)
+        tracing |= command.verb.compare(0, 6, "trace_") == 0 || command.verb == "check_trace";
+
     for (int i = 0; i < MEMBERS; i++) {
         member_group[i] = -1;
         fas_burst[i] = 0;
@@ -159,8 +162,13 @@ int Model::member_bits(int side, int64_t now)
     for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
         MemberTx &member = members[side * LANES_PER_SIDE + lane];
         int phase = int(((lane_side.bit_count - member.bit_offset) % 8 + 8) % 8);
-        if (phase == 0)
+        if (phase == 0) {
             member.byte = member.next_byte(*this, now, 8 * bit_fs);
+            if (tracing) {
+                lane_bytes[member.index].push_back(member.byte);
+                lane_times[member.index].push_back(now);
+            }
+        }
         bits |= ((member.byte >> (7 - phase)) & 1) << lane;
     }
     lane_side.bit_count++;
@@ -286,6 +294,7 @@ void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool
         if (burst <= policy::fas_errors_per_oof)
             counter_add(member, 2, sent, 1, 1, sent + settle);
         if (burst == policy::fas_errors_per_oof) {
+            lane_event(member, TRACE_FRAME, sent + 5 * byte_time(members[member].side));
             counter_add(member, 9, sent, 1, 1, sent + settle);
             counter_add(member, 4, sent, 0, 1, sent);
             counter_add(member, 5, sent, 0, 1, sent);
@@ -298,6 +307,7 @@ void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool
     if (kind == 3) {
         mfas_burst[member] = (mfas_last_frame[member] == n - 1) ? mfas_burst[member] + 1 : 1;
         mfas_last_frame[member] = n;
+        lane_event(member, TRACE_MULTIFRAME, sent + 6 * byte_time(members[member].side));
         int burst = mfas_burst[member];
         if (burst <= policy::mfas_errors_per_oof)
             counter_add(member, 3, sent, 1, 1, sent + settle);
@@ -335,7 +345,9 @@ void Model::execute(const Command &command)
     };
     auto side_arg = [&](size_t i) { return args[i] == "left" || args[i] == "0" ? 0 : 1; };
 
-    if (verb == "provision") {
+    if (verb.compare(0, 6, "trace_") == 0 || verb == "check_trace") {
+        trace_command(command);
+    } else if (verb == "provision") {
         queue_provision(now, command.line);
     } else if (verb == "write") {
         HostAccess access;

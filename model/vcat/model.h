@@ -234,7 +234,7 @@ struct SideTx {
 
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
                   EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
-                  EXPECT_RESIZES };
+                  EXPECT_RESIZES, EXPECT_TRACE_VALUE };
 
 struct HostAccess {
     int64_t due_fs = 0;
@@ -251,6 +251,14 @@ struct HostAccess {
     int64_t response_limit = 0;
     std::string name;
     int line = 0;
+    // trace capture: the check it belongs to and the value it keeps there, and a burst read's
+    // blocks and least rate in MB/s
+    int trace_check = -1;
+    int trace_value = -1;
+    int blocks = 0;
+    double least_rate = 0;
+    bool trace_force = false;
+    bool unwritten = false;
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -262,6 +270,39 @@ struct CounterEvent {
     int64_t time_fs = 0;
     int64_t low = 0, high = 0;
     int64_t certain_fs = 0;
+};
+
+// trace capture
+
+enum TraceEvent { TRACE_HOST = 0, TRACE_FRAME = 1, TRACE_MULTIFRAME = 2, TRACE_LANE = 3, TRACE_CLOCK = 4 };
+
+// what the host set up at the last arm
+struct TraceSetup {
+    int member[4] = {-1, -1, -1, -1};
+    int event = TRACE_HOST;
+    int source = 0;
+    int64_t post = 0;
+    int64_t armed_fs = -1;
+    bool stopped_by_host = false;
+    int64_t force_issued_fs = -1;
+    int64_t force_answered_fs = -1;
+};
+
+enum TraceValue { TRACE_RING_VALUE, TRACE_STATUS_VALUE, TRACE_WRITE_VALUE, TRACE_TRIGGER_VALUE, TRACE_VALUES };
+
+struct TraceCheck {
+    int channel = 0;
+    int gaps = 0;
+    TraceSetup setup;
+    uint32_t values[TRACE_VALUES] = {0, 0, 0, 0};
+    bool have[TRACE_VALUES] = {false, false, false, false};
+    int line = 0;
+};
+
+struct LaneEvent {
+    int member = 0;
+    int event = 0;
+    int64_t time_fs = 0;
 };
 
 // output check
@@ -386,6 +427,19 @@ public:
     struct MstWatch { int member; int64_t from_fs, deadline_fs; int check; bool done; };
     std::vector<MstWatch> mst_watches;
 
+    // trace capture: the lane bytes each member sent, with their times
+    bool tracing = false;
+    int64_t trace_ring_words = 0;
+    std::vector<uint8_t> lane_bytes[MEMBERS];
+    std::vector<int64_t> lane_times[MEMBERS];
+    std::vector<LaneEvent> lane_events;
+    int trace_select[4] = {-1, -1, -1, -1};
+    int trace_event = TRACE_HOST;
+    int trace_source = 0;
+    int64_t trace_post = 0;
+    TraceSetup trace_setup;
+    std::vector<TraceCheck> trace_checks;
+
     size_t next_command = 0;
     bool finished_checks = false;
     bool stray_column_reported = false;
@@ -397,6 +451,7 @@ public:
     int member_bits(int side, int64_t now);
     int host_request(int64_t now, uint8_t request[8]);
     void host_response(int64_t now, const uint8_t response[8]);
+    void host_burst(int64_t now, int64_t header_fs, const uint8_t *response, int64_t bytes);
     void reverse(int side, uint64_t word, int64_t now);
     void client_column(int client, int kind, int lanes, const uint8_t *bytes, int fault, int64_t now);
     int clock_running(int clock, int64_t now) const;
@@ -421,6 +476,7 @@ public:
     void counters_unsettled(int member, int64_t time, int oof_low, int oof_high);
     void watch_mst(int member, int64_t now);
     void core_reset_issued(int64_t now);
+    void lane_event(int member, int event, int64_t time_fs);
 
 private:
     void execute(const Command &command);
@@ -437,6 +493,8 @@ private:
     void clock_start(int side, int64_t now);
     void timed_checks(int64_t now);
     int64_t response_start(const HostAccess &access) const;
+    void trace_command(const Command &command);
+    void check_trace_data(const TraceCheck &check, const uint8_t *data, int64_t bytes);
 };
 
 }  // namespace vcat

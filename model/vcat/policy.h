@@ -66,6 +66,12 @@ constexpr int64_t handshake_step_limit_fs = 1000 * US;
 // Counter effects of an injection are certain this long after the latest member carried it.
 constexpr int64_t count_settle_fs = 30 * US;
 
+// A burst read must keep up at least 20 MB/s, on top of the usual response limit.
+constexpr int64_t burst_byte_fs = 50 * US / 1000;
+
+// The word at a trace trigger position may be sent this long after the event byte.
+constexpr int64_t trace_trigger_late_fs = 1 * US;
+
 }  // namespace policy
 }  // namespace vcat
 

@@ -22,7 +22,8 @@ const VerbShape verbs[] = {
     {"bit_errors", 2, 2},    {"fill_extremes", 2, 2}, {"member_off", 1, 1},  {"member_on", 1, 3},
     {"clock_stop", 1, 1},    {"clock_start", 1, 1},  {"grow", 2, 4},         {"shrink", 2, 2},
     {"domain_reset", 2, 2},  {"deprovision", 1, 1},  {"check_resizes", 1, 1}, {"dnu", 2, 2},
-    {"mfas_errors", 2, 4},
+    {"mfas_errors", 2, 4},   {"trace_select", 4, 4}, {"trace_trigger", 1, 4}, {"trace_arm", 0, 1},
+    {"trace_stop", 0, 0},    {"trace_force", 0, 0},  {"check_trace", 1, 3},  {"trace_readback", 2, 7},
 };
 
 bool number(const std::string &text, double &value)

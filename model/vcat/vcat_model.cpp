@@ -76,6 +76,18 @@ void vm_host_response(int h, int64_t now_fs, const uint8_t resp[8])
         model->host_response(now_fs, resp);
 }
 
+void vm_host_burst(int h, int64_t now_fs, int64_t header_fs, const uint8_t *resp, int64_t bytes)
+{
+    if (vcat::Model *model = get(h))
+        model->host_burst(now_fs, header_fs, resp, bytes);
+}
+
+void vm_trace_ring(int h, int64_t words)
+{
+    if (vcat::Model *model = get(h))
+        model->trace_ring_words = words;
+}
+
 void vm_reverse_word(int h, int side, uint64_t word, int64_t now_fs)
 {
     if (vcat::Model *model = get(h))

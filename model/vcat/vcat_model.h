@@ -35,6 +35,13 @@ void     vm_client_column(int h, int client, int kind, int lanes, const uint8_t 
 int      vm_done(int h, int64_t now_fs);
 int      vm_report(int h);
 
+/* A burst read's whole response: the header, then for status 0x00 its data. header_fs is the time
+ * of the header's first byte. */
+void     vm_host_burst(int h, int64_t now_fs, int64_t header_fs, const uint8_t *resp, int64_t bytes);
+
+/* Words in each trace channel's ring in the build under test */
+void     vm_trace_ring(int h, int64_t words);
+
 /* Additions: end time, failed checks without printing, release of a handle */
 int64_t  vm_end_fs(int h);
 int      vm_failures(int h);

@@ -24,6 +24,7 @@ module member_framer #(
     output reg  [EXTENDED_BITS-1:0] write_position,
     output reg  [7:0]               write_data,
     output reg                      in_frame,
+    output reg                      multiframe,
 
     output reg  [7:0]               psi,
     output reg  [31:0]              fas_errors,
@@ -175,6 +176,16 @@ module member_framer #(
             else if (member_valid)
                 hunt_count <= hunt_count + 1'b1;
         end
+    end
+
+    // Multiframe lock, for trace capture: falls on every unexpected MFAS
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            multiframe <= 1'b0;
+        else if (drop)
+            multiframe <= 1'b0;
+        else if (mfas_byte && state == SYNC)
+            multiframe <= mfas_ok;
     end
 
     // Deskew buffer write

@@ -27,6 +27,8 @@ module vcat_core #(
     input  wire          core_clock,
     input  wire          core_reset,
     output wire [1:0]    side_stopped,
+    output wire [15:0]   member_in_frame,
+    output wire [15:0]   member_multiframe,
     output wire [1:0]    lane_hold_reset,
 
     input  wire          local_strobe,
@@ -123,6 +125,8 @@ module vcat_core #(
     wire [1:0] lane_reset_seen;
     wire [1:0] lane_lost = side_stopped | lane_reset_seen;
 
+    assign member_in_frame = in_frame;
+
     sync_bit #(.WIDTH(2), .RESET_VALUE(2'b11)) lane_reset_sync (
         .clock   (core_clock),
         .reset   (core_reset),
@@ -204,6 +208,7 @@ module vcat_core #(
                 .write_position(frame_position),
                 .write_data    (frame_data),
                 .in_frame      (framer_in_frame),
+                .multiframe    (member_multiframe[i]),
                 .psi           (member_psi[8*i +: 8]),
                 .fas_errors    (member_fas_errors[32*i +: 32]),
                 .mfas_errors   (member_mfas_errors[32*i +: 32]),

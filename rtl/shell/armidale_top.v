@@ -1,6 +1,7 @@
 // armidale-vcat receiver, FPGA top level
 module armidale_top #(
-    parameter FRAME_COLUMNS = 256
+    parameter FRAME_COLUMNS  = 256,
+    parameter TRACE_ROW_BITS = 12
 ) (
     input  wire        osc_clk,
     input  wire        reset_n,
@@ -55,7 +56,7 @@ module armidale_top #(
     wire       tx_right_ddr_reset;
     wire       tx_edge_ready;
 
-    // The shifted SDRAM clock waits for trace capture.
+    // sdram_io forwards the SDRAM clock inverted and needs no shifted copy.
     /* verilator lint_off PINCONNECTEMPTY */
     clock_plan clocks (
         .osc_clk             (osc_clk),
@@ -154,14 +155,14 @@ module armidale_top #(
         end
     endgenerate
 
-    // Register buses, domains 1 core, 2 lane_l, 3 lane_r, 4 tx
-    wire [4:1]    local_strobe;
-    wire [4:1]    local_write;
-    wire [4*12:1] local_address;
-    wire [4*32:1] local_write_data;
-    wire [4:1]    local_done;
-    wire [4*32:1] local_read_data;
-    wire [4:1]    local_error;
+    // Register buses, domains 1 core, 2 lane_l, 3 lane_r, 4 tx, 5 sdram
+    wire [5:1]    local_strobe;
+    wire [5:1]    local_write;
+    wire [5*12:1] local_address;
+    wire [5*32:1] local_write_data;
+    wire [5:1]    local_done;
+    wire [5*32:1] local_read_data;
+    wire [5:1]    local_error;
 
     genvar side;
     generate
@@ -193,10 +194,10 @@ module armidale_top #(
     wire [15:0]  member_fail;
     wire [3:0]   group_rs_ack;
     wire [3:0]   group_aligned;
+    wire [1:0]   side_stopped;
+    wire [15:0]  member_in_frame;
+    wire [15:0]  member_multiframe;
 
-    // The bridge watches the lane clocks itself, and tx_core takes the
-    // status on its own handshake.
-    /* verilator lint_off PINCONNECTEMPTY */
     vcat_core #(
         .FRAME_COLUMNS (FRAME_COLUMNS)
     ) core (
@@ -208,7 +209,9 @@ module armidale_top #(
         .member_realign      (member_realign),
         .core_clock          (core_clock),
         .core_reset          (core_reset),
-        .side_stopped        (),
+        .side_stopped        (side_stopped),
+        .member_in_frame     (member_in_frame),
+        .member_multiframe   (member_multiframe),
         .lane_hold_reset     (lane_hold_reset),
         .local_strobe        (local_strobe[1]),
         .local_write         (local_write[1]),
@@ -229,7 +232,6 @@ module armidale_top #(
         .client_status       (client_status),
         .client_status_valid (client_status_valid)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     wire overhead;
 
@@ -306,6 +308,12 @@ module armidale_top #(
     wire        response_valid;
     wire [7:0]  response_status;
     wire [31:0] response_data;
+    wire [23:0] response_words;
+    wire [31:0] stream_data;
+    wire        stream_valid;
+    wire        stream_read;
+    wire        stream_ready;
+    wire        stream_cut;
 
     // The tag is echoed by the bridge and needs no decoding.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -327,7 +335,13 @@ module armidale_top #(
         .request_data    (request_data),
         .response_valid  (response_valid),
         .response_status (response_status),
-        .response_data   (response_data)
+        .response_data   (response_data),
+        .response_words  (response_words),
+        .stream_data     (stream_data),
+        .stream_valid    (stream_valid),
+        .stream_read     (stream_read),
+        .stream_ready    (stream_ready),
+        .stream_cut      (stream_cut)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -345,6 +359,9 @@ module armidale_top #(
         .response_valid    (response_valid),
         .response_status   (response_status),
         .response_data     (response_data),
+        .response_words    (response_words),
+        .stream_ready      (stream_ready),
+        .stream_cut        (stream_cut),
         .host_domain_reset (host_domain_reset),
         .domain_clock      ({sdram_clock, tx_clock, lane_clock[1], lane_clock[0], core_clock}),
         .domain_reset      ({sdram_reset, tx_reset, lane_reset[1], lane_reset[0], core_reset}),
@@ -354,7 +371,11 @@ module armidale_top #(
         .local_write_data  (local_write_data),
         .local_done        (local_done),
         .local_read_data   (local_read_data),
-        .local_error       (local_error)
+        .local_error       (local_error),
+        .controller_ready  (controller_ready),
+        .readback_strobe   (readback_strobe),
+        .readback_command  (readback_command),
+        .readback_done     (readback_done)
     );
 
     sync_bit #(.WIDTH(4)) aligned_sync (
@@ -364,16 +385,122 @@ module armidale_top #(
         .data_out (status_led)
     );
 
-    // SDRAM held idle: clock enable low, deselected, data released
-    assign sdram_clk   = 1'b0;
-    assign sdram_cke   = 1'b0;
-    assign sdram_dq    = 32'bz;
-    assign sdram_dqm   = 4'hf;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = 2'b00;
-    assign sdram_a     = 12'h000;
+    // Trace capture
+    wire        readback_strobe;
+    wire [31:0] readback_command;
+    wire        readback_done;
+    wire        controller_ready;
+    wire        command_valid;
+    wire        command_ready;
+    wire        command_write;
+    wire [22:0] command_address;
+    wire        write_data_next;
+    wire [31:0] write_data;
+    wire        read_data_valid;
+    wire [31:0] read_data;
+    wire [31:0] write_bursts;
+    wire [31:0] read_bursts;
+    wire [31:0] refreshes;
+
+    trace_capture #(
+        .TRACE_ROW_BITS (TRACE_ROW_BITS)
+    ) trace (
+        .lane_clock        (lane_clock),
+        .lane_reset        (lane_reset),
+        .member_byte       (member_byte),
+        .member_byte_valid (member_byte_valid),
+        .lane_locked       (lane_locked),
+        .member_in_frame   (member_in_frame),
+        .member_multiframe (member_multiframe),
+        .side_stopped      (side_stopped),
+        .sdram_clock       (sdram_clock),
+        .sdram_reset       (sdram_reset),
+        .local_strobe      (local_strobe[5]),
+        .local_write       (local_write[5]),
+        .local_address     (local_address[60:49]),
+        .local_write_data  (local_write_data[160:129]),
+        .local_done        (local_done[5]),
+        .local_read_data   (local_read_data[160:129]),
+        .local_error       (local_error[5]),
+        .readback_strobe   (readback_strobe),
+        .readback_command  (readback_command),
+        .readback_done     (readback_done),
+        .bridge_clock      (bridge_clock),
+        .bridge_reset      (bridge_reset),
+        .stream_read       (stream_read),
+        .stream_data       (stream_data),
+        .stream_valid      (stream_valid),
+        .command_valid     (command_valid),
+        .command_ready     (command_ready),
+        .command_write     (command_write),
+        .command_address   (command_address),
+        .write_data_next   (write_data_next),
+        .write_data        (write_data),
+        .read_data_valid   (read_data_valid),
+        .read_data         (read_data),
+        .controller_ready  (controller_ready),
+        .write_bursts      (write_bursts),
+        .read_bursts       (read_bursts),
+        .refreshes         (refreshes)
+    );
+
+    // SDRAM
+    wire [3:0]  io_command;
+    wire [1:0]  io_bank;
+    wire [11:0] io_address;
+    wire [3:0]  io_mask;
+    wire [31:0] io_write_data;
+    wire        io_write_enable;
+    wire [31:0] io_read_data;
+
+    // Refreshes are counted from the controller's own counter.
+    /* verilator lint_off PINCONNECTEMPTY */
+    sdram_controller controller (
+        .sdram_clock     (sdram_clock),
+        .sdram_reset     (sdram_reset),
+        .command_valid   (command_valid),
+        .command_ready   (command_ready),
+        .command_write   (command_write),
+        .command_address (command_address),
+        .write_data_next (write_data_next),
+        .write_data      (write_data),
+        .read_data_valid (read_data_valid),
+        .read_data       (read_data),
+        .ready           (controller_ready),
+        .refresh_pulse   (),
+        .write_bursts    (write_bursts),
+        .read_bursts     (read_bursts),
+        .refreshes       (refreshes),
+        .io_command      (io_command),
+        .io_bank         (io_bank),
+        .io_address      (io_address),
+        .io_mask         (io_mask),
+        .io_write_data   (io_write_data),
+        .io_write_enable (io_write_enable),
+        .io_read_data    (io_read_data)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    sdram_io sdram_pins (
+        .sdram_clock     (sdram_clock),
+        .sdram_reset     (sdram_reset),
+        .io_command      (io_command),
+        .io_bank         (io_bank),
+        .io_address      (io_address),
+        .io_mask         (io_mask),
+        .io_write_data   (io_write_data),
+        .io_write_enable (io_write_enable),
+        .io_read_data    (io_read_data),
+        .sdram_clk       (sdram_clk),
+        .sdram_cke       (sdram_cke),
+        .sdram_cs_n      (sdram_cs_n),
+        .sdram_ras_n     (sdram_ras_n),
+        .sdram_cas_n     (sdram_cas_n),
+        .sdram_we_n      (sdram_we_n),
+        .sdram_ba        (sdram_ba),
+        .sdram_a         (sdram_a),
+        .sdram_dqm       (sdram_dqm),
+        .sdram_dq        (sdram_dq)
+    );
 
 endmodule

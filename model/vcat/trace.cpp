@@ -1,0 +1,410 @@
+// Trace capture: the host's trace commands, burst reads and the comparison of a capture
+#include <algorithm>
+#include <cstdio>
+#include <cstring>
+
+#include "model.h"
+#include "policy.h"
+
+namespace vcat {
+
+namespace {
+
+std::string us(int64_t fs)
+{
+    char text[32];
+    snprintf(text, sizeof text, "%.2f us", double(fs) / FS_PER_US);
+    return text;
+}
+
+int64_t number(const std::string &text)
+{
+    return int64_t(strtoll(text.c_str(), nullptr, 0));
+}
+
+// trace registers
+constexpr uint16_t TRACE_CONTROL = 0x5000;
+constexpr uint16_t TRACE_STATUS = 0x5001;
+constexpr uint16_t TRACE_SELECT = 0x5002;
+constexpr uint16_t TRACE_TRIGGER = 0x5003;
+constexpr uint16_t TRACE_POST = 0x5004;
+constexpr uint16_t TRACE_RING = 0x5005;
+constexpr uint16_t TRACE_WRITE_POSITION = 0x5008;
+constexpr uint16_t TRACE_TRIGGER_POSITION = 0x500C;
+
+// capture FIFO of a side, in words
+constexpr int64_t CAPTURE_FIFO_WORDS = 512;
+
+// bytes compared to find where a capture starts or resumes in the lane bytes
+constexpr size_t MATCH_BYTES = 16;
+constexpr int MAX_STARTS = 256;
+
+}  // namespace
+
+void Model::lane_event(int member, int event, int64_t time_fs)
+{
+    if (tracing)
+        lane_events.push_back({member, event, time_fs});
+}
+
+void Model::trace_command(const Command &command)
+{
+    const std::vector<std::string> &args = command.args;
+    const std::string &verb = command.verb;
+    const int64_t now = command.time;
+    const std::string where = " (line " + std::to_string(command.line) + ")";
+
+    HostAccess write;
+    write.due_fs = now;
+    write.write = true;
+    write.line = command.line;
+
+    if (verb == "trace_select") {
+        uint32_t value = 0;
+        for (int c = 0; c < 4; c++) {
+            trace_select[c] = -1;
+            if (args[size_t(c)] == "-")
+                continue;
+            int member = int(number(args[size_t(c)]));
+            if (member < 0 || member >= MEMBERS) {
+                report.add("trace_select" + where, false, "member " + args[size_t(c)] + " out of range");
+                return;
+            }
+            trace_select[c] = member;
+            value |= uint32_t(0x80 | member) << (8 * c);
+        }
+        write.address = TRACE_SELECT;
+        write.data = value;
+        write.name = "TRACE_SELECT" + where;
+        queue_access(write);
+    } else if (verb == "trace_trigger") {
+        static const char *kinds[] = {"host", "frame", "multiframe", "lane", "clock"};
+        int kind = -1;
+        for (int k = 0; k < 5; k++)
+            if (args[0] == kinds[k])
+                kind = k;
+        size_t next = 1;
+        int source = 0;
+        if (kind >= TRACE_FRAME && kind <= TRACE_LANE && args.size() > 1) {
+            source = int(number(args[1]));
+            next = 2;
+        } else if (kind == TRACE_CLOCK && args.size() > 1 && (args[1] == "left" || args[1] == "right")) {
+            source = args[1] == "right";
+            next = 2;
+        } else if (kind != TRACE_HOST) {
+            kind = -1;
+        }
+        int64_t post = 0;
+        if (next + 2 == args.size() && args[next] == "post")
+            post = number(args[next + 1]);
+        else if (next != args.size())
+            kind = -1;
+        if (kind < 0 || source < 0 || source >= MEMBERS || post < 0 || post > 0xFFFFFF) {
+            report.add("trace_trigger" + where, false,
+                       "expected: trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]");
+            return;
+        }
+        trace_event = kind;
+        trace_source = source;
+        trace_post = post;
+        write.address = TRACE_TRIGGER;
+        write.data = uint32_t(kind) | uint32_t(source) << 8;
+        write.name = "TRACE_TRIGGER" + where;
+        queue_access(write);
+        write.address = TRACE_POST;
+        write.data = uint32_t(post);
+        write.name = "TRACE_POST" + where;
+        queue_access(write);
+    } else if (verb == "trace_arm" || verb == "trace_stop" || verb == "trace_force") {
+        write.address = TRACE_CONTROL;
+        write.data = verb == "trace_arm" ? 1 : verb == "trace_stop" ? 2 : 4;
+        write.trace_force = verb == "trace_force";
+        write.name = "TRACE_CONTROL " + verb.substr(6) + where;
+        queue_access(write);
+        if (verb == "trace_arm" && !args.empty() && args[0] != "ignored") {
+            report.add("trace_arm" + where, false, "expected: trace_arm [ignored]");
+        } else if (verb == "trace_arm" && args.empty()) {
+            trace_setup = TraceSetup();
+            for (int c = 0; c < 4; c++)
+                trace_setup.member[c] = trace_select[c];
+            trace_setup.event = trace_event;
+            trace_setup.source = trace_source;
+            trace_setup.post = trace_post;
+            trace_setup.armed_fs = now;
+        } else if (verb == "trace_stop") {
+            trace_setup.stopped_by_host = true;
+        }
+    } else if (verb == "check_trace") {
+        TraceCheck check;
+        check.channel = int(number(args[0]));
+        check.line = command.line;
+        if (args.size() == 3 && args[1] == "gaps")
+            check.gaps = int(number(args[2]));
+        else if (args.size() != 1)
+            check.channel = -1;
+        if (check.channel < 0 || check.channel > 3 || trace_ring_words < 256) {
+            report.add("check_trace" + where, false,
+                       trace_ring_words < 256 ? "the testbench gave no ring size" : "expected: check_trace C [gaps N]");
+            return;
+        }
+        check.setup = trace_setup;
+        int index = int(trace_checks.size());
+        trace_checks.push_back(check);
+
+        HostAccess read;
+        read.due_fs = now;
+        read.line = command.line;
+        read.kind = EXPECT_TRACE_VALUE;
+        read.trace_check = index;
+        const uint16_t addresses[TRACE_VALUES] = {TRACE_RING, TRACE_STATUS, uint16_t(TRACE_WRITE_POSITION + check.channel),
+                                                  uint16_t(TRACE_TRIGGER_POSITION + check.channel)};
+        for (int v = 0; v < TRACE_VALUES; v++) {
+            read.address = addresses[v];
+            read.trace_value = v;
+            read.name = "trace register " + std::to_string(addresses[v]) + where;
+            queue_access(read);
+        }
+
+        HostAccess burst;
+        burst.due_fs = now;
+        burst.line = command.line;
+        burst.opcode = 0x42;
+        burst.blocks = int(trace_ring_words / 256);
+        burst.address = uint16_t(burst.blocks);
+        burst.data = uint32_t(check.channel) << 21;
+        burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks) * 1024 * policy::burst_byte_fs;
+        burst.trace_check = index;
+        burst.name = "check_trace " + args[0] + where;
+        queue_access(burst);
+    } else if (verb == "trace_readback") {
+        HostAccess burst;
+        burst.due_fs = now;
+        burst.line = command.line;
+        burst.opcode = 0x42;
+        burst.data = uint32_t(number(args[0]));
+        burst.blocks = int(number(args[1]));
+        burst.address = uint16_t(burst.blocks);
+        for (size_t i = 2; i < args.size(); i++) {
+            if (args[i] == "unwritten")
+                burst.unwritten = true;
+            else if (args[i] == "status" && i + 1 < args.size())
+                burst.expect_status = int(number(args[++i]));
+            else if (args[i] == "rate" && i + 1 < args.size())
+                burst.least_rate = strtod(args[++i].c_str(), nullptr);
+            else
+                report.add("trace_readback" + where, false, "unknown option " + args[i]);
+        }
+        burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks & 0xFFFF) * 1024 * policy::burst_byte_fs;
+        burst.name = "trace_readback " + args[0] + " " + args[1] + where;
+        queue_access(burst);
+    }
+}
+
+void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, int64_t bytes)
+{
+    advance(now);
+    responses++;
+    if (host_issued.empty()) {
+        report.add("burst read response without a request", false, "tag " + std::to_string(response[1]));
+        return;
+    }
+    HostAccess access = host_issued.front();
+    host_issued.pop_front();
+    std::string detail;
+    bool passed = access.opcode == 0x42 && evaluate(access, response, detail);
+    last_response_fs = now;
+    if (access.opcode != 0x42)
+        detail = "burst read data for a register access";
+
+    int status = response[0];
+    int64_t expected = status == 0 ? 8 + int64_t(access.blocks) * 1024 : 8;
+    int64_t data_bytes = bytes - 8;
+    if (passed && bytes != expected) {
+        passed = false;
+        detail = std::to_string(bytes) + " bytes, expected " + std::to_string(expected);
+    }
+    if (passed && status == 0) {
+        double seconds = double(now - header_fs) * 1e-15;
+        double rate = seconds > 0 ? double(data_bytes) / seconds * 1e-6 : 0;
+        char text[128];
+        snprintf(text, sizeof text, "%lld bytes in %.1f us, %.1f MB/s", (long long)data_bytes, seconds * 1e6, rate);
+        detail = text;
+        if (access.least_rate > 0 && rate < access.least_rate) {
+            passed = false;
+            detail += ", below " + std::to_string(int(access.least_rate)) + " MB/s";
+        }
+    } else if (passed) {
+        detail = "status " + std::to_string(status) + ", header only";
+    }
+    report.add(access.name, passed, detail);
+
+    // A word never written reads as its address XOR 0xA5A50000 in the SDRAM model.
+    if (passed && status == 0 && access.unwritten) {
+        int64_t wrong = 0, first_wrong = -1;
+        for (int64_t k = 0; k < data_bytes / 4; k++) {
+            const uint8_t *word = response + 8 + 4 * k;
+            uint32_t value = uint32_t(word[0]) << 24 | uint32_t(word[1]) << 16 | uint32_t(word[2]) << 8 | word[3];
+            if (value != ((access.data + uint32_t(k)) ^ 0xA5A50000u)) {
+                if (wrong++ == 0)
+                    first_wrong = k;
+            }
+        }
+        report.add(access.name + " reads the unwritten pattern", wrong == 0,
+                   std::to_string(wrong) + " words wrong" +
+                       (wrong ? ", the first at word " + std::to_string(first_wrong) : std::string()));
+    }
+
+    if (passed && status == 0 && access.trace_check >= 0)
+        check_trace_data(trace_checks[size_t(access.trace_check)], response + 8, data_bytes);
+}
+
+void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64_t bytes)
+{
+    const std::string name = "trace channel " + std::to_string(check.channel) + " (line " + std::to_string(check.line) + ")";
+    for (int v = 0; v < TRACE_VALUES; v++) {
+        if (!check.have[v]) {
+            report.add(name, false, "a trace register read failed");
+            return;
+        }
+    }
+    const uint32_t status = check.values[TRACE_STATUS_VALUE];
+    const int64_t ring = trace_ring_words;
+    if (check.values[TRACE_RING_VALUE] != uint32_t(ring)) {
+        report.add(name + " ring size", false, "TRACE_RING " + std::to_string(check.values[TRACE_RING_VALUE]) +
+                                                   ", the build has " + std::to_string(ring));
+        return;
+    }
+    char state[96];
+    snprintf(state, sizeof state, "TRACE_STATUS 0x%08X", status);
+    if (!(status & 4) || (status & 8)) {
+        report.add(name + " stopped without overrun", false, state);
+        return;
+    }
+    const int member = check.setup.member[check.channel];
+    if (member < 0 || bytes != ring * 4) {
+        report.add(name, false, member < 0 ? "channel not selected at the arm" : "ring not read whole");
+        return;
+    }
+
+    // capture, oldest word first
+    const int64_t write = check.values[TRACE_WRITE_VALUE] % ring;
+    const bool wrapped = (status >> (4 + check.channel)) & 1;
+    const int64_t words = wrapped ? ring : write;
+    std::vector<uint8_t> capture(size_t(words * 4));
+    for (int64_t k = 0; k < words; k++) {
+        int64_t word = wrapped ? (write + k) % ring : k;
+        memcpy(&capture[size_t(4 * k)], data + 4 * word, 4);
+    }
+    if (words == 0) {
+        report.add(name, false, "empty capture, " + std::string(state));
+        return;
+    }
+
+    // trigger word, when the trigger fell inside the capture
+    const int64_t trigger = check.values[TRACE_TRIGGER_VALUE] % ring;
+    const bool triggered = status & 2;
+    const int64_t trigger_word = wrapped ? (trigger - write + ring) % ring : trigger;
+    const int64_t trigger_byte = triggered && trigger_word < words ? 4 * trigger_word : -1;
+
+    // Find the capture in the member's lane bytes, allowing the gaps of a relock.
+    const std::vector<uint8_t> &lane = lane_bytes[member];
+    const size_t length = capture.size();
+    const size_t key = std::min(MATCH_BYTES, length);
+    bool found = false;
+    int starts = 0;
+    size_t first = 0, last = 0, trigger_index = 0;
+    int gaps_used = 0;
+    size_t failed_at = 0;
+    for (size_t start = 0; start + key <= lane.size() && !found && starts < MAX_STARTS; start++) {
+        if (memcmp(&lane[start], &capture[0], key) != 0)
+            continue;
+        starts++;
+        size_t i = start, j = 0;
+        int gaps = 0;
+        bool good = true;
+        size_t trigger_at = 0;
+        while (j < length) {
+            if (i < lane.size() && lane[i] == capture[j]) {
+                if (int64_t(j) == trigger_byte)
+                    trigger_at = i;
+                i++;
+                j++;
+                continue;
+            }
+            size_t span = std::min(MATCH_BYTES, length - j);
+            size_t resume = i;
+            while (resume + span <= lane.size() && memcmp(&lane[resume], &capture[j], span) != 0)
+                resume++;
+            if (gaps == check.gaps || resume + span > lane.size()) {
+                good = false;
+                failed_at = std::max(failed_at, j);
+                break;
+            }
+            gaps++;
+            i = resume;
+        }
+        if (good) {
+            found = true;
+            first = start;
+            last = i - 1;
+            trigger_index = trigger_at;
+            gaps_used = gaps;
+        }
+    }
+    if (!found) {
+        report.add(name + " matches member " + std::to_string(member), false,
+                   std::to_string(length) + " bytes, " +
+                       (starts ? "differs at byte " + std::to_string(failed_at) + " from each of " +
+                                     std::to_string(starts) + " starting points"
+                               : std::string("first bytes never sent")));
+        return;
+    }
+    const std::vector<int64_t> &times = lane_times[member];
+    report.add(name + " matches member " + std::to_string(member), true,
+               std::to_string(length) + " bytes sent from " + us(times[first]) + " to " + us(times[last]) + ", " +
+                   std::to_string(gaps_used) + " gaps allowed " + std::to_string(check.gaps));
+
+    // trigger position against the event byte
+    const TraceSetup &setup = check.setup;
+    if (triggered && setup.event != TRACE_LANE && setup.event != TRACE_CLOCK) {
+        int64_t low = -1, high = -1;
+        if (setup.event == TRACE_HOST) {
+            low = setup.force_issued_fs;
+            high = setup.force_answered_fs;
+        } else {
+            for (const LaneEvent &event : lane_events) {
+                if (event.member == setup.source && event.event == setup.event && event.time_fs >= setup.armed_fs) {
+                    low = high = event.time_fs;
+                    break;
+                }
+            }
+        }
+        int side = member / LANES_PER_SIDE;
+        int channels = 0;
+        for (int c = 0; c < 4; c++)
+            channels += setup.member[c] >= 0 && setup.member[c] / LANES_PER_SIDE == side;
+        int64_t backlog = CAPTURE_FIFO_WORDS * 4 * byte_time(side) / std::max(channels, 1);
+        std::string what = "trigger position " + std::to_string(trigger);
+        if (low < 0) {
+            report.add(name + " " + what, false, "no trigger event was sent after the arm");
+        } else if (trigger_byte < 0) {
+            report.add(name + " " + what, false, "outside the capture");
+        } else {
+            int64_t sent = times[trigger_index];
+            bool inside = sent >= low - backlog && sent <= high + policy::trace_trigger_late_fs;
+            report.add(name + " " + what, inside,
+                       "word sent at " + us(sent) + ", event " + us(low) +
+                           (high != low ? " to " + us(high) : std::string()) + ", allowed from " +
+                           us(low - backlog) + " to " + us(high + policy::trace_trigger_late_fs));
+        }
+    }
+
+    // write position after the post-trigger count
+    if (triggered && !setup.stopped_by_host) {
+        int64_t expected = ((trigger + setup.post + 7) / 8 * 8) % ring;
+        report.add(name + " stops after TRACE_POST", write == expected,
+                   "write position " + std::to_string(write) + ", expected " + std::to_string(expected));
+    }
+}
+
+}  // namespace vcat

@@ -1,0 +1,285 @@
+// Burst buffer and ring writer of trace capture
+//
+// Words from the two capture FIFOs enter a burst buffer with four slots of
+// 8 words per channel. Full slots queue in the order they filled, and a
+// fetch stage reads them through a prefetch and a head register that feeds
+// the controller's write data, so bursts can follow each other without a
+// gap. The write command of a slot is offered once its first word has been
+// fetched. Each channel counts the words that entered (for the trigger
+// position) and the bursts that the controller accepted (its write position).
+module trace_writer #(
+    parameter TRACE_ROW_BITS = 12,
+    // derived, never set
+    parameter RING_BITS = 9 + TRACE_ROW_BITS
+) (
+    input  wire                   sdram_clock,
+    input  wire                   sdram_reset,
+
+    // capture FIFOs, side 0 and 1
+    input  wire [71:0]            fifo_data,
+    input  wire [1:0]             fifo_valid,
+    output wire [1:0]             fifo_read,
+
+    // from trace_control
+    input  wire                   capture_clear,
+    input  wire                   capture_running,
+    input  wire                   capture_epoch,
+    input  wire [3:0]             capture_enable,
+    input  wire                   capture_trigger,
+    input  wire [23:0]            capture_post,
+
+    output reg  [3:0]             channel_finished,
+    output reg  [3:0]             channel_wrapped,
+    output wire [4*RING_BITS-1:0] write_position,
+    output wire [4*RING_BITS-1:0] trigger_position,
+    output reg                    overrun,
+    output wire                   empty,
+
+    // controller write port
+    output reg                    command_valid,
+    input  wire                   command_ready,
+    output wire [22:0]            command_address,
+    input  wire                   write_data_next,
+    output wire [31:0]            write_data
+);
+
+    localparam BURST_BITS = RING_BITS - 3;
+
+    integer c;
+
+    // Channel state
+    reg [1:0]            fill_slot [0:3];
+    reg [2:0]            fill_index [0:3];
+    reg [2:0]            full_slots [0:3];
+    reg [RING_BITS-1:0]  entered [0:3];
+    reg [BURST_BITS-1:0] written [0:3];
+    reg [RING_BITS-1:0]  trigger_at [0:3];
+    reg [23:0]           post_count [0:3];
+    reg [3:0]            triggered;
+
+    // Choice of FIFO. The sides take turns when both have a word to move.
+    reg        turn;
+    wire [1:0] move;
+    wire [1:0] keep;
+
+    genvar s;
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : side
+            wire        epoch   = fifo_data[36*s + 35];
+            wire [1:0]  channel = fifo_data[36*s + 32 +: 2];
+            wire        current = capture_running & (epoch == capture_epoch)
+                                  & capture_enable[channel] & ~channel_finished[channel];
+            assign keep[s] = current;
+            assign move[s] = fifo_valid[s] & (~current | (full_slots[channel] != 3'd4));
+        end
+    endgenerate
+
+    wire        take_side = (move == 2'b11) ? turn : move[1];
+    wire        take      = |move;
+    wire [34:0] taken     = take_side ? fifo_data[70:36] : fifo_data[34:0];
+    wire        store     = take & keep[take_side];
+    wire [1:0]  store_channel = taken[33:32];
+
+    assign fifo_read = take ? (take_side ? 2'b10 : 2'b01) : 2'b00;
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset) begin
+            turn    <= 1'b0;
+            overrun <= 1'b0;
+        end else begin
+            if (move == 2'b11)
+                turn <= ~turn;
+            overrun <= take & keep[take_side] & taken[34];
+        end
+    end
+
+    // Queue of full slots, which can hold every slot
+    reg  [3:0] queue [0:15];
+    reg  [4:0] queue_in;
+    reg  [4:0] queue_out;
+    wire       slot_full   = store & (fill_index[store_channel] == 3'd7);
+
+    // Fetch stage
+    reg        prefetch_valid;
+    reg        head_valid;
+    reg [31:0] head_data;
+    reg [2:0]  fetch_index;
+
+    wire       pop          = write_data_next;
+    wire       head_load    = prefetch_valid & (~head_valid | pop);
+    wire       queue_filled = queue_in != queue_out;
+    wire       fetch        = queue_filled & (~prefetch_valid | head_load);
+    wire [3:0] fetch_slot   = queue[queue_out[3:0]];
+    wire       slot_done    = fetch & (fetch_index == 3'd7);
+
+    always @(posedge sdram_clock) begin
+        if (slot_full)
+            queue[queue_in[3:0]] <= {store_channel, fill_slot[store_channel]};
+    end
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset) begin
+            queue_in       <= 5'd0;
+            queue_out      <= 5'd0;
+            fetch_index    <= 3'd0;
+            prefetch_valid <= 1'b0;
+            head_valid     <= 1'b0;
+        end else begin
+            if (slot_full)
+                queue_in <= queue_in + 5'd1;
+            if (slot_done)
+                queue_out <= queue_out + 5'd1;
+            if (fetch)
+                fetch_index <= fetch_index + 3'd1;
+            prefetch_valid <= fetch | (prefetch_valid & ~head_load);
+            head_valid     <= head_load | (head_valid & ~pop);
+        end
+    end
+
+    // Burst buffer
+    // The buffer's top four bits are never written or read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] buffer_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sram_512x36 buffer (
+        .write_clock   (sdram_clock),
+        .write_enable  (store),
+        .write_address ({2'd0, store_channel, fill_slot[store_channel], fill_index[store_channel]}),
+        .write_data    ({4'd0, taken[31:0]}),
+        .read_clock    (sdram_clock),
+        .read_enable   (fetch),
+        .read_address  ({2'd0, fetch_slot, fetch_index}),
+        .read_data     (buffer_read)
+    );
+
+    always @(posedge sdram_clock) begin
+        if (head_load)
+            head_data <= buffer_read[31:0];
+    end
+
+    assign write_data = head_data;
+
+    // Write command, offered once the slot's first word is fetched
+    reg  [1:0] command_channel;
+    wire       accepted = command_valid & command_ready;
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            command_valid <= 1'b0;
+        else if (fetch && fetch_index == 3'd0)
+            command_valid <= 1'b1;
+        else if (accepted)
+            command_valid <= 1'b0;
+    end
+
+    always @(posedge sdram_clock) begin
+        if (fetch && fetch_index == 3'd0)
+            command_channel <= fetch_slot[3:2];
+    end
+
+    wire [BURST_BITS-1:0] burst = written[command_channel];
+
+    generate
+        if (RING_BITS < 21) begin : short_ring
+            assign command_address = {command_channel, {(21 - RING_BITS){1'b0}}, burst, 3'b000};
+        end else begin : full_ring
+            assign command_address = {command_channel, burst, 3'b000};
+        end
+    endgenerate
+
+    assign empty = ~queue_filled & ~prefetch_valid & ~head_valid & ~command_valid;
+
+    // Positions, trigger and post-trigger count
+    wire [3:0]  enter;
+    wire [11:0] index_next;
+    wire [95:0] post_next;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : channel
+            wire [23:0] post_base = capture_trigger ? 24'd0 : post_count[k];
+
+            assign enter[k]            = store && store_channel == k;
+            assign index_next[3*k +: 3] = capture_running ? fill_index[k] + {2'd0, enter[k]} : 3'd0;
+            assign post_next[24*k +: 24] = (&post_base) ? post_base : post_base + {23'd0, enter[k]};
+        end
+    endgenerate
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset) begin
+            triggered        <= 4'd0;
+            channel_finished <= 4'd0;
+            channel_wrapped  <= 4'd0;
+            for (c = 0; c < 4; c = c + 1) begin
+                fill_slot[c]  <= 2'd0;
+                fill_index[c] <= 3'd0;
+                full_slots[c] <= 3'd0;
+                entered[c]    <= {RING_BITS{1'b0}};
+                written[c]    <= {BURST_BITS{1'b0}};
+                trigger_at[c] <= {RING_BITS{1'b0}};
+                post_count[c] <= 24'd0;
+            end
+        end else begin
+            for (c = 0; c < 4; c = c + 1) begin
+                fill_index[c] <= index_next[3*c +: 3];
+                if (!capture_running)
+                    fill_slot[c] <= 2'd0;
+                else if (enter[c] && fill_index[c] == 3'd7)
+                    fill_slot[c] <= fill_slot[c] + 2'd1;
+
+                full_slots[c] <= full_slots[c] + {2'd0, enter[c] && fill_index[c] == 3'd7}
+                                               - {2'd0, slot_done && fetch_slot[3:2] == c[1:0]};
+
+                if (enter[c])
+                    entered[c] <= entered[c] + 1'b1;
+
+                if (accepted && command_channel == c[1:0]) begin
+                    written[c] <= written[c] + 1'b1;
+                    if (&written[c])
+                        channel_wrapped[c] <= 1'b1;
+                end
+
+                if (capture_trigger) begin
+                    trigger_at[c] <= entered[c];
+                    triggered[c]  <= 1'b1;
+                end
+                if (capture_trigger || triggered[c])
+                    post_count[c] <= post_next[24*c +: 24];
+
+                // A channel finishes at the first burst boundary after its post-trigger words.
+                if (capture_running && (capture_trigger || triggered[c])
+                    && post_next[24*c +: 24] >= capture_post && index_next[3*c +: 3] == 3'd0)
+                    channel_finished[c] <= 1'b1;
+
+                if (capture_clear) begin
+                    entered[c]          <= {RING_BITS{1'b0}};
+                    written[c]          <= {BURST_BITS{1'b0}};
+                    trigger_at[c]       <= {RING_BITS{1'b0}};
+                    post_count[c]       <= 24'd0;
+                    triggered[c]        <= 1'b0;
+                    channel_finished[c] <= 1'b0;
+                    channel_wrapped[c]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    generate
+        genvar p;
+        for (p = 0; p < 4; p = p + 1) begin : position
+            assign write_position[RING_BITS*p +: RING_BITS]   = {written[p], 3'b000};
+            assign trigger_position[RING_BITS*p +: RING_BITS] = trigger_at[p];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge sdram_clock) begin
+        if (!sdram_reset && pop && !head_valid)
+            $error("trace_writer: write data asked for with no word fetched");
+        if (!sdram_reset && fetch && fetch_index == 3'd0 && command_valid && !accepted)
+            $error("trace_writer: a burst's first word fetched while the previous command waits");
+    end
+`endif
+
+endmodule
