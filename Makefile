@@ -16,7 +16,7 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh docs-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader coverage ci-synth faults
+	flow/ci_targets.sh docs-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader sim-broken-sdram coverage ci-synth faults
 
 # every document renders without a warning
 docs-check:

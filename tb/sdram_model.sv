@@ -240,13 +240,15 @@ module sdram_model #(
 
         READ, WRITE: begin
           bit write;
+          string kind;
           write = command == WRITE;
-          if (!bank_open[bank]) fail($sformatf("%s to bank %0d with no row open", write ? "write" : "read", bank));
+          kind = write ? "write" : "read";
+          if (!bank_open[bank]) fail($sformatf("%s to bank %0d with no row open", kind, bank));
           else if (!since(activated_at[bank], T_RCD))
-            fail($sformatf("%s %0d cycles after the activate of bank %0d (tRCD %0d)", write ? "write" : "read",
+            fail($sformatf("%s %0d cycles after the activate of bank %0d (tRCD %0d)", kind,
                            cycle - activated_at[bank], bank, T_RCD));
           if (burst_start != NEVER && cycle - burst_start < BURST_LENGTH)
-            fail($sformatf("%s cuts the burst before it short", write ? "write" : "read"));
+            fail($sformatf("%s cuts the burst before it short", kind));
           burst_write = write;
           burst_start = cycle;
           burst_column = sdram_a[8:0] % BURST_LENGTH;

@@ -85,3 +85,38 @@ coverage:
 	tb/run_scenarios.sh $(TB_BUILD)/coverage64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) $(TB_BUILD)/coverage tests/cases/*.scn || true
 	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/*.dat
 	python3 tb/line_coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ $(TB_COVERAGE_MIN)
+
+# The SDRAM model must stop every broken command sequence with its own
+# error, and let the good one through.
+SDRAM_BAD_CASES := early_command:power-up \
+	activate_before_mode:activate.before.two.refreshes \
+	read_closed_row:no.row.open \
+	write_tRCD:tRCD \
+	precharge_tRAS:tRAS \
+	precharge_tWR:tWR \
+	write_while_precharging:no.row.open \
+	refresh_missed:refreshes.owed \
+	mode_value:mode.register.value \
+	address_hold:hold
+
+$(TB_BUILD)/sdram-model/Vtb_sdram_model: tb/unit/tb_sdram_model.sv tb/sdram_model.sv tb/tb.mk
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal --top-module tb_sdram_model -Mdir $(@D) \
+	  $(CURDIR)/tb/unit/tb_sdram_model.sv $(CURDIR)/tb/sdram_model.sv > $(@D)/build.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/build.log; echo "sim-broken-sdram: build failed"; exit 1; }
+
+.PHONY: sim-broken-sdram
+sim-broken-sdram: $(TB_BUILD)/sdram-model/Vtb_sdram_model
+	@failed=0; \
+	$< +case=good > $(TB_BUILD)/sdram-model/good.log 2>&1; \
+	if [ $$? = 0 ] && grep -q "^PASS tb_sdram_model" $(TB_BUILD)/sdram-model/good.log \
+	  && ! grep -q "sdram model:" $(TB_BUILD)/sdram-model/good.log; then echo "PASS  good sequence passes"; \
+	else echo "FAIL  good sequence"; failed=1; fi; \
+	for entry in $(SDRAM_BAD_CASES); do \
+	  name=$${entry%%:*}; pattern=$${entry#*:}; log=$(TB_BUILD)/sdram-model/$$name.log; \
+	  $< +case=$$name > $$log 2>&1; \
+	  if grep -q "sdram model: .*$$pattern" $$log && ! grep -q "^PASS" $$log; then \
+	    echo "PASS  $$name stopped: $$(grep -m1 -o 'sdram model: .*' $$log)"; \
+	  else echo "FAIL  $$name was not stopped by the model"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "sim-broken-sdram: PASS" || { echo "sim-broken-sdram: FAIL"; exit 1; }
