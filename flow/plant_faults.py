@@ -33,7 +33,7 @@ CONSTRAINT_OPERATORS = [
     ("io_type_changed", r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
 ]
 
-RTL_GLOBS = ["rtl/core", "rtl/lane", "rtl/tx", "rtl/common"]
+RTL_GLOBS = ["rtl/core", "rtl/lane", "rtl/tx", "rtl/common", "rtl/trace"]
 RTL_CHECK = "rtl"
 CONSTRAINT_FILE = "constraints/armidale.lpf"
 CONSTRAINT_CHECK = "constraints"
@@ -111,14 +111,19 @@ def candidates_constraints():
     return found
 
 
-def draw(count, seed):
+def draw(count, seed, under=None):
     rows = read_rows_skipping_comment()
     generator = random.Random(seed)
     taken = {(row["file"], row["line"]) for row in rows}
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
 
-    pools = [candidates_constraints(), candidates_rtl()]
-    wanted = [1, count - 1] if count > 1 else [1]
+    # A draw limited to one part of the RTL takes no constraint row.
+    if under:
+        pools = [[item for item in candidates_rtl() if item[0].startswith(under)]]
+        wanted = [count]
+    else:
+        pools = [candidates_constraints(), candidates_rtl()]
+        wanted = [1, count - 1] if count > 1 else [1]
     for pool, number in zip(pools, wanted):
         pool = [item for item in pool if (item[0], str(item[1])) not in taken]
         for item in generator.sample(pool, min(number, len(pool))):
@@ -167,8 +172,18 @@ def run_one(row):
     return row, status, log
 
 
-def run(jobs):
+def run(jobs, only=None):
     rows = read_rows_skipping_comment()
+    if only:
+        rows = [row for row in rows if row["id"] in only]
+        if not rows:
+            print("planted faults: no row with id " + ", ".join(only))
+            return 1
+        with ThreadPoolExecutor(max_workers=jobs) as pool:
+            results = list(pool.map(run_one, rows))
+        for row, status, detail in results:
+            print("fault %s %s:%s %s: %s" % (row["id"], row["file"], row["line"], row["operator"], status))
+        return 0 if all(status == "caught" for _, status, _ in results) else 1
     if len(rows) < 3:
         print("planted faults: the table has %d rows, at least 3 are needed" % len(rows))
         return 1
@@ -194,13 +209,15 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--under", help="draw only RTL lines of files whose path starts with this")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--only", nargs="+", help="run only the rows with these ids")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.seed)
+        draw(arguments.count, arguments.seed, arguments.under)
         return 0
-    return run(arguments.jobs)
+    return run(arguments.jobs, arguments.only)
 
 
 if __name__ == "__main__":
