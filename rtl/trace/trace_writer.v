@@ -7,6 +7,8 @@
 // gap. The write command of a slot is offered once its first word has been
 // fetched. Each channel counts the words that entered (for the trigger
 // position) and the bursts that the controller accepted (its write position).
+// A word taken from a FIFO is registered before it enters the buffer, so the
+// pop decision and the channel's counters sit in different cycles.
 module trace_writer #(
     parameter TRACE_ROW_BITS = 12,
     // derived, never set
@@ -54,8 +56,13 @@ module trace_writer #(
     reg [RING_BITS-1:0]  entered [0:3];
     reg [BURST_BITS-1:0] written [0:3];
     reg [RING_BITS-1:0]  trigger_at [0:3];
-    reg [23:0]           post_count [0:3];
+    reg [23:0]           post_left [0:3];
     reg [3:0]            triggered;
+
+    // Word on its way into the buffer
+    reg        arrive_valid;
+    reg [1:0]  arrive_channel;
+    reg [31:0] arrive_word;
 
     // Choice of FIFO. The sides take turns when both have a word to move.
     reg        turn;
@@ -69,29 +76,43 @@ module trace_writer #(
             wire [1:0]  channel = fifo_data[36*s + 32 +: 2];
             wire        current = capture_running & (epoch == capture_epoch)
                                   & capture_enable[channel] & ~channel_finished[channel];
+
+            // The word in arrive_valid may still fill the channel's last free slot.
+            wire        filling = arrive_valid & (arrive_channel == channel) & (fill_index[channel] == 3'd7);
+            wire        room    = (full_slots[channel] != 3'd4) & ~(filling & (full_slots[channel] == 3'd3));
+
             assign keep[s] = current;
-            assign move[s] = fifo_valid[s] & (~current | (full_slots[channel] != 3'd4));
+            assign move[s] = fifo_valid[s] & (~current | room);
         end
     endgenerate
 
     wire        take_side = (move == 2'b11) ? turn : move[1];
     wire        take      = |move;
     wire [34:0] taken     = take_side ? fifo_data[70:36] : fifo_data[34:0];
-    wire        store     = take & keep[take_side];
-    wire [1:0]  store_channel = taken[33:32];
 
     assign fifo_read = take ? (take_side ? 2'b10 : 2'b01) : 2'b00;
 
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
-            turn    <= 1'b0;
-            overrun <= 1'b0;
+            turn         <= 1'b0;
+            overrun      <= 1'b0;
+            arrive_valid <= 1'b0;
         end else begin
             if (move == 2'b11)
                 turn <= ~turn;
-            overrun <= take & keep[take_side] & taken[34];
+            overrun      <= take & keep[take_side] & taken[34];
+            arrive_valid <= take & keep[take_side];
         end
     end
+
+    always @(posedge sdram_clock) begin
+        arrive_channel <= taken[33:32];
+        arrive_word    <= taken[31:0];
+    end
+
+    // A channel that finished with the word before drops this one.
+    wire       store         = arrive_valid & capture_running & ~channel_finished[arrive_channel];
+    wire [1:0] store_channel = arrive_channel;
 
     // Queue of full slots, which can hold every slot
     reg  [3:0] queue [0:15];
@@ -146,7 +167,7 @@ module trace_writer #(
         .write_clock   (sdram_clock),
         .write_enable  (store),
         .write_address ({2'd0, store_channel, fill_slot[store_channel], fill_index[store_channel]}),
-        .write_data    ({4'd0, taken[31:0]}),
+        .write_data    ({4'd0, arrive_word}),
         .read_clock    (sdram_clock),
         .read_enable   (fetch),
         .read_address  ({2'd0, fetch_slot, fetch_index}),
@@ -190,19 +211,28 @@ module trace_writer #(
 
     assign empty = ~queue_filled & ~prefetch_valid & ~head_valid & ~command_valid;
 
-    // Positions, trigger and post-trigger count
+    // Positions, trigger and post-trigger count. The words still to take
+    // after the trigger count down, so the finish test compares with 0 or 1.
+    reg         post_zero;
+    reg         post_one;
     wire [3:0]  enter;
     wire [11:0] index_next;
-    wire [95:0] post_next;
+    wire [3:0]  post_done;
+
+    always @(posedge sdram_clock) begin
+        post_zero <= capture_post == 24'd0;
+        post_one  <= capture_post == 24'd1;
+    end
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : channel
-            wire [23:0] post_base = capture_trigger ? 24'd0 : post_count[k];
+            wire zero = capture_trigger ? post_zero : post_left[k] == 24'd0;
+            wire one  = capture_trigger ? post_one : post_left[k] == 24'd1;
 
-            assign enter[k]            = store && store_channel == k;
+            assign enter[k]             = store && store_channel == k;
             assign index_next[3*k +: 3] = capture_running ? fill_index[k] + {2'd0, enter[k]} : 3'd0;
-            assign post_next[24*k +: 24] = (&post_base) ? post_base : post_base + {23'd0, enter[k]};
+            assign post_done[k]         = zero | (one & enter[k]);
         end
     endgenerate
 
@@ -218,7 +248,7 @@ module trace_writer #(
                 entered[c]    <= {RING_BITS{1'b0}};
                 written[c]    <= {BURST_BITS{1'b0}};
                 trigger_at[c] <= {RING_BITS{1'b0}};
-                post_count[c] <= 24'd0;
+                post_left[c]  <= 24'd0;
             end
         end else begin
             for (c = 0; c < 4; c = c + 1) begin
@@ -243,20 +273,21 @@ module trace_writer #(
                 if (capture_trigger) begin
                     trigger_at[c] <= entered[c];
                     triggered[c]  <= 1'b1;
+                    post_left[c]  <= (capture_post != 24'd0 && enter[c]) ? capture_post - 24'd1 : capture_post;
+                end else if (triggered[c] && enter[c] && post_left[c] != 24'd0) begin
+                    post_left[c] <= post_left[c] - 24'd1;
                 end
-                if (capture_trigger || triggered[c])
-                    post_count[c] <= post_next[24*c +: 24];
 
                 // A channel finishes at the first burst boundary after its post-trigger words.
-                if (capture_running && (capture_trigger || triggered[c])
-                    && post_next[24*c +: 24] >= capture_post && index_next[3*c +: 3] == 3'd0)
+                if (capture_running && (capture_trigger || triggered[c]) && post_done[c]
+                    && index_next[3*c +: 3] == 3'd0)
                     channel_finished[c] <= 1'b1;
 
                 if (capture_clear) begin
                     entered[c]          <= {RING_BITS{1'b0}};
                     written[c]          <= {BURST_BITS{1'b0}};
                     trigger_at[c]       <= {RING_BITS{1'b0}};
-                    post_count[c]       <= 24'd0;
+                    post_left[c]        <= 24'd0;
                     triggered[c]        <= 1'b0;
                     channel_finished[c] <= 1'b0;
                     channel_wrapped[c]  <= 1'b0;
