@@ -6,7 +6,7 @@ import sys
 
 # Lower bounds that a unit lost in synthesis would break
 MINIMUM = {
-    "DP16KD": (144, "deskew buffers 16 x 8 and client FIFOs 4 x 4"),
+    "DP16KD": (148, "deskew buffers 16 x 8, client FIFOs 4 x 4, trace capture 4"),
     "MULT18X18D": (4, "rate NCOs of the four clients"),
     "LUT4": (30000, "logic of the framers, readers, resequencers and demappers"),
     "TRELLIS_FF": (20000, "pipeline and state flops"),

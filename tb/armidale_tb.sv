@@ -18,7 +18,7 @@ module armidale_tb #(
 
   // The pins change at the clock edges in simulation, so the SDRAM's read
   // data is delayed by the pad and board delays of the SDRAM I/O budget.
-  localparam int SDRAM_BOARD_DELAY = 5750;
+  localparam int SDRAM_BOARD_DELAY = 5540;
 
   logic       osc_clk = 1'b0;
   logic       reset_n = 1'b1;

@@ -83,5 +83,34 @@ else
     fi
 fi
 
+# Trace capture against a fast and a slow controller, and burst reads through
+# the bridge with a reset of the sdram domain in the middle of one
+trace_sources="rtl/trace/trace_capture.v rtl/trace/trace_control.v rtl/trace/trace_packer.v rtl/trace/trace_readback.v rtl/trace/trace_writer.v"
+run trace_capture tb/unit/tb_trace_capture.v $trace_sources rtl/common/*.v rtl/asic/*.v
+run burst_read tb/unit/tb_burst_read.v rtl/shell/usb_bridge.v rtl/shell/register_master.v \
+    rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+
+# Each must catch its planted fault: lost words without the gap flag, and a
+# bridge that waits for words after the reset.
+broken() {
+    local name=$1 source=$2 original=$3 planted=$4; shift 4
+    sed -e "s/$original/$planted/" "$source" > "$out/broken/$(basename "$source")"
+    if cmp -s "$source" "$out/broken/$(basename "$source")"; then
+        failed=$((failed + 1)); echo "FAIL  ${name}_broken (the planted change no longer applies)"
+        return
+    fi
+    iverilog -g2005 -o "$out/broken_$name.vvp" "$@" "$out/broken/$(basename "$source")" > "$out/broken_$name.log" 2>&1
+    vvp -n "$out/broken_$name.vvp" >> "$out/broken_$name.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_$name.log"; then
+        passed=$((passed + 1)); echo "PASS  ${name}_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  ${name}_broken (bench missed the planted fault)"
+    fi
+}
+broken trace_capture rtl/trace/trace_packer.v "word_gap\[c\] <= lost\[c\];" "word_gap[c] <= 1'b0;" \
+    tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v
+broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
+    tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
