@@ -512,10 +512,15 @@ Sdram side
 ``trace_writer`` pops at most one word per cycle, taking the two sides in
 turn when both have one. A word is dropped when its epoch is not the current
 one, when the capture is not running, or when its channel has finished.
-Otherwise it goes into the burst buffer, one ``sram_512x36`` that gives each
-channel four burst slots of 8 words. A word whose channel has all four slots
-full stays at the head of its FIFO until a slot frees. A gap flag counts one
-overrun.
+Otherwise it is registered and enters the burst buffer in the next cycle.
+The buffer is one ``sram_512x36`` that gives each channel four burst slots
+of 8 words. A word whose channel has no free slot stays at the head of its
+FIFO until one frees, and the pop decision counts the registered word as
+well, because it may fill the channel's last free slot. The registered word
+is dropped if the word before it finished its channel. A gap flag counts one
+overrun. The register between the pop and the buffer keeps the pop decision
+and the channel counters in separate cycles, which took the unit from 80 to
+145 MHz out of context.
 
 Full slots wait in a queue in the order they filled. A fetch stage reads the
 queued slots word by word through a prefetch register and a head register,
@@ -530,8 +535,10 @@ it, so bursts to open rows follow each other without a gap.
 Each channel counts the words that entered the burst buffer since the arm
 (its entry position) and the bursts whose command the controller accepted
 (its write position). The trigger takes the entry positions as trigger
-positions, and from then on a channel finishes at the first burst boundary
-at or after ``TRACE_POST`` more words.
+positions and loads each channel's count of words still to take with
+``TRACE_POST``. The count runs down as words enter, so the test for the end
+compares it with 0 or 1 rather than adding and comparing 24 bits, and a
+channel finishes at the first burst boundary after it reaches 0.
 
 ``trace_control`` takes each event level through a ``sync_bit`` and keeps the
 previous value to find its edge. It moves through idle, arming, armed,
@@ -542,7 +549,8 @@ is empty.
 
 ``trace_readback`` takes its command through a ``register_crossing`` of its
 own, so a command that is in flight when the sdram domain is reset is
-dropped and never carried out after the release. It issues a read burst
+dropped and never carried out after the release. The command carries the
+number of blocks less one in bits 30:16 and the start block in bits 14:0. It issues a read burst
 whenever the words already in its FIFO, plus those still due from earlier
 bursts, leave room for 8 more, so the controller's read data never waits.
 The FIFO is an ``async_fifo`` of 512 words into the bridge domain.
@@ -560,7 +568,17 @@ command through the burst read's crossing. Once the command is acknowledged
 it answers with the header, and ``usb_bridge`` then sends ``1,024 L`` bytes
 from the burst read FIFO. If the sdram domain stops being ready while these
 go out, ``usb_bridge`` sends the rest as 0x00 and pulses the cut counter, so
-it never waits for words that will not come.
+it never waits for words that will not come. It keeps the cut once seen,
+because a short reset may be over before the bridge next needs a word, and
+the reset has emptied the FIFO and the engine. The sdram clock comes from
+the left PLL, whose loss of lock resets the domain too, so a stopped clock
+never leaves words behind for the next burst read.
+
+The next word is loaded as the last byte of the word before goes out, so a
+burst read leaves the bridge at one byte per ``usb_clk`` cycle whenever the
+USB chip takes it. The capture side's 512-word FIFOs and the controller keep
+up with that while a four-channel capture runs (``trace_loss_of_frame`` with
+``+usb_stall=0``: 59.9 MB/s).
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~

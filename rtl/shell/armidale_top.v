@@ -299,6 +299,10 @@ module armidale_top #(
     );
 
     // Host bridge
+    wire        readback_strobe;
+    wire [31:0] readback_command;
+    wire        readback_done;
+    wire        controller_ready;
     wire [7:0]  usb_data_out;
     wire        usb_data_drive;
     wire        request_valid;
@@ -386,10 +390,6 @@ module armidale_top #(
     );
 
     // Trace capture
-    wire        readback_strobe;
-    wire [31:0] readback_command;
-    wire        readback_done;
-    wire        controller_ready;
     wire        command_valid;
     wire        command_ready;
     wire        command_write;

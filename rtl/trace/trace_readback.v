@@ -98,8 +98,11 @@ module trace_readback (
         end
     end
 
-    always @(posedge sdram_clock) begin
-        if (start)
+    // The address reaches the SDRAM's pins even with no command, so it is reset.
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            burst <= 20'd0;
+        else if (start)
             burst <= {pending_start, 5'd0};
         else if (accepted)
             burst <= burst + 20'd1;

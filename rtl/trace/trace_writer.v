@@ -194,8 +194,11 @@ module trace_writer #(
             command_valid <= 1'b0;
     end
 
-    always @(posedge sdram_clock) begin
-        if (fetch && fetch_index == 3'd0)
+    // The address reaches the SDRAM's pins even with no command, so it is reset.
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            command_channel <= 2'd0;
+        else if (fetch && fetch_index == 3'd0)
             command_channel <= fetch_slot[3:2];
     end
 
