@@ -626,10 +626,10 @@ The device has 208 DP16KD blocks of 18 Kbit.
      - 4
      - 16
      - 8
-   * - Trace capture FIFOs
+   * - Trace capture: two capture FIFOs (512 x 36 bits), burst buffer, burst read FIFO
      - 1
-     - 6
-     - 6
+     - 4
+     - 4
      - 6
    * - Host bridge, registers and counters
      - 1
@@ -639,15 +639,16 @@ The device has 208 DP16KD blocks of 18 Kbit.
    * - Total
      -
      -
-     - 154 (74%)
+     - 152 (73%)
      - 146
 
 The member FIFOs, the right-side elastic FIFO and the register crossings
 are held in flip-flops and use no block RAM. The bridge keeps its registers
-and counters in flip-flops too, and trace capture is not built yet, so their
-10 blocks are a budget. The RTL as it stands instantiates 144 blocks (128 +
-16). The synthesis report gives the final count, because yosys may also put
-a small array such as the demapper's delay line into block RAM.
+and counters in flip-flops too, so its 4 blocks are a budget. The RTL as it
+stands instantiates 148 blocks (128 + 16 + 4), which is also the count of
+the CI synthesis at commit 8c50856. The synthesis report gives the final
+count, because yosys may also put a small array such as the demapper's
+delay line into block RAM.
 
 Multipliers and LUTs
 ~~~~~~~~~~~~~~~~~~~~
@@ -705,6 +706,10 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
      - 1
      - 2,622
      - none
+   * - Trace capture and SDRAM controller (commit 8c50856)
+     - 1
+     - 4,077
+     - 3,500
 
 The resequencer's per-member decoding of the VCOH and JC bytes is repeated in
 each of the four groups, and each group has its own 16 x 16 byte crossbar.
@@ -712,6 +717,15 @@ Because each member belongs to one group only, one shared decoder per member
 and one shared crossbar would remove most of that repetition. The register
 block holds about 200 registers behind one read multiplexer, fed by 32-bit
 counters from every member.
+
+Trace capture comes to 3,165 LUTs and 1,926 flip-flops: the two lane-side
+packers take 372 LUTs each, the two capture FIFOs 205 each, the burst
+writer 1,094, the registers and trigger logic 521, and the burst read
+engine with its FIFO 368. The SDRAM controller adds 912 LUTs, so the unit
+is 16% over its estimate. Most of the writer's LUTs are its per-channel
+positions and counters (four 21-bit entry positions, 18-bit write
+positions, trigger positions and 24-bit post-trigger counts), which a
+smaller ``TRACE_ROW_BITS`` would shrink but the full-size ring needs.
 
 The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller within a tenth of its 600 LUTs.

@@ -60,7 +60,7 @@ reference and have no frequency offset between them. The oscillator itself
 clocks only the power-on reset. The lane clocks are within 100 ppm of
 nominal and independent of each other and of the oscillator. The bridge
 clock is independent of everything. The shifted SDRAM clock is generated
-but not used until trace capture is built.
+but not used, for the reason given in *Budgets*, section SDRAM I/O timing.
 
 tx and tx_r have the same frequency but not a known phase. A PLL reaches
 only the edge clocks on its own side of the device, and the right side's

@@ -550,10 +550,11 @@ is empty.
 ``trace_readback`` takes its command through a ``register_crossing`` of its
 own, so a command that is in flight when the sdram domain is reset is
 dropped and never carried out after the release. The command carries the
-number of blocks less one in bits 30:16 and the start block in bits 14:0. It issues a read burst
-whenever the words already in its FIFO, plus those still due from earlier
-bursts, leave room for 8 more, so the controller's read data never waits.
-The FIFO is an ``async_fifo`` of 512 words into the bridge domain.
+number of blocks less one in bits 30:16 and the start block in bits 14:0. It
+issues a read burst whenever the words already in its FIFO, plus those still
+due from earlier bursts, leave room for 8 more, so the controller's read
+data never waits. The FIFO is an ``async_fifo`` of 512 words into the bridge
+domain.
 
 The write and read commands meet at one command port. A write burst goes
 first, and a command that has been offered stays offered until the

@@ -25,6 +25,7 @@ make ci
 | `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
+| `sim-broken-sdram` | ten broken command sequences, each of which the testbench's SDRAM model must stop |
 | `coverage` | line coverage of rtl/ over the short-frame scenarios, at least 90% |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
@@ -53,7 +54,8 @@ stage reruns when the content of its inputs changes.
 ## Status
 
 Figures below come from commit `0298a73`, except the place-and-route
-figures, whose commits are named in `runs/full-size-pnr.md`.
+figures, whose commits are named in `runs/full-size-pnr.md`, and those of
+trace capture, whose commits are named in `runs/trace-capture.md`.
 
 ### Met
 
@@ -72,6 +74,12 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
   counterexamples of the protocol models. The scenarios cover 97.6% of the
   RTL's countable lines (`runs/coverage.md`). A clean clone passed `.ci/run`
   in 15 min 9 s.
+- Trace capture records the raw lane bytes of any four members into the
+  SDRAM as rings, triggers on a member's loss of frame or multiframe, a lane
+  or clock loss or the host, and is read back over the bridge with the burst
+  read opcode 0x42 at 59.9 MB/s, the bridge's own byte rate, also while a
+  capture runs. The top-level scenarios compare every captured byte with
+  what the model sent (`runs/trace-capture.md`).
 - No output is unknown after power-on reset in the four-state Icarus run
   (`runs/four-state.md`).
 - Both Murphi models pass, and seven broken variants fail
@@ -99,8 +107,14 @@ figures, whose commits are named in `runs/full-size-pnr.md`.
   against 49,700. The resequencers, demappers and register block are each two
   to three times their estimate (`doc/budgets.rst`). It uses 144 block RAMs
   against the estimate of 146 and 4 multipliers against 8.
-- Trace capture and the SDRAM controller are not built. Their pins are placed
-  and held idle, and their register space answers "no register".
+- Trace capture is built but has not been placed and routed with the whole
+  design, and no simulation has run its full-size ring (`TRACE_ROW_BITS`
+  12). With the SDRAM controller it takes 4,077 LUTs against the estimate of
+  3,500 (`runs/trace-capture.md`).
+- The scenario `trace_overrun` fails: it expects an overrun from host load,
+  which the bridge's 60 MB/s cannot cause beside a four-channel capture. The
+  overrun path is covered by the unit bench `tb_trace_capture` only, and a
+  burst read cut by an sdram reset by `tb_burst_read` only.
 - Release items not yet run: hold timing (the nextpnr report has no hold
   figures), the routed-delay check of every clock crossing, the netlist smoke
   test, and full-length runs that show the stated rates over several
