@@ -248,6 +248,12 @@ post-trigger count (no ``trace_stop`` since the arm), the write position must
 be the trigger position plus ``TRACE_POST``, rounded up to a multiple of 8,
 modulo the ring size.
 
+No scenario can make a capture overrun. Four channels need 180 MB/s, and
+the host adds at most the bridge's 60 MB/s of burst reads, which the
+controller carries with room to spare (*Budgets*, section Trace capture).
+The unit bench ``tb_trace_capture`` shows the overrun with a controller
+stand-in that is too slow.
+
 A burst read must be answered within 50 µs plus 50 ns per data byte (a rate
 of 20 MB/s). The model reports the rate of every burst read, data bytes over
 the time from the first header byte to the last data byte.
