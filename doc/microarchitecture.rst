@@ -519,8 +519,8 @@ FIFO until one frees, and the pop decision counts the registered word as
 well, because it may fill the channel's last free slot. The registered word
 is dropped if the word before it finished its channel. A gap flag counts one
 overrun. The register between the pop and the buffer keeps the pop decision
-and the channel counters in separate cycles, which took the unit from 80 to
-145 MHz out of context.
+and the channel counters in separate cycles, which took the unit from 80 MHz
+to above its aim of 133 MHz out of context (``runs/trace-capture.md``).
 
 Full slots wait in a queue in the order they filled. A fetch stage reads the
 queued slots word by word through a prefetch register and a head register,

@@ -482,7 +482,9 @@ an error on any of these:
 
 The model drives read data from ``T_AC`` after the edge before the one at
 which the word is due to ``T_OH`` after it, and an inverted word in between,
-so a capture register sampling outside that window gets wrong data. The
+so a capture register sampling outside that window gets wrong data. It lets
+go of the bus ``T_HZ`` after the edge of the last word, so a write that
+starts driving too soon after a read is caught as two drivers. The
 simulated pins change exactly at the clock edges, so the testbench delays
 the read window by 5.54 ns, the typical clock path (3.78 ns) and read data
 path (1.76 ns) of *Budgets*, section SDRAM I/O timing. That puts the
@@ -656,7 +658,7 @@ testbench and the model were written from the specification by others.
      - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one
      - a FIFO whose read side ignores the write side's reset, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, and a bridge that ignores a reset of the sdram domain during a burst read (all run every time)
    * - ``sim-broken-sdram``
-     - ten broken command sequences into the SDRAM model of the top-level testbench, and one good one
+     - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)
    * - ``four-state``
      - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z

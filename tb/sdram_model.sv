@@ -20,6 +20,7 @@ module sdram_model #(
     parameter int T_OH             = 2500,
     parameter int T_IS             = 2000,
     parameter int T_IH             = 1000,
+    parameter int T_HZ             = 6000,
     // clock out and read data back, between the FPGA's pins and the device
     parameter int BOARD_DELAY      = 0
 ) (
@@ -337,13 +338,15 @@ module sdram_model #(
     end
 
     // Read data: the word due at the next edge from T_AC after this one, the
-    // word due now until T_OH after it, and an inverted word in between.
+    // word due now until T_OH after it, and an inverted word in between. The
+    // bus is let go T_HZ after the last word is due.
     if (due_word.exists(cycle + 1)) begin
       if (due_word.exists(cycle)) drive_at((T_OH + BOARD_DELAY) * PS, 1'b1, ~due_word[cycle]);
       else drive_at((T_OH + BOARD_DELAY) * PS, 1'b1, ~due_word[cycle + 1]);
       drive_at((T_AC + BOARD_DELAY) * PS, 1'b1, due_word[cycle + 1]);
     end else if (due_word.exists(cycle)) begin
-      drive_at((T_OH + BOARD_DELAY) * PS, 1'b0, ~due_word[cycle]);
+      drive_at((T_OH + BOARD_DELAY) * PS, 1'b1, ~due_word[cycle]);
+      drive_at((T_HZ + BOARD_DELAY) * PS, 1'b0, ~due_word[cycle]);
     end
     if (due_word.exists(cycle - 1)) due_word.delete(cycle - 1);
   end

@@ -97,6 +97,7 @@ SDRAM_BAD_CASES := early_command:power-up \
 	write_while_precharging:no.row.open \
 	refresh_missed:refreshes.owed \
 	mode_value:mode.register.value \
+	write_over_read:driven.by.the.FPGA \
 	address_hold:hold
 
 $(TB_BUILD)/sdram-model/Vtb_sdram_model: tb/unit/tb_sdram_model.sv tb/sdram_model.sv tb/tb.mk

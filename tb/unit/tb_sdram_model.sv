@@ -154,6 +154,17 @@ module tb_sdram_model;
         idle(2);
         issue(3'b000, 2'd0, 12'h021);
       end
+      "write_over_read": begin
+        power_up();
+        write_burst(2);
+        idle(3);
+        issue(3'b101, 2'd1, 12'd0);
+        idle(7);
+        {cs_n, ras_n, cas_n, we_n} = 4'b0100;
+        dq_drive = 1'b1;
+        dq_out = 32'h2000;
+        idle(2);
+      end
       "address_hold": begin
         power_up();
         @(posedge clk);

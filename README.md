@@ -25,7 +25,7 @@ make ci
 | `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
-| `sim-broken-sdram` | ten broken command sequences, each of which the testbench's SDRAM model must stop |
+| `sim-broken-sdram` | eleven broken command sequences, each of which the testbench's SDRAM model must stop |
 | `coverage` | line coverage of rtl/ over the short-frame scenarios, at least 90% |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, with cell counts checked |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
