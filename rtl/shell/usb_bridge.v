@@ -1,13 +1,12 @@
 // USB FIFO bridge in synchronous FIFO mode
 //
 // Reads one 8-byte request, hands it to the register master as a one-cycle
-// pulse, and writes back the 8-byte response before reading again. A byte
-// moves on a rising edge only when our strobe and the bridge's flag are both
-// low, so strobes can stay low across pauses of the bridge. usb_oe_n goes
-// low a cycle before usb_rd_n, and we drive usb_data only while writing,
-// which starts at least one cycle after usb_oe_n has gone high. A burst read
-// header is followed by its words from the burst read FIFO. Should the sdram
-// domain stop being ready before they are all out, the rest go as zeros.
+// pulse, and writes back the 8-byte response, with a burst read's words
+// behind it, before reading again. A byte moves on a rising edge only when
+// our strobe and the bridge's flag are both low, so strobes can stay low
+// across pauses of the bridge. usb_oe_n goes low a cycle before usb_rd_n, and
+// we drive usb_data only while writing, which starts at least one cycle after
+// usb_oe_n has gone high.
 module usb_bridge (
     input  wire        bridge_clock,
     input  wire        bridge_reset,

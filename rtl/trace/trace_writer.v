@@ -1,14 +1,12 @@
 // Burst buffer and ring writer of trace capture
 //
-// Words from the two capture FIFOs enter a burst buffer with four slots of
-// 8 words per channel. Full slots queue in the order they filled, and a
-// fetch stage reads them through a prefetch and a head register that feeds
-// the controller's write data, so bursts can follow each other without a
-// gap. The write command of a slot is offered once its first word has been
-// fetched. Each channel counts the words that entered (for the trigger
-// position) and the bursts that the controller accepted (its write position).
-// A word taken from a FIFO is registered before it enters the buffer, so the
-// pop decision and the channel's counters sit in different cycles.
+// Words from the two capture FIFOs are registered and enter a burst buffer
+// with four slots of 8 words per channel. Full slots queue in the order they
+// filled, and a fetch stage reads them through a prefetch and a head
+// register into the controller's write data, offering a slot's command once
+// its first word is fetched, so bursts follow each other without a gap. Each
+// channel counts the words that entered (for the trigger position) and the
+// bursts the controller accepted (its write position).
 module trace_writer #(
     parameter TRACE_ROW_BITS = 12,
     // derived, never set
