@@ -23,8 +23,7 @@ module member_framer #(
     output reg                      write_enable,
     output reg  [EXTENDED_BITS-1:0] write_position,
     output reg  [7:0]               write_data,
-    output reg                      in_frame,
-    output reg                      multiframe,
+    output reg                      in_frame, multiframe,
 
     output reg  [7:0]               psi,
     output reg  [31:0]              fas_errors,
