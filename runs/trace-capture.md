@@ -101,14 +101,17 @@ would take 0.56 s at 59.9 MB/s.
 
 ## CI
 
-`TB_JOBS=3 flow/ci_targets.sh` with every CI target but `faults`, at commit
-8c50856 with the documents of the commits after it: every target passed
-but `sim-all`, where `trace_overrun` failed as above (31 passed, 1 failed).
-Line coverage of `rtl/` was 97.3% (2,239 of 2,302 lines), with
-`trace_writer` and `trace_readback` at 100%, `trace_packer` at 94.4% and
-`trace_control` at 89.4%, whose lane loss event and arming states with a
-command are not reached. The planted fault was run alone with
-`flow/plant_faults.py run --only 5`.
+`TB_JOBS=3 flow/ci_targets.sh` with every CI target but `faults`, then
+`flow/plant_faults.py run --jobs 1`, at commit 9e76f58. Every target passed
+but `sim-all`, where `trace_overrun` failed as below (31 passed, 1 failed),
+and all five planted faults were caught. Line coverage of `rtl/` was 97.7%
+(2,248 of 2,302 lines), with `trace_writer` and `trace_readback` at 100%.
+`trace_control` misses its lane loss event, its overrun and a default
+branch, and `trace_packer` the loss of a word.
+
+An earlier run found planted fault 3 gone: the framer's new `multiframe`
+port had moved its line from 157 to 158. The port is now declared on the
+line of `in_frame`, and the fault is caught again.
 
 ## Not run or not reached
 
