@@ -327,12 +327,12 @@ the SDRAM.
    * - SDRAM peak
      - 32 bits x 100 MHz
      - 400 MB/s
-   * - SDRAM usable (70% efficiency, an assumed figure)
-     - 0.7 x 400 MB/s
-     - 280 MB/s
+   * - SDRAM usable (75.1% efficiency, measured)
+     - 0.751 x 400 MB/s
+     - 300 MB/s
    * - Load
-     - 180 / 280
-     - 64%
+     - 180 / 300
+     - 60%
    * - Capacity
      - 256 Mbit = 2^25 bytes
      - 33.5 MB
@@ -340,11 +340,303 @@ the SDRAM.
      - 33.5 MB / 180 MB/s
      - 186 ms
 
-The requirements give the depth as about 180 ms. The 70% efficiency stands
-for refresh, row changes and bus turnaround, and must be checked against
-the controller's command schedule when it is written. Trace capture is
-not built yet (its register space is marked so in *Receiver interface*), so these figures are a budget for that unit and not yet a
-property of the design.
+The requirements give the depth as about 180 ms, and they assume 70%
+efficiency (280 MB/s). We measured the efficiency in the unit bench, which
+drives ``sdram_controller`` and ``sdram_io`` into a timed SDRAM model with
+the figures below. Each capture channel offers one 8-word burst every
+0.711 µs on average (45 MB/s with the lane 100 ppm fast and our clock
+100 ppm slow), writing bank ``c`` in sequence, so its row changes every 64
+bursts. The readback stream reads bank after bank as fast as the controller
+takes it, in rows that capture is not writing, so it also forces row
+changes in the bank that a channel is writing. Refresh runs throughout.
+Each run lasts 10 ms after the power-up, and the efficiency is the share of
+cycles that carry a data word on the bus. The runs are
+``tb_sdram_controller`` with ``RUN_CYCLES`` = 1,000,000 and ``CAPTURE``,
+``READBACK`` and ``BATCH_WRITES`` as in the table, typical I/O delays,
+seed 1.
+
+.. list-table:: SDRAM efficiency (unit bench, 10 ms each)
+   :header-rows: 1
+
+   * - Traffic
+     - Cycles with data
+     - Capture
+     - Readback
+     - Worst capture wait
+     - Largest capture backlog
+   * - capture alone
+     - 45.0%
+     - 180.0 MB/s
+     -
+     - 13 cycles
+     - 1 burst
+   * - capture and readback, writes first
+     - 75.1%
+     - 180.0 MB/s
+     - 152.7 MB/s
+     - 48 cycles (0.48 µs)
+     - 1 burst
+   * - capture and readback, writes held until two wait or one has waited 40 cycles
+     - 75.2%
+     - 180.0 MB/s
+     - 153.0 MB/s
+     - 90 cycles
+     - 2 bursts
+   * - readback alone
+     - 97.9%
+     -
+     - 391.4 MB/s
+     -
+     -
+
+The load is sustained in every run: the controller took all 56,260 capture
+bursts offered in 10 ms, and no channel ever had more than two bursts
+waiting. The 75.1% with writes first is the figure we use. Most of the
+missing quarter is bus turnaround. Each capture burst lands between two
+reads, and a write must wait 12 cycles after a read instead of 8 (see `SDRAM
+I/O timing`_), so the 5,626 capture bursts per millisecond cost about 22% of
+the cycles. Refresh costs about 1.5%, and row changes take the last
+percent or so, since most of them are hidden behind the burst on the bus. Holding writes back to pair them gains nothing measurable
+and doubles the wait, so trace capture offers its writes first.
+
+Alongside a full capture the controller can therefore give a burst read
+about 150 MB/s, far more than the bridge's 60 MB/s, and the capture never
+waits more than 0.5 µs for a burst, which is less than one burst of a
+channel (0.71 µs).
+
+SDRAM device figures
+~~~~~~~~~~~~~~~~~~~~
+
+The memory is a generic 256 Mbit SDR SDRAM organised as 8M x 32 (4 banks,
+4,096 rows, 512 columns) and run at 100 MHz, so one cycle is 10 ns. No
+particular part is chosen yet, so every figure below is an assumed one,
+picked at the slow end of what such parts give at 100 MHz. A time is
+rounded up to whole cycles. The controller and the testbench's SDRAM model
+both take the cycle counts as parameters under the names in the first
+column, and a part chosen later must meet or beat every line.
+
+.. list-table:: SDRAM device figures (all assumed)
+   :header-rows: 1
+
+   * - Parameter
+     - Figure
+     - Time
+     - Cycles at 100 MHz
+   * - ``CAS_LATENCY``
+     - CAS latency
+     -
+     - 3
+   * - ``T_RCD``
+     - activate to read or write (tRCD)
+     - 20 ns
+     - 2
+   * - ``T_RP``
+     - precharge to activate or refresh (tRP)
+     - 20 ns
+     - 2
+   * - ``T_RAS``
+     - activate to precharge, minimum (tRAS)
+     - 42 ns
+     - 5
+   * - ``T_RC``
+     - activate to activate in one bank, or refresh to refresh (tRC)
+     - 63 ns
+     - 7
+   * - ``T_RFC``
+     - refresh to any command (tRFC)
+     - 70 ns
+     - 7
+   * - ``T_WR``
+     - last write data to precharge (tWR)
+     - 20 ns
+     - 2
+   * - ``T_MRD``
+     - mode register set to any command (tMRD)
+     -
+     - 2
+   * - ``T_RRD``
+     - activate to activate in another bank (tRRD)
+     - 14 ns
+     - 2
+   * - ``REFRESH_INTERVAL``
+     - average refresh interval, 8,192 refreshes per 64 ms (7.8125 µs)
+     - 7.80 µs
+     - 780
+   * - ``POWER_UP_WAIT``
+     - stable clock and CKE before the first command
+     - 200 µs
+     - 20,000
+   * - ``BURST_LENGTH``
+     - burst length, sequential
+     -
+     - 8
+   * - ``T_AC``
+     - clock to read data valid (tAC, CAS latency 3)
+     - 6.0 ns
+     -
+   * - ``T_OH``
+     - read data hold after the clock (tOH)
+     - 2.5 ns
+     -
+   * - ``T_IS``
+     - input setup to the clock (tIS, for address, command, data and mask)
+     - 2.0 ns
+     -
+   * - ``T_IH``
+     - input hold after the clock (tIH)
+     - 1.0 ns
+     -
+   * - ``T_HZ``
+     - clock to data bus released after a read (tHZ)
+     - 6.0 ns
+     -
+
+The refresh interval is taken as 780 cycles rather than 781 so that the
+oscillator can be 100 ppm slow and the average still stays inside 7.8125
+µs. The refresh counter runs freely, so a refresh that waits for a burst
+in flight does not lengthen the average. CAS latency 2 would also work at
+100 MHz on most parts, but 3 is the setting that every speed grade
+accepts. Simulation may give a shorter ``POWER_UP_WAIT`` to the controller
+and the model alike, as long as both get the same value.
+
+SDRAM I/O timing
+~~~~~~~~~~~~~~~~
+
+Every SDRAM pin has its register in the I/O cell, clocked by
+``sdram_clock``, and the SDRAM gets ``sdram_clock`` inverted from an
+ODDRX1F. The SDRAM therefore samples our commands and write data in the
+middle of their 10 ns cycle, and its read data comes back centred on our
+own rising edge. We measure every time from the rising edge of
+``sdram_clock`` at the I/O cells that launches a command.
+
+The I/O cell and buffer delays are those that nextpnr times against, from
+the *Project Trellis ECP5 database*, section Timing, speed grade 7, cell
+types IOLOGIC and PIO (LVCMOS33). They should be checked against the
+device data sheet's external switching figures before the board is laid
+out. The board figures are assumed.
+
+.. list-table:: I/O delays
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Minimum
+     - Maximum
+   * - output register to I/O buffer (OREG)
+     - Trellis, speed grade 7
+     - 1.109 ns
+     - 1.109 ns
+   * - tristate register to I/O buffer (TSREG)
+     - Trellis, speed grade 7
+     - 0.898 ns
+     - 0.898 ns
+   * - ODDRX1F to I/O buffer
+     - Trellis, speed grade 7
+     - 0.861 ns
+     - 0.865 ns
+   * - LVCMOS33 output buffer to pad
+     - Trellis, speed grade 7
+     - 1.903 ns
+     - 2.433 ns
+   * - LVCMOS33 output enable to pad
+     - Trellis, speed grade 7
+     - 2.158 ns
+     - 2.783 ns
+   * - LVCMOS33 pad to input register
+     - Trellis, speed grade 7
+     - 0.956 ns
+     - 1.055 ns
+   * - input register setup and hold (IREG)
+     - Trellis, speed grade 7
+     - 0.378 ns setup
+     - 0.285 ns hold
+   * - board trace, any SDRAM signal
+     - assumed
+     - 0.5 ns
+     - 1.0 ns
+   * - clock skew between the I/O cells of banks 0, 1 and 4
+     - assumed
+     - -0.3 ns
+     - 0.3 ns
+
+Each margin below takes the worst combination of minimum and maximum
+figures, even though all pins of one device track each other.
+
+.. list-table:: SDRAM I/O budget at 100 MHz, CAS latency 3
+   :header-rows: 1
+
+   * - Check
+     - Derivation
+     - Available
+     - Required
+     - Margin
+   * - SDRAM clock edge
+     - 5 + (0.861 to 0.865) + (1.903 to 2.433) + (0.5 to 1.0)
+     - 8.26 to 9.30 ns
+     -
+     -
+   * - command, address, mask or data at the SDRAM
+     - (1.109) + (1.903 to 2.433) + (0.5 to 1.0)
+     - 3.51 to 4.54 ns
+     -
+     -
+   * - setup at the SDRAM
+     - 8.26 - 4.54 - 0.3
+     - 3.42 ns
+     - ``T_IS`` 2.0 ns
+     - 1.42 ns
+   * - hold at the SDRAM
+     - 10 + 3.51 - 9.30 - 0.3
+     - 3.91 ns
+     - ``T_IH`` 1.0 ns
+     - 2.91 ns
+   * - read word valid at the input register
+     - from 9.30 + 20 + ``T_AC`` + 2.06 to 8.26 + 30 + ``T_OH`` + 1.46
+     - 37.36 to 42.22 ns
+     -
+     -
+   * - read setup, captured at 40 ns
+     - 40 - 0.3 - 37.36
+     - 2.34 ns
+     - 0.378 ns
+     - 1.96 ns
+   * - read hold, captured at 40 ns
+     - 42.22 - 40 - 0.3
+     - 1.92 ns
+     - 0.285 ns
+     - 1.64 ns
+   * - bus released by the SDRAM after a read
+     - 9.30 + 100 + ``T_HZ``
+     - 115.30 ns
+     -
+     -
+   * - our write data driven, 12 cycles after the read
+     - 120 + 0.898 + 2.158 + 0.5 - 0.3
+     - 123.26 ns
+     - after 115.30 ns
+     - 7.96 ns
+
+The read word is captured by the rising edge 4 cycles (``CAS_LATENCY`` + 1)
+after the command left its register, 0.2 ns after the middle of the window.
+The 90 degree ``sdram_capture_clock`` of ``clock_plan`` is therefore not
+used. It would capture at 42.5 ns, 0.58 ns after the window has closed, and
+it could not clock the input registers anyway, because the three registers
+of a data pin share one I/O cell and that cell has a single clock.
+
+The turnaround sets the controller's ``READ_TO_WRITE`` to ``CAS_LATENCY`` +
+8 + 1 = 12 cycles from a read command to the next write command. With 11
+cycles we would start driving at 113.26 ns, 2 ns before the SDRAM lets go.
+A read may follow a write directly, because we release the bus 4.68 ns
+after the last write word at the latest, while the SDRAM drives no earlier
+than two cycles after the read command.
+
+The unit bench (``tb_sdram_controller``) puts these delays between the pins
+and its SDRAM model, with the model's read window narrowed by the input
+register's setup and hold, and checks ``T_IS``, ``T_IH`` and bus contention
+at three corners: typical, late read (clock and input path slow, outputs
+fast) and early read (the reverse). All three pass. With ``READ_TO_WRITE``
+one cycle shorter the late-read corner fails on contention, which shows
+that the check can fail.
 
 Resources
 ---------
@@ -372,10 +664,10 @@ The device has 208 DP16KD blocks of 18 Kbit.
      - 4
      - 16
      - 8
-   * - Trace capture FIFOs
+   * - Trace capture: two capture FIFOs (512 x 36 bits), burst buffer, burst read FIFO
      - 1
-     - 6
-     - 6
+     - 4
+     - 4
      - 6
    * - Core counter bank (512 x 36 bits)
      - 1
@@ -385,18 +677,17 @@ The device has 208 DP16KD blocks of 18 Kbit.
    * - Total
      -
      -
-     - 151 (73%)
+     - 149 (72%)
      - 146
 
 The member FIFOs, the right-side elastic FIFO and the register crossings
 are held in flip-flops and use no block RAM. The core's 116 event counters
 take one block (see *Microarchitecture*, section Registers and counters),
 while the bridge and the lane and transmit registers keep theirs in
-flip-flops. Trace capture is not built yet, so its 6 blocks are a budget.
-The RTL as it stands instantiates 145 blocks (128 + 16 + 1), which is also
-the count that the hierarchical synthesis of runs/ooc-registers.md reports.
-The synthesis report gives the final count, because yosys may also put a
-small array such as the demapper's delay line into block RAM.
+flip-flops. The RTL as it stands instantiates 149 blocks (128 deskew, 16
+client FIFO, 1 counter bank, 4 trace capture). The synthesis report gives
+the final count, because yosys may also put a small array such as the
+demapper's delay line into block RAM.
 
 Multipliers and LUTs
 ~~~~~~~~~~~~~~~~~~~~
@@ -454,6 +745,10 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
      - 1
      - 2,622
      - none
+   * - Trace capture and SDRAM controller (commit 8c50856)
+     - 1
+     - 4,077
+     - 3,500
 
 The resequencer's per-member decoding of the VCOH and JC bytes is repeated in
 each of the four groups, and each group has its own 16 x 16 byte crossbar.
@@ -468,6 +763,15 @@ multiplexer fed by 32-bit counters from every member. The move also took
 rows, still from 97cf5a8, do not show. The row is 920 LUTs above the
 estimate, and 1,254 of its LUTs are the bridge and the lane and transmit
 register blocks.
+
+Trace capture comes to 3,165 LUTs and 1,926 flip-flops: the two lane-side
+packers take 372 LUTs each, the two capture FIFOs 205 each, the burst
+writer 1,094, the registers and trigger logic 521, and the burst read
+engine with its FIFO 368. The SDRAM controller adds 912 LUTs, so the unit
+is 16% over its estimate. Most of the writer's LUTs are its per-channel
+positions and counters (four 21-bit entry positions, 18-bit write
+positions, trigger positions and 24-bit post-trigger counts), which a
+smaller ``TRACE_ROW_BITS`` would shrink but the full-size ring needs.
 
 The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller within a tenth of its 600 LUTs.

@@ -590,11 +590,314 @@ cycles), inserts the marker columns and hands each lane its symbol.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
 
+Trace capture (rtl/trace)
+-------------------------
+
+Trace capture is FPGA-only logic at full rate. It packs the lane bytes of
+the four chosen members into words on the lane side, carries them into the
+sdram domain through one FIFO per side, gathers each channel's words into
+bursts of 8 and writes the bursts round the channel's ring. Burst reads from
+the bridge share the SDRAM controller with it. The ring layout, registers
+and commands are those of *Receiver interface*, section Trace capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Function
+   * - ``trace_packer``
+     - lane_l, lane_r (one per side)
+     - packs the bytes of each channel whose member is on its side into words, one word into the side's FIFO per cycle
+   * - ``trace_control``
+     - sdram
+     - trace registers, capture state, trigger events, run level, epoch and selection for the packers
+   * - ``trace_writer``
+     - sdram
+     - pops both capture FIFOs, keeps the burst buffer and the ring positions, and offers write bursts
+   * - ``trace_readback``
+     - sdram, bridge
+     - takes a burst read command, issues read bursts while its FIFO has room, and passes the words to the bridge
+   * - ``trace_capture``
+     - all of the above
+     - the units above, the capture FIFOs and the choice between write and read bursts at the controller
+   * - ``sdram_controller``
+     - sdram
+     - command queue, bank and refresh timing, power-up sequence
+   * - ``sdram_io`` (rtl/shell)
+     - sdram
+     - SDRAM pins with their registers in the I/O cells
+
+Lane side
+~~~~~~~~~
+
+Each ``trace_packer`` sees the eight bytes and byte valid flags of its side.
+A channel belongs to the side when it is enabled and bit 3 of its member
+number equals the side. Its packer shifts the member's bytes into a word, the
+first byte into bits 31:24, and when the fourth byte arrives it moves the
+word into the channel's output register. A member delivers a byte every
+second lane cycle, so a channel completes a word every 8 lane cycles, and
+four channels need at most 4 of them to empty their output registers, one
+word per cycle with the lowest channel first. A word that finds its output
+register still full, because the FIFO was full, is lost, and the channel's
+next word that enters the FIFO carries a gap flag. While the run level is
+low the packer clears its words and its gap flags.
+
+A FIFO entry is 36 bits: epoch, gap flag, channel and word. The epoch is a
+bit that toggles at every arm. It travels with the selection, so words still
+in a FIFO from an earlier capture are recognised and dropped in the sdram
+domain. The FIFOs are ``async_fifo`` with ``MEMORY`` = "sram", 512 entries
+deep, one ``sram_512x36`` each.
+
+Sdram side
+~~~~~~~~~~
+
+``trace_writer`` pops at most one word per cycle, taking the two sides in
+turn when both have one. A word is dropped when its epoch is not the current
+one, when the capture is not running, or when its channel has finished.
+Otherwise it is registered and enters the burst buffer in the next cycle.
+The buffer is one ``sram_512x36`` that gives each channel four burst slots
+of 8 words. A word whose channel has no free slot stays at the head of its
+FIFO until one frees, and the pop decision counts the registered word as
+well, because it may fill the channel's last free slot. The registered word
+is dropped if the word before it finished its channel. A gap flag counts one
+overrun. The register between the pop and the buffer keeps the pop decision
+and the channel counters in separate cycles, which took the unit from 80 MHz
+to above its aim of 133 MHz out of context (``runs/trace-capture.md``).
+
+Full slots wait in a queue in the order they filled. A fetch stage reads the
+queued slots word by word through a prefetch register and a head register,
+the same way as ``async_fifo`` with SRAM storage, and the head register drives
+the controller's ``write_data``. The write command for a slot is offered once
+its first word has been fetched, and the slot is free again once its last
+word has been fetched. The controller takes a command into its two-entry
+queue and asks for the 8 words later with ``write_data_next``, one per cycle
+and back to back across bursts, and the fetch stage keeps two words ahead of
+it, so bursts to open rows follow each other without a gap.
+
+Each channel counts the words that entered the burst buffer since the arm
+(its entry position) and the bursts whose command the controller accepted
+(its write position). The trigger takes the entry positions as trigger
+positions and loads each channel's count of words still to take with
+``TRACE_POST``. The count runs down as words enter, so the test for the end
+compares it with 0 or 1 rather than adding and comparing 24 bits, and a
+channel finishes at the first burst boundary after it reaches 0.
+
+``trace_control`` takes each event level through a ``sync_bit`` and keeps the
+previous value to find its edge. It moves through idle, arming, armed,
+triggered, stopping and stopped. Arming lasts 8 cycles, in which the new
+selection and epoch settle at the lane sides before run rises. Stopping
+lowers run, drops the partial bursts and lasts until the queue of full slots
+is empty.
+
+``trace_readback`` takes its command through a ``register_crossing`` of its
+own, so a command that is in flight when the sdram domain is reset is
+dropped and never carried out after the release. The command carries the
+number of blocks less one in bits 30:16 and the start block in bits 14:0. It
+issues a read burst whenever the words already in its FIFO, plus those still
+due from earlier bursts, leave room for 8 more, so the controller's read
+data never waits. The FIFO is an ``async_fifo`` of 512 words into the bridge
+domain.
+
+The write and read commands meet at one command port. A write burst goes
+first, and a command that has been offered stays offered until the
+controller accepts it.
+
+Bridge
+~~~~~~
+
+``register_master`` checks a burst read (opcode 0x42) like an access, with
+the sdram domain's readiness and the controller's ready flag, and sends the
+command through the burst read's crossing. Once the command is acknowledged
+it answers with the header, and ``usb_bridge`` then sends ``1,024 L`` bytes
+from the burst read FIFO. If the sdram domain stops being ready while these
+go out, ``usb_bridge`` sends the rest as 0x00 and pulses the cut counter, so
+it never waits for words that will not come. It keeps the cut once seen,
+because a short reset may be over before the bridge next needs a word, and
+the reset has emptied the FIFO and the engine. The sdram clock comes from
+the left PLL, whose loss of lock resets the domain too, so a stopped clock
+never leaves words behind for the next burst read.
+
+The next word is loaded as the last byte of the word before goes out, so a
+burst read leaves the bridge at one byte per ``usb_clk`` cycle whenever the
+USB chip takes it. The capture side's 512-word FIFOs and the controller keep
+up with that while a four-channel capture runs (``trace_loss_of_frame`` with
+``+usb_stall=0``: 59.9 MB/s).
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+``sdram_controller`` carries out 8-word read and write bursts in the order
+it accepts them. It keeps one row open in each bank and closes it only when
+a command needs another row of that bank or a refresh is due. The command at
+the head of its two-entry queue precharges and activates its bank while the
+burst in front of it is still on the bus, so bursts to open rows follow each
+other every 8 cycles, and a row change in another bank costs nothing. Every
+timing figure is a parameter named after *Budgets*, section SDRAM device
+figures, and is counted in sdram cycles by its own small countdown
+(``sdram_timer``), one per bank where the figure is per bank.
+
+.. list-table:: ``sdram_controller`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``sdram_clock``, ``sdram_reset``
+     - in
+     - 1
+     - domain clock and reset
+   * - ``command_valid``
+     - in
+     - 1
+     - a burst command is offered
+   * - ``command_ready``
+     - out
+     - 1
+     - the command is taken at this edge. Driven from flops only, low while ``sdram_reset`` is asserted and in the first cycle after it.
+   * - ``command_write``
+     - in
+     - 1
+     - 1 for a write burst, 0 for a read burst
+   * - ``command_address``
+     - in
+     - 23
+     - word address of the burst, a multiple of 8: bank in 22:21, row in 20:9, column in 8:0
+   * - ``write_data_next``
+     - out
+     - 1
+     - high for 8 consecutive cycles per write burst, in command order and no earlier than the cycle after the command was taken. ``write_data`` must hold the next word of the burst in each of them.
+   * - ``write_data``
+     - in
+     - 32
+     - write word, word 0 of the burst first
+   * - ``read_data_valid``, ``read_data``
+     - out
+     - 1, 32
+     - the words of a read burst in order, in 8 consecutive cycles. They start ``CAS_LATENCY`` + ``READ_PIPELINE`` = 7 cycles after the read command is issued.
+   * - ``ready``
+     - out
+     - 1
+     - the power-up sequence has finished
+   * - ``refresh_pulse``
+     - out
+     - 1
+     - one cycle for each auto refresh, those of the power-up sequence included
+   * - ``write_bursts``, ``read_bursts``, ``refreshes``
+     - out
+     - 32 each
+     - bursts and refreshes issued since the reset, for ``SDRAM_WRITE_BURSTS``, ``SDRAM_READ_BURSTS`` and ``SDRAM_REFRESHES``
+   * - ``io_command``, ``io_bank``, ``io_address``, ``io_mask``, ``io_write_data``, ``io_write_enable``
+     - out
+     - 4, 2, 12, 4, 32, 1
+     - to ``sdram_io``. ``io_command`` is {cs_n, ras_n, cas_n, we_n}.
+   * - ``io_read_data``
+     - in
+     - 32
+     - from the input registers of ``sdram_io``
+
+Commands, once taken, are never reordered or dropped, so a read taken after
+a write to the same burst returns the words of that write. The requester
+chooses which burst goes first. Our trace capture offers writes ahead of
+reads.
+
+Each cycle the controller issues at most one SDRAM command, chosen in this
+order: the power-up sequence, the refresh, then the head of the queue. The
+head issues its read or write when its row is open and ``T_RCD``, the
+previous burst (8 cycles) and, for a write, ``READ_TO_WRITE`` allow it. If
+its bank has another row open, it precharges once ``T_RAS`` and the last
+burst of that bank allow, and if its bank is closed, it activates once
+``T_RP``, ``T_RC`` and ``T_RRD`` allow. ``READ_TO_WRITE`` is 12 cycles, the
+bus turnaround worked out in *Budgets*, section SDRAM I/O timing. A read
+after a write needs no gap.
+
+A refresh falls due every ``REFRESH_INTERVAL`` (780) cycles, counted by a
+free-running counter. While it is due the queue waits. The controller
+precharges all banks as soon as every open bank allows it, issues one auto
+refresh ``T_RP`` later and lets the queue go on ``T_RFC`` after that, with
+every row closed.
+
+The command leaves the controller through two registers, the second in step
+with the write data, so a write's first word reaches the pins with its
+command. ``sdram_io`` adds the I/O cell registers. A read word is caught by
+the input register ``CAS_LATENCY`` + 1 cycles after its command left the
+output register, and ``READ_PIPELINE`` (4) covers the two command
+registers, that extra cycle and ``read_data``.
+
+Power-up and reset
+^^^^^^^^^^^^^^^^^^
+
+After ``sdram_reset`` the controller waits ``POWER_UP_WAIT`` cycles
+(200 µs) with the SDRAM deselected, precharges all banks, gives two auto
+refreshes and sets the mode register (burst length 8, sequential, CAS
+latency 3, burst writes). It raises ``ready`` and starts the refresh counter
+when the mode register is set. Commands taken before then wait at the head
+of the queue.
+
+A reset of the sdram domain alone restarts the controller from the
+power-up sequence, whatever the SDRAM was doing. While ``sdram_reset`` is
+asserted no command starts: chip select and the masks are preset high and
+the clock enable is cleared in the I/O cells, asynchronously, and the data
+pins are released. A burst that the reset catches is suspended by the low
+clock enable and finishes during the 200 µs wait, with the data bus
+released by us. The SDRAM is not refreshed during the reset and the wait,
+so its contents are not kept.
+
+SDRAM pins
+^^^^^^^^^^
+
+``sdram_io`` (in ``rtl/shell``) holds every register that touches an SDRAM
+pin, each in its I/O cell: OFS1P3DX for the command, bank, address, clock
+enable and write data, OFS1P3BX for chip select, the masks and the data
+output enables, and IFS1P3DX for read data. yosys maps these to flip-flops
+marked for the I/O cell, which nextpnr places in the IOLOGIC of the pin and
+fails on if it cannot. ``sdram_clk`` is ``sdram_clock`` inverted, from an
+ODDRX1F with D0 = 0 and D1 = 1. Every register is clocked by
+``sdram_clock``, and ``sdram_capture_clock`` is not needed. The reasons and
+the margins are in *Budgets*, section SDRAM I/O timing.
+
+.. list-table:: ``sdram_io`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``sdram_clock``, ``sdram_reset``
+     - in
+     - 1
+     - sdram domain clock and reset
+   * - ``io_command``, ``io_bank``, ``io_address``, ``io_mask``
+     - in
+     - 4, 2, 12, 4
+     - from ``sdram_controller``
+   * - ``io_write_data``, ``io_write_enable``
+     - in
+     - 32, 1
+     - write word and the data pins' output enable, from ``sdram_controller``
+   * - ``io_read_data``
+     - out
+     - 32
+     - input registers, to ``sdram_controller``
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - out
+     - 1, 1, 1, 1, 1, 1, 2, 12, 4
+     - SDRAM pins, connected straight to the top-level ports
+   * - ``sdram_dq``
+     - inout
+     - 32
+     - SDRAM data pins, connected straight to the top-level port
+
+The registers in the I/O cells are packed only if nothing else uses the pin
+signal, so the top level must connect these ports to its own ports with no
+logic between.
+
 Shell (rtl/shell)
 -----------------
 
 ``armidale_top`` holds the ports, ``clock_plan`` (PLL, edge clock
 synchronizers and dividers), the core clock's ``clock_divider``, ``ddr_input`` and ``ddr_output`` (IDDRX2F and
 ODDRX2F with their LVDS buffers), the right-side elastic FIFO, the USB FIFO
-bridge and register master, and the SDRAM pins. Simulation models of the
-primitives are in ``sim/ecp5``.
+bridge and register master, the SDRAM controller and ``sdram_io``, and trace
+capture. Simulation models of the primitives are in ``sim/ecp5``.

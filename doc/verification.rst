@@ -128,6 +128,16 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear
    * - ``check_cn G``
      - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs
+   * - ``trace_select M0 M1 M2 M3``
+     - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
+   * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
+     - writes ``TRACE_TRIGGER`` with that event and ``TRACE_POST`` with ``P`` (0 if not given)
+   * - ``trace_arm [ignored]``, ``trace_stop``, ``trace_force``
+     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command. ``ignored`` marks an arm that the receiver must not take (while armed, or before the controller is ready), so the model keeps the setup of the arm before it.
+   * - ``check_trace C [gaps N]``
+     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below
+   * - ``trace_readback A L [status S] [rate R] [unwritten]``
+     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored.
 
 Reference model
 ---------------
@@ -272,6 +282,42 @@ check that no byte leaves early. For the 20 µs limit it counts with its delay
 from before the failure, from the failure on, because the reader keeps that
 place.
 
+Trace capture
+^^^^^^^^^^^^^
+
+The model keeps every byte that each declared member sends on its lane,
+fill bytes included, with the time it was sent. For ``check_trace`` it
+rebuilds the channel's capture from the ring, oldest word first, by the rules
+of the receiver interface, and looks for it in the lane bytes of the member
+that the channel had at the last ``trace_arm``. The capture must match byte
+for byte from its first byte to its last. The lane receiver delivers no
+bytes while it searches for the byte boundary, so a capture across a
+realign, a lane reset or a clock loss has a gap. ``gaps N`` allows ``N``
+places where the capture skips forward in the member's bytes, and any other
+difference fails. The capture must not be empty, the status must show
+stopped and no overrun, and ``TRACE_RING`` must be the ring size of the
+build.
+
+When the trigger is a loss of frame or of multiframe of a member, or the
+host trigger, the model also checks the trigger position by the rule of the
+receiver interface. The event byte is the last FAS byte of the fourth
+errored frame in a row, or the first errored MFAS byte, that the model sent
+after the arm, and for the host trigger the window runs from the issue of
+the ``TRACE_CONTROL`` write to its response. When the capture stopped on its
+post-trigger count (no ``trace_stop`` since the arm), the write position must
+be the trigger position plus ``TRACE_POST``, rounded up to a multiple of 8,
+modulo the ring size.
+
+No scenario can make a capture overrun. Four channels need 180 MB/s, and
+the host adds at most the bridge's 60 MB/s of burst reads, which the
+controller carries with room to spare (*Budgets*, section Trace capture).
+The unit bench ``tb_trace_capture`` shows the overrun with a controller
+stand-in that is too slow.
+
+A burst read must be answered within 50 µs plus 50 ns per data byte (a rate
+of 20 MB/s). The model reports the rate of every burst read, data bytes over
+the time from the first header byte to the last data byte.
+
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
 ``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
@@ -353,6 +399,17 @@ it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
 ``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
 with a range only. It has no model of the output lanes or of the USB FIFO
 chip, which belong to the testbench, and none of trace capture. The line card
+
+it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
+``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
+``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
+with a range only. It has no model of the output lanes, the USB FIFO
+chip or the SDRAM, which belong to the testbench. It does not check the
+trigger position for the lane loss and clock loss events, whose timing
+depends on the lane receiver's search and the lane monitor, and it does not
+compare the data of a ``trace_readback``. A burst read cut by a reset of the
+sdram domain cannot be reached from the host (see *Receiver interface*,
+section Burst read), so the scenarios never cut one. The line card
 sends DNU only when a scenario asks for it with ``dnu``, not on its own view
 of MST FAIL, because the receiver may show every member of a dropped group
 as FAIL. It sends a recovered DNU member as IDLE as soon as MST shows it OK,
@@ -490,7 +547,9 @@ The chip model follows the synchronous FIFO mode of the receiver interface.
 It drives ``usb_data`` while ``usb_oe_n`` is low, and changes ``usb_rxf_n``,
 ``usb_txe_n`` and its data 5 ns after each rising edge of ``usb_clk``. Each
 8-byte request of the model's host script is queued, and every 8 bytes the
-design writes are handed back to the model as one response. Both flags are
+design writes are handed back to the model as one response. After the
+header of a burst read with status 0x00, the chip collects the
+``1,024 L`` data bytes that follow and hands them back with the header. Both flags are
 also taken high in short random bursts (1 to 8 cycles, about 20% of the
 time by default, ``+usb_stall=PERCENT``), so the bridge sees the stalls of a
 real chip. The chip flags a read strobe without ``usb_oe_n`` low a cycle
@@ -498,6 +557,51 @@ earlier, a write strobe while it drives the bus, and ``usb_siwu_n`` low.
 Verilator resolves two drivers on ``usb_data`` to their OR, so while
 ``usb_oe_n`` is low the chip also compares the bus with its own byte, which
 shows the bridge driving against it.
+
+SDRAM model
+~~~~~~~~~~~
+
+``tb/sdram_model.sv`` stands for the 8M x 32 SDR SDRAM. It takes every
+figure of *Budgets*, section SDRAM device figures, as a parameter of the
+same name, stores the words written to it and returns them on reads. A word
+never written reads as its own address XOR 0xA5A50000. It stops the run with
+an error on any of these:
+
+* a command within ``POWER_UP_WAIT`` cycles of the clock enable rising, a
+  first command other than a precharge of all banks, or an activate before
+  two refreshes and a mode register set have followed it;
+* a mode register value other than burst length 8, sequential, CAS latency
+  ``CAS_LATENCY`` and burst writes;
+* any of ``T_RCD``, ``T_RP``, ``T_RAS``, ``T_RC``, ``T_RFC``, ``T_WR``,
+  ``T_MRD`` and ``T_RRD`` broken;
+* a read or write to a bank with no open row, an activate of a bank with a
+  row open, a refresh or mode register set with a row open;
+* a read or write that cuts the previous burst short, or a precharge that
+  cuts a read burst or comes within ``T_WR`` of a write burst's last word;
+* refresh falling behind, which is two or more refreshes owed at any command,
+  counted at one per ``REFRESH_INTERVAL`` from the mode register set;
+* a command, address, mask or write data pin changing within ``T_IS``
+  before or ``T_IH`` after a rising edge of ``sdram_clk``. A rise of
+  ``sdram_cs_n`` or of a mask bit is left out, because it can only turn a
+  command into a deselect or mask a byte, which is what the asynchronous
+  reset of the sdram domain does to those pins;
+* the design driving ``sdram_dq`` while the model does.
+
+The model drives read data from ``T_AC`` after the edge before the one at
+which the word is due to ``T_OH`` after it, and an inverted word in between,
+so a capture register sampling outside that window gets wrong data. It lets
+go of the bus ``T_HZ`` after the edge of the last word, so a write that
+starts driving too soon after a read is caught as two drivers. The
+simulated pins change exactly at the clock edges, so the testbench delays
+the read window by 5.54 ns, the typical clock path (3.78 ns) and read data
+path (1.76 ns) of *Budgets*, section SDRAM I/O timing. That puts the
+window around the capture edge 40 ns after the command, as the budget
+does. While ``sdram_cke`` is low the
+model decodes no command. A precharge of all banks after at least
+``POWER_UP_WAIT`` cycles without a command starts the power-up checks and the
+refresh count again, with the stored words kept. This is how the model sees
+a reset of the sdram domain, after which the controller waits again before
+it starts.
 
 Output lanes
 ~~~~~~~~~~~~
@@ -614,7 +718,7 @@ Running it
    * - Target
      - Action
    * - ``sim-build FRAME_COLUMNS=64``
-     - builds ``build/tb/fc64/Varmidale_tb``
+     - builds ``build/tb/fc64/Varmidale_tb``, with ``TRACE_ROW_BITS`` = 2 for every build of the testbench
    * - ``sim SCENARIO=tests/cases/NAME.scn``
      - runs one scenario, log in ``build/tb/NAME.log``
    * - ``sim-all``
@@ -625,6 +729,8 @@ Running it
      - builds the design with ``BREAK_READER_GUARD``, which sets the group reader's guard to 0, and passes only if the read-after-write assertion stops the run
    * - ``coverage``
      - runs every short-frame scenario with line coverage, merges the results and prints the line coverage of ``rtl/``, failing below 90%
+   * - ``sim-broken-sdram``
+     - builds a small bench that drives bad command sequences into the SDRAM model, one per run, and passes only if the model stops every one of them with the expected error and lets a good sequence through
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
 
@@ -689,6 +795,12 @@ testbench and the model were written from the specification by others.
    * - ``unit``
      - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count
      - a FIFO whose read side ignores the write side's reset, and a counter bank that drops the event of the take cycle (both run every time)
+
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one
+     - a FIFO whose read side ignores the write side's reset, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, and a bridge that ignores a reset of the sdram domain during a burst read (all run every time)
+   * - ``sim-broken-sdram``
+     - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
+     - each broken sequence must stop the model with its own error (run every time)
    * - ``four-state``
      - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
      - ``four-state-broken``, an output left uninitialized (run every time)

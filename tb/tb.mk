@@ -1,6 +1,7 @@
 # Top-level testbench in Verilator, included by the top make file
 
 FRAME_COLUMNS ?= 64
+TRACE_ROW_BITS ?= 2
 TB_BUILD := build/tb
 TB_JOBS ?= $(shell nproc)
 TB_TIMEOUT ?= 600
@@ -10,7 +11,7 @@ TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
 TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
-TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv tb/sdram_model.sv
 TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
@@ -20,8 +21,8 @@ define tb_build
 	@mkdir -p $(1)
 	@echo "verilator: $(1) (FRAME_COLUMNS=$(2))"
 	@verilator --cc --exe --build --timing --no-sched-zero-delay -O2 -j 2 \
-	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) $(3) \
-	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
+	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) -GTRACE_ROW_BITS=$(TRACE_ROW_BITS) $(3) \
+	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -DTB_TRACE_ROW_BITS=$(TRACE_ROW_BITS) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
 	  -Mdir $(1) $(TB_BENCH) $(TB_RTL) $(TB_CPP) $(TB_MODEL) > $(1)/build.log 2>&1 \
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
@@ -93,3 +94,39 @@ coverage:
 	tb/run_scenarios.sh $(TB_BUILD)/coverage64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) $(TB_BUILD)/coverage tests/cases/*.scn || true
 	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/*.dat
 	python3 tb/line_coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ $(TB_COVERAGE_MIN)
+
+# The SDRAM model must stop every broken command sequence with its own
+# error, and let the good one through.
+SDRAM_BAD_CASES := early_command:power-up \
+	activate_before_mode:activate.before.two.refreshes \
+	read_closed_row:no.row.open \
+	write_tRCD:tRCD \
+	precharge_tRAS:tRAS \
+	precharge_tWR:tWR \
+	write_while_precharging:no.row.open \
+	refresh_missed:refreshes.owed \
+	mode_value:mode.register.value \
+	write_over_read:driven.by.the.FPGA \
+	address_hold:hold
+
+$(TB_BUILD)/sdram-model/Vtb_sdram_model: tb/unit/tb_sdram_model.sv tb/sdram_model.sv tb/tb.mk
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal --top-module tb_sdram_model -Mdir $(@D) \
+	  $(CURDIR)/tb/unit/tb_sdram_model.sv $(CURDIR)/tb/sdram_model.sv > $(@D)/build.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/build.log; echo "sim-broken-sdram: build failed"; exit 1; }
+
+.PHONY: sim-broken-sdram
+sim-broken-sdram: $(TB_BUILD)/sdram-model/Vtb_sdram_model
+	@failed=0; \
+	$< +case=good > $(TB_BUILD)/sdram-model/good.log 2>&1; \
+	if [ $$? = 0 ] && grep -q "^PASS tb_sdram_model" $(TB_BUILD)/sdram-model/good.log \
+	  && ! grep -q "sdram model:" $(TB_BUILD)/sdram-model/good.log; then echo "PASS  good sequence passes"; \
+	else echo "FAIL  good sequence"; failed=1; fi; \
+	for entry in $(SDRAM_BAD_CASES); do \
+	  name=$${entry%%:*}; pattern=$${entry#*:}; log=$(TB_BUILD)/sdram-model/$$name.log; \
+	  $< +case=$$name > $$log 2>&1; \
+	  if grep -q "sdram model: .*$$pattern" $$log && ! grep -q "^PASS" $$log; then \
+	    echo "PASS  $$name stopped: $$(grep -m1 -o 'sdram model: .*' $$log)"; \
+	  else echo "FAIL  $$name was not stopped by the model"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "sim-broken-sdram: PASS" || { echo "sim-broken-sdram: FAIL"; exit 1; }

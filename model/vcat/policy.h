@@ -104,6 +104,12 @@ constexpr int64_t config_settle_fs = 20 * US;
 // GROUP_CN is the Cn of a frame that the latest member started at most this long before the read.
 constexpr int64_t cn_window_fs = 60 * US;
 
+// A burst read must keep up at least 20 MB/s, on top of the usual response limit.
+constexpr int64_t burst_byte_fs = 50 * US / 1000;
+
+// The word at a trace trigger position may be sent this long after the event byte.
+constexpr int64_t trace_trigger_late_fs = 1 * US;
+
 }  // namespace policy
 }  // namespace vcat
 

@@ -72,5 +72,64 @@ else
     fi
 fi
 
+# SDRAM controller with its pins and a timed SDRAM model, at three delay corners:
+# typical, late read and early read (see Budgets, SDRAM I/O timing)
+sdram_sources="rtl/trace/sdram_controller.v rtl/trace/sdram_timer.v rtl/shell/sdram_io.v sim/ecp5/*.v"
+for corner in "typical 3.78 4.03 4.12 1.76" "late_read 4.30 3.51 3.56 2.06" "early_read 3.26 4.54 4.68 1.46"; do
+    set -- $corner
+    run "sdram_controller_$1" -stb_sdram_controller -Ptb_sdram_controller.RUN_CYCLES=20000 \
+        -Ptb_sdram_controller.CLOCK_DELAY=$2 -Ptb_sdram_controller.OUTPUT_DELAY=$3 \
+        -Ptb_sdram_controller.ENABLE_DELAY=$4 -Ptb_sdram_controller.INPUT_DELAY=$5 \
+        tb/unit/tb_sdram_controller.v $sdram_sources
+done
+
+# The SDRAM bench must catch a write that follows a read one cycle too early.
+sed -e 's/localparam READ_TO_WRITE = CAS_LATENCY + BURST_LENGTH + 1;/localparam READ_TO_WRITE = CAS_LATENCY + BURST_LENGTH;/' \
+    rtl/trace/sdram_controller.v > "$out/broken/sdram_controller.v"
+if cmp -s rtl/trace/sdram_controller.v "$out/broken/sdram_controller.v"; then
+    failed=$((failed + 1)); echo "FAIL  sdram_controller_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_sdram.vvp" -stb_sdram_controller -Ptb_sdram_controller.RUN_CYCLES=20000 \
+        -Ptb_sdram_controller.CLOCK_DELAY=4.30 -Ptb_sdram_controller.OUTPUT_DELAY=3.51 \
+        -Ptb_sdram_controller.ENABLE_DELAY=3.56 -Ptb_sdram_controller.INPUT_DELAY=2.06 \
+        tb/unit/tb_sdram_controller.v "$out/broken/sdram_controller.v" rtl/trace/sdram_timer.v \
+        rtl/shell/sdram_io.v sim/ecp5/*.v > "$out/broken_sdram.log" 2>&1
+    vvp -n "$out/broken_sdram.vvp" >> "$out/broken_sdram.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_sdram.log"; then
+        passed=$((passed + 1)); echo "PASS  sdram_controller_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  sdram_controller_broken (bench missed the planted fault)"
+    fi
+fi
+
+# Trace capture against a fast and a slow controller, and burst reads through
+# the bridge with a reset of the sdram domain in the middle of one
+trace_sources="rtl/trace/trace_capture.v rtl/trace/trace_control.v rtl/trace/trace_packer.v rtl/trace/trace_readback.v rtl/trace/trace_writer.v"
+run trace_capture tb/unit/tb_trace_capture.v $trace_sources rtl/common/*.v rtl/asic/*.v
+run burst_read tb/unit/tb_burst_read.v rtl/shell/usb_bridge.v rtl/shell/register_master.v \
+    rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+
+# Each must catch its planted fault: lost words without the gap flag, and a
+# bridge that waits for words after the reset.
+broken() {
+    local name=$1 source=$2 original=$3 planted=$4; shift 4
+    sed -e "s/$original/$planted/" "$source" > "$out/broken/$(basename "$source")"
+    if cmp -s "$source" "$out/broken/$(basename "$source")"; then
+        failed=$((failed + 1)); echo "FAIL  ${name}_broken (the planted change no longer applies)"
+        return
+    fi
+    iverilog -g2005 -o "$out/broken_$name.vvp" "$@" "$out/broken/$(basename "$source")" > "$out/broken_$name.log" 2>&1
+    vvp -n "$out/broken_$name.vvp" >> "$out/broken_$name.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_$name.log"; then
+        passed=$((passed + 1)); echo "PASS  ${name}_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  ${name}_broken (bench missed the planted fault)"
+    fi
+}
+broken trace_capture rtl/trace/trace_packer.v "word_gap\[c\] <= lost\[c\];" "word_gap[c] <= 1'b0;" \
+    tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v
+broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
+    tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
