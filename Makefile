@@ -16,7 +16,7 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader coverage ci-synth clock-check-broken faults
+	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader coverage ci-synth clock-check-broken crossing-check-broken faults
 
 # every document renders without a warning
 docs-check:

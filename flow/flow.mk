@@ -1,5 +1,6 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
-#   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | pnr-seeds | ooc UNIT=<module> FREQ=<MHz>
+#   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
+#                        | crossing-check-broken | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -15,7 +16,7 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds ooc pins FORCE
+.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -140,8 +141,8 @@ $(BUILD)/pnr/seed%/summary.txt: $(BUILD)/pnr/seed%/inputs.sha256
 		--placer static --router $(ROUTER) --seed $* \
 		--pre-route flow/placement_dump.py \
 		--json $(BUILD)/synth/armidale.json \
-		--textcfg $(@D)/armidale.config --report $(@D)/report.json \
-		--log $(@D)/nextpnr.log; \
+		--textcfg $(@D)/armidale.config --report $(@D)/report.json --detailed-timing-report \
+		--write $(@D)/routed.json --log $(@D)/nextpnr.log; \
 	echo "nextpnr exit $$?" > $@.new
 	cat $(@D)/time.txt >> $@.new
 	-python3 flow/placement_picture.py $(@D)/placement.tsv $(@D)/placement.png > /dev/null
@@ -154,6 +155,65 @@ $(BUILD)/pnr/seed%/armidale.bit: $(BUILD)/pnr/seed%/summary.txt
 	cat $<
 	grep -q "^result: met" $<
 	ecppack --compress $(@D)/armidale.config $@
+
+# Every clock crossing of the routed run against the Crossings table of the
+# clock and reset plan. It reads what the pnr rule left for SEED and starts
+# no run of its own.
+CROSSING_RUN := $(BUILD)/pnr/seed$(SEED)
+
+crossing-check:
+	python3 flow/crossing_check.py --table doc/clocks_resets.rst \
+		--routed $(CROSSING_RUN)/routed.json --report $(CROSSING_RUN)/report.json \
+		| tee $(CROSSING_RUN)/crossing_check.txt
+
+# The crossing check must pass a small two-clock probe through the crossing
+# modules, and fail it with one synchronizer replaced by a bare flop, with a
+# bound that the probe's routing cannot meet, and without its inputs.
+CROSSING_CASES := tests/cases/crossing
+CROSSING_RTL   := rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/sync_pulse.v \
+                  rtl/common/domain_reset.v $(CROSSING_CASES)/crossing_probe.v
+CROSSING_BUILD := $(BUILD)/crossing-check
+
+# Probe through yosys and nextpnr: $(1) build name, $(2) yosys defines
+define crossing_probe
+	yosys -q -l $(CROSSING_BUILD)/$(1)_yosys.log -p "read_verilog $(2) $(CROSSING_RTL); \
+		synth_ecp5 -nowidelut -top crossing_probe -json $(CROSSING_BUILD)/$(1).json"
+	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(CROSSING_CASES)/crossing_probe.lpf \
+		--seed 1 --json $(CROSSING_BUILD)/$(1).json --report $(CROSSING_BUILD)/$(1)_report.json \
+		--detailed-timing-report --write $(CROSSING_BUILD)/$(1)_routed.json --log $(CROSSING_BUILD)/$(1)_pnr.log
+endef
+
+# Check that must fail: $(1) name, $(2) arguments, $(3) file of lines its output must contain
+define crossing_must_fail
+	python3 flow/crossing_check.py $(2) > $(CROSSING_BUILD)/$(1).txt 2>&1 \
+	  && { cat $(CROSSING_BUILD)/$(1).txt; echo "crossing-check-broken: FAIL, $(1) passed"; exit 1; } || true
+	@grep "FAIL" $(CROSSING_BUILD)/$(1).txt
+	@while IFS= read -r line; do grep -qF -- "$$line" $(CROSSING_BUILD)/$(1).txt \
+	  || { echo "crossing-check-broken: FAIL, $(1) does not say: $$line"; exit 1; }; done < $(3)
+endef
+
+crossing-check-broken:
+	@mkdir -p $(CROSSING_BUILD)
+	@rm -f $(CROSSING_BUILD)/*.json $(CROSSING_BUILD)/*.txt
+	$(call crossing_probe,clean,)
+	$(call crossing_probe,planted,-DPLANT_UNSYNCHRONIZED)
+	python3 flow/crossing_check.py --table $(CROSSING_CASES)/crossings.rst \
+		--routed $(CROSSING_BUILD)/clean_routed.json --report $(CROSSING_BUILD)/clean_report.json
+	$(call crossing_must_fail,unsynchronized,--table $(CROSSING_CASES)/crossings.rst \
+		--routed $(CROSSING_BUILD)/planted_routed.json --report $(CROSSING_BUILD)/planted_report.json,\
+		$(CROSSING_CASES)/unsynchronized.expected)
+	$(call crossing_must_fail,tight_bound,--table $(CROSSING_CASES)/crossings_tight.rst \
+		--routed $(CROSSING_BUILD)/clean_routed.json --report $(CROSSING_BUILD)/clean_report.json,\
+		$(CROSSING_CASES)/tight_bound.expected)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["detailed_net_timings"]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(CROSSING_BUILD)/clean_report.json $(CROSSING_BUILD)/plain_report.json
+	$(call crossing_must_fail,plain_report,--table $(CROSSING_CASES)/crossings.rst \
+		--routed $(CROSSING_BUILD)/clean_routed.json --report $(CROSSING_BUILD)/plain_report.json,\
+		$(CROSSING_CASES)/plain_report.expected)
+	$(call crossing_must_fail,missing_netlist,--table $(CROSSING_CASES)/crossings.rst \
+		--routed $(CROSSING_BUILD)/missing.json --report $(CROSSING_BUILD)/clean_report.json,\
+		$(CROSSING_CASES)/missing_netlist.expected)
+	@echo "crossing-check-broken: PASS, the probe passed and its four broken inputs failed"
 
 # Out-of-context timing of one module
 UNIT ?=
