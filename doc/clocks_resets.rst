@@ -438,10 +438,208 @@ any other path of that domain. The asynchronous assertion needs no timing.
 
 The routed check of the crossings is a release item, run on the routed
 design for the committed seed. It takes every path whose start and end are
-clocked from different domains, finds its row in the table above by the
-destination synchronizer, and fails on a path that matches no row or whose
-delay exceeds the bound. A path that the report leaves untimed counts as
-unmatched. The check has not been written or run yet.
+clocked from different domains, finds its row in the table above, and fails
+on a path that matches no row or whose delay exceeds the bound. A path that
+the report leaves untimed counts as unmatched.
+
+Routed crossing check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make crossing-check`` runs ``flow/crossing_check.py`` on the run that
+``make pnr`` left in ``build/pnr/seed<SEED>``. It reads the Clocks and
+Crossings tables of this document and two files that the pnr rule asks
+nextpnr for: the routed netlist (``--write routed.json``), which gives each
+cell's clock net and the source location that yosys kept, and the report
+with ``--detailed-timing-report``, which adds the arrivals at every
+clocked input. Either file missing fails the check. nextpnr 0.11.1 writes
+both files even when it stops on a missed clock target, as in the
+whole-design run below, and the check can look at such a run too.
+
+The check walks back from every clocked input (flop data, enable and reset
+pins, LUT RAM write pins, block RAM and DDR cell pins) through the
+combinational cells to the cells that launch into it. Each clock pin is
+followed back through its global buffer to a clock signal of the Clocks
+table, or to the pin that is a domain's whole source (``usb_clk`` for
+bridge). The oscillator has no row there and is known by ``osc_clk``. An
+input with a launch from another domain gives one crossing path for each
+launching domain.
+
+Cell names say little after synthesis. Yosys names most flops after the
+logic around them, and the Gray pointer synchronizers of the FIFOs keep no
+register name at all. The check therefore takes each cell's source location,
+the file and lines of its ``always`` block, and reads the module and the
+registers assigned there. Only a cell without a source location is known by
+its name. A path matches a row when the row's From holds the launching
+domain, its To holds the capturing domain, and a part of its bound covers
+the registers at both ends:
+
+.. list-table:: Parts of a routed bound
+   :header-rows: 1
+
+   * - Module
+     - Part
+     - Launched by
+     - Captured by
+   * - ``sync_bit``
+     - whole bound
+     - any cell
+     - ``meta`` of a ``sync_bit``
+   * - ``sync_pulse``
+     - whole bound
+     - ``source_toggle``
+     - ``toggle_meta``
+   * - ``clock_activity``
+     - whole bound
+     - ``toggle`` of a ``clock_activity``
+     - ``meta`` of a ``sync_bit``
+   * - ``async_fifo``, ``right_lane_elastic``
+     - Gray pointer bits
+     - ``write_gray``, ``read_gray_register``, or ``read_pointer`` (its top bit is the Gray top bit, and yosys may keep one flop for both)
+     - ``write_gray_meta``, ``read_gray_meta``
+   * - ``async_fifo``, ``right_lane_elastic``
+     - storage
+     - ``storage``, as LUT RAM or flops
+     - any cell
+   * - ``bundle_crossing``
+     - held value
+     - ``held_data``
+     - ``destination_data``
+   * - ``bundle_crossing``
+     - request and acknowledge
+     - ``request``, ``acknowledge``
+     - ``meta`` of a ``sync_bit``
+   * - ``register_crossing``
+     - request fields
+     - any cell
+     - ``local_write``, ``local_address``, ``local_write_data``, ``number``
+   * - ``register_crossing``
+     - toggle
+     - any cell
+     - ``request_meta``, ``acknowledge_meta``
+   * - ``register_crossing``
+     - answer fields
+     - ``answer_number``, ``answer_data``, ``answer_error``
+     - any cell
+   * - ``domain_reset``
+     - release path
+     - any cell
+     - any flop of a ``domain_reset``, at its asynchronous reset pin
+   * - ``clock_plan``
+     - whole bound
+     - any flop of ``clock_plan``
+     - any cell
+
+The module is the first name in the Module column that the check knows, and
+"same FIFO" repeats the module of the row above. Each part of the Routed
+bound column is a label from the table above followed by an amount, given in
+ns, in periods of the capturing domain ("two local periods", "one domain
+period") or in cycles of a named domain ("8 core cycles"). Where several
+parts match, the one that names registers at more ends wins, and then the
+tightest. A row that is not built has no bound, and a path that it would
+claim fails. Note that registers are told apart only by their ``always``
+block. A path from ``write_gray`` into ``read_pointer``, which shares its
+block with ``write_gray_meta``, would pass as a Gray pointer bit.
+
+The delay is the arrival that nextpnr reports at the capturing pin, which
+adds clock to output, logic and routing but no clock skew or setup. The
+report gives one arrival for each launching domain without naming the
+domain, and the check takes the worst of them. For a pin that also has a launch from
+its own domain, such as a Gray synchronizer flop with its clear, this can
+only overstate the crossing. A pin with fewer arrivals than launching
+domains has a crossing that nextpnr did not time, and fails.
+
+nextpnr 0.11.1 has no arc from the write clock to the output of a LUT RAM,
+and a write into the member FIFO or elastic FIFO storage never reaches the
+reader in its timing. For these paths the check adds the slowest WCK to F
+delay of the Trellis timing database for the speed grade (0.823 ns at speed
+7) to the arrival at the reading flop, which already holds the route from
+the LUT RAM output. The ECLKSYNCB stop and CLKDIVF reset pins have no clock
+in nextpnr, and of the edge clock restart only the DDR cells' reset pins are
+checked.
+
+The check also fails on a clock net that belongs to no domain, a cell type
+that it does not know, a table row that it cannot read, and a netlist and
+report that place a cell of the critical paths differently.
+
+``crossing-check-broken`` shows that the check fails. It places and routes
+``tests/cases/crossing/crossing_probe.v``, an ``async_fifo``, two
+``sync_bit`` and a ``sync_pulse`` between a 90 MHz and a 50 MHz clock, and
+checks it against the probe's own table in ``tests/cases/crossing``. The
+same probe with ``PLANT_UNSYNCHRONIZED`` defined takes one level straight
+into a flop of the other clock, and a copy of the table bounds the Gray
+pointer bits at 0.5 ns. Both must fail with the lines in the matching
+``.expected`` file, as must a report without its net timings and a missing
+netlist. The target takes about 7 seconds.
+
+.. list-table:: Crossing check at commit bdc1070 (``make crossing-check-broken``, ``make crossing-check``)
+   :header-rows: 1
+
+   * - Input
+     - Crossing paths
+     - Unmatched
+     - Over bound
+     - Result
+   * - probe, against its own table
+     - 18
+     - 0
+     - 0
+     - pass
+   * - probe with ``PLANT_UNSYNCHRONIZED``
+     - 18
+     - 1 (into ``other_seen``)
+     - 0
+     - fail, as required
+   * - probe, Gray pointer bits bounded at 0.5 ns
+     - 18
+     - 0
+     - 5
+     - fail, as required
+   * - probe report without net timings, missing netlist
+     - none read
+     - none read
+     - none read
+     - fail, as required
+   * - whole design, seed 1, against this document
+     - 2,891 into 2,515 pins
+     - 53
+     - 0
+     - fail
+
+The whole-design run used router1 and missed timing (``tx_clock`` at 72.1
+MHz and ``tx_right_clock`` at 96.7 MHz), so its delays are not sign-off
+figures. Every matched path was within its bound, and no crossing was left
+untimed. The largest figures were 14.39 ns of 40 ns for the member FIFO
+storage, 8.18 ns of 33 ns for the register answer fields and 4.31 ns of 10
+ns for the client FIFO Gray pointer bits. 2,493 of the 2,838 matched paths
+end on a pin with launches from more than one domain, and for them the
+figure is an upper bound. The ``status_led`` paths matched row 12, because rows 12
+and 13 differ in neither domain nor module. The check took 6 seconds.
+
+The 53 unmatched paths are crossings that the table above does not list:
+
+.. list-table:: Crossings of the whole design that match no row (seed 1)
+   :header-rows: 1
+
+   * - Crossing
+     - Domains
+     - Paths
+     - Missing from the table
+   * - reset and closed flags of every ``async_fifo``, through its ``sync_bit`` pairs
+     - lane_l and lane_r with core, core with tx, tx with tx_r, each way
+     - 16
+     - a row for the FIFO reset handshake and its bound
+   * - ``power_on_reset`` into the activity dividers of ``clock_activity``, released without a synchronizer
+     - oscillator to core, lane_l, lane_r, sdram and tx
+     - 28
+     - a row for the dividers, whose release the Reset causes table describes
+   * - acknowledge of ``bundle_crossing``
+     - tx to core
+     - 4
+     - row 7 runs from core to tx only
+   * - read pointer of ``right_lane_elastic``
+     - tx_r to tx
+     - 5
+     - a row like row 2 for the elastic FIFO
 
 FIFO reset
 ----------
