@@ -1,12 +1,11 @@
 // Group resequencer and resize control, one per group
 //
-// The resequencer takes the aligned bytes of all members, decodes the VCOH
-// packet and the JC bytes of its own members and hands every payload column to
-// the demapper in sequence order. A packet's CRC byte writes the pending table,
-// a serial pass over the table builds the next active set with its crossbar
-// selects, and the set is applied when the first byte of the next packet
-// reaches the crossbar. Cn is chosen by a second serial pass after each frame's
-// JC bytes and is applied with the next frame.
+// The resequencer runs the control pipeline of its group and holds no member
+// data. It hands the read stage to the member decoders, and after each
+// packet's CRC byte it visits the members' pending entries one per cycle to
+// build the next active set and the crossbar selects, which APPLY loads when
+// the first byte of the next packet reaches stage A. A second pass after each
+// frame's JC bytes picks Cn, which is applied with the next frame.
 module group_resequencer #(
     parameter FRAME_COLUMNS = 256,
     parameter GROUP_INDEX   = 0,
@@ -21,15 +20,31 @@ module group_resequencer #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [EXTENDED_BITS-1:0] read_position,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [127:0]             read_data,
-    input  wire [15:0]              read_parity_error,
     input  wire [15:0]              provisioned,
     input  wire [15:0]              included,
     input  wire                     running,
 
+    input  wire [63:0]              member_ctrl,
+    input  wire [63:0]              member_sq,
+    input  wire [127:0]             member_mfi2,
+    input  wire [15:0]              member_gid,
+    input  wire [15:0]              member_good,
+    input  wire [223:0]             member_cn,
+    input  wire [15:0]              member_cn_good,
+
+    output reg                      stage_valid,
+    output reg                      stage_vcoh,
+    output reg                      stage_jc,
+    output reg  [1:0]               stage_row,
+    output reg  [1:0]               stage_phase,
+    output reg                      stage_armed,
+
+    output reg  [15:0]              select_write,
+    output reg  [15:0]              select_slots,
+    output reg                      select_load,
+
     output reg                      column_valid,
     output reg                      column_frame_start,
-    output reg  [127:0]             column_data,
     output reg  [4:0]               column_count,
     output reg  [13:0]              frame_cn,
     output reg  [13:0]              frame_size,
@@ -40,12 +55,7 @@ module group_resequencer #(
     output reg                      bad_set,
     output reg                      mfi2_mismatch,
     output reg                      gid_mismatch,
-    output reg                      set_changed,
-    output reg  [15:0]              vcoh_error,
-    output reg  [15:0]              jc_error,
-    output wire [63:0]              member_ctrl,
-    output wire [63:0]              member_sq,
-    output wire [15:0]              member_gid
+    output reg                      set_changed
 );
 
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
@@ -60,16 +70,9 @@ module group_resequencer #(
     localparam [3:0] CTRL_FIXED = 4'h0;
     localparam [3:0] CTRL_NORM  = 4'h2;
     localparam [3:0] CTRL_EOS   = 4'h3;
-    localparam [3:0] CTRL_IDLE  = 4'h5;
-    localparam [3:0] CTRL_DNU   = 4'hf;
-
-    integer i;
-    integer s;
-    genvar  g;
-    genvar  m;
 
     // Deskew read latency
-    reg  [1:0]    enable_delay;
+    reg  [1:0]               enable_delay;
     reg  [POSITION_BITS+1:0] position_delay;
     reg  [POSITION_BITS+1:0] position_read;
 
@@ -98,182 +101,41 @@ module group_resequencer #(
     wire [1:0]             read_row    = position_read[POSITION_BITS-1:COLUMN_BITS];
     wire [1:0]             read_phase  = position_read[POSITION_BITS+1:POSITION_BITS];
 
-    // Input stage
-    reg          valid_a;
-    reg          vcoh_a;
-    reg          jc_a;
+    // Read stage A
     reg          payload_a;
     reg          payload_start_a;
     reg          frame_start_a;
-    reg  [1:0]   row_a;
-    reg  [1:0]   phase_a;
-    reg  [127:0] data_a;
-    reg  [15:0]  parity_a;
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
-            valid_a         <= 1'b0;
-            vcoh_a          <= 1'b0;
-            jc_a            <= 1'b0;
+            stage_valid     <= 1'b0;
+            stage_vcoh      <= 1'b0;
+            stage_jc        <= 1'b0;
             payload_a       <= 1'b0;
             payload_start_a <= 1'b0;
             frame_start_a   <= 1'b0;
-            row_a           <= 2'd0;
-            phase_a         <= 2'd0;
+            stage_row       <= 2'd0;
+            stage_phase     <= 2'd0;
         end else begin
-            valid_a         <= enable_delay[1] & running;
-            vcoh_a          <= read_column == VCOH_COLUMN && read_row != 2'd3;
-            jc_a            <= read_column == JC_COLUMN && read_row != 2'd3;
+            stage_valid     <= enable_delay[1] & running;
+            stage_vcoh      <= read_column == VCOH_COLUMN && read_row != 2'd3;
+            stage_jc        <= read_column == JC_COLUMN && read_row != 2'd3;
             payload_a       <= read_column >= PAYLOAD_COLUMN;
             payload_start_a <= read_column == PAYLOAD_COLUMN && read_row == 2'd0;
             frame_start_a   <= read_column == {COLUMN_BITS{1'b0}} && read_row == 2'd0;
-            row_a           <= read_row;
-            phase_a         <= read_phase;
+            stage_row       <= read_row;
+            stage_phase     <= read_phase;
         end
     end
 
-    // Loading on the group's own read keeps synthesis from merging the four
-    // groups' copies into one register set, whose fanout to every crossbar
-    // congested the routing.
-    always @(posedge core_clock) begin
-        if (enable_delay[1]) begin
-            data_a   <= read_data;
-            parity_a <= read_parity_error;
-        end
-    end
+    wire packet_crc  = stage_valid && stage_vcoh && stage_phase == 2'd3 && stage_row == 2'd2;
+    wire jc_byte     = stage_valid && stage_jc;
+    wire group_start = stage_valid && frame_start_a;
 
-    wire vcoh_byte   = valid_a && vcoh_a;
-    wire vcoh_first  = phase_a == 2'd0 && row_a == 2'd0;
-    wire vcoh_last   = phase_a == 2'd3 && row_a == 2'd2;
-    wire jc_byte     = valid_a && jc_a;
-    wire group_start = valid_a && frame_start_a;
-
-    // VCOH packet of each member
-    reg  [127:0] vcoh_crc;
-    reg  [15:0]  capturing;
-    reg  [15:0]  packet_flawed;
-    reg  [127:0] mfi2_capture;
-    reg  [63:0]  ctrl_capture;
-    reg  [63:0]  sq_capture;
-    reg  [15:0]  gid_capture;
-
-    reg  [127:0] pending_mfi2;
-    reg  [63:0]  pending_ctrl;
-    reg  [63:0]  pending_sq;
-    reg  [15:0]  pending_gid;
-    reg  [15:0]  vcoh_good;
-    reg          packet_end;
-
-    wire [15:0]  packet_good;
-
-    // JC bytes of each member
-    reg  [127:0] jc_crc;
-    reg  [15:0]  jc_flawed;
-    reg  [95:0]  cn_high;
-    reg  [127:0] cn_low;
-    reg  [15:0]  jc_good;
-    reg          jc_armed;
-    reg          jc_end;
-
-    wire [15:0]  copy_good;
-
-    // Applied set
-    reg          set_valid;
-    reg  [15:0]  active_set;
-    reg  [63:0]  slot_member;
-    reg  [255:0] select;
-    reg  [4:0]   set_count;
-    reg  [13:0]  set_size;
-
-    generate
-        for (g = 0; g < 16; g = g + 1) begin : member
-            wire [7:0] data = data_a[8*g +: 8];
-
-            // Column 15 and column 16 never arrive together, so one CRC step serves both
-            wire [7:0] crc_state = vcoh_a ? (vcoh_first ? 8'h00 : vcoh_crc[8*g +: 8])
-                                          : (row_a == 2'd0 ? 8'h00 : jc_crc[8*g +: 8]);
-            wire [7:0] crc_next;
-
-            crc8 step (
-                .crc  (crc_state),
-                .data (data),
-                .next (crc_next)
-            );
-
-            wire crc_zero = crc_next == 8'h00;
-
-            assign packet_good[g] = capturing[g] && member_in[g] && !packet_flawed[g] && !parity_a[g] && crc_zero;
-            assign copy_good[g]   = !jc_flawed[g] && !parity_a[g] && crc_zero;
-
-            always @(posedge core_clock) begin
-                if (vcoh_byte) begin
-                    vcoh_crc[8*g +: 8] <= crc_next;
-                    packet_flawed[g]   <= (packet_flawed[g] && !vcoh_first) || parity_a[g];
-                    if (vcoh_first)
-                        mfi2_capture[8*g +: 8] <= data;
-                    if (phase_a == 2'd0 && row_a == 2'd1) begin
-                        ctrl_capture[4*g +: 4] <= data[7:4];
-                        sq_capture[4*g +: 4]   <= data[3:0];
-                    end
-                    if (phase_a == 2'd0 && row_a == 2'd2)
-                        gid_capture[g] <= data[7];
-                end
-                if (jc_byte) begin
-                    jc_crc[8*g +: 8]   <= crc_next;
-                    jc_flawed[g]     <= (jc_flawed[g] && row_a != 2'd0) || parity_a[g];
-                    if (row_a == 2'd0)
-                        cn_high[6*g +: 6] <= data[5:0];
-                    if (row_a == 2'd1)
-                        cn_low[8*g +: 8] <= data;
-                end
-            end
-
-            always @(posedge core_clock or posedge core_reset) begin
-                if (core_reset) begin
-                    capturing[g]           <= 1'b0;
-                    vcoh_good[g]           <= 1'b0;
-                    vcoh_error[g]          <= 1'b0;
-                    pending_ctrl[4*g +: 4] <= CTRL_IDLE;
-                    pending_sq[4*g +: 4]   <= 4'h0;
-                    pending_mfi2[8*g +: 8] <= 8'h00;
-                    pending_gid[g]         <= 1'b0;
-                    jc_good[g]             <= 1'b0;
-                    jc_error[g]            <= 1'b0;
-                end else begin
-                    vcoh_error[g] <= 1'b0;
-                    jc_error[g]   <= 1'b0;
-
-                    if (!running || !member_in[g])
-                        capturing[g] <= 1'b0;
-                    else if (vcoh_byte && vcoh_first)
-                        capturing[g] <= 1'b1;
-
-                    // A bad packet leaves the member's pending entry as it was. A member
-                    // outside the reader is entered as DNU, since its stale entry could
-                    // still mark it active.
-                    if (vcoh_byte && vcoh_last) begin
-                        vcoh_good[g]  <= packet_good[g];
-                        vcoh_error[g] <= capturing[g] && member_in[g] && !packet_good[g];
-                        if (provisioned[g] && !member_in[g]) begin
-                            pending_ctrl[4*g +: 4] <= CTRL_DNU;
-                        end else if (packet_good[g]) begin
-                            pending_ctrl[4*g +: 4] <= ctrl_capture[4*g +: 4];
-                            pending_sq[4*g +: 4]   <= sq_capture[4*g +: 4];
-                            pending_mfi2[8*g +: 8] <= mfi2_capture[8*g +: 8];
-                            pending_gid[g]         <= gid_capture[g];
-                        end
-                    end
-
-                    if (jc_byte && jc_armed && row_a == 2'd2) begin
-                        jc_good[g]  <= copy_good[g];
-                        jc_error[g] <= set_valid && active_set[g] && !copy_good[g];
-                    end
-                end
-            end
-        end
-    endgenerate
+    wire cancel = !running;
 
     // Set pass, one member per cycle after each packet
+    reg          packet_end;
     reg          set_busy;
     reg          set_finish;
     reg  [3:0]   set_index;
@@ -290,7 +152,6 @@ module group_resequencer #(
     reg          gid_differs;
     reg          all_good;
     reg          any_member;
-    reg  [255:0] select_next;
     reg  [63:0]  slot_member_next;
     reg  [15:0]  active_next;
     reg          next_ready;
@@ -298,17 +159,18 @@ module group_resequencer #(
     reg  [13:0]  size_next;
     reg          packet_ok;
 
-    wire [3:0]  step_ctrl   = pending_ctrl[4*set_index +: 4];
-    wire [3:0]  step_sq     = pending_sq[4*set_index +: 4];
-    wire [7:0]  step_mfi2   = pending_mfi2[8*set_index +: 8];
-    wire        step_gid    = pending_gid[set_index];
+    wire [3:0]  step_ctrl   = member_ctrl[4*set_index +: 4];
+    wire [3:0]  step_sq     = member_sq[4*set_index +: 4];
+    wire [7:0]  step_mfi2   = member_mfi2[8*set_index +: 8];
+    wire        step_gid    = member_gid[set_index];
     wire        step_in     = member_in[set_index];
-    wire        step_good   = vcoh_good[set_index];
+    wire        step_good   = member_good[set_index];
     wire        step_active = step_in && (step_ctrl == CTRL_FIXED || step_ctrl == CTRL_NORM
                                           || step_ctrl == CTRL_EOS);
     wire [15:0] step_slot   = 16'h1 << step_sq;
     wire [15:0] step_member = 16'h1 << set_index;
     wire [15:0] count_mask  = count[4] ? 16'hffff : (16'h1 << count[3:0]) - 1'b1;
+    wire        set_step    = !cancel && !packet_end && set_busy;
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
@@ -329,7 +191,6 @@ module group_resequencer #(
             gid_differs      <= 1'b0;
             all_good         <= 1'b0;
             any_member       <= 1'b0;
-            select_next      <= 256'h0;
             slot_member_next <= 64'h0;
             active_next      <= 16'h0;
             next_ready       <= 1'b0;
@@ -338,13 +199,19 @@ module group_resequencer #(
             packet_ok        <= 1'b0;
             mfi2_mismatch    <= 1'b0;
             gid_mismatch     <= 1'b0;
+            select_write     <= 16'h0;
+            select_slots     <= 16'h0;
         end else begin
-            packet_end    <= vcoh_byte && vcoh_last;
+            packet_end    <= packet_crc;
             set_finish    <= 1'b0;
             mfi2_mismatch <= 1'b0;
             gid_mismatch  <= 1'b0;
 
-            if (!running) begin
+            // The crossbar takes each member's next select bits a cycle after its step
+            select_write  <= set_step ? step_member : 16'h0;
+            select_slots  <= step_active ? step_slot : 16'h0;
+
+            if (cancel) begin
                 set_busy   <= 1'b0;
                 next_ready <= 1'b0;
                 packet_ok  <= 1'b0;
@@ -369,12 +236,6 @@ module group_resequencer #(
                 set_finish <= set_index == 4'd15;
 
                 active_next[set_index] <= step_active;
-                for (s = 0; s < 16; s = s + 1) begin
-                    for (i = 0; i < 16; i = i + 1) begin
-                        if (step_member[i])
-                            select_next[16*s + i] <= step_active && step_slot[s];
-                    end
-                end
                 if (step_active) begin
                     seen          <= seen | step_slot;
                     count         <= count + 1'b1;
@@ -416,12 +277,17 @@ module group_resequencer #(
     end
 
     // Apply at the first byte of a packet
+    reg          set_valid;
+    reg  [15:0]  active_set;
+    reg  [63:0]  slot_member;
+    reg  [4:0]   set_count;
+    reg  [13:0]  set_size;
     reg          cn_ok;
     reg  [13:0]  cn_next;
     reg  [13:0]  applied_cn;
     reg          live;
 
-    wire packet_start = group_start && phase_a == 2'd0;
+    wire packet_start = group_start && stage_phase == 2'd0;
     wire apply        = packet_start && next_ready && packet_ok;
     // A member excluded by the reader after the set pass must not carry payload
     wire apply_good   = next_good && (active_next & ~member_in) == 16'h0;
@@ -432,18 +298,19 @@ module group_resequencer #(
             set_valid   <= 1'b0;
             active_set  <= 16'h0;
             slot_member <= 64'h0;
-            select      <= 256'h0;
             set_count   <= 5'd0;
             set_size    <= 14'd0;
             applied_cn  <= 14'd0;
             live        <= 1'b0;
             bad_set     <= 1'b0;
             set_changed <= 1'b0;
+            select_load <= 1'b0;
         end else begin
             bad_set     <= 1'b0;
             set_changed <= 1'b0;
+            select_load <= apply && apply_good;
 
-            if (!running) begin
+            if (cancel) begin
                 set_valid <= 1'b0;
                 live      <= 1'b0;
             end else begin
@@ -452,7 +319,6 @@ module group_resequencer #(
                         set_valid   <= 1'b1;
                         active_set  <= active_next;
                         slot_member <= slot_member_next;
-                        select      <= select_next;
                         set_count   <= count;
                         set_size    <= size_next;
                         set_changed <= active_next != active_set || slot_member_next != slot_member;
@@ -470,6 +336,7 @@ module group_resequencer #(
     end
 
     // Cn pass, one slot per cycle after each frame's JC bytes
+    reg          jc_end;
     reg          cn_busy;
     reg          cn_fetch;
     reg  [3:0]   cn_index;
@@ -480,27 +347,27 @@ module group_resequencer #(
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
-            jc_armed  <= 1'b0;
-            jc_end    <= 1'b0;
-            cn_busy   <= 1'b0;
-            cn_fetch  <= 1'b0;
-            cn_index  <= 4'd0;
-            cn_found  <= 1'b0;
-            cn_winner <= 4'd0;
-            cn_ok     <= 1'b0;
-            cn_next   <= 14'd0;
+            stage_armed <= 1'b0;
+            jc_end      <= 1'b0;
+            cn_busy     <= 1'b0;
+            cn_fetch    <= 1'b0;
+            cn_index    <= 4'd0;
+            cn_found    <= 1'b0;
+            cn_winner   <= 4'd0;
+            cn_ok       <= 1'b0;
+            cn_next     <= 14'd0;
         end else begin
             jc_end   <= 1'b0;
             cn_fetch <= 1'b0;
 
-            if (!running) begin
-                jc_armed <= 1'b0;
-                cn_busy  <= 1'b0;
-                cn_ok    <= 1'b0;
+            if (cancel) begin
+                stage_armed <= 1'b0;
+                cn_busy     <= 1'b0;
+                cn_ok       <= 1'b0;
             end else begin
-                if (jc_byte && row_a == 2'd0)
-                    jc_armed <= 1'b1;
-                if (jc_byte && jc_armed && row_a == 2'd2)
+                if (jc_byte && stage_row == 2'd0)
+                    stage_armed <= 1'b1;
+                if (jc_byte && stage_armed && stage_row == 2'd2)
                     jc_end <= 1'b1;
 
                 if (jc_end && set_valid) begin
@@ -511,7 +378,7 @@ module group_resequencer #(
                     cn_index <= cn_index + 1'b1;
                     cn_busy  <= cn_index != 4'd15;
                     cn_fetch <= cn_index == 4'd15;
-                    if (!cn_found && {1'b0, cn_index} < set_count && jc_good[cn_member]) begin
+                    if (!cn_found && {1'b0, cn_index} < set_count && member_cn_good[cn_member]) begin
                         cn_found  <= 1'b1;
                         cn_winner <= cn_member;
                     end
@@ -519,34 +386,17 @@ module group_resequencer #(
 
                 // No good copy on any active member keeps the previous Cn
                 if (cn_fetch && cn_found) begin
-                    cn_next <= {cn_high[6*cn_winner +: 6], cn_low[8*cn_winner +: 8]};
+                    cn_next <= member_cn[14*cn_winner +: 14];
                     cn_ok   <= set_valid;
                 end
             end
         end
     end
 
-    // Crossbar, two levels of eight members
+    // Column flags, in step with the two crossbar levels
     reg          valid_b;
     reg          payload_b;
     reg          payload_start_b;
-    reg  [255:0] half_column;
-
-    generate
-        for (g = 0; g < 128; g = g + 1) begin : column_bit
-            wire [15:0] taken;
-
-            for (m = 0; m < 16; m = m + 1) begin : member
-                assign taken[m] = data_a[8*m + g%8] & select[16*(g/8) + m];
-            end
-
-            always @(posedge core_clock) begin
-                half_column[2*g]     <= |taken[7:0];
-                half_column[2*g + 1] <= |taken[15:8];
-                column_data[g]       <= half_column[2*g] | half_column[2*g + 1];
-            end
-        end
-    endgenerate
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
@@ -560,7 +410,7 @@ module group_resequencer #(
             frame_cn           <= 14'd0;
             group_live         <= 1'b0;
         end else begin
-            valid_b            <= valid_a;
+            valid_b            <= stage_valid;
             payload_b          <= payload_a;
             payload_start_b    <= payload_start_a;
             column_valid       <= valid_b && payload_b && running;
@@ -574,13 +424,10 @@ module group_resequencer #(
 
     assign aligned        = running && packet_ok && set_valid && cn_ok;
     assign active_members = set_valid ? active_set : 16'h0;
-    assign member_ctrl    = pending_ctrl;
-    assign member_sq      = pending_sq;
-    assign member_gid     = pending_gid;
 
 `ifndef SYNTHESIS
-    // Both passes must end before the next frame's first byte reaches the
-    // crossbar, which holds for frames of 32 columns or more.
+    // Both passes must end before the next frame's first byte reaches
+    // stage A, which holds for frames of 32 columns or more.
     // Data flops have no reset, so checks start one cycle after the core
     // reset ends.
     reg checks_on;

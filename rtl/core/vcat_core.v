@@ -1,11 +1,11 @@
 // Core of the receiver, from the member FIFOs to the client FIFOs
 //
-// Every member has a FIFO from its lane, a framer and a deskew buffer. The
-// four group readers address the deskew buffers, each buffer reading at the
-// position of the group that its member is assigned to, and every
-// resequencer sees the read bytes of all 16 members and keeps its own. The
-// demappers fill the client FIFOs, whose read sides and status crossings
-// face the tx domain.
+// Every member has a FIFO from its lane, a framer, a deskew buffer and an
+// overhead decoder. The four group readers address the deskew buffers, each
+// buffer reading at the position of the group that its member is assigned
+// to. One crossbar puts every group's bytes into SQ order under the control
+// of the group's resequencer, and the demappers fill the client FIFOs, whose
+// read sides and status crossings face the tx domain.
 module vcat_core #(
     parameter FRAME_COLUMNS = 256,
     parameter LOSS_CYCLES   = 256,
@@ -75,6 +75,7 @@ module vcat_core #(
     wire [3:0]     group_read_enable;
     wire [4*EB-1:0] group_read_position;
     wire [3:0]     group_running;
+    wire [63:0]    group_provisioned;
     wire [63:0]    group_included;
     wire [63:0]    group_member_ok;
     wire [3:0]     group_lead_valid;
@@ -89,11 +90,16 @@ module vcat_core #(
     wire [19:0]    group_active_count;
     wire [3:0]     group_resize;
     wire [55:0]    group_cn;
-    wire [255:0]   group_member_ctrl;
-    wire [255:0]   group_member_sq;
-    wire [63:0]    group_member_gid;
-    wire [63:0]    group_vcoh_error;
-    wire [63:0]    group_jc_error;
+    wire [3:0]     group_stage_valid;
+    wire [3:0]     group_stage_vcoh;
+    wire [3:0]     group_stage_jc;
+    wire [7:0]     group_stage_row;
+    wire [7:0]     group_stage_phase;
+    wire [3:0]     group_stage_armed;
+    wire [63:0]    group_select_write;
+    wire [63:0]    group_select_slots;
+    wire [3:0]     group_select_load;
+    wire [511:0]   group_column_data;
 
     wire [3:0]     client_overflow_drop;
     wire [127:0]   client_bytes;
@@ -137,6 +143,12 @@ module vcat_core #(
     wire [63:0]    member_ctrl;
     wire [63:0]    member_sq;
     wire [15:0]    member_gid;
+    wire [127:0]   member_mfi2;
+    wire [15:0]    member_packet_good;
+    wire [223:0]   member_cn;
+    wire [15:0]    member_cn_good;
+    wire [127:0]   member_data;
+    wire [63:0]    member_next_owner;
     wire [15:0]    member_vcoh_error;
     wire [15:0]    member_jc_error;
     wire [511:0]   member_fas_errors;
@@ -212,6 +224,7 @@ module vcat_core #(
 
             // read address from the member's own group
             wire included = group_included[16*assigned_group + i];
+            wire read     = group_read_enable[assigned_group] & included;
 
             deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) deskew (
                 .core_clock         (core_clock),
@@ -223,7 +236,7 @@ module vcat_core #(
                 .in_frame           (in_frame[i]),
                 .write_position     (write_position[EB*i +: EB]),
                 .start_position     (start_position[EB*i +: EB]),
-                .read_enable        (group_read_enable[assigned_group] & included),
+                .read_enable        (read),
                 .read_position      (group_read_position[EB*assigned_group +: EB]),
                 .read_data          (read_data[8*i +: 8]),
                 .read_parity_error  (read_parity_error[i]),
@@ -234,27 +247,77 @@ module vcat_core #(
                 .peak_delay         (member_peak_delay[(EB-1)*i +: (EB-1)])
             );
 
+            wire overhead_reset;
+            wire vcoh_error;
+            wire jc_error;
+
+            reset_branch overhead_reset_branch (
+                .clock      (core_clock),
+                .root_reset (core_reset),
+                .local_reset(overhead_reset)
+            );
+
+            member_overhead overhead (
+                .core_clock       (core_clock),
+                .core_reset       (overhead_reset),
+                .group            (assigned_group),
+                .included         (included),
+                .read_enable      (read),
+                .read_data        (read_data[8*i +: 8]),
+                .read_parity_error(read_parity_error[i]),
+                .stage_valid      (group_stage_valid),
+                .stage_vcoh       (group_stage_vcoh),
+                .stage_jc         (group_stage_jc),
+                .stage_row        (group_stage_row),
+                .stage_phase      (group_stage_phase),
+                .stage_armed      (group_stage_armed),
+                .group_running    (group_running),
+                .group_provisioned({group_provisioned[48 + i], group_provisioned[32 + i],
+                                    group_provisioned[16 + i], group_provisioned[i]}),
+                .group_active     ({group_active[48 + i], group_active[32 + i],
+                                    group_active[16 + i], group_active[i]}),
+                .data             (member_data[8*i +: 8]),
+                .next_owner       (member_next_owner[4*i +: 4]),
+                .pending_ctrl     (member_ctrl[4*i +: 4]),
+                .pending_sq       (member_sq[4*i +: 4]),
+                .pending_mfi2     (member_mfi2[8*i +: 8]),
+                .pending_gid      (member_gid[i]),
+                .packet_good      (member_packet_good[i]),
+                .cn               (member_cn[14*i +: 14]),
+                .cn_good          (member_cn_good[i]),
+                .vcoh_error       (vcoh_error),
+                .jc_error         (jc_error)
+            );
+
             // status from the member's group
             assign member_mst_ok[i]     = provisioned[i] & group_member_ok[16*assigned_group + i];
             assign member_active[i]     = provisioned[i] & group_active[16*assigned_group + i];
-            assign member_ctrl[4*i +: 4] = group_member_ctrl[64*assigned_group + 4*i +: 4];
-            assign member_sq[4*i +: 4]   = group_member_sq[64*assigned_group + 4*i +: 4];
-            assign member_gid[i]        = group_member_gid[16*assigned_group + i];
-            assign member_vcoh_error[i] = provisioned[i] & group_vcoh_error[16*assigned_group + i];
-            assign member_jc_error[i]   = provisioned[i] & group_jc_error[16*assigned_group + i];
+            assign member_vcoh_error[i] = provisioned[i] & vcoh_error;
+            assign member_jc_error[i]   = provisioned[i] & jc_error;
         end
     endgenerate
 
     assign member_fail = ~member_mst_ok;
 
+    // Crossbar of all groups
+
+    column_crossbar crossbar (
+        .core_clock       (core_clock),
+        .member_data      (member_data),
+        .member_next_owner(member_next_owner),
+        .select_write     (group_select_write),
+        .select_slots     (group_select_slots),
+        .select_load      (group_select_load),
+        .column_data      (group_column_data)
+    );
+
     // Group paths
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : group
-            wire [15:0]  members;
             wire         column_valid;
             wire         column_frame_start;
-            wire [127:0] column_data;
+            wire [127:0] column_data = group_column_data[128*g +: 128];
             wire [4:0]   column_count;
             wire [13:0]  frame_cn;
             wire [13:0]  frame_size;
@@ -292,7 +355,7 @@ module vcat_core #(
                 .read_position     (group_read_position[EB*g +: EB]),
                 .running           (group_running[g]),
                 .aligned           (group_aligned[g]),
-                .provisioned       (members),
+                .provisioned       (group_provisioned[16*g +: 16]),
                 .included          (group_included[16*g +: 16]),
                 .member_ok         (group_member_ok[16*g +: 16]),
                 .drop              (),
@@ -306,22 +369,43 @@ module vcat_core #(
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
+            wire resequencer_reset;
+
+            reset_branch resequencer_reset_branch (
+                .clock      (core_clock),
+                .root_reset (core_reset),
+                .local_reset(resequencer_reset)
+            );
+
             group_resequencer #(
                 .FRAME_COLUMNS(FRAME_COLUMNS),
                 .GROUP_INDEX  (g)
             ) resequencer (
                 .core_clock        (core_clock),
-                .core_reset        (core_reset),
+                .core_reset        (resequencer_reset),
                 .read_enable       (group_read_enable[g]),
                 .read_position     (group_read_position[EB*g +: EB]),
-                .read_data         (read_data),
-                .read_parity_error (read_parity_error),
-                .provisioned       (members),
+                .provisioned       (group_provisioned[16*g +: 16]),
                 .included          (group_included[16*g +: 16]),
                 .running           (group_running[g]),
+                .member_ctrl       (member_ctrl),
+                .member_sq         (member_sq),
+                .member_mfi2       (member_mfi2),
+                .member_gid        (member_gid),
+                .member_good       (member_packet_good),
+                .member_cn         (member_cn),
+                .member_cn_good    (member_cn_good),
+                .stage_valid       (group_stage_valid[g]),
+                .stage_vcoh        (group_stage_vcoh[g]),
+                .stage_jc          (group_stage_jc[g]),
+                .stage_row         (group_stage_row[2*g +: 2]),
+                .stage_phase       (group_stage_phase[2*g +: 2]),
+                .stage_armed       (group_stage_armed[g]),
+                .select_write      (group_select_write[16*g +: 16]),
+                .select_slots      (group_select_slots[16*g +: 16]),
+                .select_load       (group_select_load[g]),
                 .column_valid      (column_valid),
                 .column_frame_start(column_frame_start),
-                .column_data       (column_data),
                 .column_count      (column_count),
                 .frame_cn          (frame_cn),
                 .frame_size        (frame_size),
@@ -331,12 +415,7 @@ module vcat_core #(
                 .bad_set           (bad_set),
                 .mfi2_mismatch     (mfi2_mismatch),
                 .gid_mismatch      (gid_mismatch),
-                .set_changed       (group_resize[g]),
-                .vcoh_error        (group_vcoh_error[16*g +: 16]),
-                .jc_error          (group_jc_error[16*g +: 16]),
-                .member_ctrl       (group_member_ctrl[64*g +: 64]),
-                .member_sq         (group_member_sq[64*g +: 64]),
-                .member_gid        (group_member_gid[16*g +: 16])
+                .set_changed       (group_resize[g])
             );
 
             assign group_cn[14*g +: 14] = frame_cn;
