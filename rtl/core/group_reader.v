@@ -36,6 +36,7 @@ module group_reader #(
     output reg  [15:0]                 provisioned,
     output reg  [15:0]                 included,
     output wire [15:0]                 member_ok,
+    output wire                        provision_change,
 
     output reg                         drop,
     output reg                         aligned_drop,
@@ -114,7 +115,7 @@ module group_reader #(
         end
     endgenerate
 
-    wire provision_change = provisioned_next != provisioned;
+    assign provision_change = provisioned_next != provisioned;
 
     // Distance pipeline
     reg  [16*EB-1:0] write_sample;

@@ -23,6 +23,8 @@ module group_resequencer #(
     input  wire [15:0]              provisioned,
     input  wire [15:0]              included,
     input  wire                     running,
+    input  wire                     provision_change,
+    input  wire [15:0]              in_frame,
 
     input  wire [63:0]              member_ctrl,
     input  wire [63:0]              member_sq,
@@ -132,7 +134,25 @@ module group_resequencer #(
     wire jc_byte     = stage_valid && stage_jc;
     wire group_start = stage_valid && frame_start_a;
 
-    wire cancel = !running;
+    // A host write that moves a member changes the provisioned set of two
+    // groups at once, and both stop their passes and any APPLY in that cycle.
+    wire cancel = !running || provision_change;
+
+    // Members counted by the set pass, and members that left the reader since
+    reg  [15:0] capture_mask;
+    reg  [15:0] left;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            capture_mask <= 16'h0;
+            left         <= 16'h0;
+        end else if (packet_crc) begin
+            capture_mask <= member_in;
+            left         <= ~in_frame;
+        end else begin
+            left         <= left | ~in_frame;
+        end
+    end
 
     // Set pass, one member per cycle after each packet
     reg          packet_end;
@@ -163,7 +183,7 @@ module group_resequencer #(
     wire [3:0]  step_sq     = member_sq[4*set_index +: 4];
     wire [7:0]  step_mfi2   = member_mfi2[8*set_index +: 8];
     wire        step_gid    = member_gid[set_index];
-    wire        step_in     = member_in[set_index];
+    wire        step_in     = capture_mask[set_index];
     wire        step_good   = member_good[set_index];
     wire        step_active = step_in && (step_ctrl == CTRL_FIXED || step_ctrl == CTRL_NORM
                                           || step_ctrl == CTRL_EOS);
@@ -288,9 +308,12 @@ module group_resequencer #(
     reg          live;
 
     wire packet_start = group_start && stage_phase == 2'd0;
-    wire apply        = packet_start && next_ready && packet_ok;
-    // A member excluded by the reader after the set pass must not carry payload
-    wire apply_good   = next_good && (active_next & ~member_in) == 16'h0;
+    wire apply        = packet_start && next_ready && packet_ok && !provision_change;
+    // A member of the new set must still be read at this byte and must not
+    // have been out of frame since the CRC byte. The reader judges a failure
+    // against the applied set, so it may already have held such a member out
+    // as idle, and only this refusal then drops the group.
+    wire apply_good   = next_good && (active_next & (~member_in | left)) == 16'h0;
     wire set_after    = apply ? apply_good : set_valid;
 
     always @(posedge core_clock or posedge core_reset) begin

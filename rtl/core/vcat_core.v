@@ -75,6 +75,7 @@ module vcat_core #(
     wire [3:0]     group_read_enable;
     wire [4*EB-1:0] group_read_position;
     wire [3:0]     group_running;
+    wire [3:0]     group_provision_change;
     wire [63:0]    group_provisioned;
     wire [63:0]    group_included;
     wire [63:0]    group_member_ok;
@@ -358,6 +359,7 @@ module vcat_core #(
                 .provisioned       (group_provisioned[16*g +: 16]),
                 .included          (group_included[16*g +: 16]),
                 .member_ok         (group_member_ok[16*g +: 16]),
+                .provision_change  (group_provision_change[g]),
                 .drop              (),
                 .aligned_drop      (group_drop[g]),
                 .overflow          (group_overflow[g]),
@@ -388,6 +390,8 @@ module vcat_core #(
                 .provisioned       (group_provisioned[16*g +: 16]),
                 .included          (group_included[16*g +: 16]),
                 .running           (group_running[g]),
+                .provision_change  (group_provision_change[g]),
+                .in_frame          (in_frame),
                 .member_ctrl       (member_ctrl),
                 .member_sq         (member_sq),
                 .member_mfi2       (member_mfi2),
