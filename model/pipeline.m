@@ -65,8 +65,9 @@ var
   rd_position: position_t;
   stage: array [stage_t] of token_t;
 
-  -- resequencer tables
+  -- resequencer tables; left is defined only from a CAPTURE to its APPLY
   pending: set_t;
+  left: boolean;
   pending_cn: cn_t;
   active: set_t;
   active_cn: cn_t;
@@ -124,10 +125,14 @@ begin
   return (j * cn) % p < cn;
 end;
 
+-- Nothing reads the applied set or Cn while the group is down, and the next
+-- APPLY writes both, so they are undefined to keep the state count down.
 procedure drop_group();
 begin
   group_up := false;
   undefine expect;
+  undefine active;
+  undefine active_cn;
 end;
 
 procedure remove_member(y: member_t; code: ctrl_t);
@@ -212,6 +217,7 @@ begin
     pending_cn := cn;
   endif;
   if last_frame then
+    left := false;
     for x: member_t do
       if !provisioned[x] then
         pending[x].ctrl := NONE;
@@ -234,11 +240,15 @@ begin
   return true;
 end;
 
+-- A set with an active member that was out of frame at any time since the
+-- CAPTURE is refused, even if the member is back, because the reader may
+-- hold it out as idle.
 procedure apply_set(var t: token_t);
 begin
   active := pending;
-  group_up := set_good(active) & start_valid(t);
-  if !group_up then undefine expect; endif;
+  group_up := set_good(active) & start_valid(t) & !left;
+  if group_up then active_cn := pending_cn; else drop_group(); endif;
+  undefine left;
 end;
 
 procedure crossbar(var t: token_t);
@@ -248,7 +258,7 @@ var m: count_t;
 begin
   if t.kind = START then
     if t.frame = 0 then apply_set(t); endif;
-    active_cn := pending_cn;
+    if group_up then active_cn := pending_cn; endif;
   elsif t.kind = PAYLOAD then
     -- A member that failed after the apply drops the group on its first bad byte
     for x: member_t do
@@ -319,6 +329,7 @@ begin
   for s: stage_t do stage[s] := t; endfor;
 
   pending := src_send;
+  left := false;
   pending_cn := src_cn;
   active := src_send;
   active_cn := src_cn;
@@ -456,7 +467,10 @@ ruleset x: member_t do
   ==>
   begin
     in_frame[x] := false;
-    if carries(active[x]) then drop_group(); endif;
+    if carries(pending[x]) & !isundefined(left) then left := true; endif;
+    if group_up then
+      if carries(active[x]) then drop_group(); endif;
+    endif;
   end;
 
   rule "member comes back in frame"
@@ -510,3 +524,6 @@ cover "capture in the cycle of an apply"
 
 cover "stall ahead of an apply"
   stage[DEPTH].kind = BUBBLE & stage[DEPTH - 1].kind = START & stage[DEPTH - 1].frame = 0;
+
+cover "member of the captured set back in frame before its APPLY"
+  isundefined(left) ? false : left & forall x: member_t do in_frame[x] endforall;
