@@ -372,7 +372,11 @@ The design needs more LUTs than estimated. The table gives each unit's LUTs
 from a synthesis that keeps the hierarchy (``synth_ecp5 -nowidelut
 -noflatten`` at commit 97cf5a8, counting a CCU2C carry cell as two LUTs).
 The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
-74% of the device (runs/full-size-pnr.md).
+74% of the device (runs/full-size-pnr.md). The member path, group path and
+core glue rows come from the same synthesis at commit f0bd913, after the
+overhead decoding moved into the members, and count each unit's submodules.
+The run at 97cf5a8 left the CRC step out of the resequencer, which by the
+same count took 3,240 LUTs and with its reader 5,061 per group.
 
 .. list-table:: LUTs per unit against the estimate
    :header-rows: 1
@@ -387,15 +391,15 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
      - 250
    * - Member framer, overhead decoder and member FIFO
      - 16
-     - 374
+     - 495
      - 700
    * - Deskew buffer controller with parity
      - 16
      - 195
      - 600
-   * - Group reader and resequencer with resize control
+   * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
-     - 4,830
+     - 4,263
      - 1,800
    * - GMP demapper, client FIFO and rate NCO
      - 4
@@ -411,15 +415,19 @@ The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
      - 3,000
    * - Group read address multiplexers and status (core glue)
      - 1
-     - 2,622
+     - 2,126
      - none
 
-The resequencer's per-member decoding of the VCOH and JC bytes is repeated in
-each of the four groups, and each group has its own 16 x 16 byte crossbar.
-Because each member belongs to one group only, one shared decoder per member
-and one shared crossbar would remove most of that repetition. The register
-block holds about 200 registers behind one read multiplexer, fed by 32-bit
-counters from every member.
+Each member now decodes its own VCOH and JC bytes once (110 LUTs), and one
+crossbar serves the four groups. The crossbar still has a 16 x 16 byte plane
+for each group (5,696 LUTs), the same logic as the four crossbars before, so
+the group path lost about 1,400 LUTs and 3,300 flip-flops and the core glue
+about 500 LUTs, while each member's byte now leaves one register instead of
+four. The group path is still 2.4 times its estimate. One crossbar of 16
+slots with a rotation per group would save about 2,200 LUTs more, but a
+group's slots would then move whenever another group's members change, and
+it was not tried. The register block holds about 200 registers behind one
+read multiplexer, fed by 32-bit counters from every member.
 
 The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller within a tenth of its 600 LUTs.

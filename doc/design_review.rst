@@ -180,3 +180,63 @@ first written or on a broken variant, is a required top-level test.
      - The pipeline depth D must not exceed 2 x FRAME_COLUMNS + 15 reads, and the RTL asserts it.
      - ``resize_cn_at_capture_distance``
      - passed (CI run at 0298a73)
+
+Review of the shared crossbar
+-----------------------------
+
+The change that decodes each member's overhead once and shares one crossbar
+between the groups was reviewed in the same way. A minor fault below costs
+at most one frame of one client, or is a gap in a model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A grow whose new EOS member loses its lane a few cycles before the next packet's first byte reaches APPLY, while the applied set still has it idle. The reader held it out as idle and stopped reading it, the byte at APPLY had still been read with it included, and APPLY made it active. Nothing dropped the group, and the member's slot repeated a stale byte. The review also asked about an errored control packet on an idle member that the change does not involve, a member readmitted between the CRC byte and APPLY, and the new member held out before the set pass reached it.
+     - serious
+     - The set pass counts the members latched as included at the CRC byte. APPLY refuses a set with an active member that has been out of frame at any time since then, and a refused APPLY drops the group (cause bit 20) and clears the live flag before the packet's payload. A bad packet keeps that member's entry and does not hold APPLY back, because the set check rejects every mix of old and new entries that one change can give, so an errored idle member neither delays a grow nor drops the group.
+     - ``tb_group_path``: the failure swept from 10 cycles before to 6 cycles after the read of the packet's first byte, the errored idle member, the readmission, the failure before the pass, and a copy without the out-of-frame condition that must fail
+     - unit bench passed at f0bd913. No top-level scenario reaches the window of a few cycles
+   * - C2
+     - A bad packet leaves a member's pending entry as it was. Had it also left the entry's good bit, the set pass would have counted an entry that this packet did not confirm.
+     - moderate
+     - The good bit is written at every CRC byte, and the fields only from a good packet. The RTL already did this.
+     - ``fas_errors_and_stalls`` (VCOH errors on an active member, no drop) and ``tb_group_path`` (a bad packet whose SQ byte differs)
+     - passed
+   * - C3
+     - A member moved to another group by the host. Reads made for the old group in the three cycles before the write reach stage A after it, so they would be decoded against the new group's read stage, and the old group's select bits would still pick the member's bytes.
+     - serious
+     - Each read carries the member's group field to stage A. A member's select bits in a group are cleared whenever its next byte at stage A was read for another group. Both groups cancel their passes and any APPLY in the cycle of the write, and drop in the next cycle (cause bit 22).
+     - ``tb_group_path`` (owner of the bytes in flight, the select bits, an APPLY in the cycle of the write) and ``member_regrouped``
+     - unit bench passed at f0bd913, and ``member_regrouped`` passed on this design
+   * - C4
+     - A member that fails in the cycles around APPLY. The plan did not say which table decides that a failing member is idle and may be held out.
+     - moderate
+     - The reader decides from the applied set. From the cycle after APPLY a failure is judged against the new set and drops the group at once, and an earlier one is refused under C1.
+     - as C1
+     - unit bench passed at f0bd913
+   * - C5
+     - No active member has a good JC copy in a frame.
+     - minor
+     - The previous Cn is kept, in the RTL as in the pipeline model. If the line card changed Cn in that frame, that frame of the client is demapped with the old Cn.
+     - ``tb_group_path`` (every active copy errored while Cn changes)
+     - unit bench passed at f0bd913. The bit-exact model does not predict such a frame, so no scenario errors every copy of one frame
+   * - C6
+     - The pipeline model has one group, so a move that meets a pass or APPLY in another group is not modelled.
+     - minor
+     - None in the model. A second group would double its members, and the unit bench and the scenario cover the move instead.
+     - ``tb_group_path`` and ``member_regrouped``, as C3
+     - open in the model
+   * - C7
+     - The first packet after a reader restart begins before the restart position.
+     - minor
+     - A packet counts only if the member captured it from its first byte. The RTL already did this.
+     - ``tb_group_path`` (restart at MFAS mod 4 = 2) and every scenario that re-forms a group
+     - passed

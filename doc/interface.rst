@@ -557,7 +557,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 19
      - GID differs between members
    * - 20
-     - bad active set (SQ or EOS)
+     - bad active set (SQ or EOS), or a set refused at APPLY because one of its active members left the reader since the control packet was read
    * - 21
      - deskew overflow
    * - 22

@@ -364,33 +364,66 @@ active.
 ``column_crossbar`` (one for the core) registers nothing of its own before
 the first level, since each member's byte is already a register in its
 ``member_overhead``. Each group has its own 256 select bits (one per SQ slot
-and member), written by its resequencer at APPLY, and each output byte of a
-group is the OR of the member bytes that its select bits pick. A member's
-select bits can only be set in its own group, so a byte read for one group
-never reaches another group's column.
+and member), and each output byte of a group is the OR of the member bytes
+that its select bits pick. The crossbar also holds the next select bits. The
+resequencer writes one member's column of them a cycle after each step of
+its set pass, and loads them into the select bits a cycle after APPLY, which
+is still 16 columns ahead of the first payload byte that they govern.
+
+A member's select bits in a group are cleared in every cycle in which the
+read that reaches stage A next was made for another group, so a byte read
+for one group never reaches another group's column. The clear costs one LUT
+per group and member, where an AND in the first level would cost one per
+select bit. The member decoders hold no group while the core is in reset,
+which clears every select bit, so the select bits have no reset of their
+own.
 
 ``group_resequencer`` (one per group) holds no member data. It makes the
 read stage of its group (valid, column, row, MFAS mod 4) and hands it to the
-members. After the CRC byte it runs the set pass, one member per cycle for
-16 cycles, reading the pending entries of the members included in the group
-through a 16-to-1 multiplexer. The pass builds the next active set, the
-SQ-to-member map, the next select bits, ``m`` and ``P``, and checks that
-MFI2 and GID agree across the group's good entries. When the first byte of
-the next packet reaches stage A, APPLY loads the set, provided the pass
-finished, the packet was good on every included member and no member of the
-new set has left the reader since the pass. After JC3 the Cn pass visits the
-applied slots in SQ order and takes Cn from the first member whose copy was
-good. When no active member has a good copy, the previous Cn is kept. The next frame's first byte at stage A applies it, so Cn is always one
-frame ahead of the payload it sizes. Both passes must end before the next
+members. At the CRC byte it latches which members are included in the
+group. The set pass then runs one member per cycle for 16 cycles, reads the
+pending entries through a 16-to-1 multiplexer and counts only the latched
+members, so a member held out or readmitted during the pass cannot change
+the set. The pass builds the next active set, the SQ-to-member map, the next
+select bits, ``m`` and ``P``, and checks that MFI2 and GID agree across the
+good entries.
+
+When the first byte of the next packet reaches stage A, APPLY loads the set,
+provided that the pass finished, that a packet good on every included member
+has been read since the reader started, that the set is good, and that every
+member of the new set is read at this byte and has been in frame in every
+cycle since the CRC byte. A packet with a bad CRC keeps that member's old
+entry and does not hold APPLY back. With one change at a time, an old entry
+on a member that the change involves always gives a bad set, and on any
+other member it is still correct, so an errored packet on an idle member
+neither delays a grow nor drops the group.
+
+A refused APPLY pulses ``bad_set``, which drops the group (cause bit 20). It
+clears the live flag in the same cycle, 16 columns before the first payload
+byte, so the client never gets a column demapped with either set. The
+out-of-frame condition is there because the reader judges a failing member
+against the applied set (``active_members``). A new EOS member that fails a
+few cycles before APPLY is held out as idle and no longer read, and if it
+were applied as active, nothing would drop the group. For example, with the
+member's ``in_frame`` low from two cycles before the read of the packet's
+first byte, the reader holds it out in the next cycle, that byte was still
+read with the member included, and only the refusal drops the group. From
+the cycle after APPLY, a failure is judged against the new set and drops the
+group at once.
+
+After JC3 the Cn pass visits the applied slots in SQ order and takes Cn from
+the first member whose copy was good. When no active member has a good copy,
+the previous Cn is kept. The next frame's first byte at stage A applies it,
+so Cn is always one frame ahead of the payload it sizes. Both passes must end before the next
 frame's first byte reaches stage A. For a frame of 64 columns the last JC
 byte (row 2, column 15) is read 113 bytes before the next frame's first byte,
 and each pass needs 18 cycles. A stall only adds cycles between reads, so the
 limit holds for any stall pattern.
 
 The pipeline depth ``D`` between the read and APPLY is 3 cycles, as before
-the decoders moved into the members, so the control pipeline model of
-*Resize* still applies without change. The resequencer passes each payload
-column to the demapper in SQ order:
+the decoders moved into the members, and the control pipeline model of
+*Resize* has the out-of-frame condition of APPLY as well. The resequencer
+passes each payload column to the demapper in SQ order:
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +455,10 @@ a good CRC on every provisioned member, MFI2 and GID agree across them, a
 valid active set has been applied, and a Cn has been captured.
 
 A member moved to another group by the host changes the provisioned set of
-both groups, so both drop in the next cycle (cause bit 22), cancel any pass
-or APPLY in progress, and re-form. Its pending entry still holds a value
+both groups. Both cancel any pass and any APPLY in the cycle of the write,
+drop in the next cycle (cause bit 22) and re-form. The bytes that the old
+group read before the write still reach stage A as the old group's. The
+member's pending entry, which ``MEMBER_STATUS`` shows, still holds the value
 from its old group, and the new group cannot apply before a whole packet has
 been read with a good CRC on every included member, which rewrites that
 entry first.

@@ -131,7 +131,8 @@ The receiver keeps a state per member (its last captured CTRL) and per group
        or the EOS member
      - toggle RS-Ack, store as last good set
    * - APPLY
-     - set bad, or an active member not valid
+     - set bad, an active member not valid, or an active member out of frame
+       at any time since the capture
      - group down, client squelched, RS-Ack unchanged
    * - member leaves the reader (out of frame, lost lane or clock)
      - member active in the applied set
@@ -257,6 +258,13 @@ and the models were written with the rule.
    straight to ADD would otherwise reach the receiver as DNU then ADD.
 8. A DNU member that is OK again goes back to IDLE, and only a full grow makes
    it active again. DNU to NORM or EOS is a control error at the receiver.
+9. APPLY refuses a set in which an active member has been out of frame at
+   any time since the capture, even if it is back and its byte at APPLY is
+   valid. The reader holds a failing member out as idle when the applied set
+   has it idle, and stops reading it, so applying it as active would leave
+   nothing to drop the group. The models have no hold-out and cannot show
+   this, and the pipeline model was written with the rule to check that it
+   costs no liveness.
 
 Models
 ------
@@ -278,9 +286,9 @@ Both models use two members, A and B, with A active and B idle at the start.
    * - ``pipeline.m``
      - core cycles with read or stall, D = 3 stages, CAPTURE and APPLY as
        separate stages, PENDING and ACTIVE tables, pending and applied Cn,
-       GMP on both ends, crossbar by SQ, member valid flags, failure and
-       return, host provisioning writes, line card changes in consecutive
-       packets
+       GMP on both ends, crossbar by SQ, member valid flags, members out of
+       frame since the capture, failure and return, host provisioning writes,
+       line card changes in consecutive packets
      - frames of 4 reads (first byte, 2 payload bytes, overhead byte), packets
        of 2 frames, and a second run with packets of 1 frame, Cn of P or
        P − 1, client bytes counted modulo 4
@@ -311,7 +319,10 @@ Left out of both models:
 * FIXED groups, a grow that the line card gives up, and both members failed
   at once
 * deskew distances and the 64-byte guard (the pipeline model reads a member
-  that comes back at once, and the handshake model covers joining)
+  that comes back at once, and the handshake model covers joining), and so
+  the reader's hold-out of a failed idle member, which is why rule 9 cannot
+  fail in the models
+* more than one group, so a member moved between groups
 * RS-Ack and MST in the pipeline model, and GMP and Cn in the handshake model
 * the first-good-copy rule for Cn (the pipeline model takes Cn from any
   provisioned member in frame, since every member sends the same value)
@@ -320,7 +331,10 @@ The first pipeline model let the line card change CTRL and the stuffing in
 any cycle. It took 570 s for 20.4 million states, past the five-minute limit.
 The line card's CTRL is only seen at the capture and its Cn only at the JC
 read, so changes were moved to those reads, which keeps every sequence the
-receiver can see and leaves 5.6 million states. Packets of four frames were
+receiver can see and leaves 5.6 million states. The out-of-frame condition
+of rule 9 is one flag, defined only from a capture to its APPLY. The applied
+set and Cn are undefined while the group is down, because nothing reads them
+then, which leaves 1.35 million states. Packets of four frames were
 not run. The extra frames would add payload and Cn reads between two
 captures, and the two-frame packet already has a Cn apply without a CTRL
 apply.

@@ -555,8 +555,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing
-     - a FIFO whose read side ignores the write side's reset (run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - a FIFO whose read side ignores the write side's reset, and an APPLY without the out-of-frame condition (both run every time)
    * - ``four-state``
      - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
      - ``four-state-broken``, an output left uninitialized (run every time)

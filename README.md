@@ -30,7 +30,7 @@ make ci
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake and
-the resequencer's control pipeline (rumur, about 6 minutes), and `make full`
+the resequencer's control pipeline (rumur, about 2 minutes), and `make full`
 places, routes and packs the whole design and runs the full-frame
 simulations.
 

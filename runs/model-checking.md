@@ -48,3 +48,39 @@ The first passing pipeline model let the line card change CTRL and the stuffing 
 ## Not checked
 
 Liveness in rumur is "a good state stays reachable", not "a good state is reached". Packets of four frames, more than two members, CRC errors on good members, GID, MFI2 and FIXED groups were not modelled. The pipeline model takes Cn from any member in frame instead of the first good copy in SQ order.
+
+## APPLY refuses a member out of frame since the capture
+
+The RTL's APPLY now refuses a set in which an active member was out of frame
+at any time since the capture (rule 9 of *Resize*), so the pipeline model
+gained that condition, and a cover for a member that is back in frame before
+its APPLY. The first versions came close to the five-minute limit:
+
+| Run | Pipeline, 2-frame | Pipeline, 1-frame |
+|---|---|---|
+| one flag per member, always defined | stopped at 183 s with 15.3 million states explored | not run |
+| one flag per member, defined from a CAPTURE to its APPLY | 8,062,568 states, 166 s | stopped by the 300 s limit |
+| one flag for the captured set, defined from a CAPTURE to its APPLY | 7,768,168 states, 162 s | 12,348,504 states, 284 s |
+| as above, applied set and Cn undefined while the group is down | 1,350,824 states, 24 s | 1,166,856 states, 26 s |
+
+The load average was about 11 during these runs. APPLY reads only whether
+some member of the captured set left, so one flag keeps every behaviour of
+the table. Nothing reads the applied set or Cn while the group is down, and
+the next APPLY writes both, so undefining them loses nothing either.
+`make -C model` at commit 3cba69b gave:
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| handshake | 564,632 | 2,374,912 | 9 s | no error, liveness proved, all covers hit |
+| pipeline (2-frame packets) | 1,350,824 | 6,179,360 | 24 s | no error, liveness proved, all covers hit |
+| pipeline (1-frame packets) | 1,166,856 | 5,595,184 | 26 s | no error, liveness proved, all covers hit |
+
+The whole run took 1 min 39 s. The seven broken variants fail with the same
+messages as before. The status variant samples status only at the crossbar,
+so it now drops the out-of-frame flag as well. With the applied set
+undefined while the group was down, the APPLY-at-read variant first failed
+on a read of an undefined Cn instead of a wrong byte, so APPLY now loads Cn
+together with the set, as the crossbar did in the same step. The models have
+no hold-out of an idle member, so they cannot show why the condition is
+needed, and no broken variant drops it. The unit bench of the group path
+does that (`make unit`).
