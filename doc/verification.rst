@@ -138,6 +138,10 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below
    * - ``trace_readback A L [status S] [rate R] [unwritten]``
      - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored.
+   * - ``sdram_stall T``
+     - holds the SDRAM controller's command port not ready for ``T``, as a memory that cannot keep up would
+   * - ``check_overruns``
+     - reads ``TRACE_OVERRUNS``, which must equal the runs of lost words that ``check_trace`` found in the rings of every enabled channel since the last ``trace_arm``
 
 Reference model
 ---------------
@@ -295,8 +299,7 @@ bytes while it searches for the byte boundary, so a capture across a
 realign, a lane reset or a clock loss has a gap. ``gaps N`` allows ``N``
 places where the capture skips forward in the member's bytes, and any other
 difference fails. The capture must not be empty, the status must show
-stopped and no overrun, and ``TRACE_RING`` must be the ring size of the
-build.
+stopped, and ``TRACE_RING`` must be the ring size of the build.
 
 When the trigger is a loss of frame or of multiframe of a member, or the
 host trigger, the model also checks the trigger position by the rule of the
@@ -308,11 +311,31 @@ post-trigger count (no ``trace_stop`` since the arm), the write position must
 be the trigger position plus ``TRACE_POST``, rounded up to a multiple of 8,
 modulo the ring size.
 
-No scenario can make a capture overrun. Four channels need 180 MB/s, and
-the host adds at most the bridge's 60 MB/s of burst reads, which the
-controller carries with room to spare (*Budgets*, section Trace capture).
-The unit bench ``tb_trace_capture`` shows the overrun with a controller
-stand-in that is too slow.
+A lane loss has no event byte, and the receiver interface gives no rule for
+its trigger position. The model checks what does follow from it: the trigger
+cannot come before the loss, so the word at the trigger position was sent no
+earlier than the loss less the time in which the channel's side fills 512
+words. The loss is taken at the start of a lane reset or a clock stop of the
+member's side, and the report gives how long after it the word was sent
+(0.2 µs before it on the unaffected side in ``trace_trigger_lane``, and
+after the relock on the side that was reset). The clock loss event gets no
+position check.
+
+No load from the host or the line card can overrun a capture. Four channels
+need 180 MB/s, and the host adds at most the bridge's 60 MB/s of burst
+reads, which the controller carries with room to spare (*Budgets*, section
+Trace capture). We make the overrun with ``sdram_stall`` instead, which
+holds the controller's command port so that the capture FIFOs fill. A gap in
+a ring counts as an overrun when it skips a whole number of words and its
+skipped bytes were sent after a stall began and no later than the side's
+FIFO time (as above) after it ended. Such gaps are allowed on top of
+``gaps N``. When a stall since the arm lasted at least twice the side's FIFO
+time while the channel was capturing, the status must show overrun and the
+ring must have at least one such gap. The factor of two leaves room for the
+writer's own buffer, whose size the specification does not give. Overrun
+without any stall since the arm fails, and so does a stall gap without the
+overrun bit. ``check_overruns`` then closes the loop, since every run of lost
+words must be counted once and every count must be a gap in a ring.
 
 A burst read must be answered within 50 µs plus 50 ns per data byte (a rate
 of 20 MB/s). The model reports the rate of every burst read, data bytes over
@@ -357,7 +380,9 @@ after a write to ``MEMBER_CONFIG`` or ``DOMAIN_RESET``.
 
 For the accesses right behind a domain's release, each answer must have
 status 0x01 until the first one with status 0x00, which must carry the right
-data, and no 0x01 may follow it. The bridge answers one request at a time,
+data, and no 0x01 may follow it. For the sdram domain they read
+``TRACE_STATUS``, which must be 0 because the capture is gone and the
+controller has not finished its power-up. The bridge answers one request at a time,
 and ``check_counters`` alone queues about a hundred, so each response limit
 runs from the later of the request's issue and the previous response. An
 access to a stopped domain must be answered within the scenario's ``within``
@@ -396,26 +421,21 @@ What it leaves out
 
 The model does not predict when the receiver aligns, only a bound on it, and
 it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
-``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
-with a range only. It has no model of the output lanes or of the USB FIFO
-chip, which belong to the testbench, and none of trace capture. The line card
-
-it does not predict ``GROUP_CN``, ``PEAK_DELAY``, ``LANE_STATUS``,
-``LANE_REALIGNS``, ``TX_STATUS``, ``TX_RATE``, ``TX_COLUMNS``,
-``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which scenarios read without a check or
-with a range only. It has no model of the output lanes, the USB FIFO
-chip or the SDRAM, which belong to the testbench. It does not check the
-trigger position for the lane loss and clock loss events, whose timing
-depends on the lane receiver's search and the lane monitor, and it does not
-compare the data of a ``trace_readback``. A burst read cut by a reset of the
-sdram domain cannot be reached from the host (see *Receiver interface*,
-section Burst read), so the scenarios never cut one. The line card
-sends DNU only when a scenario asks for it with ``dnu``, not on its own view
-of MST FAIL, because the receiver may show every member of a dropped group
-as FAIL. It sends a recovered DNU member as IDLE as soon as MST shows it OK,
-and makes at most one change per packet, so every CTRL value is sent in at
-least one packet before the next. Bit errors are injected only into payload
-bytes.
+``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which
+scenarios read without a check or with a range only. It has no model of the
+output lanes, the USB FIFO chip or the SDRAM, which belong to the testbench.
+It checks no upper bound on the trigger position of a lane loss, and no
+trigger position at all for a clock loss, because the receiver interface
+states neither. It does not predict how many runs of words a stall loses,
+only that their count matches the gaps, and it does not compare the data of
+a ``trace_readback``. A burst read cut by a reset of the sdram domain cannot
+be reached from the host (see *Receiver interface*, section Burst read), so
+the scenarios never cut one. The line card sends DNU only when a scenario
+asks for it with ``dnu``, not on its own view of MST FAIL, because the
+receiver may show every member of a dropped group as FAIL. It sends a
+recovered DNU member as IDLE as soon as MST shows it OK, and makes at most
+one change per packet, so every CTRL value is sent in at least one packet
+before the next. Bit errors are injected only into payload bytes.
 
 Self-test
 ~~~~~~~~~
@@ -670,6 +690,12 @@ an error if the bytes before it have not all been taken by then. The log
 gives, for every reset release, how many bridge cycles later the next
 request was complete.
 
+A stall forces ``command_ready`` of the SDRAM controller low, so the writer
+and the burst read path offer commands that are not taken, while refresh
+goes on inside the controller. ``trace_overrun_stalled`` reads
+``SDRAM_WRITE_BURSTS`` twice during its stall and finds it unchanged. The
+report fails a stall that the testbench never applied.
+
 An upset inverts one bit of a ``sram_2kx9`` storage word in the member's
 deskew buffer, at the block and word of the deskew address. While the bridge
 is in reset, a low ``usb_rd_n`` or ``usb_wr_n`` is an error. From 1 µs into a
@@ -722,7 +748,7 @@ Running it
    * - ``sim SCENARIO=tests/cases/NAME.scn``
      - runs one scenario, log in ``build/tb/NAME.log``
    * - ``sim-all``
-     - runs every scenario with ``frame_columns 64`` in parallel, and prints a line per scenario and ``N passed, N failed``
+     - runs every scenario with ``frame_columns 64`` in parallel, and prints a line per scenario and ``N passed, N failed, N listed misses``
    * - ``sim-full``
      - the same for the full frame (``FRAME_COLUMNS=256``)
    * - ``sim-broken-reader``
@@ -742,6 +768,21 @@ failed scenario. A run can also be started by hand, for example
 ``build/tb/fc64/Varmidale_tb +scenario=tests/cases/reset_tx.scn +trace``,
 where ``+trace`` prints every bridge request and response and every reverse
 overhead word, and ``+usb_stall=0`` turns the chip's stalls off.
+
+Known misses
+~~~~~~~~~~~~
+
+A scenario that fails for a known reason stays in ``tests/cases`` and is
+listed in ``tests/cases/known_misses.txt``, one to a line, with its name and
+a one-line reason. It is never swapped for a scenario that passes. The
+runner still runs it, and reports its failure as ``MISS (listed)`` with the
+reason, without failing the target. The target does fail when a listed
+scenario passes (``listed miss now passes: take it off the list``), when a
+listed name has no scenario file or no reason, and when the list is
+missing. ``KNOWN_MISSES`` names another list, which is how the first two
+cases were tried on a copy of the tree. The list holds ``trace_overrun``,
+whose overrun the specification's bandwidth rules out, as described under
+Trace capture above.
 
 Line coverage is Verilator's, which counts the statements of procedural
 blocks and leaves out continuous assignments. Files with no such statement
@@ -793,11 +834,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count
-     - a FIFO whose read side ignores the write side's reset, and a counter bank that drops the event of the take cycle (both run every time)
-
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one
-     - a FIFO whose read side ignores the write side's reset, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, and a bridge that ignores a reset of the sdram domain during a burst read (all run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one
+     - a FIFO whose read side ignores the write side's reset, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, and a bridge that ignores a reset of the sdram domain during a burst read (all run every time)
    * - ``sim-broken-sdram``
      - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)

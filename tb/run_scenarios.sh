@@ -10,6 +10,7 @@ coverage=$5
 shift 5
 log_dir=${coverage:-build/tb}
 mkdir -p "$log_dir"
+known_misses=${KNOWN_MISSES:-tests/cases/known_misses.txt}
 
 run_one() {
     local scenario=$1 name log start rc
@@ -23,10 +24,37 @@ run_one() {
 export -f run_one
 export binary limit coverage log_dir
 
-# With several scenarios, only those of the build's frame size are run.
 selected=()
 failed=0
 passed=0
+missed=0
+
+# Known misses: a scenario name and its reason on each line. A listed
+# scenario is run, and only its failure is expected.
+declare -A listed=()
+if [ ! -f "$known_misses" ]; then
+    echo "FAIL  no list of known misses at $known_misses"
+    failed=$((failed + 1))
+else
+    number=0
+    while IFS= read -r line || [ -n "$line" ]; do
+        number=$((number + 1))
+        line=${line%%#*}
+        read -r name reason <<< "$line"
+        [ -n "${name:-}" ] || continue
+        if [ -z "${reason:-}" ]; then
+            echo "FAIL  $name  listed at $known_misses:$number without a reason"
+            failed=$((failed + 1))
+        elif [ ! -f "$(dirname "$known_misses")/$name.scn" ]; then
+            echo "FAIL  $name  listed at $known_misses:$number, but there is no such scenario"
+            failed=$((failed + 1))
+        else
+            listed[$name]=$reason
+        fi
+    done < "$known_misses"
+fi
+
+# With several scenarios, only those of the build's frame size are run.
 for scenario in "$@"; do
     name=$(basename "$scenario" .scn)
     rm -f "$log_dir/$name.status" "$log_dir/$name.log"
@@ -77,6 +105,11 @@ for scenario in "${selected[@]}"; do
     fi
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
     if [ "$rc" = 0 ] && grep -q '^tb: RESULT PASS$' "$log" && [[ $summary =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+        if [ -n "${listed[$name]+listed}" ]; then
+            printf 'FAIL  %s  %.0f s, listed miss now passes: take it off the list\n' "$name" "$seconds"
+            failed=$((failed + 1))
+            continue
+        fi
         printf 'PASS  %s  %.0f s, %s\n' "$name" "$seconds" "$rate"
         passed=$((passed + 1))
         continue
@@ -90,13 +123,19 @@ for scenario in "${selected[@]}"; do
     else
         reason="model: ${summary:-no report}, $(grep -m1 -E '^tb: [0-9]+ testbench errors$' "$log" | sed 's/^tb: //')"
     fi
+    if [ -n "${listed[$name]+listed}" ]; then
+        printf 'MISS (listed)  %s  %.0f s, %s  %s\n' "$name" "$seconds" "$reason" "$rate"
+        printf '               %s\n' "${listed[$name]}"
+        missed=$((missed + 1))
+        continue
+    fi
     printf 'FAIL  %s  %.0f s, %s  %s\n' "$name" "$seconds" "$reason" "$rate"
     failed=$((failed + 1))
 done
 
-if [ $((passed + failed)) -eq 0 ]; then
+if [ $((passed + failed + missed)) -eq 0 ]; then
     echo "no scenario was run"
     failed=1
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]

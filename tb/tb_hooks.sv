@@ -1,9 +1,10 @@
-// Testbench hooks into the design: held domain resets and planted memory upsets
+// Testbench hooks into the design: held domain resets, SDRAM stalls and planted memory upsets
 `timescale 1fs / 1fs
 
 module tb_hooks;
 
   import "DPI-C" function int tb_hook_hold(input longint now_fs);
+  import "DPI-C" function int tb_hook_stall(input longint now_fs);
   import "DPI-C" function longint tb_hook_upset(input longint now_fs);
   import "DPI-C" function void tb_hook_reset(input int domain, input int level, input longint now_fs);
   import "DPI-C" function void tb_fail(input string message, input longint now_fs);
@@ -14,6 +15,10 @@ module tb_hooks;
   // Domain resets are held through the same cause as DOMAIN_RESET, and the
   // bridge through its power-on cause, so the host never sees the hold.
   int held = 0, hold = 0;
+
+  // A stall holds the controller's command port not ready, as a memory that
+  // cannot keep up would. Refresh goes on inside the controller.
+  int stalled = 0, stall = 0;
 
   initial begin
     #1;
@@ -38,6 +43,13 @@ module tb_hooks;
         if (hold[SDRAM]) force armidale_tb.dut.resets.sdram.reset_in = 1'b1;
         else release armidale_tb.dut.resets.sdram.reset_in;
         held = hold;
+      end
+
+      stall = tb_hook_stall($time);
+      if (stall != stalled) begin
+        if (stall != 0) force armidale_tb.dut.controller.command_ready = 1'b0;
+        else release armidale_tb.dut.controller.command_ready;
+        stalled = stall;
       end
       #10_000_000;
     end

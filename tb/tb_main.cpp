@@ -276,6 +276,15 @@ int tb_hook_hold(long long now_fs) {
     return hold;
 }
 
+int tb_hook_stall(long long now_fs) {
+    static int stalled = 0;
+    int stall = vm_sdram_stall(model, now_fs);
+    if (stall != stalled)
+        std::printf("tb: %.3f us SDRAM command port %s\n", now_fs * 1e-9, stall ? "held not ready" : "released");
+    stalled = stall;
+    return stall;
+}
+
 long long tb_hook_upset(long long now_fs) {
     long long upset = vm_upset(model, now_fs);
     if (upset >= 0)

@@ -304,6 +304,8 @@ bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::s
         return ((data >> 16) & 0xFFFF) == (uint32_t(access.low) & 0xFFFF);
     case EXPECT_MEMBER:
         return evaluate_member(access, data, detail);
+    case EXPECT_TRACE_OVERRUNS:
+        return evaluate_overruns(access, data, detail);
     default:
         return evaluate_added(access, data, previous, have_previous, detail);
     }

@@ -486,6 +486,9 @@ void Model::finish_added()
     for (const Upset &upset : upsets)
         report.add("upset planted in member " + std::to_string(upset.member) + " at " + us(upset.due_fs),
                    upset.done, upset.done ? "" : "the testbench never took it");
+    for (const SdramStall &stall : sdram_stalls)
+        report.add("SDRAM command port stalled from " + us(stall.start_fs) + " to " + us(stall.end_fs), stall.applied,
+                   stall.applied ? "" : "the testbench never held it");
     for (const HeldReset &hold : held_resets)
         report.add(std::string(domain_names[hold.domain]) + " reset held from " + us(hold.start_fs),
                    hold.rose && hold.fell,

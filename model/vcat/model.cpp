@@ -77,7 +77,8 @@ bool Model::setup(std::string &error)
     }
 
     for (const Command &command : scenario.commands)
-        tracing |= command.verb.compare(0, 6, "trace_") == 0 || command.verb == "check_trace";
+        tracing |= command.verb.compare(0, 6, "trace_") == 0 || command.verb == "check_trace" ||
+                   command.verb == "check_overruns";
 
     for (int i = 0; i < MEMBERS; i++) {
         member_group[i] = -1;
@@ -350,7 +351,8 @@ void Model::execute(const Command &command)
     };
     auto side_arg = [&](size_t i) { return args[i] == "left" || args[i] == "0" ? 0 : 1; };
 
-    if (verb.compare(0, 6, "trace_") == 0 || verb == "check_trace") {
+    if (verb.compare(0, 6, "trace_") == 0 || verb == "check_trace" || verb == "check_overruns" ||
+        verb == "sdram_stall") {
         trace_command(command);
     } else if (verb == "provision") {
         queue_provision(now, command.line);
@@ -623,6 +625,7 @@ void Model::clock_stop(int side, int64_t now)
     bool hit[GROUPS] = {false, false, false, false};
     for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
         int member = side * LANES_PER_SIDE + lane;
+        lane_event(member, TRACE_LANE, now);
         int group = members[member].group;
         if (group < 0 || !((provisioned[group] >> member) & 1))
             continue;
@@ -674,7 +677,7 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
         queue_access(free);
 
     // accesses right behind the release
-    uint16_t address = domain == 1 ? 0x1002 : domain == 2 ? 0x2000 : domain == 3 ? 0x3000 : domain == 4 ? 0x4001 : 0x5000;
+    uint16_t address = domain == 1 ? 0x1002 : domain == 2 ? 0x2000 : domain == 3 ? 0x3000 : domain == 4 ? 0x4001 : 0x5001;
     if (domain == 1) {
         for (int i = 0; i < MEMBERS; i++)
             if (members[i].group >= 0 && scenario.members[i].provision) {
@@ -690,7 +693,8 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
         access.address = address;
         access.kind = EXPECT_AFTER_RESET;
         access.low = 0;
-        access.mask = domain == 1 ? 0xFFFFFFFF : 0;
+        // TRACE_STATUS reads 0 after an sdram reset, ready included, until the power-up is done.
+        access.mask = domain == 1 || domain == 5 ? 0xFFFFFFFF : 0;
         access.expect_status = -1;
         access.sequence = sequence;
         access.line = line;
@@ -743,6 +747,7 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
         bool hit[GROUPS] = {false, false, false, false};
         for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
             int member = side * LANES_PER_SIDE + lane;
+            lane_event(member, TRACE_LANE, now);
             int group = members[member].group;
             if (group < 0 || !((provisioned[group] >> member) & 1))
                 continue;

@@ -236,7 +236,7 @@ struct SideTx {
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
                   EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
                   EXPECT_RESIZES, EXPECT_CAUSE_EXACT, EXPECT_MEMBER, EXPECT_STEP, EXPECT_ERRORS,
-                  EXPECT_MEMBER_STATUS, EXPECT_PEAK, EXPECT_CN, EXPECT_TRACE_VALUE };
+                  EXPECT_MEMBER_STATUS, EXPECT_PEAK, EXPECT_CN, EXPECT_TRACE_VALUE, EXPECT_TRACE_OVERRUNS };
 
 struct HostAccess {
     int64_t due_fs = 0;
@@ -300,6 +300,14 @@ struct TraceCheck {
     uint32_t values[TRACE_VALUES] = {0, 0, 0, 0};
     bool have[TRACE_VALUES] = {false, false, false, false};
     int line = 0;
+    int overrun_gaps = -1;  // runs of words lost in a stall, once the ring has been compared
+};
+
+// command port of the SDRAM controller held not ready
+struct SdramStall {
+    int64_t start_fs = 0;
+    int64_t end_fs = 0;
+    bool applied = false;
 };
 
 struct LaneEvent {
@@ -483,6 +491,7 @@ public:
     int64_t trace_post = 0;
     TraceSetup trace_setup;
     std::vector<TraceCheck> trace_checks;
+    std::vector<SdramStall> sdram_stalls;
 
     size_t next_command = 0;
     bool finished_checks = false;
@@ -563,6 +572,8 @@ public:
     bool evaluate_added(const HostAccess &access, uint32_t data, uint32_t previous, bool have_previous,
                         std::string &detail);
     int hold_domains(int64_t now);
+    int sdram_stalled(int64_t now);
+    bool evaluate_overruns(const HostAccess &access, uint32_t data, std::string &detail) const;
     int64_t take_upset(int64_t now);
     void reset_edge(int domain, int level, int64_t now);
     void note_request(const HostAccess &access, int64_t now);
@@ -588,7 +599,7 @@ private:
     void timed_checks(int64_t now);
     int64_t response_start(const HostAccess &access) const;
     void trace_command(const Command &command);
-    void check_trace_data(const TraceCheck &check, const uint8_t *data, int64_t bytes);
+    void check_trace_data(TraceCheck &check, const uint8_t *data, int64_t bytes);
 };
 
 }  // namespace vcat

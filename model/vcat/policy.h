@@ -110,6 +110,10 @@ constexpr int64_t burst_byte_fs = 50 * US / 1000;
 // The word at a trace trigger position may be sent this long after the event byte.
 constexpr int64_t trace_trigger_late_fs = 1 * US;
 
+// A stall of the SDRAM controller overruns the capture for certain once it lasts this many times
+// the side's FIFO time, because the writer's own buffer is not given.
+constexpr int stall_overrun_fifo_times = 2;
+
 }  // namespace policy
 }  // namespace vcat
 

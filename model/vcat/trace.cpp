@@ -39,6 +39,11 @@ constexpr int64_t CAPTURE_FIFO_WORDS = 512;
 constexpr size_t MATCH_BYTES = 16;
 constexpr int MAX_STARTS = 256;
 
+// runs of lost words looked for in one channel for each stall
+constexpr int GAPS_PER_STALL = 8;
+
+constexpr uint16_t TRACE_OVERRUNS = 0x5006;
+
 }  // namespace
 
 void Model::lane_event(int member, int event, int64_t time_fs)
@@ -176,6 +181,25 @@ void Model::trace_command(const Command &command)
         burst.trace_check = index;
         burst.name = "check_trace " + args[0] + where;
         queue_access(burst);
+    } else if (verb == "sdram_stall") {
+        int64_t duration = int64_t(strtod(args[0].c_str(), nullptr) * FS_PER_US);
+        if (duration <= 0) {
+            report.add("sdram_stall" + where, false, "expected: sdram_stall T, with T above 0");
+            return;
+        }
+        SdramStall stall;
+        stall.start_fs = now;
+        stall.end_fs = now + duration;
+        sdram_stalls.push_back(stall);
+    } else if (verb == "check_overruns") {
+        HostAccess read;
+        read.due_fs = now;
+        read.line = command.line;
+        read.address = TRACE_OVERRUNS;
+        read.kind = EXPECT_TRACE_OVERRUNS;
+        read.low = trace_setup.armed_fs;
+        read.name = "TRACE_OVERRUNS against the gaps in the rings" + where;
+        queue_access(read);
     } else if (verb == "trace_readback") {
         HostAccess burst;
         burst.due_fs = now;
@@ -198,6 +222,48 @@ void Model::trace_command(const Command &command)
         burst.name = "trace_readback " + args[0] + " " + args[1] + where;
         queue_access(burst);
     }
+}
+
+int Model::sdram_stalled(int64_t now)
+{
+    advance(now);
+    for (SdramStall &stall : sdram_stalls) {
+        if (now >= stall.start_fs && now < stall.end_fs) {
+            stall.applied = true;
+            return 1;
+        }
+    }
+    return 0;
+}
+
+// Every run of lost words is counted once, so the count equals the stall gaps found in the rings
+// of every enabled channel of the capture.
+bool Model::evaluate_overruns(const HostAccess &access, uint32_t data, std::string &detail) const
+{
+    const TraceCheck *latest[4] = {nullptr, nullptr, nullptr, nullptr};
+    const TraceSetup *setup = nullptr;
+    for (const TraceCheck &check : trace_checks) {
+        if (check.setup.armed_fs != access.low || check.overrun_gaps < 0)
+            continue;
+        latest[check.channel] = &check;
+        setup = &check.setup;
+    }
+    if (!setup) {
+        detail = "read " + std::to_string(data) + ", but no ring of this capture was compared";
+        return false;
+    }
+    int64_t gaps = 0;
+    for (int c = 0; c < 4; c++) {
+        if (setup->member[c] < 0)
+            continue;
+        if (!latest[c]) {
+            detail = "read " + std::to_string(data) + ", but channel " + std::to_string(c) + " was not compared";
+            return false;
+        }
+        gaps += latest[c]->overrun_gaps;
+    }
+    detail = "read " + std::to_string(data) + ", expected " + std::to_string(gaps) + " from the rings";
+    return int64_t(data) == gaps;
 }
 
 void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, int64_t bytes)
@@ -258,7 +324,7 @@ void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, 
         check_trace_data(trace_checks[size_t(access.trace_check)], response + 8, data_bytes);
 }
 
-void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64_t bytes)
+void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t bytes)
 {
     const std::string name = "trace channel " + std::to_string(check.channel) + " (line " + std::to_string(check.line) + ")";
     for (int v = 0; v < TRACE_VALUES; v++) {
@@ -276,8 +342,8 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
     }
     char state[96];
     snprintf(state, sizeof state, "TRACE_STATUS 0x%08X", status);
-    if (!(status & 4) || (status & 8)) {
-        report.add(name + " stopped without overrun", false, state);
+    if (!(status & 4)) {
+        report.add(name + " stopped", false, state);
         return;
     }
     const int member = check.setup.member[check.channel];
@@ -306,8 +372,23 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
     const int64_t trigger_word = wrapped ? (trigger - write + ring) % ring : trigger;
     const int64_t trigger_byte = triggered && trigger_word < words ? 4 * trigger_word : -1;
 
-    // Find the capture in the member's lane bytes, allowing the gaps of a relock.
+    // Stalls of the controller since the arm. A word lost in one was sent after the stall began,
+    // and no later than the side's FIFO time after it ended.
+    const TraceSetup &setup = check.setup;
+    const int side = member / LANES_PER_SIDE;
+    int channels = 0;
+    for (int c = 0; c < 4; c++)
+        channels += setup.member[c] >= 0 && setup.member[c] / LANES_PER_SIDE == side;
+    const int64_t backlog = CAPTURE_FIFO_WORDS * 4 * byte_time(side) / std::max(channels, 1);
+    std::vector<const SdramStall *> stalls;
+    for (const SdramStall &stall : sdram_stalls)
+        if (stall.end_fs > setup.armed_fs && stall.start_fs <= now_fs)
+            stalls.push_back(&stall);
+    const int gap_limit = check.gaps + GAPS_PER_STALL * int(stalls.size());
+
+    // Find the capture in the member's lane bytes, allowing the gaps of a relock or a stall.
     const std::vector<uint8_t> &lane = lane_bytes[member];
+    const std::vector<int64_t> &times = lane_times[member];
     const size_t length = capture.size();
     const size_t key = std::min(MATCH_BYTES, length);
     bool found = false;
@@ -315,7 +396,10 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
     size_t first = 0, last = 0, trigger_index = 0;
     int gaps_used = 0;
     size_t failed_at = 0;
-    for (size_t start = 0; start + key <= lane.size() && !found && starts < MAX_STARTS; start++) {
+    std::vector<std::pair<size_t, size_t>> lost;
+    // Overhead bytes repeat, so a wrong start can match with a gap. The start with the fewest gaps wins.
+    for (size_t start = 0; start + key <= lane.size() && !(found && gaps_used == 0) && starts < MAX_STARTS;
+         start++) {
         if (memcmp(&lane[start], &capture[0], key) != 0)
             continue;
         starts++;
@@ -323,6 +407,7 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
         int gaps = 0;
         bool good = true;
         size_t trigger_at = 0;
+        std::vector<std::pair<size_t, size_t>> skipped;
         while (j < length) {
             if (i < lane.size() && lane[i] == capture[j]) {
                 if (int64_t(j) == trigger_byte)
@@ -335,20 +420,22 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
             size_t resume = i;
             while (resume + span <= lane.size() && memcmp(&lane[resume], &capture[j], span) != 0)
                 resume++;
-            if (gaps == check.gaps || resume + span > lane.size()) {
+            if (gaps == gap_limit || resume + span > lane.size()) {
                 good = false;
                 failed_at = std::max(failed_at, j);
                 break;
             }
             gaps++;
+            skipped.push_back({i, resume});
             i = resume;
         }
-        if (good) {
+        if (good && (!found || gaps < gaps_used)) {
             found = true;
             first = start;
             last = i - 1;
             trigger_index = trigger_at;
             gaps_used = gaps;
+            lost = skipped;
         }
     }
     if (!found) {
@@ -359,18 +446,53 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
                                : std::string("first bytes never sent")));
         return;
     }
-    const std::vector<int64_t> &times = lane_times[member];
-    report.add(name + " matches member " + std::to_string(member), true,
+
+    // Sort the gaps: whole words sent inside a stall window are an overrun, the rest need gaps N.
+    int overrun_gaps = 0, other_gaps = 0;
+    std::string gap_list;
+    for (const auto &gap : lost) {
+        const int64_t from = times[gap.first], to = times[gap.second - 1];
+        bool in_stall = false;
+        for (const SdramStall *stall : stalls)
+            in_stall |= from >= stall->start_fs && to <= stall->end_fs + backlog;
+        bool words = (gap.second - gap.first) % 4 == 0;
+        overrun_gaps += in_stall && words;
+        other_gaps += !(in_stall && words);
+        gap_list += ", " + std::to_string(gap.second - gap.first) + " bytes sent from " + us(from) + " to " + us(to);
+    }
+    report.add(name + " matches member " + std::to_string(member), other_gaps <= check.gaps,
                std::to_string(length) + " bytes sent from " + us(times[first]) + " to " + us(times[last]) + ", " +
-                   std::to_string(gaps_used) + " gaps allowed " + std::to_string(check.gaps));
+                   std::to_string(gaps_used) + " gaps (" + std::to_string(overrun_gaps) + " in a stall) where " +
+                   std::to_string(check.gaps) + " outside a stall are allowed" + gap_list);
+    check.overrun_gaps = overrun_gaps;
+
+    // overrun from a long stall while the channel ran
+    bool overrun_certain = false;
+    for (const SdramStall *stall : stalls)
+        overrun_certain |= stall->start_fs >= setup.armed_fs &&
+                           stall->end_fs - stall->start_fs >= policy::stall_overrun_fifo_times * backlog &&
+                           times[first] < stall->start_fs && times[last] > stall->end_fs;
+    const bool overrun = status & 8;
+    if (overrun_certain || overrun_gaps > 0)
+        report.add(name + " overrun in TRACE_STATUS and a gap in the ring", overrun && overrun_gaps > 0,
+                   std::string(state) + ", " + std::to_string(overrun_gaps) + " runs of words lost in a stall");
+    else if (overrun && stalls.empty())
+        report.add(name + " no overrun without a stall", false, state);
 
     // trigger position against the event byte
-    const TraceSetup &setup = check.setup;
-    if (triggered && setup.event != TRACE_LANE && setup.event != TRACE_CLOCK) {
+    if (triggered && setup.event != TRACE_CLOCK) {
         int64_t low = -1, high = -1;
         if (setup.event == TRACE_HOST) {
             low = setup.force_issued_fs;
             high = setup.force_answered_fs;
+        } else if (setup.event == TRACE_LANE) {
+            // A lane loss has no event byte, so only the earliest time is known.
+            for (const LaneEvent &event : lane_events)
+                if (event.member == setup.source && event.event == TRACE_LANE && event.time_fs >= setup.armed_fs) {
+                    low = event.time_fs;
+                    high = NEVER;
+                    break;
+                }
         } else {
             for (const LaneEvent &event : lane_events) {
                 if (event.member == setup.source && event.event == setup.event && event.time_fs >= setup.armed_fs) {
@@ -379,16 +501,16 @@ void Model::check_trace_data(const TraceCheck &check, const uint8_t *data, int64
                 }
             }
         }
-        int side = member / LANES_PER_SIDE;
-        int channels = 0;
-        for (int c = 0; c < 4; c++)
-            channels += setup.member[c] >= 0 && setup.member[c] / LANES_PER_SIDE == side;
-        int64_t backlog = CAPTURE_FIFO_WORDS * 4 * byte_time(side) / std::max(channels, 1);
         std::string what = "trigger position " + std::to_string(trigger);
         if (low < 0) {
             report.add(name + " " + what, false, "no trigger event was sent after the arm");
         } else if (trigger_byte < 0) {
             report.add(name + " " + what, false, "outside the capture");
+        } else if (high == NEVER) {
+            int64_t sent = times[trigger_index];
+            report.add(name + " " + what, sent >= low - backlog,
+                       "word sent at " + us(sent) + ", " + us(sent - low) + " after the lane loss at " + us(low) +
+                           ", allowed from " + us(low - backlog));
         } else {
             int64_t sent = times[trigger_index];
             bool inside = sent >= low - backlog && sent <= high + policy::trace_trigger_late_fs;

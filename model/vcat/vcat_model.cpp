@@ -143,6 +143,12 @@ int vm_hold_domains(int h, int64_t now_fs)
     return model ? model->hold_domains(now_fs) : 0;
 }
 
+int vm_sdram_stall(int h, int64_t now_fs)
+{
+    vcat::Model *model = get(h);
+    return model ? model->sdram_stalled(now_fs) : 0;
+}
+
 int64_t vm_upset(int h, int64_t now_fs)
 {
     vcat::Model *model = get(h);

@@ -51,6 +51,8 @@ void     vm_close(int h);
  * (-1 or member << 24 | address << 8 | bit), the timing gate of the request just handed out (-1
  * or domain << 8 | bridge cycles after that domain's reset release), and reset edges seen. */
 int      vm_hold_domains(int h, int64_t now_fs);
+/* 1 while the SDRAM controller's command port is to be held not ready */
+int      vm_sdram_stall(int h, int64_t now_fs);
 int64_t  vm_upset(int h, int64_t now_fs);
 int      vm_request_gate(int h);
 void     vm_reset_edge(int h, int domain, int level, int64_t now_fs);

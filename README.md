@@ -22,7 +22,7 @@ make ci
 | `docs-check` | every document renders without a warning |
 | `unit` | Icarus unit benches of the member path and crossing FIFOs, and a planted FIFO reset fault they must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
-| `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model |
+| `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model, where a scenario in `tests/cases/known_misses.txt` must fail and a listed one that passes fails the target |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
 | `sim-broken-sdram` | eleven broken command sequences, each of which the testbench's SDRAM model must stop |
@@ -113,10 +113,12 @@ trace capture, whose commits are named in `runs/trace-capture.md`.
   design, and no simulation has run its full-size ring (`TRACE_ROW_BITS`
   12). With the SDRAM controller it takes 4,077 LUTs against the estimate of
   3,500 (`runs/trace-capture.md`).
-- The scenario `trace_overrun` fails: it expects an overrun from host load,
-  which the bridge's 60 MB/s cannot cause beside a four-channel capture. The
-  overrun path is covered by the unit bench `tb_trace_capture` only, and a
-  burst read cut by an sdram reset by `tb_burst_read` only.
+- The scenario `trace_overrun` fails and is listed in
+  `tests/cases/known_misses.txt`. It expects an overrun from host load,
+  which the bridge's 60 MB/s cannot cause beside a four-channel capture.
+  `trace_overrun_stalled` makes the overrun at the top level instead, by
+  holding the SDRAM controller's command port. A burst read cut by an sdram
+  reset is covered by the unit bench `tb_burst_read` only.
 - Release items not yet run: hold timing (the nextpnr report has no hold
   figures), the routed-delay check of every clock crossing, the netlist smoke
   test, and full-length runs that show the stated rates over several
