@@ -779,8 +779,8 @@ runner still runs it, and reports its failure as ``MISS (listed)`` with the
 reason, without failing the target. The target does fail when a listed
 scenario passes (``listed miss now passes: take it off the list``), when a
 listed name has no scenario file or no reason, and when the list is
-missing. ``KNOWN_MISSES`` names another list, which is how the first two
-cases were tried on a copy of the tree. The list holds ``trace_overrun``,
+missing. The environment variable ``KNOWN_MISSES`` names another list. The
+list holds ``trace_overrun``,
 whose overrun the specification's bandwidth rules out, as described under
 Trace capture above.
 

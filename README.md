@@ -117,8 +117,9 @@ trace capture, whose commits are named in `runs/trace-capture.md`.
   `tests/cases/known_misses.txt`. It expects an overrun from host load,
   which the bridge's 60 MB/s cannot cause beside a four-channel capture.
   `trace_overrun_stalled` makes the overrun at the top level instead, by
-  holding the SDRAM controller's command port. A burst read cut by an sdram
-  reset is covered by the unit bench `tb_burst_read` only.
+  holding the SDRAM controller's command port (`runs/trace-stall.md`). A
+  burst read cut by an sdram reset is covered by the unit bench
+  `tb_burst_read` only.
 - Release items not yet run: hold timing (the nextpnr report has no hold
   figures), the routed-delay check of every clock crossing, the netlist smoke
   test, and full-length runs that show the stated rates over several
