@@ -484,8 +484,9 @@ demapper also sums Cn and counts core cycles over each 16-frame window for
 the rate NCO.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
-``sram_512x36`` wrappers. The SRAM wrappers have separate write and read
-clocks for this use. ``vcat_core`` also carries each client's status (window
+``sram_512x36`` wrappers, with a read buffer of two entries in flops on the
+tx side. The SRAM wrappers have separate write and read clocks for this use.
+The buffer and its ports are described under Tx domain. ``vcat_core`` also carries each client's status (window
 Cn sum, window cycles, live, enable and lane range) into the tx domain through
 one ``bundle_crossing`` per client.
 
@@ -590,6 +591,98 @@ cycles), inserts the marker columns and hands each lane its symbol.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
 
+In the full device these units do not sit together. The client FIFOs' block
+RAMs are placed with the demappers, the scheduler in the middle and the lanes
+at both edges, so any connection between two units can take a long route. We
+therefore register every such connection at both ends, and no tx path carries
+more than one long route in a cycle.
+
+.. list-table:: Registered connections in tx and tx_r
+   :header-rows: 1
+
+   * - From
+     - To
+     - Registered at the receiving end
+   * - client FIFO SRAM side
+     - client FIFO read buffer
+     - entry, valid and fill (``landing_*``)
+   * - client FIFO read buffer
+     - client FIFO SRAM side
+     - read request (``request_at_fifo``)
+   * - status crossing
+     - ``client_transmitter``
+     - ``status_landed``, ``status_landed_data``
+   * - ``lane_scheduler``
+     - ``client_transmitter``
+     - ``slot_landed``, ``marker_landed``
+   * - ``client_transmitter``
+     - ``lane_scheduler``
+     - column, valid, squelch and lane range (``landed_*``)
+   * - ``lane_scheduler``
+     - ``lane_transmitter``
+     - symbol, load and offset (``landed_*``)
+   * - ``lane_transmitter``
+     - left ``ddr_output``
+     - ``held_bits``
+   * - ``lane_transmitter``
+     - ``right_lane_elastic``
+     - ``held_bits``, before the storage
+   * - ``right_lane_elastic`` storage
+     - right ``ddr_output``
+     - ``fifo_bits``, then ``tx_right_bits`` and ``held_bits``
+
+Flags that drive more than about 100 loads are copied, each copy on its own
+kept flop: the scheduler's shift steps, the slot request (one copy per
+client) and the read index of each client FIFO's buffer.
+
+Client FIFO read side
+~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter never pops the SRAM side of its client FIFO. It pops a
+buffer of two entries in flops (``entry_zero``, ``entry_one``), read through
+a select by ``read_index``. The buffer asks the SRAM side for entries with
+``request``, which is registered again at the SRAM side as that side's
+``read_enable``. The SRAM side pops its head word when the registered request
+meets ``read_valid``, and the word comes back through the landing register.
+An entry thus reaches the buffer three cycles after it is asked for, and the
+pop decision, which is late in the transmitter's cycle, only flips the read
+index and updates the count.
+
+For example, with both entries full, a pop in cycle 0 makes room, so the
+request is set in cycle 1, the SRAM side pops in cycle 2, the word lands in
+cycle 3 and is in the buffer in cycle 4. The buffer therefore gives at least
+one entry every second cycle, which is the fastest a client can read (slots
+are two or three cycles apart). At most two entries are requested, landing
+or held at a time, and a request that meets an empty SRAM side simply lands
+nothing. The ports keep their meaning:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``read_data``, ``read_valid``
+     - the oldest buffered entry, first-word fall-through as before
+   * - ``read_enable``
+     - pops that entry when ``read_valid`` is set
+   * - ``read_fill``
+     - entries in the SRAM side, landing and held, as of three cycles before
+
+``read_fill`` is the SRAM side's ``read_fill`` plus the landing and buffered
+entries of the same cycle, so it can reach ``DEPTH`` + 4 (516). A reset of the
+core alone empties the SRAM side, and the buffer drops its entries and the
+fill drops to zero on the same edge, seen through ``sync_bit``, so no entry
+from before the reset reaches the transmitter.
+
+Slot timing
+~~~~~~~~~~~
+
+``lane_scheduler`` counts cycles 0 to 8 and asks for a slot in cycles 4, 6,
+8 and 1. Each transmitter keeps its own copy of the request a cycle later
+and loads its column at that copy, and the scheduler takes the columns a
+further cycle later. The two shifters then work in the next two cycles, and
+the symbols are ready for the lane transmitters in cycles 1, 3, 5 and 7,
+which they take a cycle later again from their own registers.
 Trace capture (rtl/trace)
 -------------------------
 

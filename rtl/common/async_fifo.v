@@ -165,12 +165,18 @@ module async_fifo #(
     wire                    fetch;
 
     // Both outcomes of a fetch are summed from flops and fetch only selects,
-    // because it arrives late from the reader's pop decision.
+    // because it arrives late from the reader's pop decision. The empty test
+    // compares the write side's Gray pointer with the Gray form of the read
+    // pointer (read_gray_register), so it waits for neither the Gray decode
+    // nor the subtraction.
+    reg  [POINTER_BITS-1:0] read_gray_register;
     wire [POINTER_BITS-1:0] write_pointer_at_read = from_gray(write_gray_at_read);
     wire [POINTER_BITS-1:0] read_pointer_advanced = read_pointer + 1'b1;
     wire [POINTER_BITS-1:0] read_pointer_next     = fetch ? read_pointer_advanced : read_pointer;
     wire [POINTER_BITS-1:0] stored_count_next     = fetch ? write_pointer_at_read - read_pointer_advanced
                                                           : write_pointer_at_read - read_pointer;
+    wire                    any_after_fetch       = write_gray_at_read != to_gray(read_pointer_advanced);
+    wire                    any_without_fetch     = write_gray_at_read != read_gray_register;
 
     always @(posedge read_clock or posedge read_local_reset) begin
         if (read_local_reset) begin
@@ -190,11 +196,9 @@ module async_fifo #(
             write_gray_meta    <= write_gray;
             write_gray_at_read <= write_gray_meta;
             stored_count       <= stored_count_next;
-            stored_any         <= stored_count_next != {POINTER_BITS{1'b0}};
+            stored_any         <= fetch ? any_after_fetch : any_without_fetch;
         end
     end
-
-    reg [POINTER_BITS-1:0] read_gray_register;
 
     always @(posedge read_clock or posedge read_local_reset) begin
         if (read_local_reset)

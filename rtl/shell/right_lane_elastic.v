@@ -24,6 +24,13 @@ module right_lane_elastic #(
     wire [DEPTH_LOG2:0]   read_fill;
     reg                   running;
 
+    // The lane transmitters sit in the middle of the device, so their bits
+    // are registered on this side before the storage.
+    reg [WIDTH-1:0] held_bits;
+
+    always @(posedge tx_clock)
+        held_bits <= tx_bits;
+
     // write fill and ready are not needed, the reader paces the FIFO
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
@@ -34,7 +41,7 @@ module right_lane_elastic #(
         .write_clock  (tx_clock),
         .write_reset  (tx_reset),
         .write_enable (1'b1),
-        .write_data   (tx_bits),
+        .write_data   (held_bits),
         .write_ready  (),
         .write_fill   (),
         .read_clock   (tx_right_clock),
@@ -55,16 +62,22 @@ module right_lane_elastic #(
             running <= 1'b1;
     end
 
-    // Two output registers, because the FIFO storage sits with its writer,
-    // which may be far from the right transmit bank.
+    // The word is registered straight from the storage and only the next
+    // stage sends zeros, so the read path from the pointer has one level of
+    // logic wherever the placer puts the storage.
     reg [WIDTH-1:0] fifo_bits;
+    reg             fifo_bits_valid;
+
+    always @(posedge tx_right_clock or posedge tx_right_reset) begin
+        if (tx_right_reset)
+            fifo_bits_valid <= 1'b0;
+        else
+            fifo_bits_valid <= running && read_valid;
+    end
 
     always @(posedge tx_right_clock) begin
-        if (running && read_valid)
-            fifo_bits <= read_data;
-        else
-            fifo_bits <= {WIDTH{1'b0}};
-        tx_right_bits <= fifo_bits;
+        fifo_bits     <= read_data;
+        tx_right_bits <= fifo_bits_valid ? fifo_bits : {WIDTH{1'b0}};
     end
 
 endmodule

@@ -62,6 +62,21 @@ module client_transmitter (
     reg [4:0]  status_lane_count;
     reg [2:0]  period;
 
+    // The crossing sits with the core's client units, so its output is
+    // registered once more here before any logic uses it.
+    reg        status_landed;
+    reg [49:0] status_landed_data;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
+            status_landed <= 1'b0;
+        else
+            status_landed <= status_valid;
+    end
+
+    always @(posedge tx_clock)
+        status_landed_data <= status_data;
+
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
             status_seen       <= 1'b0;
@@ -72,9 +87,27 @@ module client_transmitter (
             status_first_lane <= 4'd0;
             status_lane_count <= 5'd1;
             period            <= 3'd0;
-        end else if (status_valid) begin
+        end else if (status_landed) begin
             status_seen <= 1'b1;
-            {cn_sum, cycles, live, enable, status_first_lane, status_lane_count, period} <= status_data;
+            {cn_sum, cycles, live, enable, status_first_lane, status_lane_count, period} <= status_landed_data;
+        end
+    end
+
+    // Slot requests
+
+    // The scheduler asks a cycle early and each client keeps its own copy
+    // of the request, which also keeps the column enables below off one
+    // net of over 500 loads.
+    reg slot_landed;
+    reg marker_landed;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            slot_landed   <= 1'b0;
+            marker_landed <= 1'b1;
+        end else begin
+            slot_landed   <= slot_request;
+            marker_landed <= slot_marker;
         end
     end
 
@@ -281,7 +314,7 @@ module client_transmitter (
     always @(posedge gated_clock) if (clock_enable)
         phase_sum <= {1'b0, phase} + increment;
 
-    wire        wanted     = state == RUN && slot_request && !slot_marker && phase_sum[24];
+    wire        wanted     = state == RUN && slot_landed && !marker_landed && phase_sum[24];
     wire        flush_pop  = state == FLUSH && status_seen && fifo_read_valid &&
                              !(head_first && ((head_age == 3'd0 && running) || head_next));
     wire        send       = wanted && fifo_read_valid;
@@ -325,10 +358,10 @@ module client_transmitter (
                     state <= FLUSH;
             endcase
 
-            if (state == RUN && slot_request && !slot_marker)
+            if (state == RUN && slot_landed && !marker_landed)
                 phase <= phase_sum[23:0];
 
-            if (slot_request)
+            if (slot_landed)
                 column_valid <= send;
 
             if (send)
@@ -341,17 +374,21 @@ module client_transmitter (
     // No clear here, because send arrives late and would reach 128 flops.
     // The scheduler clears an idle column as it shifts it.
     always @(posedge tx_clock) begin
-        if (slot_request)
+        if (slot_landed)
             column_data <= fifo_read_data[127:0];
     end
 
     // NCO increment
 
     // The fill term adds 2^-10 of a column per slot for every entry above
-    // target, which settles in about 1,000 slots (23 µs).
-    wire signed [10:0] fill_error = $signed({1'b0, fifo_read_fill}) - $signed({1'b0, target});
+    // target, which settles in about 1,000 slots (23 µs). The error is
+    // registered first, because the sum and clamp need a cycle of their own.
+    reg  signed [10:0] fill_error;
     wire signed [26:0] fill_term  = {{2{fill_error[10]}}, fill_error, 14'd0};
     wire signed [26:0] adjusted   = $signed({2'b00, rate}) + fill_term;
+
+    always @(posedge tx_clock)
+        fill_error <= $signed({1'b0, fifo_read_fill}) - $signed({1'b0, target});
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset)

@@ -1,13 +1,13 @@
 // Symbol slots, markers and lane assignment for the 16 output lanes
 //
 // Nine tx cycles carry four 9-bit symbols on every lane, so slots start on
-// cycles 0, 2, 4 and 6 of a nine-cycle count. Each slot is asked of the
-// client transmitters four cycles ahead. Their columns are shifted up to
-// each client's first lane by two shifters, each serving two clients in
-// consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is cleared as it is shifted. Every slot
-// whose number is a multiple of 2,048 is a marker column on the lanes of
-// enabled clients.
+// cycles 1, 3, 5 and 7 of a nine-cycle count. Each slot is asked of the
+// client transmitters five cycles ahead, and their columns and status are
+// registered here before use. The columns are shifted up to each client's
+// first lane by two shifters, each serving two clients in consecutive
+// cycles, and merged by OR, because a column is zero above its lane count
+// and an idle column is cleared as it is shifted. Every slot whose number is
+// a multiple of 2,048 is a marker column on the lanes of enabled clients.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -41,6 +41,7 @@ module lane_scheduler (
 
     reg [3:0]  cycle;
     reg [10:0] slot;
+    reg        slot_due;
     reg        column_marker;
     reg        shift_first;
     reg        shift_second;
@@ -51,31 +52,105 @@ module lane_scheduler (
             cycle         <= 4'd0;
             slot          <= 11'd0;
             slot_request  <= 1'b0;
+            slot_due      <= 1'b0;
             slot_marker   <= 1'b1;
             column_marker <= 1'b0;
-            shift_first   <= 1'b0;
-            shift_second  <= 1'b0;
             shift_done    <= 1'b0;
             symbol_load   <= 1'b0;
             symbol_offset <= 2'd0;
         end else begin
             cycle <= (cycle == 4'd8) ? 4'd0 : cycle + 4'd1;
-            // registered, so requests fall on cycles 5, 7, 0 and 2
-            slot_request <= (cycle == 4'd4) || (cycle == 4'd6) || (cycle == 4'd8) || (cycle == 4'd1);
-            if (slot_request) begin
+            // registered, so requests fall on cycles 4, 6, 8 and 1, and each
+            // transmitter sees its own copy a cycle later
+            slot_request <= (cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7) || (cycle == 4'd0);
+            slot_due     <= slot_request;
+            if (slot_due) begin
                 slot          <= slot + 11'd1;
                 slot_marker   <= slot == 11'd2047;
                 column_marker <= slot_marker;
             end
-            shift_first  <= slot_request;
-            shift_second <= shift_first;
-            shift_done   <= shift_second;
+            shift_done <= shift_second;
 
-            // registered, so these mark cycles 0, 2, 4 and 6
-            symbol_load   <= (cycle == 4'd8) || (cycle == 4'd1) || (cycle == 4'd3) || (cycle == 4'd5);
-            symbol_offset <= (cycle == 4'd8) ? 2'd0 :
-                             (cycle == 4'd1) ? 2'd1 :
-                             (cycle == 4'd3) ? 2'd2 : 2'd3;
+            // registered, so these mark cycles 1, 3, 5 and 7
+            symbol_load   <= (cycle == 4'd0) || (cycle == 4'd2) || (cycle == 4'd4) || (cycle == 4'd6);
+            symbol_offset <= (cycle == 4'd0) ? 2'd0 :
+                             (cycle == 4'd2) ? 2'd1 :
+                             (cycle == 4'd4) ? 2'd2 : 2'd3;
+        end
+    end
+
+    // The shift steps drive the selects and enables of 512 column flops, so
+    // they are copied, each copy driving 64 selects or 128 enables.
+    reg       column_taken;
+    reg       marker_taken;
+    reg [1:0] first_copy;
+    reg [5:0] second_copy;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            column_taken <= 1'b0;
+            marker_taken <= 1'b0;
+            shift_first  <= 1'b0;
+            shift_second <= 1'b0;
+        end else begin
+            column_taken <= slot_due;
+            if (column_taken)
+                marker_taken <= column_marker;
+            shift_first  <= column_taken;
+            shift_second <= shift_first;
+        end
+    end
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : first_step
+            (* keep *)
+            always @(posedge tx_clock or posedge local_reset) begin
+                if (local_reset)
+                    first_copy[copy] <= 1'b0;
+                else
+                    first_copy[copy] <= column_taken;
+            end
+        end
+
+        for (copy = 0; copy < 6; copy = copy + 1) begin : second_step
+            (* keep *)
+            always @(posedge tx_clock or posedge local_reset) begin
+                if (local_reset)
+                    second_copy[copy] <= 1'b0;
+                else
+                    second_copy[copy] <= shift_first;
+            end
+        end
+    endgenerate
+
+    // Client inputs
+
+    // Transmitters may sit far from here, so every input is registered once
+    // before it meets any logic.
+    reg [4*128-1:0] landed_data;
+    reg [3:0]       landed_valid;
+    reg [3:0]       landed_squelched;
+    reg [3:0]       landed_enable;
+    reg [4*4-1:0]   landed_first_lane;
+    reg [4*5-1:0]   landed_lane_count;
+
+    always @(posedge tx_clock)
+        landed_data <= column_data;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            landed_valid      <= 4'd0;
+            landed_squelched  <= 4'hf;
+            landed_enable     <= 4'd0;
+            landed_first_lane <= 16'd0;
+            landed_lane_count <= 20'd0;
+        end else begin
+            landed_valid      <= column_valid;
+            landed_squelched  <= squelched;
+            landed_enable     <= client_enable;
+            landed_first_lane <= first_lane;
+            landed_lane_count <= lane_count;
         end
     end
 
@@ -96,10 +171,11 @@ module lane_scheduler (
             range_enable <= 4'd0;
         end else begin
             for (client = 0; client < 4; client = client + 1) begin
-                range_start[5*client +: 5] <= {1'b0, first_lane[4*client +: 4]};
-                range_end[5*client +: 5]   <= {1'b0, first_lane[4*client +: 4]} + lane_count[5*client +: 5];
+                range_start[5*client +: 5] <= {1'b0, landed_first_lane[4*client +: 4]};
+                range_end[5*client +: 5]   <= {1'b0, landed_first_lane[4*client +: 4]} +
+                                              landed_lane_count[5*client +: 5];
             end
-            range_enable <= client_enable;
+            range_enable <= landed_enable;
         end
     end
 
@@ -176,9 +252,8 @@ module lane_scheduler (
     endfunction
 
     // Each shifter's amount is chosen a cycle early from the registered
-    // ranges, since first_lane comes from flops in the client transmitters.
-    // shift_first pulses are at least two cycles apart, so the cycle after
-    // one is always shift_second.
+    // ranges. Steps of one slot are at least two cycles apart, so the cycle
+    // after shift_first is always shift_second.
     reg [3:0] low_amount;
     reg [3:0] high_amount;
 
@@ -187,10 +262,12 @@ module lane_scheduler (
         high_amount <= shift_first ? range_start[3*5 +: 4] : range_start[2*5 +: 4];
     end
 
-    wire [127:0] low_pair  = shift_bytes(shift_second ? column_data[1*128 +: 128] : column_data[0*128 +: 128],
-                                         low_amount);
-    wire [127:0] high_pair = shift_bytes(shift_second ? column_data[3*128 +: 128] : column_data[2*128 +: 128],
-                                         high_amount);
+    wire [127:0] low_column  = {second_copy[1] ? landed_data[1*128+64 +: 64] : landed_data[0*128+64 +: 64],
+                                second_copy[0] ? landed_data[1*128    +: 64] : landed_data[0*128    +: 64]};
+    wire [127:0] high_column = {second_copy[3] ? landed_data[3*128+64 +: 64] : landed_data[2*128+64 +: 64],
+                                second_copy[2] ? landed_data[3*128    +: 64] : landed_data[2*128    +: 64]};
+    wire [127:0] low_pair    = shift_bytes(low_column, low_amount);
+    wire [127:0] high_pair   = shift_bytes(high_column, high_amount);
 
     reg [4*128-1:0] shifted;
     reg [3:0]       slot_valid;
@@ -198,16 +275,18 @@ module lane_scheduler (
     reg             slot_is_marker;
 
     always @(posedge tx_clock) begin
-        if (shift_first) begin
-            shifted[0*128 +: 128] <= column_valid[0] ? low_pair : 128'd0;
-            shifted[2*128 +: 128] <= column_valid[2] ? high_pair : 128'd0;
-        end
+        if (first_copy[0])
+            shifted[0*128 +: 128] <= landed_valid[0] ? low_pair : 128'd0;
+        if (first_copy[1])
+            shifted[2*128 +: 128] <= landed_valid[2] ? high_pair : 128'd0;
+        if (second_copy[4])
+            shifted[1*128 +: 128] <= landed_valid[1] ? low_pair : 128'd0;
+        if (second_copy[5])
+            shifted[3*128 +: 128] <= landed_valid[3] ? high_pair : 128'd0;
         if (shift_second) begin
-            shifted[1*128 +: 128] <= column_valid[1] ? low_pair : 128'd0;
-            shifted[3*128 +: 128] <= column_valid[3] ? high_pair : 128'd0;
-            slot_valid     <= column_valid;
-            slot_squelched <= squelched;
-            slot_is_marker <= column_marker;
+            slot_valid     <= landed_valid;
+            slot_squelched <= landed_squelched;
+            slot_is_marker <= marker_taken;
         end
     end
 

@@ -16,11 +16,30 @@ module lane_transmitter (
         .local_reset(local_reset)
     );
 
+    // The scheduler is shared by every lane and may sit far away, so its
+    // symbol and strobes are registered here first.
+    reg [8:0] landed_symbol;
+    reg       landed_load;
+    reg [1:0] landed_offset;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            landed_load   <= 1'b0;
+            landed_offset <= 2'd0;
+        end else begin
+            landed_load   <= symbol_load;
+            landed_offset <= symbol_offset;
+        end
+    end
+
+    always @(posedge tx_clock)
+        landed_symbol <= symbol;
+
     // Bits still to send sit at the top of the buffer, so a new symbol goes
     // in below them, 3 - offset places up from the bottom.
     reg  [11:0] buffer;
-    wire [11:0] loaded = buffer | ({3'd0, symbol} << (2'd3 - symbol_offset));
-    wire [11:0] merged = symbol_load ? loaded : buffer;
+    wire [11:0] loaded = buffer | ({3'd0, landed_symbol} << (2'd3 - landed_offset));
+    wire [11:0] merged = landed_load ? loaded : buffer;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
