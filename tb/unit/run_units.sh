@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches in Icarus; every bench must print exactly one PASS line
+# Unit benches in Icarus, and the group path in Verilator; every bench must print exactly one PASS line
 set -u
 cd "$(dirname "$0")/../.."
 out=build/unit
@@ -34,7 +34,7 @@ run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v
 run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v
 run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/common/register_crossing.v
 
-# The group path bench runs in Verilator, because Icarus needs about a
+# The group path bench runs in Verilator, because Icarus needs more than a
 # quarter of an hour for the crossbar's per-bit logic.
 group_path_sources="rtl/core/member_overhead.v rtl/core/column_crossbar.v rtl/core/crc8.v rtl/common/reset_branch.v"
 
