@@ -339,6 +339,12 @@ delay allowed from the source flop to the first destination flop.
      - ``clock_activity``
      - 3 core cycles
      - 20 ns
+   * - lane_l, lane_r
+     - core
+     - lane domain in reset, which the framers treat as a lost side (``lane_reset_seen``)
+     - ``sync_bit``
+     - 2 core cycles
+     - reset level 20 ns
    * - core
      - tx
      - client entries
@@ -355,14 +361,26 @@ delay allowed from the source flop to the first destination flop.
      - tx
      - group status, and ``Cn_sum`` and ``cycles`` of each 16-frame window
      - ``bundle_crossing``, one per client
-     - 3 tx cycles for the value, 3 core cycles for the acknowledge
+     - 3 tx cycles
      - held value 20 ns, request and acknowledge 10 ns
+   * - tx
+     - core
+     - acknowledge of the status bundle
+     - same ``bundle_crossing``
+     - 3 core cycles
+     - request and acknowledge 10 ns
    * - tx
      - tx_r
      - right lane bits (32 bits a cycle)
      - ``right_lane_elastic``, ``async_fifo`` of 16 x 32 bits in registers
      - 1 tx + 3 tx_r cycles, then 4 words of fill
      - Gray pointer bits 10 ns, storage 20 ns
+   * - tx_r
+     - tx
+     - elastic FIFO read pointer, which stops the writer only when the FIFO is full
+     - same FIFO
+     - 1 tx_r + 3 tx cycles
+     - Gray pointer bits 10 ns
    * - bridge
      - core, lane_l, lane_r, tx, sdram
      - register access, and the burst read command into sdram
@@ -386,11 +404,11 @@ delay allowed from the source flop to the first destination flop.
      - domain in reset (``DOMAIN_STATUS``)
      - ``sync_bit``
      - 2 bridge cycles
-     - 16.7 ns
+     - reset level 16.7 ns
    * - core
      - bridge
-     - group alignment for ``status_led``
-     - ``sync_bit``
+     - group alignment for ``status_led``, launched by the resequencer's ``aligned``, an AND of four flops with no register after it
+     - ``sync_bit`` in ``armidale_top``
      - 2 bridge cycles
      - 16.7 ns
    * - bridge, core, oscillator
@@ -399,6 +417,12 @@ delay allowed from the source flop to the first destination flop.
      - ``domain_reset`` in ``reset_plan``
      - asserted at once, released after 2 + 16 cycles of the domain, and each unit's copy one cycle later
      - release path one domain period
+   * - oscillator
+     - core, lane_l, lane_r, tx, sdram
+     - power-on reset of the activity dividers, released without a synchronizer
+     - ``clock_activity``, in the lane monitors and the bridge's domain watch
+     - first toggle 8 cycles of the domain after the release, one cycle either way
+     - divider release one domain period
    * - core
      - tx and tx_r edge clocks
      - edge clock stop, CLKDIVF and DDR output reset
@@ -447,6 +471,12 @@ delay allowed from the source flop to the first destination flop.
      - ``sync_bit``
      - 2 bridge cycles
      - 16.7 ns
+   * - lane_l, lane_r, core, tx, tx_r, sdram, bridge
+     - the other side of the FIFO (core, lane_l, lane_r, tx_r, tx, bridge, sdram)
+     - reset and closed flag of each side of every ``async_fifo`` above
+     - ``async_fifo``, two flops on the other side for each
+     - 2 cycles of the other side
+     - reset and closed flags one local period
 
 A Gray pointer changes at most once per cycle of its own clock, so a
 capturing flop sees either the old or the new value as long as the pointer's
@@ -469,8 +499,38 @@ The member FIFO never fills. The core reads faster than the lane writes,
 and the round trip of the pointers is 4 lane cycles plus 4 core cycles,
 124 ns, in which a lane delivers fewer than six bytes against a depth of 16.
 
-Every reset release is made by a flop of its own domain, so it is timed like
-any other path of that domain. The asynchronous assertion needs no timing.
+Each side of an ``async_fifo`` takes the other side's reset and closed flag
+through two flops of its own (see `FIFO reset`_). A side closes two of its
+cycles after the other side's reset reaches it, while a pointer that the
+reset cleared needs three to reach the fill. We bound these paths by one
+period of the capturing side. A reset that leaves together with the cleared
+pointer is then caught at most one edge after the pointer, and the side
+closes no later than the edge at which the cleared pointer reaches its fill.
+That margin is a single edge. A reset flop that goes metastable and settles
+a cycle late, while the pointer bits are caught early, uses it up and can
+let one stale word through. Only a reset that arrives no later than the
+pointer bits would rule that out, and the check does not measure the skew.
+
+Every domain reset is released by a flop of its own domain, so it is timed
+like any other path of that domain. The asynchronous assertion needs no
+timing.
+
+The activity dividers are the exception. The power-on reset releases them
+from the oscillator without a synchronizer, because the monitored clock may
+be absent at the time. From reset a divider changes only its lowest bit at
+its first edge, so a release close to that edge starts the count one cycle
+early or late, and a flop that goes metastable settles into one of the same
+two states. The monitor sees only the spacing of toggle edges and cannot
+tell the difference. We still hold these paths to one period of the
+monitored clock, as for the release of a domain reset.
+
+The LED synchronizer samples ``aligned`` of each resequencer, which is the
+AND of four core flops (``running``, ``packet_ok``, ``set_valid`` and
+``cn_ok``) with no register after it. When two of them change on the same
+core edge the AND can glitch, and the synchronizer can catch the glitch and
+flash an LED for one bridge cycle (16.7 ns). Nobody can see that, and
+``status_led`` goes only to the LEDs, so we leave it. A core flop on
+``group_aligned`` before it leaves the core would remove the hazard.
 
 The routed check of the crossings is a release item, run on the routed
 design for the committed seed. It takes every path whose start and end are
@@ -505,9 +565,13 @@ logic around them, and the Gray pointer synchronizers of the FIFOs keep no
 register name at all. The check therefore takes each cell's source location,
 the file and lines of its ``always`` block, and reads the module and the
 registers assigned there. Only a cell without a source location is known by
-its name. A path matches a row when the row's From holds the launching
-domain, its To holds the capturing domain, and a part of its bound covers
-the registers at both ends:
+its name. The lines are read from the checkout given by ``--root`` (the
+working directory by default), which must hold the sources that the run was
+synthesized from. Yosys places every flop at the start of its ``always``
+block, so the check fails when a flop's location points anywhere else, as it
+will once a file has been edited. A path matches a row when the row's From
+holds the launching domain, its To holds the capturing domain, and a part of
+its bound covers the registers at both ends:
 
 .. list-table:: Parts of a routed bound
    :header-rows: 1
@@ -520,6 +584,10 @@ the registers at both ends:
      - whole bound
      - any cell
      - ``meta`` of a ``sync_bit``
+   * - ``sync_bit``
+     - reset level
+     - ``reset_out`` of a ``domain_reset``, ``held`` of a ``reset_branch``
+     - ``meta`` of a ``sync_bit``
    * - ``sync_pulse``
      - whole bound
      - ``source_toggle``
@@ -528,6 +596,10 @@ the registers at both ends:
      - whole bound
      - ``toggle`` of a ``clock_activity``
      - ``meta`` of a ``sync_bit``
+   * - ``clock_activity``
+     - divider release
+     - any flop of a ``domain_reset``
+     - ``divider`` and ``toggle`` of a ``clock_activity``
    * - ``async_fifo``, ``right_lane_elastic``
      - Gray pointer bits
      - ``write_gray``, ``read_gray_register``, or ``read_pointer`` (its top bit is the Gray top bit, and yosys may keep one flop for both)
@@ -536,6 +608,10 @@ the registers at both ends:
      - storage
      - ``storage``, as LUT RAM or flops
      - any cell
+   * - ``async_fifo``, ``right_lane_elastic``
+     - reset and closed flags
+     - ``held`` of a ``reset_branch``, ``write_closed``, ``read_closed``, or ``reset_out`` of a ``domain_reset``
+     - ``read_reset_meta``, ``read_closed_meta``, ``write_reset_meta``, ``write_closed_meta``, or ``meta`` of a ``sync_bit``
    * - ``bundle_crossing``
      - held value
      - ``held_data``
@@ -570,11 +646,22 @@ The module is the first name in the Module column that the check knows, and
 bound column is a label from the table above followed by an amount, given in
 ns, in periods of the capturing domain ("two local periods", "one domain
 period") or in cycles of a named domain ("8 core cycles"). Where several
-parts match, the one that names registers at more ends wins, and then the
-tightest. A row that is not built has no bound, and a path that it would
-claim fails. Note that registers are told apart only by their ``always``
-block. A path from ``write_gray`` into ``read_pointer``, which shares its
-block with ``write_gray_meta``, would pass as a Gray pointer bit.
+parts match, the one that names registers at more ends wins, then one that
+ends in its own module, and then the tightest. A row that is not built has
+no bound, and a path that it would claim fails. Note that registers are told
+apart only by their ``always`` block. A path from ``write_gray`` into
+``read_pointer``, which shares its block with ``write_gray_meta``, would pass
+as a Gray pointer bit.
+
+The last alternatives of the FIFO's reset part cover the FIFO as it was
+before the reset branches, when each side took the other's domain reset and
+closed flag through a ``sync_bit``, as in the run of bdc1070 below. In that
+form a domain reset into a ``sync_bit`` also matches the reset level of a
+``sync_bit`` row, and the ``sync_bit`` row wins because the path ends in its
+own module. The lane resets that the framers see are an example. Note that
+the same alternatives let the FIFO row take any other domain reset that
+enters a ``sync_bit`` between two of its domains when no ``sync_bit`` row
+lists it.
 
 The delay is the arrival that nextpnr reports at the capturing pin, which
 adds clock to output, logic and routing but no clock skew or setup. The
@@ -607,7 +694,13 @@ pointer bits at 0.5 ns. Both must fail with the lines in the matching
 ``.expected`` file, as must a report without its net timings and a missing
 netlist. The target takes about 7 seconds.
 
-.. list-table:: Crossing check at commit bdc1070 (``make crossing-check-broken``, ``make crossing-check``)
+The probe's table lists the FIFO's reset and closed flags in rows of their
+own, and the check fails the probe on them if those rows are taken out. The
+probe needs ``rtl/common/reset_branch.v`` since the FIFO gained its reset
+branches, and its figures below were taken with that file added to
+``CROSSING_RTL`` on the make command line.
+
+.. list-table:: Crossing check with the rows above (``make crossing-check-broken``, and the check on two whole-design runs)
    :header-rows: 1
 
    * - Input
@@ -635,47 +728,81 @@ netlist. The target takes about 7 seconds.
      - none read
      - none read
      - fail, as required
-   * - whole design, seed 1, against this document
-     - 2,891 into 2,515 pins
-     - 53
+   * - whole design, seed 1, built from 901fb70
+     - 3,506 into 2,900 pins
      - 0
-     - fail
+     - 0
+     - pass
+   * - whole design, seed 1, built from bdc1070 and checked with its sources
+     - 2,891 into 2,515 pins
+     - 0
+     - 0
+     - pass
+   * - the run of bdc1070 checked with the sources of 901fb70
+     - none read
+     - none read
+     - none read
+     - fail, as required (moved flop locations)
 
-The whole-design run used router1 and missed timing (``tx_clock`` at 72.1
-MHz and ``tx_right_clock`` at 96.7 MHz), so its delays are not sign-off
-figures. Every matched path was within its bound, and no crossing was left
-untimed. The largest figures were 14.39 ns of 40 ns for the member FIFO
-storage, 8.18 ns of 33 ns for the register answer fields and 4.31 ns of 10
-ns for the client FIFO Gray pointer bits. 2,493 of the 2,838 matched paths
-end on a pin with launches from more than one domain, and for them the
-figure is an upper bound. The ``status_led`` paths matched row 12, because rows 12
-and 13 differ in neither domain nor module. The check took 6 seconds.
+Both whole-design runs used router1 and missed timing, so their delays are
+not sign-off figures. The run of 901fb70 reached 87.9 MHz on ``tx_clock``
+and 89.6 MHz on ``sdram_clock``, and the run of bdc1070 reached 72.1 MHz on
+``tx_clock`` and 96.7 MHz on ``tx_right_clock``. In the run of 901fb70
+every path matched a row and was within its bound, the trace capture rows
+included, and no crossing was left untimed. The largest figures were 14.85
+ns of 40 ns for the member FIFO storage, 9.80 ns of 33 ns for the register
+answer fields and 2.67 ns of 10 ns for the client FIFO Gray pointer bits.
+The FIFO reset and closed flags reached at most 2.16 ns. 2,852 of the 3,506
+paths end on a pin with launches from more than one domain, and for them the
+figure is an upper bound. ``make crossing-check`` took 23 seconds.
 
-The 53 unmatched paths are crossings that the table above does not list:
+The run of bdc1070 was built before the reset branches, when each FIFO side
+took the other side's domain reset and closed flag through a ``sync_bit``,
+so we checked it with ``--root`` on an export of the ``rtl`` folder of
+bdc1070. Before the rows for them were added, 53 of its paths matched no
+row. They now fall as follows:
 
-.. list-table:: Crossings of the whole design that match no row (seed 1)
+.. list-table:: Paths of the run of bdc1070 that the earlier table did not list
    :header-rows: 1
 
    * - Crossing
-     - Domains
      - Paths
-     - Missing from the table
-   * - reset and closed flags of every ``async_fifo``, through its ``sync_bit`` pairs
-     - lane_l and lane_r with core, core with tx, tx with tx_r, each way
-     - 16
-     - a row for the FIFO reset handshake and its bound
-   * - ``power_on_reset`` into the activity dividers of ``clock_activity``, released without a synchronizer
-     - oscillator to core, lane_l, lane_r, sdram and tx
+     - Matched part
+     - Worst
+     - Bound
+   * - FIFO reset and closed flags, each way, for the member, client and elastic FIFOs
+     - 14
+     - ``async_fifo`` reset and closed flags
+     - 7.12 ns (tx to tx_r, from the ``tx_reset`` root)
+     - 10 ns
+   * - lane reset into core, through a synchronizer flop that yosys shared between the member FIFOs and the framers' ``lane_reset_sync``
+     - 2
+     - ``sync_bit`` reset level
+     - 2.57 ns
+     - 20 ns
+   * - power-on reset into the activity dividers
      - 28
-     - a row for the dividers, whose release the Reset causes table describes
-   * - acknowledge of ``bundle_crossing``
-     - tx to core
+     - ``clock_activity`` divider release
+     - 1.29 ns (into tx)
+     - 10 ns
+   * - ``bundle_crossing`` acknowledge, tx to core
      - 4
-     - row 7 runs from core to tx only
-   * - read pointer of ``right_lane_elastic``
-     - tx_r to tx
+     - ``bundle_crossing`` request and acknowledge
+     - 1.29 ns
+     - 10 ns
+   * - ``right_lane_elastic`` read pointer, tx_r to tx
      - 5
-     - a row like row 2 for the elastic FIFO
+     - ``async_fifo`` Gray pointer bits
+     - 2.42 ns
+     - 10 ns
+
+In that run the FIFO reset paths came closer to their bound than any other
+crossing, because each side took the other side's reset from the domain's
+root. With the branches the same paths start inside the FIFO, and their
+worst in the run of 901fb70 is 1.92 ns of 10 ns (core to tx). The
+``status_led`` paths now have a row of their own (4 paths, worst 4.72 ns of
+16.7 ns in the run of 901fb70), apart from the domain reset levels. The
+check took 17 seconds on the run of bdc1070.
 
 FIFO reset
 ----------

@@ -12,16 +12,27 @@ from collections import defaultdict
 ANY = None
 
 # What each part of a routed bound covers: the module and registers that
-# launch the path, and the module and registers that capture it.
+# launch the path, and the module and registers that capture it. A list
+# gives alternatives.
 PARTS = {
     ("sync_bit", ""): (ANY, ("sync_bit", {"meta"})),
+    ("sync_bit", "reset level"): ([("domain_reset", {"reset_out"}), ("reset_branch", {"held"})],
+                                  ("sync_bit", {"meta"})),
     ("sync_pulse", ""): (("sync_pulse", {"source_toggle"}), ("sync_pulse", {"toggle_meta"})),
     ("clock_activity", ""): (("clock_activity", {"toggle"}), ("sync_bit", {"meta"})),
+    ("clock_activity", "divider release"): (("domain_reset", ANY), ("clock_activity", {"divider", "toggle"})),
     # The top bit of a Gray pointer equals the top bit of the binary one, and
     # yosys may keep a single flop for both.
     ("async_fifo", "Gray pointer bits"): (("async_fifo", {"write_gray", "read_gray_register", "read_pointer"}),
                                           ("async_fifo", {"write_gray_meta", "read_gray_meta"})),
     ("async_fifo", "storage"): (("async_fifo", {"storage"}), ANY),
+    # Before the reset branches each side took the other side's domain reset
+    # and closed flag through a sync_bit, which the last alternatives cover.
+    ("async_fifo", "reset and closed flags"): (
+        [("reset_branch", {"held"}), ("async_fifo", {"write_closed", "read_closed"}),
+         ("domain_reset", {"reset_out"})],
+        [("async_fifo", {"read_reset_meta", "read_closed_meta", "write_reset_meta", "write_closed_meta"}),
+         ("sync_bit", {"meta"})]),
     ("bundle_crossing", "held value"): (("bundle_crossing", {"held_data"}),
                                         ("bundle_crossing", {"destination_data"})),
     ("bundle_crossing", "request and acknowledge"): (("bundle_crossing", {"request", "acknowledge"}),
@@ -228,12 +239,18 @@ class Sources:
                 raise CheckError(f"cannot read the source of a register: {error}")
         return self.files[path]
 
-    def element(self, location):
-        match = re.fullmatch(r"(.+\.s?v):(\d+)\.\d+-(\d+)\.\d+", location)
+    def element(self, location, flop=False):
+        match = re.fullmatch(r"(.+\.s?v):(\d+)\.(\d+)-(\d+)\.\d+", location)
         if not match:
             return None
-        path, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+        path, first, start, last = match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4))
         lines = self.lines(path)
+
+        # Yosys places a flop at its always block. Anything else there means
+        # that the lines have moved since the run was synthesized.
+        if flop and not (first <= len(lines) and lines[first - 1][start - 1:].startswith("always")):
+            raise CheckError(f"the flop source location {location} is not an always block in "
+                             f"{os.path.join(self.root, path)}, so the run was not built from these sources")
         module = None
         for line in lines[:first]:
             found = re.match(r"\s*module\s+(\w+)", line)
@@ -375,9 +392,10 @@ class Netlist:
         if cell_name in self.elements:
             return self.elements[cell_name]
         found = []
+        flop = self.cells[cell_name]["type"] == "TRELLIS_FF"
         for location in self.cells[cell_name].get("attributes", {}).get("src", "").split("|"):
             if location and "/share/yosys/" not in location:
-                element = self.sources.element(location)
+                element = self.sources.element(location, flop)
                 if element:
                     found.append(element)
         if not found:
@@ -390,6 +408,12 @@ class Netlist:
                 found.append((None, {register.group(1).split(".")[-1]}))
         self.elements[cell_name] = found
         return found
+
+    def check_sources(self):
+        """Read every flop's source location once, which fails on sources that have moved."""
+        for cell_name, cell in self.cells.items():
+            if cell["type"] == "TRELLIS_FF":
+                self.element(cell_name)
 
     def describe(self, cell_name):
         labels = ", ".join(f"{module or '?'} {'/'.join(sorted(registers))}"
@@ -531,7 +555,9 @@ def match_row(table, netlist, launch, capture, cell_name, sources):
             if not all(matches(netlist.element(source), source_rule) for source in sources):
                 continue
             bound = None if amount is None else table.bound_ns(amount, capture)
-            rank = ((source_rule is not ANY) + (destination_rule is not ANY), bound is not None, -(bound or 0.0))
+            own = any(found == module for found, _ in destination)
+            rank = ((source_rule is not ANY) + (destination_rule is not ANY), own,
+                    bound is not None, -(bound or 0.0))
             if best is None or rank > best[0]:
                 best = (rank, row, label, bound)
     return best[1:] if best else None
@@ -540,6 +566,8 @@ def match_row(table, netlist, launch, capture, cell_name, sources):
 def matches(element, rule):
     if rule is ANY:
         return True
+    if isinstance(rule, list):
+        return any(matches(element, alternative) for alternative in rule)
     module, registers = rule
     for found_module, found_registers in element:
         if found_module == module and (registers is ANY or found_registers & registers):
@@ -555,7 +583,8 @@ def main():
                         help="document with the Clocks and Crossings list-tables")
     parser.add_argument("--routed", required=True, help="routed netlist (nextpnr --write)")
     parser.add_argument("--report", required=True, help="nextpnr --report with --detailed-timing-report")
-    parser.add_argument("--root", default=".", help="directory that the netlist's source paths are relative to")
+    parser.add_argument("--root", default=".",
+                        help="checkout that the run was built from, which the netlist's source paths are relative to")
     parser.add_argument("--trellis", help="Trellis installation, for the LUT RAM clock to output delay")
     parser.add_argument("--paths", action="store_true", help="list every crossing path")
     args = parser.parse_args()
@@ -563,6 +592,7 @@ def main():
     try:
         table = Table(args.table)
         netlist = Netlist(args.routed, Sources(args.root))
+        netlist.check_sources()
         arrivals = read_report(args.report, netlist, table)
         crossings = Crossings(netlist, table)
         found = list(crossings.endpoints())
