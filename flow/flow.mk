@@ -170,7 +170,7 @@ crossing-check:
 # modules, and fail it with one synchronizer replaced by a bare flop, with a
 # bound that the probe's routing cannot meet, and without its inputs.
 CROSSING_CASES := tests/cases/crossing
-CROSSING_RTL   := rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/sync_pulse.v \
+CROSSING_RTL   := rtl/common/reset_branch.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/sync_pulse.v \
                   rtl/common/domain_reset.v $(CROSSING_CASES)/crossing_probe.v
 CROSSING_BUILD := $(BUILD)/crossing-check
 
