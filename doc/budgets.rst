@@ -196,11 +196,12 @@ byte at an output lane. The stages are:
      - 6.7 µs
 
 The 13.3 µs left against 20 µs is room for the pipelining that timing
-closure adds in the core, at 20 ns per stage. The stages added so far are
-listed below. Only the deskew buffer's write register lies on the path of
-the client bytes, and it adds 20 ns, which the 0.1 µs of rounding in the
-framer row already covers. The others act on configuration, status or
-reset release.
+closure adds, at 20 ns per core stage and 10 ns per tx stage. The stages
+added so far are listed below. On the path of the client bytes, the deskew
+buffer's write register adds 20 ns, which the 0.1 µs of rounding in the
+framer row already covers, and the tx registers add 20 ns on the left lanes
+and 30 ns on the right, which the transmitter row covers. The others act on
+configuration, status or reset release.
 
 .. list-table:: Stages added for timing
    :header-rows: 1
@@ -232,6 +233,42 @@ reset release.
    * - Reset branch in every unit
      - all
      - 1 cycle at each reset release
+     - no
+   * - Read request and landing registers
+     - ``client_fifo``, ``client_buffer``
+     - 0, because the buffered entries count in the 4 µs target fill
+     - yes
+   * - Column, valid and squelch registers
+     - ``lane_scheduler``
+     - 1 tx cycle (10 ns)
+     - yes
+   * - Symbol, load and offset registers
+     - ``lane_transmitter``
+     - 1 tx cycle (10 ns)
+     - yes
+   * - Lane bits before the elastic storage
+     - ``right_lane_elastic``
+     - 1 tx cycle (10 ns), right lanes only
+     - yes
+   * - Slot request copy in each client
+     - ``client_transmitter``
+     - 0, asked a cycle earlier
+     - no
+   * - Status register after the crossing
+     - ``client_transmitter``
+     - 1 tx cycle per status update
+     - no
+   * - Fill error register before the NCO increment
+     - ``client_transmitter``
+     - 1 tx cycle in the fill term
+     - no
+   * - Lane range inputs
+     - ``lane_scheduler``
+     - 1 tx cycle after a configuration change
+     - no
+   * - Status inputs of the read select
+     - ``tx_registers``
+     - 0, the value read is one cycle older
      - no
 
 The run that measures latency

@@ -174,7 +174,9 @@ decision therefore starts from flops and never waits for the block RAM's
 clock to output (about 5 ns), and a pop every cycle is still served. A new
 word reaches ``read_valid`` one read clock later than it would with the head
 word in the SRAM's read register. ``read_fill`` counts both registers, so it
-can reach ``DEPTH`` + 2 while the writer sees a full FIFO.
+can reach ``DEPTH`` + 2 while the writer sees a full FIFO. It sees a new
+write one read clock after ``read_valid`` does, because the write pointer is
+decoded from Gray code in a register of its own.
 
 FIFO reset
 ~~~~~~~~~~
@@ -484,9 +486,9 @@ demapper also sums Cn and counts core cycles over each 16-frame window for
 the rate NCO.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
-``sram_512x36`` wrappers, with a read buffer of two entries in flops on the
-tx side. The SRAM wrappers have separate write and read clocks for this use.
-The buffer and its ports are described under Tx domain. ``vcat_core`` also carries each client's status (window
+``sram_512x36`` wrappers, read through ``client_buffer``, two entries in
+flops on the tx side. The SRAM wrappers have separate write and read clocks
+for this use. The buffer and its ports are described under Tx domain. ``vcat_core`` also carries each client's status (window
 Cn sum, window cycles, live, enable and lane range) into the tx domain through
 one ``bundle_crossing`` per client.
 
@@ -604,9 +606,9 @@ more than one long route in a cycle.
      - To
      - Registered at the receiving end
    * - client FIFO SRAM side
-     - client FIFO read buffer
+     - ``client_buffer``
      - entry, valid and fill (``landing_*``)
-   * - client FIFO read buffer
+   * - ``client_buffer``
      - client FIFO SRAM side
      - read request (``request_at_fifo``)
    * - status crossing
@@ -635,12 +637,23 @@ Flags that drive more than about 100 loads are copied, each copy on its own
 kept flop: the scheduler's shift steps, the slot request (one copy per
 client) and the read index of each client FIFO's buffer.
 
+``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
+``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
+the right elastic FIFO). It counts the logic levels between any two
+registers of one clock that lie in different blocks, a carry chain counting
+as one level, and fails above one. A client FIFO's SRAM side is one block,
+its buffer and transmitter another, and each lane transmitter, the
+scheduler, the register block and the elastic FIFO one each. The command is
+in runs/ (tx closure).
+
 Client FIFO read side
 ~~~~~~~~~~~~~~~~~~~~~
 
-The transmitter never pops the SRAM side of its client FIFO. It pops a
-buffer of two entries in flops (``entry_zero``, ``entry_one``), read through
-a select by ``read_index``. The buffer asks the SRAM side for entries with
+The transmitter never pops the SRAM side of its client FIFO. It pops
+``client_buffer``, which ``client_fifo`` instantiates beside the SRAM side
+and which is connected so that the placer keeps it next to the transmitter. The buffer holds two
+entries in flops (``entry_zero``, ``entry_one``), read through a select by
+``read_index``. The buffer asks the SRAM side for entries with
 ``request``, which is registered again at the SRAM side as that side's
 ``read_enable``. The SRAM side pops its head word when the registered request
 meets ``read_valid``, and the word comes back through the landing register.
@@ -666,13 +679,13 @@ nothing. The ports keep their meaning:
    * - ``read_enable``
      - pops that entry when ``read_valid`` is set
    * - ``read_fill``
-     - entries in the SRAM side, landing and held, as of three cycles before
+     - entries in the SRAM side, landing and held, as of three cycles before (new writes a cycle later still)
 
 ``read_fill`` is the SRAM side's ``read_fill`` plus the landing and buffered
 entries of the same cycle, so it can reach ``DEPTH`` + 4 (516). A reset of the
-core alone empties the SRAM side, and the buffer drops its entries and the
-fill drops to zero on the same edge, seen through ``sync_bit``, so no entry
-from before the reset reaches the transmitter.
+core alone empties the SRAM side. The buffer sees that reset through
+``sync_bit`` on the edge on which the SRAM side closes, drops its entries and
+clears its fill, so no entry from before the reset reaches the transmitter.
 
 Slot timing
 ~~~~~~~~~~~

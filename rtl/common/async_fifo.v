@@ -168,9 +168,11 @@ module async_fifo #(
     // because it arrives late from the reader's pop decision. The empty test
     // compares the write side's Gray pointer with the Gray form of the read
     // pointer (read_gray_register), so it waits for neither the Gray decode
-    // nor the subtraction.
+    // nor the subtraction. The count takes the decoded pointer a cycle later,
+    // which can only make it short, since the reader never passes a pointer
+    // it has seen.
     reg  [POINTER_BITS-1:0] read_gray_register;
-    wire [POINTER_BITS-1:0] write_pointer_at_read = from_gray(write_gray_at_read);
+    reg  [POINTER_BITS-1:0] write_pointer_at_read;
     wire [POINTER_BITS-1:0] read_pointer_advanced = read_pointer + 1'b1;
     wire [POINTER_BITS-1:0] read_pointer_next     = fetch ? read_pointer_advanced : read_pointer;
     wire [POINTER_BITS-1:0] stored_count_next     = fetch ? write_pointer_at_read - read_pointer_advanced
@@ -180,23 +182,26 @@ module async_fifo #(
 
     always @(posedge read_clock or posedge read_local_reset) begin
         if (read_local_reset) begin
-            read_pointer       <= {POINTER_BITS{1'b0}};
-            write_gray_meta    <= {POINTER_BITS{1'b0}};
-            write_gray_at_read <= {POINTER_BITS{1'b0}};
-            stored_count       <= {POINTER_BITS{1'b0}};
-            stored_any         <= 1'b0;
+            read_pointer          <= {POINTER_BITS{1'b0}};
+            write_gray_meta       <= {POINTER_BITS{1'b0}};
+            write_gray_at_read    <= {POINTER_BITS{1'b0}};
+            write_pointer_at_read <= {POINTER_BITS{1'b0}};
+            stored_count          <= {POINTER_BITS{1'b0}};
+            stored_any            <= 1'b0;
         end else if (write_reset_at_read) begin
-            read_pointer       <= {POINTER_BITS{1'b0}};
-            write_gray_meta    <= {POINTER_BITS{1'b0}};
-            write_gray_at_read <= {POINTER_BITS{1'b0}};
-            stored_count       <= {POINTER_BITS{1'b0}};
-            stored_any         <= 1'b0;
+            read_pointer          <= {POINTER_BITS{1'b0}};
+            write_gray_meta       <= {POINTER_BITS{1'b0}};
+            write_gray_at_read    <= {POINTER_BITS{1'b0}};
+            write_pointer_at_read <= {POINTER_BITS{1'b0}};
+            stored_count          <= {POINTER_BITS{1'b0}};
+            stored_any            <= 1'b0;
         end else begin
-            read_pointer       <= read_pointer_next;
-            write_gray_meta    <= write_gray;
-            write_gray_at_read <= write_gray_meta;
-            stored_count       <= stored_count_next;
-            stored_any         <= fetch ? any_after_fetch : any_without_fetch;
+            read_pointer          <= read_pointer_next;
+            write_gray_meta       <= write_gray;
+            write_gray_at_read    <= write_gray_meta;
+            write_pointer_at_read <= from_gray(write_gray_at_read);
+            stored_count          <= stored_count_next;
+            stored_any            <= fetch ? any_after_fetch : any_without_fetch;
         end
     end
 

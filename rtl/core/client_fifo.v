@@ -1,9 +1,9 @@
 // Client FIFO, 512 entries of 16 bytes and 16 flag bits
 //
-// The reader pops a buffer of two entries in flops on the tx side, and never
-// the SRAM side directly. The buffer asks the
-// SRAM side for entries by a request that is registered at both ends, so an
-// entry comes back three cycles after it is asked for, and no path from the
+// The reader pops a buffer of two entries in flops on the tx side
+// (client_buffer), and never the SRAM side directly. The buffer asks the SRAM
+// side for entries by a request that is registered at both ends, so an entry
+// comes back three cycles after it is asked for, and no path from the
 // reader's pop decision reaches the block RAMs in the same cycle.
 module client_fifo (
     input  wire         write_clock,
@@ -29,22 +29,9 @@ module client_fifo (
         .local_reset(local_reset)
     );
 
-    // A reset of the write side alone empties the SRAM side, so the buffer
-    // drops what it holds as well. The synchronized reset rises on the same
-    // read clock edge as the SRAM side closes, and it lasts far longer than
-    // the three cycles that a request in flight takes to land.
-    wire write_side_reset;
-
-    sync_bit #(.RESET_VALUE(1'b1)) write_reset_sync (
-        .clock   (read_clock),
-        .reset   (local_reset),
-        .data_in (write_reset),
-        .data_out(write_side_reset)
-    );
-
     // SRAM side
 
-    reg          request;
+    wire         request;
     reg          request_at_fifo;
     wire [143:0] fifo_data;
     wire         fifo_valid;
@@ -70,156 +57,37 @@ module client_fifo (
         .read_fill   (fifo_fill)
     );
 
-    always @(posedge read_clock or posedge local_reset) begin
-        if (local_reset) begin
-            request_at_fifo <= 1'b0;
-            fifo_fill_held  <= 10'd0;
-        end else begin
-            request_at_fifo <= request;
-            fifo_fill_held  <= fifo_fill;
-        end
-    end
-
-    // Landing register
-
-    // A request lands as an entry only if the SRAM side had one to give.
-    reg          landing_request;
-    reg          landing_valid;
-    reg  [9:0]   landing_fill;
-    reg  [143:0] landing_data;
-    wire         landed = landing_request & landing_valid;
-
-    always @(posedge read_clock or posedge local_reset) begin
-        if (local_reset) begin
-            landing_request <= 1'b0;
-            landing_valid   <= 1'b0;
-            landing_fill    <= 10'd0;
-        end else begin
-            landing_request <= request_at_fifo;
-            landing_valid   <= fifo_valid;
-            landing_fill    <= write_side_reset ? 10'd0 : fifo_fill_held;
-        end
-    end
-
-    always @(posedge read_clock)
-        landing_data <= fifo_data;
-
-    // Buffer
-
-    // Two entries in flops, read through a select. A pop only flips the read
-    // index and updates the count, so the reader's late pop decision drives a
-    // handful of flops and never the enables of 144 data flops.
-    reg  [143:0] entry_zero;
-    reg  [143:0] entry_one;
-    reg          write_index;
-    reg  [1:0]   held;
-    reg          head_valid;
-    reg  [1:0]   read_index;
-    wire         pop       = read_enable & head_valid;
-    wire [1:0]   held_next = held + {1'b0, landed} - {1'b0, pop};
-
-    always @(posedge read_clock or posedge local_reset) begin
-        if (local_reset) begin
-            write_index <= 1'b0;
-            held        <= 2'd0;
-            head_valid  <= 1'b0;
-        end else if (write_side_reset) begin
-            write_index <= 1'b0;
-            held        <= 2'd0;
-            head_valid  <= 1'b0;
-        end else begin
-            write_index <= write_index ^ landed;
-            held        <= held_next;
-            head_valid  <= held_next != 2'd0;
-        end
-    end
-
-    // The read index drives 144 selects, so two copies share them.
-    genvar copy;
-    generate
-        for (copy = 0; copy < 2; copy = copy + 1) begin : index_copy
-            (* keep *)
-            always @(posedge read_clock or posedge local_reset) begin
-                if (local_reset)
-                    read_index[copy] <= 1'b0;
-                else if (write_side_reset)
-                    read_index[copy] <= 1'b0;
-                else
-                    read_index[copy] <= read_index[copy] ^ pop;
-            end
-        end
-    endgenerate
-
-    always @(posedge read_clock) begin
-        if (landed && !write_index)
-            entry_zero <= landing_data;
-        if (landed && write_index)
-            entry_one <= landing_data;
-    end
-
-    assign read_data  = {read_index[1] ? entry_one[143:72] : entry_zero[143:72],
-                         read_index[0] ? entry_one[71:0]   : entry_zero[71:0]};
-    assign read_valid = head_valid;
-
-    // Requests
-
-    // Two entries are held or on their way at most, which is what the buffer
-    // can take. That covers the four cycles from a pop to its
-    // replacement at one pop every second cycle, the fastest a client reads.
-    // request_sent mirrors request_at_fifo on this side and is kept apart
-    // from it, so that neither end of the request waits for a long route.
-    reg        request_sent;
-    wire [2:0] entries_owed = {2'd0, request} + {2'd0, request_sent} + {2'd0, landed} + {1'b0, held};
-
+    // Kept, so that synthesis never merges it with its twin in the buffer.
     (* keep *)
     always @(posedge read_clock or posedge local_reset) begin
         if (local_reset)
-            request_sent <= 1'b0;
+            request_at_fifo <= 1'b0;
         else
-            request_sent <= request;
+            request_at_fifo <= request;
     end
 
     always @(posedge read_clock or posedge local_reset) begin
         if (local_reset)
-            request <= 1'b0;
+            fifo_fill_held <= 10'd0;
         else
-            request <= ~write_side_reset && entries_owed < 3'd2 + {2'd0, pop};
+            fifo_fill_held <= fifo_fill;
     end
 
-    // Fill
+    // Tx side
 
-    // The SRAM side's fill is two cycles old when it lands, so it is added
-    // to the buffer's count of two cycles before, which gives a count of the
-    // same instant. A reset of the write side clears the fill at once, as it
-    // clears the entries, so the reader never sees a fill without entries.
-    reg  [1:0] buffer_count_delayed;
-    reg  [1:0] buffer_count_landed;
-    reg  [9:0] fill;
-    wire [1:0] buffer_count = held + {1'b0, landed};
-
-    always @(posedge read_clock or posedge local_reset) begin
-        if (local_reset) begin
-            buffer_count_delayed <= 2'd0;
-            buffer_count_landed  <= 2'd0;
-            fill                 <= 10'd0;
-        end else if (write_side_reset) begin
-            buffer_count_delayed <= 2'd0;
-            buffer_count_landed  <= 2'd0;
-            fill                 <= 10'd0;
-        end else begin
-            buffer_count_delayed <= buffer_count;
-            buffer_count_landed  <= buffer_count_delayed;
-            fill                 <= landing_fill + {8'd0, buffer_count_landed};
-        end
-    end
-
-    assign read_fill = fill;
-
-`ifndef SYNTHESIS
-    always @(posedge read_clock) begin
-        if (!local_reset && landed && held == 2'd2 && !pop)
-            $error("client_fifo: entry landed with both entries full");
-    end
-`endif
+    client_buffer buffer (
+        .read_clock     (read_clock),
+        .read_reset     (read_reset),
+        .write_reset    (write_reset),
+        .request        (request),
+        .request_at_fifo(request_at_fifo),
+        .fifo_valid     (fifo_valid),
+        .fifo_data      (fifo_data),
+        .fifo_fill      (fifo_fill_held),
+        .read_enable    (read_enable),
+        .read_data      (read_data),
+        .read_valid     (read_valid),
+        .read_fill      (read_fill)
+    );
 
 endmodule

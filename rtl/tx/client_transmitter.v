@@ -95,20 +95,35 @@ module client_transmitter (
 
     // Slot requests
 
-    // The scheduler asks a cycle early and each client keeps its own copy
-    // of the request, which also keeps the column enables below off one
-    // net of over 500 loads.
+    // The scheduler asks a cycle early and each client keeps two copies of
+    // the request, one for the NCO and state and one for the 128 column
+    // enables, so neither pulls the other across the device. Both are kept,
+    // because synthesis would merge the twins.
     reg slot_landed;
+    reg column_load;
     reg marker_landed;
 
+    (* keep *)
     always @(posedge tx_clock or posedge local_reset) begin
-        if (local_reset) begin
-            slot_landed   <= 1'b0;
+        if (local_reset)
+            slot_landed <= 1'b0;
+        else
+            slot_landed <= slot_request;
+    end
+
+    (* keep *)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
+            column_load <= 1'b0;
+        else
+            column_load <= slot_request;
+    end
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
             marker_landed <= 1'b1;
-        end else begin
-            slot_landed   <= slot_request;
+        else
             marker_landed <= slot_marker;
-        end
     end
 
     assign client_enable = enable;
@@ -374,7 +389,7 @@ module client_transmitter (
     // No clear here, because send arrives late and would reach 128 flops.
     // The scheduler clears an idle column as it shifts it.
     always @(posedge tx_clock) begin
-        if (slot_landed)
+        if (column_load)
             column_data <= fifo_read_data[127:0];
     end
 

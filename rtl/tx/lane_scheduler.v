@@ -80,7 +80,8 @@ module lane_scheduler (
     end
 
     // The shift steps drive the selects and enables of 512 column flops, so
-    // they are copied, each copy driving 64 selects or 128 enables.
+    // they are copied, each copy driving 64 selects or 128 enables. Every
+    // copy is kept, because synthesis would merge a twin that is not.
     reg       column_taken;
     reg       marker_taken;
     reg [1:0] first_copy;
@@ -90,12 +91,19 @@ module lane_scheduler (
         if (local_reset) begin
             column_taken <= 1'b0;
             marker_taken <= 1'b0;
-            shift_first  <= 1'b0;
-            shift_second <= 1'b0;
         end else begin
             column_taken <= slot_due;
             if (column_taken)
                 marker_taken <= column_marker;
+        end
+    end
+
+    (* keep *)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            shift_first  <= 1'b0;
+            shift_second <= 1'b0;
+        end else begin
             shift_first  <= column_taken;
             shift_second <= shift_first;
         end

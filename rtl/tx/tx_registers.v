@@ -31,6 +31,22 @@ module tx_registers (
 
     wire [1:0] client = local_address[3:2];
 
+    // The transmitters may sit far from here, so their status is registered
+    // before the read select.
+    reg [3:0]      landed_squelched;
+    reg [4*10-1:0] landed_fill;
+    reg [4*32-1:0] landed_underflows;
+    reg [4*32-1:0] landed_columns;
+    reg [4*25-1:0] landed_increment;
+
+    always @(posedge tx_clock) begin
+        landed_squelched  <= squelched;
+        landed_fill       <= fill;
+        landed_underflows <= underflows;
+        landed_columns    <= columns;
+        landed_increment  <= increment;
+    end
+
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
             local_done      <= 1'b0;
@@ -42,10 +58,10 @@ module tx_registers (
             local_read_data <= 32'd0;
             if (local_strobe && !local_write && local_address[11:4] == 8'd0) begin
                 case (local_address[1:0])
-                    2'd0: local_read_data <= {6'd0, fill[10*client +: 10], 15'd0, squelched[client]};
-                    2'd1: local_read_data <= underflows[32*client +: 32];
-                    2'd2: local_read_data <= columns[32*client +: 32];
-                    default: local_read_data <= {7'd0, increment[25*client +: 25]};
+                    2'd0: local_read_data <= {6'd0, landed_fill[10*client +: 10], 15'd0, landed_squelched[client]};
+                    2'd1: local_read_data <= landed_underflows[32*client +: 32];
+                    2'd2: local_read_data <= landed_columns[32*client +: 32];
+                    default: local_read_data <= {7'd0, landed_increment[25*client +: 25]};
                 endcase
             end
         end
