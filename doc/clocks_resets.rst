@@ -357,6 +357,12 @@ delay allowed from the source flop to the first destination flop.
      - ``bundle_crossing``, one per client
      - 3 tx cycles for the value, 3 core cycles for the acknowledge
      - held value 20 ns, request and acknowledge 10 ns
+   * - core
+     - tx
+     - core reset, which empties the client read buffer with the FIFO
+     - ``sync_bit`` in ``client_buffer``, one per client
+     - 2 tx cycles
+     - 10 ns
    * - tx
      - tx_r
      - right lane bits (32 bits a cycle)

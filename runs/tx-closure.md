@@ -60,7 +60,9 @@ FIFO and the transmitter status into the register block. The scheduler's
 shift steps, whose flags drove 512 column flops, are copied on kept flops,
 as are the buffer's read index and the request twins. The elastic FIFO's
 reader registers the storage output before it zeroes it. The fill error of
-the NCO is registered before the increment sum.
+the NCO is registered before the increment sum. The buffer's synchronizer
+of the core reset is a new crossing, listed in *Clock and reset plan*,
+section Crossings.
 
 `flow/ooc/crossing_levels.py` checks the rule on the synthesized `tx_path`
 netlist, counting the logic levels between registers of one clock in
