@@ -127,12 +127,13 @@ register of 144 bits per client) and the scheduler's 512 column registers.
 
 ## Tests
 
-On the final RTL: `make lint` (no warnings), `make unit` (22 benches, the
-FIFO bench's planted fault still caught), `make sim-all TB_JOBS=4` (53 of 54
-pass), `make sim-full` (`full_rate_16member`, the only full-frame scenario,
-passes) and `make four-state` (0 unknown of 174,572 samples). The one
-failure is `trace_overrun`, which fails in the same way before this work and
-is listed in the README. The scenarios passed after every step in the table.
+On the final RTL, merged with the current main branch: `make lint` (no
+warnings), `make unit` (24 benches, the FIFO bench's planted fault still
+caught), `make sim-all TB_JOBS=4` (56 passed, `trace_overrun` a listed
+miss), `make sim-full` (`full_rate_16member`, the only full-frame scenario,
+passes) and `make four-state` (0 unknown of 174,572 samples). Before the
+merge the scenarios passed after every step in the table, except
+`trace_overrun`, which failed in the same way on fecd5f0.
 
 No scenario reads the TX_UNDERFLOWS counters, so we counted underflows with
 a `$display` in a copy of the tree, not committed. Every short-frame
