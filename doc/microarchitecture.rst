@@ -631,8 +631,8 @@ cycle, oldest bit in bit 3.
 In the full device these units do not sit together. The client FIFOs' block
 RAMs are placed with the demappers, the scheduler in the middle and the lanes
 at both edges, so any connection between two units can take a long route. We
-therefore register every such connection at both ends, and no tx path carries
-more than one long route in a cycle.
+therefore register every such connection at both ends, so that a tx path
+needs at most one long route in a cycle.
 
 .. list-table:: Registered connections in tx and tx_r
    :header-rows: 1
@@ -651,13 +651,16 @@ more than one long route in a cycle.
      - ``status_landed``, ``status_landed_data``
    * - ``lane_scheduler``
      - ``client_transmitter``
-     - ``slot_landed``, ``marker_landed``
+     - ``slot_landed``, ``column_load``, ``marker_landed``
    * - ``client_transmitter``
      - ``lane_scheduler``
      - column, valid, squelch and lane range (``landed_*``)
    * - ``lane_scheduler``
      - ``lane_transmitter``
      - symbol, load and offset (``landed_*``)
+   * - ``client_transmitter``, ``client_buffer``
+     - ``tx_registers``
+     - status and counters (``landed_*``)
    * - ``lane_transmitter``
      - left ``ddr_output``
      - ``held_bits``

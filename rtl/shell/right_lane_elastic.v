@@ -24,8 +24,8 @@ module right_lane_elastic #(
     wire [DEPTH_LOG2:0]   read_fill;
     reg                   running;
 
-    // The lane transmitters sit in the middle of the device, so their bits
-    // are registered on this side before the storage.
+    // Register the lane bits on the tx side before the storage, because the
+    // lane transmitters sit in the middle of the device.
     reg [WIDTH-1:0] held_bits;
 
     always @(posedge tx_clock)
@@ -62,9 +62,8 @@ module right_lane_elastic #(
             running <= 1'b1;
     end
 
-    // The word is registered straight from the storage and only the next
-    // stage sends zeros, so the read path from the pointer has one level of
-    // logic wherever the placer puts the storage.
+    // Register the word straight from the storage and send zeros from the
+    // next stage, to keep the read path down to the storage's own read logic.
     reg [WIDTH-1:0] fifo_bits;
     reg             fifo_bits_valid;
 

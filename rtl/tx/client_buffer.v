@@ -91,7 +91,7 @@ module client_buffer (
         end
     end
 
-    // The read index drives 144 selects, so two copies share them.
+    // Two copies of the read index share its 144 selects.
     genvar copy;
     generate
         for (copy = 0; copy < 2; copy = copy + 1) begin : index_copy

@@ -62,8 +62,8 @@ module client_transmitter (
     reg [4:0]  status_lane_count;
     reg [2:0]  period;
 
-    // The crossing sits with the core's client units, so its output is
-    // registered once more here before any logic uses it.
+    // Register the crossing's output once more before any logic uses it,
+    // because the crossing sits with the core's client units.
     reg        status_landed;
     reg [49:0] status_landed_data;
 

@@ -79,9 +79,9 @@ module lane_scheduler (
         end
     end
 
-    // The shift steps drive the selects and enables of 512 column flops, so
-    // they are copied, each copy driving 64 selects or 128 enables. Every
-    // copy is kept, because synthesis would merge a twin that is not.
+    // Copy the shift steps, each copy driving 64 selects or 128 enables of
+    // the 512 column flops. Every copy is kept, because synthesis would
+    // merge a twin that is not.
     reg       column_taken;
     reg       marker_taken;
     reg [1:0] first_copy;
@@ -134,8 +134,8 @@ module lane_scheduler (
 
     // Client inputs
 
-    // Transmitters may sit far from here, so every input is registered once
-    // before it meets any logic.
+    // Register every input once before it meets any logic, because the
+    // transmitters may sit far from here.
     reg [4*128-1:0] landed_data;
     reg [3:0]       landed_valid;
     reg [3:0]       landed_squelched;

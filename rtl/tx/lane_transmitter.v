@@ -16,8 +16,8 @@ module lane_transmitter (
         .local_reset(local_reset)
     );
 
-    // The scheduler is shared by every lane and may sit far away, so its
-    // symbol and strobes are registered here first.
+    // Register the scheduler's symbol and strobes first, because the
+    // scheduler serves every lane and may sit far away.
     reg [8:0] landed_symbol;
     reg       landed_load;
     reg [1:0] landed_offset;

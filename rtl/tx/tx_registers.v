@@ -31,8 +31,8 @@ module tx_registers (
 
     wire [1:0] client = local_address[3:2];
 
-    // The transmitters may sit far from here, so their status is registered
-    // before the read select.
+    // Register the transmitters' status before the read select, because
+    // they may sit far from here.
     reg [3:0]      landed_squelched;
     reg [4*10-1:0] landed_fill;
     reg [4*32-1:0] landed_underflows;
