@@ -363,6 +363,12 @@ delay allowed from the source flop to the first destination flop.
      - ``bundle_crossing``, one per client
      - 3 tx cycles
      - held value 20 ns, request and acknowledge 10 ns
+   * - core
+     - tx
+     - core reset, which empties the client read buffer with the FIFO
+     - ``sync_bit`` in ``client_buffer``, one per client
+     - 2 tx cycles
+     - 10 ns
    * - tx
      - core
      - acknowledge of the status bundle
