@@ -176,21 +176,24 @@ module sdram_controller #(
     reg        init_mode;
     reg        power_up_done;
 
-    // Row hit of the head, kept in flops. A new head is compared as it
-    // moves in, and the head's own activate or precharge updates it. Column
-    // commands, the only ones that move the queue, leave the banks alone.
+    // Row hit of the head, kept in flops. A head taken from the port is
+    // compared in the cycle after, from its own register, so the port's
+    // address never reaches the bank compare. A head moved up from the
+    // second entry is compared as it moves, and the head's own activate or
+    // precharge updates the flags. Column commands, the only ones that move
+    // the queue, leave the banks alone.
+    reg head_checked;
     reg head_open;
     reg head_hit;
 
-    wire [1:0]  second_bank = second_address[22:21];
-    wire [1:0]  port_bank   = command_address[22:21];
+    wire [1:0] second_bank = second_address[22:21];
     wire second_open = bank_open[second_bank];
-    wire port_open   = bank_open[port_bank];
     wire second_hit  = second_open && row_of(open_rows, second_bank) == second_address[20:9];
-    wire port_hit    = port_open && row_of(open_rows, port_bank) == command_address[20:9];
+    wire head_open_now = bank_open[head_bank];
+    wire head_hit_now  = head_open_now && row_of(open_rows, head_bank) == head_row;
 
     // Choice of command
-    wire serve_queue = running && !refresh_due && command_done && head_valid;
+    wire serve_queue = running && !refresh_due && command_done && head_valid && head_checked;
 
     assign column_issue = serve_queue && head_hit && rcd_done[head_bank] && bus_done
                           && (!head_write || read_to_write_done);
@@ -211,17 +214,23 @@ module sdram_controller #(
 
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
-            head_open <= 1'b0;
-            head_hit  <= 1'b0;
+            head_checked <= 1'b0;
+            head_open    <= 1'b0;
+            head_hit     <= 1'b0;
         end else if (precharge_all) begin
-            head_open <= 1'b0;
-            head_hit  <= 1'b0;
+            head_checked <= 1'b1;
+            head_open    <= 1'b0;
+            head_hit     <= 1'b0;
         end else if (load_head_from_port) begin
-            head_open <= port_open;
-            head_hit  <= port_hit;
+            head_checked <= 1'b0;
         end else if (pop) begin
-            head_open <= second_open;
-            head_hit  <= second_hit;
+            head_checked <= 1'b1;
+            head_open    <= second_open;
+            head_hit     <= second_hit;
+        end else if (!head_checked) begin
+            head_checked <= 1'b1;
+            head_open    <= head_open_now;
+            head_hit     <= head_hit_now;
         end else if (activate_issue) begin
             head_open <= 1'b1;
             head_hit  <= 1'b1;

@@ -1,7 +1,8 @@
 // Trace capture: packers, capture FIFOs, writer, registers and burst reads
 //
-// Write and read bursts share the controller's command port. A write burst
-// goes first, and a command once offered stays offered until it is taken.
+// Write and read bursts share the controller's command port through one
+// register. A write burst goes first, and a command once offered stays
+// offered until it is taken.
 module trace_capture #(
     parameter TRACE_ROW_BITS = 12
 ) (
@@ -204,23 +205,40 @@ module trace_capture #(
     );
 
     // Command port
-    reg  offer_held;
-    reg  offer_write;
-    wire pick_write = offer_held ? offer_write : writer_valid;
+    //
+    // The chosen command is registered before the controller, and a new one
+    // is taken only into an empty register, so command_ready reaches nothing
+    // but the register's valid flag. A command every second cycle is ample
+    // for bursts of 8 cycles.
+    reg         port_valid;
+    reg         port_write;
+    reg  [22:0] port_address;
+    wire        port_open  = ~port_valid;
+    wire        pick_write = writer_valid;
 
-    assign command_valid   = pick_write ? writer_valid : reader_valid;
-    assign command_write   = pick_write;
-    assign command_address = pick_write ? writer_address : reader_address;
-    assign writer_ready    = command_ready & pick_write;
-    assign reader_ready    = command_ready & ~pick_write;
+    assign writer_ready    = port_open;
+    assign reader_ready    = port_open & ~writer_valid;
+    assign command_valid   = port_valid;
+    assign command_write   = port_write;
+    assign command_address = port_address;
 
     always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            port_valid <= 1'b0;
+        else if (port_open)
+            port_valid <= writer_valid | reader_valid;
+        else if (command_ready)
+            port_valid <= 1'b0;
+    end
+
+    // The address reaches the SDRAM's pins even with no command, so it is reset.
+    always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
-            offer_held  <= 1'b0;
-            offer_write <= 1'b0;
-        end else begin
-            offer_held  <= command_valid & ~command_ready;
-            offer_write <= pick_write;
+            port_write   <= 1'b0;
+            port_address <= 23'd0;
+        end else if (port_open) begin
+            port_write   <= pick_write;
+            port_address <= pick_write ? writer_address : reader_address;
         end
     end
 

@@ -244,6 +244,19 @@ module trace_control #(
     end
 
     // Register reads
+    //
+    // The controller's counters are registered here first because they come
+    // from across the domain's logic.
+    reg [31:0] write_bursts_seen;
+    reg [31:0] read_bursts_seen;
+    reg [31:0] refreshes_seen;
+
+    always @(posedge sdram_clock) begin
+        write_bursts_seen <= write_bursts;
+        read_bursts_seen  <= read_bursts;
+        refreshes_seen    <= refreshes;
+    end
+
     reg [31:0] read_value;
     reg        read_hit;
     wire [1:0] channel = local_address[1:0];
@@ -266,9 +279,9 @@ module trace_control #(
             12'h006: read_value = overrun_count;
             12'b0000_0000_10??: read_value = {{(32 - RING_BITS){1'b0}}, write_position[RING_BITS*channel +: RING_BITS]};
             12'b0000_0000_11??: read_value = {{(32 - RING_BITS){1'b0}}, trigger_position[RING_BITS*channel +: RING_BITS]};
-            12'h010: read_value = write_bursts;
-            12'h011: read_value = read_bursts;
-            12'h012: read_value = refreshes;
+            12'h010: read_value = write_bursts_seen;
+            12'h011: read_value = read_bursts_seen;
+            12'h012: read_value = refreshes_seen;
             12'h013: read_value = cycles;
             default: read_hit   = 1'b0;
         endcase

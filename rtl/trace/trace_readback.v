@@ -33,7 +33,11 @@ module trace_readback (
 );
 
     localparam FIFO_LOG2 = 9;
-    localparam [10:0] ROOM = (11'd1 << FIFO_LOG2) - 11'd8;
+
+    // The room test is registered and runs on a registered fill, so it may
+    // miss the burst accepted in the cycle before and a word written in the
+    // cycle before that. We keep two more bursts of room to cover them.
+    localparam [10:0] ROOM = (11'd1 << FIFO_LOG2) - 11'd24;
 
     // Command
     reg        pending;
@@ -65,12 +69,34 @@ module trace_readback (
         end
     end
 
+    // Read data, registered on its way into the FIFO
+    reg        word_valid;
+    reg [31:0] word;
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            word_valid <= 1'b0;
+        else
+            word_valid <= read_data_valid;
+    end
+
+    always @(posedge sdram_clock) begin
+        word <= read_data;
+    end
+
     // Bursts, while the FIFO has room for every word still due
     wire [FIFO_LOG2:0] fill;
     reg  [10:0]        due;
+    reg                room;
     wire               accepted = command_valid & command_ready;
     wire               start    = pending & ~busy & ~local_strobe;
-    wire               room     = ({1'b0, fill} + due) <= ROOM;
+
+    reg [FIFO_LOG2:0] fill_seen;
+
+    always @(posedge sdram_clock) begin
+        fill_seen <= fill;
+        room      <= ({1'b0, fill_seen} + due) <= ROOM;
+    end
 
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
@@ -94,7 +120,7 @@ module trace_readback (
             if (!accepted && busy && !command_valid && bursts_left != 21'd0 && room)
                 bursts_left <= bursts_left - 21'd1;
 
-            due <= due + (accepted ? 11'd8 : 11'd0) - {10'd0, read_data_valid};
+            due <= due + (accepted ? 11'd8 : 11'd0) - {10'd0, word_valid};
         end
     end
 
@@ -119,8 +145,8 @@ module trace_readback (
     ) fifo (
         .write_clock  (sdram_clock),
         .write_reset  (sdram_reset),
-        .write_enable (read_data_valid),
-        .write_data   (read_data),
+        .write_enable (word_valid),
+        .write_data   (word),
         .write_ready  (),
         .write_fill   (fill),
         .read_clock   (bridge_clock),

@@ -58,48 +58,90 @@ module trace_writer #(
     reg [3:0]            triggered;
 
     // Word on its way into the buffer
-    reg        arrive_valid;
+    reg [3:0]  arrive_select;
     reg [1:0]  arrive_channel;
     reg [31:0] arrive_word;
 
-    // Choice of FIFO. The sides take turns when both have a word to move.
-    reg        turn;
-    wire [1:0] move;
-    wire [1:0] keep;
+    // Room per channel, registered. It leaves out the registered word, the
+    // word taken in the cycle before and the word taken now, so a channel is
+    // open only while it has 3 words free.
+    reg [3:0] open;
+
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset) begin
+            open <= 4'hf;
+        end else begin
+            for (c = 0; c < 4; c = c + 1)
+                open[c] <= (full_slots[c] <= 3'd2) | ((full_slots[c] == 3'd3) & (fill_index[c] <= 3'd5));
+        end
+    end
+
+    // Two-entry buffer per side in front of the choice, so the FIFOs' read
+    // enables come from flops only
+    wire [1:0]  far_valid;
+    wire [69:0] near_entry;
+
+    assign fifo_read = fifo_valid & ~far_valid;
+
+    // Choice of side. The sides take turns when both have a word to move.
+    reg         turn;
+    wire [1:0]  move;
+    wire [1:0]  keep;
+    wire        take_side  = (move == 2'b11) ? turn : move[1];
+    wire        take       = |move;
+    wire [1:0]  taken_from = {take_side, ~take_side} & move;
+    wire [34:0] taken      = take_side ? near_entry[69:35] : near_entry[34:0];
 
     genvar s;
     generate
         for (s = 0; s < 2; s = s + 1) begin : side
-            wire        epoch   = fifo_data[36*s + 35];
-            wire [1:0]  channel = fifo_data[36*s + 32 +: 2];
-            wire        current = capture_running & (epoch == capture_epoch)
-                                  & capture_enable[channel] & ~channel_finished[channel];
+            reg        near_full;
+            reg        far_full;
+            reg [35:0] near;
+            reg [35:0] far;
 
-            // The word in arrive_valid may still fill the channel's last free slot.
-            wire        filling = arrive_valid & (arrive_channel == channel) & (fill_index[channel] == 3'd7);
-            wire        room    = (full_slots[channel] != 3'd4) & ~(filling & (full_slots[channel] == 3'd3));
+            wire [35:0] incoming = fifo_data[36*s +: 36];
+            wire [1:0]  channel  = near[33:32];
+            wire        current  = capture_running & (near[35] == capture_epoch)
+                                   & capture_enable[channel] & ~channel_finished[channel];
 
-            assign keep[s] = current;
-            assign move[s] = fifo_valid[s] & (~current | room);
+            assign far_valid[s]           = far_full;
+            assign near_entry[35*s +: 35] = near[34:0];
+            assign keep[s]                = current;
+            assign move[s]                = near_full & (~current | open[channel]);
+
+            always @(posedge sdram_clock or posedge sdram_reset) begin
+                if (sdram_reset) begin
+                    near_full <= 1'b0;
+                    far_full  <= 1'b0;
+                end else if (taken_from[s]) begin
+                    near_full <= far_full | fifo_read[s];
+                    far_full  <= far_full & fifo_read[s];
+                end else begin
+                    near_full <= near_full | fifo_read[s];
+                    far_full  <= far_full | (near_full & fifo_read[s]);
+                end
+            end
+
+            always @(posedge sdram_clock) begin
+                if (fifo_read[s])
+                    far <= incoming;
+                if (taken_from[s] | ~near_full)
+                    near <= far_full ? far : incoming;
+            end
         end
     endgenerate
 
-    wire        take_side = (move == 2'b11) ? turn : move[1];
-    wire        take      = |move;
-    wire [34:0] taken     = take_side ? fifo_data[70:36] : fifo_data[34:0];
-
-    assign fifo_read = take ? (take_side ? 2'b10 : 2'b01) : 2'b00;
-
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
-            turn         <= 1'b0;
-            overrun      <= 1'b0;
-            arrive_valid <= 1'b0;
+            turn          <= 1'b0;
+            overrun       <= 1'b0;
+            arrive_select <= 4'd0;
         end else begin
             if (move == 2'b11)
                 turn <= ~turn;
-            overrun      <= take & keep[take_side] & taken[34];
-            arrive_valid <= take & keep[take_side];
+            overrun       <= take & keep[take_side] & taken[34];
+            arrive_select <= {4{take & keep[take_side]}} & (4'b0001 << taken[33:32]);
         end
     end
 
@@ -109,7 +151,8 @@ module trace_writer #(
     end
 
     // A channel that finished with the word before drops this one.
-    wire       store         = arrive_valid & capture_running & ~channel_finished[arrive_channel];
+    wire [3:0] enter         = {4{capture_running}} & arrive_select & ~channel_finished;
+    wire       store         = |enter;
     wire [1:0] store_channel = arrive_channel;
 
     // Queue of full slots, which can hold every slot
@@ -213,25 +256,31 @@ module trace_writer #(
     assign empty = ~queue_filled & ~prefetch_valid & ~head_valid & ~command_valid;
 
     // Positions, trigger and post-trigger count. The words still to take
-    // after the trigger count down, so the finish test compares with 0 or 1.
+    // after the trigger count down, and flags for a count of 0, 1 and 2 move
+    // along with it, so the finish test never compares the count itself.
     reg         post_zero;
     reg         post_one;
-    wire [3:0]  enter;
+    reg         post_two;
+    reg         post_three;
+    reg  [3:0]  left_zero;
+    reg  [3:0]  left_one;
+    reg  [3:0]  left_two;
     wire [11:0] index_next;
     wire [3:0]  post_done;
 
     always @(posedge sdram_clock) begin
-        post_zero <= capture_post == 24'd0;
-        post_one  <= capture_post == 24'd1;
+        post_zero  <= capture_post == 24'd0;
+        post_one   <= capture_post == 24'd1;
+        post_two   <= capture_post == 24'd2;
+        post_three <= capture_post == 24'd3;
     end
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : channel
-            wire zero = capture_trigger ? post_zero : post_left[k] == 24'd0;
-            wire one  = capture_trigger ? post_one : post_left[k] == 24'd1;
+            wire zero = capture_trigger ? post_zero : left_zero[k];
+            wire one  = capture_trigger ? post_one : left_one[k];
 
-            assign enter[k]             = store && store_channel == k;
             assign index_next[3*k +: 3] = capture_running ? fill_index[k] + {2'd0, enter[k]} : 3'd0;
             assign post_done[k]         = zero | (one & enter[k]);
         end
@@ -240,6 +289,9 @@ module trace_writer #(
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
             triggered        <= 4'd0;
+            left_zero        <= 4'hf;
+            left_one         <= 4'd0;
+            left_two         <= 4'd0;
             channel_finished <= 4'd0;
             channel_wrapped  <= 4'd0;
             for (c = 0; c < 4; c = c + 1) begin
@@ -274,9 +326,22 @@ module trace_writer #(
                 if (capture_trigger) begin
                     trigger_at[c] <= entered[c];
                     triggered[c]  <= 1'b1;
-                    post_left[c]  <= (capture_post != 24'd0 && enter[c]) ? capture_post - 24'd1 : capture_post;
-                end else if (triggered[c] && enter[c] && post_left[c] != 24'd0) begin
+                    if (!post_zero && enter[c]) begin
+                        post_left[c] <= capture_post - 24'd1;
+                        left_zero[c] <= post_one;
+                        left_one[c]  <= post_two;
+                        left_two[c]  <= post_three;
+                    end else begin
+                        post_left[c] <= capture_post;
+                        left_zero[c] <= post_zero;
+                        left_one[c]  <= post_one;
+                        left_two[c]  <= post_two;
+                    end
+                end else if (triggered[c] && enter[c] && !left_zero[c]) begin
                     post_left[c] <= post_left[c] - 24'd1;
+                    left_zero[c] <= left_one[c];
+                    left_one[c]  <= left_two[c];
+                    left_two[c]  <= post_left[c] == 24'd3;
                 end
 
                 // A channel finishes at the first burst boundary after its post-trigger words.
@@ -289,6 +354,9 @@ module trace_writer #(
                     written[c]          <= {BURST_BITS{1'b0}};
                     trigger_at[c]       <= {RING_BITS{1'b0}};
                     post_left[c]        <= 24'd0;
+                    left_zero[c]        <= 1'b1;
+                    left_one[c]         <= 1'b0;
+                    left_two[c]         <= 1'b0;
                     triggered[c]        <= 1'b0;
                     channel_finished[c] <= 1'b0;
                     channel_wrapped[c]  <= 1'b0;
