@@ -62,17 +62,20 @@ module trace_writer #(
     reg [1:0]  arrive_channel;
     reg [31:0] arrive_word;
 
-    // Room per channel, registered. It leaves out the registered word, the
-    // word taken in the cycle before and the word taken now, so a channel is
-    // open only while it has 3 words free.
-    reg [3:0] open;
+    // Words that may move, per channel, registered. The room test leaves out
+    // the registered word, the word taken in the cycle before and the word
+    // taken now, so a channel has room only while it has 3 words free. A
+    // channel that has just finished passes a cycle late, and its word is
+    // then dropped as before.
+    reg [3:0] pass;
 
     always @(posedge sdram_clock or posedge sdram_reset) begin
         if (sdram_reset) begin
-            open <= 4'hf;
+            pass <= 4'hf;
         end else begin
             for (c = 0; c < 4; c = c + 1)
-                open[c] <= (full_slots[c] <= 3'd2) | ((full_slots[c] == 3'd3) & (fill_index[c] <= 3'd5));
+                pass[c] <= ~capture_enable[c] | channel_finished[c] | (full_slots[c] <= 3'd2)
+                           | ((full_slots[c] == 3'd3) & (fill_index[c] <= 3'd5));
         end
     end
 
@@ -102,13 +105,12 @@ module trace_writer #(
 
             wire [35:0] incoming = fifo_data[36*s +: 36];
             wire [1:0]  channel  = near[33:32];
-            wire        current  = capture_running & (near[35] == capture_epoch)
-                                   & capture_enable[channel] & ~channel_finished[channel];
+            wire        now      = capture_running & (near[35] == capture_epoch);
 
             assign far_valid[s]           = far_full;
             assign near_entry[35*s +: 35] = near[34:0];
-            assign keep[s]                = current;
-            assign move[s]                = near_full & (~current | open[channel]);
+            assign keep[s]                = now & capture_enable[channel] & ~channel_finished[channel];
+            assign move[s]                = near_full & (~now | pass[channel]);
 
             always @(posedge sdram_clock or posedge sdram_reset) begin
                 if (sdram_reset) begin
