@@ -847,6 +847,15 @@ The write and read commands meet at one command port. A write burst goes
 first, and a command that has been offered stays offered until the
 controller accepts it.
 
+Every path of the sdram domain that joins two units has a register at each
+end, because the capture FIFOs sit by their block RAMs at one side of the top
+edge and the controller by the SDRAM pins at the other. The writer pops the
+capture FIFOs from flops beside it, the command port is registered on both
+sides, the controller checks a new head command's row one cycle after it
+arrives, and the readback's data and its room test are registered. Each adds
+a cycle of latency to a burst and none to the capture rate
+(``runs/sdram-closure.md``).
+
 Bridge
 ~~~~~~
 

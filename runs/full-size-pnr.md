@@ -1,27 +1,183 @@
 # Full-size place and route
 
-These are the first place-and-route runs of the whole design on the
-LFE5U-85F-7BG554, at the full frame of 256 columns. Tools: yosys 0.69
-(`synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1 (`--85k --package CABGA554
---speed 7 --lpf constraints/armidale.lpf`), ecppack. Timing was expected to
-miss at this stage. Every run with the clock targets either diverged or was
-still ripping up when stopped. One run that routed run B's placement again,
-without the targets, completed in 83 minutes (run B3 below), which gives the
-first routed figures: the core, lane, bridge and SDRAM clocks meet their
-targets, and both tx clocks miss.
+The whole design is placed and routed on the LFE5U-85F-7BG554 at the full
+frame of 256 columns, with every clock target of the LPF and no allow-fail
+option. Tools: yosys 0.69 (`synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1
+(`--85k --package CABGA554 --speed 7 --lpf constraints/armidale.lpf
+--placer static --router router1`), ecppack. `make full` runs four seeds
+side by side (`make -f flow/flow.mk pnr-seeds`), and each run's summary gives
+every clock against its target and the hold check, as `flow/timing_summary.py`
+reads them from nextpnr's log after routing.
+
+Run I, at commit cddfaea, met every clock target with no hold violation on
+the committed seed 1: core 67.8 MHz against 50, lane 118.3 and 120.7
+against 90, tx 106.5 and tx_r 126.9 against 100, bridge 97.9 against 60 and
+SDRAM 114.5 against 100. ecppack packed its bitstream (1,664,155 bytes, not
+committed), and the routed crossing check passed on it: 3,510 crossing paths
+into 2,904 pins, none unmatched and none over its bound. Placement and
+routing took 3,840 s on one core with up to eleven other jobs on the
+machine. Seeds 2, 3 and 4 had not finished routing when this record was written, and its result is not given here.
 
 ![placement](full-size-placement.png)
 
-The picture is run B's placement (commit 4c68e3a, seed 1), one pixel block
-per tile, coloured by the unit with the most cells in it: lane receivers
-orange, framers and member FIFOs light blue, deskew buffers blue, group
-readers pink, resequencers brown, demappers and client FIFOs green, transmit
-yellow, registers, bridge and resets grey. It was drawn by
-`flow/placement_picture.py` from nextpnr's written JSON. The deskew buffers
-take the block RAM rows across the top, the resequencers the middle and the
-demappers the bottom, with the transmit logic between the two output banks.
+The picture is run I's placement (seed 1), one pixel block per tile,
+coloured by the unit with the most cells in it: lane receivers orange, trace
+capture and SDRAM dark orange, framers and member FIFOs light blue, deskew
+buffers blue, group readers pink, overhead decoders, resequencers and
+crossbar brown, demappers and client FIFOs green, transmit yellow, registers,
+bridge and resets grey. `flow/placement_picture.py` drew it from the
+placement that `flow/placement_dump.py` writes before routing. The lane
+receivers, trace capture and SDRAM pins take the top edge, the deskew buffers
+the block RAM rows below, the crossbar the left and middle, the readers the
+middle, the demappers and client FIFOs the lower rows, and the transmit logic
+the right side and the bottom, between its two output banks.
 
-## Synthesis
+## Runs with every clock target
+
+| Run | Netlist | Seeds | Outcome |
+|---|---|---|---|
+| F | 87016cd, the RTL of 0298a73 | 1 | routed in 4,898 s, the first run with the targets to converge; tx missed |
+| G | a trial merge of the first group path split (9bd662f) onto 85d0277, with the reset branches, the pipelined member, demapper and tx paths and the counter bank, without trace capture | 1 to 4 | seeds 1, 2 and 4 met every clock; seed 3 missed tx by 1.0 MHz |
+| H | 2b5f06f, with trace capture and the first tx read buffer | 1 to 4 | tx met on seeds 1 and 2; sdram missed on all; seed 3 stopped when run I started |
+| I | cddfaea, with the rest of the tx changes and the sdram pipelining | 1 to 4 | seed 1 met every clock; no other seed met; seeds 2, 3 and 4 still routing at the time of writing |
+
+| Clock | Target | B3 (no targets) | F | G seed 1 | G seed 2 | G seed 3 | G seed 4 | H seed 1 | H seed 2 | H seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core_clock | 50 | 55.75 | 54.6 | 71.2 | 70.3 | 70.4 | 72.2 | 70.5 | 69.1 | 69.3 |
+| lane_clock[0] | 90 | 118.16 | 127.4 | 137.7 | 145.7 | 138.7 | 142.7 | 124.0 | 120.0 | 124.0 |
+| lane_clock[1] | 90 | 101.10 | 108.0 | 135.3 | 144.9 | 149.1 | 146.7 | 127.1 | 114.0 | 116.9 |
+| tx_clock | 100 | 70.39 | **66.9** | 100.4 | 102.1 | **99.0** | 107.8 | 113.0 | 116.7 | **93.3** |
+| tx_right_clock | 100 | 82.73 | 102.8 | 138.2 | 130.3 | 136.9 | 132.5 | 149.6 | 149.1 | 150.8 |
+| usb_clk | 60 | 122.64 | 121.9 | 107.2 | 111.0 | 115.2 | 107.7 | 101.0 | 94.6 | 94.2 |
+| sdram_clock | 100 | 395.41 | 449.4 | 363.6 | 420.0 | 451.9 | 425.2 | **83.9** | **88.3** | **79.5** |
+| osc_clk | 100 | 454.96 | 426.1 | 400.2 | 388.8 | 364.2 | 311.6 | 391.2 | 384.8 | 389.1 |
+| hold violations | | not analysed | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| route wall time | | 4,963 s | 4,898 s | 2,894 s | 2,582 s | 2,173 s | 2,161 s | 4,192 s | 4,382 s | 3,858 s |
+
+Figures in MHz, missed targets in bold. B3 routed run B's placement with no
+clock constraint at all (the targets of its nextpnr were 12 MHz), so it is
+no sign-off figure. The wall times include placement, about 5 minutes with
+the static placer since run F (20 minutes before, with a different
+netlist).
+
+Run I, commit cddfaea:
+
+| Clock | Target | I seed 1 |
+|---|---|---|
+| core_clock | 50 | 67.8 |
+| lane_clock[0] | 90 | 118.3 |
+| lane_clock[1] | 90 | 120.7 |
+| tx_clock | 100 | 106.5 |
+| tx_right_clock | 100 | 126.9 |
+| usb_clk | 60 | 97.9 |
+| sdram_clock | 100 | 114.5 |
+| osc_clk | 100 | 362.7 |
+| hold violations | | 0 |
+| wall time | | 3,840 s |
+
+## What each run showed, and the fix that followed
+
+Run F, the RTL of the earlier runs, was the first with the targets to
+converge (router1, 4,898 s). Its tx critical path started at the tx domain
+reset's root flop, went 5.41 ns across the device into a client FIFO's
+closed-flag logic, through the transmitter's head test and the FIFO's head
+load, and twice more across the device between the FIFO's block RAM at
+x = 42 and the transmit logic at x = 100, 13.65 ns of routing in a 14.94 ns
+path:
+
+```
+clk-to-q  0.46  0.46 Source resets.transmit.reset_out_TRELLIS_FF_Q.Q
+routing   5.41  5.87 Net tx_reset (67,8) -> (108,71)
+routing   3.85 11.26 Net core.group[3].fifo.fifo.sram_storage.head_load_LUT4_Z_D[1] (106,71) -> (42,84)
+routing   3.47 14.94 Net core.group[3].fifo.fifo.sram_storage.head_load (42,84) -> (100,76)
+```
+
+Four changes went into run G. The overhead of each member is decoded once,
+after deskew, and one crossbar serves the four groups (runs/ooc-group-path.md).
+Every unit takes its own copy of its domain reset from `reset_branch`, so
+core_reset and tx_reset no longer reach thousands of flops across the
+device (runs/ooc-closure.md). The framer's write into the deskew buffer is
+registered at the buffer, and the demapper and tx paths were shortened. The
+core counters moved into one block RAM with a narrow read path
+(runs/ooc-registers.md). The core clock went from 54.6 to 70 to 72 MHz, and
+every run routed in 36 to 48 minutes. The tx clock met on three seeds of
+four, and its critical path was still the client FIFO's read loop, now
+without the reset: the transmitter's pop decision went across the device
+to the FIFO's fetch and pointer logic next to its block RAM and back.
+
+Run H added trace capture and the first version of a two-entry read buffer
+in flops in front of each client FIFO, fed by a request registered at both
+ends (runs/tx-closure.md). The tx clock rose to 113 and 117 MHz on seeds 1
+and 2, and missed on seed 4 (93.3 MHz) where the rest of the tx changes were
+not yet in. The sdram clock missed on every seed (79.5 to 88.3 MHz). Its
+critical path is the same kind of loop in the trace writer: a capture
+FIFO's head data decides the writer's next slot and its overrun test, which
+pops the FIFO next to its block RAM at the other side of the top edge:
+
+```
+clk-to-q  0.46  0.46 Source trace.lane_side[0].fifo.sram_storage.head_data_TRELLIS_FF_Q_32.Q
+routing   2.19  2.65 Net trace.fifo_data[32] (64,4) -> (100,4)
+routing   3.04 10.15 Net trace.writer.overrun_..._Z[2] (90,5) -> (32,4)
+                     Sink trace.lane_side[0].fifo.fetch_LUT4_Z
+```
+
+Run I has the rest of the tx changes (every tx and tx_r connection between
+units registered at the receiving end) and the sdram domain pipelined the
+same way: the capture FIFOs are popped from flops, both ends of the
+controller's command port are registered, and the new head's row is checked
+a cycle later (runs/sdram-closure.md). The tx clock reached 106.5 MHz on seed 1,
+where its critical path is still the client FIFO's read buffer: its valid
+flag crosses the device to the FIFO's block RAM side and back (3.88 and
+3.62 ns of routing), and the sdram clock reached 114.5 MHz.
+
+## Congestion by unit
+
+The heatmap of router2 (`--router2-heatmap`) was taken once more on run H's
+netlist and seed 1, whose placement it reproduced cell for cell, and summed
+by the unit that holds most cells of each tile (`flow/congestion_by_unit.py`
+on the placement dump). This is a diagnostic run with `--timing-allow-fail`,
+stopped after 14 iterations, and router2 did not converge on it (18,519
+overused wires at iteration 11, then rising again).
+
+| Unit | Iteration 9, run B (4c68e3a) | Iteration 9, run H's placement (2b5f06f) |
+|---|---|---|
+| resequencers (now overhead decoders, resequencers and crossbar) | 10,400 of 20,412 (51%) | 16,993 of 37,735 (45%) |
+| demappers and client FIFOs | 1,947 (10%) | 7,655 (20%) |
+| group readers | 1,447 (7%) | 4,458 (12%) |
+| deskew buffers | 2,381 (12%) | 4,256 (11%) |
+| transmit | not listed | 616 (2%) |
+| trace capture and SDRAM | not built | 277 (1%) |
+
+The two runs differ in netlist and placement, so only the shares compare.
+The crossbar keeps a 16 x 16 byte plane per group, as before the split, and
+still holds about half of the congestion. What the split removed is the
+decoding repeated in four places and the member bytes registered four times,
+and with them most of the long nets: router1 now converges in 36 to 73
+minutes where it never did before. One crossbar of 16 slots with a rotation
+per group would shrink the planes further and was not tried.
+
+## Not checked
+
+- Hold is analysed by nextpnr after routing on its single timing corner,
+  and the summary fails on any violation it prints. No other corner is
+  analysed.
+- The routed crossing check ran on run I's committed seed only
+  (`make crossing-check`). It passed: 3,510 crossing paths into 2,904 pins,
+  none unmatched and none over its bound. The worst against its bound were
+  the member FIFO storage (14.13 of 40 ns) and the client FIFO reset flags
+  into tx (6.77 of 10 ns).
+- The right transmit bank's handover from its PLL clock to its edge clock
+  inside the DDR cells is not timed by nextpnr (`runs/clocking-probe.md`).
+- The placer's estimates after placement ran 30 to 45% below the routed
+  figures on this design, so no decision was taken on them.
+- The bitstream is packed by `make pnr` and not committed.
+
+## Earlier runs (A to E)
+
+These were the first runs of the whole design, at commits 4c68e3a and
+18afe76, before the group path split. None with the clock targets converged.
+
+### Synthesis
 
 | Commit | Wall time | LUT4 | CCU2C | TRELLIS_FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
@@ -32,7 +188,7 @@ After packing, nextpnr counts 62,186 TRELLIS_COMB of 83,640 (74%), 44,269
 flip-flops (52%), 144 DP16KD of 208 (69%), 4 MULT18X18D of 156, 34 IOLOGIC
 and 115 I/O pins (commit 4c68e3a).
 
-## Runs
+### Runs
 
 Every run placed with `--placer static` unless stated. Placement takes about
 20 minutes (756 s of it in the annealing refinement). The command of run B,
@@ -72,7 +228,7 @@ the bridge and the SDRAM clock short of target on at least one side:
 
 These are placement estimates, not routed figures.
 
-## Routed figures (run B3)
+### Routed figures (run B3)
 
 Runs B2 to B4 load run B's placed netlist with `--no-pack --no-place`.
 nextpnr does not carry the LPF's FREQUENCY constraints into such a run, so
@@ -131,7 +287,7 @@ meet it as written, is the likely reason, so the tx loop above was the first
 fix, and the next full run should show whether it lets the router converge
 with the targets.
 
-## Cause of the congestion
+### Cause of the congestion
 
 Run B2 routed run B's placement with `--router2-heatmap`. Summed by unit,
 the resequencers held half of the congested wire uses at iteration 9 (10,400
@@ -166,7 +322,7 @@ next step is one decoder per member and one shared crossbar, whose 16 output
 slots the groups divide between them, counters kept beside their units with a
 narrow read path, and the core and tx resets on global nets.
 
-## Not checked
+### Not checked at the time
 
 Hold timing is not in the report that nextpnr writes, so only setup is
 summarized. The routed delays of the clock crossings have not been checked.
