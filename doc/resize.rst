@@ -17,7 +17,7 @@ adds it to or removes it from the provisioned set, which re-forms the group.
 
 This document gives the handshake from both ends, the receiver's pipeline
 timing, and the rules that the two Murphi models under ``model/`` showed to be
-needed. ``make model`` runs both models and their broken variants.
+needed. ``make model`` runs them and their broken variants, together with the model of the counter bank.
 
 When a change takes effect
 --------------------------
