@@ -82,7 +82,7 @@ their commit in the run records.
   MHz against 50, lane 118.3 and 120.7 against 90, tx 106.5 and tx_r 126.9
   against 100, bridge 97.9 against 60 and SDRAM 114.5 against 100. The
   bitstream packs, and the routed delay of every clock crossing is within
-  its bound (3,510 paths, `make crossing-check`). Seeds 2, 3 and 4 had not finished routing when this was written. The design packs
+  its bound (3,510 paths, `make crossing-check`). Seed 3 missed (see the run record). Seeds 2 and 4 had not finished routing when this was written. The design packs
   into 59,848 of 83,640 logic cells (71%), 46,214 flip-flops, 149 of 208
   block RAMs and 115 I/O pins.
 - The top-level testbench passes 56 short-frame scenarios and the
@@ -110,7 +110,7 @@ their commit in the run records.
 
 - The release rule asks for the committed seed and at least one of three
   other seeds to meet every clock. On run I only the committed seed is shown
-  to meet. Seeds 2, 3 and 4 had not finished routing when this was written. In run G, the same design without trace capture,
+  to meet. Seed 3 missed (see the run record). Seeds 2 and 4 had not finished routing when this was written. In run G, the same design without trace capture,
   seeds 1, 2 and 4 met and seed 3 missed tx by 1.0 MHz. The tx clock has the
   least margin: 106.5 MHz on the committed seed, with its critical path from
   the client FIFO's read buffer across the device to the FIFO's block RAM

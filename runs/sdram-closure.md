@@ -10,7 +10,8 @@ logic, 9.58 ns of routing in an 11.92 ns path.
 
 We built an out-of-context composite of the whole domain
 (`flow/ooc/sdram_domain.v`: trace capture with its writer, control and
-readback, the SDRAM controller and `sdram_io`) and cut every loop that joins
+readback, and the SDRAM controller; `sdram_io` is left out because nextpnr
+cannot pack its I/O cell registers out of context) and cut every loop that joins
 two units with a register at each end. The writer pops the capture FIFOs from
 flops beside it, the controller's command port is registered on both sides,
 a new head command's row is checked a cycle later, the readback's data and
