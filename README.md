@@ -82,8 +82,9 @@ their commit in the run records.
   MHz against 50, lane 118.3 and 120.7 against 90, tx 106.5 and tx_r 126.9
   against 100, bridge 97.9 against 60 and SDRAM 114.5 against 100. The
   bitstream packs, and the routed delay of every clock crossing is within
-  its bound (3,510 paths, `make crossing-check`). Seed 3 missed (see the run record). Seeds 2 and 4 had not finished routing when this was written. The design packs
-  into 59,848 of 83,640 logic cells (71%), 46,214 flip-flops, 149 of 208
+  its bound (3,510 paths, `make crossing-check`). Seed 4 met every clock
+  too (tx 114.8, SDRAM 109.3), so the committed seed and one of three others
+  meet, as a release requires. The design packs into 59,848 of 83,640 logic cells (71%), 46,214 flip-flops, 149 of 208
   block RAMs and 115 I/O pins.
 - The top-level testbench passes 56 short-frame scenarios and the
   full-frame scenario against the bit-exact model, with one listed miss
@@ -108,13 +109,10 @@ their commit in the run records.
 
 ### Open
 
-- The release rule asks for the committed seed and at least one of three
-  other seeds to meet every clock. On run I only the committed seed is shown
-  to meet. Seed 3 missed (see the run record). Seeds 2 and 4 had not finished routing when this was written. In run G, the same design without trace capture,
-  seeds 1, 2 and 4 met and seed 3 missed tx by 1.0 MHz. The tx clock has the
-  least margin: 106.5 MHz on the committed seed, with its critical path from
-  the client FIFO's read buffer across the device to the FIFO's block RAM
-  side and back.
+- The tx clock has the least margin: 106.5 MHz on the committed seed, with
+  its critical path from the client FIFO's read buffer across the device to
+  the FIFO's block RAM side and back. Seed 3 of run I missed it by 0.1 MHz
+  (99.9), and seed 2 had not finished routing when this was written.
 - CI's wall time was measured only while four place-and-route runs and
   other jobs shared the machine (27 min 25 s), above the aim of twenty
   minutes. Its longest targets were synthesis with the pack check (7 min),

@@ -16,7 +16,7 @@ SDRAM 114.5 against 100. ecppack packed its bitstream (1,664,155 bytes, not
 committed), and the routed crossing check passed on it: 3,510 crossing paths
 into 2,904 pins, none unmatched and none over its bound. Placement and
 routing took 3,840 s on one core with up to eleven other jobs on the
-machine. Seed 3 missed tx_clock 99.9 MHz. Seeds 2 and 4 had not finished routing when this record was written, and their results are not given here.
+machine. Seed 4 met every clock as well. Seed 3 missed tx_clock 99.9 MHz. Seed 2 had not finished routing when this record was written, and its result is not given here.
 
 ![placement](full-size-placement.png)
 
@@ -39,7 +39,7 @@ the right side and the bottom, between its two output banks.
 | F | 87016cd, the RTL of 0298a73 | 1 | routed in 4,898 s, the first run with the targets to converge; tx missed |
 | G | a trial merge of the first group path split (9bd662f) onto 85d0277, with the reset branches, the pipelined member, demapper and tx paths and the counter bank, without trace capture | 1 to 4 | seeds 1, 2 and 4 met every clock; seed 3 missed tx by 1.0 MHz |
 | H | 2b5f06f, with trace capture and the first tx read buffer | 1 to 4 | tx met on seeds 1 and 2; sdram missed on all; seed 3 stopped when run I started |
-| I | cddfaea, with the rest of the tx changes and the sdram pipelining | 1 to 4 | seed 1 met every clock; no other seed has met yet; seed 3 missed; seeds 2 and 4 still routing at the time of writing |
+| I | cddfaea, with the rest of the tx changes and the sdram pipelining | 1 to 4 | seed 1 met every clock; seed 4 met too; seed 3 missed; seed 2 still routing at the time of writing |
 
 | Clock | Target | B3 (no targets) | F | G seed 1 | G seed 2 | G seed 3 | G seed 4 | H seed 1 | H seed 2 | H seed 4 |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -62,18 +62,18 @@ netlist).
 
 Run I, commit cddfaea:
 
-| Clock | Target | I seed 1 | I seed 3 |
-|---|---|---|---|
-| core_clock | 50 | 67.8 | 73.4 |
-| lane_clock[0] | 90 | 118.3 | 119.7 |
-| lane_clock[1] | 90 | 120.7 | 108.3 |
-| tx_clock | 100 | 106.5 | **99.9** |
-| tx_right_clock | 100 | 126.9 | 145.0 |
-| usb_clk | 60 | 97.9 | 95.8 |
-| sdram_clock | 100 | 114.5 | 104.2 |
-| osc_clk | 100 | 362.7 | 428.3 |
-| hold violations | | 0 | 0 |
-| wall time | | 3,840 s | 4,243 s |
+| Clock | Target | I seed 1 | I seed 3 | I seed 4 |
+|---|---|---|---|---|
+| core_clock | 50 | 67.8 | 73.4 | 67.6 |
+| lane_clock[0] | 90 | 118.3 | 119.7 | 116.1 |
+| lane_clock[1] | 90 | 120.7 | 108.3 | 115.3 |
+| tx_clock | 100 | 106.5 | **99.9** | 114.8 |
+| tx_right_clock | 100 | 126.9 | 145.0 | 147.0 |
+| usb_clk | 60 | 97.9 | 95.8 | 93.2 |
+| sdram_clock | 100 | 114.5 | 104.2 | 109.3 |
+| osc_clk | 100 | 362.7 | 428.3 | 372.4 |
+| hold violations | | 0 | 0 | 0 |
+| wall time | | 3,840 s | 4,243 s | 5,179 s |
 
 ## What each run showed, and the fix that followed
 
