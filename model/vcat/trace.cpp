@@ -279,6 +279,8 @@ void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, 
     std::string detail;
     bool passed = access.opcode == 0x42 && evaluate(access, response, detail);
     last_response_fs = now;
+    if (response[0] != 0)
+        error_answers++;
     if (access.opcode != 0x42)
         detail = "burst read data for a register access";
 

@@ -143,8 +143,9 @@ run trace_capture tb/unit/tb_trace_capture.v $trace_sources rtl/common/*.v rtl/a
 run burst_read tb/unit/tb_burst_read.v rtl/shell/usb_bridge.v rtl/shell/register_master.v \
     rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
 
-# Each must catch its planted fault: lost words without the gap flag, and a
-# bridge that waits for words after the reset.
+# Each must catch its planted fault: lost words without the gap flag, a
+# trigger event that wins over a stop in its cycle, and a bridge that waits
+# for words after the reset.
 broken() {
     local name=$1 source=$2 original=$3 planted=$4; shift 4
     sed -e "s/$original/$planted/" "$source" > "$out/broken/$(basename "$source")"
@@ -162,6 +163,8 @@ broken() {
 }
 broken trace_capture rtl/trace/trace_packer.v "word_gap\[c\] <= lost\[c\];" "word_gap[c] <= 1'b0;" \
     tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v
+broken trace_control rtl/trace/trace_control.v "if (stop) begin" "if (stop \&\& !event_seen) begin" \
+    tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_control) rtl/common/*.v rtl/asic/*.v
 broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
 

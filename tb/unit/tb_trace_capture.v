@@ -98,6 +98,8 @@ module tb_trace_capture;
         end
     end
 
+    reg [15:0] in_frame = 16'hffff;
+
     /* verilator lint_off PINCONNECTEMPTY */
     trace_capture #(.TRACE_ROW_BITS(ROW_BITS)) dut (
         .lane_clock        (lane_clock),
@@ -105,7 +107,7 @@ module tb_trace_capture;
         .member_byte       (member_byte),
         .member_byte_valid (member_byte_valid),
         .lane_locked       (16'hffff),
-        .member_in_frame   (16'hffff),
+        .member_in_frame   (in_frame),
         .member_multiframe (16'hffff),
         .side_stopped      (2'b00),
         .sdram_clock       (sdram_clock),
@@ -199,6 +201,51 @@ module tb_trace_capture;
         end
     endtask
 
+    // Trigger events that meet a host command or the arm in one cycle
+    integer met = 0;
+    integer met_arming = 0;
+    integer trigger_pulses = 0;
+
+    always @(posedge sdram_clock) begin
+        if (dut.control.event_seen && local_strobe && local_write && local_address == 12'h000)
+            met = met + 1;
+        if (dut.control.event_seen && dut.control.state == 3'd1)
+            met_arming = met_arming + 1;
+        if (dut.control.capture_trigger)
+            trigger_pulses = trigger_pulses + 1;
+    end
+
+    // Member 0 leaves frame two edges before the strobe, so that its event
+    // passes the two-flop synchronizer and reaches trace_control in the
+    // cycle of the command.
+    task command_at_event(input [31:0] command, input integer lead);
+        begin
+            @(posedge sdram_clock);
+            in_frame[0] <= 1'b0;
+            repeat (lead) @(posedge sdram_clock);
+            local_strobe     <= 1'b1;
+            local_write      <= 1'b1;
+            local_address    <= 12'h000;
+            local_write_data <= command;
+            @(posedge sdram_clock);
+            local_strobe <= 1'b0;
+            while (!local_done) @(posedge sdram_clock);
+            #1000;
+            in_frame[0] <= 1'b1;
+            #1000;
+        end
+    endtask
+
+    task expect_status(input [31:0] mask, input [31:0] wanted, input [8*40-1:0] what);
+        begin
+            access(1'b0, 12'h001, 32'd0);
+            if ((value & mask) != wanted) begin
+                $display("FAIL tb_trace_capture: %0s, status %08x", what, value);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
     initial begin
         #200;
         sdram_reset = 1'b0;
@@ -228,8 +275,53 @@ module tb_trace_capture;
             failures = failures + 1;
         end
 
+        // Channel 0 on member 0, triggered by its loss of frame
+        pace = 2;
+        access(1'b1, 12'h002, 32'h0000_0080);
+        access(1'b1, 12'h003, 32'h0000_0001);
+        access(1'b1, 12'h004, 32'd16);
+
+        // a stop in the cycle of a trigger event: stopped, no trigger
+        access(1'b1, 12'h000, 32'h1);
+        #2000;
+        trigger_pulses = 0;
+        command_at_event(32'h2, 2);
+        expect_status(32'h7, 32'h4, "stop at a trigger event");
+        if (met != 1 || trigger_pulses != 0) begin
+            $display("FAIL tb_trace_capture: stop at a trigger event, %0d meetings, %0d triggers", met, trigger_pulses);
+            failures = failures + 1;
+        end
+
+        // a host trigger in the cycle of a trigger event: one trigger
+        access(1'b1, 12'h000, 32'h1);
+        #2000;
+        trigger_pulses = 0;
+        command_at_event(32'h4, 2);
+        #5000;
+        expect_status(32'h107, 32'h106, "host trigger at a trigger event");
+        if (met != 2 || trigger_pulses != 1) begin
+            $display("FAIL tb_trace_capture: host trigger at a trigger event, %0d meetings, %0d triggers", met,
+                     trigger_pulses);
+            failures = failures + 1;
+        end
+
+        // a trigger event in the cycles after the arm, before run rises, is not taken
+        trigger_pulses = 0;
+        command_at_event(32'h1, 0);
+        #2000;
+        expect_status(32'h7, 32'h1, "trigger event while arming");
+        if (met_arming != 1 || trigger_pulses != 0) begin
+            $display("FAIL tb_trace_capture: trigger event while arming, %0d meetings, %0d triggers", met_arming,
+                     trigger_pulses);
+            failures = failures + 1;
+        end
+        access(1'b1, 12'h000, 32'h2);
+        #2000;
+        expect_status(32'h7, 32'h4, "stop after arming");
+        $display("tb_trace_capture: %0d trigger events met a command, %0d met the arming cycles", met, met_arming);
+
         if (failures == 0)
-            $display("PASS tb_trace_capture: lost words are flagged and counted, kept words are exact");
+            $display("PASS tb_trace_capture: lost words are flagged and counted, kept words are exact, trigger events meet commands as specified");
         $finish;
     end
 
