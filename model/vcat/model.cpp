@@ -623,13 +623,15 @@ void Model::member_on(int member, int64_t now, int64_t delay)
 void Model::clock_stop(int side, int64_t now)
 {
     bool hit[GROUPS] = {false, false, false, false};
+    const bool already_down = now < side_down_until[side];
+    side_down_until[side] = NEVER;
     for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
         int member = side * LANES_PER_SIDE + lane;
         lane_event(member, TRACE_LANE, now);
         int group = members[member].group;
         if (group < 0 || !((provisioned[group] >> member) & 1))
             continue;
-        counters_unsettled(member, now, clients[group].state == CLIENT_RUN ? 1 : 0, 2);
+        counters_unsettled(member, now, clients[group].state == CLIENT_RUN && !already_down ? 1 : 0, 2);
         watch_mst(member, now);
         if (carries_payload(groups[group].ctrl[member]))
             hit[group] = true;
@@ -642,6 +644,7 @@ void Model::clock_stop(int side, int64_t now)
 
 void Model::clock_start(int side, int64_t now)
 {
+    side_down_until[side] = now + policy::lane_wait_fs;
     for (int g = 0; g < GROUPS; g++) {
         bool open = false;
         for (const Disturbance &event : clients[g].disturbances)
@@ -745,13 +748,15 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
     } else if (domain == 2 || domain == 3) {
         int side = domain - 2;
         bool hit[GROUPS] = {false, false, false, false};
+        const bool already_down = now < side_down_until[side];
+        side_down_until[side] = std::max(side_down_until[side], release);
         for (int lane = 0; lane < LANES_PER_SIDE; lane++) {
             int member = side * LANES_PER_SIDE + lane;
             lane_event(member, TRACE_LANE, now);
             int group = members[member].group;
             if (group < 0 || !((provisioned[group] >> member) & 1))
                 continue;
-            counters_unsettled(member, now, clients[group].state == CLIENT_RUN ? 1 : 0, 2);
+            counters_unsettled(member, now, clients[group].state == CLIENT_RUN && !already_down ? 1 : 0, 2);
             watch_mst(member, now);
             if (carries_payload(groups[group].ctrl[member]))
                 hit[group] = true;

@@ -561,6 +561,8 @@ public:
     struct Distances { int64_t time_fs; int16_t distance[MEMBERS]; };
     std::vector<Distances> distance_history;
     int64_t next_track_fs = 0;
+    // A side stays out until then after a clock stop or lane reset, so a second cause adds no loss of frame.
+    int64_t side_down_until[2] = {0, 0};
     std::map<int64_t, uint8_t> loose_bytes[GROUPS];
     uint64_t side_word[SIDES] = {0, 0};
     int64_t side_word_fs[SIDES] = {-1, -1};

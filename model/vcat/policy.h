@@ -86,6 +86,9 @@ constexpr int64_t lane_loss_fs = 10 * US;
 // A restarted clock is seen after the lane monitor's run time and a lane reset hold.
 constexpr int64_t clock_return_fs = 30 * US;
 
+// The lane monitor holds a side in reset for its 10 us wait after the clock returns.
+constexpr int64_t lane_wait_fs = 10 * US;
+
 // A host write reaches the core within this time of its due time, queued accesses included.
 constexpr int64_t host_write_fs = 50 * US;
 // A read timed to a held reset's release is queued this long before the release, so that the
