@@ -24,196 +24,196 @@ is placed by the tools, and its name in the pin plan ends in ``_n``.
      - Width
      - Direction
      - I/O standard
-     - Bank
+     - Bank (side)
      - Clock
      - Function
    * - ``osc_clk``
      - 1
      - in
      - LVCMOS33
-     - 0
+     - 0 (top)
      - (is a clock)
-     - 100 MHz board oscillator, PLL reference
+     - 100 MHz board oscillator, PLL reference, PCLKT0_1
    * - ``reset_n``
      - 1
      - in
      - LVCMOS33
-     - 4
+     - 4 (bottom)
      - asynchronous
      - board reset, active low
    * - ``member_l``
      - 8
      - in
      - LVDS
-     - 7
+     - 7 (left)
      - ``member_l_clk``
      - left members 0 to 7, 360 Mb/s DDR
    * - ``member_l_clk``
      - 1
      - in
      - LVDS
-     - 7
+     - 7 (left)
      - (is a clock)
      - left forwarded clock, 180 MHz, PCLKT7_1
    * - ``member_r``
      - 8
      - in
      - LVDS
-     - 2
+     - 2 (right)
      - ``member_r_clk``
      - right members 8 to 15, 360 Mb/s DDR
    * - ``member_r_clk``
      - 1
      - in
      - LVDS
-     - 2
+     - 2 (right)
      - (is a clock)
      - right forwarded clock, 180 MHz, PCLKT2_1
    * - ``overhead_l``
      - 1
      - out
      - LVDS
-     - 7
+     - 7 (left)
      - core
      - reverse overhead to the line card, left side
    * - ``overhead_r``
      - 1
      - out
      - LVDS
-     - 2
+     - 2 (right)
      - core
      - reverse overhead to the line card, right side
    * - ``lane_l``
      - 8
      - out
      - LVDS
-     - 6
+     - 6 (left)
      - tx
      - output lanes 0 to 7, 400 Mb/s DDR
    * - ``lane_l_clk``
      - 1
      - out
      - LVDS
-     - 6
+     - 6 (left)
      - tx
      - forwarded clock for lanes 0 to 7, 200 MHz
    * - ``lane_r``
      - 8
      - out
      - LVDS
-     - 3
+     - 3 (right)
      - tx
      - output lanes 8 to 15, 400 Mb/s DDR
    * - ``lane_r_clk``
      - 1
      - out
      - LVDS
-     - 3
+     - 3 (right)
      - tx
      - forwarded clock for lanes 8 to 15, 200 MHz
    * - ``usb_clk``
      - 1
      - in
      - LVCMOS33
-     - 0
+     - 0 (top)
      - (is a clock)
      - 60 MHz clock from the USB FIFO bridge, PCLKT0_0
    * - ``usb_data``
      - 8
      - inout
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - bridge data
    * - ``usb_rxf_n``
      - 1
      - in
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - bridge has a byte for us
    * - ``usb_txe_n``
      - 1
      - in
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - bridge can take a byte
    * - ``usb_rd_n``
      - 1
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - read strobe
    * - ``usb_wr_n``
      - 1
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - write strobe
    * - ``usb_oe_n``
      - 1
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - bridge drives ``usb_data``
    * - ``usb_siwu_n``
      - 1
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - ``usb_clk``
      - send immediate, held high
    * - ``sdram_clk``
      - 1
      - out
      - LVCMOS33
-     - 1
+     - 1 (top)
      - sdram
      - SDRAM clock, 100 MHz
    * - ``sdram_cke``
      - 1
      - out
      - LVCMOS33
-     - 1
+     - 1 (top)
      - sdram
      - clock enable
    * - ``sdram_dq``
      - 32
      - inout
      - LVCMOS33
-     - 1
+     - 1 (top)
      - sdram
      - data
    * - ``sdram_dqm``
      - 4
      - out
      - LVCMOS33
-     - 1
+     - 1 (top)
      - sdram
      - byte masks
    * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - 1 each
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - sdram
      - command
    * - ``sdram_ba``
      - 2
      - out
      - LVCMOS33
-     - 0
+     - 0 (top)
      - sdram
      - bank address
    * - ``sdram_a``
      - 12
      - out
      - LVCMOS33
-     - 0 (bits 9:0), 4 (bits 11:10)
+     - 0 (top) for bits 9:0, 4 (bottom) for bits 11:10
      - sdram
      - row and column address
    * - ``status_led``
@@ -597,28 +597,49 @@ one burst.
 
    * - Case
      - Outcome
+     - Test
    * - arm while armed, or before the controller is ready (``TRACE_STATUS`` bit 16 clear)
      - ignored, the status is unchanged
-   * - stop or trigger command while not armed, or trigger after the trigger
-     - ignored
+     - ``trace_loss_of_frame``, ``trace_commands_meet``, ``reset_held_sdram``
+   * - stop or trigger command while not armed, a trigger after the trigger, or a stop after a stop
+     - ignored, and the trigger positions stay where they are
+     - ``trace_commands_meet``
    * - stop and trigger in one write, or a stop in the cycle of a trigger event
      - the stop wins, and no trigger is recorded
+     - ``trace_commands_meet``, ``tb_trace_capture``
+   * - arm and stop in one write
+     - taken as an arm while not armed, and as a stop while armed
+     - ``trace_commands_meet``
+   * - arm and trigger in one write
+     - armed, and no trigger is recorded
+     - ``trace_commands_meet``
+   * - a trigger event in the cycle of the arm or in the 8 sdram cycles after it, while ``TRACE_STATUS`` already shows armed
+     - not taken. A host trigger cannot arrive in those cycles, because the bridge answers the arm first.
+     - ``tb_trace_capture``
    * - a trigger event and the host trigger together
      - one trigger
+     - ``tb_trace_capture``
    * - ``TRACE_SELECT``, ``TRACE_TRIGGER`` or ``TRACE_POST`` written while armed
      - stored and read back, used from the next arm
+     - ``trace_commands_meet``
    * - one member selected in two channels
      - both channels capture the same bytes
+     - ``trace_ring_wrap``
    * - a channel whose member delivers no bytes (lane not locked, clock lost)
      - the channel writes nothing and never finishes its post-trigger count, so the host stops the capture
+     - ``trace_clock_loss``
    * - burst read while capturing
      - carried out, as above
+     - ``trace_loss_of_frame`` (an unwritten area of a bank in use). Not tested: a burst read of ring positions that the capture is writing.
    * - register access during the controller's power-up
      - carried out, with ready clear in ``TRACE_STATUS``
+     - ``trace_loss_of_frame``, ``reset_held_sdram``
    * - burst read during the controller's power-up
      - status 0x01, header only
+     - ``trace_reset_sdram``, ``reset_held_sdram``
    * - register access or burst read while the sdram domain is stopped or in reset
-     - status 0x01, header only
+     - status 0x01, header only, also for a burst read whose length or address is bad
+     - ``registers_meet``, ``reset_held_sdram``
 
 While the sdram domain is in reset, the capture and any burst read stop, and
 no member traffic waits for them. After the release every trace register
@@ -664,6 +685,20 @@ effect. An address that is not in the tables below answers status 0x02.
      - sdram
      - trace capture
 
+.. list-table:: Access codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - R
+     - read only, a write completes with status 0x00 and no effect
+   * - RW
+     - read and write, reads back what was written
+   * - RC
+     - read, and any write clears it whatever its data
+   * - W
+     - command, acts at the write and reads as 0
+
 Bridge registers
 ~~~~~~~~~~~~~~~~
 
@@ -672,35 +707,51 @@ Bridge registers
 
    * - Address
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0x0000
      - ``ID``
+     - 31:0
      - R
      - 0x41564354
+     - identity
    * - 0x0001
      - ``VERSION``
+     - 31:0
      - R
      - 0x00010000
+     - version
    * - 0x0002
      - ``SCRATCH``
+     - 31:0
      - RW
-     - any value
+     - 0
+     - any value, with no effect
    * - 0x0003
      - ``DOMAIN_STATUS``
+     - 5:1
      - R
-     - bit ``d`` set when domain ``d`` is running and out of reset (1 core, 2 lane_l, 3 lane_r, 4 tx, 5 sdram)
+     - 0
+     - bit ``d`` set when domain ``d`` has a running clock and is out of reset, as seen at the bridge (1 core, 2 lane_l, 3 lane_r, 4 tx, 5 sdram)
    * - 0x0004
      - ``DOMAIN_RESET``
+     - 5:1
      - RW
-     - bit ``d`` set holds domain ``d`` in reset (numbering as above)
+     - 0
+     - bit ``d`` set holds domain ``d`` in reset (numbering as above). Bit 0 and bits 31:6 are not stored.
    * - 0x0005
      - ``ERROR_COUNT``
+     - 31:0
      - R
-     - accesses answered with a status other than 0x00
+     - 0
+     - requests answered with a status other than 0x00, burst reads included, up to the response before this read
    * - 0x0006
      - ``READBACK_CUTS``
+     - 31:0
      - R
+     - 0
      - burst reads whose data was cut by a reset or a stopped clock of the sdram domain
 
 Core registers
@@ -715,47 +766,111 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0
      - ``MEMBER_CONFIG``
+     - 8
      - RW
-     - bit 8 provisioned, bits 1:0 group
+     - 0
+     - provisioned
+   * - 
+     -
+     - 1:0
+     - RW
+     - 0
+     - group. A write that changes the provisioned set of a group drops that group with cause 22, both the group that a member leaves and the one that it joins. A write of the value held changes nothing.
    * - 1
      - ``MEMBER_STATUS``
+     - 0
      - R
-     - bit 0 in frame, bit 1 MST OK, bit 2 active, bits 7:4 CTRL, bits 11:8 SQ, bit 12 GID, bits 14:13 ``HELD``
+     - 0
+     - in frame
+   * - 
+     -
+     - 1
+     - R
+     - 0
+     - MST OK, as sent in the reverse overhead
+   * - 
+     -
+     - 2
+     - R
+     - 0
+     - active, the member carries payload in the applied set
+   * - 
+     -
+     - 7:4
+     - R
+     - 0x5
+     - CTRL of the member's last control packet with a good CRC, taken at its CRC byte (IDLE after reset)
+   * - 
+     -
+     - 11:8
+     - R
+     - 0
+     - SQ of the same packet
+   * - 
+     -
+     - 12
+     - R
+     - 0
+     - GID bit of the same packet
+   * - 
+     -
+     - 14:13
+     - R
+     - 0
+     - ``HELD``, the held-out reason in the table below
    * - 2
      - ``FAS_ERRORS``
+     - 31:0
      - R
+     - 0
      - errored frame alignment signals while in frame, the one that declares out of frame included
    * - 3
      - ``MFAS_ERRORS``
+     - 31:0
      - R
+     - 0
      - frames whose MFAS differed from the expected value while in frame
    * - 4
      - ``VCOH_ERRORS``
+     - 31:0
      - R
+     - 0
      - control packets with a bad CRC, read from the aligned stream
    * - 5
      - ``JC_ERRORS``
+     - 31:0
      - R
+     - 0
      - JC copies with a bad CRC on an active member
    * - 6
      - ``PARITY_ERRORS``
+     - 31:0
      - R
+     - 0
      - deskew buffer reads with a parity error
    * - 7
      - ``PEAK_DELAY``
-     - R, write clears
-     - largest distance in bytes behind the group's leading member since cleared, taken while the member is included
+     - 16:0
+     - RC
+     - 0
+     - largest distance in bytes behind the group's leading member since cleared, taken while the member is included. The field is ``EXTENDED_BITS`` - 1 bits wide (14:0 in the CI build).
    * - 8
      - ``PSI``
+     - 7:0
      - R
-     - last payload structure identifier received
+     - not reset
+     - last payload structure identifier received in frame, undefined after power-on until the first one
    * - 9
      - ``OOF_EVENTS``
+     - 31:0
      - R
+     - 0
      - transitions from in frame to out of frame
 
 .. list-table:: Held-out reason (``MEMBER_STATUS`` bits 14:13)
@@ -780,40 +895,82 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0
      - ``GROUP_STATUS``
+     - 0
      - R
-     - bit 0 aligned, bit 1 reader running, bits 8:4 active members ``m``, bits 31:16 drop cause of the last drop
+     - 0
+     - aligned
+   * - 
+     -
+     - 1
+     - R
+     - 0
+     - reader running
+   * - 
+     -
+     - 8:4
+     - R
+     - 0
+     - active members ``m``
+   * - 
+     -
+     - 24:16
+     - R
+     - 0
+     - drop cause of the last drop, in the table below
    * - 1
      - ``GROUP_MEMBERS``
+     - 15:0
      - R
-     - bits 15:0 provisioned members, bits 31:16 active members
+     - 0
+     - provisioned members, from ``MEMBER_CONFIG`` at once
+   * - 
+     -
+     - 31:16
+     - R
+     - 0
+     - active members of the applied set
    * - 2
      - ``GROUP_SKEW``
+     - 17:0
      - R
-     - distance in bytes between the earliest and latest included member (every provisioned member in frame while the reader is stopped), updated every 16 core cycles
+     - 0
+     - distance in bytes between the earliest and latest included member (every provisioned member in frame while the reader is stopped), updated every 16 core cycles. The field is ``EXTENDED_BITS`` wide (15:0 in the CI build).
    * - 3
      - ``GROUP_CN``
+     - 13:0
      - R
+     - 0
      - Cn of the group frame being read
    * - 4
      - ``GROUP_DROPS``
+     - 31:0
      - R
+     - 0
      - times the group dropped from aligned
    * - 5
      - ``GROUP_OVERFLOWS``
+     - 31:0
      - R
+     - 0
      - writes that would have reached unread data
    * - 6
      - ``GROUP_RESIZES``
+     - 31:0
      - R
+     - 0
      - new active sets applied
    * - 7
      - ``GROUP_LATENCY``
+     - 17:0
      - R
-     - present distance in bytes from the latest included member to the reader
+     - 0
+     - present distance in bytes from the latest included member to the reader, as wide as ``GROUP_SKEW``
 
 .. list-table:: Drop causes (bits of ``GROUP_STATUS`` 31:16)
    :header-rows: 1
@@ -844,19 +1001,39 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0
      - ``CLIENT_CONFIG``
+     - 31
      - RW
-     - bit 31 enable, bits 12:8 lane count (1 to 16), bits 3:0 first lane
+     - 0
+     - enable
+   * - 
+     -
+     - 12:8
+     - RW
+     - 0
+     - lane count, 1 to 16. With 0 or more than 16 the client carries no data.
+   * - 
+     -
+     - 3:0
+     - RW
+     - 0
+     - first lane. The first lane plus the lane count must not exceed 16.
    * - 1
      - ``CLIENT_BYTES``
+     - 31:0
      - R
+     - 0
      - client bytes written into the client FIFO
    * - 2
      - ``CLIENT_OVERFLOWS``
+     - 31:0
      - R
+     - 0
      - client FIFO overflows
 
 Core access timing
@@ -902,15 +1079,27 @@ the left and ``0x3000 + 4 * i + r`` on the right.
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0
      - ``LANE_STATUS``
+     - 0
      - R
-     - bit 0 byte boundary locked, bits 6:4 bit offset
+     - 0
+     - byte boundary locked
+   * - 
+     -
+     - 6:4
+     - R
+     - 0
+     - bit offset of the byte boundary
    * - 1
      - ``LANE_REALIGNS``
+     - 31:0
      - R
+     - 0
      - byte boundary searches started
 
 Transmit registers
@@ -923,23 +1112,39 @@ Client ``g`` has 4 registers at ``0x4000 + 4 * g + r``.
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0
      - ``TX_STATUS``
+     - 0
      - R
-     - bit 0 squelched, bits 25:16 FIFO fill in entries
+     - 1
+     - squelched
+   * - 
+     -
+     - 25:16
+     - R
+     - 0
+     - client FIFO fill in entries
    * - 1
      - ``TX_UNDERFLOWS``
+     - 31:0
      - R
+     - 0
      - data columns wanted with the FIFO empty
    * - 2
      - ``TX_COLUMNS``
+     - 31:0
      - R
+     - 0
      - data columns sent
    * - 3
      - ``TX_RATE``
+     - 24:0
      - R
+     - 0
      - NCO increment in use
 
 Trace registers
@@ -952,60 +1157,317 @@ The sdram domain has its registers at ``0x5000 + r``. Channel ``c`` is 0 to 3.
 
    * - r
      - Name
+     - Bits
      - Access
+     - Reset
      - Contents
    * - 0x000
      - ``TRACE_CONTROL``
+     - 0
      - W
-     - commands: bit 0 arm, bit 1 stop, bit 2 trigger. Reads as 0.
+     -
+     - arm
+   * - 
+     -
+     - 1
+     - W
+     -
+     - stop
+   * - 
+     -
+     - 2
+     - W
+     -
+     - host trigger. Commands that meet are in the table of section Trace capture.
    * - 0x001
      - ``TRACE_STATUS``
+     - 0
      - R
-     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 overrun, bit ``4 + c`` channel ``c`` has wrapped, bit ``8 + c`` channel ``c`` has finished, bit 16 SDRAM controller ready
+     - 0
+     - armed, from the arm until the capture has stopped
+   * - 
+     -
+     - 1
+     - R
+     - 0
+     - triggered, cleared by the next arm
+   * - 
+     -
+     - 2
+     - R
+     - 0
+     - stopped, with the last burst written, cleared by the next arm
+   * - 
+     -
+     - 3
+     - R
+     - 0
+     - overrun, cleared by the next arm
+   * - 
+     -
+     - 4 + ``c``
+     - R
+     - 0
+     - channel ``c`` has wrapped, cleared by the next arm
+   * - 
+     -
+     - 8 + ``c``
+     - R
+     - 0
+     - channel ``c`` has finished its post-trigger count, cleared by the next arm
+   * - 
+     -
+     - 16
+     - R
+     - 0
+     - SDRAM controller ready, set once its power-up sequence is done
    * - 0x002
      - ``TRACE_SELECT``
+     - ``8c + 3`` to ``8c``
      - RW
-     - bits ``8c + 3`` to ``8c`` member of channel ``c``, bit ``8c + 7`` channel ``c`` enabled
+     - 0
+     - member of channel ``c``, taken at the arm
+   * - 
+     -
+     - ``8c + 7``
+     - RW
+     - 0
+     - channel ``c`` enabled, taken at the arm
    * - 0x003
      - ``TRACE_TRIGGER``
+     - 2:0
      - RW
-     - bits 2:0 event, bits 11:8 member ``I``, or bit 8 side ``S`` (0 left, 1 right)
+     - 0
+     - event, taken at the arm
+   * - 
+     -
+     - 11:8
+     - RW
+     - 0
+     - member ``I``, or in bit 8 side ``S`` (0 left, 1 right), taken at the arm
    * - 0x004
      - ``TRACE_POST``
+     - 23:0
      - RW
-     - bits 23:0 words each channel takes after the trigger
+     - 0
+     - words each channel takes after the trigger, taken at the arm
    * - 0x005
      - ``TRACE_RING``
+     - 31:0
      - R
-     - ring size ``R`` in words
+     - ``R``
+     - ring size ``R`` in words, 2^(9 + ``TRACE_ROW_BITS``)
    * - 0x006
      - ``TRACE_OVERRUNS``
+     - 31:0
      - R
+     - 0
      - runs of capture words lost because a side's FIFO was full
    * - 0x008 + ``c``
      - ``TRACE_WRITE_POSITION``
+     - 20:0
      - R
-     - ring position of channel ``c``'s next burst, a multiple of 8
+     - 0
+     - ring position of channel ``c``'s next burst, a multiple of 8. The field is 9 + ``TRACE_ROW_BITS`` bits wide (10:0 in the CI build).
    * - 0x00C + ``c``
      - ``TRACE_TRIGGER_POSITION``
+     - 20:0
      - R
-     - ring position of channel ``c``'s first word after the trigger
+     - 0
+     - ring position of channel ``c``'s first word after the trigger, as wide as the write position
    * - 0x010
      - ``SDRAM_WRITE_BURSTS``
+     - 31:0
      - R
+     - 0
      - write bursts issued by the SDRAM controller
    * - 0x011
      - ``SDRAM_READ_BURSTS``
+     - 31:0
      - R
+     - 0
      - read bursts issued by the SDRAM controller
    * - 0x012
      - ``SDRAM_REFRESHES``
+     - 31:0
      - R
+     - 0
      - auto refreshes issued by the SDRAM controller, those of its power-up sequence included
    * - 0x013
      - ``SDRAM_CYCLES``
+     - 31:0
      - R
+     - 0
      - sdram clock cycles since the domain's reset
 
 The SDRAM's data bus is busy for 8 cycles per burst, so its efficiency over
 a run is 8 times the change in bursts over the change in ``SDRAM_CYCLES``.
+
+Requests that meet on one register or resource
+----------------------------------------------
+
+The bridge takes one request at a time and sends its response before it
+reads the next, and a write has taken effect in its domain before its
+response is sent. Two host requests therefore never meet inside the
+receiver. A request can still meet the hardware that updates the same
+register, a reset or a stopped clock of the domain behind it, or the line
+card. The tables below give the outcome of each such case, or say that the
+order is free, with the test that shows it: a scenario in ``tests/cases``, a
+unit bench in ``tb/unit`` (``make unit``) or a Murphi model in ``model``
+(``make model``). The trace commands and trigger events are in the table of
+section Trace capture.
+
+Host requests and the hardware
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Host requests that meet the hardware
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - a read right behind a write of the same register
+     - the value written, as stored (bits that are not stored read as 0)
+     - ``registers_readback``, ``registers_errors``, ``tb_regs``
+   * - a read of a register that follows a configuration write, right behind that write
+     - ``GROUP_MEMBERS`` follows ``MEMBER_CONFIG``, and ``DOMAIN_STATUS`` shows a hold from ``DOMAIN_RESET``, by the next request. ``GROUP_STATUS``, ``MEMBER_STATUS`` and the reverse overhead follow as the groups drop and re-form, so the next request may or may not see the change (order free).
+     - ``registers_readback``, ``registers_errors``, ``registers_meet``
+   * - ``MEMBER_CONFIG`` written with the value it holds
+     - nothing changes, and no group drops
+     - ``registers_meet``
+   * - ``MEMBER_CONFIG`` write that moves a member or changes its provisioned bit
+     - each group whose provisioned set changes drops with cause 22 and re-forms by itself. Other groups carry on.
+     - ``member_regrouped``, ``rules_idle_back_later_host``
+   * - that write in the core cycle of an APPLY
+     - no group whose provisioned set changes applies a set in that cycle. Each drops with cause 22, and neither ``GROUP_RESIZES`` nor RS-Ack moves for the cancelled set.
+     - ``tb_group_path`` (a member moved in the cycle of an APPLY). The top level cannot place the write in a given core cycle.
+   * - ``PEAK_DELAY`` write and a distance measured in the same cycle
+     - the peak restarts from the distance measured in cycle ``S`` + 1 (section Core access timing), or from 0 if the member is not included then
+     - ``tb_deskew``, ``peak_delay``, ``registers_meet``
+   * - write to a read-only register while the hardware updates it
+     - no effect, status 0x00
+     - ``registers_readback``, ``registers_errors``
+   * - ``DOMAIN_RESET`` hold or release while another cause holds the same domain (power-on, PLL lock, lane monitor)
+     - the domain is in reset while any cause holds it, and is released on its own clock after the last one ends
+     - ``reset_lane_r_two_causes`` (lane monitor and ``DOMAIN_RESET``, each letting go first)
+   * - read of ``ERROR_COUNT``
+     - counts every answer with a status other than 0x00 before its own, which is 0x00
+     - ``registers_errors``, ``registers_meet``
+   * - one request with an unknown opcode, an address with no register and a stopped domain at once
+     - 0x03 for the opcode first. Then, at 0x1000 to 0x5FFF, 0x01 while the domain is stopped or in reset, whatever the address, and 0x02 for a missing register otherwise. A burst read gets 0x01 while the sdram domain is stopped, in reset or not ready, before its length and address are checked.
+     - ``registers_meet``, ``registers_errors``
+
+Counters and events
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Counters that meet their events
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - read of a core counter and an event in its cycle ``S``
+     - the event is in the next read, and no event is lost or counted twice
+     - ``tb_counter_bank``, ``model/counter_bank.m``, ``check_counters`` in every scenario
+   * - read of a core counter and the bank's sweep of the same word in one cycle
+     - as above
+     - ``tb_counter_bank`` (reads on the sweep), ``model/counter_bank.m``
+   * - core reset clear and the events and reads of its 128 cycles
+     - events of cycles 0 to 126 are counted, and a read waits and answers as in cycle 127 (section Core access timing)
+     - ``tb_counter_bank``, ``model/counter_bank.m``, ``reset_core``, ``reset_held_core``
+   * - read of a lane, tx or trace counter and an event in the read's cycle
+     - one value of the count, taken in one cycle of the counter's domain. The event is in this read or in the next (order free).
+     - ``registers_readback`` (steps and deltas only)
+   * - an event while its domain is in reset
+     - not counted, and the counter starts again from 0 at the release
+     - core and trace counters: ``reset_core``, ``trace_reset_sdram``. Lane and tx counters: not tested.
+   * - arm, which clears the triggered and overrun bits, and a trigger or an overrun
+     - cannot meet, because an arm is taken only while not armed, when no word is captured and no trigger is taken
+     - none needed
+
+Resets and stopped clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset, and a
+stopped domain never blocks the bridge. The effect of each reset on traffic
+is in *Clock and reset plan*, section Reset of one domain.
+
+.. list-table:: Accesses that meet a reset or a stopped clock
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - access while its domain is in reset or its clock is stopped
+     - status 0x01 at once, and nothing is done
+     - ``registers_errors``, ``registers_meet``, ``reset_core``, ``reset_lane_l``, ``reset_tx``, ``trace_reset_sdram``
+   * - access right behind the ``DOMAIN_RESET`` write that holds its domain
+     - status 0x01
+     - ``registers_meet``
+   * - access in the first bridge cycle after the reset ends, or waiting at the bridge through the reset
+     - 0x01 or carried out (order free), never left unanswered and never answered twice. After the first access carried out, none gets 0x01.
+     - ``reset_held_core``, ``reset_held_lane_l``, ``reset_held_lane_r``, ``reset_held_tx``, ``reset_held_sdram``, ``reset_held_bridge``, ``tb_regs``, ``tb_async_fifo``
+   * - access in the register crossing when its domain's reset begins
+     - status 0x01. The late acknowledge is discarded, and the next access is served normally.
+     - ``reset_held_core_in_flight``
+   * - access in the first 1.07 µs after its domain's clock stops
+     - waits for the bridge's clock watch, then status 0x01
+     - ``registers_errors``
+   * - burst read whose data is being sent when the sdram domain is reset or its clock stops
+     - the rest of the data goes out as 0x00 bytes, and ``READBACK_CUTS`` counts one
+     - ``tb_burst_read``. The host cannot cause it, because its ``DOMAIN_RESET`` write waits behind the response.
+   * - a request at the bridge when the bridge is reset
+     - cannot meet on the board, because the bridge is reset only at power-on. A request waiting at the bridge chip is read after the reset.
+     - ``reset_held_bridge``
+
+Values wider than one read
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Values read while they change
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - any 32-bit register while the hardware changes it
+     - one value, taken in one cycle of its domain, never a mix of two
+     - core counters: ``tb_counter_bank``. Other registers: not tested on their own.
+   * - registers that belong together (``TRACE_WRITE_POSITION`` and the wrapped bits, an SDRAM burst count and ``SDRAM_CYCLES``, ``GROUP_STATUS`` and ``GROUP_MEMBERS``)
+     - each is read at its own request, and no two registers are taken as one snapshot. A host reads the positions of a capture once it has stopped, after which they do not change.
+     - every ``check_trace`` reads after the stop
+   * - burst read of ring positions that the capture is writing
+     - each burst of 8 words is read before or after the capture writes it, never a mix within one burst
+     - not tested
+   * - reverse overhead word while MST, RS-Ack or the aligned bits change
+     - the fields are taken at the start of each word, so every word is one snapshot under its CRC, and a change goes out in the next word
+     - ``reverse_overhead_fields``, and the word decoder in every scenario
+
+Groups and output lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Group and lane resources
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - resize handshake against member failures, reader stalls and an APPLY
+     - as in *Resize*
+     - the ``resize_*`` scenarios, ``model/handshake.m``, ``model/pipeline.m``, ``tb_group_path``
+   * - two enabled clients whose lane ranges overlap
+     - each shared lane sends the markers and idles of the lowest-numbered client, and its data symbols are not defined. The host must keep the ranges apart.
+     - not tested
+   * - ``CLIENT_CONFIG`` lanes changed while the client is enabled
+     - the client's output is not defined until it is disabled and enabled again, so the host clears enable, then writes the new lanes with enable set
+     - not tested
+   * - held-out member readmission against reader stalls and other exclusions
+     - pending, the hold rule of section Failed members is being revised
+     - pending
+   * - register access to a gated member or group
+     - pending, the section on clock gating of unprovisioned members and groups will state what such an access returns
+     - pending

@@ -73,7 +73,7 @@ Timed statements begin with ``at T`` and must be in time order:
    * - ``write A D [status S]``
      - register write, with the expected status (0x00 if not given)
    * - ``read A [equals V] [mask M] [range L H] [delta D] [step L H] [status S] [within T]``
-     - register read with an expected value, range, or step from the previous read of the same address (exact, or between ``L`` and ``H``), the expected status and a response time limit
+     - register read with an expected value, range, or step from the previous read of the same address (exact, or between ``L`` and ``H``), the expected status (-1 for any, with 0 data when it is not 0x00) and a response time limit
    * - ``request OP A [D] [status S]``
      - a request with opcode ``OP``, expecting status 0x03 unless given
    * - ``check_errors``
@@ -834,8 +834,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
-     - a FIFO whose read side ignores the write side's reset, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and trigger events in the cycle of a stop, a host trigger and the arm; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - a FIFO whose read side ignores the write side's reset, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
    * - ``sim-broken-sdram``
      - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)
