@@ -658,7 +658,8 @@ select the clock domain. Counters are 32 bits, wrap, and are cleared only by
 a reset of their domain. Configuration registers are cleared by a reset of
 their domain too, so the host writes them again after a core reset. Fields
 not listed read as 0, and writes to read-only registers complete without
-effect. An address that is not in the tables below answers status 0x02.
+effect. An address that is not in the tables below answers status 0x02. The
+reset column gives a field's value after a reset of its domain.
 
 .. list-table:: Address space
    :header-rows: 1
@@ -1411,7 +1412,7 @@ is in *Clock and reset plan*, section Reset of one domain.
      - 0x01 or carried out (order free), never left unanswered and never answered twice. After the first access carried out, none gets 0x01.
      - ``reset_held_core``, ``reset_held_lane_l``, ``reset_held_lane_r``, ``reset_held_tx``, ``reset_held_sdram``, ``reset_held_bridge``, ``tb_regs``, ``tb_async_fifo``
    * - access in the register crossing when its domain's reset begins
-     - status 0x01. The late acknowledge is discarded, and the next access is served normally.
+     - status 0x01, or 0x00 with the data read before the reset when the domain answered before the bridge saw the reset (order free). A late acknowledge is discarded, and the next access is served normally.
      - ``reset_held_core_in_flight``
    * - access in the first 1.07 µs after its domain's clock stops
      - waits for the bridge's clock watch, then status 0x01
