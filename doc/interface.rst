@@ -973,7 +973,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 0
      - present distance in bytes from the latest included member to the reader, as wide as ``GROUP_SKEW``
 
-.. list-table:: Drop causes (bits of ``GROUP_STATUS`` 31:16)
+.. list-table:: Drop causes (bits of ``GROUP_STATUS`` 24:16)
    :header-rows: 1
 
    * - Bit
