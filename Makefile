@@ -14,9 +14,14 @@ include tb/four_state/four_state.mk
 model:
 	$(MAKE) -C model
 
-# the checks CI runs on every landing
+# the checks CI runs on every landing, in lanes side by side
+CI_JOBS ?= 4
 ci:
-	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader sim-broken-sdram coverage ci-synth clock-check-broken crossing-check-broken faults
+	TB_JOBS=$(CI_JOBS) flow/ci_targets.sh "ci-synth clock-check-broken crossing-check-broken" \
+	  "faults" \
+	  "coverage" \
+	  "sim-full sim-broken-reader" \
+	  "docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-broken-sdram"
 
 # every document renders without a warning
 docs-check:
@@ -35,7 +40,7 @@ pin-check:
 
 # planted faults, each of which CI's checks must catch
 faults:
-	python3 flow/plant_faults.py run --jobs 3
+	python3 flow/plant_faults.py run --jobs 4
 
 # the timing summary passes a clean routed log and fails one with hold violations
 timing-summary-check:

@@ -746,7 +746,7 @@ Running it
    * - ``sim-build FRAME_COLUMNS=64``
      - builds ``build/tb/fc64/Varmidale_tb``, with ``TRACE_ROW_BITS`` = 2 for every build of the testbench
    * - ``sim SCENARIO=tests/cases/NAME.scn``
-     - runs one scenario, log in ``build/tb/NAME.log``
+     - runs one scenario, log in ``build/tb/fc64/logs/NAME.log``
    * - ``sim-all``
      - runs every scenario with ``frame_columns 64`` in parallel, and prints a line per scenario and ``N passed, N failed, N listed misses``
    * - ``sim-full``
@@ -754,13 +754,15 @@ Running it
    * - ``sim-broken-reader``
      - builds the design with ``BREAK_READER_GUARD``, which sets the group reader's guard to 0, and passes only if the read-after-write assertion stops the run
    * - ``coverage``
-     - runs every short-frame scenario with line coverage, merges the results and prints the line coverage of ``rtl/``, failing below 90%
+     - runs every short-frame scenario with line coverage, judges each as ``sim-all`` does, merges the results and prints the line coverage of ``rtl/``, failing on a failed scenario or below 90%. This is CI's scenario run
    * - ``sim-broken-sdram``
      - builds a small bench that drives bad command sequences into the SDRAM model, one per run, and passes only if the model stops every one of them with the expected error and lets a good sequence through
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
 
 ``TB_JOBS`` sets the number of runs side by side (all cores by default),
+``STOP_AT_FAILURE=1`` starts no further run after the first failure that is
+not a listed miss,
 ``TB_TIMEOUT`` the wall-clock limit of one run in seconds (600 by default),
 and ``TB_THREADS`` the Verilator threads of the normal build. A crash, a
 time-out, a missing scenario or testbench, or a failed build counts as a

@@ -154,9 +154,12 @@ def run_one(row):
     copy_tree(work)
     path = os.path.join(work, row["file"])
     lines = open(path).read().split("\n")
+    # A line that other edits have moved is followed to the copy nearest its old place.
     index = int(row["line"]) - 1
-    if index >= len(lines) or lines[index] != row["original"]:
-        return row, "gone", "line no longer matches"
+    places = [number for number, text in enumerate(lines) if text == row["original"]]
+    if not places:
+        return row, "gone", "line no longer in the file"
+    index = min(places, key=lambda number: abs(number - index))
     lines[index] = row["planted"]
     open(path, "w").write("\n".join(lines))
     os.makedirs(os.path.join(work, "build"), exist_ok=True)
@@ -164,7 +167,7 @@ def run_one(row):
     if row["check"] == CONSTRAINT_CHECK:
         command = ["make", "pin-check"]
     else:
-        command = ["make", "lint", "sim-all", "TB_JOBS=4"]
+        command = ["make", "lint", "sim-all", "TB_JOBS=2", "STOP_AT_FAILURE=1"]
     log = os.path.join(ROOT, "build", "faults", row["id"] + ".log")
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT)

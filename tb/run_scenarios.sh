@@ -8,7 +8,7 @@ jobs=$3
 limit=$4
 coverage=$5
 shift 5
-log_dir=${coverage:-build/tb}
+log_dir=${coverage:-$(dirname "$binary")/logs}
 mkdir -p "$log_dir"
 known_misses=${KNOWN_MISSES:-tests/cases/known_misses.txt}
 
@@ -20,9 +20,15 @@ run_one() {
     timeout -k 10 "$limit" "$binary" +scenario="$scenario" ${coverage:+"+coverage=$coverage/$name.dat"} > "$log" 2>&1
     rc=$?
     echo "$rc $(echo "$(date +%s.%N) - $start" | bc)" > "$log_dir/$name.status"
+    # With STOP_AT_FAILURE set, xargs starts no further scenario after the first
+    # failure of one that is not a listed miss, since one failure decides the run.
+    if [ -n "${STOP_AT_FAILURE:-}" ] && { [ "$rc" != 0 ] || ! grep -q '^tb: RESULT PASS$' "$log"; } \
+        && ! grep -q -x -E "$name([[:space:]].*)?" "$known_misses" 2>/dev/null; then
+        return 255
+    fi
 }
 export -f run_one
-export binary limit coverage log_dir
+export binary limit coverage log_dir known_misses
 
 selected=()
 failed=0

@@ -87,13 +87,15 @@ sim-broken-reader: $(TB_BUILD)/broken-reader/Varmidale_tb
 	  echo "sim-broken-reader: FAIL, the assertion did not fire"; exit 1; \
 	fi
 
-# line coverage of rtl/ over every short-frame scenario
+# every short-frame scenario in the coverage build, and the line coverage of rtl/ over them
 coverage:
 	@rm -rf $(TB_BUILD)/coverage
 	@$(MAKE) --no-print-directory $(TB_BUILD)/coverage64/Varmidale_tb || true
-	tb/run_scenarios.sh $(TB_BUILD)/coverage64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) $(TB_BUILD)/coverage tests/cases/*.scn || true
-	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/*.dat
-	python3 tb/line_coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ $(TB_COVERAGE_MIN)
+	@status=0; \
+	tb/run_scenarios.sh $(TB_BUILD)/coverage64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) $(TB_BUILD)/coverage tests/cases/*.scn || status=1; \
+	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/*.dat || status=1; \
+	python3 tb/line_coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ $(TB_COVERAGE_MIN) || status=1; \
+	exit $$status
 
 # The SDRAM model must stop every broken command sequence with its own
 # error, and let the good one through.

@@ -15,7 +15,7 @@ rate.
 make ci
 ```
 
-`.ci/run` calls it on a clean checkout. It runs, in order:
+`.ci/run` calls it on a clean checkout. It runs five lanes of targets side by side (`flow/ci_targets.sh`), each lane in turn, with `TB_JOBS` = 4 scenario runs per lane: synthesis and the two probes that synthesize, the planted faults, the coverage run, the full-frame scenarios and the reader probe, and every short check. Each target's log is in `build/ci/`.
 
 | Target | What it checks |
 |---|---|
@@ -25,15 +25,14 @@ make ci
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
 | `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
-| `sim-all` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench against the bit-exact model. A scenario in `tests/cases/known_misses.txt` must fail, and a listed one that passes fails the target |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
 | `sim-broken-sdram` | eleven broken command sequences, each of which the testbench's SDRAM model must stop |
-| `coverage` | line coverage of rtl/ over the short-frame scenarios, at least 90% |
+| `coverage` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench (line-coverage build) against the bit-exact model, and line coverage of rtl/ over them, at least 90%. A scenario in `tests/cases/known_misses.txt` must fail, and a listed one that passes fails the target. `make sim-all` runs the same scenarios in the plain build, outside CI |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and four broken inputs it must fail |
-| `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
+| `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch. The scenario run of a fault stops at its first failing scenario, and a line that other edits have moved is followed |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake, the
 resequencer's control pipeline and the counter bank (rumur, about 2
