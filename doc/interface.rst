@@ -364,28 +364,40 @@ frame, the reader has reached the first byte that it wrote since its return,
 and its write position is at least 91 bytes ahead of the reader. Until then
 its MST shows FAIL and ``HELD`` shows why. While any member is held out, the
 reader keeps its distance behind the members that remain, and every
-exclusion or readmission in the group stalls it by another 48 bytes. Once no
-member is held out, the reader closes up to the latest member again. Note
-that the client keeps the delay of the held-out member's old place meanwhile.
-If that member was the latest, the client follows the latest remaining member
-by the difference of their delays as well, and ``GROUP_LATENCY`` grows by it.
+exclusion or readmission in the group stalls it by another 48 bytes, up to a
+hold limit of 512 bytes behind the latest included member. Once no member is
+held out, the reader closes up to the latest member again.
+
+Client output follows the latest included member, idle or active, by at most
+20 µs. An idle member counts because the reader trails it so that it can be
+grown without a hit. When the latest member is held out and the next one is
+more than the hold limit ahead of it, the reader closes up on the remaining
+members. It reads at most 15 bytes in 16 core cycles, so it gains on them at
+up to 4.3% of the member rate, and the client runs up to 4.3% (43,000 ppm)
+fast while it does. The return takes the excess distance over 512 bytes
+divided by 1.9 bytes per µs, at most 7.8 ms at 320 µs of skew, and
+``GROUP_LATENCY`` falls steadily meanwhile. The client FIFO stays within
+about 41 entries of its target fill (about 1 µs) throughout. No client byte is
+lost or repeated.
 
 The reader never moves back to wait for a member, so whether a returning
 member is readmitted depends on its new delay. Take ``D`` as the largest
 delay among the members that were included just before it failed, its own
-included, and ``n`` as the number of other exclusions and readmissions in the
+included, ``R`` as the largest delay among the members included when it
+returns, and ``n`` as the number of other exclusions and readmissions in the
 group since the last time no member was held out. Delays are in bytes of
-extended position. Since ``n`` grows with every later exclusion or
-readmission, the outcome is decided again at each of them.
+extended position. Since ``R`` and ``n`` change with every later exclusion or
+readmission, the outcome is decided again at each of them. The rows below
+hold once the reader has closed up to the hold limit, if it had to.
 
 .. list-table:: Return of a held-out member
    :header-rows: 1
 
    * - New delay of the member
      - Outcome
-   * - at most ``D`` + 40 ``n``
+   * - at most the smaller of ``D`` + 40 ``n`` and ``R`` + 416
      - readmitted (``HELD`` 3 while the reader reaches its first byte, then 0)
-   * - more than ``D`` + 96 + 80 ``n``
+   * - more than the smaller of ``D`` + 96 + 80 ``n`` and ``R`` + 456
      - held out with ``HELD`` 2, until the group drops for another cause or
        ``n`` has grown enough
    * - between the two
@@ -397,6 +409,13 @@ of 800 it is readmitted about 3 µs after it is in frame, and with a smaller
 delay once the reader has covered the difference at the member rate. With a
 delay of 1,000 it stays held out, shows ``HELD`` 2, and the host sees MST FAIL
 although the member is in frame.
+
+In a group whose members have delays of 0, 400 and 1,400 bytes, the idle
+member at 1,400 is the latest. When it fails, the reader is about 1,070 bytes
+behind the member at 400, closes up to 512 bytes behind it in
+(1,070 - 512) / 1.9 = 0.3 ms, and stays there. If the failed member comes
+back with its delay of 1,400, it is 1,000 bytes later than ``R`` = 400, more
+than 456, so it stays held out with ``HELD`` 2 until the group re-forms.
 
 When a group drops for another cause and re-forms, every provisioned member
 is in the new alignment, a held-out member included, since the reader starts

@@ -324,27 +324,61 @@ group is aligned and bit 24 before. The group's aligned flag stays set from
 the first good apply until the reader drops, so "before" means since the
 reader last started.
 
+The reader never reads in more than 15 of every 16 core cycles. A member
+writes 44.96 / 50 = 0.899 bytes a cycle, so the reader can still gain
+0.9375 - 0.899 = 0.038 bytes a cycle on its members, 4.3% of their rate. We
+do not use the whole 10% of core headroom, because the output lanes of a
+client whose lane count equals its member count have only 5.1% of spare
+slots (see *Budgets*, Output lanes), and the rate NCO must be able to follow
+the faster reading.
+
 Every exclusion and every readmission arms a hold. The reader takes the
 smallest distance of the included members over the next whole scan round,
-adds 48 bytes, and from then on advances only while that smallest distance is
-at least the hold. The 48 bytes cover the few bytes that the reader gains
-while the round is taken, and put a member that returns with its old delay
-well past the readmission distance. The hold is taken again at each later
-exclusion or readmission while some member is still excluded, so each one
-costs another 48 bytes of latency, and it is released when none is left.
+adds 48 bytes, and keeps the smaller of that sum and the hold limit of 512
+bytes as its hold. From then on it advances only while that smallest
+distance is at least the hold. The 48 bytes cover the few bytes that the
+reader gains while the round is taken, and put a member that returns with
+its old delay well past the readmission distance. The hold is taken again at
+each later exclusion or readmission while some member is still excluded,
+and it is released when none is left.
+
+The hold limit keeps the client within 20 µs of the latest included member.
+When the latest member fails and the next one is far ahead of it, the round
+minimum jumps by their difference, the hold is capped at 512 bytes, and the
+reader closes up on the remaining members at its 0.038 bytes a cycle until it
+is 512 bytes behind the latest of them. With 320 µs between the two members
+(15,360 bytes at the skew limit) that takes (15,430 - 512) / 0.038 cycles, or
+7.8 ms, in which the client runs up to 4.3% fast. The NCO follows through its
+fill term, which holds the client FIFO up to about 41 entries above its
+target fill (1 µs) for a client whose lane count equals its member count, and
+as far below it for up to two windows after the return, when the window rate
+still shows the faster reading. No client byte is lost or repeated, because
+the reader only reads faster. At the limit the reader sits at most 512 bytes
+plus about 35 bytes of hover and scan age behind the latest included member,
+12.2 µs, which leaves 7.8 µs for the other stages of *Budgets* (Latency).
 
 The hold is compared with a round minimum that is 20 to 36 cycles old, so the
 reader stops and starts a round at a time, and its distance hovers up to
 about 30 bytes above the hold while the members write 0.9 bytes per cycle.
 A member that failed while the reader trailed it at the guard (67 to 72
-bytes) therefore finds the reader 110 to about 150 bytes behind its old place.
-It is readmitted if it returns no later than that place, since 110 bytes is
-past the 91 needed, and never if it returns more than 59 bytes later. The
-delay rule of *Receiver interface* states 96 bytes to keep a margin. Each
-further exclusion or readmission moves the reader back by 48 bytes of hold,
-less up to 5 bytes that it gains while the new hold is measured, plus up to
-30 bytes of hover, so the rule counts 40 bytes for it on the readmitted side
-and 80 on the held-out side.
+bytes) therefore finds the reader 110 to about 150 bytes behind its old place,
+provided that the hold was not capped. It is readmitted if it returns no
+later than that place, since 110 bytes is past the 91 needed, and never if it
+returns more than 59 bytes later. The delay rule of *Receiver interface*
+states 96 bytes to keep a margin. Each further exclusion or readmission moves
+the reader back by 48 bytes of hold, less up to 5 bytes that it gains while
+the new hold is measured, plus up to 30 bytes of hover, so the rule counts 40
+bytes for it on the readmitted side and 80 on the held-out side, until the
+hold reaches its limit.
+
+When the hold is capped, the reader trails the latest included member by 512
+to about 547 bytes, so a returning member is readmitted if its delay exceeds
+that member's by at most 512 - 96 = 416 bytes, and never if by more than
+547 - 91 = 456 bytes. A returning member that was the latest, with the next
+member more than about 400 bytes ahead of it, therefore finds the reader past
+its old place and is held out (``HELD`` 2) until the group re-forms. That is
+the price of the limit. Readmitting it would need the reader to move back,
+which would repeat client bytes.
 
 The scanner readmits an excluded member when, in one snapshot, the member was
 in frame for a whole round, its ``start_position`` is at or behind the reader
