@@ -167,8 +167,9 @@ Latency
 -------
 
 Client output must follow the latest member by at most 20 µs. We measure
-from a byte at the pins of the latest provisioned member to the same client
-byte at an output lane. The stages are:
+from a byte at the pins of the latest included member (provisioned and not
+held out, idle or active) to the same client byte at an output lane. The
+stages are:
 
 .. list-table:: Latency
    :header-rows: 1
@@ -273,9 +274,13 @@ configuration, status or reset release.
 
 The run that measures latency
 is the testbench's latency check (``check_latency``). It reads
-``GROUP_LATENCY``, the distance from the latest provisioned member to the
+``GROUP_LATENCY``, the distance from the latest included member to the
 reader, which is the part of the budget that a resize or a member failure
-could move.
+could move. After the latest member is held out, the reader keeps up to 547
+bytes (12.2 µs) behind the latest remaining member once it has closed up, so
+the total stays at most 12.2 + 5.3 + 1 µs of extra FIFO fill = 18.5 µs. The
+return itself, up to 8.2 ms long, is the known exception described in
+*Receiver interface* (Failed members).
 
 Client FIFO
 -----------

@@ -361,24 +361,29 @@ provisioned members is out of frame.
 
 A held-out member is readmitted by itself, without a hit, once it is back in
 frame, the reader has reached the first byte that it wrote since its return,
-and its write position is at least 91 bytes ahead of the reader. Until then
-its MST shows FAIL and ``HELD`` shows why. While any member is held out, the
-reader keeps its distance behind the members that remain, and every
-exclusion or readmission in the group stalls it by another 48 bytes, up to a
-hold limit of 512 bytes behind the latest included member. Once no member is
-held out, the reader closes up to the latest member again.
+its write position is at least 91 bytes ahead of the reader, and taking it in
+keeps the group's skew within 15,360 bytes. Until then its MST shows FAIL and
+``HELD`` shows why. While any member is held out, the reader keeps its
+distance behind the members that remain, and every exclusion or readmission
+in the group stalls it by another 48 bytes. That hold is kept whole for a
+grace time of 328 µs, so a member that is lost only briefly comes back
+without a hit, and is then limited to 512 bytes behind the latest included
+member. Once no member is held out, the reader closes up to the latest member
+again.
 
 Client output follows the latest included member, idle or active, by at most
-20 µs. An idle member counts because the reader trails it so that it can be
-grown without a hit. When the latest member is held out and the next one is
-more than the hold limit ahead of it, the reader closes up on the remaining
-members. It reads at most 15 bytes in 16 core cycles, so it gains on them at
-up to 4.3% of the member rate, and the client runs up to 4.3% (43,000 ppm)
-fast while it does. The return takes the excess distance over 512 bytes
-divided by 1.9 bytes per µs, at most 7.8 ms at 320 µs of skew, and
-``GROUP_LATENCY`` falls steadily meanwhile. The client FIFO stays within
-about 41 entries of its target fill (about 1 µs) throughout. No client byte is
-lost or repeated.
+20 µs. An idle member counts because the reader trails it, so that it can be
+grown without a hit. The one exception is the return after the latest
+included member is held out while the next one is more than about 400 bytes
+ahead of it. After the grace time the reader closes up on the remaining
+members, reading at most 15 bytes in 16 core cycles, so it gains on them at
+up to 4.26% of the member rate, and the client runs up to 4.26%
+(42,600 ppm) fast while it does. The return takes the grace time plus the
+excess distance over 512 bytes divided by 1.9 bytes per µs, at most 8.2 ms at
+the skew limit, and ``GROUP_LATENCY`` falls steadily meanwhile. The client
+FIFO stays within about 41 entries of its target fill (about 1 µs)
+throughout. No client byte is lost or repeated. The 20 µs limit is not met
+during the return, which is listed as a known issue.
 
 The reader never moves back to wait for a member, so whether a returning
 member is readmitted depends on its new delay. Take ``D`` as the largest
@@ -386,36 +391,43 @@ delay among the members that were included just before it failed, its own
 included, ``R`` as the largest delay among the members included when it
 returns, and ``n`` as the number of other exclusions and readmissions in the
 group since the last time no member was held out. Delays are in bytes of
-extended position. Since ``R`` and ``n`` change with every later exclusion or
-readmission, the outcome is decided again at each of them. The rows below
-hold once the reader has closed up to the hold limit, if it had to.
+extended position. The bounds ``D`` + 40 ``n`` and ``D`` + 96 + 80 ``n`` apply
+while the hold is whole, and the smaller of each and ``R`` + 416 or
+``R`` + 456 once the grace time has passed and the reader has closed up. Since
+``R`` and ``n`` change with every later exclusion or readmission, the outcome
+is decided again at each of them.
 
 .. list-table:: Return of a held-out member
    :header-rows: 1
 
    * - New delay of the member
      - Outcome
-   * - at most the smaller of ``D`` + 40 ``n`` and ``R`` + 416
+   * - at most ``D`` + 40 ``n`` (and ``R`` + 416 after the grace time)
      - readmitted (``HELD`` 3 while the reader reaches its first byte, then 0)
-   * - more than the smaller of ``D`` + 96 + 80 ``n`` and ``R`` + 456
-     - held out with ``HELD`` 2, until the group drops for another cause or
-       ``n`` has grown enough
+   * - more than ``D`` + 96 + 80 ``n`` (or ``R`` + 456 after the grace time)
+     - held out with ``HELD`` 2. After 328 µs of ``HELD`` 2 the group drops
+       with cause bit 25 and re-forms with the member in it, if its skew to
+       the included members is within 15,360 bytes. Otherwise it stays held
+       out until its delay fits.
    * - between the two
      - either, depending on fill and the reader's stall pattern
 
-For example, idle member 9 of a group whose latest member has a delay of
-800 bytes fails and comes back, with no other member held out. With a delay
-of 800 it is readmitted about 3 µs after it is in frame, and with a smaller
-delay once the reader has covered the difference at the member rate. With a
-delay of 1,000 it stays held out, shows ``HELD`` 2, and the host sees MST FAIL
-although the member is in frame.
+For example, idle member 9, with a delay of 600 bytes, fails in a group
+whose latest member has a delay of 800, with no other member held out. If it
+comes back with a delay of up to 800 it is readmitted, about 3 µs after it is
+in frame with a delay of 800, and with a smaller delay once the reader has
+covered the difference. With a delay of 1,000 it shows ``HELD`` 2, the host
+sees MST FAIL although the member is in frame, and 328 µs later the group
+drops with cause bit 25 and re-forms with member 9 as its latest member.
 
 In a group whose members have delays of 0, 400 and 1,400 bytes, the idle
 member at 1,400 is the latest. When it fails, the reader is about 1,070 bytes
-behind the member at 400, closes up to 512 bytes behind it in
-(1,070 - 512) / 1.9 = 0.3 ms, and stays there. If the failed member comes
-back with its delay of 1,400, it is 1,000 bytes later than ``R`` = 400, more
-than 456, so it stays held out with ``HELD`` 2 until the group re-forms.
+behind the member at 400. If the member comes back within the grace time
+with its delay of 1,400, it is readmitted without a hit. Otherwise the reader
+closes up to 512 bytes behind the member at 400 in
+(1,070 - 512) / 1.9 = 0.29 ms and stays there. A member returning later
+with its delay of 1,400 is then 1,000 bytes later than ``R`` = 400, more than
+456, so it shows ``HELD`` 2, and the group re-forms 328 µs after that.
 
 When a group drops for another cause and re-forms, every provisioned member
 is in the new alignment, a held-out member included, since the reader starts
@@ -788,11 +800,14 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - out of frame, or back in frame for less than one 16-cycle scan round
    * - 2
      - back in frame, with its write position less than 91 bytes ahead of the
-       reader (it returned with more delay than the reader allows)
+       reader or more than 15,360 bytes behind the earliest included member
+       (it returned with more delay than the reader allows). After 16,384
+       cycles of code 2 within the skew limit the group re-forms (cause bit 25).
    * - 3
      - back in frame and far enough ahead, waiting for the reader to reach the
-       first byte that it wrote since its return. A member 16,128 bytes or
-       more ahead of the reader, which is beyond the skew limit, stays here.
+       first byte that it wrote since its return. A member more than 15,360
+       bytes ahead of the latest included member, which is beyond the skew
+       limit, stays here.
 
 .. list-table:: Group registers
    :header-rows: 1
@@ -857,6 +872,8 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - client FIFO overflow
    * - 24
      - a provisioned member out of frame before the group aligned
+   * - 25
+     - re-formation to take in a held-out member that showed ``HELD`` 2 for 16,384 cycles (328 µs)
 
 .. list-table:: Client registers
    :header-rows: 1

@@ -326,73 +326,87 @@ reader last started.
 
 The reader never reads in more than 15 of every 16 core cycles. A member
 writes 44.96 / 50 = 0.899 bytes a cycle, so the reader can still gain
-0.9375 - 0.899 = 0.038 bytes a cycle on its members, 4.3% of their rate. We
-do not use the whole 10% of core headroom, because the output lanes of a
-client whose lane count equals its member count have only 5.1% of spare
-slots (see *Budgets*, Output lanes), and the rate NCO must be able to follow
-the faster reading.
+0.9375 - 0.899 = 0.038 bytes a cycle (1.9 bytes per µs) on its members, 4.26%
+of their rate. We do not use the whole 10% of core headroom, because the
+output lanes of a client whose lane count equals its member count have only
+5.1% of spare slots (see *Budgets*, Output lanes), and the rate NCO must be
+able to follow the faster reading.
 
 Every exclusion and every readmission arms a hold. The reader takes the
 smallest distance of the included members over the next whole scan round,
-adds 48 bytes, and keeps the smaller of that sum and the hold limit of 512
-bytes as its hold. From then on it advances only while that smallest
-distance is at least the hold. The 48 bytes cover the few bytes that the
-reader gains while the round is taken, and put a member that returns with
-its old delay well past the readmission distance. The hold is taken again at
-each later exclusion or readmission while some member is still excluded,
-and it is released when none is left.
-
-The hold limit keeps the client within 20 µs of the latest included member.
-When the latest member fails and the next one is far ahead of it, the round
-minimum jumps by their difference, the hold is capped at 512 bytes, and the
-reader closes up on the remaining members at its 0.038 bytes a cycle until it
-is 512 bytes behind the latest of them. With 320 µs between the two members
-(15,360 bytes at the skew limit) that takes (15,430 - 512) / 0.038 cycles, or
-7.8 ms, in which the client runs up to 4.3% fast. The NCO follows through its
-fill term, which holds the client FIFO up to about 41 entries above its
-target fill (1 µs) for a client whose lane count equals its member count, and
-as far below it for up to two windows after the return, when the window rate
-still shows the faster reading. No client byte is lost or repeated, because
-the reader only reads faster. At the limit the reader sits at most 512 bytes
-plus about 35 bytes of hover and scan age behind the latest included member,
-12.2 µs, which leaves 7.8 µs for the other stages of *Budgets* (Latency).
+adds 48 bytes, and from then on advances only while that smallest distance is
+at least the hold. The 48 bytes cover the few bytes that the reader gains
+while the round is taken, and put a member that returns with its old delay
+past the readmission distance. The hold is taken again at each later
+exclusion or readmission while some member is still excluded, and it is
+released when none is left. A hold of more than 512 bytes (the hold limit)
+is kept for a grace time of 16,384 cycles (328 µs) from the cycle it was
+taken, and then set to 512.
 
 The hold is compared with a round minimum that is 20 to 36 cycles old, so the
 reader stops and starts a round at a time, and its distance hovers up to
-about 30 bytes above the hold while the members write 0.9 bytes per cycle.
+about 32 bytes above the hold while the members write 0.9 bytes per cycle.
 A member that failed while the reader trailed it at the guard (67 to 72
-bytes) therefore finds the reader 110 to about 150 bytes behind its old place,
-provided that the hold was not capped. It is readmitted if it returns no
-later than that place, since 110 bytes is past the 91 needed, and never if it
-returns more than 59 bytes later. The delay rule of *Receiver interface*
-states 96 bytes to keep a margin. Each further exclusion or readmission moves
-the reader back by 48 bytes of hold, less up to 5 bytes that it gains while
-the new hold is measured, plus up to 30 bytes of hover, so the rule counts 40
-bytes for it on the readmitted side and 80 on the held-out side, until the
-hold reaches its limit.
+bytes) therefore finds the reader 110 to about 150 bytes behind its old place
+while the hold is whole. It is readmitted if it returns no later than that
+place, since 110 bytes is past the 91 needed, and never if it returns more
+than 59 bytes later. The delay rule of *Receiver interface* states 96 bytes to
+keep a margin. Each further exclusion or readmission moves the reader back by
+48 bytes of hold, less up to 5 bytes that it gains while the new hold is
+measured, plus up to 32 bytes of hover, so the rule counts 40 bytes for it on
+the readmitted side and 80 on the held-out side.
 
-When the hold is capped, the reader trails the latest included member by 512
-to about 547 bytes, so a returning member is readmitted if its delay exceeds
-that member's by at most 512 - 96 = 416 bytes, and never if by more than
-547 - 91 = 456 bytes. A returning member that was the latest, with the next
-member more than about 400 bytes ahead of it, therefore finds the reader past
-its old place and is held out (``HELD`` 2) until the group re-forms. That is
-the price of the limit. Readmitting it would need the reader to move back,
-which would repeat client bytes.
+The hold limit keeps the client within 20 µs of the latest included member.
+When the latest member fails and the next one is more than about 400 bytes
+ahead of it, the grace time passes, the hold drops to 512 bytes, and the
+reader closes up on the remaining members at 1.9 bytes per µs until it is 512
+bytes behind the latest of them. At the skew limit the excess is
+15,432 - 512 = 14,920 bytes, which takes 7.83 ms with the line card 100 ppm
+fast and our oscillator 100 ppm slow. Meanwhile the client runs up to 4.26%
+(42,600 ppm) fast. The NCO follows through its fill term, which holds the
+client FIFO up to 41 entries (about 1 µs) above its target fill for a client
+whose lane count equals its member count, and as far below it for up to two
+windows after the return, while the window rate still shows the faster
+reading. No client byte is lost or repeated, because the reader only reads
+faster. At the limit the reader sits at most 512 bytes plus 35 bytes of hover
+and scan age behind the latest included member, 12.2 µs, which leaves 7.8 µs
+for the other stages of *Budgets* (Latency). From the exclusion until the
+reader has closed up (grace time plus catch-up, at most 8.2 ms) the client
+follows the latest included member by more than 20 µs. No reader that keeps
+every client byte can do better, since it can only close up by reading
+faster than the members write.
+
+Once the hold has been capped, the reader trails the latest included member
+by 512 to about 547 bytes, so a returning member is readmitted if its delay
+exceeds that member's by at most 512 - 96 = 416 bytes, and never if by more
+than 547 - 91 = 456 bytes. A member that was the latest, with the next
+member more than about 400 bytes ahead of it, and that comes back after the
+grace time, therefore finds the reader past its old place. Readmitting it
+would need the reader to move back, which would repeat client bytes. Instead,
+an excluded member that shows ``HELD`` 2 (in frame and steady, but less than
+91 bytes ahead of the reader) at every visit for 16,384 cycles drops the group
+with cause bit 25, and the group re-forms with the member in it, without host
+action. This applies only while the member fits the skew limit, that is, while
+its distance is at least the round maximum less 15,360 bytes, because a group
+that re-formed with a skew over the limit would stay down.
 
 The scanner readmits an excluded member when, in one snapshot, the member was
 in frame for a whole round, its ``start_position`` is at or behind the reader
-(or aged), and its distance is at least 91 bytes and below the overflow
-limit. The 91 bytes are the threshold plus 24 bytes that the reader can gain
-between the snapshot and the member counting again. The same visit writes
-the member's ``HELD`` code (1 when it is out of frame or not yet steady, 2
-when its distance is below 91 bytes, 3 otherwise). A readmission clears the
-code, and so does a drop, which clears the whole excluded set. A member that
-came back with more delay than the reader allows never reaches 91 bytes,
-because the reader follows the remaining members and is never moved back.
-It is taken in at the next start instead, since that start waits for every
-provisioned member to be in frame and counts them all in its skew and start
-point.
+(or aged), its distance is at least 91 bytes and below the overflow limit,
+and it fits the skew limit. It fits when its distance lies between the round
+maximum less 15,360 bytes and the round minimum plus 15,360 bytes, so that
+neither the readmission nor the hold that follows can raise the skew past the
+limit or push the member into overflow. The 91 bytes are the threshold plus
+24 bytes that the reader can gain between the snapshot and the member
+counting again. The same visit writes the member's ``HELD`` code (1 when it
+is out of frame or not yet steady, 2 when its distance is below 91 bytes or
+below the round maximum less 15,360, 3 otherwise). A readmission clears the code, and so does a
+drop, which clears the whole excluded set. A member that came back with more
+delay than the reader allows never reaches 91 bytes, because the reader
+follows the remaining members and is never moved back. It is taken in by the
+re-formation described above, or at any earlier start, since a start waits
+for every provisioned member to be in frame and counts them all in its skew
+and start point.
 
 The bytes that a group reads pass through three units on their way to the
 demapper. Each member decodes its own overhead, one crossbar puts every
