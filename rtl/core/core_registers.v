@@ -52,7 +52,7 @@ module core_registers #(
     input  wire [3:0]                 group_aligned,
     input  wire [3:0]                 group_running,
     input  wire [19:0]                group_active_count,
-    input  wire [35:0]                group_drop_cause,
+    input  wire [39:0]                group_drop_cause,
     input  wire [63:0]                group_active,
     input  wire [4*EXTENDED_BITS-1:0] group_skew,
     input  wire [55:0]                group_cn,
@@ -233,7 +233,7 @@ module core_registers #(
     reg [13:0]          member_status;
     reg [PEAK_BITS-1:0] member_peak;
     reg [7:0]           member_structure;
-    reg [15:0]          group_status;
+    reg [16:0]          group_status;
     reg [31:0]          group_members;
     reg [EB-1:0]        group_skew_field;
     reg [13:0]          group_cn_field;
@@ -248,7 +248,7 @@ module core_registers #(
                                     member_mst_ok[request_index], member_in_frame[request_index]};
             member_peak         <= member_peak_delay[PEAK_BITS*request_index +: PEAK_BITS];
             member_structure    <= member_psi[8*request_index +: 8];
-            group_status        <= {group_drop_cause[9*group_index +: 9], group_active_count[5*group_index +: 5],
+            group_status        <= {group_drop_cause[10*group_index +: 10], group_active_count[5*group_index +: 5],
                                     group_running[group_index], group_aligned[group_index]};
             group_members       <= {group_active[16*group_index +: 16], provisioned_in(group_index)};
             group_skew_field    <= group_skew[EB*group_index +: EB];
@@ -284,7 +284,7 @@ module core_registers #(
             endcase
 
             case (request_register)
-                4'd0:    group_word <= {7'd0, group_status[15:7], 7'd0, group_status[6:2], 2'd0, group_status[1:0]};
+                4'd0:    group_word <= {6'd0, group_status[16:7], 7'd0, group_status[6:2], 2'd0, group_status[1:0]};
                 4'd1:    group_word <= group_members;
                 4'd2:    group_word <= {{(32-EB){1'b0}}, group_skew_field};
                 4'd3:    group_word <= {18'd0, group_cn_field};

@@ -41,7 +41,7 @@ module group_reader #(
     output reg                         drop,
     output reg                         aligned_drop,
     output reg                         overflow,
-    output reg  [8:0]                  drop_cause,
+    output reg  [9:0]                  drop_cause,
     output wire [31:0]                 held,
     output reg  [EXTENDED_BITS-1:0]    skew,
     output reg  [EXTENDED_BITS-1:0]    latency,
@@ -74,11 +74,14 @@ module group_reader #(
     localparam SKEW_LIMIT       = 15360;
     localparam SCAN_ALLOWANCE   = 24;
     localparam HOLD_MARGIN      = 48;
+    localparam HOLD_LIMIT       = 512;
+    localparam GRACE_BITS       = 14;
 
     localparam [EB-1:0] THRESHOLD_VALUE = THRESHOLD;
     localparam [EB-1:0] OVERFLOW_VALUE  = OVERFLOW_LIMIT;
     localparam [EB-1:0] SKEW_VALUE      = SKEW_LIMIT;
     localparam [EB-1:0] HOLD_VALUE      = HOLD_MARGIN;
+    localparam [EB-1:0] HOLD_LIMIT_VALUE = HOLD_LIMIT;
     localparam [EB-1:0] READMIT_VALUE   = THRESHOLD + SCAN_ALLOWANCE;
     localparam [EB-1:0] BUFFER_VALUE    = BUFFER_BYTES;
     localparam [EB-1:0] FRAME_ROUNDING  = FRAME_BYTES - 1;
@@ -97,6 +100,7 @@ module group_reader #(
     integer index;
     integer slot;
     integer k;
+    integer r;
     genvar  g;
 
     // Unsigned value >= constant limit as plain logic, because yosys would
@@ -367,16 +371,29 @@ module group_reader #(
 
     // Readmission of a failed idle member. The snapshot can be a round old by the
     // time the member counts again, so the guard carries that age as well.
+    // A member fits when taking it in keeps the skew within the limit, on the
+    // late side (late_fit) and on the early side.
+    reg  [EB-1:0] late_bound;
+    reg  [EB-1:0] early_bound;
+
+    always @(posedge core_clock) begin
+        late_bound  <= round_max - SKEW_VALUE;
+        early_bound <= round_min + SKEW_VALUE;
+    end
+
+    wire late_fit  = $signed(scan_distance) >= $signed(late_bound);
+    wire early_fit = $signed(scan_distance) <= $signed(early_bound);
+
     wire readmit = running && excluded[scan_member] && scan_frame && steady[scan_member]
                    && (aged[scan_member] || $signed(start_offset) <= 0)
                    && !scan_distance[EB-1] && at_least(scan_distance, READMIT_VALUE)
-                   && !at_least(scan_distance, OVERFLOW_VALUE);
+                   && !at_least(scan_distance, OVERFLOW_VALUE) && late_fit && early_fit;
 
     // Held-out reason, written at each visit of an excluded member
     reg  [31:0] held_reason;
 
     wire [1:0] visit_reason = !(scan_frame && steady[scan_member]) ? 2'd1
-                            : scan_distance[EB-1] || !at_least(scan_distance, READMIT_VALUE) ? 2'd2
+                            : scan_distance[EB-1] || !at_least(scan_distance, READMIT_VALUE) || !late_fit ? 2'd2
                             : 2'd3;
 
     always @(posedge core_clock or posedge core_reset) begin
@@ -398,14 +415,52 @@ module group_reader #(
         end
     endgenerate
 
-    // Drop causes, GROUP_STATUS bits 24:16
+    // Re-formation for a member held behind the reader. It is wanted while some
+    // excluded member shows code 2 within the skew limit at each of its visits.
+    reg  [15:0]          reform_wanted;
+    reg  [GRACE_BITS:0]  reform_count;
+    wire                 reform = reform_count[GRACE_BITS];
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
+            reform_wanted <= 16'h0;
+            reform_count  <= {(GRACE_BITS+1){1'b0}};
+        end else begin
+            for (r = 0; r < 16; r = r + 1) begin
+                if (!excluded[r] || !running)
+                    reform_wanted[r] <= 1'b0;
+                else if (scan_select[r])
+                    reform_wanted[r] <= visit_reason == 2'd2 && late_fit;
+            end
+            if (!running || reform_wanted == 16'h0)
+                reform_count <= {(GRACE_BITS+1){1'b0}};
+            else if (!reform)
+                reform_count <= reform_count + 1'b1;
+        end
+    end
+
+    // Grace time of a hold, counted from the cycle it is taken
+    reg  [GRACE_BITS:0]  grace;
+    wire                 grace_over = grace[GRACE_BITS];
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
+            grace <= {(GRACE_BITS+1){1'b0}};
+        else if (!hold_valid)
+            grace <= {(GRACE_BITS+1){1'b0}};
+        else if (!grace_over)
+            grace <= grace + 1'b1;
+    end
+
+    // Drop causes, GROUP_STATUS bits 25:16
     wire [15:0] failing       = included & ~excluded & ~frame_sample;
     wire [15:0] may_exclude   = group_aligned ? ~active_members : 16'h0;
     wire [15:0] new_exclusion = failing & may_exclude;
     reg  [2:0]  settle;
     wire        settled       = settle == 3'd0;
 
-    wire [8:0] cause = {!group_aligned && failing != 16'h0,
+    wire [9:0] cause = {reform,
+                        !group_aligned && failing != 16'h0,
                         client_overflow,
                         provision_change,
                         settled && any_overrun,
@@ -427,7 +482,18 @@ module group_reader #(
     reg [6:0] steady_count;
     reg [6:0] holdoff;
 
-    wire advance = running && settled && advance_ok && (!hold_valid || hold_reached);
+    // Read pacing. The reader skips one cycle in 16, so that it never gains on its
+    // members faster than the output lanes of a full client can follow.
+    reg  [3:0] pace;
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset)
+            pace <= 4'd0;
+        else
+            pace <= pace + 1'b1;
+    end
+
+    wire advance = running && settled && advance_ok && (!hold_valid || hold_reached) && pace != 4'd15;
 
     // Reader state
     always @(*) begin
@@ -436,7 +502,7 @@ module group_reader #(
             STOPPED: invalidate = invalidate || (round_ready && round_any
                                   && (round_far || (holdoff == 7'd0 && steady_count == STEADY_CYCLES)));
             SEEKING: invalidate = invalidate || !all_in_frame || (check && seek_round);
-            default: invalidate = invalidate || cause != 9'h0 || new_exclusion != 16'h0 || readmit;
+            default: invalidate = invalidate || cause != 10'h0 || new_exclusion != 16'h0 || readmit;
         endcase
     end
 
@@ -459,7 +525,7 @@ module group_reader #(
             drop          <= 1'b0;
             aligned_drop  <= 1'b0;
             overflow      <= 1'b0;
-            drop_cause    <= 9'h0;
+            drop_cause    <= 10'h0;
         end else begin
             provisioned  <= provisioned_next;
             included     <= running ? provisioned & ~excluded : 16'h0;
@@ -512,7 +578,7 @@ module group_reader #(
                 end
 
                 default: begin
-                    if (cause != 9'h0) begin
+                    if (cause != 10'h0) begin
                         drop         <= 1'b1;
                         aligned_drop <= group_aligned;
                         overflow     <= cause[5];
@@ -527,7 +593,9 @@ module group_reader #(
                         // The hold is taken from the first whole round after a change of the
                         // included set. It sits a margin further back than measured, because the
                         // reader gains a few bytes while the round is taken and a returning member
-                        // must still find itself the guard ahead.
+                        // must still find itself the guard ahead. After the grace time the
+                        // hold limit brings the client back within 20 us of the latest member
+                        // that remains.
                         if (new_exclusion != 16'h0 || readmit) begin
                             hold_valid   <= 1'b0;
                             hold_pending <= 1'b1;
@@ -535,6 +603,8 @@ module group_reader #(
                             hold_pending  <= 1'b0;
                             hold_valid    <= excluded != 16'h0;
                             hold_distance <= acc_min + HOLD_VALUE;
+                        end else if (grace_over && $signed(hold_distance) > $signed(HOLD_LIMIT_VALUE)) begin
+                            hold_distance <= HOLD_LIMIT_VALUE;
                         end
                         for (slot = 0; slot < 16; slot = slot + 1) begin
                             if (new_exclusion[slot])

@@ -86,7 +86,7 @@ module vcat_core #(
     wire [4*EB-1:0] group_skew;
     wire [4*EB-1:0] group_latency;
     wire [3:0]     group_drop;
-    wire [35:0]    group_drop_cause;
+    wire [39:0]    group_drop_cause;
     wire [127:0]   group_held;
     wire [3:0]     group_overflow;
 
@@ -368,7 +368,7 @@ module vcat_core #(
                 .drop              (),
                 .aligned_drop      (group_drop[g]),
                 .overflow          (group_overflow[g]),
-                .drop_cause        (group_drop_cause[9*g +: 9]),
+                .drop_cause        (group_drop_cause[10*g +: 10]),
                 .held              (group_held[32*g +: 32]),
                 .skew              (group_skew[EB*g +: EB]),
                 .latency           (group_latency[EB*g +: EB]),

@@ -29,7 +29,7 @@ module tb_counter_bank;
     reg [127:0] psi;
     reg [3:0]  aligned, running;
     reg [19:0] active_count;
-    reg [35:0] drop_cause;
+    reg [39:0] drop_cause;
     reg [31:0] held;
     reg [63:0] group_active;
     reg [4*EB-1:0] skew, latency;
@@ -153,7 +153,7 @@ module tb_counter_bank;
                 for (m = 0; m < 16; m = m + 1)
                     members[m] = model_provisioned[m] && model_group[2*m +: 2] == unit[1:0];
                 case (a[3:0])
-                    4'd0: status_word = {7'd0, drop_cause[9*unit +: 9], 7'd0, active_count[5*unit +: 5], 2'd0,
+                    4'd0: status_word = {6'd0, drop_cause[10*unit +: 10], 7'd0, active_count[5*unit +: 5], 2'd0,
                                          running[unit], aligned[unit]};
                     4'd1: status_word = {group_active[16*unit +: 16], members};
                     4'd2: status_word = {{(32-EB){1'b0}}, skew[EB*unit +: EB]};

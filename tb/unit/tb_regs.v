@@ -19,7 +19,7 @@ module tb_regs;
         .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_error(16'h0), .member_mfas_error(16'h0),
         .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_peak_delay({16{17'd5}}),
         .member_psi(psi), .member_oof_event(16'h0), .group_aligned(4'b0101), .group_running(4'b0111),
-        .group_active_count(20'd3), .group_drop_cause(36'h000000104), .group_active(64'h3), .group_skew(72'd0),
+        .group_active_count(20'd3), .group_drop_cause(40'h0000000104), .group_active(64'h3), .group_skew(72'd0),
         .group_cn(56'd100), .group_drop(4'd0), .group_overflow(4'd0), .group_resize(4'd0), .group_latency(72'd0),
         .client_bytes(20'd0), .client_overflow(4'd0));
     integer errors = 0;
