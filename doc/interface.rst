@@ -954,7 +954,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - active members ``m``
    * - 
      -
-     - 24:16
+     - 25:16
      - R
      - 0
      - drop cause of the last drop, in the table below
@@ -1007,7 +1007,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 0
      - present distance in bytes from the latest included member to the reader, as wide as ``GROUP_SKEW``
 
-.. list-table:: Drop causes (bits of ``GROUP_STATUS`` 24:16)
+.. list-table:: Drop causes (bits of ``GROUP_STATUS`` 25:16)
    :header-rows: 1
 
    * - Bit
@@ -1503,8 +1503,8 @@ Groups and output lanes
      - the client's output is not defined until it is disabled and enabled again, so the host clears enable, then writes the new lanes with enable set
      - not tested
    * - held-out member readmission against reader stalls and other exclusions
-     - pending, the hold rule of section Failed members is being revised
-     - pending
+     - as in Failed members: the outcome follows the bounds of the return table, decided again at every exclusion and readmission, with the grace time and the re-formation (cause bit 25)
+     - the ``rules_*`` scenarios of held-out members, ``rules_latest_idle_*``, ``rules_two_held``
    * - register access to a gated member or group
      - pending, the section on clock gating of unprovisioned members and groups will state what such an access returns
      - pending
