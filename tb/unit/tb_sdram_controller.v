@@ -407,6 +407,7 @@ module tb_sdram_controller;
     integer    readback_pointer = 0, turn = 0, channel, pick, k;
     integer    window_start = 0, window_cycles = 0, data_cycles = 0, window_refreshes = 0;
     integer    window_reads = 0, window_writes = 0, oldest;
+    integer    bus_words_start = 0, bus_words = 0;
     integer    seed = SEED;
 
     // 45 MB/s per channel with the lane 100 ppm fast and our clock 100 ppm slow
@@ -416,7 +417,9 @@ module tb_sdram_controller;
     always @(posedge clock) begin
         if (load_on) begin
             window_cycles = window_cycles + 1;
-            if (write_data_next || read_data_valid) data_cycles = data_cycles + 1;
+            // A write word and a read word handed over in one cycle sit on the
+            // bus in two different cycles, so each counts.
+            data_cycles = data_cycles + write_data_next + read_data_valid;
             if (refresh_pulse) window_refreshes = window_refreshes + 1;
             if (command_valid && command_ready) begin
                 if (command_write) begin
@@ -511,11 +514,19 @@ module tb_sdram_controller;
         write_pass = 1;
         @(negedge clock);
         load_on = 1;
+        bus_words_start = memory.write_beats + memory.read_beats;
         repeat (RUN_CYCLES) @(posedge clock);
         #2 load_on = 0; command_valid = 0;
-        $display("MEASURE cycles=%0d data_cycles=%0d share=%0.1f%% capture_bursts=%0d offered=%0d readback_bursts=%0d refreshes=%0d",
-                 window_cycles, data_cycles, 100.0 * data_cycles / window_cycles, capture_bursts, offered_bursts,
-                 readback_bursts, window_refreshes);
+        bus_words = memory.write_beats + memory.read_beats - bus_words_start;
+        $display("MEASURE cycles=%0d data_cycles=%0d share=%0.1f%% bus_words=%0d capture_bursts=%0d offered=%0d readback_bursts=%0d refreshes=%0d",
+                 window_cycles, data_cycles, 100.0 * data_cycles / window_cycles, bus_words, capture_bursts,
+                 offered_bursts, readback_bursts, window_refreshes);
+
+        // words at the port against words at the memory, apart from the bursts in flight at either end
+        if (data_cycles - bus_words > 24 || bus_words - data_cycles > 24) begin
+            errors = errors + 1;
+            $display("ERROR %0d data words at the controller port but %0d on the SDRAM bus", data_cycles, bus_words);
+        end
         $display("MEASURE worst_capture_wait=%0d cycles worst_backlog=%0d bursts end_backlog=%0d,%0d,%0d,%0d",
                  worst_wait, worst_backlog, backlog[0], backlog[1], backlog[2], backlog[3]);
         $display("MEASURE capture=%0.1f MB/s readback=%0.1f MB/s worst_refresh_gap=%0d cycles",
