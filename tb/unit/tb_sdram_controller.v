@@ -51,6 +51,11 @@ module sdram_memory #(
     integer write_beats = 0, read_beats = 0;
     integer i;
 
+    // idle bus cycles, split by whether the words on either side of the gap
+    // go the same way or turn the bus around
+    integer idle_run = 0, idle_turnaround = 0, idle_same = 0;
+    reg     beat_seen, beat_write, last_beat_write = 0;
+
     // bank state
     reg        active [0:3];
     reg [11:0] open_row [0:3];
@@ -131,6 +136,8 @@ module sdram_memory #(
         if ($realtime - last_change < T_IS && quiet) fail("input changed inside tIS");
         if (host_reset && !cs_n && $realtime - last_reset > 10.0) fail("command while the host is in reset");
 
+        beat_seen = 0; beat_write = 0;
+
         // write data
         if (write_left == 0) reset_in_burst = 0;
         if (write_left > 0) begin
@@ -141,6 +148,7 @@ module sdram_memory #(
             write_index[2:0] = write_index[2:0] + 1;
             write_left = write_left - 1;
             write_beats = write_beats + 1;
+            beat_seen = 1; beat_write = 1;
         end
 
         // read data out
@@ -150,6 +158,7 @@ module sdram_memory #(
             dq_out <= #(T_AC + CAPTURE_SETUP) storage[plan_index[edges % 64]];
             plan_valid[edges % 64] = 0;
             read_beats = read_beats + 1;
+            beat_seen = 1;
         end else if (dq_drive) begin
             dq_out   <= #(T_OH - CAPTURE_HOLD) 32'bx;
             dq_out   <= #(T_HZ) 32'bz;
@@ -189,6 +198,7 @@ module sdram_memory #(
                         write_index[2:0] = write_index[2:0] + 1;
                         write_left = write_left - 1;
                         write_beats = write_beats + 1;
+                        beat_seen = 1; beat_write = 1;
                     end else begin
                         last_read[ba] = edges;
                         for (i = 0; i < BURST_LENGTH; i = i + 1) begin
@@ -232,6 +242,14 @@ module sdram_memory #(
                 default: fail("unknown command");
             endcase
             if (command[2:0] != 3'b111) last_command = edges;
+        end
+
+        if (!beat_seen) begin
+            idle_run = idle_run + 1;
+        end else begin
+            if (beat_write != last_beat_write) idle_turnaround = idle_turnaround + idle_run;
+            else idle_same = idle_same + idle_run;
+            idle_run = 0; last_beat_write = beat_write;
         end
     end
 
@@ -408,6 +426,7 @@ module tb_sdram_controller;
     integer    window_start = 0, window_cycles = 0, data_cycles = 0, window_refreshes = 0;
     integer    window_reads = 0, window_writes = 0, oldest;
     integer    bus_words_start = 0, bus_words = 0;
+    integer    turnaround_start = 0, same_start = 0;
     integer    seed = SEED;
 
     // 45 MB/s per channel with the lane 100 ppm fast and our clock 100 ppm slow
@@ -515,6 +534,7 @@ module tb_sdram_controller;
         @(negedge clock);
         load_on = 1;
         bus_words_start = memory.write_beats + memory.read_beats;
+        turnaround_start = memory.idle_turnaround; same_start = memory.idle_same;
         repeat (RUN_CYCLES) @(posedge clock);
         #2 load_on = 0; command_valid = 0;
         bus_words = memory.write_beats + memory.read_beats - bus_words_start;
@@ -527,6 +547,8 @@ module tb_sdram_controller;
             errors = errors + 1;
             $display("ERROR %0d data words at the controller port but %0d on the SDRAM bus", data_cycles, bus_words);
         end
+        $display("MEASURE idle bus cycles between words that turn the bus around=%0d, that go the same way=%0d",
+                 memory.idle_turnaround - turnaround_start, memory.idle_same - same_start);
         $display("MEASURE worst_capture_wait=%0d cycles worst_backlog=%0d bursts end_backlog=%0d,%0d,%0d,%0d",
                  worst_wait, worst_backlog, backlog[0], backlog[1], backlog[2], backlog[3]);
         $display("MEASURE capture=%0.1f MB/s readback=%0.1f MB/s worst_refresh_gap=%0d cycles",
