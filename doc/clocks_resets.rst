@@ -413,9 +413,9 @@ delay allowed from the source flop to the first destination flop.
      - reset level 16.7 ns
    * - core
      - bridge
-     - group alignment for ``status_led``, launched by the resequencer's ``aligned``, an AND of four flops with no register after it
+     - group alignment for ``status_led``, launched by ``group_aligned_held``, a core flop after the resequencers' ``aligned``
      - ``sync_bit`` in ``armidale_top``
-     - 2 bridge cycles
+     - 1 core + 2 bridge cycles
      - 16.7 ns
    * - bridge, core, oscillator
      - each domain
@@ -530,13 +530,13 @@ two states. The monitor sees only the spacing of toggle edges and cannot
 tell the difference. We still hold these paths to one period of the
 monitored clock, as for the release of a domain reset.
 
-The LED synchronizer samples ``aligned`` of each resequencer, which is the
-AND of four core flops (``running``, ``packet_ok``, ``set_valid`` and
-``cn_ok``) with no register after it. When two of them change on the same
-core edge the AND can glitch, and the synchronizer can catch the glitch and
-flash an LED for one bridge cycle (16.7 ns). Nobody can see that, and
-``status_led`` goes only to the LEDs, so we leave it. A core flop on
-``group_aligned`` before it leaves the core would remove the hazard.
+The resequencer's ``aligned`` is the AND of four core flops (``running``,
+``packet_ok``, ``set_valid`` and ``cn_ok``), and it can glitch when two of
+them change on the same core edge. ``armidale_top`` therefore registers the
+four flags in core (``group_aligned_held``, reset by ``core_reset``) and the
+LED synchronizer samples only that flop, so every change it sees is a clean
+edge launched by one core flop. The LED follows a group one core cycle
+later, which nobody can see.
 
 The routed check of the crossings is a release item, run on the routed
 design for the committed seed. It takes every path whose start and end are
@@ -953,7 +953,8 @@ The reset rules hold with the branches:
   reset`_ is unchanged.
 - The units of a domain leave reset together, one cycle after the root. A
   flop still on the root (the resequencers, the synchronizers of the
-  crossings and ``register_crossing``) can first change on that same edge,
+  crossings, ``register_crossing`` and the LED flag register in
+  ``armidale_top``) can first change on that same edge,
   so whatever it passes on is sampled a cycle later by a unit that is
   already out of reset. No port therefore accepts a transfer while the logic
   behind it is in reset.

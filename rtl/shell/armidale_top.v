@@ -392,10 +392,22 @@ module armidale_top #(
         .readback_done     (readback_done)
     );
 
+    // Status LEDs
+    // group_aligned is an AND of resequencer flops, so it is registered in
+    // core first. Sampled directly, a glitch of the AND could reach the LED.
+    reg [3:0] group_aligned_held;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            group_aligned_held <= 4'd0;
+        else
+            group_aligned_held <= group_aligned;
+    end
+
     sync_bit #(.WIDTH(4)) aligned_sync (
         .clock    (bridge_clock),
         .reset    (bridge_reset),
-        .data_in  (group_aligned),
+        .data_in  (group_aligned_held),
         .data_out (status_led)
     );
 
