@@ -270,6 +270,10 @@ configuration, status or reset release.
      - ``tx_registers``
      - 0, the value read is one cycle older
      - no
+   * - Second pointer register after each synchronizer, for the reset margin
+     - ``async_fifo``
+     - 1 cycle of the reading side: 20 ns on the member FIFOs, 10 ns on the right lanes, and none on the client FIFO, whose target fill covers it
+     - yes
 
 The run that measures latency
 is the testbench's latency check (``check_latency``). It reads

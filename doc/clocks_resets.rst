@@ -319,13 +319,13 @@ delay allowed from the source flop to the first destination flop.
      - core
      - member bytes
      - ``async_fifo``, 16 x 8 bits in registers, one per member
-     - 1 lane + 3 core cycles
+     - 1 lane + 4 core cycles
      - Gray pointer bits 11.1 ns, storage 40 ns
    * - core
      - lane_l, lane_r
      - member FIFO read pointer
      - same FIFO
-     - 1 core + 3 lane cycles
+     - 1 core + 4 lane cycles
      - Gray pointer bits 11.1 ns
    * - core
      - lane_l, lane_r
@@ -349,13 +349,13 @@ delay allowed from the source flop to the first destination flop.
      - tx
      - client entries
      - ``async_fifo``, 512 x 144 bits on four ``sram_512x36``, one per client
-     - 1 core + 3 tx cycles, then the SRAM read and the head register
+     - 1 core + 4 tx cycles, then the SRAM read and the head register
      - Gray pointer bits 10 ns
    * - tx
      - core
      - client FIFO read pointer
      - same FIFO
-     - 1 tx + 3 core cycles
+     - 1 tx + 4 core cycles
      - Gray pointer bits 10 ns
    * - core
      - tx
@@ -379,13 +379,13 @@ delay allowed from the source flop to the first destination flop.
      - tx_r
      - right lane bits (32 bits a cycle)
      - ``right_lane_elastic``, ``async_fifo`` of 16 x 32 bits in registers
-     - 1 tx + 3 tx_r cycles, then 4 words of fill
+     - 1 tx + 4 tx_r cycles, then 4 words of fill
      - Gray pointer bits 10 ns, storage 20 ns
    * - tx_r
      - tx
      - elastic FIFO read pointer, which stops the writer only when the FIFO is full
      - same FIFO
-     - 1 tx_r + 3 tx cycles
+     - 1 tx_r + 4 tx cycles
      - Gray pointer bits 10 ns
    * - bridge
      - core, lane_l, lane_r, tx, sdram
@@ -439,13 +439,13 @@ delay allowed from the source flop to the first destination flop.
      - sdram
      - capture words of the channels on the side
      - ``async_fifo``, 512 x 36 bits on one ``sram_512x36``, one per side
-     - 1 lane + 3 sdram cycles, then the SRAM read and the head register
+     - 1 lane + 4 sdram cycles, then the SRAM read and the head register
      - Gray pointer bits 10 ns
    * - sdram
      - lane_l, lane_r
      - capture FIFO read pointer
      - same FIFO
-     - 1 sdram + 3 lane cycles
+     - 1 sdram + 4 lane cycles
      - Gray pointer bits 10 ns
    * - sdram
      - lane_l, lane_r
@@ -463,13 +463,13 @@ delay allowed from the source flop to the first destination flop.
      - bridge
      - burst read words
      - ``async_fifo``, 512 x 32 bits on one ``sram_512x36``
-     - 1 sdram + 3 bridge cycles, then the SRAM read and the head register
+     - 1 sdram + 4 bridge cycles, then the SRAM read and the head register
      - Gray pointer bits 10 ns
    * - bridge
      - sdram
      - burst read FIFO read pointer
      - same FIFO
-     - 1 bridge + 3 sdram cycles
+     - 1 bridge + 4 sdram cycles
      - Gray pointer bits 10 ns
    * - sdram
      - bridge
@@ -502,20 +502,42 @@ three lane cycles that a synchronizer takes, so every lane side packs with
 a settled selection from its first word on.
 
 The member FIFO never fills. The core reads faster than the lane writes,
-and the round trip of the pointers is 4 lane cycles plus 4 core cycles,
-124 ns, in which a lane delivers fewer than six bytes against a depth of 16.
+and the round trip of the pointers is 5 lane cycles plus 5 core cycles,
+156 ns, in which a lane delivers fewer than eight bytes against a depth of 16.
 
 Each side of an ``async_fifo`` takes the other side's reset and closed flag
-through two flops of its own (see `FIFO reset`_). A side closes two of its
-cycles after the other side's reset reaches it, while a pointer that the
-reset cleared needs three to reach the fill. We bound these paths by one
-period of the capturing side. A reset that leaves together with the cleared
-pointer is then caught at most one edge after the pointer, and the side
-closes no later than the edge at which the cleared pointer reaches its fill.
-That margin is a single edge. A reset flop that goes metastable and settles
-a cycle late, while the pointer bits are caught early, uses it up and can
-let one stale word through. Only a reset that arrives no later than the
-pointer bits would rule that out, and the check does not measure the skew.
+through two flops of its own (see `FIFO reset`_). The reset clears the
+pointer that the other side reads at the same moment, so the cleared
+pointer and the reset race each other across the crossing. We number the
+capturing side's edges from the one that first catches a cleared pointer
+bit (edge 0). The side closes one edge after its first reset flop catches
+the reset, and the cleared pointer reaches the flags at edge 3, after the
+two synchronizer flops and a second register behind them. The side is
+therefore safe as long as its first reset flop catches the reset by edge 2.
+
+We bound the reset and closed flag paths by one period of the capturing
+side, and the cleared pointer cannot arrive before the reset is launched.
+The reset therefore arrives at most one period after the pointer and is
+caught by edge 1. If that flop goes metastable and settles to the old
+level, it is caught at edge 2, which is still in time. The margin is a whole
+cycle of the capturing side beyond the routed bound. Without the second
+register the pointer reached the flags at edge 2, and a late settle at edge
+2 let one stale word through in the form with storage in registers (see
+*Verification*, section Unit benches and other checks). The SRAM form's
+head register held the word back for another cycle.
+
+The register costs one cycle of the capturing side on every pointer
+crossing, which the latencies above include. Like the synchronizer itself,
+it can only make the writer see the FIFO fuller and the reader see it
+emptier than it is.
+
+The routed crossing check measures the largest delay of each path on its
+own. It cannot measure the skew between the reset path and the pointer
+path, which would need their smallest delays as well, and it cannot see
+metastability. The margin above rests on the routed bound of the reset
+path, on a cleared pointer never arriving before its reset is launched, and
+on a synchronizer flop settling within one cycle, which is the usual
+assumption behind every two-flop synchronizer in this design.
 
 Every domain reset is released by a flop of its own domain, so it is timed
 like any other path of that domain. The asynchronous assertion needs no
@@ -830,7 +852,7 @@ holding 40 entries:
    core side opens when it sees the tx side's closed flag low.
 
 Neither side ever counts against a pointer that the other has cleared. Each
-side takes its fill one flop after the pointer synchronizer, three flops from
+side takes its fill two flops after the pointer synchronizer, four flops from
 the other side, while the other side's reset reaches the open flag in two.
 The open flag samples the first synchronizer flop beside the second, so it
 changes on the same edge as the synchronizer's output, and ``read_valid`` and

@@ -834,8 +834,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
-     - a FIFO whose read side ignores the write side's reset, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
    * - ``sim-broken-sdram``
      - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)
@@ -857,3 +857,18 @@ testbench and the model were written from the specification by others.
    * - ``faults``
      - each planted fault in a copy of the tree, which lint, the scenarios or the pin check must catch
      - a planted fault in the framer's MFAS rule was first missed, which led to the ``mfas_errors`` scenario
+
+The FIFO bench checks every head word while ``read_valid`` is high, popped
+or not, against the next number of the writer's sequence. Its 8-bit
+configurations compare the low 8 bits of that number. Before this check, the
+bench compared 32 bits of an 8-bit word and the comparison was never true,
+so its 8-bit configurations checked no data at all. For half of the resets
+it forces the other side's first reset and closed flag flops to miss the
+reset for two edges, while the pointer flops catch the cleared pointer at
+the first (see *Clock and reset plan*, section Crossings). This models a
+late synchronizer by holding a flop, not by any physical delay. The FIFO
+that took the pointer into its flags one flop after the synchronizer failed
+it in both register configurations, with a word one lap old offered after a
+write side reset (for example ``head word 103 offered, expected 119``), and
+passed it without the late capture. The SRAM configurations pass it in both
+forms.

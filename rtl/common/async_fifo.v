@@ -121,6 +121,7 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] write_gray;
     reg  [POINTER_BITS-1:0] read_gray_meta;
     reg  [POINTER_BITS-1:0] read_gray_at_write;
+    reg  [POINTER_BITS-1:0] read_gray_delayed;
     reg  [POINTER_BITS-1:0] write_count;
     wire [POINTER_BITS-1:0] read_gray;
 
@@ -133,25 +134,29 @@ module async_fifo #(
             write_gray         <= {POINTER_BITS{1'b0}};
             read_gray_meta     <= {POINTER_BITS{1'b0}};
             read_gray_at_write <= {POINTER_BITS{1'b0}};
+            read_gray_delayed  <= {POINTER_BITS{1'b0}};
             write_count        <= {POINTER_BITS{1'b0}};
         end else if (read_reset_at_write) begin
             write_pointer      <= {POINTER_BITS{1'b0}};
             write_gray         <= {POINTER_BITS{1'b0}};
             read_gray_meta     <= {POINTER_BITS{1'b0}};
             read_gray_at_write <= {POINTER_BITS{1'b0}};
+            read_gray_delayed  <= {POINTER_BITS{1'b0}};
             write_count        <= {POINTER_BITS{1'b0}};
         end else begin
             write_pointer      <= write_pointer_next;
             write_gray         <= to_gray(write_pointer_next);
             read_gray_meta     <= read_gray;
             read_gray_at_write <= read_gray_meta;
-            write_count        <= write_pointer_next - from_gray(read_gray_at_write);
+            read_gray_delayed  <= read_gray_at_write;
+            write_count        <= write_pointer_next - from_gray(read_gray_delayed);
         end
     end
 
-    // The count is taken one flop after the synchronizer. A pointer cleared
-    // by the other side's reset can then never reach the flags before that
-    // reset closes this side.
+    // The count is taken two flops after the synchronizer, one more than the
+    // pointer needs. A pointer cleared by the other side's reset then reaches
+    // the flags no earlier than that reset closes this side, even when the
+    // reset is caught two edges after the pointer.
     assign write_ready = write_open & (write_count != DEPTH[POINTER_BITS-1:0]);
     assign write_fill  = write_count;
 
@@ -160,6 +165,7 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] read_pointer;
     reg  [POINTER_BITS-1:0] write_gray_meta;
     reg  [POINTER_BITS-1:0] write_gray_at_read;
+    reg  [POINTER_BITS-1:0] write_gray_delayed;
     reg  [POINTER_BITS-1:0] stored_count;
     reg                     stored_any;
     wire                    fetch;
@@ -177,14 +183,15 @@ module async_fifo #(
     wire [POINTER_BITS-1:0] read_pointer_next     = fetch ? read_pointer_advanced : read_pointer;
     wire [POINTER_BITS-1:0] stored_count_next     = fetch ? write_pointer_at_read - read_pointer_advanced
                                                           : write_pointer_at_read - read_pointer;
-    wire                    any_after_fetch       = write_gray_at_read != to_gray(read_pointer_advanced);
-    wire                    any_without_fetch     = write_gray_at_read != read_gray_register;
+    wire                    any_after_fetch       = write_gray_delayed != to_gray(read_pointer_advanced);
+    wire                    any_without_fetch     = write_gray_delayed != read_gray_register;
 
     always @(posedge read_clock or posedge read_local_reset) begin
         if (read_local_reset) begin
             read_pointer          <= {POINTER_BITS{1'b0}};
             write_gray_meta       <= {POINTER_BITS{1'b0}};
             write_gray_at_read    <= {POINTER_BITS{1'b0}};
+            write_gray_delayed    <= {POINTER_BITS{1'b0}};
             write_pointer_at_read <= {POINTER_BITS{1'b0}};
             stored_count          <= {POINTER_BITS{1'b0}};
             stored_any            <= 1'b0;
@@ -192,6 +199,7 @@ module async_fifo #(
             read_pointer          <= {POINTER_BITS{1'b0}};
             write_gray_meta       <= {POINTER_BITS{1'b0}};
             write_gray_at_read    <= {POINTER_BITS{1'b0}};
+            write_gray_delayed    <= {POINTER_BITS{1'b0}};
             write_pointer_at_read <= {POINTER_BITS{1'b0}};
             stored_count          <= {POINTER_BITS{1'b0}};
             stored_any            <= 1'b0;
@@ -199,7 +207,8 @@ module async_fifo #(
             read_pointer          <= read_pointer_next;
             write_gray_meta       <= write_gray;
             write_gray_at_read    <= write_gray_meta;
-            write_pointer_at_read <= from_gray(write_gray_at_read);
+            write_gray_delayed    <= write_gray_at_read;
+            write_pointer_at_read <= from_gray(write_gray_delayed);
             stored_count          <= stored_count_next;
             stored_any            <= fetch ? any_after_fetch : any_without_fetch;
         end

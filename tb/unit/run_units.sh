@@ -73,13 +73,13 @@ else
 fi
 
 # The FIFO bench must catch a read side that ignores the write side's reset.
+broken_sources=$(ls rtl/common/*.v | grep -v async_fifo.v)
 sed -e 's/read_open            <= ~write_reset_meta \& ~write_closed_meta;/read_open            <= ~write_closed_meta;/' \
     -e 's/end else if (write_reset_at_read) begin/end else if (1'"'"'b0) begin/' \
     rtl/common/async_fifo.v > "$out/broken/async_fifo.v"
 if cmp -s rtl/common/async_fifo.v "$out/broken/async_fifo.v"; then
     failed=$((failed + 1)); echo "FAIL  async_fifo_broken (the planted change no longer applies)"
 else
-    broken_sources=$(ls rtl/common/*.v | grep -v async_fifo.v)
     iverilog -g2005 -o "$out/broken.vvp" -Ptb_async_fifo.WIDTH=8 -Ptb_async_fifo.DEPTH_LOG2=4 \
         tb/unit/tb_async_fifo.v "$out/broken/async_fifo.v" $broken_sources rtl/asic/*.v > "$out/broken.log" 2>&1
     vvp -n "$out/broken.vvp" >> "$out/broken.log" 2>&1
@@ -87,6 +87,26 @@ else
         passed=$((passed + 1)); echo "PASS  async_fifo_broken (bench caught the planted fault)"
     else
         failed=$((failed + 1)); echo "FAIL  async_fifo_broken (bench missed the planted fault)"
+    fi
+fi
+
+# It must also catch a FIFO that takes the other side's pointer into its flags
+# one flop after the synchronizer, once a reset is caught two edges late.
+sed -e 's/from_gray(read_gray_delayed)/from_gray(read_gray_at_write)/' \
+    -e 's/from_gray(write_gray_delayed)/from_gray(write_gray_at_read)/' \
+    -e 's/write_gray_delayed != /write_gray_at_read != /g' \
+    rtl/common/async_fifo.v > "$out/broken/async_fifo_single_edge.v"
+if cmp -s rtl/common/async_fifo.v "$out/broken/async_fifo_single_edge.v"; then
+    failed=$((failed + 1)); echo "FAIL  async_fifo_single_edge_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_single_edge.vvp" -Ptb_async_fifo.WIDTH=8 -Ptb_async_fifo.DEPTH_LOG2=4 \
+        tb/unit/tb_async_fifo.v "$out/broken/async_fifo_single_edge.v" $broken_sources rtl/asic/*.v \
+        > "$out/broken_single_edge.log" 2>&1
+    vvp -n "$out/broken_single_edge.vvp" >> "$out/broken_single_edge.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_single_edge.log" && grep -q "head word" "$out/broken_single_edge.log"; then
+        passed=$((passed + 1)); echo "PASS  async_fifo_single_edge_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  async_fifo_single_edge_broken (bench missed the planted fault)"
     fi
 fi
 

@@ -38,6 +38,13 @@ module tb_async_fifo;
     integer first_write_after = 0, first_read_after = 0;
     integer seed = SEED;
     reg write_open_prev = 0, read_open_prev = 0;
+    reg late_capture = 0;
+    integer expected;
+
+    // A word carries the low bits of its sequence number when it is narrower than 32 bits.
+    localparam CHECK_BITS = (WIDTH < 32) ? WIDTH : 32;
+    localparam [31:0] CHECK_MASK = (WIDTH < 32) ? (32'd1 << CHECK_BITS) - 1 : 32'hffffffff;
+    wire [31:0] head_number = read_data[CHECK_BITS-1:0];
 
     always @(*) write_data = {(WIDTH+31)/32{seq[31:0]}};
 
@@ -64,18 +71,42 @@ module tb_async_fifo;
         if (read_valid && (dut.read_local_reset || dut.write_reset_at_read || !dut.read_open)) begin
             $display("ERROR %0t read_valid while closed", $time); errors = errors + 1;
         end
+        // every head word offered is checked, popped or not
+        expected = read_was_closed ? seq_min : last + 1;
+        if (read_valid && (^read_data === 1'bx || ((head_number ^ expected) & CHECK_MASK) != 0)) begin
+            $display("ERROR %0t head word %0d offered, expected %0d (closed %0d, popped %0d)", $time,
+                     head_number, expected & CHECK_MASK, read_was_closed, read_enable); errors = errors + 1;
+        end
         if (read_enable && read_valid) begin
             if (^read_data === 1'bx) begin
                 $display("ERROR %0t unknown read data", $time); errors = errors + 1;
-            end else if (read_data[31:0] != (read_was_closed ? seq_min : last + 1)) begin
-                $display("ERROR %0t popped %0d expected %0d (closed %0d)", $time, read_data[31:0],
-                         read_was_closed ? seq_min : last + 1, read_was_closed); errors = errors + 1;
             end
             if (read_was_closed && !read_open_prev) first_read_after = first_read_after + 1;
-            last = read_data[31:0]; read_was_closed <= 0; pops = pops + 1;
+            last = expected; read_was_closed <= 0; pops = pops + 1;
         end
         read_open_prev <= dut.read_open;
         #1 read_enable = hold_enables | (($random(seed) % 100 + 100) % 100 < read_probability);
+    end
+
+    // Late reset capture
+    // The other side's first reset and closed flag flops miss the reset for
+    // two of their edges, while its pointer flops take the cleared pointer at
+    // the first. This is a reset that arrives a whole period after the
+    // pointer and then resolves late once more.
+    always @(posedge dut.write_local_reset) if (late_capture) begin
+        force dut.write_reset_meta = 1'b0;
+        force dut.write_closed_meta = 1'b0;
+        repeat (2) @(posedge read_clock);
+        #0.1 release dut.write_reset_meta;
+        release dut.write_closed_meta;
+    end
+
+    always @(posedge dut.read_local_reset) if (late_capture) begin
+        force dut.read_reset_meta = 1'b0;
+        force dut.read_closed_meta = 1'b0;
+        repeat (2) @(posedge write_clock);
+        #0.1 release dut.read_reset_meta;
+        release dut.read_closed_meta;
     end
 
     task pulse_reset(input integer side, input integer length);
@@ -94,6 +125,12 @@ module tb_async_fifo;
             write_probability = 30 + ($random(seed) % 70 + 70) % 70;
             read_probability  = 30 + ($random(seed) % 70 + 70) % 70;
             if (i % 4 == 2) hold_enables = 1;
+            late_capture = i % 8 >= 4;
+
+            // An empty read side, so that a cleared write pointer would offer a stale word
+            if (i % 8 == 4) begin
+                write_probability = 0; read_probability = 100; #600;
+            end
             pulse_reset(i % 2, 1 + ($random(seed) % 50 + 50) % 50);
             #3000 hold_enables = 0;
         end
