@@ -823,9 +823,64 @@ positions and counters (four 21-bit entry positions, 18-bit write
 positions, trigger positions and 24-bit post-trigger counts), which a
 smaller ``TRACE_ROW_BITS`` would shrink but the full-size ring needs.
 
+Parity counter and peak delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The later change adds a parity error counter and a peak differential delay
-register to each deskew buffer controller within a tenth of its 600 LUTs.
-The limit is therefore 60 LUTs per controller and 960 LUTs in all.
+register to each deskew buffer controller, within a tenth of their LUTs. The
+requirements give 600 LUTs per controller, so the limit is 60 LUTs per
+controller and 960 in all. Our controller is smaller than the estimate, and
+a tenth of its measured size would be 17.9 LUTs (of 179 without the
+additions) or 24.2 (of 242 with them). The two figures contradict each
+other, so the specification keeps the one derived from the customer's
+estimate, 60 LUTs, and this section records the other. Either way the
+target is not eased.
+
+The peak register sits in ``deskew_buffer``. The parity counter is a 9-bit
+pending count per member in the counter bank, with its word in the bank's
+SRAM, and the host reads the peak and clears it through ``core_registers``.
+We measured each part by synthesizing the unit that holds it alone with
+``synth_ecp5 -nowidelut``, as committed and from a scratch copy without the
+part, at full frame size and with a CCU2C counted as two LUTs (commit
+6d2ab4c, runs/deskew-additions-luts.md):
+
+.. list-table:: LUTs of the later change, per deskew buffer controller
+   :header-rows: 1
+
+   * - Addition
+     - Where
+     - With, without
+     - LUTs per controller
+   * - Peak delay register
+     - ``deskew_buffer``
+     - 242, 179
+     - 63.0
+   * - Parity error counter
+     - ``counter_bank`` in ``core_registers``
+     - 2,687, 2,209 for 16 members
+     - 29.9
+   * - Peak delay readout and clear
+     - ``core_registers``
+     - 2,209, 1,954 for 16 members
+     - 15.9
+   * - Total
+     -
+     -
+     - 108.8
+
+The additions take 108.8 LUTs per controller against the specification's
+60, so the target is unmet by 48.8 LUTs per controller (1,741 against 960 in
+all). The peak register alone is over the limit, mostly in its carry
+chains, an 18-bit subtraction from the group's leading position and a
+17-bit compare with the held peak.
+
+A cheaper peak would take each member's distance from the group reader,
+whose scan already subtracts every member's write position from one
+reference once per 16-cycle round, and keep only a compare and the register
+per member. It would then sample each member once per round rather than
+every cycle, so a peak could read a few bytes lower than it does now, and
+the model and the peak delay scenario would have to be changed to agree. We
+have not built or measured it.
 
 Pins
 ----

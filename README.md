@@ -123,6 +123,11 @@ their commit in the run records.
   stays in `tests/cases/known_misses.txt`. The overrun is shown by
   `trace_overrun_stalled`, with the SDRAM controller held not ready from the
   testbench.
+- The later change's parity error counter and peak delay register take
+  108.8 LUTs per deskew buffer controller against the specification's 60 (a
+  tenth of the requirements' 600), so that target is not met
+  (`runs/deskew-additions-luts.md`, commit 6d2ab4c). The peak register in the
+  controller takes 63 of them.
 - The design is larger than the customer's estimate: 59,848 logic cells after packing (run I) against 49,700
   LUTs. The group path (its crossbar keeps a 16 x 16 byte plane per group),
   the demappers and the register block are each about two to three times
