@@ -368,12 +368,12 @@ the SDRAM.
    * - SDRAM peak
      - 32 bits x 100 MHz
      - 400 MB/s
-   * - SDRAM usable (75.1% efficiency, measured)
-     - 0.751 x 400 MB/s
-     - 300 MB/s
+   * - SDRAM usable (83.2% efficiency, measured)
+     - 0.832 x 400 MB/s
+     - 333 MB/s
    * - Load
-     - 180 / 300
-     - 60%
+     - 180 / 333
+     - 54%
    * - Capacity
      - 256 Mbit = 2^25 bytes
      - 33.5 MB
@@ -391,12 +391,23 @@ bursts. The readback stream reads bank after bank as fast as the controller
 takes it, in rows that capture is not writing, so it also forces row
 changes in the bank that a channel is writing. Refresh runs throughout.
 Each run lasts 10 ms after the power-up, and the efficiency is the share of
-cycles that carry a data word on the bus. The runs are
-``tb_sdram_controller`` with ``RUN_CYCLES`` = 1,000,000 and ``CAPTURE``,
-``READBACK`` and ``BATCH_WRITES`` as in the table, typical I/O delays,
-seed 1.
+cycles that carry a data word on the bus. The bench counts a word at the
+controller's ports and again at the SDRAM model's pins, and the two counts
+must agree. The runs are ``tb_sdram_controller`` at commit 6d2ab4c with
+``RUN_CYCLES`` = 1,000,000 and ``CAPTURE``, ``READBACK`` and
+``BATCH_WRITES`` as in the table, typical I/O delays, seed 1. The writes
+first run, for example, is:
 
-.. list-table:: SDRAM efficiency (unit bench, 10 ms each)
+.. code-block:: none
+
+   iverilog -g2005 -o writes_first.vvp -stb_sdram_controller \
+       -Ptb_sdram_controller.RUN_CYCLES=1000000 -Ptb_sdram_controller.CAPTURE=1 \
+       -Ptb_sdram_controller.READBACK=1 -Ptb_sdram_controller.BATCH_WRITES=0 \
+       -Ptb_sdram_controller.SEED=1 tb/unit/tb_sdram_controller.v \
+       rtl/trace/sdram_controller.v rtl/trace/sdram_timer.v rtl/shell/sdram_io.v sim/ecp5/*.v
+   vvp -n writes_first.vvp
+
+.. list-table:: SDRAM efficiency (unit bench at commit 6d2ab4c, 10 ms each)
    :header-rows: 1
 
    * - Traffic
@@ -412,16 +423,16 @@ seed 1.
      - 13 cycles
      - 1 burst
    * - capture and readback, writes first
-     - 75.1%
+     - 83.2%
      - 180.0 MB/s
-     - 152.7 MB/s
-     - 48 cycles (0.48 µs)
+     - 152.8 MB/s
+     - 49 cycles (0.49 µs)
      - 1 burst
    * - capture and readback, writes held until two wait or one has waited 40 cycles
-     - 75.2%
+     - 83.2%
      - 180.0 MB/s
-     - 153.0 MB/s
-     - 90 cycles
+     - 152.8 MB/s
+     - 91 cycles
      - 2 bursts
    * - readback alone
      - 97.9%
@@ -432,12 +443,37 @@ seed 1.
 
 The load is sustained in every run: the controller took all 56,260 capture
 bursts offered in 10 ms, and no channel ever had more than two bursts
-waiting. The 75.1% with writes first is the figure we use. Most of the
-missing quarter is bus turnaround. Each capture burst lands between two
-reads, and a write must wait 12 cycles after a read instead of 8 (see `SDRAM
-I/O timing`_), so the 5,626 capture bursts per millisecond cost about 22% of
-the cycles. Refresh costs about 1.5%, and row changes take the last
-percent or so, since most of them are hidden behind the burst on the bus. Holding writes back to pair them gains nothing measurable
+waiting. The 83.2% with writes first is the figure we use.
+
+An earlier version of the bench gave 75.1% (commit 03816a5), because it
+counted a cycle once when a write word left the controller and a read word
+arrived at it in that cycle. The two words are on the bus in different
+cycles. A copy of the current bench with the old count fails its own check,
+with 73,782 words counted at the ports against 81,842 at the pins in a run
+of 100,000 cycles.
+
+Most of the missing 16.8% is bus turnaround. The SDRAM model splits the idle
+bus cycles by the words on either side of each gap:
+
+.. list-table:: Idle bus cycles with writes first (commit 6d2ab4c, 1,000,000 cycles)
+   :header-rows: 1
+
+   * - Gap
+     - Cycles
+     - Share of the run
+   * - between a read word and a write word, either way round
+     - 161,065
+     - 16.1%
+   * - between two words going the same way
+     - 6,857
+     - 0.7%
+
+That is 2.9 idle cycles per capture burst. A write must wait 12 cycles after
+a read instead of 8 (see `SDRAM I/O timing`_), and the next read's data
+comes a CAS latency after its command. Refresh and row changes cost 2.1% in
+the readback alone run. With capture the gaps between words going the same
+way take only 0.7%, because a gap that ends in a turnaround counts as
+turnaround. Holding writes back to pair them gains nothing measurable
 and doubles the wait, so trace capture offers its writes first.
 
 Alongside a full capture the controller can therefore give a burst read

@@ -119,7 +119,7 @@ their commit in the run records.
   the planted faults (7 min) and coverage (4 min).
 - Listed miss: `trace_overrun` expects host and line-card load to overrun
   the capture, which the bandwidth of the specification cannot do (180 MB/s
-  of capture and at most 60 MB/s of readback against about 300 MB/s). It
+  of capture and at most 60 MB/s of readback against about 333 MB/s). It
   stays in `tests/cases/known_misses.txt`. The overrun is shown by
   `trace_overrun_stalled`, with the SDRAM controller held not ready from the
   testbench.
