@@ -398,7 +398,7 @@ must agree. The runs are ``tb_sdram_controller`` at commit 6d2ab4c with
 ``BATCH_WRITES`` as in the table, typical I/O delays, seed 1. The writes
 first run, for example, is:
 
-.. code-block:: none
+.. code-block:: text
 
    iverilog -g2005 -o writes_first.vvp -stb_sdram_controller \
        -Ptb_sdram_controller.RUN_CYCLES=1000000 -Ptb_sdram_controller.CAPTURE=1 \
