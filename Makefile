@@ -16,7 +16,7 @@ model:
 
 # the checks CI runs on every landing
 ci:
-	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader sim-broken-sdram coverage ci-synth clock-check-broken crossing-check-broken faults
+	flow/ci_targets.sh docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-all sim-full sim-broken-reader sim-broken-sdram coverage ci-synth clock-check-broken crossing-check-broken io-register-check-broken faults
 
 # every document renders without a warning
 docs-check:
@@ -43,7 +43,7 @@ timing-summary-check:
 	! python3 flow/timing_summary.py --log tests/cases/timing/hold_violation.log
 
 # full-size runs, outside CI
-full: pnr-seeds pnr crossing-check sim-full
+full: pnr-seeds pnr crossing-check io-register-check sim-full
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,7 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
 #   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
-#                        | crossing-check-broken | ooc UNIT=<module> FREQ=<MHz>
+#                        | crossing-check-broken | io-register-check | io-register-check-broken
+#                        | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -16,7 +17,8 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken ooc pins FORCE
+.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken \
+        io-register-check io-register-check-broken ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -214,6 +216,49 @@ crossing-check-broken:
 		--routed $(CROSSING_BUILD)/missing.json --report $(CROSSING_BUILD)/clean_report.json,\
 		$(CROSSING_CASES)/missing_netlist.expected)
 	@echo "crossing-check-broken: PASS, the probe passed and its four broken inputs failed"
+
+# Every timed port of the routed run for SEED against the I/O registers
+# table of the budgets: its first or last flop must sit in the I/O cell.
+io-register-check:
+	python3 flow/io_register_check.py --table doc/budgets.rst --lpf $(LPF) \
+		--routed $(CROSSING_RUN)/routed.json | tee $(CROSSING_RUN)/io_register_check.txt
+
+# The check must pass a probe with both registers in the I/O cells, and fail
+# the probe with its output register in the fabric, a table without one of
+# its ports and a missing netlist.
+IO_CASES := tests/cases/io_register
+IO_BUILD := $(BUILD)/io-register-check
+
+# Probe through yosys and nextpnr: $(1) build name, $(2) yosys defines
+define io_register_probe
+	yosys -q -l $(IO_BUILD)/$(1)_yosys.log -p "read_verilog $(2) $(IO_CASES)/io_register_probe.v; \
+		synth_ecp5 -nowidelut -top io_register_probe -json $(IO_BUILD)/$(1).json"
+	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(IO_CASES)/io_register_probe.lpf \
+		--seed 1 --json $(IO_BUILD)/$(1).json --write $(IO_BUILD)/$(1)_routed.json --log $(IO_BUILD)/$(1)_pnr.log
+endef
+
+# Check that must fail: $(1) name, $(2) table, $(3) routed netlist
+define io_register_must_fail
+	python3 flow/io_register_check.py --table $(2) --lpf $(IO_CASES)/io_register_probe.lpf --routed $(3) \
+		> $(IO_BUILD)/$(1).txt 2>&1 \
+	  && { cat $(IO_BUILD)/$(1).txt; echo "io-register-check-broken: FAIL, $(1) passed"; exit 1; } || true
+	@grep "FAIL" $(IO_BUILD)/$(1).txt
+	@while IFS= read -r line; do grep -qF -- "$$line" $(IO_BUILD)/$(1).txt \
+	  || { echo "io-register-check-broken: FAIL, $(1) does not say: $$line"; exit 1; }; done < $(IO_CASES)/$(1).expected
+endef
+
+io-register-check-broken:
+	@mkdir -p $(IO_BUILD)
+	@rm -f $(IO_BUILD)/*.json $(IO_BUILD)/*.txt $(IO_BUILD)/*.rst
+	$(call io_register_probe,clean,)
+	$(call io_register_probe,planted,-DPLANT_FABRIC_REGISTER)
+	python3 flow/io_register_check.py --table $(IO_CASES)/io_registers.rst \
+		--lpf $(IO_CASES)/io_register_probe.lpf --routed $(IO_BUILD)/clean_routed.json
+	$(call io_register_must_fail,fabric_register,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/planted_routed.json)
+	sed '/``data_in``/,+2d' $(IO_CASES)/io_registers.rst > $(IO_BUILD)/missing_row.rst
+	$(call io_register_must_fail,missing_row,$(IO_BUILD)/missing_row.rst,$(IO_BUILD)/clean_routed.json)
+	$(call io_register_must_fail,missing_netlist,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/missing.json)
+	@echo "io-register-check-broken: PASS, the probe passed and its three broken inputs failed"
 
 # Out-of-context timing of one module
 UNIT ?=
