@@ -234,7 +234,9 @@ void Model::reverse(int side, uint64_t word, int64_t now)
     }
 
     // A core reset that the scenario issued between two words restarts the count at 0, and the
-    // decoder may miss the first words while it hunts.
+    // decoder may miss the first words while it hunts. A word that ends before the release was
+    // sent before the reset, because the pins' I/O registers let its last bit out a core cycle
+    // after the reset began, so it must still follow the count.
     int count = int(word >> 16) & 0xFF;
     bool across_reset = false;
     int64_t release = NEVER;
@@ -245,8 +247,9 @@ void Model::reverse(int side, uint64_t word, int64_t now)
         }
     }
     if (last_count[side] >= 0) {
-        bool good = across_reset && release != NEVER ? count <= (now - release) / policy::reverse_word_fs
-                                                     : ((count - last_count[side]) & 0xFF) == 1;
+        bool restarted = across_reset && release != NEVER && now >= release;
+        bool good = restarted ? count <= (now - release) / policy::reverse_word_fs
+                              : ((count - last_count[side]) & 0xFF) == 1;
         (good ? count_steps_good : count_steps_bad)++;
     }
     last_count[side] = count;

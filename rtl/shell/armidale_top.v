@@ -254,8 +254,25 @@ module armidale_top #(
         .overhead      (overhead)
     );
 
-    assign overhead_l = overhead;
-    assign overhead_r = overhead;
+    // Each reverse overhead pin has its own register in the I/O cell, so both
+    // sides see the same delay from core_clock. The registers take no reset
+    // and delay the word by one core cycle, reset included, so that the line
+    // card sees the same waveform as from reverse_overhead.
+    OFS1P3DX overhead_left_cell (
+        .D    (overhead),
+        .SP   (1'b1),
+        .SCLK (core_clock),
+        .CD   (1'b0),
+        .Q    (overhead_l)
+    );
+
+    OFS1P3DX overhead_right_cell (
+        .D    (overhead),
+        .SP   (1'b1),
+        .SCLK (core_clock),
+        .CD   (1'b0),
+        .Q    (overhead_r)
+    );
 
     // Transmit
     wire [63:0] lane_bits;
@@ -313,8 +330,9 @@ module armidale_top #(
     wire [31:0] readback_command;
     wire        readback_done;
     wire        controller_ready;
+    wire [7:0]  usb_data_in;
     wire [7:0]  usb_data_out;
-    wire        usb_data_drive;
+    wire [7:0]  usb_data_release;
     wire        request_valid;
     wire [7:0]  request_opcode;
     wire [15:0] request_address;
@@ -332,34 +350,45 @@ module armidale_top #(
     // The tag is echoed by the bridge and needs no decoding.
     /* verilator lint_off PINCONNECTEMPTY */
     usb_bridge bridge (
-        .bridge_clock    (bridge_clock),
-        .bridge_reset    (bridge_reset),
-        .usb_data_in     (usb_data),
-        .usb_data_out    (usb_data_out),
-        .usb_data_drive  (usb_data_drive),
-        .usb_rxf_n       (usb_rxf_n),
-        .usb_txe_n       (usb_txe_n),
-        .usb_rd_n        (usb_rd_n),
-        .usb_wr_n        (usb_wr_n),
-        .usb_oe_n        (usb_oe_n),
-        .request_valid   (request_valid),
-        .request_opcode  (request_opcode),
-        .request_tag     (),
-        .request_address (request_address),
-        .request_data    (request_data),
-        .response_valid  (response_valid),
-        .response_status (response_status),
-        .response_data   (response_data),
-        .response_words  (response_words),
-        .stream_data     (stream_data),
-        .stream_valid    (stream_valid),
-        .stream_read     (stream_read),
-        .stream_ready    (stream_ready),
-        .stream_cut      (stream_cut)
+        .bridge_clock     (bridge_clock),
+        .bridge_reset     (bridge_reset),
+        .usb_data_in      (usb_data_in),
+        .usb_data_out     (usb_data_out),
+        .usb_data_release (usb_data_release),
+        .usb_rxf_n        (usb_rxf_n),
+        .usb_txe_n        (usb_txe_n),
+        .usb_rd_n         (usb_rd_n),
+        .usb_wr_n         (usb_wr_n),
+        .usb_oe_n         (usb_oe_n),
+        .request_valid    (request_valid),
+        .request_opcode   (request_opcode),
+        .request_tag      (),
+        .request_address  (request_address),
+        .request_data     (request_data),
+        .response_valid   (response_valid),
+        .response_status  (response_status),
+        .response_data    (response_data),
+        .response_words   (response_words),
+        .stream_data      (stream_data),
+        .stream_valid     (stream_valid),
+        .stream_read      (stream_read),
+        .stream_ready     (stream_ready),
+        .stream_cut       (stream_cut)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign usb_data   = usb_data_drive ? usb_data_out : 8'bzzzzzzzz;
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : usb_pad
+            BB pad (
+                .I (usb_data_out[bit_index]),
+                .T (usb_data_release[bit_index]),
+                .O (usb_data_in[bit_index]),
+                .B (usb_data[bit_index])
+            );
+        end
+    endgenerate
+
     assign usb_siwu_n = 1'b1;
 
     register_master registers (

@@ -6,19 +6,20 @@
 // our strobe and the bridge's flag are both low, so strobes can stay low
 // across pauses of the bridge. usb_oe_n goes low a cycle before usb_rd_n, and
 // we drive usb_data only while writing, which starts at least one cycle after
-// usb_oe_n has gone high.
+// usb_oe_n has gone high. Every strobe and data pin has its register in the
+// I/O cell, loaded with the next value of the fabric register it copies.
 module usb_bridge (
     input  wire        bridge_clock,
     input  wire        bridge_reset,
 
     input  wire [7:0]  usb_data_in,
-    output reg  [7:0]  usb_data_out,
-    output reg         usb_data_drive,
+    output wire [7:0]  usb_data_out,
+    output wire [7:0]  usb_data_release,
     input  wire        usb_rxf_n,
     input  wire        usb_txe_n,
-    output reg         usb_rd_n,
-    output reg         usb_wr_n,
-    output reg         usb_oe_n,
+    output wire        usb_rd_n,
+    output wire        usb_wr_n,
+    output wire        usb_oe_n,
 
     output reg         request_valid,
     output reg  [7:0]  request_opcode,
@@ -48,9 +49,16 @@ module usb_bridge (
     reg [2:0]  state;
     reg [2:0]  byte_index;
     reg [63:0] message;
+    reg        read_n;
+    reg        write_n;
+    reg        enable_n;
+    reg        drive;
 
-    wire byte_read    = state == READ && !usb_rd_n && !usb_rxf_n;
-    wire byte_written = (state == WRITE || state == STREAM) && !usb_wr_n && !usb_txe_n;
+    // The flags are used in the cycle they arrive, because a transfer on the
+    // next edge depends on them. They are the only bridge inputs without an
+    // I/O register.
+    wire byte_read    = state == READ && !read_n && !usb_rxf_n;
+    wire byte_written = (state == WRITE || state == STREAM) && !write_n && !usb_txe_n;
 
     // Burst read words. The next word is loaded as the last byte of the
     // one before goes out, so the bytes follow without a gap.
@@ -68,122 +76,233 @@ module usb_bridge (
 
     assign stream_read = word_load && !cutting;
 
+    // Next state
+    reg [2:0]  state_next;
+    reg [2:0]  index_next;
+    reg        read_n_next;
+    reg        write_n_next;
+    reg        enable_n_next;
+    reg        drive_next;
+    reg [23:0] words_next;
+    reg        cut_next;
+    reg        stream_cut_next;
+
+    always @(*) begin
+        state_next      = state;
+        index_next      = byte_index;
+        read_n_next     = read_n;
+        write_n_next    = write_n;
+        enable_n_next   = enable_n;
+        drive_next      = drive;
+        words_next      = word_load ? words_left - 24'd1 : words_left;
+        cut_next        = cut;
+        stream_cut_next = 1'b0;
+
+        // The cut is counted once, when it is first seen.
+        if (state == WAIT && response_valid) begin
+            cut_next = 1'b0;
+        end else if ((streaming || state == STREAM) && !stream_ready && !cut) begin
+            cut_next        = 1'b1;
+            stream_cut_next = 1'b1;
+        end
+
+        case (state)
+            IDLE: begin
+                index_next = 3'd0;
+                if (!usb_rxf_n) begin
+                    enable_n_next = 1'b0;
+                    state_next    = TURN_IN;
+                end
+            end
+
+            TURN_IN: begin
+                read_n_next = 1'b0;
+                state_next  = READ;
+            end
+
+            READ: begin
+                if (byte_read) begin
+                    index_next = byte_index + 3'd1;
+                    if (byte_index == 3'd7) begin
+                        read_n_next   = 1'b1;
+                        enable_n_next = 1'b1;
+                        state_next    = WAIT;
+                    end
+                end
+            end
+
+            WAIT: begin
+                if (response_valid) begin
+                    drive_next   = 1'b1;
+                    write_n_next = 1'b0;
+                    words_next   = response_words;
+                    state_next   = WRITE;
+                end
+            end
+
+            WRITE: begin
+                if (byte_written) begin
+                    index_next = byte_index + 3'd1;
+                    if (byte_index == 3'd7) begin
+                        if (words_left != 24'd0 || word_bytes != 3'd0) begin
+                            write_n_next = !more;
+                            state_next   = STREAM;
+                        end else begin
+                            write_n_next = 1'b1;
+                            drive_next   = 1'b0;
+                            state_next   = IDLE;
+                        end
+                    end
+                end
+            end
+
+            // usb_wr_n is low only while a byte is ready.
+            STREAM: begin
+                if (!more && words_left == 24'd0) begin
+                    write_n_next = 1'b1;
+                    drive_next   = 1'b0;
+                    state_next   = IDLE;
+                end else begin
+                    write_n_next = !more;
+                end
+            end
+
+            default: state_next = IDLE;
+        endcase
+    end
+
     always @(posedge bridge_clock or posedge bridge_reset) begin
         if (bridge_reset) begin
-            state          <= IDLE;
-            byte_index     <= 3'd0;
-            usb_rd_n       <= 1'b1;
-            usb_wr_n       <= 1'b1;
-            usb_oe_n       <= 1'b1;
-            usb_data_drive <= 1'b0;
-            request_valid  <= 1'b0;
-            words_left     <= 24'd0;
-            word_bytes     <= 3'd0;
-            cut            <= 1'b0;
-            stream_cut     <= 1'b0;
+            state      <= IDLE;
+            byte_index <= 3'd0;
+            read_n     <= 1'b1;
+            write_n    <= 1'b1;
+            enable_n   <= 1'b1;
+            drive      <= 1'b0;
+            words_left <= 24'd0;
+            word_bytes <= 3'd0;
+            cut        <= 1'b0;
+            stream_cut <= 1'b0;
         end else begin
-            request_valid <= 1'b0;
-            stream_cut    <= 1'b0;
-            word_bytes    <= bytes_next;
-            if (word_load)
-                words_left <= words_left - 24'd1;
-
-            // The cut is counted once, when it is first seen.
-            if (state == WAIT && response_valid) begin
-                cut <= 1'b0;
-            end else if ((streaming || state == STREAM) && !stream_ready && !cut) begin
-                cut        <= 1'b1;
-                stream_cut <= 1'b1;
-            end
-            case (state)
-                IDLE: begin
-                    byte_index <= 3'd0;
-                    if (!usb_rxf_n) begin
-                        usb_oe_n <= 1'b0;
-                        state    <= TURN_IN;
-                    end
-                end
-
-                TURN_IN: begin
-                    usb_rd_n <= 1'b0;
-                    state    <= READ;
-                end
-
-                READ: begin
-                    if (byte_read) begin
-                        byte_index <= byte_index + 3'd1;
-                        if (byte_index == 3'd7) begin
-                            usb_rd_n      <= 1'b1;
-                            usb_oe_n      <= 1'b1;
-                            request_valid <= 1'b1;
-                            state         <= WAIT;
-                        end
-                    end
-                end
-
-                WAIT: begin
-                    if (response_valid) begin
-                        usb_data_drive <= 1'b1;
-                        usb_wr_n       <= 1'b0;
-                        words_left     <= response_words;
-                        state          <= WRITE;
-                    end
-                end
-
-                WRITE: begin
-                    if (byte_written) begin
-                        byte_index <= byte_index + 3'd1;
-                        if (byte_index == 3'd7) begin
-                            if (words_left != 24'd0 || word_bytes != 3'd0) begin
-                                usb_wr_n <= !more;
-                                state    <= STREAM;
-                            end else begin
-                                usb_wr_n       <= 1'b1;
-                                usb_data_drive <= 1'b0;
-                                state          <= IDLE;
-                            end
-                        end
-                    end
-                end
-
-                // usb_wr_n is low only while a byte is ready.
-                STREAM: begin
-                    if (!more && words_left == 24'd0) begin
-                        usb_wr_n       <= 1'b1;
-                        usb_data_drive <= 1'b0;
-                        state          <= IDLE;
-                    end else begin
-                        usb_wr_n <= !more;
-                    end
-                end
-
-                default: state <= IDLE;
-            endcase
+            state      <= state_next;
+            byte_index <= index_next;
+            read_n     <= read_n_next;
+            write_n    <= write_n_next;
+            enable_n   <= enable_n_next;
+            drive      <= drive_next;
+            words_left <= words_next;
+            word_bytes <= bytes_next;
+            cut        <= cut_next;
+            stream_cut <= stream_cut_next;
         end
     end
 
-    // Request bytes in, response bytes out, most significant first
+    // Request bytes in. The input register delays each byte by a cycle, so
+    // the shift and the request follow the transfer one cycle late.
+    wire [7:0] data_captured;
+    reg        read_taken;
+    reg        read_last;
+
+    always @(posedge bridge_clock or posedge bridge_reset) begin
+        if (bridge_reset) begin
+            read_taken    <= 1'b0;
+            read_last     <= 1'b0;
+            request_valid <= 1'b0;
+        end else begin
+            read_taken    <= byte_read;
+            read_last     <= byte_read && byte_index == 3'd7;
+            request_valid <= read_last;
+        end
+    end
+
     always @(posedge bridge_clock) begin
-        if (byte_read)
-            message <= {message[55:0], usb_data_in};
+        if (read_last)
+            {request_opcode, request_tag, request_address, request_data} <= {message[55:0], data_captured};
+    end
+
+    // Response bytes out, most significant first
+    reg [63:0] message_next;
+    reg [31:0] word_next;
+
+    always @(*) begin
+        message_next = message;
+        if (read_taken)
+            message_next = {message[55:0], data_captured};
         else if (state == WAIT && response_valid)
-            message <= {response_status, request_tag, request_address, response_data};
+            message_next = {response_status, request_tag, request_address, response_data};
         else if (byte_written)
-            message <= {message[55:0], 8'h00};
+            message_next = {message[55:0], 8'h00};
     end
 
-    always @(posedge bridge_clock) begin
+    always @(*) begin
+        word_next = word;
         if (word_load)
-            word <= cutting ? 32'd0 : stream_data;
+            word_next = cutting ? 32'd0 : stream_data;
         else if (state == STREAM && byte_written)
-            word <= {word[23:0], 8'h00};
+            word_next = {word[23:0], 8'h00};
     end
-
-    always @(*) usb_data_out = (state == STREAM) ? word[31:24] : message[63:56];
 
     always @(posedge bridge_clock) begin
-        if (byte_read && byte_index == 3'd7)
-            {request_opcode, request_tag, request_address, request_data} <= {message[55:0], usb_data_in};
+        message <= message_next;
+        word    <= word_next;
     end
+
+    wire [7:0] data_next = (state_next == STREAM) ? word_next[31:24] : message_next[63:56];
+
+    // Strobe registers
+    OFS1P3BX read_cell (
+        .D    (read_n_next),
+        .SP   (1'b1),
+        .SCLK (bridge_clock),
+        .PD   (bridge_reset),
+        .Q    (usb_rd_n)
+    );
+
+    OFS1P3BX write_cell (
+        .D    (write_n_next),
+        .SP   (1'b1),
+        .SCLK (bridge_clock),
+        .PD   (bridge_reset),
+        .Q    (usb_wr_n)
+    );
+
+    OFS1P3BX enable_cell (
+        .D    (enable_n_next),
+        .SP   (1'b1),
+        .SCLK (bridge_clock),
+        .PD   (bridge_reset),
+        .Q    (usb_oe_n)
+    );
+
+    // Data registers. The three registers of a pin share one I/O cell, and
+    // with it one clock and one set/reset line.
+    genvar i;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : data_pin
+            OFS1P3DX out_cell (
+                .D    (data_next[i]),
+                .SP   (1'b1),
+                .SCLK (bridge_clock),
+                .CD   (bridge_reset),
+                .Q    (usb_data_out[i])
+            );
+
+            OFS1P3BX release_cell (
+                .D    (!drive_next),
+                .SP   (1'b1),
+                .SCLK (bridge_clock),
+                .PD   (bridge_reset),
+                .Q    (usb_data_release[i])
+            );
+
+            IFS1P3DX in_cell (
+                .D    (usb_data_in[i]),
+                .SP   (1'b1),
+                .SCLK (bridge_clock),
+                .CD   (bridge_reset),
+                .Q    (data_captured[i])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -42,7 +42,7 @@ four-state-broken:
 	@rm -rf $(FOUR_STATE_BROKEN)/rtl
 	@mkdir -p $(FOUR_STATE_BROKEN)/rtl
 	@cp -r rtl/* $(FOUR_STATE_BROKEN)/rtl/
-	@sed -i '/if (bridge_reset) begin/,/end else begin/{/usb_wr_n *<= 1.b1;/d}' $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v
+	@sed -i '/if (bridge_reset) begin/,/end else begin/{/write_n *<= 1.b1;/d}' $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v
 	@if cmp -s rtl/shell/usb_bridge.v $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v; then \
 	  echo "four-state-broken: FAIL, the planted change no longer applies"; exit 1; fi
 	$(call four_state_run,$(FOUR_STATE_BROKEN),$(FOUR_STATE_BROKEN)/rtl/*/*.v)

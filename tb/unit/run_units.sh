@@ -141,7 +141,7 @@ fi
 trace_sources="rtl/trace/trace_capture.v rtl/trace/trace_control.v rtl/trace/trace_packer.v rtl/trace/trace_readback.v rtl/trace/trace_writer.v"
 run trace_capture tb/unit/tb_trace_capture.v $trace_sources rtl/common/*.v rtl/asic/*.v
 run burst_read tb/unit/tb_burst_read.v rtl/shell/usb_bridge.v rtl/shell/register_master.v \
-    rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+    rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v sim/ecp5/*.v
 
 # Each must catch its planted fault: lost words without the gap flag, and a
 # bridge that waits for words after the reset.
@@ -163,7 +163,8 @@ broken() {
 broken trace_capture rtl/trace/trace_packer.v "word_gap\[c\] <= lost\[c\];" "word_gap[c] <= 1'b0;" \
     tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v
 broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
-    tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v
+    tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
+    sim/ecp5/*.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

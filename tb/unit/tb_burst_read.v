@@ -23,7 +23,9 @@ module tb_burst_read;
     integer    seed = 7;
 
     wire [7:0] usb_data_out;
-    wire       usb_data_drive;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0] usb_data_release;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire       usb_rd_n, usb_wr_n, usb_oe_n;
     wire       usb_rxf_n = (sent >= to_send);
     wire       usb_txe_n = stall;
@@ -59,7 +61,7 @@ module tb_burst_read;
         .bridge_reset    (bridge_reset),
         .usb_data_in     (usb_data_in),
         .usb_data_out    (usb_data_out),
-        .usb_data_drive  (usb_data_drive),
+        .usb_data_release(usb_data_release),
         .usb_rxf_n       (usb_rxf_n),
         .usb_txe_n       (usb_txe_n),
         .usb_rd_n        (usb_rd_n),
