@@ -675,6 +675,347 @@ fast) and early read (the reverse). All three pass. With ``READ_TO_WRITE``
 one cycle shorter the late-read corner fails on contention, which shows
 that the check can fail.
 
+Other I/O timing
+~~~~~~~~~~~~~~~~
+
+Every timed pin outside the SDRAM has its first or last flop in the I/O
+cell as well, so its timing does not depend on placement and can be
+budgeted by hand. The I/O cell and buffer figures below are the ones that
+nextpnr times against, from the *Project Trellis ECP5 database*, section
+Timing, speed grade 7, cell types IOLOGIC and PIO. That database has no
+figure for the primary clock network, the edge clocks, ECLKSYNCB or
+CLKDIVF, and nextpnr reports no clock insertion delay, so each budget below
+states the insertion delay that it can tolerate. Every figure of the line
+card, the USB bridge device and the board is assumed.
+
+.. list-table:: I/O cell delays for the LVDS and bridge pins
+   :header-rows: 1
+
+   * - Figure
+     - Source
+     - Minimum
+     - Maximum
+   * - LVDS pad to input
+     - Trellis, speed grade 7
+     - 0.465 ns
+     - 0.467 ns
+   * - LVDS output to pad
+     - Trellis, speed grade 7
+     - 1.011 ns
+     - 1.013 ns
+   * - IDDRX2F data setup and hold to ECLK
+     - Trellis, speed grade 7
+     - 0.365 ns setup
+     - 0.055 ns hold
+   * - ODDRX2F ECLK to output
+     - Trellis, speed grade 7
+     - 1.131 ns
+     - 1.141 ns
+   * - ODDRX2F data setup to SCLK
+     - Trellis, speed grade 7
+     - 0.103 ns
+     -
+
+The LVCMOS33, OREG, TSREG and IREG figures are those of `SDRAM I/O timing`_.
+
+Member inputs
+^^^^^^^^^^^^^
+
+Each side's eight members and its 180 MHz forwarded clock arrive on LVDS.
+The clock goes through ECLKSYNCB onto the bank's edge clock, and each member
+goes straight into its IDDRX2F, which samples on both edges and hands four
+bits per 90 MHz ``lane_clock`` cycle to the lane receiver. The clock is
+centre-aligned, so a bit is 2.778 ns wide and the edge sits 1.389 ns from
+either end of it. Both buffers are LVDS, so the clock reaches the IDDRX2F
+later than the data by the edge clock insertion alone, which moves the
+sampling point towards the end of the bit.
+
+.. list-table:: Member input budget at 360 Mb/s, per bit
+   :header-rows: 1
+
+   * - Item
+     - Source
+     - Setup side
+     - Hold side
+   * - half a bit
+     -
+     - 1.389 ns
+     - 1.389 ns
+   * - line card clock-to-data skew at its connector
+     - assumed
+     - -0.200 ns
+     - -0.200 ns
+   * - connector and board, member pair against clock pair
+     - assumed
+     - -0.100 ns
+     - -0.100 ns
+   * - data jitter, 0.10 ns peak to peak
+     - assumed
+     - -0.050 ns
+     - -0.050 ns
+   * - forwarded clock duty cycle, 48/52
+     - assumed
+     - -0.111 ns
+     - -0.111 ns
+   * - LVDS input buffers, data against clock
+     - Trellis
+     - -0.002 ns
+     - -0.002 ns
+   * - IDDRX2F setup, hold
+     - Trellis
+     - -0.365 ns
+     - -0.055 ns
+   * - edge clock insertion ``E``
+     - not in the database
+     - +E
+     - -E
+   * - Margin
+     -
+     - 0.561 ns + E
+     - 0.871 ns - E
+
+The budget closes for an edge clock insertion of up to 0.87 ns. That figure
+must come from the device data sheet before the line card is laid out. If
+the insertion is larger, each member pin needs a fixed input delay in its
+I/O cell (DELAYG) of about the insertion, or the line card must lead its
+clock by the same amount.
+
+The word aligner in each lane receiver has no part in this budget. It finds
+the byte boundary among the bits that the IDDRX2F delivers, which covers the
+unknown word phase of the IDDRX2F and CLKDIVF and the line card's byte
+phase, and it hunts again after a slip. It cannot move the sampling point
+within a bit, so the bit timing must close as above. The handover from ECLK
+to ``lane_clock`` inside the IDDRX2F is fixed by the CLKDIVF on the same edge
+clock, and nextpnr does not time it.
+
+Client output lanes
+^^^^^^^^^^^^^^^^^^^
+
+Each side's eight lanes and its 200 MHz forwarded clock leave from ODDRX2F
+cells of one bank on one edge clock, and the clock cell sends 1010, so its
+edges fall on the bit boundaries. A bit is 2.5 ns wide and the receiver
+samples 1.25 ns after each clock edge. What we deliver is the skew between a
+lane's bit boundary and the clock edge at the connector:
+
+.. list-table:: Lane-to-clock skew at the connector, 400 Mb/s
+   :header-rows: 1
+
+   * - Item
+     - Source
+     - Skew
+   * - ODDRX2F ECLK to output, spread between two cells
+     - Trellis
+     - 0.010 ns
+   * - LVDS output buffer, spread
+     - Trellis
+     - 0.002 ns
+   * - edge clock skew between two cells of one bank
+     - assumed
+     - 0.100 ns
+   * - board, lane pair against clock pair
+     - assumed
+     - 0.050 ns
+   * - Total, either sign
+     -
+     - 0.162 ns
+
+A lane's bits therefore change within 0.16 ns of the forwarded clock's
+edges, which leaves the receiver 1.09 ns on either side of its sampling
+point for its own setup, hold and cable. Jitter of the transmit PLL is
+common to the lanes and their clock and drops out. The register in front of
+each ODDRX2F (``held_bits``) meets the cell's SCLK setup as an ordinary path
+of ``tx_clock`` or ``tx_right_clock`` in nextpnr.
+
+On the left bank the ODDRX2F's SCLK is the CLKDIVF output of its own edge
+clock, so the handover from SCLK to ECLK inside the cell is fixed by the
+device. On the right bank SCLK is the right PLL's 100 MHz output on the
+primary clock network and ECLK is that PLL's 200 MHz output through
+ECLKSYNCB. Their phase at the cells differs by the difference of the two
+insertion delays, which neither the database nor nextpnr gives, so the
+right bank's handover is argued, not timed, and stays a known issue.
+
+USB FIFO bridge
+^^^^^^^^^^^^^^^
+
+The bridge device drives ``usb_clk`` at 60 MHz (16.667 ns), and we clock
+every bridge register from it through the primary clock network. No device
+is chosen yet, so its figures are assumed, taken at the slow end of what
+60 MHz synchronous FIFO bridges give: clock to output 1.0 to 7.15 ns, and
+8.0 ns setup and 0 ns hold for ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+and ``usb_data``. Every board trace is assumed to take 0.5 to 1.0 ns. We
+measure from the bridge's clock edge at its pin. Our clock reaches the I/O
+cells 1.456 + G to 2.055 + G ns later (board trace, LVCMOS33 input buffer
+and the primary clock insertion ``G``, which the database does not give).
+
+The strobes and the data are driven from OREG and TSREG cells, and the data
+is taken into an IREG. ``usb_rxf_n`` and ``usb_txe_n`` are the exception.
+Whether a byte moves on an edge depends on the flag the bridge shows before
+that edge, so the flags go through the fabric into the next strobe and data
+values in the same cycle. A flag registered in its I/O cell would reach the
+logic one cycle late, and the write side would then either send a byte on an
+edge where the bridge had just become full and lose it, or write only every
+other cycle. The flag paths are timed by nextpnr from the input buffer to
+the last flop (``Max delay <async> -> posedge usb_clk``).
+
+.. list-table:: USB FIFO bridge budget at 60 MHz
+   :header-rows: 1
+
+   * - Check
+     - Derivation
+     - Margin
+   * - strobe or data valid at the bridge
+     - from 1.456 + G + 1.109 + 1.903 + 0.5 to 2.055 + G + 1.109 + 2.433 + 1.0
+     - 4.968 + G to 6.597 + G ns
+   * - setup at the bridge
+     - 16.667 - 8.0 - (6.597 + G)
+     - 2.07 ns - G
+   * - hold at the bridge
+     - 4.968 + G - 0
+     - 4.97 ns + G
+   * - data at our IREG
+     - from 1.0 + 0.5 + 0.956 to 7.15 + 1.0 + 1.055
+     - 2.456 to 9.205 ns
+   * - IREG setup
+     - 16.667 + 1.456 + G - 0.378 - 9.205
+     - 8.54 ns + G
+   * - IREG hold
+     - 2.456 - (2.055 + G) - 0.285
+     - 0.12 ns - G
+   * - flag through the fabric, 7.68 ns in run I (seed 1, commit cddfaea)
+     - 16.667 + 1.456 + G - (9.205 + 7.68)
+     - 1.24 ns + G
+
+Our outputs close for a clock insertion ``G`` of up to 2.07 ns. The IREG
+hold does not close for any real insertion, because the bridge may change
+its data 1.0 ns after its own edge while our clock arrives later than that.
+Each data pin therefore needs a fixed input delay in its I/O cell (DELAYG)
+of at least ``G``, and ``G`` plus the delay must stay below 8.54 ns for the
+setup. The tap delay of DELAYG is not in the database either, so the delay
+is not in the RTL yet and the hold stays a known issue. The minimum delay of
+the flag paths is not reported by nextpnr, so their hold is unchecked as well.
+
+We drive ``usb_data`` no earlier than one cycle after ``usb_oe_n`` has gone
+high, 0.898 + 2.158 ns after our clock edge at the earliest, so the bridge
+must release the bus within a cycle of seeing ``usb_oe_n`` high (assumed).
+
+Reverse overhead and other pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``overhead_l`` and ``overhead_r`` send 80 ns bits with no clock, and the
+line card oversamples them (see *Receiver interface*, section Reverse
+overhead). Each pin has its own OREG on ``core_clock``, so both sides see
+the same 1.109 + (1.011 to 1.013) ns after the clock at their I/O cells,
+and every bit edge moves by far less than the quarter bit (20 ns) that the
+decoder tolerates. The OREGs take no reset, so the pins repeat the output of
+``reverse_overhead`` one core cycle later, reset included. The last bit of a
+word can therefore leave a cycle after a core reset has begun, and the
+model's count check takes a word that ends before the release as one sent
+before the reset. With a single fabric flop for both pins, the far pin was
+7.53 ns of routing away in run I.
+
+``status_led`` is untimed. It drives LEDs through a synchronizer on the
+bridge clock. ``reset_n`` is asynchronous and is synchronized in
+``reset_plan``. ``usb_siwu_n`` is tied high. ``osc_clk``, ``member_l_clk``,
+``member_r_clk`` and ``usb_clk`` are clock inputs.
+
+I/O registers
+^^^^^^^^^^^^^
+
+The table lists every placed port with the register that the budgets above
+assume in its I/O cell and the clock of that register. ``make
+io-register-check`` runs ``flow/io_register_check.py`` on the routed run of
+the committed seed (``build/pnr/seed<SEED>/routed.json``). For every port
+bit in the LPF it finds the port's I/O buffer and the I/O logic cell at the
+same site, and checks that an output is driven from the I/O cell and never
+from the fabric, that an input goes into the I/O cell alone, that the cell
+is in the mode of its register, and that its clock is the one given. It
+fails on a port placed in the LPF but missing from the table, or the
+reverse, on a row it cannot read, and on a netlist that is missing or
+cannot be read.
+
+.. list-table:: I/O registers
+   :header-rows: 1
+
+   * - Ports
+     - I/O register
+     - Clock
+   * - ``member_l``
+     - IDDRX2F
+     - ``lane_clock[0]``
+   * - ``member_r``
+     - IDDRX2F
+     - ``lane_clock[1]``
+   * - ``lane_l``, ``lane_l_clk``
+     - ODDRX2F
+     - ``tx_clock``
+   * - ``lane_r``, ``lane_r_clk``
+     - ODDRX2F
+     - ``tx_right_clock``
+   * - ``overhead_l``, ``overhead_r``
+     - OREG
+     - ``core_clock``
+   * - ``usb_data``
+     - IREG, OREG, TSREG
+     - ``usb_clk``
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - OREG
+     - ``usb_clk``
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - none
+     -
+   * - ``sdram_clk``
+     - ODDRX1F
+     - ``sdram_clock``
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - OREG
+     - ``sdram_clock``
+   * - ``sdram_dq``
+     - IREG, OREG, TSREG
+     - ``sdram_clock``
+   * - ``osc_clk``, ``member_l_clk``, ``member_r_clk``, ``usb_clk``
+     - clock
+     -
+   * - ``reset_n``, ``status_led``, ``usb_siwu_n``
+     - none
+     -
+
+``make io-register-check-broken`` shows that the check fails. It places and
+routes ``tests/cases/io_register/io_register_probe.v``, one input and one
+output with their registers in the I/O cells, which must pass, and the same
+probe with ``PLANT_FABRIC_REGISTER`` defined, whose output register is a
+fabric flop, which must fail and name the port. A copy of the probe's table
+without its input and a missing netlist must fail as well. The target takes
+a few seconds and runs in CI.
+
+.. list-table:: I/O register check
+   :header-rows: 1
+
+   * - Run
+     - Port bits
+     - In the I/O cell
+     - Faults
+     - Result
+   * - run I (commit cddfaea, seed 1), before the bridge and reverse overhead pins had their registers
+     - 115
+     - 90
+     - 13: ``overhead_l``, ``overhead_r``, ``usb_data[7:0]``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, each with no I/O logic cell
+     - fail
+   * - probe
+     - 3
+     - 2
+     - 0
+     - pass
+   * - probe with ``PLANT_FABRIC_REGISTER``
+     - 3
+     - 1
+     - 1: ``data_out`` has no I/O logic cell
+     - fail, as required
+
+The check of run I was run with ``python3 flow/io_register_check.py --table
+doc/budgets.rst --lpf constraints/armidale.lpf --routed
+build/pnr/seed1/routed.json``. No routed run of the design with the new
+registers has been made yet.
+
 Resources
 ---------
 

@@ -681,8 +681,10 @@ held reset forces the ``reset_in`` of the domain's ``domain_reset`` in
 reset as from ``DOMAIN_RESET`` but the host does not. This is the only way to
 reset the bridge alone, and the only way to end a reset while a request
 waits at the bridge. After a host release the bridge is still busy with the
-write's response, and the next request completed 10 bridge cycles after the
-release in ``reset_lane_l``, 11 in ``reset_tx`` and 1 in ``reset_core``. The hooks
+write's response, and the next request completed 9 bridge cycles after the
+release in ``reset_lane_l``, 10 in ``reset_tx`` and 0 in ``reset_core``
+(``make sim-all`` at commit f88203e, where the bridge's data input registers
+deliver each request a cycle later than before). The hooks
 report every edge of the domain resets. The chip model then holds back the
 timed request's last byte (its first for the bridge) until the given number
 of ``usb_clk`` edges after the fall, with no stall on that byte, and counts

@@ -33,6 +33,7 @@ make ci
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and four broken inputs it must fail |
+| `io-register-check-broken` | a small routed probe with its registers in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, a table without one of its ports and a missing netlist, which it must fail |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake, the
@@ -40,7 +41,8 @@ resequencer's control pipeline and the counter bank (rumur, about 2
 minutes). `make full` places and routes the whole design on four seeds side
 by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
-(`crossing-check`) and runs the full-frame simulation. `make sim-asic` runs
+(`crossing-check`), checks that every timed port has its register in the
+I/O cell (`io-register-check`) and runs the full-frame simulation. `make sim-asic` runs
 the short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
@@ -117,12 +119,17 @@ their commit in the run records.
   other jobs shared the machine (27 min 25 s), above the aim of twenty
   minutes. Its longest targets were synthesis with the pack check (7 min),
   the planted faults (7 min) and coverage (4 min).
+- Listed miss: `trace_overrun_stalled` fails since the USB data pins have
+  their input registers, which deliver each host request one bridge cycle
+  later. Channel 1 of its capture then differs from member 9 at the byte
+  where the stall's gap falls, while the other three channels find their
+  gap. The cause, in trace capture or in its check, is not found yet.
 - Listed miss: `trace_overrun` expects host and line-card load to overrun
   the capture, which the bandwidth of the specification cannot do (180 MB/s
   of capture and at most 60 MB/s of readback against about 300 MB/s). It
-  stays in `tests/cases/known_misses.txt`. The overrun is shown by
+  stays in `tests/cases/known_misses.txt`. The overrun was shown by
   `trace_overrun_stalled`, with the SDRAM controller held not ready from the
-  testbench.
+  testbench, which is now a listed miss as well (above).
 - The design is larger than the customer's estimate: 59,848 logic cells after packing (run I) against 49,700
   LUTs. The group path (its crossbar keeps a 16 x 16 byte plane per group),
   the demappers and the register block are each about two to three times
@@ -149,6 +156,16 @@ their commit in the run records.
   a failing member, a frame whose JC copies are all errored, and the counter
   bank's read ordering. The top-level tests reach the protocol models'
   counterexamples at frame granularity.
-- The SDRAM I/O budget takes the I/O cell figures from the Trellis timing
+- The I/O budgets take the I/O cell figures from the Trellis timing
   database for speed grade 7, not from the device data sheet, and every
-  SDRAM and board figure is assumed (`doc/budgets.rst`).
+  SDRAM, line card, USB bridge and board figure is assumed
+  (`doc/budgets.rst`). The database has no clock insertion delay. The member
+  inputs close only if the edge clock insertion is at most 0.87 ns, and the
+  USB bridge outputs only if the primary clock insertion is at most 2.07 ns.
+  The hold of the USB data inputs does not close for any real insertion: each
+  data pin needs a fixed input delay (DELAYG) in its I/O cell, whose tap
+  delay is not in the database, so it is not in the RTL yet.
+- The USB strobes and data and the reverse overhead pins now have their
+  registers in the I/O cells, which run I lacked (13 port bits failed
+  `io-register-check` on it). No routed run of the design with them has been
+  made yet, so `io-register-check` has not passed on the whole design.
