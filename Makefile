@@ -17,7 +17,7 @@ model:
 # the checks CI runs on every landing, in lanes side by side
 CI_JOBS ?= 4
 ci:
-	TB_JOBS=$(CI_JOBS) flow/ci_targets.sh "ci-synth clock-check-broken crossing-check-broken" \
+	TB_JOBS=$(CI_JOBS) flow/ci_targets.sh "ci-synth clock-check-broken crossing-check-broken io-register-check-broken" \
 	  "faults" \
 	  "coverage" \
 	  "sim-full sim-broken-reader" \
@@ -48,7 +48,7 @@ timing-summary-check:
 	! python3 flow/timing_summary.py --log tests/cases/timing/hold_violation.log
 
 # full-size runs, outside CI
-full: pnr-seeds pnr crossing-check sim-full
+full: pnr-seeds pnr crossing-check io-register-check sim-full
 
 clean:
 	rm -rf build/*
