@@ -12,6 +12,7 @@ module deskew_buffer #(
 ) (
     input  wire                     core_clock,
     input  wire                     core_reset,
+    input  wire                     awake,
 
     input  wire                     frame_write_enable,
     input  wire [EXTENDED_BITS-1:0] frame_position,
@@ -44,6 +45,18 @@ module deskew_buffer #(
         .local_reset(local_reset)
     );
 
+    // Clock gate, shut while the unit is held asleep
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (awake),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
+    );
+
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
 
@@ -56,17 +69,17 @@ module deskew_buffer #(
     reg [EXTENDED_BITS-1:0] incoming_position;
     reg [7:0]               incoming_data;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             incoming_write    <= 1'b0;
             incoming_in_frame <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             incoming_write    <= frame_write_enable;
             incoming_in_frame <= frame_in_frame;
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         incoming_position <= frame_position;
         incoming_data     <= frame_data;
     end
@@ -76,12 +89,12 @@ module deskew_buffer #(
     wire [10:0] write_address = incoming_position[10:0];
     wire [8:0]  write_word    = {^incoming_data, incoming_data};
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             in_frame       <= 1'b0;
             write_position <= {EXTENDED_BITS{1'b0}};
             start_position <= {EXTENDED_BITS{1'b0}};
-        end else begin
+        end else if (clock_enable) begin
             in_frame <= incoming_in_frame;
             if (incoming_write)
                 write_position <= incoming_position + 1'b1;
@@ -115,17 +128,17 @@ module deskew_buffer #(
     reg       read_pending;
     reg [2:0] read_select;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             read_pending      <= 1'b0;
             read_parity_error <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             read_pending      <= read_enable;
             read_parity_error <= read_pending & ^block_data[9*read_select +: 9];
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (read_enable)
             read_select <= read_block;
         read_data <= block_data[9*read_select +: 8];
@@ -135,7 +148,7 @@ module deskew_buffer #(
     reg [EXTENDED_BITS-1:0] lead_distance;
     reg                     lead_distance_valid;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         lead_distance <= group_lead_position - write_position;
     end
 
@@ -143,11 +156,11 @@ module deskew_buffer #(
 
     // A clear restarts the peak from this cycle's distance, so that no
     // distance is lost between the old peak and the new one.
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             lead_distance_valid <= 1'b0;
             peak_delay          <= {(EXTENDED_BITS-1){1'b0}};
-        end else begin
+        end else if (clock_enable) begin
             lead_distance_valid <= peak_enable & in_frame;
             if (peak_clear)
                 peak_delay <= peak_sample ? lead_distance[EXTENDED_BITS-2:0] : {(EXTENDED_BITS-1){1'b0}};
@@ -155,5 +168,25 @@ module deskew_buffer #(
                 peak_delay <= lead_distance[EXTENDED_BITS-2:0];
         end
     end
+
+`ifndef SYNTHESIS
+    // every flop behind the gate
+    wire [$bits({
+        incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
+        write_position, start_position, read_pending, read_parity_error, read_select,
+        read_data, lead_distance, lead_distance_valid, peak_delay
+    })-1:0] gated_state = {
+        incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
+        write_position, start_position, read_pending, read_parity_error, read_select,
+        read_data, lead_distance, lead_distance_valid, peak_delay
+    };
+
+    clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
+        .clock (core_clock),
+        .reset (local_reset),
+        .enable(awake),
+        .state (gated_state)
+    );
+`endif
 
 endmodule

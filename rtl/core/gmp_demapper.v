@@ -22,6 +22,7 @@ module gmp_demapper #(
     input  wire [13:0]  frame_size,
     input  wire         group_live,
 
+    input  wire         group_in_use,
     input  wire         client_enable,
     input  wire [4:0]   lane_count,
     input  wire [3:0]   first_lane,
@@ -79,8 +80,49 @@ module gmp_demapper #(
         end
     end
 
+    // Clock gate for the column data line
+
+    // The data of the input register, the delay line and stages B and C
+    // loads only while the client is enabled and its group has a member. A
+    // column is packed only once the line has loaded for all its 14 stages
+    // since the gate last opened, so no stale byte reaches the client.
+    localparam [3:0] LINE_STAGES = DELAY + 3;
+
+    wire enable_ok = client_enable & (lane_count != 5'd0) & (lane_count <= 5'd16);
+
+    reg       line_awake;
+    reg [3:0] line_fill;
+
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
+            line_awake <= 1'b0;
+            line_fill  <= 4'd0;
+        end else begin
+            line_awake <= enable_ok & group_in_use;
+            if (!line_awake)
+                line_fill <= 4'd0;
+            else if (line_fill != LINE_STAGES)
+                line_fill <= line_fill + 4'd1;
+        end
+    end
+
+    wire line_ready = line_fill == LINE_STAGES;
+    wire line_gated_clock;
+    wire line_clock_enable;
+
+    clock_gate line_gate (
+        .clock       (core_clock),
+        .enable      (line_awake),
+        .test_enable (1'b0),
+        .gated_clock (line_gated_clock),
+        .clock_enable(line_clock_enable)
+    );
+
+    always @(posedge line_gated_clock) if (line_clock_enable) begin
+        in_data <= column_data;
+    end
+
     always @(posedge core_clock) begin
-        in_data  <= column_data;
         in_count <= column_count;
         in_cn    <= frame_cn;
         in_size  <= frame_size;
@@ -217,7 +259,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge line_gated_clock) if (line_clock_enable) begin
         delay_data[0] <= in_data;
         for (stage = 1; stage < DELAY; stage = stage + 1)
             delay_data[stage] <= delay_data[stage-1];
@@ -256,7 +298,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge line_gated_clock) if (line_clock_enable) begin
         b_data  <= delay_data[DELAY-1];
         b_phase <= column_phase;
     end
@@ -282,7 +324,7 @@ module gmp_demapper #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge line_gated_clock) if (line_clock_enable) begin
         c_data     <= b_data;
         c_above[0] <= 1'b0;
         for (bound = 1; bound <= 16; bound = bound + 1)
@@ -315,8 +357,6 @@ module gmp_demapper #(
         end
     end
 
-    wire        enable_ok   = client_enable & (lane_count != 5'd0) & (lane_count <= 5'd16);
-
     reg         active;
     reg         frame_seen;
     reg         overflow_hold;
@@ -327,7 +367,7 @@ module gmp_demapper #(
     reg         restart;
     reg         overflow_event;
 
-    wire        keep        = c_live && enable_ok && !restart && !overflow_hold && !overflow_event;
+    wire        keep        = c_live && enable_ok && line_ready && !restart && !overflow_hold && !overflow_event;
     wire        starting    = keep && !active && c_valid && (frame_seen || c_start);
     wire        packing     = keep && c_valid && (active || starting);
     wire [4:0]  use_length  = starting ? lane_count : length;
@@ -633,6 +673,20 @@ module gmp_demapper #(
         else
             checks_on <= 1'b1;
     end
+
+    reg [128*DELAY-1:0] delay_flat;
+
+    always @(*) begin
+        for (stage = 0; stage < DELAY; stage = stage + 1)
+            delay_flat[128*stage +: 128] = delay_data[stage];
+    end
+
+    clock_gate_check #(.WIDTH(128 * (DELAY + 3) + 14 + 17 + 5)) line_gate_check (
+        .clock (core_clock),
+        .reset (local_reset),
+        .enable(line_awake),
+        .state ({in_data, delay_flat, b_data, b_phase, c_data, c_above, c_column_bytes})
+    );
 
     always @(posedge core_clock) begin
         if (checks_on) begin

@@ -14,6 +14,7 @@ module group_resequencer #(
 ) (
     input  wire                     core_clock,
     input  wire                     core_reset,
+    input  wire                     awake,
 
     input  wire                     read_enable,
     // only MFAS mod 4 and the byte position matter here
@@ -60,6 +61,18 @@ module group_resequencer #(
     output reg                      set_changed
 );
 
+    // Clock gate, shut while the unit is held asleep
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (awake),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
+    );
+
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
     localparam POSITION_BITS = $clog2(FRAME_BYTES);
     localparam COLUMN_BITS   = POSITION_BITS - 2;
@@ -82,11 +95,11 @@ module group_resequencer #(
     // follows the data through the read latency and the input stage.
     reg  [47:0]   included_delay;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             enable_delay   <= 2'b00;
             included_delay <= 48'h0;
-        end else begin
+        end else if (clock_enable) begin
             enable_delay   <= {enable_delay[0], read_enable & running};
             included_delay <= {included_delay[31:0], included};
         end
@@ -94,7 +107,7 @@ module group_resequencer #(
 
     wire [15:0] member_in = provisioned & included_delay[47:32];
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         position_delay <= read_position[POSITION_BITS+1:0];
         position_read  <= position_delay;
     end
@@ -108,7 +121,7 @@ module group_resequencer #(
     reg          payload_start_a;
     reg          frame_start_a;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             stage_valid     <= 1'b0;
             stage_vcoh      <= 1'b0;
@@ -118,7 +131,7 @@ module group_resequencer #(
             frame_start_a   <= 1'b0;
             stage_row       <= 2'd0;
             stage_phase     <= 2'd0;
-        end else begin
+        end else if (clock_enable) begin
             stage_valid     <= enable_delay[1] & running;
             stage_vcoh      <= read_column == VCOH_COLUMN && read_row != 2'd3;
             stage_jc        <= read_column == JC_COLUMN && read_row != 2'd3;
@@ -142,15 +155,17 @@ module group_resequencer #(
     reg  [15:0] capture_mask;
     reg  [15:0] left;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             capture_mask <= 16'h0;
             left         <= 16'h0;
-        end else if (packet_crc) begin
-            capture_mask <= member_in;
-            left         <= ~in_frame;
-        end else begin
-            left         <= left | ~in_frame;
+        end else if (clock_enable) begin
+            if (packet_crc) begin
+                capture_mask <= member_in;
+                left         <= ~in_frame;
+            end else begin
+                left         <= left | ~in_frame;
+            end
         end
     end
 
@@ -192,7 +207,7 @@ module group_resequencer #(
     wire [15:0] count_mask  = count[4] ? 16'hffff : (16'h1 << count[3:0]) - 1'b1;
     wire        set_step    = !cancel && !packet_end && set_busy;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             packet_end       <= 1'b0;
             set_busy         <= 1'b0;
@@ -221,7 +236,7 @@ module group_resequencer #(
             gid_mismatch     <= 1'b0;
             select_write     <= 16'h0;
             select_slots     <= 16'h0;
-        end else begin
+        end else if (clock_enable) begin
             packet_end    <= packet_crc;
             set_finish    <= 1'b0;
             mfi2_mismatch <= 1'b0;
@@ -316,7 +331,7 @@ module group_resequencer #(
     wire apply_good   = next_good && (active_next & (~member_in | left)) == 16'h0;
     wire set_after    = apply ? apply_good : set_valid;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             set_valid   <= 1'b0;
             active_set  <= 16'h0;
@@ -328,7 +343,7 @@ module group_resequencer #(
             bad_set     <= 1'b0;
             set_changed <= 1'b0;
             select_load <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             bad_set     <= 1'b0;
             set_changed <= 1'b0;
             select_load <= apply && apply_good;
@@ -368,7 +383,7 @@ module group_resequencer #(
 
     wire [3:0] cn_member = slot_member[4*cn_index +: 4];
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             stage_armed <= 1'b0;
             jc_end      <= 1'b0;
@@ -379,7 +394,7 @@ module group_resequencer #(
             cn_winner   <= 4'd0;
             cn_ok       <= 1'b0;
             cn_next     <= 14'd0;
-        end else begin
+        end else if (clock_enable) begin
             jc_end   <= 1'b0;
             cn_fetch <= 1'b0;
 
@@ -421,7 +436,7 @@ module group_resequencer #(
     reg          payload_b;
     reg          payload_start_b;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             valid_b            <= 1'b0;
             payload_b          <= 1'b0;
@@ -432,7 +447,7 @@ module group_resequencer #(
             frame_size         <= 14'd0;
             frame_cn           <= 14'd0;
             group_live         <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             valid_b            <= stage_valid;
             payload_b          <= payload_a;
             payload_start_b    <= payload_start_a;
@@ -471,6 +486,42 @@ module group_resequencer #(
         if ((FRAME_COLUMNS & (FRAME_COLUMNS - 1)) != 0 || FRAME_COLUMNS < 64)
             $fatal(1, "group_resequencer %0d: FRAME_COLUMNS must be a power of two, 64 or more", GROUP_INDEX);
     end
+`endif
+
+`ifndef SYNTHESIS
+    // every flop behind the gate
+    wire [$bits({
+        enable_delay, included_delay, position_delay, position_read, stage_valid,
+        stage_vcoh, stage_jc, payload_a, payload_start_a, frame_start_a, stage_row,
+        stage_phase, capture_mask, left, packet_end, set_busy, set_finish, set_index,
+        seen, count, eos_count, eos_sq, any_fixed, any_handshake, reference_valid,
+        reference_mfi2, reference_gid, mfi2_differs, gid_differs, all_good, any_member,
+        slot_member_next, active_next, next_ready, next_good, size_next, packet_ok,
+        mfi2_mismatch, gid_mismatch, select_write, select_slots, set_valid, active_set,
+        slot_member, set_count, set_size, applied_cn, live, bad_set, set_changed,
+        select_load, stage_armed, jc_end, cn_busy, cn_fetch, cn_index, cn_found,
+        cn_winner, cn_ok, cn_next, valid_b, payload_b, payload_start_b, column_valid,
+        column_frame_start, column_count, frame_size, frame_cn, group_live
+    })-1:0] gated_state = {
+        enable_delay, included_delay, position_delay, position_read, stage_valid,
+        stage_vcoh, stage_jc, payload_a, payload_start_a, frame_start_a, stage_row,
+        stage_phase, capture_mask, left, packet_end, set_busy, set_finish, set_index,
+        seen, count, eos_count, eos_sq, any_fixed, any_handshake, reference_valid,
+        reference_mfi2, reference_gid, mfi2_differs, gid_differs, all_good, any_member,
+        slot_member_next, active_next, next_ready, next_good, size_next, packet_ok,
+        mfi2_mismatch, gid_mismatch, select_write, select_slots, set_valid, active_set,
+        slot_member, set_count, set_size, applied_cn, live, bad_set, set_changed,
+        select_load, stage_armed, jc_end, cn_busy, cn_fetch, cn_index, cn_found,
+        cn_winner, cn_ok, cn_next, valid_b, payload_b, payload_start_b, column_valid,
+        column_frame_start, column_count, frame_size, frame_cn, group_live
+    };
+
+    clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
+        .clock (core_clock),
+        .reset (core_reset),
+        .enable(awake),
+        .state (gated_state)
+    );
 `endif
 
 endmodule

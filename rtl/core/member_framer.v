@@ -13,6 +13,7 @@ module member_framer #(
 ) (
     input  wire                     core_clock,
     input  wire                     core_reset,
+    input  wire                     awake,
 
     input  wire                     member_valid,
     input  wire [7:0]               member_data,
@@ -37,6 +38,18 @@ module member_framer #(
         .clock      (core_clock),
         .root_reset (core_reset),
         .local_reset(local_reset)
+    );
+
+    // Clock gate, shut while the unit is held asleep
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (awake),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
     );
 
     localparam FRAME_BYTES   = 4 * FRAME_COLUMNS;
@@ -71,7 +84,7 @@ module member_framer #(
     reg [4:0] f6_seen;
     reg [1:0] x28_seen;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (member_valid) begin
             f6_seen  <= {f6_seen[3:0], is_f6};
             x28_seen <= {x28_seen[0], is_28};
@@ -106,7 +119,7 @@ module member_framer #(
     wire drop        = lane_lost | fas_lost | mfas_lost;
     wire hunt_expire = (state != SYNC) & member_valid & (hunt_count == HUNT_LIMIT);
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state        <= HUNT;
             in_gap       <= 1'b0;
@@ -116,67 +129,69 @@ module member_framer #(
             fas_bad_run  <= 3'd0;
             mfas_bad_run <= 1'b0;
             frame_mfas   <= 8'd0;
-        end else if (drop || hunt_expire) begin
-            state  <= HUNT;
-            in_gap <= 1'b0;
-        end else if (member_valid) begin
-            case (state)
-                HUNT: begin
-                    if (fas_found) begin
-                        state    <= FIRST;
-                        position <= MFAS_POSITION;
-                    end
-                end
-
-                default: begin
-                    // fill bytes between frames
-                    if (in_gap && !frame_start)
-                        fill_count <= fill_count + 1'b1;
-
-                    if (frame_byte) begin
-                        position <= byte_position + 1'b1;
-                        in_gap   <= (byte_position == LAST_POSITION);
-                        fill_count <= 2'd0;
+        end else if (clock_enable) begin
+            if (drop || hunt_expire) begin
+                state  <= HUNT;
+                in_gap <= 1'b0;
+            end else if (member_valid) begin
+                case (state)
+                    HUNT: begin
+                        if (fas_found) begin
+                            state    <= FIRST;
+                            position <= MFAS_POSITION;
+                        end
                     end
 
-                    if (frame_start) begin
-                        frame_mfas <= frame_mfas + 1'b1;
-                        if (state == FIRST)
-                            state <= SECOND;
+                    default: begin
+                        // fill bytes between frames
+                        if (in_gap && !frame_start)
+                            fill_count <= fill_count + 1'b1;
+
+                        if (frame_byte) begin
+                            position <= byte_position + 1'b1;
+                            in_gap   <= (byte_position == LAST_POSITION);
+                            fill_count <= 2'd0;
+                        end
+
+                        if (frame_start) begin
+                            frame_mfas <= frame_mfas + 1'b1;
+                            if (state == FIRST)
+                                state <= SECOND;
+                        end
+
+                        // FAS check at its last byte
+                        if (frame_byte && byte_position < FAS_LAST)
+                            fas_good <= fas_ok;
+
+                        if (fas_end) begin
+                            if (state == SECOND)
+                                state <= fas_ok ? SYNC : HUNT;
+                            if (state == SYNC)
+                                fas_bad_run <= fas_ok ? 3'd0 : fas_bad_run + 1'b1;
+                            else
+                                fas_bad_run <= 3'd0;
+                        end
+
+                        // MFAS, loaded from the first frame and checked after
+                        if (mfas_byte && state == FIRST)
+                            frame_mfas <= member_data;
+
+                        if (mfas_byte && state == SYNC)
+                            mfas_bad_run <= ~mfas_ok;
+                        else if (mfas_byte)
+                            mfas_bad_run <= 1'b0;
                     end
-
-                    // FAS check at its last byte
-                    if (frame_byte && byte_position < FAS_LAST)
-                        fas_good <= fas_ok;
-
-                    if (fas_end) begin
-                        if (state == SECOND)
-                            state <= fas_ok ? SYNC : HUNT;
-                        if (state == SYNC)
-                            fas_bad_run <= fas_ok ? 3'd0 : fas_bad_run + 1'b1;
-                        else
-                            fas_bad_run <= 3'd0;
-                    end
-
-                    // MFAS, loaded from the first frame and checked after
-                    if (mfas_byte && state == FIRST)
-                        frame_mfas <= member_data;
-
-                    if (mfas_byte && state == SYNC)
-                        mfas_bad_run <= ~mfas_ok;
-                    else if (mfas_byte)
-                        mfas_bad_run <= 1'b0;
-                end
-            endcase
+                endcase
+            end
         end
     end
 
     // Hunt timer and realign request
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             hunt_count <= {HUNT_BITS{1'b0}};
             realign    <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             realign <= hunt_expire;
             if (state == SYNC || lane_lost || hunt_expire)
                 hunt_count <= {HUNT_BITS{1'b0}};
@@ -186,10 +201,10 @@ module member_framer #(
     end
 
     // Multiframe lock, for trace capture: falls on every unexpected MFAS
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset)
             multiframe <= 1'b0;
-        else if (drop)
+        else if (clock_enable) if (drop)
             multiframe <= 1'b0;
         else if (mfas_byte && state == SYNC)
             multiframe <= mfas_ok;
@@ -198,11 +213,11 @@ module member_framer #(
     // Deskew buffer write
     wire writing = (state == SECOND) | (state == SYNC);
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             write_enable <= 1'b0;
             in_frame     <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             write_enable <= frame_byte & (writing | (frame_start & state == FIRST)) & ~drop;
             if (drop)
                 in_frame <= 1'b0;
@@ -211,7 +226,7 @@ module member_framer #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         write_position <= {frame_start ? frame_mfas + 1'b1 : frame_mfas, byte_position};
         write_data     <= member_data;
     end
@@ -219,21 +234,43 @@ module member_framer #(
     // Overhead and counter events
     wire in_sync = (state == SYNC);
 
-    always @(posedge core_clock) begin
-        if (in_sync && frame_byte && byte_position == PSI_POSITION)
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset)
+            psi <= 8'h00;
+        else if (clock_enable && in_sync && frame_byte && byte_position == PSI_POSITION)
             psi <= member_data;
     end
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             fas_error  <= 1'b0;
             mfas_error <= 1'b0;
             oof_event  <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             fas_error  <= in_sync & fas_end & ~fas_ok;
             mfas_error <= in_sync & mfas_byte & ~mfas_ok;
             oof_event  <= in_sync & drop;
         end
     end
+
+`ifndef SYNTHESIS
+    // every flop behind the gate
+    wire [$bits({
+        f6_seen, x28_seen, state, in_gap, fill_count, position, fas_good, fas_bad_run,
+        mfas_bad_run, frame_mfas, hunt_count, realign, multiframe, write_enable,
+        in_frame, write_position, write_data, psi, fas_error, mfas_error, oof_event
+    })-1:0] gated_state = {
+        f6_seen, x28_seen, state, in_gap, fill_count, position, fas_good, fas_bad_run,
+        mfas_bad_run, frame_mfas, hunt_count, realign, multiframe, write_enable,
+        in_frame, write_position, write_data, psi, fas_error, mfas_error, oof_event
+    };
+
+    clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
+        .clock (core_clock),
+        .reset (local_reset),
+        .enable(awake),
+        .state (gated_state)
+    );
+`endif
 
 endmodule

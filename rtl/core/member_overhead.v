@@ -10,6 +10,7 @@
 module member_overhead (
     input  wire        core_clock,
     input  wire        core_reset,
+    input  wire        awake,
 
     input  wire [1:0]  group,
     input  wire        included,
@@ -41,6 +42,18 @@ module member_overhead (
     output reg         jc_error
 );
 
+    // Clock gate, shut while the unit is held asleep
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (awake),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
+    );
+
     localparam [3:0] CTRL_IDLE = 4'h5;
     localparam [3:0] CTRL_DNU  = 4'hf;
 
@@ -50,14 +63,14 @@ module member_overhead (
     reg  [2:0] included_delay;
     reg  [1:0] read_delay;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             owner_read     <= 4'h0;
             next_owner     <= 4'h0;
             owner          <= 4'h0;
             included_delay <= 3'b000;
             read_delay     <= 2'b00;
-        end else begin
+        end else if (clock_enable) begin
             owner_read     <= 4'h1 << group;
             next_owner     <= owner_read;
             owner          <= next_owner;
@@ -69,7 +82,7 @@ module member_overhead (
     // Byte of the member's own read
     reg parity;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (read_delay[1]) begin
             data   <= read_data;
             parity <= read_parity_error;
@@ -125,7 +138,7 @@ module member_overhead (
     wire good_now  = capturing && member_in && !packet_flawed && !parity && crc_zero;
     wire copy_good = !jc_flawed && !parity && crc_zero;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (vcoh_byte) begin
             vcoh_crc      <= crc_next;
             packet_flawed <= (packet_flawed && !vcoh_first) || parity;
@@ -151,7 +164,7 @@ module member_overhead (
     assign cn = {cn_high, cn_low};
 
     // Pending entry and error pulses
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             capturing    <= 1'b0;
             pending_ctrl <= CTRL_IDLE;
@@ -162,7 +175,7 @@ module member_overhead (
             cn_good      <= 1'b0;
             vcoh_error   <= 1'b0;
             jc_error     <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             vcoh_error <= 1'b0;
             jc_error   <= 1'b0;
 
@@ -195,5 +208,27 @@ module member_overhead (
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // every flop behind the gate
+    wire [$bits({
+        owner_read, next_owner, owner, included_delay, read_delay, data, parity,
+        vcoh_crc, packet_flawed, mfi2_capture, ctrl_capture, sq_capture, gid_capture,
+        jc_crc, jc_flawed, cn_high, cn_low, capturing, pending_ctrl, pending_sq,
+        pending_mfi2, pending_gid, packet_good, cn_good, vcoh_error, jc_error
+    })-1:0] gated_state = {
+        owner_read, next_owner, owner, included_delay, read_delay, data, parity,
+        vcoh_crc, packet_flawed, mfi2_capture, ctrl_capture, sq_capture, gid_capture,
+        jc_crc, jc_flawed, cn_high, cn_low, capturing, pending_ctrl, pending_sq,
+        pending_mfi2, pending_gid, packet_good, cn_good, vcoh_error, jc_error
+    };
+
+    clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
+        .clock (core_clock),
+        .reset (core_reset),
+        .enable(awake),
+        .state (gated_state)
+    );
+`endif
 
 endmodule

@@ -141,6 +141,39 @@ module vcat_core #(
         .data_out(lane_reset_seen)
     );
 
+    // Sleep of unprovisioned members and unused groups
+
+    // A unit with nothing to do is held in reset with its clock gate shut.
+    // Both controls are flops, so the FPGA sees a plain clock enable, and the
+    // reset is released on a core edge like any other.
+    reg [15:0] member_sleep;
+    reg [15:0] member_awake;
+    reg [3:0]  group_sleep;
+    reg [3:0]  group_awake;
+
+    // The reader may still read a member in the cycle after its provisioned
+    // bit clears, so the member sleeps only once no group includes it.
+    wire [15:0] member_included = group_included[15:0] | group_included[31:16]
+                                | group_included[47:32] | group_included[63:48];
+
+    integer u;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset) begin
+            member_sleep <= 16'hffff;
+            member_awake <= 16'h0;
+            group_sleep  <= 4'hf;
+            group_awake  <= 4'h0;
+        end else begin
+            member_sleep <= ~(provisioned | member_included);
+            member_awake <= provisioned | member_included;
+            for (u = 0; u < 4; u = u + 1) begin
+                group_sleep[u] <= ~(|group_provisioned[16*u +: 16] | group_running[u]);
+                group_awake[u] <= |group_provisioned[16*u +: 16] | group_running[u];
+            end
+        end
+    end
+
     // Member paths
 
     wire [15:0]    member_mst_ok;
@@ -211,7 +244,8 @@ module vcat_core #(
 
             member_framer #(.FRAME_COLUMNS(FRAME_COLUMNS)) framer (
                 .core_clock    (core_clock),
-                .core_reset    (core_reset),
+                .core_reset    (member_sleep[i]),
+                .awake         (member_awake[i]),
                 .member_valid  (fifo_valid),
                 .member_data   (fifo_data),
                 .member_read   (fifo_read),
@@ -234,7 +268,8 @@ module vcat_core #(
 
             deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) deskew (
                 .core_clock         (core_clock),
-                .core_reset         (core_reset),
+                .core_reset         (member_sleep[i]),
+                .awake              (member_awake[i]),
                 .frame_write_enable (write_enable),
                 .frame_position     (frame_position),
                 .frame_data         (frame_data),
@@ -258,13 +293,14 @@ module vcat_core #(
 
             reset_branch overhead_reset_branch (
                 .clock      (core_clock),
-                .root_reset (core_reset),
+                .root_reset (member_sleep[i]),
                 .local_reset(overhead_reset)
             );
 
             member_overhead overhead (
                 .core_clock       (core_clock),
                 .core_reset       (overhead_reset),
+                .awake            (member_awake[i]),
                 .group            (assigned_group),
                 .included         (included),
                 .read_enable      (read),
@@ -293,6 +329,13 @@ module vcat_core #(
                 .vcoh_error       (vcoh_error),
                 .jc_error         (jc_error)
             );
+
+`ifndef SYNTHESIS
+            always @(posedge core_clock) begin
+                if (!core_reset && !member_awake[i] && (read || write_enable))
+                    $error("vcat_core: member %0d asleep with a deskew access", i);
+            end
+`endif
 
             // status from the member's group
             assign member_mst_ok[i]     = provisioned[i] & group_member_ok[16*assigned_group + i];
@@ -381,7 +424,7 @@ module vcat_core #(
 
             reset_branch resequencer_reset_branch (
                 .clock      (core_clock),
-                .root_reset (core_reset),
+                .root_reset (group_sleep[g]),
                 .local_reset(resequencer_reset)
             );
 
@@ -391,6 +434,7 @@ module vcat_core #(
             ) resequencer (
                 .core_clock        (core_clock),
                 .core_reset        (resequencer_reset),
+                .awake             (group_awake[g]),
                 .read_enable       (group_read_enable[g]),
                 .read_position     (group_read_position[EB*g +: EB]),
                 .provisioned       (group_provisioned[16*g +: 16]),
@@ -430,6 +474,13 @@ module vcat_core #(
 
             assign group_cn[14*g +: 14] = frame_cn;
 
+`ifndef SYNTHESIS
+            always @(posedge core_clock) begin
+                if (!core_reset && !group_awake[g] && group_read_enable[g])
+                    $error("vcat_core: group %0d asleep with a read", g);
+            end
+`endif
+
             // active member count and RS-Ack
             reg [4:0] active_count;
             reg       rs_ack;
@@ -461,6 +512,7 @@ module vcat_core #(
                 .frame_cn          (frame_cn),
                 .frame_size        (frame_size),
                 .group_live        (group_live),
+                .group_in_use      (group_awake[g]),
                 .client_enable     (client_enable[g]),
                 .lane_count        (client_lane_count[5*g +: 5]),
                 .first_lane        (client_first_lane[4*g +: 4]),

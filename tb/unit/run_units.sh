@@ -27,9 +27,11 @@ for config in "8 4 registers 20.0 11.1" "8 4 registers 11.1 20.0" "144 9 sram 20
 done
 
 for columns in 64 256; do
-    run "member_framer_$columns" -Ptb_framer.FRAME_COLUMNS=$columns tb/unit/tb_framer.v rtl/core/member_framer.v rtl/common/reset_branch.v
+    run "member_framer_$columns" -Ptb_framer.FRAME_COLUMNS=$columns tb/unit/tb_framer.v rtl/core/member_framer.v rtl/common/reset_branch.v \
+        rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 done
-run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v rtl/common/reset_branch.v
+run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v rtl/common/reset_branch.v \
+    rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v rtl/common/reset_branch.v
 run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v rtl/common/reset_branch.v
 run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
@@ -39,7 +41,8 @@ run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/co
 
 # The group path bench runs in Verilator, because Icarus needs more than a
 # quarter of an hour for the crossbar's per-bit logic.
-group_path_sources="rtl/core/member_overhead.v rtl/core/column_crossbar.v rtl/core/crc8.v rtl/common/reset_branch.v"
+group_path_sources="rtl/core/member_overhead.v rtl/core/column_crossbar.v rtl/core/crc8.v rtl/common/reset_branch.v
+    rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v"
 
 run_verilator() {
     local name=$1; shift

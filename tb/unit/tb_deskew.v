@@ -8,7 +8,7 @@ module tb_deskew;
     wire in_frame, perr; wire [EB-1:0] write_position, start_position; wire [7:0] rdata;
     integer parity_errors = 0; wire [EB-2:0] peak;
     always @(negedge clk) parity_errors = parity_errors + perr;
-    deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (.core_clock(clk), .core_reset(rst),
+    deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (.core_clock(clk), .core_reset(rst), .awake(1'b1),
         .frame_write_enable(we), .frame_position(wpos), .frame_data(wdata), .frame_in_frame(fin),
         .in_frame(in_frame), .write_position(write_position), .start_position(start_position),
         .read_enable(re), .read_position(rpos), .read_data(rdata), .read_parity_error(perr),

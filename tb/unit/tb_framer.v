@@ -21,7 +21,7 @@ module tb_framer;
     end
 
     member_framer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (
-        .core_clock(clk), .core_reset(rst), .member_valid(valid), .member_data(data),
+        .core_clock(clk), .core_reset(rst), .awake(1'b1), .member_valid(valid), .member_data(data),
         .member_read(member_read), .lane_lost(lane_lost), .realign(realign),
         .write_enable(write_enable), .write_position(write_position), .write_data(write_data),
         .in_frame(in_frame), .psi(psi), .fas_error(fas_error), .mfas_error(mfas_error),

@@ -120,7 +120,7 @@ module tb_group_path;
             reset_branch resequencer_reset_branch (.clock(clk), .root_reset(rst), .local_reset(resequencer_reset));
 
             group_resequencer #(.FRAME_COLUMNS(FC), .GROUP_INDEX(g)) resequencer (
-                .core_clock(clk), .core_reset(resequencer_reset),
+                .core_clock(clk), .core_reset(resequencer_reset), .awake(1'b1),
                 .read_enable(read_enable[g]), .read_position(read_position[EB*g +: EB]),
                 .provisioned(provisioned[16*g +: 16]), .included(included[16*g +: 16]), .running(running[g]),
                 .provision_change(provision_change[g]), .in_frame(in_frame),
@@ -154,7 +154,7 @@ module tb_group_path;
             reset_branch overhead_reset_branch (.clock(clk), .root_reset(rst), .local_reset(overhead_reset));
 
             member_overhead overhead (
-                .core_clock(clk), .core_reset(overhead_reset), .group(assigned), .included(take),
+                .core_clock(clk), .core_reset(overhead_reset), .awake(1'b1), .group(assigned), .included(take),
                 .read_enable(read), .read_data(read_data), .read_parity_error(1'b0),
                 .stage_valid(stage_valid), .stage_vcoh(stage_vcoh), .stage_jc(stage_jc), .stage_row(stage_row),
                 .stage_phase(stage_phase), .stage_armed(stage_armed), .group_running(running),
