@@ -202,9 +202,22 @@ The FPGA build never defines ``ASIC``. Yosys stops at the latch in
 covers both mappings, and ``make sim-asic`` runs the short-frame scenarios
 on the ASIC mapping, with real gates and the core clock divided from tx.
 
-Two units are gated. A disabled client, or a client whose group is down,
-shuts both of its gates, and the demapper's gate is also shut in every cycle
-without a column.
+The gates fall into two kinds. A unit with nothing to do sleeps: it is
+held in reset and its gate is shut, so its registers read as after a core
+reset. These are the member units of an unprovisioned member and the
+resequencer of a group without a member. The other gates follow activity
+inside a unit that keeps running, and they leave its registers as they
+were.
+
+A sleeping unit is controlled by two flops per member and per group in
+``vcat_core``, ``member_sleep`` and ``member_awake`` (``group_sleep`` and
+``group_awake``), which are complements of each other. ``*_sleep`` is the
+root of the unit's reset branches, and ``*_awake`` is its gate enable. Both
+are set to sleep by ``core_reset`` and change only on a core edge, so the
+FPGA sees a plain clock enable from a flop, and the release of the reset is
+timed like that of any branch. The unit leaves reset one cycle after its
+gate opens, because the branch adds a flop, and it enters reset at once when
+``*_sleep`` rises, one cycle before the gate shuts.
 
 .. list-table:: Gated places
    :header-rows: 1
@@ -212,23 +225,61 @@ without a column.
    * - Unit
      - Gated flops
      - Enable
-   * - ``gmp_demapper``, one per group
-     - data of stages D, E and F, the partial entry and the FIFO entry (912 of its flop bits)
+   * - ``member_framer``, one per member
+     - all (88 flop bits at full frame)
+     - ``member_awake``: the member is provisioned or a group still includes it
+   * - ``deskew_buffer``, one per member
+     - all but its ``reset_branch`` (114 flop bits). The eight ``sram_2kx9`` stay on the free clock.
+     - ``member_awake``
+   * - ``member_overhead``, one per member
+     - all (97 flop bits)
+     - ``member_awake``
+   * - ``group_resequencer``, one per group
+     - all (482 flop bits)
+     - ``group_awake``: the group has a provisioned member or its reader runs
+   * - ``gmp_demapper``, one per group, column data line
+     - input data register, the 11 stages of the delay line, the data, phase and rank comparisons of stages B and C (1,828 flop bits)
+     - ``line_awake``: the client is enabled with a lane count of 1 to 16 and ``group_awake`` is set, registered
+   * - ``gmp_demapper``, stages D to F
+     - data of stages D, E and F, the partial entry and the FIFO entry (912 flop bits)
      - ``packing``, or a column in stage D, E or F
    * - ``client_transmitter``, one per client
      - rate divider, ``state``, ``phase``, ``column_valid``, the TX_COLUMNS and TX_UNDERFLOWS counters, and ``phase_sum`` (452 of 656 flop bits)
      - ``running``, a state other than FLUSH, ``column_valid``, the divider busy, or a new rate window seen
 
-We chose these flops because nothing they hold is used while the gate is
-shut, and whatever is used after it opens has been loaded again. In the
-demapper each stage's data is used only with its column flag (``d_column``,
-``e_column``, ``f_column`` and ``entry_valid``), and the flags stay on the
-free clock. The gate is open in the cycle a column is packed and while the
-column moves through the stages, so the first column after a client is
-enabled again loads fresh data at every stage. The frame table, the frame
-phase, the rate window, the counters and the status stay on the free clock.
-A client that is enabled in mid-frame therefore starts packing at its next
-column with the current table, just as it would without a gate.
+A member sleeps only once no group includes it, because the reader may
+still read it in the cycle after its provisioned bit clears. The group is
+dropped by that write anyway (cause bit 22), so nothing that the sleeping
+units would have produced is used. The SRAM macros of the deskew buffer
+need no gate, because a macro draws no clock power in a cycle without an
+access, and a sleeping member is neither written nor read. The member FIFO
+keeps being drained, since ``member_read`` follows ``member_valid``
+directly, so a member that wakes starts from fresh bytes. A group's
+resequencer sleeps one cycle after its reader stops with no member left.
+
+Some units that could sleep do not. The group readers would need a gate
+input of their own. The counter bank keeps its shared sweep and the pending
+counts of every member and group, which are a few flops each, and a
+sleeping unit simply signals no events, so its counters hold. The column
+crossbar is shared by the groups and clears a member's select bits whenever
+no group owns its read. The client buffer and the lane scheduler load only
+on an entry or a slot. Every lane transmitter keeps running, because a lane
+without an enabled client must still send idle symbols, and a gate on the
+lane path would add a clock enable to the tx paths with the least margin.
+
+In the demapper the data flops of stages D to F are used only with their
+column flags (``d_column``, ``e_column``, ``f_column`` and ``entry_valid``),
+which stay on the free clock. That gate is open in the cycle a column is
+packed and while the column moves through the stages, so the first column
+after a client is enabled again loads fresh data at every stage. The column
+data line ahead of them has 14 stages from the input register to stage C.
+After its gate opens, ``line_fill`` counts 14 loads before ``line_ready``
+lets a column be packed, so no byte that waited in the line while the gate
+was shut can reach the client. The frame table, the frame phase, the valid,
+start and live flags, the rate window, the counters and the status stay on
+the free clock. A client that is enabled in mid-frame therefore starts
+packing with the current table at the first column that reaches stage C
+once the line is full, 14 cycles after the gate opens.
 
 The transmitter's gate shuts only when no gated flop would change at the
 next edge, apart from two that are never used in that state. The divider
@@ -241,11 +292,35 @@ from reset would leave it unknown. ``increment`` stays on the free clock
 because the host reads it as TX_RATE.
 
 For example, when the host clears the enable of client 2, its demapper
-stops packing at once, the last column leaves stage F a few cycles later,
-and the gate shuts. The status bundle carries the cleared enable to tx, the
+stops packing at once, ``line_awake`` falls a cycle later and the data line
+stops, the last column leaves stage F a few cycles later, and that gate
+shuts too. The status bundle carries the cleared enable to tx, the
 transmitter goes to FLUSH at its next edge and clears its column at the
 next slot, and its gate shuts until a new rate window arrives or the client
-is enabled again.
+is enabled again. When the host then takes the last member out of group 2,
+the reader stops, ``group_awake`` falls and the resequencer sleeps, and
+each member framer, deskew buffer and overhead decoder of the group sleeps
+as soon as the reader no longer includes it.
+
+Checks in simulation
+~~~~~~~~~~~~~~~~~~~~
+
+Every gate added for sleep and for the data line has a
+``clock_gate_check`` beside it (``rtl/asic``, simulation only), which
+compares the unit's gated flops at each falling clock edge with their value
+at the one before. If the gate's enable was low for the rising edge between
+them, a change is an error and the scenario fails, unless the unit's reset
+was asserted in between. A reset that is held throughout does not excuse a
+change, so a sleeping unit is checked too. In the FPGA mapping this catches a flop on ``gated_clock`` that lacks
+the ``clock_enable`` condition, and in the ASIC mapping a flop on the wrong
+clock. ``vcat_core`` also checks that no sleeping member is read or written
+and that no sleeping group reads, which catches an enable that shuts a gate
+while its unit is in use. Every short-frame scenario has unprovisioned
+members and groups without a member, so both checks run with gates shut in
+every scenario, and the scenarios that take a member out and back in
+(``member_regrouped``, ``rules_idle_back_later_host``) and that write an
+unused member's configuration (``registers_readback``) run them across the
+transitions.
 
 Clock check
 -----------

@@ -891,6 +891,124 @@ to 126, and none before the reset. The register block itself leaves reset
 one cycle after ``core_reset``, in cycle 1, which is still before the
 earliest access that the register crossing can deliver (cycle 2).
 
+Unprovisioned members and unused groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core stops the units that have nothing to do. A member that is not
+provisioned, and that no group still reads, has its framer, deskew buffer
+and overhead decoder held in reset. A group with no provisioned member and
+no running reader has its resequencer held in reset. A group whose client is
+not enabled (``CLIENT_CONFIG`` bit 31 clear, or a lane count of 0 or above
+16) keeps its reader, resequencer and demapper running, and only the
+demapper's column data stops. We say that such a member or group sleeps.
+
+Configuration registers never sleep, so ``MEMBER_CONFIG`` and
+``CLIENT_CONFIG`` are written and read as usual. The registers of a sleeping
+unit read as in the table below from the first access after the write that
+put it to sleep, since cycle numbers below count from the write's cycle
+``S`` and every unit sleeps by ``S`` + 5, before the next access can reach the
+core. Writes to read-only registers complete
+with status 0x00 and no effect, as for any unit.
+
+.. list-table:: Registers of a sleeping member ``i``
+   :header-rows: 1
+
+   * - Register
+     - Read
+     - Write
+   * - ``MEMBER_STATUS``
+     - 0x00000050: not in frame, MST FAIL, not active, CTRL 0x5 (IDLE), SQ 0, GID 0, ``HELD`` 0
+     - no effect
+   * - ``FAS_ERRORS``, ``MFAS_ERRORS``, ``VCOH_ERRORS``, ``JC_ERRORS``, ``PARITY_ERRORS``, ``OOF_EVENTS``
+     - the count reached before the member slept, unchanged while it sleeps
+     - no effect
+   * - ``PEAK_DELAY``
+     - 0
+     - completes with status 0x00 and has no effect, the peak stays 0
+   * - ``PSI``
+     - 0x00
+     - no effect
+
+Going to sleep is not an out-of-frame event, so ``OOF_EVENTS`` does not
+count it. The member's in-frame and multiframe levels fall with the reset,
+which trace capture sees as a loss of frame and a loss of multiframe of the
+member (trigger events 1 and 2). The member asks its lane for no byte
+boundary search while it sleeps, so ``LANE_REALIGNS`` of its lane counts only
+the searches of a lane reset. The reverse overhead shows the member as FAIL,
+as for any unprovisioned member.
+
+.. list-table:: Registers of a sleeping group ``g``
+   :header-rows: 1
+
+   * - Register
+     - Read
+   * - ``GROUP_STATUS``
+     - bits 15:0 read 0 (not aligned, reader stopped, ``m`` = 0). Bits 31:16 keep the cause of the group's last drop, which is bit 22 when the write that removed the last member stopped a running reader.
+   * - ``GROUP_MEMBERS``, ``GROUP_SKEW``, ``GROUP_CN``, ``GROUP_LATENCY``
+     - 0
+   * - ``GROUP_DROPS``, ``GROUP_OVERFLOWS``, ``GROUP_RESIZES``
+     - the count reached before the group slept, unchanged
+   * - ``CLIENT_BYTES``, ``CLIENT_OVERFLOWS``
+     - unchanged while the group sleeps, since nothing is demapped
+
+The exact cycles, for a write of ``MEMBER_CONFIG`` that clears the
+provisioned bit of member ``i``, are these. The bit is clear from ``S`` + 2.
+If no group reads the member, its units are reset at the end of cycle ``S`` +
+2. If a running group includes it, that group's reader stops and drops with
+cause bit 22 as before, it includes the member for the last time in cycle
+``S`` + 3, and the units are reset at the end of ``S`` + 4. A read issued to
+the member in ``S`` + 3 is still served, and the group discards its bytes.
+The group sleeps at the end of ``S`` + 3 if the member was its last.
+
+Waking
+^^^^^^
+
+A write that provisions member ``i`` wakes its units at the end of cycle
+``S`` + 2, and they run from ``S`` + 4 with every state as after a core
+reset. The framer hunts for the frame alignment signal in the bytes that the
+lane delivers from then on, so the member reads in frame (``MEMBER_STATUS``
+bit 0) within two frames and six bytes, about 46 µs at full frame. A
+member is therefore never in frame at the moment it is provisioned, even if
+its lane carried frames before. ``PEAK_DELAY`` restarts from 0, ``PSI`` reads 0x00 until the first
+frame in frame carries it, and the pending entry reads CTRL 0x5 until a good
+packet has been read. The counters continue from the values they held. The
+group that gains the member drops with cause bit 22 if its reader was
+running, and starts again once every provisioned member is in frame, the
+woken one included. A group wakes at the end of ``S`` + 3 of the write that
+provisions its first member, and its resequencer runs from ``S`` + 5, from
+reset, long before its reader can start.
+
+A member that is moved from one group to another stays provisioned and does
+not sleep. A member that is taken out and provisioned again wakes as above
+once it has slept, and a host cannot make the two writes close enough for it
+not to sleep.
+
+Disabled client
+^^^^^^^^^^^^^^^
+
+A write that clears the enable of client ``g`` stops the demapper's packing
+in cycle ``S`` + 2, so the last client byte written into the FIFO is from a
+column packed before then. The column data stops loading at the end of
+``S`` + 3. The transmitter squelches the client, flushes, and sends idle
+columns with fault markers (*Client output lanes*). While the client is
+disabled, ``CLIENT_BYTES`` and ``TX_COLUMNS`` do not change,
+``CLIENT_OVERFLOWS`` and ``TX_UNDERFLOWS`` do not count, ``TX_STATUS`` reads
+bit 0 set with the FIFO fill falling to 0, and ``TX_RATE`` keeps following
+the group's rate windows. The group stays aligned, its counters count, and
+the other clients are not disturbed.
+
+A write that enables client ``g`` again starts its column data loading at
+the end of ``S`` + 3, and the line is full 14 loads later, at the end of
+``S`` + 16. The first
+client byte is taken from the first column that reaches the packing stage
+in cycle ``S`` + 17 or later, and it opens a new FIFO entry with the first
+flag set, exactly as after the group comes up. The client is unsquelched once
+its FIFO has reached its target fill. Its stream resumes at a later byte of
+the client, never repeating one, and ``CLIENT_BYTES`` and ``TX_COLUMNS``
+continue from the counts they held. Enabling a client whose group has no
+provisioned member starts nothing until the group is provisioned and
+aligns.
+
 Lane registers
 ~~~~~~~~~~~~~~
 

@@ -266,6 +266,13 @@ count for the addresses. A member that hunts for two frames and 16 bytes
 pulses ``realign`` to its lane receiver. ``FRAME_COLUMNS`` must be a power of
 two because the position counter wraps.
 
+A member that is not provisioned and that no group includes sleeps. Its
+framer, deskew buffer and overhead decoder are held in reset from the
+``member_sleep`` flop in ``vcat_core`` and their clock gates are shut from
+``member_awake``, and a group's resequencer sleeps in the same way while the
+group has no member and its reader is stopped (*Clock and reset plan*,
+section Clock gates).
+
 ``deskew_buffer`` holds 16,384 bytes with even parity per byte, in eight
 ``sram_2kx9`` instances. It reports, in the core domain:
 

@@ -10,19 +10,21 @@ module clock_gate_check #(
 
 `ifndef SYNTHESIS
     // Sampled at the falling edge, so each comparison spans exactly one
-    // rising edge and the enable that the gate latched for it. A reset in
-    // the span may clear the flops with the gate shut, so it is skipped.
+    // rising edge and the enable that the gate latched for it. A reset that
+    // is asserted in the span may clear flops with the gate shut, so that
+    // span is skipped. A reset that is held throughout is not, since a unit
+    // that sleeps in reset must hold still as well.
     reg [WIDTH-1:0] held;
     reg             shut;
-    reg             armed;
+    reg             reset_before;
 
     /* verilator lint_off SYNCASYNCNET */
     always @(negedge clock) begin
-        if (armed && shut && !reset && state !== held)
+        if (shut && !(reset && !reset_before) && state !== held)
             $error("clock_gate_check %m: a flop behind a shut gate changed");
-        held  <= state;
-        shut  <= !enable;
-        armed <= !reset;
+        held         <= state;
+        shut         <= !enable;
+        reset_before <= reset;
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
