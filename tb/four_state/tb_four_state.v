@@ -290,6 +290,11 @@ module tb_four_state;
         end
     end
 
+    // An unprovisioned member sleeps, and the bench has no host to write
+    // MEMBER_CONFIG, so the left members are provisioned by force from power
+    // on. Their framers, buffers and decoders and group 0 then run.
+    initial force dut.core.provisioned = 16'h00ff;
+
     // Reset releases
     realtime bridge_release = 0.0;
     realtime core_release   = 0.0;

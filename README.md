@@ -106,6 +106,13 @@ their commit in the run records.
   (`runs/model-checking.md`).
 - No gated or fabric-divided clock reaches the netlist (clock check in CI),
   and the clock gate and divider wrappers map to clock enables and the PLL.
+  The units of unprovisioned members and of groups without a member sleep
+  in reset behind their clock gates, and a disabled client's demapper stops
+  its column data line. At commit 6a1f544 this costs 317 packed logic cells
+  and 60 flip-flops in `make ci-synth` against 5b22c1f, and the short-frame
+  scenarios pass with a check that no flop behind a shut gate changes
+  (`runs/clock-gating.md`). The whole design has not been placed and routed
+  with these gates.
 
 ### Open
 
