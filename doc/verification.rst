@@ -840,11 +840,14 @@ testbench and the model were written from the specification by others.
      - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)
    * - ``four-state``
-     - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z
+     - the whole design in Icarus for 40 µs after power-on reset, every output port sampled on its domain's clock edges for X or Z. The bench has no host, so it provisions the left members by force, which keeps their units awake.
      - ``four-state-broken``, an output left uninitialized (run every time)
    * - ``ci-synth`` clock check
      - every clock pin of the synthesized netlist traced to a constrained clock input or a clock primitive
      - ``clock-check-broken``, a probe with an AND-gated and a flop-divided clock (run every time)
+   * - ``clock_gate_check`` and the sleep checks of ``vcat_core`` (in every scenario)
+     - no flop behind a shut gate changes, and no sleeping member or group is read (*Clock and reset plan*, section Clock gates)
+     - a framer copy with one flop clocked without ``clock_enable``, and a copy whose members sleep while a group still reads them (scratch copies, ``runs/clock-gating.md``)
    * - ``sim-asic`` (outside CI)
      - every short-frame scenario on the ASIC mapping of the clock wrappers
      - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios

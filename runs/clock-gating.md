@@ -23,10 +23,11 @@ make four-state four-state-broken
 | Run | Result |
 |---|---|
 | `lint`, FPGA and ASIC mapping | no warning |
-| `unit` | every bench passes, the planted faults of the benches caught |
+| `unit` | 24 of 24 pass, the planted faults of the benches caught |
 | `sim-all` | 56 pass, `trace_overrun` fails as listed |
 | `four-state` | 0 unknown of 174,572 samples, members 0 to 7 in frame |
 | `four-state-broken` | the planted unknown caught |
+| ASIC mapping (`build/tb/asic64`), four scenarios | `member_regrouped`, `rules_idle_back_later_host`, `registers_readback` and `four_groups` pass |
 
 The first version of the check skipped every span with the unit's reset
 asserted, so it never looked at a sleeping unit, which is in reset all the
@@ -94,4 +95,9 @@ cddfaea. No tx unit changed.
 
 ## Not run
 
-`sim-full`, `sim-asic`, `coverage`, `faults` and the full place and route.
+`sim-full`, the whole of `sim-asic`, `coverage`, `faults` and the full
+place and route. The ASIC scenarios were run by hand with
+`tb/run_scenarios.sh build/tb/asic64/Varmidale_tb 64 3 600 ""` on the four
+files above. Two planted-fault rows (6 and 7) no longer apply, because their
+demapper lines moved, and rows 11 and 12 were drawn to replace them but not
+run.
