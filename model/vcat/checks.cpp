@@ -197,13 +197,20 @@ void ClientCheck::check_latency(Model &model, int64_t client_index, int64_t now)
     if (carried < 0)
         return;
     int64_t latency = now - carried;
-    // The reader keeps its place behind a held-out member, so lateness counts from that place.
-    int64_t trailing = now - std::max(carried, model.held_carry_fs(index, frame->n, pos, now));
+    // Until the return time has passed, the reader may keep its place behind a held-out member, so
+    // lateness counts from that place.
+    int64_t held_place = model.held_carry_fs(index, frame->n, pos, now);
+    int64_t trailing = now - std::max(carried, held_place);
     latency_checked++;
     latency_max = std::max(latency_max, trailing);
     latency_min = std::min(latency_min, latency);
-    if (trailing > policy::latency_limit_fs && latency_late++ == 0)
-        note("byte " + std::to_string(client_index) + " left " + us(latency) + " after the latest member carried it");
+    if (trailing > policy::latency_limit_fs && latency_late++ == 0) {
+        int64_t returned = model.held_return_fs(index, now, -1, NEVER);
+        std::string held_note = held_place >= 0 ? " (behind the held place)"
+                                : returned > -NEVER ? " (return time " + us(returned) + " passed)" : "";
+        note("byte " + std::to_string(client_index) + " left " + us(latency) + " after the latest included member carried it at " +
+             us(now) + held_note);
+    }
     if (latency < 0 && latency_early++ == 0)
         note("byte " + std::to_string(client_index) + " left before the latest member carried it");
 }

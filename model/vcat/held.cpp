@@ -15,6 +15,8 @@ constexpr unsigned HELD_ZERO = 1;
 constexpr int64_t READMIT_STEP_BYTES = 40;
 constexpr int64_t HELD_STEP_BYTES = 80;
 constexpr int64_t HELD_BAND_BYTES = 96;
+constexpr int64_t CAPPED_READMIT_BYTES = 416;
+constexpr int64_t CAPPED_HELD_BYTES = 456;
 constexpr int64_t OVERFLOW_BYTES = 16128;
 
 bool idle_member(const Group &group, int member)
@@ -61,32 +63,172 @@ Alignment Model::alignment(int group, int64_t early, int64_t late) const
     return ALIGNMENT_UNKNOWN;
 }
 
+IncludedDelays Model::included_delays(int group, int skip, int64_t at) const
+{
+    IncludedDelays delays;
+    for (int j = 0; j < MEMBERS; j++) {
+        if (j == skip || members[j].group != group || !((provisioned[group] >> j) & 1) || !members[j].on)
+            continue;
+        const HeldRecord &record = held[j];
+        bool active = record.mode != HELD_NONE && record.mode != HELD_EARLY && at >= record.failed_fs &&
+                      at < record.cleared_fs;
+        bool certain = !active || at < record.out_early_fs;
+        bool beyond = record.back && at >= record.settle_fs && record.settled_values == 8;
+        bool possible = certain || (record.back && !beyond) || record.mode == HELD_EITHER || at < record.out_late_fs;
+        const int64_t delay = members[j].delay;
+        if (certain) {
+            delays.certain_low = std::min(delays.certain_low, delay);
+            delays.certain_high = std::max(delays.certain_high, delay);
+        }
+        if (possible) {
+            delays.possible_low = std::min(delays.possible_low, delay);
+            delays.possible_high = std::max(delays.possible_high, delay);
+        }
+    }
+    return delays;
+}
+
+// The hold in force at a time is the one of the last exclusion or readmission, and its grace time
+// ends no earlier than this.
+int64_t Model::grace_end_early(int group, int64_t at) const
+{
+    int64_t last = -NEVER;
+    for (const HeldEvent &event : held_events[group])
+        if (event.time_fs >= held_events_from[group] && event.certain_fs <= at)
+            last = std::max(last, event.time_fs);
+    return last == -NEVER ? -NEVER : last + policy::hold_grace_fs;
+}
+
+// Time by which the reader has certainly closed up to the hold limit behind the latest included
+// member, for the holds known so far, even those still to come: the grace time of the last plus
+// the reader's lag over 512 bytes at 1.9 bytes per us. The lag counts the held place, the guard,
+// the hover and 48 bytes for every hold since the group last had no member held out.
+int64_t Model::held_return_fs(int group, int64_t at, int skip, int64_t skip_from, int64_t *lag_bytes) const
+{
+    const bool cached = skip < 0 && !lag_bytes;
+    if (cached && return_cache_at[group] == at)
+        return return_cache_fs[group];
+
+    // A drop of the group may not have happened yet, so the holds count from the earliest failure
+    // that may still hold the reader back.
+    int64_t place = -NEVER, from = held_events_from[group];
+    for (int m = 0; m < MEMBERS; m++) {
+        const HeldRecord &record = held[m];
+        if (members[m].group != group || (record.mode != HELD_OUT && record.mode != HELD_EITHER) ||
+            at < record.failed_fs || at >= record.cleared_fs ||
+            (record.back && at >= record.settle_fs && record.settled_values == HELD_ZERO))
+            continue;
+        place = std::max(place, record.reference_delay);
+        from = std::min(from, record.failed_fs);
+    }
+    int64_t result = -NEVER;
+    if (place > -NEVER) {
+        int holds = 0;
+        int64_t last = -NEVER;
+        for (const HeldEvent &event : held_events[group]) {
+            if (event.time_fs < from || (event.member == skip && event.time_fs >= skip_from))
+                continue;
+            holds++;
+            last = std::max(last, event.latest_fs);
+        }
+        int64_t latest = included_delays(group, -1, at).certain_high;
+        int64_t lag = (latest > -NEVER ? place - latest : 0) + policy::reader_guard_bytes +
+                      policy::reader_hover_bytes + policy::hold_step_bytes * holds;
+        int64_t excess = std::max<int64_t>(0, lag - policy::hold_limit_bytes);
+        if (lag_bytes)
+            *lag_bytes = lag;
+        if (last > -NEVER)
+            result = last + policy::hold_taken_fs + policy::hold_grace_fs +
+                     int64_t(double(excess) / policy::catch_up_bytes_per_us * FS_PER_US) +
+                     policy::held_return_margin_fs;
+    }
+    if (cached) {
+        return_cache_at[group] = at;
+        return_cache_fs[group] = result;
+    }
+    return result;
+}
+
+// GROUP_LATENCY may show the held place until the return time has passed.
+int64_t Model::held_latency_bytes(int group, int64_t at) const
+{
+    int64_t lag = 0;
+    if (at < held_return_fs(group, at, -1, NEVER, &lag))
+        return lag;
+    return 0;
+}
+
+// Outcome of a return by the delay rule, as a HELD mask. The rule is decided again at every later
+// exclusion or readmission, so the stalls are counted up to `now`. Past the grace time the hold is
+// capped, and once the reader has closed up it sits 512 to 547 bytes behind the latest included
+// member. A re-formation needs HELD 2 within the skew limit: reform gives 2 for certain, 1 for
+// possible, 0 for none.
+unsigned Model::held_return_values(int member, int64_t now, int *reform) const
+{
+    const HeldRecord &record = held[member];
+    const int group = members[member].group;
+    int64_t delta = record.return_delay - record.reference_delay;
+    int stalls_low = 0, stalls_high = 0;
+    for (const HeldEvent &event : held_events[group]) {
+        if (event.member == member && event.time_fs >= record.failed_fs)
+            continue;
+        if (event.time_fs >= held_events_from[group] && event.time_fs <= now)
+            stalls_high++;
+        if (event.time_fs >= record.count_from_fs && event.certain_fs <= now)
+            stalls_low++;
+    }
+    int64_t readmit = READMIT_STEP_BYTES * stalls_low;
+    int64_t held_out = HELD_STEP_BYTES * stalls_high + HELD_BAND_BYTES;
+
+    const IncludedDelays included = included_delays(group, member, record.settle_fs);
+    if (record.settle_fs >= grace_end_early(group, record.back_fs)) {
+        if (included.certain_high > -NEVER)
+            readmit = std::min(readmit, included.certain_high + CAPPED_READMIT_BYTES - record.reference_delay);
+        if (included.possible_high > -NEVER &&
+            record.back_fs >= held_return_fs(group, record.settle_fs, member, record.back_fs))
+            held_out = std::min(held_out, included.possible_high + CAPPED_HELD_BYTES - record.reference_delay);
+    }
+
+    unsigned values;
+    if (delta <= readmit)
+        values = -delta >= OVERFLOW_BYTES - 200 ? HELD_ZERO | 8 : HELD_ZERO;
+    else if (delta > held_out)
+        values = 4;
+    else
+        values = HELD_ZERO | 4;
+
+    // skew limit, ahead of the latest included member and behind the earliest
+    const int64_t limit = policy::skew_limit_bytes, tolerance = policy::skew_tolerance_bytes;
+    int reform_value = 2;
+    if (included.certain_high > -NEVER && included.certain_high - record.return_delay > limit + tolerance)
+        values = 8;
+    else if (included.possible_high > -NEVER && included.possible_high - record.return_delay > limit - tolerance)
+        values |= 8;
+    if (included.certain_low < NEVER && record.return_delay - included.certain_low > limit + tolerance) {
+        values = 4;
+        reform_value = 0;
+    } else if (included.possible_low < NEVER && record.return_delay - included.possible_low > limit - tolerance) {
+        values |= 4;
+        reform_value = 1;
+    }
+    if (!(values & 4))
+        reform_value = 0;
+    else if (values != 4)
+        reform_value = std::min(reform_value, 1);
+    if (reform)
+        *reform = reform_value;
+    return values;
+}
+
 unsigned Model::held_allowed(int member, int64_t now) const
 {
     const HeldRecord &record = held[member];
     if (record.mode == HELD_NONE || now < record.out_early_fs || now >= record.cleared_fs)
         return HELD_ZERO;
-    const int group = members[member].group;
 
     unsigned final_values = 0xF;
-    if (record.back && !record.delay_unknown) {
-        int64_t delta = record.return_delay - record.reference_delay;
-        int stalls_low = 0, stalls_high = 0;
-        for (const HeldEvent &event : held_events[group]) {
-            if (event.member == member && event.time_fs >= record.failed_fs)
-                continue;
-            if (event.time_fs >= held_events_from[group] && event.time_fs <= now)
-                stalls_high++;
-            if (event.time_fs >= record.count_from_fs && event.certain_fs <= now)
-                stalls_low++;
-        }
-        if (delta <= READMIT_STEP_BYTES * stalls_low)
-            final_values = -delta >= OVERFLOW_BYTES - 200 ? HELD_ZERO | 8 : HELD_ZERO;
-        else if (delta > HELD_STEP_BYTES * stalls_high + HELD_BAND_BYTES)
-            final_values = 4;
-        else
-            final_values = HELD_ZERO | 4;
-    }
+    if (record.back && !record.delay_unknown)
+        final_values = held_return_values(member, now);
 
     unsigned allowed = 0;
     if (record.mode == HELD_EARLY) {
@@ -150,6 +292,7 @@ void block_start(Model &model, int group, int member, int64_t start, int64_t end
 
 void Model::reader_drops(int group, int64_t now, int64_t late)
 {
+    return_cache_at[group] = -1;
     restart_fs[group] = std::max(restart_fs[group], now);
     possible_drop_fs[group] = std::max(possible_drop_fs[group], now);
     held_events_from[group] = now;
@@ -172,6 +315,7 @@ void Model::reader_drops(int group, int64_t now, int64_t late)
 
 void Model::reader_may_drop(int group, int64_t now)
 {
+    return_cache_at[group] = -1;
     possible_drop_fs[group] = std::max(possible_drop_fs[group], now);
     possible_clear_fs[group] = std::max(possible_clear_fs[group], now);
     for (int j = 0; j < MEMBERS; j++)
@@ -200,6 +344,7 @@ void Model::idle_member_failed(int member, int64_t now, int64_t early, int64_t l
     if (maybe_none_held)
         possible_clear_fs[group] = std::max(possible_clear_fs[group], now);
 
+    return_cache_at[group] = -1;
     HeldRecord record;
     record.failed_fs = now;
     record.out_early_fs = early;
@@ -224,11 +369,14 @@ void Model::idle_member_failed(int member, int64_t now, int64_t early, int64_t l
         reader_drops(group, now, late);
     } else {
         record.exclusion_event = int(held_events[group].size());
-        held_events[group].push_back({early, record.mode == HELD_OUT ? late : NEVER, member});
+        held_events[group].push_back({early, record.mode == HELD_OUT ? late : NEVER, member, late});
     }
     held[member] = record;
+    if (record.back)
+        held[member].settled_values = held_allowed(member, settle_fs);
     if (record.mode != HELD_EARLY && record.back)
-        held_events[group].push_back({back_fs, held_allowed(member, settle_fs) == HELD_ZERO ? settle_fs : NEVER, member});
+        held_events[group].push_back(
+            {back_fs, held_allowed(member, settle_fs) == HELD_ZERO ? settle_fs : NEVER, member, settle_fs});
     member_busy(member, record.back ? settle_fs : NEVER);
 
     if (record.mode != HELD_OUT)
@@ -304,6 +452,7 @@ void Model::member_back(int member, int64_t now, int64_t extra_fs)
 
     HeldRecord &record = held[member];
     const int64_t period = groups[group].period_fs;
+    return_cache_at[group] = -1;
     if (record.mode == HELD_NONE || record.back) {
         member_busy_fs[member] = now + policy::held_settle_frames * period + extra_fs;
         return;
@@ -318,8 +467,9 @@ void Model::member_back(int member, int64_t now, int64_t extra_fs)
     member_busy_fs[member] = record.settle_fs;
     // A readmission that may leave no member held out lets the reader close up again.
     unsigned settled = held_allowed(member, record.settle_fs);
+    record.settled_values = settled;
     if (record.mode != HELD_EARLY && settled != 4) {
-        held_events[group].push_back({now, settled == HELD_ZERO ? record.settle_fs : NEVER, member});
+        held_events[group].push_back({now, settled == HELD_ZERO ? record.settle_fs : NEVER, member, record.settle_fs});
         bool others_held = false;
         for (int j = 0; j < MEMBERS; j++)
             if (j != member && members[j].group == group && !(held_allowed(j, now) & HELD_ZERO))
@@ -329,13 +479,24 @@ void Model::member_back(int member, int64_t now, int64_t extra_fs)
     }
 }
 
+// While the return time has not passed, the reader may still keep its place behind a held-out member.
 int64_t Model::held_carry_fs(int group, int64_t n, int pos, int64_t now) const
 {
     int64_t latest = -1;
+    const bool open = now < held_return_fs(group, now);
     for (int m = 0; m < MEMBERS; m++) {
         const HeldRecord &record = held[m];
         if (members[m].group != group || record.mode == HELD_NONE || record.mode == HELD_EARLY ||
             now < record.failed_fs || (now >= record.out_early_fs && !may_be_held(m, now)))
+            continue;
+
+        // A member back in frame may be counted again, readmitted or in a re-formed group.
+        if (record.back && now >= record.back_fs && (held_allowed(m, now) & HELD_ZERO)) {
+            int64_t start = members[m].start_of(n);
+            if (start != NEVER)
+                latest = std::max(latest, start + (pos + 1) * byte_time(members[m].side));
+        }
+        if (!open)
             continue;
         int64_t whole = floor_div(record.reference_delay, frame_bytes);
         int64_t rest = record.reference_delay - whole * frame_bytes;
@@ -344,6 +505,42 @@ int64_t Model::held_carry_fs(int group, int64_t n, int pos, int64_t now) const
         latest = std::max(latest, start + (pos + 1) * byte_time(members[m].side));
     }
     return latest;
+}
+
+// A member that shows HELD 2 within the skew limit for 16,384 cycles drops its group, which then
+// re-forms with the member in it. The drop is decided once the earliest time has come.
+void Model::held_reforms(int64_t now)
+{
+    for (int m = 0; m < MEMBERS; m++) {
+        HeldRecord &record = held[m];
+        const int group = members[m].group;
+        if (group < 0 || record.reform_done || !record.back || record.delay_unknown ||
+            (record.mode != HELD_OUT && record.mode != HELD_EITHER) || now < record.back_fs + policy::held_reform_fs)
+            continue;
+        record.reform_done = true;
+        const int64_t early = record.back_fs + policy::held_reform_fs;
+        const int64_t late = record.settle_fs + policy::held_reform_fs + 2 * policy::hold_taken_fs;
+        if (record.cleared_fs <= early)
+            continue;
+        int reform = 0;
+        unsigned values = held_return_values(m, record.settle_fs, &reform);
+        if (reform == 0)
+            continue;
+
+        // Another exclusion or readmission since the return may have let the member in.
+        bool others = false;
+        for (const HeldEvent &event : held_events[group])
+            others |= event.member != m && event.time_fs > record.back_fs && event.time_fs <= late;
+        bool certain = reform == 2 && values == 4 && record.mode == HELD_OUT && record.drop_fs == NEVER && !others;
+
+        std::string what = "re-formation for held member " + std::to_string(m);
+        disturb(group, early, late, what, false, true);
+        if (certain)
+            reader_drops(group, early, late);
+        else if (reform == 2)
+            record.cleared_fs = std::min(record.cleared_fs, late);
+        return_cache_at[group] = -1;
+    }
 }
 
 void Model::queue_member_check(int member, int64_t due, int line)

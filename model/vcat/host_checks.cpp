@@ -435,7 +435,7 @@ void Model::check_word_fields(int side, uint64_t word, int64_t now)
             else if (lost[i] > -NEVER && now - lost[i] >= policy::flag_limit_fs)
                 want = 1;
             else if (lost[i] == -NEVER && quiet(group) && now - touched[i] >= reform_limit_fs(group) &&
-                     clients[group].run_since_fs > moved[i])
+                     clients[group].run_since_fs > moved[i] && !may_be_held(i, now))
                 want = 0;
             if (want < 0)
                 continue;

@@ -457,7 +457,8 @@ void Model::execute(const Command &command)
         access.address = uint16_t(0x1107 + 16 * group);
         access.kind = EXPECT_RANGE;
         access.low = policy::group_latency_low;
-        access.high = policy::group_latency_high;
+        access.high = std::max(policy::group_latency_high,
+                               held_latency_bytes(group, now) + policy::skew_tolerance_bytes);
         access.line = command.line;
         access.name = "group " + args[0] + " GROUP_LATENCY (line " + std::to_string(command.line) + ")";
         queue_access(access);
@@ -800,6 +801,7 @@ void Model::core_reset_issued(int64_t now)
 
 void Model::timed_checks(int64_t now)
 {
+    held_reforms(now);
     for (int g = 0; g < GROUPS; g++) {
         ClientCheck &client = clients[g];
         for (size_t k = 0; k < client.disturbances.size(); k++) {

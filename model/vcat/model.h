@@ -400,6 +400,8 @@ struct HeldRecord {
     int64_t count_from_fs = 0;   // stalls counted for readmission from here
     int64_t drop_fs = NEVER;     // a drop of the group may have cleared it from here
     int64_t cleared_fs = NEVER;  // and has certainly cleared it from here
+    bool reform_done = false;    // re-formation for HELD 2 decided
+    unsigned settled_values = 0xF;  // HELD mask once settled after the return, as first decided
 };
 
 // An exclusion or readmission, from its earliest time, and from when it has certainly happened
@@ -407,6 +409,13 @@ struct HeldEvent {
     int64_t time_fs;
     int64_t certain_fs;
     int member;
+    int64_t latest_fs;  // latest time at which it may happen
+};
+
+// Delays of the members that the reader counts at some time, certainly or possibly
+struct IncludedDelays {
+    int64_t certain_low = NEVER, certain_high = -NEVER;
+    int64_t possible_low = NEVER, possible_high = -NEVER;
 };
 
 // model
@@ -542,10 +551,19 @@ public:
     void reader_may_drop(int group, int64_t now);
     void member_busy(int member, int64_t until);
     unsigned held_allowed(int member, int64_t now) const;
+    unsigned held_return_values(int member, int64_t now, int *reform = nullptr) const;
     bool may_be_held(int member, int64_t now) const;
     int64_t included_skew(int group, int64_t now, bool with_readmitted) const;
     Alignment alignment(int group, int64_t early, int64_t late) const;
     int64_t held_carry_fs(int group, int64_t n, int pos, int64_t now) const;
+    IncludedDelays included_delays(int group, int skip, int64_t at) const;
+    int64_t grace_end_early(int group, int64_t at) const;
+    int64_t held_return_fs(int group, int64_t at, int skip = -1, int64_t skip_from = NEVER,
+                           int64_t *lag_bytes = nullptr) const;
+    int64_t held_latency_bytes(int group, int64_t at) const;
+    void held_reforms(int64_t now);
+    mutable int64_t return_cache_at[GROUPS] = {-1, -1, -1, -1};
+    mutable int64_t return_cache_fs[GROUPS] = {0, 0, 0, 0};
     bool evaluate_member(const HostAccess &access, uint32_t data, std::string &detail) const;
     void queue_member_check(int member, int64_t due, int line);
     void held_final_checks(int64_t end);

@@ -444,6 +444,66 @@ void test_held()
                "HELD mask " + std::to_string(model.held_allowed(9, 800 * us)));
     }
 
+    // The latest member (800, next 300) out from 300 us: the hold is whole until about 640 us and
+    // the reader has closed up by the return time, about 740 us.
+    Model late;
+    if (!build(late, "end 1500\n" + base + "at 300 member_off 9\nat 800 member_on 9\n"))
+        return expect(false, "late return scenario");
+    late.advance(250 * us);
+    aligned(late);
+    late.advance(700 * us);
+    int64_t returned = late.held_return_fs(0, 700 * us);
+    bool kept = late.held_carry_fs(0, 800, 16, 700 * us) >= 0;
+    bool left = late.held_carry_fs(0, 800, 16, 780 * us) < 0;
+    expect(returned > 720 * us && returned < 770 * us && kept && left,
+           "the held place counts for latency until the return time",
+           "return time " + std::to_string(returned / us) + " us, held place " + (kept ? "kept" : "lost") +
+               " at 700 us and " + (left ? "left" : "kept") + " at 780 us");
+    late.advance(810 * us);
+    unsigned held_two = late.held_allowed(9, 900 * us);
+    late.advance(1250 * us);
+    bool reformed = false;
+    for (const Disturbance &event : late.clients[0].disturbances)
+        reformed |= event.what.find("re-formation") != std::string::npos && event.start_fs >= 1120 * us &&
+                    event.end_fs <= 1210 * us;
+    expect(held_two == 4 && reformed && late.held_allowed(9, 1250 * us) == 1,
+           "after the return time the same delay shows HELD 2 and re-forms the group 328 us later",
+           "HELD mask " + std::to_string(held_two) + (reformed ? ", re-formed" : ", no re-formation"));
+
+    Model between;
+    if (!build(between, "end 1500\n" + base + "at 300 member_off 9\nat 700 member_on 9\n"))
+        return expect(false, "catch-up return scenario");
+    between.advance(250 * us);
+    aligned(between);
+    between.advance(710 * us);
+    expect(between.held_allowed(9, 800 * us) == 5, "a return during the catch-up allows either outcome",
+           "HELD mask " + std::to_string(between.held_allowed(9, 800 * us)));
+
+    // skew limit on both sides
+    Model ahead;
+    if (!build(ahead, "end 1500\nframe_columns 64\ngroup 0 rate 60 lcas\nmember 0 group 0 sq 0 delay 15500\n"
+                      "member 1 group 0 sq 1 delay 15600\nmember 9 group 0 idle delay 15000\nclient 0 lanes 3\n"
+                      "at 20 provision\nat 600 member_off 9\nat 700 member_on 9 delay 0\n"))
+        return expect(false, "ahead scenario");
+    ahead.advance(550 * us);
+    aligned(ahead);
+    ahead.advance(710 * us);
+    expect(ahead.held_allowed(9, 1200 * us) == 8, "a return beyond the skew limit ahead waits with HELD 3",
+           "HELD mask " + std::to_string(ahead.held_allowed(9, 1200 * us)));
+
+    Model behind;
+    if (!build(behind, "end 1500\n" + base + "at 300 member_off 9\nat 400 member_on 9 delay 15500\n"))
+        return expect(false, "behind scenario");
+    behind.advance(250 * us);
+    aligned(behind);
+    behind.advance(800 * us);
+    bool any_reform = false;
+    for (const Disturbance &event : behind.clients[0].disturbances)
+        any_reform |= event.what.find("re-formation") != std::string::npos;
+    expect(behind.held_allowed(9, 800 * us) == 4 && !any_reform,
+           "a return beyond the skew limit behind shows HELD 2 and re-forms nothing",
+           "HELD mask " + std::to_string(behind.held_allowed(9, 800 * us)));
+
     // failure while VCOH errors keep the group from aligning
     Model early;
     if (!build(early, base + "at 20 vcoh_errors 0 12\nat 100 member_off 9\nat 300 member_on 9\n"))

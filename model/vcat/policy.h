@@ -76,6 +76,26 @@ constexpr int held_settle_frames = 10;
 constexpr int64_t held_settle_bytes = 200;
 constexpr int64_t held_settle_fs = 10 * US;
 
+// Hold behind a held-out member: kept whole for the grace time of 16,384 core cycles, then capped
+// at 512 bytes behind the latest included member, which the reader closes up to at 1.9 bytes per
+// us. The same 16,384 cycles of HELD 2 re-form the group.
+constexpr int64_t hold_grace_fs = 16384 * 20 * US / 1000;
+constexpr int64_t held_reform_fs = hold_grace_fs;
+constexpr int64_t hold_limit_bytes = 512;
+constexpr int64_t hold_step_bytes = 48;
+constexpr double catch_up_bytes_per_us = 1.9;
+constexpr int64_t skew_limit_bytes = 15360;
+
+// The reader trails the latest member at the guard (up to 72 bytes) and hovers up to 35 bytes
+// above its hold, and a hold is taken one scan round after its exclusion or readmission.
+constexpr int64_t reader_guard_bytes = 72;
+constexpr int64_t reader_hover_bytes = 35;
+constexpr int64_t hold_taken_fs = 1 * US;
+
+// Client bytes leave a few us after the reader has read them, so the return time is checked from
+// this long after it has passed.
+constexpr int64_t held_return_margin_fs = 10 * US;
+
 // Out of frame follows member_off or the start of an FAS burst within these many group frames.
 constexpr int oof_frames_early = 2;
 constexpr int oof_frames_late = 5;
