@@ -299,26 +299,26 @@ faults found in that form, and the fixes are in the design.
      - Idle members at delays 0, 400 and 1,400, and the one at 1,400 fails. The round minimum becomes about 1,070 bytes, so the hold was capped at 512 at once, and the reader closed up to 512 to 547 bytes behind the member at 400. When the failed member came back with its old delay of 1,400 it was 453 to 488 bytes behind the reader, showed ``HELD`` 2, and stayed out until a drop for another cause or a host action, although the requirements ask groups to re-form without host action. Once the gap to the next member exceeds about 440 bytes even an instant return failed, because the reader never stalled.
      - serious
      - The hold is kept whole for a grace time of 16,384 cycles (328 µs) before it is capped, so a brief loss returns without a hit. A member that shows ``HELD`` 2 within the skew limit at every visit for 16,384 cycles drops the group with cause bit 25, and the group re-forms with the member in it.
-     - ``rules_latest_idle_brief`` (return within the grace time, readmitted, no hit), ``rules_latest_idle_reform`` (return after it, cause bit 25, re-formed with the member)
-     - pending
+     - ``rules_latest_idle_brief`` (return within the grace time, readmitted, no hit), ``rules_latest_idle_reform`` and ``rules_latest_idle_held`` (return after the catch-up, ``HELD`` 2, cause bit 25, re-formed with the member), ``rules_idle_back_later_reform`` (return with more delay). With the grace time taken out of a copy of the RTL, ``rules_latest_idle_brief`` fails.
+     - passed (sim-all on 1932808)
    * - H2
      - 15,360 bytes of skew, and the latest member, idle, fails. The reader is then 15,432 bytes (343 µs) behind the new latest included member, and reaches 20 µs only after (15,432 - 616) / 1.906 bytes per µs = 7.77 ms. The interface stated the 20 µs rule with no exception.
      - serious
      - None that keeps every client byte, since the reader can close up only by reading faster than the members write. The exception is stated once in *Receiver interface* (Failed members), with the return time (grace time plus the excess over 512 bytes at 1.9 bytes per µs, at most 8.2 ms), and listed as a known issue. The latency check tests 20 µs after the return time, and the return time itself.
-     - ``rules_latest_idle_held`` (latency within 20 µs after the stated return time), ``rules_latest_held_skew`` (the return at a large skew, with the client FIFO fill and the rate)
-     - pending
+     - ``rules_latest_idle_held`` (latency within 20 µs after the stated return time), ``rules_latest_held_skew`` (the return at 10,300 bytes of skew, about 5.96 ms, with the client FIFO fill and the rate), ``rules_held_lost_during_catchup`` (a new hold during the catch-up). With the cap taken out of a copy of the RTL, both of the first two fail the latency check just after the stated return time. The 15,360-byte case is left to the full-length runs.
+     - passed (sim-all on 1932808), 15,360 bytes not run
    * - H3
      - *Budgets* defined ``GROUP_LATENCY`` from the latest provisioned member, while the interface's 20 µs rule referred to the latest included member. Read by that definition, the register would run through zero and go negative while the latest member is held out.
      - minor
      - ``GROUP_LATENCY`` is the distance from the latest included member to the reader, which is what the reader computes from its round minimum over the included members. *Budgets* and the interface now say so.
-     - ``rules_latest_idle_held`` (``GROUP_LATENCY`` read while the member is held out)
-     - pending
+     - ``rules_latest_idle_held`` (``GROUP_LATENCY`` read while the member is held out, during the catch-up and after the return time)
+     - passed (sim-all on 1932808)
    * - H4
      - Two members held out, and one of them returns with a much smaller delay, 16,100 bytes ahead of the reader. Readmission accepted any distance below 16,128 bytes, and the hold that the readmission arms stalls the reader by up to 48 bytes, which put the member into overflow and dropped a live group for an idle member. It needs a skew beyond the limit.
      - minor
      - A member is readmitted only if its distance lies between the round maximum less 15,360 bytes and the round minimum plus 15,360 bytes, so neither the readmission nor its hold can raise the skew past the limit.
-     - ``rules_held_return_beyond_skew``
-     - pending
+     - ``rules_held_return_beyond_skew`` (two members held, one back about 15,930 bytes ahead of the reader and 15,700 ahead of the latest included member, which stays at ``HELD`` 3 with no drop or overflow). A return 16,100 bytes ahead is not driven, because the reader's hover leaves less margin to the overflow distance than its uncertainty.
+     - passed (sim-all on 1932808)
    * - H5
      - The interface's example of member 9 returning with a delay of 800 no longer held when member 9 was the latest member, since the capped hold left the reader 253 to 288 bytes past its old place.
      - minor

@@ -191,7 +191,7 @@ bit errors that the model injects are expected in the output at the client
 byte that they hit.
 
 Each data byte must leave within 20 µs of the time at which the latest
-provisioned member carried its group frame position, and never before it.
+included member carried its group frame position, and never before it.
 Markers must carry lane indices 0 to ``L - 1`` and the client number, and a
 fault marker must never stand between two data columns.
 
@@ -284,7 +284,40 @@ of the run must show MST FAIL there. A member that may be held out is left
 out of the delays for ``check_skew`` and out of the latest member for the
 check that no byte leaves early. For the 20 µs limit it counts with its delay
 from before the failure, from the failure on, because the reader keeps that
-place.
+place, and with its own delay from its return on, because it may be counted
+again.
+
+The held place counts only until the stated return time has passed. The
+model takes it as the grace time (16,384 cycles, 327.68 µs) from the last
+exclusion or readmission in the group that it knows of, at the latest time
+at which it may happen, plus 1 µs for the scan round in which the hold is
+taken, plus the reader's lag over 512 bytes divided by 1.9 bytes per µs,
+plus 10 µs for the bytes already past the reader. The lag is the held place
+less the latest member that certainly remains included, plus 72 bytes of
+guard, 35 of hover and 48 for every exclusion and readmission since the
+group may last have had no member held out. From then on every byte must
+leave within 20 µs of the latest included member, so a reader that does not
+close up, or closes up too slowly, fails the latency check. Until then
+``check_latency`` also accepts ``GROUP_LATENCY`` up to the lag.
+
+The bounds of the delay rule take the capped hold into account. The model
+takes the hold as whole when the member has settled before the grace time of
+the last exclusion or readmission that had certainly happened by its return
+can have ended. Otherwise the readmitted bound is also at most ``R`` + 416,
+with ``R`` the latest member that is certainly included, and once the return
+time has passed by the member's return the held-out bound is also at most
+``R`` + 456, with ``R`` the latest member that may be included. A member
+more than 15,360 bytes, plus or minus the skew tolerance, ahead of the
+latest included member is expected at ``HELD`` 3, and one as far behind the
+earliest at ``HELD`` 2.
+
+A member that is expected at ``HELD`` 2 within the skew limit drops its group
+between 327.68 µs after its return and 327.68 µs plus 2 µs after it has
+settled. The model treats that as a clean disturbance (squelch allowed, no
+wrong byte) after which the client must carry data again, and as a drop of
+the group, after which every member is in the re-formed group. Where
+``HELD`` 2 is only one of the allowed values, or another member was excluded
+or readmitted since the return, the drop is allowed but not required.
 
 Trace capture
 ^^^^^^^^^^^^^
@@ -344,7 +377,7 @@ the time from the first header byte to the last data byte.
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
 ``GROUP_LATENCY`` must lie between 0 and 900 bytes, which is 20 µs at the lane
-rate.
+rate, or up to the held lag before the return time (see above).
 
 ``GROUP_RESIZES`` counts every good applied set that differs from the last
 good set, the first one after a reset included, and RS-Ack toggles on
@@ -446,7 +479,11 @@ overhead of the generated lanes, the placement and predicted counts of errored
 MFAS, the drift between sides, and each handshake step. It checks the ``HELD``
 prediction for a return with the same delay, one 200 bytes later and one
 within the band, for a failure before alignment and for a drop for another
-cause, and that ``check_member`` refuses wrong answers. It then runs the
+cause, and that ``check_member`` refuses wrong answers. For the latest member
+of a group it checks the return time and that the held place stops counting
+after it, ``HELD`` 2 and the re-formation for a return after the catch-up,
+both outcomes for a return during it, and ``HELD`` 3 and ``HELD`` 2 without a
+re-formation beyond the skew limit on either side. It then runs the
 scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
 checks MFAS against its own count, aligns on MFI, demaps and answers the host.
 It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack
@@ -509,6 +546,55 @@ cycle. Stalls come from the reader catching up with the latest member, and
    * - ``resize_cn_at_capture_distance``
      - Cn swinging by 20 in every frame through a grow and a shrink
      - a pipeline depth at the JC3 distance, which needs the 17-column frame (49 reads) and a build for it, while CI builds 64 columns (143 reads)
+
+Tests of held-out members
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rules_*`` scenarios follow the outcome table and the return table of
+the receiver interface (Failed members). The ones below cover the hold limit
+and its grace time, and the rows of the design review's table that the top
+level can reach. All run with 64-column frames, where the reader gains 2.05
+bytes per µs on its members (0.9375 against 0.8965 bytes a cycle).
+
+.. list-table:: Scenarios of the hold limit
+   :header-rows: 1
+
+   * - Scenario
+     - What it drives
+     - What it does not reach
+   * - ``rules_latest_idle_brief``
+     - the latest member, 1,000 bytes behind the next, lost for 140 µs and back with its old delay within the grace time, readmitted with no drop
+     - a return in the last 70 µs of the grace time, which the model allows either way
+   * - ``rules_latest_idle_held``
+     - the same member out for 790 µs: ``GROUP_LATENCY`` during the grace time, during the catch-up and after the return time, then back with its old delay, ``HELD`` 2, cause bit 25 and the re-formed group with the member in it
+     - nothing left out
+   * - ``rules_latest_idle_reform``
+     - the latest member 600 bytes behind the next, back with its old delay after the catch-up, ``HELD`` 2 and the re-formation, with members on both sides
+     - a fault marker on the client during the re-formation, which can fall between two markers
+   * - ``rules_idle_back_later_reform``
+     - a middle member back 200 bytes later than the latest, re-forming the group as its new latest member (the example of the receiver interface)
+     - nothing left out
+   * - ``rules_idle_between_bounds``
+     - a return within the band, where readmission and a re-formation after ``HELD`` 2 are both allowed
+     - which of the two happens
+   * - ``rules_latest_held_skew``
+     - the latest member held at 10,300 bytes of skew, with ``CLIENT_BYTES``, ``TX_COLUMNS``, the FIFO fill in ``TX_STATUS`` and ``GROUP_LATENCY`` read during the catch-up and after the return time (about 5.96 ms)
+     - the skew limit itself (15,360 bytes, 7.8 ms of catch-up), which is left to the full-length runs
+   * - ``rules_held_return_beyond_skew``
+     - two members held, one back 15,700 bytes ahead of the latest included member, which must stay at ``HELD`` 3 with no drop or overflow while the other is readmitted
+     - a return within 28 bytes of the overflow distance, since the reader's hover makes the distance uncertain by more
+   * - ``rules_held_lost_during_catchup``
+     - a second idle member lost 100 µs into the catch-up and back, each change taking a new hold with its own grace time
+     - a change in the last cycles of a grace time
+   * - ``rules_held_drop_during_catchup``
+     - an active member out of frame during the catch-up (cause bit 16), the group down until the held member is back
+     - nothing left out
+   * - ``rules_held_grow_shrink``
+     - a grow of another member during the grace time and a shrink during the catch-up, with no hit
+     - a resize while a held member shows ``HELD`` 2
+   * - ``rules_two_held``
+     - two members held at once, the second readmitted on the bound that the first exclusion widens
+     - a cap of the hold, since neither is the latest member
 
 Testbench
 ---------
@@ -817,8 +903,10 @@ machine while other jobs were running on it, so they are a guide only.
      -
 
 One thread per run is the default, because the second thread costs more in
-synchronization than it gains on a design of this size. Every short-frame
-scenario together takes about half a minute with two runs side by side.
+synchronization than it gains on a design of this size. With four runs side
+by side (``TB_JOBS=4``), every short-frame scenario together took about three
+and a half minutes at 1932808, 775 s of run time in all for 65 scenarios, of
+which ``rules_latest_held_skew`` (6.25 ms simulated) took 71 s.
 
 Unit benches and other checks
 -----------------------------

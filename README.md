@@ -132,12 +132,16 @@ their commit in the run records.
 - The crossbar still holds about half of the routing congestion (router2's
   heatmap on run H's placement), and router2 does not converge on this
   design. router1 does, in 40 to 70 minutes.
-- While an idle member is held out, the reader keeps its distance behind
-  that member's old position. If it was the latest member, the clients lag
-  the latest remaining member by the difference, and each further exclusion
-  while one is held adds about 48 bytes. In `rules_latest_idle_held`,
-  `GROUP_LATENCY` read 1,116 bytes behind the latest member that carries
-  data, about 25 µs at 45 MB/s against the limit of 20 µs.
+- When the latest member is idle and held out while the next one is more
+  than about 400 bytes ahead of it, the clients follow the latest included
+  member by more than 20 µs until the reader has closed up. That takes the
+  grace time of 328 µs plus the excess over 512 bytes at 1.9 bytes per µs,
+  up to 8.2 ms at the skew limit (`doc/interface.rst`, Failed members). In
+  `rules_latest_idle_held`, `GROUP_LATENCY` read 1,143 bytes during the
+  grace time, 824 in the catch-up and 521 after it, and the client's
+  latency was at most 17.96 µs against the place the model allows
+  (`make sim-all` on 1932808). `rules_latest_held_skew` runs the return at
+  10,300 bytes of skew, and the 15,360-byte case has not been run.
 - Release items not yet run: the netlist smoke test, and full-length runs
   that show the stated rates over several multiframes, including the drift
   case of the design review over tens of milliseconds and the full-size
