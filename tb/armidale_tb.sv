@@ -87,6 +87,10 @@ module armidale_tb #(
 
   tb_hooks hooks ();
 
+`ifdef TB_MEASURE
+  tb_measure measure ();
+`endif
+
   sdram_model #(
       .BOARD_DELAY(SDRAM_BOARD_DELAY)
   ) sdram (

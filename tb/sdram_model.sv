@@ -92,6 +92,13 @@ module sdram_model #(
   // Read beats due, by cycle
   bit [31:0] due_word[longint];
 
+  // Bus use, read by the testbench's rate measurement. A cycle with a data
+  // word counts once, whichever way the word goes.
+  longint data_cycles = 0;
+  longint write_beats = 0;
+  longint read_beats = 0;
+  bit     read_in_flight = 1'b0;
+
   initial begin
     for (int b = 0; b < 4; b++) begin
       bank_open[b]     = 1'b0;
@@ -337,6 +344,11 @@ module sdram_model #(
       end
     end
 
+    // bus use at this edge
+    if (data_beat_at_edge || due_word.exists(cycle)) data_cycles++;
+    if (data_beat_at_edge) write_beats++;
+    if (due_word.exists(cycle)) read_beats++;
+
     // Read data: the word due at the next edge from T_AC after this one, the
     // word due now until T_OH after it, and an inverted word in between. The
     // bus is let go T_HZ after the last word is due.
@@ -349,6 +361,7 @@ module sdram_model #(
       drive_at((T_HZ + BOARD_DELAY) * PS, 1'b0, ~due_word[cycle]);
     end
     if (due_word.exists(cycle - 1)) due_word.delete(cycle - 1);
+    read_in_flight = due_word.num() > (due_word.exists(cycle) ? 1 : 0);
   end
 
 endmodule

@@ -11,7 +11,7 @@ TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
 TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
-TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv tb/sdram_model.sv
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv tb/tb_measure.sv tb/sdram_model.sv
 TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
@@ -28,7 +28,7 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-asic sim-broken-reader coverage
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader coverage
 
 # builds
 sim-build: $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb
@@ -66,6 +66,19 @@ sim-all:
 sim-full:
 	@$(MAKE) --no-print-directory sim-build FRAME_COLUMNS=256 || true
 	tb/run_scenarios.sh $(TB_BUILD)/fc256/Varmidale_tb 256 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
+
+# Full-length runs at full size, outside CI: full frames, the full trace ring
+# and the rate counters that tb_measure samples
+TB_LONG_JOBS ?= 3
+TB_LONG_TIMEOUT ?= 3600
+
+$(TB_BUILD)/long/Varmidale_tb: TRACE_ROW_BITS = 12
+$(TB_BUILD)/long/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),256,--threads $(TB_THREADS) +define+TB_MEASURE -CFLAGS -DTB_MEASURE)
+
+sim-long:
+	@$(MAKE) --no-print-directory $(TB_BUILD)/long/Varmidale_tb || true
+	tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
 
 # every short-frame scenario on the ASIC mapping, outside CI
 sim-asic:

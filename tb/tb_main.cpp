@@ -307,6 +307,19 @@ void tb_hook_reset(int domain, int level, long long now_fs) {
     watched_release_edge = usb_edges;
 }
 
+#ifdef TB_MEASURE
+// rate samples and the trace ring preset of the long runs
+void tb_measure(int kind, int index, long long value, long long now_fs) {
+    vm_measure(model, kind, index, value, now_fs);
+}
+
+int tb_hook_preset(long long now_fs) {
+    int words = vm_trace_preset(model, now_fs);
+    if (words > 0) std::printf("tb: %.3f us ring positions preset to word %d\n", now_fs * 1e-9, words);
+    return words;
+}
+#endif
+
 int main(int argc, char **argv) {
     const char *scenario = plusarg(argc, argv, "scenario");
     if (!scenario) {

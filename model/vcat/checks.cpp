@@ -79,6 +79,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     fault_after_data = false;
     previous_kind = 1;
     last_data_fs = now;
+    data_bytes += lane_count;
     if (model.scenario.groups[index].expect_no_data) {
         unexpected_data += lane_count;
         return;
@@ -218,6 +219,7 @@ void Model::client_column(int client, int kind, int lanes, const uint8_t *bytes,
         return;
     }
     clients[client].column(*this, kind, lanes, bytes, fault, now);
+    squelch_column(client, kind, fault, now);
 }
 
 // reverse overhead
@@ -387,6 +389,7 @@ void Model::finish_checks()
     held_final_checks(end);
 
     finish_added();
+    finish_measure();
 
     // host
     report.add("host accesses answered", host_pending.empty() && host_issued.empty(),

@@ -339,7 +339,7 @@ void Model::execute(const Command &command)
     const std::vector<std::string> &args = command.args;
     const std::string &verb = command.verb;
     const int64_t now = command.time;
-    if (execute_added(command))
+    if (execute_added(command) || execute_measure(command))
         return;
     auto member_arg = [&](size_t i) {
         int member = i < args.size() ? int(number(args[i])) : -1;

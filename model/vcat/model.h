@@ -262,6 +262,7 @@ struct HostAccess {
     double least_rate = 0;
     bool trace_force = false;
     bool unwritten = false;
+    bool trace_tail = false;  // the preset words at a ring's end, kept for the comparison
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -289,6 +290,8 @@ struct TraceSetup {
     bool stopped_by_host = false;
     int64_t force_issued_fs = -1;
     int64_t force_answered_fs = -1;
+    int64_t preset = 0;  // words before the ring's end at which the testbench starts every channel
+    bool preset_taken = false;
 };
 
 enum TraceValue { TRACE_RING_VALUE, TRACE_STATUS_VALUE, TRACE_WRITE_VALUE, TRACE_TRIGGER_VALUE, TRACE_VALUES };
@@ -301,6 +304,8 @@ struct TraceCheck {
     bool have[TRACE_VALUES] = {false, false, false, false};
     int line = 0;
     int overrun_gaps = -1;  // runs of words lost in a stall, once the ring has been compared
+    int blocks = 0;         // blocks read from the ring's start, or 0 for the whole ring
+    std::vector<uint8_t> tail;  // the preset words at the ring's end, read first
 };
 
 // command port of the SDRAM controller held not ready
@@ -314,6 +319,39 @@ struct LaneEvent {
     int member = 0;
     int event = 0;
     int64_t time_fs = 0;
+};
+
+// long runs: counters sampled every microsecond, as cumulative counts or as the lowest and
+// highest value since the sample before (-1 and 2^20 when there was none)
+
+enum MeasureKind { MEASURE_LANE_BYTES, MEASURE_FRAME_BYTES, MEASURE_CORE_CYCLES, MEASURE_READS, MEASURE_FILL,
+                   MEASURE_FILL_LOW, MEASURE_FILL_HIGH, MEASURE_LATENCY_LOW, MEASURE_LATENCY_HIGH,
+                   MEASURE_SDRAM_CYCLES, MEASURE_SDRAM_DATA, MEASURE_SDRAM_WRITES, MEASURE_SDRAM_READS,
+                   MEASURE_SDRAM_BUSY, MEASURE_KINDS };
+
+struct MeasureSample {
+    int64_t time_fs = -1;
+    int64_t value[MEASURE_KINDS][MEMBERS] = {};
+    int64_t client_bytes[GROUPS] = {};
+};
+
+struct MeasureWindow {
+    int line = 0;
+    int64_t from_fs = 0;
+    bool started = false;
+    MeasureSample first;
+    int64_t samples = 0;
+    int64_t fill_low[GROUPS], fill_high[GROUPS], latency_low[GROUPS], latency_high[GROUPS];
+    int64_t latency_samples[GROUPS] = {};
+    std::vector<std::pair<int64_t, int>> fill[GROUPS];
+};
+
+struct SquelchWatch {
+    int group = 0;
+    int64_t from_fs = 0;
+    int64_t last_data_fs = -1;
+    int64_t marker_fs = -1;
+    int line = 0;
 };
 
 // output check
@@ -366,6 +404,7 @@ public:
     int64_t run_since_fs = NEVER;
     int64_t last_data_fs = -1;
     int64_t unexpected_data = 0;
+    int64_t data_bytes = 0;
     std::vector<std::string> notes;
 
     std::vector<Disturbance> disturbances;
@@ -493,6 +532,12 @@ public:
     std::vector<TraceCheck> trace_checks;
     std::vector<SdramStall> sdram_stalls;
 
+    // long runs
+    MeasureSample sample;
+    std::vector<MeasureWindow> windows;
+    std::vector<SquelchWatch> squelch_watches;
+    int64_t samples_seen = 0;
+
     size_t next_command = 0;
     bool finished_checks = false;
     bool stray_column_reported = false;
@@ -580,6 +625,12 @@ public:
     void track_distances(int64_t now);
     void check_word_fields(int side, uint64_t word, int64_t now);
     void finish_added();
+    void measure(int kind, int index, int64_t value, int64_t now);
+    int take_preset(int64_t now);
+    bool execute_measure(const Command &command);
+    void check_rates(MeasureWindow &window, int64_t now, int line);
+    void squelch_column(int client, int kind, int fault, int64_t now);
+    void finish_measure();
     bool loose_byte(int group, int64_t index, uint8_t value);
     int64_t loose_taken = 0;
 

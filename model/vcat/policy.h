@@ -114,6 +114,43 @@ constexpr int64_t trace_trigger_late_fs = 1 * US;
 // the side's FIFO time, because the writer's own buffer is not given.
 constexpr int stall_overrun_fifo_times = 2;
 
+// Long runs. A byte count over a window may be off from the rate by the few bytes in flight in a
+// pipeline at either end, so counts get 16 bytes and 2 ppm.
+constexpr int64_t count_slack_bytes = 16;
+constexpr double count_slack_ppm = 2;
+
+// The reader keeps its distance behind the members to within the guard, so its reads over a window
+// match the frame bytes written to within the guard.
+constexpr int64_t read_slack_bytes = 64;
+
+// A lane delivers at most 45 MB/s into a 50 MHz core, 90.02% with the lane 100 ppm fast and the
+// oscillator 100 ppm slow.
+constexpr double core_take_limit = 0.9002;
+
+// Each byte leaves within 20 us of the latest member carrying it, so a client's output over a
+// window may differ from its source by the bytes of 20 us.
+constexpr int64_t output_slack_fs = latency_limit_fs;
+
+// The client FIFO holds 512 entries and must never run empty or full while the client runs. Its
+// mean fill over the first and the last millisecond of a window may differ by 16 entries, a tenth
+// of the 4 us target of a 16-member client. The drift that the rate feed-forward removed moved
+// it by 169 entries in 40 ms.
+constexpr int fill_lowest = 1;
+constexpr int fill_highest = 511;
+constexpr int fill_drift_entries = 16;
+constexpr int64_t fill_mean_fs = 1000 * US;
+
+// Trace capture keeps every word: the SDRAM writes over a window match the lane bytes of the
+// selected members to within the two capture FIFOs of 512 words and the writer's 4 x 4 slots of
+// 8 words.
+constexpr int64_t capture_slack_bytes = 4 * (2 * 512 + 4 * 4 * 8);
+
+// Share of busy SDRAM cycles that carry a data word, against the requirements' 70%
+constexpr double sdram_efficiency_least = 0.70;
+
+// A lost member or clock must squelch its clients within the flag limit of the requirements.
+constexpr int64_t squelch_limit_fs = 100 * US;
+
 }  // namespace policy
 }  // namespace vcat
 

@@ -126,9 +126,13 @@ void Model::trace_command(const Command &command)
         write.trace_force = verb == "trace_force";
         write.name = "TRACE_CONTROL " + verb.substr(6) + where;
         queue_access(write);
-        if (verb == "trace_arm" && !args.empty() && args[0] != "ignored") {
-            report.add("trace_arm" + where, false, "expected: trace_arm [ignored]");
-        } else if (verb == "trace_arm" && args.empty()) {
+        const bool preset = verb == "trace_arm" && args.size() == 2 && args[0] == "preset";
+        const int64_t preset_words = preset ? number(args[1]) : 0;
+        if (verb == "trace_arm" && !args.empty() && !(args.size() == 1 && args[0] == "ignored") &&
+            !(preset && preset_words > 0 && preset_words % 256 == 0 && preset_words < trace_ring_words)) {
+            report.add("trace_arm" + where, false,
+                       "expected: trace_arm [ignored | preset W], W a multiple of 256 below the ring size");
+        } else if (verb == "trace_arm" && (args.empty() || preset)) {
             trace_setup = TraceSetup();
             for (int c = 0; c < 4; c++)
                 trace_setup.member[c] = trace_select[c];
@@ -136,6 +140,7 @@ void Model::trace_command(const Command &command)
             trace_setup.source = trace_source;
             trace_setup.post = trace_post;
             trace_setup.armed_fs = now;
+            trace_setup.preset = preset_words;
         } else if (verb == "trace_stop") {
             trace_setup.stopped_by_host = true;
         }
@@ -143,13 +148,19 @@ void Model::trace_command(const Command &command)
         TraceCheck check;
         check.channel = int(number(args[0]));
         check.line = command.line;
-        if (args.size() == 3 && args[1] == "gaps")
-            check.gaps = int(number(args[2]));
-        else if (args.size() != 1)
-            check.channel = -1;
-        if (check.channel < 0 || check.channel > 3 || trace_ring_words < 256) {
+        for (size_t i = 1; i < args.size(); i += 2) {
+            if (i + 1 < args.size() && args[i] == "gaps")
+                check.gaps = int(number(args[i + 1]));
+            else if (i + 1 < args.size() && args[i] == "blocks")
+                check.blocks = int(number(args[i + 1]));
+            else
+                check.channel = -1;
+        }
+        if (check.channel < 0 || check.channel > 3 || trace_ring_words < 256 || check.blocks < 0 ||
+            int64_t(check.blocks) * 256 > trace_ring_words) {
             report.add("check_trace" + where, false,
-                       trace_ring_words < 256 ? "the testbench gave no ring size" : "expected: check_trace C [gaps N]");
+                       trace_ring_words < 256 ? "the testbench gave no ring size"
+                                              : "expected: check_trace C [gaps N] [blocks B]");
             return;
         }
         check.setup = trace_setup;
@@ -170,15 +181,26 @@ void Model::trace_command(const Command &command)
             queue_access(read);
         }
 
+        // The whole ring, or its first B blocks after the preset words at its end
         HostAccess burst;
         burst.due_fs = now;
         burst.line = command.line;
         burst.opcode = 0x42;
-        burst.blocks = int(trace_ring_words / 256);
+        burst.trace_check = index;
+        if (check.blocks > 0 && trace_setup.preset > 0) {
+            burst.blocks = int(trace_setup.preset / 256);
+            burst.address = uint16_t(burst.blocks);
+            burst.data = uint32_t(check.channel) << 21 | uint32_t(trace_ring_words - trace_setup.preset);
+            burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks) * 1024 * policy::burst_byte_fs;
+            burst.trace_tail = true;
+            burst.name = "check_trace " + args[0] + " ring end" + where;
+            queue_access(burst);
+        }
+        burst.blocks = check.blocks > 0 ? check.blocks : int(trace_ring_words / 256);
         burst.address = uint16_t(burst.blocks);
         burst.data = uint32_t(check.channel) << 21;
         burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks) * 1024 * policy::burst_byte_fs;
-        burst.trace_check = index;
+        burst.trace_tail = false;
         burst.name = "check_trace " + args[0] + where;
         queue_access(burst);
     } else if (verb == "sdram_stall") {
@@ -320,7 +342,9 @@ void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, 
                        (wrong ? ", the first at word " + std::to_string(first_wrong) : std::string()));
     }
 
-    if (passed && status == 0 && access.trace_check >= 0)
+    if (passed && status == 0 && access.trace_check >= 0 && access.trace_tail)
+        trace_checks[size_t(access.trace_check)].tail.assign(response + 8, response + 8 + data_bytes);
+    else if (passed && status == 0 && access.trace_check >= 0)
         check_trace_data(trace_checks[size_t(access.trace_check)], response + 8, data_bytes);
 }
 
@@ -347,19 +371,47 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
         return;
     }
     const int member = check.setup.member[check.channel];
-    if (member < 0 || bytes != ring * 4) {
-        report.add(name, false, member < 0 ? "channel not selected at the arm" : "ring not read whole");
+    const int64_t expected_bytes = check.blocks > 0 ? int64_t(check.blocks) * 1024 : ring * 4;
+    if (member < 0 || bytes != expected_bytes) {
+        report.add(name, false, member < 0 ? "channel not selected at the arm" : "blocks not read whole");
         return;
     }
 
-    // capture, oldest word first
+    // Capture, oldest word first. A partial read covers the preset words at the ring's end, if any,
+    // and the first B blocks, and the capture must lie inside them.
     const int64_t write = check.values[TRACE_WRITE_VALUE] % ring;
     const bool wrapped = (status >> (4 + check.channel)) & 1;
-    const int64_t words = wrapped ? ring : write;
-    std::vector<uint8_t> capture(size_t(words * 4));
-    for (int64_t k = 0; k < words; k++) {
-        int64_t word = wrapped ? (write + k) % ring : k;
-        memcpy(&capture[size_t(4 * k)], data + 4 * word, 4);
+    const int64_t preset = check.setup.preset;
+    int64_t words = wrapped ? ring : write;
+    int64_t oldest = wrapped ? write : 0;
+    std::vector<uint8_t> capture;
+    if (check.blocks > 0) {
+        const int64_t head = bytes / 4;
+        std::string wrong;
+        if (preset > 0 && !check.setup.preset_taken)
+            wrong = "the ring positions were never preset";
+        else if (preset > 0 && !wrapped)
+            wrong = "not wrapped after the preset";
+        else if (preset > 0 && int64_t(check.tail.size()) != preset * 4)
+            wrong = "the ring's end was not read";
+        else if (preset == 0 && wrapped)
+            wrong = "wrapped, but only the ring's start was read";
+        else if (write > head || write > ring - preset)
+            wrong = "write position beyond the blocks read";
+        if (!wrong.empty()) {
+            report.add(name, false, wrong + ", write position " + std::to_string(write) + ", " + state);
+            return;
+        }
+        words = preset + write;
+        oldest = (ring - preset) % ring;
+        capture = check.tail;
+        capture.insert(capture.end(), data, data + 4 * write);
+    } else {
+        capture.resize(size_t(words * 4));
+        for (int64_t k = 0; k < words; k++) {
+            int64_t word = wrapped ? (write + k) % ring : k;
+            memcpy(&capture[size_t(4 * k)], data + 4 * word, 4);
+        }
     }
     if (words == 0) {
         report.add(name, false, "empty capture, " + std::string(state));
@@ -369,7 +421,7 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
     // trigger word, when the trigger fell inside the capture
     const int64_t trigger = check.values[TRACE_TRIGGER_VALUE] % ring;
     const bool triggered = status & 2;
-    const int64_t trigger_word = wrapped ? (trigger - write + ring) % ring : trigger;
+    const int64_t trigger_word = (trigger - oldest + ring) % ring;
     const int64_t trigger_byte = triggered && trigger_word < words ? 4 * trigger_word : -1;
 
     // Stalls of the controller since the arm. A word lost in one was sent after the stall began,

@@ -161,6 +161,18 @@ int vm_request_gate(int h)
     return model ? model->last_gate : -1;
 }
 
+void vm_measure(int h, int kind, int index, int64_t value, int64_t now_fs)
+{
+    if (vcat::Model *model = get(h))
+        model->measure(kind, index, value, now_fs);
+}
+
+int vm_trace_preset(int h, int64_t now_fs)
+{
+    vcat::Model *model = get(h);
+    return model ? model->take_preset(now_fs) : 0;
+}
+
 void vm_reset_edge(int h, int domain, int level, int64_t now_fs)
 {
     if (vcat::Model *model = get(h))

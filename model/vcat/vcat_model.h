@@ -57,6 +57,11 @@ int64_t  vm_upset(int h, int64_t now_fs);
 int      vm_request_gate(int h);
 void     vm_reset_edge(int h, int domain, int level, int64_t now_fs);
 
+/* Long runs: a sample of the receiver's counters (kinds in model.h, MeasureKind), and the words by
+ * which an arm that has just cleared the trace positions moves them on (0 for none) */
+void     vm_measure(int h, int kind, int index, int64_t value, int64_t now_fs);
+int      vm_trace_preset(int h, int64_t now_fs);
+
 #ifdef __cplusplus
 }
 #endif
