@@ -441,6 +441,55 @@ about 150 MB/s, far more than the bridge's 60 MB/s, and the capture never
 waits more than 0.5 µs for a burst, which is less than one burst of a
 channel (0.71 µs).
 
+Ring depth
+~~~~~~~~~~
+
+Each channel writes its own bank, and the full-size design gives it the
+whole bank as its ring (``TRACE_ROW_BITS`` = 12):
+
+.. list-table:: Trace ring of one channel
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Ring size
+     - 4,096 rows x 512 columns = 2^(9 + 12) words
+     - 2,097,152 words
+   * - Ring in bytes
+     - 4 x 2,097,152
+     - 8,388,608 bytes (8 MB)
+   * - Depth at the lane byte rate
+     - 8,388,608 / 45.00 MB/s
+     - 186.4 ms
+   * - Depth with the lane 100 ppm fast
+     - 186.4 ms x (1 - 10^-4)
+     - 186.4 ms
+   * - Write position
+     - 18-bit burst count and 3 zero bits
+     - 21 bits
+   * - Word address of position ``p`` of channel ``c``
+     - ``c`` x 2^21 + ``p``, bank ``c``, row ``p`` / 512, column ``p`` mod 512
+     - 23 bits
+
+The four rings together fill the 256 Mbit exactly, and the depth of 186 ms
+meets the requirements' 180 ms. After word 2,097,151 (row 4,095, column 511)
+a channel goes on at word 0 of its own bank, and its wrapped bit is set. The
+full-length run ``trace_wrap_full`` shows this on the full-size build, with
+the positions preset 2,048 words before the end (see *Verification*, section
+Full-length runs).
+
+The full-length run ``trace_readback_full`` measures the controller in the
+whole design: four channels at 180.0 MB/s and three burst reads at 49.5
+MB/s, the bridge's rate, for 3.7 ms. 57.4% of the cycles carry a data word,
+and the controller has work in 72.6% of them, so 79.0% of its busy cycles
+carry data, above the 70% that the requirements assume. A busy cycle counts
+from the controller's decision, delayed to the pins, to the last data word.
+At this load a burst often finds the bus idle and pays no turnaround, which
+is why the figure lies above the saturated 75.1% of the unit bench, and the
+saturated figure stays the one for the bandwidth. The capture kept every
+word with no overrun.
+
 SDRAM device figures
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -132,16 +132,20 @@ Timed statements begin with ``at T`` and must be in time order:
      - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
    * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
      - writes ``TRACE_TRIGGER`` with that event and ``TRACE_POST`` with ``P`` (0 if not given)
-   * - ``trace_arm [ignored]``, ``trace_stop``, ``trace_force``
-     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command. ``ignored`` marks an arm that the receiver must not take (while armed, or before the controller is ready), so the model keeps the setup of the arm before it.
-   * - ``check_trace C [gaps N]``
-     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below
+   * - ``trace_arm [ignored | preset W]``, ``trace_stop``, ``trace_force``
+     - writes ``TRACE_CONTROL`` with the arm, stop or trigger command. ``ignored`` marks an arm that the receiver must not take (while armed, or before the controller is ready), so the model keeps the setup of the arm before it. ``preset W`` has the testbench move every channel's ring position to ``W`` words before the end of the ring as soon as the arm has cleared it (``W`` a multiple of 256), which needs the measurement build.
+   * - ``check_trace C [gaps N] [blocks B]``
+     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below. With ``blocks B`` only the first ``B`` blocks of the ring are read, and the preset words at its end before them, so the capture must lie inside those.
    * - ``trace_readback A L [status S] [rate R] [unwritten]``
      - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored.
    * - ``sdram_stall T``
      - holds the SDRAM controller's command port not ready for ``T``, as a memory that cannot keep up would
    * - ``check_overruns``
      - reads ``TRACE_OVERRUNS``, which must equal the runs of lost words that ``check_trace`` found in the rings of every enabled channel since the last ``trace_arm``
+   * - ``measure_start``, ``check_rates``
+     - open and close a measurement window, in which the rates, occupancy, fill and latency of `Full-length runs`_ are checked. They need the measurement build.
+   * - ``expect_squelch G``
+     - the client of group ``G`` must send its last data column within 100 µs of now and then a marker with the fault bit, given on the line of the loss that should squelch it
 
 Reference model
 ---------------
@@ -759,6 +763,8 @@ Running it
      - builds a small bench that drives bad command sequences into the SDRAM model, one per run, and passes only if the model stops every one of them with the expected error and lets a good sequence through
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
+   * - ``sim-long`` (outside CI)
+     - builds ``build/tb/long/Varmidale_tb`` at full size (256 columns, ``TRACE_ROW_BITS`` = 12, with ``tb_measure``) and runs the scenarios of ``tests/cases/long``, three side by side, each with a limit of an hour
 
 ``TB_JOBS`` sets the number of runs side by side (all cores by default),
 ``TB_TIMEOUT`` the wall-clock limit of one run in seconds (600 by default),
@@ -783,6 +789,89 @@ missing. The environment variable ``KNOWN_MISSES`` names another list. The
 list holds ``trace_overrun``,
 whose overrun the specification's bandwidth rules out, as described under
 Trace capture above.
+
+Full-length runs
+~~~~~~~~~~~~~~~~
+
+The release needs the stated rates shown at full size over many
+multiframes. ``make sim-long`` runs the scenarios of ``tests/cases/long`` on a
+build with full frames, the full trace ring and the measurement module
+``tb_measure`` (``tb/tb_measure.sv``). Every microsecond the module hands
+the model these counts of the receiver: the lane bytes of each member at the
+lane receivers, the frame bytes written to each deskew buffer, core cycles,
+the cycles in which each group reader reads, the lowest and highest client
+FIFO fill that the transmitter saw since the sample before, the lowest and
+highest ``GROUP_LATENCY`` while the reader runs, and the SDRAM model's data
+words and busy cycles. A window opened by ``measure_start`` and closed by
+``check_rates`` then checks the figures below. Expected rates come from the
+scenario (the sides' and the group's ppm, the client rate), never from the
+RTL.
+
+.. list-table:: Checks of a measurement window
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - lane bytes of each member
+     - the side's rate, 45 MB/s with its ppm, within 16 bytes and 2 ppm
+   * - frame bytes of each member (member byte rate)
+     - ``FRAME_BYTES`` per group frame period, within 16 bytes and 2 ppm plus 2 fill bytes
+   * - core cycles in which a member's lane byte is taken
+     - at most 90.02%
+   * - reader occupancy, the share of core cycles in which a group reader reads
+     - the member byte rate over the measured core clock, within the 64-byte guard and the count slack
+   * - ``GROUP_LATENCY``, every core cycle while the reader runs
+     - 0 to 900 bytes (20 µs)
+   * - output rate of each client
+     - the source rate, within the bytes of 20 µs over the window
+   * - client FIFO fill, every tx cycle
+     - 1 to 511 entries, never empty or full
+   * - client FIFO fill drift
+     - the means over the first and the last millisecond within 16 entries
+   * - SDRAM capture rate
+     - the lane bytes of the selected members, within the two capture FIFOs and the writer's slots (4,608 bytes)
+   * - SDRAM readback rate
+     - above 0
+   * - SDRAM cycles with a data word
+     - each counted once, so they must equal the write and the read words
+   * - SDRAM efficiency, data cycles over busy cycles
+     - at least 70%
+
+A busy SDRAM cycle is one in which the controller holds a command or a
+refresh is due, or a word is on the bus or on its way after a read command.
+The controller's state is delayed by the three registers between its
+command decision and the pins, so that both are counted in bus cycles. The drift bound is a tenth of the 169-entry target of a
+16-member client. The fault of review row R1 moved the fill by 169 entries in
+40 ms, so it fails the drift check within the first 5 ms.
+
+The trace ring of the full-size design holds 2,097,152 words per channel
+(see *Budgets*, section Trace capture), which takes 186 ms to fill, and a
+burst read of a whole ring 140 ms. ``trace_arm preset W`` therefore has
+``tb_measure`` move the write and entry counts of every channel in
+``trace_writer`` to ``W`` words before the ring's end right after the arm
+clears them, so the capture crosses from the last row of its bank to the
+first at full address width within microseconds, and ``check_trace C blocks
+B`` reads only the preset words and the first ``B`` blocks. The testbench
+writes the counts between two clock edges, so nothing in the RTL is changed
+for it.
+
+.. list-table:: Full-length scenarios
+   :header-rows: 1
+
+   * - Scenario
+     - What it shows
+   * - ``drift_slow_16member``
+     - 16 members at full rate (674 MB/s), sides +50 and -50 ppm, the group -100 ppm, a 50 ms window. This is the case of review row R1 that emptied the client FIFO in about 40 ms.
+   * - ``drift_fast_16member``
+     - the same with the sides swapped and the group +100 ppm, the direction that overflowed the FIFO in about 82 ms
+   * - ``trace_readback_full``
+     - four members (two per side, sides +100 ppm) captured at 180 MB/s for 3.7 ms beside the same client, with three burst reads of 64 KB from other rows of the channels' banks back to back, then every ring compared for 180 blocks and no overrun
+   * - ``trace_wrap_full``
+     - every channel preset 2,048 words before the end of its ring and triggered about 500 words after the wrap, with the capture compared across the wrap and the trigger and write positions checked at full width
+   * - ``loss_recovery_full``
+     - three groups at full frame, a member of the left group lost and returned, then the right forwarded clock stopped and restarted under the right group and a group on both sides. Each loss must be flagged (MST) within 111 µs and squelch only its own clients within 100 µs, and the groups must re-form without the host.
+
+Misses of these runs are listed in ``tests/cases/long/known_misses.txt``.
 
 Line coverage is Verilator's, which counts the statements of procedural
 blocks and leaves out continuous assignments. Files with no such statement

@@ -98,6 +98,7 @@ module sdram_model #(
   longint write_beats = 0;
   longint read_beats = 0;
   bit     read_in_flight = 1'b0;
+  bit     read_beat_at_edge = 1'b0;
 
   initial begin
     for (int b = 0; b < 4; b++) begin
@@ -345,9 +346,10 @@ module sdram_model #(
     end
 
     // bus use at this edge
-    if (data_beat_at_edge || due_word.exists(cycle)) data_cycles++;
+    read_beat_at_edge = due_word.exists(cycle);
+    if (data_beat_at_edge || read_beat_at_edge) data_cycles++;
     if (data_beat_at_edge) write_beats++;
-    if (due_word.exists(cycle)) read_beats++;
+    if (read_beat_at_edge) read_beats++;
 
     // Read data: the word due at the next edge from T_AC after this one, the
     // word due now until T_OH after it, and an inverted word in between. The

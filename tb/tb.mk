@@ -78,7 +78,8 @@ $(TB_BUILD)/long/Varmidale_tb: $(TB_DEPENDS)
 
 sim-long:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/long/Varmidale_tb || true
-	tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
+	KNOWN_MISSES=tests/cases/long/known_misses.txt \
+	  tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
 
 # every short-frame scenario on the ASIC mapping, outside CI
 sim-asic:

@@ -61,15 +61,21 @@ module tb_measure;
         fill_high[c] <= int'(armidale_tb.dut.client_read_fill[10*c+:10]);
     end
 
-  // SDRAM cycles in which the controller has work: a command queued, a
-  // refresh due, or a word on the bus or on its way
-  longint sdram_cycles = 0, sdram_busy = 0;
+  // SDRAM cycles in which the controller has work: a command queued or a
+  // refresh due, or a word on the bus or on its way. The controller's state
+  // is delayed by the three registers between its command decision and the
+  // pins, so both count in the cycles of the bus.
+  localparam int PIN_DELAY = 3;
+
+  longint                 sdram_cycles = 0, sdram_busy = 0;
+  logic   [PIN_DELAY-1:0] work = '0;
 
   always @(posedge armidale_tb.dut.sdram_clock) begin
     sdram_cycles <= sdram_cycles + 1;
-    if (armidale_tb.dut.controller.head_valid || armidale_tb.dut.controller.refresh_due
-        || armidale_tb.sdram.read_in_flight || armidale_tb.sdram.data_beat_at_edge
-        || armidale_tb.dut.controller.write_data_next)
+    work <= {work[PIN_DELAY-2:0],
+             armidale_tb.dut.controller.head_valid | armidale_tb.dut.controller.refresh_due};
+    if (work[PIN_DELAY-1] || armidale_tb.sdram.read_in_flight || armidale_tb.sdram.data_beat_at_edge
+        || armidale_tb.sdram.read_beat_at_edge)
       sdram_busy <= sdram_busy + 1;
   end
 

@@ -17,10 +17,10 @@ std::string us(int64_t fs)
     return text;
 }
 
-std::string format(const char *pattern, double a, double b = 0, double c = 0, double d = 0)
+std::string format(const char *pattern, double a, double b = 0, double c = 0, double d = 0, double e = 0)
 {
     char text[256];
-    snprintf(text, sizeof text, pattern, a, b, c, d);
+    snprintf(text, sizeof text, pattern, a, b, c, d, e);
     return text;
 }
 
@@ -180,9 +180,10 @@ void Model::check_rates(MeasureWindow &window, int64_t now, int line)
         report.add(name + " GROUP_LATENCY throughout" + where, latency_ok,
                    window.latency_samples[g] == 0
                        ? std::string("the reader never ran")
-                       : format("%.0f to %.0f bytes (%.2f to %.2f us), limit 900 bytes", double(window.latency_low[g]),
-                                double(window.latency_high[g]), double(window.latency_low[g]) / 45.0,
-                                double(window.latency_high[g]) / 45.0));
+                       : format("%.0f to %.0f bytes (%.2f to %.2f us at 45 MB/s), limit %.0f bytes",
+                                double(window.latency_low[g]), double(window.latency_high[g]),
+                                double(window.latency_low[g]) / 45.0, double(window.latency_high[g]) / 45.0,
+                                double(policy::group_latency_high)));
 
         if (!scenario.clients[g].used)
             continue;
