@@ -344,7 +344,10 @@ line card 100 ppm fast, a 16-member client arrives 67.4 kB/s faster than an
 NCO that assumes the nominal frame period. Starting from the target fill of
 2,697 bytes, the remaining 5,495 bytes of the 8 KB FIFO fill in 81.5 ms.
 With the line card 100 ppm slow the 2,697 bytes drain in 40 ms. The
-``drift_100ppm`` case runs both directions with the feed-forward in place.
+``drift_100ppm`` case runs both directions with the feed-forward in place,
+and the full-length runs ``drift_slow_16member`` and ``drift_fast_16member``
+run each direction for 50 ms at full rate. There the mean fill moved by at
+most one entry (``make sim-long`` at commit 1ebc08d).
 
 Trace capture
 -------------
@@ -477,7 +480,7 @@ meets the requirements' 180 ms. After word 2,097,151 (row 4,095, column 511)
 a channel goes on at word 0 of its own bank, and its wrapped bit is set. The
 full-length run ``trace_wrap_full`` shows this on the full-size build, with
 the positions preset 2,048 words before the end (see *Verification*, section
-Full-length runs).
+Full-length runs), at commit 1ebc08d.
 
 The full-length run ``trace_readback_full`` measures the controller in the
 whole design: four channels at 180.0 MB/s and three burst reads at 49.5
@@ -488,7 +491,8 @@ from the controller's decision, delayed to the pins, to the last data word.
 At this load a burst often finds the bus idle and pays no turnaround, which
 is why the figure lies above the saturated 75.1% of the unit bench, and the
 saturated figure stays the one for the bandwidth. The capture kept every
-word with no overrun.
+word with no overrun. The run is ``make sim-long`` at commit 1ebc08d
+(``runs/full-length.md``).
 
 SDRAM device figures
 ~~~~~~~~~~~~~~~~~~~~

@@ -30,8 +30,8 @@ Findings
      - A 16-member client with the line card 100 ppm fast. Only an average Cn reached tx, so the NCO assumed the nominal frame period and drained 67 kB/s too slowly. The 8 KB client FIFO overflowed after about 82 ms, and at 100 ppm slow it ran empty after about 40 ms.
      - serious
      - The core sends the Cn sum of each 16-frame window together with the core cycles that the window took. The NCO uses their ratio as feed-forward and a fill term holds its target fill.
-     - ``drift_100ppm`` at +100 and -100 ppm with the fill at both extremes, and its full-length run at release
-     - short-frame run passed (CI run at cddfaea). It lasts 1.2 ms, far shorter than the 40 ms in which the fault emptied the FIFO, so the run long enough to show the fill bounded has not been run
+     - ``drift_100ppm`` at +100 and -100 ppm with the fill at both extremes, and the full-length runs ``drift_slow_16member`` and ``drift_fast_16member``
+     - short-frame run passed (CI run at cddfaea). The full-length runs passed at 1ebc08d (``runs/full-length.md``): over 50 ms with the group 100 ppm slow and 100 ppm fast, the fill stayed between 155 and 181 entries and its mean moved by at most one entry. They must be repeated on the release's RTL
    * - R2
      - A four-member group whose latest member, 200 µs behind the other three, is removed by the handshake. A reader that trailed only the active members either jumped 200 µs ahead, which put about 25 kB of the three members' payload into the 8 KB client FIFO at once, or kept its place 206.7 µs behind them, far beyond 20 µs.
      - serious

@@ -901,6 +901,9 @@ machine while other jobs were running on it, so they are a guide only.
    * - one full-frame scenario (1,500 µs, 16 members)
      - 4.5 s
      - 330 µs
+   * - a 16-member full-length run (52.2 ms), three runs side by side
+     - 420 s
+     - 124 µs
    * - a build of the design with the model
      - 75 to 90 s
      -

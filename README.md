@@ -40,8 +40,12 @@ resequencer's control pipeline and the counter bank (rumur, about 2
 minutes). `make full` places and routes the whole design on four seeds side
 by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
-(`crossing-check`) and runs the full-frame simulation. `make sim-asic` runs
-the short-frame scenarios on the ASIC mapping of the clock wrappers.
+(`crossing-check`), runs the full-frame simulation and the full-length runs
+(`sim-long`). `sim-long` builds the testbench at full size (256 columns, the
+full trace ring) with its rate measurement and runs the five scenarios of
+`tests/cases/long` three side by side, in about 10 minutes on an idle
+machine (`runs/full-length.md`). `make sim-asic` runs the short-frame
+scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
 
@@ -100,6 +104,21 @@ their commit in the run records.
   bytes, with triggers, ring wrap, an SDRAM stall that overruns and a burst
   readback at 59.9 MB/s. The scenarios cover 99.3% of the RTL's countable
   lines. A clean clone passed `.ci/run` with an empty HOME in 27 min 25 s, while four place-and-route runs and other jobs shared the machine.
+- The full-length runs at full size pass (`make sim-long` at `1ebc08d`,
+  `runs/full-length.md`). A 16-member client at 674 MB/s with the sides 100
+  ppm apart and the group 100 ppm slow, and again 100 ppm fast, ran for 50
+  ms each: every member at its lane and member byte rate within 1 ppm, the
+  reader in 89.90% and 89.92% of core cycles, the client at its source rate
+  within 1 ppm, the client FIFO between 155 and 181 entries with its mean
+  fill moved by at most one entry, `GROUP_LATENCY` 65 to 71 bytes in every
+  cycle and every client byte out 6.15 to 6.70 µs after the latest member
+  carried it. Four members were captured at 180.0 MB/s beside burst reads at
+  49.5 MB/s with no overrun and every ring exact, with 57.4% of the SDRAM
+  cycles carrying a data word and 79.0% of the busy ones. The full-size ring
+  wraps at full address width, and a lost member and a lost right clock at
+  full frame were flagged after 49 and 15 µs, squelched only their own
+  clients within 39 µs, and the groups re-formed. `sim-long` takes about 7
+  minutes with the testbench built.
 - No output is unknown after power-on reset in the four-state Icarus run.
 - The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
@@ -138,10 +157,10 @@ their commit in the run records.
   while one is held adds about 48 bytes. In `rules_latest_idle_held`,
   `GROUP_LATENCY` read 1,116 bytes behind the latest member that carries
   data, about 25 µs at 45 MB/s against the limit of 20 µs.
-- Release items not yet run: the netlist smoke test, and full-length runs
-  that show the stated rates over several multiframes, including the drift
-  case of the design review over tens of milliseconds and the full-size
-  trace ring (`TRACE_ROW_BITS` 12).
+- Release item not yet run: the netlist smoke test.
+- The full-length runs were made on the RTL of their own commit, before the
+  changes to the reader's hold rule and the core's clock gates, and must be
+  repeated on the release's RTL.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).

@@ -1,0 +1,153 @@
+# Full-length runs at full size
+
+`make sim-long` builds the top-level testbench with 256-column frames,
+`TRACE_ROW_BITS` = 12 and the measurement module `tb_measure`, and runs the
+five scenarios of `tests/cases/long` three side by side. The checks and their
+bounds are described in *Verification*, section Full-length runs. The run
+below is at commit 1ebc08d, on the RTL of that commit, with Verilator 5.046
+on the 15-core build machine while other jobs ran on it (load average 5.7 to
+12 during the run).
+
+```
+make sim-long
+```
+
+```
+PASS  drift_fast_16member  420 s, 52200.0 us simulated, 124.41 us/s
+PASS  drift_slow_16member  419 s, 52200.0 us simulated, 124.47 us/s
+PASS  loss_recovery_full  113 s, 8200.0 us simulated, 72.31 us/s
+PASS  trace_readback_full  166 s, 21000.0 us simulated, 126.42 us/s
+PASS  trace_wrap_full  15 s, 2700.0 us simulated, 178.06 us/s
+5 passed, 0 failed, 0 listed misses
+make sim-long wall 419.74 s
+```
+
+The testbench was already built. A build adds about 80 s, so the target
+takes about 8.5 minutes from a clean checkout, set by the two drift runs.
+The other three run one after another in the third slot and take 294 s
+together. Before choosing the run lengths we timed `full_rate_16member`
+stretched to 10 ms alone on the same machine: 77 s, 130 µs of simulated time
+per second. The release run shares the machine with four place-and-route
+runs, so its drift runs may take two or three times as long, still well
+inside its 90 minutes. If time is short, the drift scenarios can be cut by
+moving their last commands and `end` down, since every check refers to its
+own window.
+
+## Figures
+
+| Figure | `drift_slow_16member` | `drift_fast_16member` | Bound |
+|---|---|---|---|
+| sides, group | +50 / -50 ppm, group -100 ppm | -50 / +50 ppm, group +100 ppm | |
+| window | 1.5 to 51.5 ms, 49,999 samples | same | |
+| lane byte rate, 16 members | 44.99774 to 45.00226 MB/s, -0.18 to +0.26 ppm from the side's rate | same | 16 bytes and 2 ppm |
+| member byte rate, 16 members | 44.95158 to 44.95164 MB/s, -0.51 to +0.82 ppm | 44.96056 to 44.96062 MB/s, -0.76 to +0.58 ppm | 16 bytes, 2 ppm and 2 fill bytes |
+| core cycles taking a lane byte | 90.005% | 90.005% | 90.02% |
+| reader occupancy | 89.903% (2,247,538 reads, 3 above the frame bytes) | 89.921% (+3) | 64 bytes |
+| client output rate | 673.9994 MB/s against 674 (-0.9 ppm) | 673.9997 MB/s (-0.4 ppm) | 400 ppm (20 µs of bytes) |
+| client FIFO fill | 155 to 180 entries | 155 to 181 entries | 1 to 511 |
+| fill drift, first ms to last ms | 169.4 to 168.5 entries | 167.7 to 168.7 entries | 16 entries |
+| `GROUP_LATENCY`, every core cycle | 65 to 71 bytes (1.44 to 1.58 µs) | 66 to 71 bytes | 900 bytes |
+| `GROUP_LATENCY` reads at 1.3, 11.5 to 51.5 ms | 67 to 71 bytes | 67 to 70 bytes | 900 bytes |
+| end-to-end latency, every client byte | 6.15 to 6.70 µs over 34,829,056 bytes | 6.16 to 6.70 µs over 34,836,304 bytes | 20 µs |
+| `TX_UNDERFLOWS` over the window | 0 | 0 | 0 |
+
+Without the rate feed-forward of review row R1 the fill moved by 169 entries
+in 40 ms. Here it moved by at most one entry in 50 ms, both ways.
+
+| Figure | `trace_readback_full` | Bound |
+|---|---|---|
+| capture, members 1, 6 (left), 9, 14 (right), sides +100 ppm | 180.025 MB/s written, the lanes sent 180.018 MB/s (+27 bytes over the window) | 4,608 bytes |
+| burst reads, 3 x 64 KB from rows 2,048 on, back to back | 49.536 MB/s, 48.9 to 49.3 MB/s each, unwritten pattern exact | above 0 |
+| SDRAM cycles with a data word | 212,286 = 166,478 write + 45,808 read words, 57.39% of all cycles | equal to the words |
+| SDRAM efficiency | 79.04% of the busy cycles, busy 72.61% of all | 70% |
+| overrun | `TRACE_OVERRUNS` 0, each ring of 45,536 words exact with no gap | 0 |
+| beside it | 16-member client at 674 MB/s, occupancy 89.913%, fill 156 to 181 | as above |
+
+`trace_wrap_full` preset every channel to word 2,095,104 at 252.6 µs. Each
+channel wrote 3,584 words across the end of its bank (row 4,095, column 511
+to row 0), the 2,048 words before the end and the 1,536 after it matched
+their member's lane bytes exactly, and the trigger position 511, after the
+wrap, and the write position 1,536 were as expected.
+
+`loss_recovery_full` had three groups at full frame: six left members, six
+right members, and two left with two right.
+
+| Event | Flagged (MST FAIL) | Client squelched, last data | Fault marker | Re-formed after the return |
+|---|---|---|---|---|
+| member 3 off at 3,000.37 µs | 49.06 µs | client 0, 38.98 µs | 43.41 µs | 260.50 µs, limit 657.86 µs |
+| right clock stopped at 5,000.81 µs | 14.70 µs, members 8 to 15 | client 1, 5.09 µs; client 2, 5.43 µs | 24.53 µs | 291.96 and 264.13 µs |
+
+The other clients carried on with no squelch and no wrong byte, and before
+and after the events all three clients kept their fill (148 to 177 entries)
+and `GROUP_LATENCY` (66 to 71 bytes) in 1 ms windows.
+
+## Fixes on the way
+
+The first run of `trace_wrap_full` failed with `not wrapped after the
+preset, write position 5632`. The hook had added the preset to the ring
+positions instead of moving them to 2,048 words before the end, so the
+model now hands the testbench the position itself.
+
+The first `trace_readback_full` opened its window before the client carried
+data and closed it after the capture had finished, so it failed on the FIFO
+fill (0 entries), the output rate and the capture rate (61,688 bytes short).
+Its burst reads also outlasted the run. The capture now starts at 1.2 ms and
+runs past the window.
+
+The first count of busy SDRAM cycles took the controller's queue in its own
+cycle and the data on the bus three cycles later, so an isolated burst
+counted busy for three cycles too many, and the run gave 68.3%. The
+controller's state is now delayed by its three pin registers. By that count
+an isolated write to an open row is busy for its 8 data cycles and an
+isolated read for 11 (73%), and the run gives 79.0%.
+
+## Shown to fail
+
+Each check was seen to fail in copies of the tree that were not committed,
+on the RTL of 1ebc08d:
+
+| Check | Bad bound or input | Result |
+|---|---|---|
+| lane byte rate | count slack 0 bytes and 0 ppm | `member 0 lane byte rate: 45.00200 MB/s, expected 45.00270 MB/s (-15.55 ppm)` |
+| member byte rate | slack less one byte | `member 0 member byte rate: 44.95796 MB/s of frame bytes, expected 44.95745 MB/s (+11.38 ppm)` |
+| core cycles taking a lane byte | limit 90.00% | `90.006% at most, limit 90.00%` |
+| reader occupancy | read slack 0 | `89.918% ... (44914 reads, +2)` |
+| `GROUP_LATENCY` throughout | limit 60 bytes | `66 to 71 bytes` |
+| output rate | slack 0 | `249.9880 MB/s, source 250.0000 MB/s (-48.0 ppm, limit 0 ppm)` |
+| FIFO fill bounds | highest 160 | `154 to 177 entries, bounds 1 to 160` |
+| FIFO fill drift | the feed-forward taken out (cycles fixed at the nominal 18,222) and the fill term at 0, `drift_slow_16member` cut to a 10 ms window | `mean 160.1 entries in the first ms, 117.6 in the last, limit 16 apart` |
+| SDRAM capture rate | slack 0 | `(+27 bytes)` |
+| SDRAM readback rate | the scenario without its burst reads | `0.000 MB/s read` |
+| data cycles counted once | the count off by one | `212286 cycles with data, 166478 write and 45808 read words` |
+| SDRAM efficiency | least 80% | `79.04% of the 72.61% busy cycles carry a data word, least 80%` |
+| squelch within 100 µs | limit 30 µs | `last data 38.98 us after it, fault marker after 43.41 us, limit 30.00 us` |
+| wrap after the preset | the preset bug above | `not wrapped after the preset` |
+| no samples | `loss_recovery_full` on the CI build without `tb_measure` | `rates (line 42): 0 samples since 1500.00 us, the testbench sends none` |
+
+With the feed-forward and the fill term out, the fill bounds still held after
+10 ms (105 to 172 entries) and the output rate was within its loose 20 µs
+bound (+114 ppm against 2,000), so the drift check is the one that catches
+the fault of R1 early.
+
+## Not checked
+
+- The runs are on the RTL of 1ebc08d. The reader's new hold rule and the
+  core's clock gates were not in it, and `sim-long` must be run again on the
+  release's RTL.
+- 50 ms covers the 40 ms in which R1 emptied the FIFO, but not the 82 ms in
+  which it overflowed it. The drift check covers that direction instead.
+- The client output rate bound (the bytes of 20 µs over the window) is loose
+  in short windows. The per-byte latency and the fill checks are the tight
+  ones.
+- The SDRAM efficiency at this load says little about the bandwidth. Bursts
+  often find the bus idle and pay no turnaround, so it lies above the
+  saturated 75.1% of the unit bench, which stays the bandwidth figure. The
+  top level cannot saturate the bus, because the bridge carries at most
+  60 MB/s.
+- The full trace ring was never filled. Its wrap is shown from a preset
+  position, written into `trace_writer`'s counts by the testbench, so a
+  fault that only shows after millions of words, or in the arm's clear of
+  the counts at full width, is not covered.
+- Only one member loss and one clock loss were run at full frame, each at
+  one phase of the frame.
+- `sim-long` was not run on the ASIC mapping of the clock wrappers.
