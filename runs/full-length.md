@@ -33,6 +33,12 @@ inside its 90 minutes. If time is short, the drift scenarios can be cut by
 moving their last commands and `end` down, since every check refers to its
 own window.
 
+On the same sources `make sim-all TB_JOBS=3` gave 56 passed with
+`trace_overrun` listed (4 min 40 s), `make sim-full` passed
+`full_rate_16member`, and the model's self-test passed 69 checks, so the
+changes to the model's trace check and the SDRAM model leave the CI runs as
+they were.
+
 ## Figures
 
 | Figure | `drift_slow_16member` | `drift_fast_16member` | Bound |
