@@ -612,7 +612,10 @@ carries with room for a burst read at the bridge's 60 MB/s. If a side's FIFO
 is nevertheless full, the word that cannot enter is lost. The status shows
 overrun until the next arm, ``TRACE_OVERRUNS`` counts one for each run of
 lost words of a channel, and the capture carries on, so the ring has a gap
-there. A lane reset or a lost forwarded clock empties that side's FIFO and
+there. The number of runs is not fixed. A FIFO that has just freed an entry
+can fill again, so one stall can leave several runs in a channel's ring with
+as little as one word kept between two of them, and each of those runs
+counts. A lane reset or a lost forwarded clock empties that side's FIFO and
 stops its lane bytes, so the last words of its channels before the loss are
 not written either. That is not counted as an overrun, and the lane loss
 and clock loss events show it.

@@ -835,6 +835,14 @@ register still full, because the FIFO was full, is lost, and the channel's
 next word that enters the FIFO carries a gap flag. While the run level is
 low the packer clears its words and its gap flags.
 
+When a stall ends, the writer pops a side's FIFO only while the channel of
+its head word has a free slot, so a full FIFO can free one entry and wait
+again for the next channel's slot. The channels of a side whose members
+arrived together complete their words in the same lane cycle, and the lowest
+of them takes the freed entry. Its next word then finds the FIFO full again
+and is lost, so that channel's ring gets a second run with one word before
+it, and the word after the second run carries its own gap flag.
+
 A FIFO entry is 36 bits: epoch, gap flag, channel and word. The epoch is a
 bit that toggles at every arm. It travels with the selection, so words still
 in a FIFO from an earlier capture are recognised and dropped in the sdram

@@ -303,6 +303,18 @@ struct TraceCheck {
     int overrun_gaps = -1;  // runs of words lost in a stall, once the ring has been compared
 };
 
+// A stretch of a capture that the member sent back to back
+struct CapturePiece {
+    size_t capture = 0;
+    size_t lane = 0;
+    size_t length = 0;
+};
+
+// Follows a capture through a member's lane bytes from a start, one piece for each stretch
+// between gaps, and gives the capture byte where it failed.
+bool follow_capture(const std::vector<uint8_t> &lane, const std::vector<uint8_t> &capture, size_t start,
+                    int gap_limit, std::vector<CapturePiece> &pieces, size_t &failed_at);
+
 // command port of the SDRAM controller held not ready
 struct SdramStall {
     int64_t start_fs = 0;

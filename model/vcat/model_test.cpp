@@ -481,6 +481,44 @@ void test_held()
            "check_member takes HELD 2 and refuses HELD 0, MST OK while held out and HELD 3");
 }
 
+// A capture that loses words in two runs with one word kept between them, as at the end of a
+// stall, and captures that no gaps can explain
+void test_capture_gaps()
+{
+    std::vector<uint8_t> lane(4000);
+    uint32_t state = 1;
+    for (uint8_t &byte : lane) {
+        state = state * 1103515245u + 12345u;
+        byte = uint8_t(state >> 16);
+    }
+    auto capture_of = [&](std::initializer_list<std::pair<size_t, size_t>> spans) {
+        std::vector<uint8_t> capture;
+        for (const auto &span : spans)
+            capture.insert(capture.end(), lane.begin() + long(span.first), lane.begin() + long(span.second));
+        return capture;
+    };
+    std::vector<CapturePiece> pieces;
+    size_t failed_at = 0;
+
+    std::vector<uint8_t> split = capture_of({{100, 1000}, {2000, 2004}, {2012, 3000}});
+    bool followed = follow_capture(lane, split, 100, 8, pieces, failed_at);
+    expect(followed && pieces.size() == 3 && pieces[1].lane == 2000 && pieces[1].length == 4 && pieces[2].lane == 2012,
+           "a capture with one word kept between two runs of lost words is followed",
+           std::to_string(pieces.size() - 1) + " gaps");
+    expect(!follow_capture(lane, split, 100, 1, pieces, failed_at), "the two runs need two gaps");
+
+    std::vector<uint8_t> wrong = split;
+    wrong[900] ^= 0x5A;
+    expect(!follow_capture(lane, wrong, 100, 8, pieces, failed_at), "the kept word changed fails",
+           "differs at byte " + std::to_string(failed_at));
+
+    std::vector<uint8_t> early = capture_of({{100, 1000}, {500, 504}, {2012, 3000}});
+    expect(!follow_capture(lane, early, 100, 8, pieces, failed_at), "a kept word sent before the gap fails");
+
+    std::vector<uint8_t> twice = capture_of({{100, 1000}, {996, 1000}, {1000, 3000}});
+    expect(!follow_capture(lane, twice, 100, 8, pieces, failed_at), "a word written twice fails");
+}
+
 void test_loopback(const std::string &cases)
 {
     const char *clean[] = {"basic_three_members", "four_groups", "drift_100ppm", "skew_15360_accept",
@@ -522,6 +560,7 @@ int main(int argc, char **argv)
     test_fill_rates();
     test_handshake();
     test_held();
+    test_capture_gaps();
     test_loopback(cases);
     printf("%d passed, %d failed\n", passed, failed);
     return failed != 0;

@@ -44,7 +44,86 @@ constexpr int GAPS_PER_STALL = 8;
 
 constexpr uint16_t TRACE_OVERRUNS = 0x5006;
 
+constexpr size_t NOT_SENT = SIZE_MAX;
+
+// earliest place from which the bytes were sent, ending no later than until
+size_t find_sent(const std::vector<uint8_t> &lane, size_t from, size_t until, const uint8_t *bytes, size_t span)
+{
+    for (size_t at = from; at + span <= until; at++)
+        if (memcmp(&lane[at], bytes, span) == 0)
+            return at;
+    return NOT_SENT;
+}
+
 }  // namespace
+
+bool follow_capture(const std::vector<uint8_t> &lane, const std::vector<uint8_t> &capture, size_t start,
+                    int gap_limit, std::vector<CapturePiece> &pieces, size_t &failed_at)
+{
+    const size_t length = capture.size();
+    pieces.assign(1, CapturePiece{0, start, 0});
+    size_t i = start, j = 0;
+    while (j < length) {
+        if (i < lane.size() && lane[i] == capture[j]) {
+            pieces.back().length++;
+            i++;
+            j++;
+            continue;
+        }
+        failed_at = j;
+        const int gaps = int(pieces.size()) - 1;
+        if (gaps >= gap_limit)
+            return false;
+
+        // resume where the next key was sent
+        size_t resume = find_sent(lane, i, lane.size(), &capture[j], std::min(MATCH_BYTES, length - j));
+        if (resume != NOT_SENT) {
+            pieces.push_back(CapturePiece{j, resume, 0});
+            i = resume;
+            continue;
+        }
+
+        // A FIFO that frees one entry and fills again keeps a stretch shorter than the key
+        // between two runs of lost words. The capture resumes after the stretch, and the
+        // stretch goes in between. Whole words are tried first, on the word grid of the piece
+        // before when they can be, since a stall loses whole words.
+        if (gaps + 2 > gap_limit)
+            return false;
+        std::vector<size_t> stretches;
+        for (size_t bytes = 4; bytes < MATCH_BYTES; bytes += 4)
+            stretches.push_back(bytes);
+        for (size_t bytes = 1; bytes < MATCH_BYTES; bytes++)
+            if (bytes % 4 != 0)
+                stretches.push_back(bytes);
+        bool placed = false;
+        for (size_t stretch : stretches) {
+            if (placed)
+                break;
+            const size_t next = j + stretch;
+            if (next >= length)
+                continue;
+            const size_t after = find_sent(lane, i, lane.size(), &capture[next], std::min(MATCH_BYTES, length - next));
+            if (after == NOT_SENT || after < i + stretch + 1)
+                continue;
+            size_t at = NOT_SENT;
+            for (size_t p = i; p + stretch < after && at == NOT_SENT; p += 4)
+                if (memcmp(&lane[p], &capture[j], stretch) == 0)
+                    at = p;
+            if (at == NOT_SENT)
+                at = find_sent(lane, i, after - 1, &capture[j], stretch);
+            if (at == NOT_SENT)
+                continue;
+            pieces.push_back(CapturePiece{j, at, stretch});
+            pieces.push_back(CapturePiece{next, after, 0});
+            i = after;
+            j = next;
+            placed = true;
+        }
+        if (!placed)
+            return false;
+    }
+    return true;
+}
 
 void Model::lane_event(int member, int event, int64_t time_fs)
 {
@@ -395,49 +474,26 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
     const size_t key = std::min(MATCH_BYTES, length);
     bool found = false;
     int starts = 0;
-    size_t first = 0, last = 0, trigger_index = 0;
     int gaps_used = 0;
     size_t failed_at = 0;
-    std::vector<std::pair<size_t, size_t>> lost;
+    std::vector<CapturePiece> best;
     // Overhead bytes repeat, so a wrong start can match with a gap. The start with the fewest gaps wins.
     for (size_t start = 0; start + key <= lane.size() && !(found && gaps_used == 0) && starts < MAX_STARTS;
          start++) {
         if (memcmp(&lane[start], &capture[0], key) != 0)
             continue;
         starts++;
-        size_t i = start, j = 0;
-        int gaps = 0;
-        bool good = true;
-        size_t trigger_at = 0;
-        std::vector<std::pair<size_t, size_t>> skipped;
-        while (j < length) {
-            if (i < lane.size() && lane[i] == capture[j]) {
-                if (int64_t(j) == trigger_byte)
-                    trigger_at = i;
-                i++;
-                j++;
-                continue;
-            }
-            size_t span = std::min(MATCH_BYTES, length - j);
-            size_t resume = i;
-            while (resume + span <= lane.size() && memcmp(&lane[resume], &capture[j], span) != 0)
-                resume++;
-            if (gaps == gap_limit || resume + span > lane.size()) {
-                good = false;
-                failed_at = std::max(failed_at, j);
-                break;
-            }
-            gaps++;
-            skipped.push_back({i, resume});
-            i = resume;
+        std::vector<CapturePiece> pieces;
+        size_t failed = 0;
+        if (!follow_capture(lane, capture, start, gap_limit, pieces, failed)) {
+            failed_at = std::max(failed_at, failed);
+            continue;
         }
-        if (good && (!found || gaps < gaps_used)) {
+        int gaps = int(pieces.size()) - 1;
+        if (!found || gaps < gaps_used) {
             found = true;
-            first = start;
-            last = i - 1;
-            trigger_index = trigger_at;
             gaps_used = gaps;
-            lost = skipped;
+            best = pieces;
         }
     }
     if (!found) {
@@ -447,6 +503,18 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
                                      std::to_string(starts) + " starting points"
                                : std::string("first bytes never sent")));
         return;
+    }
+
+    const size_t first = best.front().lane;
+    const size_t last = best.back().lane + best.back().length - 1;
+    size_t trigger_index = 0;
+    std::vector<std::pair<size_t, size_t>> lost;
+    for (size_t p = 0; p < best.size(); p++) {
+        const CapturePiece &piece = best[p];
+        if (trigger_byte >= int64_t(piece.capture) && trigger_byte < int64_t(piece.capture + piece.length))
+            trigger_index = piece.lane + size_t(trigger_byte) - piece.capture;
+        if (p > 0)
+            lost.push_back({best[p - 1].lane + best[p - 1].length, piece.lane});
     }
 
     // Sort the gaps: whole words sent inside a stall window are an overrun, the rest need gaps N.

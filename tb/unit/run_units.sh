@@ -183,6 +183,23 @@ broken() {
 }
 broken trace_capture rtl/trace/trace_packer.v "word_gap\[c\] <= lost\[c\];" "word_gap[c] <= 1'b0;" \
     tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v
+
+# The stall case must catch a packer that leaves the second of two close
+# runs without its gap flag.
+sed -e 's/word_gap\[c\] <= lost\[c\];/word_gap[c] <= lost[c] \& ~word_gap[c];/' rtl/trace/trace_packer.v \
+    > "$out/broken/trace_packer_close_runs.v"
+if cmp -s rtl/trace/trace_packer.v "$out/broken/trace_packer_close_runs.v"; then
+    failed=$((failed + 1)); echo "FAIL  trace_capture_close_runs_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_close_runs.vvp" tb/unit/tb_trace_capture.v "$out/broken/trace_packer_close_runs.v" \
+        $(echo $trace_sources | tr ' ' '\n' | grep -v trace_packer) rtl/common/*.v rtl/asic/*.v > "$out/broken_close_runs.log" 2>&1
+    vvp -n "$out/broken_close_runs.vvp" >> "$out/broken_close_runs.log" 2>&1
+    if grep -q "^FAIL tb_trace_capture: runs of words lost in a stall not each counted once" "$out/broken_close_runs.log"; then
+        passed=$((passed + 1)); echo "PASS  trace_capture_close_runs_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  trace_capture_close_runs_broken (bench missed the planted fault)"
+    fi
+fi
 broken trace_control rtl/trace/trace_control.v "if (stop) begin" "if (stop \&\& !event_seen) begin" \
     tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_control) rtl/common/*.v rtl/asic/*.v
 broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \

@@ -68,6 +68,7 @@ module tb_trace_capture;
     // Controller stand-in: takes a write command every pace cycles and asks
     // for its 8 words on the cycles after, and keeps what is written.
     integer     pace = 2;
+    reg         stalled = 1'b0;
     integer     wait_count = 0;
     integer     beats = 0;
     reg  [22:0] burst_address;
@@ -78,7 +79,7 @@ module tb_trace_capture;
     wire [22:0] command_address;
     wire [31:0] write_data;
     reg         write_data_next = 1'b0;
-    wire        command_ready = (wait_count >= pace) && (beats == 0);
+    wire        command_ready = (wait_count >= pace) && (beats == 0) && !stalled;
 
     always @(posedge sdram_clock) begin
         wait_count <= (command_valid && command_ready) ? 0 : wait_count + 1;
@@ -143,19 +144,27 @@ module tb_trace_capture;
 
     // Capture of members 0, 1, 9 and 10 with a host trigger
     integer failures = 0;
-    integer c, k, words, breaks, position, trigger, overruns;
+    integer c, k, words, breaks, position, trigger, overruns, overruns_before;
+    integer last_break, close_runs;
     reg [7:0] expected;
     reg [31:0] word;
     reg [31:0] status;
 
-    task capture(input integer new_pace, input integer post);
+    task capture(input integer new_pace, input integer post, input integer stall);
         begin
             pace = new_pace;
             access(1'b1, 12'h002, 32'h8A89_8180);
             access(1'b1, 12'h003, 32'h0000_0000);
             access(1'b1, 12'h004, post);
             access(1'b1, 12'h000, 32'h1);
-            #40000;
+            if (stall > 0) begin
+                #5000;
+                stalled = 1'b1;
+                #(stall);
+                stalled = 1'b0;
+            end else begin
+                #40000;
+            end
             access(1'b1, 12'h000, 32'h4);
             value = 0;
             while (!value[2]) begin
@@ -167,10 +176,13 @@ module tb_trace_capture;
     endtask
 
     // Every channel's ring must count up byte by byte, oldest word first,
-    // except where a run of words was lost.
+    // except where a run of words was lost. Runs with fewer than 4 words
+    // between them are counted too, since a stall that ends can free one
+    // FIFO entry at a time.
     task check_rings(input integer post, output integer total_breaks);
         begin
             total_breaks = 0;
+            close_runs = 0;
             for (c = 0; c < 4; c = c + 1) begin
                 access(1'b0, 12'h008 + c, 32'd0);
                 position = value;
@@ -178,10 +190,15 @@ module tb_trace_capture;
                 trigger = value;
                 words = status[4 + c] ? RING : position;
                 breaks = 0;
+                last_break = -RING;
                 for (k = 0; k < words; k = k + 1) begin
                     word = memory[c * RING + (status[4 + c] ? (position + k) % RING : k)];
-                    if (k > 0 && word[31:24] != expected)
+                    if (k > 0 && word[31:24] != expected) begin
                         breaks = breaks + 1;
+                        if (k - last_break < 4)
+                            close_runs = close_runs + 1;
+                        last_break = k;
+                    end
                     if (word[23:16] != word[31:24] + 8'd1 || word[15:8] != word[31:24] + 8'd2
                         || word[7:0] != word[31:24] + 8'd3) begin
                         $display("FAIL tb_trace_capture: channel %0d word %0d is %08x, not four counted bytes", c, k, word);
@@ -254,7 +271,7 @@ module tb_trace_capture;
         #500;
 
         // fast enough
-        capture(2, 300);
+        capture(2, 300, 0);
         check_rings(300, breaks);
         access(1'b0, 12'h006, 32'd0);
         overruns = value;
@@ -265,13 +282,35 @@ module tb_trace_capture;
         end
 
         // too slow: four channels need a burst every 17 cycles
-        capture(40, 300);
+        capture(40, 300, 0);
         check_rings(300, breaks);
         access(1'b0, 12'h006, 32'd0);
         overruns = value;
         $display("tb_trace_capture: slow controller, status %08x, %0d overruns, %0d breaks", status, overruns, breaks);
         if (!status[3] || overruns == 0 || breaks == 0 || breaks > overruns) begin
             $display("FAIL tb_trace_capture: lost words not flagged as overrun");
+            failures = failures + 1;
+        end
+
+        // Controller stalled for 60 us. Both channels of a side complete their
+        // words in one lane cycle, and as the stall ends the side's FIFO
+        // frees one entry at a time. The lower channel takes it and then
+        // loses its next words again, so its ring has two runs with one word
+        // between them, each of which must carry its own gap flag.
+        access(1'b0, 12'h006, 32'd0);
+        overruns_before = value;
+        capture(2, 448, 60000);
+        check_rings(448, breaks);
+        access(1'b0, 12'h006, 32'd0);
+        overruns = value - overruns_before;
+        $display("tb_trace_capture: stalled controller, status %08x, %0d overruns, %0d breaks, %0d close to the one before",
+                 status, overruns, breaks, close_runs);
+        if (!status[3] || breaks == 0 || overruns != breaks) begin
+            $display("FAIL tb_trace_capture: runs of words lost in a stall not each counted once");
+            failures = failures + 1;
+        end
+        if (close_runs == 0) begin
+            $display("FAIL tb_trace_capture: the stall did not end with one FIFO entry freed at a time");
             failures = failures + 1;
         end
 

@@ -118,11 +118,6 @@ their commit in the run records.
   other jobs shared the machine (27 min 25 s), above the aim of twenty
   minutes. Its longest targets were synthesis with the pack check (7 min),
   the planted faults (7 min) and coverage (4 min).
-- Listed miss: `trace_overrun_stalled` fails since the USB data pins have
-  their input registers, which deliver each host request one bridge cycle
-  later. Channel 1 of its capture then differs from member 9 at the byte
-  where the stall's gap falls, while the other three channels find their
-  gap. The cause, in trace capture or in its check, is not found yet.
 - Listed miss: `trace_overrun` expects host and line-card load to overrun
   the capture, which the bandwidth of the specification cannot do (180 MB/s
   of capture and at most 60 MB/s of readback against about 333 MB/s). It
