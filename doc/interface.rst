@@ -647,9 +647,12 @@ one burst.
    * - arm and trigger in one write
      - armed, and no trigger is recorded
      - ``trace_commands_meet``
-   * - a trigger event in the cycle of the arm or in the 8 sdram cycles after it, while ``TRACE_STATUS`` already shows armed
-     - not taken. A host trigger cannot arrive in those cycles, because the bridge answers the arm first.
+   * - a trigger event in the cycle of the arm
+     - not taken, since ``TRACE_STATUS`` shows armed only from the next cycle
      - ``tb_trace_capture``
+   * - a trigger event, host trigger or stop in the 8 sdram cycles after the arm, before the capture runs
+     - taken as while armed, since ``TRACE_STATUS`` already shows armed. A trigger gives trigger position 0 in every channel, and a stop ends the capture with nothing written. The bridge answers the arm first, so only a trigger event can arrive this early from outside.
+     - ``tb_trace_capture`` (every cycle from 1 to 10 after the arm)
    * - a trigger event and the host trigger together
      - one trigger
      - ``tb_trace_capture``

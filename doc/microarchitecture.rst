@@ -886,7 +886,12 @@ channel finishes at the first burst boundary after it reaches 0.
 ``trace_control`` takes each event level through a ``sync_bit`` and keeps the
 previous value to find its edge. It moves through idle, arming, armed,
 triggered, stopping and stopped. Arming lasts 8 cycles, in which the new
-selection and epoch settle at the lane sides before run rises. Stopping
+selection and epoch settle at the lane sides before run rises. The status
+shows armed from the first arming cycle, so events, host triggers and stops
+are taken from that cycle as well. A trigger while arming reaches the writer
+before any word has entered, so every channel records position 0, and the
+state goes on to triggered when run rises. A stop while arming goes straight
+to stopping with run still low. Stopping
 lowers run, drops the partial bursts and lasts until the queue of full slots
 is empty.
 

@@ -5,7 +5,7 @@
 // an arm the selection, trigger and post-trigger count are copied and the
 // epoch toggles, and run rises 8 cycles later, so the lane sides see a
 // settled selection. Event levels come in through two flops, and their edges
-// count only while armed.
+// count from the first arming cycle, when the status already shows armed.
 module trace_control #(
     parameter TRACE_ROW_BITS = 12,
     // derived, never set
@@ -159,10 +159,18 @@ module trace_control #(
                     end
                 end
 
+                // A trigger while arming goes to the writer at once, which
+                // then records position 0. A stop ends the capture before run rises.
                 ARMING: begin
                     arming_count <= arming_count - 3'd1;
-                    if (arming_count == 3'd0) begin
-                        state       <= ARMED;
+                    if (fire && !triggered) begin
+                        capture_trigger <= 1'b1;
+                        triggered       <= 1'b1;
+                    end
+                    if (stop)
+                        state <= STOPPING;
+                    else if (arming_count == 3'd0) begin
+                        state       <= (fire || triggered) ? TRIGGERED : ARMED;
                         capture_run <= 1'b1;
                     end
                 end

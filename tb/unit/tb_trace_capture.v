@@ -253,6 +253,32 @@ module tb_trace_capture;
         end
     endtask
 
+    // Arm, then a command in the given sdram cycle after the one in which
+    // the arm is taken, with the armed bit that the status shows in it
+    integer offset, kind;
+    reg     armed_seen, taken;
+
+    task arm_then(input [31:0] command, input integer cycles);
+        begin
+            @(posedge sdram_clock);
+            local_strobe     <= 1'b1;
+            local_write      <= 1'b1;
+            local_address    <= 12'h000;
+            local_write_data <= 32'h1;
+            repeat (cycles) begin
+                @(posedge sdram_clock);
+                local_strobe <= 1'b0;
+            end
+            local_strobe     <= 1'b1;
+            local_write_data <= command;
+            @(negedge sdram_clock);
+            armed_seen = dut.control.state != 3'd0 && dut.control.state != 3'd5;
+            @(posedge sdram_clock);
+            local_strobe <= 1'b0;
+            repeat (4) @(posedge sdram_clock);
+        end
+    endtask
+
     task expect_status(input [31:0] mask, input [31:0] wanted, input [8*40-1:0] what);
         begin
             access(1'b0, 12'h001, 32'd0);
@@ -344,23 +370,51 @@ module tb_trace_capture;
             failures = failures + 1;
         end
 
-        // a trigger event in the cycles after the arm, before run rises, is not taken
+        // A trigger event in the cycles after the arm, before run rises, is
+        // taken, since the status already shows armed, and lands at position 0.
         trigger_pulses = 0;
         command_at_event(32'h1, 0);
         #2000;
-        expect_status(32'h7, 32'h1, "trigger event while arming");
-        if (met_arming != 1 || trigger_pulses != 0) begin
-            $display("FAIL tb_trace_capture: trigger event while arming, %0d meetings, %0d triggers", met_arming,
-                     trigger_pulses);
+        expect_status(32'h7, 32'h6, "trigger event while arming");
+        access(1'b0, 12'h00C, 32'd0);
+        if (met_arming != 1 || trigger_pulses != 1 || value != 0) begin
+            $display("FAIL tb_trace_capture: trigger event while arming, %0d meetings, %0d triggers, position %0d",
+                     met_arming, trigger_pulses, value);
             failures = failures + 1;
         end
-        access(1'b1, 12'h000, 32'h2);
-        #2000;
-        expect_status(32'h7, 32'h4, "stop after arming");
         $display("tb_trace_capture: %0d trigger events met a command, %0d met the arming cycles", met, met_arming);
 
+        // A host trigger or stop from 1 to 10 cycles after the arm must be
+        // taken exactly when the status shows armed in its cycle. The bridge
+        // cannot send them this early, so only this bench reaches them.
+        for (offset = 1; offset <= 10; offset = offset + 1) begin
+            for (kind = 0; kind < 2; kind = kind + 1) begin
+                trigger_pulses = 0;
+                arm_then(kind ? 32'h2 : 32'h4, offset);
+                #3000;
+                access(1'b0, 12'h001, 32'd0);
+                status = value;
+                taken = kind ? status[2] && !status[1] : status[1] && trigger_pulses == 1;
+                if (taken !== armed_seen) begin
+                    $display("FAIL tb_trace_capture: %0s %0d cycles after the arm %0s, armed bit %b, status %08x",
+                             kind ? "stop" : "trigger", offset, taken ? "taken" : "not taken", armed_seen, status);
+                    failures = failures + 1;
+                end
+                access(1'b0, 12'h008, 32'd0);
+                if (kind && offset <= 8 && (value != 0 || status[4])) begin
+                    $display("FAIL tb_trace_capture: stop while arming left write position %0d, status %08x",
+                             value, status);
+                    failures = failures + 1;
+                end
+                if (!status[2]) begin
+                    access(1'b1, 12'h000, 32'h2);
+                    #2000;
+                end
+            end
+        end
+
         if (failures == 0)
-            $display("PASS tb_trace_capture: lost words are flagged and counted, kept words are exact, trigger events meet commands as specified");
+            $display("PASS tb_trace_capture: lost words are flagged and counted, kept words are exact, trigger events and commands are taken as the armed bit shows");
         $finish;
     end
 
