@@ -68,6 +68,16 @@ loses.
 | `tb_trace_capture` stall case | not present | 5 overruns, 5 breaks, 1 run one word after the one before |
 | model self-test | no capture case | 74 passed, 5 of them new |
 
+With the arming change of `runs/trace-arming.md` on top (commit 43e94c3),
+`make lint` was clean, `make unit` passed 27 of 27 and `make sim-all
+TB_JOBS=3` gave:
+
+```
+PASS  trace_overrun_stalled  26 s, 2100.0 us simulated, 81.34 us/s
+MISS (listed)  trace_overrun  14 s, model: 48 passed, 2 failed, 0 testbench errors  1300.0 us simulated, 92.00 us/s
+60 passed, 0 failed, 1 listed misses
+```
+
 ## Shown to fail
 
 | Change | Result |
