@@ -612,7 +612,10 @@ carries with room for a burst read at the bridge's 60 MB/s. If a side's FIFO
 is nevertheless full, the word that cannot enter is lost. The status shows
 overrun until the next arm, ``TRACE_OVERRUNS`` counts one for each run of
 lost words of a channel, and the capture carries on, so the ring has a gap
-there. A lane reset or a lost forwarded clock empties that side's FIFO and
+there. The number of runs is not fixed. A FIFO that has just freed an entry
+can fill again, so one stall can leave several runs in a channel's ring with
+as little as one word kept between two of them, and each of those runs
+counts. A lane reset or a lost forwarded clock empties that side's FIFO and
 stops its lane bytes, so the last words of its channels before the loss are
 not written either. That is not counted as an overrun, and the lane loss
 and clock loss events show it.
@@ -644,9 +647,12 @@ one burst.
    * - arm and trigger in one write
      - armed, and no trigger is recorded
      - ``trace_commands_meet``
-   * - a trigger event in the cycle of the arm or in the 8 sdram cycles after it, while ``TRACE_STATUS`` already shows armed
-     - not taken. A host trigger cannot arrive in those cycles, because the bridge answers the arm first.
+   * - a trigger event in the cycle of the arm
+     - not taken, since ``TRACE_STATUS`` shows armed only from the next cycle
      - ``tb_trace_capture``
+   * - a trigger event, host trigger or stop in the 8 sdram cycles after the arm, before the capture runs
+     - taken as while armed, since ``TRACE_STATUS`` already shows armed. A trigger gives trigger position 0 in every channel, and a stop ends the capture with nothing written. The bridge answers the arm first, so only a trigger event can arrive this early from outside.
+     - ``tb_trace_capture`` (every cycle from 1 to 10 after the arm)
    * - a trigger event and the host trigger together
      - one trigger
      - ``tb_trace_capture``

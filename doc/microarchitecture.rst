@@ -842,6 +842,14 @@ register still full, because the FIFO was full, is lost, and the channel's
 next word that enters the FIFO carries a gap flag. While the run level is
 low the packer clears its words and its gap flags.
 
+When a stall ends, the writer pops a side's FIFO only while the channel of
+its head word has a free slot, so a full FIFO can free one entry and wait
+again for the next channel's slot. The channels of a side whose members
+arrived together complete their words in the same lane cycle, and the lowest
+of them takes the freed entry. Its next word then finds the FIFO full again
+and is lost, so that channel's ring gets a second run with one word before
+it, and the word after the second run carries its own gap flag.
+
 A FIFO entry is 36 bits: epoch, gap flag, channel and word. The epoch is a
 bit that toggles at every arm. It travels with the selection, so words still
 in a FIFO from an earlier capture are recognised and dropped in the sdram
@@ -885,7 +893,12 @@ channel finishes at the first burst boundary after it reaches 0.
 ``trace_control`` takes each event level through a ``sync_bit`` and keeps the
 previous value to find its edge. It moves through idle, arming, armed,
 triggered, stopping and stopped. Arming lasts 8 cycles, in which the new
-selection and epoch settle at the lane sides before run rises. Stopping
+selection and epoch settle at the lane sides before run rises. The status
+shows armed from the first arming cycle, so events, host triggers and stops
+are taken from that cycle as well. A trigger while arming reaches the writer
+before any word has entered, so every channel records position 0, and the
+state goes on to triggered when run rises. A stop while arming goes straight
+to stopping with run still low. Stopping
 lowers run, drops the partial bursts and lasts until the queue of full slots
 is empty.
 
