@@ -237,6 +237,9 @@ gate opens, because the branch adds a flop, and it enters reset at once when
    * - ``group_resequencer``, one per group
      - all (482 flop bits)
      - ``group_awake``: the group has a provisioned member or its reader runs
+   * - ``group_reader``, one per group
+     - all but its ``reset_branch``. It is gated but not held in reset, so ``GROUP_STATUS`` keeps the cause of the last drop.
+     - ``reader_awake``: ``group_awake``, or the host provisions a member of the group. The reader's own copy of the provisioned set is behind its gate, so it cannot wake itself.
    * - ``gmp_demapper``, one per group, column data line
      - input data register, the 11 stages of the delay line, the data, phase and rank comparisons of stages B and C (1,828 flop bits)
      - ``line_awake``: the client is enabled with a lane count of 1 to 16 and ``group_awake`` is set, registered
@@ -257,8 +260,11 @@ keeps being drained, since ``member_read`` follows ``member_valid``
 directly, so a member that wakes starts from fresh bytes. A group's
 resequencer sleeps one cycle after its reader stops with no member left.
 
-Some units that could sleep do not. The group readers would need a gate
-input of their own. The counter bank keeps its shared sweep and the pending
+The group reader of a group without a member is stopped, and its gate
+shuts one cycle after ``reader_awake`` falls. It is not held in reset,
+because its drop cause must stay readable, and it clears its skew in the
+last cycle before the gate shuts, since its next round would come too late.
+Some units that could sleep do not. The counter bank keeps its shared sweep and the pending
 counts of every member and group, which are a few flops each, and a
 sleeping unit simply signals no events, so its counters hold. The column
 crossbar is shared by the groups and clears a member's select bits whenever

@@ -14,6 +14,7 @@ module group_reader #(
 ) (
     input  wire                        core_clock,
     input  wire                        core_reset,
+    input  wire                        awake,
 
     input  wire [15:0]                 member_provisioned,
     input  wire [31:0]                 member_group,
@@ -55,6 +56,18 @@ module group_reader #(
         .clock      (core_clock),
         .root_reset (core_reset),
         .local_reset(local_reset)
+    );
+
+    // Clock gate, shut while the group has no member and its reader is stopped
+    wire gated_clock;
+    wire clock_enable;
+
+    clock_gate gate (
+        .clock       (core_clock),
+        .enable      (awake),
+        .test_enable (1'b0),
+        .gated_clock (gated_clock),
+        .clock_enable(clock_enable)
     );
 
     localparam EB            = EXTENDED_BITS;
@@ -140,7 +153,7 @@ module group_reader #(
     reg              advance_ok;
     reg              any_overrun;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         write_sample <= write_position;
         for (i = 0; i < 16; i = i + 1) begin
             distance[i*EB +: EB] <= write_sample[i*EB +: EB] - position;
@@ -149,12 +162,12 @@ module group_reader #(
         end
     end
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             frame_sample <= 16'h0;
             advance_ok   <= 1'b0;
             any_overrun  <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             frame_sample <= in_frame;
             advance_ok   <= &(ahead | ~included);
             any_overrun  <= |(overrun & included);
@@ -167,11 +180,11 @@ module group_reader #(
     reg  [EB-1:0] scan_reference;
     reg  [EB-1:0] scan_start;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             scan_index  <= 4'd0;
             scan_member <= 4'd0;
-        end else begin
+        end else if (clock_enable) begin
             scan_index  <= scan_index + 1'b1;
             scan_member <= scan_index;
         end
@@ -186,18 +199,18 @@ module group_reader #(
     reg  [EB-1:0]    scan_write;
     reg              scan_snapshot_frame;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             frame_snapshot      <= 16'h0;
             scan_snapshot_frame <= 1'b0;
-        end else begin
+        end else if (clock_enable) begin
             if (scan_index == 4'd15)
                 frame_snapshot <= in_frame;
             scan_snapshot_frame <= frame_snapshot[scan_index];
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (scan_index == 4'd15) begin
             write_snapshot     <= write_position;
             snapshot_reference <= position;
@@ -227,11 +240,11 @@ module group_reader #(
     // past it, because older values alias on the extended ring. The snapshot
     // can predate a new start by a round, which gives a negative age that must
     // not count as old.
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             aged   <= 16'h0;
             steady <= 16'h0;
-        end else begin
+        end else if (clock_enable) begin
             for (index = 0; index < 16; index = index + 1) begin
                 if (!frame_sample[index]) begin
                     aged[index]   <= 1'b0;
@@ -263,7 +276,7 @@ module group_reader #(
     wire is_higher  = !acc_open || $signed(scan_distance) > $signed(acc_max);
     wire is_later   = !start_open || $signed(start_offset) > $signed(acc_start);
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             acc_any       <= 1'b0;
             acc_far       <= 1'b0;
@@ -272,7 +285,7 @@ module group_reader #(
             acc_max       <= {EB{1'b0}};
             acc_anchor    <= {EB{1'b0}};
             acc_start     <= {EB{1'b0}};
-        end else begin
+        end else if (clock_enable) begin
             acc_any       <= acc_open | considered;
             acc_far       <= (acc_far && !round_first) | (considered && scan_far);
             acc_start_any <= start_open | (considered && scan_fresh);
@@ -308,7 +321,7 @@ module group_reader #(
     wire check        = check_delay[2];
     reg  invalidate;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             round_done  <= 1'b0;
             round_skip  <= 2'd2;
@@ -321,7 +334,7 @@ module group_reader #(
             round_start <= {EB{1'b0}};
             have_round  <= 1'b0;
             check_delay <= 3'b000;
-        end else begin
+        end else if (clock_enable) begin
             round_done  <= round_last;
             check_delay <= {check_delay[1:0], round_taken};
             if (invalidate) begin
@@ -351,7 +364,7 @@ module group_reader #(
 
     wire [EB-1:0] round_skew = round_max - round_min;
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             skew             <= {EB{1'b0}};
             latency          <= {EB{1'b0}};
@@ -359,11 +372,13 @@ module group_reader #(
             leading_valid    <= 1'b0;
             skew_over        <= 1'b0;
             hold_reached     <= 1'b0;
-        end else begin
-            skew             <= round_any ? round_skew : {EB{1'b0}};
+        end else if (clock_enable) begin
+            // A group left without members reads no skew, even if its gate shuts
+            // before the next round.
+            skew             <= round_any && provisioned_next != 16'h0 ? round_skew : {EB{1'b0}};
             latency          <= running && round_any && !round_min[EB-1] ? round_min : {EB{1'b0}};
             leading_position <= position + round_max;
-            leading_valid    <= have_round && round_any && !round_far;
+            leading_valid    <= have_round && round_any && !round_far && provisioned_next != 16'h0;
             skew_over        <= round_far || at_least(skew, SKEW_VALUE + 1'b1);
             hold_reached     <= $signed(round_min) >= $signed(hold_distance);
         end
@@ -376,7 +391,7 @@ module group_reader #(
     reg  [EB-1:0] late_bound;
     reg  [EB-1:0] early_bound;
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         late_bound  <= round_max - SKEW_VALUE;
         early_bound <= round_min + SKEW_VALUE;
     end
@@ -396,10 +411,10 @@ module group_reader #(
                             : scan_distance[EB-1] || !at_least(scan_distance, READMIT_VALUE) || !late_fit ? 2'd2
                             : 2'd3;
 
-    always @(posedge core_clock or posedge core_reset) begin
+    always @(posedge gated_clock or posedge core_reset) begin
         if (core_reset) begin
             held_reason <= 32'h0;
-        end else begin
+        end else if (clock_enable) begin
             for (k = 0; k < 16; k = k + 1) begin
                 if (!excluded[k])
                     held_reason[2*k +: 2] <= 2'd1;
@@ -421,11 +436,11 @@ module group_reader #(
     reg  [GRACE_BITS:0]  reform_count;
     wire                 reform = reform_count[GRACE_BITS];
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             reform_wanted <= 16'h0;
             reform_count  <= {(GRACE_BITS+1){1'b0}};
-        end else begin
+        end else if (clock_enable) begin
             for (r = 0; r < 16; r = r + 1) begin
                 if (!excluded[r] || !running)
                     reform_wanted[r] <= 1'b0;
@@ -443,13 +458,15 @@ module group_reader #(
     reg  [GRACE_BITS:0]  grace;
     wire                 grace_over = grace[GRACE_BITS];
 
-    always @(posedge core_clock or posedge local_reset) begin
-        if (local_reset)
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
             grace <= {(GRACE_BITS+1){1'b0}};
-        else if (!hold_valid)
-            grace <= {(GRACE_BITS+1){1'b0}};
-        else if (!grace_over)
-            grace <= grace + 1'b1;
+        end else if (clock_enable) begin
+            if (!hold_valid)
+                grace <= {(GRACE_BITS+1){1'b0}};
+            else if (!grace_over)
+                grace <= grace + 1'b1;
+        end
     end
 
     // Drop causes, GROUP_STATUS bits 25:16
@@ -486,11 +503,12 @@ module group_reader #(
     // members faster than the output lanes of a full client can follow.
     reg  [3:0] pace;
 
-    always @(posedge core_clock or posedge local_reset) begin
-        if (local_reset)
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
             pace <= 4'd0;
-        else
+        end else if (clock_enable) begin
             pace <= pace + 1'b1;
+        end
     end
 
     wire advance = running && settled && advance_ok && (!hold_valid || hold_reached) && pace != 4'd15;
@@ -506,7 +524,7 @@ module group_reader #(
         endcase
     end
 
-    always @(posedge core_clock or posedge local_reset) begin
+    always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state         <= STOPPED;
             running       <= 1'b0;
@@ -526,7 +544,7 @@ module group_reader #(
             aligned_drop  <= 1'b0;
             overflow      <= 1'b0;
             drop_cause    <= 10'h0;
-        end else begin
+        end else if (clock_enable) begin
             provisioned  <= provisioned_next;
             included     <= running ? provisioned & ~excluded : 16'h0;
             read_enable  <= advance;
@@ -618,7 +636,7 @@ module group_reader #(
         end
     end
 
-    always @(posedge core_clock) begin
+    always @(posedge gated_clock) if (clock_enable) begin
         if (advance)
             read_position <= position;
     end
@@ -627,6 +645,27 @@ module group_reader #(
     assign member_ok = included & frame_sample;
 
 `ifndef SYNTHESIS
+    // No flop behind a shut gate may change
+    wire [$bits({state, position, excluded, write_sample, frame_sample, distance, ahead, overrun, advance_ok, any_overrun, scan_index, scan_member, scan_reference, scan_start, write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame, aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start, round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor, round_start_any, round_start, have_round, check_delay, skew_over, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound, held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace, read_enable, read_position, running, provisioned, included, drop, aligned_drop, overflow, drop_cause, skew, latency, leading_position, leading_valid})-1:0] gated_state = {
+        state, position, excluded, write_sample, frame_sample, distance, ahead, overrun,
+        advance_ok, any_overrun, scan_index, scan_member, scan_reference, scan_start,
+        write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame,
+        aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start,
+        round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor,
+        round_start_any, round_start, have_round, check_delay, skew_over, hold_reached,
+        seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound,
+        held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace,
+        read_enable, read_position, running, provisioned, included, drop, aligned_drop,
+        overflow, drop_cause, skew, latency, leading_position, leading_valid
+    };
+
+    clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
+        .clock (core_clock),
+        .reset (core_reset),
+        .enable(awake),
+        .state (gated_state)
+    );
+
     // Read after write
     wire [15:0] passed;
 

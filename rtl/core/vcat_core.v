@@ -150,13 +150,27 @@ module vcat_core #(
     reg [15:0] member_awake;
     reg [3:0]  group_sleep;
     reg [3:0]  group_awake;
+    reg [3:0]  reader_awake;
 
     // The reader may still read a member in the cycle after its provisioned
     // bit clears, so the member sleeps only once no group includes it.
     wire [15:0] member_included = group_included[15:0] | group_included[31:16]
                                 | group_included[47:32] | group_included[63:48];
 
-    integer u;
+    // A reader wakes from the host's provisioning itself, since its own copy of
+    // the provisioned set is behind its gate.
+    reg [3:0] group_assigned;
+    integer   u;
+    integer   v;
+
+    always @(*) begin
+        for (u = 0; u < 4; u = u + 1) begin
+            group_assigned[u] = 1'b0;
+            for (v = 0; v < 16; v = v + 1)
+                if (provisioned[v] && member_group[2*v +: 2] == u[1:0])
+                    group_assigned[u] = 1'b1;
+        end
+    end
 
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
@@ -164,12 +178,14 @@ module vcat_core #(
             member_awake <= 16'h0;
             group_sleep  <= 4'hf;
             group_awake  <= 4'h0;
+            reader_awake <= 4'h0;
         end else begin
             member_sleep <= ~(provisioned | member_included);
             member_awake <= provisioned | member_included;
             for (u = 0; u < 4; u = u + 1) begin
                 group_sleep[u] <= ~(|group_provisioned[16*u +: 16] | group_running[u]);
                 group_awake[u] <= |group_provisioned[16*u +: 16] | group_running[u];
+                reader_awake[u] <= group_assigned[u] | (|group_provisioned[16*u +: 16]) | group_running[u];
             end
         end
     end
@@ -389,6 +405,7 @@ module vcat_core #(
             ) reader (
                 .core_clock        (core_clock),
                 .core_reset        (core_reset),
+                .awake             (reader_awake[g]),
                 .member_provisioned(provisioned),
                 .member_group      (member_group),
                 .in_frame          (in_frame),
