@@ -2,6 +2,9 @@
 //
 // Each lane gives four bits per lane clock cycle with the oldest bit in bit
 // 3. The cell puts the first bit received on Q0, so Q0 goes to bit 3.
+// The forwarded clock is centre-aligned, so each pin goes through a DELAYG
+// in ECLK_CENTERED mode, which delays the data by the edge clock insertion
+// and keeps the clock edge in the middle of the bit at the IDDRX2F.
 module ddr_input #(
     parameter LANES = 8
 ) (
@@ -15,8 +18,17 @@ module ddr_input #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_cell
+            wire delayed;
+
+            DELAYG #(
+                .DEL_MODE ("ECLK_CENTERED")
+            ) input_delay (
+                .A (pins[lane]),
+                .Z (delayed)
+            );
+
             IDDRX2F deserializer (
-                .D       (pins[lane]),
+                .D       (delayed),
                 .ECLK    (edge_clock),
                 .SCLK    (lane_clock),
                 .RST     (lane_reset),

@@ -295,8 +295,20 @@ module usb_bridge (
                 .Q    (usb_data_release[i])
             );
 
+            // The data input gets a DELAYG in SCLK_ZEROHOLD mode ahead of its
+            // register, to make up for the insertion of usb_clk, because the
+            // bridge may change its data about 1 ns after its own clock edge.
+            wire delayed;
+
+            DELAYG #(
+                .DEL_MODE ("SCLK_ZEROHOLD")
+            ) in_delay (
+                .A (usb_data_in[i]),
+                .Z (delayed)
+            );
+
             IFS1P3DX in_cell (
-                .D    (usb_data_in[i]),
+                .D    (delayed),
                 .SP   (1'b1),
                 .SCLK (bridge_clock),
                 .CD   (bridge_reset),
