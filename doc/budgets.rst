@@ -984,45 +984,59 @@ cannot be read.
    * - Ports
      - I/O register
      - Clock
+     - Input delay
    * - ``member_l``
      - IDDRX2F
      - ``lane_clock[0]``
+     - ECLK_CENTERED
    * - ``member_r``
      - IDDRX2F
      - ``lane_clock[1]``
+     - ECLK_CENTERED
    * - ``lane_l``, ``lane_l_clk``
      - ODDRX2F
      - ``tx_clock``
+     - none
    * - ``lane_r``, ``lane_r_clk``
      - ODDRX2F
      - ``tx_right_clock``
+     - none
    * - ``overhead_l``, ``overhead_r``
      - OREG
      - ``core_clock``
+     - none
    * - ``usb_data``
      - IREG, OREG, TSREG
      - ``usb_clk``
+     - SCLK_ZEROHOLD
    * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
      - OREG
      - ``usb_clk``
+     - none
    * - ``usb_rxf_n``, ``usb_txe_n``
      - none
      -
+     - none
    * - ``sdram_clk``
      - ODDRX1F
      - ``sdram_clock``
+     - none
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
      - OREG
      - ``sdram_clock``
+     - none
    * - ``sdram_dq``
      - IREG, OREG, TSREG
      - ``sdram_clock``
+     - none
    * - ``osc_clk``, ``member_l_clk``, ``member_r_clk``, ``usb_clk``
      - clock
      -
+     - none
    * - ``reset_n``, ``status_led``, ``usb_siwu_n``
      - none
      -
+     - none
 
 ``make io-register-check-broken`` shows that the check fails. It places and
 routes ``tests/cases/io_register/io_register_probe.v``, one input and one

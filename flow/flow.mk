@@ -218,14 +218,16 @@ crossing-check-broken:
 	@echo "crossing-check-broken: PASS, the probe passed and its four broken inputs failed"
 
 # Every timed port of the routed run for SEED against the I/O registers
-# table of the budgets: its first or last flop must sit in the I/O cell.
+# table of the budgets: its first or last flop must sit in the I/O cell, with
+# the input delay that the table gives.
 io-register-check:
 	python3 flow/io_register_check.py --table doc/budgets.rst --lpf $(LPF) \
 		--routed $(CROSSING_RUN)/routed.json | tee $(CROSSING_RUN)/io_register_check.txt
 
-# The check must pass a probe with both registers in the I/O cells, and fail
-# the probe with its output register in the fabric, a table without one of
-# its ports and a missing netlist.
+# The check must pass a probe with its registers and input delays in the I/O
+# cells, and fail the probe with its output register in the fabric, the probe
+# without its input delays, a table without one of its ports and a missing
+# netlist.
 IO_CASES := tests/cases/io_register
 IO_BUILD := $(BUILD)/io-register-check
 
@@ -252,13 +254,15 @@ io-register-check-broken:
 	@rm -f $(IO_BUILD)/*.json $(IO_BUILD)/*.txt $(IO_BUILD)/*.rst
 	$(call io_register_probe,clean,)
 	$(call io_register_probe,planted,-DPLANT_FABRIC_REGISTER)
+	$(call io_register_probe,undelayed,-DPLANT_MISSING_DELAY)
 	python3 flow/io_register_check.py --table $(IO_CASES)/io_registers.rst \
 		--lpf $(IO_CASES)/io_register_probe.lpf --routed $(IO_BUILD)/clean_routed.json
 	$(call io_register_must_fail,fabric_register,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/planted_routed.json)
-	sed '/``data_in``/,+2d' $(IO_CASES)/io_registers.rst > $(IO_BUILD)/missing_row.rst
+	$(call io_register_must_fail,missing_delay,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/undelayed_routed.json)
+	sed '/``data_in``/,+3d' $(IO_CASES)/io_registers.rst > $(IO_BUILD)/missing_row.rst
 	$(call io_register_must_fail,missing_row,$(IO_BUILD)/missing_row.rst,$(IO_BUILD)/clean_routed.json)
 	$(call io_register_must_fail,missing_netlist,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/missing.json)
-	@echo "io-register-check-broken: PASS, the probe passed and its three broken inputs failed"
+	@echo "io-register-check-broken: PASS, the probe passed and its four broken inputs failed"
 
 # Out-of-context timing of one module
 UNIT ?=

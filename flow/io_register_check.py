@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that every timed port of a routed nextpnr-ecp5 run has its register in the I/O cell."""
+"""Check that every timed port of a routed nextpnr-ecp5 run has its register, and its input delay, in the I/O cell."""
 
 import argparse
 import json
@@ -13,6 +13,10 @@ REGISTERS = {"IREG", "OREG", "TSREG", "IDDRX2F", "ODDRX2F", "ODDRX1F"}
 
 # Rows without a register
 UNREGISTERED = {"none", "clock"}
+
+# Tap counts that nextpnr-ecp5 writes to DELAY.DEL_VALUE for each DELAYG
+# mode. The routed netlist keeps only the count, not the mode.
+DELAY_TAPS = {"ECLK_CENTERED": 11, "SCLK_ZEROHOLD": 59}
 
 
 class CheckError(Exception):
@@ -49,16 +53,17 @@ def list_table(lines, title):
 
 
 def read_table(path):
-    """Expected registers and clock per port name."""
+    """Expected registers, clock and input delay per port name."""
     with open(path) as handle:
         rows = list_table(handle.read().splitlines(), TITLE)
     header = rows[0]
-    for name in ("Ports", "I/O register", "Clock"):
+    for name in ("Ports", "I/O register", "Clock", "Input delay"):
         if name not in header:
             raise CheckError(f"list-table '{TITLE}' has no column '{name}'")
     ports_column = header.index("Ports")
     register_column = header.index("I/O register")
     clock_column = header.index("Clock")
+    delay_column = header.index("Input delay")
 
     expected = {}
     for row in rows[1:]:
@@ -80,10 +85,19 @@ def read_table(path):
         clock = re.fullmatch(r"``([^`]+)``", row[clock_column].strip())
         if registers and not clock:
             raise CheckError(f"no clock for the registers of {', '.join(ports)}")
+
+        delay = row[delay_column].strip()
+        if delay in ("", "none"):
+            delay = None
+        elif delay not in DELAY_TAPS:
+            raise CheckError(f"unknown input delay '{delay}' for {', '.join(ports)}")
+        elif not registers & {"IREG", "IDDRX2F"}:
+            raise CheckError(f"input delay {delay} for {', '.join(ports)}, which have no input register")
+
         for port in ports:
             if port in expected:
                 raise CheckError(f"port {port} is in two rows")
-            expected[port] = (registers, clock.group(1) if clock else None)
+            expected[port] = (registers, clock.group(1) if clock else None, delay)
     return expected
 
 
@@ -165,7 +179,7 @@ class Netlist:
         return None
 
 
-def check_bit(netlist, bit, registers, clock):
+def check_bit(netlist, bit, registers, clock, delay):
     """Faults of one port bit, as text lines."""
     if bit not in netlist.port_bits:
         return [f"{bit}: not a port of the routed netlist"]
@@ -224,6 +238,20 @@ def check_bit(netlist, bit, registers, clock):
         elif register == "IDDRX2F" and (mode != "IDDRXN" or parameters.get("IDDRXN.MODE") != "IDDRX2"):
             faults.append(f"{bit}: {logic} is not an IDDRX2F (MODE {mode})")
 
+    # Input delay of the I/O cell, which nextpnr has merged from the DELAYG
+    taps_text = parameters.get("DELAY.DEL_VALUE", "0")
+    if not re.fullmatch(r"[01]+", taps_text):
+        faults.append(f"{bit}: {logic} has an unreadable DELAY.DEL_VALUE '{taps_text}'")
+    else:
+        taps = int(taps_text, 2)
+        if delay and taps != DELAY_TAPS[delay]:
+            faults.append(f"{bit}: {logic} has an input delay of {taps} taps, not the {DELAY_TAPS[delay]} "
+                          f"of a DELAYG in {delay} mode")
+        elif not delay and taps:
+            faults.append(f"{bit}: {logic} has an input delay of {taps} taps, where the table has none")
+    if parameters.get("DELAY.OUTDEL", "DISABLED") != "DISABLED":
+        faults.append(f"{bit}: {logic} delays its output")
+
     clock_net = netlist.net(logic, "CLK")
     if clock_net is None:
         faults.append(f"{bit}: {logic} has no clock")
@@ -251,23 +279,25 @@ def main():
     for port in sorted(set(expected) - {port_name(bit) for bit in placed}):
         faults.append(f"{port}: in the table but placed by no LOCATE in {arguments.lpf}")
 
-    counts = {"registered": 0, "unregistered": 0}
+    counts = {"registered": 0, "unregistered": 0, "delayed": 0}
     for bit in placed:
         if port_name(bit) not in expected:
             faults.append(f"{bit}: placed in {arguments.lpf} but missing from the table")
             continue
-        registers, clock = expected[port_name(bit)]
+        registers, clock, delay = expected[port_name(bit)]
         try:
-            found = check_bit(netlist, bit, registers, clock)
+            found = check_bit(netlist, bit, registers, clock, delay)
         except (KeyError, CheckError) as error:
             found = [f"{bit}: {error}"]
         faults += found
         if not found:
             counts["registered" if registers else "unregistered"] += 1
+            counts["delayed"] += 1 if delay else 0
 
     for fault in faults:
         print(f"FAIL, {fault}")
-    print(f"{len(placed)} port bits: {counts['registered']} with their registers in the I/O cell, "
+    print(f"{len(placed)} port bits: {counts['registered']} with their registers in the I/O cell "
+          f"({counts['delayed']} of them behind their input delay), "
           f"{counts['unregistered']} without one by the table, {len(faults)} fault(s)")
     if faults:
         print("io-register-check: FAIL")
