@@ -730,8 +730,9 @@ nextpnr times against, from the *Project Trellis ECP5 database*, section
 Timing, speed grade 7, cell types IOLOGIC and PIO. That database has no
 figure for the primary clock network, the edge clocks, ECLKSYNCB or
 CLKDIVF, and nextpnr reports no clock insertion delay, so each budget below
-states the insertion delay that it can tolerate. Every figure of the line
-card, the USB bridge device and the board is assumed.
+states the insertion delay that it can tolerate, or for an input behind a
+DELAYG the difference between the delay and the insertion. Every figure of
+the line card, the USB bridge device and the board is assumed.
 
 .. list-table:: I/O cell delays for the LVDS and bridge pins
    :header-rows: 1
@@ -767,13 +768,26 @@ Member inputs
 ^^^^^^^^^^^^^
 
 Each side's eight members and its 180 MHz forwarded clock arrive on LVDS.
-The clock goes through ECLKSYNCB onto the bank's edge clock, and each member
-goes straight into its IDDRX2F, which samples on both edges and hands four
+The clock goes through ECLKSYNCB onto the bank's edge clock. Each member
+goes through a DELAYG in ECLK_CENTERED mode into its IDDRX2F, both in the
+pin's own I/O cell, and the IDDRX2F samples on both edges and hands four
 bits per 90 MHz ``lane_clock`` cycle to the lane receiver. The clock is
 centre-aligned, so a bit is 2.778 ns wide and the edge sits 1.389 ns from
-either end of it. Both buffers are LVDS, so the clock reaches the IDDRX2F
-later than the data by the edge clock insertion alone, which moves the
-sampling point towards the end of the bit.
+either end of it.
+
+Both buffers are LVDS, so without the delay the clock would reach the
+IDDRX2F later than the data by the edge clock insertion ``E``, and the
+sampling point would move towards the end of the bit. ECLK_CENTERED is the
+mode that *ECP5 and ECP5-5G High-Speed I/O Interface* (Lattice technical
+note, in its description of the input delay) gives for centred data into
+an IDDRX2F on an edge clock: the data delay ``D`` is set to match the edge
+clock insertion, so that the edge stays in the middle of the bit at the
+register. nextpnr-ecp5 turns the mode into a fixed setting of 11 delay taps
+in the cell, which we read back from the packed and routed netlists. The
+Trellis database gives neither the delay of a tap nor ``E``, so we cannot
+compute ``D`` or ``E`` here, and that they match is assumed from the
+vendor's description. The budget therefore carries the difference
+``E - D`` as its only unknown.
 
 .. list-table:: Member input budget at 360 Mb/s, per bit
    :header-rows: 1
@@ -810,20 +824,24 @@ sampling point towards the end of the bit.
      - Trellis
      - -0.365 ns
      - -0.055 ns
-   * - edge clock insertion ``E``
-     - not in the database
-     - +E
-     - -E
+   * - edge clock insertion ``E`` less the ECLK_CENTERED delay ``D``
+     - neither in the database, taken as 0 (assumed)
+     - +(E - D)
+     - -(E - D)
    * - Margin
      -
-     - 0.561 ns + E
-     - 0.871 ns - E
+     - 0.561 ns + (E - D)
+     - 0.871 ns - (E - D)
 
-The budget closes for an edge clock insertion of up to 0.87 ns. That figure
-must come from the device data sheet before the line card is laid out. If
-the insertion is larger, each member pin needs a fixed input delay in its
-I/O cell (DELAYG) of about the insertion, or the line card must lead its
-clock by the same amount.
+With the delay matching the insertion, the budget closes with 0.56 ns of
+setup and 0.87 ns of hold margin. It still closes if the delay falls short
+of the insertion by up to 0.87 ns or exceeds it by up to 0.56 ns, so the
+match must hold to within that window rather than exactly. Without the
+delay the same budget closed only for ``E`` of at most 0.87 ns. The
+figures to confirm against the device data sheet before the line card is
+laid out are the centred receive interface's setup and hold at the pins
+with this delay mode (its External Switching Characteristics), which would
+replace the IDDRX2F and ``E - D`` rows.
 
 The word aligner in each lane receiver has no part in this budget. It finds
 the byte boundary among the bits that the IDDRX2F delivers, which covers the
@@ -892,8 +910,9 @@ measure from the bridge's clock edge at its pin. Our clock reaches the I/O
 cells 1.456 + G to 2.055 + G ns later (board trace, LVCMOS33 input buffer
 and the primary clock insertion ``G``, which the database does not give).
 
-The strobes and the data are driven from OREG and TSREG cells, and the data
-is taken into an IREG. ``usb_rxf_n`` and ``usb_txe_n`` are the exception.
+The strobes and the data are driven from OREG and TSREG cells. Each data
+pin goes through a DELAYG in SCLK_ZEROHOLD mode into an IREG, both in the
+pin's own I/O cell. ``usb_rxf_n`` and ``usb_txe_n`` are the exception.
 Whether a byte moves on an edge depends on the flag the bridge shows before
 that edge, so the flags go through the fabric into the next strobe and data
 values in the same cycle. A flag registered in its I/O cell would reach the
@@ -901,6 +920,18 @@ logic one cycle late, and the write side would then either send a byte on an
 edge where the bridge had just become full and lose it, or write only every
 other cycle. The flag paths are timed by nextpnr from the input buffer to
 the last flop (``Max delay <async> -> posedge usb_clk``).
+
+The bridge may change its data 1.0 ns after its own clock edge, while our
+clock reaches the IREG ``G`` later than the pin, so the IREG hold needs the
+data delayed by about ``G``. SCLK_ZEROHOLD is the mode that *ECP5 and
+ECP5-5G High-Speed I/O Interface* (Lattice technical note, in its
+description of the input delay) gives for an SDR input register on a
+primary clock: the data delay ``D`` is set to cover the primary clock
+insertion and the register's hold, so that the hold required at the pin is
+zero. nextpnr-ecp5 turns the mode into a fixed setting of 59 delay taps in
+the cell. As for the member inputs, the database gives neither the tap
+delay nor ``G``, so the zero hold is assumed from the vendor's description
+and the budget carries ``D - G``.
 
 .. list-table:: USB FIFO bridge budget at 60 MHz
    :header-rows: 1
@@ -917,27 +948,38 @@ the last flop (``Max delay <async> -> posedge usb_clk``).
    * - hold at the bridge
      - 4.968 + G - 0
      - 4.97 ns + G
-   * - data at our IREG
+   * - data at our input buffer
      - from 1.0 + 0.5 + 0.956 to 7.15 + 1.0 + 1.055
      - 2.456 to 9.205 ns
-   * - IREG setup
-     - 16.667 + 1.456 + G - 0.378 - 9.205
-     - 8.54 ns + G
-   * - IREG hold
-     - 2.456 - (2.055 + G) - 0.285
-     - 0.12 ns - G
+   * - IREG setup, data delayed by ``D``
+     - 16.667 + 1.456 + G - 0.378 - (9.205 + D)
+     - 8.54 ns - (D - G)
+   * - IREG hold, data delayed by ``D``
+     - 2.456 + D - (2.055 + G) - 0.285
+     - 0.12 ns + (D - G)
    * - flag through the fabric, 7.68 ns in run I (seed 1, commit cddfaea)
      - 16.667 + 1.456 + G - (9.205 + 7.68)
      - 1.24 ns + G
 
-Our outputs close for a clock insertion ``G`` of up to 2.07 ns. The IREG
-hold does not close for any real insertion, because the bridge may change
-its data 1.0 ns after its own edge while our clock arrives later than that.
-Each data pin therefore needs a fixed input delay in its I/O cell (DELAYG)
-of at least ``G``, and ``G`` plus the delay must stay below 8.54 ns for the
-setup. The tap delay of DELAYG is not in the database either, so the delay
-is not in the RTL yet and the hold stays a known issue. The minimum delay of
-the flag paths is not reported by nextpnr, so their hold is unchecked as well.
+A zero hold at the pin means that ``D - G`` covers the IREG hold and the
+spread of the two input buffers, 0.285 + 1.055 - 0.956 = 0.384 ns. The IREG
+hold margin is then 0.50 ns, which is the bridge's 1.0 ns minimum clock to
+output less the spread of the two board traces, and the IREG setup margin
+is 8.16 ns. More generally the data input closes for any ``D - G`` from
+-0.12 to 8.54 ns, so the delay only has to land somewhere in that window.
+Before the delay the hold closed for no real ``G`` at all.
+
+Two parts of this budget are still open. Our outputs close only for a
+primary clock insertion ``G`` of up to 2.07 ns, which is assumed until the
+data sheet gives ``G``. The flags' hold in the fabric is not checked,
+because nextpnr reports no minimum delay for the paths from an input buffer.
+Their margin is 2.456 + R - (2.055 + G) ns less the flop's hold, with
+``R`` the shortest route from the input buffer to a flop, so it is negative
+unless ``R`` exceeds about ``G`` - 0.40 ns. nextpnr also accepts a DELAYG on a pin that feeds the
+fabric without an input register (a probe packed it into the flag's own I/O
+cell with the delayed data going to the fabric), but its delay would come
+out of the flags' setup margin of 1.24 ns + ``G``, and the SCLK_ZEROHOLD
+setting is sized for the IREG, not for a fabric route. It is not used.
 
 We drive ``usb_data`` no earlier than one cycle after ``usb_oe_n`` has gone
 high, 0.898 + 2.158 ns after our clock edge at the earliest, so the bridge
@@ -967,14 +1009,19 @@ I/O registers
 ^^^^^^^^^^^^^
 
 The table lists every placed port with the register that the budgets above
-assume in its I/O cell and the clock of that register. ``make
+assume in its I/O cell, the clock of that register and the mode of the
+DELAYG in front of an input register. ``make
 io-register-check`` runs ``flow/io_register_check.py`` on the routed run of
 the committed seed (``build/pnr/seed<SEED>/routed.json``). For every port
 bit in the LPF it finds the port's I/O buffer and the I/O logic cell at the
 same site, and checks that an output is driven from the I/O cell and never
 from the fabric, that an input goes into the I/O cell alone, that the cell
-is in the mode of its register, and that its clock is the one given. It
-fails on a port placed in the LPF but missing from the table, or the
+is in the mode of its register, and that its clock is the one given.
+nextpnr merges a DELAYG into the I/O cell of its pin and keeps only the tap
+count (``DELAY.DEL_VALUE``), so the check compares that count with the one
+nextpnr writes for the mode in the table (11 for ECLK_CENTERED, 59 for
+SCLK_ZEROHOLD, 0 for none). A missing delay fails, and so does a delay on a
+pin whose row has none. It fails on a port placed in the LPF but missing from the table, or the
 reverse, on a row it cannot read, and on a netlist that is missing or
 cannot be read.
 
@@ -1039,12 +1086,15 @@ cannot be read.
      - none
 
 ``make io-register-check-broken`` shows that the check fails. It places and
-routes ``tests/cases/io_register/io_register_probe.v``, one input and one
-output with their registers in the I/O cells, which must pass, and the same
-probe with ``PLANT_FABRIC_REGISTER`` defined, whose output register is a
-fabric flop, which must fail and name the port. A copy of the probe's table
-without its input and a missing netlist must fail as well. The target takes
-a few seconds and runs in CI.
+routes ``tests/cases/io_register/io_register_probe.v``, an SDR input behind
+a DELAYG in SCLK_ZEROHOLD mode, an LVDS input into an IDDRX2F on an edge
+clock behind a DELAYG in ECLK_CENTERED mode, and an output, each with its
+register in the I/O cell, which must pass. The same probe must fail with
+``PLANT_FABRIC_REGISTER`` defined, whose output register is a fabric flop,
+and with ``PLANT_MISSING_DELAY``, which leaves out both DELAYG cells, and
+each failure must name its ports. A copy of the probe's table without its
+input and a missing netlist must fail as well. The target takes about half
+a minute and runs in CI.
 
 .. list-table:: I/O register check
    :header-rows: 1
@@ -1059,21 +1109,30 @@ a few seconds and runs in CI.
      - 90
      - 13: ``overhead_l``, ``overhead_r``, ``usb_data[7:0]``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, each with no I/O logic cell
      - fail
-   * - probe
-     - 3
-     - 2
+   * - probe (commit 1e1bafa)
+     - 6
+     - 3, two of them behind their input delay
      - 0
      - pass
    * - probe with ``PLANT_FABRIC_REGISTER``
-     - 3
-     - 1
+     - 6
+     - 2
      - 1: ``data_out`` has no I/O logic cell
+     - fail, as required
+   * - probe with ``PLANT_MISSING_DELAY``
+     - 6
+     - 1
+     - 2: ``data_in`` has 0 taps, not the 59 of SCLK_ZEROHOLD, and ``lane_in`` 0, not the 11 of ECLK_CENTERED
      - fail, as required
 
 The check of run I was run with ``python3 flow/io_register_check.py --table
 doc/budgets.rst --lpf constraints/armidale.lpf --routed
-build/pnr/seed1/routed.json``. No routed run of the design with the new
-registers has been made yet.
+build/pnr/seed1/routed.json``, with the table as it was then, before the
+Input delay column. Against the present table run I would also fail on its
+24 data inputs without a delay. No routed run of the design with the new
+registers and delays has been made yet, so ``make io-register-check`` has
+not passed on the whole design. The packed netlist of the design was read
+instead (``runs/io-registers.md``).
 
 Resources
 ---------

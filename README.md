@@ -32,7 +32,7 @@ make ci
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and four broken inputs it must fail |
-| `io-register-check-broken` | a small routed probe with its registers in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, a table without one of its ports and a missing netlist, which it must fail |
+| `io-register-check-broken` | a small routed probe with its registers and input delays in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, the probe without its input delays, a table without one of its ports and a missing netlist, which it must fail |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch. The scenario run of a fault stops at its first failing scenario, and a line that other edits have moved is followed |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake, the
@@ -163,13 +163,19 @@ their commit in the run records.
 - The I/O budgets take the I/O cell figures from the Trellis timing
   database for speed grade 7, not from the device data sheet, and every
   SDRAM, line card, USB bridge and board figure is assumed
-  (`doc/budgets.rst`). The database has no clock insertion delay. The member
-  inputs close only if the edge clock insertion is at most 0.87 ns, and the
-  USB bridge outputs only if the primary clock insertion is at most 2.07 ns.
-  The hold of the USB data inputs does not close for any real insertion: each
-  data pin needs a fixed input delay (DELAYG) in its I/O cell, whose tap
-  delay is not in the database, so it is not in the RTL yet.
+  (`doc/budgets.rst`). The database has no clock insertion delay and no
+  DELAYG tap delay. Each member input has a DELAYG in ECLK_CENTERED mode and
+  each USB data pin one in SCLK_ZEROHOLD mode, in the pin's own I/O cell,
+  and both budgets close on the assumption, from the vendor's description
+  of these modes, that the delay matches the insertion. A member input
+  still closes with its delay up to 0.87 ns short of the edge clock insertion
+  or 0.56 ns over it, and a USB data pin with its delay up to 0.12 ns short
+  of the primary clock insertion or 8.54 ns over it. The USB
+  bridge outputs still close only if the primary clock insertion is at most
+  2.07 ns, and the hold of the flags `usb_rxf_n` and `usb_txe_n`, which go
+  through the fabric, is not checked.
 - The USB strobes and data and the reverse overhead pins now have their
   registers in the I/O cells, which run I lacked (13 port bits failed
-  `io-register-check` on it). No routed run of the design with them has been
-  made yet, so `io-register-check` has not passed on the whole design.
+  `io-register-check` on it). No routed run of the design with them and the
+  input delays has been made yet, so `io-register-check` has not passed on
+  the whole design.
