@@ -270,6 +270,10 @@ configuration, status or reset release.
      - ``tx_registers``
      - 0, the value read is one cycle older
      - no
+   * - Entry load enables from flops
+     - ``client_buffer``
+     - 0, decided a cycle ahead from the buffer's copy of the request
+     - yes
 
 The run that measures latency
 is the testbench's latency check (``check_latency``). It reads

@@ -673,7 +673,7 @@ needs at most one long route in a cycle.
 
 Flags that drive more than about 100 loads are copied, each copy on its own
 kept flop: the scheduler's shift steps, the slot request (one copy per
-client) and the read index of each client FIFO's buffer.
+client), and the read index and entry loads of each client FIFO's buffer.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
@@ -698,6 +698,18 @@ meets ``read_valid``, and the word comes back through the landing register.
 An entry thus reaches the buffer three cycles after it is asked for, and the
 pop decision, which is late in the transmitter's cycle, only flips the read
 index and updates the count.
+
+The 288 entry flops end up spread between the SRAM side's block RAMs and the
+transmitter, which can be half the device apart. Their enables
+(``load_zero``, ``load_one``) are therefore flops themselves, four kept
+copies per entry, set a cycle ahead from the buffer's own copy of the
+request. A landing request writes the entry at ``write_index`` whether or
+not it brought a word, while the count and the write index move only for a
+word that came. The entry written is always free, because held entries and
+requests in flight never add up to more than two. The flag bits of the head
+(first entry of a period and period number) have their own copy of the read
+index, so the transmitter's head test does not share a select with column
+bytes.
 
 For example, with both entries full, a pop in cycle 0 makes room, so the
 request is set in cycle 1, the SRAM side pops in cycle 2, the word lands in

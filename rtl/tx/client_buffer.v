@@ -44,6 +44,7 @@ module client_buffer (
     reg          landing_valid;
     reg  [9:0]   landing_fill;
     reg  [143:0] landing_data;
+    reg          request_sent;
     wire         landed = landing_request & landing_valid;
 
     always @(posedge read_clock or posedge local_reset) begin
@@ -71,7 +72,7 @@ module client_buffer (
     reg          write_index;
     reg  [1:0]   held;
     reg          head_valid;
-    reg  [1:0]   read_index;
+    reg  [2:0]   read_index;
     wire         pop       = read_enable & head_valid;
     wire [1:0]   held_next = held + {1'b0, landed} - {1'b0, pop};
 
@@ -91,10 +92,12 @@ module client_buffer (
         end
     end
 
-    // Two copies of the read index share its 144 selects.
+    // Three copies of the read index: one each for the low and high column
+    // bytes, and one for the flag bits, so that the transmitter's head test
+    // does not share its select with 64 data bits.
     genvar copy;
     generate
-        for (copy = 0; copy < 2; copy = copy + 1) begin : index_copy
+        for (copy = 0; copy < 3; copy = copy + 1) begin : index_copy
             (* keep *)
             always @(posedge read_clock or posedge local_reset) begin
                 if (local_reset)
@@ -107,15 +110,47 @@ module client_buffer (
         end
     endgenerate
 
+    // Entry loads
+
+    // The 288 entry flops spread between the SRAM side and the transmitter,
+    // so their enables come straight from flops, four kept copies for each
+    // entry, decided a cycle ahead from this side's copy of the request.
+    // A request that lands is written whether or not it brought an entry.
+    // The slot it writes is always free, because the entries held and the
+    // requests in flight never add up to more than two.
+    wire       write_index_next = write_side_reset ? 1'b0 : write_index ^ landed;
+    reg  [3:0] load_zero;
+    reg  [3:0] load_one;
+
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : load_copy
+            (* keep *)
+            always @(posedge read_clock or posedge local_reset) begin
+                if (local_reset) begin
+                    load_zero[copy] <= 1'b0;
+                    load_one[copy]  <= 1'b0;
+                end else begin
+                    load_zero[copy] <= request_sent & ~write_index_next;
+                    load_one[copy]  <= request_sent & write_index_next;
+                end
+            end
+        end
+    endgenerate
+
+    integer quarter;
+
     always @(posedge read_clock) begin
-        if (landed && !write_index)
-            entry_zero <= landing_data;
-        if (landed && write_index)
-            entry_one <= landing_data;
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+            if (load_zero[quarter])
+                entry_zero[36*quarter +: 36] <= landing_data[36*quarter +: 36];
+            if (load_one[quarter])
+                entry_one[36*quarter +: 36] <= landing_data[36*quarter +: 36];
+        end
     end
 
-    assign read_data  = {read_index[1] ? entry_one[143:72] : entry_zero[143:72],
-                         read_index[0] ? entry_one[71:0]   : entry_zero[71:0]};
+    assign read_data  = {read_index[2] ? entry_one[143:128] : entry_zero[143:128],
+                         read_index[1] ? entry_one[127:64]  : entry_zero[127:64],
+                         read_index[0] ? entry_one[63:0]    : entry_zero[63:0]};
     assign read_valid = head_valid;
 
     // Requests
@@ -125,7 +160,6 @@ module client_buffer (
     // one pop every second cycle, the fastest a client reads. request_sent is
     // this side's own copy of request_at_fifo, so that neither end of the
     // request waits for a long route.
-    reg        request_sent;
     wire [2:0] entries_owed = {2'd0, request} + {2'd0, request_sent} + {2'd0, landed} + {1'b0, held};
 
     (* keep *)
