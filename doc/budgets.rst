@@ -199,8 +199,9 @@ The 13.3 µs left against 20 µs is room for the pipelining that timing
 closure adds, at 20 ns per core stage and 10 ns per tx stage. The stages
 added so far are listed below. On the path of the client bytes, the deskew
 buffer's write register adds 20 ns, which the 0.1 µs of rounding in the
-framer row already covers, and the tx registers add 20 ns on the left lanes
-and 30 ns on the right, which the transmitter row covers. The others act on
+framer row already covers, and the tx registers and the second shifter stage
+add 30 ns on the left lanes and 40 ns on the right, which the transmitter row
+covers. The others act on
 configuration, status or reset release.
 
 .. list-table:: Stages added for timing
@@ -273,6 +274,10 @@ configuration, status or reset release.
    * - Entry load enables from flops
      - ``client_buffer``
      - 0, decided a cycle ahead from the buffer's copy of the request
+     - yes
+   * - Shifter in two stages
+     - ``lane_scheduler``
+     - 1 tx cycle (10 ns)
      - yes
 
 The run that measures latency

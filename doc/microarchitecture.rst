@@ -743,9 +743,12 @@ Slot timing
 ``lane_scheduler`` counts cycles 0 to 8 and asks for a slot in cycles 4, 6,
 8 and 1. Each transmitter keeps its own copy of the request a cycle later
 and loads its column at that copy, and the scheduler takes the columns a
-further cycle later. The two shifters then work in the next two cycles, and
-the symbols are ready for the lane transmitters in cycles 1, 3, 5 and 7,
-which they take a cycle later again from their own registers.
+further cycle later. Each of the two shifters has two stages. The first
+selects the client and shifts by 0 to 3 bytes, the second shifts by 0, 4,
+8 or 12 bytes and clears an idle column, and each serves its two clients in
+consecutive cycles. The symbols are ready for the lane transmitters in
+cycles 2, 4, 6 and 8, which they take a cycle later again from their own
+registers.
 Trace capture (rtl/trace)
 -------------------------
 

@@ -1,12 +1,12 @@
 // Symbol slots, markers and lane assignment for the 16 output lanes
 //
 // Nine tx cycles carry four 9-bit symbols on every lane, so slots start on
-// cycles 1, 3, 5 and 7 of a nine-cycle count. Each slot is asked of the
-// client transmitters five cycles ahead, and their columns and status are
+// cycles 2, 4, 6 and 8 of a nine-cycle count. Each slot is asked of the
+// client transmitters six cycles ahead, and their columns and status are
 // registered here before use. The columns are shifted up to each client's
-// first lane by two shifters, each serving two clients in consecutive
-// cycles, and merged by OR, because a column is zero above its lane count
-// and an idle column is cleared as it is shifted. Every slot whose number is
+// first lane by two shifters of two stages, each serving two clients in
+// consecutive cycles, and merged by OR, because a column is zero above its
+// lane count and an idle column is cleared as it is shifted. Every slot whose number is
 // a multiple of 2,048 is a marker column on the lanes of enabled clients.
 module lane_scheduler (
     input  wire             tx_clock,
@@ -45,6 +45,7 @@ module lane_scheduler (
     reg        column_marker;
     reg        shift_first;
     reg        shift_second;
+    reg        shift_third;
     reg        shift_done;
 
     always @(posedge tx_clock or posedge local_reset) begin
@@ -69,13 +70,13 @@ module lane_scheduler (
                 slot_marker   <= slot == 11'd2047;
                 column_marker <= slot_marker;
             end
-            shift_done <= shift_second;
+            shift_done <= shift_third;
 
-            // registered, so these mark cycles 1, 3, 5 and 7
-            symbol_load   <= (cycle == 4'd0) || (cycle == 4'd2) || (cycle == 4'd4) || (cycle == 4'd6);
-            symbol_offset <= (cycle == 4'd0) ? 2'd0 :
-                             (cycle == 4'd2) ? 2'd1 :
-                             (cycle == 4'd4) ? 2'd2 : 2'd3;
+            // registered, so these mark cycles 2, 4, 6 and 8
+            symbol_load   <= (cycle == 4'd1) || (cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7);
+            symbol_offset <= (cycle == 4'd1) ? 2'd0 :
+                             (cycle == 4'd3) ? 2'd1 :
+                             (cycle == 4'd5) ? 2'd2 : 2'd3;
         end
     end
 
@@ -85,7 +86,8 @@ module lane_scheduler (
     reg       column_taken;
     reg       marker_taken;
     reg [1:0] first_copy;
-    reg [5:0] second_copy;
+    reg [3:0] second_copy;
+    reg [1:0] third_copy;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -103,9 +105,11 @@ module lane_scheduler (
         if (local_reset) begin
             shift_first  <= 1'b0;
             shift_second <= 1'b0;
+            shift_third  <= 1'b0;
         end else begin
             shift_first  <= column_taken;
             shift_second <= shift_first;
+            shift_third  <= shift_second;
         end
     end
 
@@ -117,17 +121,27 @@ module lane_scheduler (
                 if (local_reset)
                     first_copy[copy] <= 1'b0;
                 else
-                    first_copy[copy] <= column_taken;
+                    first_copy[copy] <= shift_first;
             end
         end
 
-        for (copy = 0; copy < 6; copy = copy + 1) begin : second_step
+        for (copy = 0; copy < 4; copy = copy + 1) begin : second_step
             (* keep *)
             always @(posedge tx_clock or posedge local_reset) begin
                 if (local_reset)
                     second_copy[copy] <= 1'b0;
                 else
                     second_copy[copy] <= shift_first;
+            end
+        end
+
+        for (copy = 0; copy < 2; copy = copy + 1) begin : third_step
+            (* keep *)
+            always @(posedge tx_clock or posedge local_reset) begin
+                if (local_reset)
+                    third_copy[copy] <= 1'b0;
+                else
+                    third_copy[copy] <= shift_second;
             end
         end
     endgenerate
@@ -247,15 +261,25 @@ module lane_scheduler (
 
     // Shift onto lanes
 
-    function [127:0] shift_bytes;
+    // The first stage selects the client and shifts by up to three bytes,
+    // the second shifts by whole words of four and clears an idle column.
+    function [127:0] shift_low;
         input [127:0] value;
-        input [3:0]   amount;
-        reg   [127:0] step1, step2, step3;
+        input [1:0]   amount;
+        reg   [127:0] step;
         begin
-            step1       = amount[0] ? {value[119:0], 8'd0}  : value;
-            step2       = amount[1] ? {step1[111:0], 16'd0} : step1;
-            step3       = amount[2] ? {step2[95:0], 32'd0}  : step2;
-            shift_bytes = amount[3] ? {step3[63:0], 64'd0}  : step3;
+            step      = amount[0] ? {value[119:0], 8'd0} : value;
+            shift_low = amount[1] ? {step[111:0], 16'd0} : step;
+        end
+    endfunction
+
+    function [127:0] shift_high;
+        input [127:0] value;
+        input [1:0]   amount;
+        reg   [127:0] step;
+        begin
+            step       = amount[0] ? {value[95:0], 32'd0} : value;
+            shift_high = amount[1] ? {step[63:0], 64'd0} : step;
         end
     endfunction
 
@@ -274,23 +298,47 @@ module lane_scheduler (
                                 second_copy[0] ? landed_data[1*128    +: 64] : landed_data[0*128    +: 64]};
     wire [127:0] high_column = {second_copy[3] ? landed_data[3*128+64 +: 64] : landed_data[2*128+64 +: 64],
                                 second_copy[2] ? landed_data[3*128    +: 64] : landed_data[2*128    +: 64]};
-    wire [127:0] low_pair    = shift_bytes(low_column, low_amount);
-    wire [127:0] high_pair   = shift_bytes(high_column, high_amount);
+
+    // First stage
+
+    reg [127:0] low_partial;
+    reg [127:0] high_partial;
+    reg [1:0]   low_rest;
+    reg [1:0]   high_rest;
+    reg         low_valid;
+    reg         high_valid;
+
+    always @(posedge tx_clock) begin
+        low_partial  <= shift_low(low_column, low_amount[1:0]);
+        high_partial <= shift_low(high_column, high_amount[1:0]);
+        low_rest     <= low_amount[3:2];
+        high_rest    <= high_amount[3:2];
+        low_valid    <= second_copy[0] ? landed_valid[1] : landed_valid[0];
+        high_valid   <= second_copy[2] ? landed_valid[3] : landed_valid[2];
+    end
+
+    // Second stage
+
+    wire [127:0] low_pair  = low_valid  ? shift_high(low_partial, low_rest)   : 128'd0;
+    wire [127:0] high_pair = high_valid ? shift_high(high_partial, high_rest) : 128'd0;
 
     reg [4*128-1:0] shifted;
     reg [3:0]       slot_valid;
     reg [3:0]       slot_squelched;
     reg             slot_is_marker;
 
+    // The slot flags are taken with the first stage of the second pair and
+    // read by shift_done two cycles later, which is the edge at which the
+    // next slot takes them at the earliest.
     always @(posedge tx_clock) begin
         if (first_copy[0])
-            shifted[0*128 +: 128] <= landed_valid[0] ? low_pair : 128'd0;
+            shifted[0*128 +: 128] <= low_pair;
         if (first_copy[1])
-            shifted[2*128 +: 128] <= landed_valid[2] ? high_pair : 128'd0;
-        if (second_copy[4])
-            shifted[1*128 +: 128] <= landed_valid[1] ? low_pair : 128'd0;
-        if (second_copy[5])
-            shifted[3*128 +: 128] <= landed_valid[3] ? high_pair : 128'd0;
+            shifted[2*128 +: 128] <= high_pair;
+        if (third_copy[0])
+            shifted[1*128 +: 128] <= low_pair;
+        if (third_copy[1])
+            shifted[3*128 +: 128] <= high_pair;
         if (shift_second) begin
             slot_valid     <= landed_valid;
             slot_squelched <= landed_squelched;
