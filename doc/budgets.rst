@@ -279,6 +279,10 @@ configuration, status or reset release.
      - ``lane_scheduler``
      - 1 tx cycle (10 ns)
      - yes
+   * - Gate enable register
+     - ``client_transmitter``
+     - 1 tx cycle before a new window starts the divider
+     - no
 
 The run that measures latency
 is the testbench's latency check (``check_latency``). It reads

@@ -217,7 +217,7 @@ without a column.
      - ``packing``, or a column in stage D, E or F
    * - ``client_transmitter``, one per client
      - rate divider, ``state``, ``phase``, ``column_valid``, the TX_COLUMNS and TX_UNDERFLOWS counters, and ``phase_sum`` (452 of 656 flop bits)
-     - ``running``, a state other than FLUSH, ``column_valid``, the divider busy, or a new rate window seen
+     - registered (``gate_open``): ``running``, a state other than FLUSH, ``column_valid``, the divider busy, a new rate window seen, or a status update landing
 
 We chose these flops because nothing they hold is used while the gate is
 shut, and whatever is used after it opens has been loaded again. In the
@@ -230,8 +230,14 @@ phase, the rate window, the counters and the status stay on the free clock.
 A client that is enabled in mid-frame therefore starts packing at its next
 column with the current table, just as it would without a gate.
 
-The transmitter's gate shuts only when no gated flop would change at the
-next edge, apart from two that are never used in that state. The divider
+The transmitter's enable is registered, because it reaches 452 flops, so
+the gate follows its terms a cycle late. Shutting late is harmless. Opening
+late matters only for the two events that can wake an idle client, and both
+are covered. A status update opens the gate in the cycle after it lands,
+which is the first in which ``running`` can rise, and a new rate window
+starts the divider a cycle later than it would otherwise. Otherwise the
+gate shuts only when no gated flop would change at the next edge, apart
+from two that are never used in that state. The divider
 loads its operands in every IDLE cycle but uses only those it loaded as it
 starts, and ``phase_sum`` is read only in RUN, which comes two or more
 cycles after the gate opens. The status register stays on the free clock

@@ -339,8 +339,26 @@ module client_transmitter (
     // Nothing that a closed gate holds back is used later, because the
     // divider takes its operands as it starts and phase_sum is read only in
     // RUN, two or more cycles after the gate opens.
-    assign gate_enable = running || state != FLUSH || column_valid ||
-                         divider_state != IDLE || (status_seen && window_changed);
+    wire gate_wanted = running || state != FLUSH || column_valid ||
+                       divider_state != IDLE || (status_seen && window_changed);
+
+    // Gate enable register
+
+    // The enable reaches 452 flops, so it is taken from a flop, a cycle after
+    // the terms above. A landing status opens the gate as well, because only
+    // a status update can start an idle client, and the cycle after it is
+    // the first in which running can rise. A new window then starts the
+    // divider a cycle later, which its 60-odd cycles absorb.
+    reg gate_open;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
+            gate_open <= 1'b0;
+        else
+            gate_open <= gate_wanted | status_landed;
+    end
+
+    assign gate_enable = gate_open;
 
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
     assign squelched        = state != RUN;
