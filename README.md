@@ -47,7 +47,7 @@ the short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification: member interface, receiver interface, resize handshake, microarchitecture, clock and reset plan, budgets, pin plan, verification, review table |
+| `doc/` | specification: member interface, receiver interface, resize handshake, microarchitecture, clock and reset plan, budgets, pin plan, floorplan, verification, review table |
 | `rtl/` | `core`, `lane`, `tx` and `common` (ASIC-style subsystem), `asic` (wrappers of the SRAM macros, the clock gate and the clock divider), `trace` (trace capture and SDRAM controller), `shell` (FPGA top level, clocking, DDR and SDRAM I/O, bridge) |
 | `model/` | Murphi protocol models, and the bit-exact C++ model in `model/vcat` |
 | `tb/` | Verilator top-level testbench with its SDRAM model, unit benches in `tb/unit` |
