@@ -1,14 +1,12 @@
 Floorplan
 =========
 
-The receiver has no region constraints. The package pins, the two PLLs and
-nothing else are fixed, and nextpnr's static placer arranges the fabric
-logic around them. This document records where the placer put each unit on
-the LFE5U-85F, which block RAM rows and clock resources are used, and what
-limits timing in each clock domain. It is the floorplan of run I (commit
-``cddfaea``, seed 1, ``make -f flow/flow.mk pnr-seeds``), which
-*Full-size place and route* in ``runs/full-size-pnr.md`` describes. The
-release run will replace the picture and the figures.
+The receiver has no region constraints. Only the package pins and the two
+PLLs are fixed, and nextpnr's static placer arranges the fabric logic
+around them. The placement, block RAM rows and timing figures below are
+those of run I (commit ``cddfaea``, seed 1, ``make -f flow/flow.mk
+pnr-seeds``), described in *Full-size place and route*
+(``runs/full-size-pnr.md``). The release run will replace them.
 
 Device
 ------
