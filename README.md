@@ -109,10 +109,15 @@ their commit in the run records.
 
 ### Open
 
-- The tx clock has the least margin: 106.5 MHz on the committed seed, with
-  its critical path from the client FIFO's read buffer across the device to
-  the FIFO's block RAM side and back. Seed 3 of run I missed it by 0.1 MHz
-  (99.9), and seed 2 had not finished routing when this was written.
+- The tx clock has the least margin: 106.5 MHz on the committed seed of
+  run I, with its critical path from a client buffer's landing flag across
+  the device to its entries' enables and back. Seed 3 of run I missed it by
+  0.1 MHz (99.9), and seed 2 had not finished routing when this was written.
+  Later commits take those enables from flops, split the lane scheduler's
+  shifter and register the transmitter's clock-gate enable
+  (`runs/tx-entry-enables.md`). `tx_path` out of context now reaches 136.8
+  to 152.4 MHz on four seeds (132.4 to 139.0 before); the whole design has
+  not been routed with them yet.
 - CI's wall time was measured only while four place-and-route runs and
   other jobs shared the machine (27 min 25 s), above the aim of twenty
   minutes. Its longest targets were synthesis with the pack check (7 min),
