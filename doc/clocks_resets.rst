@@ -248,7 +248,7 @@ gate opens, because the branch adds a flop, and it enters reset at once when
      - ``packing``, or a column in stage D, E or F
    * - ``client_transmitter``, one per client
      - rate divider, ``state``, ``phase``, ``column_valid``, the TX_COLUMNS and TX_UNDERFLOWS counters, and ``phase_sum`` (452 of 656 flop bits)
-     - ``running``, a state other than FLUSH, ``column_valid``, the divider busy, or a new rate window seen
+     - registered (``gate_open``): ``running``, a state other than FLUSH, ``column_valid``, the divider busy, a new rate window seen, or a status update landing
 
 A member sleeps only once no group includes it, because the reader may
 still read it in the cycle after its provisioned bit clears. The group is
@@ -287,8 +287,14 @@ the free clock. A client that is enabled in mid-frame therefore starts
 packing with the current table at the first column that reaches stage C
 once the line is full, 14 cycles after the gate opens.
 
-The transmitter's gate shuts only when no gated flop would change at the
-next edge, apart from two that are never used in that state. The divider
+The transmitter's enable is registered, because it reaches 452 flops, so
+the gate follows its terms a cycle late. Shutting late is harmless. Opening
+late matters only for the two events that can wake an idle client, and both
+are covered. A status update opens the gate in the cycle after it lands,
+which is the first in which ``running`` can rise, and a new rate window
+starts the divider a cycle later than it would otherwise. Otherwise the
+gate shuts only when no gated flop would change at the next edge, apart
+from two that are never used in that state. The divider
 loads its operands in every IDLE cycle but uses only those it loaded as it
 starts, and ``phase_sum`` is read only in RUN, which comes two or more
 cycles after the gate opens. The status register stays on the free clock
