@@ -1,5 +1,5 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
-#   make -f flow/flow.mk lint | synth | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
+#   make -f flow/flow.mk lint | synth | netlist | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
 #                        | crossing-check-broken | ooc UNIT=<module> FREQ=<MHz>
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
@@ -16,7 +16,7 @@ RTL      := $(sort $(wildcard $(addsuffix /*.v,$(RTL_DIRS)))) $(EXTRA_RTL)
 MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
-.PHONY: lint synth ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken ooc pins FORCE
+.PHONY: lint synth netlist ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken ooc pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -59,6 +59,15 @@ $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 		yosys -q -l $(BUILD)/synth/yosys.log \
 		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
 	cat $(BUILD)/synth/time.txt
+
+# Verilog of the synthesized netlist, for the netlist simulation. It is
+# written from the synthesis run's JSON, so it is the netlist that is packed
+# and placed.
+netlist: $(BUILD)/synth/armidale_netlist.v
+
+$(BUILD)/synth/armidale_netlist.v: $(BUILD)/synth/armidale.json
+	yosys -q -l $(BUILD)/synth/netlist.log -p "read_json $<; stat; write_verilog -noattr $@.new"
+	mv $@.new $@
 
 # CI: the whole design synthesized, its cells checked, every clock pin traced
 # to a clock input or clock primitive, and the netlist packed for the device
