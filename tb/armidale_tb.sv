@@ -37,10 +37,15 @@ module armidale_tb #(
   wire [11:0] sdram_a;
   wire  [3:0] status_led;
 
+`ifdef TB_NETLIST
+  // The synthesized netlist has its parameters built in.
+  armidale_top dut (
+`else
   armidale_top #(
       .FRAME_COLUMNS (FRAME_COLUMNS),
       .TRACE_ROW_BITS(TRACE_ROW_BITS)
   ) dut (
+`endif
       .osc_clk     (osc_clk),
       .reset_n     (reset_n),
       .member_l    (member_l),

@@ -8,7 +8,7 @@ jobs=$3
 limit=$4
 coverage=$5
 shift 5
-log_dir=${coverage:-build/tb}
+log_dir=${LOG_DIR:-${coverage:-build/tb}}
 mkdir -p "$log_dir"
 known_misses=${KNOWN_MISSES:-tests/cases/known_misses.txt}
 

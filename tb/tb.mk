@@ -7,6 +7,8 @@ TB_JOBS ?= $(shell nproc)
 TB_TIMEOUT ?= 600
 TB_THREADS ?= 1
 TB_COVERAGE_MIN ?= 90
+TB_BUILD_JOBS ?= 2
+TB_OPTIMIZE ?= -O2
 TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
@@ -16,19 +18,20 @@ TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
 
-# tb_build: directory, frame columns, extra Verilator options
+# tb_build: directory, frame columns, extra Verilator options, design
+# sources (the RTL if not given)
 define tb_build
 	@mkdir -p $(1)
 	@echo "verilator: $(1) (FRAME_COLUMNS=$(2))"
-	@verilator --cc --exe --build --timing --no-sched-zero-delay -O2 -j 2 \
+	@verilator --cc --exe --build --timing --no-sched-zero-delay -O2 -j $(TB_BUILD_JOBS) \
 	  --top-module armidale_tb --timescale 1ps/1fs -Wno-fatal -GFRAME_COLUMNS=$(2) -GTRACE_ROW_BITS=$(TRACE_ROW_BITS) $(3) \
 	  -CFLAGS "-DTB_FRAME_COLUMNS=$(2) -DTB_TRACE_ROW_BITS=$(TRACE_ROW_BITS) -I$(CURDIR)/tb -I$(CURDIR)/model/vcat" \
-	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-	  -Mdir $(1) $(TB_BENCH) $(TB_RTL) $(TB_CPP) $(TB_MODEL) > $(1)/build.log 2>&1 \
+	  -MAKEFLAGS "OPT_FAST=$(TB_OPTIMIZE) OPT_SLOW=$(TB_OPTIMIZE) OPT_GLOBAL=$(TB_OPTIMIZE)" \
+	  -Mdir $(1) $(TB_BENCH) $(or $(4),$(TB_RTL)) $(TB_CPP) $(TB_MODEL) > $(1)/build.log 2>&1 \
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-asic sim-broken-reader coverage
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-asic sim-broken-reader coverage sim-netlist
 
 # builds
 sim-build: $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb
@@ -71,6 +74,42 @@ sim-full:
 sim-asic:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/asic64/Varmidale_tb || true
 	tb/run_scenarios.sh $(TB_BUILD)/asic64/Varmidale_tb 64 $(TB_JOBS) $(TB_TIMEOUT) "" tests/cases/*.scn
+
+# Netlist smoke test: the synthesis run's netlist with the ECP5 cell models
+# of yosys, in place, and testbench models of the cells that yosys ships as
+# black boxes. The netlist keeps the frame size of synthesis and the trace
+# ring of armidale_top's default, so the C++ side is built to match.
+# NO_INCLUDES leaves out the yosys files of mapping wrappers (IFS1P3DX and
+# the like), which synthesis has already replaced by TRELLIS_FF and
+# TRELLIS_IO.
+NETLIST_VERILOG := $(BUILD)/synth/armidale_netlist.v
+NETLIST_SCENARIOS ?= tests/cases/netlist_smoke.scn
+NETLIST_TIMEOUT ?= 1800
+NETLIST_JOBS ?= 4
+NETLIST_TRACE_ROW_BITS := $(shell sed -n 's/^ *parameter TRACE_ROW_BITS *= *\([0-9]*\).*/\1/p' rtl/shell/armidale_top.v)
+YOSYS_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+NETLIST_CELLS := tb/netlist/TRELLIS_IO.v $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh \
+	$(YOSYS_ECP5)/../simcells.v tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v \
+	$(addprefix sim/ecp5/,CLKDIVF.v ECLKBRIDGECS.v ECLKSYNCB.v EHXPLLL.v IDDRX2F.v ODDRX1F.v ODDRX2F.v)
+NETLIST_BUILD := $(TB_BUILD)/netlist
+NETLIST_OPTIONS := +define+TB_NETLIST +define+NO_INCLUDES -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-SPECIFYIGN \
+	--output-groups 12
+
+# The C++ of a flat netlist comes in a few huge functions, which -O1
+# compiles in about half the time of -O2.
+$(NETLIST_BUILD)/Varmidale_tb: TRACE_ROW_BITS := $(NETLIST_TRACE_ROW_BITS)
+$(NETLIST_BUILD)/Varmidale_tb: TB_BUILD_JOBS := $(NETLIST_JOBS)
+$(NETLIST_BUILD)/Varmidale_tb: TB_OPTIMIZE := -O1
+$(NETLIST_BUILD)/Varmidale_tb: $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) \
+		$(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
+	@test -n "$(NETLIST_TRACE_ROW_BITS)" || { echo "sim-netlist: no TRACE_ROW_BITS default in rtl/shell/armidale_top.v"; exit 1; }
+	$(call tb_build,$(@D),$(SYNTH_FRAME_COLUMNS),$(NETLIST_OPTIONS),$(NETLIST_VERILOG) $(NETLIST_CELLS))
+
+# A failed synthesis leaves the last binary behind, so it is removed.
+sim-netlist:
+	@$(MAKE) --no-print-directory $(NETLIST_BUILD)/Varmidale_tb || rm -f $(NETLIST_BUILD)/Varmidale_tb
+	LOG_DIR=$(NETLIST_BUILD) /usr/bin/time -f "sim-netlist: scenarios %e s wall" \
+	  tb/run_scenarios.sh $(NETLIST_BUILD)/Varmidale_tb $(SYNTH_FRAME_COLUMNS) $(NETLIST_JOBS) $(NETLIST_TIMEOUT) "" $(NETLIST_SCENARIOS)
 
 # The read guard is broken on purpose, and the run passes only if the
 # group reader's assertion stops it.

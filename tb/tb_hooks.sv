@@ -25,6 +25,9 @@ module tb_hooks;
     forever begin
       hold = tb_hook_hold($time);
       if (hold != held) begin
+`ifdef TB_NETLIST
+        if (hold != 0) tb_fail("a held reset forces RTL nets, which the netlist does not have", $time);
+`else
         if (hold[BRIDGE]) force armidale_tb.dut.resets.bridge.reset_in = 1'b1;
         else release armidale_tb.dut.resets.bridge.reset_in;
         if (hold[CORE]) force armidale_tb.dut.resets.core.reset_in = 1'b1;
@@ -42,13 +45,18 @@ module tb_hooks;
         end
         if (hold[SDRAM]) force armidale_tb.dut.resets.sdram.reset_in = 1'b1;
         else release armidale_tb.dut.resets.sdram.reset_in;
+`endif
         held = hold;
       end
 
       stall = tb_hook_stall($time);
       if (stall != stalled) begin
+`ifdef TB_NETLIST
+        if (stall != 0) tb_fail("an SDRAM stall forces an RTL net, which the netlist does not have", $time);
+`else
         if (stall != 0) force armidale_tb.dut.controller.command_ready = 1'b0;
         else release armidale_tb.dut.controller.command_ready;
+`endif
         stalled = stall;
       end
       #10_000_000;
@@ -130,6 +138,9 @@ module tb_hooks;
     end
   end
 
+`ifdef TB_NETLIST
+  always @(upset_now) tb_fail("an upset writes an RTL memory, which the netlist does not have", $time);
+`else
   genvar m, b;
   generate
     for (m = 0; m < 16; m = m + 1) begin : member
@@ -141,5 +152,6 @@ module tb_hooks;
       end
     end
   endgenerate
+`endif
 
 endmodule
