@@ -95,8 +95,9 @@ NETLIST_BUILD := $(TB_BUILD)/netlist
 NETLIST_OPTIONS := +define+TB_NETLIST +define+NO_INCLUDES -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-SPECIFYIGN \
 	--output-groups 12
 
-# The C++ of a flat netlist comes in a few huge functions, which -O1
-# compiles in about half the time of -O2.
+# The C++ of a flat netlist comes in a few huge functions, so it is compiled
+# at -O1 with four jobs. That takes less than half the build time of -O2
+# with two, and the run about twice as long.
 $(NETLIST_BUILD)/Varmidale_tb: TRACE_ROW_BITS := $(NETLIST_TRACE_ROW_BITS)
 $(NETLIST_BUILD)/Varmidale_tb: TB_BUILD_JOBS := $(NETLIST_JOBS)
 $(NETLIST_BUILD)/Varmidale_tb: TB_OPTIMIZE := -O1
