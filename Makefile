@@ -43,7 +43,7 @@ timing-summary-check:
 	! python3 flow/timing_summary.py --log tests/cases/timing/hold_violation.log
 
 # full-size runs, outside CI
-full: pnr-seeds pnr crossing-check sim-full
+full: pnr-seeds pnr crossing-check sim-full sim-netlist
 
 clean:
 	rm -rf build/*

@@ -759,6 +759,8 @@ Running it
      - builds a small bench that drives bad command sequences into the SDRAM model, one per run, and passes only if the model stops every one of them with the expected error and lets a good sequence through
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
+   * - ``sim-netlist``
+     - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` by default) on it, as described under Netlist smoke test below
 
 ``TB_JOBS`` sets the number of runs side by side (all cores by default),
 ``TB_TIMEOUT`` the wall-clock limit of one run in seconds (600 by default),
@@ -820,6 +822,85 @@ One thread per run is the default, because the second thread costs more in
 synchronization than it gains on a design of this size. Every short-frame
 scenario together takes about half a minute with two runs side by side.
 
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make sim-netlist`` runs the top-level testbench, with the model and the
+scenario runner unchanged, on the netlist that synthesis hands to nextpnr.
+``make -f flow/flow.mk netlist`` writes ``build/synth/armidale.json`` out
+again as Verilog (``build/synth/armidale_netlist.v``), so the netlist is
+rewritten whenever the synthesis run is, and synthesis itself only reruns
+when the content of its inputs changes. The netlist is flattened and keeps
+the frame size of synthesis (``FRAME_COLUMNS`` 256) and the trace ring of
+``armidale_top``'s default (``TRACE_ROW_BITS`` 12), and the C++ side of the
+testbench is built with the same two values. The scenario is
+``netlist_smoke``, two groups of three and two members over both sides with
+their clients on both output sides, aligned, checked and counted within
+600 µs. It runs in ``sim-full`` on the RTL as well.
+
+The cells come from these models:
+
+.. list-table:: Cell models of the netlist run
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``, ``CCU2C``
+     - yosys, ``share/yosys/ecp5/common_sim.vh`` and ``ccu2c_sim.vh``, read in place
+   * - ``$_TBUF_`` (the bridge data bus)
+     - yosys, ``share/yosys/simcells.v``
+   * - ``EHXPLLL``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``, ``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``
+     - ``sim/ecp5``, the models of the RTL runs, because yosys ships these cells as black boxes
+   * - ``DP16KD``, ``MULT18X18D``
+     - testbench models in ``tb/netlist``, because yosys ships these cells as black boxes
+   * - ``TRELLIS_IO``
+     - testbench model in ``tb/netlist``, because the yosys model tests ``T`` for z, which Verilator rejects on a pad that reaches a port
+
+The testbench models cover only the settings that synthesis uses. Block
+RAMs have two ports of one width (9 bits in the deskew buffers, 36 bits as
+a write and a read port elsewhere) with no output register, and
+multipliers have no register. Any other setting stops the run at time zero.
+The yosys files ``cells_sim.v`` and ``cells_bb.v`` are not read, since the
+first holds only a black box of ``DP16KD`` besides the models above, and
+the second only black boxes. ``NO_INCLUDES`` leaves out the yosys mapping
+wrappers (``IFS1P3DX`` and the like), which synthesis has already turned
+into ``TRELLIS_FF`` and ``TRELLIS_IO``.
+
+The testbench is built with ``TB_NETLIST``, which instantiates
+``armidale_top`` without parameters and turns off the hooks that need the
+RTL hierarchy. A scenario that asks for one of them fails on the netlist
+with a testbench error, so nothing is skipped in silence.
+
+.. list-table:: Checks on the netlist
+   :header-rows: 1
+
+   * - Check
+     - On the netlist
+   * - model checks of client bytes, latency, registers, counters and the reverse overhead
+     - run
+   * - output lane decoder, reverse overhead decoder, bridge chip rules, ``status_led``
+     - run, from the ports
+   * - no bridge strobe during a bridge reset, outputs held at 0 in core and tx resets, reset edges for timed accesses
+     - run, from ``bridge_reset``, ``core_reset``, ``lane_reset``, ``tx_reset`` and ``sdram_reset``, which the flattened netlist keeps under their names
+   * - held resets (``hold_reset``), SDRAM stalls (``sdram_stall``)
+     - not run, because they force nets inside ``reset_plan`` and the SDRAM controller
+   * - deskew buffer upsets (``upset``)
+     - not run, because they write the storage of ``sram_2kx9``, which is a ``DP16KD`` in the netlist
+   * - RTL assertions (no read passes a write, FIFO pops, demapper pipeline, counter bank)
+     - not run, because synthesis leaves out code under ``ifndef SYNTHESIS``
+
+Flops start at their reset value (the ``TRELLIS_FF`` model) and block RAMs
+at their ``INITVAL`` of zero, where the RTL run starts every register at
+zero. Every domain is reset at power-on, so this should not show in a
+scenario.
+
+The Verilator build of the netlist takes about 10 minutes with four jobs
+and C++ at -O1, and ``netlist_smoke`` then runs in about 65 s (9 µs of
+simulated time per second, against about 130 on the RTL). That is why the
+target runs in ``make full`` and not in CI. ``NETLIST_SCENARIOS``,
+``NETLIST_JOBS`` and ``NETLIST_TIMEOUT`` (1,800 s) set the scenarios, the
+build and run jobs and the limit of one run.
+
 Unit benches and other checks
 -----------------------------
 
@@ -845,6 +926,9 @@ testbench and the model were written from the specification by others.
    * - ``ci-synth`` clock check
      - every clock pin of the synthesized netlist traced to a constrained clock input or a clock primitive
      - ``clock-check-broken``, a probe with an AND-gated and a flop-divided clock (run every time)
+   * - ``sim-netlist`` (outside CI, in ``make full``)
+     - ``netlist_smoke`` on the synthesized netlist, as described under Netlist smoke test
+     - the netlist with one minterm of a LUT in the client FIFO's write pointer flipped, a held reset, and an altered skew expectation (each run once by hand)
    * - ``sim-asic`` (outside CI)
      - every short-frame scenario on the ASIC mapping of the clock wrappers
      - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios

@@ -40,8 +40,11 @@ resequencer's control pipeline and the counter bank (rumur, about 2
 minutes). `make full` places and routes the whole design on four seeds side
 by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
-(`crossing-check`) and runs the full-frame simulation. `make sim-asic` runs
-the short-frame scenarios on the ASIC mapping of the clock wrappers.
+(`crossing-check`), runs the full-frame simulation and runs the netlist
+smoke test (`sim-netlist`), the top-level testbench on the synthesized
+netlist, which takes about 11 minutes after synthesis and is kept out of CI
+because its Verilator build alone takes about 10 of them. `make sim-asic`
+runs the short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
 
@@ -100,6 +103,12 @@ their commit in the run records.
   bytes, with triggers, ring wrap, an SDRAM stall that overruns and a burst
   readback at 59.9 MB/s. The scenarios cover 99.3% of the RTL's countable
   lines. A clean clone passed `.ci/run` with an empty HOME in 27 min 25 s, while four place-and-route runs and other jobs shared the machine.
+- The synthesized netlist of the flow passes the smoke test
+  (`netlist_smoke`, two groups over both sides at 256 columns) in the
+  top-level testbench with the same 66 model checks and the same results as
+  the RTL, and fails with a single LUT minterm flipped
+  (`runs/netlist-smoke.md`). Held resets, SDRAM stalls, deskew upsets and
+  the RTL assertions cannot run on the flat netlist.
 - No output is unknown after power-on reset in the four-state Icarus run.
 - The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
@@ -138,8 +147,7 @@ their commit in the run records.
   while one is held adds about 48 bytes. In `rules_latest_idle_held`,
   `GROUP_LATENCY` read 1,116 bytes behind the latest member that carries
   data, about 25 µs at 45 MB/s against the limit of 20 µs.
-- Release items not yet run: the netlist smoke test, and full-length runs
-  that show the stated rates over several multiframes, including the drift
+- Release items not yet run: full-length runs that show the stated rates over several multiframes, including the drift
   case of the design review over tens of milliseconds and the full-size
   trace ring (`TRACE_ROW_BITS` 12).
 - The right transmit bank's divided clock comes from a second PLL rather than
