@@ -8,7 +8,7 @@ jobs=$3
 limit=$4
 coverage=$5
 shift 5
-log_dir=${coverage:-$(dirname "$binary")/logs}
+log_dir=${LOG_DIR:-${coverage:-$(dirname "$binary")/logs}}
 mkdir -p "$log_dir"
 known_misses=${KNOWN_MISSES:-tests/cases/known_misses.txt}
 

@@ -42,7 +42,7 @@ by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
 (`crossing-check`), checks that every timed port has its register in the
 I/O cell (`io-register-check`), runs the full-frame simulation and the
-full-length runs (`sim-long`). `sim-long` builds the testbench at full size
+full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
 five scenarios of `tests/cases/long` three side by side, in about 10 minutes
 on an idle machine (`runs/full-length.md`). `make sim-asic` runs the
@@ -120,6 +120,12 @@ their commit in the run records.
   full frame were flagged after 49 and 15 µs, squelched only their own
   clients within 39 µs, and the groups re-formed. `sim-long` takes about 7
   minutes with the testbench built.
+- The synthesized netlist of the flow passes the smoke test
+  (`netlist_smoke`, two groups over both sides at 256 columns) in the
+  top-level testbench with the same 66 model checks and the same results as
+  the RTL, and fails with a single LUT minterm flipped
+  (`runs/netlist-smoke.md`). Held resets, SDRAM stalls, deskew upsets and
+  the RTL assertions cannot run on the flat netlist.
 - No output is unknown after power-on reset in the four-state Icarus run.
 - The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
@@ -179,7 +185,6 @@ their commit in the run records.
   latency was at most 17.96 µs against the place the model allows
   (`make sim-all` on 1932808). `rules_latest_held_skew` runs the return at
   10,300 bytes of skew, and the 15,360-byte case has not been run.
-- Release item not yet run: the netlist smoke test.
 - The full-length runs were made on the RTL of their own commit, before the
   changes to the reader's hold rule and the core's clock gates, and must be
   repeated on the release's RTL.
