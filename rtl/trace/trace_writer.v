@@ -46,6 +46,7 @@ module trace_writer #(
     localparam BURST_BITS = RING_BITS - 3;
 
     integer c;
+    integer channel_index;
 
     // Channel state
     reg [1:0]            fill_slot [0:3];
@@ -73,9 +74,9 @@ module trace_writer #(
         if (sdram_reset) begin
             pass <= 4'hf;
         end else begin
-            for (c = 0; c < 4; c = c + 1)
-                pass[c] <= ~capture_enable[c] | channel_finished[c] | (full_slots[c] <= 3'd2)
-                           | ((full_slots[c] == 3'd3) & (fill_index[c] <= 3'd5));
+            for (channel_index = 0; channel_index < 4; channel_index = channel_index + 1)
+                pass[channel_index] <= ~capture_enable[channel_index] | channel_finished[channel_index] | (full_slots[channel_index] <= 3'd2)
+                           | ((full_slots[channel_index] == 3'd3) & (fill_index[channel_index] <= 3'd5));
         end
     end
 
