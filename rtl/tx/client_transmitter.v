@@ -330,9 +330,31 @@ module client_transmitter (
         phase_sum <= {1'b0, phase} + increment;
 
     wire        wanted     = state == RUN && slot_landed && !marker_landed && phase_sum[24];
-    wire        flush_pop  = state == FLUSH && status_seen && fifo_read_valid &&
-                             !(head_first && ((head_age == 3'd0 && running) || head_next));
     wire        send       = wanted && fifo_read_valid;
+
+    // Flush decision
+
+    // The head's flags are judged a cycle before the pop, so the buffer's pop
+    // no longer waits on the head data crossing to the state logic and back.
+    // A decision is used only if the head it judged is still there, which
+    // holds when nothing was popped since, and only if no status landed, since
+    // a new period or enable would judge the head afresh. A flush therefore
+    // pops at most every second cycle, the buffer's fastest rate anyway.
+    reg         flush_ready;
+    reg         popped;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            flush_ready <= 1'b0;
+            popped      <= 1'b0;
+        end else begin
+            flush_ready <= state == FLUSH && status_seen && fifo_read_valid && !status_landed &&
+                           !(head_first && ((head_age == 3'd0 && running) || head_next));
+            popped      <= fifo_read_enable;
+        end
+    end
+
+    wire        flush_pop  = flush_ready && !popped;
 
     // The gate is open while the client runs, until the state and the last
     // column are idle again, and while the divider has a window to work on.
