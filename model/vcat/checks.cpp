@@ -35,6 +35,15 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         lane_count = std::min(lane_count, lanes);
     }
 
+    // A disabled client sends no data and no marker without the fault bit.
+    if (now >= disabled_from_fs) {
+        columns_while_disabled++;
+        if (kind == 1 && data_while_disabled++ == 0)
+            note("data column at " + us(now) + " while disabled");
+        if (kind == 2 && !fault && clear_markers_while_disabled++ == 0)
+            note("marker without fault at " + us(now) + " while disabled");
+    }
+
     // markers
     if (kind == 2) {
         markers++;
@@ -139,6 +148,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     if (candidates.size() == 1 || pending.size() >= SEARCH_BYTES) {
         int64_t start = candidates.front();
         state = CLIENT_RUN;
+        column_restart = false;
         restarts++;
         run_since_fs = now;
         if (first_run_fs == NEVER)
@@ -175,12 +185,43 @@ void ClientCheck::start_search(Model &model, int64_t now)
             candidates.push_back(start);
         return;
     }
+    if (column_restart) {
+        column_starts(model, now);
+        return;
+    }
     for (const FrameInfo &frame : group.frames) {
         if (frame.cn == 0 || frame.client_start < floor_index)
             continue;
         int64_t carried = model.latest_carry_fs(index, frame.n, 0);
         if (carried >= 0 && carried <= now)
             candidates.push_back(frame.client_start);
+    }
+}
+
+// First client byte of every column that the latest member carried since the client was
+// enabled again, less the 20 us that a column may take to reach the demapper
+void ClientCheck::column_starts(Model &model, int64_t now)
+{
+    const Group &group = model.groups[index];
+    const int columns = model.frame_columns - 16;
+    for (const FrameInfo &frame : group.frames) {
+        if (frame.cn == 0 || frame.m == 0)
+            continue;
+        int64_t frame_first = model.latest_carry_fs(index, frame.n, 0);
+        int64_t frame_last = model.latest_carry_fs(index, frame.n, model.frame_bytes - 1);
+        if (frame_first < 0 || frame_first > now || frame_last < restart_after_fs)
+            continue;
+        for (int k = 0; k < columns * 4; k++) {
+            int64_t before = int64_t(k) * frame.m * frame.cn / frame.p;
+            int64_t after = int64_t(k + 1) * frame.m * frame.cn / frame.p;
+            int64_t start = frame.client_start + before;
+            if (after == before || start < floor_index)
+                continue;
+            int pos = (k / columns) * model.frame_columns + 16 + k % columns;
+            int64_t carried = model.latest_carry_fs(index, frame.n, pos);
+            if (carried >= restart_after_fs && carried <= now)
+                candidates.push_back(start);
+        }
     }
 }
 
@@ -344,6 +385,12 @@ void Model::finish_checks()
         }
         report.add(name + " markers", client.marker_errors == 0 && client.lane_count_errors == 0 && client.markers > 0,
                    std::to_string(client.markers) + " markers" + notes);
+        if (client.was_disabled)
+            report.add(name + " sends no data while disabled",
+                       client.data_while_disabled == 0 && client.clear_markers_while_disabled == 0,
+                       std::to_string(client.columns_while_disabled) + " columns seen, " +
+                           std::to_string(client.data_while_disabled) + " data columns, " +
+                           std::to_string(client.clear_markers_while_disabled) + " markers without fault" + notes);
         report.add(name + " fault bit",
                    client.data_while_squelched == 0 && client.unexpected_squelch == 0 && client.clear_markers == 0,
                    std::to_string(client.data_while_squelched) + " fault markers inside data, " +

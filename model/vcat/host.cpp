@@ -328,6 +328,10 @@ void Model::host_response(int64_t now, const uint8_t response[8])
         error_answers++;
     if (access.trace_force)
         trace_setup.force_answered_fs = now;
+    if (access.sleeps_member >= 0)
+        for (LaneEvent &event : lane_events)
+            if (event.member == access.sleeps_member && event.time_fs == access.issued_fs)
+                event.until_fs = now;
     if (access.opcode == 0x42) {
         passed = false;
         detail = "a burst read handed back as a register response";

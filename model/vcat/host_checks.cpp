@@ -146,6 +146,47 @@ bool Model::execute_added(const Command &command)
         return true;
     }
 
+    if (verb == "client_off" || verb == "client_on") {
+        int g = index_arg(GROUPS);
+        const ClientSpec &spec = scenario.clients[g];
+        if (!spec.used || number(args[0]) != g) {
+            report.add(verb + where, false, "needs a client of the scenario");
+            return true;
+        }
+        bool enable = verb == "client_on";
+        HostAccess write;
+        write.due_fs = now;
+        write.write = true;
+        write.address = uint16_t(0x1200 + 16 * g);
+        write.data = (enable ? 0x80000000u : 0u) | uint32_t(spec.lanes) << 8 | uint32_t(spec.first);
+        write.line = command.line;
+        write.name = "CLIENT_CONFIG " + args[0] + (enable ? " enable" : " disable") + where;
+        queue_access(write);
+        client_enabled[g] = enable;
+        ClientCheck &client = clients[g];
+        client.enabled = enable;
+
+        // The group stays up, so only this client is disturbed, from the write until it carries
+        // data again. The bytes it sends before the squelch must still follow the source.
+        if (!enable) {
+            Disturbance event;
+            event.start_fs = now;
+            event.clean = true;
+            event.what = "client " + args[0] + " disabled at " + us(now);
+            client.disturbances.push_back(event);
+            return true;
+        }
+        end_disturbance(g, now, "enabled again at " + us(now));
+        if (client.state == CLIENT_RUN)
+            client.floor_index = client.next_index;
+        client.state = CLIENT_WAIT;
+        client.candidates.clear();
+        client.pending.clear();
+        client.column_restart = true;
+        client.restart_after_fs = now - policy::latency_limit_fs;
+        return true;
+    }
+
     HostAccess access;
     access.due_fs = now;
     access.line = command.line;
@@ -195,6 +236,19 @@ void Model::note_request(const HostAccess &access, int64_t now)
     last_gate = access.gate;
     if (!access.write)
         return;
+    if (access.sleeps_member >= 0) {
+        lane_event(access.sleeps_member, TRACE_FRAME, now);
+        lane_event(access.sleeps_member, TRACE_MULTIFRAME, now);
+    }
+    if (access.address >= 0x1200 && access.address < 0x1240 && (access.address & 15) == 0) {
+        ClientCheck &client = clients[(access.address >> 4) & 3];
+        if (access.data >> 31) {
+            client.disabled_from_fs = NEVER;
+        } else if (client.disabled_from_fs == NEVER) {
+            client.disabled_from_fs = now + policy::client_off_settle_fs;
+            client.was_disabled = true;
+        }
+    }
     if (access.address >= 0x1000 && access.address < 0x1100 && (access.address & 15) == 7)
         peak_clears[(access.address >> 4) & 15].push_back(now);
     if ((access.address >= 0x1000 && access.address < 0x1100 && (access.address & 15) == 0) ||
@@ -295,7 +349,11 @@ bool Model::evaluate_added(const HostAccess &access, uint32_t data, uint32_t pre
         bool provisioned_member = group >= 0 && ((provisioned[group] >> i) & 1);
         uint32_t expected = members[i].on ? 1 : 0;
         uint32_t mask = 0x7;
-        if (provisioned_member) {
+        // A member outside every provisioned set sleeps, and reads as after a core reset.
+        if (!provisioned_member) {
+            expected = 0x00000050;
+            mask = 0xFFFFFFFF;
+        } else {
             const Group &g = groups[group];
             bool running = clients[group].state == CLIENT_RUN && !disturbed(group, now_fs);
             // The active set is only known while the group runs with the member in it.

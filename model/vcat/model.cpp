@@ -287,6 +287,9 @@ void Model::counters_unsettled(int member, int64_t time, int oof_low, int oof_hi
 void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool counted)
 {
     int group = members[member].group;
+    // A sleeping member's framer is in reset, so it counts nothing and sets off no trace event.
+    if (group < 0 || !((provisioned[group] >> member) & 1))
+        return;
     int64_t settle = policy::count_settle_fs;
 
     // The framer hunts after the fourth errored FAS and sees no more of the burst. The packet or
@@ -354,6 +357,9 @@ void Model::execute(const Command &command)
     if (verb.compare(0, 6, "trace_") == 0 || verb == "check_trace" || verb == "check_overruns" ||
         verb == "sdram_stall") {
         trace_command(command);
+    } else if (verb == "provision" && !args.empty()) {
+        for (size_t k = 0; k < args.size(); k++)
+            provision_member(member_arg(k), now, command.line);
     } else if (verb == "provision") {
         queue_provision(now, command.line);
     } else if (verb == "write") {
@@ -579,6 +585,8 @@ void Model::execute(const Command &command)
         access.data = 0;
         access.line = command.line;
         access.name = "deprovision member " + args[0];
+        if (group >= 0 && ((provisioned[group] >> member) & 1) && members[member].on)
+            access.sleeps_member = member;
         queue_access(access);
         if (group >= 0) {
             provisioned[group] &= uint16_t(~(1 << member));
@@ -587,6 +595,32 @@ void Model::execute(const Command &command)
             ack_credits[group]++;
         }
     }
+}
+
+// Provisions one member again, which wakes its units and drops its group if its reader runs
+void Model::provision_member(int member, int64_t now, int line)
+{
+    int group = members[member].group;
+    if (group < 0) {
+        report.add("provision member " + std::to_string(member) + " (line " + std::to_string(line) + ")", false,
+                   "the member has no group in the scenario");
+        return;
+    }
+    HostAccess access;
+    access.due_fs = now;
+    access.write = true;
+    access.address = uint16_t(0x1000 + 16 * member);
+    access.data = 0x100u | uint32_t(group);
+    access.line = line;
+    access.name = "MEMBER_CONFIG " + std::to_string(member) + " (line " + std::to_string(line) + ")";
+    queue_access(access);
+    if ((provisioned[group] >> member) & 1)
+        return;
+    provisioned[group] |= uint16_t(1 << member);
+    member_group[member] = group;
+    disturb(group, now, now + 10 * FS_PER_US, "provisioning member " + std::to_string(member));
+    reader_drops(group, now, now + policy::host_write_fs);
+    ack_credits[group]++;
 }
 
 void Model::member_off(int member, int64_t now)

@@ -262,6 +262,7 @@ struct HostAccess {
     double least_rate = 0;
     bool trace_force = false;
     bool unwritten = false;
+    int sleeps_member = -1;  // a MEMBER_CONFIG write that puts an in-frame member to sleep
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -314,6 +315,7 @@ struct LaneEvent {
     int member = 0;
     int event = 0;
     int64_t time_fs = 0;
+    int64_t until_fs = -1;  // end of the window for an event set off by a host write
 };
 
 // output check
@@ -344,6 +346,15 @@ public:
     std::vector<uint8_t> pending;
     int64_t pending_fs = 0;
     bool anywhere = false;
+    // After the host enables the client again, it restarts at the first byte of a column carried
+    // no earlier than restart_after_fs.
+    bool column_restart = false;
+    int64_t restart_after_fs = 0;
+    int64_t disabled_from_fs = NEVER;
+    bool was_disabled = false;
+    int64_t columns_while_disabled = 0;
+    int64_t data_while_disabled = 0;
+    int64_t clear_markers_while_disabled = 0;
 
     int64_t bytes_checked = 0;
     int64_t mismatches = 0;
@@ -375,6 +386,7 @@ public:
 private:
     void data_byte(Model &model, uint8_t value, int64_t now);
     void start_search(Model &model, int64_t now);
+    void column_starts(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
     void note(const std::string &text);
 };
@@ -611,6 +623,7 @@ private:
     void queue_counters(int64_t due, int line);
     bool evaluate(const HostAccess &access, const uint8_t response[8], std::string &detail);
     void predicted_counter(const HostAccess &access, int64_t now, int64_t &low, int64_t &high);
+    void provision_member(int member, int64_t now, int line);
     void member_off(int member, int64_t now);
     void member_on(int member, int64_t now, int64_t delay);
     void domain_reset(int domain, int64_t now, int64_t duration, int line, int offer = NOT_HELD);

@@ -217,7 +217,8 @@ void test_mfas_injection()
 {
     Model model;
     if (!build(model, "frame_columns 64\nseed 9\ngroup 0 rate 50 lcas\nmember 0 group 0 sq 0\n"
-                      "member 1 group 0 sq 1 delay 40\nat 10 mfas_errors 0 3 gap 2\nat 10 mfas_errors 1 3 gap 0\n"))
+                      "member 1 group 0 sq 1 delay 40\nat 1 provision\nat 10 mfas_errors 0 3 gap 2\n"
+                      "at 10 mfas_errors 1 3 gap 0\n"))
         return expect(false, "MFAS injection scenario");
     std::vector<Framer> framers(16);
     run_edges(model, 2 * 8 * 257 * 45, &framers);

@@ -60,6 +60,10 @@ constexpr int64_t skew_tolerance_bytes = 8;
 constexpr int64_t group_latency_low = 0;
 constexpr int64_t group_latency_high = 900;
 
+// A disabled client is squelched this long after the host issues the write, which covers the
+// bridge, the status crossing and the transmitter's flush.
+constexpr int64_t client_off_settle_fs = 10 * US;
+
 // Each handshake step must be answered within this time.
 constexpr int64_t handshake_step_limit_fs = 1000 * US;
 

@@ -16,7 +16,7 @@ struct VerbShape {
 };
 
 const VerbShape verbs[] = {
-    {"provision", 0, 0},     {"write", 2, 4},        {"read", 1, 9},         {"check_counters", 0, 0},
+    {"provision", 0, 16},     {"write", 2, 4},        {"read", 1, 9},         {"check_counters", 0, 0},
     {"check_group", 2, 2},   {"check_members", 1, 1}, {"check_skew", 1, 2},  {"check_latency", 1, 1},
     {"check_cause", 2, 3},   {"fas_errors", 2, 4},   {"jc_errors", 2, 2},    {"vcoh_errors", 2, 2},
     {"bit_errors", 2, 2},    {"fill_extremes", 2, 2}, {"member_off", 1, 1},  {"member_on", 1, 3},
@@ -28,7 +28,7 @@ const VerbShape verbs[] = {
     {"check_cn", 1, 1},      {"check_errors", 0, 0}, {"request", 2, 5},
     {"trace_select", 4, 4}, {"trace_trigger", 1, 4}, {"trace_arm", 0, 1},
     {"trace_stop", 0, 0},    {"trace_force", 0, 0},  {"check_trace", 1, 3},  {"trace_readback", 2, 7},
-    {"sdram_stall", 1, 1},   {"check_overruns", 0, 0},
+    {"sdram_stall", 1, 1},   {"check_overruns", 0, 0}, {"client_off", 1, 1},    {"client_on", 1, 1},
 };
 
 bool number(const std::string &text, double &value)

@@ -499,6 +499,8 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
             for (const LaneEvent &event : lane_events) {
                 if (event.member == setup.source && event.event == setup.event && event.time_fs >= setup.armed_fs) {
                     low = high = event.time_fs;
+                    if (event.until_fs >= 0)
+                        high = event.until_fs;
                     break;
                 }
             }
