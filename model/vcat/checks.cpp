@@ -138,8 +138,10 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         candidates.swap(kept);
         pending.push_back(bytes[i]);
     }
+    // After the host enables the client again its first data column must already be the fresh
+    // one, so a column that matches none is a failure there.
     if (candidates.empty()) {
-        if (before == CLIENT_SEARCH && strict && bad_restarts++ < 3)
+        if ((before == CLIENT_SEARCH || column_restart) && strict && bad_restarts++ < 3)
             note("restart matched no group frame at " + us(now));
         state = before == CLIENT_LOST ? CLIENT_LOST : CLIENT_LOST;
         pending.clear();
