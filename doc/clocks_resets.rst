@@ -318,9 +318,10 @@ and that no sleeping group reads, which catches an enable that shuts a gate
 while its unit is in use. Every short-frame scenario has unprovisioned
 members and groups without a member, so both checks run with gates shut in
 every scenario, and the scenarios that take a member out and back in
-(``member_regrouped``, ``rules_idle_back_later_host``) and that write an
-unused member's configuration (``registers_readback``) run them across the
-transitions.
+(``member_regrouped``, ``rules_idle_back_later_host``, ``gated_member_group``,
+``gated_trace_events``), that disable a client and enable it again
+(``client_disable_enable``) and that write an unused member's configuration
+(``registers_readback``) run them across the transitions.
 
 Clock check
 -----------

@@ -1623,6 +1623,9 @@ Groups and output lanes
    * - held-out member readmission against reader stalls and other exclusions
      - as in Failed members: the outcome follows the bounds of the return table, decided again at every exclusion and readmission, with the grace time and the re-formation (cause bit 25)
      - the ``rules_*`` scenarios of held-out members, ``rules_latest_idle_*``, ``rules_two_held``
-   * - register access to a gated member or group
-     - pending, the section on clock gating of unprovisioned members and groups will state what such an access returns
-     - pending
+   * - register access to a sleeping member or group, from the first access after the write that put it to sleep, and right behind the write that wakes it
+     - as in section Unprovisioned members and unused groups: a sleeping member reads ``MEMBER_STATUS`` 0x00000050, ``PEAK_DELAY`` and ``PSI`` 0, and holds its counters, a write has no effect, and a woken member reads as after a core reset with its counters kept
+     - ``gated_member_group``, ``gated_trace_events``, ``registers_readback``
+   * - ``CLIENT_CONFIG`` enable cleared and set again while the group is aligned
+     - the client is squelched with its counts held, the group and the other clients carry on, and the client resumes at a later byte with no byte repeated
+     - ``client_disable_enable``

@@ -68,8 +68,10 @@ Timed statements begin with ``at T`` and must be in time order:
 
    * - Command
      - Action
-   * - ``provision``
-     - reads ``ID`` and ``VERSION``, then writes ``MEMBER_CONFIG`` of every provisioned member and ``CLIENT_CONFIG`` of every client
+   * - ``provision [I ...]``
+     - reads ``ID`` and ``VERSION``, then writes ``MEMBER_CONFIG`` of every provisioned member and ``CLIENT_CONFIG`` of every client. With member numbers it writes only ``MEMBER_CONFIG`` of those members, which provisions them again after ``deprovision``.
+   * - ``client_off G``, ``client_on G``
+     - writes ``CLIENT_CONFIG`` of client ``G`` with its lanes and the enable cleared or set
    * - ``write A D [status S]``
      - register write, with the expected status (0x00 if not given)
    * - ``read A [equals V] [mask M] [range L H] [delta D] [step L H] [status S] [within T]``
@@ -202,6 +204,24 @@ its provisioned members is out of frame stays disturbed until that member is
 back. While a group is disturbed, and for its skew plus 150 µs
 after the disturbance ends, squelches are allowed, and so are wrong bytes until
 the client restarts. Outside disturbances both are failures.
+
+A client disabled with ``client_off`` is disturbed from the write until it
+carries data again after ``client_on``, and only that client. Squelches are
+allowed, but wrong bytes are not, because its group keeps running. From 10 µs
+after the disabling write is issued until the enabling one, the client must
+send no data column and no marker without the fault bit. After ``client_on``
+its first data column must be the first client byte of a group column that
+the latest member carried no earlier than 20 µs before the write, at or after
+the byte where the client stopped, and from then on it must continue the
+source byte by byte. Stale bytes from the demapper's data line would start
+the client at a column carried before the disable, and a repeat would start
+it below the byte where it stopped, so both fail.
+
+A member outside every provisioned set sleeps, so ``check_member_status``
+expects exactly 0x00000050 for it, and errors injected into it are not
+counted. A ``deprovision`` of a member that is in frame is a loss of frame
+and of multiframe of that member for trace capture, with the event window
+from the issue of the write to its response, as for the host trigger.
 
 A burst of errored FAS and a failure at the EOS packet leave the payload
 intact, so the receiver can drop the group before any byte of the outage
@@ -452,7 +472,9 @@ testbench never took.
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The model does not predict when the receiver aligns, only a bound on it, and
+The model does not place a member in another group, so a member moved by
+the host, which stays awake, is not tested at the top level.
+It does not predict when the receiver aligns, only a bound on it, and
 it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
 ``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which
 scenarios read without a check or with a range only. It has no model of the
@@ -595,6 +617,30 @@ bytes per µs on its members (0.9375 against 0.8965 bytes a cycle).
    * - ``rules_two_held``
      - two members held at once, the second readmitted on the bound that the first exclusion widens
      - a cap of the hold, since neither is the latest member
+
+Tests of sleeping units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These scenarios follow the receiver interface, section Unprovisioned members
+and unused groups. Reads placed right behind a write reach the core as the
+next request after the write's response, which is the earliest access that
+the host can make after a unit goes to sleep or wakes.
+
+.. list-table:: Scenarios of sleeping units and disabled clients
+   :header-rows: 1
+
+   * - Scenario
+     - What it drives
+     - What it does not reach
+   * - ``client_disable_enable``
+     - client 1 disabled for 170 µs and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
+     - a change of ``TX_RATE`` while disabled, because the group's rate is constant, and the first flag of the new FIFO entry, which is not seen at the ports
+   * - ``gated_member_group``
+     - a member that has always slept with frames on its lane, and another with 0x00 on it: every member register read, and written where it can be. Two groups that have always slept, one of them with an enabled client. Group 1 put to sleep by taking out both members, errored FAS sent to a sleeping member, and both members provisioned again, each step with reads right behind the writes, then the group forming with both members and ``PSI`` back at 0x08
+     - the exact cycles ``S`` + 2 to ``S`` + 5, which the host cannot reach, and a member taken out and back in before it sleeps, which the interface rules out
+   * - ``gated_trace_events``
+     - an idle member and an active member taken out while in frame, as a loss of frame and a loss of multiframe trigger, with the trigger positions and the ``OOF_EVENTS`` that must not count, and both provisioned again
+     - a member moved to another group, which stays awake, because the model cannot move a member between groups
 
 Testbench
 ---------
@@ -940,6 +986,9 @@ testbench and the model were written from the specification by others.
    * - ``clock_gate_check`` and the sleep checks of ``vcat_core`` (in every scenario)
      - no flop behind a shut gate changes, and no sleeping member or group is read (*Clock and reset plan*, section Clock gates)
      - a framer copy with one flop clocked without ``clock_enable``, and a copy whose members sleep while a group still reads them (scratch copies, ``runs/clock-gating.md``)
+   * - ``client_disable_enable``, ``gated_member_group``, ``gated_trace_events``
+     - the register values and client output of the receiver interface for sleeping units and a disabled client
+     - a copy that ignores the client enable in the demapper, a copy whose members and groups never sleep, and a demapper that packs without waiting for its data line to refill (scratch copies, ``runs/clock-gating.md``)
    * - ``sim-asic`` (outside CI)
      - every short-frame scenario on the ASIC mapping of the clock wrappers
      - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios

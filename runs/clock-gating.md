@@ -101,3 +101,65 @@ place and route. The ASIC scenarios were run by hand with
 files above. Two planted-fault rows (6 and 7) no longer apply, because their
 demapper lines moved, and rows 11 and 12 were drawn to replace them but not
 run.
+
+# Scenarios of sleeping units and a disabled client
+
+Three scenarios check the receiver interface's section on unprovisioned
+members and unused groups at the top level. The model gained `client_off G`
+and `client_on G`, which write `CLIENT_CONFIG` and disturb only that client
+from the disable until it carries data again, and `provision I ...`, which
+provisions single members again. A member outside every provisioned set now
+reads exactly 0x00000050 in `check_member_status` and counts no injected
+error. Runs at b0033c7:
+
+```
+build/tb/fc64/Varmidale_tb +scenario=tests/cases/client_disable_enable.scn
+build/tb/fc64/Varmidale_tb +scenario=tests/cases/gated_member_group.scn
+build/tb/fc64/Varmidale_tb +scenario=tests/cases/gated_trace_events.scn
+make sim-all TB_JOBS=3
+make unit
+```
+
+| Scenario | Checks | What the RTL showed |
+|---|---|---|
+| `client_disable_enable` | 166 pass | client 1 restarted 9.43 µs and 4.85 µs after the two enables, 88,977 bytes exact with 3 starts, 0 data columns while disabled; `CLIENT_BYTES` 21,282 and `TX_COLUMNS` 6,976 held, `TX_STATUS` 0x00000001, group 1 aligned with no drop |
+| `gated_member_group` | 162 pass | sleeping members 0x00000050 with `PSI` and `PEAK_DELAY` 0; sleeping group 1 `GROUP_STATUS` 0x00400000, `GROUP_DROPS` one step at the sleep and none after; no count from 6 errored FAS while asleep; `GROUP_RESIZES` 1 before the sleep and 2 after the wake |
+| `gated_trace_events` | 87 pass | loss of frame trigger 0.23 µs and loss of multiframe trigger 0.17 µs after the issue of the deprovisioning write, `OOF_EVENTS` unchanged |
+
+`make sim-all TB_JOBS=3` gave 70 passed, 0 failed and the 2 listed misses,
+and `make unit` 26 of 26.
+
+`TX_RATE` read 0x00ACD4D0 with client 1 enabled and 0x008FD4D0 while it
+was disabled, lower by 116 x 2^14, which is the fill term of an empty FIFO
+116 entries below its target. The interface says only that `TX_RATE` keeps
+following the group's rate windows, so the scenario asks for at least half
+the rate while disabled. The group's rate is constant, so a `TX_RATE` that
+froze while disabled would also pass.
+
+Each new check was seen to fail on a scratch copy of the tree (not
+committed), the first three copies of ad5d4c2 and the last of b0033c7:
+
+| Copy | Scenario | Result |
+|---|---|---|
+| demapper given `client_enable` 1 | `client_disable_enable` | FAIL: 5,399 data columns while disabled, `TX_STATUS` 0x00790000, `CLIENT_BYTES` and `TX_COLUMNS` counting |
+| `member_sleep` and `group_sleep` held at 0 | `gated_member_group` | FAIL: member 11 reads 0x00000051 with `PSI` 0x08, `PEAK_DELAY` 0x259 on a sleeping member, `GROUP_CN` 0x11D on a sleeping group, 4 FAS errors and 1 OOF event counted while asleep |
+| the same | `gated_trace_events` | FAIL: no trigger, both captures never stop |
+| `line_ready` tied to 1 in `gmp_demapper` | `client_disable_enable` | FAIL: restart matched no group frame at 834.69 µs |
+
+The stale-line copy first passed. The model took a first data column after a
+squelch that matched no group frame as lost and looked again at the next
+column, so the stale columns were skipped. After `client_on` the first
+column must now match, which b0033c7 adds. The same skip remains after every
+other squelch. A packer that kept its partial fill when it started again
+passed both before and after the change, so that fault is not seen at the
+ports.
+
+The disabled client section says that the transmitter sends idle columns
+with fault markers, while the section on client output lanes says that a
+lane of no enabled client sends idle in marker slots too. The RTL does the
+latter, and the output decoder then drops the client until its markers
+return. The model accepts both.
+
+Not run: `sim-full`, `sim-asic` and `coverage` with the new scenarios. A
+member moved to another group, which must stay awake, is not tested, because
+the model cannot move a member.
