@@ -263,6 +263,7 @@ struct HostAccess {
     bool trace_force = false;
     bool unwritten = false;
     bool trace_tail = false;  // the preset words at a ring's end, kept for the comparison
+    int sleeps_member = -1;  // a MEMBER_CONFIG write that puts an in-frame member to sleep
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -331,6 +332,7 @@ struct LaneEvent {
     int member = 0;
     int event = 0;
     int64_t time_fs = 0;
+    int64_t until_fs = -1;  // end of the window for an event set off by a host write
 };
 
 // long runs: counters sampled every microsecond, as cumulative counts or as the lowest and
@@ -394,6 +396,15 @@ public:
     std::vector<uint8_t> pending;
     int64_t pending_fs = 0;
     bool anywhere = false;
+    // After the host enables the client again, it restarts at the first byte of a column carried
+    // no earlier than restart_after_fs.
+    bool column_restart = false;
+    int64_t restart_after_fs = 0;
+    int64_t disabled_from_fs = NEVER;
+    bool was_disabled = false;
+    int64_t columns_while_disabled = 0;
+    int64_t data_while_disabled = 0;
+    int64_t clear_markers_while_disabled = 0;
 
     int64_t bytes_checked = 0;
     int64_t mismatches = 0;
@@ -426,6 +437,7 @@ public:
 private:
     void data_byte(Model &model, uint8_t value, int64_t now);
     void start_search(Model &model, int64_t now);
+    void column_starts(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
     void note(const std::string &text);
 };
@@ -674,6 +686,7 @@ private:
     void queue_counters(int64_t due, int line);
     bool evaluate(const HostAccess &access, const uint8_t response[8], std::string &detail);
     void predicted_counter(const HostAccess &access, int64_t now, int64_t &low, int64_t &high);
+    void provision_member(int member, int64_t now, int line);
     void member_off(int member, int64_t now);
     void member_on(int member, int64_t now, int64_t delay);
     void domain_reset(int domain, int64_t now, int64_t duration, int line, int offer = NOT_HELD);
