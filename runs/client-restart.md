@@ -56,5 +56,10 @@ column, for example at a FIFO entry that the demapper flags as beginning a
 column. The interface specification does not yet say what a downstream
 receiver sees between the enable and that marker.
 
+At 7c7304f, `make lint` reports no warning, `make unit` passes 27 of 27
+with the planted faults caught, and `make sim-all TB_JOBS=4` gives 70
+passed, 0 failed and the 2 listed misses (`client_disable_enable`,
+`trace_overrun`).
+
 Not done: the fix itself, a scenario that sweeps the enable time against the
 marker phase, and a rerun of the scenario with the group reader of d0b6c33.
