@@ -1212,7 +1212,10 @@ column packed before then. The column data stops loading at the end of
 ``S`` + 3. The transmitter squelches the client and flushes. Its lanes then
 belong to no enabled client, so they send idle in every slot, markers
 included (*Client output lanes*), and a downstream receiver loses the
-client's lane alignment until it is enabled again. While the client is
+client's lane alignment. After the client is enabled again, that receiver
+aligns on the client's first marker, which can come up to 2,048 slots
+(46 µs) after the unsquelch, so the client data sent before it is not seen
+downstream, although no byte is lost or repeated at the output lanes. While the client is
 disabled, ``CLIENT_BYTES`` and ``TX_COLUMNS`` do not change,
 ``CLIENT_OVERFLOWS`` and ``TX_UNDERFLOWS`` do not count, ``TX_STATUS`` reads
 bit 0 set with the FIFO fill falling to 0, and ``TX_RATE`` keeps following
