@@ -104,7 +104,7 @@ NETLIST_TRACE_ROW_BITS := $(shell sed -n 's/^ *parameter TRACE_ROW_BITS *= *\([0
 YOSYS_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 NETLIST_CELLS := tb/netlist/TRELLIS_IO.v $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh \
 	$(YOSYS_ECP5)/../simcells.v tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v \
-	$(addprefix sim/ecp5/,CLKDIVF.v ECLKBRIDGECS.v ECLKSYNCB.v EHXPLLL.v IDDRX2F.v ODDRX1F.v ODDRX2F.v)
+	$(addprefix sim/ecp5/,CLKDIVF.v DELAYG.v ECLKBRIDGECS.v ECLKSYNCB.v EHXPLLL.v IDDRX2F.v ODDRX1F.v ODDRX2F.v)
 NETLIST_BUILD := $(TB_BUILD)/netlist
 NETLIST_OPTIONS := +define+TB_NETLIST +define+NO_INCLUDES -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-SPECIFYIGN \
 	--output-groups 12
