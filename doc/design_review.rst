@@ -31,7 +31,7 @@ Findings
      - serious
      - The core sends the Cn sum of each 16-frame window together with the core cycles that the window took. The NCO uses their ratio as feed-forward and a fill term holds its target fill.
      - ``drift_100ppm`` at +100 and -100 ppm with the fill at both extremes, and the full-length runs ``drift_slow_16member`` and ``drift_fast_16member``
-     - short-frame run passed (CI run at cddfaea). The full-length runs passed at 1ebc08d (``runs/full-length.md``): over 50 ms with the group 100 ppm slow and 100 ppm fast, the fill stayed between 155 and 181 entries and its mean moved by at most one entry. They must be repeated on the release's RTL
+     - short-frame run passed (CI run at cddfaea). The full-length runs passed in the release run at 86358ea (``make full``, ``runs/full-length.md``). Over 50 ms with the group 100 ppm slow and 100 ppm fast, the fill stayed between 155 and 181 entries and its mean moved by at most 1.4 entries
    * - R2
      - A four-member group whose latest member, 200 µs behind the other three, is removed by the handshake. A reader that trailed only the active members either jumped 200 µs ahead, which put about 25 kB of the three members' payload into the 8 KB client FIFO at once, or kept its place 206.7 µs behind them, far beyond 20 µs.
      - serious

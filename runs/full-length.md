@@ -158,3 +158,90 @@ the fault of R1 early.
 - Only one member loss and one clock loss were run at full frame, each at
   one phase of the frame.
 - `sim-long` was not run on the ASIC mapping of the clock wrappers.
+
+## Release run at 86358ea
+
+The release ran `sim-long` as part of `make full` (`flow/full.sh`) from a
+clean clone of commit 86358ea, with the same Verilator 5.046. It shared the
+15-core machine with the synthesis and place-and-route of `pnr-seeds`, which
+`make full` runs beside the simulations, and with other work. Every scenario
+passed:
+
+```
+PASS  drift_fast_16member  551 s, 52200.0 us simulated, 94.81 us/s
+PASS  drift_slow_16member  542 s, 52200.0 us simulated, 96.22 us/s
+PASS  loss_recovery_full  84 s, 8200.0 us simulated, 98.05 us/s
+PASS  trace_readback_full  212 s, 21000.0 us simulated, 99.10 us/s
+PASS  trace_wrap_full  31 s, 2700.0 us simulated, 86.39 us/s
+5 passed, 0 failed, 0 listed misses
+==== sim-long: PASS (639 s, at 752 s)
+```
+
+The wall times in the `.status` files are 550.6, 542.5, 83.6, 211.9 and
+31.3 s. The target took 639 s, of which the Verilator build of
+`build/tb/long` took about 89 s. The drift runs simulated about 95 µs per
+second against 124 at 1ebc08d, with synthesis and place and route beside
+them, and the whole target still took under 11 minutes.
+
+Most figures are the same as at 1ebc08d to the last digit or within a byte
+or a count. The end-to-end latency is 0.05 µs longer at both ends. We did
+not trace that to its cycles. The lane scheduler's two-stage shifter
+(4ac1a49) adds one 10 ns tx cycle to the byte path and accounts for part of
+it. The capture rate is now 15 bytes above what the lanes sent over the
+window instead of 27, and the SDRAM efficiency moved from 79.04% to 79.17%.
+
+| Figure | 1ebc08d | 86358ea (release) | Bound |
+|---|---|---|---|
+| `drift_slow_16member`, `drift_fast_16member` wall time | 419 s, 420 s | 542 s, 551 s | |
+| `loss_recovery_full`, `trace_readback_full`, `trace_wrap_full` wall time | 113 s, 166 s, 15 s | 84 s, 212 s, 31 s | |
+| `make sim-long` | 420 s, testbench already built | 639 s, build included | |
+| member byte rate, slow | 44.95158 to 44.95164 MB/s, -0.51 to +0.82 ppm | same | 16 bytes, 2 ppm and 2 fill bytes |
+| member byte rate, fast | 44.96056 to 44.96062 MB/s, -0.76 to +0.58 ppm | same | as above |
+| core cycles taking a lane byte | 90.005% | 90.005% | 90.02% |
+| reader occupancy, slow / fast | 89.903% (+3) / 89.921% (+3) | 89.903% (+2) / 89.921% (+2) | 64 bytes |
+| client output rate, slow / fast | -0.9 ppm / -0.4 ppm | -0.9 ppm / -0.9 ppm | 400 ppm |
+| client FIFO fill, slow / fast | 155 to 180 / 155 to 181 entries | 155 to 181 / 156 to 181 entries | 1 to 511 |
+| fill drift, slow / fast | 169.4 to 168.5 / 167.7 to 168.7 | 168.9 to 167.5 / 168.3 to 168.0 | 16 entries |
+| `GROUP_LATENCY`, every core cycle, slow / fast | 65 to 71 / 66 to 71 bytes | 65 to 71 / 66 to 71 bytes | 900 bytes |
+| `GROUP_LATENCY` reads, slow / fast | 67 to 71 / 67 to 70 bytes | 67 to 69 / 68 to 69 bytes | 900 bytes |
+| end-to-end latency, slow | 6.15 to 6.70 µs, 34,829,056 bytes | 6.20 to 6.75 µs, 34,829,024 bytes | 20 µs |
+| end-to-end latency, fast | 6.16 to 6.70 µs, 34,836,304 bytes | 6.21 to 6.77 µs, 34,836,304 bytes | 20 µs |
+| `TX_UNDERFLOWS` over the window | 0 | 0 | 0 |
+| trace capture | 180.025 MB/s (+27 bytes) | 180.022 MB/s (+15 bytes) | 4,608 bytes |
+| burst readback | 49.536 MB/s, 48.9 to 49.3 MB/s each | same | above 0 |
+| SDRAM data words | 212,286 (166,478 write, 45,808 read), 57.39% | 212,283 (166,475 write, 45,808 read), 57.39% | equal to the words |
+| SDRAM efficiency | 79.04% of 72.61% busy | 79.17% of 72.49% busy | 70% |
+| `TRACE_OVERRUNS`, rings | 0, 45,536 words each with no gap | same | 0 |
+| client beside the capture | occupancy 89.913%, fill 156 to 181 | occupancy 89.912%, fill 156 to 180 | |
+| ring wrap from word 2,095,104 | 3,584 words per channel exact, write position 1,536 | same, trigger positions 510, 510, 510 and 511 | |
+
+A few lines of the release logs:
+
+```
+PASS  group 0 reader occupancy (line 43): 89.903% of core cycles, expected 89.903% from the member byte rate (2247537 reads, +2)
+PASS  client 0 FIFO fill drift (line 43): mean 168.9 entries in the first ms, 167.5 in the last, limit 16 apart
+PASS  client 0 latency within 20 us: 34829024 bytes, 6.20 to 6.75 us
+PASS  SDRAM efficiency (line 46): 79.17% of the 72.49% busy cycles carry a data word, least 70%
+PASS  trace channel 3 (line 32) stops after TRACE_POST: write position 1536, expected 1536
+PASS  client 1 squelched after the loss at 5000.81 us (line 54): last data 5.23 us after it, fault marker after 24.55 us, limit 100.00 us
+```
+
+In `loss_recovery_full` the loss and recovery times moved by at most
+0.14 µs:
+
+| Event | Flagged (MST FAIL) | Client squelched, last data | Fault marker | Re-formed after the return |
+|---|---|---|---|---|
+| member 3 off at 3,000.37 µs, 1ebc08d | 49.06 µs | client 0, 38.98 µs | 43.41 µs | 260.50 µs |
+| the same, 86358ea | 49.08 µs | client 0, 38.99 µs | 43.42 µs | 260.58 µs |
+| right clock stopped at 5,000.81 µs, 1ebc08d | 14.70 µs | client 1, 5.09 µs; client 2, 5.43 µs | 24.53 µs | 291.96 and 264.13 µs |
+| the same, 86358ea | 14.72 µs | client 1, 5.23 µs; client 2, 5.52 µs | 24.55 µs | 292.03 and 264.15 µs |
+
+The clients not using the lost member or clock again carried on with no
+squelch and no wrong byte. In the 1 ms windows before and after the events
+the three clients kept their fill between 149 and 178 entries and
+`GROUP_LATENCY` between 66 and 71 bytes.
+
+The reader's hold rule and the core's clock gates are in 86358ea, so this
+run settles the first item of *Not checked* above. The other items stand.
+The tree was later moved to 6624ef4 for the netlist run, which changes only
+`tb/tb.mk`, so these figures hold for that commit too.

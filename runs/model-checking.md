@@ -129,3 +129,31 @@ together with the set, as the crossbar did in the same step. The models have
 no hold-out of an idle member, so they cannot show why the condition is
 needed, and no broken variant drops it. The unit bench of the group path
 does that (`make unit`).
+
+## Release
+
+`make model` was run on the tree of 6624ef4, whose `model` directory is
+that of 86358ea (the commit changes only `tb/tb.mk`), with the same rumur
+v2025.02.02-1, while the release's place-and-route runs shared the
+machine.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| handshake | 564,632 | 2,374,912 | 11 s | no error |
+| pipeline (2-frame packets) | 1,350,824 | 6,179,360 | 26 s | no error |
+| pipeline (1-frame packets) | 1,166,856 | 5,595,184 | 25 s | no error |
+| counter_bank | 6,091 | 56,143 | 0 s | no error |
+
+The state counts are those of 3cba69b and of the counter bank run. The whole
+run took 1 min 49 s of wall time (2 min 25 s of user time). All twelve
+broken variants failed as they must, with the messages given above, for
+example:
+
+```
+PASS counter_bank-no-add-forward fails as it must: load: undefined SRAM data used (0s wall)
+PASS handshake-eos-optional fails as it must: receiver: payload on a member it holds idle (0s wall)
+PASS pipeline-status-at-crossbar fails as it must: crossbar: byte from a failed member reached the client (0s wall)
+```
+
+This time `counter_bank-no-add-forward` stopped on the undefined SRAM read,
+the other check that it breaks, as in the earlier run noted above.

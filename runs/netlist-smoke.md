@@ -113,3 +113,55 @@ tb: error at 250.000 us: a held reset forces RTL nets, which the netlist does no
 - yosys warns of conflicting drivers on `c` in `trace_writer`, an integer
   loop index that two always blocks share. Nothing reads it outside the
   loops, so the netlist is not affected.
+
+## Release run
+
+In the release run (`make full` from a clean clone of commit 86358ea) the
+target failed after 38 s, before any simulation. The netlist holds 24
+`DELAYG` cells, one ahead of every member `IDDRX2F` and every bridge data
+input, and Verilator found no module for them:
+
+```
+%Error-MODMISSING: build/synth/armidale_netlist.v:1005517:3: Cannot find file containing module: 'DELAYG'
+%Error: Exiting due to 24 error(s)
+FAIL  netlist_smoke  testbench not built
+==== sim-netlist: FAIL (38 s, at 790 s)
+```
+
+The smoke test was written on a branch that did not yet have the input
+delays of the shell (fb88e6e). The two met only at the merge (c49d7f6), and
+`sim-netlist` was not run again before the release, so the netlist build's
+file list never named `sim/ecp5/DELAYG.v`. The RTL runs read that model
+already. Commit 6624ef4 adds it to `NETLIST_CELLS` in `tb/tb.mk` and
+changes nothing else, so the RTL and the netlist of the release are those
+of 86358ea. The clone was moved to 6624ef4 and `make sim-netlist` was run
+again in the same build folder, on the netlist that the release's synthesis
+had already written.
+
+The re-run passed. The 66 result lines are the same, with `diff`, as those
+of `netlist_smoke` on the RTL in the release's `sim-full`:
+
+```
+PASS  client 0 latency within 20 us: 35619 bytes, 6.08 to 6.55 us
+PASS  client 1 bytes follow the source: 23692 bytes checked, 1 starts, 0 wrong, 0 bad starts
+PASS  client 1 latency within 20 us: 23692 bytes, 6.20 to 6.68 us
+66 passed, 0 failed
+PASS  netlist_smoke  77 s, 600.0 us simulated, 7.80 us/s
+```
+
+Client 1 now has 23,692 bytes and a latency of 6.20 to 6.68 µs, against
+23,694 bytes and 6.15 to 6.61 µs at 6ea3c84. The RTL run gives the same
+figures, so the difference comes from the RTL changes between the two
+commits and not from the netlist.
+
+| Step | 6ea3c84 (committed build) | 6624ef4 re-run |
+|---|---|---|
+| Verilator build, C++ at -O1 with four jobs | 595 to 624 s | 706 s (elaboration 25 s, conversion 326 s, C++ 332 s), 4.7 GB |
+| `netlist_smoke` | 63 to 71 s | 77 s |
+| `make sim-netlist`, netlist already written | 666 to 688 s | about 785 s |
+
+The re-run shared the machine with the place-and-route runs of the release.
+`make full` at 86358ea will end in FAIL because of this target, so the
+release's `sim-netlist` pass is the re-run at 6624ef4 and not a part of
+one `make full`. The cell model table in *Verification*, section Netlist
+smoke test, does not yet list `DELAYG`.
