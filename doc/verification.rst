@@ -1086,7 +1086,7 @@ The cells come from these models:
      - yosys, ``share/yosys/ecp5/common_sim.vh`` and ``ccu2c_sim.vh``, read in place
    * - ``$_TBUF_`` (the bridge data bus)
      - yosys, ``share/yosys/simcells.v``
-   * - ``EHXPLLL``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``, ``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``
+   * - ``EHXPLLL``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``, ``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``, ``DELAYG``
      - ``sim/ecp5``, the models of the RTL runs, because yosys ships these cells as black boxes
    * - ``DP16KD``, ``MULT18X18D``
      - testbench models in ``tb/netlist``, because yosys ships these cells as black boxes
