@@ -1261,17 +1261,16 @@ are estimates, so the design uses what its function needs and we record the
 difference. The design needs fewer multipliers than estimated. The rate NCO
 divides with shifts and subtractions once per window, and the only product in
 the demapper path, the group frame size ``m`` x 960, has a constant factor.
-Synthesis maps four products onto MULT18X18D.
+Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-from a synthesis that keeps the hierarchy (``synth_ecp5 -nowidelut
--noflatten`` at commit 97cf5a8, counting a CCU2C carry cell as two LUTs).
-The flattened synthesis that is placed packs into 62,186 TRELLIS_COMB cells,
-74% of the device (runs/full-size-pnr.md). The member path, group path and
-core glue rows come from the same synthesis at commit f0bd913, after the
-overhead decoding moved into the members, and count each unit's submodules.
-The run at 97cf5a8 left the CRC step out of the resequencer, which by the
-same count took 3,240 LUTs and with its reader 5,061 per group.
+and flip-flops from a synthesis of the release RTL (commit 86358ea) that
+keeps the hierarchy. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
+-noflatten`` with the read options and top parameters of the flow's
+synthesis, at full frame size, and ``flow/unit_luts.py`` sums the cells of
+each row. A CCU2C carry cell counts as two LUTs, and every submodule counts
+into the unit that instantiates it. The script lists the modules of each row
+and fails on a module that has none.
 
 .. list-table:: LUTs per unit against the estimate
    :header-rows: 1
@@ -1280,70 +1279,125 @@ same count took 3,240 LUTs and with its reader 5,061 per group.
      - Count
      - LUTs each
      - Estimate each
+     - LUTs
+     - Estimate
+     - Flip-flops
    * - Lane receiver and word aligner
      - 16
      - 94
      - 250
+     - 1,504
+     - 4,000
+     - 1,392
    * - Member framer, overhead decoder and member FIFO
      - 16
-     - 495
+     - 419
      - 700
+     - 6,704
+     - 11,200
+     - 4,272
    * - Deskew buffer controller with parity
      - 16
-     - 195
+     - 165
      - 600
+     - 2,640
+     - 9,600
+     - 1,680
    * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
-     - 4,263
+     - 4,600
      - 1,800
+     - 18,401
+     - 7,200
+     - 11,504
    * - GMP demapper, client FIFO and rate NCO
      - 4
-     - 3,761
+     - 3,860
      - 2,200
+     - 15,440
+     - 8,800
+     - 19,924
    * - Client lane transmitter, with the shared lane scheduler spread over 16
      - 16
-     - 168
+     - 175
      - 150
+     - 2,792
+     - 2,400
+     - 2,402
    * - Host bridge, registers and counters
      - 1
-     - 3,920
+     - 4,582
      - 3,000
+     - 4,582
+     - 3,000
+     - 2,740
    * - Group read address multiplexers and status (core glue)
      - 1
-     - 2,126
+     - 2,403
      - none
-   * - Trace capture and SDRAM controller (commit 8c50856)
+     - 2,403
+     - 0
+     - 72
+   * - Trace capture and SDRAM controller
      - 1
-     - 4,077
+     - 4,275
      - 3,500
+     - 4,275
+     - 3,500
+     - 2,969
+   * - Clocks, resets, lane monitors, reverse overhead and top glue
+     - 1
+     - 310
+     - none
+     - 310
+     - 0
+     - 228
+   * - Total
+     -
+     -
+     -
+     - 59,051
+     - 49,700
+     - 47,183
 
-Each member now decodes its own VCOH and JC bytes once (110 LUTs), and one
-crossbar serves the four groups. The crossbar still has a 16 x 16 byte plane
-for each group (5,696 LUTs), the same logic as the four crossbars before, so
-the group path lost about 1,400 LUTs and 3,300 flip-flops and the core glue
-about 500 LUTs, while each member's byte now leaves one register instead of
-four. The group path is still 2.4 times its estimate. One crossbar of 16
-slots with a rotation per group would save about 2,200 LUTs more, but a
-group's slots would then move whenever another group's members change, and
-it was not tried.
+The design comes to 59,051 LUTs by this count, 9,351 (19%) above the
+estimate. The group path and the demappers are 17,841 LUTs over their
+estimates, while the lane, member and deskew rows are 13,952 under. The
+block RAMs of the rows agree with the Block RAM table, 149 in all. The 41
+distributed RAMs (TRELLIS_DPR16X4, 32 of them in the member FIFOs) are not
+in the LUT count.
 
-The register row comes from the same kind of synthesis at commit 293b893,
-after the core counters moved into one block RAM (runs/ooc-registers.md). At
-97cf5a8 it was 6,954 LUTs, with about 200 registers behind one read
-multiplexer fed by 32-bit counters from every member. The move also took
-2,596 LUTs out of the framers, deskew buffers and demappers, which their
-rows, still from 97cf5a8, do not show. The row is 920 LUTs above the
-estimate, and 1,254 of its LUTs are the bridge and the lane and transmit
-register blocks.
+The flattened synthesis that is placed (``make synth`` at 86358ea) has
+47,599 LUT4 and 5,056 CCU2C, 57,711 LUTs by the same count, and nextpnr
+packs it into 61,363 TRELLIS_COMB cells, 73% of the device (utilisation of
+the release run, seed 1). Note that a unit synthesized alone can come out
+larger than its row, and we have not found why. ``deskew_buffer`` alone at
+86358ea (``synth_ecp5 -nowidelut``, full frame size) has 194 LUT4, 26 CCU2C
+and 213 flip-flops, 246 LUTs against the 165 of its row, and the next
+section's figures come from such runs.
 
-Trace capture comes to 3,165 LUTs and 1,926 flip-flops: the two lane-side
-packers take 372 LUTs each, the two capture FIFOs 205 each, the burst
-writer 1,094, the registers and trigger logic 521, and the burst read
-engine with its FIFO 368. The SDRAM controller adds 912 LUTs, so the unit
-is 16% over its estimate. Most of the writer's LUTs are its per-channel
-positions and counters (four 21-bit entry positions, 18-bit write
-positions, trigger positions and 24-bit post-trigger counts), which a
-smaller ``TRACE_ROW_BITS`` would shrink but the full-size ring needs.
+Each member decodes its own VCOH and JC bytes once (``member_overhead``,
+111 LUTs), and one crossbar serves the four groups. The crossbar still has a
+16 x 16 byte plane for each group (5,696 LUTs in all), and each group reader
+takes 2,125 LUTs and each resequencer 1,051, so the group path is 2.6 times
+its estimate. One crossbar of 16 slots with a rotation per group would save
+about 2,200 LUTs, but a group's slots would then move whenever another
+group's members change, and it was not tried. Each demapper takes 2,842
+LUTs, its client FIFO 450 and its rate NCO (``client_transmitter``) 564.
+
+The core counters sit in one block RAM (runs/ooc-registers.md). The register
+row is 1,582 LUTs above the estimate: ``core_registers`` takes 1,216 and its
+counter bank 1,479, with the parity error counters, while the bridge, the
+register master and the lane and transmit register blocks take 1,887.
+
+Trace capture comes to 3,359 LUTs: the two lane-side packers take 372 LUTs
+each, the burst writer 1,172, the registers and trigger logic 506, the
+burst read engine with its FIFO 413, and the capture FIFOs with the unit's
+own logic 524. The SDRAM controller and its pins add 916, so the unit is 22%
+over its estimate. Most of the writer's LUTs are its per-channel positions
+and counters (four 21-bit entry positions, 18-bit write positions, trigger
+positions and 24-bit post-trigger counts), which a smaller
+``TRACE_ROW_BITS`` would shrink but the full-size ring needs.
 
 Parity counter and peak delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
 #   make -f flow/flow.mk lint | synth | netlist | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
 #                        | crossing-check-broken | io-register-check | io-register-check-broken
-#                        | ooc UNIT=<module> FREQ=<MHz>
+#                        | ooc UNIT=<module> FREQ=<MHz> | unit-luts | unit-luts-broken
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -18,7 +18,7 @@ MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
 .PHONY: lint synth netlist ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken \
-        io-register-check io-register-check-broken ooc pins FORCE
+        io-register-check io-register-check-broken ooc unit-luts unit-luts-broken pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -292,6 +292,39 @@ $(OOC)/report.json: $(OOC)/inputs.sha256
 		--placer static --seed $(SEED) --freq $(FREQ) \
 		--json $(OOC)/$(UNIT).json --report $@ --log $(OOC)/nextpnr.log
 	python3 flow/timing_summary.py --any-clock $(FREQ) $@
+
+# LUTs, flip-flops and block RAMs per unit of the budgets, from a synthesis
+# that keeps the hierarchy. Outside CI, it takes about as long as synth.
+UNIT_LUTS := $(BUILD)/unit-luts
+
+unit-luts: $(UNIT_LUTS)/unit_luts.txt
+
+$(UNIT_LUTS)/inputs.sha256: FORCE
+	$(call hash_inputs,$(RTL),$(SYNTH_FRAME_COLUMNS) noflatten)
+
+$(UNIT_LUTS)/armidale.json: $(UNIT_LUTS)/inputs.sha256
+	yosys -q -l $(UNIT_LUTS)/yosys.log \
+		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS)" \
+		-p "synth_ecp5 -nowidelut -noflatten -top armidale_top -json $@.new; tee -q -o $(UNIT_LUTS)/stat.txt stat"
+	mv $@.new $@
+
+$(UNIT_LUTS)/unit_luts.txt: $(UNIT_LUTS)/armidale.json flow/unit_luts.py
+	python3 flow/unit_luts.py --modules $< > $@.new
+	mv $@.new $@
+	cat $@
+
+# The count must fail on a missing netlist and on a module without a row
+unit-luts-broken:
+	@mkdir -p $(UNIT_LUTS)
+	python3 flow/unit_luts.py $(UNIT_LUTS)/missing.json > $(UNIT_LUTS)/missing.txt \
+	  && { echo "unit-luts-broken: FAIL, a missing netlist passed"; exit 1; } || true
+	@cat $(UNIT_LUTS)/missing.txt
+	python3 flow/unit_luts.py tests/cases/unit_luts/unknown_module.json > $(UNIT_LUTS)/unknown.txt \
+	  && { echo "unit-luts-broken: FAIL, a module without a row passed"; exit 1; } || true
+	@cat $(UNIT_LUTS)/unknown.txt
+	@grep -q "module spare_unit .* has no row" $(UNIT_LUTS)/unknown.txt \
+	  || { echo "unit-luts-broken: FAIL, the unknown module was not named"; exit 1; }
+	@echo "unit-luts-broken: PASS, the count failed the missing netlist and the unknown module"
 
 # pattern-rule intermediates such as a run's input hash are kept
 .SECONDARY:
