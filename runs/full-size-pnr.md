@@ -329,3 +329,34 @@ summarized. The routed delays of the clock crossings have not been checked.
 Runs B2, B3, B4, E and E1 used `--timing-allow-fail` only so that nextpnr keeps
 its outputs while timing is open (the sign-off target `make pnr` runs
 without it).
+
+## Runs on the way to the release
+
+The tx changes after run I (client buffer enables from flops, a two-stage
+lane shifter, a registered gate enable) were routed once on the whole
+design, at e893b1e, seed 3 (run T). It met every clock but tx, which fell to
+97.0 MHz (core 71.8, lane 120.4 and 114.3, tx_r 128.0, sdram 100.3, usb
+89.7, no hold violation, 3,802 s). The old paths were gone from the top of
+the list, and the new critical path was the transmitter's pop decision:
+10.31 ns, 8.40 of it routing, from a client buffer's head flags up to the
+transmitter's state logic about 35 rows away and back down to the buffer's
+pop.
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.group[1].fifo.buffer.entry_one_TRELLIS_FF_Q_26.Q
+Info:    routing  2.57  5.30 Net transmit.client[1].transmitter.enable_LUT4_D_Z[3] (100,67) -> (101,33)
+Info:    routing  2.06  7.97 Net transmit.client[1].transmitter.send_LUT4_C_D[1] (101,33) -> (104,57)
+Info: 1.92 ns logic, 8.40 ns routing
+```
+
+Commit 53f3c49 takes the flush decision from the head a cycle before the
+pop, so the head flags no longer reach the pop in the same cycle, and the
+pop depends only on the transmitter's own registers and the buffer's valid
+flag. Run K routed that change (popfix, seeds 1 and 3) beside run J
+(f9d6bf7, every change before it, seeds 1 to 4). Both were stopped while
+routing to give the release run the machine: J after about 3,000 s with
+65,000 to 140,000 wires still overused, K after about 5,200 s with about
+16,000. router1 converged more slowly on these netlists (61,400 packed
+logic cells) than on run I's (59,848). Neither run has a routed figure, and
+their placement estimates, which run 15 to 40% below the routed figures on
+this design, are not recorded as results.
