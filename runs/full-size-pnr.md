@@ -358,5 +358,6 @@ routing to give the release run the machine: J after about 3,000 s with
 65,000 to 140,000 wires still overused, K after about 5,200 s with about
 16,000. router1 converged more slowly on these netlists (61,400 packed
 logic cells) than on run I's (59,848). Neither run has a routed figure, and
-their placement estimates, which run 15 to 40% below the routed figures on
-this design, are not recorded as results.
+their placement estimates are not results: on run T they were 21 to 35%
+below the routed figures (tx 73.3 against 97.0 MHz, sdram 69.9 against
+100.3, core 57.0 against 71.8).
