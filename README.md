@@ -68,10 +68,12 @@ stage reruns when the content of its inputs changes.
 
 Release 1.0 is the RTL of commit `86358ea`. Its release run is `make full`
 from a clean clone of that commit with an empty `build/`, started at 04:09
-and ended after its place and route, still routing when this was written (`runs/release-1.0.md`). The netlist smoke
+and its place and route was still routing when this was written
+(`runs/release-1.0.md`). The netlist smoke
 test of that run failed on a testbench file list and passed on its re-run at
 `6624ef4`, which changes `tb/tb.mk` only. CI figures come from `.ci/run` on a
-clean clone of `7b43133` with nothing else running. Figures of other
+clean clone of `7b43133`, the release RTL less the sleep of the group
+readers, while place-and-route runs shared the machine. Figures of other
 runs name their commit in the run records.
 
 ### Met
@@ -92,7 +94,8 @@ runs name their commit in the run records.
   synchronized and within its bound in the routed delays
   (`make crossing-check`, not yet run on the release run).
 - CI (`make ci`) passed on a clean clone with an empty HOME in
-  12 min 46 s while other place-and-route runs shared the machine (not measured alone) with nothing else running: 68 short-frame
+  12 min 46 s while other place-and-route runs shared the machine (not
+  measured alone): 68 short-frame
   scenarios against the bit-exact model with one listed misses
   (below), the full-frame scenarios, 27 unit benches, lint, the four-state
   run, synthesis with the pack check, the clock, crossing and I/O register
