@@ -96,7 +96,7 @@ runs name their commit in the run records.
 - CI (`make ci`) passed on a clean clone with an empty HOME in
   12 min 46 s while other place-and-route runs shared the machine (not
   measured alone): 68 short-frame
-  scenarios against the bit-exact model with one listed misses
+  scenarios against the bit-exact model with one listed miss
   (below), the full-frame scenarios, 27 unit benches, lint, the four-state
   run, synthesis with the pack check, the clock, crossing and I/O register
   probes, and the planted faults (10 caught, 2 gone). The scenarios cover
