@@ -3,10 +3,11 @@ Floorplan
 
 The receiver has no region constraints. Only the package pins and the two
 PLLs are fixed, and nextpnr's static placer arranges the fabric logic
-around them. The placement, block RAM rows and timing figures below are
-those of run I (commit ``cddfaea``, seed 1, ``make -f flow/flow.mk
-pnr-seeds``), described in *Full-size place and route*
-(``runs/full-size-pnr.md``). The release run will replace them.
+around them. The placement and block RAM rows below are those of the
+release 1.0 run, ``make full`` from a clean clone of commit
+``86358ea``, whose place and route step runs seeds 1 to 4 side by side
+(``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
+every placement figure is from it.
 
 Device
 ------
@@ -27,7 +28,7 @@ database) and from the placed design.
      - 149 of 208
    * - Multipliers (MULT18X18D)
      - three DSP rows at Y 10, 34 and 58
-     - 4, all on row 58
+     - 4, one per resequencer, all on row 58
    * - PLLs (EHXPLLL)
      - one in each corner: UL and UR at Y 4, LL and LR at Y 95
      - UL and UR
@@ -39,10 +40,13 @@ database) and from the placed design.
      - one, on the left (ECLKBRIDGECS1)
    * - DDR I/O cells (IOLOGIC)
      - left and right edges
-     - 16 IDDRX2F and 18 ODDRX2F
+     - 16 IDDRX2F, 18 ODDRX2F and the two reverse overhead output registers
    * - I/O registers (SIOLOGIC)
      - top and bottom edges
-     - 55 input or output registers and one ODDRX1F, all on SDRAM pins
+     - 56 on SDRAM pins (one of them an ODDRX1F) and 11 on USB bridge pins
+   * - Input delays (DELAYG)
+     - in the I/O cell of their pin
+     - 24: every member input and every USB data pin
    * - Global clock buffers (DCCA)
      - centre of each edge
      - 8
@@ -50,9 +54,9 @@ database) and from the placed design.
 Placement of the units
 ----------------------
 
-.. figure:: ../runs/full-size-placement.png
+.. figure:: ../runs/release-1.0-placement.png
 
-   Placement of run I, commit ``cddfaea``, seed 1, drawn by
+   Placement of the release 1.0 run, commit ``86358ea``, seed 1, drawn by
    ``flow/placement_picture.py`` from the dump that
    ``flow/placement_dump.py`` writes before routing. Each tile is coloured
    by the unit with most cells in it: lane receivers orange, trace capture
@@ -66,9 +70,11 @@ enter on the left and right edges near the top, the receive half of the
 design fills the top third, and the group path and demappers fill the
 middle and the bottom. The transmit logic sits on the right and along the
 bottom, between its two output banks. The table gives the band that holds
-the middle 80% of each unit's cells (10th to 90th percentile of X and Y).
+the middle 80% of each unit's cells (10th to 90th percentile of X and Y),
+as ``flow/placement_bands.py`` prints it from
+``build/pnr/seed1/placement.tsv``.
 
-.. list-table:: Placement of run I, seed 1
+.. list-table:: Placement of the release 1.0 run, seed 1
    :header-rows: 1
 
    * - Unit
@@ -77,89 +83,103 @@ the middle 80% of each unit's cells (10th to 90th percentile of X and Y).
      - Y
      - Region
    * - Lane receivers 0 to 7
-     - 1,003
-     - 3 to 11
-     - 9 to 23
+     - 1,020
+     - 2 to 8
+     - 14 to 26
      - left edge, beside bank 7
    * - Lane receivers 8 to 15
-     - 1,002
-     - 109 to 123
-     - 3 to 9
+     - 989
+     - 96 to 119
+     - 2 to 7
      - top right corner, above bank 2
+   * - Lane registers, left
+     - 714
+     - 14 to 21
+     - 11 to 17
+     - top left, next to the left receivers
+   * - Lane registers, right
+     - 742
+     - 53 to 59
+     - 6 to 14
+     - top edge, centre
    * - Trace capture and SDRAM controller
-     - 5,528
-     - 16 to 96
-     - 3 to 13
+     - 7,065
+     - 8 to 90
+     - 3 to 15
      - top edge, below banks 0 and 1
    * - Framers and member FIFOs
-     - 7,118
-     - 12 to 104
-     - 9 to 27
+     - 7,405
+     - 11 to 94
+     - 8 to 32
      - top third, around block RAM row 22
-   * - Registers, bridge and resets
-     - 5,319
-     - 22 to 73
-     - 5 to 47
-     - top left and centre
    * - Deskew buffers
-     - 8,627
-     - 22 to 103
-     - 23 to 48
+     - 8,561
+     - 24 to 103
+     - 23 to 47
      - between block RAM rows 22 and 46
+   * - Registers, bridge and resets
+     - 8,104
+     - 30 to 89
+     - 13 to 55
+     - top and centre
    * - Overhead decoders, resequencers and crossbar
-     - 17,638
-     - 6 to 65
-     - 35 to 75
+     - 19,146
+     - 9 to 66
+     - 39 to 74
      - left half of the middle
    * - Group readers
-     - 12,052
-     - 49 to 108
-     - 39 to 60
-     - centre and right of the middle
+     - 11,008
+     - 75 to 118
+     - 35 to 56
+     - right half of the middle
    * - Demappers and client FIFOs
-     - 28,795
-     - 11 to 115
-     - 57 to 89
+     - 28,919
+     - 9 to 114
+     - 59 to 90
      - lower third, around block RAM rows 70 and 82
    * - Client transmitters
-     - 5,625
-     - 82 to 123
-     - 17 to 89
+     - 5,803
+     - 85 to 123
+     - 7 to 81
      - right edge, most of its height
    * - Lane scheduler
-     - 3,790
-     - 61 to 100
-     - 84 to 93
+     - 3,979
+     - 62 to 100
+     - 80 to 92
      - bottom edge, centre
    * - Lane transmitters
      - 848
-     - 67 to 109
-     - 83 to 92
-     - bottom edge, centre and right
+     - 65 to 90
+     - 80 to 93
+     - bottom edge, centre
    * - Right elastic FIFO
-     - 325
-     - 118 to 124
-     - 79 to 91
-     - bottom right, beside bank 3
+     - 347
+     - 119 to 124
+     - 68 to 88
+     - right edge, beside bank 3
    * - Tx registers
-     - 766
-     - 109 to 120
-     - 11 to 24
+     - 762
+     - 101 to 114
+     - 7 to 15
      - top right
 
 Cells are nextpnr's packed cells (LUT, carry half and flip-flop). The other
-6,585 cells are mostly resets, crossings and the top level, spread over the
-device. The client transmitters are the widest spread. Their rate
-dividers sit high on the right edge, while their column registers sit with
-the scheduler at the bottom. The client FIFOs of groups 2 and 3 have their
-block RAMs left of the centre, so their read buffers stretch from there to
-the transmitters on the right. That spread is what limited tx on run I (see
-`Timing by clock domain`_).
+4,110 cells are mostly the carry chain ends that nextpnr adds (3,404), the
+member inclusion flags, the side monitors and the top level.
+
+The right receivers sit in the corner above their bank rather than beside
+it, and their lane registers sit about 50 tiles further left, next to the
+register bus. The client transmitters are the widest spread. Their rate
+dividers sit high on the right edge, while their column registers sit at
+the bottom next to the client FIFO that feeds them. The client FIFOs of
+groups 0 and 1 have their block RAMs left of the centre (see `Block RAM
+rows`_), so the column registers of clients 0 and 1 sit at X 35 to 63,
+more than 50 tiles from their dividers.
 
 Block RAM rows
 --------------
 
-.. list-table:: Block RAM rows of run I, seed 1
+.. list-table:: Block RAM rows of the release 1.0 run, seed 1
    :header-rows: 1
 
    * - Row
@@ -167,32 +187,34 @@ Block RAM rows
      - Units
    * - Y 22
      - 52 of 52
-     - 48 deskew blocks, the two trace capture FIFOs, the core counter bank and the trace writer's buffer
+     - 48 deskew blocks, trace capture FIFO 0 (X 13), the core counter bank (X 53), the trace readback FIFO (X 73) and the trace writer's buffer (X 80)
    * - Y 46
      - 52 of 52
-     - 51 deskew blocks and the trace readback FIFO
+     - 51 deskew blocks and trace capture FIFO 1 (X 91)
    * - Y 70
-     - 29 of 52
-     - 29 deskew blocks
+     - 32 of 52
+     - 29 deskew blocks and three blocks of the client FIFO of group 2 (X 100 to 107)
    * - Y 82
-     - 16 of 52
-     - the four client FIFOs, four blocks each: groups 2 and 3 at X 33 to 49, groups 1 and 0 at X 84 to 111
+     - 13 of 52
+     - the other client FIFO blocks: group 1 at X 22 to 31, group 0 at X 49 to 55, the fourth block of group 2 at X 96 and group 3 at X 114 to 120
 
-The 128 deskew blocks fill the two upper rows and half of the third, which
-is why the deskew buffers and their framers take the top half. The client
-FIFOs take the bottom row, next to the demappers that write them and the
-transmit logic that reads them. Row 70 has 23 blocks free and row 82 has
-36, so a later unit with block RAM has room only in the lower half.
+The 128 deskew blocks fill the two upper rows and more than half of the
+third, which is why the deskew buffers and their framers take the top half.
+The client FIFOs take the lower two rows, next to the demappers that write
+them and the transmit logic that reads them. Group 2's FIFO is split
+between rows 70 and 82 at X 96 to 107, close to the right edge. Row 70 has
+20 blocks free and row 82 has 39, so a later unit with block RAM has room
+only in the lower half.
 
 I/O banks and edge clocks
 -------------------------
 
 Each LVDS side has one bank for its member inputs and one for its output
 lanes, and each of those banks has its own edge clock. The pin plan
-(*Pin and bank plan*) gives every pin; the clock plan (*Clock and reset
+(*Pin and bank plan*) gives every pin, and the clock plan (*Clock and reset
 plan*, section Clocks) gives the frequencies.
 
-.. list-table:: Banks, edge clocks and DDR cells of run I
+.. list-table:: Banks, edge clocks and I/O cells of the release 1.0 run
    :header-rows: 1
 
    * - Bank
@@ -204,7 +226,7 @@ plan*, section Clocks) gives the frequencies.
      - left, Y 11 to 44
      - ``member_l``, ``member_l_clk``, ``overhead_l``
      - ``member_l_clk`` on PCLKT7_1, ECLKSYNCB ECLKSYNC0_BK7 drives ECLK7_0 (180 MHz), left CLKDIV0 makes ``lane_clock[0]``
-     - 8 IDDRX2F at Y 11 to 44
+     - 8 IDDRX2F behind DELAYG at Y 11 to 44, ``overhead_l`` in an output register at Y 14
    * - 6
      - left, Y 47 to 92
      - ``lane_l``, ``lane_l_clk``
@@ -214,7 +236,7 @@ plan*, section Clocks) gives the frequencies.
      - right, Y 11 to 44
      - ``member_r``, ``member_r_clk``, ``overhead_r``
      - ``member_r_clk`` on PCLKT2_1, ECLKSYNC0_BK2 drives ECLK2_0, right CLKDIV0 makes ``lane_clock[1]``
-     - 8 IDDRX2F at Y 11 to 44
+     - 8 IDDRX2F behind DELAYG at Y 11 to 44, ``overhead_r`` in an output register at Y 14
    * - 3
      - right, Y 47 to 92
      - ``lane_r``, ``lane_r_clk``
@@ -224,7 +246,7 @@ plan*, section Clocks) gives the frequencies.
      - top, X 4 to 65
      - ``osc_clk`` (PCLKT0_1), ``usb_clk`` (PCLKT0_0), USB FIFO bridge, SDRAM control and address
      - no edge clock
-     - SDRAM control and address in I/O registers
+     - SDRAM control and address in output registers, USB strobes in output registers, USB data in input, output and tristate registers behind DELAYG
    * - 1
      - top, X 69 to 121
      - ``sdram_clk``, ``sdram_cke``, ``sdram_dq``, ``sdram_dqm``
@@ -234,19 +256,25 @@ plan*, section Clocks) gives the frequencies.
      - bottom, X 96 to 121
      - ``reset_n``, ``sdram_a[11:10]``, ``status_led``
      - no edge clock
-     - two address bits in I/O registers
+     - two address bits in output registers
 
-The left side uses both of its CLKDIVF, one for the receiver and one for the
-transmitter, and the left PLL's output reaches bank 6's ECLK1 through the
-edge clock bridge. The right side
-has a CLKDIVF in use by the receiver, and the second cannot serve the
-transmit bank alongside it. The right output bank therefore takes both its
-edge clock and its 100 MHz clock from the right PLL, and the right lanes
-cross from tx into tx_r through the elastic FIFO, as *Clock and reset plan*
-explains.
+The left side uses both of its CLKDIVF, one for the receiver and one for
+the transmitter, and the left PLL's output reaches bank 6's ECLK1 through
+the edge clock bridge. The right side has a CLKDIVF in use by the receiver,
+and the second cannot serve the transmit bank alongside it. The right
+output bank therefore takes both its edge clock and its 100 MHz clock from
+the right PLL, and the right lanes cross from tx into tx_r through the
+elastic FIFO, as *Clock and reset plan* explains.
 
-The global clock buffers of run I are ``tx_clock`` and ``lane_clock[0]``
-on the left (LDCC1 and LDCC4), ``lane_clock[1]`` on the right (RDCC4), and
+Every member input goes through a DELAYG in ECLK_CENTERED mode, and every
+USB data pin through one in SCLK_ZEROHOLD mode. nextpnr merges each DELAYG
+into the I/O cell of its pin, so the delays take no fabric and cannot be
+placed apart from their registers. *Budgets* (section Other I/O timing)
+gives the reason for each mode and the tap counts that the routed check
+reads back.
+
+The global clock buffers are ``tx_clock`` and ``lane_clock[0]`` on the
+left (LDCC1 and LDCC4), ``lane_clock[1]`` on the right (RDCC4), and
 ``osc_clk``, ``usb_clk``, ``sdram_clock``, ``core_clock`` and
 ``tx_right_clock`` at the top (TDCC0, TDCC2, TDCC3, TDCC4 and TDCC5).
 
@@ -270,7 +298,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target on run I without them
+     - every clock met its target without them on run I (commit ``cddfaea``), whose units lie in the same broad layout
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -281,70 +309,48 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-The table lists the critical path of each clock on run I, seed 1, from
-nextpnr's log (``--detailed-timing-report``), with seeds 3 and 4 where they
-differ in kind. The period is the path delay of the critical path.
+No seed of the release 1.0 run had finished routing when this document
+was written, so the critical path of each clock on the release netlist is
+not given here. The table shows where router1 stood at that point. Each
+clock's critical path is read from ``build/pnr/seed<N>/nextpnr.log``
+(``--detailed-timing-report``) once its seed ends.
 
-.. list-table:: What limits each clock on run I
+.. list-table:: Routing of the release 1.0 run when this document was written
    :header-rows: 1
 
-   * - Clock
-     - Target
-     - Seed 1
-     - Critical path on seed 1
-     - Other seeds
-   * - ``core_clock``
-     - 50 MHz
-     - 67.8 MHz (14.75 ns, 12.42 ns of it routing)
-     - a group reader's round test to its ready flag, across the middle of the device
-     - seed 3: a deskew block RAM's output into the read parity check (13.63 ns), seed 4: a core register into a demapper's FIFO write data (14.79 ns)
-   * - ``lane_clock[0]``
-     - 90 MHz
-     - 118.3 MHz (8.45 ns)
-     - the write side of trace capture FIFO 0, from its closed flag through the push and the count carry chain
-     - the same on seed 4, the register crossing into the lane registers' read data on seed 3
-   * - ``lane_clock[1]``
-     - 90 MHz
-     - 120.7 MHz (8.29 ns)
-     - the same in trace capture FIFO 1
-     - into the write data of capture FIFO 1, from a lane receiver's phase (seed 3) or the packer's settings synchronizer (seed 4)
-   * - ``tx_clock``
-     - 100 MHz
-     - 106.5 MHz (9.39 ns, 8.52 ns routing)
-     - a client buffer's landing flag through two LUTs to the enables of its entry flops, crossing the lower right quarter twice
-     - the same on seed 3 (10.01 ns, missed), the lane scheduler's shifter on seed 4 (8.71 ns)
-   * - ``tx_right_clock``
-     - 100 MHz
-     - 126.9 MHz (7.88 ns)
-     - the tx_r reset root to a reset input, 7.07 ns of routing
-     - the same on seeds 3 and 4
-   * - ``bridge_clock`` (``usb_clk``)
-     - 60 MHz
-     - 97.9 MHz (10.22 ns)
-     - ``usb_txe_n`` logic into the read enable of the trace readback FIFO's block RAM
-     - the bridge's request data (seed 3), a reset synchronizer of the register master into the readback FIFO's head register (seed 4)
-   * - ``sdram_clock``
-     - 100 MHz
-     - 114.5 MHz (8.73 ns)
-     - the register crossing's address into the trace control read data
-     - the controller's head address (seed 3), the trace writer's block RAM output (seed 4)
-   * - ``osc_clk``
-     - 100 MHz
-     - 362.7 MHz
-     - the power-on reset
-     -
+   * - Seed
+     - Routing time
+     - Arcs left in the queue
+   * - 1
+     - 6,646 s
+     - 16,376 of 273,203
+   * - 2
+     - 6,696 s
+     - 20,454 of 273,278
+   * - 3
+     - 6,942 s
+     - 15,171 of 273,257
+   * - 4
+     - 6,822 s
+     - 10,252 of 273,209
 
-On seed 1, routing is 65 to 91% of every critical path. The fabric domains
-are bound by distance more than by logic depth, which is why the fixes so
-far have registered the connections between units rather than shortened
-the logic.
+Run I (commit ``cddfaea``) placed and routed in 3,840 s on seed 1 with the
+same flow settings, so the release run had routed for almost twice as long
+without finishing. Run I's per-clock figures and critical paths are in
+*Full-size place and route*. There, every fabric domain was bound by
+distance more than by logic depth, with routing 65 to 91% of each critical
+path on seed 1. The tx paths that limited run I (the client buffer's entry
+enables and the lane scheduler's shifter) have been changed since, so they
+do not carry over to the release netlist.
 
 Not checked
 -----------
 
-The unit bands come from one placement, seed 1 of run I, and other seeds
-place the units elsewhere within the same broad layout (seed 3 puts the
-client FIFOs of groups 0 and 3 at X 15 to 31 on row 82, for example). The
-release run must redraw the picture and the tables. Hold timing and the
-handover to the right edge clock inside the DDR cells are outside this
-document (*Clock and reset plan*).
+The unit bands come from one placement, seed 1 of the release 1.0 run.
+Other seeds place the units elsewhere within the same broad layout. Seed 2,
+for example, puts the lane scheduler and lane transmitters in the bottom
+left corner (X 2 to 30) and the client FIFOs of groups 1 and 3 on row 70.
+The release run's setup and hold figures per clock were not read, because
+no seed had finished routing (see `Timing by clock domain`_). Hold timing
+and the handover to the right edge clock inside the DDR cells are outside
+this document (*Clock and reset plan*).
