@@ -72,8 +72,8 @@ and its place and route was still routing when this was written
 (`runs/release-1.0.md`). The netlist smoke
 test of that run failed on a testbench file list and passed on its re-run at
 `6624ef4`, which changes `tb/tb.mk` only. CI figures come from `.ci/run` on a
-clean clone of `7b43133`, the release RTL less the sleep of the group
-readers, while place-and-route runs shared the machine. Figures of other
+clean clone of `aac4496`, whose RTL is that of the release, with the
+release run's place and route stopped for its nine minutes. Figures of other
 runs name their commit in the run records.
 
 ### Met
@@ -93,14 +93,15 @@ runs name their commit in the run records.
   (`make io-register-check`, not yet run on the release run). Every clock crossing is listed,
   synchronized and within its bound in the routed delays
   (`make crossing-check`, not yet run on the release run).
-- CI (`make ci`) passed on a clean clone with an empty HOME in
-  12 min 46 s while other place-and-route runs shared the machine (not
-  measured alone): 68 short-frame
-  scenarios against the bit-exact model with one listed miss
+- CI (`make ci`) passed on a clean clone of `aac4496` (the release RTL)
+  with an empty HOME in 9 min 0 s, with nothing else running: 70
+  short-frame scenarios against the bit-exact model with two listed misses
   (below), the full-frame scenarios, 27 unit benches, lint, the four-state
   run, synthesis with the pack check, the clock, crossing and I/O register
   probes, and the planted faults (10 caught, 2 gone). The scenarios cover
-  99.0% of the RTL's countable lines.
+  99.0% of the RTL's countable lines. Its lanes run side by side, and the
+  longest are the coverage run (540 s) and synthesis with its probes
+  (501 s).
 - The full-length runs at full size pass (`make sim-long` in the release
   run, `runs/full-length.md`). A 16-member client at 674 MB/s with the sides
   100 ppm apart and the group 100 ppm slow, and again 100 ppm fast, ran for

@@ -43,7 +43,25 @@ the same result lines as the RTL run of `netlist_smoke` in `sim-full`, in
 
 ## CI at the release
 
-Not yet measured with nothing else running.
+`.ci/run` on a clean clone of `aac4496` (the release RTL, later documents
+and the netlist file list fix) with an empty HOME passed in 9 min 0 s. The
+release run's four nextpnr processes were stopped (SIGSTOP) from 06:25:35
+to 06:34:40 so that nothing else ran, and their wall times include those
+nine minutes.
+
+| Lane | Targets | Finished at |
+|---|---|---|
+| 1 | ci-synth, clock-check-broken, crossing-check-broken, io-register-check-broken | 501 s |
+| 2 | faults (10 caught, 2 gone) | 323 s |
+| 3 | coverage (70 passed, 2 listed misses, 99.0% of 2,843 lines) | 540 s |
+| 4 | sim-full, sim-broken-reader | 219 s |
+| 5 | docs-check, timing-summary-check, lint, pin-check, unit (27 passed), four-state, four-state-broken, sim-broken-sdram | 333 s |
+
+```
+==== coverage: PASS (540 s, finished at 540 s)
+line coverage of rtl/: 2815/2843 lines, 99.0% (minimum 90%)
+ci: 16 passed, 0 failed in 540 s
+```
 
 ## Not checked
 
