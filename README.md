@@ -87,12 +87,6 @@ runs name their commit in the run records.
   the SDRAM with its controller, the USB FIFO bridge with a register bus for
   every domain and a burst read of the SDRAM, and the reverse overhead port.
   Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
-- The release run's place and route had not finished when this was written. The last routed run that met every clock is run I at `cddfaea` (`runs/full-size-pnr.md`).
-- Every timed port has its register, and every member and USB data input
-  its input delay, in its own I/O cell on the routed committed seed
-  (`make io-register-check`, not yet run on the release run). Every clock crossing is listed,
-  synchronized and within its bound in the routed delays
-  (`make crossing-check`, not yet run on the release run).
 - CI (`make ci`) passed on a clean clone of `aac4496` (the release RTL)
   with an empty HOME in 9 min 0 s, with nothing else running: 70
   short-frame scenarios against the bit-exact model with two listed misses
@@ -142,7 +136,11 @@ runs name their commit in the run records.
 
 ### Known issues
 
-- Timing of the release RTL is not known until its place and route ends.
+- The release run's place and route had not finished when this was
+  written, so the release RTL has no routed timing, routed crossing check,
+  I/O register check or packed bitstream yet. router1 converges far more
+  slowly on it than on run I's netlist (`runs/full-size-pnr.md`), which met
+  every clock on `cddfaea`.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
