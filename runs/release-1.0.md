@@ -12,34 +12,93 @@ cd "$(mktemp -d)" && git clone /path/to/armidale-vcat . && git checkout 86358ea
 make full
 ```
 
-It started at 04:09 UTC and ended after (still routing at the time of writing). 
+It started at 04:09 UTC. The simulations ended at 04:23 and the place and
+route of seeds 1, 3 and 4 between 06:45 and 07:00, after 8,597 to 9,545 s
+each. Seed 2 was still routing when this record was written, so `make
+full` had not reached its own pack and routed checks. Those were run by
+hand on the finished seeds with the same make targets
+(`make pnr crossing-check io-register-check SEED=N`).
 
 ## Results
 
-Place and route had not finished at the time of writing.
+The committed seed 1 met every clock but tx, which it missed by 0.8 MHz,
+with no hold violation. Seeds 3 and 4 met every clock with no hold
+violation. So the release target, every clock on the committed seed and on
+at least one of three others, is not met: the others meet, the committed
+seed does not.
+
+| Clock | Target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 50.0 | 67.4 | not finished | 68.0 | 68.9 |
+| lane_clock[0] | 90.0 | 119.2 | not finished | 104.4 | 127.2 |
+| lane_clock[1] | 90.0 | 118.0 | not finished | 102.4 | 103.3 |
+| tx_clock | 100.0 | **99.2** | not finished | 116.3 | 105.9 |
+| tx_right_clock | 100.0 | 148.8 | not finished | 181.6 | 126.0 |
+| usb_clk | 60.0 | 91.9 | not finished | 88.5 | 99.1 |
+| sdram_clock | 100.0 | 107.0 | not finished | 107.1 | 111.7 |
+| osc_clk | 100.0 | 414.1 | not finished | 416.0 | 315.1 |
+| hold violations | | 0 |  | 0 | 0 |
+| wall time | | 9500 s |  | 9545 s | 8597 s |
+| result | | not met | not finished | met | met |
+
+Figures in MHz, missed targets in bold. The wall times include placement
+(about 15 minutes), and nine minutes from 06:25:35 to 06:34:40 in which
+every nextpnr process was stopped for the CI measurement below.
 
 | Target | Result | Wall time |
 |---|---|---|
-| sim-full | PASS, 2 scenarios | 113 s |
-| sim-long | PASS, 5 scenarios | 639 s |
-| sim-netlist | FAIL (see below), PASS on its re-run | 38 s, re-run 785 s |
+| `sim-full` | PASS, 2 full-frame scenarios | 113 s |
+| `sim-long` | PASS, 5 full-length scenarios (`runs/full-length.md`) | 639 s |
+| `sim-netlist` | FAIL (below), PASS on its re-run at `6624ef4` | 38 s, re-run 785 s |
+| `pnr-seeds` | seeds 1, 3 and 4 finished, seed 2 still routing | 8,597 to 9,545 s a seed |
+| `pnr` (pack) | seed 1 not packed, because the flow packs only a seed that meets; seeds 3 and 4 packed (1,701,634 and 1,696,723 bytes) | seconds |
+| `crossing-check` | PASS on seeds 1 and 4: 3,510 crossing paths into 2,904 pins, none unmatched or over its bound | seconds |
+| `io-register-check` | PASS on seeds 1 and 4: 115 port bits, 103 with their registers in the I/O cell (24 behind their input delay), 12 without one by the table, no fault | seconds |
 
 ## Report excerpts
 
+Seed 1, the tx critical path. The transmitter of client 3 is spread over
+about 50 rows, from its phase sum at row 11 to its pop decision at row 60:
 
+```
+Info:   clk-to-q  0.46  0.46 Source transmit.client[3].transmitter.phase_sum_TRELLIS_FF_Q_24.Q
+Info:    routing  2.62  3.08 Net transmit.client[3].transmitter.phase_sum[24] (118,11) -> (116,48)
+Info:    routing  2.07  5.36 Net transmit.client[3].transmitter.squelched_..._DI_Q[3] (116,48) -> (106,28)
+Info:    routing  2.65  8.22 Net transmit.client[3].transmitter.squelched_..._LUT4_D_Z[3] (106,28) -> (119,60)
+Info: 1.50 ns logic, 8.58 ns routing
+```
+
+Seed 1, the timing summary and the routed checks:
+
+```
+tx_clock                      100.0          99.2  UNMET
+hold: analysed after routing, 0 violation(s)
+crossing_check: 8 domains, 3510 crossing paths into 2904 pins, 0 unmatched
+115 port bits: 103 with their registers in the I/O cell (24 of them behind their input delay), 12 without one by the table, 0 fault(s)
+```
+
+Critical paths of the committed seed, by clock: core in a group reader
+(3.89 ns logic, 10.94 ns routing), lane in the trace packers' FIFOs, tx in
+one transmitter (above), tx_r and osc in their reset flops, sdram from the
+trigger event synchronizer into trace control, and usb in the bridge to a
+data pad's I/O register. Routing is 64 to 88% of each.
 
 ## What failed, and the fix
 
-`sim-netlist` failed in 38 s: the netlist build's file list lacked the
-model of the 24 DELAYG input delay cells, which the netlist smoke test and
-the input delays had each been written without, and which met only at their
-merge. Commit `6624ef4` adds the model to `tb/tb.mk` and changes nothing
-else. The clone was moved to `6624ef4`, with the same RTL and the same
-synthesized netlist, and `make sim-netlist` passed there: 66 of 66 checks,
-the same result lines as the RTL run of `netlist_smoke` in `sim-full`, in
-785 s (`runs/netlist-smoke.md`).
+The committed seed missed tx by 0.8 MHz. The pop decision that limited the
+tx trial after run I is gone from the top of the list (commit 53f3c49), and
+the limit is now the spread of one transmitter's own state logic between
+its NCO, near the slot request, and the pop, near its client buffer. Keeping
+the pop's inputs in copies beside the buffer, or a region per client for the
+transmitter and its buffer, is the next step. It was not tried, because a
+run takes over two and a half hours on this netlist and the session ended
+before another could finish.
 
-
+router1 took 8,600 to 9,500 s on the release netlist against 3,840 to
+5,179 s on run I's (cddfaea), with a long tail of overused wires. The cause
+is not found. The netlist grew by about 1,500 logic cells and 1,900
+flip-flops, and the clock gates give many core flops a clock enable of
+their own unit, which constrains how flip-flops pack into slices.
 
 ## CI at the release
 
