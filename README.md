@@ -68,8 +68,8 @@ stage reruns when the content of its inputs changes.
 
 Release 1.0 is the RTL of commit `86358ea`. Its release run is `make full`
 from a clean clone of that commit with an empty `build/`, started at 04:09
-and its place and route was still routing when this was written
-(`runs/release-1.0.md`). The netlist smoke
+and its place and route ended for seeds 1, 3 and 4 between 06:45 and 07:00
+(seed 2 was still routing when this was written, `runs/release-1.0.md`). The netlist smoke
 test of that run failed on a testbench file list and passed on its re-run at
 `6624ef4`, which changes `tb/tb.mk` only. CI figures come from `.ci/run` on a
 clean clone of `aac4496`, whose RTL is that of the release, with the
@@ -87,6 +87,21 @@ runs name their commit in the run records.
   the SDRAM with its controller, the USB FIFO bridge with a register bus for
   every domain and a burst read of the SDRAM, and the reverse overhead port.
   Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
+- Place and route of the release (router1, static placer, every clock
+  target of the LPF, no allow-fail option): seeds 3 and 4 meet every clock
+  with no hold violation (seed 3: core 68.0 MHz against 50, lane 104.4 and
+  102.4 against 90, tx 116.3 and tx_r 181.6 against 100, bridge 88.5
+  against 60, SDRAM 107.1 against 100; seed 4: core 68.9, lane 127.2 and
+  103.3, tx 105.9, tx_r 126.0, bridge 99.1, SDRAM 111.7), and their
+  bitstreams pack. The committed seed 1 meets every clock but tx (below).
+  The design packs into 61,363 of 83,640 logic cells (73%), 48,118
+  flip-flops, 149 of 208 block RAMs and 115 I/O pins.
+- On the routed committed seed, and on seed 4, every clock crossing is
+  listed, synchronized and within its bound in the routed delays (3,510
+  paths into 2,904 pins, `make crossing-check`), and every timed port has
+  its register, and every member and USB data input its input delay, in its
+  own I/O cell (103 of 115 port bits, the other 12 untimed by the budget
+  table, `make io-register-check`).
 - CI (`make ci`) passed on a clean clone of `aac4496` (the release RTL)
   with an empty HOME in 9 min 0 s, with nothing else running: 70
   short-frame scenarios against the bit-exact model with two listed misses
@@ -136,11 +151,20 @@ runs name their commit in the run records.
 
 ### Known issues
 
-- The release run's place and route had not finished when this was
-  written, so the release RTL has no routed timing, routed crossing check,
-  I/O register check or packed bitstream yet. router1 converges far more
-  slowly on it than on run I's netlist (`runs/full-size-pnr.md`), which met
-  every clock on `cddfaea`.
+- The release's timing target is not met: the committed seed 1 misses tx
+  by 0.8 MHz (99.2 MHz against 100) with every other clock met and no hold
+  violation (core 67.4, lane 119.2 and 118.0, tx_r 148.8, bridge 91.9,
+  SDRAM 107.0), while seeds 3 and 4 meet every clock. Its critical path is
+  inside one client's transmitter, whose NCO and pop decision the placer
+  spread over about 50 rows (8.58 ns of routing, 1.50 ns of logic). Copies
+  of the pop's inputs beside the client buffer, or a region per client, is
+  the next step and was not tried, because a run of this netlist takes over
+  two and a half hours (`runs/release-1.0.md`). Seed 1's bitstream is
+  therefore not packed, and seed 2 had not finished routing.
+- router1 takes 8,600 to 9,500 s a seed on the release netlist, against
+  3,840 to 5,179 s on run I's, with a long tail of overused wires. The cause
+  is not found (`runs/release-1.0.md`). The crossbar still holds about half
+  of the routing congestion, and router2 does not converge on this design.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
@@ -192,7 +216,5 @@ runs name their commit in the run records.
   bank's read ordering.
 - After a squelch other than a client enable, the model takes a first data
   column that matches no group frame as lost rather than as a fault.
-- The crossbar still holds about half of the routing congestion, router2
-  does not converge on this design, and router1 takes over 80 minutes a seed.
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
   rows 11 and 12 were drawn since.
