@@ -298,7 +298,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target without them on run I (commit ``cddfaea``), whose units lie in the same broad layout
+     - every clock met its target without them on run I (commit ``cddfaea``) and on seeds 3 and 4 of the release run. The committed seed's tx miss (`Timing by clock domain`_) is the case for a region per client, not yet tried
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -309,39 +309,88 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-No seed of the release 1.0 run had finished routing when this document
-was written, so the critical path of each clock on the release netlist is
-not given here. The table shows where router1 stood at that point. Each
-clock's critical path is read from ``build/pnr/seed<N>/nextpnr.log``
-(``--detailed-timing-report``) once its seed ends.
+Seeds 1, 3 and 4 of the release 1.0 run finished routing, after 8,597 to
+9,545 s each, and seed 2 was still routing when this was written. Seeds 3
+and 4 met every clock. The committed seed 1 missed tx by 0.8 MHz.
 
-.. list-table:: Routing of the release 1.0 run when this document was written
+.. list-table:: Achieved clock frequencies of the release 1.0 run, MHz
    :header-rows: 1
 
-   * - Seed
-     - Routing time
-     - Arcs left in the queue
-   * - 1
-     - 6,646 s
-     - 16,376 of 273,203
-   * - 2
-     - 6,696 s
-     - 20,454 of 273,278
-   * - 3
-     - 6,942 s
-     - 15,171 of 273,257
-   * - 4
-     - 6,822 s
-     - 10,252 of 273,209
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 3
+     - Seed 4
+   * - ``core_clock``
+     - 50
+     - 67.4
+     - 68.0
+     - 68.9
+   * - ``lane_clock[0]``
+     - 90
+     - 119.2
+     - 104.4
+     - 127.2
+   * - ``lane_clock[1]``
+     - 90
+     - 118.0
+     - 102.4
+     - 103.3
+   * - ``tx_clock``
+     - 100
+     - 99.2 (missed)
+     - 116.3
+     - 105.9
+   * - ``tx_right_clock``
+     - 100
+     - 148.8
+     - 181.6
+     - 126.0
+   * - ``usb_clk``
+     - 60
+     - 91.9
+     - 88.5
+     - 99.1
+   * - ``sdram_clock``
+     - 100
+     - 107.0
+     - 107.1
+     - 111.7
 
-Run I (commit ``cddfaea``) placed and routed in 3,840 s on seed 1 with the
-same flow settings, so the release run had routed for almost twice as long
-without finishing. Run I's per-clock figures and critical paths are in
-*Full-size place and route*. There, every fabric domain was bound by
-distance more than by logic depth, with routing 65 to 91% of each critical
-path on seed 1. The tx paths that limited run I (the client buffer's entry
-enables and the lane scheduler's shifter) have been changed since, so they
-do not carry over to the release netlist.
+Every domain is bound by distance more than by logic depth. On the
+committed seed the critical paths are these, with routing 64 to 88% of
+each:
+
+.. list-table:: Critical path of each clock on seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Path
+     - Logic, routing (ns)
+   * - ``core_clock``
+     - inside a group reader
+     - 3.89, 10.94
+   * - ``lane_clock[0]``, ``lane_clock[1]``
+     - inside a trace packer's crossing FIFO
+     - 2.98, 5.41 and 2.95, 5.52
+   * - ``tx_clock``
+     - inside client 3's transmitter, from its NCO's phase sum at row 11 to its pop decision at row 60
+     - 1.50, 8.58
+   * - ``tx_right_clock``
+     - from the right transmit reset to its branch flops
+     - 0.82, 5.90
+   * - ``sdram_clock``
+     - from the trigger event synchronizer into trace control
+     - 2.33, 7.02
+   * - ``usb_clk``
+     - from the bridge's request register to a data pad's I/O register
+     - 2.85, 8.03
+
+The tx miss is the spread of one transmitter over the lower right quarter,
+between its slot request and NCO near the lane scheduler and its pop next
+to its client buffer. A region per client, holding the transmitter and its
+buffer together, is the placement fix that would follow, with copies of
+the pop's inputs beside the buffer as the RTL one.
 
 Not checked
 -----------
@@ -350,7 +399,7 @@ The unit bands come from one placement, seed 1 of the release 1.0 run.
 Other seeds place the units elsewhere within the same broad layout. Seed 2,
 for example, puts the lane scheduler and lane transmitters in the bottom
 left corner (X 2 to 30) and the client FIFOs of groups 1 and 3 on row 70.
-The release run's setup and hold figures per clock were not read, because
-no seed had finished routing (see `Timing by clock domain`_). Hold timing
+Seed 2 of the release run had not finished routing, so its figures are not
+given. Hold timing
 and the handover to the right edge clock inside the DDR cells are outside
 this document (*Clock and reset plan*).
