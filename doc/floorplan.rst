@@ -309,9 +309,9 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-Seeds 1, 3 and 4 of the release 1.0 run finished routing, after 8,597 to
-9,545 s each, and seed 2 was still routing when this was written. Seeds 3
-and 4 met every clock. The committed seed 1 missed tx by 0.8 MHz.
+The four seeds of the release 1.0 run routed in 8,597 to 10,574 s each.
+Seeds 3 and 4 met every clock. The committed seed 1 missed tx by 0.8 MHz,
+and seed 2 missed tx (92.9 MHz) and sdram (98.2 MHz).
 
 .. list-table:: Achieved clock frequencies of the release 1.0 run, MHz
    :header-rows: 1
@@ -319,41 +319,49 @@ and 4 met every clock. The committed seed 1 missed tx by 0.8 MHz.
    * - Clock
      - Target
      - Seed 1
+     - Seed 2
      - Seed 3
      - Seed 4
    * - ``core_clock``
      - 50
      - 67.4
+     - 65.9
      - 68.0
      - 68.9
    * - ``lane_clock[0]``
      - 90
      - 119.2
+     - 126.7
      - 104.4
      - 127.2
    * - ``lane_clock[1]``
      - 90
      - 118.0
+     - 114.4
      - 102.4
      - 103.3
    * - ``tx_clock``
      - 100
      - 99.2 (missed)
+     - 92.9 (missed)
      - 116.3
      - 105.9
    * - ``tx_right_clock``
      - 100
      - 148.8
+     - 127.4
      - 181.6
      - 126.0
    * - ``usb_clk``
      - 60
      - 91.9
+     - 84.2
      - 88.5
      - 99.1
    * - ``sdram_clock``
      - 100
      - 107.0
+     - 98.2 (missed)
      - 107.1
      - 111.7
 
@@ -399,7 +407,6 @@ The unit bands come from one placement, seed 1 of the release 1.0 run.
 Other seeds place the units elsewhere within the same broad layout. Seed 2,
 for example, puts the lane scheduler and lane transmitters in the bottom
 left corner (X 2 to 30) and the client FIFOs of groups 1 and 3 on row 70.
-Seed 2 of the release run had not finished routing, so its figures are not
-given. Hold timing
+Hold timing
 and the handover to the right edge clock inside the DDR cells are outside
 this document (*Clock and reset plan*).

@@ -68,8 +68,8 @@ stage reruns when the content of its inputs changes.
 
 Release 1.0 is the RTL of commit `86358ea`. Its release run is `make full`
 from a clean clone of that commit with an empty `build/`, started at 04:09
-and its place and route ended for seeds 1, 3 and 4 between 06:45 and 07:00
-(seed 2 was still routing when this was written, `runs/release-1.0.md`). The netlist smoke
+and ended at 07:17 with `full: FAIL in 11060 s`, on the committed seed's
+tx (`runs/release-1.0.md`). The netlist smoke
 test of that run failed on a testbench file list and passed on its re-run at
 `6624ef4`, which changes `tb/tb.mk` only. CI figures come from `.ci/run` on a
 clean clone of `aac4496`, whose RTL is that of the release, with the
@@ -93,7 +93,8 @@ runs name their commit in the run records.
   102.4 against 90, tx 116.3 and tx_r 181.6 against 100, bridge 88.5
   against 60, SDRAM 107.1 against 100; seed 4: core 68.9, lane 127.2 and
   103.3, tx 105.9, tx_r 126.0, bridge 99.1, SDRAM 111.7), and their
-  bitstreams pack. The committed seed 1 meets every clock but tx (below).
+  bitstreams pack. The committed seed 1 meets every clock but tx, and seed
+  2 misses tx and SDRAM (below).
   The design packs into 61,363 of 83,640 logic cells (73%), 48,118
   flip-flops, 149 of 208 block RAMs and 115 I/O pins.
 - On the routed committed seed, and on seed 4, every clock crossing is
@@ -154,14 +155,16 @@ runs name their commit in the run records.
 - The release's timing target is not met: the committed seed 1 misses tx
   by 0.8 MHz (99.2 MHz against 100) with every other clock met and no hold
   violation (core 67.4, lane 119.2 and 118.0, tx_r 148.8, bridge 91.9,
-  SDRAM 107.0), while seeds 3 and 4 meet every clock. Its critical path is
+  SDRAM 107.0), while seeds 3 and 4 meet every clock and seed 2 misses tx
+  (92.9) and SDRAM (98.2) with core 65.9, lane 126.7 and 114.4, tx_r 127.4
+  and bridge 84.2. The committed seed's critical path is
   inside one client's transmitter, whose NCO and pop decision the placer
   spread over about 50 rows (8.58 ns of routing, 1.50 ns of logic). Copies
   of the pop's inputs beside the client buffer, or a region per client, is
   the next step and was not tried, because a run of this netlist takes over
   two and a half hours (`runs/release-1.0.md`). Seed 1's bitstream is
-  therefore not packed, and seed 2 had not finished routing.
-- router1 takes 8,600 to 9,500 s a seed on the release netlist, against
+  therefore not packed.
+- router1 takes 8,600 to 10,600 s a seed on the release netlist, against
   3,840 to 5,179 s on run I's, with a long tail of overused wires. The cause
   is not found (`runs/release-1.0.md`). The crossbar still holds about half
   of the routing congestion, and router2 does not converge on this design.

@@ -364,20 +364,20 @@ below the routed figures (tx 73.3 against 97.0 MHz, sdram 69.9 against
 
 ## Release run
 
-The release run (86358ea, `runs/release-1.0.md`) routed seeds 1, 3 and 4 in
-8,597 to 9,545 s. Seeds 3 and 4 met every clock. The committed seed 1 met
+The release run (86358ea, `runs/release-1.0.md`) routed seeds 1 to 4 in
+8,597 to 10,574 s. Seeds 3 and 4 met every clock. The committed seed 1 met
 every clock but tx (99.2 MHz), whose critical path now lies inside one
 transmitter spread over about 50 rows, no longer in the pop decision that
-run T showed. Seed 2 was still routing when the record was written.
+run T showed. Seed 2 missed tx and sdram.
 
-| Clock | Target | R seed 1 | R seed 3 | R seed 4 |
-|---|---|---|---|---|
-| core_clock | 50 | 67.4 | 68.0 | 68.9 |
-| lane_clock[0] | 90 | 119.2 | 104.4 | 127.2 |
-| lane_clock[1] | 90 | 118.0 | 102.4 | 103.3 |
-| tx_clock | 100 | **99.2** | 116.3 | 105.9 |
-| tx_right_clock | 100 | 148.8 | 181.6 | 126.0 |
-| usb_clk | 60 | 91.9 | 88.5 | 99.1 |
-| sdram_clock | 100 | 107.0 | 107.1 | 111.7 |
-| hold violations | | 0 | 0 | 0 |
-| wall time | | 9,500 s | 9,545 s | 8,597 s |
+| Clock | Target | R seed 1 | R seed 2 | R seed 3 | R seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 50 | 67.4 | 65.9 | 68.0 | 68.9 |
+| lane_clock[0] | 90 | 119.2 | 126.7 | 104.4 | 127.2 |
+| lane_clock[1] | 90 | 118.0 | 114.4 | 102.4 | 103.3 |
+| tx_clock | 100 | **99.2** | **92.9** | 116.3 | 105.9 |
+| tx_right_clock | 100 | 148.8 | 127.4 | 181.6 | 126.0 |
+| usb_clk | 60 | 91.9 | 84.2 | 88.5 | 99.1 |
+| sdram_clock | 100 | 107.0 | **98.2** | 107.1 | 111.7 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| wall time | | 9,500 s | 10,574 s | 9,545 s | 8,597 s |

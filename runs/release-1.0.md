@@ -12,34 +12,43 @@ cd "$(mktemp -d)" && git clone /path/to/armidale-vcat . && git checkout 86358ea
 make full
 ```
 
-It started at 04:09 UTC. The simulations ended at 04:23 and the place and
-route of seeds 1, 3 and 4 between 06:45 and 07:00, after 8,597 to 9,545 s
-each. Seed 2 was still routing when this record was written, so `make
-full` had not reached its own pack and routed checks. Those were run by
-hand on the finished seeds with the same make targets
-(`make pnr crossing-check io-register-check SEED=N`).
+It started at 04:09 UTC and ended at 07:17 with `full: FAIL in 11060 s`.
+The simulations ended at 04:23, and the place and route of the four seeds
+between 06:45 and 07:17, after 8,597 to 10,574 s each. While seed 2 was
+still routing, the pack and routed checks were also run by hand on the
+finished seeds with the same make targets (`make pnr crossing-check
+io-register-check SEED=N`).
 
 ## Results
 
 The committed seed 1 met every clock but tx, which it missed by 0.8 MHz,
 with no hold violation. Seeds 3 and 4 met every clock with no hold
-violation. So the release target, every clock on the committed seed and on
-at least one of three others, is not met: the others meet, the committed
-seed does not.
+violation, and seed 2 missed tx (92.9 MHz) and sdram (98.2 MHz). So the
+release target, every clock on the committed seed and on at least one of
+three others, is not met: two others meet, the committed seed does not.
+
+```
+pnr-seeds: committed seed 1 not met, 2 other seed(s) met
+==== pnr-seeds: FAIL (11032 s, at 11032 s)
+==== pnr: FAIL (0 s, at 11032 s)
+==== crossing-check: PASS (23 s, at 11055 s)
+==== io-register-check: PASS (5 s, at 11060 s)
+full: FAIL in 11060 s
+```
 
 | Clock | Target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clock | 50.0 | 67.4 | not finished | 68.0 | 68.9 |
-| lane_clock[0] | 90.0 | 119.2 | not finished | 104.4 | 127.2 |
-| lane_clock[1] | 90.0 | 118.0 | not finished | 102.4 | 103.3 |
-| tx_clock | 100.0 | **99.2** | not finished | 116.3 | 105.9 |
-| tx_right_clock | 100.0 | 148.8 | not finished | 181.6 | 126.0 |
-| usb_clk | 60.0 | 91.9 | not finished | 88.5 | 99.1 |
-| sdram_clock | 100.0 | 107.0 | not finished | 107.1 | 111.7 |
-| osc_clk | 100.0 | 414.1 | not finished | 416.0 | 315.1 |
-| hold violations | | 0 |  | 0 | 0 |
-| wall time | | 9500 s |  | 9545 s | 8597 s |
-| result | | not met | not finished | met | met |
+| core_clock | 50.0 | 67.4 | 65.9 | 68.0 | 68.9 |
+| lane_clock[0] | 90.0 | 119.2 | 126.7 | 104.4 | 127.2 |
+| lane_clock[1] | 90.0 | 118.0 | 114.4 | 102.4 | 103.3 |
+| tx_clock | 100.0 | **99.2** | **92.9** | 116.3 | 105.9 |
+| tx_right_clock | 100.0 | 148.8 | 127.4 | 181.6 | 126.0 |
+| usb_clk | 60.0 | 91.9 | 84.2 | 88.5 | 99.1 |
+| sdram_clock | 100.0 | 107.0 | **98.2** | 107.1 | 111.7 |
+| osc_clk | 100.0 | 414.1 | 406.7 | 416.0 | 315.1 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| wall time | | 9500 s | 10574 s | 9545 s | 8597 s |
+| result | | not met | not met | met | met |
 
 Figures in MHz, missed targets in bold. The wall times include placement
 (about 15 minutes), and nine minutes from 06:25:35 to 06:34:40 in which
@@ -50,7 +59,7 @@ every nextpnr process was stopped for the CI measurement below.
 | `sim-full` | PASS, 2 full-frame scenarios | 113 s |
 | `sim-long` | PASS, 5 full-length scenarios (`runs/full-length.md`) | 639 s |
 | `sim-netlist` | FAIL (below), PASS on its re-run at `6624ef4` | 38 s, re-run 785 s |
-| `pnr-seeds` | seeds 1, 3 and 4 finished, seed 2 still routing | 8,597 to 9,545 s a seed |
+| `pnr-seeds` | FAIL: seeds 3 and 4 met, seeds 1 and 2 did not | 8,597 to 10,574 s a seed, 11,032 s in all |
 | `pnr` (pack) | seed 1 not packed, because the flow packs only a seed that meets; seeds 3 and 4 packed (1,701,634 and 1,696,723 bytes) | seconds |
 | `crossing-check` | PASS on seeds 1 and 4: 3,510 crossing paths into 2,904 pins, none unmatched or over its bound | seconds |
 | `io-register-check` | PASS on seeds 1 and 4: 115 port bits, 103 with their registers in the I/O cell (24 behind their input delay), 12 without one by the table, no fault | seconds |
