@@ -730,6 +730,15 @@ Flags that drive more than about 100 loads are copied, each copy on its own
 kept flop: the scheduler's shift steps, the slot request (one copy per
 client), and the read index and entry loads of each client FIFO's buffer.
 
+A transmitter's outputs to units far away come from flops that no state
+logic shares, so that those units do not pull the NCO and the pop decision
+apart. The scheduler takes the enable and lane range from kept copies of the
+status. ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` count a cycle after their
+events, from event flops, and ``TX_RATE`` and the fill in ``TX_STATUS`` are
+copies a cycle late. On the release run's committed seed the NCO sat 50 rows
+from the pop, pulled by the register block through these outputs, and that
+path limited tx.
+
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
 the right elastic FIFO). It counts the logic levels between any two
@@ -906,7 +915,10 @@ compares it with 0 or 1 rather than adding and comparing 24 bits, and a
 channel finishes at the first burst boundary after it reaches 0.
 
 ``trace_control`` takes each event level through a ``sync_bit`` and keeps the
-previous value to find its edge. It moves through idle, arming, armed,
+previous value to find its edge. The selected edge is registered before the
+state uses it, because the 16-way source select sits with the synchronizers,
+so an edge acts a cycle after it is found. An edge found while idle or
+stopped is dropped, since the selection changes at the arm. The state moves through idle, arming, armed,
 triggered, stopping and stopped. Arming lasts 8 cycles, in which the new
 selection and epoch settle at the lane sides before run rises. The status
 shows armed from the first arming cycle, so events, host triggers and stops

@@ -116,6 +116,7 @@ module trace_control #(
     end
 
     reg event_seen;
+    reg event_hit;
 
     always @(*) begin
         case (capture_event)
@@ -127,9 +128,20 @@ module trace_control #(
         endcase
     end
 
+    // The event is registered before it reaches the state, since the source
+    // select is wide and sits with the synchronizers. The events are
+    // asynchronous, so the cycle costs nothing. Nothing is kept from before
+    // an arm, because the select changes with it.
+    always @(posedge sdram_clock or posedge sdram_reset) begin
+        if (sdram_reset)
+            event_hit <= 1'b0;
+        else
+            event_hit <= event_seen && state != IDLE && state != STOPPED;
+    end
+
     // Capture state
     wire all_finished = (channel_finished | ~capture_enable) == 4'hf;
-    wire fire         = (event_seen | host_trigger) & ~stop;
+    wire fire         = (event_hit | host_trigger) & ~stop;
 
     assign capture_running = (state == ARMED) | (state == TRIGGERED);
 

@@ -33,7 +33,7 @@ module client_transmitter (
 
     output reg  [31:0]  underflows,
     output reg  [31:0]  columns,
-    output reg  [24:0]  increment,
+    output wire [24:0]  increment,
     output wire [9:0]   fill
 );
 
@@ -58,7 +58,6 @@ module client_transmitter (
     reg [17:0] cycles;
     reg        live;
     reg        enable;
-    reg [3:0]  status_first_lane;
     reg [4:0]  status_lane_count;
     reg [2:0]  period;
 
@@ -84,12 +83,13 @@ module client_transmitter (
             cycles            <= 18'd0;
             live              <= 1'b0;
             enable            <= 1'b0;
-            status_first_lane <= 4'd0;
             status_lane_count <= 5'd1;
             period            <= 3'd0;
         end else if (status_landed) begin
             status_seen <= 1'b1;
-            {cn_sum, cycles, live, enable, status_first_lane, status_lane_count, period} <= status_landed_data;
+            {cn_sum, cycles, live, enable} <= status_landed_data[49:12];
+            status_lane_count <= status_landed_data[7:3];
+            period            <= status_landed_data[2:0];
         end
     end
 
@@ -126,10 +126,31 @@ module client_transmitter (
             marker_landed <= slot_marker;
     end
 
-    assign client_enable = enable;
-    assign first_lane    = status_first_lane;
-    assign lane_count    = status_lane_count;
-    assign fill          = fifo_read_fill;
+    // Scheduler copies
+
+    // The scheduler spans the device, so it takes the enable and lane range
+    // from kept copies of its own. Otherwise it pulls the status flops, and
+    // with them the state logic, away from the client buffer.
+    reg       scheduler_enable;
+    reg [3:0] scheduler_first_lane;
+    reg [4:0] scheduler_lane_count;
+
+    (* keep *)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            scheduler_enable     <= 1'b0;
+            scheduler_first_lane <= 4'd0;
+            scheduler_lane_count <= 5'd1;
+        end else if (status_landed) begin
+            scheduler_enable     <= status_landed_data[12];
+            scheduler_first_lane <= status_landed_data[11:8];
+            scheduler_lane_count <= status_landed_data[7:3];
+        end
+    end
+
+    assign client_enable = scheduler_enable;
+    assign first_lane    = scheduler_first_lane;
+    assign lane_count    = scheduler_lane_count;
 
     // Clock gate
 
@@ -316,6 +337,7 @@ module client_transmitter (
 
     reg  [1:0]  state;
     reg  [23:0] phase;
+    reg  [24:0] nco_increment;
 
     wire        running    = live & enable;
     wire        head_first = fifo_read_data[128];
@@ -327,7 +349,7 @@ module client_transmitter (
     reg  [24:0] phase_sum;
 
     always @(posedge gated_clock) if (clock_enable)
-        phase_sum <= {1'b0, phase} + increment;
+        phase_sum <= {1'b0, phase} + nco_increment;
 
     wire        wanted     = state == RUN && slot_landed && !marker_landed && phase_sum[24];
     wire        send       = wanted && fifo_read_valid;
@@ -390,8 +412,6 @@ module client_transmitter (
             state        <= FLUSH;
             phase        <= 24'd0;
             column_valid <= 1'b0;
-            underflows   <= 32'd0;
-            columns      <= 32'd0;
         end else if (clock_enable) begin
             case (state)
                 FLUSH:
@@ -418,10 +438,29 @@ module client_transmitter (
 
             if (slot_landed)
                 column_valid <= send;
+        end
+    end
 
-            if (send)
+    // Counters
+
+    // The counters count a cycle after their events, from flops, because
+    // the register block pulls them away from the state logic. The gate is
+    // still open in that cycle, since the state was RUN in the one before.
+    reg sent;
+    reg underflowed;
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
+            sent        <= 1'b0;
+            underflowed <= 1'b0;
+            underflows  <= 32'd0;
+            columns     <= 32'd0;
+        end else if (clock_enable) begin
+            sent        <= send;
+            underflowed <= wanted && !fifo_read_valid;
+            if (sent)
                 columns <= columns + 32'd1;
-            if (wanted && !fifo_read_valid)
+            if (underflowed)
                 underflows <= underflows + 32'd1;
         end
     end
@@ -447,14 +486,29 @@ module client_transmitter (
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset)
-            increment <= 25'd0;
+            nco_increment <= 25'd0;
         else if (adjusted < 0)
-            increment <= 25'd0;
+            nco_increment <= 25'd0;
         else if (adjusted > $signed({2'b00, ONE}))
-            increment <= ONE;
+            nco_increment <= ONE;
         else
-            increment <= adjusted[24:0];
+            nco_increment <= adjusted[24:0];
     end
+
+    // Register copies
+
+    // The register block reads the increment and fill from copies a cycle
+    // late, so that it does not pull the NCO away from the state logic.
+    reg [24:0] increment_copy;
+    reg [9:0]  fill_copy;
+
+    always @(posedge tx_clock) begin
+        increment_copy <= nco_increment;
+        fill_copy      <= fifo_read_fill;
+    end
+
+    assign increment = increment_copy;
+    assign fill      = fill_copy;
 
 `ifndef SYNTHESIS
     always @(posedge tx_clock) begin
