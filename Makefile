@@ -17,7 +17,7 @@ model:
 # the checks CI runs on every landing, in lanes side by side
 CI_JOBS ?= 4
 ci:
-	TB_JOBS=$(CI_JOBS) flow/ci_targets.sh "ci-synth clock-check-broken crossing-check-broken io-register-check-broken" \
+	TB_JOBS=$(CI_JOBS) flow/ci_targets.sh "ci-synth netlist-cells netlist-cells-broken clock-check-broken crossing-check-broken io-register-check-broken" \
 	  "faults" \
 	  "coverage" \
 	  "sim-full sim-broken-reader" \

@@ -908,6 +908,8 @@ Running it
      - builds ``build/tb/long/Varmidale_tb`` at full size (256 columns, ``TRACE_ROW_BITS`` = 12, with ``tb_measure``) and runs the scenarios of ``tests/cases/long``, three side by side, each with a limit of an hour
    * - ``sim-netlist``
      - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` by default) on it, as described under Netlist smoke test below
+   * - ``netlist-cells``, ``netlist-cells-broken``
+     - checks that every cell type of the synthesized netlist has a model in the netlist run's file list, and that the check fails on the list without ``DELAYG``
 
 ``TB_JOBS`` sets the number of runs side by side (all cores by default),
 ``STOP_AT_FAILURE=1`` starts no further run after the first failure that is
@@ -1102,6 +1104,15 @@ first holds only a black box of ``DP16KD`` besides the models above, and
 the second only black boxes. ``NO_INCLUDES`` leaves out the yosys mapping
 wrappers (``IFS1P3DX`` and the like), which synthesis has already turned
 into ``TRELLIS_FF`` and ``TRELLIS_IO``.
+
+``flow/netlist_cells.py`` (``make netlist-cells``, run before the netlist
+build and in CI after ``ci-synth``) fails if a cell type of the synthesized
+netlist has no ``module`` in the files above. It reads the files without
+following their includes, so a model that only an included file holds
+counts as missing, and a module inside an ``ifdef`` counts as present.
+``$scopeinfo`` needs no model, because yosys writes no Verilog for it.
+``make netlist-cells-broken`` runs it on the list without the ``DELAYG``
+model, which it must fail.
 
 The testbench is built with ``TB_NETLIST``, which instantiates
 ``armidale_top`` without parameters and turns off the hooks that need the

@@ -31,7 +31,8 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader  coverage sim-netlist
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader  coverage sim-netlist \
+        netlist-cells netlist-cells-broken
 
 # builds
 sim-build: $(TB_BUILD)/fc$(FRAME_COLUMNS)/Varmidale_tb
@@ -109,6 +110,20 @@ NETLIST_BUILD := $(TB_BUILD)/netlist
 NETLIST_OPTIONS := +define+TB_NETLIST +define+NO_INCLUDES -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-SPECIFYIGN \
 	--output-groups 12
 
+# Every cell type of the netlist must have a model in the list above, and
+# the check must fail on the list without the DELAYG model.
+netlist-cells: $(BUILD)/synth/armidale.json
+	python3 flow/netlist_cells.py --json $< $(NETLIST_CELLS)
+
+netlist-cells-broken: $(BUILD)/synth/armidale.json
+	@mkdir -p $(TB_BUILD)
+	@! python3 flow/netlist_cells.py --json $< $(filter-out sim/ecp5/DELAYG.v,$(NETLIST_CELLS)) \
+	  > $(TB_BUILD)/netlist-cells-broken.txt 2>&1 \
+	  || { cat $(TB_BUILD)/netlist-cells-broken.txt; echo "netlist-cells-broken: FAIL, the list without DELAYG passed"; exit 1; }
+	@grep "cell type DELAYG" $(TB_BUILD)/netlist-cells-broken.txt \
+	  || { cat $(TB_BUILD)/netlist-cells-broken.txt; echo "netlist-cells-broken: FAIL, DELAYG not named"; exit 1; }
+	@echo "netlist-cells-broken: PASS, the list without DELAYG failed"
+
 # The C++ of a flat netlist comes in a few huge functions, so it is compiled
 # at -O1 with four jobs. That takes less than half the build time of -O2
 # with two, and the run about twice as long.
@@ -121,7 +136,7 @@ $(NETLIST_BUILD)/Varmidale_tb: $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TB_BENCH) $
 	$(call tb_build,$(@D),$(SYNTH_FRAME_COLUMNS),$(NETLIST_OPTIONS),$(NETLIST_VERILOG) $(NETLIST_CELLS))
 
 # A failed synthesis leaves the last binary behind, so it is removed.
-sim-netlist:
+sim-netlist: netlist-cells
 	@$(MAKE) --no-print-directory $(NETLIST_BUILD)/Varmidale_tb || rm -f $(NETLIST_BUILD)/Varmidale_tb
 	LOG_DIR=$(NETLIST_BUILD) /usr/bin/time -f "sim-netlist: scenarios %e s wall" \
 	  tb/run_scenarios.sh $(NETLIST_BUILD)/Varmidale_tb $(SYNTH_FRAME_COLUMNS) $(NETLIST_JOBS) $(NETLIST_TIMEOUT) "" $(NETLIST_SCENARIOS)

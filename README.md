@@ -30,6 +30,7 @@ make ci
 | `sim-broken-sdram` | eleven broken command sequences, each of which the testbench's SDRAM model must stop |
 | `coverage` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench (line-coverage build) against the bit-exact model, and line coverage of rtl/ over them, at least 90%. A scenario in `tests/cases/known_misses.txt` must fail, and a listed one that passes fails the target. `make sim-all` runs the same scenarios in the plain build, outside CI |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
+| `netlist-cells`, `netlist-cells-broken` | every cell type of the synthesized netlist has a simulation model in the netlist smoke test's file list, and the list without the `DELAYG` model must fail |
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and four broken inputs it must fail |
 | `io-register-check-broken` | a small routed probe with its registers and input delays in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, the probe without its input delays, a table without one of its ports and a missing netlist, which it must fail |
