@@ -1370,11 +1370,20 @@ in the LUT count.
 The flattened synthesis that is placed (``make synth`` at 86358ea) has
 47,599 LUT4 and 5,056 CCU2C, 57,711 LUTs by the same count, and nextpnr
 packs it into 61,363 TRELLIS_COMB cells, 73% of the device (utilisation of
-the release run, seed 1). Note that a unit synthesized alone can come out
-larger than its row, and we have not found why. ``deskew_buffer`` alone at
-86358ea (``synth_ecp5 -nowidelut``, full frame size) has 194 LUT4, 26 CCU2C
-and 213 flip-flops, 246 LUTs against the 165 of its row, and the next
-section's figures come from such runs.
+the release run, seed 1). Note that the placed netlist has logic that this
+count does not show. ``deskew_buffer`` alone at 86358ea (``synth_ecp5
+-nowidelut``, full frame size) has 194 LUT4, 26 CCU2C and 213 flip-flops,
+246 LUTs against the 165 of its row. Flattening puts the write and read
+ports of each ``sram_2kx9`` on one clock, and yosys then builds the
+macro's old-word read on a write collision in fabric, with the write
+delayed by a cycle and forwarded to a read of the same word. In the
+hierarchical count each ``sram_2kx9`` is a module of its own with two clock
+ports, so it maps to a bare DP16KD. Setting ``no_rw_check`` on
+``sram_2kx9`` takes 1,314 LUTs and 1,728 flip-flops out of the flattened
+design (82.1 LUTs and 108 flip-flops per controller, commit 7deaa6e,
+runs/deskew-additions-luts.md). The macro leaves such a collision
+undefined, so the logic could go once every caller is shown to keep the
+gap, which has not been checked.
 
 Each member decodes its own VCOH and JC bytes once (``member_overhead``,
 111 LUTs), and one crossbar serves the four groups. The crossbar still has a
@@ -1406,19 +1415,22 @@ The later change adds a parity error counter and a peak differential delay
 register to each deskew buffer controller, within a tenth of their LUTs. The
 requirements give 600 LUTs per controller, so the limit is 60 LUTs per
 controller and 960 in all. Our controller is smaller than the estimate, and
-a tenth of its measured size would be 17.9 LUTs (of 179 without the
-additions) or 24.2 (of 242 with them). The two figures contradict each
+a tenth of its measured size would be between 9.9 LUTs (of 99 without the
+additions, by the hierarchical count) and 24.6 (of 246 with them, alone and
+flattened). The two figures contradict each
 other, so the specification keeps the one derived from the customer's
 estimate, 60 LUTs, and this section records the other. Either way the
 target is not eased.
 
-The peak register sits in ``deskew_buffer``. The parity counter is a 9-bit
-pending count per member in the counter bank, with its word in the bank's
-SRAM, and the host reads the peak and clears it through ``core_registers``.
-We measured each part by synthesizing the unit that holds it alone with
-``synth_ecp5 -nowidelut``, as committed and from a scratch copy without the
-part, at full frame size and with a CCU2C counted as two LUTs (commit
-6d2ab4c, runs/deskew-additions-luts.md):
+The peak register sits in ``deskew_buffer`` and takes its group's leading
+position, which the group reader computes and each member selects in
+``vcat_core``. The parity counter is a 9-bit pending count per member in the
+counter bank, with its word in the bank's SRAM, and the host reads the peak
+and clears it through ``core_registers``. We synthesized the whole design as
+committed and from a copy without the additions, which
+``flow/without_later_change.py`` writes, both flattened as it is placed and
+with ``-noflatten`` for the split by module, at full frame size and with a
+CCU2C counted as two LUTs (commit 7deaa6e, runs/deskew-additions-luts.md):
 
 .. list-table:: LUTs of the later change, per deskew buffer controller
    :header-rows: 1
@@ -1429,34 +1441,55 @@ part, at full frame size and with a CCU2C counted as two LUTs (commit
      - LUTs per controller
    * - Peak delay register
      - ``deskew_buffer``
-     - 242, 179
-     - 63.0
-   * - Parity error counter
-     - ``counter_bank`` in ``core_registers``
-     - 2,687, 2,209 for 16 members
-     - 29.9
+     - 2,640, 1,584 for 16 members
+     - 66.0
+   * - Leading position
+     - ``group_reader``
+     - 8,501, 8,456 for 4 groups
+     - 2.8
+   * - Group's leading position in each member
+     - ``vcat_core``
+     - 2,403, 1,484
+     - 57.4
    * - Peak delay readout and clear
      - ``core_registers``
-     - 2,209, 1,954 for 16 members
-     - 15.9
-   * - Total
+     - 1,216, 960
+     - 16.0
+   * - Parity error counter
+     - ``counter_bank``
+     - 1,479, 980
+     - 31.2
+   * - Modules not edited
+     - ``gmp_demapper``, ``register_master``
      -
+     - -1.6
+   * - Total, hierarchical count
      -
-     - 108.8
+     - 59,053, 56,304
+     - 171.8
+   * - Total, flattened as placed
+     -
+     - 57,799, 55,206
+     - 162.1
 
-The additions take 108.8 LUTs per controller against the specification's
-60, so the target is unmet by 48.8 LUTs per controller (1,741 against 960 in
-all). The peak register alone is over the limit, mostly in its carry
-chains, an 18-bit subtraction from the group's leading position and a
-17-bit compare with the held peak.
+The additions take 162.1 LUTs per controller as placed against the
+specification's 60, so the target is unmet by 102.1 LUTs per controller
+(2,593 against 960 in all). The peak register is over the limit on its own,
+mostly in its carry chains, an 18-bit subtraction from the group's leading
+position and a 17-bit compare with the held peak, and so is the per-member
+select of the leading position, a 4:1 multiplexer of 19 bits. The figure of
+108.8 measured first, on the units synthesized alone at 6d2ab4c, had the
+same parts inside the three units within a few LUTs and left out the group
+reader and ``vcat_core``.
 
 A cheaper peak would take each member's distance from the group reader,
 whose scan already subtracts every member's write position from one
 reference once per 16-cycle round, and keep only a compare and the register
-per member. It would then sample each member once per round rather than
-every cycle, so a peak could read a few bytes lower than it does now, and
-the model and the peak delay scenario would have to be changed to agree. We
-have not built or measured it.
+per member, with no select of the leading position in each member. It would
+then sample each member once per round rather than every cycle, so a peak
+could read a few bytes lower than it does now, and the model and the peak
+delay scenario would have to be changed to agree. We have not built or
+measured it.
 
 Pins
 ----

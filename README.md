@@ -192,11 +192,16 @@ runs name their commit in the run records.
   exact. Keeping a disabled client's markers on its lanes would fix it and
   was not done.
 - The later change's parity error counter and peak delay register take
-  108.8 LUTs per deskew buffer controller against the specification's 60 (a
-  tenth of the requirements' 600), so that target is not met
-  (`runs/deskew-additions-luts.md`). A peak taken from the group reader's
-  per-round scan would cost less and was not built.
-- Sizes against the estimates: 59,051 LUTs by the hierarchical count (61,363 packed logic cells, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8.
+  162.1 LUTs per deskew buffer controller in the flattened synthesis that is
+  placed (2,593 LUTs in all), and 171.8 by the hierarchical count, against
+  the specification's 60 (a tenth of the requirements' 600), so that target
+  is not met. Both are the whole design at 7deaa6e synthesized as committed
+  and from the copy that `flow/without_later_change.py` writes
+  (`runs/deskew-additions-luts.md`). The 108.8 measured first on the units
+  alone left out the group reader's leading position and each member's
+  select of it in `vcat_core` (60.2 LUTs per controller). A peak taken from
+  the group reader's per-round scan would need neither and was not built.
+- Sizes against the estimates: 59,051 LUTs by the hierarchical count (61,363 packed logic cells, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).

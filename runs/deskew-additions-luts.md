@@ -74,3 +74,167 @@ be 17.9 or 24.2 LUTs. The target is not met.
 The figures come from synthesis alone. The flattened whole design may share
 or duplicate some of this logic, and no placed count was taken. No cheaper
 form was built or measured.
+
+## Alone against the hierarchical count
+
+The figures above were measured on units synthesized alone and flattened,
+while the deskew row of `make unit-luts` (synthesis with `-noflatten`) gives
+165 LUTs per controller. We reran both at commit 7deaa6e and found that the
+gap is the SRAM wrapper, not the controller. Both runs build `deskew_buffer`
+with `FRAME_COLUMNS` 256 and `EXTENDED_BITS` 18, and no port of the instance
+in `vcat_core` is tied to a constant. `flow/unit_luts.py` counts a LUT4 as
+one LUT and a CCU2C as two, as above, and it counts `sram_2kx9`,
+`clock_gate` and `reset_branch` to the deskew row, so no cell is lost
+between the two counts.
+
+`sram_2kx9` returns the old word when a read meets a write of the same
+address, and the eight blocks have separate `write_clock` and `read_clock`
+ports. Flattened, both ports are on `core_clock`, and because the DP16KD
+gives no defined result for a read on one port of a word being written on
+the other, `memory_libmap` builds the old-word behaviour in fabric. It
+delays the write by a cycle and forwards the delayed write to a read of the
+same address. From `debug memory_libmap` on the flattened controller:
+
+```
+mapping memory deskew_buffer.block[0].ram.storage via $__DP16KD_
+  - emulation score: 7
+  - emulate read-first behavior
+    - emulate transparency with write port 0
+```
+
+With `-noflatten` each `sram_2kx9` is mapped as a module of its own, its two
+clocks are different nets as far as yosys can tell, and the memory goes into
+a DP16KD with emulation score 1 and no extra cells. Keeping `sram_2kx9` as
+a module in the standalone run, or setting `no_rw_check` on its `storage`,
+gives exactly the cells of the hierarchical count.
+
+| Run at 7deaa6e (6d2ab4c where noted) | LUT4 | CCU2C | LUTs | FF |
+|---|---|---|---|---|
+| Alone, the command above, at 6d2ab4c | 190 | 26 | 242 | 213 |
+| Alone, the command above with `rtl/asic/clock_gate.v` | 197 | 26 | 249 | 213 |
+| Alone, `hierarchy -top deskew_buffer -chparam FRAME_COLUMNS 256` first | 194 | 26 | 246 | 213 |
+| Alone, `setattr -mod -set keep_hierarchy 1 sram_2kx9` | 114 | 26 | 166 | 105 |
+| Alone, `setattr -set no_rw_check 1 sram_2kx9/m:storage` | 113 | 26 | 165 | 105 |
+| `make unit-luts`, per instance (1,808 LUT4, 416 CCU2C, 1,680 FF for 16) | 113 | 26 | 165 | 105 |
+
+The first three rows carry the same collision logic. They differ by the
+clock gate added since 6d2ab4c and by how ABC happens to cut the logic. In
+the hierarchical netlist `clock_gate` keeps one LUT4 for
+`enable | test_enable`, because yosys does not carry the constant
+`test_enable` into a module that is not flattened, and the controller itself
+has 112.
+
+We sorted every LUT4 and CCU2C of the flattened and the hierarchical
+controller by the flip-flops and RAM pins it feeds:
+
+| Logic | Flattened | SRAM kept as a module |
+|---|---|---|
+| Read select of the eight blocks, with the bypass and the parity check | 121 LUT4 | 57 LUT4 |
+| Read enables, and the address match of the bypass | 25 LUT4 | 8 LUT4 |
+| Write enables | 8 LUT4 | 8 LUT4 |
+| Parity of the write byte, read select enable | 4 LUT4 | 4 LUT4 |
+| Write and start positions | 3 LUT4, 9 CCU2C | 3 LUT4, 9 CCU2C |
+| Peak delay | 33 LUT4, 17 CCU2C | 34 LUT4, 17 CCU2C |
+| Total | 194 LUT4, 26 CCU2C | 114 LUT4, 26 CCU2C |
+
+The 108 extra flip-flops are the delayed write address and byte shared by
+the eight blocks (19), the delayed parity bit (1), a delayed write enable
+per block (8), and per block nine forwarded bits and a match flag (80).
+
+The design that is placed is the flattened one, so this logic is in it. The
+flattened synthesis of the whole design has 1,280 forwarding flip-flops and
+144 delayed enables and parity bits under `core.member[*].deskew`, and
+setting `no_rw_check` on `sram_2kx9` alone takes out 82.1 LUTs and 108
+flip-flops per controller:
+
+| Flattened whole design, 7deaa6e | LUT4 | CCU2C | LUTs | FF |
+|---|---|---|---|---|
+| As `make synth` | 47,683 | 5,058 | 57,799 | 48,415 |
+| `setattr -set no_rw_check 1 sram_2kx9/m:storage` after `hierarchy` | 46,371 | 5,057 | 56,485 | 46,687 |
+| Difference | 1,312 | 1 | 1,314 | 1,728 |
+
+A controller in the flattened synthesis is therefore about 247 LUTs, close
+to the standalone figure, and the 165 of the hierarchical count leaves out its 82 LUTs of
+collision logic. The same emulation appears on the counter bank's
+`sram_512x36` and the trace writer's buffer, which we did not cost.
+
+## The additions in the whole design
+
+The emulation is in the controller with and without the peak register, so
+it drops out of the difference, and the standalone figure for the peak
+register is not an overstatement. What the standalone method missed is the
+logic outside the three units that exists only for the peak: the group
+reader's `leading_position` and `leading_valid`, and the select in each
+member of its own group's leading position and valid bit in `vcat_core`. We
+built a copy of the RTL without all of the additions and synthesized the
+whole design from it both ways, so that these parts are counted too.
+
+`flow/without_later_change.py` writes the copy. It keeps every port, sets
+`peak_delay`, `leading_position` and `leading_valid` to zero, ties the
+controller's `group_lead_position`, `peak_enable` and `peak_clear` in
+`vcat_core`, loads `member_peak` with zero and never sets `peak_clear` in
+`core_registers`, and replaces `parity_error` in the counter bank's event
+register with zero. The parts can be dropped one at a time with `--drop`.
+
+```
+python3 flow/without_later_change.py rtl build/luts/rtl_without
+make unit-luts
+yosys -q -p "read_verilog -defer <RTL of flow.mk, from build/luts/rtl_without>; \
+             hierarchy -top armidale_top -chparam FRAME_COLUMNS 256" \
+      -p "synth_ecp5 -nowidelut -noflatten -top armidale_top -json build/luts/without.json"
+python3 flow/unit_luts.py --modules build/luts/without.json
+yosys -q -p "read_verilog -defer <RTL of flow.mk, from rtl or build/luts/rtl_without>; \
+             hierarchy -top armidale_top -chparam FRAME_COLUMNS 256" \
+      -p "synth_ecp5 -nowidelut -top armidale_top -json build/luts/<with or without>.json" -p "stat"
+```
+
+The flattened runs are the commands of `make synth` with the JSON written
+elsewhere, because `flow/synth.ys` always writes `build/synth/armidale.json`.
+
+| Addition, hierarchical count at 7deaa6e | Module | With | Without | LUTs | LUTs per controller |
+|---|---|---|---|---|---|
+| Peak delay register | `deskew_buffer`, 16 | 2,640 | 1,584 | 1,056 | 66.0 |
+| Leading position | `group_reader`, 4 | 8,501 | 8,456 | 45 | 2.8 |
+| Group's leading position in each member | `vcat_core` | 2,403 | 1,484 | 919 | 57.4 |
+| Peak readout and clear | `core_registers` | 1,216 | 960 | 256 | 16.0 |
+| Parity error counter | `counter_bank` | 1,479 | 980 | 499 | 31.2 |
+| Modules not edited | `gmp_demapper`, `register_master` | | | -26 | -1.6 |
+| Whole design | | 59,053 | 56,304 | 2,749 | 171.8 |
+
+| Flattened whole design at 7deaa6e | LUT4 | CCU2C | LUTs | FF |
+|---|---|---|---|---|
+| With the additions | 47,683 | 5,058 | 57,799 | 48,415 |
+| Without | 45,872 | 4,667 | 55,206 | 47,555 |
+| Difference | 1,811 | 391 | 2,593 | 860 |
+
+In the flattened synthesis that is placed, the additions take 2,593 LUTs,
+162.1 per controller, and the hierarchical count gives 171.8. Both are well above
+the 108.8 found first and the specification's 60. Most of the gap is the
+per-member select of the leading position, a 4:1 multiplexer of 19 bits in
+each member (919 LUTs), which `-nowidelut` builds from about three LUT4 per
+bit. The parts inside the three units agree with the first measurement within a
+few LUTs (66.0, 31.2 and 16.0 against 63.0, 29.9 and 15.9). The
+`gmp_demapper` and `register_master` rows changed by 28 and 2 LUTs with
+their RTL untouched, which shows how far ABC moves between two runs of the
+whole design, and the `group_reader` row (40 more CCU2C, 35 fewer LUT4) has
+the same noise in it.
+
+The alone runs repeated at 7deaa6e give 246 and 181 for the controller
+(65 for the peak register), and 2,688, 2,209 and 1,955 for
+`core_registers` with both, without the parity counter and without either.
+
+## Shown to fail
+
+`flow/without_later_change.py` stops with `FAIL` and exit status 1 when a
+pattern does not match as often as expected. Run on its own output, it
+failed on the peak register's block (0 matches), and it also failed on an
+unknown part name and on a folder without `core`.
+
+## Not checked
+
+The flattened figures come from one run each, and no placed count was
+taken. We did not check whether every caller of `sram_2kx9` keeps the gap
+between a write and a read of the same word that the macro needs, which
+`no_rw_check` would rely on, so the 82 LUTs per controller stay in the
+design. A cheaper peak from the group reader's per-round scan, which would
+also do without the per-member select, is still not built.
