@@ -96,6 +96,10 @@ module armidale_tb #(
   tb_measure measure ();
 `endif
 
+`ifdef TB_RATE_TRACE
+  tb_rate_trace rate_trace ();
+`endif
+
   sdram_model #(
       .BOARD_DELAY(SDRAM_BOARD_DELAY)
   ) sdram (

@@ -13,7 +13,7 @@ TB_BROKEN_SCENARIO ?= tests/cases/basic_three_members.scn
 TB_BROKEN_DEFINE ?= BREAK_READER_GUARD
 
 TB_RTL = $(wildcard rtl/*/*.v sim/ecp5/*.v)
-TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv tb/tb_measure.sv tb/sdram_model.sv
+TB_BENCH := tb/armidale_tb.sv tb/usb_fifo_chip.sv tb/tb_hooks.sv tb/tb_measure.sv tb/tb_rate_trace.sv tb/sdram_model.sv
 TB_CPP := tb/tb_main.cpp tb/output_lanes.cpp tb/reverse_overhead.cpp
 TB_MODEL = $(filter-out %/model_test.cpp %/loopback.cpp,$(wildcard model/vcat/*.cpp))
 TB_DEPENDS = $(TB_RTL) $(TB_BENCH) $(TB_CPP) $(TB_MODEL) $(wildcard tb/*.h model/vcat/*.h) tb/tb.mk
@@ -31,7 +31,7 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader  coverage sim-netlist \
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader  coverage sim-netlist sim-rate-trace \
         netlist-cells netlist-cells-broken
 
 # builds
@@ -53,6 +53,17 @@ $(TB_BUILD)/coverage%/Varmidale_tb: $(TB_DEPENDS)
 # ASIC mapping of the wrappers: latch and AND clock gates, core clock divided from tx
 $(TB_BUILD)/asic64/Varmidale_tb: $(TB_DEPENDS)
 	$(call tb_build,$(@D),64,+define+ASIC)
+
+# Rate loop trace of client 0, written with +rate_trace=FILE
+$(TB_BUILD)/rate%/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),$*,+define+TB_RATE_TRACE)
+
+sim-rate-trace: $(TB_BUILD)/rate$(FRAME_COLUMNS)/Varmidale_tb
+	@test -n "$(SCENARIO)" || { echo "sim-rate-trace: give SCENARIO=tests/cases/NAME.scn"; exit 1; }
+	$< +scenario=$(SCENARIO) +rate_trace=$(<D)/$(basename $(notdir $(SCENARIO))).rate \
+	  > $(<D)/$(basename $(notdir $(SCENARIO))).log 2>&1; \
+	  status=$$?; tail -1 $(<D)/$(basename $(notdir $(SCENARIO))).log; \
+	  echo "sim-rate-trace: $(<D)/$(basename $(notdir $(SCENARIO))).rate"; exit $$status
 
 $(TB_BUILD)/broken-reader/Varmidale_tb: $(TB_DEPENDS)
 	$(call tb_build,$(@D),64,+define+$(TB_BROKEN_DEFINE))
