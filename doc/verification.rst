@@ -628,6 +628,9 @@ bytes per µs on its members (0.9375 against 0.8965 bytes a cycle).
    * - ``rules_two_held``
      - two members held at once, the second readmitted on the bound that the first exclusion widens
      - a cap of the hold, since neither is the latest member
+   * - ``rules_held_client_fill``
+     - a middle member held out, so the hold stays in force, with the fill of a full client (134 entries of target) read every 5 µs for 400 µs against the stated 41 entries. A listed miss (``runs/tx-rate-hold.md``).
+     - the same at full frame, where the swing is a quarter as large
 
 Tests of sleeping units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -910,6 +913,8 @@ Running it
      - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` by default) on it, as described under Netlist smoke test below
    * - ``netlist-cells``, ``netlist-cells-broken``
      - checks that every cell type of the synthesized netlist has a model in the netlist run's file list, and that the check fails on the list without ``DELAYG``
+   * - ``sim-rate-trace SCENARIO=...``
+     - builds ``build/tb/rateNN/Varmidale_tb`` with ``tb_rate_trace`` and runs the scenario with the rate loop of client 0 traced into ``build/tb/rateNN/NAME.rate``, as described below
 
 ``TB_JOBS`` sets the number of runs side by side (all cores by default),
 ``STOP_AT_FAILURE=1`` starts no further run after the first failure that is
@@ -921,6 +926,19 @@ failed scenario. A run can also be started by hand, for example
 ``build/tb/fc64/Varmidale_tb +scenario=tests/cases/reset_tx.scn +trace``,
 where ``+trace`` prints every bridge request and response and every reverse
 overhead word, and ``+usb_stall=0`` turns the chip's stalls off.
+
+The rate trace build (``TB_RATE_TRACE``) adds ``tb_rate_trace``, which
+follows client 0 from the group reader to the NCO without changing the RTL.
+Given ``+rate_trace=FILE``, it writes a line for every new window at the
+demapper (``W``), its landing in tx (``L``), every new rate out of the
+divider (``R``) and every frame start at the demapper with the cycles that
+the hold and the pacing kept the reader still (``F``), and once a
+microsecond a line with the read, entry, frame and column counts, the hold,
+the rate, target and increment, and the fill with its extremes (``S``).
+``tb/rate_trace_summary.py`` turns phases of a trace into the ranges of the
+divider's rate and the increment, against the rate that the demapper wrote
+in the phase, and of the fill and target. It stops on a line that it cannot
+parse and on a phase with fewer than two samples.
 
 Known misses
 ~~~~~~~~~~~~
@@ -935,7 +953,8 @@ listed name has no scenario file or no reason, and when the list is
 missing. The environment variable ``KNOWN_MISSES`` names another list. The
 list holds ``trace_overrun``,
 whose overrun the specification's bandwidth rules out, as described under
-Trace capture above.
+Trace capture above, ``client_disable_enable`` (``runs/client-restart.md``)
+and ``rules_held_client_fill`` (``runs/tx-rate-hold.md``).
 
 Full-length runs
 ~~~~~~~~~~~~~~~~
@@ -1017,6 +1036,8 @@ for it.
      - every channel preset 2,048 words before the end of its ring and triggered about 500 words after the wrap, with the capture compared across the wrap and the trigger and write positions checked at full width
    * - ``loss_recovery_full``
      - three groups at full frame, a member of the left group lost and returned, then the right forwarded clock stopped and restarted under the right group and a group on both sides. Each loss must be flagged (MST) within 111 µs and squelch only its own clients within 100 µs, and the groups must re-form without the host.
+   * - ``rules_latest_held_skew_full``
+     - ``rules_latest_held_skew`` at full frame, its catch-up of about 5 ms at 1.92 bytes per µs, and 2.5 ms of the capped hold after the return time, with the register checks of the short-frame scenario
 
 Misses of these runs are listed in ``tests/cases/long/known_misses.txt``.
 

@@ -45,8 +45,9 @@ bitstream (`pnr`), checks the routed delay of every clock crossing
 I/O cell (`io-register-check`), runs the full-frame simulation and the
 full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
-five scenarios of `tests/cases/long` three side by side, in about 10 minutes
-on an idle machine (`runs/full-length.md`). `make sim-asic` runs the
+scenarios of `tests/cases/long` three side by side. The five of the release
+took about 10 minutes on an idle machine (`runs/full-length.md`), and
+`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone. `make sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
@@ -177,11 +178,22 @@ runs name their commit in the run records.
   faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
   spare slots bound (`doc/interface.rst`, Failed members). The 15,360-byte
   case has not been run; `rules_latest_held_skew` runs 10,300 bytes.
-- While a hold is in force, the reader stops and starts a round at a time,
-  and in `rules_latest_held_skew` the client's `TX_RATE` swung by -3.2% to
-  +3.9% around its rate with the FIFO fill within its stated 41 entries. The
-  cause of the swing's 350 µs period is not found, and it has not been
-  measured at full frame.
+- The rate window of each demapper reloads its Cn sum and cycles with 16
+  times the first frame of every window, not only of the first window after
+  the group goes live, so for 15 frames in 16 the NCO takes its rate from one
+  frame. While a hold is in force the reader stops for 32 cycles about every
+  732 cycles, and at 64 columns a frame read with or without a stop gives a
+  rate 6.4% slow or 4.6% fast. In `rules_latest_held_skew` the divider's rate
+  then swung by -6.6% to +4.7%, `TX_RATE` by -10.5% to +9.1% and the client
+  FIFO fill from 77 to 169 entries against its target of 120, beyond the
+  stated 41 entries. The swing comes back about every fourth window (366 µs),
+  which is the beat between the 16-frame window and the reader's stop cycle.
+  At full frame a frame holds one or two stops, so the rate swings by -1.5%
+  to +1.4% and the fill stays within 95 to 144 entries
+  (`rules_latest_held_skew_full`). `rules_held_client_fill`, a full client
+  while a hold is in force, is a listed miss for it. Reloading from one frame
+  only in the first window keeps the rate within 0.5% and was tried in a
+  scratch copy only (`runs/tx-rate-hold.md`).
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
   capture and at most 60 MB/s of readback against 333 MB/s usable).
