@@ -178,22 +178,16 @@ runs name their commit in the run records.
   faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
   spare slots bound (`doc/interface.rst`, Failed members). The 15,360-byte
   case has not been run; `rules_latest_held_skew` runs 10,300 bytes.
-- The rate window of each demapper reloads its Cn sum and cycles with 16
-  times the first frame of every window, not only of the first window after
-  the group goes live, so for 15 frames in 16 the NCO takes its rate from one
-  frame. While a hold is in force the reader stops for 32 cycles about every
-  732 cycles, and at 64 columns a frame read with or without a stop gives a
-  rate 6.4% slow or 4.6% fast. In `rules_latest_held_skew` the divider's rate
-  then swung by -6.6% to +4.7%, `TX_RATE` by -10.5% to +9.1% and the client
-  FIFO fill from 77 to 169 entries against its target of 120, beyond the
-  stated 41 entries. The swing comes back about every fourth window (366 µs),
-  which is the beat between the 16-frame window and the reader's stop cycle.
-  At full frame a frame holds one or two stops, so the rate swings by -1.5%
-  to +1.4% and the fill stays within 95 to 144 entries
-  (`rules_latest_held_skew_full`). `rules_held_client_fill`, a full client
-  while a hold is in force, is a listed miss for it. Reloading from one frame
-  only in the first window keeps the rate within 0.5% and was tried in a
-  scratch copy only (`runs/tx-rate-hold.md`).
+- Up to 7fcfca1 the rate window of each demapper reloaded its Cn sum and
+  cycles with 16 times the first frame of every window, not only of the
+  first window after the group goes live. While a hold is in force the
+  reader stops for 32 cycles about every 732, so a single frame is several
+  percent off, and at 64 columns the client FIFO fill left its stated 41
+  entries (77 to 169 against a target of 120 in `rules_latest_held_skew`).
+  Since 7fcfca1 only the first window takes the single frame, and the fill
+  stays within 41 entries in every phase of that scenario, its full-frame
+  copy and `rules_held_client_fill`. Each reader stop still moves the fill
+  by up to 26 entries and `TX_RATE` by about 2.5% (`runs/tx-rate-hold.md`).
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
   capture and at most 60 MB/s of readback against 333 MB/s usable).

@@ -136,8 +136,29 @@ assumes for the catch-up. In the first window of the catch-up (853 to 1,030
 µs, and 1,290 to 1,700 µs at full frame) the scratch copy's fill reaches 159
 and 158 entries, 39 and 38 above its first target of 120, against 154 and
 148 on the RTL, whose single frame shows the faster reading a window
-earlier. That is the window lag that the stated 41 entries allow for. The
-fix is not made here.
+earlier. That is the window lag that the stated 41 entries allow for.
+
+## After the fix
+
+The fix went into `rtl/core/rate_window.v` at 7fcfca1 exactly as above, and
+the three traced runs were repeated there with the commands below. Every
+figure of the scratch copy's rows is reproduced, to the last digit, and all
+three scenarios pass (57, 59 and 125 checks). `rules_held_client_fill` left
+the listed misses, and `make ci` at 7fcfca1 passes with 71 scenarios and two
+listed misses.
+
+| Run | Phase | Divider % | `TX_RATE` % | Fill | Target |
+|---|---|---|---|---|---|
+| `rules_latest_held_skew` | guard | +0.07 to +0.46 | -1.24 to +1.31 | 110 to 128 | 120 |
+| | hold in grace time | -1.70 to +0.09 | -3.78 to +3.13 | 94 to 143 | 118 to 120 |
+| | capped hold | -0.52 to +0.19 | -2.53 to +2.34 | 102 to 137 | 119 to 120 |
+| `rules_latest_held_skew_full` | hold in grace time | -0.43 to -0.03 | -5.38 to +1.99 | 84 to 135 | 119 to 120 |
+| | capped hold | -0.12 to +0.06 | -2.55 to +2.23 | 102 to 136 | 120 |
+| `rules_held_client_fill` | hold | -0.50 to +0.22 | -2.68 to +2.53 | 114 to 152 | 133 to 134 |
+
+The fill now stays within 41 entries of its target in every phase of the
+three runs. What is left is the ripple of each reader stop, up to 26
+entries and about 2.5% of `TX_RATE`, and the dip while the hold is taken.
 
 ## Runs
 
