@@ -629,7 +629,7 @@ bytes per µs on its members (0.9375 against 0.8965 bytes a cycle).
      - two members held at once, the second readmitted on the bound that the first exclusion widens
      - a cap of the hold, since neither is the latest member
    * - ``rules_held_client_fill``
-     - a middle member held out, so the hold stays in force, with the fill of a full client (134 entries of target) read every 5 µs for 400 µs against the stated 41 entries. A listed miss (``runs/tx-rate-hold.md``).
+     - a middle member held out, so the hold stays in force, with the fill of a full client (134 entries of target) read every 5 µs for 400 µs against the stated 41 entries. It failed until the rate window fix at 7fcfca1 (``runs/tx-rate-hold.md``).
      - the same at full frame, where the swing is a quarter as large
 
 Tests of sleeping units
@@ -953,8 +953,9 @@ listed name has no scenario file or no reason, and when the list is
 missing. The environment variable ``KNOWN_MISSES`` names another list. The
 list holds ``trace_overrun``,
 whose overrun the specification's bandwidth rules out, as described under
-Trace capture above, ``client_disable_enable`` (``runs/client-restart.md``)
-and ``rules_held_client_fill`` (``runs/tx-rate-hold.md``).
+Trace capture above, and ``client_disable_enable``
+(``runs/client-restart.md``). ``rules_held_client_fill`` was listed until
+the rate window fix at 7fcfca1 (``runs/tx-rate-hold.md``).
 
 Full-length runs
 ~~~~~~~~~~~~~~~~
