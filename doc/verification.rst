@@ -910,7 +910,7 @@ Running it
    * - ``sim-long`` (outside CI)
      - builds ``build/tb/long/Varmidale_tb`` at full size (256 columns, ``TRACE_ROW_BITS`` = 12, with ``tb_measure``) and runs the scenarios of ``tests/cases/long``, three side by side, each with a limit of an hour
    * - ``sim-netlist``
-     - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` by default) on it, as described under Netlist smoke test below
+     - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` and ``full_rate_16member`` by default) on it, as described under Netlist smoke test below
    * - ``netlist-cells``, ``netlist-cells-broken``
      - checks that every cell type of the synthesized netlist has a model in the netlist run's file list, and that the check fails on the list without ``DELAYG``
    * - ``sim-rate-trace SCENARIO=...``
@@ -1094,10 +1094,13 @@ rewritten whenever the synthesis run is, and synthesis itself only reruns
 when the content of its inputs changes. The netlist is flattened and keeps
 the frame size of synthesis (``FRAME_COLUMNS`` 256) and the trace ring of
 ``armidale_top``'s default (``TRACE_ROW_BITS`` 12), and the C++ side of the
-testbench is built with the same two values. The scenario is
+testbench is built with the same two values. The scenarios are
 ``netlist_smoke``, two groups of three and two members over both sides with
 their clients on both output sides, aligned, checked and counted within
-600 µs. It runs in ``sim-full`` on the RTL as well.
+600 µs, and ``full_rate_16member``, the full-rate 16-member group over
+1,500 µs. Both run in ``sim-full`` on the RTL as well. Nothing compares the
+two runs' result lines, and where they were compared by hand they were the
+same (``runs/netlist-smoke.md``).
 
 The cells come from these models:
 
@@ -1200,7 +1203,7 @@ testbench and the model were written from the specification by others.
      - no flop behind a shut gate changes, and no sleeping member or group is read (*Clock and reset plan*, section Clock gates)
      - a framer copy with one flop clocked without ``clock_enable``, and a copy whose members sleep while a group still reads them (scratch copies, ``runs/clock-gating.md``)
    * - ``sim-netlist`` (outside CI, in ``make full``)
-     - ``netlist_smoke`` on the synthesized netlist, as described under Netlist smoke test
+     - ``netlist_smoke`` and ``full_rate_16member`` on the synthesized netlist, as described under Netlist smoke test
      - the netlist with one minterm of a LUT in the client FIFO's write pointer flipped, a held reset, and an altered skew expectation (each run once by hand)
    * - ``client_disable_enable``, ``gated_member_group``, ``gated_trace_events``
      - the register values and client output of the receiver interface for sleeping units and a disabled client

@@ -109,7 +109,7 @@ sim-asic:
 # the like), which synthesis has already replaced by TRELLIS_FF and
 # TRELLIS_IO.
 NETLIST_VERILOG := $(BUILD)/synth/armidale_netlist.v
-NETLIST_SCENARIOS ?= tests/cases/netlist_smoke.scn
+NETLIST_SCENARIOS ?= tests/cases/netlist_smoke.scn tests/cases/full_rate_16member.scn
 NETLIST_TIMEOUT ?= 1800
 NETLIST_JOBS ?= 4
 NETLIST_TRACE_ROW_BITS := $(shell sed -n 's/^ *parameter TRACE_ROW_BITS *= *\([0-9]*\).*/\1/p' rtl/shell/armidale_top.v)

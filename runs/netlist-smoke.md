@@ -165,3 +165,27 @@ The re-run shared the machine with the place-and-route runs of the release.
 release's `sim-netlist` pass is the re-run at 6624ef4 and not a part of
 one `make full`. The cell model table in *Verification*, section Netlist
 smoke test, does not yet list `DELAYG`.
+
+## A second scenario on the netlist
+
+At 7fcfca1 `full_rate_16member` (the full-rate 16-member group over both
+sides, 1,500 µs at full frame) was run by hand on the netlist binary that
+the `make full` of that commit had built (`build/tb/netlist/Varmidale_tb`
+in its clean clone), beside that run's place and route:
+
+```
+LOG_DIR=<folder> tb/run_scenarios.sh build/tb/netlist/Varmidale_tb 256 1 5400 "" tests/cases/full_rate_16member.scn
+PASS  full_rate_16member  179 s, 1500.0 us simulated, 8.39 us/s
+```
+
+Its 118 result lines are the same, with `diff`, as those of the same
+scenario on the RTL in that run's `sim-full`, for example:
+
+```
+PASS  client 0 bytes follow the source: 602672 bytes checked, 1 starts, 0 wrong, 0 bad starts
+PASS  client 0 latency within 20 us: 602672 bytes, 6.25 to 6.72 us
+```
+
+`NETLIST_SCENARIOS` now names both scenarios, so `make sim-netlist` takes
+about three minutes more. The runs at 9240bb0 and 7fcfca1 had only
+`netlist_smoke` in their `make full`.
