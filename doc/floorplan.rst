@@ -5,7 +5,7 @@ The receiver has no region constraints. Only the package pins and the two
 PLLs are fixed, and nextpnr's static placer arranges the fabric logic
 around them. The placement and block RAM rows below are those of the
 release 1.0 run, ``make full`` from a clean clone of commit
-``86358ea``, whose place and route step runs seeds 1 to 4 side by side
+``7fcfca1``, whose place and route step runs seeds 1 to 4 side by side
 (``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
 every placement figure is from it.
 
@@ -56,7 +56,7 @@ Placement of the units
 
 .. figure:: ../runs/release-1.0-placement.png
 
-   Placement of the release 1.0 run, commit ``86358ea``, seed 1, drawn by
+   Placement of the release 1.0 run, commit ``7fcfca1``, seed 1, drawn by
    ``flow/placement_picture.py`` from the dump that
    ``flow/placement_dump.py`` writes before routing. Each tile is coloured
    by the unit with most cells in it: lane receivers orange, trace capture
@@ -83,98 +83,102 @@ as ``flow/placement_bands.py`` prints it from
      - Y
      - Region
    * - Lane receivers 0 to 7
-     - 1,020
-     - 2 to 8
-     - 14 to 26
-     - left edge, beside bank 7
+     - 1,678
+     - 3 to 21
+     - 11 to 23
+     - top left, beside the top of bank 7
    * - Lane receivers 8 to 15
-     - 989
-     - 96 to 119
-     - 2 to 7
-     - top right corner, above bank 2
+     - 1,669
+     - 75 to 123
+     - 3 to 9
+     - along the top edge right of the centre, above bank 2
    * - Lane registers, left
-     - 714
-     - 14 to 21
-     - 11 to 17
-     - top left, next to the left receivers
+     - 56
+     - 9 to 45
+     - 12 to 16
+     - top left
    * - Lane registers, right
-     - 742
-     - 53 to 59
-     - 6 to 14
-     - top edge, centre
+     - 64
+     - 62 to 80
+     - 6 to 11
+     - top edge, right of the centre
    * - Trace capture and SDRAM controller
-     - 7,065
-     - 8 to 90
-     - 3 to 15
+     - 6,775
+     - 10 to 95
+     - 2 to 15
      - top edge, below banks 0 and 1
    * - Framers and member FIFOs
-     - 7,405
-     - 11 to 94
-     - 8 to 32
+     - 7,427
+     - 10 to 103
+     - 7 to 30
      - top third, around block RAM row 22
    * - Deskew buffers
-     - 8,561
-     - 24 to 103
-     - 23 to 47
+     - 8,612
+     - 31 to 108
+     - 20 to 47
      - between block RAM rows 22 and 46
    * - Registers, bridge and resets
-     - 8,104
-     - 30 to 89
-     - 13 to 55
+     - 6,465
+     - 41 to 87
+     - 6 to 47
      - top and centre
    * - Overhead decoders, resequencers and crossbar
-     - 19,146
-     - 9 to 66
-     - 39 to 74
-     - left half of the middle
+     - 18,533
+     - 14 to 86
+     - 37 to 71
+     - left and centre of the middle
    * - Group readers
-     - 11,008
-     - 75 to 118
-     - 35 to 56
+     - 13,679
+     - 62 to 116
+     - 35 to 59
      - right half of the middle
    * - Demappers and client FIFOs
-     - 28,919
-     - 9 to 114
-     - 59 to 90
+     - 28,893
+     - 6 to 112
+     - 54 to 89
      - lower third, around block RAM rows 70 and 82
    * - Client transmitters
-     - 5,803
-     - 85 to 123
-     - 7 to 81
+     - 5,977
+     - 76 to 123
+     - 12 to 84
      - right edge, most of its height
    * - Lane scheduler
-     - 3,979
-     - 62 to 100
-     - 80 to 92
+     - 3,978
+     - 45 to 91
+     - 83 to 93
      - bottom edge, centre
    * - Lane transmitters
      - 848
-     - 65 to 90
-     - 80 to 93
+     - 58 to 102
+     - 84 to 93
      - bottom edge, centre
    * - Right elastic FIFO
-     - 347
+     - 345
      - 119 to 124
-     - 68 to 88
+     - 62 to 89
      - right edge, beside bank 3
    * - Tx registers
      - 762
-     - 101 to 114
-     - 7 to 15
+     - 105 to 115
+     - 8 to 17
      - top right
 
-Cells are nextpnr's packed cells (LUT, carry half and flip-flop). The other
-4,110 cells are mostly the carry chain ends that nextpnr adds (3,404), the
-member inclusion flags, the side monitors and the top level.
+Cells are nextpnr's packed cells (LUT, carry half and flip-flop), assigned
+to a unit by the name that nextpnr gives them. That name follows the net a
+cell drives, so cells on the edge between two units can be counted with
+either, which is why the lane registers show so few cells on this seed. The
+other 4,069 cells are mostly the carry chain ends that nextpnr adds
+(3,398), the member inclusion flags and side monitors of the core (496)
+and the top level.
 
-The right receivers sit in the corner above their bank rather than beside
-it, and their lane registers sit about 50 tiles further left, next to the
-register bus. The client transmitters are the widest spread. Their rate
-dividers sit high on the right edge, while their column registers sit at
-the bottom next to the client FIFO that feeds them. The client FIFOs of
-groups 0 and 1 have their block RAMs left of the centre (see `Block RAM
-rows`_), so the column registers of clients 0 and 1 sit at X 35 to 63,
-more than 50 tiles from their dividers.
+The right receivers sit along the top edge above their bank. The client
+transmitters are the widest spread. Each one's NCO and fill term sit high
+on the right edge (Y 9 to 31), below the tx register block that reads its
+counters and increment, its divider and status registers further down the
+edge, and its column registers at the bottom next to the client buffer that
+feeds them. The client FIFOs of groups 2 and 3 have their block RAMs left
+of the centre (see `Block RAM rows`_), so the column registers of clients
+2 and 3 sit at X 29 to 50, more than 60 tiles from their NCOs.
 
 Block RAM rows
 --------------
@@ -187,24 +191,25 @@ Block RAM rows
      - Units
    * - Y 22
      - 52 of 52
-     - 48 deskew blocks, trace capture FIFO 0 (X 13), the core counter bank (X 53), the trace readback FIFO (X 73) and the trace writer's buffer (X 80)
+     - 49 deskew blocks, the core counter bank (X 51), trace capture FIFO 1 (X 64) and the trace readback FIFO (X 71)
    * - Y 46
      - 52 of 52
-     - 51 deskew blocks and trace capture FIFO 1 (X 91)
+     - 51 deskew blocks and the trace writer's buffer (X 64)
    * - Y 70
-     - 32 of 52
-     - 29 deskew blocks and three blocks of the client FIFO of group 2 (X 100 to 107)
+     - 29 of 52
+     - 28 deskew blocks and trace capture FIFO 0 (X 69)
    * - Y 82
-     - 13 of 52
-     - the other client FIFO blocks: group 1 at X 22 to 31, group 0 at X 49 to 55, the fourth block of group 2 at X 96 and group 3 at X 114 to 120
+     - 16 of 52
+     - the four client FIFOs: group 2 at X 19 to 40, group 3 at X 28 to 37, group 0 at X 73 to 80 and group 1 at X 98 to 107
 
 The 128 deskew blocks fill the two upper rows and more than half of the
 third, which is why the deskew buffers and their framers take the top half.
-The client FIFOs take the lower two rows, next to the demappers that write
-them and the transmit logic that reads them. Group 2's FIFO is split
-between rows 70 and 82 at X 96 to 107, close to the right edge. Row 70 has
-20 blocks free and row 82 has 39, so a later unit with block RAM has room
-only in the lower half.
+The client FIFOs take the bottom row, next to the demappers that write them
+and the transmit logic that reads them. Two trace blocks sit far from the
+top edge on this seed (the writer's buffer on row 46 and capture FIFO 0 on
+row 70), and the second of them limits sdram (`Timing by clock domain`_).
+Row 70 has 23 blocks free and row 82 has 36, so a later unit with block RAM
+has room only in the lower half.
 
 I/O banks and edge clocks
 -------------------------
@@ -298,7 +303,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target without them on run I (commit ``cddfaea``) and on seeds 3 and 4 of the release run. The committed seed's tx miss (`Timing by clock domain`_) is the case for a region per client, not yet tried
+     - every clock met its target without them on seeds 1 and 2 of the release run. The tx round trip in one transmitter (`Timing by clock domain`_) is better fixed in the RTL than by a region
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -309,9 +314,9 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-The four seeds of the release 1.0 run routed in 8,597 to 10,574 s each.
-Seeds 3 and 4 met every clock. The committed seed 1 missed tx by 0.8 MHz,
-and seed 2 missed tx (92.9 MHz) and sdram (98.2 MHz).
+The four seeds of the release 1.0 run routed in 6,129 to 9,739 s each.
+Seeds 1 and 2 met every clock, and seeds 3 and 4 missed tx (93.6 and
+99.9 MHz).
 
 .. list-table:: Achieved clock frequencies of the release 1.0 run, MHz
    :header-rows: 1
@@ -324,49 +329,49 @@ and seed 2 missed tx (92.9 MHz) and sdram (98.2 MHz).
      - Seed 4
    * - ``core_clock``
      - 50
-     - 67.4
-     - 65.9
-     - 68.0
-     - 68.9
+     - 63.3
+     - 66.0
+     - 66.7
+     - 64.5
    * - ``lane_clock[0]``
      - 90
-     - 119.2
-     - 126.7
-     - 104.4
-     - 127.2
+     - 95.2
+     - 122.2
+     - 120.5
+     - 122.5
    * - ``lane_clock[1]``
      - 90
-     - 118.0
-     - 114.4
-     - 102.4
-     - 103.3
+     - 106.2
+     - 102.1
+     - 107.3
+     - 119.2
    * - ``tx_clock``
      - 100
-     - 99.2 (missed)
-     - 92.9 (missed)
-     - 116.3
-     - 105.9
+     - 109.0
+     - 107.4
+     - 93.6 (missed)
+     - 99.9 (missed)
    * - ``tx_right_clock``
      - 100
-     - 148.8
-     - 127.4
-     - 181.6
-     - 126.0
+     - 152.7
+     - 132.1
+     - 143.2
+     - 136.4
    * - ``usb_clk``
      - 60
-     - 91.9
-     - 84.2
-     - 88.5
-     - 99.1
+     - 98.0
+     - 88.7
+     - 103.2
+     - 78.6
    * - ``sdram_clock``
      - 100
-     - 107.0
-     - 98.2 (missed)
      - 107.1
-     - 111.7
+     - 110.2
+     - 115.8
+     - 111.9
 
 Every domain is bound by distance more than by logic depth. On the
-committed seed the critical paths are these, with routing 64 to 88% of
+committed seed the critical paths are these, with routing 46 to 86% of
 each:
 
 .. list-table:: Critical path of each clock on seed 1
@@ -376,37 +381,41 @@ each:
      - Path
      - Logic, routing (ns)
    * - ``core_clock``
-     - inside a group reader
-     - 3.89, 10.94
-   * - ``lane_clock[0]``, ``lane_clock[1]``
-     - inside a trace packer's crossing FIFO
-     - 2.98, 5.41 and 2.95, 5.52
+     - inside a group reader, from its scan position through the distance sum into its round logic
+     - 4.95, 10.85
+   * - ``lane_clock[0]``
+     - inside trace capture FIFO 0's write side, across 23 columns
+     - 3.02, 7.48
+   * - ``lane_clock[1]``
+     - from a right lane receiver's phase into trace capture FIFO 1, across 57 columns
+     - 2.12, 7.29
    * - ``tx_clock``
-     - inside client 3's transmitter, from its NCO's phase sum at row 11 to its pop decision at row 60
-     - 1.50, 8.58
+     - inside client 1's transmitter, from its state logic at row 67 to its NCO at row 27 and back to row 63
+     - 1.29, 7.89
    * - ``tx_right_clock``
-     - from the right transmit reset to its branch flops
-     - 0.82, 5.90
+     - inside the right elastic FIFO, from its closed flag to its fetch
+     - 1.71, 4.84
    * - ``sdram_clock``
-     - from the trigger event synchronizer into trace control
-     - 2.33, 7.02
+     - from the read port of trace capture FIFO 0's block RAM on row 70 to its head register at row 18
+     - 5.05, 4.29
    * - ``usb_clk``
-     - from the bridge's request register to a data pad's I/O register
-     - 2.85, 8.03
+     - through the register crossings' answer logic into a reset counter's enable
+     - 2.75, 7.45
 
-The tx miss is the spread of one transmitter over the lower right quarter,
-between its slot request and NCO near the lane scheduler and its pop next
-to its client buffer. A region per client, holding the transmitter and its
-buffer together, is the placement fix that would follow, with copies of
-the pop's inputs beside the buffer as the RTL one.
+The tx path is the one with the least margin across the seeds. Each
+transmitter's NCO sits near the tx register block at the top of the right
+edge and its state logic next to its client buffer, and one NCO step needs
+a round trip between them (93.6 MHz on seed 3 from the NCO's fill compare,
+and 99.9 MHz on seed 4 from the client buffer's fill). The sdram path is a block RAM read port, whose
+5.05 ns leaves only 4.95 ns for the route to a head register near the
+SDRAM pins. *Release 1.0 runs* in runs/ gives the fix for the first and
+the seeds of earlier runs.
 
 Not checked
 -----------
 
 The unit bands come from one placement, seed 1 of the release 1.0 run.
-Other seeds place the units elsewhere within the same broad layout. Seed 2,
-for example, puts the lane scheduler and lane transmitters in the bottom
-left corner (X 2 to 30) and the client FIFOs of groups 1 and 3 on row 70.
-Hold timing
+Other seeds place the units elsewhere within the same broad layout, and
+the block RAM rows of the client FIFOs change from seed to seed. Hold timing
 and the handover to the right edge clock inside the DDR cells are outside
 this document (*Clock and reset plan*).

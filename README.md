@@ -68,15 +68,14 @@ stage reruns when the content of its inputs changes.
 
 ## Release 1.0
 
-Release 1.0 is the RTL of commit `86358ea`. Its release run is `make full`
-from a clean clone of that commit with an empty `build/`, started at 04:09
-and ended at 07:17 with `full: FAIL in 11060 s`, on the committed seed's
-tx (`runs/release-1.0.md`). The netlist smoke
-test of that run failed on a testbench file list and passed on its re-run at
-`6624ef4`, which changes `tb/tb.mk` only. CI figures come from `.ci/run` on a
-clean clone of `aac4496`, whose RTL is that of the release, with the
-release run's place and route stopped for its nine minutes. Figures of other
-runs name their commit in the run records.
+Release 1.0 is the RTL of commit `7fcfca1`. Its release run is `make full`
+from a clean clone of that commit with an empty `build/`, started at 08:49
+UTC and ended at 11:39 with `full: PASS in 10209 s` (`runs/release-1.0.md`,
+run 3). The run before it, at `9240bb0`, passed as well, and the rate
+window fix of `7fcfca1` is the only RTL change between the two. CI figures
+come from `.ci/run` on a clean clone of `6c19423` with an empty HOME, whose
+RTL is that of the release, and later commits change only documents and
+run records. Figures of other runs name their commit in the run records.
 
 ### Met
 
@@ -90,39 +89,37 @@ runs name their commit in the run records.
   every domain and a burst read of the SDRAM, and the reverse overhead port.
   Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
 - Place and route of the release (router1, static placer, every clock
-  target of the LPF, no allow-fail option): seeds 3 and 4 meet every clock
-  with no hold violation (seed 3: core 68.0 MHz against 50, lane 104.4 and
-  102.4 against 90, tx 116.3 and tx_r 181.6 against 100, bridge 88.5
-  against 60, SDRAM 107.1 against 100; seed 4: core 68.9, lane 127.2 and
-  103.3, tx 105.9, tx_r 126.0, bridge 99.1, SDRAM 111.7), and their
-  bitstreams pack. The committed seed 1 meets every clock but tx, and seed
-  2 misses tx and SDRAM (below).
-  The design packs into 61,363 of 83,640 logic cells (73%), 48,118
-  flip-flops, 149 of 208 block RAMs and 115 I/O pins.
-- On the routed committed seed, and on seed 4, every clock crossing is
-  listed, synchronized and within its bound in the routed delays (3,510
-  paths into 2,904 pins, `make crossing-check`), and every timed port has
-  its register, and every member and USB data input its input delay, in its
-  own I/O cell (103 of 115 port bits, the other 12 untimed by the budget
-  table, `make io-register-check`).
-- CI (`make ci`) passed on a clean clone of `aac4496` (the release RTL)
-  with an empty HOME in 9 min 0 s, with nothing else running: 70
-  short-frame scenarios against the bit-exact model with two listed misses
-  (below), the full-frame scenarios, 27 unit benches, lint, the four-state
-  run, synthesis with the pack check, the clock, crossing and I/O register
-  probes, and the planted faults (10 caught, 2 gone). The scenarios cover
-  99.0% of the RTL's countable lines. Its lanes run side by side, and the
-  longest are the coverage run (540 s) and synthesis with its probes
-  (501 s).
+  target of the LPF, no allow-fail option): the committed seed 1 meets every
+  clock with no hold violation (core 63.3 MHz against 50, lane 95.2 and
+  106.2 against 90, tx 109.0 and tx_r 152.7 against 100, bridge 98.0
+  against 60, SDRAM 107.1 against 100), and so does seed 2 (core 66.0, lane
+  122.2 and 102.1, tx 107.4, tx_r 132.1, bridge 88.7, SDRAM 110.2). Seeds 3
+  and 4 miss tx (93.6 and 99.9), below. Seed 1's bitstream packs
+  (1,703,814 bytes). The design packs into 61,518 of 83,640 logic cells
+  (73%), 48,271 flip-flops, 149 of 208 block RAMs and 115 I/O pins.
+- On the routed committed seed every clock crossing is listed,
+  synchronized and within its bound in the routed delays (3,510 paths into
+  2,904 pins, `make crossing-check`), and every timed port has its
+  register, and every member and USB data input its input delay, in its own
+  I/O cell (103 of 115 port bits, the other 12 untimed by the budget table,
+  `make io-register-check`).
+- CI (`make ci`) passed on a clean clone of `6c19423` with an empty HOME
+  in 9 min 44 s, beside the last two seeds of the release run: 71 short-frame
+  scenarios against the bit-exact model with two listed misses (below), the
+  full-frame scenarios, 27 unit benches, lint, the four-state run,
+  synthesis with the pack check and the netlist cell check, the clock,
+  crossing and I/O register probes, and the planted faults (10 caught, 2
+  gone). The scenarios cover 99.0% of the RTL's countable lines. Its lanes
+  run side by side, and the longest are the coverage run (584 s) and
+  synthesis with its probes (547 s).
 - The full-length runs at full size pass (`make sim-long` in the release
   run, `runs/full-length.md`). A 16-member client at 674 MB/s with the sides
   100 ppm apart and the group 100 ppm slow, and again 100 ppm fast, ran for
   50 ms each: every member at its member byte rate within 0.82 ppm, the
-  reader in 89.90% and 89.92% of core cycles, the client at 673.9994 MB/s
-  (-0.9 ppm against its source), the client FIFO between 155 and 181
-  entries with its mean moved by at most 1.4 entries, `GROUP_LATENCY` 65 to
-  71 bytes in every cycle and every client byte out 6.20 to 6.77 µs after the
-  latest member carried it. Four members were captured at 180.02 MB/s beside
+  reader in 89.90% and 89.92% of core cycles, the client within 0.4 ppm
+  of its source, the client FIFO between 156 and 179 entries with its mean
+  moved by at most 0.1 entries, and every client byte out 6.22 to 6.71 µs
+  after the latest member carried it. Four members were captured at 180.02 MB/s beside
   burst reads at 49.5 MB/s with no overrun and every ring exact, with 79.2%
   of the SDRAM's busy cycles carrying data. The full-size ring (8 MB a
   channel, 186 ms) wraps at full address width, and a lost member and a
@@ -130,8 +127,9 @@ runs name their commit in the run records.
   squelched only their own clients, and the groups re-formed 260 to 292 µs
   after the return.
 - The synthesized netlist of the release passes the smoke test
-  (`netlist_smoke`, two groups over both sides at 256 columns) in the
-  top-level testbench with the same 66 model checks and results as the RTL
+  (`netlist_smoke`, two groups over both sides at 256 columns) and the
+  full-rate 16-member scenario at full frame in the top-level testbench,
+  the second with the same result lines as the RTL
   (`runs/netlist-smoke.md`).
 - No output is unknown after power-on reset in the four-state Icarus run.
 - The Murphi models of the resize handshake, the resequencer's control
@@ -154,22 +152,28 @@ runs name their commit in the run records.
 
 ### Known issues
 
-- The release's timing target is not met: the committed seed 1 misses tx
-  by 0.8 MHz (99.2 MHz against 100) with every other clock met and no hold
-  violation (core 67.4, lane 119.2 and 118.0, tx_r 148.8, bridge 91.9,
-  SDRAM 107.0), while seeds 3 and 4 meet every clock and seed 2 misses tx
-  (92.9) and SDRAM (98.2) with core 65.9, lane 126.7 and 114.4, tx_r 127.4
-  and bridge 84.2. The committed seed's critical path is
-  inside one client's transmitter, whose NCO and pop decision the placer
-  spread over about 50 rows (8.58 ns of routing, 1.50 ns of logic). Copies
-  of the pop's inputs beside the client buffer, or a region per client, is
-  the next step and was not tried, because a run of this netlist takes over
-  two and a half hours (`runs/release-1.0.md`). Seed 1's bitstream is
-  therefore not packed.
-- router1 takes 8,600 to 10,600 s a seed on the release netlist, against
-  3,840 to 5,179 s on run I's, with a long tail of overused wires. The cause
-  is not found (`runs/release-1.0.md`). The crossbar still holds about half
-  of the routing congestion, and router2 does not converge on this design.
+- The tx clock has little margin on some placements. Seeds 3 and 4 of the
+  release miss it (93.6 and 99.9 MHz), as did seed 2 of the run before
+  (88.2), and on every seed the tx critical path is a round trip in one
+  transmitter between its NCO, near the top of the right edge, and its
+  state logic, next to its client buffer: the fill and target compare, or
+  the state itself, goes to the other end and comes back into the NCO's
+  phase enables, up to 60 rows each way. Registering the compare and taking
+  the carry for the next slot a slot ahead, with the NCO keeping its own
+  copy of the state, would leave one route between them per cycle. It was
+  not done (`runs/release-1.0.md`).
+- The sdram clock depends on where the placer puts the trace block RAMs.
+  A block RAM read port takes 5.05 ns of the 10, and on the release's seed 1
+  a capture FIFO's block RAM on row 70 feeds its head register at row 18
+  (107.1 MHz). Seed 4 of the run before missed SDRAM by 0.5 MHz (99.5) on
+  the route from the controller's address register at the top of the
+  device to the I/O register of `sdram_a[11]` in bank 4 at the bottom
+  (9.48 ns). The two address bits on bank 4 need a pipeline register of
+  their own, fed a cycle earlier. Neither was changed.
+- router1 takes 6,100 to 11,900 s a seed on this netlist, against 3,840 to
+  5,179 s on run I's, with a long tail of overused wires. The cause is not
+  found (`runs/release-1.0.md`). The crossbar still holds about half of the
+  routing congestion, and router2 does not converge on this design.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
@@ -178,16 +182,12 @@ runs name their commit in the run records.
   faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
   spare slots bound (`doc/interface.rst`, Failed members). The 15,360-byte
   case has not been run; `rules_latest_held_skew` runs 10,300 bytes.
-- Up to 7fcfca1 the rate window of each demapper reloaded its Cn sum and
-  cycles with 16 times the first frame of every window, not only of the
-  first window after the group goes live. While a hold is in force the
-  reader stops for 32 cycles about every 732, so a single frame is several
-  percent off, and at 64 columns the client FIFO fill left its stated 41
-  entries (77 to 169 against a target of 120 in `rules_latest_held_skew`).
-  Since 7fcfca1 only the first window takes the single frame, and the fill
-  stays within 41 entries in every phase of that scenario, its full-frame
-  copy and `rules_held_client_fill`. Each reader stop still moves the fill
-  by up to 26 entries and `TX_RATE` by about 2.5% (`runs/tx-rate-hold.md`).
+- While a hold is in force each 32-cycle reader stop still moves the client
+  FIFO fill by up to 26 entries and `TX_RATE` by about 2.5%, within the
+  stated 41 entries. Before `7fcfca1` the rate window reloaded from one
+  frame in every window and the fill left the 41 entries at 64 columns
+  (77 to 169 against a target of 120); `rules_held_client_fill` covers it
+  (`runs/tx-rate-hold.md`).
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
   capture and at most 60 MB/s of readback against 333 MB/s usable).
@@ -207,7 +207,7 @@ runs name their commit in the run records.
   alone left out the group reader's leading position and each member's
   select of it in `vcat_core` (60.2 LUTs per controller). A peak taken from
   the group reader's per-round scan would need neither and was not built.
-- Sizes against the estimates: 59,051 LUTs by the hierarchical count (61,363 packed logic cells, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
+- Sizes against the estimates: 59,053 LUTs by the hierarchical count at 7deaa6e (61,451 packed logic cells at the release, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).
@@ -222,7 +222,7 @@ runs name their commit in the run records.
   not checked.
 - Not run: the full trace ring filled (its wrap is shown from a preset
   position), the full-length runs on the ASIC mapping of the clock
-  wrappers, more than one scenario on the netlist (which runs with zero
+  wrappers, more than two scenarios on the netlist (which runs with zero
   delays), and a burst read of ring positions that capture is writing.
   Overlapping client lane ranges and a `CLIENT_CONFIG` lane change while the
   client is enabled are not defined and not tested; the host must avoid them.

@@ -245,3 +245,41 @@ The reader's hold rule and the core's clock gates are in 86358ea, so this
 run settles the first item of *Not checked* above. The other items stand.
 The tree was later moved to 6624ef4 for the netlist run, which changes only
 `tb/tb.mk`, so these figures hold for that commit too.
+
+## Release runs at 9240bb0 and 7fcfca1
+
+`make full` ran `sim-long` again from clean clones of 9240bb0 (the
+transmitter outputs and the registered trigger edge) and 7fcfca1 (the rate
+window reload limited to the first window), each beside its own place and
+route and, for most of the 7fcfca1 run, beside the other run's. The
+7fcfca1 run has a sixth scenario, `rules_latest_held_skew_full`
+(`runs/tx-rate-hold.md`). Every scenario passed in both:
+
+```
+9240bb0                                        7fcfca1
+PASS  drift_fast_16member  719 s               PASS  drift_fast_16member  646 s
+PASS  drift_slow_16member  735 s               PASS  drift_slow_16member  656 s
+PASS  loss_recovery_full  126 s                PASS  loss_recovery_full  91 s
+PASS  trace_readback_full  230 s               PASS  rules_latest_held_skew_full  94 s
+PASS  trace_wrap_full  34 s                    PASS  trace_readback_full  249 s
+==== sim-long: PASS (831 s, at 948 s)          PASS  trace_wrap_full  37 s
+                                               ==== sim-long: PASS (738 s, at 836 s)
+```
+
+At 9240bb0 every measured figure of the table above (not the wall times) is the same as at 86358ea to
+the last digit, the trace capture, SDRAM efficiency and loss times
+included. At 7fcfca1 the divider sees whole windows, and the client figures
+move a little:
+
+| Figure | 9240bb0 | 7fcfca1 | Bound |
+|---|---|---|---|
+| client output rate, slow / fast | -0.9 ppm / -0.9 ppm | -0.4 ppm / +0.1 ppm | 400 ppm |
+| client FIFO fill, slow / fast | 155 to 181 / 156 to 181 entries | 156 to 179 / 157 to 179 entries | 1 to 511 |
+| fill drift, slow / fast | 168.9 to 167.5 / 168.3 to 168.0 | 167.8 to 167.9 / 167.9 to 167.9 | 16 entries |
+| end-to-end latency, slow | 6.20 to 6.75 µs | 6.22 to 6.71 µs | 20 µs |
+| end-to-end latency, fast | 6.21 to 6.77 µs | 6.23 to 6.71 µs | 20 µs |
+| trace capture, SDRAM efficiency | 180.022 MB/s, 79.17% | same | 70% |
+| member 3 lost, right clock stopped: flagged after | 49.08 µs, 14.72 µs | same | 100 µs |
+
+`rules_latest_held_skew_full` gave a latency of 6.14 to 16.78 µs over
+527,256 bytes against its 20 µs after the stated return time.

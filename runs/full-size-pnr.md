@@ -381,3 +381,30 @@ run T showed. Seed 2 missed tx and sdram.
 | sdram_clock | 100 | 107.0 | **98.2** | 107.1 | 111.7 |
 | hold violations | | 0 | 0 | 0 | 0 |
 | wall time | | 9,500 s | 10,574 s | 9,545 s | 8,597 s |
+
+## Release runs 2 and 3
+
+Run 2 (9240bb0, the transmitter's outputs from flops of their own and the
+trace trigger edge registered) and run 3 (7fcfca1, the rate window fix)
+both passed `make full` (`runs/release-1.0.md`). Run 3 is the release.
+Their placement estimates tracked the routed figures loosely, as before:
+seed 1 of run 2 was estimated at 83.6 MHz for tx and 81.9 for sdram, and
+routed at 122.4 and 117.0.
+
+| Clock | Target | 2 seed 1 | 2 seed 2 | 2 seed 3 | 2 seed 4 | 3 seed 1 | 3 seed 2 | 3 seed 3 | 3 seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clock | 50 | 69.5 | 68.6 | 68.8 | 66.1 | 63.3 | 66.0 | 66.7 | 64.5 |
+| lane_clock[0] | 90 | 127.0 | 120.4 | 129.0 | 117.8 | 95.2 | 122.2 | 120.5 | 122.5 |
+| lane_clock[1] | 90 | 116.6 | 110.3 | 107.0 | 128.1 | 106.2 | 102.1 | 107.3 | 119.2 |
+| tx_clock | 100 | 122.4 | **88.2** | 100.6 | 120.2 | 109.0 | 107.4 | **93.6** | **99.9** |
+| tx_right_clock | 100 | 142.4 | 141.6 | 142.0 | 130.7 | 152.7 | 132.1 | 143.2 | 136.4 |
+| usb_clk | 60 | 94.9 | 99.3 | 91.8 | 93.4 | 98.0 | 88.7 | 103.2 | 78.6 |
+| sdram_clock | 100 | 117.0 | 108.1 | 105.8 | **99.5** | 107.1 | 110.2 | 115.8 | 111.9 |
+| hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| wall time | | 10,100 s | 9,029 s | 7,900 s | 11,906 s | 7,587 s | 9,697 s | 6,129 s | 9,739 s |
+
+The three tx misses of runs 2 and 3 are the same round trip inside one
+transmitter, between its NCO and its state logic. Run 1's two ran from the
+NCO's phase sum to the pop (seed 1) and from the status enable to a
+counter's enable (seed 2), which the change of run 2 addressed. The
+transmitter's control is the next thing to pipeline.
