@@ -109,10 +109,9 @@ earlier. That is not in the release.
 
 On seed 1 the other clocks are limited by a member FIFO's read pointer
 into its framer (core, 3.52 ns logic and 10.88 ns routing), the trace
-packers' crossing FIFOs
-(lane), the right transmit reset (tx_r), the register crossing into the
-trace control (sdram), and the bridge's request data into the transmit
-reset's counter (usb).
+packers' crossing FIFOs (lane), the right transmit reset (tx_r), the
+register crossing into the trace control (sdram), and the bridge's request
+data into the transmit reset's counter (usb).
 
 ## Run 3, at 7fcfca1
 
