@@ -231,5 +231,12 @@ run records. Figures of other runs name their commit in the run records.
   bank's read ordering.
 - After a squelch other than a client enable, the model takes a first data
   column that matches no group frame as lost rather than as a fault.
+- The SRAM macro models (`sram_2kx9`, `sram_512x36`) return the old word
+  when a read meets a write of the same address, while the macro leaves
+  that read undefined, so a simulation cannot catch such a collision, and
+  the flattened FPGA synthesis builds the old-word read in fabric around
+  each block RAM whose ports share a clock (`runs/deskew-additions-luts.md`).
+- `flow/synth.ys` names `build/synth` itself, so `make synth` with another
+  `BUILD` still writes its netlist and utilisation into `build/synth`.
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
   rows 11 and 12 were drawn since.
