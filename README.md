@@ -73,9 +73,8 @@ from a clean clone of that commit with an empty `build/`, started at 08:49
 UTC and ended at 11:39 with `full: PASS in 10209 s` (`runs/release-1.0.md`,
 run 3). The run before it, at `9240bb0`, passed as well, and the rate
 window fix of `7fcfca1` is the only RTL change between the two. CI figures
-come from `.ci/run` on a clean clone of `6c19423` with an empty HOME, whose
-RTL is that of the release, and later commits change only documents and
-run records. Figures of other runs name their commit in the run records.
+come from `.ci/run` on a clean clone of `cce0c4c` with an empty HOME, whose
+RTL is that of the release, and later commits change only documents. Figures of other runs name their commit in the run records.
 
 ### Met
 
@@ -103,15 +102,16 @@ run records. Figures of other runs name their commit in the run records.
   register, and every member and USB data input its input delay, in its own
   I/O cell (103 of 115 port bits, the other 12 untimed by the budget table,
   `make io-register-check`).
-- CI (`make ci`) passed on a clean clone of `6c19423` with an empty HOME
-  in 9 min 44 s, beside the last two seeds of the release run: 71 short-frame
+- CI (`make ci`) passed on a clean clone of `cce0c4c` with an empty HOME
+  in 5 min 20 s with nothing else running (9 min 44 s at `6c19423` beside
+  the last two seeds of the release run): 71 short-frame
   scenarios against the bit-exact model with two listed misses (below), the
   full-frame scenarios, 27 unit benches, lint, the four-state run,
   synthesis with the pack check and the netlist cell check, the clock,
   crossing and I/O register probes, and the planted faults (10 caught, 2
   gone). The scenarios cover 99.0% of the RTL's countable lines. Its lanes
-  run side by side, and the longest are the coverage run (584 s) and
-  synthesis with its probes (547 s).
+  run side by side, and the longest are the coverage run (320 s) and
+  synthesis with its probes (247 s).
 - The full-length runs at full size pass (`make sim-long` in the release
   run, `runs/full-length.md`). A 16-member client at 674 MB/s with the sides
   100 ppm apart and the group 100 ppm slow, and again 100 ppm fast, ran for

@@ -275,6 +275,17 @@ line coverage of rtl/: 2841/2869 lines, 99.0% (minimum 90%)
 ci: 18 passed, 0 failed in 584 s
 ```
 
+After the release run had ended, `.ci/run` on a clean clone of cce0c4c
+(documents and run records on top of 6c19423) with an empty HOME and
+nothing else running passed the same 18 targets in 5 min 20 s, with the
+coverage run (320 s) and synthesis with its probes (247 s) the longest
+lanes:
+
+```
+line coverage of rtl/: 2841/2869 lines, 99.0% (minimum 90%)
+ci: 18 passed, 0 failed in 320 s
+```
+
 ## Not checked
 
 - Timing with the I/O figures of the data sheet, clock insertion delays and
