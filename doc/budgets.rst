@@ -1264,8 +1264,9 @@ the demapper path, the group frame size ``m`` x 960, has a constant factor.
 Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-and flip-flops from a synthesis of the release RTL (commit 86358ea) that
-keeps the hierarchy. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
+and flip-flops from a synthesis of the RTL of commit 86358ea, that of the
+first release run, which keeps the hierarchy. The release RTL differs from
+it only in the transmitters, the trace trigger and the rate window. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
 -noflatten`` with the read options and top parameters of the flow's
 synthesis, at full frame size, and ``flow/unit_luts.py`` sums the cells of
 each row. A CCU2C carry cell counts as two LUTs, and every submodule counts
