@@ -6,11 +6,13 @@
 // seen the other side's closed flag fall, so a reset of either domain alone
 // empties the FIFO as a unit. With MEMORY "sram" the words sit in SRAM
 // wrappers, the next word waits in the wrapper's read register and the head
-// word in a head register.
+// word in a head register. OUTPUT_REGISTER puts one more register between
+// the two, for a block RAM that may be placed far from the reader.
 module async_fifo #(
-    parameter WIDTH      = 8,
-    parameter DEPTH_LOG2 = 4,
-    parameter MEMORY     = "registers"
+    parameter WIDTH           = 8,
+    parameter DEPTH_LOG2      = 4,
+    parameter MEMORY          = "registers",
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  write_clock,
     input  wire                  write_reset,
@@ -264,13 +266,17 @@ module async_fifo #(
             // The head word is held in flops, so the reader's pop decision never
             // waits for the SRAM's clock to output. The word behind it waits in
             // the SRAM read register, so the reader can still pop every cycle.
-            reg             prefetch_valid;
-            reg             head_valid;
-            reg [WIDTH-1:0] head_data;
+            reg              prefetch_valid;
+            reg              head_valid;
+            reg  [WIDTH-1:0] head_data;
+            wire             staged_load;
+            wire             staged_valid;
+            wire [WIDTH-1:0] staged_data;
+            wire             output_held;
 
-            wire head_load = prefetch_valid & (~head_valid | pop);
+            wire head_load = staged_valid & (~head_valid | pop);
 
-            assign fetch = stored_any & (~prefetch_valid | head_load);
+            assign fetch = stored_any & (~prefetch_valid | staged_load);
 
             always @(posedge read_clock or posedge read_local_reset) begin
                 if (read_local_reset) begin
@@ -280,14 +286,47 @@ module async_fifo #(
                     prefetch_valid <= 1'b0;
                     head_valid     <= 1'b0;
                 end else begin
-                    prefetch_valid <= fetch | (prefetch_valid & ~head_load);
+                    prefetch_valid <= fetch | (prefetch_valid & ~staged_load);
                     head_valid     <= head_load | (head_valid & ~pop);
                 end
             end
 
             always @(posedge read_clock) begin
                 if (head_load)
-                    head_data <= slice_read_data[WIDTH-1:0];
+                    head_data <= staged_data;
+            end
+
+            // Output register
+            // It takes the SRAM's read data and feeds nothing but the head
+            // register, so it can sit beside the block RAM and leave the
+            // whole next cycle for the route to the head.
+            if (OUTPUT_REGISTER != 0) begin : output_stage
+                reg             output_valid;
+                reg [WIDTH-1:0] output_data;
+
+                assign staged_load  = prefetch_valid & (~output_valid | head_load);
+                assign staged_valid = output_valid;
+                assign staged_data  = output_data;
+                assign output_held  = output_valid;
+
+                always @(posedge read_clock or posedge read_local_reset) begin
+                    if (read_local_reset)
+                        output_valid <= 1'b0;
+                    else if (write_reset_at_read)
+                        output_valid <= 1'b0;
+                    else
+                        output_valid <= staged_load | (output_valid & ~head_load);
+                end
+
+                always @(posedge read_clock) begin
+                    if (staged_load)
+                        output_data <= slice_read_data[WIDTH-1:0];
+                end
+            end else begin : direct
+                assign staged_load  = head_load;
+                assign staged_valid = prefetch_valid;
+                assign staged_data  = slice_read_data[WIDTH-1:0];
+                assign output_held  = 1'b0;
             end
 
             genvar s;
@@ -320,6 +359,7 @@ module async_fifo #(
             assign read_data  = head_data;
             assign read_valid = read_open & head_valid;
             assign read_fill  = stored_count + {{DEPTH_LOG2{1'b0}}, prefetch_valid} +
+                                {{DEPTH_LOG2{1'b0}}, output_held} +
                                 {{DEPTH_LOG2{1'b0}}, head_valid};
 
         end else begin : register_storage

@@ -97,9 +97,10 @@ module trace_capture #(
 
             /* verilator lint_off PINCONNECTEMPTY */
             async_fifo #(
-                .WIDTH      (36),
-                .DEPTH_LOG2 (9),
-                .MEMORY     ("sram")
+                .WIDTH           (36),
+                .DEPTH_LOG2      (9),
+                .MEMORY          ("sram"),
+                .OUTPUT_REGISTER (1)
             ) fifo (
                 .write_clock  (lane_clock[side]),
                 .write_reset  (lane_reset[side]),

@@ -2,9 +2,9 @@
 //
 // Words from the two capture FIFOs are registered and enter a burst buffer
 // with four slots of 8 words per channel. Full slots queue in the order they
-// filled, and a fetch stage reads them through a prefetch and a head
-// register into the controller's write data, offering a slot's command once
-// its first word is fetched, so bursts follow each other without a gap. Each
+// filled, and a fetch stage reads them through a prefetch, an output and a
+// head register into the controller's write data, offering a slot's command
+// once its first word is fetched, so bursts follow each other without a gap. Each
 // channel counts the words that entered (for the trigger position) and the
 // bursts the controller accepted (its write position).
 module trace_writer #(
@@ -166,14 +166,17 @@ module trace_writer #(
 
     // Fetch stage
     reg        prefetch_valid;
+    reg        output_valid;
+    reg [31:0] output_data;
     reg        head_valid;
     reg [31:0] head_data;
     reg [2:0]  fetch_index;
 
     wire       pop          = write_data_next;
-    wire       head_load    = prefetch_valid & (~head_valid | pop);
+    wire       head_load    = output_valid & (~head_valid | pop);
+    wire       output_load  = prefetch_valid & (~output_valid | head_load);
     wire       queue_filled = queue_in != queue_out;
-    wire       fetch        = queue_filled & (~prefetch_valid | head_load);
+    wire       fetch        = queue_filled & (~prefetch_valid | output_load);
     wire [3:0] fetch_slot   = queue[queue_out[3:0]];
     wire       slot_done    = fetch & (fetch_index == 3'd7);
 
@@ -188,6 +191,7 @@ module trace_writer #(
             queue_out      <= 5'd0;
             fetch_index    <= 3'd0;
             prefetch_valid <= 1'b0;
+            output_valid   <= 1'b0;
             head_valid     <= 1'b0;
         end else begin
             if (slot_full)
@@ -196,7 +200,8 @@ module trace_writer #(
                 queue_out <= queue_out + 5'd1;
             if (fetch)
                 fetch_index <= fetch_index + 3'd1;
-            prefetch_valid <= fetch | (prefetch_valid & ~head_load);
+            prefetch_valid <= fetch | (prefetch_valid & ~output_load);
+            output_valid   <= output_load | (output_valid & ~head_load);
             head_valid     <= head_load | (head_valid & ~pop);
         end
     end
@@ -218,9 +223,13 @@ module trace_writer #(
         .read_data     (buffer_read)
     );
 
+    // The output register feeds nothing but the head register, so it can sit
+    // beside the block RAM, whose read port takes half the cycle.
     always @(posedge sdram_clock) begin
+        if (output_load)
+            output_data <= buffer_read[31:0];
         if (head_load)
-            head_data <= buffer_read[31:0];
+            head_data <= output_data;
     end
 
     assign write_data = head_data;
@@ -256,7 +265,7 @@ module trace_writer #(
         end
     endgenerate
 
-    assign empty = ~queue_filled & ~prefetch_valid & ~head_valid & ~command_valid;
+    assign empty = ~queue_filled & ~prefetch_valid & ~output_valid & ~head_valid & ~command_valid;
 
     // Positions, trigger and post-trigger count. The words still to take
     // after the trigger count down, and flags for a count of 0, 1 and 2 move

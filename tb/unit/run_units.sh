@@ -18,12 +18,16 @@ run() {
     fi
 }
 
-# async FIFO: each side reset alone in mid-traffic, both memories
-for config in "8 4 registers 20.0 11.1" "8 4 registers 11.1 20.0" "144 9 sram 20.0 10.0" "144 9 sram 10.0 20.0" "8 11 sram 20.0 11.1"; do
+# async FIFO: each side reset alone in mid-traffic, both memories, and the
+# SRAM form with its output register as trace capture uses it
+for config in "8 4 registers 20.0 11.1 0" "8 4 registers 11.1 20.0 0" "144 9 sram 20.0 10.0 0" "144 9 sram 10.0 20.0 0" \
+    "8 11 sram 20.0 11.1 0" "36 9 sram 11.1 10.0 1" "36 9 sram 10.0 20.0 1"; do
     set -- $config
-    run "async_fifo_$1x$2_$3_$4" -Ptb_async_fifo.WIDTH=$1 -Ptb_async_fifo.DEPTH_LOG2=$2 \
+    name="async_fifo_$1x$2_$3_$4"
+    [ "$6" = 1 ] && name="${name}_output_register"
+    run "$name" -Ptb_async_fifo.WIDTH=$1 -Ptb_async_fifo.DEPTH_LOG2=$2 \
         -Ptb_async_fifo.MEMORY=\"$3\" -Ptb_async_fifo.WPERIOD=$4 -Ptb_async_fifo.RPERIOD=$5 \
-        tb/unit/tb_async_fifo.v rtl/common/*.v rtl/asic/*.v
+        -Ptb_async_fifo.OUTPUT_REGISTER=$6 tb/unit/tb_async_fifo.v rtl/common/*.v rtl/asic/*.v
 done
 
 for columns in 64 256; do
@@ -110,6 +114,24 @@ else
         passed=$((passed + 1)); echo "PASS  async_fifo_single_edge_broken (bench caught the planted fault)"
     else
         failed=$((failed + 1)); echo "FAIL  async_fifo_single_edge_broken (bench missed the planted fault)"
+    fi
+fi
+
+# It must also catch an output register that takes every read, and so
+# overwrites the word that waits there for the head.
+sed -e 's/if (staged_load)$/if (prefetch_valid)/' rtl/common/async_fifo.v > "$out/broken/async_fifo_output_register.v"
+if cmp -s rtl/common/async_fifo.v "$out/broken/async_fifo_output_register.v"; then
+    failed=$((failed + 1)); echo "FAIL  async_fifo_output_register_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_output_register.vvp" -Ptb_async_fifo.WIDTH=36 -Ptb_async_fifo.DEPTH_LOG2=9 \
+        -Ptb_async_fifo.MEMORY=\"sram\" -Ptb_async_fifo.WPERIOD=11.1 -Ptb_async_fifo.RPERIOD=10.0 \
+        -Ptb_async_fifo.OUTPUT_REGISTER=1 tb/unit/tb_async_fifo.v "$out/broken/async_fifo_output_register.v" \
+        $broken_sources rtl/asic/*.v > "$out/broken_output_register.log" 2>&1
+    vvp -n "$out/broken_output_register.vvp" >> "$out/broken_output_register.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_output_register.log" && grep -q "head word" "$out/broken_output_register.log"; then
+        passed=$((passed + 1)); echo "PASS  async_fifo_output_register_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  async_fifo_output_register_broken (bench missed the planted fault)"
     fi
 fi
 

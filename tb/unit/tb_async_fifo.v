@@ -3,6 +3,7 @@ module tb_async_fifo;
     parameter WIDTH = 8;
     parameter DEPTH_LOG2 = 4;
     parameter MEMORY = "registers";
+    parameter OUTPUT_REGISTER = 0;
     parameter real WPERIOD = 20.0;
     parameter real RPERIOD = 11.1;
     parameter integer SEED = 1;
@@ -22,7 +23,7 @@ module tb_async_fifo;
     domain_reset wr (.clock(write_clock), .reset_in(write_reset_in), .reset_out(write_reset));
     domain_reset rr (.clock(read_clock), .reset_in(read_reset_in), .reset_out(read_reset));
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MEMORY(MEMORY)) dut (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MEMORY(MEMORY), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (
         .write_clock(write_clock), .write_reset(write_reset), .write_enable(write_enable),
         .write_data(write_data), .write_ready(write_ready), .write_fill(write_fill),
         .read_clock(read_clock), .read_reset(read_reset), .read_enable(read_enable),
@@ -135,8 +136,8 @@ module tb_async_fifo;
             #3000 hold_enables = 0;
         end
         #5000;
-        $display("%s %0s W=%0d D=%0d pushes=%0d pops=%0d resets=%0d first-cycle writes=%0d reads=%0d errors=%0d",
-                 errors == 0 && pops > 1000 ? "PASS" : "FAIL", MEMORY, WIDTH, DEPTH_LOG2, pushes, pops, resets,
+        $display("%s %0s%0s W=%0d D=%0d pushes=%0d pops=%0d resets=%0d first-cycle writes=%0d reads=%0d errors=%0d",
+                 errors == 0 && pops > 1000 ? "PASS" : "FAIL", MEMORY, OUTPUT_REGISTER ? " with output register" : "", WIDTH, DEPTH_LOG2, pushes, pops, resets,
                  first_write_after, first_read_after, errors);
         $finish;
     end
