@@ -127,8 +127,14 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] write_count;
     wire [POINTER_BITS-1:0] read_gray;
 
-    wire                    push               = write_enable & write_ready;
-    wire [POINTER_BITS-1:0] write_pointer_next = write_pointer + {{DEPTH_LOG2{1'b0}}, push};
+    // Both outcomes of a push are summed from flops and push only selects,
+    // because push waits for the full test on write_count.
+    wire                    push                   = write_enable & write_ready;
+    wire [POINTER_BITS-1:0] read_pointer_at_write  = from_gray(read_gray_delayed);
+    wire [POINTER_BITS-1:0] write_pointer_advanced = write_pointer + 1'b1;
+    wire [POINTER_BITS-1:0] write_pointer_next     = push ? write_pointer_advanced : write_pointer;
+    wire [POINTER_BITS-1:0] write_count_next       = push ? write_pointer_advanced - read_pointer_at_write
+                                                          : write_pointer - read_pointer_at_write;
 
     always @(posedge write_clock or posedge write_local_reset) begin
         if (write_local_reset) begin
@@ -151,7 +157,7 @@ module async_fifo #(
             read_gray_meta     <= read_gray;
             read_gray_at_write <= read_gray_meta;
             read_gray_delayed  <= read_gray_at_write;
-            write_count        <= write_pointer_next - from_gray(read_gray_delayed);
+            write_count        <= write_count_next;
         end
     end
 
