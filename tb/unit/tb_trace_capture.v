@@ -322,10 +322,12 @@ module tb_trace_capture;
         // words in one lane cycle, and as the stall ends the side's FIFO
         // frees one entry at a time. The lower channel takes it and then
         // loses its next words again, so its ring has two runs with one word
-        // between them, each of which must carry its own gap flag.
+        // between them, each of which must carry its own gap flag. The stall's
+        // length sets that phase, and it moved by two lane cycles when the
+        // capture FIFOs got their output register.
         access(1'b0, 12'h006, 32'd0);
         overruns_before = value;
-        capture(2, 448, 60000);
+        capture(2, 448, 60022);
         check_rings(448, breaks);
         access(1'b0, 12'h006, 32'd0);
         overruns = value - overruns_before;
