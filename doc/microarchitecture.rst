@@ -178,6 +178,15 @@ can reach ``DEPTH`` + 2 while the writer sees a full FIFO. It sees a new
 write one read clock after ``read_valid`` does, because the write pointer is
 decoded from Gray code in a register of its own.
 
+With ``OUTPUT_REGISTER`` set to 1, an output register sits between the
+SRAM's read register and the head register. It takes nothing but the read
+data and feeds nothing but the head register, so the placer can keep it
+beside the block RAM. The block RAM's read port takes about 5 ns of its
+cycle, and the route to a head register by a reader far away then gets a
+cycle of its own. A new word reaches ``read_valid`` one more read clock
+later, a pop every cycle is still served, and ``read_fill`` can reach
+``DEPTH`` + 3. Trace capture uses it for its capture FIFOs.
+
 FIFO reset
 ~~~~~~~~~~
 
@@ -877,8 +886,8 @@ it, and the word after the second run carries its own gap flag.
 A FIFO entry is 36 bits: epoch, gap flag, channel and word. The epoch is a
 bit that toggles at every arm. It travels with the selection, so words still
 in a FIFO from an earlier capture are recognised and dropped in the sdram
-domain. The FIFOs are ``async_fifo`` with ``MEMORY`` = "sram", 512 entries
-deep, one ``sram_512x36`` each.
+domain. The FIFOs are ``async_fifo`` with ``MEMORY`` = "sram" and
+``OUTPUT_REGISTER`` = 1, 512 entries deep, one ``sram_512x36`` each.
 
 Sdram side
 ~~~~~~~~~~
@@ -897,14 +906,18 @@ and the channel counters in separate cycles, which took the unit from 80 MHz
 to above its aim of 133 MHz out of context (``runs/trace-capture.md``).
 
 Full slots wait in a queue in the order they filled. A fetch stage reads the
-queued slots word by word through a prefetch register and a head register,
-the same way as ``async_fifo`` with SRAM storage, and the head register drives
-the controller's ``write_data``. The write command for a slot is offered once
+queued slots word by word through a prefetch register, an output register and
+a head register, the same way as ``async_fifo`` with SRAM storage and its
+output register, and the head register drives the controller's
+``write_data``. The write command for a slot is offered once
 its first word has been fetched, and the slot is free again once its last
 word has been fetched. The controller takes a command into its two-entry
 queue and asks for the 8 words later with ``write_data_next``, one per cycle
-and back to back across bursts, and the fetch stage keeps two words ahead of
-it, so bursts to open rows follow each other without a gap.
+and back to back across bursts, and the fetch stage keeps three words ahead
+of it, so bursts to open rows follow each other without a gap. The first
+word of a burst is in the head register three cycles after its fetch, while
+the controller asks for it five cycles after the fetch at the earliest
+(command register, port register, queue, row check, column command).
 
 Each channel counts the words that entered the burst buffer since the arm
 (its entry position) and the bursts whose command the controller accepted
@@ -949,7 +962,10 @@ capture FIFOs from flops beside it, the command port is registered on both
 sides, the controller checks a new head command's row one cycle after it
 arrives, and the readback's data and its room test are registered. Each adds
 a cycle of latency to a burst and none to the capture rate
-(``runs/sdram-closure.md``).
+(``runs/sdram-closure.md``). For the same reason every block RAM read port
+of the domain feeds an output register of its own (the capture FIFOs and the
+writer's burst buffer). The readback FIFO's read port is in the bridge
+domain at 60 MHz and has none.
 
 Bridge
 ~~~~~~
@@ -1072,6 +1088,17 @@ command. ``sdram_io`` adds the I/O cell registers. A read word is caught by
 the input register ``CAS_LATENCY`` + 1 cycles after its command left the
 output register, and ``READ_PIPELINE`` (4) covers the two command
 registers, that extra cycle and ``read_data``.
+
+The second command register (``io_address`` and the others) has nothing
+but the I/O cell register behind it, and the first (``issued_address``)
+nothing but the second, so the route from the controller to a pin can be
+split over two cycles wherever the placer puts the second register. Address
+bits 10 and 11 are on bank 4 at the bottom of the device (*Pin and bank
+plan*) while the controller sits by the other SDRAM pins at the top. In one
+of the release seeds the second register was placed beside the first and
+its route to the pin took 9.48 ns. Nothing in the flow yet keeps that
+register away from the controller, so the margin of these two pins depends
+on the placement.
 
 Power-up and reset
 ^^^^^^^^^^^^^^^^^^

@@ -162,14 +162,18 @@ RTL is that of the release, and later commits change only documents. Figures of 
   the carry for the next slot a slot ahead, with the NCO keeping its own
   copy of the state, would leave one route between them per cycle. It was
   not done (`runs/release-1.0.md`).
-- The sdram clock depends on where the placer puts the trace block RAMs.
-  A block RAM read port takes 5.05 ns of the 10, and on the release's seed 1
-  a capture FIFO's block RAM on row 70 feeds its head register at row 18
-  (107.1 MHz). Seed 4 of the run before missed SDRAM by 0.5 MHz (99.5) on
-  the route from the controller's address register at the top of the
-  device to the I/O register of `sdram_a[11]` in bank 4 at the bottom
-  (9.48 ns). The two address bits on bank 4 need a pipeline register of
-  their own, fed a cycle earlier. Neither was changed.
+- The sdram clock depends on the placement. On the release's seed 1 a
+  capture FIFO's block RAM on row 70 fed its head register at row 18
+  (5.05 ns read port, 107.1 MHz). Every block RAM read port of the sdram
+  domain now has an output register of its own (`runs/sdram-closure.md`,
+  out of context only, the whole design not placed and routed since).
+  Seed 4 of the run before missed SDRAM by 0.5 MHz (99.5) on the route from
+  the controller's second address register at the top of the device to the
+  I/O register of `sdram_a[11]` in bank 4 at the bottom (9.48 ns). That
+  register already has nothing but the pin behind it, so it is the
+  placement that put it beside the controller. Nothing keeps it away yet.
+  Bank 1 has two spare pins (*Budgets*, section Pins), which would put
+  `sdram_a[11:10]` beside the other SDRAM pins.
 - router1 takes 6,100 to 11,900 s a seed on this netlist, against 3,840 to
   5,179 s on run I's, with a long tail of overused wires. The cause is not
   found (`runs/release-1.0.md`). The crossbar still holds about half of the

@@ -32,3 +32,111 @@ FIFO. In the whole design at cddfaea (run I, seed 1) the sdram clock reached
 trace scenario pass at cddfaea (clean-clone CI run). The composite's own
 margin above 133 MHz is thin on seed 2, so the other seeds of run I are the
 measure of how much the full device takes back.
+
+## Block RAM output registers and the FIFO write count (release 1.0 and after)
+
+In the release run (`runs/release-1.0.md`, run 3) seed 1 reached only
+107.1 MHz on the sdram clock. Its critical path was the read port of a
+capture FIFO's block RAM, which the placer put on row 70, straight into the
+FIFO's head register beside the writer at row 18:
+
+```
+Info:   clk-to-q  5.05  5.05 Source trace.lane_side[0].fifo.sram_storage.slice[0].wide.ram.storage.0.0.DOB11
+Info:    routing  4.29  9.34 Net trace.lane_side[0].fifo.sram_storage.slice_read_data[29] (69,70) -> (54,18)
+```
+
+The read port takes half the cycle, so any route of more than about 4.5 ns
+behind it misses. `async_fifo` now has an `OUTPUT_REGISTER` parameter that
+puts a register between the SRAM's read register and the head register,
+with its own valid flag in the prefetch chain, so a pop every cycle is
+still served and the first word arrives one read clock later. Both capture
+FIFOs use it, and the writer's burst buffer has the same stage in front of
+its head register. yosys 0.69 does not take a register behind an inferred
+DP16KD into the block RAM's output register (`REGMODE` stays `NOREG`), so
+the stage is a fabric register whose only load is the head register. The
+SRAM wrappers are unchanged. The readback FIFO's read port is in the
+bridge domain and was left alone.
+
+Out of context the block RAM paths were never the limit. Before and after
+the output registers, the domain was limited by the readback FIFO's write
+count loop, `write_count` through the full test, `push`, the pointer
+increment and the subtraction back into `write_count`, two carry chains in
+series. The count and the pointer are now summed for both outcomes of a
+push from flops, and `push` only selects, as the read side already did.
+This is the same function, and the unit benches show the same push and pop
+counts as before. Every `async_fifo` benefits, the lane side of the capture
+FIFOs included.
+
+| Netlist | seed 1 | seed 2 | seed 3 | sdram critical path |
+|---|---|---|---|---|
+| main (1a1f60a) | 135.7 | 135.8 | **132.3** | readback FIFO write count (seeds 1, 3), register bus address into `trace_control` read data (seed 2) |
+| output registers (8c52e88) | **127.5** | 137.2 | 143.2 | readback FIFO write count (seeds 1, 2), controller's head row into the command choice (seed 3) |
+| and write count (bd27f5b) | 141.8 | 143.3 | **130.8** | register bus address into `trace_control` (seeds 1, 2), controller's command choice (seed 3) |
+
+`make -f flow/flow.mk ooc UNIT=sdram_domain FREQ=133 EXTRA_RTL=flow/ooc/sdram_domain.v
+SEED=<n> BUILD=<own folder>`, three seeds side by side, sdram clock in MHz
+after routing, below 133 in bold. The lane clocks of the same runs went from
+119.0 to 131.6 MHz to 138.2 to 148.4 MHz with the write count change. Seed 3
+of the last row:
+
+```
+Info:   clk-to-q  0.46  0.46 Source controller.next_command_..._TRELLIS_FF_Q_1.Q
+Info:    routing  1.18  1.64 Net controller.next_command_..._DI_Q[0] (70,50) -> (50,50)
+Info:    routing  1.21  5.94 Net controller.next_command_..._LUT4_B_Z[1] (70,50) -> (55,49)
+Info: 1.71 ns logic, 5.94 ns routing
+```
+
+The seeds spread by 10 MHz, so three seeds show no more than that the
+domain is still about 133 MHz out of context, now limited by logic inside
+the controller and `trace_control` rather than by a FIFO.
+
+### The address bits on bank 4
+
+Seed 4 of run 2 missed by 0.5 MHz on the route from `io_address[11]` at
+(10,5) to the I/O register of `sdram_a[11]` at (110,95), 9.48 ns. The
+controller already sends every command and address bit through two fabric
+registers (`issued_address`, then `io_address`), each with exactly one
+load, in front of the I/O cell register, so the route to the pin can take
+two cycles. The placer put the second register beside the first. Another
+register of the same kind, fed a cycle earlier, cannot be added without
+moving the command decision a cycle earlier or every SDRAM pin a cycle
+later, and it could be placed the same way. The RTL was therefore not
+changed for these two bits. Two fixes remain: a placement constraint that
+keeps `io_address[11:10]` about halfway to bank 4, or the two spare pins of
+bank 1 for `sdram_a[11:10]`, beside the rest of the SDRAM bus.
+
+### Checks
+
+At bd27f5b (RTL) and 2cb1352 (benches), beside other jobs on the machine:
+
+| Check | Result | Wall time |
+|---|---|---|
+| `make lint` | clean, FPGA and ASIC mapping | 26 s |
+| `make unit` | 30 passed, 0 failed (27 before, with two output register FIFO runs and one planted fault added) | 3 min 54 s |
+| `TB_JOBS=3 make sim-all` | 71 passed, 0 failed, 2 listed misses (`client_disable_enable`, `trace_overrun`), every trace scenario's rings exact against the model | about 11 min, the build included |
+| `make sim-broken-sdram` | PASS, all 11 broken command sequences stopped | 16 s |
+| `make -f flow/flow.mk io-register-check-broken` | PASS | 12 s |
+| `make docs-check` | 10 documents, no warning | 4 s |
+
+The FIFO bench with the output register loaded on every read instead of
+when it is free fails (`head word 2 offered, expected 1`), and runs in
+`make unit` as `async_fifo_output_register_broken`.
+
+The stall case of `tb_trace_capture` failed its own precondition at first
+(`the stall did not end with one FIFO entry freed at a time`: 4 overruns, 4
+breaks, none close together). The capture was exact and every run was
+counted, but with one more word in each capture FIFO the 60 µs stall ended
+at another phase. A stall of 60.022 µs, two lane cycles longer, gives the
+case back (5 overruns, 5 breaks, one run one word after the one before), and
+the planted packer fault that leaves the second of two close runs unflagged
+still fails it (4 overruns against 5 breaks). 60.011 and 60.044 µs do not
+reach the case.
+
+### Not checked
+
+The whole design was not placed and routed with these changes, so the
+sdram figures of the release seeds are not remeasured, nor is the placement
+of the new output registers beside their block RAMs in the full device.
+The LUT and flip-flop counts in *Budgets* were not updated (about 100 more
+flip-flops). `make -f flow/flow.mk io-register-check-broken` runs on its
+own probe and does not see this RTL.
