@@ -1513,14 +1513,14 @@ database, and they agree with the bank totals of *Pin and bank plan*, which give
      - oscillator, USB FIFO bridge (clock, 8 data, 6 control), SDRAM command, bank and address bits 9:0
    * - 1 (top)
      - 3.3 V
-     - 38
      - 40
-     - SDRAM clock, CKE, 32 data and 4 masks
+     - 40
+     - SDRAM clock, CKE, 32 data, 4 masks and address bits 11:10
    * - 4 (bottom)
      - 3.3 V
-     - 7
+     - 5
      - 14
-     - SDRAM address bits 11:10, reset and 4 status LEDs
+     - reset and 4 status LEDs
    * - 7 (left)
      - 2.5 V
      - 20
@@ -1552,6 +1552,9 @@ database, and they agree with the bank totals of *Pin and bank plan*, which give
      - 259
      -
 
-The requirements give about 155 pins of 259, and we count 153. Bank 0 is
-exactly full, so any further 3.3 V signal goes to bank 4 or to one of the
-two spare pins of bank 1.
+The requirements give about 155 pins of 259, and we count 153. Banks 0 and
+1 are exactly full, so any further 3.3 V signal goes to bank 4. Address bits
+11:10 sat on bank 4 at first, and their route from the controller at the top
+to the bottom edge took 9.48 ns of the 10 ns sdram clock period, so they
+were moved to the first two pins of bank 1, next to bank 0 and the rest of
+the address bits.

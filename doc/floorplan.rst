@@ -254,14 +254,14 @@ plan*, section Clocks) gives the frequencies.
      - SDRAM control and address in output registers, USB strobes in output registers, USB data in input, output and tristate registers behind DELAYG
    * - 1
      - top, X 69 to 121
-     - ``sdram_clk``, ``sdram_cke``, ``sdram_dq``, ``sdram_dqm``
+     - ``sdram_clk``, ``sdram_cke``, ``sdram_dq``, ``sdram_dqm``, ``sdram_a[11:10]``
      - no edge clock
-     - ``sdram_clk`` from an ODDRX1F, data and masks in I/O registers
+     - ``sdram_clk`` from an ODDRX1F, data, masks and two address bits in I/O registers
    * - 4
      - bottom, X 96 to 121
-     - ``reset_n``, ``sdram_a[11:10]``, ``status_led``
+     - ``reset_n``, ``status_led``
      - no edge clock
-     - two address bits in output registers
+     - none
 
 The left side uses both of its CLKDIVF, one for the receiver and one for
 the transmitter, and the left PLL's output reaches bank 6's ECLK1 through

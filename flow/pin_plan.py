@@ -49,7 +49,7 @@ PORT_RULES = {
 }
 
 # Port bits whose bank differs from the rest of their port
-BIT_BANKS = {"sdram_a[10]": 4, "sdram_a[11]": 4}
+BIT_BANKS = {"sdram_a[10]": 1, "sdram_a[11]": 1}
 
 # Clock inputs that must sit on a named dedicated clock pin
 CLOCK_PINS = {
@@ -161,8 +161,9 @@ def assign(pins, ports):
     fill(0, usb, from_top=True)
     command = ["sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"] + bits["sdram_ba"] + bits["sdram_a"][:10]
     fill(0, command)
-    fill(1, ["sdram_clk", "sdram_cke"] + bits["sdram_dqm"] + bits["sdram_dq"])
-    fill(4, ["reset_n"] + bits["sdram_a"][10:] + bits["status_led"])
+    # address bits 11:10 take the pins of bank 1 nearest to the rest of the address
+    fill(1, bits["sdram_a"][10:] + ["sdram_clk", "sdram_cke"] + bits["sdram_dqm"] + bits["sdram_dq"])
+    fill(4, ["reset_n"] + bits["status_led"])
     return plan
 
 
