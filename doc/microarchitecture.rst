@@ -1093,12 +1093,10 @@ The second command register (``io_address`` and the others) has nothing
 but the I/O cell register behind it, and the first (``issued_address``)
 nothing but the second, so the route from the controller to a pin can be
 split over two cycles wherever the placer puts the second register. Address
-bits 10 and 11 are on bank 4 at the bottom of the device (*Pin and bank
-plan*) while the controller sits by the other SDRAM pins at the top. In one
-of the release seeds the second register was placed beside the first and
-its route to the pin took 9.48 ns. Nothing in the flow yet keeps that
-register away from the controller, so the margin of these two pins depends
-on the placement.
+bits 10 and 11 were first on bank 4 at the bottom of the device, and in one
+of the release seeds the second register was placed beside the first, so
+its route to the pin took 9.48 ns. They are now on the first two pins of
+bank 1, next to the rest of the address bits (*Pin and bank plan*).
 
 Power-up and reset
 ^^^^^^^^^^^^^^^^^^

@@ -169,11 +169,8 @@ RTL is that of the release, and later commits change only documents. Figures of 
   out of context only, the whole design not placed and routed since).
   Seed 4 of the run before missed SDRAM by 0.5 MHz (99.5) on the route from
   the controller's second address register at the top of the device to the
-  I/O register of `sdram_a[11]` in bank 4 at the bottom (9.48 ns). That
-  register already has nothing but the pin behind it, so it is the
-  placement that put it beside the controller. Nothing keeps it away yet.
-  Bank 1 has two spare pins (*Budgets*, section Pins), which would put
-  `sdram_a[11:10]` beside the other SDRAM pins.
+  I/O register of `sdram_a[11]` in bank 4 at the bottom (9.48 ns).
+  `sdram_a[11:10]` are now on bank 1, next to the rest of the address bits.
 - router1 takes 6,100 to 11,900 s a seed on this netlist, against 3,840 to
   5,179 s on run I's, with a long tail of overused wires. The cause is not
   found (`runs/release-1.0.md`). The crossbar still holds about half of the

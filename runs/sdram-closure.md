@@ -101,9 +101,10 @@ two cycles. The placer put the second register beside the first. Another
 register of the same kind, fed a cycle earlier, cannot be added without
 moving the command decision a cycle earlier or every SDRAM pin a cycle
 later, and it could be placed the same way. The RTL was therefore not
-changed for these two bits. Two fixes remain: a placement constraint that
-keeps `io_address[11:10]` about halfway to bank 4, or the two spare pins of
-bank 1 for `sdram_a[11:10]`, beside the rest of the SDRAM bus.
+changed for these two bits. Instead `sdram_a[11:10]` were moved to the first
+two pins of bank 1 (E13 and E14, column 69), next to the rest of the address
+bits on bank 0, which leaves a route of about 50 columns where bank 4 needed
+about 100 columns and 90 rows.
 
 ### Checks
 
