@@ -6,6 +6,8 @@
 // proportional to the distance of the FIFO fill from its target of 4 µs.
 // After a squelch the FIFO is flushed up to the first entry of the period
 // that the core reports live, and data starts once the fill reaches target.
+// The NCO and the state logic next to the client buffer exchange only flops,
+// so that a cycle never needs a route there and back.
 module client_transmitter (
     input  wire         tx_clock,
     input  wire         tx_reset,
@@ -95,13 +97,15 @@ module client_transmitter (
 
     // Slot requests
 
-    // The scheduler asks a cycle early and each client keeps two copies of
-    // the request, one for the NCO and state and one for the 128 column
-    // enables, so neither pulls the other across the device. Both are kept,
-    // because synthesis would merge the twins.
+    // The scheduler asks a cycle early and each client keeps three copies of
+    // the request and two of the marker flag, for the NCO, the state logic
+    // and the 128 column enables, so none pulls another across the device.
+    // They are kept, because synthesis would merge the twins.
     reg slot_landed;
     reg column_load;
     reg marker_landed;
+    reg nco_slot;
+    reg nco_marker;
 
     (* keep *)
     always @(posedge tx_clock or posedge local_reset) begin
@@ -119,11 +123,23 @@ module client_transmitter (
             column_load <= slot_request;
     end
 
+    (* keep *)
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset)
             marker_landed <= 1'b1;
         else
             marker_landed <= slot_marker;
+    end
+
+    (* keep *)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            nco_slot   <= 1'b0;
+            nco_marker <= 1'b1;
+        end else begin
+            nco_slot   <= slot_request;
+            nco_marker <= slot_marker;
+        end
     end
 
     // Scheduler copies
@@ -278,6 +294,22 @@ module client_transmitter (
         end
     end
 
+    // The state logic compares the fill with its own copy of the target,
+    // loaded with target, so that the compare stays beside the buffer.
+    reg [9:0] state_target;
+
+    (* keep *)
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset)
+            state_target <= 10'd0;
+        else if (clock_enable) begin
+            if (divider_state == IDLE && status_seen && window_changed && window_empty)
+                state_target <= 10'd0;
+            else if (divider_state == TARGET && divider_step == 6'd10)
+                state_target <= {1'b0, target_sum[32:24]};
+        end
+    end
+
     reg [22:0] multiplicand;
     reg [4:0]  multiplier;
     reg [32:0] addend;
@@ -336,6 +368,8 @@ module client_transmitter (
     // Transmit state
 
     reg  [1:0]  state;
+    reg  [1:0]  state_next;
+    reg         run;
     reg  [23:0] phase;
     reg  [24:0] nco_increment;
 
@@ -345,13 +379,22 @@ module client_transmitter (
     wire        head_next  = head_age == 3'd1;
 
     // Slots are at least two cycles apart, so the sum can be taken a cycle
-    // ahead of the request that uses it.
-    reg  [24:0] phase_sum;
+    // ahead of the request that uses it. The carry is a flop of its own,
+    // loaded only by the state logic, so the adder is one route from it.
+    reg  [23:0] phase_sum;
+    reg         carry;
+    reg         nco_run;
+    reg         nco_started;
+
+    // The phase is cleared in the first cycle of RUN rather than on entry,
+    // because the NCO learns of the entry from its own flop a cycle late.
+    // phase_start is therefore what phase held before.
+    wire [23:0] phase_start = nco_started ? 24'd0 : phase;
 
     always @(posedge gated_clock) if (clock_enable)
-        phase_sum <= {1'b0, phase} + nco_increment;
+        {carry, phase_sum} <= {1'b0, phase_start} + nco_increment;
 
-    wire        wanted     = state == RUN && slot_landed && !marker_landed && phase_sum[24];
+    wire        wanted     = run && slot_landed && !marker_landed && carry;
     wire        send       = wanted && fifo_read_valid;
 
     // Flush decision
@@ -405,39 +448,66 @@ module client_transmitter (
     assign gate_enable = gate_open;
 
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
-    assign squelched        = state != RUN;
+    assign squelched        = !run;
+
+    always @* begin
+        state_next = state;
+        case (state)
+            FLUSH:
+                if (status_seen && fifo_read_valid && head_first && head_age == 3'd0 && running)
+                    state_next = FILL;
+            FILL:
+                if (!running)
+                    state_next = FLUSH;
+                else if (rate_known && fifo_read_fill >= state_target)
+                    state_next = RUN;
+            RUN:
+                if (!running)
+                    state_next = FLUSH;
+                else if (wanted && !fifo_read_valid)
+                    state_next = FILL;
+            default:
+                state_next = FLUSH;
+        endcase
+    end
 
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state        <= FLUSH;
-            phase        <= 24'd0;
+            run          <= 1'b0;
             column_valid <= 1'b0;
         end else if (clock_enable) begin
-            case (state)
-                FLUSH:
-                    if (status_seen && fifo_read_valid && head_first && head_age == 3'd0 && running)
-                        state <= FILL;
-                FILL:
-                    if (!running)
-                        state <= FLUSH;
-                    else if (rate_known && fifo_read_fill >= target) begin
-                        state <= RUN;
-                        phase <= 24'd0;
-                    end
-                RUN:
-                    if (!running)
-                        state <= FLUSH;
-                    else if (wanted && !fifo_read_valid)
-                        state <= FILL;
-                default:
-                    state <= FLUSH;
-            endcase
-
-            if (state == RUN && slot_landed && !marker_landed)
-                phase <= phase_sum[23:0];
+            state <= state_next;
+            run   <= state_next == RUN;
 
             if (slot_landed)
                 column_valid <= send;
+        end
+    end
+
+    // NCO copy of the state
+
+    // The NCO steps on its own copy of state == RUN and on a flag for the
+    // first cycle of RUN, both set from the state logic's next state.
+    (* keep *)
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
+            nco_run     <= 1'b0;
+            nco_started <= 1'b0;
+        end else if (clock_enable) begin
+            nco_run     <= state_next == RUN;
+            nco_started <= state == FILL && state_next == RUN;
+        end
+    end
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset)
+            phase <= 24'd0;
+        else if (clock_enable) begin
+            if (nco_run && nco_slot && !nco_marker)
+                phase <= phase_sum;
+            else if (nco_started)
+                phase <= 24'd0;
         end
     end
 

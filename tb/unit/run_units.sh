@@ -209,5 +209,35 @@ broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !strea
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
     sim/ecp5/*.v
 
+# The client transmitter against the release's version, which its NCO and
+# state split retimed without changing any output (reference taken from git)
+transmitter_reference=1a1f60a
+transmitter_sources="rtl/tx/client_transmitter.v $out/client_transmitter_reference.v rtl/common/reset_branch.v rtl/asic/clock_gate.v"
+if git show "$transmitter_reference:rtl/tx/client_transmitter.v" 2> "$out/client_transmitter_reference.log" \
+    | sed -e 's/^module client_transmitter (/module client_transmitter_reference (/' > "$out/client_transmitter_reference.v" \
+    && grep -q "^module client_transmitter_reference" "$out/client_transmitter_reference.v"; then
+    run client_transmitter tb/unit/tb_client_transmitter.v $transmitter_sources
+    run client_transmitter_asic -DASIC -Ptb_client_transmitter.SEED=2 -Ptb_client_transmitter.CYCLES=100000 \
+        tb/unit/tb_client_transmitter.v $transmitter_sources
+
+    # It must catch a phase that is not cleared in the first cycle of RUN.
+    sed -e 's/wire \[23:0\] phase_start = nco_started ? 24.d0 : phase;/wire [23:0] phase_start = phase;/' \
+        rtl/tx/client_transmitter.v > "$out/broken/client_transmitter.v"
+    if cmp -s rtl/tx/client_transmitter.v "$out/broken/client_transmitter.v"; then
+        failed=$((failed + 1)); echo "FAIL  client_transmitter_broken (the planted change no longer applies)"
+    else
+        iverilog -g2005 -o "$out/broken_transmitter.vvp" -Ptb_client_transmitter.CYCLES=100000 tb/unit/tb_client_transmitter.v \
+            "$out/broken/client_transmitter.v" $(echo $transmitter_sources | cut -d' ' -f2-) > "$out/broken_transmitter.log" 2>&1
+        vvp -n "$out/broken_transmitter.vvp" >> "$out/broken_transmitter.log" 2>&1
+        if grep -q "^FAIL tb_client_transmitter: [0-9]* cycles with differing outputs" "$out/broken_transmitter.log"; then
+            passed=$((passed + 1)); echo "PASS  client_transmitter_broken (bench caught the planted fault)"
+        else
+            failed=$((failed + 1)); echo "FAIL  client_transmitter_broken (bench missed the planted fault)"
+        fi
+    fi
+else
+    failed=$((failed + 1)); echo "FAIL  client_transmitter (no reference from git, see $out/client_transmitter_reference.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
