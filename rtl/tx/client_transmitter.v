@@ -95,6 +95,18 @@ module client_transmitter (
         end
     end
 
+    // The divider starts on a copy of status_seen, because the state logic's
+    // own is read beside the buffer and the divider loads rate_known there.
+    reg divider_status_seen;
+
+    (* keep *)
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
+            divider_status_seen <= 1'b0;
+        else if (status_landed)
+            divider_status_seen <= 1'b1;
+    end
+
     // Slot requests
 
     // The scheduler asks a cycle early and each client keeps three copies of
@@ -248,7 +260,7 @@ module client_transmitter (
         end else if (clock_enable) begin
             case (divider_state)
                 IDLE: begin
-                    if (status_seen && window_changed) begin
+                    if (divider_status_seen && window_changed) begin
                         used_cn_sum     <= cn_sum;
                         used_cycles     <= cycles;
                         used_lane_count <= status_lane_count;
@@ -303,7 +315,7 @@ module client_transmitter (
         if (local_reset)
             state_target <= 10'd0;
         else if (clock_enable) begin
-            if (divider_state == IDLE && status_seen && window_changed && window_empty)
+            if (divider_state == IDLE && divider_status_seen && window_changed && window_empty)
                 state_target <= 10'd0;
             else if (divider_state == TARGET && divider_step == 6'd10)
                 state_target <= {1'b0, target_sum[32:24]};
