@@ -706,7 +706,7 @@ needs at most one long route in a cycle.
      - ``status_landed``, ``status_landed_data``
    * - ``lane_scheduler``
      - ``client_transmitter``
-     - ``slot_landed``, ``column_load``, ``marker_landed``
+     - ``slot_landed``, ``column_load``, ``marker_landed``, ``nco_slot``, ``nco_marker``
    * - ``client_transmitter``
      - ``lane_scheduler``
      - column, valid, squelch and lane range (``landed_*``)
@@ -738,6 +738,44 @@ events, from event flops, and ``TX_RATE`` and the fill in ``TX_STATUS`` are
 copies a cycle late. On the release run's committed seed the NCO sat 50 rows
 from the pop, pulled by the register block through these outputs, and that
 path limited tx.
+
+NCO and state logic
+~~~~~~~~~~~~~~~~~~~
+
+Within one transmitter the NCO and the state logic can be far apart as well.
+The state logic stays beside the client buffer, whose flags and fill it
+reads and which it pops, while the NCO and the rate divider have been placed
+up to 60 rows away. Every step of the NCO needs to know whether the client
+is in RUN, and every pop needs the NCO's carry, so the two halves exchange
+only flops and a cycle needs at most one route between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Loaded by
+     - Read by
+   * - ``carry``
+     - the NCO's adder, as bit 24 of ``phase_sum``
+     - ``wanted``, and with it the pop
+   * - ``nco_run``, ``nco_started``
+     - the state logic's next state (``RUN``, and ``FILL`` to ``RUN``)
+     - the phase load and clear
+   * - ``state_target``, ``rate_known``
+     - the divider, as it loads ``target``
+     - the fill compare that ends ``FILL``
+   * - ``divider_status_seen``
+     - the status landing
+     - the divider's start
+
+The phase used to be cleared on the edge that enters RUN, which needed the
+fill compare in the NCO's cycle. We now clear it a cycle later, on
+``nco_started``, and the adder takes zero in place of the phase in that
+cycle, so every sum and every carry are those of the earlier design. The
+outputs are cycle-identical to those of release 1.0 (commit 7fcfca1),
+which the unit bench ``tb_client_transmitter`` checks by running both side by
+side on random status, FIFO heads, fill and slots, with resets in
+mid-traffic.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and

@@ -209,9 +209,9 @@ broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !strea
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
     sim/ecp5/*.v
 
-# The client transmitter against the release's version, which its NCO and
+# The client transmitter against that of release 1.0, which its NCO and
 # state split retimed without changing any output (reference taken from git)
-transmitter_reference=1a1f60a
+transmitter_reference=7fcfca1
 transmitter_sources="rtl/tx/client_transmitter.v $out/client_transmitter_reference.v rtl/common/reset_branch.v rtl/asic/clock_gate.v"
 if git show "$transmitter_reference:rtl/tx/client_transmitter.v" 2> "$out/client_transmitter_reference.log" \
     | sed -e 's/^module client_transmitter (/module client_transmitter_reference (/' > "$out/client_transmitter_reference.v" \
