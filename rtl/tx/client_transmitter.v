@@ -80,7 +80,6 @@ module client_transmitter (
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            status_seen       <= 1'b0;
             cn_sum            <= 18'd0;
             cycles            <= 18'd0;
             live              <= 1'b0;
@@ -88,7 +87,6 @@ module client_transmitter (
             status_lane_count <= 5'd1;
             period            <= 3'd0;
         end else if (status_landed) begin
-            status_seen <= 1'b1;
             {cn_sum, cycles, live, enable} <= status_landed_data[49:12];
             status_lane_count <= status_landed_data[7:3];
             period            <= status_landed_data[2:0];
@@ -101,10 +99,13 @@ module client_transmitter (
 
     (* keep *)
     always @(posedge tx_clock or posedge local_reset) begin
-        if (local_reset)
+        if (local_reset) begin
+            status_seen         <= 1'b0;
             divider_status_seen <= 1'b0;
-        else if (status_landed)
+        end else if (status_landed) begin
+            status_seen         <= 1'b1;
             divider_status_seen <= 1'b1;
+        end
     end
 
     // Slot requests
@@ -392,7 +393,7 @@ module client_transmitter (
 
     // Slots are at least two cycles apart, so the sum can be taken a cycle
     // ahead of the request that uses it. The carry is a flop of its own,
-    // loaded only by the state logic, so the adder is one route from it.
+    // read only by the state logic, so the adder is one route from it.
     reg  [23:0] phase_sum;
     reg         carry;
     reg         nco_run;
@@ -400,7 +401,7 @@ module client_transmitter (
 
     // The phase is cleared in the first cycle of RUN rather than on entry,
     // because the NCO learns of the entry from its own flop a cycle late.
-    // phase_start is therefore what phase held before.
+    // The adder takes zero in that cycle, so every sum is as before.
     wire [23:0] phase_start = nco_started ? 24'd0 : phase;
 
     always @(posedge gated_clock) if (clock_enable)
@@ -483,6 +484,8 @@ module client_transmitter (
         endcase
     end
 
+    // Kept, because run would otherwise merge with the NCO's copy.
+    (* keep *)
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state        <= FLUSH;

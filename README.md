@@ -23,7 +23,7 @@ make ci
 | `timing-summary-check` | the timing summary passes a clean routed log and fails one with hold violations |
 | `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models, with the FPGA and the ASIC mapping of the clock wrappers |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
-| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
+| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SDRAM controller at three I/O corners, trace capture, burst read, group path, and the client transmitter against that of release 1.0 in both mappings of the clock gate, each with a planted fault it must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
@@ -154,14 +154,13 @@ RTL is that of the release, and later commits change only documents. Figures of 
 
 - The tx clock has little margin on some placements. Seeds 3 and 4 of the
   release miss it (93.6 and 99.9 MHz), as did seed 2 of the run before
-  (88.2), and on every seed the tx critical path is a round trip in one
+  (88.2), and on every seed the tx critical path was a round trip in one
   transmitter between its NCO, near the top of the right edge, and its
-  state logic, next to its client buffer: the fill and target compare, or
-  the state itself, goes to the other end and comes back into the NCO's
-  phase enables, up to 60 rows each way. Registering the compare and taking
-  the carry for the next slot a slot ahead, with the NCO keeping its own
-  copy of the state, would leave one route between them per cycle. It was
-  not done (`runs/release-1.0.md`).
+  state logic, next to its client buffer (`runs/release-1.0.md`). Since the
+  release the two halves exchange only flops, with outputs cycle-identical
+  to those of the release (`runs/tx-closure.md`, NCO and state logic). The
+  change is timed out of context only, and the whole design has not been
+  placed and routed with it.
 - The sdram clock depends on where the placer puts the trace block RAMs.
   A block RAM read port takes 5.05 ns of the 10, and on the release's seed 1
   a capture FIFO's block RAM on row 70 feeds its head register at row 18

@@ -155,3 +155,112 @@ top-level scenarios and the simulation assertion in `client_buffer`. The
 transmitter's clock-gate enable, which drives 452 flops, remains on the
 critical path of some seeds. Hold timing is not reported out of context.
 The `tx_path` before figure of seed 3 was not run.
+
+## NCO and state logic, after release 1.0
+
+The release runs (*Release 1.0*, runs 1 to 3) missed tx_clock on seeds with
+88.2, 93.6 and 99.9 MHz, and on every seed the tx critical path ran inside
+one `client_transmitter`, between its NCO near the top of the right edge
+and its state logic beside the client buffer. Two loops closed in one
+cycle. The fill and target compare shared the carry chain of `fill_error`
+in the NCO, went to the state decode and came back into the phase enables,
+because the phase was cleared on the edge that enters RUN. And
+`phase_sum[24]` went from the NCO to `wanted` and on into the buffer's pop.
+
+```
+Info:   clk-to-q  0.46  0.46 Source transmit.client[1].transmitter.squelched_..._TRELLIS_FF_Q.Q
+Info:    routing  3.11  6.28 Net transmit.client[1].transmitter.squelched_..._Z[2] (117,67) -> (121,27)
+Info:    routing  2.69  9.18 Net transmit.client[1].transmitter.squelched_..._Z (121,27) -> (118,63)
+```
+
+### Fix
+
+The two halves now exchange only flops, each loaded through logic at one
+end. `carry` is a flop of its own, bit 24 of the NCO's sum, read only by
+`wanted`. The state logic compares the fill with `state_target`, a kept copy
+of `target` loaded with it, next to the buffer. The NCO steps on `nco_run`
+and `nco_started`, set from the state logic's next state, and on its own
+copies of the slot request and marker flag. The phase is cleared a cycle
+later than before, on `nco_started`, and the adder takes zero for the phase
+in that cycle, so every sum is unchanged. The divider starts on its own copy
+of `status_seen`. The NCO sum was not moved a slot ahead as first proposed.
+That needs the increment of the cycle before the slot a cycle early, which
+is the fill term's clamp and the phase sum in one cycle.
+
+A count of the word-level cells that lie on both an NCO-to-NCO and a
+state-to-state path (yosys `proc; flatten` of the transmitter alone, flops
+grouped by name, a script in the build folder, not committed) gives 3 for
+7fcfca1 (the `>=` compare, its AND with `rate_known`, and the divider's
+start term) and 0 for fabf147.
+
+### Equivalence
+
+`tb_client_transmitter` (in `make unit`) runs the new module and the one of
+7fcfca1 (taken with `git show`, module renamed) side by side on random
+status words, heads, fill and slot requests, scheduler-like or random, with
+resets in mid-traffic, and compares every output every cycle. On fabf147,
+400,000 cycles in the FPGA mapping of the clock gate and 100,000 in the ASIC
+mapping pass:
+
+```
+tb_client_transmitter: 400000 cycles, 232896 in RUN, 2091 entries to RUN with a slot in their first cycle, 1675 without, 99342 pops, 3717 underflows
+PASS tb_client_transmitter
+```
+
+Three planted changes each failed it: no zero for the phase in the first
+cycle of RUN (the one the bench keeps), `>` for `>=` in the fill compare,
+and a phase load that ignores the marker.
+
+### Figures
+
+`make -f flow/flow.mk ooc UNIT=tx_path EXTRA_RTL=flow/ooc/tx_path.v FREQ=133
+SEED=<n> BUILD=build/<own folder per seed>`, three seeds side by side,
+yosys 0.69 and nextpnr-ecp5 0.11.1. The `ooc` rule needs `EXTRA_RTL` to find
+`tx_path`. As before, nextpnr ends with an error because the FIFOs' core
+side is held to 133 MHz (120 to 131 MHz against its real 50 MHz).
+
+| RTL | tx_clock, seeds 1, 2, 3 | tx_right_clock, seeds 1, 2, 3 | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|
+| before (1a1f60a, the RTL of 7fcfca1) | 143.41, 142.65, 137.63 | 195.20, 202.27, 205.63 | 8,760 | 7,638 |
+| NCO and state split (c6ccd8d) | 147.25, 141.76, 152.44 | 205.00, 188.79, 197.28 | 8,812 | 7,830 |
+| divider's own `status_seen` (fabf147) | 143.84, 147.86, 140.79 | 215.47, 204.12, 207.77 | 8,812 | 7,810 |
+
+Figures in MHz. The slowest seed goes from 137.6 to 140.8 MHz and the mean
+from 141.2 to 144.2 MHz. Before, seeds 2 and 3 ended in the transmitter's
+state decode and pop, four levels in the transmitter and three in the
+buffer (7.01 and 7.27 ns):
+
+```
+Source transmit_core.client[2].transmitter.squelched_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Net transmit_core.squelched[2] (71,41) -> (71,41)
+Net group[2].fifo.buffer.read_enable_LUT4_Z_B[3] (71,42) -> (72,42)
+Sink group[2].fifo.buffer.request_TRELLIS_FF_Q.DI
+2.12 ns logic, 4.89 ns routing
+```
+
+After, no tx critical path is in a transmitter. They are the right elastic
+FIFO's write pointer into its closed flag (seed 2, 6.76 ns), the SRAM
+side's fetch (seed 3, 7.10 ns) and a block RAM read port into the head
+register (seed 1, 6.95 ns, 5.05 ns of it the read port). Out of context the
+transmitter's halves sit together, so these runs cannot show the round trip
+itself, and the gain above is mostly the state decode that `run` and
+`carry` take out of the pop. Each transmitter gains about 48 LUTs, 24 of
+them the zero for the phase, and 13 flip-flops.
+`flow/ooc/crossing_levels.py` with the blocks above passes on the after
+netlist (16,593 register inputs).
+
+### Tests
+
+On fabf147: `make lint` (no warnings), `make unit` (30 passed, the new bench
+and its planted fault among them), `TB_JOBS=3 make sim-all` (71 passed, the
+two listed misses `client_disable_enable` and `trace_overrun`) and
+`make four-state` (0 unknown of 174,572 samples).
+
+### Not checked
+
+The whole design has not been placed and routed with this change, so
+whether it removes the misses of the release seeds is not known. The bench
+compares against one earlier version on random inputs, which is not a proof
+of equivalence, and no formal check was run. `sim-full`, `coverage` and
+`sim-asic` were not run. The word-level count above depends on register
+names and is not part of the flow.
