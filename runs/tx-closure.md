@@ -158,14 +158,16 @@ The `tx_path` before figure of seed 3 was not run.
 
 ## NCO and state logic, after release 1.0
 
-The release runs (*Release 1.0*, runs 1 to 3) missed tx_clock on seeds with
+The release runs (runs 1 to 3 of the release record) missed tx_clock on seeds with
 88.2, 93.6 and 99.9 MHz, and on every seed the tx critical path ran inside
 one `client_transmitter`, between its NCO near the top of the right edge
-and its state logic beside the client buffer. Two loops closed in one
-cycle. The fill and target compare shared the carry chain of `fill_error`
-in the NCO, went to the state decode and came back into the phase enables,
-because the phase was cleared on the edge that enters RUN. And
-`phase_sum[24]` went from the NCO to `wanted` and on into the buffer's pop.
+and its state logic beside the client buffer. Two paths had logic on both
+sides of the long route. The fill and target compare shared the carry chain
+of `fill_error` in the NCO, went to the state decode and came back into the
+phase enables, because the phase was cleared on the edge that enters RUN.
+And `phase_sum[24]` went from the NCO to `wanted`, whose result goes on to
+the buffer's pop, so the placer put `wanted` between the two (run 1,
+seed 1).
 
 ```
 Info:   clk-to-q  0.46  0.46 Source transmit.client[1].transmitter.squelched_..._TRELLIS_FF_Q.Q
@@ -183,22 +185,27 @@ and `nco_started`, set from the state logic's next state, and on its own
 copies of the slot request and marker flag. The phase is cleared a cycle
 later than before, on `nco_started`, and the adder takes zero for the phase
 in that cycle, so every sum is unchanged. The divider starts on its own copy
-of `status_seen`. The NCO sum was not moved a slot ahead as first proposed.
-That needs the increment of the cycle before the slot a cycle early, which
-is the fill term's clamp and the phase sum in one cycle.
+of `status_seen`. `run` (state == RUN beside the buffer) and `status_seen`
+are kept as well, because at fabf147 synthesis merged them into `nco_run`
+and the divider's copy, one flop each again for both halves.
+
+The sum for the next slot is not taken a slot ahead, as the release record
+suggested. That would need the increment of the cycle before the slot a
+cycle early, which puts the fill term's clamp and the phase sum in one
+cycle, and an increment a cycle older would change the outputs.
 
 A count of the word-level cells that lie on both an NCO-to-NCO and a
 state-to-state path (yosys `proc; flatten` of the transmitter alone, flops
 grouped by name, a script in the build folder, not committed) gives 3 for
 7fcfca1 (the `>=` compare, its AND with `rate_known`, and the divider's
-start term) and 0 for fabf147.
+start term) and 0 for 65614f8.
 
 ### Equivalence
 
 `tb_client_transmitter` (in `make unit`) runs the new module and the one of
 7fcfca1 (taken with `git show`, module renamed) side by side on random
 status words, heads, fill and slot requests, scheduler-like or random, with
-resets in mid-traffic, and compares every output every cycle. On fabf147,
+resets in mid-traffic, and compares every output every cycle. On 65614f8,
 400,000 cycles in the FPGA mapping of the clock gate and 100,000 in the ASIC
 mapping pass:
 
@@ -208,7 +215,7 @@ PASS tb_client_transmitter
 ```
 
 Three planted changes each failed it: no zero for the phase in the first
-cycle of RUN (the one the bench keeps), `>` for `>=` in the fill compare,
+cycle of RUN (the one `make unit` keeps), `>` for `>=` in the fill compare,
 and a phase load that ignores the marker.
 
 ### Figures
@@ -224,11 +231,12 @@ side is held to 133 MHz (120 to 131 MHz against its real 50 MHz).
 | before (1a1f60a, the RTL of 7fcfca1) | 143.41, 142.65, 137.63 | 195.20, 202.27, 205.63 | 8,760 | 7,638 |
 | NCO and state split (c6ccd8d) | 147.25, 141.76, 152.44 | 205.00, 188.79, 197.28 | 8,812 | 7,830 |
 | divider's own `status_seen` (fabf147) | 143.84, 147.86, 140.79 | 215.47, 204.12, 207.77 | 8,812 | 7,810 |
+| `run` and `status_seen` kept (65614f8) | 150.51, 142.17, 152.23 | 210.08, 207.51, 210.53 | 8,820 | 7,827 |
 
-Figures in MHz. The slowest seed goes from 137.6 to 140.8 MHz and the mean
-from 141.2 to 144.2 MHz. Before, seeds 2 and 3 ended in the transmitter's
-state decode and pop, four levels in the transmitter and three in the
-buffer (7.01 and 7.27 ns):
+Figures in MHz. The slowest seed goes from 137.6 to 142.2 MHz and the mean
+from 141.2 to 148.3 MHz, 42% above 100 MHz. Before, seeds 2 and 3 ended
+in the transmitter's state decode and pop, three levels in the transmitter
+and five in the buffer (7.01 and 7.27 ns):
 
 ```
 Source transmit_core.client[2].transmitter.squelched_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
@@ -238,23 +246,24 @@ Sink group[2].fifo.buffer.request_TRELLIS_FF_Q.DI
 2.12 ns logic, 4.89 ns routing
 ```
 
-After, no tx critical path is in a transmitter. They are the right elastic
-FIFO's write pointer into its closed flag (seed 2, 6.76 ns), the SRAM
-side's fetch (seed 3, 7.10 ns) and a block RAM read port into the head
-register (seed 1, 6.95 ns, 5.05 ns of it the read port). Out of context the
-transmitter's halves sit together, so these runs cannot show the round trip
-itself, and the gain above is mostly the state decode that `run` and
-`carry` take out of the pop. Each transmitter gains about 48 LUTs, 24 of
-them the zero for the phase, and 13 flip-flops.
-`flow/ooc/crossing_levels.py` with the blocks above passes on the after
-netlist (16,593 register inputs).
+After, no tx critical path is in a transmitter. At 65614f8 they are the
+SRAM side's fetch (seeds 1 and 2, 6.64 and 7.03 ns) and the right elastic
+FIFO's write pointer into its closed flag (seed 3, 6.57 ns), and at fabf147
+also a block RAM read port into the head register (6.95 ns, 5.05 ns of it
+the read port). Out of context the transmitter's halves sit together, so
+these runs cannot show the round trip itself, and the gain above is mostly the state decode that `run` and
+`carry` take out of the pop. Each transmitter gains about 47 LUTs, 24 of
+them the zero for the phase, and 15 flip-flops.
+`flow/ooc/crossing_levels.py` with the blocks above passes on the netlist
+of 65614f8 (16,613 register inputs).
 
 ### Tests
 
-On fabf147: `make lint` (no warnings), `make unit` (30 passed, the new bench
+On 65614f8: `make lint` (no warnings), `make unit` (30 passed, the new bench
 and its planted fault among them), `TB_JOBS=3 make sim-all` (71 passed, the
 two listed misses `client_disable_enable` and `trace_overrun`) and
-`make four-state` (0 unknown of 174,572 samples).
+`make four-state` (0 unknown of 174,572 samples). The same passed on c6ccd8d,
+and `make unit` on fabf147.
 
 ### Not checked
 
