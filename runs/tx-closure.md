@@ -155,3 +155,121 @@ top-level scenarios and the simulation assertion in `client_buffer`. The
 transmitter's clock-gate enable, which drives 452 flops, remains on the
 critical path of some seeds. Hold timing is not reported out of context.
 The `tx_path` before figure of seed 3 was not run.
+
+## NCO and state logic, after release 1.0
+
+The release runs (runs 1 to 3 of the release record) missed tx_clock on seeds with
+88.2, 93.6 and 99.9 MHz, and on every seed the tx critical path ran inside
+one `client_transmitter`, between its NCO near the top of the right edge
+and its state logic beside the client buffer. Two paths had logic on both
+sides of the long route. The fill and target compare shared the carry chain
+of `fill_error` in the NCO, went to the state decode and came back into the
+phase enables, because the phase was cleared on the edge that enters RUN.
+And `phase_sum[24]` went from the NCO to `wanted`, whose result goes on to
+the buffer's pop, so the placer put `wanted` between the two (run 1,
+seed 1).
+
+```
+Info:   clk-to-q  0.46  0.46 Source transmit.client[1].transmitter.squelched_..._TRELLIS_FF_Q.Q
+Info:    routing  3.11  6.28 Net transmit.client[1].transmitter.squelched_..._Z[2] (117,67) -> (121,27)
+Info:    routing  2.69  9.18 Net transmit.client[1].transmitter.squelched_..._Z (121,27) -> (118,63)
+```
+
+### Fix
+
+The two halves now exchange only flops, each loaded through logic at one
+end. `carry` is a flop of its own, bit 24 of the NCO's sum, read only by
+`wanted`. The state logic compares the fill with `state_target`, a kept copy
+of `target` loaded with it, next to the buffer. The NCO steps on `nco_run`
+and `nco_started`, set from the state logic's next state, and on its own
+copies of the slot request and marker flag. The phase is cleared a cycle
+later than before, on `nco_started`, and the adder takes zero for the phase
+in that cycle, so every sum is unchanged. The divider starts on its own copy
+of `status_seen`. `run` (state == RUN beside the buffer) and `status_seen`
+are kept as well, because at fabf147 synthesis merged them into `nco_run`
+and the divider's copy, one flop each again for both halves.
+
+The sum for the next slot is not taken a slot ahead, as the release record
+suggested. That would need the increment of the cycle before the slot a
+cycle early, which puts the fill term's clamp and the phase sum in one
+cycle, and an increment a cycle older would change the outputs.
+
+A count of the word-level cells that lie on both an NCO-to-NCO and a
+state-to-state path (yosys `proc; flatten` of the transmitter alone, flops
+grouped by name, a script in the build folder, not committed) gives 3 for
+7fcfca1 (the `>=` compare, its AND with `rate_known`, and the divider's
+start term) and 0 for 65614f8.
+
+### Equivalence
+
+`tb_client_transmitter` (in `make unit`) runs the new module and the one of
+7fcfca1 (taken with `git show`, module renamed) side by side on random
+status words, heads, fill and slot requests, scheduler-like or random, with
+resets in mid-traffic, and compares every output every cycle. On 65614f8,
+400,000 cycles in the FPGA mapping of the clock gate and 100,000 in the ASIC
+mapping pass:
+
+```
+tb_client_transmitter: 400000 cycles, 232896 in RUN, 2091 entries to RUN with a slot in their first cycle, 1675 without, 99342 pops, 3717 underflows
+PASS tb_client_transmitter
+```
+
+Three planted changes each failed it: no zero for the phase in the first
+cycle of RUN (the one `make unit` keeps), `>` for `>=` in the fill compare,
+and a phase load that ignores the marker.
+
+### Figures
+
+`make -f flow/flow.mk ooc UNIT=tx_path EXTRA_RTL=flow/ooc/tx_path.v FREQ=133
+SEED=<n> BUILD=build/<own folder per seed>`, three seeds side by side,
+yosys 0.69 and nextpnr-ecp5 0.11.1. The `ooc` rule needs `EXTRA_RTL` to find
+`tx_path`. As before, nextpnr ends with an error because the FIFOs' core
+side is held to 133 MHz (120 to 131 MHz against its real 50 MHz).
+
+| RTL | tx_clock, seeds 1, 2, 3 | tx_right_clock, seeds 1, 2, 3 | TRELLIS_FF | TRELLIS_COMB |
+|---|---|---|---|---|
+| before (1a1f60a, the RTL of 7fcfca1) | 143.41, 142.65, 137.63 | 195.20, 202.27, 205.63 | 8,760 | 7,638 |
+| NCO and state split (c6ccd8d) | 147.25, 141.76, 152.44 | 205.00, 188.79, 197.28 | 8,812 | 7,830 |
+| divider's own `status_seen` (fabf147) | 143.84, 147.86, 140.79 | 215.47, 204.12, 207.77 | 8,812 | 7,810 |
+| `run` and `status_seen` kept (65614f8) | 150.51, 142.17, 152.23 | 210.08, 207.51, 210.53 | 8,820 | 7,827 |
+
+Figures in MHz. The slowest seed goes from 137.6 to 142.2 MHz and the mean
+from 141.2 to 148.3 MHz, 42% above 100 MHz. Before, seeds 2 and 3 ended
+in the transmitter's state decode and pop, three levels in the transmitter
+and five in the buffer (7.01 and 7.27 ns):
+
+```
+Source transmit_core.client[2].transmitter.squelched_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Net transmit_core.squelched[2] (71,41) -> (71,41)
+Net group[2].fifo.buffer.read_enable_LUT4_Z_B[3] (71,42) -> (72,42)
+Sink group[2].fifo.buffer.request_TRELLIS_FF_Q.DI
+2.12 ns logic, 4.89 ns routing
+```
+
+After, no tx critical path is in a transmitter. At 65614f8 they are the
+SRAM side's fetch (seeds 1 and 2, 6.64 and 7.03 ns) and the right elastic
+FIFO's write pointer into its closed flag (seed 3, 6.57 ns), and at fabf147
+also a block RAM read port into the head register (6.95 ns, 5.05 ns of it
+the read port). Out of context the transmitter's halves sit together, so
+these runs cannot show the round trip itself, and the gain above is mostly the state decode that `run` and
+`carry` take out of the pop. Each transmitter gains about 47 LUTs, 24 of
+them the zero for the phase, and 15 flip-flops.
+`flow/ooc/crossing_levels.py` with the blocks above passes on the netlist
+of 65614f8 (16,613 register inputs).
+
+### Tests
+
+On 65614f8: `make lint` (no warnings), `make unit` (30 passed, the new bench
+and its planted fault among them), `TB_JOBS=3 make sim-all` (71 passed, the
+two listed misses `client_disable_enable` and `trace_overrun`) and
+`make four-state` (0 unknown of 174,572 samples). The same passed on c6ccd8d,
+and `make unit` on fabf147.
+
+### Not checked
+
+The whole design has not been placed and routed with this change, so
+whether it removes the misses of the release seeds is not known. The bench
+compares against one earlier version on random inputs, which is not a proof
+of equivalence, and no formal check was run. `sim-full`, `coverage` and
+`sim-asic` were not run. The word-level count above depends on register
+names and is not part of the flow.
