@@ -232,12 +232,10 @@ broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !strea
     sim/ecp5/*.v
 
 # The client transmitter against that of release 1.0, which its NCO and
-# state split retimed without changing any output (reference taken from git)
-transmitter_reference=7fcfca1
-transmitter_sources="rtl/tx/client_transmitter.v $out/client_transmitter_reference.v rtl/common/reset_branch.v rtl/asic/clock_gate.v"
-if git show "$transmitter_reference:rtl/tx/client_transmitter.v" 2> "$out/client_transmitter_reference.log" \
-    | sed -e 's/^module client_transmitter (/module client_transmitter_reference (/' > "$out/client_transmitter_reference.v" \
-    && grep -q "^module client_transmitter_reference" "$out/client_transmitter_reference.v"; then
+# state split retimed without changing any output. The reference is a
+# generated copy (tb/unit/reference/make_reference.sh).
+transmitter_sources="rtl/tx/client_transmitter.v tb/unit/reference/client_transmitter_reference.v rtl/common/reset_branch.v rtl/asic/clock_gate.v"
+if grep -q "^module client_transmitter_reference (" tb/unit/reference/client_transmitter_reference.v; then
     run client_transmitter tb/unit/tb_client_transmitter.v $transmitter_sources
     run client_transmitter_asic -DASIC -Ptb_client_transmitter.SEED=2 -Ptb_client_transmitter.CYCLES=100000 \
         tb/unit/tb_client_transmitter.v $transmitter_sources
@@ -258,7 +256,7 @@ if git show "$transmitter_reference:rtl/tx/client_transmitter.v" 2> "$out/client
         fi
     fi
 else
-    failed=$((failed + 1)); echo "FAIL  client_transmitter (no reference from git, see $out/client_transmitter_reference.log)"
+    failed=$((failed + 1)); echo "FAIL  client_transmitter (no reference module in tb/unit/reference)"
 fi
 
 echo "$passed passed, $failed failed"
