@@ -203,7 +203,7 @@ start term) and 0 for 65614f8.
 ### Equivalence
 
 `tb_client_transmitter` (in `make unit`) runs the new module and the one of
-7fcfca1 (taken with `git show`, module renamed) side by side on random
+7fcfca1 (a generated copy with its module renamed, `tb/unit/reference/make_reference.sh`) side by side on random
 status words, heads, fill and slot requests, scheduler-like or random, with
 resets in mid-traffic, and compares every output every cycle. On 65614f8,
 400,000 cycles in the FPGA mapping of the clock gate and 100,000 in the ASIC
