@@ -47,6 +47,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     // markers
     if (kind == 2) {
         markers++;
+        check_marker_gap(now);
         bool bad = false;
         for (int i = 0; i < lane_count; i++) {
             uint8_t symbol = bytes[i];
@@ -81,6 +82,9 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         previous_kind = kind;
         return;
     }
+
+    if (enable_first_data)
+        check_enable_delay(now);
 
     // A squelched client sends no data, so a fault marker cannot sit inside a run of data.
     if (fault_after_data && previous_kind == 2 && data_while_squelched++ == 0)
@@ -226,6 +230,61 @@ void ClientCheck::column_starts(Model &model, int64_t now)
                 candidates.push_back(start);
         }
     }
+}
+
+// From the disabling write until the first data column after the enable, the client's marker
+// columns come exactly one marker period apart, unless a tx reset restarts the slot count.
+void ClientCheck::check_marker_gap(int64_t now)
+{
+    const int64_t previous = last_marker_fs;
+    last_marker_fs = now;
+    if (previous < 0 || now < marker_watch_fs)
+        return;
+    for (const Disturbance &event : disturbances)
+        if (event.tx_reset && event.start_fs <= now && (event.end_fs == NEVER || event.end_fs >= previous))
+            return;
+    marker_gaps++;
+    const int64_t gap = now - previous;
+    if ((gap < policy::marker_period_fs - policy::marker_period_tolerance_fs ||
+         gap > policy::marker_period_fs + policy::marker_period_tolerance_fs) &&
+        marker_gap_errors++ == 0)
+        note("marker column at " + us(now) + ", " + us(gap) + " after the one before");
+}
+
+// A disable starts the marker watch, and an enable waits for its first data column.
+void ClientCheck::enable_written(bool enable, int64_t now)
+{
+    if (enable) {
+        enable_issued_fs = now;
+        enable_answered_fs = NEVER;
+        enable_first_data = true;
+        return;
+    }
+    if (marker_watch_fs == NEVER)
+        marker_watch_fs = now;
+    if (enable_first_data && enable_errors++ == 0)
+        note("no data between the enable at " + us(enable_issued_fs) + " and the disable at " + us(now));
+    enable_first_data = false;
+}
+
+// first data column after an enable
+void ClientCheck::check_enable_delay(int64_t now)
+{
+    enable_first_data = false;
+    if (last_marker_fs >= 0 && now >= marker_watch_fs &&
+        now - last_marker_fs > policy::marker_period_fs + policy::marker_period_tolerance_fs &&
+        marker_gap_errors++ == 0)
+        note("first data at " + us(now) + ", " + us(now - last_marker_fs) + " after the last marker column");
+    marker_watch_fs = NEVER;
+
+    const int64_t earliest = now - std::min(enable_answered_fs, now);
+    const int64_t latest = now - enable_issued_fs;
+    enables_timed++;
+    enable_delay_min = std::min(enable_delay_min, earliest);
+    enable_delay_max = std::max(enable_delay_max, latest);
+    if ((latest < policy::enable_first_data_min_fs || earliest > policy::enable_first_data_max_fs) &&
+        enable_errors++ == 0)
+        note("first data at " + us(now) + ", " + us(earliest) + " to " + us(latest) + " after the enable");
 }
 
 void ClientCheck::check_latency(Model &model, int64_t client_index, int64_t now)
@@ -395,6 +454,20 @@ void Model::finish_checks()
                        std::to_string(client.columns_while_disabled) + " columns seen, " +
                            std::to_string(client.data_while_disabled) + " data columns, " +
                            std::to_string(client.clear_markers_while_disabled) + " markers without fault" + notes);
+        if (client.was_disabled) {
+            report.add(name + " keeps its markers while disabled",
+                       client.marker_gap_errors == 0 && client.marker_gaps > 0,
+                       std::to_string(client.marker_gaps) + " marker periods checked" + notes);
+            std::string timed = std::to_string(client.enables_timed) + " enables";
+            if (client.enables_timed > 0)
+                timed += ", first data " + us(client.enable_delay_min) + " to " + us(client.enable_delay_max) +
+                         " after the write";
+            if (client.enable_first_data)
+                timed += ", no data after the enable at " + us(client.enable_issued_fs);
+            report.add(name + " first data after the enable",
+                       client.enable_errors == 0 && client.enables_timed > 0 && !client.enable_first_data,
+                       timed + notes);
+        }
         report.add(name + " fault bit",
                    client.data_while_squelched == 0 && client.unexpected_squelch == 0 && client.clear_markers == 0,
                    std::to_string(client.data_while_squelched) + " fault markers inside data, " +

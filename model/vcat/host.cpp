@@ -324,6 +324,9 @@ void Model::host_response(int64_t now, const uint8_t response[8])
     std::string detail;
     bool passed = evaluate(access, response, detail);
     last_response_fs = now;
+    if (access.write && access.address >= 0x1200 && access.address < 0x1240 && (access.address & 15) == 0 &&
+        (access.data >> 31))
+        clients[(access.address >> 4) & 3].enable_answered_fs = now;
     if (response[0] != 0)
         error_answers++;
     if (access.trace_force)

@@ -243,10 +243,13 @@ void Model::note_request(const HostAccess &access, int64_t now)
     if (access.address >= 0x1200 && access.address < 0x1240 && (access.address & 15) == 0) {
         ClientCheck &client = clients[(access.address >> 4) & 3];
         if (access.data >> 31) {
+            if (client.disabled_from_fs != NEVER)
+                client.enable_written(true, now);
             client.disabled_from_fs = NEVER;
         } else if (client.disabled_from_fs == NEVER) {
             client.disabled_from_fs = now + policy::client_off_settle_fs;
             client.was_disabled = true;
+            client.enable_written(false, now);
         }
     }
     if (access.address >= 0x1000 && access.address < 0x1100 && (access.address & 15) == 7)

@@ -406,6 +406,19 @@ public:
     int64_t data_while_disabled = 0;
     int64_t clear_markers_while_disabled = 0;
 
+    // marker period and first data across a disable and enable
+    int64_t marker_watch_fs = NEVER;
+    int64_t last_marker_fs = -1;
+    int64_t marker_gaps = 0;
+    int64_t marker_gap_errors = 0;
+    int64_t enable_issued_fs = NEVER;
+    int64_t enable_answered_fs = NEVER;
+    bool enable_first_data = false;
+    int64_t enables_timed = 0;
+    int64_t enable_errors = 0;
+    int64_t enable_delay_min = NEVER;
+    int64_t enable_delay_max = -NEVER;
+
     int64_t bytes_checked = 0;
     int64_t mismatches = 0;
     int64_t data_while_squelched = 0;
@@ -433,12 +446,15 @@ public:
     std::vector<Disturbance> disturbances;
 
     void column(Model &model, int kind, int lane_count, const uint8_t *bytes, int fault, int64_t now);
+    void enable_written(bool enable, int64_t now);
 
 private:
     void data_byte(Model &model, uint8_t value, int64_t now);
     void start_search(Model &model, int64_t now);
     void column_starts(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
+    void check_marker_gap(int64_t now);
+    void check_enable_delay(int64_t now);
     void note(const std::string &text);
 };
 

@@ -64,6 +64,19 @@ constexpr int64_t group_latency_high = 900;
 // bridge, the status crossing and the transmitter's flush.
 constexpr int64_t client_off_settle_fs = 10 * US;
 
+// A client keeps its marker columns while it is disabled, so from the disabling write until its
+// first data column after the enable they come exactly 2,048 slots of 22.5 ns apart. The
+// tolerance is one slot, which covers the lanes' sampling and a tx clock 100 ppm off.
+constexpr int64_t marker_period_fs = 2048 * 22500 * US / 1000000;
+constexpr int64_t marker_period_tolerance_fs = 22500 * US / 1000000;
+
+// The first data column after an enable leaves the lanes this long after the write reaches the
+// core at the earliest and at the latest (the receiver interface, section Disabled client). The
+// model knows the write only between its issue and its response, so the low bound is taken from
+// the issue and the high one from the response.
+constexpr int64_t enable_first_data_min_fs = 3500 * US / 1000;
+constexpr int64_t enable_first_data_max_fs = 6500 * US / 1000;
+
 // Each handshake step must be answered within this time.
 constexpr int64_t handshake_step_limit_fs = 1000 * US;
 

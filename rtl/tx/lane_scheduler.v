@@ -6,8 +6,9 @@
 // registered here before use. The columns are shifted up to each client's
 // first lane by two shifters of two stages, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is cleared as it is shifted. Every slot whose number is
-// a multiple of 2,048 is a marker column on the lanes of enabled clients.
+// lane count and an idle column is cleared as it is shifted. Every slot whose
+// number is a multiple of 2,048 is a marker column on the lanes of each client
+// that has been enabled on its present lane range, disabled or not.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -181,21 +182,32 @@ module lane_scheduler (
     // Three register stages, since the configuration is static and this
     // compare and priority chain does not fit one tx cycle: the ranges, then
     // which clients cover each lane, then the winner and its lane index.
+    // A client keeps its lanes when its enable clears, so that its markers
+    // go on with the fault bit set, until its range changes or tx is reset.
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
+    reg [4*5-1:0] range_count;
     reg [3:0]     range_enable;
+    reg [3:0]     range_kept;
     integer       client;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
             range_start  <= 20'd0;
             range_end    <= 20'd0;
+            range_count  <= 20'd0;
             range_enable <= 4'd0;
+            range_kept   <= 4'd0;
         end else begin
             for (client = 0; client < 4; client = client + 1) begin
                 range_start[5*client +: 5] <= {1'b0, landed_first_lane[4*client +: 4]};
                 range_end[5*client +: 5]   <= {1'b0, landed_first_lane[4*client +: 4]} +
                                               landed_lane_count[5*client +: 5];
+                range_count[5*client +: 5] <= landed_lane_count[5*client +: 5];
+                range_kept[client]         <= landed_enable[client] ||
+                                              (range_kept[client] &&
+                                               landed_first_lane[4*client +: 4] == range_start[5*client +: 4] &&
+                                               landed_lane_count[5*client +: 5] == range_count[5*client +: 5]);
             end
             range_enable <= landed_enable;
         end
@@ -203,21 +215,24 @@ module lane_scheduler (
 
     reg [4*16-1:0] covered;
     reg [4*4-1:0]  covered_start;
+    reg [3:0]      covered_enable;
     integer        cover_client;
     integer        cover_lane;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            covered       <= 64'd0;
-            covered_start <= 16'd0;
+            covered        <= 64'd0;
+            covered_start  <= 16'd0;
+            covered_enable <= 4'd0;
         end else begin
             for (cover_client = 0; cover_client < 4; cover_client = cover_client + 1) begin
                 for (cover_lane = 0; cover_lane < 16; cover_lane = cover_lane + 1)
-                    covered[16*cover_client + cover_lane] <= range_enable[cover_client] &&
+                    covered[16*cover_client + cover_lane] <= range_kept[cover_client] &&
                                                              cover_lane >= range_start[5*cover_client +: 5] &&
                                                              cover_lane < range_end[5*cover_client +: 5];
                 covered_start[4*cover_client +: 4] <= range_start[5*cover_client +: 4];
             end
+            covered_enable <= range_enable;
         end
     end
 
@@ -225,19 +240,25 @@ module lane_scheduler (
     reg [2*16-1:0] owner_next;
     reg [4*16-1:0] index_next;
     integer        lane;
+    integer        pass;
     integer        candidate;
 
-    // lowest client wins where ranges overlap
+    // Where ranges overlap, an enabled client wins over a disabled one and
+    // otherwise the lowest-numbered client wins. The enabled pass goes last,
+    // so a disabled client never keeps lanes that the host has since given
+    // to another client.
     always @(*) begin
         owned_next = 16'd0;
         owner_next = 32'd0;
         index_next = 64'd0;
         for (lane = 0; lane < 16; lane = lane + 1) begin
-            for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
-                if (covered[16*candidate + lane]) begin
-                    owned_next[lane]        = 1'b1;
-                    owner_next[2*lane +: 2] = candidate[1:0];
-                    index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
+                    if (covered[16*candidate + lane] && (pass == 0 || covered_enable[candidate])) begin
+                        owned_next[lane]        = 1'b1;
+                        owner_next[2*lane +: 2] = candidate[1:0];
+                        index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
+                    end
                 end
             end
         end
