@@ -282,8 +282,8 @@ void ClientCheck::check_enable_delay(int64_t now)
     enables_timed++;
     enable_delay_min = std::min(enable_delay_min, earliest);
     enable_delay_max = std::max(enable_delay_max, latest);
-    if ((latest < policy::enable_first_data_min_fs || earliest > policy::enable_first_data_max_fs) &&
-        enable_errors++ == 0)
+    const int64_t limit = policy::enable_first_data_max_fs + policy::enable_first_data_columns * column_period_fs;
+    if ((latest < policy::enable_first_data_min_fs || earliest > limit) && enable_errors++ == 0)
         note("first data at " + us(now) + ", " + us(earliest) + " to " + us(latest) + " after the enable");
 }
 

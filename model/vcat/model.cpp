@@ -109,6 +109,8 @@ bool Model::setup(std::string &error)
     for (int g = 0; g < GROUPS; g++) {
         clients[g].index = g;
         clients[g].lanes = scenario.clients[g].lanes;
+        if (scenario.groups[g].rate_mbps > 0)
+            clients[g].column_period_fs = int64_t(clients[g].lanes * double(FS_PER_US) / scenario.groups[g].rate_mbps);
         if (scenario.clients[g].used && !scenario.groups[g].used) {
             error = "client " + std::to_string(g) + " has no group";
             return false;

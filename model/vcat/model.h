@@ -411,6 +411,7 @@ public:
     int64_t last_marker_fs = -1;
     int64_t marker_gaps = 0;
     int64_t marker_gap_errors = 0;
+    int64_t column_period_fs = 0;
     int64_t enable_issued_fs = NEVER;
     int64_t enable_answered_fs = NEVER;
     bool enable_first_data = false;

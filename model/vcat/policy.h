@@ -70,12 +70,13 @@ constexpr int64_t client_off_settle_fs = 10 * US;
 constexpr int64_t marker_period_fs = 2048 * 22500 * US / 1000000;
 constexpr int64_t marker_period_tolerance_fs = 22500 * US / 1000000;
 
-// The first data column after an enable leaves the lanes this long after the write reaches the
-// core at the earliest and at the latest (the receiver interface, section Disabled client). The
-// model knows the write only between its issue and its response, so the low bound is taken from
-// the issue and the high one from the response.
-constexpr int64_t enable_first_data_min_fs = 3500 * US / 1000;
-constexpr int64_t enable_first_data_max_fs = 6500 * US / 1000;
+// The first data column after an enable leaves the lanes at least 4.2 us and at most 5.6 us plus
+// three column periods after the write reaches the core (the receiver interface, section Disabled
+// client). The model knows the write only between its issue and its response, so the low bound
+// is taken from the issue and the high one from the response.
+constexpr int64_t enable_first_data_min_fs = 4200 * US / 1000;
+constexpr int64_t enable_first_data_max_fs = 5600 * US / 1000;
+constexpr int enable_first_data_columns = 3;
 
 // Each handshake step must be answered within this time.
 constexpr int64_t handshake_step_limit_fs = 1000 * US;
