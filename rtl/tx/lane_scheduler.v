@@ -187,7 +187,6 @@ module lane_scheduler (
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
     reg [4*5-1:0] range_count;
-    reg [3:0]     range_enable;
     reg [3:0]     range_kept;
     integer       client;
 
@@ -196,7 +195,6 @@ module lane_scheduler (
             range_start  <= 20'd0;
             range_end    <= 20'd0;
             range_count  <= 20'd0;
-            range_enable <= 4'd0;
             range_kept   <= 4'd0;
         end else begin
             for (client = 0; client < 4; client = client + 1) begin
@@ -209,21 +207,18 @@ module lane_scheduler (
                                                landed_first_lane[4*client +: 4] == range_start[5*client +: 4] &&
                                                landed_lane_count[5*client +: 5] == range_count[5*client +: 5]);
             end
-            range_enable <= landed_enable;
         end
     end
 
     reg [4*16-1:0] covered;
     reg [4*4-1:0]  covered_start;
-    reg [3:0]      covered_enable;
     integer        cover_client;
     integer        cover_lane;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            covered        <= 64'd0;
-            covered_start  <= 16'd0;
-            covered_enable <= 4'd0;
+            covered       <= 64'd0;
+            covered_start <= 16'd0;
         end else begin
             for (cover_client = 0; cover_client < 4; cover_client = cover_client + 1) begin
                 for (cover_lane = 0; cover_lane < 16; cover_lane = cover_lane + 1)
@@ -232,7 +227,6 @@ module lane_scheduler (
                                                              cover_lane < range_end[5*cover_client +: 5];
                 covered_start[4*cover_client +: 4] <= range_start[5*cover_client +: 4];
             end
-            covered_enable <= range_enable;
         end
     end
 
@@ -240,25 +234,19 @@ module lane_scheduler (
     reg [2*16-1:0] owner_next;
     reg [4*16-1:0] index_next;
     integer        lane;
-    integer        pass;
     integer        candidate;
 
-    // Where ranges overlap, an enabled client wins over a disabled one and
-    // otherwise the lowest-numbered client wins. The enabled pass goes last,
-    // so a disabled client never keeps lanes that the host has since given
-    // to another client.
+    // lowest client wins where ranges overlap
     always @(*) begin
         owned_next = 16'd0;
         owner_next = 32'd0;
         index_next = 64'd0;
         for (lane = 0; lane < 16; lane = lane + 1) begin
-            for (pass = 0; pass < 2; pass = pass + 1) begin
-                for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
-                    if (covered[16*candidate + lane] && (pass == 0 || covered_enable[candidate])) begin
-                        owned_next[lane]        = 1'b1;
-                        owner_next[2*lane +: 2] = candidate[1:0];
-                        index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
-                    end
+            for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
+                if (covered[16*candidate + lane]) begin
+                    owned_next[lane]        = 1'b1;
+                    owner_next[2*lane +: 2] = candidate[1:0];
+                    index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
                 end
             end
         end
