@@ -332,7 +332,7 @@ members and groups without a member, so both checks run with gates shut in
 every scenario, and the scenarios that take a member out and back in
 (``member_regrouped``, ``rules_idle_back_later_host``, ``gated_member_group``,
 ``gated_trace_events``), that disable a client and enable it again
-(``client_disable_enable``) and that write an unused member's configuration
+(``client_disable_enable``, ``client_reenable_marker_phase``) and that write an unused member's configuration
 (``registers_readback``) run them across the transitions.
 
 Clock check

@@ -268,11 +268,19 @@ are striped over its lanes a column at a time. Column ``c`` carries bytes
 all idle.
 
 Every slot whose number is a multiple of 2,048 is a marker column on every
-lane of every enabled client. The marker carries the lane's index within its
+lane that a client holds. The marker carries the lane's index within its
 client, the client number and the fault bit, which is set while the client is
 squelched. A receiver deskews a client's lanes on its markers, so a client may
-span both output sides. A lane that belongs to no enabled client sends idle
-in every slot, markers included.
+span both output sides.
+
+A client takes its lanes when it is enabled. It holds them while its enable
+is cleared, so a disabled client goes on sending markers, and it gives them
+up when its first lane or lane count is written with another value, after a
+core reset (which clears ``CLIENT_CONFIG``) and at a tx reset. A lane that
+belongs to no client sends idle in every slot, markers included. The lanes
+of a disabled client count as its own where ranges overlap, so to give them
+to another client the host first writes the disabled client's
+``CLIENT_CONFIG`` with a lane count of 0.
 
 A client is squelched while its group is not aligned, while the client is not
 enabled and while its FIFO fills to its target after the group comes up or
@@ -1209,13 +1217,10 @@ Disabled client
 A write that clears the enable of client ``g`` stops the demapper's packing
 in cycle ``S`` + 2, so the last client byte written into the FIFO is from a
 column packed before then. The column data stops loading at the end of
-``S`` + 3. The transmitter squelches the client and flushes. Its lanes then
-belong to no enabled client, so they send idle in every slot, markers
-included (*Client output lanes*), and a downstream receiver loses the
-client's lane alignment. After the client is enabled again, that receiver
-aligns on the client's first marker, which can come up to 2,048 slots
-(46 µs) after the unsquelch, so the client data sent before it is not seen
-downstream, although no byte is lost or repeated at the output lanes. While the client is
+``S`` + 3. The transmitter squelches the client and flushes. The client holds
+its lanes (*Client output lanes*), which carry idle columns and a marker with
+the fault bit set in every marker slot, so a downstream receiver stays
+aligned on them. While the client is
 disabled, ``CLIENT_BYTES`` and ``TX_COLUMNS`` do not change,
 ``CLIENT_OVERFLOWS`` and ``TX_UNDERFLOWS`` do not count, ``TX_STATUS`` reads
 bit 0 set with the FIFO fill falling to 0, and ``TX_RATE`` keeps following
@@ -1233,6 +1238,37 @@ the client, never repeating one, and ``CLIENT_BYTES`` and ``TX_COLUMNS``
 continue from the counts they held. Enabling a client whose group has no
 provisioned member starts nothing until the group is provisioned and
 aligns.
+
+Until the first data column, the lanes go on as while the client was
+disabled, with idle columns and fault markers. The first data column carries
+the first bytes of the new FIFO entry, which begin a column of the group, and
+the first marker after the unsquelch has the fault bit clear. A receiver
+that stayed aligned therefore takes the stream from its first byte, whatever
+the phase of the write against the marker slots. The time from ``S`` to the
+first data column on the lanes is the sum of the steps below, in which
+``T`` is the client's column period, ``L`` divided by the client rate (33 ns
+for 90 MB/s on 3 lanes).
+
+.. list-table:: Re-enable timing, from cycle ``S`` of the enabling write
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - column data line full
+     - 17 core cycles (0.34 µs)
+   * - first FIFO entry written, with ``L`` client bytes
+     - 4 core cycles, plus up to 16 overhead columns (0.36 µs at 45 MB/s per member) and ``T`` while the first client bytes arrive
+   * - entry seen by the transmitter
+     - 10 tx cycles (0.1 µs)
+   * - FIFO at its target fill
+     - 178 slots of client data (4.0 µs), within 0.36 µs either way because the overhead columns bring no entry, plus up to ``T``
+   * - first data column at the lane pins
+     - the NCO's first carry, within ``T`` and one marker slot, and the scheduler and lane pipeline, at most 0.3 µs
+
+The first data column therefore follows ``S`` by at least 4.2 µs and by
+at most 5.6 µs + 3 ``T``, which is 5.7 µs for the example above. The steps
+assume that the group stays aligned and that the rate window in force
+matches the client rate.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -1625,8 +1661,8 @@ Groups and output lanes
    * - resize handshake against member failures, reader stalls and an APPLY
      - as in *Resize*
      - the ``resize_*`` scenarios, ``model/handshake.m``, ``model/pipeline.m``, ``tb_group_path``
-   * - two enabled clients whose lane ranges overlap
-     - each shared lane sends the markers and idles of the lowest-numbered client, and its data symbols are not defined. The host must keep the ranges apart.
+   * - two clients holding lanes whose ranges overlap
+     - each shared lane sends the markers and idles of the lowest-numbered client, and its data symbols are not defined. The host must keep the ranges apart, and a disabled client holds its lanes until its lane count is written 0 (section Client output lanes).
      - not tested
    * - ``CLIENT_CONFIG`` lanes changed while the client is enabled
      - the client's output is not defined until it is disabled and enabled again, so the host clears enable, then writes the new lanes with enable set
@@ -1638,5 +1674,5 @@ Groups and output lanes
      - as in section Unprovisioned members and unused groups: a sleeping member reads ``MEMBER_STATUS`` 0x00000050, ``PEAK_DELAY`` and ``PSI`` 0, and holds its counters, a write has no effect, and a woken member reads as after a core reset with its counters kept
      - ``gated_member_group``, ``gated_trace_events``, ``registers_readback``
    * - ``CLIENT_CONFIG`` enable cleared and set again while the group is aligned
-     - the client is squelched with its counts held, the group and the other clients carry on, and the client resumes at a later byte with no byte repeated
-     - ``client_disable_enable``
+     - the client is squelched with its counts held and its markers kept, the group and the other clients carry on, and the client resumes at the first byte of a column, with no byte repeated, within the re-enable timing of section Disabled client
+     - ``client_disable_enable``, ``client_reenable_marker_phase``

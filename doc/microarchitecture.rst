@@ -679,7 +679,11 @@ whose feed-forward comes from the window Cn sum and core cycles, with a fill
 term holding the FIFO at its target fill of 4 µs. It sends a data column when
 the NCO asks for one and an entry is there, and an idle column otherwise.
 ``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
-cycles), inserts the marker columns and hands each lane its symbol.
+cycles), inserts the marker columns and hands each lane its symbol. It
+works out the owner of each lane from the clients' lane ranges in three
+register stages. A client's range counts from its enable until the range
+changes or tx is reset, so a disabled client keeps its lanes and its
+markers. Where ranges overlap the lowest-numbered client owns the lane.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
 

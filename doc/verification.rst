@@ -221,6 +221,19 @@ source byte by byte. Stale bytes from the demapper's data line would start
 the client at a column carried before the disable, and a repeat would start
 it below the byte where it stopped, so both fail.
 
+From the disabling write until that first data column, the client's marker
+columns must come one marker period (2,048 slots, 46.08 µs) apart, within a
+slot, and the first data column must come within a period of the last
+marker. A decoder that lost the client's alignment while it was disabled
+sees a gap of two periods or more, so this fails when the lanes drop the
+markers. The first data column must also fall within the re-enable timing
+of the receiver interface, 4.2 µs to 5.6 µs plus three column periods after
+the write reaches the core. The model sees the write only between its issue
+and its response, so it takes the lower bound from the issue and the upper
+from the response, which loosens both by the bridge's latency (0.3 µs to
+3 µs in the scenarios). An enable followed by another disable with no data
+in between fails as well.
+
 A member outside every provisioned set sleeps, so ``check_member_status``
 expects exactly 0x00000050 for it, and errors injected into it are not
 counted. A ``deprovision`` of a member that is in frame is a loss of frame
@@ -649,6 +662,9 @@ the host can make after a unit goes to sleep or wakes.
    * - ``client_disable_enable``
      - client 1 disabled for 170 µs and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
      - a change of ``TX_RATE`` while disabled, because the group's rate is constant, and the first flag of the new FIFO entry, which is not seen at the ports
+   * - ``client_reenable_marker_phase``
+     - client 1 disabled and enabled six times and client 2 once, with the write reaching the core just after a marker slot (client 1 and the right-side client 2), and the first data column 12 slots before and 4 to 37 slots after a marker slot. Each disable spans a marker slot.
+     - a first data column within 3 slots of a marker slot, which the scenario could not place, and lanes taken over from a disabled client by another client
    * - ``gated_member_group``
      - a member that has always slept with frames on its lane, and another with 0x00 on it: every member register read, and written where it can be. Two groups that have always slept, one of them with an enabled client. Group 1 put to sleep by taking out both members, errored FAS sent to a sleeping member, and both members provisioned again, each step with reads right behind the writes, then the group forming with both members and ``PSI`` back at 0x08
      - the exact cycles ``S`` + 2 to ``S`` + 5, which the host cannot reach, and a member taken out and back in before it sleeps, which the interface rules out
@@ -953,9 +969,10 @@ listed name has no scenario file or no reason, and when the list is
 missing. The environment variable ``KNOWN_MISSES`` names another list. The
 list holds ``trace_overrun``,
 whose overrun the specification's bandwidth rules out, as described under
-Trace capture above, and ``client_disable_enable``
-(``runs/client-restart.md``). ``rules_held_client_fill`` was listed until
-the rate window fix at 7fcfca1 (``runs/tx-rate-hold.md``).
+Trace capture above. ``client_disable_enable`` was listed until the lane
+scheduler kept a disabled client's markers (``runs/client-restart.md``), and
+``rules_held_client_fill`` until the rate window fix at 7fcfca1
+(``runs/tx-rate-hold.md``).
 
 Full-length runs
 ~~~~~~~~~~~~~~~~
@@ -1208,6 +1225,9 @@ testbench and the model were written from the specification by others.
    * - ``client_disable_enable``, ``gated_member_group``, ``gated_trace_events``
      - the register values and client output of the receiver interface for sleeping units and a disabled client
      - a copy that ignores the client enable in the demapper, a copy whose members and groups never sleep, and a demapper that packs without waiting for its data line to refill (scratch copies, ``runs/clock-gating.md``)
+   * - ``client_disable_enable``, ``client_reenable_marker_phase``: marker period and re-enable timing
+     - a disabled client's markers one period apart, and its first data column after the enable within the re-enable timing
+     - the lane scheduler of release 1.0, which sends idle on a disabled client's lanes (``runs/client-restart.md``)
    * - ``sim-asic`` (outside CI)
      - every short-frame scenario on the ASIC mapping of the clock wrappers
      - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios
