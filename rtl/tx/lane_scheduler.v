@@ -6,8 +6,9 @@
 // registered here before use. The columns are shifted up to each client's
 // first lane by two shifters of two stages, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is cleared as it is shifted. Every slot whose number is
-// a multiple of 2,048 is a marker column on the lanes of enabled clients.
+// lane count and an idle column is cleared as it is shifted. Every slot whose
+// number is a multiple of 2,048 is a marker column on the lanes of each client
+// that has been enabled on its present lane range, disabled or not.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -181,23 +182,31 @@ module lane_scheduler (
     // Three register stages, since the configuration is static and this
     // compare and priority chain does not fit one tx cycle: the ranges, then
     // which clients cover each lane, then the winner and its lane index.
+    // A client keeps its lanes when its enable clears, so that its markers
+    // go on with the fault bit set, until its range changes or tx is reset.
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
-    reg [3:0]     range_enable;
+    reg [4*5-1:0] range_count;
+    reg [3:0]     range_kept;
     integer       client;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
             range_start  <= 20'd0;
             range_end    <= 20'd0;
-            range_enable <= 4'd0;
+            range_count  <= 20'd0;
+            range_kept   <= 4'd0;
         end else begin
             for (client = 0; client < 4; client = client + 1) begin
                 range_start[5*client +: 5] <= {1'b0, landed_first_lane[4*client +: 4]};
                 range_end[5*client +: 5]   <= {1'b0, landed_first_lane[4*client +: 4]} +
                                               landed_lane_count[5*client +: 5];
+                range_count[5*client +: 5] <= landed_lane_count[5*client +: 5];
+                range_kept[client]         <= landed_enable[client] ||
+                                              (range_kept[client] &&
+                                               landed_first_lane[4*client +: 4] == range_start[5*client +: 4] &&
+                                               landed_lane_count[5*client +: 5] == range_count[5*client +: 5]);
             end
-            range_enable <= landed_enable;
         end
     end
 
@@ -213,7 +222,7 @@ module lane_scheduler (
         end else begin
             for (cover_client = 0; cover_client < 4; cover_client = cover_client + 1) begin
                 for (cover_lane = 0; cover_lane < 16; cover_lane = cover_lane + 1)
-                    covered[16*cover_client + cover_lane] <= range_enable[cover_client] &&
+                    covered[16*cover_client + cover_lane] <= range_kept[cover_client] &&
                                                              cover_lane >= range_start[5*cover_client +: 5] &&
                                                              cover_lane < range_end[5*cover_client +: 5];
                 covered_start[4*cover_client +: 4] <= range_start[5*cover_client +: 4];
