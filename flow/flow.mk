@@ -59,7 +59,9 @@ $(BUILD)/synth/inputs.sha256: FORCE
 $(BUILD)/synth/armidale.json: $(BUILD)/synth/inputs.sha256
 	/usr/bin/time -f "synth wall %e s, max rss %M kB" -o $(BUILD)/synth/time.txt \
 		yosys -q -l $(BUILD)/synth/yosys.log \
-		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys"
+		-p "read_verilog -defer $(RTL); hierarchy -top armidale_top -chparam FRAME_COLUMNS $(SYNTH_FRAME_COLUMNS); script flow/synth.ys" \
+		-p "write_json $@.new; tee -q -o $(BUILD)/synth/utilisation.txt stat"
+	mv $@.new $@
 	cat $(BUILD)/synth/time.txt
 
 # Verilog of the synthesized netlist, for the netlist simulation. It is

@@ -64,7 +64,10 @@ short-frame scenarios on the ASIC mapping of the clock wrappers.
 | `runs/` | records of the runs that decided something |
 
 `build/` is scratch space. It can be a link to a folder elsewhere, and every
-stage reruns when the content of its inputs changes.
+stage reruns when the content of its inputs changes. Every stage of
+`flow/flow.mk` writes under `BUILD` (`build` by default), so
+`make -f flow/flow.mk synth BUILD=/scratch/other` leaves `build/` alone, and
+the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
 ## Release 1.0
 
@@ -236,7 +239,5 @@ RTL is that of the release, and later commits change only documents. Figures of 
   that read undefined, so a simulation cannot catch such a collision, and
   the flattened FPGA synthesis builds the old-word read in fabric around
   each block RAM whose ports share a clock (`runs/deskew-additions-luts.md`).
-- `flow/synth.ys` names `build/synth` itself, so `make synth` with another
-  `BUILD` still writes its netlist and utilisation into `build/synth`.
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
   rows 11 and 12 were drawn since.
