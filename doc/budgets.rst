@@ -978,15 +978,28 @@ cells 1.456 + G to 2.055 + G ns later (board trace, LVCMOS33 input buffer
 and the primary clock insertion ``G``, which the database does not give).
 
 The strobes and the data are driven from OREG and TSREG cells. Each data
-pin goes through a DELAYG in SCLK_ZEROHOLD mode into an IREG, both in the
-pin's own I/O cell. ``usb_rxf_n`` and ``usb_txe_n`` are the exception.
-Whether a byte moves on an edge depends on the flag the bridge shows before
-that edge, so the flags go through the fabric into the next strobe and data
-values in the same cycle. A flag registered in its I/O cell would reach the
-logic one cycle late, and the write side would then either send a byte on an
-edge where the bridge had just become full and lose it, or write only every
-other cycle. The flag paths are timed by nextpnr from the input buffer to
-the last flop (``Max delay <async> -> posedge usb_clk``).
+pin and ``usb_rxf_n`` go through a DELAYG in SCLK_ZEROHOLD mode into an
+IREG, both in the pin's own I/O cell. ``usb_txe_n`` is the exception. It
+goes through the same delay in its I/O cell but then straight into the
+fabric, where it decides the next strobe and data values in the same cycle.
+
+The two flags differ because of what the bridge must decide before it knows
+the outcome of an edge. With ``usb_rxf_n`` registered, we learn a cycle
+after an edge whether a byte moved on it, while ``usb_rd_n`` for the next
+edge is already in its OREG. That only risks one byte too many, and only at
+the end of a request, so ``usb_bridge`` holds ``usb_rd_n`` low only while
+the bytes read so far, plus one for an edge still open, leave room for
+another byte of the 8. A request still moves at one byte per cycle. For
+example, with the flag low throughout, ``usb_rd_n`` is low for exactly the
+eight cycles of the request, and after a stall the open edge's byte is
+counted once its flag is seen. A late ``usb_txe_n`` cannot be made safe in
+the same way. After an edge whose outcome is unknown, the byte offered on
+the next edge must be the same one if the bridge was full and the next one
+if it was not, so offering either can repeat or skip a byte, and the only
+safe choice is to write every other cycle, which halves the burst reads.
+The ``usb_txe_n`` paths are timed by nextpnr from the input buffer to the
+last flop (``Max delay <async> -> posedge usb_clk``), with no figure for
+the delay itself.
 
 The bridge may change its data 1.0 ns after its own clock edge, while our
 clock reaches the IREG ``G`` later than the pin, so the IREG hold needs the
@@ -1024,29 +1037,37 @@ and the budget carries ``D - G``.
    * - IREG hold, data delayed by ``D``
      - 2.456 + D - (2.055 + G) - 0.285
      - 0.12 ns + (D - G)
-   * - flag through the fabric, 7.68 ns in run I (seed 1, commit cddfaea)
-     - 16.667 + 1.456 + G - (9.205 + 7.68)
-     - 1.24 ns + G
+   * - ``usb_txe_n`` setup, through the fabric in 7.68 ns (run I, seed 1, commit cddfaea) and delayed by ``D``
+     - 16.667 + 1.456 + G - (9.205 + D + 7.68)
+     - 1.24 ns - (D - G)
+   * - ``usb_txe_n`` hold, shortest route ``R`` to a flop of 0.269 ns hold (Trellis)
+     - 2.456 + D + R - (2.055 + G) - 0.269
+     - 0.13 ns + (D - G) + R
 
 A zero hold at the pin means that ``D - G`` covers the IREG hold and the
 spread of the two input buffers, 0.285 + 1.055 - 0.956 = 0.384 ns. The IREG
 hold margin is then 0.50 ns, which is the bridge's 1.0 ns minimum clock to
 output less the spread of the two board traces, and the IREG setup margin
-is 8.16 ns. More generally the data input closes for any ``D - G`` from
--0.12 to 8.54 ns, so the delay only has to land somewhere in that window.
-Before the delay the hold closed for no real ``G`` at all.
+is 8.16 ns. More generally the data inputs and ``usb_rxf_n`` close for any
+``D - G`` from -0.12 to 8.54 ns, so the delay only has to land somewhere in
+that window. Before the delay the hold closed for no real ``G`` at all.
+
+``usb_txe_n`` has a narrower window, because the delay that protects its
+hold comes out of its setup margin. At the zero-hold value of ``D - G``
+(0.384 ns) its setup margin is 0.86 ns and its hold margin 0.52 ns + ``R``.
+It closes for any ``D - G`` from -0.13 ns - ``R`` to 1.24 ns, and ``R``,
+the shortest route from the I/O cell to a flop, only widens it. nextpnr
+reports no minimum delay for a path from an input buffer, so we take ``R``
+as 0. Without the delay the hold margin was 0.13 ns + ``R`` - ``G``, which
+closes only if the fabric route makes up for the whole clock insertion. The
+7.68 ns through the fabric is the flag path of run I, and the bridge has not
+been placed and routed since ``usb_rxf_n`` left the fabric.
 
 Two parts of this budget are still open. Our outputs close only for a
 primary clock insertion ``G`` of up to 2.07 ns, which is assumed until the
-data sheet gives ``G``. The flags' hold in the fabric is not checked,
-because nextpnr reports no minimum delay for the paths from an input buffer.
-Their margin is 2.456 + R - (2.055 + G) ns less the flop's hold, with
-``R`` the shortest route from the input buffer to a flop, so it is negative
-unless ``R`` exceeds about ``G`` - 0.40 ns. nextpnr also accepts a DELAYG on a pin that feeds the
-fabric without an input register (a probe packed it into the flag's own I/O
-cell with the delayed data going to the fabric), but its delay would come
-out of the flags' setup margin of 1.24 ns + ``G``, and the SCLK_ZEROHOLD
-setting is sized for the IREG, not for a fabric route. It is not used.
+data sheet gives ``G``. ``usb_txe_n`` closes only if the SCLK_ZEROHOLD delay
+exceeds ``G`` by no more than 1.24 ns, which is assumed from the vendor's
+description of the mode as for the data inputs.
 
 We drive ``usb_data`` no earlier than one cycle after ``usb_oe_n`` has gone
 high, 0.898 + 2.158 ns after our clock edge at the earliest, so the bridge
@@ -1088,7 +1109,9 @@ nextpnr merges a DELAYG into the I/O cell of its pin and keeps only the tap
 count (``DELAY.DEL_VALUE``), so the check compares that count with the one
 nextpnr writes for the mode in the table (11 for ECLK_CENTERED, 59 for
 SCLK_ZEROHOLD, 0 for none). A missing delay fails, and so does a delay on a
-pin whose row has none. It fails on a port placed in the LPF but missing from the table, or the
+pin whose row has none. A row with an input delay and no register is a pin
+that reaches the fabric through the delay in its I/O cell, so its input must
+go into that cell alone and the cell must have no input register. The check fails on a port placed in the LPF but missing from the table, or the
 reverse, on a row it cannot read, and on a netlist that is missing or
 cannot be read.
 
@@ -1127,10 +1150,14 @@ cannot be read.
      - OREG
      - ``usb_clk``
      - none
-   * - ``usb_rxf_n``, ``usb_txe_n``
+   * - ``usb_rxf_n``
+     - IREG
+     - ``usb_clk``
+     - SCLK_ZEROHOLD
+   * - ``usb_txe_n``
      - none
      -
-     - none
+     - SCLK_ZEROHOLD
    * - ``sdram_clk``
      - ODDRX1F
      - ``sdram_clock``
@@ -1156,9 +1183,10 @@ cannot be read.
 routes ``tests/cases/io_register/io_register_probe.v``, an SDR input behind
 a DELAYG in SCLK_ZEROHOLD mode, an LVDS input into an IDDRX2F on an edge
 clock behind a DELAYG in ECLK_CENTERED mode, and an output, each with its
-register in the I/O cell, which must pass. The same probe must fail with
+register in the I/O cell, and a flag input into the fabric behind a DELAYG
+in SCLK_ZEROHOLD mode, which must pass. The same probe must fail with
 ``PLANT_FABRIC_REGISTER`` defined, whose output register is a fabric flop,
-and with ``PLANT_MISSING_DELAY``, which leaves out both DELAYG cells, and
+and with ``PLANT_MISSING_DELAY``, which leaves out the three DELAYG cells, and
 each failure must name its ports. A copy of the probe's table without its
 input and a missing netlist must fail as well. The target takes about half
 a minute and runs in CI.
@@ -1190,6 +1218,16 @@ a minute and runs in CI.
      - 6
      - 1
      - 2: ``data_in`` has 0 taps, not the 59 of SCLK_ZEROHOLD, and ``lane_in`` 0, not the 11 of ECLK_CENTERED
+     - fail, as required
+   * - probe with ``flag_in`` (``runs/io-registers.md``, Bridge flags)
+     - 7
+     - 3, all behind their input delay, and ``flag_in`` behind its delay into the fabric
+     - 0
+     - pass
+   * - the same with ``PLANT_MISSING_DELAY``
+     - 7
+     - 1
+     - 3: the two above, and ``flag_in`` has no I/O logic cell, so its input delay is missing
      - fail, as required
 
 The check of run I was run with ``python3 flow/io_register_check.py --table

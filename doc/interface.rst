@@ -447,7 +447,9 @@ Host bridge
 The host talks to the receiver through a USB FIFO bridge in synchronous FIFO
 mode. The receiver reads a byte on every rising edge of ``usb_clk`` at which
 it holds ``usb_rd_n`` low and the bridge holds ``usb_rxf_n`` low. It drives
-``usb_oe_n`` low one cycle before it first asserts ``usb_rd_n``. It writes a
+``usb_oe_n`` low one cycle before it first asserts ``usb_rd_n``, reads
+exactly the 8 bytes of one request while ``usb_oe_n`` is low, and takes
+``usb_oe_n`` high one cycle after ``usb_rd_n``. It writes a
 byte on every rising edge at which it holds ``usb_wr_n`` low and the bridge
 holds ``usb_txe_n`` low.
 

@@ -646,8 +646,8 @@ the host can make after a unit goes to sleep or wakes.
    * - Scenario
      - What it drives
      - What it does not reach
-   * - ``client_disable_enable``
-     - client 1 disabled for 170 µs and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
+   * - ``client_disable_enable``, ``client_disable_enable_phase``
+     - client 1 disabled for 170 µs (167 µs in the second, at another marker phase) and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
      - a change of ``TX_RATE`` while disabled, because the group's rate is constant, and the first flag of the new FIFO entry, which is not seen at the ports
    * - ``gated_member_group``
      - a member that has always slept with frames on its lane, and another with 0x00 on it: every member register read, and written where it can be. Two groups that have always slept, one of them with an enabled client. Group 1 put to sleep by taking out both members, errored FAS sent to a sleeping member, and both members provisioned again, each step with reads right behind the writes, then the group forming with both members and ``PSI`` back at 0x08
@@ -720,6 +720,11 @@ also taken high in short random bursts (1 to 8 cycles, about 20% of the
 time by default, ``+usb_stall=PERCENT``), so the bridge sees the stalls of a
 real chip. The chip flags a read strobe without ``usb_oe_n`` low a cycle
 earlier, a write strobe while it drives the bus, and ``usb_siwu_n`` low.
+Because the bridge sees ``usb_rxf_n`` a cycle late, the chip also counts the
+bytes read while ``usb_oe_n`` is low and fails a ninth byte, which would be
+the next request's first, and a window that ends after 1 to 7 bytes. A
+window with no byte is allowed, because a bridge reset can end one before
+the request's first byte.
 Verilator resolves two drivers on ``usb_data`` to their OR, so while
 ``usb_oe_n`` is low the chip also compares the bus with its own byte, which
 shows the bridge driving against it.

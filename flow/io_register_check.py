@@ -91,7 +91,7 @@ def read_table(path):
             delay = None
         elif delay not in DELAY_TAPS:
             raise CheckError(f"unknown input delay '{delay}' for {', '.join(ports)}")
-        elif not registers & {"IREG", "IDDRX2F"}:
+        elif registers and not registers & {"IREG", "IDDRX2F"}:
             raise CheckError(f"input delay {delay} for {', '.join(ports)}, which have no input register")
 
         for port in ports:
@@ -186,11 +186,14 @@ def check_bit(netlist, bit, registers, clock, delay):
     pad = netlist.pads.get(netlist.port_bits[bit])
     if pad is None:
         return [f"{bit}: no I/O buffer on the port"]
-    if not registers:
+    if not registers and not delay:
         return []
 
     logic = netlist.logic_at(pad)
     if logic is None:
+        if not registers:
+            return [f"{bit}: no I/O logic cell at {netlist.cells[pad]['attributes']['NEXTPNR_BEL']}, "
+                    f"so its input delay is missing"]
         return [f"{bit}: no I/O logic cell at {netlist.cells[pad]['attributes']['NEXTPNR_BEL']}, "
                 f"so its {', '.join(sorted(registers))} is in the fabric"]
     cell = netlist.cells[logic]
@@ -238,6 +241,19 @@ def check_bit(netlist, bit, registers, clock, delay):
         elif register == "IDDRX2F" and (mode != "IDDRXN" or parameters.get("IDDRXN.MODE") != "IDDRX2"):
             faults.append(f"{bit}: {logic} is not an IDDRX2F (MODE {mode})")
 
+    # An input without a register reaches the fabric through its delay alone
+    if not registers:
+        net = netlist.net(pad, "O")
+        sinks = netlist.sinks.get(net, []) if net is not None else []
+        others = [f"{name}.{pin}" for name, pin in sinks if name != logic]
+        if net is None or (logic, "PADDI") not in sinks:
+            faults.append(f"{bit}: the input does not reach {logic}")
+        elif others:
+            faults.append(f"{bit}: the input goes to the fabric ({', '.join(sorted(others)[:3])}) "
+                          f"around its input delay")
+        elif parameters.get("FF.INREGMODE") == "FF":
+            faults.append(f"{bit}: {logic} has an input register, where the table has none")
+
     # Input delay of the I/O cell, which nextpnr has merged from the DELAYG
     taps_text = parameters.get("DELAY.DEL_VALUE", "0")
     if not re.fullmatch(r"[01]+", taps_text):
@@ -252,6 +268,8 @@ def check_bit(netlist, bit, registers, clock, delay):
     if parameters.get("DELAY.OUTDEL", "DISABLED") != "DISABLED":
         faults.append(f"{bit}: {logic} delays its output")
 
+    if not registers:
+        return faults
     clock_net = netlist.net(logic, "CLK")
     if clock_net is None:
         faults.append(f"{bit}: {logic} has no clock")
@@ -296,9 +314,9 @@ def main():
 
     for fault in faults:
         print(f"FAIL, {fault}")
-    print(f"{len(placed)} port bits: {counts['registered']} with their registers in the I/O cell "
-          f"({counts['delayed']} of them behind their input delay), "
-          f"{counts['unregistered']} without one by the table, {len(faults)} fault(s)")
+    print(f"{len(placed)} port bits: {counts['registered']} with their registers in the I/O cell, "
+          f"{counts['unregistered']} without one by the table, {counts['delayed']} behind their input delay, "
+          f"{len(faults)} fault(s)")
     if faults:
         print("io-register-check: FAIL")
         return 1

@@ -23,6 +23,7 @@ module usb_fifo_chip (
   reg  [7:0] head = 8'h00;
   reg        oe_before = 1'b0;
   int        next;
+  int        window_reads = 0;
 
   assign usb_data = usb_oe_n ? 8'bz : head;
 
@@ -35,7 +36,20 @@ module usb_fifo_chip (
     // driving against the chip shows as a byte other than the chip's own.
     if (!usb_oe_n && usb_data != head) tb_fail("usb_data driven by the bridge while usb_oe_n is low", $time);
 
-    if (!usb_rd_n && !usb_rxf_n) tb_usb_read($time);
+    // The bridge sees usb_rxf_n a cycle late, so it must stop usb_rd_n
+    // before it knows that the eighth byte has gone. A request is read in
+    // one usb_oe_n window, and a ninth read or a short window means a byte
+    // of the next request taken or one of this request left behind. A
+    // window with no read is one that a bridge reset ended before the
+    // request's first byte.
+    if (!usb_rd_n && !usb_rxf_n) begin
+      tb_usb_read($time);
+      window_reads++;
+      if (window_reads > 8) tb_fail("usb_rd_n took a ninth byte in one usb_oe_n window", $time);
+    end
+    if (usb_oe_n && oe_before && window_reads != 0 && window_reads != 8)
+      tb_fail($sformatf("usb_oe_n went high after %0d bytes, not one request of 8", window_reads), $time);
+    if (usb_oe_n) window_reads = 0;
     if (!usb_wr_n && !usb_txe_n) tb_usb_write({24'd0, usb_data}, $time);
     oe_before = !usb_oe_n;
 

@@ -6,8 +6,11 @@
 // our strobe and the bridge's flag are both low, so strobes can stay low
 // across pauses of the bridge. usb_oe_n goes low a cycle before usb_rd_n, and
 // we drive usb_data only while writing, which starts at least one cycle after
-// usb_oe_n has gone high. Every strobe and data pin has its register in the
-// I/O cell, loaded with the next value of the fabric register it copies.
+// usb_oe_n has gone high. Every strobe and data pin, and usb_rxf_n, has its
+// register in the I/O cell, loaded with the next value of the fabric
+// register it copies. We learn of a read a cycle after its edge, so usb_rd_n
+// is held low only while the bytes read and the edge still open leave room
+// for one more byte of the request.
 module usb_bridge (
     input  wire        bridge_clock,
     input  wire        bridge_reset,
@@ -54,11 +57,31 @@ module usb_bridge (
     reg        enable_n;
     reg        drive;
 
-    // The flags are used in the cycle they arrive, because a transfer on the
-    // next edge depends on them. They are the only bridge inputs without an
-    // I/O register.
-    wire byte_read    = state == READ && !read_n && !usb_rxf_n;
-    wire byte_written = (state == WRITE || state == STREAM) && !write_n && !usb_txe_n;
+    // usb_txe_n is used in the cycle it arrives, because the byte for the
+    // next edge depends on it, and it is the only bridge input without an
+    // I/O register. Its delay sets the hold at the pin to zero, as for the
+    // data inputs.
+    wire txe_delayed;
+
+    DELAYG #(
+        .DEL_MODE ("SCLK_ZEROHOLD")
+    ) txe_delay (
+        .A (usb_txe_n),
+        .Z (txe_delayed)
+    );
+
+    wire byte_written = (state == WRITE || state == STREAM) && !write_n && !txe_delayed;
+
+    // usb_rxf_n and usb_rd_n as they were at the last edge, so byte_read
+    // says that a byte moved on it
+    wire rxf_seen;
+    reg  read_seen_n;
+
+    wire byte_read = !read_seen_n && !rxf_seen;
+
+    // Bytes of the request read, and one more for an edge with usb_rd_n low
+    // whose outcome is not yet known
+    wire [3:0] read_credit = {1'b0, byte_index} + {3'd0, byte_read} + {3'd0, !read_n};
 
     // Burst read words. The next word is loaded as the last byte of the
     // one before goes out, so the bytes follow without a gap.
@@ -109,7 +132,7 @@ module usb_bridge (
         case (state)
             IDLE: begin
                 index_next = 3'd0;
-                if (!usb_rxf_n) begin
+                if (!rxf_seen) begin
                     enable_n_next = 1'b0;
                     state_next    = TURN_IN;
                 end
@@ -120,11 +143,12 @@ module usb_bridge (
                 state_next  = READ;
             end
 
+            // usb_rd_n is already high when the last byte is seen.
             READ: begin
+                read_n_next = read_credit > 4'd7;
                 if (byte_read) begin
                     index_next = byte_index + 3'd1;
                     if (byte_index == 3'd7) begin
-                        read_n_next   = 1'b1;
                         enable_n_next = 1'b1;
                         state_next    = WAIT;
                     end
@@ -173,46 +197,43 @@ module usb_bridge (
 
     always @(posedge bridge_clock or posedge bridge_reset) begin
         if (bridge_reset) begin
-            state      <= IDLE;
-            byte_index <= 3'd0;
-            read_n     <= 1'b1;
-            write_n    <= 1'b1;
-            enable_n   <= 1'b1;
-            drive      <= 1'b0;
-            words_left <= 24'd0;
-            word_bytes <= 3'd0;
-            cut        <= 1'b0;
-            stream_cut <= 1'b0;
+            state       <= IDLE;
+            byte_index  <= 3'd0;
+            read_n      <= 1'b1;
+            read_seen_n <= 1'b1;
+            write_n     <= 1'b1;
+            enable_n    <= 1'b1;
+            drive       <= 1'b0;
+            words_left  <= 24'd0;
+            word_bytes  <= 3'd0;
+            cut         <= 1'b0;
+            stream_cut  <= 1'b0;
         end else begin
-            state      <= state_next;
-            byte_index <= index_next;
-            read_n     <= read_n_next;
-            write_n    <= write_n_next;
-            enable_n   <= enable_n_next;
-            drive      <= drive_next;
-            words_left <= words_next;
-            word_bytes <= bytes_next;
-            cut        <= cut_next;
-            stream_cut <= stream_cut_next;
+            state       <= state_next;
+            byte_index  <= index_next;
+            read_n      <= read_n_next;
+            read_seen_n <= read_n;
+            write_n     <= write_n_next;
+            enable_n    <= enable_n_next;
+            drive       <= drive_next;
+            words_left  <= words_next;
+            word_bytes  <= bytes_next;
+            cut         <= cut_next;
+            stream_cut  <= stream_cut_next;
         end
     end
 
-    // Request bytes in. The input register delays each byte by a cycle, so
-    // the shift and the request follow the transfer one cycle late.
+    // Request bytes in. The input registers of the data and of usb_rxf_n
+    // hand over a byte in the cycle after its edge, together with the flag
+    // that says it moved.
     wire [7:0] data_captured;
-    reg        read_taken;
-    reg        read_last;
+    wire       read_last = byte_read && byte_index == 3'd7;
 
     always @(posedge bridge_clock or posedge bridge_reset) begin
-        if (bridge_reset) begin
-            read_taken    <= 1'b0;
-            read_last     <= 1'b0;
+        if (bridge_reset)
             request_valid <= 1'b0;
-        end else begin
-            read_taken    <= byte_read;
-            read_last     <= byte_read && byte_index == 3'd7;
+        else
             request_valid <= read_last;
-        end
     end
 
     always @(posedge bridge_clock) begin
@@ -226,7 +247,7 @@ module usb_bridge (
 
     always @(*) begin
         message_next = message;
-        if (read_taken)
+        if (byte_read)
             message_next = {message[55:0], data_captured};
         else if (state == WAIT && response_valid)
             message_next = {response_status, request_tag, request_address, response_data};
@@ -248,6 +269,25 @@ module usb_bridge (
     end
 
     wire [7:0] data_next = (state_next == STREAM) ? word_next[31:24] : message_next[63:56];
+
+    // Flag register. It presets to the idle level, so the bridge does not
+    // start a read as the reset ends.
+    wire rxf_delayed;
+
+    DELAYG #(
+        .DEL_MODE ("SCLK_ZEROHOLD")
+    ) rxf_delay (
+        .A (usb_rxf_n),
+        .Z (rxf_delayed)
+    );
+
+    IFS1P3BX rxf_cell (
+        .D    (rxf_delayed),
+        .SP   (1'b1),
+        .SCLK (bridge_clock),
+        .PD   (bridge_reset),
+        .Q    (rxf_seen)
+    );
 
     // Strobe registers
     OFS1P3BX read_cell (

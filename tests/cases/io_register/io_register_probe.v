@@ -1,10 +1,12 @@
 // Probe of the I/O register check: an SDR input, a DDR input and an output
-// with their registers and input delays in the I/O cells. With
-// PLANT_FABRIC_REGISTER the output register is in the fabric, and with
-// PLANT_MISSING_DELAY both inputs lose their DELAYG.
+// with their registers and input delays in the I/O cells, and a flag input
+// into the fabric behind its delay. With PLANT_FABRIC_REGISTER the output
+// register is in the fabric, and with PLANT_MISSING_DELAY the three inputs
+// lose their DELAYG.
 module io_register_probe (
     input  wire clock,
     input  wire data_in,
+    input  wire flag_in,
     output wire data_out,
     input  wire lane_clock_in,
     input  wire lane_in,
@@ -35,16 +37,35 @@ module io_register_probe (
         .Q    (captured)
     );
 
+    // Flag into the fabric, delayed in its I/O cell
+    wire flag_delayed;
+
+`ifdef PLANT_MISSING_DELAY
+    assign flag_delayed = flag_in;
+`else
+    DELAYG #(
+        .DEL_MODE ("SCLK_ZEROHOLD")
+    ) flag_delay (
+        .A (flag_in),
+        .Z (flag_delayed)
+    );
+`endif
+
+    reg flag_seen;
+
+    always @(posedge clock)
+        flag_seen <= flag_delayed;
+
 `ifdef PLANT_FABRIC_REGISTER
     reg fabric_out;
 
     always @(posedge clock)
-        fabric_out <= !captured;
+        fabric_out <= !(captured ^ flag_seen);
 
     assign data_out = fabric_out;
 `else
     OFS1P3DX out_cell (
-        .D    (!captured),
+        .D    (!(captured ^ flag_seen)),
         .SP   (1'b1),
         .SCLK (clock),
         .CD   (1'b0),

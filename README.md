@@ -194,12 +194,16 @@ RTL is that of the release, and later commits change only documents. Figures of 
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
   capture and at most 60 MB/s of readback against 333 MB/s usable).
-- Listed miss `client_disable_enable`: after a disabled client is enabled
-  again, a downstream receiver sees its data only from the client's first
-  marker, up to 46 µs after the unsquelch, so the testbench's decoder starts
-  mid-column (`runs/client-restart.md`). The bytes at the output lanes are
-  exact. Keeping a disabled client's markers on its lanes would fix it and
-  was not done.
+- Listed miss `client_disable_enable_phase`: after a disabled client is
+  enabled again, a downstream receiver sees its data only from the client's
+  first marker, up to 46 µs after the unsquelch, so the testbench's decoder
+  can start mid-column (`runs/client-restart.md`). The bytes at the output
+  lanes are exact. Keeping a disabled client's markers on its lanes would fix
+  it and was not done. Whether the decoder starts mid-column depends on the
+  marker phase at the enable. `client_disable_enable`, which showed it at
+  the release, passes since `usb_rxf_n` has its I/O register, because its
+  enable now lands about a bridge cycle later, and `client_disable_enable_phase` is
+  the same scenario with the enable 3 µs later, which still fails.
 - The later change's parity error counter and peak delay register take
   162.1 LUTs per deskew buffer controller in the flattened synthesis that is
   placed (2,593 LUTs in all), and 171.8 by the hierarchical count, against
@@ -220,9 +224,13 @@ RTL is that of the release, and later commits change only documents. Figures of 
   delay and no DELAYG tap delay, so the member and USB data inputs close on
   the assumption, from the vendor's description of the ECLK_CENTERED and
   SCLK_ZEROHOLD modes, that the delay matches the insertion. The USB bridge
-  outputs close only if the primary clock insertion is at most 2.07 ns, and
-  the hold of `usb_rxf_n` and `usb_txe_n`, which go through the fabric, is
-  not checked.
+  outputs close only if the primary clock insertion is at most 2.07 ns.
+  Since the release `usb_rxf_n` has its register and delay in its I/O cell,
+  and `usb_txe_n`, which must act in the cycle it arrives, has the delay in
+  its I/O cell ahead of the fabric, so it closes only if that delay exceeds
+  the insertion by at most 1.24 ns (`runs/io-registers.md`). The design has
+  not been placed and routed with the new bridge, so `make io-register-check`
+  has not run against the new rows of its table.
 - Not run: the full trace ring filled (its wrap is shown from a preset
   position), the full-length runs on the ASIC mapping of the clock
   wrappers, more than two scenarios on the netlist (which runs with zero

@@ -153,3 +153,101 @@ Not run: a full place and route of the design with the delays, so
 nothing confirms the tap delays against the clock insertions. That stays
 an assumption of the budgets until the data sheet's figures for these
 modes are taken in.
+
+## Bridge flags
+
+The two bridge flags were the last timed inputs that reached the fabric
+without a register or a delay, so their hold was unchecked and, by the
+budget, negative unless the fabric route made up for the whole primary
+clock insertion. We took them in differently, because what the bridge has
+to decide before it learns the outcome of an edge differs.
+
+`usb_rxf_n` now goes through a DELAYG in SCLK_ZEROHOLD mode into an
+IFS1P3BX in its own I/O cell, preset to the idle level by the bridge reset.
+`usb_bridge` learns a cycle after an edge whether a byte moved on it, so it
+holds `usb_rd_n` low only while the bytes read, plus one for the edge still
+open, leave room for another byte of the request. The byte count, the
+request shift and `request_valid` keep their old cycles, because the data
+IREGs already delayed every byte by a cycle, and `read_taken` and
+`read_last` are gone. `usb_oe_n` now rises a cycle after `usb_rd_n` at the
+end of a request instead of with it.
+
+`usb_txe_n` stays a fabric input, because a late TXE# leaves the bridge no
+safe byte to offer at full rate: after an edge whose outcome is unknown,
+offering the same byte repeats it if it was taken, and offering the next
+skips one if it was not. Writing every other cycle would be safe and halve
+the burst reads. The pin instead gets the same DELAYG in its I/O cell,
+with the delayed flag leaving through INDD, which closes its hold on the
+same assumption as the data inputs and takes the delay out of its setup
+margin (*Budgets*, USB FIFO bridge).
+
+| Port | Before | After |
+|---|---|---|
+| `usb_rxf_n` | raw into the fabric | DELAYG (SCLK_ZEROHOLD) and IFS1P3BX in its I/O cell, `usb_rd_n` by the count of bytes read and edges open |
+| `usb_txe_n` | raw into the fabric | DELAYG (SCLK_ZEROHOLD) in its I/O cell, then the fabric as before |
+| hold of `usb_rxf_n` | 0.13 ns + `R` - `G` | 0.12 ns + (`D` - `G`), as `usb_data` |
+| hold of `usb_txe_n` | 0.13 ns + `R` - `G` | 0.13 ns + (`D` - `G`) + `R` |
+| setup of `usb_txe_n` | 1.24 ns + `G` | 1.24 ns - (`D` - `G`) |
+
+The chip model in the testbench now counts the bytes read in each
+`usb_oe_n` window and fails a ninth byte or a window of 1 to 7. In a copy
+of the tree that was not committed, with the count's limit raised by one
+(`read_credit > 4'd8`), `registers_readback` failed at its first request:
+
+```
+tb: error at 20.342 us: usb_rd_n took a ninth byte in one usb_oe_n window
+tb: error at 20.358 us: usb_oe_n went high after 9 bytes, not one request of 8
+12 passed, 180 failed
+```
+
+With the committed count, `restart_after_squelch`, `reset_held_bridge`,
+`trace_loss_of_frame`, `registers_readback`, `fas_errors_and_stalls` and
+`registers_meet` passed on the short-frame testbench with the chip's random
+stalls of both flags at their default 20%. The burst reads of
+`trace_loss_of_frame` ran at 48.6 to 49.9 MB/s, as before, since the write
+side is unchanged.
+
+`make -f flow/flow.mk ci-synth` with the new bridge packed into 115 I/O,
+48,270 TRELLIS_FF and 61,465 TRELLIS_COMB (48,271 and 61,518 before). In
+`nextpnr-ecp5 --pack-only --write` of that netlist both flag pads feed only
+the PADDI of their own SIOLOGIC:
+
+| Port | I/O cell mode | Input register | DELAY.DEL_VALUE | To the fabric |
+|---|---|---|---|---|
+| `usb_rxf_n` | IREG_OREG | FF, REGSET SET, on `usb_clk` | 59 | INFF |
+| `usb_txe_n` | IREG_OREG | none | 59 | INDD |
+
+The I/O registers table of *Budgets* gives `usb_rxf_n` an IREG and
+`usb_txe_n` no register with an input delay, and the check now reads such
+a row as a pin that reaches the fabric through the delay in its I/O cell.
+The probe of `io-register-check-broken` has a flag input of that kind
+(`flag_in`), and the build without its delays must name it:
+
+```
+7 port bits: 3 with their registers in the I/O cell, 4 without one by the table, 3 behind their input delay, 0 fault(s)
+io-register-check: PASS
+...
+FAIL, data_in: data_in$tr_io$IOL has an input delay of 0 taps, not the 59 of a DELAYG in SCLK_ZEROHOLD mode
+FAIL, flag_in: no I/O logic cell at X76/Y0/PIOA, so its input delay is missing
+FAIL, lane_in: lane_in$tr_io$IOL has an input delay of 0 taps, not the 11 of a DELAYG in ECLK_CENTERED mode
+io-register-check-broken: PASS, the probe passed and its four broken inputs failed
+```
+
+Not run: a place and route of the design with the new bridge, so
+`make io-register-check` has not passed on it with the new table, and the
+7.68 ns of the `usb_txe_n` path in the budget is still run I's figure for
+both flags. The check has no broken input for a flag that reaches the
+fabric around its delay as well as through it.
+
+`make sim-all TB_JOBS=3` on the same tree (with the model's restart check
+of the next change already in it) gave 72 passed and one failure:
+`client_disable_enable`, a listed miss, now passed. Its first enable reaches
+the core about a bridge cycle later than before, because the bridge starts
+each read a cycle later, and the client's restart now meets the marker slot
+at a phase where the testbench's decoder starts at a column. The same tree
+with the release's bridge still failed it as listed. The transmitter is
+unchanged, so the weakness stands. Moving the first enable from 500 µs to
+497, 499.9, 499.95, 499.983, 500.05 and 506 µs passed, and 503 µs failed
+with `restart matched no group frame at 509.42 us`. That copy is now
+`client_disable_enable_phase` on the list of known misses, and
+`client_disable_enable` is off it.
