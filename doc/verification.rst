@@ -520,8 +520,10 @@ kept word changed, sent before the gap or written twice. It then runs the
 scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
 checks MFAS against its own count, aligns on MFI, demaps and answers the host.
 It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack
-toggled by a re-formed group (``resize_no_ack_on_failure``) and a receiver
-that loses frame on one errored MFAS (``mfas_errors``) all fail the run. It is
+toggled by a re-formed group (``resize_no_ack_on_failure``), a receiver
+that loses frame on one errored MFAS (``mfas_errors``) and one that sends a
+wrong column ahead of every start (``restart_after_squelch``) all fail the
+run. It is
 built and run from the project root with:
 
 .. code-block:: sh

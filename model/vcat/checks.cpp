@@ -125,9 +125,11 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
 
     // restart search, column by column
     ClientState before = state;
+    bool counted = false;
     if (state != CLIENT_SEARCH) {
         start_search(model, now);
-        if (candidates.empty() && (before == CLIENT_WAIT || disturbed) && strict && bad_restarts++ < 3)
+        counted = candidates.empty() && (before == CLIENT_WAIT || disturbed) && strict;
+        if (counted && bad_restarts++ < 3)
             note("no group frame holds the data at " + us(now));
     }
     for (i = 0; i < lane_count && !candidates.empty(); i++) {
@@ -139,12 +141,13 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         candidates.swap(kept);
         pending.push_back(bytes[i]);
     }
-    // After the host enables the client again its first data column must already be the fresh
-    // one, so a column that matches none is a failure there.
+    // The first data column after a squelch, or after the host enables the client again, must
+    // already start the restart, so a column that matches none is a failure there and not lost
+    // data. Only a column that follows wrong data may still be searched past.
     if (candidates.empty()) {
-        if ((before == CLIENT_SEARCH || column_restart) && strict && bad_restarts++ < 3)
+        if (!counted && (before != CLIENT_LOST || column_restart) && strict && bad_restarts++ < 3)
             note("restart matched no group frame at " + us(now));
-        state = before == CLIENT_LOST ? CLIENT_LOST : CLIENT_LOST;
+        state = CLIENT_LOST;
         pending.clear();
         return;
     }

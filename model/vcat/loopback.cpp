@@ -275,6 +275,7 @@ void Loopback::read_groups(int64_t now)
                 start = std::max(start, lanes[i].newest + 1);
             group.next_key = (start + 3) & ~3;
             group.running = true;
+            group.stray_due = variant == STRAY_RESTART_COLUMN;
             group.have_set = group.have_cn = group.pending = false;
             if (variant == ACK_ON_REFORM)
                 group.have_good = false;
@@ -417,6 +418,13 @@ void Loopback::emit(int g, int64_t now, bool marker)
             bytes[i] = uint8_t(0x80 | fault << 6 | g << 4 | i);
         vm_client_column(handle, g, 2, count_lanes, bytes, fault, now);
         return;
+    }
+    // a column of wrong bytes ahead of the first one of a start
+    if (group.stray_due && group.fifo.size() >= size_t(count_lanes)) {
+        for (int i = 0; i < count_lanes; i++)
+            bytes[i] = group.fifo[size_t(i)] ^ 0xA5;
+        vm_client_column(handle, g, 1, count_lanes, bytes, 0, now + 10000000);
+        group.stray_due = false;
     }
     size_t taken = 0;
     while (group.fifo.size() - taken >= size_t(count_lanes)) {

@@ -14,7 +14,7 @@ public:
     // Runs a scenario against the ideal receiver and returns the model's failure count.
     // A non-zero corrupt_at flips one client byte after that many output bytes, and
     // freeze_rs_ack keeps RS-Ack from toggling. A broken variant weakens the receiver in one way.
-    enum Variant { SOUND, ACK_ON_REFORM, OOF_ON_ONE_MFAS };
+    enum Variant { SOUND, ACK_ON_REFORM, OOF_ON_ONE_MFAS, STRAY_RESTART_COLUMN };
     int run(const std::string &path, bool quiet, int64_t corrupt_at = 0, bool freeze_rs_ack = false,
             Variant broken = SOUND);
 
@@ -46,6 +46,7 @@ private:
         uint8_t pending_ctrl[16], pending_sq[16];
         bool pending = false;
         bool have_good = false;
+        bool stray_due = false;
         int good_at_sq[16];
         int good_m = 0;
         int rs_ack = 0;

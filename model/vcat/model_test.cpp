@@ -587,7 +587,8 @@ void test_loopback(const std::string &cases)
                            "resize_grow_shrink", "fas_errors_and_stalls", "resize_active_fails_between_packets",
                            "resize_fail_recover_across_apply", "resize_no_ack_on_failure", "resize_eos_member_fails",
                            "resize_regrow_after_dnu", "resize_change_before_ack", "resize_apply_same_packet",
-                           "resize_grow_one_frame_off", "resize_cn_at_capture_distance", "mfas_errors"};
+                           "resize_grow_one_frame_off", "resize_cn_at_capture_distance", "mfas_errors",
+                           "restart_after_squelch"};
     for (const char *name : clean) {
         Loopback loopback;
         int result = loopback.run(cases + "/" + name + ".scn", true);
@@ -606,6 +607,9 @@ void test_loopback(const std::string &cases)
     Loopback hasty;
     expect(hasty.run(cases + "/mfas_errors.scn", true, 0, false, Loopback::OOF_ON_ONE_MFAS) > 0,
            "out of frame on one errored MFAS fails mfas_errors");
+    Loopback stray;
+    expect(stray.run(cases + "/restart_after_squelch.scn", true, 0, false, Loopback::STRAY_RESTART_COLUMN) > 0,
+           "a wrong column ahead of each restart fails restart_after_squelch");
 }
 
 }  // namespace

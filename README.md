@@ -240,8 +240,6 @@ RTL is that of the release, and later commits change only documents. Figures of 
 - Only unit benches reach some cases: the cycle window of an APPLY that meets
   a failing member, a frame whose JC copies are all errored, and the counter
   bank's read ordering.
-- After a squelch other than a client enable, the model takes a first data
-  column that matches no group frame as lost rather than as a fault.
 - The SRAM macro models (`sram_2kx9`, `sram_512x36`) return the old word
   when a read meets a write of the same address, while the macro leaves
   that read undefined, so a simulation cannot catch such a collision, and
