@@ -148,6 +148,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - open and close a measurement window, in which the rates, occupancy, fill and latency of `Full-length runs`_ are checked. They need the measurement build.
    * - ``expect_squelch G``
      - the client of group ``G`` must send its last data column within 100 µs of now and then a marker with the fault bit, given on the line of the loss that should squelch it
+   * - ``expect_catch_up G B``
+     - while a member of group ``G`` is held out, ``GROUP_LATENCY`` must fall to ``B`` bytes or below no later than the return time that the model states for the hold in force now, and the result gives the first 1 µs sample at which it did. It needs the measurement build.
 
 Reference model
 ---------------
@@ -1046,6 +1048,10 @@ for it.
      - three groups at full frame, a member of the left group lost and returned, then the right forwarded clock stopped and restarted under the right group and a group on both sides. Each loss must be flagged (MST) within 111 µs and squelch only its own clients within 100 µs, and the groups must re-form without the host.
    * - ``rules_latest_held_skew_full``
      - ``rules_latest_held_skew`` at full frame, its catch-up of about 5 ms at 1.92 bytes per µs, and 2.5 ms of the capped hold after the return time, with the register checks of the short-frame scenario
+   * - ``rules_latest_held_skew_14387_full``
+     - the same with the latest idle member 14,387 bytes (320 µs) behind on the side of the other two, so the catch-up takes about 7.4 ms. ``expect_catch_up`` gives the first microsecond at which ``GROUP_LATENCY`` is back at the capped hold, which must come no later than the model's return time.
+   * - ``rules_latest_held_skew_limit_full``
+     - the same at the skew limit, 15,360 bytes. It is a listed miss, because the group drops on its skew before the member is held out.
 
 Misses of these runs are listed in ``tests/cases/long/known_misses.txt``.
 

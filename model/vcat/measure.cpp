@@ -68,6 +68,20 @@ bool Model::execute_measure(const Command &command)
         squelch_watches.push_back(watch);
         return true;
     }
+    if (command.verb == "expect_catch_up") {
+        CatchUpWatch watch;
+        watch.group = int(strtol(command.args[0].c_str(), nullptr, 0));
+        watch.bytes = strtoll(command.args[1].c_str(), nullptr, 0);
+        watch.from_fs = now;
+        watch.line = command.line;
+        if (watch.group < 0 || watch.group >= GROUPS || !scenario.groups[watch.group].used) {
+            report.add("expect_catch_up (line " + std::to_string(command.line) + ")", false, "no such group");
+            return true;
+        }
+        watch.return_fs = held_return_fs(watch.group, now);
+        catch_up_watches.push_back(watch);
+        return true;
+    }
     return false;
 }
 
@@ -85,6 +99,16 @@ void Model::measure(int kind, int index, int64_t value, int64_t now)
     for (int g = 0; g < GROUPS; g++)
         sample.client_bytes[g] = clients[g].data_bytes;
     samples_seen++;
+
+    // first sample with the reader closed up
+    for (CatchUpWatch &watch : catch_up_watches) {
+        const int64_t high = sample.value[MEASURE_LATENCY_HIGH][watch.group];
+        if (watch.caught_fs >= 0 || now < watch.from_fs || high < 0)
+            continue;
+        watch.highest = std::max(watch.highest, high);
+        if (high <= watch.bytes)
+            watch.caught_fs = now;
+    }
 
     for (MeasureWindow &window : windows) {
         if (window.line < 0 || now < window.from_fs)
@@ -284,6 +308,26 @@ void Model::finish_measure()
                                        : "last data " + us(stopped) + " after it, fault marker after " +
                                              us(watch.marker_fs - watch.from_fs) + ", limit " +
                                              us(policy::squelch_limit_fs));
+    }
+    for (const CatchUpWatch &watch : catch_up_watches) {
+        const std::string name = "group " + std::to_string(watch.group) + " catch-up (line " +
+                                 std::to_string(watch.line) + ")";
+        if (watch.return_fs < 0) {
+            report.add(name, false, "no member held out at " + us(watch.from_fs));
+            continue;
+        }
+        const std::string stated = "the stated return time " + us(watch.return_fs);
+        if (watch.caught_fs < 0) {
+            report.add(name, false,
+                       samples_seen ? format("GROUP_LATENCY never at or below %.0f bytes, %.0f at most, ", double(watch.bytes),
+                                             double(watch.highest)) + stated
+                                    : std::string("the testbench sends no samples (build with TB_MEASURE)"));
+            continue;
+        }
+        report.add(name, watch.caught_fs <= watch.return_fs,
+                   format("GROUP_LATENCY at or below %.0f bytes from ", double(watch.bytes)) + us(watch.caught_fs) +
+                       ", " + us(watch.caught_fs - watch.from_fs) + " after " + us(watch.from_fs) + ", " + stated +
+                       format(" (%+.2f us)", double(watch.caught_fs - watch.return_fs) / FS_PER_US));
     }
     if (trace_setup.preset > 0 && !trace_setup.preset_taken)
         report.add("trace ring preset", false, "the testbench never took it");

@@ -368,6 +368,16 @@ struct SquelchWatch {
     int line = 0;
 };
 
+struct CatchUpWatch {
+    int group = 0;
+    int64_t from_fs = 0;
+    int64_t bytes = 0;
+    int64_t return_fs = -1;
+    int64_t caught_fs = -1;
+    int64_t highest = -1;
+    int line = 0;
+};
+
 // output check
 
 enum ClientState { CLIENT_WAIT, CLIENT_SEARCH, CLIENT_RUN, CLIENT_LOST };
@@ -569,6 +579,7 @@ public:
     MeasureSample sample;
     std::vector<MeasureWindow> windows;
     std::vector<SquelchWatch> squelch_watches;
+    std::vector<CatchUpWatch> catch_up_watches;
     int64_t samples_seen = 0;
 
     size_t next_command = 0;

@@ -29,7 +29,7 @@ const VerbShape verbs[] = {
     {"trace_select", 4, 4}, {"trace_trigger", 1, 4}, {"trace_arm", 0, 2},
     {"trace_stop", 0, 0},    {"trace_force", 0, 0},  {"check_trace", 1, 5},  {"trace_readback", 2, 7},
     {"sdram_stall", 1, 1},   {"check_overruns", 0, 0}, {"client_off", 1, 1},    {"client_on", 1, 1},
-    {"measure_start", 0, 0}, {"check_rates", 0, 0},  {"expect_squelch", 1, 1},
+    {"measure_start", 0, 0}, {"check_rates", 0, 0},  {"expect_squelch", 1, 1}, {"expect_catch_up", 2, 2},
 };
 
 bool number(const std::string &text, double &value)

@@ -47,7 +47,7 @@ full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top
 (256 columns, the full trace ring) with its rate measurement and runs the
 scenarios of `tests/cases/long` three side by side. The five of the release
 took about 10 minutes on an idle machine (`runs/full-length.md`), and
-`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone. `make sim-asic` runs the
+`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone, and `rules_latest_held_skew_14387_full` and `rules_latest_held_skew_limit_full` run 11.3 ms in about 100 s each. `make sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
@@ -183,8 +183,17 @@ RTL is that of the release, and later commits change only documents. Figures of 
   328 µs plus the excess over 512 bytes at 1.9 bytes per µs, up to 8.2 ms at
   the skew limit. No reader that keeps every client byte can close up
   faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
-  spare slots bound (`doc/interface.rst`, Failed members). The 15,360-byte
-  case has not been run; `rules_latest_held_skew` runs 10,300 bytes.
+  spare slots bound (`doc/interface.rst`, Failed members). At 14,387
+  bytes (320 µs) at full frame the reader was back at the capped hold
+  7,494 µs after the loss, 185 µs ahead of the model's return time
+  (`rules_latest_held_skew_14387_full`, `runs/full-length.md`).
+- Listed miss `rules_latest_held_skew_limit_full`: at exactly 15,360 bytes
+  the latest idle member's position stops with its lane, so the skew passes
+  the limit and the group drops (cause bit 17) 16 µs after the loss, before
+  the framer takes the member out of frame and the reader could hold it out.
+  The group then waits for the member, so its client stays squelched. How
+  far below the limit a loss is still held out depends on how soon the
+  framer drops the member, and it was not searched.
 - While a hold is in force each 32-cycle reader stop still moves the client
   FIFO fill by up to 26 entries and `TX_RATE` by about 2.5%, within the
   stated 41 entries. Before `7fcfca1` the rate window reloaded from one

@@ -283,3 +283,80 @@ move a little:
 
 `rules_latest_held_skew_full` gave a latency of 6.14 to 16.78 µs over
 527,256 bytes against its 20 µs after the stated return time.
+
+## Held skew at the limit
+
+The known issue on the 20 µs limit during a catch-up derives up to 8.2 ms
+at the skew limit: the grace time of 328 µs plus the excess over 512 bytes
+at 1.9 bytes per µs. We ran it at full frame with the measurement build on
+the tree of the bridge and restart-check changes, with the group of
+`rules_latest_held_skew_full` (two members at 0 and 300 bytes and an idle
+member behind them) moved onto the left side with one bit offset, so that
+the skew can sit on the limit to the byte (`GROUP_SKEW` read 15,360 and
+14,387). Each run took about 100 s for 11.3 ms:
+
+```
+tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 1 3600 "" tests/cases/long/rules_latest_held_skew_limit_full.scn
+tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 1 3600 "" tests/cases/long/rules_latest_held_skew_14387_full.scn
+```
+
+The catch-up time comes from `expect_catch_up`, which takes the first
+1 µs sample of `tb_measure` at which the reader's `GROUP_LATENCY` is back at
+the capped hold (560 bytes or less) and compares it with the model's return
+time for the hold.
+
+At 15,360 bytes the member was never held out. Its lane stopped at
+1,000 µs, its write position stopped with it, and the group's skew passed
+the limit at once. The group dropped with cause bit 17 (skew above 15,360
+bytes) and squelched the client at 1,016.27 µs, while MST FAIL came at
+1,021.93 µs. From then on the group waited for the member, as any group does
+that drops while a provisioned member is out of frame, and the client
+carried no data to the end of the run:
+
+```
+FAIL  client 0 fault bit: 0 fault markers inside data, 1 squelches with no disturbance, 0 markers without fault where no data may flow
+FAIL  group 0 aligned in GROUP_STATUS (line 52): read 0x00020000, expected 0x00000023 under mask 0x000001F3
+FAIL  group 0 catch-up (line 22): GROUP_LATENCY never at or below 560 bytes, -1 at most, the stated return time 9190.99 us
+```
+
+The scenario is a listed miss of `make sim-long`. *Receiver interface*,
+section Failed members, says that an idle member that fails in an aligned
+group is held out and the group stays up, and at the limit the skew check
+wins the race. A lane that stops while the member is a full 15,360 bytes
+behind always does this, because the hold needs the framer to take the
+member out of frame first. With the required 14,387 bytes the member has
+973 bytes (21.6 µs) of room, and it was held out:
+
+| Figure | 14,387 bytes | 15,360 bytes |
+|---|---|---|
+| `GROUP_SKEW` before the loss | 14,387 | 15,360 |
+| member lane stopped | 1,000 µs | 1,000 µs |
+| MST FAIL after | 47.53 µs | 21.93 µs |
+| outcome | held out (`HELD` 1), group up | dropped, cause bit 17, at 16.27 µs |
+| `GROUP_LATENCY` at 1,100 µs | 14,232 bytes | 0 (reader stopped) |
+| `GROUP_LATENCY` at 3,400, 4,400, 6,600, 8,000 µs | 10,333, 8,413, 4,190, 1,506 bytes | 0 |
+| back at the capped hold (560 bytes or less) | 8,494.00 µs, 7,494 µs after the loss | never |
+| model's return time | 8,678.88 µs (the reader 185 µs earlier) | 9,190.99 µs |
+| derivation, 328 µs + (latency - 512) / 1.9 | 7,549 µs after the loss | about 8.1 ms |
+| `GROUP_LATENCY` at 9,500 and 11,100 µs | 514 and 537 bytes | 0 |
+| client latency, every byte | 6.11 to 16.77 µs over 664,970 bytes | no data after the drop |
+
+From 3,400 to 8,000 µs `GROUP_LATENCY` fell by 1.92 bytes per µs, against
+the 1.9 of the derivation. The reader reached the hold 55 µs sooner than the
+derivation's 7,549 µs, which that rate roughly accounts for, since 7,221 µs of
+closing up at 1.92 instead of 1.9 bytes per µs saves 75 µs. The 8.2 ms
+of the known issue is therefore the figure for a skew the group cannot hold
+at all, and the longest catch-up that we have seen is 7.5 ms at 320 µs of
+skew.
+
+`expect_catch_up` was seen to fail on a copy of the 14,387-byte scenario
+that asked for 300 bytes, which the capped hold never reaches:
+
+```
+FAIL  group 0 catch-up (line 22): GROUP_LATENCY never at or below 300 bytes, 14234 at most, the stated return time 8678.88 us
+```
+
+Not run: `make sim-long` as a whole with the two new scenarios, the
+largest skew below 15,360 bytes at which a loss is still held out, and a
+loss by a stopped clock rather than a dead lane, which the framer may take
+out of frame sooner or later.
