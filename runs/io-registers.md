@@ -251,3 +251,9 @@ unchanged, so the weakness stands. Moving the first enable from 500 µs to
 with `restart matched no group frame at 509.42 us`. That copy is now
 `client_disable_enable_phase` on the list of known misses, and
 `client_disable_enable` is off it.
+
+At `039710a`, with the model's restart check and the catch-up measure in
+as well, `make sim-all TB_JOBS=3` gave 73 passed, 0 failed and the 2 listed
+misses (`trace_overrun`, `client_disable_enable_phase`) in about 6 minutes
+on a loaded machine. `make unit` (27 passed), `make lint` (no warning) and
+`make four-state` (0 unknown of 174,572 samples) passed on the same RTL.
