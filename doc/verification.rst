@@ -148,6 +148,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - open and close a measurement window, in which the rates, occupancy, fill and latency of `Full-length runs`_ are checked. They need the measurement build.
    * - ``expect_squelch G``
      - the client of group ``G`` must send its last data column within 100 µs of now and then a marker with the fault bit, given on the line of the loss that should squelch it
+   * - ``expect_catch_up G B``
+     - while a member of group ``G`` is held out, ``GROUP_LATENCY`` must fall to ``B`` bytes or below no later than the return time that the model states for the hold in force now, and the result gives the first 1 µs sample at which it did. It needs the measurement build.
 
 Reference model
 ---------------
@@ -533,8 +535,10 @@ kept word changed, sent before the gap or written twice. It then runs the
 scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
 checks MFAS against its own count, aligns on MFI, demaps and answers the host.
 It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack
-toggled by a re-formed group (``resize_no_ack_on_failure``) and a receiver
-that loses frame on one errored MFAS (``mfas_errors``) all fail the run. It is
+toggled by a re-formed group (``resize_no_ack_on_failure``), a receiver
+that loses frame on one errored MFAS (``mfas_errors``) and one that sends a
+wrong column ahead of every start (``restart_after_squelch``) all fail the
+run. It is
 built and run from the project root with:
 
 .. code-block:: sh
@@ -659,8 +663,8 @@ the host can make after a unit goes to sleep or wakes.
    * - Scenario
      - What it drives
      - What it does not reach
-   * - ``client_disable_enable``
-     - client 1 disabled for 170 µs and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
+   * - ``client_disable_enable``, ``client_disable_enable_phase``
+     - client 1 disabled for 170 µs (167 µs in the second, at another marker phase) and for 30 µs while its group stays aligned and clients 0 and 2 carry on. While disabled: ``CLIENT_BYTES``, ``TX_COLUMNS`` and ``TX_UNDERFLOWS`` hold, ``TX_STATUS`` reads squelched with a fill of 0, the group reads aligned with no drop and ``TX_RATE`` is read. After the enable the counts step on from where they held, and the client restarts at a fresh column with no byte repeated.
      - a change of ``TX_RATE`` while disabled, because the group's rate is constant, and the first flag of the new FIFO entry, which is not seen at the ports
    * - ``client_reenable_marker_phase``
      - client 1 disabled and enabled six times and client 2 once, with the write reaching the core just after a marker slot (client 1 and the right-side client 2), and the first data column 12 slots before and 4 to 37 slots after a marker slot. Each disable spans a marker slot.
@@ -736,6 +740,11 @@ also taken high in short random bursts (1 to 8 cycles, about 20% of the
 time by default, ``+usb_stall=PERCENT``), so the bridge sees the stalls of a
 real chip. The chip flags a read strobe without ``usb_oe_n`` low a cycle
 earlier, a write strobe while it drives the bus, and ``usb_siwu_n`` low.
+Because the bridge sees ``usb_rxf_n`` a cycle late, the chip also counts the
+bytes read while ``usb_oe_n`` is low and fails a ninth byte, which would be
+the next request's first, and a window that ends after 1 to 7 bytes. A
+window with no byte is allowed, because a bridge reset can end one before
+the request's first byte.
 Verilator resolves two drivers on ``usb_data`` to their OR, so while
 ``usb_oe_n`` is low the chip also compares the bus with its own byte, which
 shows the bridge driving against it.
@@ -1056,6 +1065,10 @@ for it.
      - three groups at full frame, a member of the left group lost and returned, then the right forwarded clock stopped and restarted under the right group and a group on both sides. Each loss must be flagged (MST) within 111 µs and squelch only its own clients within 100 µs, and the groups must re-form without the host.
    * - ``rules_latest_held_skew_full``
      - ``rules_latest_held_skew`` at full frame, its catch-up of about 5 ms at 1.92 bytes per µs, and 2.5 ms of the capped hold after the return time, with the register checks of the short-frame scenario
+   * - ``rules_latest_held_skew_14387_full``
+     - the same with the latest idle member 14,387 bytes (320 µs) behind on the side of the other two, so the catch-up takes about 7.4 ms. ``expect_catch_up`` gives the first microsecond at which ``GROUP_LATENCY`` is back at the capped hold, which must come no later than the model's return time.
+   * - ``rules_latest_held_skew_limit_full``
+     - the same at the skew limit, 15,360 bytes. It is a listed miss, because the group drops on its skew before the member is held out.
 
 Misses of these runs are listed in ``tests/cases/long/known_misses.txt``.
 

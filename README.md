@@ -47,7 +47,7 @@ full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top
 (256 columns, the full trace ring) with its rate measurement and runs the
 scenarios of `tests/cases/long` three side by side. The five of the release
 took about 10 minutes on an idle machine (`runs/full-length.md`), and
-`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone. `make sim-asic` runs the
+`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone, and `rules_latest_held_skew_14387_full` and `rules_latest_held_skew_limit_full` run 11.3 ms in about 100 s each. `make sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
@@ -64,7 +64,10 @@ short-frame scenarios on the ASIC mapping of the clock wrappers.
 | `runs/` | records of the runs that decided something |
 
 `build/` is scratch space. It can be a link to a folder elsewhere, and every
-stage reruns when the content of its inputs changes.
+stage reruns when the content of its inputs changes. Every stage of
+`flow/flow.mk` writes under `BUILD` (`build` by default), so
+`make -f flow/flow.mk synth BUILD=/scratch/other` leaves `build/` alone, and
+the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
 ## Release 1.0
 
@@ -182,8 +185,17 @@ RTL is that of the release, and later commits change only documents. Figures of 
   328 µs plus the excess over 512 bytes at 1.9 bytes per µs, up to 8.2 ms at
   the skew limit. No reader that keeps every client byte can close up
   faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
-  spare slots bound (`doc/interface.rst`, Failed members). The 15,360-byte
-  case has not been run; `rules_latest_held_skew` runs 10,300 bytes.
+  spare slots bound (`doc/interface.rst`, Failed members). At 14,387
+  bytes (320 µs) at full frame the reader was back at the capped hold
+  7,494 µs after the loss, 185 µs ahead of the model's return time
+  (`rules_latest_held_skew_14387_full`, `runs/full-length.md`).
+- Listed miss `rules_latest_held_skew_limit_full`: at exactly 15,360 bytes
+  the latest idle member's position stops with its lane, so the skew passes
+  the limit and the group drops (cause bit 17) 16 µs after the loss, before
+  the framer takes the member out of frame and the reader could hold it out.
+  The group then waits for the member, so its client stays squelched. How
+  far below the limit a loss is still held out depends on how soon the
+  framer drops the member, and it was not searched.
 - While a hold is in force each 32-cycle reader stop still moves the client
   FIFO fill by up to 26 entries and `TX_RATE` by about 2.5%, within the
   stated 41 entries. Before `7fcfca1` the rate window reloaded from one
@@ -213,9 +225,13 @@ RTL is that of the release, and later commits change only documents. Figures of 
   delay and no DELAYG tap delay, so the member and USB data inputs close on
   the assumption, from the vendor's description of the ECLK_CENTERED and
   SCLK_ZEROHOLD modes, that the delay matches the insertion. The USB bridge
-  outputs close only if the primary clock insertion is at most 2.07 ns, and
-  the hold of `usb_rxf_n` and `usb_txe_n`, which go through the fabric, is
-  not checked.
+  outputs close only if the primary clock insertion is at most 2.07 ns.
+  Since the release `usb_rxf_n` has its register and delay in its I/O cell,
+  and `usb_txe_n`, which must act in the cycle it arrives, has the delay in
+  its I/O cell ahead of the fabric, so it closes only if that delay exceeds
+  the insertion by at most 1.24 ns (`runs/io-registers.md`). The design has
+  not been placed and routed with the new bridge, so `make io-register-check`
+  has not run against the new rows of its table.
 - Not run: the full trace ring filled (its wrap is shown from a preset
   position), the full-length runs on the ASIC mapping of the clock
   wrappers, more than two scenarios on the netlist (which runs with zero
@@ -225,14 +241,10 @@ RTL is that of the release, and later commits change only documents. Figures of 
 - Only unit benches reach some cases: the cycle window of an APPLY that meets
   a failing member, a frame whose JC copies are all errored, and the counter
   bank's read ordering.
-- After a squelch other than a client enable, the model takes a first data
-  column that matches no group frame as lost rather than as a fault.
 - The SRAM macro models (`sram_2kx9`, `sram_512x36`) return the old word
   when a read meets a write of the same address, while the macro leaves
   that read undefined, so a simulation cannot catch such a collision, and
   the flattened FPGA synthesis builds the old-word read in fabric around
   each block RAM whose ports share a clock (`runs/deskew-additions-luts.md`).
-- `flow/synth.ys` names `build/synth` itself, so `make synth` with another
-  `BUILD` still writes its netlist and utilisation into `build/synth`.
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
   rows 11 and 12 were drawn since.
