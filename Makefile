@@ -21,7 +21,7 @@ ci:
 	  "faults" \
 	  "coverage" \
 	  "sim-full sim-broken-reader" \
-	  "docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-broken-sdram"
+	  "docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-broken-sdram sram-collision-broken"
 
 # every document renders without a warning
 docs-check:

@@ -212,3 +212,31 @@ sim-broken-sdram: $(TB_BUILD)/sdram-model/Vtb_sdram_model
 	  else echo "FAIL  $$name was not stopped by the model"; failed=1; fi; \
 	done; \
 	[ $$failed = 0 ] && echo "sim-broken-sdram: PASS" || { echo "sim-broken-sdram: FAIL"; exit 1; }
+
+# The SRAM models in Verilator: the bench passes as written, and with a
+# collision planted the first one must stop the run with the model's error.
+SRAM_BENCH := tb/unit/tb_sram.v rtl/asic/sram_2kx9.v rtl/asic/sram_512x36.v
+
+$(TB_BUILD)/sram-plant%/Vtb_sram: $(SRAM_BENCH) tb/tb.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal --top-module tb_sram -GPLANT=$* -Mdir $(@D) \
+	  $(addprefix $(CURDIR)/,$(SRAM_BENCH)) > $(@D)/build.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/build.log; echo "sram-collision-broken: build failed"; exit 1; }
+
+.PHONY: sram-collision-broken
+sram-collision-broken: $(TB_BUILD)/sram-plant0/Vtb_sram $(TB_BUILD)/sram-plant1/Vtb_sram
+	@$(TB_BUILD)/sram-plant0/Vtb_sram > $(TB_BUILD)/sram-plant0/run.log 2>&1 \
+	  && grep -q "^PASS tb_sram plant=0" $(TB_BUILD)/sram-plant0/run.log \
+	  && ! grep -q "meets its write" $(TB_BUILD)/sram-plant0/run.log \
+	  || { tail -5 $(TB_BUILD)/sram-plant0/run.log; echo "sram-collision-broken: FAIL, the bench without a collision failed"; exit 1; }
+	@$(TB_BUILD)/sram-plant1/Vtb_sram > $(TB_BUILD)/sram-plant1/run.log 2>&1; echo $$? > $(TB_BUILD)/sram-plant1/run.rc
+	@if [ "$$(cat $(TB_BUILD)/sram-plant1/run.rc)" != 0 ] \
+	  && grep -q -E "%Error: .*sram_(2kx9|512x36) tb_sram.(narrow|wide): read of address 5 meets its write" $(TB_BUILD)/sram-plant1/run.log \
+	  && ! grep -q "^PASS" $(TB_BUILD)/sram-plant1/run.log; then \
+	  grep -m1 "meets its write" $(TB_BUILD)/sram-plant1/run.log; \
+	  echo "sram-collision-broken: PASS, the planted collision stopped the run"; \
+	else \
+	  tail -5 $(TB_BUILD)/sram-plant1/run.log; \
+	  echo "sram-collision-broken: FAIL, the planted collision did not stop the run"; exit 1; \
+	fi

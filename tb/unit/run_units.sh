@@ -30,6 +30,7 @@ for columns in 64 256; do
     run "member_framer_$columns" -Ptb_framer.FRAME_COLUMNS=$columns tb/unit/tb_framer.v rtl/core/member_framer.v rtl/common/reset_branch.v \
         rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 done
+run sram tb/unit/tb_sram.v rtl/asic/sram_2kx9.v rtl/asic/sram_512x36.v
 run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx9.v rtl/common/reset_branch.v \
     rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v rtl/common/reset_branch.v
@@ -127,6 +128,18 @@ else
     else
         failed=$((failed + 1)); echo "FAIL  counter_bank_broken (bench missed the planted fault)"
     fi
+fi
+
+# The SRAM models must return X and report each of the bench's three
+# planted collisions, two on one clock and one at an edge shared by two.
+iverilog -g2005 -Ptb_sram.PLANT=1 -o "$out/sram_collision.vvp" tb/unit/tb_sram.v rtl/asic/sram_2kx9.v \
+    rtl/asic/sram_512x36.v > "$out/sram_collision.log" 2>&1
+vvp -n "$out/sram_collision.vvp" >> "$out/sram_collision.log" 2>&1
+if grep -q "^PASS tb_sram plant=1 collisions=3" "$out/sram_collision.log" \
+    && [ "$(grep -c '^ERROR: .* meets its write at' "$out/sram_collision.log")" = 3 ]; then
+    passed=$((passed + 1)); echo "PASS  sram_collision_broken (X read and three collisions reported)"
+else
+    failed=$((failed + 1)); echo "FAIL  sram_collision_broken (see $out/sram_collision.log)"
 fi
 
 # SDRAM controller with its pins and a timed SDRAM model, at three delay corners:
