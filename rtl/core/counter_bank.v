@@ -183,9 +183,14 @@ module counter_bank (
     end
 
     // Storage
+    // The visit two cycles back writes its word in this cycle, and the macro
+    // leaves a read of that word undefined, so the read is skipped. The load
+    // stage takes the word from the registered sum instead.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] stored;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    wire word_written = add_valid && add_address == visit_address;
 
     sram_512x36 words (
         .write_clock  (core_clock),
@@ -193,14 +198,14 @@ module counter_bank (
         .write_address({2'b00, add_address}),
         .write_data   ({4'd0, sum}),
         .read_clock   (core_clock),
-        .read_enable  (1'b1),
+        .read_enable  (!word_written),
         .read_address ({2'b00, visit_address}),
         .read_data    (stored)
     );
 
     // Load, with forwarding from the two visits still ahead. The SRAM read
-    // misses the add stage's write, and the write of the visit before that
-    // lands in the cycle of our read, which the macro leaves undefined.
+    // misses the add stage's write, and the read of the visit before that
+    // was skipped.
     always @(posedge core_clock) begin
         add_taken <= family_take[load_address[6:4]];
 

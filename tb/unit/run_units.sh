@@ -142,6 +142,25 @@ else
     failed=$((failed + 1)); echo "FAIL  sram_collision_broken (see $out/sram_collision.log)"
 fi
 
+# The counter bank must collide again once it reads the word that the visit
+# two cycles back is writing.
+sed -e 's/\.read_enable  (!word_written),/.read_enable  (1'"'"'b1),/' \
+    rtl/core/counter_bank.v > "$out/broken/counter_bank_collision.v"
+if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank_collision.v"; then
+    failed=$((failed + 1)); echo "FAIL  counter_bank_collision_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_counter_collision.vvp" -Ptb_counter_bank.CYCLES=5000 tb/unit/tb_counter_bank.v \
+        rtl/core/core_registers.v "$out/broken/counter_bank_collision.v" rtl/asic/sram_512x36.v \
+        rtl/common/reset_branch.v > "$out/broken_counter_collision.log" 2>&1
+    vvp -n "$out/broken_counter_collision.vvp" >> "$out/broken_counter_collision.log" 2>&1
+    if grep -q "^ERROR: .*sram_512x36 tb_counter_bank.dut.counters.words: read of address .* meets its write" \
+        "$out/broken_counter_collision.log"; then
+        passed=$((passed + 1)); echo "PASS  counter_bank_collision_broken (the SRAM model reported the collision)"
+    else
+        failed=$((failed + 1)); echo "FAIL  counter_bank_collision_broken (no collision reported)"
+    fi
+fi
+
 # SDRAM controller with its pins and a timed SDRAM model, at three delay corners:
 # typical, late read and early read (see Budgets, SDRAM I/O timing)
 sdram_sources="rtl/trace/sdram_controller.v rtl/trace/sdram_timer.v rtl/shell/sdram_io.v sim/ecp5/*.v"
