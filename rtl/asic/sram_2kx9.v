@@ -14,6 +14,9 @@ module sram_2kx9 (
     output wire [8:0]  read_data
 );
 
+    // Callers never read a word in the cycle it is written, so yosys maps
+    // the block RAM without an old-word bypass in fabric.
+    (* no_rw_check *)
     reg [8:0] storage [0:2047];
     reg [8:0] read_word;
 

@@ -14,6 +14,9 @@ module sram_512x36 (
     output wire [35:0] read_data
 );
 
+    // Callers never read a word in the cycle it is written, so yosys maps
+    // the block RAM without an old-word bypass in fabric.
+    (* no_rw_check *)
     reg [35:0] storage [0:511];
     reg [35:0] read_word;
 
