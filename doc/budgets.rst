@@ -1371,20 +1371,25 @@ in the LUT count.
 The flattened synthesis that is placed (``make synth`` at 86358ea) has
 47,599 LUT4 and 5,056 CCU2C, 57,711 LUTs by the same count, and nextpnr
 packs it into 61,363 TRELLIS_COMB cells, 73% of the device (utilisation of
-the release run, seed 1). Note that the placed netlist has logic that this
-count does not show. ``deskew_buffer`` alone at 86358ea (``synth_ecp5
--nowidelut``, full frame size) has 194 LUT4, 26 CCU2C and 213 flip-flops,
-246 LUTs against the 165 of its row. Flattening puts the write and read
-ports of each ``sram_2kx9`` on one clock, and yosys then builds the
-macro's old-word read on a write collision in fabric, with the write
-delayed by a cycle and forwarded to a read of the same word. In the
+the release run, seed 1). That netlist had logic that this count does not
+show. ``deskew_buffer`` alone at 86358ea (``synth_ecp5 -nowidelut``, full
+frame size) has 194 LUT4, 26 CCU2C and 213 flip-flops, 246 LUTs against the
+165 of its row. Flattening puts the write and read ports of each
+``sram_2kx9`` on one clock, and yosys then built the macro's old-word read
+on a write collision in fabric, with the write delayed by a cycle and
+forwarded to a read of the same word (82.1 LUTs and 108 flip-flops per
+controller, commit 7deaa6e, runs/deskew-additions-luts.md). In the
 hierarchical count each ``sram_2kx9`` is a module of its own with two clock
-ports, so it maps to a bare DP16KD. Setting ``no_rw_check`` on
-``sram_2kx9`` takes 1,314 LUTs and 1,728 flip-flops out of the flattened
-design (82.1 LUTs and 108 flip-flops per controller, commit 7deaa6e,
-runs/deskew-additions-luts.md). The macro leaves such a collision
-undefined, so the logic could go once every caller is shown to keep the
-gap, which has not been checked.
+ports, so it maps to a bare DP16KD.
+
+The macro leaves a read that meets a write of its word undefined, and every
+caller now keeps the gap (*Microarchitecture*, section SRAM macros), so both
+macros carry ``no_rw_check`` and the flattened synthesis maps them as in the
+hierarchical count. ``make synth`` at ec88a50 has 46,365 LUT4, 5,055 CCU2C
+and 46,584 flip-flops, 56,475 LUTs, against 57,872 LUTs and 48,419
+flip-flops at 1a1f60a. The 1,397 LUTs and 1,835 flip-flops saved are almost
+all in the deskew buffers, 86.5 LUTs and 107.5 flip-flops per controller
+(runs/sram-collision.md). This netlist has not been placed.
 
 Each member decodes its own VCOH and JC bytes once (``member_overhead``,
 111 LUTs), and one crossbar serves the four groups. The crossbar still has a

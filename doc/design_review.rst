@@ -194,9 +194,9 @@ is made to the RTL.
    * - M12
      - Broken counter bank variant without forwarding from the registered sum. The sweep visits a word two cycles after an earlier visit of it (with 128 words, a read two cycles after the sweep), and the SRAM read meets the earlier visit's write in the same cycle, which the macro leaves undefined.
      - moderate
-     - The load stage takes the registered sum when its address matches, ahead of the SRAM data.
-     - ``counter_bank`` unit bench, reads near the sweep
-     - passed (unit bench in the CI run at 6c19423, release RTL)
+     - The load stage takes the registered sum when its address matches, ahead of the SRAM data. The SRAM read of that cycle is skipped, so the macro never sees the collision.
+     - ``counter_bank`` unit bench, reads near the sweep, with the SRAM model's collision check, and ``counter_bank_collision_broken`` in ``make unit``
+     - passed (unit bench in the CI run at 6c19423, release RTL; the skipped read in ``make unit`` at ec88a50)
    * - M13
      - Broken counter bank variant in which the event of the take cycle is dropped. An event in the cycle that its word is visited is in neither the count taken nor the next one.
      - moderate

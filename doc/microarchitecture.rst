@@ -28,6 +28,64 @@ module in ``rtl/core`` or ``rtl/tx`` instantiates an FPGA primitive. The
 FPGA-only shell (``rtl/shell``) holds every primitive: PLL, edge clocks, DDR
 I/O and LVDS buffers.
 
+SRAM macros
+~~~~~~~~~~~
+
+Two macros are used, ``sram_2kx9`` (2,048 words of 9 bits) and
+``sram_512x36`` (512 words of 36 bits). Each is a simple dual-port RAM with
+a write port and a read port, each on its own clock, and a registered read.
+The word read at a rising edge with ``read_enable`` high appears after that
+edge and holds until the next read. On the FPGA each macro maps to one
+DP16KD.
+
+The macro leaves a read undefined when it meets a write of the same address
+at the same edge, so a caller must never read a word in the cycle in which
+it is written. A read one cycle later returns the new word. Where the two
+ports are on different clocks there is no common cycle, and the caller must
+not read a word until the write of it has been handed across the crossing.
+
+.. list-table:: Callers and why no read meets a write of its word
+   :header-rows: 1
+
+   * - Caller
+     - Macros
+     - Clocks
+     - Gap
+   * - ``deskew_buffer``
+     - eight ``sram_2kx9``
+     - ``core_clock`` on both ports
+     - The group reader reads only behind the ``write_position`` that it has seen, which is never past the position written in this cycle, and drops the group once an included member's writer is 16,128 bytes ahead of it, so the read address never comes round to the write.
+   * - ``counter_bank``
+     - one ``sram_512x36``
+     - ``core_clock`` on both ports
+     - The read is skipped when the add stage writes the visited word in the same cycle, and the load stage takes that word from the registered sum (Registers and counters).
+   * - ``trace_writer``
+     - one ``sram_512x36``
+     - ``sdram_clock`` on both ports
+     - A slot is read only once its last word is written and it has entered the queue, and written again only after its last word was fetched. A new capture starts only once the writer is empty.
+   * - ``async_fifo`` with ``MEMORY`` = "sram" (client FIFOs, trace capture and readback FIFOs)
+     - ``sram_512x36``, or ``sram_2kx9`` above 512 words
+     - write and read clocks of the crossing
+     - A word is read only after the write pointer that covers it has crossed to the read side, and written only after the read pointer that freed it has crossed to the write side.
+
+The simulation models behave as the macro. A read that meets a write of its
+address at the same simulation time returns all X and raises ``$error``
+with the instance path, the address and the time. In Verilator the error
+ends the run, and in the Icarus runs the X and the ``ERROR`` line fail the
+check. Each port notes the time and address of its own edges and compares
+them with the other port's, so the result does not depend on the order in
+which the simulator runs the two blocks. For ports on different clocks the
+model compares only edges that fall at the same instant, because it has no
+setup window. In the FPGA build the clocks of a crossing are unrelated and
+such edges are rare, but on the ASIC mapping ``core_clock`` is divided from
+``tx_clock``, so every other edge of the client FIFO's two clocks is shared
+and checked.
+
+Because no caller collides, the storage carries the yosys attribute
+``no_rw_check``. Without it the flattened synthesis, which sees both ports
+of a same-clock caller on one net, builds the old-word read that the model
+used to return in fabric around each block RAM.
+
 Frame size
 ~~~~~~~~~~
 
@@ -613,9 +671,10 @@ The pending count goes to a register of its family, the count restarts from
 the event of that cycle, and the SRAM is read. In ``T`` + 1 the family's count
 is picked and the word arrives. In ``T`` + 2 the two are added, and the sum is
 written back and kept in a register. The read in ``T`` misses the write of the
-visit taken in ``T`` - 1, which is still in its add stage, and meets the write
-of the visit taken in ``T`` - 2 in the same cycle, which the macro leaves
-undefined. So the word is taken from the add stage's sum, or from the
+visit taken in ``T`` - 1, which is still in its add stage. The visit taken in
+``T`` - 2 writes its word in ``T``, and the macro leaves a read of that word in
+the same cycle undefined, so the SRAM read is skipped when the two addresses
+match. The word is then taken from the add stage's sum, or from the
 registered sum of the visit before it, when their address matches. Only a
 host read and a sweep visit can meet like this, because the sweep comes back
 to a word only after 128 visits.

@@ -23,11 +23,12 @@ make ci
 | `timing-summary-check` | the timing summary passes a clean routed log and fails one with hold violations |
 | `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models, with the FPGA and the ASIC mapping of the clock wrappers |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
-| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
+| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SRAM models, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
 | `sim-broken-sdram` | eleven broken command sequences, each of which the testbench's SDRAM model must stop |
+| `sram-collision-broken` | the SRAM model bench in Verilator, which passes as written and must be stopped by the models' collision check when a read meets a write of its word |
 | `coverage` | every short-frame scenario in `tests/cases` in the Verilator top-level testbench (line-coverage build) against the bit-exact model, and line coverage of rtl/ over them, at least 90%. A scenario in `tests/cases/known_misses.txt` must fail, and a listed one that passes fails the target. `make sim-all` runs the same scenarios in the plain build, outside CI |
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
 | `netlist-cells`, `netlist-cells-broken` | every cell type of the synthesized netlist has a simulation model in the netlist smoke test's file list, and the list without the `DELAYG` model must fail |
@@ -207,7 +208,7 @@ RTL is that of the release, and later commits change only documents. Figures of 
   alone left out the group reader's leading position and each member's
   select of it in `vcat_core` (60.2 LUTs per controller). A peak taken from
   the group reader's per-round scan would need neither and was not built.
-- Sizes against the estimates: 59,053 LUTs by the hierarchical count at 7deaa6e (61,451 packed logic cells at the release, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
+- Sizes against the estimates: 59,053 LUTs by the hierarchical count at 7deaa6e (61,451 packed logic cells at the release, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The release's placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. Every caller of the SRAM macros now keeps the gap between a write and a read of one word, which the models check in every simulation, and both macros carry `no_rw_check`, so the flattened synthesis at ec88a50 has 56,475 LUTs and 46,584 flip-flops, 1,397 LUTs and 1,835 flip-flops fewer than at 1a1f60a (`runs/sram-collision.md`). That netlist has not been placed.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).
@@ -231,11 +232,10 @@ RTL is that of the release, and later commits change only documents. Figures of 
   bank's read ordering.
 - After a squelch other than a client enable, the model takes a first data
   column that matches no group frame as lost rather than as a fault.
-- The SRAM macro models (`sram_2kx9`, `sram_512x36`) return the old word
-  when a read meets a write of the same address, while the macro leaves
-  that read undefined, so a simulation cannot catch such a collision, and
-  the flattened FPGA synthesis builds the old-word read in fabric around
-  each block RAM whose ports share a clock (`runs/deskew-additions-luts.md`).
+- The SRAM models compare a read with a write of its word only at the same
+  simulation instant. For the crossing FIFOs, whose ports are on two clocks,
+  a real macro also fails for edges a setup time apart, and there the FIFO's
+  pointers are the only guard (`runs/sram-collision.md`).
 - `flow/synth.ys` names `build/synth` itself, so `make synth` with another
   `BUILD` still writes its netlist and utilisation into `build/synth`.
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
