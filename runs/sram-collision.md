@@ -94,10 +94,25 @@ Every run is on this branch, with the machine shared with other jobs.
 | `TB_JOBS=2 make sim-full` | ec88a50 | 2 passed | 1 min 57 s |
 | `make four-state` | 80c022b | `PASS four-state: 0 unknown of 174572 samples in 40.0 us` | 31 s |
 | `make sim-long` | ec88a50 | 6 passed, 0 failed | 11 min 56 s |
+| `TB_JOBS=2 make sim-asic` | ec88a50 | 69 passed, 3 failed, 1 listed miss, no collision reported | 9 min 43 s |
 | `make -f flow/flow.mk netlist`, `make sim-netlist` | ec88a50, netlist below | `netlist_smoke` 66 and `full_rate_16member` 118 model checks passed, as in the RTL run | 13 min 2 s (scenarios 152 s) |
 
 80c022b and ec88a50 differ in `rtl/` only by the `no_rw_check` attribute
 and its comment, which simulation ignores.
+
+The three failures of `sim-asic` are not ours. The ASIC build of 1a1f60a,
+without the new models, fails the same two scenarios with the same first
+failure and passes the listed miss as well:
+
+```
+gated_trace_events      FAIL  MST in every word: 4465 member bits checked, 1 wrong; first member 1 OK at 300.00 us
+rules_held_client_fill  FAIL  read 0x1107 (line 19): read 114, expected 115 to 180
+client_disable_enable   RESULT PASS (listed miss, so the list fails it)
+```
+
+In that build `core_clock` is `tx_clock` divided by two, so every other
+edge of the client FIFOs' two clocks falls at one instant and was compared,
+and none collided.
 
 ## Synthesis
 
@@ -138,14 +153,31 @@ burst buffer and its control lose 22 LUTs and 71 flip-flops. The counter
 bank loses 55 flip-flops, and its LUTs are within the noise of ABC, since
 the skip adds a 7-bit compare.
 
+Each of the three same-clock callers synthesized alone (`synth_ecp5
+-nowidelut`, flattened, default parameters, with `clock_gate` and
+`reset_branch` for the deskew buffer) splits the saving without the naming
+noise:
+
+| Unit alone | 1a1f60a LUTs | FF | ec88a50 LUTs | FF | Saved LUTs | FF |
+|---|---|---|---|---|---|---|
+| `deskew_buffer` | 249 | 213 | 166 | 105 | 83 | 108 |
+| `counter_bank` | 1,477 | 742 | 1,443 | 708 | 34 | 34 |
+| `trace_writer` | 1,212 | 708 | 1,167 | 635 | 45 | 73 |
+
+Sixteen deskew buffers and one of each of the others come to 1,407 LUTs and
+1,835 flip-flops, against 1,397 and 1,835 in the whole design.
+
+`flow/flat_cells.py` stops with `FAIL` on a netlist synthesized with
+`-noflatten` (`words is a sram_512x36`) and on a missing file.
+
 ## Not run or not checked
 
 - The new netlist was not placed, so its timing and packed cells are not
   known. It passed the netlist smoke test, which runs with zero delays.
 - `make unit-luts` (the hierarchical count) was not rerun. It had no
   collision logic before, and only the counter bank's compare changes it.
-- `make sim-asic` was not run, so the client FIFO check at shared edges of
-  the ASIC mapping has not run in the top-level testbench.
+- `sim-asic` fails three scenarios at 1a1f60a as well, and we did not look
+  into them.
 - The models compare edges at the same simulation instant. A real macro also
   fails for edges a setup time apart, which no simulation here can show, and
   the crossing FIFOs rely on their pointer argument for it.
