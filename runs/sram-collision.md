@@ -91,6 +91,7 @@ Every run is on this branch, with the machine shared with other jobs.
 | `make unit` | ec88a50 | 30 passed, 0 failed | 4 min 2 s |
 | `make sram-collision-broken` | ec88a50 | pass | 26 s |
 | `TB_JOBS=3 make sim-all` | 80c022b | 71 passed, 0 failed, 2 listed misses | 8 min 46 s |
+| `TB_JOBS=3 make coverage` | 11f6633 | 71 passed, 2 listed misses, `line coverage of rtl/: 2875/2903 lines, 99.0%`, both SRAM models 23 of 23 lines | 9 min 25 s |
 | `TB_JOBS=2 make sim-full` | ec88a50 | 2 passed | 1 min 57 s |
 | `make four-state` | 80c022b | `PASS four-state: 0 unknown of 174572 samples in 40.0 us` | 31 s |
 | `make sim-long` | ec88a50 | 6 passed, 0 failed | 11 min 56 s |
