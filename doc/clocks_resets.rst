@@ -239,7 +239,7 @@ gate opens, because the branch adds a flop, and it enters reset at once when
      - ``group_awake``: the group has a provisioned member or its reader runs
    * - ``group_reader``, one per group
      - all but its ``reset_branch``. It is gated but not held in reset, so ``GROUP_STATUS`` keeps the cause of the last drop.
-     - ``reader_awake``: ``group_awake``, or the host provisions a member of the group. The reader's own copy of the provisioned set is behind its gate, so it cannot wake itself.
+     - ``reader_awake``: ``group_awake``, or the host provisions a member of the group. The reader's own copy of the provisioned set is behind its gate, so it cannot wake itself. Unlike the other enables, ``core_reset`` sets it, so that a reader clears its peak sample during the reset (*Microarchitecture*, section Peak delay), and it falls in the first cycle after the reset when the group has no member.
    * - ``gmp_demapper``, one per group, column data line
      - input data register, the 11 stages of the delay line, the data, phase and rank comparisons of stages B and C (1,828 flop bits)
      - ``line_awake``: the client is enabled with a lane count of 1 to 16 and ``group_awake`` is set, registered

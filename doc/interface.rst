@@ -897,7 +897,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 16:0
      - RC
      - 0
-     - largest distance in bytes behind the group's leading member since cleared, taken while the member is included. The field is ``EXTENDED_BITS`` - 1 bits wide (14:0 in the CI build).
+     - largest distance in bytes behind the group's leading member since cleared, sampled once every 16 core cycles while the member is included. Any write clears it, whatever the data. The field is ``EXTENDED_BITS`` - 1 bits wide (14:0 in the CI build).
    * - 8
      - ``PSI``
      - 7:0
@@ -1097,17 +1097,35 @@ a read of its ``FAS_ERRORS`` at ``S`` returns the count without either error,
 and a read made after the second one returns two more.
 
 Every other core register is read as it stood in cycle ``S`` + 1, and a
-write takes effect at the end of that cycle. A write to ``PEAK_DELAY``
-restarts the peak from the distance measured in cycle ``S`` + 1, so that
-distance and every later one count towards the new peak, and every earlier
-one is dropped with the old peak.
+write takes effect at the end of that cycle, except ``PEAK_DELAY``.
+
+The core samples each member's distance behind its group's leading member
+once every 16 cycles and updates the member's peak with it in its update
+cycle, cycle ``U`` (*Microarchitecture*, section Peak delay). Member ``i``
+is updated in the cycles with ``U`` mod 16 = (``i`` + 4) mod 16, counting
+cycle 0 as the first cycle with ``core_reset`` low.
+A sample is the member's distance in a snapshot of the write positions taken
+4 to 19 cycles before ``U``, measured against the leading member of the
+snapshot before, and it is within 2 bytes of the true distance while the
+reader trails its latest member at the guard. It is 0 while the member is
+not included in a running group that has measured a whole round since its
+last change. A ``PEAK_DELAY`` access is taken in the first update cycle of
+its member after ``S``, so it completes 5 to 20 cycles after ``S`` instead
+of 5. A read returns the peak with the sample of cycle ``U`` included. A
+write restarts the peak from the sample of cycle ``U``, so that sample and
+every later one count towards the new peak, and every earlier one is dropped
+with the old peak. For example, if member 3 trails by 700 bytes, a write to
+its ``PEAK_DELAY`` followed by a read returns 700 within 2 bytes, not 0.
 
 After a core reset the core clears every counter word, which takes the
 first 128 cycles after ``core_reset`` is released (2.56 µs), cycle 0 being
 the first cycle with ``core_reset`` low. A core register access that arrives
 meanwhile is held and completes after the clear, as if it had arrived in
 cycle 127. A read of a counter then counts the events signalled in cycles 0
-to 126, and none before the reset. The register block itself leaves reset
+to 126, and none before the reset. Every update of a peak during the clear
+restarts it, and a ``PEAK_DELAY`` access held through the clear is taken in
+the first update cycle of its member from cycle 128 on. No group runs that
+early, so the peak reads 0. The register block itself leaves reset
 one cycle after ``core_reset``, in cycle 1, which is still before the
 earliest access that the register crossing can deliver (cycle 2).
 
@@ -1508,9 +1526,21 @@ Host requests and the hardware
    * - that write in the core cycle of an APPLY
      - no group whose provisioned set changes applies a set in that cycle. Each drops with cause 22, and neither ``GROUP_RESIZES`` nor RS-Ack moves for the cancelled set.
      - ``tb_group_path`` (a member moved in the cycle of an APPLY). The top level cannot place the write in a given core cycle.
-   * - ``PEAK_DELAY`` write and a distance measured in the same cycle
-     - the peak restarts from the distance measured in cycle ``S`` + 1 (section Core access timing), or from 0 if the member is not included then
-     - ``tb_deskew``, ``peak_delay``, ``registers_meet``
+   * - ``PEAK_DELAY`` write and a new largest distance of the member
+     - cannot meet in one cycle, because the write is taken only in the member's update cycle ``U``. The peak restarts from the sample of ``U``, so a new largest distance of that sample is kept as the new peak, and one of the update before is dropped with the old peak (section Core access timing).
+     - ``tb_peak_store``, ``peak_delay``, ``registers_meet``
+   * - ``PEAK_DELAY`` read and an update of the same peak
+     - the read is taken in the update cycle and returns the peak with that sample included, never the value from before it
+     - ``tb_peak_store``, ``peak_delay``
+   * - member that leaves its group's included set and comes back
+     - no sample while it is held out or out of frame, so the peak keeps its value, and it takes samples again from the first whole round after it is readmitted or the group re-forms
+     - ``peak_delay``
+   * - ``PEAK_DELAY`` of a member that goes to sleep or wakes
+     - every update while it sleeps writes 0, so it reads 0 and a write has no effect. After waking it restarts from 0 (section Unprovisioned members and unused groups).
+     - ``tb_peak_store``, ``gated_member_group``
+   * - core reset while peaks are held, and a ``PEAK_DELAY`` access in its first cycles
+     - every peak restarts during the 128-cycle counter clear, and the access waits as described in section Core access timing and reads 0
+     - ``tb_peak_store``
    * - write to a read-only register while the hardware updates it
      - no effect, status 0x00
      - ``registers_readback``, ``registers_errors``

@@ -298,9 +298,10 @@ section Clock gates).
      - 8, 1
      - two cycles after ``read_enable``
 
-It also holds the member's peak delay register. A clear of the peak restarts
-it from the distance of the clear's own cycle, so that no distance falls
-between the old peak and the new one.
+The member's parity error counter and peak delay register are not in the
+controller itself. Its ``read_parity_error`` goes to the counter bank, and its
+peak delay is measured by the group reader's scan and kept in the peak store
+of ``core_registers`` (section Peak delay).
 
 Group path
 ~~~~~~~~~~
@@ -312,8 +313,10 @@ ahead of the reader, which is the guard of 64 bytes plus the three cycles of
 its distance pipeline. A member whose ``write_position`` reaches 16,128 bytes
 ahead of the reader (256 bytes short of the buffer) is an overflow. The guard
 and overflow checks run on all 16 members every cycle. Skew, latency, the
-start point and readmission come from a scanner that visits one member per
-cycle and works on one snapshot of all positions per 16-cycle round.
+start point, readmission and the peak delay sample come from a scanner that
+visits one member per cycle and works on one snapshot of all positions per
+16-cycle round. The four readers share the scan index, so they visit the same
+member in the same cycle.
 
 The reader starts when every provisioned member is in frame and the skew is
 at most 15,360 bytes. It starts at the first frame start at or after every
@@ -587,7 +590,9 @@ Registers and counters
 
 ``core_registers`` holds the configuration in flops and takes status straight
 from the units. It registers an access at ``local_strobe`` and takes it in the
-next cycle, or once the counter bank has finished its clear after a reset. The
+next cycle, or once the counter bank has finished its clear after a reset. A
+``PEAK_DELAY`` access is taken only in its member's update cycle of the peak
+store (section Peak delay), up to 15 cycles later. The
 read data then passes three registered stages, which pick the member, group or
 client, then the register, then the family, so no stage has more than a
 16-to-1 multiplexer. ``local_done`` follows four cycles after the take, five
@@ -621,11 +626,25 @@ host read and a sweep visit can meet like this, because the sweep comes back
 to a word only after 128 visits.
 
 A host read is a visit out of turn. The sweep waits for that cycle, and the
-registered sum answers the read in ``T`` + 3. Reads are at least six cycles
-apart, because the next strobe waits for ``local_done``, so the sweep returns
-to every word within 160 cycles. The pending
-counts are sized for 256 cycles, and a simulation assertion stops the run if
-one would wrap:
+registered sum answers the read in ``T`` + 3. Counter reads are at least six
+cycles apart, because the next strobe waits for ``local_done`` five cycles
+after its own strobe, and a simulation assertion checks the spacing.
+
+The sweep therefore returns to every word within 154 cycles. It advances in
+every cycle without a read, and in a window of ``N`` cycles at most ``N`` / 6
+(rounded up) are reads. It needs 128 cycles of its own to come round, and
+the largest ``N`` with ``N`` - ceil(``N`` / 6) <= 128 is 154 (26 reads). A
+host read of the word in between only shortens the interval. A pending count
+holds the events of at most 154 cycles, because the event of the take cycle
+starts the next count.
+
+The parity error count is sized by that interval. A parity error is signalled
+only for a byte that the group reader reads, two cycles after its
+``read_enable``, and a reader reads in at most 15 of every 16 cycles (its
+pacing). So a member signals at most 9 x 15 + 10 = 145 parity errors in
+154 cycles, which 8 bits hold (255) and 7 bits do not (127). The other counts
+keep their earlier sizes, for 256 cycles. A simulation assertion stops the run
+if any pending count would wrap:
 
 .. list-table:: Pending counts
    :header-rows: 1
@@ -639,7 +658,10 @@ one would wrap:
    * - ``GROUP_DROPS``, ``GROUP_OVERFLOWS``, ``GROUP_RESIZES``
      - a drop at most every 64 cycles (the reader's hold-off), a new set at most once per packet
      - 3
-   * - ``PARITY_ERRORS``, ``CLIENT_OVERFLOWS``
+   * - ``PARITY_ERRORS``
+     - one per read byte, at most 145 in the 154-cycle interval
+     - 8
+   * - ``CLIENT_OVERFLOWS``
      - one per cycle
      - 9
    * - ``CLIENT_BYTES``
@@ -667,9 +689,87 @@ the last clear cycle, for a read held through the clear), that the SRAM word,
 the visits in flight and the pending count of each counter always add up to
 that count, and that every read is answered three cycles after its take. It
 leaves out the widths of the pending counts, which the table above and the
-simulation assertion cover, more than one event per cycle, writes and status
-reads, which never reach the bank, and the ``PEAK_DELAY`` restart. A
-three-word model did not finish within the five minutes allowed.
+simulation assertion cover, more than one event per cycle, and writes and
+status reads, which never reach the bank. A three-word model did not finish
+within the five minutes allowed.
+
+Peak delay
+~~~~~~~~~~
+
+Each member's ``PEAK_DELAY`` is the largest distance in bytes by which it has
+trailed its group's leading member since it was last cleared. We measure it
+in the group readers, which already visit one member per cycle, and keep the
+16 peaks in a small memory in ``core_registers``, the peak store. One
+subtractor per group and one compare for all 16 members do the work, and no
+member selects its group's leading position.
+
+All four readers take their scan index from one counter in ``vcat_core``
+(``scan_index``), so in every cycle they visit the same member. A reader
+visits member ``m`` in cycle ``m`` of a round with ``scan_distance``, the
+member's write position less the reader position of the round's snapshot.
+In the next cycle it subtracts that from ``round_max``, the largest distance
+of the included members in the round before, and registers the difference as
+its ``peak_sample``. The two distances are taken from two snapshots 16 cycles
+apart, each against its own reader position. Between them the leading member
+writes 14 or 15 bytes (0.899 bytes a cycle) and the reader, which trails its
+latest member at the guard, advances by 13 to 15, so the sample is the true
+distance within 2 bytes. While a hold stops the reader, a sample reads up to
+15 bytes low, and the peak keeps the larger samples of the rounds around it.
+
+A reader offers a sample only while it runs, the member is included and in
+frame in the snapshot, a whole round has been taken since the last change of
+its set (``have_round``), that round had an included member and none far,
+and the difference is not negative. Otherwise it offers 0. A sample of 0
+never raises a peak, so no valid flag is needed, and ``vcat_core`` ORs the
+four readers' samples into one. This relies on two rules:
+
+- A member is included in at most one running group. A member that is moved
+  drops both groups (cause bit 22), and the new group runs with it only after
+  a new start. An assertion in ``vcat_core`` stops a simulation in which two
+  readers offer a sample in one cycle.
+- A reader that does not run offers 0. Its sample register is cleared in the
+  first cycle with ``running`` low, and the gate shuts one cycle after
+  ``reader_awake`` falls, which is never earlier. ``core_reset`` sets
+  ``reader_awake``, so every reader is clocked during a core reset and
+  clears the register even if it then sleeps. An assertion checks that no
+  sleeping reader offers a sample.
+
+The peak store keeps the peaks in a 16 x 17 memory (``EXTENDED_BITS`` - 1
+bits, 15 in the CI build), which maps to distributed RAM on the FPGA. It
+updates one member per cycle in the order of the scan:
+
+.. list-table:: Peak sample of member ``m``
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``c``
+     - ``scan_index`` is ``m``
+   * - ``c`` + 1
+     - each reader's scanner forms ``scan_distance`` of ``m``
+   * - ``c`` + 2
+     - each reader subtracts it from ``round_max`` and registers the sample
+   * - ``c`` + 3
+     - the samples are ORed and registered in the store, which reads word ``m``
+       (``peak_member`` = ``scan_index`` - 3)
+   * - ``c`` + 4
+     - update: the store writes back the larger of the word and the sample,
+       or the sample alone at a restart
+
+A restart writes the sample instead of the larger value, so a distance of the
+update cycle is never lost between the old peak and the new one. It happens
+for a host write to ``PEAK_DELAY`` taken in that cycle, for a member that
+sleeps (``member_sleep`` of ``vcat_core``), and while the counter bank clears
+its words after a core reset, which covers the store's first pass over words
+that hold whatever they held before. A ``PEAK_DELAY`` read or write is taken
+only in the update cycle of its member. A read returns the value written back
+in that cycle, and a write restarts the peak there.
+
+A word is read in the cycle before its update and written in its update, while
+the memory already reads the next member, and its next read comes 16 cycles
+later. A read and a write of one word therefore never fall in one cycle, and
+the store needs no forwarding. During a core reset ``scan_index`` stands
+still, so the store writes nothing until the reset has ended.
 
 Tx domain (rtl/tx)
 ------------------
