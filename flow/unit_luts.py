@@ -18,7 +18,7 @@ ROWS = [
     ("Client lane transmitter, with the shared lane scheduler spread over 16", 16,
      ["lane_transmitter", "lane_scheduler", "tx_core", "right_lane_elastic", "ddr_output"]),
     ("Host bridge, registers and counters", 1,
-     ["core_registers", "counter_bank", "register_master", "usb_bridge", "lane_registers", "tx_registers"]),
+     ["core_registers", "counter_bank", "peak_store", "register_master", "usb_bridge", "lane_registers", "tx_registers"]),
     ("Group read address multiplexers and status (core glue)", 1, ["vcat_core"]),
     ("Trace capture and SDRAM controller", 1,
      ["trace_capture", "trace_packer", "trace_writer", "trace_control", "trace_readback",

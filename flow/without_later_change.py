@@ -10,26 +10,17 @@ from pathlib import Path
 # Edits by part: file, pattern, replacement, and how many times the pattern
 # must match. The ports stay, so the rest of the design builds unchanged.
 PARTS = {
-    "peak-register": [
-        ("core/deskew_buffer.v",
-         r"    // Peak distance behind the leading member\n.*?(?=`ifndef SYNTHESIS)",
-         "    always @(*) peak_delay = {(EXTENDED_BITS-1){1'b0}};\n\n", 1),
-        ("core/deskew_buffer.v", r", lead_distance, lead_distance_valid, peak_delay\n", "\n", 2),
+    "peak-sample": [
+        ("core/group_reader.v",
+         r"    always @\(posedge gated_clock\) if \(clock_enable\) begin\n"
+         r"        peak_sample <= peak_take \? peak_lag\[EB-2:0\] : \{\(EB-1\)\{1'b0\}\};\n    end\n",
+         "    always @(*) peak_sample = {(EB-1){1'b0}};\n", 1),
     ],
-    "lead-position": [
-        ("core/group_reader.v", r"leading_position <= position \+ round_max;", "leading_position <= {EB{1'b0}};", 1),
-        ("core/group_reader.v", r"leading_valid    <= have_round && round_any && !round_far && provisioned_next != 16'h0;",
-         "leading_valid    <= 1'b0;", 1),
-        ("core/vcat_core.v", r"\.group_lead_position\(group_lead_position\[EB\*assigned_group \+: EB\]\)",
-         ".group_lead_position({EB{1'b0}})", 1),
-        ("core/vcat_core.v", r"\.peak_enable        \(included & group_lead_valid\[assigned_group\]\)",
-         ".peak_enable        (1'b0)", 1),
-    ],
-    "readout": [
-        ("core/vcat_core.v", r"\.peak_clear         \(peak_clear\[i\]\)", ".peak_clear         (1'b0)", 1),
-        ("core/core_registers.v", r"member_peak         <= member_peak_delay\[PEAK_BITS\*request_index \+: PEAK_BITS\];",
-         "member_peak         <= {PEAK_BITS{1'b0}};", 1),
-        ("core/core_registers.v", r"peak_clear\[request_index\] <= 1'b1;", "peak_clear[request_index] <= 1'b0;", 1),
+    "peak-store": [
+        ("core/core_registers.v", r"wire       peak_turn = ~request_peak \| \(update_member == request_index\);",
+         "wire       peak_turn = 1'b1;", 1),
+        ("core/core_registers.v", r"member_peak         <= peak;", "member_peak         <= {PEAK_BITS{1'b0}};", 1),
+        ("core/core_registers.v", r"\.clear        \(write & request_peak\),", ".clear        (1'b0),", 1),
     ],
     "parity-counter": [
         ("core/counter_bank.v", r"\{oof_event, parity_error, jc_error", "{oof_event, 16'd0, jc_error", 1),

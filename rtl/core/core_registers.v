@@ -1,11 +1,12 @@
 // Member, group and client registers on the core local bus
 //
-// Configuration is held here in flops, status comes in from the units, and
-// every event counter lives in the counter bank. An access is registered at
-// its strobe and taken in the next cycle, or once the bank has cleared its
-// words after a reset. Read data then passes one registered stage for the
-// member, group or client, one for the register and one for the family, and
-// local_done follows four cycles after the take.
+// Configuration is held here in flops, status comes in from the units, every
+// event counter lives in the counter bank and every peak delay in the peak
+// store. An access is registered at its strobe and taken in the next cycle,
+// or once the bank has cleared its words after a reset, and a PEAK_DELAY
+// access only in its member's update of the store. Read data then passes one
+// registered stage for the member, group or client, one for the register and
+// one for the family, and local_done follows four cycles after the take.
 module core_registers #(
     parameter EXTENDED_BITS = 18
 ) (
@@ -26,7 +27,6 @@ module core_registers #(
     // configuration
     output reg  [15:0]                member_provisioned,
     output reg  [31:0]                member_group,
-    output reg  [15:0]                peak_clear,
     output reg  [3:0]                 client_enable,
     output reg  [19:0]                client_lane_count,
     output reg  [15:0]                client_first_lane,
@@ -44,7 +44,9 @@ module core_registers #(
     input  wire [15:0]                member_vcoh_error,
     input  wire [15:0]                member_jc_error,
     input  wire [15:0]                member_parity_error,
-    input  wire [16*EXTENDED_BITS-17:0] member_peak_delay,
+    input  wire [15:0]                member_asleep,
+    input  wire [3:0]                 peak_member,
+    input  wire [EXTENDED_BITS-2:0]   peak_sample,
     input  wire [127:0]               member_psi,
     input  wire [15:0]                member_oof_event,
 
@@ -125,6 +127,7 @@ module core_registers #(
     reg        request_member;
     reg        request_group;
     reg        request_counter;
+    reg        request_peak;
     reg        request_error;
     reg [3:0]  request_index;
     reg [3:0]  request_register;
@@ -133,8 +136,10 @@ module core_registers #(
     reg [31:0] request_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire counters_ready;
-    wire take = request_pending & counters_ready;
+    wire       counters_ready;
+    wire [3:0] update_member;
+    wire       peak_turn = ~request_peak | (update_member == request_index);
+    wire       take      = request_pending & counters_ready & peak_turn;
 
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset)
@@ -151,6 +156,7 @@ module core_registers #(
             request_member   <= member_space;
             request_group    <= group_space;
             request_counter  <= counter_hit & ~local_write;
+            request_peak     <= member_space && register == 4'd7;
             request_error    <= ~((member_space && register <= 4'd9)
                                 || (group_space && register <= 4'd7)
                                 || (client_space && register <= 4'd2));
@@ -168,18 +174,14 @@ module core_registers #(
         if (local_reset) begin
             member_provisioned <= 16'd0;
             member_group       <= 32'd0;
-            peak_clear         <= 16'd0;
             client_enable      <= 4'd0;
             client_lane_count  <= 20'd0;
             client_first_lane  <= 16'd0;
         end else begin
-            peak_clear <= 16'd0;
             if (write && request_member && request_register == 4'd0) begin
                 member_provisioned[request_index]  <= request_data[8];
                 member_group[2*request_index +: 2] <= request_data[1:0];
             end
-            if (write && request_member && request_register == 4'd7)
-                peak_clear[request_index] <= 1'b1;
             if (write && !request_member && !request_group && request_register == 4'd0) begin
                 client_enable[request_index[1:0]]            <= request_data[31];
                 client_lane_count[5*request_index[1:0] +: 5] <= request_data[12:8];
@@ -211,6 +213,21 @@ module core_registers #(
         .read_counter   (request_word),
         .read_valid     (counter_valid),
         .read_data      (counter_data)
+    );
+
+    // Peak store
+    wire [PEAK_BITS-1:0] peak;
+
+    peak_store #(.WIDTH(PEAK_BITS)) peaks (
+        .core_clock   (core_clock),
+        .core_reset   (local_reset),
+        .ready        (counters_ready),
+        .sample_member(peak_member),
+        .sample       (peak_sample),
+        .member_asleep(member_asleep),
+        .update_member(update_member),
+        .clear        (write & request_peak),
+        .peak         (peak)
     );
 
     // Answer stages after the take
@@ -246,7 +263,7 @@ module core_registers #(
             member_status       <= {member_held[2*request_index +: 2], member_gid[request_index], member_sq[4*request_index +: 4],
                                     member_ctrl[4*request_index +: 4], member_active[request_index],
                                     member_mst_ok[request_index], member_in_frame[request_index]};
-            member_peak         <= member_peak_delay[PEAK_BITS*request_index +: PEAK_BITS];
+            member_peak         <= peak;
             member_structure    <= member_psi[8*request_index +: 8];
             group_status        <= {group_drop_cause[10*group_index +: 10], group_active_count[5*group_index +: 5],
                                     group_running[group_index], group_aligned[group_index]};

@@ -73,11 +73,12 @@ module counter_bank (
 
     // Pending counts
     //
-    // A word is visited again within 160 cycles, because each read steals a
+    // A word is visited again within 154 cycles, because each read steals a
     // cycle and reads are at least six cycles apart. The counts are sized for
     // 256 cycles, which still holds with a read every other cycle, at one
     // event per frame of at least 256 cycles, a group event every 64 cycles,
-    // a parity error or client overflow every cycle and 16 client bytes a cycle.
+    // a client overflow every cycle and 16 client bytes a cycle. Parity errors
+    // come only with read bytes, at most 15 in 16 cycles, so 240 fit in 8 bits.
     wire [12:0] pending [0:WORDS-1];
 
     genvar s;
@@ -87,7 +88,7 @@ module counter_bank (
             localparam FAMILY = s / 16;
             localparam INDEX  = s % 16;
             localparam USED   = FAMILY < 6 || (FAMILY == 6 && INDEX < 12) || (FAMILY == 7 && INDEX < 8);
-            localparam WIDTH  = FAMILY == 4 ? 9
+            localparam WIDTH  = FAMILY == 4 ? 8
                               : FAMILY == 6 ? 3
                               : FAMILY == 7 ? (INDEX < 4 ? 13 : 9)
                               : 2;

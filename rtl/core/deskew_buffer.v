@@ -2,9 +2,8 @@
 //
 // The framer writes every frame byte at the low 14 bits of its extended
 // position, and the group reader reads at its own position, so the buffer
-// itself never compares positions. It reports where the member writes,
-// flags parity errors on reads and keeps the peak distance of the member
-// behind its group's leading member.
+// itself never compares positions. It reports where the member writes and
+// flags parity errors on reads.
 module deskew_buffer #(
     parameter FRAME_COLUMNS = 256,
     // derived, never set
@@ -29,12 +28,7 @@ module deskew_buffer #(
     input  wire [EXTENDED_BITS-1:0] read_position,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg  [7:0]               read_data,
-    output reg                      read_parity_error,
-
-    input  wire [EXTENDED_BITS-1:0] group_lead_position,
-    input  wire                     peak_enable,
-    input  wire                     peak_clear,
-    output reg  [EXTENDED_BITS-2:0] peak_delay
+    output reg                      read_parity_error
 );
 
     wire local_reset;
@@ -144,41 +138,16 @@ module deskew_buffer #(
         read_data <= block_data[9*read_select +: 8];
     end
 
-    // Peak distance behind the leading member
-    reg [EXTENDED_BITS-1:0] lead_distance;
-    reg                     lead_distance_valid;
-
-    always @(posedge gated_clock) if (clock_enable) begin
-        lead_distance <= group_lead_position - write_position;
-    end
-
-    wire peak_sample = lead_distance_valid & ~lead_distance[EXTENDED_BITS-1];
-
-    // A clear restarts the peak from this cycle's distance, so that no
-    // distance is lost between the old peak and the new one.
-    always @(posedge gated_clock or posedge local_reset) begin
-        if (local_reset) begin
-            lead_distance_valid <= 1'b0;
-            peak_delay          <= {(EXTENDED_BITS-1){1'b0}};
-        end else if (clock_enable) begin
-            lead_distance_valid <= peak_enable & in_frame;
-            if (peak_clear)
-                peak_delay <= peak_sample ? lead_distance[EXTENDED_BITS-2:0] : {(EXTENDED_BITS-1){1'b0}};
-            else if (peak_sample && lead_distance[EXTENDED_BITS-2:0] > peak_delay)
-                peak_delay <= lead_distance[EXTENDED_BITS-2:0];
-        end
-    end
-
 `ifndef SYNTHESIS
     // every flop behind the gate
     wire [$bits({
         incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
         write_position, start_position, read_pending, read_parity_error, read_select,
-        read_data, lead_distance, lead_distance_valid, peak_delay
+        read_data
     })-1:0] gated_state = {
         incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
         write_position, start_position, read_pending, read_parity_error, read_select,
-        read_data, lead_distance, lead_distance_valid, peak_delay
+        read_data
     };
 
     clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (

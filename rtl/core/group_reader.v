@@ -3,9 +3,10 @@
 // The reader holds one extended read position for all members of its group and
 // advances it only while every included member has written the guard beyond it.
 // Distances are signed and lag the position by a few cycles, so the threshold
-// carries that lag as well. A scanner visits one member per cycle and gathers,
-// over a round of 16 cycles, the skew and latency, the start frame and the
-// readmission of an idle member that failed while the group was up.
+// carries that lag as well. A scanner visits one member per cycle, in step
+// with the other readers, and gathers over a round of 16 cycles the skew and
+// latency, the start frame, the readmission of an idle member that failed
+// while the group was up, and each member's peak delay sample.
 module group_reader #(
     parameter FRAME_COLUMNS = 256,
     parameter GROUP_INDEX   = 0,
@@ -18,6 +19,7 @@ module group_reader #(
 
     input  wire [15:0]                 member_provisioned,
     input  wire [31:0]                 member_group,
+    input  wire [3:0]                  scan_index,
 
     input  wire [15:0]                 in_frame,
     input  wire [16*EXTENDED_BITS-1:0] write_position,
@@ -46,8 +48,7 @@ module group_reader #(
     output wire [31:0]                 held,
     output reg  [EXTENDED_BITS-1:0]    skew,
     output reg  [EXTENDED_BITS-1:0]    latency,
-    output reg  [EXTENDED_BITS-1:0]    leading_position,
-    output reg                         leading_valid
+    output reg  [EXTENDED_BITS-2:0]    peak_sample
 );
 
     wire local_reset;
@@ -175,19 +176,15 @@ module group_reader #(
     end
 
     // Scanner, one member per cycle
-    reg  [3:0]    scan_index;
     reg  [3:0]    scan_member;
     reg  [EB-1:0] scan_reference;
     reg  [EB-1:0] scan_start;
 
     always @(posedge gated_clock or posedge local_reset) begin
-        if (local_reset) begin
-            scan_index  <= 4'd0;
+        if (local_reset)
             scan_member <= 4'd0;
-        end else if (clock_enable) begin
-            scan_index  <= scan_index + 1'b1;
+        else if (clock_enable)
             scan_member <= scan_index;
-        end
     end
 
     // One snapshot of every write position and of the reader serves a whole
@@ -357,7 +354,7 @@ module group_reader #(
         end
     end
 
-    // Skew, latency and the leading member
+    // Skew and latency
     reg  [EB-1:0] hold_distance;
     reg           hold_valid;
     reg           hold_pending;
@@ -368,8 +365,6 @@ module group_reader #(
         if (local_reset) begin
             skew             <= {EB{1'b0}};
             latency          <= {EB{1'b0}};
-            leading_position <= {EB{1'b0}};
-            leading_valid    <= 1'b0;
             skew_over        <= 1'b0;
             hold_reached     <= 1'b0;
         end else if (clock_enable) begin
@@ -377,11 +372,37 @@ module group_reader #(
             // before the next round.
             skew             <= round_any && provisioned_next != 16'h0 ? round_skew : {EB{1'b0}};
             latency          <= running && round_any && !round_min[EB-1] ? round_min : {EB{1'b0}};
-            leading_position <= position + round_max;
-            leading_valid    <= have_round && round_any && !round_far && provisioned_next != 16'h0;
             skew_over        <= round_far || at_least(skew, SKEW_VALUE + 1'b1);
             hold_reached     <= $signed(round_min) >= $signed(hold_distance);
         end
+    end
+
+    // Peak delay sample
+    // The member's distance behind the leading member of the round before.
+    // Both distances are taken against their own snapshot's reader position,
+    // which moves by about as much as the leader writes in a round. A member
+    // not counted gives 0, and so does every cycle with the reader stopped,
+    // because the samples of the four readers are ORed.
+    reg  [EB-1:0] sampled_distance;
+    reg           peak_counted;
+
+    wire [EB-1:0] peak_lag  = round_max - sampled_distance;
+    wire          peak_take = running && peak_counted && have_round && round_any && !round_far
+                              && !peak_lag[EB-1];
+
+    always @(posedge gated_clock) if (clock_enable) begin
+        sampled_distance <= scan_distance;
+    end
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset)
+            peak_counted <= 1'b0;
+        else if (clock_enable)
+            peak_counted <= running && considered && scan_frame;
+    end
+
+    always @(posedge gated_clock) if (clock_enable) begin
+        peak_sample <= peak_take ? peak_lag[EB-2:0] : {(EB-1){1'b0}};
     end
 
     // Readmission of a failed idle member. The snapshot can be a round old by the
@@ -646,9 +667,9 @@ module group_reader #(
 
 `ifndef SYNTHESIS
     // No flop behind a shut gate may change
-    wire [$bits({state, position, excluded, write_sample, frame_sample, distance, ahead, overrun, advance_ok, any_overrun, scan_index, scan_member, scan_reference, scan_start, write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame, aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start, round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor, round_start_any, round_start, have_round, check_delay, skew_over, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound, held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace, read_enable, read_position, running, provisioned, included, drop, aligned_drop, overflow, drop_cause, skew, latency, leading_position, leading_valid})-1:0] gated_state = {
+    wire [$bits({state, position, excluded, write_sample, frame_sample, distance, ahead, overrun, advance_ok, any_overrun, scan_member, scan_reference, scan_start, write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame, aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start, round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor, round_start_any, round_start, have_round, check_delay, skew_over, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound, held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace, read_enable, read_position, running, provisioned, included, drop, aligned_drop, overflow, drop_cause, skew, latency, sampled_distance, peak_counted, peak_sample})-1:0] gated_state = {
         state, position, excluded, write_sample, frame_sample, distance, ahead, overrun,
-        advance_ok, any_overrun, scan_index, scan_member, scan_reference, scan_start,
+        advance_ok, any_overrun, scan_member, scan_reference, scan_start,
         write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame,
         aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start,
         round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor,
@@ -656,7 +677,7 @@ module group_reader #(
         seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound,
         held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace,
         read_enable, read_position, running, provisioned, included, drop, aligned_drop,
-        overflow, drop_cause, skew, latency, leading_position, leading_valid
+        overflow, drop_cause, skew, latency, sampled_distance, peak_counted, peak_sample
     };
 
     clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (

@@ -63,7 +63,6 @@ module vcat_core #(
 
     wire [15:0]    provisioned;
     wire [31:0]    member_group;
-    wire [15:0]    peak_clear;
     wire [3:0]     client_enable;
     wire [19:0]    client_lane_count;
     wire [15:0]    client_first_lane;
@@ -81,8 +80,7 @@ module vcat_core #(
     wire [63:0]    group_provisioned;
     wire [63:0]    group_included;
     wire [63:0]    group_member_ok;
-    wire [3:0]     group_lead_valid;
-    wire [4*EB-1:0] group_lead_position;
+    wire [4*(EB-1)-1:0] group_peak_sample;
     wire [4*EB-1:0] group_skew;
     wire [4*EB-1:0] group_latency;
     wire [3:0]     group_drop;
@@ -172,13 +170,15 @@ module vcat_core #(
         end
     end
 
+    // A reader's gate is open during a core reset, so that its peak sample
+    // clears even if it sleeps from then on.
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
             member_sleep <= 16'hffff;
             member_awake <= 16'h0;
             group_sleep  <= 4'hf;
             group_awake  <= 4'h0;
-            reader_awake <= 4'h0;
+            reader_awake <= 4'hf;
         end else begin
             member_sleep <= ~(provisioned | member_included);
             member_awake <= provisioned | member_included;
@@ -209,7 +209,6 @@ module vcat_core #(
     wire [15:0]    member_fas_error;
     wire [15:0]    member_mfas_error;
     wire [15:0]    member_oof_event;
-    wire [16*(EB-1)-1:0] member_peak_delay;
     wire [127:0]   member_psi;
 
     generate
@@ -296,11 +295,7 @@ module vcat_core #(
                 .read_enable        (read),
                 .read_position      (group_read_position[EB*assigned_group +: EB]),
                 .read_data          (read_data[8*i +: 8]),
-                .read_parity_error  (read_parity_error[i]),
-                .group_lead_position(group_lead_position[EB*assigned_group +: EB]),
-                .peak_enable        (included & group_lead_valid[assigned_group]),
-                .peak_clear         (peak_clear[i]),
-                .peak_delay         (member_peak_delay[(EB-1)*i +: (EB-1)])
+                .read_parity_error  (read_parity_error[i])
             );
 
             wire overhead_reset;
@@ -376,6 +371,48 @@ module vcat_core #(
         .column_data      (group_column_data)
     );
 
+    // Scan of the group readers, one member per cycle for all four
+    reg [3:0] scan_index;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            scan_index <= 4'd0;
+        else
+            scan_index <= scan_index + 1'b1;
+    end
+
+    // Peak delay samples, at most one reader's nonzero in a cycle
+    reg [EB-2:0] peak_sample;
+    integer      p;
+
+    always @(*) begin
+        peak_sample = {(EB-1){1'b0}};
+        for (p = 0; p < 4; p = p + 1)
+            peak_sample = peak_sample | group_peak_sample[(EB-1)*p +: (EB-1)];
+    end
+
+    wire [3:0] peak_member = scan_index - 4'd3;
+
+`ifndef SYNTHESIS
+    reg [2:0] peak_offers;
+    integer   q;
+
+    always @(*) begin
+        peak_offers = 3'd0;
+        for (q = 0; q < 4; q = q + 1)
+            if (group_peak_sample[(EB-1)*q +: (EB-1)] != {(EB-1){1'b0}})
+                peak_offers = peak_offers + 1'b1;
+    end
+
+    always @(posedge core_clock) begin
+        for (q = 0; q < 4; q = q + 1)
+            if (!core_reset && !reader_awake[q] && group_peak_sample[(EB-1)*q +: (EB-1)] !== {(EB-1){1'b0}})
+                $error("vcat_core: group %0d asleep with a peak sample", q);
+        if (!core_reset && peak_offers > 3'd1)
+            $error("vcat_core: peak samples from %0d groups in one cycle", peak_offers);
+    end
+`endif
+
     // Group paths
 
     generate
@@ -408,6 +445,7 @@ module vcat_core #(
                 .awake             (reader_awake[g]),
                 .member_provisioned(provisioned),
                 .member_group      (member_group),
+                .scan_index        (scan_index),
                 .in_frame          (in_frame),
                 .write_position    (write_position),
                 .start_position    (start_position),
@@ -432,8 +470,7 @@ module vcat_core #(
                 .held              (group_held[32*g +: 32]),
                 .skew              (group_skew[EB*g +: EB]),
                 .latency           (group_latency[EB*g +: EB]),
-                .leading_position  (group_lead_position[EB*g +: EB]),
-                .leading_valid     (group_lead_valid[g])
+                .peak_sample       (group_peak_sample[(EB-1)*g +: (EB-1)])
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
@@ -589,7 +626,6 @@ module vcat_core #(
         .local_error         (local_error),
         .member_provisioned  (provisioned),
         .member_group        (member_group),
-        .peak_clear          (peak_clear),
         .client_enable       (client_enable),
         .client_lane_count   (client_lane_count),
         .client_first_lane   (client_first_lane),
@@ -605,7 +641,9 @@ module vcat_core #(
         .member_vcoh_error   (member_vcoh_error),
         .member_jc_error     (member_jc_error),
         .member_parity_error (read_parity_error),
-        .member_peak_delay   (member_peak_delay),
+        .member_asleep       (member_sleep),
+        .peak_member         (peak_member),
+        .peak_sample         (peak_sample),
         .member_psi          (member_psi),
         .member_oof_event    (member_oof_event),
         .group_aligned       (group_aligned),

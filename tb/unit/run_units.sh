@@ -34,10 +34,12 @@ run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx
     rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v rtl/common/reset_branch.v
 run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v rtl/common/reset_branch.v
-run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
-    rtl/common/register_crossing.v rtl/common/reset_branch.v
-run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
-    rtl/common/reset_branch.v
+run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/register_crossing.v rtl/common/reset_branch.v
+run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+run peak_store tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 
 # The group path bench runs in Verilator, because Icarus needs more than a
 # quarter of an hour for the crossbar's per-bit logic.
@@ -119,7 +121,7 @@ sed -e "s/{9'd0, step};/{9'd0, (visit_address == WORD) ? 5'd0 : step};/" \
 if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank.v"; then
     failed=$((failed + 1)); echo "FAIL  counter_bank_broken (the planted change no longer applies)"
 else
-    iverilog -g2005 -o "$out/broken_counters.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v \
+    iverilog -g2005 -o "$out/broken_counters.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/peak_store.v \
         "$out/broken/counter_bank.v" rtl/asic/sram_512x36.v rtl/common/reset_branch.v > "$out/broken_counters.log" 2>&1
     vvp -n "$out/broken_counters.vvp" >> "$out/broken_counters.log" 2>&1
     if grep -q "^FAIL" "$out/broken_counters.log"; then
@@ -208,6 +210,15 @@ broken trace_control rtl/trace/trace_control.v "if (stop) begin" "if (stop \&\& 
 broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
     sim/ecp5/*.v
+
+# The peak bench must catch a clear that drops the sample of its own update,
+# and a PEAK_DELAY access that does not wait for its member's update.
+broken peak_store rtl/core/peak_store.v "wire take    = !asleep && (restart || larger);" \
+    "wire take    = !asleep \&\& !restart \&\& larger;" \
+    tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+broken peak_turn rtl/core/core_registers.v "wire       peak_turn = ~request_peak | (update_member == request_index);" \
+    "wire       peak_turn = 1'b1;" \
+    tb/unit/tb_peak_store.v rtl/core/counter_bank.v rtl/core/peak_store.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Counter bank and core registers at full event rates against a reference count
+// Counter bank and core registers at full event rates against a reference count.
+// PEAK_DELAY, whose take waits for the peak store, has a bench of its own.
 module tb_counter_bank;
     parameter SEED   = 1;
     parameter CYCLES = 80000;
@@ -17,7 +18,7 @@ module tb_counter_bank;
     wire [31:0] read_data;
 
     // configuration out
-    wire [15:0] provisioned, peak_clear, first_lane;
+    wire [15:0] provisioned, first_lane;
     wire [31:0] member_group;
     wire [3:0]  client_enable;
     wire [19:0] lane_count;
@@ -25,7 +26,8 @@ module tb_counter_bank;
     // status in
     reg [15:0] in_frame, mst_ok, active, gid;
     reg [63:0] ctrl, sq;
-    reg [16*PEAK-1:0] peak;
+    reg [3:0] scan = 0;
+    always @(posedge clk) scan <= scan + 1'b1;
     reg [127:0] psi;
     reg [3:0]  aligned, running;
     reg [19:0] active_count;
@@ -44,12 +46,12 @@ module tb_counter_bank;
         .core_clock(clk), .core_reset(rst),
         .local_strobe(strobe), .local_write(write), .local_address(address), .local_write_data(write_data),
         .local_done(done), .local_read_data(read_data), .local_error(error),
-        .member_provisioned(provisioned), .member_group(member_group), .peak_clear(peak_clear),
+        .member_provisioned(provisioned), .member_group(member_group),
         .client_enable(client_enable), .client_lane_count(lane_count), .client_first_lane(first_lane),
         .member_in_frame(in_frame), .member_mst_ok(mst_ok), .member_active(active), .member_ctrl(ctrl),
         .member_sq(sq), .member_gid(gid), .member_held(held), .member_fas_error(fas), .member_mfas_error(mfas),
         .member_vcoh_error(vcoh), .member_jc_error(jc), .member_parity_error(parity),
-        .member_peak_delay(peak), .member_psi(psi), .member_oof_event(oof),
+        .member_asleep(16'h0), .peak_member(scan), .peak_sample({PEAK{1'b0}}), .member_psi(psi), .member_oof_event(oof),
         .group_aligned(aligned), .group_running(running), .group_active_count(active_count),
         .group_drop_cause(drop_cause), .group_active(group_active), .group_skew(skew), .group_cn(cn),
         .group_drop(drop), .group_overflow(overflow), .group_resize(resize), .group_latency(latency),
@@ -122,7 +124,6 @@ module tb_counter_bank;
     reg [15:0] model_first;
 
     integer reads_checked, status_checked, writes_done, meets, forwards, resets, pokes, early;
-    integer peak_clear_due, peak_clear_member;
 
     task check(input condition, input [8*48-1:0] what);
         if (!condition) begin
@@ -145,7 +146,6 @@ module tb_counter_bank;
                     4'd0: status_word = {23'd0, model_provisioned[unit], 6'd0, model_group[2*unit +: 2]};
                     4'd1: status_word = {17'd0, held[2*unit +: 2], gid[unit], sq[4*unit +: 4], ctrl[4*unit +: 4], 1'b0,
                                          active[unit], mst_ok[unit], in_frame[unit]};
-                    4'd7: status_word = {{(32-PEAK){1'b0}}, peak[PEAK*unit +: PEAK]};
                     4'd8: status_word = {24'd0, psi[8*unit +: 8]};
                     default: status_word = 32'd0;
                 endcase
@@ -171,7 +171,7 @@ module tb_counter_bank;
         begin
             for (k = 0; k < 116; k = k + 1) begin total[k] = 0; next_event[k] = 0; end
             model_provisioned = 0; model_group = 0; model_enable = 0; model_lanes = 0; model_first = 0;
-            pending = 0; peak_clear_due = -1;
+            pending = 0;
         end
     endtask
 
@@ -202,7 +202,7 @@ module tb_counter_bank;
             end else if (choice < 85) begin
                 expect_kind = 1;
                 case (random_below(3))
-                    0: pending_address = 16 * random_below(16) + (random_below(2) ? 1 : random_below(2) ? 7 : random_below(2) ? 8 : 0);
+                    0: pending_address = 16 * random_below(16) + (random_below(2) ? 1 : random_below(2) ? 8 : 0);
                     1: pending_address = 12'h100 + 16 * random_below(4) + (random_below(2) ? random_below(4) : 7);
                     default: pending_address = 12'h200 + 16 * random_below(4);
                 endcase
@@ -212,7 +212,7 @@ module tb_counter_bank;
                 case (random_below(4))
                     0: pending_address = 16 * random_below(16);
                     1: pending_address = 12'h200 + 16 * random_below(4);
-                    2: pending_address = 16 * random_below(16) + 7;
+                    2: pending_address = 16 * random_below(16) + 8;
                     default: pending_address = counter_address(random_below(116));
                 endcase
             end else begin
@@ -249,7 +249,6 @@ module tb_counter_bank;
         begin
             in_frame = $random(seed); mst_ok = in_frame ^ 16'h5a5a; active = ~in_frame; gid = $random(seed);
             ctrl = ctrl + 64'h1234_5678_9abc_def1; sq = sq ^ ctrl;
-            peak = peak + {16{17'h0b3c5}};
             psi = psi + 128'h0102_0304_0506_0708_090a_0b0c_0d0e_0f11;
             aligned = gid[3:0]; running = gid[7:4]; active_count = {gid, gid[15:12]};
             drop_cause = {$random(seed), $random(seed)}; held = $random(seed); group_active = {group_active[62:0], group_active[63]} ^ {2{drop_cause}};
@@ -312,7 +311,7 @@ module tb_counter_bank;
         pokes = 0; early = 0;
         reset_model;
         new_phase;
-        ctrl = 0; sq = 0; peak = 0; psi = 0; group_active = 0; skew = 0; latency = 0; cn = 0;
+        ctrl = 0; sq = 0; psi = 0; group_active = 0; skew = 0; latency = 0; cn = 0;
         drive_status;
         now = -1;
         release_at = 20;
@@ -361,10 +360,6 @@ module tb_counter_bank;
                 $display("ERROR cycle %0d no local_done (strobe %0d)", now, strobe_cycle);
                 pending = 0;
             end
-            if (!rst && peak_clear != (peak_clear_due == now ? 16'd1 << peak_clear_member : 16'd0)) begin
-                errors = errors + 1;
-                $display("ERROR cycle %0d peak_clear %h", now, peak_clear);
-            end
 
             // this cycle's events and access
             choose_events;
@@ -400,9 +395,6 @@ module tb_counter_bank;
                     model_enable[pending_address[5:4]] = pending_data[31];
                     model_lanes[5*pending_address[5:4] +: 5] = pending_data[12:8];
                     model_first[4*pending_address[5:4] +: 4] = pending_data[3:0];
-                end
-                if (expect_kind == 3 && pending_address[11:8] == 4'h0 && pending_address[3:0] == 4'd7) begin
-                    peak_clear_due = now + 1; peak_clear_member = pending_address[7:4];
                 end
             end
 

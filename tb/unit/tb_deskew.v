@@ -3,17 +3,15 @@ module tb_deskew;
     parameter FRAME_COLUMNS = 64;
     localparam FB = 4*FRAME_COLUMNS, PB = $clog2(FB), EB = 8 + PB;
     reg clk = 0, rst = 1; always #10 clk = ~clk;
-    reg we = 0, fin = 0, re = 0, peak_enable = 0, peak_clear = 0;
-    reg [EB-1:0] wpos = 0, wpos_seen = 0, rpos = 0, lead = 0; reg [7:0] wdata = 0;
+    reg we = 0, fin = 0, re = 0;
+    reg [EB-1:0] wpos = 0, wpos_seen = 0, rpos = 0; reg [7:0] wdata = 0;
     wire in_frame, perr; wire [EB-1:0] write_position, start_position; wire [7:0] rdata;
-    integer parity_errors = 0; wire [EB-2:0] peak;
+    integer parity_errors = 0;
     always @(negedge clk) parity_errors = parity_errors + perr;
     deskew_buffer #(.FRAME_COLUMNS(FRAME_COLUMNS)) dut (.core_clock(clk), .core_reset(rst), .awake(1'b1),
         .frame_write_enable(we), .frame_position(wpos), .frame_data(wdata), .frame_in_frame(fin),
         .in_frame(in_frame), .write_position(write_position), .start_position(start_position),
-        .read_enable(re), .read_position(rpos), .read_data(rdata), .read_parity_error(perr),
-        .group_lead_position(lead), .peak_enable(peak_enable), .peak_clear(peak_clear),
-        .peak_delay(peak));
+        .read_enable(re), .read_position(rpos), .read_data(rdata), .read_parity_error(perr));
     function [7:0] pattern(input [EB-1:0] p); pattern = p[7:0] ^ {p[EB-1:EB-4], p[11:8]} ^ 8'h5a; endfunction
     integer errors = 0, reads = 0, n;
     reg [EB-1:0] pending [0:2]; reg pv [0:2];
@@ -37,8 +35,6 @@ module tb_deskew;
             @(negedge clk);
             we = (n % 7 != 3); wdata = pattern(wpos); fin = (n > 5);
             re = (n > 120) && (n % 5 != 1) && (wpos - rpos > 70);
-            lead = wpos + 37 + (n % 1000 == 500 ? 400 : 0); peak_enable = 1;
-            peak_clear = (n == 20000);
             // the buffer registers the framer's write before it acts on it
             @(posedge clk); #1;
             wpos_seen = wpos;
@@ -46,17 +42,13 @@ module tb_deskew;
             if (re) rpos = rpos + 1;
             if (n == 7 && start_position !== {8'd3, {PB{1'b0}}}) begin $display("ERROR start %h", start_position); errors = errors + 1; end
             if (n > 0 && write_position !== wpos_seen) begin $display("ERROR wpos %h %h", write_position, wpos_seen); errors = errors + 1; end
-            if (n == 19999 && peak !== 400+37+1 && peak !== 400 + 37) begin $display("ERROR peak %0d", peak); errors = errors + 1; end
-            if (n == 20005 && peak > 40) begin $display("ERROR peak after clear %0d", peak); errors = errors + 1; end
-            // the clear keeps the distance of its own cycle
-            if (n == 20000 && (peak < 37 || peak > 40)) begin $display("ERROR peak in the clear cycle %0d", peak); errors = errors + 1; end
             // corrupt the stored word at position 300 of the next lap before it is read
             if (n == 100) dut.block[0].ram.storage[800] = dut.block[0].ram.storage[800] ^ 9'h001;
         end
         we = 0; re = 0;
         repeat (5) @(posedge clk);
         if (parity_errors !== 1) begin $display("ERROR parity count %0d", parity_errors); errors = errors + 1; end
-        $display("%s deskew reads=%0d parity=%0d peak=%0d errors=%0d", errors ? "FAIL" : "PASS", reads, parity_errors, peak, errors);
+        $display("%s deskew reads=%0d parity=%0d errors=%0d", errors ? "FAIL" : "PASS", reads, parity_errors, errors);
         $finish;
     end
 endmodule

@@ -9,15 +9,17 @@ module tb_regs;
         .acknowledge_read_data(adata), .acknowledge_error(aerr), .local_clock(cclk), .local_reset(creset),
         .local_strobe(strobe), .local_write(lwrite), .local_address(laddr), .local_write_data(lwdata),
         .local_done(done), .local_read_data(lrdata), .local_error(lerr));
-    wire [15:0] prov, pclear; wire [31:0] grp; wire [3:0] cen; wire [19:0] lc; wire [15:0] fl;
+    wire [15:0] prov; wire [31:0] grp;
+    reg [3:0] scan = 0; always @(posedge cclk) scan <= scan + 1'b1; wire [3:0] cen; wire [19:0] lc; wire [15:0] fl;
     reg [127:0] psi; integer k;
     initial for (k = 0; k < 16; k = k + 1) psi[8*k +: 8] = 8'h10 + k;
     core_registers r (.core_clock(cclk), .core_reset(creset), .local_strobe(strobe), .local_write(lwrite),
         .local_address(laddr), .local_write_data(lwdata), .local_done(done), .local_read_data(lrdata), .local_error(lerr),
-        .member_provisioned(prov), .member_group(grp), .peak_clear(pclear), .client_enable(cen), .client_lane_count(lc),
+        .member_provisioned(prov), .member_group(grp), .client_enable(cen), .client_lane_count(lc),
         .client_first_lane(fl), .member_in_frame(16'h00ff), .member_mst_ok(16'h000f), .member_active(16'h0003), .member_held(32'h0000_0080),
         .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_error(16'h0), .member_mfas_error(16'h0),
-        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_peak_delay({16{17'd5}}),
+        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_asleep(16'h0),
+        .peak_member(scan), .peak_sample(17'd5),
         .member_psi(psi), .member_oof_event(16'h0), .group_aligned(4'b0101), .group_running(4'b0111),
         .group_active_count(20'd3), .group_drop_cause(40'h0000000104), .group_active(64'h3), .group_skew(72'd0),
         .group_cn(56'd100), .group_drop(4'd0), .group_overflow(4'd0), .group_resize(4'd0), .group_latency(72'd0),
