@@ -627,24 +627,27 @@ to a word only after 128 visits.
 
 A host read is a visit out of turn. The sweep waits for that cycle, and the
 registered sum answers the read in ``T`` + 3. Counter reads are at least six
-cycles apart, because the next strobe waits for ``local_done`` five cycles
-after its own strobe, and a simulation assertion checks the spacing.
+cycles apart in operation, because the next strobe waits for ``local_done``
+five cycles after its own strobe, and the register crossing adds more.
 
 The sweep therefore returns to every word within 154 cycles. It advances in
 every cycle without a read, and in a window of ``N`` cycles at most ``N`` / 6
 (rounded up) are reads. It needs 128 cycles of its own to come round, and
 the largest ``N`` with ``N`` - ceil(``N`` / 6) <= 128 is 154 (26 reads). A
 host read of the word in between only shortens the interval. A pending count
-holds the events of at most 154 cycles, because the event of the take cycle
-starts the next count.
+holds the events of at most one interval, because the event of the take cycle
+starts the next count. The counts are sized for 256 cycles, the interval with
+a read in every other cycle, which is the closest spacing that the bank
+accepts (a simulation assertion stops a run with reads in consecutive
+cycles), so they do not depend on the crossing's delay.
 
-The parity error count is sized by that interval. A parity error is signalled
-only for a byte that the group reader reads, two cycles after its
-``read_enable``, and a reader reads in at most 15 of every 16 cycles (its
-pacing). So a member signals at most 9 x 15 + 10 = 145 parity errors in
-154 cycles, which 8 bits hold (255) and 7 bits do not (127). The other counts
-keep their earlier sizes, for 256 cycles. A simulation assertion stops the run
-if any pending count would wrap:
+The parity error count is sized by that interval and the worst parity error
+rate. A parity error is signalled only for a byte that the group reader reads,
+two cycles after its ``read_enable``, and a reader reads in at most 15 of
+every 16 cycles (its pacing). A member therefore signals at most 16 x 15 =
+240 parity errors in 256 cycles, and 145 in the 154 cycles of operation,
+which 8 bits hold (255) and 7 bits do not (127). A simulation assertion stops
+the run if any pending count would wrap:
 
 .. list-table:: Pending counts
    :header-rows: 1
@@ -659,7 +662,7 @@ if any pending count would wrap:
      - a drop at most every 64 cycles (the reader's hold-off), a new set at most once per packet
      - 3
    * - ``PARITY_ERRORS``
-     - one per read byte, at most 145 in the 154-cycle interval
+     - one per read byte, at most 15 in 16 cycles
      - 8
    * - ``CLIENT_OVERFLOWS``
      - one per cycle
