@@ -44,7 +44,7 @@ module core_registers #(
     input  wire [15:0]                member_vcoh_error,
     input  wire [15:0]                member_jc_error,
     input  wire [15:0]                member_parity_error,
-    input  wire [15:0]                member_asleep,
+    input  wire [15:0]                member_sleep_next,
     input  wire [3:0]                 peak_member,
     input  wire [EXTENDED_BITS-2:0]   peak_sample,
     input  wire [127:0]               member_psi,
@@ -224,7 +224,7 @@ module core_registers #(
         .ready        (counters_ready),
         .sample_member(peak_member),
         .sample       (peak_sample),
-        .member_asleep(member_asleep),
+        .member_sleep_next(member_sleep_next),
         .update_member(update_member),
         .clear        (write & request_peak),
         .peak         (peak)

@@ -3,9 +3,10 @@
 // The group readers offer one member's sample per cycle, in member order, and
 // the store reads that member's peak and writes back the larger of the two in
 // the next cycle, its update cycle. A restart writes the sample alone: a host
-// clear taken in the update, a sleeping member (0), or the counter clear after
-// a reset. A word is written one cycle after its read and read again 16
-// cycles later, so no read meets a write of the same word.
+// clear taken in the update, or the counter clear after a reset. A member
+// that has slept since its last update gets 0. A word is written one cycle
+// after its read and read again 16 cycles later, so no read meets a write of
+// the same word.
 module peak_store #(
     parameter WIDTH = 17
 ) (
@@ -15,7 +16,7 @@ module peak_store #(
 
     input  wire [3:0]       sample_member,
     input  wire [WIDTH-1:0] sample,
-    input  wire [15:0]      member_asleep,
+    input  wire [15:0]      member_sleep_next,
 
     output reg  [3:0]       update_member,
     input  wire             clear,
@@ -42,8 +43,21 @@ module peak_store #(
         stored        <= storage[sample_member];
     end
 
+    // Sleep since the last update. A sleep can be shorter than the 16 cycles
+    // between two updates, so it is held until the member's next update.
+    reg [15:0] slept;
+    integer    m;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            slept <= 16'hffff;
+        else
+            for (m = 0; m < 16; m = m + 1)
+                slept[m] <= member_sleep_next[m] || (slept[m] && update_member != m[3:0]);
+    end
+
     // Update, the larger value or a restart
-    wire asleep  = member_asleep[update_member];
+    wire asleep  = slept[update_member];
     wire restart = clear || asleep || !ready;
     wire larger  = held_sample > stored;
     wire take    = !asleep && (restart || larger);

@@ -154,6 +154,7 @@ module vcat_core #(
     // bit clears, so the member sleeps only once no group includes it.
     wire [15:0] member_included = group_included[15:0] | group_included[31:16]
                                 | group_included[47:32] | group_included[63:48];
+    wire [15:0] member_sleep_next = ~(provisioned | member_included);
 
     // A reader wakes from the host's provisioning itself, since its own copy of
     // the provisioned set is behind its gate.
@@ -180,7 +181,7 @@ module vcat_core #(
             group_awake  <= 4'h0;
             reader_awake <= 4'hf;
         end else begin
-            member_sleep <= ~(provisioned | member_included);
+            member_sleep <= member_sleep_next;
             member_awake <= provisioned | member_included;
             for (u = 0; u < 4; u = u + 1) begin
                 group_sleep[u] <= ~(|group_provisioned[16*u +: 16] | group_running[u]);
@@ -411,6 +412,83 @@ module vcat_core #(
         if (!core_reset && peak_offers > 3'd1)
             $error("vcat_core: peak samples from %0d groups in one cycle", peak_offers);
     end
+
+    // Each sample against its member's distance behind the leading member now
+    // and 40 cycles before, once the group's included members have been in
+    // frame and unchanged for 64 cycles. The bound is that of the sample, 16
+    // bytes low and 2 high, widened by 3 bytes of write jitter either way.
+    localparam HISTORY = 40;
+
+    reg [16*EB-1:0] position_history [0:HISTORY-1];
+    reg [15:0]      included_history [0:3];
+    reg [15:0]      steady_set [0:3];
+    reg [6:0]       steady_cycles [0:3];
+    integer         h;
+
+    // largest distance of a member of the set ahead of the given one
+    function integer lead_of;
+        input [16*EB-1:0] positions;
+        input [15:0]      members;
+        input [3:0]       own;
+        integer           k;
+        reg [EB-1:0]      offset;
+        begin
+            lead_of = 0;
+            for (k = 0; k < 16; k = k + 1) begin
+                offset = positions[EB*k +: EB] - positions[EB*own +: EB];
+                if (members[k] && $signed({{(32-EB){offset[EB-1]}}, offset}) > lead_of)
+                    lead_of = $signed({{(32-EB){offset[EB-1]}}, offset});
+            end
+        end
+    endfunction
+
+    wire [1:0]  sample_group      = member_group[2*peak_member +: 2];
+    wire [15:0] sample_set        = group_included[16*sample_group +: 16];
+    wire [15:0] recently_included = included_history[1] | included_history[2] | included_history[3];
+    wire [31:0] sample_value      = {{(33-EB){1'b0}}, peak_sample};
+
+    always @(posedge core_clock) begin
+        for (h = HISTORY - 1; h > 0; h = h - 1)
+            position_history[h] <= position_history[h-1];
+        position_history[0] <= write_position;
+        for (h = 3; h > 0; h = h - 1)
+            included_history[h] <= included_history[h-1];
+        included_history[0] <= member_included;
+
+        for (q = 0; q < 4; q = q + 1) begin
+            steady_set[q] <= group_included[16*q +: 16] & in_frame;
+            if (core_reset || !group_running[q] || steady_set[q] != (group_included[16*q +: 16] & in_frame))
+                steady_cycles[q] <= 7'd0;
+            else if (steady_cycles[q] != 7'd127)
+                steady_cycles[q] <= steady_cycles[q] + 1'b1;
+        end
+
+        if (!core_reset && sample_value != 32'd0) begin
+            if (!recently_included[peak_member])
+                $error("vcat_core: peak sample %0d for member %0d, which no group includes", peak_sample, peak_member);
+            if (steady_cycles[sample_group] == 7'd127 && sample_set[peak_member]) begin
+                if ($signed(sample_value) > max_of(lead_of(write_position, sample_set, peak_member),
+                                                   lead_of(position_history[HISTORY-1], sample_set, peak_member)) + 5
+                    || $signed(sample_value) + 19 < min_of(lead_of(write_position, sample_set, peak_member),
+                                                           lead_of(position_history[HISTORY-1], sample_set, peak_member)))
+                    $error("vcat_core: peak sample %0d for member %0d, distance %0d now and %0d 40 cycles before",
+                           peak_sample, peak_member, lead_of(write_position, sample_set, peak_member),
+                           lead_of(position_history[HISTORY-1], sample_set, peak_member));
+            end
+        end
+    end
+
+    function integer max_of;
+        input integer a;
+        input integer b;
+        max_of = a > b ? a : b;
+    endfunction
+
+    function integer min_of;
+        input integer a;
+        input integer b;
+        min_of = a < b ? a : b;
+    endfunction
 `endif
 
     // Group paths
@@ -641,7 +719,7 @@ module vcat_core #(
         .member_vcoh_error   (member_vcoh_error),
         .member_jc_error     (member_jc_error),
         .member_parity_error (read_parity_error),
-        .member_asleep       (member_sleep),
+        .member_sleep_next   (member_sleep_next),
         .peak_member         (peak_member),
         .peak_sample         (peak_sample),
         .member_psi          (member_psi),

@@ -212,9 +212,13 @@ broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !strea
     sim/ecp5/*.v
 
 # The peak bench must catch a clear that drops the sample of its own update,
+# a sleep shorter than the 16 cycles between updates that leaves the peak,
 # and a PEAK_DELAY access that does not wait for its member's update.
 broken peak_store rtl/core/peak_store.v "wire take    = !asleep && (restart || larger);" \
     "wire take    = !asleep \&\& !restart \&\& larger;" \
+    tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+broken peak_sleep rtl/core/peak_store.v "slept\[m\] <= member_sleep_next\[m\] || (slept\[m\] \&\& update_member != m\[3:0\]);" \
+    "slept[m] <= member_sleep_next[m];" \
     tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 broken peak_turn rtl/core/core_registers.v "wire       peak_turn = ~request_peak | (update_member == request_index);" \
     "wire       peak_turn = 1'b1;" \

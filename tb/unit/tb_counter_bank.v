@@ -51,7 +51,7 @@ module tb_counter_bank;
         .member_in_frame(in_frame), .member_mst_ok(mst_ok), .member_active(active), .member_ctrl(ctrl),
         .member_sq(sq), .member_gid(gid), .member_held(held), .member_fas_error(fas), .member_mfas_error(mfas),
         .member_vcoh_error(vcoh), .member_jc_error(jc), .member_parity_error(parity),
-        .member_asleep(16'h0), .peak_member(scan), .peak_sample({PEAK{1'b0}}), .member_psi(psi), .member_oof_event(oof),
+        .member_sleep_next(16'h0), .peak_member(scan), .peak_sample({PEAK{1'b0}}), .member_psi(psi), .member_oof_event(oof),
         .group_aligned(aligned), .group_running(running), .group_active_count(active_count),
         .group_drop_cause(drop_cause), .group_active(group_active), .group_skew(skew), .group_cn(cn),
         .group_drop(drop), .group_overflow(overflow), .group_resize(resize), .group_latency(latency),

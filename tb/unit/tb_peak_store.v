@@ -22,7 +22,11 @@ module tb_peak_store;
     reg  [3:0]      scan_index = 0;
     wire [3:0]      peak_member = scan_index - 4'd3;
     reg  [PEAK-1:0] sample = 0;
+    // the sleep flop of vcat_core follows sleep_next one cycle later
+    reg  [15:0]     sleep_next = 0;
     reg  [15:0]     asleep = 0;
+    integer         short_sleep = -1, short_left = 0;
+    always @(posedge clk) asleep <= sleep_next;
 
     core_registers #(.EXTENDED_BITS(EB)) dut (
         .core_clock(clk), .core_reset(rst),
@@ -33,7 +37,7 @@ module tb_peak_store;
         .member_in_frame(16'h0), .member_mst_ok(16'h0), .member_active(16'h0), .member_ctrl(64'h0),
         .member_sq(64'h0), .member_gid(16'h0), .member_held(32'h0), .member_fas_error(16'h0),
         .member_mfas_error(16'h0), .member_vcoh_error(16'h0), .member_jc_error(16'h0),
-        .member_parity_error(16'h0), .member_asleep(asleep), .peak_member(peak_member), .peak_sample(sample),
+        .member_parity_error(16'h0), .member_sleep_next(sleep_next), .peak_member(peak_member), .peak_sample(sample),
         .member_psi(128'h0), .member_oof_event(16'h0),
         .group_aligned(4'h0), .group_running(4'h0), .group_active_count(20'h0),
         .group_drop_cause(40'h0), .group_active(64'h0), .group_skew({4*EB{1'b0}}), .group_cn(56'h0),
@@ -73,6 +77,8 @@ module tb_peak_store;
 
     always @(posedge clk) if (!dut.counters_ready) ready_cycle <= now + 1;
 
+    integer short_sleeps = 0;
+    reg [15:0] slept;
     integer reads = 0, clears = 0, restarts_meeting = 0, raises_at_read = 0, sleeps = 0, resets = 0, other_reads = 0;
 
     task fail(input [8*40-1:0] what, input [31:0] got, input [31:0] want);
@@ -96,10 +102,19 @@ module tb_peak_store;
             endcase
             if (random_below(4000) == 0)
                 level[random_below(16)] = random_below(16000);
+            // long sleeps, and sleeps of 1 to 20 cycles at any phase
             if (random_below(3000) == 0) begin
                 i = random_below(16);
-                asleep[i] <= ~asleep[i];
+                sleep_next[i] <= ~sleep_next[i];
                 sleeps = sleeps + 1;
+            end else if (short_left == 0 && random_below(200) == 0) begin
+                short_sleep = random_below(16);
+                short_left = 1 + random_below(20);
+                if (!sleep_next[short_sleep]) short_sleeps = short_sleeps + 1;
+                sleep_next[short_sleep] <= 1'b1;
+            end else if (short_left > 0) begin
+                short_left = short_left - 1;
+                if (short_left == 0) sleep_next[short_sleep] <= 1'b0;
             end
         end
     end
@@ -113,8 +128,8 @@ module tb_peak_store;
                     && (!pending_peak || update_valid && update_member == pending_member);
         clear_now = take_now && pending_write && pending_peak;
         if (update_valid && !rst) begin
-            restart = clear_now || asleep[update_member] || !dut.counters_ready;
-            if (asleep[update_member])
+            restart = clear_now || !dut.counters_ready;
+            if (slept[update_member] || asleep[update_member])
                 next_value = 0;
             else if (restart || update_sample > reference[update_member])
                 next_value = update_sample;
@@ -138,6 +153,13 @@ module tb_peak_store;
             if (pending_peak && now - (strobe_cycle > ready_cycle ? strobe_cycle : ready_cycle) > 16)
                 fail("peak access taken late", now - strobe_cycle, 16);
         end
+        // a member that slept in any cycle since its last update reads 0 there,
+        // and the register block leaves reset a cycle after the core
+        if (rst || reset_seen)
+            slept = 16'hffff;
+        else
+            for (i = 0; i < 16; i = i + 1)
+                slept[i] = sleep_next[i] || (slept[i] && update_member != i);
         update_valid  <= !rst && !reset_seen;
         update_member <= peak_member;
         update_sample <= sample;
@@ -190,6 +212,7 @@ module tb_peak_store;
         for (i = 0; i < 16; i = i + 1)
             level[i] = random_below(12000);
         known = 16'h0;
+        slept = 16'hffff;
         repeat (4) @(posedge clk);
         @(negedge clk) rst = 0;
         repeat (CYCLES / 2) @(posedge clk);
@@ -208,10 +231,10 @@ module tb_peak_store;
         wait (!pending);
         repeat (5) @(posedge clk);
 
-        if (reads < 1000 || clears < 300 || restarts_meeting < 5 || raises_at_read < 5 || sleeps < 5)
+        if (reads < 1000 || clears < 300 || restarts_meeting < 5 || raises_at_read < 5 || sleeps < 5 || short_sleeps < 100)
             fail("too few cases", reads, 1000);
-        $display("%s tb_peak_store reads=%0d clears=%0d other=%0d clear_with_new_max=%0d read_with_new_max=%0d sleeps=%0d resets=%0d errors=%0d",
-                 errors ? "FAIL" : "PASS", reads, clears, other_reads, restarts_meeting, raises_at_read, sleeps, resets, errors);
+        $display("%s tb_peak_store reads=%0d clears=%0d other=%0d clear_with_new_max=%0d read_with_new_max=%0d sleeps=%0d short_sleeps=%0d resets=%0d errors=%0d",
+                 errors ? "FAIL" : "PASS", reads, clears, other_reads, restarts_meeting, raises_at_read, sleeps, short_sleeps, resets, errors);
         $finish;
     end
 endmodule

@@ -18,7 +18,7 @@ module tb_regs;
         .member_provisioned(prov), .member_group(grp), .client_enable(cen), .client_lane_count(lc),
         .client_first_lane(fl), .member_in_frame(16'h00ff), .member_mst_ok(16'h000f), .member_active(16'h0003), .member_held(32'h0000_0080),
         .member_ctrl(64'h0), .member_sq(64'h0), .member_gid(16'h0), .member_fas_error(16'h0), .member_mfas_error(16'h0),
-        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_asleep(16'h0),
+        .member_vcoh_error(16'h0), .member_jc_error(16'h0), .member_parity_error(16'h0), .member_sleep_next(16'h0),
         .peak_member(scan), .peak_sample(17'd5),
         .member_psi(psi), .member_oof_event(16'h0), .group_aligned(4'b0101), .group_running(4'b0111),
         .group_active_count(20'd3), .group_drop_cause(40'h0000000104), .group_active(64'h3), .group_skew(72'd0),
