@@ -733,7 +733,7 @@ reset column gives a field's value after a reset of its domain.
    * - RW
      - read and write, reads back what was written
    * - RC
-     - read, and any write clears it whatever its data
+     - read, and any write clears it whatever its data. ``PEAK_DELAY``, the only RC register of the core, restarts from its present sample instead of 0 (section Core access timing).
    * - W
      - command, acts at the write and reads as 0
 
@@ -897,7 +897,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 16:0
      - RC
      - 0
-     - largest distance in bytes behind the group's leading member since cleared, sampled once every 16 core cycles while the member is included. Any write clears it, whatever the data. The field is ``EXTENDED_BITS`` - 1 bits wide (14:0 in the CI build).
+     - largest distance in bytes behind the group's leading member since cleared. It is sampled once every 16 core cycles while the member is included in a running group, from the third whole scan round after the group's last start or change of its included set. The field is ``EXTENDED_BITS`` - 1 bits wide (14:0 in the CI build).
    * - 8
      - ``PSI``
      - 7:0
@@ -1106,10 +1106,18 @@ is updated in the cycles with ``U`` mod 16 = (``i`` + 4) mod 16, counting
 cycle 0 as the first cycle with ``core_reset`` low.
 A sample is the member's distance in a snapshot of the write positions taken
 4 to 19 cycles before ``U``, measured against the leading member of the
-snapshot before, and it is within 2 bytes of the true distance while the
-reader trails its latest member at the guard. It is 0 while the member is
-not included in a running group that has measured a whole round since its
-last change. A ``PEAK_DELAY`` access is taken in the first update cycle of
+snapshot before. It lies between 16 bytes below and 2 bytes above the
+member's distance in one of the two snapshots, and within 2 bytes while the
+reader trails its latest member at the guard. While the member and the
+leading member both stop writing, as when their side's clock stops before the
+loss is flagged, it can read up to 15 bytes above. It can read up to 16 bytes low
+only while the reader stands still, under a hold or while it waits for the
+guard after a start, so a largest distance reached only then reads that much
+low. The leading member itself, and the only member of a group, read 0 to 2.
+The sample is 0 while the member is not included in a running group, and
+for the rest of the scan round in which the group starts or changes its
+included set and the two rounds after it (32 to 48 cycles), so a member
+included for less than that is not sampled. A ``PEAK_DELAY`` access is taken in the first update cycle of
 its member after ``S``, so it completes 5 to 20 cycles after ``S`` instead
 of 5. A read returns the peak with the sample of cycle ``U`` included. A
 write restarts the peak from the sample of cycle ``U``, so that sample and
@@ -1512,7 +1520,7 @@ Host requests and the hardware
      - Outcome
      - Test
    * - a read right behind a write of the same register
-     - the value written, as stored (bits that are not stored read as 0)
+     - the value written, as stored (bits that are not stored read as 0). ``PEAK_DELAY`` reads the peak restarted by the write (section Core access timing).
      - ``registers_readback``, ``registers_errors``, ``tb_regs``
    * - a read of a register that follows a configuration write, right behind that write
      - ``GROUP_MEMBERS`` follows ``MEMBER_CONFIG``, and ``DOMAIN_STATUS`` shows a hold from ``DOMAIN_RESET``, by the next request. ``GROUP_STATUS``, ``MEMBER_STATUS`` and the reverse overhead follow as the groups drop and re-form, so the next request may or may not see the change (order free).
@@ -1536,8 +1544,11 @@ Host requests and the hardware
      - no sample while it is held out or out of frame, so the peak keeps its value, and it takes samples again from the first whole round after it is readmitted or the group re-forms
      - ``peak_delay``
    * - ``PEAK_DELAY`` of a member that goes to sleep or wakes
-     - every update while it sleeps writes 0, so it reads 0 and a write has no effect. After waking it restarts from 0 (section Unprovisioned members and unused groups).
-     - ``tb_peak_store``, ``gated_member_group``
+     - the first update after any cycle of sleep writes 0, however short the sleep, and so does every update while it sleeps. It reads 0 and a write has no effect. After waking it restarts from 0 (section Unprovisioned members and unused groups).
+     - ``tb_peak_store`` (sleeps of 1 to 20 cycles at every phase), ``gated_member_group``
+   * - ``PEAK_DELAY`` of a member moved to another group
+     - the peak keeps its value from the old group and takes the new group's samples once that group has started with the member. The host clears it after the move to see the new group's distances alone. The write that moves the member drops both groups in one cycle, so no two groups offer a sample of the member in one cycle.
+     - ``member_regrouped`` (with the simulation check that at most one group offers a sample)
    * - core reset while peaks are held, and a ``PEAK_DELAY`` access in its first cycles
      - every peak restarts during the 128-cycle counter clear, and the access waits as described in section Core access timing and reads 0
      - ``tb_peak_store``

@@ -713,29 +713,54 @@ member's write position less the reader position of the round's snapshot.
 In the next cycle it subtracts that from ``round_max``, the largest distance
 of the included members in the round before, and registers the difference as
 its ``peak_sample``. The two distances are taken from two snapshots 16 cycles
-apart, each against its own reader position. Between them the leading member
-writes 14 or 15 bytes (0.899 bytes a cycle) and the reader, which trails its
-latest member at the guard, advances by 13 to 15, so the sample is the true
-distance within 2 bytes. While a hold stops the reader, a sample reads up to
-15 bytes low, and the peak keeps the larger samples of the rounds around it.
+apart, each against its own reader position, so the sample is the member's
+distance in the earlier snapshot plus the reader's advance between the two
+less the member's own writes, or its distance in the later snapshot plus the
+reader's advance less the leading member's writes. A member in frame writes
+13 to 16 bytes in 16 cycles (0.899 bytes a cycle, with the jitter of the
+member FIFO's crossing), and the reader advances by 0 to 15. A sample
+therefore lies between 16 bytes below and 2 bytes above the member's
+distance in one of the two snapshots, as long as the member or the leading
+member writes. If both stop, for example when their side's clock stops
+before the loss is flagged, the reader can still close up to the guard, and
+a sample reads up to 15 bytes high. While the reader trails its latest
+member at the guard it advances by 13 to 15, and the sample is within 2
+bytes. While a hold stops it, or it waits for the guard after a start, a
+sample reads up to 16 bytes low, and the peak keeps the larger samples of the
+rounds around it. The leading member and the only member of a group read 0
+to 2, since a negative difference gives 0.
 
 A reader offers a sample only while it runs, the member is included and in
 frame in the snapshot, a whole round has been taken since the last change of
 its set (``have_round``), that round had an included member and none far,
-and the difference is not negative. Otherwise it offers 0. A sample of 0
-never raises a peak, so no valid flag is needed, and ``vcat_core`` ORs the
-four readers' samples into one. This relies on two rules:
+and the difference is not negative. A distance is far when its two top bits
+differ, a quarter of the extended ring or more (65,536 bytes at full frame).
+``have_round`` is cleared in the cycle of every start, drop, exclusion,
+readmission or provisioning change (``invalidate``), and the next two round
+ends are skipped, so ``round_max`` is never from a snapshot taken before the
+reader jumped to its start position or changed its set. The first sample
+after such a change comes 35 to 50 cycles later. Otherwise the reader
+offers 0. A sample of 0 never raises a peak, so no valid flag is needed, and
+``vcat_core`` ORs the four readers' samples into one. This relies on two
+rules:
 
-- A member is included in at most one running group. A member that is moved
-  drops both groups (cause bit 22), and the new group runs with it only after
-  a new start. An assertion in ``vcat_core`` stops a simulation in which two
-  readers offer a sample in one cycle.
+- A member is included in at most one running group. A write that moves a
+  member changes both groups' provisioned sets in the same cycle, and each
+  reader drops (cause bit 22) and clears ``running`` and ``have_round`` in
+  that cycle, whatever the scan phase. The sample offered in the next cycle
+  comes only from the old group and was formed before the change. The new
+  group offers samples of the member only after a new start. An assertion in
+  ``vcat_core`` stops a simulation in which two readers offer a sample in one
+  cycle.
 - A reader that does not run offers 0. Its sample register is cleared in the
   first cycle with ``running`` low, and the gate shuts one cycle after
   ``reader_awake`` falls, which is never earlier. ``core_reset`` sets
   ``reader_awake``, so every reader is clocked during a core reset and
   clears the register even if it then sleeps. An assertion checks that no
   sleeping reader offers a sample.
+
+A moved member keeps its peak from the old group, and the new group's samples
+count towards it from the new start.
 
 The peak store keeps the peaks in a 16 x 17 memory (``EXTENDED_BITS`` - 1
 bits, 15 in the CI build), which maps to distributed RAM on the FPGA. It
@@ -761,18 +786,37 @@ updates one member per cycle in the order of the scan:
 
 A restart writes the sample instead of the larger value, so a distance of the
 update cycle is never lost between the old peak and the new one. It happens
-for a host write to ``PEAK_DELAY`` taken in that cycle, for a member that
-sleeps (``member_sleep`` of ``vcat_core``), and while the counter bank clears
-its words after a core reset, which covers the store's first pass over words
-that hold whatever they held before. A ``PEAK_DELAY`` read or write is taken
-only in the update cycle of its member. A read returns the value written back
-in that cycle, and a write restarts the peak there.
+for a host write to ``PEAK_DELAY`` taken in that cycle, and while the counter
+bank clears its words after a core reset, which covers the store's first pass
+over words that hold whatever they held before. A member that has slept in
+any cycle since its last update gets 0 instead. The store keeps a flag per
+member (``slept``), set by ``member_sleep_next`` of ``vcat_core`` and cleared
+at the member's update, because a sleep can be shorter than the 16 cycles
+between two updates. A ``PEAK_DELAY`` read or write is taken only in the
+update cycle of its member. A read returns the value written back in that
+cycle, and a write restarts the peak there.
 
 A word is read in the cycle before its update and written in its update, while
 the memory already reads the next member, and its next read comes 16 cycles
 later. A read and a write of one word therefore never fall in one cycle, and
 the store needs no forwarding. During a core reset ``scan_index`` stands
-still, so the store writes nothing until the reset has ended.
+still and the store writes nothing, since its update stage is held in reset
+until the cycle after ``core_reset`` ends. Its first updates come from
+samples that the readers registered during the reset, which are 0, and every
+update restarts until the counter bank is ready. An assertion stops a
+simulation in which the store would read and write one word in a cycle, or
+in which the sampled member does not follow the updated one.
+
+A simulation check in ``vcat_core`` compares every nonzero sample with its
+member's distance behind the group's leading member in the write positions
+of the cycle and of 40 cycles before, once the group's included members have
+been in frame and unchanged for 127 cycles and each has written at least 30
+bytes in the 40 cycles. The sample must lie between 19
+bytes below the smaller and 5 bytes above the larger of the two, which is the
+bound above widened by 3 bytes of write jitter. It also stops a simulation in
+which a member receives a sample while no group included it in the cycles of
+its scan. A copy of the RTL with 40 bytes added to every sample fails it in
+``peak_delay`` after 39 µs.
 
 Tx domain (rtl/tx)
 ------------------

@@ -415,8 +415,9 @@ module vcat_core #(
 
     // Each sample against its member's distance behind the leading member now
     // and 40 cycles before, once the group's included members have been in
-    // frame and unchanged for 64 cycles. The bound is that of the sample, 16
-    // bytes low and 2 high, widened by 3 bytes of write jitter either way.
+    // frame and unchanged for 127 cycles and each wrote at least 30 bytes in
+    // the 40. The bound is that of the sample, 16 bytes low and 2 high,
+    // widened by 3 bytes of write jitter either way.
     localparam HISTORY = 40;
 
     reg [16*EB-1:0] position_history [0:HISTORY-1];
@@ -424,6 +425,23 @@ module vcat_core #(
     reg [15:0]      steady_set [0:3];
     reg [6:0]       steady_cycles [0:3];
     integer         h;
+
+    // every member of the set wrote at least 30 bytes between the two
+    function all_writing;
+        input [16*EB-1:0] now_positions;
+        input [16*EB-1:0] old_positions;
+        input [15:0]      members;
+        integer           k;
+        reg [EB-1:0]      written;
+        begin
+            all_writing = 1'b1;
+            for (k = 0; k < 16; k = k + 1) begin
+                written = now_positions[EB*k +: EB] - old_positions[EB*k +: EB];
+                if (members[k] && written < 30)
+                    all_writing = 1'b0;
+            end
+        end
+    endfunction
 
     // largest distance of a member of the set ahead of the given one
     function integer lead_of;
@@ -466,7 +484,8 @@ module vcat_core #(
         if (!core_reset && sample_value != 32'd0) begin
             if (!recently_included[peak_member])
                 $error("vcat_core: peak sample %0d for member %0d, which no group includes", peak_sample, peak_member);
-            if (steady_cycles[sample_group] == 7'd127 && sample_set[peak_member]) begin
+            if (steady_cycles[sample_group] == 7'd127 && sample_set[peak_member]
+                && all_writing(write_position, position_history[HISTORY-1], sample_set)) begin
                 if ($signed(sample_value) > max_of(lead_of(write_position, sample_set, peak_member),
                                                    lead_of(position_history[HISTORY-1], sample_set, peak_member)) + 5
                     || $signed(sample_value) + 19 < min_of(lead_of(write_position, sample_set, peak_member),

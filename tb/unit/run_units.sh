@@ -131,6 +131,23 @@ else
     fi
 fi
 
+# It must also catch a parity pending count one bit short (7 bits), whose
+# wrap assertion fires when every member errs on every cycle.
+sed -e 's/localparam WIDTH  = FAMILY == 4 ? 8/localparam WIDTH  = FAMILY == 4 ? 7/' \
+    rtl/core/counter_bank.v > "$out/broken/counter_bank_parity_width.v"
+if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank_parity_width.v"; then
+    failed=$((failed + 1)); echo "FAIL  counter_bank_parity_width_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_parity_width.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/peak_store.v \
+        "$out/broken/counter_bank_parity_width.v" rtl/asic/sram_512x36.v rtl/common/reset_branch.v > "$out/broken_parity_width.log" 2>&1
+    vvp -n "$out/broken_parity_width.vvp" >> "$out/broken_parity_width.log" 2>&1
+    if grep -q "pending count of word 6[4-9] overflowed\|pending count of word 7[0-9] overflowed" "$out/broken_parity_width.log"; then
+        passed=$((passed + 1)); echo "PASS  counter_bank_parity_width_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  counter_bank_parity_width_broken (bench missed the planted fault)"
+    fi
+fi
+
 # SDRAM controller with its pins and a timed SDRAM model, at three delay corners:
 # typical, late read and early read (see Budgets, SDRAM I/O timing)
 sdram_sources="rtl/trace/sdram_controller.v rtl/trace/sdram_timer.v rtl/shell/sdram_io.v sim/ecp5/*.v"
