@@ -1423,74 +1423,64 @@ other, so the specification keeps the one derived from the customer's
 estimate, 60 LUTs, and this section records the other. Either way the
 target is not eased.
 
-The peak register sits in ``deskew_buffer`` and takes its group's leading
-position, which the group reader computes and each member selects in
-``vcat_core``. The parity counter is a 9-bit pending count per member in the
-counter bank, with its word in the bank's SRAM, and the host reads the peak
-and clears it through ``core_registers``. We synthesized the whole design as
-committed and from a copy without the additions, which
-``flow/without_later_change.py`` writes, both flattened as it is placed and
-with ``-noflatten`` for the split by module, at full frame size and with a
-CCU2C counted as two LUTs (commit 7deaa6e, runs/deskew-additions-luts.md):
+In the first form, built for release 1.0, the peak register sat in
+``deskew_buffer`` and compared the member with its group's leading position
+in every cycle, each member selected that position in ``vcat_core``, and the
+host read the peaks through a 16-way select in ``core_registers``. It took
+162.1 LUTs per controller flattened as placed and 171.8 by the hierarchical
+count (commit 7deaa6e, runs/deskew-additions-luts.md), so it missed the
+limit.
 
-.. list-table:: LUTs of the later change, per deskew buffer controller
+The second form takes each member's sample from the group readers' shared
+scan, one subtractor per group, and keeps the 16 peaks in the peak store of
+``core_registers`` with one compare for all (*Microarchitecture*, Peak
+delay). The parity counter keeps its word in the counter bank, with an
+8-bit pending count sized by the bank's service interval. We synthesized the
+whole design as committed and from the copy that
+``flow/without_later_change.py`` writes, flattened and with ``-noflatten``,
+at full frame size and with a CCU2C counted as two LUTs (commit c4cef0d,
+runs/deskew-additions-luts.md):
+
+.. list-table:: LUTs of the later change, second form, per deskew buffer controller
    :header-rows: 1
 
    * - Addition
      - Where
      - With, without
      - LUTs per controller
-   * - Peak delay register
-     - ``deskew_buffer``
-     - 2,640, 1,584 for 16 members
-     - 66.0
-   * - Leading position
+   * - Peak sample
      - ``group_reader``
-     - 8,501, 8,456 for 4 groups
-     - 2.8
-   * - Group's leading position in each member
-     - ``vcat_core``
-     - 2,403, 1,484
-     - 57.4
-   * - Peak delay readout and clear
+     - 8,410, 8,303 for 4 groups
+     - 6.7
+   * - Peak access and read path
      - ``core_registers``
-     - 1,216, 960
-     - 16.0
+     - 982, 966
+     - 1.0
+   * - Peak store
+     - ``peak_store``
+     - 73, 0, and 5 distributed RAMs
+     - 4.6
    * - Parity error counter
      - ``counter_bank``
-     - 1,479, 980
-     - 31.2
-   * - Modules not edited
-     - ``gmp_demapper``, ``register_master``
-     -
-     - -1.6
+     - 1,406, 980
+     - 26.6
    * - Total, hierarchical count
      -
-     - 59,053, 56,304
-     - 171.8
+     - 56,805, 56,183
+     - 38.9
    * - Total, flattened as placed
      -
-     - 57,799, 55,206
-     - 162.1
+     - 55,374, 54,781
+     - 37.1
 
-The additions take 162.1 LUTs per controller as placed against the
-specification's 60, so the target is unmet by 102.1 LUTs per controller
-(2,593 against 960 in all). The peak register is over the limit on its own,
-mostly in its carry chains, an 18-bit subtraction from the group's leading
-position and a 17-bit compare with the held peak, and so is the per-member
-select of the leading position, a 4:1 multiplexer of 19 bits. The figure of
-108.8 measured first, on the units synthesized alone at 6d2ab4c, had the
-same parts inside the three units within a few LUTs and left out the group
-reader and ``vcat_core``.
-
-A cheaper peak would take each member's distance from the group reader,
-whose scan already subtracts every member's write position from one
-reference once per 16-cycle round, and keep only a compare and the register
-per member, with no select of the leading position in each member. It would
-then sample each member once per round rather than every cycle, so a peak
-could read a few bytes lower than it does now, and the model and the peak
-delay scenario would have to be changed to agree. We have not built or
-measured it.
+The later change takes 37.1 LUTs per controller flattened and 38.9 by the
+hierarchical count, against the limit of 60. Counting each of the peak
+store's five distributed RAMs as the 6 LUT places that it takes in a slice
+adds 1.9, which gives at most 40.8. The target is met. The hierarchical
+count misses the OR of the four readers' samples in ``vcat_core``, about 17
+LUTs in all, because constants do not cross a module boundary there.
+``deskew_buffer`` has 100 LUTs per controller in both copies. This form was
+not placed and routed.
 
 Pins
 ----

@@ -1188,8 +1188,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
-     - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a counter bank that drops the event of the take cycle, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the peak store through the core registers, with a sample every cycle in scan order, ``PEAK_DELAY`` reads and clears of random members, sleeps of 1 to 20 cycles at every phase and long ones, and a core reset in mid-run followed by an access in the first cycle the register block takes, every written-back peak and every answer checked against a reference; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a counter bank that drops the event of the take cycle, a parity pending count of 7 bits, a peak store whose clear drops the sample of its update, one without its sleep flags, a ``PEAK_DELAY`` access that does not wait for its member's update, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
    * - ``sim-broken-sdram``
      - eleven broken command sequences into the SDRAM model of the top-level testbench, and one good one
      - each broken sequence must stop the model with its own error (run every time)
@@ -1202,6 +1202,9 @@ testbench and the model were written from the specification by others.
    * - ``clock_gate_check`` and the sleep checks of ``vcat_core`` (in every scenario)
      - no flop behind a shut gate changes, and no sleeping member or group is read (*Clock and reset plan*, section Clock gates)
      - a framer copy with one flop clocked without ``clock_enable``, and a copy whose members sleep while a group still reads them (scratch copies, ``runs/clock-gating.md``)
+   * - peak sample checks of ``vcat_core`` (in every scenario)
+     - every nonzero sample within its bound of the member's distance in the write positions now and 40 cycles before, no sample for a member that no group includes, no sample from a sleeping reader and at most one group's sample in a cycle (*Microarchitecture*, section Peak delay)
+     - a copy that adds 40 bytes to every sample, in ``peak_delay`` (scratch copy, ``runs/deskew-additions-luts.md``)
    * - ``sim-netlist`` (outside CI, in ``make full``)
      - ``netlist_smoke`` and ``full_rate_16member`` on the synthesized netlist, as described under Netlist smoke test
      - the netlist with one minterm of a LUT in the client FIFO's write pointer flipped, a held reset, and an altered skew expectation (each run once by hand)

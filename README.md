@@ -23,7 +23,7 @@ make ci
 | `timing-summary-check` | the timing summary passes a clean routed log and fails one with hold violations |
 | `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models, with the FPGA and the ASIC mapping of the clock wrappers |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
-| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
+| `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, peak store, SDRAM controller at three I/O corners, trace capture, burst read, group path, each with a planted fault it must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
 | `sim-full` | the full-frame scenario |
 | `sim-broken-reader` | a build with the deskew guard broken, in which the read-passes-write assertion must fire |
@@ -197,16 +197,19 @@ RTL is that of the release, and later commits change only documents. Figures of 
   mid-column (`runs/client-restart.md`). The bytes at the output lanes are
   exact. Keeping a disabled client's markers on its lanes would fix it and
   was not done.
-- The later change's parity error counter and peak delay register take
-  162.1 LUTs per deskew buffer controller in the flattened synthesis that is
-  placed (2,593 LUTs in all), and 171.8 by the hierarchical count, against
-  the specification's 60 (a tenth of the requirements' 600), so that target
-  is not met. Both are the whole design at 7deaa6e synthesized as committed
-  and from the copy that `flow/without_later_change.py` writes
-  (`runs/deskew-additions-luts.md`). The 108.8 measured first on the units
-  alone left out the group reader's leading position and each member's
-  select of it in `vcat_core` (60.2 LUTs per controller). A peak taken from
-  the group reader's per-round scan would need neither and was not built.
+- The later change's parity error counter and peak delay register took
+  162.1 LUTs per deskew buffer controller in the release's RTL, against the
+  specification's 60 (a tenth of the requirements' 600). Since then a second
+  form takes each member's peak sample from the group readers' shared scan
+  and keeps the 16 peaks in a small memory in the register block, with the
+  parity pending count sized by the counter bank's service interval. It takes
+  37.1 LUTs per controller in the flattened synthesis and 38.9 by the
+  hierarchical count, 40.8 with its five distributed RAMs counted as 6 LUT
+  places each, so the target is met in synthesis (c4cef0d,
+  `runs/deskew-additions-luts.md`). The second form has not been placed and
+  routed, and the release run has not been repeated with it. A `PEAK_DELAY`
+  access now completes 5 to 20 core cycles after its strobe instead of 5
+  (`doc/interface.rst`, Core access timing).
 - Sizes against the estimates: 59,053 LUTs by the hierarchical count at 7deaa6e (61,451 packed logic cells at the release, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,

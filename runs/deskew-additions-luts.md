@@ -238,3 +238,103 @@ between a write and a read of the same word that the macro needs, which
 `no_rw_check` would rely on, so the 82 LUTs per controller stay in the
 design. A cheaper peak from the group reader's per-round scan, which would
 also do without the per-member select, is still not built.
+
+## Attempts at a cheaper form
+
+The form above, built for release 1.0, is the first attempt, at 162.1 LUTs
+per controller flattened and 171.8 hierarchical against 60. Most of it was
+the per-member logic that compared every member with its group's leading
+position in every cycle: the subtraction and compare in each controller,
+and each member's select of the leading position.
+
+### Second attempt: the peak from the readers' scan, in a peak store
+
+The group readers already visit one member per cycle. In the second form
+the four readers share one scan index from `vcat_core`, and each forms a
+member's sample as `round_max` of the round before less the member's
+`scan_distance`, one 18-bit subtractor per group. `vcat_core` ORs the four
+samples, and a 16-word memory in `core_registers` (`peak_store`, 5
+`TRELLIS_DPR16X4`) keeps the peaks with one 17-bit compare for all 16. A
+`PEAK_DELAY` access waits for its member's update, so the 16-way readout
+and the per-member clear go too. The parity pending count is 8 bits, sized
+by the counter bank's service interval (*Microarchitecture*, Registers and
+counters). The design is in *Microarchitecture* (Peak delay).
+
+`flow/without_later_change.py` now removes the sample in `group_reader`
+(`peak_sample` held at 0), the store's effect in `core_registers` (the
+read waits for nothing, reads 0 and never clears) and the parity events. The
+shared scan index and the reset value of `reader_awake` stay in both copies,
+since they cost nothing. We measured the RTL twice, before and after the fix
+of review row P4 (a flag per member that holds a sleep until its update), with
+the commands of the section above from copies of the RTL:
+
+```
+python3 flow/without_later_change.py rtl build/luts/<attempt>/rtl_without
+yosys -q -p "read_verilog -defer <every .v of rtl_with or rtl_without>; hierarchy -top armidale_top -chparam FRAME_COLUMNS 256" \
+      -p "synth_ecp5 -nowidelut [-noflatten] -top armidale_top -json ...; tee -q -o ... stat"
+python3 flow/unit_luts.py --modules <hierarchical json>
+```
+
+| Flattened whole design | LUT4 | CCU2C | LUTs | FF | DPR16X4 |
+|---|---|---|---|---|---|
+| 0eb1534, with | 45,572 | 4,777 | 55,126 | 47,906 | 46 |
+| 0eb1534, without | 45,491 | 4,667 | 54,825 | 47,547 | 41 |
+| c4cef0d, with | 45,820 | 4,777 | 55,374 | 47,922 | 46 |
+| c4cef0d, without | 45,447 | 4,667 | 54,781 | 47,547 | 41 |
+
+| Hierarchical count, c4cef0d | Module | With | Without | LUTs | LUTs per controller |
+|---|---|---|---|---|---|
+| Peak sample | `group_reader`, 4 | 8,410 | 8,303 | 107 | 6.7 |
+| Peak access and read path | `core_registers` | 982 | 966 | 16 | 1.0 |
+| Peak store | `peak_store` | 73 | 0 | 73 | 4.6 |
+| Parity error counter | `counter_bank` | 1,406 | 980 | 426 | 26.6 |
+| Samples ORed | `vcat_core` | 1,514 | 1,514 | 0 | 0 |
+| Whole design | | 56,805 | 56,183 | 622 | 38.9 |
+
+| Per controller, against 60 | 0eb1534 | c4cef0d |
+|---|---|---|
+| Flattened (as placed) | 301 / 16 = 18.8 | 593 / 16 = 37.1 |
+| Hierarchical | 598 / 16 = 37.4 | 622 / 16 = 38.9 |
+| Peak store's 5 DPR16X4, at 6 LUT places each | +1.9 | +1.9 |
+
+The second form fits. The largest figure, 38.9 hierarchical with the
+distributed RAM counted at 6 LUT places each, is 40.8 LUTs per controller,
+19.2 under the limit. `deskew_buffer` has 100 LUTs per controller in both
+copies (1,600 for 16), down from 165, and the design has 149 block RAMs as
+before.
+
+The hierarchical count keeps the OR of the four samples in `vcat_core` in
+both copies, because constants do not cross a module boundary there, so it
+misses about 17 LUTs (1.1 per controller). The flattened figures of the two
+commits differ by 292 LUTs, while the hierarchical count puts the change
+between them at 24 LUTs and 16 flip-flops in `peak_store`. Most of that gap
+is how ABC cuts the flattened design, which moves by a few hundred LUTs
+between runs of nearly the same RTL, so the hierarchical split is the
+steadier figure. The parity counter is now the largest part: sixteen 8-bit
+pending counts with their increment, and family 4's share of the take
+multiplexer.
+
+c4cef0d adds the sample check of `vcat_core` beside the measured RTL, which
+is simulation only (`ifndef SYNTHESIS`), so the netlists are those of the
+measured copy. Not run: place and route of this form, so no placed count
+and no timing of the new paths (reader sample to the store's registered
+input across the device, store compare to its write). No third attempt was
+needed.
+
+### Checks of the second form
+
+A sample check in `vcat_core` compares every nonzero sample with the
+member's distance in the write positions now and 40 cycles before
+(*Microarchitecture*, Peak delay). A scratch copy of `group_reader` with
+`+ 18'd40` added to `peak_lag` failed it in `peak_delay` after 39.2 µs:
+
+```
+vcat_core: peak sample 1326 for member 8, distance 1299 now and 1300 40 cycles before
+```
+
+Its first form also failed `clock_stop_left`, with a sample of 7 for the
+leading member while its whole side had stopped writing and the reader still
+closed up to the guard. That is the one case in which a sample reads high
+(up to 15 bytes), so the check now skips cycles in which a member of the
+group wrote fewer than 30 bytes in the 40 cycles, and the documents state the
+case.
