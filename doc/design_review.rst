@@ -358,25 +358,25 @@ the host can cause, and a note is a gap in the documents.
      - note
      - None in the RTL. The start is an ``invalidate`` that clears ``have_round`` in its own cycle, and the next two round ends are skipped, so no sample uses a round from before the jump. *Microarchitecture* now says so and defines a far distance.
      - ``peak_delay`` (the group drops and restarts twice, and the peaks of the members that stayed are read within 8 bytes afterwards), and the simulation check of every sample in ``vcat_core`` in every scenario
-     - passed (``make sim-all`` at c4cef0d)
+     - passed (``make sim-all`` at 46b0ad3)
    * - P2
      - The sample bound was given only while the reader trails its latest member at the guard. Under a hold, while the reader waits after a start, or with the member FIFO's jitter, a sample can be further off, and the interface gave no bound to verify from.
      - note
      - *Receiver interface* and *Microarchitecture* state that a sample lies between 16 bytes below and 2 bytes above the member's distance in one of the two snapshots, derived from the reader's advance (0 to 15 bytes a round) and a member's writes (13 to 16), and that a largest distance reached only while the reader stands still reads up to 16 bytes low.
      - simulation check in ``vcat_core`` of every nonzero sample against the distance in the write positions now and 40 cycles before, in every scenario. A copy with 40 bytes added to every sample fails it in ``peak_delay``. A unit bench of ``group_reader`` that steps through guard, hold, start and close-up was not written.
-     - passed (``make sim-all`` at c4cef0d), close-up after the hold limit not reached by a short scenario
+     - passed (``make sim-all`` at 46b0ad3), close-up after the hold limit not reached by a short scenario
    * - P3
      - A member moved from group 0, where it trails by 3,000 bytes, to group 1, where it leads. Whether the peak restarts was not stated, and the rule that at most one running group includes a member rested on a cycle relation that was not given.
      - note
      - The peak keeps its value and takes the new group's samples from its start, and the host clears it to see the new group alone (*Receiver interface*, requests that meet). The write changes both provisioned sets in one cycle, and both readers clear ``running`` and ``have_round`` in that cycle whatever the scan phase, so the only sample after it is the old group's, formed before the change.
      - ``member_regrouped`` with the assertion that at most one group offers a sample in a cycle. No scenario reads ``PEAK_DELAY`` after a move, because the model does not place a member in another group.
-     - passed (``make sim-all`` at c4cef0d)
+     - passed (``make sim-all`` at 46b0ad3)
    * - P4
      - A member taken out and provisioned again within 16 cycles could sleep without one of its updates falling in the sleep, and keep its old peak after waking. Separately, *Microarchitecture* said a restart of a sleeping member writes the sample, while the interface said 0.
      - minor
      - The store keeps a flag per member, set by ``member_sleep_next`` and cleared at the member's update, so the first update after any cycle of sleep writes 0. The documents now agree that a sleeping member gets 0.
      - ``tb_peak_store`` (long sleeps and sleeps of 1 to 20 cycles at every phase against a reference), and ``peak_sleep_broken``, the store without the flag, which the bench fails
-     - passed (``make unit`` at c4cef0d)
+     - passed (``make unit`` at 46b0ad3)
    * - P5
      - A member readmitted and lost again within about 32 cycles is never sampled, while the register text said it is sampled every 16 cycles while included.
      - note
@@ -388,52 +388,52 @@ the host can cause, and a note is a gap in the documents.
      - note
      - RC and the read-behind-write row name ``PEAK_DELAY`` as the exception that restarts from its present sample.
      - ``tb_peak_store`` (clears that meet a new largest sample), ``peak_store_broken`` (a clear that drops the sample, which the bench fails), ``peak_delay`` (a read after a clear returns the present distance)
-     - passed (``make unit``, ``make sim-all`` at c4cef0d)
+     - passed (``make unit``, ``make sim-all`` at 46b0ad3)
    * - P7
      - A host read of a peak in the cycle of its update.
      - none
      - None needed. The read is taken only in the update cycle and returns the value written back.
      - ``tb_peak_store``, and ``peak_turn_broken``, a read that does not wait for its update, which the bench fails
-     - passed (``make unit`` at c4cef0d)
+     - passed (``make unit`` at 46b0ad3)
    * - P8
      - A core reset in mid-traffic, with the store's first updates fed from pipeline stages that ran through the reset.
      - note
      - None in the RTL. *Microarchitecture* now says that the readers' samples are 0 after a reset and every update restarts until the counter bank is ready.
      - ``tb_peak_store`` (reset in mid-run, then an access in the first cycle that the register block can take), ``reset_core``, ``make four-state``
-     - passed (``make unit``, ``make sim-all``, ``make four-state`` at c4cef0d)
+     - passed (``make unit``, ``make sim-all``, ``make four-state`` at 46b0ad3)
    * - P9
      - A parity error on every member in every cycle against the counter bank's service interval.
      - none
      - None needed. The pending count holds at most 145 parity errors in the 154 cycles of operation and 240 in the 256 cycles that the bank's read rule allows, against 255.
      - ``tb_counter_bank`` (phases with a parity error on every member in every cycle), and ``counter_bank_parity_width_broken``, a 7-bit count whose wrap assertion fires in the bench
-     - passed (``make unit`` at c4cef0d)
+     - passed (``make unit`` at 46b0ad3)
    * - P10
      - A counter read meeting an increment of the same word.
      - none
      - None needed. Only the parity count's width changed.
      - ``tb_counter_bank``, ``model/counter_bank.m``
-     - passed (``make unit``, ``make model`` at c4cef0d)
+     - passed (``make unit``, ``make model`` at 46b0ad3)
    * - P11
      - The scan visits a member in the round in which its group's leading member is excluded or the group drops.
      - note
      - None in the RTL. The change clears ``have_round`` in its own cycle, so the samples of that round and the next are 0. *Microarchitecture* gives the cycle against the sample pipeline.
      - simulation check of every sample in ``vcat_core`` in the ``rules_*`` scenarios, which exclude and readmit members
-     - passed (``make sim-all`` at c4cef0d)
+     - passed (``make sim-all`` at 46b0ad3)
    * - P12
      - A read and a write of one word of the peak store in one cycle, with the SRAM models returning an unknown word on such a collision.
      - none
      - None needed. A word is read the cycle before its write and 16 cycles before its next write, and the store writes nothing in reset.
      - assertion in ``peak_store``, in every unit bench and scenario
-     - passed (``make unit``, ``make sim-all`` at c4cef0d)
+     - passed (``make unit``, ``make sim-all`` at 46b0ad3)
    * - P13
      - The only member of a group, and the leading member, read 0 to 2 rather than 0.
      - note
      - Stated in *Receiver interface*.
      - ``peak_delay`` (member 0, the leading member, reads 2 against 0 to 8)
-     - passed (``make sim-all`` at c4cef0d)
+     - passed (``make sim-all`` at 46b0ad3)
    * - P14
      - A distance too large for the 17-bit peak.
      - none
      - None needed. A non-negative 18-bit difference is below 2^17, and a running group stays within 16,128 bytes.
      - simulation check of every sample in ``vcat_core``
-     - passed (``make sim-all`` at c4cef0d)
+     - passed (``make sim-all`` at 46b0ad3)

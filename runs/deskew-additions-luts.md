@@ -323,6 +323,10 @@ needed.
 
 ### Checks of the second form
 
+`flow/without_later_change.py` with the new patterns, run on its own output,
+stops with `FAIL` at the first part (`peak-sample: 0 matches`), so every
+pattern matched the committed RTL exactly as often as expected.
+
 A sample check in `vcat_core` compares every nonzero sample with the
 member's distance in the write positions now and 40 cycles before
 (*Microarchitecture*, Peak delay). A scratch copy of `group_reader` with
