@@ -318,8 +318,13 @@ c4cef0d adds the sample check of `vcat_core` beside the measured RTL, which
 is simulation only (`ifndef SYNTHESIS`), so the netlists are those of the
 measured copy. Not run: place and route of this form, so no placed count
 and no timing of the new paths (reader sample to the store's registered
-input across the device, store compare to its write). No third attempt was
-needed.
+input across the device, store compare to its write). The shared
+`scan_index` now comes from one counter in `vcat_core` and selects the
+snapshot word in all four readers, where each reader had its own counter
+before, so its fanout crosses the device. If that path limits the core
+clock, each reader can register the index locally and the store's
+`peak_member` move to `scan_index` - 4, at 16 flip-flops and no LUTs. No
+third attempt was needed.
 
 ### Checks of the second form
 
