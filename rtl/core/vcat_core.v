@@ -63,7 +63,6 @@ module vcat_core #(
 
     wire [15:0]    provisioned;
     wire [31:0]    member_group;
-    wire [15:0]    peak_clear;
     wire [3:0]     client_enable;
     wire [19:0]    client_lane_count;
     wire [15:0]    client_first_lane;
@@ -81,8 +80,7 @@ module vcat_core #(
     wire [63:0]    group_provisioned;
     wire [63:0]    group_included;
     wire [63:0]    group_member_ok;
-    wire [3:0]     group_lead_valid;
-    wire [4*EB-1:0] group_lead_position;
+    wire [4*(EB-1)-1:0] group_peak_sample;
     wire [4*EB-1:0] group_skew;
     wire [4*EB-1:0] group_latency;
     wire [3:0]     group_drop;
@@ -156,6 +154,7 @@ module vcat_core #(
     // bit clears, so the member sleeps only once no group includes it.
     wire [15:0] member_included = group_included[15:0] | group_included[31:16]
                                 | group_included[47:32] | group_included[63:48];
+    wire [15:0] member_sleep_next = ~(provisioned | member_included);
 
     // A reader wakes from the host's provisioning itself, since its own copy of
     // the provisioned set is behind its gate.
@@ -172,15 +171,17 @@ module vcat_core #(
         end
     end
 
+    // A reader's gate is open during a core reset, so that its peak sample
+    // clears even if it sleeps from then on.
     always @(posedge core_clock or posedge core_reset) begin
         if (core_reset) begin
             member_sleep <= 16'hffff;
             member_awake <= 16'h0;
             group_sleep  <= 4'hf;
             group_awake  <= 4'h0;
-            reader_awake <= 4'h0;
+            reader_awake <= 4'hf;
         end else begin
-            member_sleep <= ~(provisioned | member_included);
+            member_sleep <= member_sleep_next;
             member_awake <= provisioned | member_included;
             for (u = 0; u < 4; u = u + 1) begin
                 group_sleep[u] <= ~(|group_provisioned[16*u +: 16] | group_running[u]);
@@ -209,7 +210,6 @@ module vcat_core #(
     wire [15:0]    member_fas_error;
     wire [15:0]    member_mfas_error;
     wire [15:0]    member_oof_event;
-    wire [16*(EB-1)-1:0] member_peak_delay;
     wire [127:0]   member_psi;
 
     generate
@@ -296,11 +296,7 @@ module vcat_core #(
                 .read_enable        (read),
                 .read_position      (group_read_position[EB*assigned_group +: EB]),
                 .read_data          (read_data[8*i +: 8]),
-                .read_parity_error  (read_parity_error[i]),
-                .group_lead_position(group_lead_position[EB*assigned_group +: EB]),
-                .peak_enable        (included & group_lead_valid[assigned_group]),
-                .peak_clear         (peak_clear[i]),
-                .peak_delay         (member_peak_delay[(EB-1)*i +: (EB-1)])
+                .read_parity_error  (read_parity_error[i])
             );
 
             wire overhead_reset;
@@ -376,6 +372,144 @@ module vcat_core #(
         .column_data      (group_column_data)
     );
 
+    // Scan of the group readers, one member per cycle for all four
+    reg [3:0] scan_index;
+
+    always @(posedge core_clock or posedge core_reset) begin
+        if (core_reset)
+            scan_index <= 4'd0;
+        else
+            scan_index <= scan_index + 1'b1;
+    end
+
+    // Peak delay samples, at most one reader's nonzero in a cycle
+    reg [EB-2:0] peak_sample;
+    integer      p;
+
+    always @(*) begin
+        peak_sample = {(EB-1){1'b0}};
+        for (p = 0; p < 4; p = p + 1)
+            peak_sample = peak_sample | group_peak_sample[(EB-1)*p +: (EB-1)];
+    end
+
+    wire [3:0] peak_member = scan_index - 4'd3;
+
+`ifndef SYNTHESIS
+    reg [2:0] peak_offers;
+    integer   q;
+
+    always @(*) begin
+        peak_offers = 3'd0;
+        for (q = 0; q < 4; q = q + 1)
+            if (group_peak_sample[(EB-1)*q +: (EB-1)] != {(EB-1){1'b0}})
+                peak_offers = peak_offers + 1'b1;
+    end
+
+    always @(posedge core_clock) begin
+        for (q = 0; q < 4; q = q + 1)
+            if (!core_reset && !reader_awake[q] && group_peak_sample[(EB-1)*q +: (EB-1)] !== {(EB-1){1'b0}})
+                $error("vcat_core: group %0d asleep with a peak sample", q);
+        if (!core_reset && peak_offers > 3'd1)
+            $error("vcat_core: peak samples from %0d groups in one cycle", peak_offers);
+    end
+
+    // Each sample against its member's distance behind the leading member now
+    // and 40 cycles before, once the group's included members have been in
+    // frame and unchanged for 127 cycles and each wrote at least 30 bytes in
+    // the 40. The bound is that of the sample, 16 bytes low and 2 high,
+    // widened by 3 bytes of write jitter either way.
+    localparam HISTORY = 40;
+
+    reg [16*EB-1:0] position_history [0:HISTORY-1];
+    reg [15:0]      included_history [0:3];
+    reg [15:0]      steady_set [0:3];
+    reg [6:0]       steady_cycles [0:3];
+    integer         h;
+
+    // every member of the set wrote at least 30 bytes between the two
+    function all_writing;
+        input [16*EB-1:0] now_positions;
+        input [16*EB-1:0] old_positions;
+        input [15:0]      members;
+        integer           k;
+        reg [EB-1:0]      written;
+        begin
+            all_writing = 1'b1;
+            for (k = 0; k < 16; k = k + 1) begin
+                written = now_positions[EB*k +: EB] - old_positions[EB*k +: EB];
+                if (members[k] && written < 30)
+                    all_writing = 1'b0;
+            end
+        end
+    endfunction
+
+    // largest distance of a member of the set ahead of the given one
+    function integer lead_of;
+        input [16*EB-1:0] positions;
+        input [15:0]      members;
+        input [3:0]       own;
+        integer           k;
+        reg [EB-1:0]      offset;
+        begin
+            lead_of = 0;
+            for (k = 0; k < 16; k = k + 1) begin
+                offset = positions[EB*k +: EB] - positions[EB*own +: EB];
+                if (members[k] && $signed({{(32-EB){offset[EB-1]}}, offset}) > lead_of)
+                    lead_of = $signed({{(32-EB){offset[EB-1]}}, offset});
+            end
+        end
+    endfunction
+
+    wire [1:0]  sample_group      = member_group[2*peak_member +: 2];
+    wire [15:0] sample_set        = group_included[16*sample_group +: 16];
+    wire [15:0] recently_included = included_history[1] | included_history[2] | included_history[3];
+    wire [31:0] sample_value      = {{(33-EB){1'b0}}, peak_sample};
+
+    always @(posedge core_clock) begin
+        for (h = HISTORY - 1; h > 0; h = h - 1)
+            position_history[h] <= position_history[h-1];
+        position_history[0] <= write_position;
+        for (h = 3; h > 0; h = h - 1)
+            included_history[h] <= included_history[h-1];
+        included_history[0] <= member_included;
+
+        for (q = 0; q < 4; q = q + 1) begin
+            steady_set[q] <= group_included[16*q +: 16] & in_frame;
+            if (core_reset || !group_running[q] || steady_set[q] != (group_included[16*q +: 16] & in_frame))
+                steady_cycles[q] <= 7'd0;
+            else if (steady_cycles[q] != 7'd127)
+                steady_cycles[q] <= steady_cycles[q] + 1'b1;
+        end
+
+        if (!core_reset && sample_value != 32'd0) begin
+            if (!recently_included[peak_member])
+                $error("vcat_core: peak sample %0d for member %0d, which no group includes", peak_sample, peak_member);
+            if (steady_cycles[sample_group] == 7'd127 && sample_set[peak_member]
+                && all_writing(write_position, position_history[HISTORY-1], sample_set)) begin
+                if ($signed(sample_value) > max_of(lead_of(write_position, sample_set, peak_member),
+                                                   lead_of(position_history[HISTORY-1], sample_set, peak_member)) + 5
+                    || $signed(sample_value) + 19 < min_of(lead_of(write_position, sample_set, peak_member),
+                                                           lead_of(position_history[HISTORY-1], sample_set, peak_member)))
+                    $error("vcat_core: peak sample %0d for member %0d, distance %0d now and %0d 40 cycles before",
+                           peak_sample, peak_member, lead_of(write_position, sample_set, peak_member),
+                           lead_of(position_history[HISTORY-1], sample_set, peak_member));
+            end
+        end
+    end
+
+    function integer max_of;
+        input integer a;
+        input integer b;
+        max_of = a > b ? a : b;
+    endfunction
+
+    function integer min_of;
+        input integer a;
+        input integer b;
+        min_of = a < b ? a : b;
+    endfunction
+`endif
+
     // Group paths
 
     generate
@@ -408,6 +542,7 @@ module vcat_core #(
                 .awake             (reader_awake[g]),
                 .member_provisioned(provisioned),
                 .member_group      (member_group),
+                .scan_index        (scan_index),
                 .in_frame          (in_frame),
                 .write_position    (write_position),
                 .start_position    (start_position),
@@ -432,8 +567,7 @@ module vcat_core #(
                 .held              (group_held[32*g +: 32]),
                 .skew              (group_skew[EB*g +: EB]),
                 .latency           (group_latency[EB*g +: EB]),
-                .leading_position  (group_lead_position[EB*g +: EB]),
-                .leading_valid     (group_lead_valid[g])
+                .peak_sample       (group_peak_sample[(EB-1)*g +: (EB-1)])
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
@@ -589,7 +723,6 @@ module vcat_core #(
         .local_error         (local_error),
         .member_provisioned  (provisioned),
         .member_group        (member_group),
-        .peak_clear          (peak_clear),
         .client_enable       (client_enable),
         .client_lane_count   (client_lane_count),
         .client_first_lane   (client_first_lane),
@@ -605,7 +738,9 @@ module vcat_core #(
         .member_vcoh_error   (member_vcoh_error),
         .member_jc_error     (member_jc_error),
         .member_parity_error (read_parity_error),
-        .member_peak_delay   (member_peak_delay),
+        .member_sleep_next   (member_sleep_next),
+        .peak_member         (peak_member),
+        .peak_sample         (peak_sample),
         .member_psi          (member_psi),
         .member_oof_event    (member_oof_event),
         .group_aligned       (group_aligned),

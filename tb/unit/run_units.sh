@@ -39,10 +39,12 @@ run deskew_buffer tb/unit/tb_deskew.v rtl/core/deskew_buffer.v rtl/asic/sram_2kx
     rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 run lane_receiver tb/unit/tb_lane.v rtl/lane/lane_receiver.v rtl/common/reset_branch.v
 run lane_monitor tb/unit/tb_monitor.v rtl/core/lane_monitor.v rtl/common/clock_activity.v rtl/common/sync_bit.v rtl/common/reset_branch.v
-run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
-    rtl/common/register_crossing.v rtl/common/reset_branch.v
-run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v \
-    rtl/common/reset_branch.v
+run core_registers tb/unit/tb_regs.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/register_crossing.v rtl/common/reset_branch.v
+run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+run peak_store tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
+    rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 
 # The group path bench runs in Verilator, because Icarus needs more than a
 # quarter of an hour for the crossbar's per-bit logic.
@@ -142,7 +144,7 @@ sed -e "s/{9'd0, step};/{9'd0, (visit_address == WORD) ? 5'd0 : step};/" \
 if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank.v"; then
     failed=$((failed + 1)); echo "FAIL  counter_bank_broken (the planted change no longer applies)"
 else
-    iverilog -g2005 -o "$out/broken_counters.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v \
+    iverilog -g2005 -o "$out/broken_counters.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/peak_store.v \
         "$out/broken/counter_bank.v" rtl/asic/sram_512x36.v rtl/common/reset_branch.v > "$out/broken_counters.log" 2>&1
     vvp -n "$out/broken_counters.vvp" >> "$out/broken_counters.log" 2>&1
     if grep -q "^FAIL" "$out/broken_counters.log"; then
@@ -172,7 +174,7 @@ if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank_collision.v"; then
     failed=$((failed + 1)); echo "FAIL  counter_bank_collision_broken (the planted change no longer applies)"
 else
     iverilog -g2005 -o "$out/broken_counter_collision.vvp" -Ptb_counter_bank.CYCLES=5000 tb/unit/tb_counter_bank.v \
-        rtl/core/core_registers.v "$out/broken/counter_bank_collision.v" rtl/asic/sram_512x36.v \
+        rtl/core/core_registers.v rtl/core/peak_store.v "$out/broken/counter_bank_collision.v" rtl/asic/sram_512x36.v \
         rtl/common/reset_branch.v > "$out/broken_counter_collision.log" 2>&1
     vvp -n "$out/broken_counter_collision.vvp" >> "$out/broken_counter_collision.log" 2>&1
     if grep -q "^ERROR: .*sram_512x36 tb_counter_bank.dut.counters.words: read of address .* meets its write" \
@@ -180,6 +182,23 @@ else
         passed=$((passed + 1)); echo "PASS  counter_bank_collision_broken (the SRAM model reported the collision)"
     else
         failed=$((failed + 1)); echo "FAIL  counter_bank_collision_broken (no collision reported)"
+    fi
+fi
+
+# It must also catch a parity pending count one bit short (7 bits), whose
+# wrap assertion fires when every member errs on every cycle.
+sed -e 's/localparam WIDTH  = FAMILY == 4 ? 8/localparam WIDTH  = FAMILY == 4 ? 7/' \
+    rtl/core/counter_bank.v > "$out/broken/counter_bank_parity_width.v"
+if cmp -s rtl/core/counter_bank.v "$out/broken/counter_bank_parity_width.v"; then
+    failed=$((failed + 1)); echo "FAIL  counter_bank_parity_width_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_parity_width.vvp" tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/peak_store.v \
+        "$out/broken/counter_bank_parity_width.v" rtl/asic/sram_512x36.v rtl/common/reset_branch.v > "$out/broken_parity_width.log" 2>&1
+    vvp -n "$out/broken_parity_width.vvp" >> "$out/broken_parity_width.log" 2>&1
+    if grep -q "pending count of word 6[4-9] overflowed\|pending count of word 7[0-9] overflowed" "$out/broken_parity_width.log"; then
+        passed=$((passed + 1)); echo "PASS  counter_bank_parity_width_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  counter_bank_parity_width_broken (bench missed the planted fault)"
     fi
 fi
 
@@ -290,6 +309,19 @@ if grep -q "^module client_transmitter_reference (" tb/unit/reference/client_tra
 else
     failed=$((failed + 1)); echo "FAIL  client_transmitter (no reference module in tb/unit/reference)"
 fi
+
+# The peak bench must catch a clear that drops the sample of its own update,
+# a sleep shorter than the 16 cycles between updates that leaves the peak,
+# and a PEAK_DELAY access that does not wait for its member's update.
+broken peak_store rtl/core/peak_store.v "wire take    = !asleep && (restart || larger);" \
+    "wire take    = !asleep \&\& !restart \&\& larger;" \
+    tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+broken peak_sleep rtl/core/peak_store.v "slept\[m\] <= member_sleep_next\[m\] || (slept\[m\] \&\& update_member != m\[3:0\]);" \
+    "slept[m] <= member_sleep_next[m];" \
+    tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+broken peak_turn rtl/core/core_registers.v "wire       peak_turn = ~request_peak | (update_member == request_index);" \
+    "wire       peak_turn = 1'b1;" \
+    tb/unit/tb_peak_store.v rtl/core/counter_bank.v rtl/core/peak_store.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
