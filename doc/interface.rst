@@ -1528,19 +1528,19 @@ Host requests and the hardware
      - ``tb_group_path`` (a member moved in the cycle of an APPLY). The top level cannot place the write in a given core cycle.
    * - ``PEAK_DELAY`` write and a new largest distance of the member
      - cannot meet in one cycle, because the write is taken only in the member's update cycle ``U``. The peak restarts from the sample of ``U``, so a new largest distance of that sample is kept as the new peak, and one of the update before is dropped with the old peak (section Core access timing).
-     - ``tb_peak_store``, ``peak_delay``, ``registers_meet``
+     - ``tb_peak_store``, ``peak_delay``, ``registers_meet``, ``peak_skew_moves``
    * - ``PEAK_DELAY`` read and an update of the same peak
      - the read is taken in the update cycle and returns the peak with that sample included, never the value from before it
-     - ``tb_peak_store``, ``peak_delay``
+     - ``tb_peak_store``, ``peak_delay``, ``peak_skew_moves``
    * - member that leaves its group's included set and comes back
      - no sample while it is held out or out of frame, so the peak keeps its value, and it takes samples again from the first whole round after it is readmitted or the group re-forms
-     - ``peak_delay``
+     - ``peak_delay``, ``peak_skew_moves``
    * - ``PEAK_DELAY`` of a member that goes to sleep or wakes
      - every update while it sleeps writes 0, so it reads 0 and a write has no effect. After waking it restarts from 0 (section Unprovisioned members and unused groups).
-     - ``tb_peak_store``, ``gated_member_group``
+     - ``tb_peak_store``, ``gated_member_group``, ``peak_sleep_reset``
    * - core reset while peaks are held, and a ``PEAK_DELAY`` access in its first cycles
      - every peak restarts during the 128-cycle counter clear, and the access waits as described in section Core access timing and reads 0
-     - ``tb_peak_store``
+     - ``tb_peak_store``, ``peak_sleep_reset``
    * - write to a read-only register while the hardware updates it
      - no effect, status 0x00
      - ``registers_readback``, ``registers_errors``
@@ -1566,7 +1566,7 @@ Counters and events
      - Test
    * - read of a core counter and an event in its cycle ``S``
      - the event is in the next read, and no event is lost or counted twice
-     - ``tb_counter_bank``, ``model/counter_bank.m``, ``check_counters`` in every scenario
+     - ``tb_counter_bank``, ``model/counter_bank.m``, ``check_counters`` in every scenario, ``parity_burst_payload`` (parity errors of 16 members in the same cycles, read while they rise)
    * - read of a core counter and the bank's sweep of the same word in one cycle
      - as above
      - ``tb_counter_bank`` (reads on the sweep), ``model/counter_bank.m``

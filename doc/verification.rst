@@ -120,14 +120,18 @@ Timed statements begin with ``at T`` and must be in time order:
      - holds domain ``D`` (``core``, ``lane_l``, ``lane_r``, ``tx`` or ``sdram``) in reset through ``DOMAIN_RESET`` for ``T``, then releases it and sends three reads of that domain right behind the release
    * - ``deprovision I``
      - writes ``MEMBER_CONFIG`` of member ``I`` to 0
-   * - ``hold_reset D T [offer K | waiting]``
-     - holds domain ``D`` (``bridge`` or any of ``domain_reset``) in reset for ``T`` through its reset cause, without the host, and times the first of the three reads so that its last byte is offered ``K`` bridge cycles after the domain's reset output falls (0 if not given), or is waiting before the release. For the bridge the read is of ``ERROR_COUNT``, and its whole request is held back.
+   * - ``hold_reset D T [offer K | waiting] [A]``
+     - holds domain ``D`` (``bridge`` or any of ``domain_reset``) in reset for ``T`` through its reset cause, without the host, and times the first of the three reads so that its last byte is offered ``K`` bridge cycles after the domain's reset output falls (0 if not given), or is waiting before the release. For the bridge the read is of ``ERROR_COUNT``, and its whole request is held back. For the core the three reads go to core register ``A`` if given, which must read 0 after the reset (a counter or ``PEAK_DELAY``).
    * - ``upset I [parity|data]``
      - flips the parity bit, or a data bit, of a stored byte in member ``I``'s deskew buffer that carries a client byte and has been written but not read
+   * - ``parity_burst G M N [payload]``
+     - flips the parity bit of ``N`` bytes in a row, from the first byte of a group frame that no member of group ``G`` has begun, in the deskew buffer of every member in mask ``M``, each one just after it is written. The members of one group read the same positions in the same cycles, so the errors of all of them fall in the same cycles. With ``payload`` only the bytes of payload columns are flipped.
+   * - ``check_parity I``
+     - reads ``PARITY_ERRORS`` of member ``I`` against the model's prediction
    * - ``check_member_status I``
      - reads ``MEMBER_STATUS`` against the model's in frame, MST, active, CTRL, SQ and, for a GID of ones or zeros, GID
-   * - ``check_peak I``
-     - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear
+   * - ``check_peak I [V [T]]``
+     - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear, and against ``V`` within ``T`` bytes (8 if not given) where ``V`` is given
    * - ``check_cn G``
      - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs
    * - ``trace_select M0 M1 M2 M3``
@@ -459,10 +463,13 @@ member is lost, the active bit is left open, since no active set is applied.
 
 ``PEAK_DELAY`` is predicted from a history of the included members' delays.
 A member's distance is its delay less the smallest delay of the included
-members of its group, and a member is included while it is provisioned, on
-and its side's clock runs. The read must lie between the largest distance
-that was certainly taken and the largest that may have been, with the skew
-tolerance on both sides. A distance counts as taken 10 µs after a clear
+members of its group, and a member may be included while it is provisioned, on
+and its side's clock runs. It is certainly included only when the model
+also rules out that it is held out, and the certain distances are taken
+against the smallest delay of the certainly included members. The read must
+lie between the largest certain distance that was certainly taken and the
+largest distance that may have been, with the skew tolerance on both sides.
+A scenario can name the value as well, which narrows the range to it. A distance counts as taken 10 µs after a clear
 when it was already in place, and the group's re-form time after it began
 otherwise. A write to ``PEAK_DELAY`` clears it, whatever the data, and so
 does a core reset.
@@ -471,6 +478,10 @@ An upset is counted once in ``PARITY_ERRORS`` of its member. The
 specification says nothing else about a parity error, so the model expects
 no drop and no squelch, and accepts the client byte under a data upset either
 as sent or with the bit flipped. The report says how many were flipped.
+Every byte of a parity burst is counted once, and a read of
+``PARITY_ERRORS`` must count at least the bytes that the latest member of
+the group carried 10 µs before the answer, if the group ran throughout, and
+at most those it carried before the answer.
 
 Held resets have the effects of ``domain_reset``. A reset of the bridge
 clears ``ERROR_COUNT``, ``SCRATCH`` and ``DOMAIN_RESET`` and must touch no

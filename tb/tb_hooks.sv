@@ -118,13 +118,21 @@ module tb_hooks;
   end
 
   // Upsets flip one stored bit of a deskew buffer word. The deskew address
-  // is {block, word} with the block in bits 13:11.
+  // is {block, word} with the block in bits 13:11. Bit code 9 arms a parity
+  // burst instead, over the next writes of a run of addresses, and bit code 10
+  // a burst on the payload columns of the run only.
+  localparam int BURST = 9, PAYLOAD_BURST = 10;
   longint upset = -1;
   int     upset_member, upset_block, upset_word, upset_bit;
   event   upset_now;
+  int     burst_serial [16];
+  int     burst_address [16];
+  int     burst_count [16];
+  bit     burst_payload [16];
 
   initial begin
     #2;
+    for (int m = 0; m < 16; m++) burst_serial[m] = 0;
     forever begin
       upset = tb_hook_upset($time);
       if (upset >= 0) begin
@@ -132,7 +140,13 @@ module tb_hooks;
         upset_block  = int'(upset >> 19) & 7;
         upset_word   = int'(upset >> 8) & 2047;
         upset_bit    = int'(upset) & 15;
-        ->upset_now;
+        if (upset_bit == BURST || upset_bit == PAYLOAD_BURST) begin
+          burst_payload[upset_member] = upset_bit == PAYLOAD_BURST;
+          burst_address[upset_member] = int'(upset >> 8) & 16383;
+          burst_count[upset_member]   = int'(upset >> 32);
+          burst_serial[upset_member]  = burst_serial[upset_member] + 1;
+        end else
+          ->upset_now;
       end
       #10_000_000;
     end
@@ -140,6 +154,8 @@ module tb_hooks;
 
 `ifdef TB_NETLIST
   always @(upset_now) tb_fail("an upset writes an RTL memory, which the netlist does not have", $time);
+  always @(burst_serial[0]) if (burst_serial[0] != 0)
+    tb_fail("a parity burst writes an RTL memory, which the netlist does not have", $time);
 `else
   genvar m, b;
   generate
@@ -149,6 +165,34 @@ module tb_hooks;
           if (upset_member == m && upset_block == b)
             armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[upset_word][upset_bit] =
                 !armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[upset_word][upset_bit];
+
+        // parity burst: mark the words, then flip the parity bit of each one
+        // in the write clock cycle after it is written
+        bit [2047:0] marked = '0;
+        int          seen = 0;
+        bit          flip = 0;
+        int          flip_word;
+
+        always @(posedge armidale_tb.dut.core.member[m].deskew.block[b].ram.write_clock) begin
+          if (flip) begin
+            armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[flip_word][8] =
+                !armidale_tb.dut.core.member[m].deskew.block[b].ram.storage[flip_word][8];
+            flip = 0;
+          end
+          if (seen != burst_serial[m]) begin
+            seen = burst_serial[m];
+            for (int k = 0; k < burst_count[m]; k++)
+              if ((((burst_address[m] + k) >> 11) & 7) == b &&
+                  !(burst_payload[m] && ((burst_address[m] + k) & (4 * armidale_tb.FRAME_COLUMNS - 1)) % armidale_tb.FRAME_COLUMNS < 16))
+                marked[(burst_address[m] + k) & 2047] = 1'b1;
+          end
+          if (armidale_tb.dut.core.member[m].deskew.block[b].ram.write_enable &&
+              marked[armidale_tb.dut.core.member[m].deskew.block[b].ram.write_address]) begin
+            marked[armidale_tb.dut.core.member[m].deskew.block[b].ram.write_address] = 1'b0;
+            flip = 1;
+            flip_word = int'(armidale_tb.dut.core.member[m].deskew.block[b].ram.write_address);
+          end
+        end
       end
     end
   endgenerate

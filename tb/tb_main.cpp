@@ -287,7 +287,11 @@ int tb_hook_stall(long long now_fs) {
 
 long long tb_hook_upset(long long now_fs) {
     long long upset = vm_upset(model, now_fs);
-    if (upset >= 0)
+    if (upset >= 0 && ((upset & 15) == 9 || (upset & 15) == 10))
+        std::printf("tb: %.3f us parity burst armed on member %lld, %lld writes from address 0x%04llx%s\n",
+                    now_fs * 1e-9, (upset >> 24) & 15, upset >> 32, (upset >> 8) & 0x3fff,
+                    (upset & 15) == 10 ? ", payload columns only" : "");
+    else if (upset >= 0)
         std::printf("tb: %.3f us upset of member %lld address 0x%04llx bit %lld\n", now_fs * 1e-9, upset >> 24,
                     (upset >> 8) & 0x3fff, upset & 15);
     return upset;

@@ -191,6 +191,36 @@ void Model::predicted_counter(const HostAccess &access, int64_t now, int64_t &lo
         if (event.certain_fs <= now)
             low += event.low;
     }
+
+    // Each byte of a parity burst is read after the latest member has sent it.
+    if (access.counter != 6)
+        return;
+    const int group = members[access.member].group;
+    for (const ParityBurst &burst : parity_bursts) {
+        if (!((burst.mask >> access.member) & 1) || burst.armed_fs < cleared || burst.armed_fs > now)
+            continue;
+        for (int k = 0; k < burst.bytes; k++) {
+            int64_t n = burst.frame + k / frame_bytes;
+            int pos = k % frame_bytes;
+            if (burst.payload && pos % frame_columns < 16)
+                continue;
+            int64_t carried = -1;
+            for (int i = 0; i < MEMBERS; i++) {
+                if (members[i].group != group || !((provisioned[group] >> i) & 1) || !members[i].on)
+                    continue;
+                int64_t start = members[i].start_of(n);
+                carried = start == NEVER || carried == NEVER ? NEVER
+                                                            : std::max(carried, start + (pos + 1) * byte_time(members[i].side));
+            }
+            if (carried < 0 || carried == NEVER || carried > now)
+                continue;
+            high++;
+            bool steady = clients[group].state == CLIENT_RUN && clients[group].run_since_fs < burst.armed_fs &&
+                          !disturbed(group, carried);
+            if (steady && carried + policy::parity_read_settle_fs <= now)
+                low++;
+        }
+    }
 }
 
 bool Model::evaluate(const HostAccess &access, const uint8_t response[8], std::string &detail)

@@ -59,14 +59,25 @@ bool Model::execute_added(const Command &command)
             if (args[0] == domain_names[d])
                 domain = d;
         int offer = 0;
-        if (args.size() == 3 && args[2] == "waiting")
+        size_t next = 2;
+        if (args.size() > 2 && args[2] == "waiting") {
             offer = -1;
-        else if (args.size() == 4 && args[2] == "offer" && number(args[3]) >= 0 && number(args[3]) < 256)
+            next = 3;
+        } else if (args.size() > 3 && args[2] == "offer" && number(args[3]) >= 0 && number(args[3]) < 256) {
             offer = int(number(args[3]));
-        else if (args.size() != 2)
+            next = 4;
+        }
+
+        // The accesses behind a core release may go to another core register, read as 0.
+        int after_address = -1;
+        if (args.size() == next + 1 && domain == 1 && number(args[next]) >= 0x1000 && number(args[next]) < 0x1100) {
+            after_address = int(number(args[next]));
+            next++;
+        }
+        if (args.size() != next)
             domain = -1;
         if (domain < 0) {
-            report.add("hold_reset" + where, false, "expected: hold_reset DOMAIN T [offer K | waiting]");
+            report.add("hold_reset" + where, false, "expected: hold_reset DOMAIN T [offer K | waiting] [A]");
             return true;
         }
         int64_t duration = int64_t(strtod(args[1].c_str(), nullptr) * FS_PER_US);
@@ -91,7 +102,7 @@ bool Model::execute_added(const Command &command)
             core_reset_issued(now);
             core_resets.back().release_fs = now + duration;
         }
-        domain_reset(domain, now, duration, command.line, offer);
+        domain_reset(domain, now, duration, command.line, offer, after_address);
         return true;
     }
 
@@ -143,6 +154,45 @@ bool Model::execute_added(const Command &command)
         if (!parity)
             loose_bytes[group][client_index] = uint8_t(1 << bit);
         counter_add(member, 6, now, 1, 1, now + group_skew_fs(group) + policy::count_settle_fs);
+        return true;
+    }
+
+    if (verb == "parity_burst") {
+        int group = int(number(args[0]));
+        uint16_t mask = uint16_t(number(args[1]));
+        int bytes = int(number(args[2]));
+        bool payload = args.size() == 4 && args[3] == "payload";
+        std::string name = "parity burst in group " + args[0] + where;
+        if (group < 0 || group >= GROUPS || !scenario.groups[group].used || bytes < 1 || bytes > 8192 ||
+            clients[group].state != CLIENT_RUN || (args.size() == 4 && !payload)) {
+            report.add(name, false, "needs a running group, 1 to 8192 bytes and at most the word payload");
+            return true;
+        }
+
+        // The burst starts at a group frame that no member has begun, so every byte of it is
+        // written after the arm and read once by the running reader.
+        int64_t n = -NEVER;
+        for (int i = 0; i < MEMBERS; i++) {
+            if (!((mask >> i) & 1))
+                continue;
+            const MemberTx &tx = members[i];
+            if (tx.group != group || !((provisioned[group] >> i) & 1) || !tx.on || !tx.started) {
+                report.add(name, false, "member " + std::to_string(i) + " is not a sending member of the group");
+                return true;
+            }
+        }
+        for (int i = 0; i < MEMBERS; i++)
+            if (members[i].group == group && members[i].started)
+                n = std::max(n, members[i].frame + 3);
+        const FrameInfo &info = groups[group].frame(*this, n);
+        int position_bits = 0;
+        while ((1 << position_bits) < frame_bytes)
+            position_bits++;
+        int address = int(((info.mfi & 0xFF) << position_bits) & 0x3FFF);
+        for (int i = 0; i < MEMBERS; i++)
+            if ((mask >> i) & 1)
+                upsets.push_back({now, i, address, payload ? 10 : 9, false, bytes});
+        parity_bursts.push_back({group, mask, n, bytes, now, payload});
         return true;
     }
 
@@ -200,6 +250,17 @@ bool Model::execute_added(const Command &command)
         access.address = uint16_t(0x1007 + 16 * access.member);
         access.kind = EXPECT_PEAK;
         access.name = "PEAK_DELAY member " + args[0] + where;
+        if (args.size() > 1) {
+            access.peak_value = number(args[1]);
+            access.peak_tolerance = args.size() > 2 ? number(args[2]) : policy::skew_tolerance_bytes;
+            access.name += " near " + args[1];
+        }
+    } else if (verb == "check_parity") {
+        access.member = index_arg(MEMBERS);
+        access.address = uint16_t(0x1006 + 16 * access.member);
+        access.kind = EXPECT_COUNTER;
+        access.counter = 6;
+        access.name = "PARITY_ERRORS member " + args[0] + where;
     } else if (verb == "check_cn") {
         access.group = index_arg(GROUPS);
         access.address = uint16_t(0x1103 + 16 * access.group);
@@ -273,7 +334,7 @@ int64_t Model::take_upset(int64_t now)
         if (upset.done || upset.due_fs > now)
             continue;
         upset.done = true;
-        return int64_t(upset.member) << 24 | int64_t(upset.address) << 8 | upset.bit;
+        return int64_t(upset.count) << 32 | int64_t(upset.member) << 24 | int64_t(upset.address) << 8 | upset.bit;
     }
     return -1;
 }
@@ -309,18 +370,27 @@ void Model::track_distances(int64_t now)
     Distances entry;
     entry.time_fs = now;
     int64_t lead[GROUPS] = {NEVER, NEVER, NEVER, NEVER};
-    bool included[MEMBERS];
+    int64_t sure_lead[GROUPS] = {NEVER, NEVER, NEVER, NEVER};
+    bool included[MEMBERS], sure[MEMBERS];
     for (int i = 0; i < MEMBERS; i++) {
         int group = members[i].group;
         included[i] = group >= 0 && ((provisioned[group] >> i) & 1) && members[i].on &&
                       clock_running(1 + members[i].side, now);
+        sure[i] = included[i] && !may_be_held(i, now);
         if (included[i])
             lead[group] = std::min(lead[group], members[i].delay);
+        if (sure[i])
+            sure_lead[group] = std::min(sure_lead[group], members[i].delay);
     }
-    for (int i = 0; i < MEMBERS; i++)
+
+    // A held-out member takes no sample, and one that may lead can only raise the others' distance.
+    for (int i = 0; i < MEMBERS; i++) {
         entry.distance[i] = int16_t(included[i] ? members[i].delay - lead[members[i].group] : -1);
+        entry.sure[i] = int16_t(sure[i] ? members[i].delay - sure_lead[members[i].group] : -1);
+    }
     if (!distance_history.empty() &&
-        std::equal(entry.distance, entry.distance + MEMBERS, distance_history.back().distance))
+        std::equal(entry.distance, entry.distance + MEMBERS, distance_history.back().distance) &&
+        std::equal(entry.sure, entry.sure + MEMBERS, distance_history.back().sure))
         return;
     distance_history.push_back(entry);
 }
@@ -391,11 +461,15 @@ bool Model::evaluate_added(const HostAccess &access, uint32_t data, uint32_t pre
                 continue;
             high = std::max(high, distance);
             int64_t taken = entry.time_fs <= cleared ? cleared + policy::peak_settle_fs : entry.time_fs + settle;
-            if (taken < std::min(end, access.issued_fs))
-                low = std::max(low, distance);
+            if (entry.sure[i] >= 0 && taken < std::min(end, access.issued_fs))
+                low = std::max(low, int64_t(entry.sure[i]));
         }
         low = std::max<int64_t>(0, low - policy::skew_tolerance_bytes);
         high += policy::skew_tolerance_bytes;
+        if (access.peak_value >= 0) {
+            low = std::max(low, access.peak_value - access.peak_tolerance);
+            high = std::min(high, access.peak_value + access.peak_tolerance);
+        }
         detail = "read " + std::to_string(data) + ", expected " + std::to_string(low) + " to " +
                  std::to_string(high) + " since " + us(cleared);
         return int64_t(data) >= low && int64_t(data) <= high;

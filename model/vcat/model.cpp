@@ -691,7 +691,7 @@ void Model::clock_start(int side, int64_t now)
         member_back(side * LANES_PER_SIDE + lane, now, policy::clock_return_fs);
 }
 
-void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, int offer)
+void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, int offer, int after_address)
 {
     const int64_t release = now + duration;
     const bool held = offer != NOT_HELD;
@@ -723,6 +723,8 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
                 break;
             }
     }
+    if (after_address >= 0)
+        address = uint16_t(after_address);
     int sequence = int(sequence_state.size());
     sequence_state[sequence] = 0;
     for (int k = 0; k < 3; k++) {

@@ -264,6 +264,7 @@ struct HostAccess {
     bool unwritten = false;
     bool trace_tail = false;  // the preset words at a ring's end, kept for the comparison
     int sleeps_member = -1;  // a MEMBER_CONFIG write that puts an in-frame member to sleep
+    int64_t peak_value = -1, peak_tolerance = 0;  // a PEAK_DELAY value given by the scenario
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -639,13 +640,18 @@ public:
     // held resets, upsets and the register checks of host_checks.cpp
     struct HeldReset { int domain; int64_t start_fs, end_fs; bool rose, fell; };
     std::vector<HeldReset> held_resets;
-    struct Upset { int64_t due_fs; int member; int address; int bit; bool done; };
+    // A burst arms count writes from address on, each of whose parity bit is flipped once written
+    // (bit 9), or only those in payload columns (bit 10).
+    struct Upset { int64_t due_fs; int member; int address; int bit; bool done; int count = 0; };
+    struct ParityBurst { int group; uint16_t mask; int64_t frame; int bytes; int64_t armed_fs; bool payload; };
+    std::vector<ParityBurst> parity_bursts;
     std::vector<Upset> upsets;
     int last_gate = -1;
     int64_t error_answers = 0;
     int64_t last_config_write_fs = -NEVER;
     std::vector<int64_t> peak_clears[MEMBERS];
-    struct Distances { int64_t time_fs; int16_t distance[MEMBERS]; };
+    // distance counts every member that may be included, sure only those certainly included
+    struct Distances { int64_t time_fs; int16_t distance[MEMBERS]; int16_t sure[MEMBERS]; };
     std::vector<Distances> distance_history;
     int64_t next_track_fs = 0;
     // A side stays out until then after a clock stop or lane reset, so a second cause adds no loss of frame.
@@ -689,7 +695,8 @@ private:
     void provision_member(int member, int64_t now, int line);
     void member_off(int member, int64_t now);
     void member_on(int member, int64_t now, int64_t delay);
-    void domain_reset(int domain, int64_t now, int64_t duration, int line, int offer = NOT_HELD);
+    void domain_reset(int domain, int64_t now, int64_t duration, int line, int offer = NOT_HELD,
+                      int after_address = -1);
     void clock_stop(int side, int64_t now);
     void clock_start(int side, int64_t now);
     void timed_checks(int64_t now);

@@ -70,6 +70,10 @@ constexpr int64_t handshake_step_limit_fs = 1000 * US;
 // Counter effects of an injection are certain this long after the latest member carried it.
 constexpr int64_t count_settle_fs = 30 * US;
 
+// A byte of a parity burst is read within the guard, the hover and the lane's pipeline of the
+// latest member carrying it, and its error is counted once read.
+constexpr int64_t parity_read_settle_fs = 10 * US;
+
 // A group reads a whole packet of four frames before it can align, so it has not aligned until
 // four group frames after it last started.
 constexpr int align_frames_min = 4;
