@@ -480,8 +480,10 @@ no drop and no squelch, and accepts the client byte under a data upset either
 as sent or with the bit flipped. The report says how many were flipped.
 Every byte of a parity burst is counted once, and a read of
 ``PARITY_ERRORS`` must count at least the bytes that the latest member of
-the group carried 10 µs before the answer, if the group ran throughout, and
-at most those it carried before the answer.
+the group carried 10 µs before the answer (350 µs while a member of the
+group is out or may be held out, since a hold can keep the reader up to the
+skew limit behind), if the group ran throughout, and at most those it carried
+before the answer.
 
 Held resets have the effects of ``domain_reset``. A reset of the bridge
 clears ``ERROR_COUNT``, ``SCRATCH`` and ``DOMAIN_RESET`` and must touch no

@@ -215,9 +215,13 @@ void Model::predicted_counter(const HostAccess &access, int64_t now, int64_t &lo
             if (carried < 0 || carried == NEVER || carried > now)
                 continue;
             high++;
-            bool steady = clients[group].state == CLIENT_RUN && clients[group].run_since_fs < burst.armed_fs &&
-                          !disturbed(group, carried);
-            if (steady && carried + policy::parity_read_settle_fs <= now)
+            bool steady = !disturbed(group, burst.armed_fs) && !disturbed(group, carried);
+            bool held = false;
+            for (int i = 0; i < MEMBERS; i++)
+                if (members[i].group == group && ((provisioned[group] >> i) & 1))
+                    held |= !members[i].on || may_be_held(i, carried) || may_be_held(i, now);
+            int64_t settle = held ? policy::parity_held_read_settle_fs : policy::parity_read_settle_fs;
+            if (steady && carried + settle <= now)
                 low++;
         }
     }

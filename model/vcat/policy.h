@@ -74,6 +74,10 @@ constexpr int64_t count_settle_fs = 30 * US;
 // latest member carrying it, and its error is counted once read.
 constexpr int64_t parity_read_settle_fs = 10 * US;
 
+// With a member held out, a hold can keep the reader up to the skew limit behind the latest
+// included member, so the byte is only certain to be read 350 us (15,700 bytes) after it.
+constexpr int64_t parity_held_read_settle_fs = 350 * US;
+
 // A group reads a whole packet of four frames before it can align, so it has not aligned until
 // four group frames after it last started.
 constexpr int align_frames_min = 4;
