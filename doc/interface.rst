@@ -879,19 +879,19 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 31:0
      - R
      - 0
-     - control packets with a bad CRC, read from the aligned stream
+     - control packets rejected in the aligned stream, for a bad CRC or a parity error on one of their VCOH bytes (section Parity errors)
    * - 5
      - ``JC_ERRORS``
      - 31:0
      - R
      - 0
-     - JC copies with a bad CRC on an active member
+     - JC copies rejected on an active member, for a bad CRC or a parity error on one of their JC bytes
    * - 6
      - ``PARITY_ERRORS``
      - 31:0
      - R
      - 0
-     - deskew buffer reads with a parity error
+     - deskew buffer reads with a parity error, whatever the byte carries
    * - 7
      - ``PEAK_DELAY``
      - 16:0
@@ -1078,6 +1078,39 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - R
      - 0
      - client FIFO overflows
+
+Parity errors
+~~~~~~~~~~~~~
+
+Every byte that a group reads from a deskew buffer with a parity error adds
+one to the member's ``PARITY_ERRORS``. A payload byte is passed on as it was
+read, and a read of any other overhead byte than VCOH and JC has no effect
+besides the count, since the framer takes FAS, MFAS and PSI before the
+buffer.
+
+A VCOH or JC byte with a parity error cannot be trusted even when its CRC
+checks, so the overhead decoder rejects the member's copy as if its CRC had
+failed. A packet with an errored byte is ignored as a whole. It adds one to
+``VCOH_ERRORS`` at its CRC byte, keeps the member's previous CTRL, SQ and
+GID, and does not count as a good packet for alignment. A JC copy with an
+errored byte (JC1, JC2 or JC3) adds one to ``JC_ERRORS`` at JC3 while the
+member is active, and the Cn pass skips it. For example, a burst of 4,096
+errored bytes on every member of a group with 64-column frames covers 16
+frames, so each member counts 4,096 parity errors, 4 VCOH errors and 16 JC
+errors.
+
+When every active member's copy of frame ``n`` is rejected, the group
+demaps frame ``n + 1`` with the Cn that it used for frame ``n``, as in
+*Member interface*, section Justification control. The frame is then exact
+only if its own Cn is the same. Otherwise, from the first position where
+the two Cn values disagree, the demapper passes on stuff bytes as client
+bytes of 0x00 and skips client bytes, and the client gets the kept number of
+bytes from the frame instead of its own. The next frame with a good copy
+before it is demapped right again, from its first client byte. In 64-column frames of
+16 members (``P`` = 3,072) with an own Cn of 2,742 and a kept one of 2,741,
+position 66 is stuff under 2,742 and data under 2,741, so the frame's 58th
+client byte comes out as 0x00, and 1,521 of its 2,741 bytes are out of
+place. The client is not squelched, because the group stays aligned.
 
 Core access timing
 ~~~~~~~~~~~~~~~~~~
@@ -1566,7 +1599,7 @@ Counters and events
      - Test
    * - read of a core counter and an event in its cycle ``S``
      - the event is in the next read, and no event is lost or counted twice
-     - ``tb_counter_bank``, ``model/counter_bank.m``, ``check_counters`` in every scenario, ``parity_burst_payload`` (parity errors of 16 members in the same cycles, read while they rise)
+     - ``tb_counter_bank``, ``model/counter_bank.m``, ``check_counters`` in every scenario, ``parity_burst_payload`` and ``parity_burst`` (parity errors of 16 members in the same cycles, read while they rise, the second with VCOH and JC copies rejected)
    * - read of a core counter and the bank's sweep of the same word in one cycle
      - as above
      - ``tb_counter_bank`` (reads on the sweep), ``model/counter_bank.m``

@@ -299,7 +299,8 @@ section Clock gates).
      - two cycles after ``read_enable``
 
 The member's parity error counter and peak delay register are not in the
-controller itself. Its ``read_parity_error`` goes to the counter bank, and its
+controller itself. Its ``read_parity_error`` goes to the counter bank and to
+the member's overhead decoder, and its
 peak delay is measured by the group reader's scan and kept in the peak store
 of ``core_registers`` (section Peak delay).
 
@@ -463,10 +464,16 @@ them as they were. A provisioned member that is outside the reader at the
 CRC byte is entered as DNU, because a stale entry could still mark it
 active. A packet counts only if the member captured it from its first byte,
 so the packet that straddles a reader restart is never taken. At JC3 of
-every frame the unit keeps Cn and whether this copy was good. It reports a
+every frame the unit keeps Cn and whether this copy was good. A packet or a
+JC copy is good only when its CRC checks and none of its bytes was read with
+a parity error. The parity error of each read travels with the byte to stage
+A, and one on any VCOH or JC byte sets ``packet_flawed`` or ``jc_flawed``
+until the next packet or frame. We do not leave a byte that is known to
+have gone bad in the buffer to the CRC alone. It reports a
 VCOH error pulse for every bad packet it was included in and a JC error
 pulse for every bad copy, which the core counts only while the member is
-active.
+active. *Receiver interface*, section Parity errors, gives the counts and
+what the client sees.
 
 ``column_crossbar`` (one for the core) registers nothing of its own before
 the first level, since each member's byte is already a register in its
@@ -520,7 +527,10 @@ group at once.
 
 After JC3 the Cn pass visits the applied slots in SQ order and takes Cn from
 the first member whose copy was good. When no active member has a good copy,
-the previous Cn is kept. The next frame's first byte at stage A applies it,
+the previous Cn is kept, and the demapper marks the next frame's client
+bytes with it. A frame whose own Cn differs by one then comes out with stuff
+bytes as 0x00 client bytes and client bytes skipped from the first position
+where the two values disagree, and one byte more or fewer than it carries. The next frame's first byte at stage A applies it,
 so Cn is always one frame ahead of the payload it sizes. Both passes must end before the next
 frame's first byte reaches stage A. For a frame of 64 columns the last JC
 byte (row 2, column 15) is read 113 bytes before the next frame's first byte,

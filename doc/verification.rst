@@ -474,16 +474,31 @@ when it was already in place, and the group's re-form time after it began
 otherwise. A write to ``PEAK_DELAY`` clears it, whatever the data, and so
 does a core reset.
 
-An upset is counted once in ``PARITY_ERRORS`` of its member. The
-specification says nothing else about a parity error, so the model expects
-no drop and no squelch, and accepts the client byte under a data upset either
-as sent or with the bit flipped. The report says how many were flipped.
-Every byte of a parity burst is counted once, and a read of
+An upset is counted once in ``PARITY_ERRORS`` of its member. An upset
+always hits a payload byte, which the receiver passes on as read, so the
+model expects no drop and no squelch, and accepts the client byte under a
+data upset either as sent or with the bit flipped. The report says how many
+were flipped. Every byte of a parity burst is counted once, and a read of
 ``PARITY_ERRORS`` must count at least the bytes that the latest member of
 the group carried 10 µs before the answer (350 µs while a member of the
 group is out or may be held out, since a hold can keep the reader up to the
 skew limit behind), if the group ran throughout, and at most those it carried
 before the answer.
+
+A burst that covers overhead bytes rejects packets and JC copies by the
+rule of *Receiver interface*, section Parity errors. The model counts one
+``VCOH_ERRORS`` for each packet of a member in the burst with a VCOH byte
+in it, at the packet's CRC byte, and one ``JC_ERRORS`` for each frame with a
+JC byte in it on a member that is active in that frame, at JC3. A read
+counts each of them within the same bounds as the burst's parity errors, taken
+at that byte, and a member that may be held out adds to the upper bound
+only. Where every active member's JC copy of a frame is rejected, by a burst
+or by ``jc_errors``, the model demaps the next frame with the kept Cn,
+position by position, and expects exactly those bytes, stuff bytes as 0x00,
+and then the next frame from its first client byte. A restart search never
+starts at such a frame. The report gives how many frames kept a Cn, how many
+of them with a Cn other than their own, and how many of those the client
+check went through byte by byte. ``check_cn`` expects the kept Cn as well.
 
 Held resets have the effects of ``domain_reset``. A reset of the bridge
 clears ``ERROR_COUNT``, ``SCRATCH`` and ``DOMAIN_RESET`` and must touch no
@@ -512,7 +527,9 @@ asks for it with ``dnu``, not on its own view of MST FAIL, because the
 receiver may show every member of a dropped group as FAIL. It sends a
 recovered DNU member as IDLE as soon as MST shows it OK, and makes at most
 one change per packet, so every CTRL value is sent in at least one packet
-before the next. Bit errors are injected only into payload bytes.
+before the next. Bit errors are injected only into payload bytes, and one
+on a stuff byte of a frame demapped with a kept Cn would still be expected
+as 0x00.
 
 Self-test
 ~~~~~~~~~

@@ -68,6 +68,7 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
             if (state == CLIENT_RUN)
                 floor_index = next_index;
             state = CLIENT_WAIT;
+            splice_start = -1;
             candidates.clear();
             pending.clear();
         }
@@ -101,19 +102,44 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     int i = 0;
     if (state == CLIENT_RUN) {
         for (; i < lane_count; i++) {
-            uint8_t expected = model.expected_byte(index, next_index);
-            if (bytes[i] != expected && !model.loose_byte(index, next_index, bytes[i])) {
+            // frames demapped with a kept Cn
+            const Model::Splice *splice = nullptr;
+            if (splice_start >= 0) {
+                splice = &model.splices[index].at(splice_start);
+            } else {
+                while ((splice = model.splice_at(index, next_index)) && splice->bytes.empty())
+                    next_index = splice->next_start;
+                if (splice) {
+                    splice_start = next_index;
+                    splice_taken = 0;
+                }
+            }
+
+            uint8_t expected = splice ? splice->bytes[splice_taken] : model.expected_byte(index, next_index);
+            if (bytes[i] != expected && (splice || !model.loose_byte(index, next_index, bytes[i]))) {
                 if ((!disturbed || (strict && i > 0)) && mismatches++ < 3) {
-                    char text[128];
-                    snprintf(text, sizeof text, "byte %lld read 0x%02X, expected 0x%02X at %s", (long long)next_index,
-                             bytes[i], expected, us(now).c_str());
+                    char text[160];
+                    snprintf(text, sizeof text, "byte %lld read 0x%02X, expected 0x%02X at %s%s",
+                             (long long)(next_index + int64_t(splice_taken)), bytes[i], expected, us(now).c_str(),
+                             splice ? " (frame demapped with a kept Cn)" : "");
                     note(text);
                 }
+                splice_start = -1;
                 break;
             }
-            check_latency(model, next_index, now);
-            next_index++;
             bytes_checked++;
+            if (!splice) {
+                check_latency(model, next_index, now);
+                next_index++;
+                continue;
+            }
+            check_latency_at(model, next_index + int64_t(splice_taken), splice->frame,
+                             splice->positions[splice_taken], now);
+            if (++splice_taken == splice->bytes.size()) {
+                model.splices_checked[index]++;
+                next_index = splice->next_start;
+                splice_start = -1;
+            }
         }
         if (i == lane_count)
             return;
@@ -193,7 +219,7 @@ void ClientCheck::start_search(Model &model, int64_t now)
         return;
     }
     for (const FrameInfo &frame : group.frames) {
-        if (frame.cn == 0 || frame.client_start < floor_index)
+        if (frame.cn == 0 || frame.client_start < floor_index || model.demapped_cn(index, frame.n) != frame.cn)
             continue;
         int64_t carried = model.latest_carry_fs(index, frame.n, 0);
         if (carried >= 0 && carried <= now)
@@ -236,14 +262,19 @@ void ClientCheck::check_latency(Model &model, int64_t client_index, int64_t now)
     const int columns = model.frame_columns - 16;
     int64_t j = gmp_position(client_index - frame->client_start, frame->cn, frame->p);
     int64_t k = (j - 1) / frame->m;
-    int pos = int((k / columns) * model.frame_columns + 16 + k % columns);
-    int64_t carried = model.latest_carry_fs(index, frame->n, pos);
+    check_latency_at(model, client_index, frame->n, int((k / columns) * model.frame_columns + 16 + k % columns), now);
+}
+
+// Latency of the byte at member position pos of group frame n
+void ClientCheck::check_latency_at(Model &model, int64_t client_index, int64_t n, int pos, int64_t now)
+{
+    int64_t carried = model.latest_carry_fs(index, n, pos);
     if (carried < 0)
         return;
     int64_t latency = now - carried;
     // Until the return time has passed, the reader may keep its place behind a held-out member, so
     // lateness counts from that place.
-    int64_t held_place = model.held_carry_fs(index, frame->n, pos, now);
+    int64_t held_place = model.held_carry_fs(index, n, pos, now);
     int64_t trailing = now - std::max(carried, held_place);
     latency_checked++;
     latency_max = std::max(latency_max, trailing);

@@ -193,6 +193,8 @@ void Model::predicted_counter(const HostAccess &access, int64_t now, int64_t &lo
     }
 
     // Each byte of a parity burst is read after the latest member has sent it.
+    if (access.counter == 4 || access.counter == 5)
+        overhead_parity_counts(access.member, access.counter, now, cleared, low, high);
     if (access.counter != 6)
         return;
     const int group = members[access.member].group;
@@ -216,6 +218,57 @@ void Model::predicted_counter(const HostAccess &access, int64_t now, int64_t &lo
                 continue;
             high++;
             bool steady = !disturbed(group, burst.armed_fs) && !disturbed(group, carried);
+            bool held = false;
+            for (int i = 0; i < MEMBERS; i++)
+                if (members[i].group == group && ((provisioned[group] >> i) & 1))
+                    held |= !members[i].on || may_be_held(i, carried) || may_be_held(i, now);
+            int64_t settle = held ? policy::parity_held_read_settle_fs : policy::parity_read_settle_fs;
+            if (steady && carried + settle <= now)
+                low++;
+        }
+    }
+}
+
+// A parity error on a VCOH byte rejects the member's packet, counted at its CRC byte, and one on a
+// JC byte rejects the member's copy, counted at JC3 while the member is active. Each count is
+// certain once the latest member has carried that byte, as for PARITY_ERRORS.
+void Model::overhead_parity_counts(int member, int counter, int64_t now, int64_t cleared, int64_t &low,
+                                   int64_t &high)
+{
+    const int group = members[member].group;
+    const int column = counter == 4 ? 14 : 15;
+    for (const ParityBurst &burst : parity_bursts) {
+        if (burst.payload || !((burst.mask >> member) & 1) || burst.armed_fs < cleared || burst.armed_fs > now)
+            continue;
+
+        // frames of the rejected packets or copies, taken at their last byte
+        std::vector<int64_t> frames;
+        for (int k = 0; k < burst.bytes; k++) {
+            if (k % frame_columns != column || k % frame_bytes >= 3 * frame_columns)
+                continue;
+            int64_t n = burst.frame + k / frame_bytes;
+            int64_t last = counter == 4 ? n - n % 4 + 3 : n;
+            if (frames.empty() || frames.back() != last)
+                frames.push_back(last);
+        }
+
+        for (int64_t n : frames) {
+            const int pos = 2 * frame_columns + column;
+            int64_t carried = -1;
+            for (int i = 0; i < MEMBERS; i++) {
+                if (members[i].group != group || !((provisioned[group] >> i) & 1) || !members[i].on)
+                    continue;
+                int64_t start = members[i].start_of(n);
+                carried = start == NEVER || carried == NEVER ? NEVER
+                                                            : std::max(carried, start + (pos + 1) * byte_time(members[i].side));
+            }
+            if (carried < 0 || carried == NEVER || carried > now)
+                continue;
+            if (counter == 5 && groups[group].frame(*this, n).sq_of_member[member] < 0)
+                continue;
+            high++;
+            bool steady = !disturbed(group, burst.armed_fs) && !disturbed(group, carried) &&
+                          !may_be_held(member, carried);
             bool held = false;
             for (int i = 0; i < MEMBERS; i++)
                 if (members[i].group == group && ((provisioned[group] >> i) & 1))

@@ -193,6 +193,11 @@ bool Model::execute_added(const Command &command)
             if ((mask >> i) & 1)
                 upsets.push_back({now, i, address, payload ? 10 : 9, false, bytes});
         parity_bursts.push_back({group, mask, n, bytes, now, payload});
+
+        // The overhead decoder rejects a JC copy with a parity error on any of its bytes.
+        for (int k = 0; k < bytes && !payload; k++)
+            if (k % frame_columns == 15 && k % frame_bytes < 3 * frame_columns)
+                jc_rejected[group][n + k / frame_bytes] |= mask;
         return true;
     }
 
@@ -483,8 +488,9 @@ bool Model::evaluate_added(const HostAccess &access, uint32_t data, uint32_t pre
             int64_t carried = latest_carry_fs(access.group, g.frames[f].n, 0);
             if (carried < access.issued_fs - policy::cn_window_fs || carried > now_fs)
                 continue;
-            low = std::min(low, g.frames[f].cn);
-            high = std::max(high, g.frames[f].cn);
+            int64_t cn = demapped_cn(access.group, g.frames[f].n);
+            low = std::min(low, cn);
+            high = std::max(high, cn);
         }
         detail = "read " + std::to_string(data) + ", expected " + std::to_string(low) + " to " +
                  std::to_string(high) + " from the frames of the last " + us(policy::cn_window_fs);
@@ -615,6 +621,21 @@ void Model::finish_added()
     if (loose > 0)
         report.add("client bytes under a data upset", true,
                    std::to_string(loose_taken) + " of " + std::to_string(loose) + " passed on with the bit flipped");
+    for (int g = 0; g < GROUPS; g++) {
+        if (jc_rejected[g].empty())
+            continue;
+        const Group &group = groups[g];
+        int kept = 0, differ = 0;
+        for (const FrameInfo &frame : group.frames) {
+            if (!every_copy_rejected(g, frame.n - 1))
+                continue;
+            kept++;
+            differ += demapped_cn(g, frame.n) != frame.cn;
+        }
+        report.add("group " + std::to_string(g) + " frames demapped with a kept Cn", true,
+                   std::to_string(kept) + " frames, " + std::to_string(differ) + " with a Cn other than their own, " +
+                       std::to_string(splices_checked[g]) + " of these checked byte by byte");
+    }
     for (const Upset &upset : upsets)
         report.add("upset planted in member " + std::to_string(upset.member) + " at " + us(upset.due_fs),
                    upset.done, upset.done ? "" : "the testbench never took it");

@@ -221,6 +221,66 @@ uint8_t Model::expected_byte(int group, int64_t index) const
     return found == corruption[group].end() ? value : uint8_t(value ^ found->second);
 }
 
+// The receiver takes Cn for frame n from the first good JC copy of frame n - 1 on its active
+// members, and keeps the Cn it has when every copy is rejected.
+bool Model::every_copy_rejected(int group, int64_t n) const
+{
+    const Group &g = groups[group];
+    auto rejected = jc_rejected[group].find(n);
+    if (rejected == jc_rejected[group].end() || n < g.first_frame || n >= g.first_frame + int64_t(g.frames.size()))
+        return false;
+    const FrameInfo &frame = g.frames[size_t(n - g.first_frame)];
+    uint16_t active = 0;
+    for (int s = 0; s < frame.m; s++)
+        if (frame.member_at_sq[s] >= 0)
+            active |= uint16_t(1 << frame.member_at_sq[s]);
+    return active != 0 && (active & ~rejected->second) == 0;
+}
+
+int64_t Model::demapped_cn(int group, int64_t n) const
+{
+    const Group &g = groups[group];
+    if (n < g.first_frame || n >= g.first_frame + int64_t(g.frames.size()))
+        return -1;
+    int64_t f = n;
+    while (f > g.first_frame && every_copy_rejected(group, f - 1))
+        f--;
+    return g.frames[size_t(f - g.first_frame)].cn;
+}
+
+// What the demapper sends for a frame that starts at client byte index and is demapped with a
+// kept Cn: every position that the kept Cn marks, client byte or stuff (0x00), in order
+const Model::Splice *Model::splice_at(int group, int64_t index)
+{
+    if (jc_rejected[group].empty())
+        return nullptr;
+    auto cached = splices[group].find(index);
+    if (cached != splices[group].end())
+        return &cached->second;
+    const Group &g = groups[group];
+    const FrameInfo *info = g.frame_of_client_byte(index);
+    if (!info || info->client_start != index || info->p == 0 || info->m == 0 ||
+        info->n + 1 >= g.first_frame + int64_t(g.frames.size()))
+        return nullptr;
+    int64_t kept = demapped_cn(group, info->n);
+    if (kept < 0 || kept == info->cn)
+        return nullptr;
+
+    Splice splice;
+    splice.frame = info->n;
+    splice.next_start = g.frames[size_t(info->n + 1 - g.first_frame)].client_start;
+    const int columns = frame_columns - 16;
+    for (int64_t j = 1; j <= info->p; j++) {
+        if (!gmp_is_data(j, kept, info->p))
+            continue;
+        bool data = gmp_is_data(j, info->cn, info->p);
+        splice.bytes.push_back(data ? expected_byte(group, info->client_start + j * info->cn / info->p - 1) : 0);
+        int64_t k = (j - 1) / info->m;
+        splice.positions.push_back(int((k / columns) * frame_columns + 16 + k % columns));
+    }
+    return &splices[group].emplace(index, std::move(splice)).first->second;
+}
+
 // disturbances
 
 bool Model::disturbed(int group, int64_t now, bool wrong_bytes_only) const
@@ -328,6 +388,8 @@ void Model::record_injection(int kind, int member, int64_t n, int64_t sent, bool
         return;
     }
 
+    if (kind == 5)
+        jc_rejected[group][n] |= uint16_t(1 << member);
     if (!counted)
         return;
     bool certain = clients[group].state == CLIENT_RUN && !disturbed(group, sent);

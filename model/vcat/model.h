@@ -407,6 +407,10 @@ public:
     int64_t data_while_disabled = 0;
     int64_t clear_markers_while_disabled = 0;
 
+    // inside a frame demapped with a kept Cn: its first client byte and the demapped bytes taken
+    int64_t splice_start = -1;
+    size_t splice_taken = 0;
+
     int64_t bytes_checked = 0;
     int64_t mismatches = 0;
     int64_t data_while_squelched = 0;
@@ -440,6 +444,7 @@ private:
     void start_search(Model &model, int64_t now);
     void column_starts(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
+    void check_latency_at(Model &model, int64_t index, int64_t n, int pos, int64_t now);
     void note(const std::string &text);
 };
 
@@ -657,6 +662,16 @@ public:
     // A side stays out until then after a clock stop or lane reset, so a second cause adds no loss of frame.
     int64_t side_down_until[2] = {0, 0};
     std::map<int64_t, uint8_t> loose_bytes[GROUPS];
+    // JC copies that the receiver rejects, as a member mask per group frame, and the frames that
+    // it therefore demaps with a kept Cn, by their first client byte
+    struct Splice { int64_t frame; int64_t next_start; std::vector<uint8_t> bytes; std::vector<int> positions; };
+    std::map<int64_t, uint16_t> jc_rejected[GROUPS];
+    std::map<int64_t, Splice> splices[GROUPS];
+    int64_t splices_checked[GROUPS] = {0, 0, 0, 0};
+    bool every_copy_rejected(int group, int64_t n) const;
+    int64_t demapped_cn(int group, int64_t n) const;
+    const Splice *splice_at(int group, int64_t index);
+    void overhead_parity_counts(int member, int counter, int64_t now, int64_t cleared, int64_t &low, int64_t &high);
     uint64_t side_word[SIDES] = {0, 0};
     int64_t side_word_fs[SIDES] = {-1, -1};
     int64_t sides_compared = 0, sides_differ = 0, mst_checked = 0, mst_wrong = 0, aligned_checked = 0,

@@ -227,8 +227,10 @@ RTL is that of the release, and later commits change only documents. Figures of 
   Overlapping client lane ranges and a `CLIENT_CONFIG` lane change while the
   client is enabled are not defined and not tested; the host must avoid them.
 - Only unit benches reach some cases: the cycle window of an APPLY that meets
-  a failing member, a frame whose JC copies are all errored, and the counter
-  bank's read ordering.
+  a failing member and the counter bank's read ordering. A frame whose JC
+  copies are all rejected is reached at the top level through parity errors
+  only (`parity_burst`, `parity_burst_catchup`), not through `jc_errors` on
+  every active member, and no scenario reads `GROUP_CN` while a Cn is kept.
 - After a squelch other than a client enable, the model takes a first data
   column that matches no group frame as lost rather than as a fault.
 - The SRAM macro models (`sram_2kx9`, `sram_512x36`) return the old word
