@@ -48,8 +48,8 @@ bytes that gives.
 | Run, all at 64 columns, `build/tb/fc64/Varmidale_tb +scenario=...` | parity_burst | parity_burst_catchup |
 |---|---|---|
 | `2eadc56` model and RTL | FAIL, 65 checks, 2 wrong client bytes | FAIL, 61 checks, 2 wrong client bytes |
-| new model, RTL of `2eadc56` | PASS, 266 checks, 363,024 bytes, 1 start | PASS, 254 checks, 571,320 bytes, 1 start |
-| new model, decoder without the parity terms | FAIL, 65 checks | FAIL, 31 checks |
+| model of `f70829d`, RTL of `2eadc56` (unchanged there) | PASS, 266 checks, 363,024 bytes, 1 start | PASS, 254 checks, 571,320 bytes, 1 start |
+| model of `f70829d`, decoder without the parity terms | FAIL, 65 checks | FAIL, 31 checks |
 
 The new model reports 16 frames with a kept Cn, 5 of them with another Cn,
 all 5 checked byte by byte, in `parity_burst`, and 32, 4 and 4 in
@@ -60,6 +60,12 @@ of `copy_good`, which is the release decoder. Every `VCOH_ERRORS` and
 client check, for example `byte 1866867 read 0x35, expected 0x00 at 532.18
 us (frame demapped with a kept Cn)`. The first row is the model that expects
 no effect, failing on every such count and on the client bytes.
+
+At `f70829d`, `TB_JOBS=3 make sim-all` passed 76 short-frame scenarios with
+the two listed misses `trace_overrun` and `client_disable_enable`,
+`make unit` passed 30 benches in 3 min 19 s, `make lint` and `make
+docs-check` passed, and the model self-test passed 79 checks. The coverage
+run, the full-frame scenarios and the rest of `make ci` were not run.
 
 ## Not checked
 
