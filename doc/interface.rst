@@ -1084,7 +1084,7 @@ Parity errors
 
 Every byte that a group reads from a deskew buffer with a parity error adds
 one to the member's ``PARITY_ERRORS``. A payload byte is passed on as it was
-read, and a read of any other overhead byte than VCOH and JC has no effect
+read, and an errored overhead byte other than VCOH and JC has no effect
 besides the count, since the framer takes FAS, MFAS and PSI before the
 buffer.
 
