@@ -243,8 +243,10 @@ RTL is that of the release, and later commits change only documents. Figures of 
   Overlapping client lane ranges and a `CLIENT_CONFIG` lane change while the
   client is enabled are not defined and not tested; the host must avoid them.
 - Only unit benches reach some cases: the cycle window of an APPLY that meets
-  a failing member, a frame whose JC copies are all errored, and the counter
-  bank's read ordering.
+  a failing member and the counter bank's read ordering. A frame whose JC
+  copies are all rejected is reached at the top level through parity errors
+  only (`parity_burst`, `parity_burst_catchup`), not through `jc_errors` on
+  every active member, and no scenario reads `GROUP_CN` while a Cn is kept.
 - The SRAM models compare a read with a write of its word only at the same
   simulation instant. For the crossing FIFOs, whose ports are on two clocks,
   a real macro also fails for edges a setup time apart, and there the FIFO's
