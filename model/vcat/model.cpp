@@ -591,7 +591,10 @@ void Model::execute(const Command &command)
             access.sleeps_member = member;
         queue_access(access);
         if (group >= 0) {
+            // The MST check rests from here, not from the issue of the write, because a reverse
+            // overhead word may come before the bridge takes the write.
             provisioned[group] &= uint16_t(~(1 << member));
+            last_config_write_fs = now;
             disturb(group, now, now + 10 * FS_PER_US, "deprovisioning member " + args[0]);
             reader_drops(group, now, now + policy::host_write_fs);
             ack_credits[group]++;
@@ -620,6 +623,7 @@ void Model::provision_member(int member, int64_t now, int line)
         return;
     provisioned[group] |= uint16_t(1 << member);
     member_group[member] = group;
+    last_config_write_fs = now;
     disturb(group, now, now + 10 * FS_PER_US, "provisioning member " + std::to_string(member));
     reader_drops(group, now, now + policy::host_write_fs);
     ack_credits[group]++;
