@@ -451,7 +451,9 @@ expected OK only after its group has started again, because it may be held
 out until then. The aligned bit must be set while the group carries data
 undisturbed, and clear for a ``no_data`` group and while an active member has
 been lost for longer than the flag limit. These checks are skipped for 20 µs
-after a write to ``MEMBER_CONFIG`` or ``DOMAIN_RESET``.
+after a write to ``MEMBER_CONFIG`` or ``DOMAIN_RESET``, and for a provision
+or deprovision command from the command itself, because the bridge may take
+its write some cycles later.
 
 For the accesses right behind a domain's release, each answer must have
 status 0x01 until the first one with status 0x00, which must carry the right
