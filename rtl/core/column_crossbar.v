@@ -5,11 +5,11 @@
 // members. Each resequencer writes the next select bits one member per cycle
 // during its set pass and loads them after APPLY. The member bytes are already
 // registers in the member decoders, so nothing is registered here before the
-// first level.
+// first level. Each member sends one copy of its byte per group.
 module column_crossbar (
     input  wire         core_clock,
 
-    input  wire [127:0] member_data,
+    input  wire [511:0] member_data,
     input  wire [63:0]  member_next_owner,
 
     input  wire [63:0]  select_write,
@@ -56,7 +56,7 @@ module column_crossbar (
                 wire [15:0] taken;
 
                 for (m = 0; m < 16; m = m + 1) begin : member_bit
-                    assign taken[m] = member_data[8*m + b%8] & select[16*(b/8) + m];
+                    assign taken[m] = member_data[32*m + 8*g + b%8] & select[16*(b/8) + m];
                 end
 
                 always @(posedge core_clock) begin

@@ -28,7 +28,7 @@ module member_overhead (
     input  wire [3:0]  group_provisioned,
     input  wire [3:0]  group_active,
 
-    output reg  [7:0]  data,
+    output reg  [31:0] group_data,
     output reg  [3:0]  next_owner,
 
     output reg  [3:0]  pending_ctrl,
@@ -80,7 +80,8 @@ module member_overhead (
     end
 
     // Byte of the member's own read
-    reg parity;
+    reg [7:0] data;
+    reg       parity;
 
     always @(posedge gated_clock) if (clock_enable) begin
         if (read_delay[1]) begin
@@ -88,6 +89,22 @@ module member_overhead (
             parity <= read_parity_error;
         end
     end
+
+    // The crossbar gets a copy of the byte per group, kept apart so that each
+    // copy is placed by its own group's plane. One register feeding all four
+    // planes made 128 nets of 69 loads across the core, which the router
+    // spent a large share of its rip-up work on.
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : data_copy
+            (* keep *)
+            always @(posedge gated_clock) if (clock_enable) begin
+                if (read_delay[1])
+                    group_data[8*copy +: 8] <= read_data;
+            end
+        end
+    endgenerate
 
     // Stage of the owning group
     wire       valid       = |(owner & stage_valid);
@@ -212,12 +229,12 @@ module member_overhead (
 `ifndef SYNTHESIS
     // every flop behind the gate
     wire [$bits({
-        owner_read, next_owner, owner, included_delay, read_delay, data, parity,
+        owner_read, next_owner, owner, included_delay, read_delay, data, group_data, parity,
         vcoh_crc, packet_flawed, mfi2_capture, ctrl_capture, sq_capture, gid_capture,
         jc_crc, jc_flawed, cn_high, cn_low, capturing, pending_ctrl, pending_sq,
         pending_mfi2, pending_gid, packet_good, cn_good, vcoh_error, jc_error
     })-1:0] gated_state = {
-        owner_read, next_owner, owner, included_delay, read_delay, data, parity,
+        owner_read, next_owner, owner, included_delay, read_delay, data, group_data, parity,
         vcoh_crc, packet_flawed, mfi2_capture, ctrl_capture, sq_capture, gid_capture,
         jc_crc, jc_flawed, cn_high, cn_low, capturing, pending_ctrl, pending_sq,
         pending_mfi2, pending_gid, packet_good, cn_good, vcoh_error, jc_error

@@ -202,7 +202,7 @@ module vcat_core #(
     wire [15:0]    member_packet_good;
     wire [223:0]   member_cn;
     wire [15:0]    member_cn_good;
-    wire [127:0]   member_data;
+    wire [511:0]   member_data;
     wire [63:0]    member_next_owner;
     wire [15:0]    member_vcoh_error;
     wire [15:0]    member_jc_error;
@@ -333,7 +333,7 @@ module vcat_core #(
                                     group_provisioned[16 + i], group_provisioned[i]}),
                 .group_active     ({group_active[48 + i], group_active[32 + i],
                                     group_active[16 + i], group_active[i]}),
-                .data             (member_data[8*i +: 8]),
+                .group_data       (member_data[32*i +: 32]),
                 .next_owner       (member_next_owner[4*i +: 4]),
                 .pending_ctrl     (member_ctrl[4*i +: 4]),
                 .pending_sq       (member_sq[4*i +: 4]),

@@ -78,7 +78,8 @@ module tb_group_path;
     wire [55:0]  frame_cn, frame_size;
     wire [511:0] column_data;
     wire [63:0]  member_ctrl, member_sq;
-    wire [127:0] member_mfi2, member_data;
+    wire [127:0] member_mfi2;
+    wire [511:0] member_data;
     wire [15:0]  member_gid, member_good, member_cn_good, vcoh_error, jc_error;
     wire [223:0] member_cn;
     wire [63:0]  member_next_owner;
@@ -160,7 +161,7 @@ module tb_group_path;
                 .stage_phase(stage_phase), .stage_armed(stage_armed), .group_running(running),
                 .group_provisioned({provisioned[48 + i], provisioned[32 + i], provisioned[16 + i], provisioned[i]}),
                 .group_active({active[48 + i], active[32 + i], active[16 + i], active[i]}),
-                .data(member_data[8*i +: 8]), .next_owner(member_next_owner[4*i +: 4]),
+                .group_data(member_data[32*i +: 32]), .next_owner(member_next_owner[4*i +: 4]),
                 .pending_ctrl(member_ctrl[4*i +: 4]), .pending_sq(member_sq[4*i +: 4]),
                 .pending_mfi2(member_mfi2[8*i +: 8]), .pending_gid(member_gid[i]), .packet_good(member_good[i]),
                 .cn(member_cn[14*i +: 14]), .cn_good(member_cn_good[i]), .vcoh_error(vcoh_error[i]),
