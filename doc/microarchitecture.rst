@@ -467,12 +467,17 @@ active.
 
 ``column_crossbar`` (one for the core) registers nothing of its own before
 the first level, since each member's byte is already a register in its
-``member_overhead``. Each group has its own 256 select bits (one per SQ slot
-and member), and each output byte of a group is the OR of the member bytes
-that its select bits pick. The crossbar also holds the next select bits. The
-resequencer writes one member's column of them a cycle after each step of
-its set pass, and loads them into the select bits a cycle after APPLY, which
-is still 16 columns ahead of the first payload byte that they govern.
+``member_overhead``. That register is kept in four copies, one per group,
+which always load together. Each copy is placed beside its own group's
+plane, so a member's byte reaches the planes as four nets of 16 loads
+instead of one net of 64 loads spread over the core, which cost router1
+much of its rip-up work (run record *Router time on the release netlist*).
+Each group has its own 256 select bits (one per SQ slot and member), and
+each output byte of a group is the OR of the member bytes that its select
+bits pick. The crossbar also holds the next select bits. The resequencer
+writes one member's column of them a cycle after each step of its set pass,
+and loads them into the select bits a cycle after APPLY, which is still 16
+columns ahead of the first payload byte that they govern.
 
 A member's select bits in a group are cleared in every cycle in which the
 read that reaches stage A next was made for another group, so a byte read
