@@ -170,10 +170,15 @@ RTL is that of the release, and later commits change only documents. Figures of 
   device to the I/O register of `sdram_a[11]` in bank 4 at the bottom
   (9.48 ns). The two address bits on bank 4 need a pipeline register of
   their own, fed a cycle earlier. Neither was changed.
-- router1 takes 6,100 to 11,900 s a seed on this netlist, against 3,840 to
-  5,179 s on run I's, with a long tail of overused wires. The cause is not
-  found (`runs/release-1.0.md`). The crossbar still holds about half of the
-  routing congestion, and router2 does not converge on this design.
+- router1 takes 6,100 to 11,900 s a seed on the release netlist, against
+  3,840 to 5,179 s on run I's (`runs/release-1.0.md`). The crossbar's 128
+  member byte nets, 3% of the arcs, took 13 to 15% of its routings, and the
+  gate enables came second (`runs/router-time.md`). With a copy of each
+  member byte per group, router1 needs 25% fewer iterations in the first
+  half of routing and 11% fewer at 50,000 arcs left. No run with that change
+  has finished, so its router time and clock figures are not known, and the
+  slow end of routing has not been attributed to nets. router2 does not
+  converge on this design.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
