@@ -174,10 +174,10 @@ RTL is that of the release, and later commits change only documents. Figures of 
   3,840 to 5,179 s on run I's (`runs/release-1.0.md`). The crossbar's 128
   member byte nets, 3% of the arcs, took 13 to 15% of its routings, and the
   gate enables came second (`runs/router-time.md`). With a copy of each
-  member byte per group, router1 needs 25% fewer iterations in the first
-  half of routing and 11% fewer at 50,000 arcs left. No run with that change
-  has finished, so its router time and clock figures are not known, and the
-  slow end of routing has not been attributed to nets. router2 does not
+  member byte per group, router1 needs 17 to 25% fewer iterations in the
+  first half of routing. Seed 1 finished in 11% fewer and met every clock,
+  but seed 3 lost the gain after 100,000 arcs left, so the slow end of
+  routing is not removed and its nets are not yet known. router2 does not
   converge on this design.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member

@@ -5,8 +5,12 @@ to 5,179 s on run I's netlist, which had neither the sleep gates nor the
 reader's gate. We counted where router1 spends its rip-up work. The
 crossbar's 128 input nets, 3% of the arcs, took 13 to 15% of all routings,
 and the gate enables came second. Giving each group its own copy of the
-member bytes cut the iterations that router1 needs by 25% in the first half
-of routing and by about 11% at 50,000 arcs left.
+member bytes cut the iterations that router1 needs by 17 to 25% in the
+first half of routing on seeds 1 and 3. Seed 1 finished in 11% fewer
+iterations (932,168 against 1,052,353) and meets every clock, but seed 3
+lost its gain after 100,000 arcs left and needed 15% more iterations to
+reach 50,000. The fix shortens the early routing and does not remove the
+slow end, whose nets are not yet known.
 
 All runs below are on one machine (15 cores, AMD EPYC, 47 GB) shared with
 other work, whose load went from 27 down to 9 while they ran, so their wall
@@ -110,16 +114,44 @@ between the decoders and its plane.
 |---|---|---|---|---|---|
 | 200,000 | 174,000 | 132,000 | 165,000 | 133,000 | 142,000 |
 | 160,000 | 290,000 | 213,000 | 264,000 | 220,000 | 246,000 |
-| 120,000 | 403,000 | 304,000 | 376,000 | | 361,000 |
-| 80,000 | 522,000 | 439,000 | 484,000 | | 474,000 |
-| 50,000 | 661,000 | 586,000 | 608,000 | | |
-| 20,000 | 909,000 | | 846,000 | | |
-| 0 | | | 993,092 | | |
+| 120,000 | 403,000 | 304,000 | 376,000 | 332,000 | 361,000 |
+| 100,000 | 461,000 | 364,000 | 424,000 | 408,000 | 416,000 |
+| 80,000 | 522,000 | 439,000 | 484,000 | 495,000 | 474,000 |
+| 50,000 | 661,000 | 586,000 | 608,000 | 697,000 | |
+| 30,000 | 818,000 | 707,000 | 733,000 | | |
+| 20,000 | 909,000 | 801,000 | 846,000 | | |
+| 0 | 1,052,353 | 932,168 | 993,092 | | |
 
 The table gives the iteration at which router1 first had no more arcs
 queued than the first column (`flow/router1_progress.py` on the logs). The
-gain is largest while long arcs are still being placed and shrinks toward
-the end, where the slow part of the routing lies.
+gain is largest in the first half of routing. On seed 1 it stays at 10 to
+14% to the end. On seed 3, which was stopped at 703,000 iterations with
+49,068 arcs queued, it fell from 19% at 200,000 arcs to 4% at 100,000, and
+from 80,000 arcs on the fix needed more iterations than the baseline (2%
+more at 80,000, 15% more at 50,000). One seed's gain is therefore no
+evidence of a shorter release run.
+
+Seed 1 of the fix met every clock with no hold violation
+(`flow/timing_summary.py` on its log). Its router1 time was 2,990 s against
+the baseline's 5,596 s, but the machine's load was about 10 during the fix
+run and 16 to 27 during most of the baseline's, so only the iterations
+compare.
+
+| Clock | Target | baseline seed 1 | fix seed 1 |
+|---|---|---|---|
+| core_clock | 50 | 63.3 | 66.8 |
+| lane_clock[0] | 90 | 95.2 | 104.8 |
+| lane_clock[1] | 90 | 106.2 | 109.2 |
+| tx_clock | 100 | 109.0 | 117.7 |
+| tx_right_clock | 100 | 152.7 | 153.7 |
+| usb_clk | 60 | 98.0 | 85.6 |
+| sdram_clock | 100 | 107.1 | 109.0 |
+| hold violations | | 0 | 0 |
+| iterations | | 1,052,353 | 932,168 |
+| wall time | | 6,828 s | 3,828 s |
+
+Figures in MHz. The baseline's seed 1 gives the same figures as seed 1 of
+the release run, since its netlist and placement are the same.
 
 ## Simulation of the fix
 
@@ -132,10 +164,9 @@ pins on 17 nets).
 
 ## Not checked
 
-- No run of the fix has finished routing, so its router time, its clock
-  figures and its hold check are not known. The copies lengthen the route
-  from the deskew buffer's block RAM to the byte register, which the core
-  clock has to carry.
+- Only seed 1 of the fix finished. Seed 3 was stopped, and seeds 2 and 4
+  were not run, so the release rule of the committed seed and one other
+  is not shown for the fix. The bitstream was not packed.
 - The arc counts cover the first 600,000 routings of seed 1 only, and the
   slow end of routing, where most of the time goes, was not counted.
 - The gates-off run was stopped before the end, and it changes behaviour,
