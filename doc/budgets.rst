@@ -1302,9 +1302,11 @@ the demapper path, the group frame size ``m`` x 960, has a constant factor.
 Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-and flip-flops from a synthesis of the RTL of commit 86358ea, that of the
-first release run, which keeps the hierarchy. The release RTL differs from
-it only in the transmitters, the trace trigger and the rate window. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
+and flip-flops from a synthesis of the RTL of commit 5f818ec, that of
+release 1.1, which keeps the hierarchy. It has 46 distributed RAMs
+(TRELLIS_DPR16X4) besides, which the table does not count as LUTs: 32 in the
+member FIFOs, 8 in the right lane elastic buffer, 5 in the peak store and
+1 in the trace writer. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
 -noflatten`` with the read options and top parameters of the flow's
 synthesis, at full frame size, and ``flow/unit_luts.py`` sums the cells of
 each row. A CCU2C carry cell counts as two LUTs, and every submodule counts
@@ -1330,60 +1332,60 @@ and fails on a module that has none.
      - 1,392
    * - Member framer, overhead decoder and member FIFO
      - 16
-     - 419
+     - 422
      - 700
-     - 6,704
+     - 6,752
      - 11,200
-     - 4,272
+     - 4,656
    * - Deskew buffer controller with parity
      - 16
-     - 165
+     - 100
      - 600
-     - 2,640
+     - 1,600
      - 9,600
-     - 1,680
+     - 1,104
    * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
-     - 4,600
+     - 4,578
      - 1,800
-     - 18,401
+     - 18,310
      - 7,200
-     - 11,504
+     - 11,556
    * - GMP demapper, client FIFO and rate NCO
      - 4
-     - 3,860
+     - 3,928
      - 2,200
-     - 15,440
+     - 15,712
      - 8,800
-     - 19,924
+     - 20,136
    * - Client lane transmitter, with the shared lane scheduler spread over 16
      - 16
-     - 175
+     - 179
      - 150
-     - 2,792
+     - 2,859
      - 2,400
-     - 2,402
+     - 2,422
    * - Host bridge, registers and counters
      - 1
-     - 4,582
+     - 4,306
      - 3,000
-     - 4,582
+     - 4,306
      - 3,000
-     - 2,740
+     - 2,763
    * - Group read address multiplexers and status (core glue)
      - 1
-     - 2,403
+     - 1,513
      - none
-     - 2,403
+     - 1,513
      - 0
-     - 72
+     - 76
    * - Trace capture and SDRAM controller
      - 1
-     - 4,275
+     - 4,348
      - 3,500
-     - 4,275
+     - 4,348
      - 3,500
-     - 2,969
+     - 3,077
    * - Clocks, resets, lane monitors, reverse overhead and top glue
      - 1
      - 310
@@ -1395,16 +1397,14 @@ and fails on a module that has none.
      -
      -
      -
-     - 59,051
+     - 57,214
      - 49,700
-     - 47,183
+     - 47,410
 
-The design comes to 59,051 LUTs by this count, 9,351 (19%) above the
-estimate. The group path and the demappers are 17,841 LUTs over their
-estimates, while the lane, member and deskew rows are 13,952 under. The
-block RAMs of the rows agree with the Block RAM table, 149 in all. The 41
-distributed RAMs (TRELLIS_DPR16X4, 32 of them in the member FIFOs) are not
-in the LUT count.
+The design comes to 57,214 LUTs by this count, 7,514 (15%) above the
+estimate. The group path and the demappers are 18,022 LUTs over their
+estimates, while the lane, member and deskew rows are 14,944 under. The
+block RAMs of the rows agree with the Block RAM table, 149 in all.
 
 The flattened synthesis that is placed (``make synth`` at 86358ea) has
 47,599 LUT4 and 5,056 CCU2C, 57,711 LUTs by the same count, and nextpnr
