@@ -120,6 +120,7 @@ clock-check-broken:
 # and no allow-fail option, so nextpnr itself stops on a missed target. The
 # placement is dumped before routing, so every run leaves its picture.
 ROUTER ?= router1
+PLACER ?= static
 SEEDS  ?= 1 2 3 4
 
 pnr: $(BUILD)/pnr/seed$(SEED)/armidale.bit
@@ -143,7 +144,7 @@ pnr-seeds: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok
 	[ $$status = 0 ] && [ $$others -ge 1 ]
 
 $(BUILD)/pnr/seed%/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
-	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py,$* $(ROUTER))
+	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py,$* $(ROUTER) $(PLACER))
 
 # nextpnr's exit status is kept in the summary, which the timing summary
 # ends with its own verdict.
@@ -151,7 +152,7 @@ $(BUILD)/pnr/seed%/summary.txt: $(BUILD)/pnr/seed%/inputs.sha256
 	rm -f $(@D)/armidale.config $(@D)/report.json $(@D)/routed.json $@
 	PLACEMENT_DUMP=$(@D)/placement.tsv /usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(@D)/time.txt \
 		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
-		--placer static --router $(ROUTER) --seed $* \
+		--placer $(PLACER) --router $(ROUTER) --seed $* \
 		--pre-route flow/placement_dump.py \
 		--json $(BUILD)/synth/armidale.json \
 		--textcfg $(@D)/armidale.config --report $(@D)/report.json --detailed-timing-report \
