@@ -61,7 +61,6 @@ module deskew_buffer #(
     reg                     incoming_write;
     reg                     incoming_in_frame;
     reg [EXTENDED_BITS-1:0] incoming_position;
-    reg [7:0]               incoming_data;
 
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -75,13 +74,10 @@ module deskew_buffer #(
 
     always @(posedge gated_clock) if (clock_enable) begin
         incoming_position <= frame_position;
-        incoming_data     <= frame_data;
     end
 
     // Write side
     wire [2:0]  write_block   = incoming_position[13:11];
-    wire [10:0] write_address = incoming_position[10:0];
-    wire [8:0]  write_word    = {^incoming_data, incoming_data};
 
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -102,14 +98,26 @@ module deskew_buffer #(
     wire [10:0] read_address = read_position[10:0];
     wire [71:0] block_data;
 
+    // Each block RAM takes its own copy of the write address and word.
+    // With one set of nets shared by all eight, nextpnr's static placer
+    // piles the eight blocks on one spot and never spreads them.
+    reg [87:0] block_address;
+    reg [71:0] block_word;
+
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : block
+            (* keep *)
+            always @(posedge gated_clock) if (clock_enable) begin
+                block_address[11*b +: 11] <= frame_position[10:0];
+                block_word[9*b +: 9]      <= {^frame_data, frame_data};
+            end
+
             sram_2kx9 ram (
                 .write_clock  (core_clock),
                 .write_enable (incoming_write && write_block == b),
-                .write_address(write_address),
-                .write_data   (write_word),
+                .write_address(block_address[11*b +: 11]),
+                .write_data   (block_word[9*b +: 9]),
                 .read_clock   (core_clock),
                 .read_enable  (read_enable && read_block == b),
                 .read_address (read_address),
@@ -141,13 +149,13 @@ module deskew_buffer #(
 `ifndef SYNTHESIS
     // every flop behind the gate
     wire [$bits({
-        incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
+        incoming_write, incoming_in_frame, incoming_position, in_frame,
         write_position, start_position, read_pending, read_parity_error, read_select,
-        read_data
+        read_data, block_address, block_word
     })-1:0] gated_state = {
-        incoming_write, incoming_in_frame, incoming_position, incoming_data, in_frame,
+        incoming_write, incoming_in_frame, incoming_position, in_frame,
         write_position, start_position, read_pending, read_parity_error, read_select,
-        read_data
+        read_data, block_address, block_word
     };
 
     clock_gate_check #(.WIDTH($bits(gated_state))) gate_check (
