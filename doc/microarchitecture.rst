@@ -86,6 +86,12 @@ Because no caller collides, the storage carries the yosys attribute
 of a same-clock caller on one net, builds the old-word read that the model
 used to return in fabric around each block RAM.
 
+That fabric also gave each block RAM nets of its own. Without it the eight
+block RAMs of a deskew buffer shared every write address and data net, and
+nextpnr's static placer kept them piled on one spot and never finished
+placing, so ``deskew_buffer`` registers the write address and word once per
+block RAM (141 flip-flops a buffer, no LUTs).
+
 Frame size
 ~~~~~~~~~~
 

@@ -168,6 +168,12 @@ noise:
 Sixteen deskew buffers and one of each of the others come to 1,407 LUTs and
 1,835 flip-flops, against 1,397 and 1,835 in the whole design.
 
+The flip-flops did not stay saved. With the collision logic gone the eight
+block RAMs of each deskew buffer shared every write net, and nextpnr's
+static placer stalled on them, so 8ee3897 gives each block RAM its own copy
+of the write address and word, 141 flip-flops per buffer and 2,256 in all
+(`runs/static-placer-block-rams.md`). The LUTs saved are unchanged.
+
 `flow/flat_cells.py` stops with `FAIL` on a netlist synthesized with
 `-noflatten` (`words is a sram_512x36`) and on a missing file.
 
