@@ -1302,7 +1302,7 @@ the demapper path, the group frame size ``m`` x 960, has a constant factor.
 Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-and flip-flops from a synthesis of the RTL of commit 5f818ec, that of
+and flip-flops from a synthesis of the RTL of commit 8ee3897, that of
 release 1.1, which keeps the hierarchy. It has 46 distributed RAMs
 (TRELLIS_DPR16X4) besides, which the table does not count as LUTs: 32 in the
 member FIFOs, 8 in the right lane elastic buffer, 5 in the peak store and
@@ -1343,7 +1343,7 @@ and fails on a module that has none.
      - 600
      - 1,600
      - 9,600
-     - 1,104
+     - 3,360
    * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
      - 4,578
@@ -1399,7 +1399,7 @@ and fails on a module that has none.
      -
      - 57,214
      - 49,700
-     - 47,410
+     - 49,666
 
 The design comes to 57,214 LUTs by this count, 7,514 (15%) above the
 estimate. The group path and the demappers are 18,022 LUTs over their
