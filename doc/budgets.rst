@@ -1406,19 +1406,20 @@ estimate. The group path and the demappers are 18,022 LUTs over their
 estimates, while the lane, member and deskew rows are 14,944 under. The
 block RAMs of the rows agree with the Block RAM table, 149 in all.
 
-The flattened synthesis that is placed (``make synth`` at 86358ea) has
-47,599 LUT4 and 5,056 CCU2C, 57,711 LUTs by the same count, and nextpnr
-packs it into 61,363 TRELLIS_COMB cells, 73% of the device (utilisation of
-the release run, seed 1). That netlist had logic that this count does not
-show. ``deskew_buffer`` alone at 86358ea (``synth_ecp5 -nowidelut``, full
-frame size) has 194 LUT4, 26 CCU2C and 213 flip-flops, 246 LUTs against the
-165 of its row. Flattening puts the write and read ports of each
-``sram_2kx9`` on one clock, and yosys then built the macro's old-word read
-on a write collision in fabric, with the write delayed by a cycle and
-forwarded to a read of the same word (82.1 LUTs and 108 flip-flops per
-controller, commit 7deaa6e, runs/deskew-additions-luts.md). In the
-hierarchical count each ``sram_2kx9`` is a module of its own with two clock
-ports, so it maps to a bare DP16KD.
+The flattened synthesis that is placed (``make synth`` at 8ee3897, in the
+release 1.1 run) has 44,745 LUT4 and 4,882 CCU2C, 54,509 LUTs by the same
+count, and 48,914 flip-flops, and nextpnr packs it into 58,177 TRELLIS_COMB
+cells, 69% of the device, and 48,765 TRELLIS_FF. Release 1.0 (86358ea) had
+57,711 LUTs and packed into 61,363 cells. Until ec88a50 that netlist had
+logic that this count does not show. ``deskew_buffer`` alone at 86358ea
+(``synth_ecp5 -nowidelut``, full frame size) has 194 LUT4, 26 CCU2C and 213
+flip-flops, 246 LUTs against the 165 of its row then. Flattening puts the
+write and read ports of each ``sram_2kx9`` on one clock, and yosys then
+built the macro's old-word read on a write collision in fabric, with the
+write delayed by a cycle and forwarded to a read of the same word (82.1 LUTs
+and 108 flip-flops per controller, commit 7deaa6e,
+runs/deskew-additions-luts.md). In the hierarchical count each ``sram_2kx9``
+is a module of its own with two clock ports, so it maps to a bare DP16KD.
 
 The macro leaves a read that meets a write of its word undefined, and every
 caller now keeps the gap (*Microarchitecture*, section SRAM macros), so both
