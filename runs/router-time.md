@@ -181,3 +181,187 @@ pins on 17 nets).
   are still one flop each. Splitting each `line_awake` into copies per byte
   lane, each with its own gate, is the next change to try, and it was not
   made.
+
+# The slow end of routing
+
+The runs in this part were made on the same shared machine, whose load
+stayed between 17 and 25, so again only the iterations compare.
+
+## Where the slow end goes
+
+No placed netlist of 5f818ec existed when this run started, so it is made
+on the fix's own netlist (5e53a0c, the release 1.0 RTL with the byte copies
+of the crossbar). 5f818ec adds the later merges (peak store, parity of the
+overhead bytes, transmitter and bridge changes), but its crossbar, member
+decoders and demappers are the same RTL. The routed netlist of the fix's
+seed 1 above (static placer, 932,168 iterations) was stripped of its routing, that is of the `ROUTING`
+attribute of every net and the `route` setting, so that its placement could
+be routed again with `--debug`:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf constraints/armidale.lpf \
+    --router router1 --seed 1 --no-pack --no-place --json placed.json --debug 2>&1 \
+  | gzip -1 > debug.txt.gz
+zcat debug.txt.gz | flow/router1_arcs.py --after 50000 after50000.tsv
+```
+
+The run follows the original closely. It reached 120,000 arcs left at
+314,000 iterations (original 304,000), 50,000 at 590,000 (586,000) and
+20,000 at 801,000 (801,000). We stopped it at 878,000 iterations with
+12,612 arcs queued, to free its slot for the place-and-route runs below, so
+the last 12,612 arcs are not counted.
+
+`flow/router1_arcs.py` as committed could not have counted this run,
+because nextpnr writes its log to stderr and the script read only what was
+piped from stdout. It now says so in its usage, it can start counting at a
+given number of arcs left (`--after`), it also counts the wires that each
+routing rips up per tile, and it fails on an arc line it cannot read or a
+total that disagrees with router1's own iteration count. Fed the plain log
+of the original run, it fails with "no arc counted".
+
+From 50,000 arcs left to 12,612, router1 made 288,593 routings, about one
+per load of the design (294,990 loads outside the global clocks). The
+crossbar's nets took 28% of them on 8% of the loads:
+
+| Nets | Loads | Share of loads | Routings from 50,000 left | Share | Per load | Share from 20,000 left |
+|---|---|---|---|---|---|---|
+| member byte copies (`core.member_data`, 512 nets) | 8,834 | 3.0% | 40,261 | 14.0% | 4.6 | 15.0% |
+| crossbar AND-OR levels (`half_column` and its LUTs) | 11,208 | 3.8% | 28,457 | 9.9% | 2.5 | 10.1% |
+| crossbar select bits | 3,216 | 1.1% | 12,777 | 4.4% | 4.0 | 4.6% |
+| `line_awake`, 4 nets | 7,327 | 2.5% | 9,069 | 3.1% | 1.2 | 4.6% |
+| `reader_awake`, 4 nets | 3,620 | 1.2% | 4,187 | 1.5% | 1.2 | 1.5% |
+| demappers' delay lines | 5,632 | 1.9% | 6,085 | 2.1% | 1.1 | 3.7% |
+| resequencer resets, 4 nets | 1,760 | 0.6% | 4,451 | 1.5% | 2.5 | 1.9% |
+
+The gate enables are routed about as often as an average load, with one
+exception. Group 3's `line_awake` (1,832 loads over columns 2 to 34 and
+rows 27 to 71) is the most routed single net of the slow end, 4,694
+routings or 2.6 per load, and 1,900 of the 77,593 routings after 20,000
+arcs left. The other three are routed 0.7 to 0.85 times per load.
+
+The rip-ups point at one region. Of the 140,275 wires ripped up from
+50,000 arcs left, 49% lie in tiles where most cells belong to the
+resequencers, overhead decoders and crossbar (18% of the used tiles), and
+32% in the block of columns 10 to 39 and rows 40 to 69, which holds 8% of
+the used tiles. The 15 most ripped tiles are all crossbar tiles between
+columns 27 and 39 and rows 53 to 61. Three of the four crossbar planes sit
+there (group 1 around columns 33 to 49 and rows 38 to 61, group 2 columns 15
+to 31 and rows 60 to 66, group 3 columns 13 to 20 and rows 37 to 44),
+together with the member byte copies of groups 1 to 3, whose nets of 16
+loads span only 10 to 16 columns but are routed 3.5 to 5 times each,
+because their wires are the ones taken. Group 3's demapper and its
+`line_awake` run through the same block. The byte copies of group 0 are
+the long ones. Synthesis merges the decoder's own byte register into that
+copy, so it has 21 loads and spans up to 68 columns (columns 51 to 98 in
+the median), and those nets took 4.4% of the slow end at 4.7 routings per
+load.
+
+So the slow end is the crossbar region on the left of the core, not the
+gate enables as a class. Commands: `slow_end.py`, `by_signal.py` and
+`planes.py` in the run folder group the counts by unit, signal and plane,
+and are scratch scripts, not committed.
+
+## One gate per byte lane of the demapper's data line
+
+This is an experiment on top of 5f818ec, on this branch only, and it is not
+part of the release run. Commit 95090ae gives each of the 16 byte lanes of
+a demapper's column data line (input register, delay line, stages B and C,
+112 flops) its own copy of `line_awake` and its own `clock_gate`, and the
+phase and rank flops of stages B and C (35 flops) a 17th. Each copy is a
+flop of its own with the same reset and the same term
+(`enable_ok & group_in_use`), and a `keep` attribute on its always block
+keeps synthesis from merging the copies. The original `line_awake` still
+drives `line_fill` and the gate check, and synthesis merges it into lane
+15's copy, so each demapper has 17 enable flops where it had one, and the
+design 64 more flip-flops and 101 fewer LUT4 (46,722 and 44,667).
+
+The slow end points at the crossbar region more than at the gates, so commit
+270fc36 also keeps the member decoder's own byte register apart from the
+crossbar copies. Synthesis had merged it into group 0's copy, which is why
+those nets had 21 loads and spanned half the core. This adds 128
+flip-flops (46,850) and gives each copy only its 16 loads in its plane.
+
+Both changes load every flop on exactly the cycles it loaded before. With
+each of them, `TB_JOBS=3 make sim-all` gave 80 passed, 0 failed and the
+listed miss (`trace_overrun`), `make unit` 41 passed, `make lint` no
+warning in either mapping and `make four-state` no unknown in 174,572
+samples. `make docs-check` passed with the changed gate table of the clock
+and reset plan.
+
+The comparison was meant to be seeds 1 and 2 with the static placer
+against the release run of 5f818ec. That run was stopped while it was still
+placing and restarted with the HeAP placer (`--placer heap`, now a make
+variable of the flow), so it has no static-placer routing to compare with.
+The static placer did not converge on this netlist in any of our runs
+either. After 10,816 (gate split) and 11,336 (both changes) iterations and
+about 55 minutes, its block RAM overlap was still 35% and 30%, as in the
+stopped release run's seed 1 (32% after 8,341 iterations), while the fix's
+netlist above had converged in 566. We stopped those two runs, and the
+runs below use the release run's command with `--placer heap`. HeAP did not
+find a legal placement for seed 2 of the release run, seed 3 of the gate
+split or seed 1 of both changes ("Unable to find legal placement for cell
+'core.crossbar.group[0].select_TRELLIS_FF_Q_159'"), so seeds 1 and 4 are
+compared.
+
+All runs below used the release run's command (`--placer heap --router
+router1 --seed N`, the LPF, `--report`, `--detailed-timing-report`, the
+placement dump) on the netlists synthesized at 95090ae (gate split) and
+270fc36 (both changes), and were stopped before the end. The release
+columns are seeds 1 and 4 of the release run (74e642f, whose RTL is that of
+5f818ec), which were still routing then.
+
+| Arcs queued | release seed 1 | gate split seed 1 | release seed 4 | gate split seed 4 | both changes seed 4 |
+|---|---|---|---|---|---|
+| arcs to route | 260,327 | 260,743 | 260,107 | 260,641 | 260,196 |
+| 200,000 | 153,000 | 125,000 | 144,000 | 166,000 | 152,000 |
+| 150,000 | 352,000 | 290,000 | 343,000 | 344,000 | 307,000 |
+| 120,000 | 471,000 | 422,000 | 493,000 | 491,000 | 452,000 |
+| 100,000 | 553,000 | 510,000 | 622,000 | 588,000 | 544,000 |
+| 80,000 | 656,000 | 653,000 | 796,000 | | |
+| 50,000 | 850,000 | 897,000 | | | |
+| 30,000 | 1,006,000 | 1,087,000 | | | |
+| 20,000 | 1,135,000 | | | | |
+| stopped at | still running | 1,113,000 (27,531 left) | still running | 682,000 (84,052 left) | 630,000 (84,713 left) |
+
+The table gives the iteration at which router1 first had no more arcs
+queued than the first column (`flow/router1_progress.py` on the logs as they stood).
+The gate split gave seed 1 10% fewer iterations to 120,000 arcs and 8%
+fewer to 100,000, but the gain was gone at 80,000, and from there the split
+needed more (6% at 50,000, 8% at 30,000), the same pattern as the fix's
+seed 3 above. On seed 4 it needed 15% more to 200,000, the same to
+120,000 and 5% fewer to 100,000. With the decoder's byte kept apart as well, seed 4 needed 8%
+fewer to 120,000 and 13% fewer to 100,000 than the release, and 8% fewer
+than the gate split alone on the same seed. That run was stopped before the
+slow end.
+
+So splitting `line_awake` does not shorten the slow end, as the counts of
+the slow end suggested, and there is no evidence yet that it shortens
+routing at all. Keeping the decoder's byte apart helps the first part of
+routing on the one seed that placed, and whether it shortens the slow end
+is not known. Both are single seeds of a placer whose result varies a lot
+from seed to seed, so the table is weak evidence either way.
+
+## Not finished or not checked
+
+- No run of this part finished routing, so there are no clock figures or
+  hold results (`flow/timing_summary.py`) for either change, and none of
+  iterations to 0 arcs. The release run's seeds 1 and 4 had not finished
+  at the time of writing either.
+- Seed 2 has no comparison. The release run's seed 2 and our gate split's
+  seed 3 and both changes' seed 1 failed HeAP legalisation on a select flop
+  of crossbar plane 0. The static placer did not converge on 5f818ec's
+  netlist in three runs, and why it converged on the fix's netlist is not
+  known.
+- The slow-end counts come from the fix's netlist at 5e53a0c, stopped with
+  12,612 arcs queued, on one placement with the static placer. The release
+  now places with HeAP, and its slow end was not counted.
+- The effect of keeping the decoder's byte apart was measured on seed 4
+  only, to 84,713 arcs queued. The crossbar region itself (planes 1 to 3
+  and their byte copies in columns 10 to 39, rows 40 to 69) was not
+  changed, and spreading it, for example with a region constraint per
+  plane, is the next step to try.
+- The split gates were checked in simulation with the one gate check of
+  the line, which watches `line_awake` and not each copy. The copies are
+  equal by construction, so a lane gated by a wrong copy would not show.
+  `sim-full`, `coverage`, `faults`, `sim-asic` and `sim-netlist` were not
+  run on either change.
