@@ -290,10 +290,10 @@ and reset plan.
 
 The comparison was meant to be seeds 1 and 2 with the static placer
 against the release run of 5f818ec. That run was stopped while it was still
-placing and restarted with the HeAP placer (`--placer heap`, now a make
-variable of the flow), so it has no static-placer routing to compare with.
-The static placer did not converge on this netlist in any of our runs
-either. After 10,816 (gate split) and 11,336 (both changes) iterations and
+placing (`runs/static-placer-block-rams.md`), and its netlist was placed
+again with the HeAP placer (`--placer heap`, now a make variable of the
+flow) while the cause was sought. The static placer did not converge on
+the gate split's netlists either, since they carry the same deskew buffer. After 10,816 (gate split) and 11,336 (both changes) iterations and
 about 55 minutes, its block RAM overlap was still 35% and 30%, as in the
 stopped release run's seed 1 (32% after 8,341 iterations), while the fix's
 netlist above had converged in 566. We stopped those two runs, and the
