@@ -359,6 +359,9 @@ class Netlist:
                 return {port: "CLK0" for port in connected if not port.startswith("CLK")}, {}
             return {}, {port: inputs for port in outputs}
         if kind in ("IOLOGIC", "SIOLOGIC"):
+            # an I/O cell that holds only an input delay has no clock
+            if "CLK" not in connected:
+                return {}, {port: inputs for port in outputs}
             return {port: "CLK" for port in connected if port not in IOLOGIC_IGNORED}, {}
         if kind in COMBINATIONAL:
             return {}, {port: inputs for port in outputs}
