@@ -3,11 +3,13 @@ Floorplan
 
 The receiver has no region constraints. Only the package pins and the two
 PLLs are fixed, and nextpnr's static placer arranges the fabric logic
-around them. The placement and block RAM rows below are those of the
-release 1.0 run, ``make full`` from a clean clone of commit
-``7fcfca1``, whose place and route step runs seeds 1 to 4 side by side
+around them. The placement, block RAM rows and I/O cells below are those of
+the release 1.1 run, ``make full`` from a clean clone of commit
+``8ee3897``, whose place and route step runs seeds 1 to 4 side by side
 (``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
-every placement figure is from it.
+every placement figure is from it. The timing figures are still those of
+the release 1.0 run, ``make full`` from a clean clone of commit
+``7fcfca1``, seeds 1 to 4.
 
 Device
 ------
@@ -43,10 +45,10 @@ database) and from the placed design.
      - 16 IDDRX2F, 18 ODDRX2F and the two reverse overhead output registers
    * - I/O registers (SIOLOGIC)
      - top and bottom edges
-     - 56 on SDRAM pins (one of them an ODDRX1F) and 11 on USB bridge pins
+     - 56 on SDRAM pins (one of them an ODDRX1F) and 13 on USB bridge pins, all on the top edge
    * - Input delays (DELAYG)
      - in the I/O cell of their pin
-     - 24: every member input and every USB data pin
+     - 26: every member input, every USB data pin, ``usb_rxf_n`` and ``usb_txe_n``
    * - Global clock buffers (DCCA)
      - centre of each edge
      - 8
@@ -54,9 +56,9 @@ database) and from the placed design.
 Placement of the units
 ----------------------
 
-.. figure:: ../runs/release-1.0-placement.png
+.. figure:: ../runs/release-1.1-placement.png
 
-   Placement of the release 1.0 run, commit ``7fcfca1``, seed 1, drawn by
+   Placement of the release 1.1 run, commit ``8ee3897``, seed 1, drawn by
    ``flow/placement_picture.py`` from the dump that
    ``flow/placement_dump.py`` writes before routing. Each tile is coloured
    by the unit with most cells in it: lane receivers orange, trace capture
@@ -74,7 +76,7 @@ the middle 80% of each unit's cells (10th to 90th percentile of X and Y),
 as ``flow/placement_bands.py`` prints it from
 ``build/pnr/seed1/placement.tsv``.
 
-.. list-table:: Placement of the release 1.0 run, seed 1
+.. list-table:: Placement of the release 1.1 run, seed 1
    :header-rows: 1
 
    * - Unit
@@ -83,107 +85,133 @@ as ``flow/placement_bands.py`` prints it from
      - Y
      - Region
    * - Lane receivers 0 to 7
-     - 1,678
-     - 3 to 21
-     - 11 to 23
+     - 998
+     - 10 to 18
+     - 11 to 20
      - top left, beside the top of bank 7
    * - Lane receivers 8 to 15
-     - 1,669
-     - 75 to 123
-     - 3 to 9
-     - along the top edge right of the centre, above bank 2
+     - 1,020
+     - 112 to 123
+     - 3 to 14
+     - top right corner, beside the top of bank 2
    * - Lane registers, left
-     - 56
-     - 9 to 45
-     - 12 to 16
+     - 735
+     - 27 to 34
+     - 9 to 16
      - top left
    * - Lane registers, right
-     - 64
-     - 62 to 80
-     - 6 to 11
+     - 716
+     - 94 to 100
+     - 4 to 11
      - top edge, right of the centre
    * - Trace capture and SDRAM controller
-     - 6,775
-     - 10 to 95
-     - 2 to 15
+     - 7,123
+     - 14 to 106
+     - 3 to 16
      - top edge, below banks 0 and 1
    * - Framers and member FIFOs
-     - 7,427
-     - 10 to 103
-     - 7 to 30
-     - top third, around block RAM row 22
+     - 7,610
+     - 7 to 119
+     - 11 to 28
+     - top quarter, around block RAM row 22
    * - Deskew buffers
-     - 8,612
-     - 31 to 108
-     - 20 to 47
-     - between block RAM rows 22 and 46
+     - 5,962
+     - 31 to 106
+     - 21 to 66
+     - between block RAM rows 22 and 70
    * - Registers, bridge and resets
-     - 6,465
-     - 41 to 87
-     - 6 to 47
+     - 6,632
+     - 39 to 76
+     - 5 to 55
      - top and centre
    * - Overhead decoders, resequencers and crossbar
-     - 18,533
-     - 14 to 86
-     - 37 to 71
+     - 18,806
+     - 9 to 81
+     - 32 to 67
      - left and centre of the middle
    * - Group readers
-     - 13,679
-     - 62 to 116
-     - 35 to 59
-     - right half of the middle
+     - 11,536
+     - 63 to 106
+     - 24 to 54
+     - right half, upper middle
    * - Demappers and client FIFOs
-     - 28,893
-     - 6 to 112
-     - 54 to 89
+     - 28,969
+     - 8 to 111
+     - 56 to 88
      - lower third, around block RAM rows 70 and 82
    * - Client transmitters
-     - 5,977
-     - 76 to 123
-     - 12 to 84
-     - right edge, most of its height
+     - 6,584
+     - 68 to 123
+     - 33 to 85
+     - right edge, middle and lower half
    * - Lane scheduler
-     - 3,978
-     - 45 to 91
-     - 83 to 93
+     - 3,665
+     - 62 to 86
+     - 81 to 92
      - bottom edge, centre
    * - Lane transmitters
      - 848
-     - 58 to 102
-     - 84 to 93
-     - bottom edge, centre
+     - 71 to 94
+     - 77 to 92
+     - bottom edge, right of the centre
    * - Right elastic FIFO
-     - 345
-     - 119 to 124
-     - 62 to 89
-     - right edge, beside bank 3
+     - 356
+     - 118 to 124
+     - 76 to 93
+     - right edge, beside the lower half of bank 3
    * - Tx registers
      - 762
-     - 105 to 115
-     - 8 to 17
-     - top right
+     - 111 to 120
+     - 27 to 37
+     - right edge, upper middle
 
 Cells are nextpnr's packed cells (LUT, carry half and flip-flop), assigned
 to a unit by the name that nextpnr gives them. That name follows the net a
 cell drives, so cells on the edge between two units can be counted with
-either, which is why the lane registers show so few cells on this seed. The
-other 4,069 cells are mostly the carry chain ends that nextpnr adds
-(3,398), the member inclusion flags and side monitors of the core (496)
-and the top level.
+either. On this seed the receivers' lock logic takes the name of the lane
+registers' error inputs, which is why the lane registers count about 700
+cells each against 56 and 64 in release 1.0, and the receivers 650 to 680
+fewer. The other 4,666 cells are mostly the carry chain ends that nextpnr
+adds (3,390), the member inclusion flags, side monitors and scan index of
+the core (1,139) and the top level.
 
-The right receivers sit along the top edge above their bank. The client
-transmitters are the widest spread. Each one's NCO and fill term sit high
-on the right edge (Y 9 to 31), below the tx register block that reads its
-counters and increment, its divider and status registers further down the
-edge, and its column registers at the bottom next to the client buffer that
-feeds them. The client FIFOs of groups 2 and 3 have their block RAMs left
-of the centre (see `Block RAM rows`_), so the column registers of clients
-2 and 3 sit at X 29 to 50, more than 60 tiles from their NCOs.
+The broad layout is that of release 1.0. The changes since then moved
+these parts:
+
+- The deskew buffers count 5,962 cells against 8,612. Each block RAM's own
+  copy of the write address and word is new (2,608 cells), while the lead
+  distances (1,510 cells in release 1.0) and the old-word bypasses that
+  ``no_rw_check`` removed are gone. A copy sits a median 5 tiles from its
+  block RAM, and 90% of them within 27. With more deskew blocks on row 70
+  the band now reaches down to Y 66, against Y 47.
+- The peak store (``core.registers.peaks``, 127 cells, its distributed RAM
+  at X 85 to 87 and Y 41 to 43) sits among the group readers that give it
+  their samples. In release 1.0 the 16 peak registers (1,272 cells) and the
+  deskew buffers' lead distances sat along the top right at Y 19 to 31.
+- The crossbar's per-group byte copies (512 flip-flops, 128 a group) follow
+  their plane. The copies for groups 1 to 3 sit at X 17 to 28, beside their
+  planes on the left (X 3 to 27), and those for group 0 at X 38 to 63,
+  between the overhead decoders and group 0's plane at X 76 to 93.
+- The I/O registers of ``sdram_a[11:10]`` are on the top edge at X 69 in
+  bank 1, next to the controller, where release 1.0 had them at the bottom
+  edge (X 107 and 110).
+- The right receivers sit in the top right corner beside their bank
+  instead of along the top edge right of the centre (X 75 to 123, Y 3 to 9).
+
+The client transmitters are again the widest spread, though lower on the
+right edge than in release 1.0. The tx register block has moved down from
+Y 8 to 17 to Y 27 to 37, the NCOs and fill terms sit below it at Y 35 to 55
+(Y 9 to 31 in release 1.0), and the dividers at Y 49 to 77. The column
+registers sit with the client buffer that feeds them. The client
+FIFOs of groups 1, 2 and 3 have their block RAMs left of the centre (see
+`Block RAM rows`_), so the column registers of clients 1 to 3 stretch from
+X 38 to 118 (Y 59 to 92), between those block RAMs and their transmitters
+on the right edge.
 
 Block RAM rows
 --------------
 
-.. list-table:: Block RAM rows of the release 1.0 run, seed 1
+.. list-table:: Block RAM rows of the release 1.1 run, seed 1
    :header-rows: 1
 
    * - Row
@@ -191,25 +219,26 @@ Block RAM rows
      - Units
    * - Y 22
      - 52 of 52
-     - 49 deskew blocks, the core counter bank (X 51), trace capture FIFO 1 (X 64) and the trace readback FIFO (X 71)
+     - 47 deskew blocks, trace capture FIFO 0 (X 24), the core counter bank (X 28), the trace readback FIFO (X 46), the trace writer's buffer (X 87) and trace capture FIFO 1 (X 107)
    * - Y 46
-     - 52 of 52
-     - 51 deskew blocks and the trace writer's buffer (X 64)
+     - 49 of 52
+     - 49 deskew blocks
    * - Y 70
-     - 29 of 52
-     - 28 deskew blocks and trace capture FIFO 0 (X 69)
+     - 33 of 52
+     - 32 deskew blocks and one block of group 1's client FIFO (X 37)
    * - Y 82
-     - 16 of 52
-     - the four client FIFOs: group 2 at X 19 to 40, group 3 at X 28 to 37, group 0 at X 73 to 80 and group 1 at X 98 to 107
+     - 15 of 52
+     - the rest of the four client FIFOs: group 2 at X 19 to 33, group 1 at X 35 to 40, group 3 at X 51 to 62 and group 0 at X 96 to 102
 
-The 128 deskew blocks fill the two upper rows and more than half of the
-third, which is why the deskew buffers and their framers take the top half.
-The client FIFOs take the bottom row, next to the demappers that write them
-and the transmit logic that reads them. Two trace blocks sit far from the
-top edge on this seed (the writer's buffer on row 46 and capture FIFO 0 on
-row 70), and the second of them limits sdram (`Timing by clock domain`_).
-Row 70 has 23 blocks free and row 82 has 36, so a later unit with block RAM
-has room only in the lower half.
+The 128 deskew blocks fill most of the two upper rows and more than half of
+the third, which is why the deskew buffers and their framers take the top
+half. The client FIFOs take the bottom row, next to the demappers that write
+them and the transmit logic that reads them. Every trace block is on row 22
+on this seed, near the SDRAM pins, where release 1.0 had the writer's
+buffer on row 46 and capture FIFO 0 on row 70. Group 1's client FIFO has
+moved left of the centre, beside those of groups 2 and 3, so only group 0's
+is on the right. Row 46 has 3 blocks free, row 70 has 19 and row 82 has 37,
+so a later unit with block RAM has room mostly in the lower half.
 
 I/O banks and edge clocks
 -------------------------
@@ -219,7 +248,7 @@ lanes, and each of those banks has its own edge clock. The pin plan
 (*Pin and bank plan*) gives every pin, and the clock plan (*Clock and reset
 plan*, section Clocks) gives the frequencies.
 
-.. list-table:: Banks, edge clocks and I/O cells of the release 1.0 run
+.. list-table:: Banks, edge clocks and I/O cells of the release 1.1 run
    :header-rows: 1
 
    * - Bank
@@ -249,14 +278,14 @@ plan*, section Clocks) gives the frequencies.
      - 9 ODDRX2F at Y 53 to 92
    * - 0
      - top, X 4 to 65
-     - ``osc_clk`` (PCLKT0_1), ``usb_clk`` (PCLKT0_0), USB FIFO bridge, SDRAM control and address
+     - ``osc_clk`` (PCLKT0_1), ``usb_clk`` (PCLKT0_0), USB FIFO bridge, SDRAM control and ``sdram_a[9:0]``
      - no edge clock
-     - SDRAM control and address in output registers, USB strobes in output registers, USB data in input, output and tristate registers behind DELAYG
+     - SDRAM control and address in output registers, USB strobes in output registers, USB data in input, output and tristate registers behind DELAYG, ``usb_rxf_n`` in an input register behind DELAYG, ``usb_txe_n`` behind a DELAYG alone
    * - 1
      - top, X 69 to 121
      - ``sdram_clk``, ``sdram_cke``, ``sdram_dq``, ``sdram_dqm``, ``sdram_a[11:10]``
      - no edge clock
-     - ``sdram_clk`` from an ODDRX1F, data, masks and two address bits in I/O registers
+     - ``sdram_clk`` from an ODDRX1F, data, masks and ``sdram_a[11:10]`` (X 69) in I/O registers
    * - 4
      - bottom, X 96 to 121
      - ``reset_n``, ``status_led``
@@ -272,9 +301,9 @@ the right PLL, and the right lanes cross from tx into tx_r through the
 elastic FIFO, as *Clock and reset plan* explains.
 
 Every member input goes through a DELAYG in ECLK_CENTERED mode, and every
-USB data pin through one in SCLK_ZEROHOLD mode. nextpnr merges each DELAYG
-into the I/O cell of its pin, so the delays take no fabric and cannot be
-placed apart from their registers. *Budgets* (section Other I/O timing)
+USB data pin and both USB flags through one in SCLK_ZEROHOLD mode. nextpnr
+merges each DELAYG into the I/O cell of its pin, so the delays take no
+fabric and cannot be placed apart from their registers. *Budgets* (section Other I/O timing)
 gives the reason for each mode and the tap counts that the routed check
 reads back.
 
@@ -303,7 +332,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target without them on seeds 1 and 2 of the release run. The tx round trip in one transmitter (`Timing by clock domain`_) is better fixed in the RTL than by a region
+     - every clock met its target without them on seeds 1 and 2 of the release 1.0 run. The tx round trip in one transmitter (`Timing by clock domain`_) is better fixed in the RTL than by a region
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -414,8 +443,10 @@ the seeds of earlier runs.
 Not checked
 -----------
 
-The unit bands come from one placement, seed 1 of the release 1.0 run.
+The unit bands come from one placement, seed 1 of the release 1.1 run.
 Other seeds place the units elsewhere within the same broad layout, and
-the block RAM rows of the client FIFOs change from seed to seed. Hold timing
+the block RAM rows change from seed to seed. On seeds 2 to 4 of the same
+run one or two trace blocks land on row 46 or 70 again, and the client
+FIFOs take other columns of row 82. Hold timing
 and the handover to the right edge clock inside the DDR cells are outside
 this document (*Clock and reset plan*).
