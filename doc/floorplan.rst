@@ -7,9 +7,9 @@ around them. The placement, block RAM rows and I/O cells below are those of
 the release 1.1 run, ``make full`` from a clean clone of commit
 ``8ee3897``, whose place and route step runs seeds 1 to 4 side by side
 (``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
-every placement figure is from it. The timing figures are still those of
-the release 1.0 run, ``make full`` from a clean clone of commit
-``7fcfca1``, seeds 1 to 4.
+every placement and critical path figure is from it. The release 1.0 run,
+``make full`` from a clean clone of commit ``7fcfca1``, is given for
+comparison.
 
 Device
 ------
@@ -332,7 +332,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target without them on seeds 1 and 2 of the release 1.0 run. The tx round trip in one transmitter (`Timing by clock domain`_) is better fixed in the RTL than by a region
+     - every clock met its target without them on seed 1 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run, whose tx round trip in one transmitter was fixed in the RTL rather than by a region
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -343,64 +343,48 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-The four seeds of the release 1.0 run routed in 6,129 to 9,739 s each.
-Seeds 1 and 2 met every clock, and seeds 3 and 4 missed tx (93.6 and
-99.9 MHz).
+Seed 1 of the release 1.1 run routed in 3,815 s and met every clock with no
+hold violation. Seeds 2 to 4 had not finished routing, so the table has
+seed 1 alone, beside seed 1 of the release 1.0 run.
 
-.. list-table:: Achieved clock frequencies of the release 1.0 run, MHz
+.. list-table:: Achieved clock frequencies of the release 1.1 run, MHz
    :header-rows: 1
 
    * - Clock
      - Target
      - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
+     - Release 1.0, seed 1
    * - ``core_clock``
      - 50
+     - 68.9
      - 63.3
-     - 66.0
-     - 66.7
-     - 64.5
    * - ``lane_clock[0]``
      - 90
+     - 119.4
      - 95.2
-     - 122.2
-     - 120.5
-     - 122.5
    * - ``lane_clock[1]``
      - 90
+     - 121.3
      - 106.2
-     - 102.1
-     - 107.3
-     - 119.2
    * - ``tx_clock``
      - 100
+     - 122.0
      - 109.0
-     - 107.4
-     - 93.6 (missed)
-     - 99.9 (missed)
    * - ``tx_right_clock``
      - 100
+     - 121.6
      - 152.7
-     - 132.1
-     - 143.2
-     - 136.4
    * - ``usb_clk``
      - 60
+     - 93.1
      - 98.0
-     - 88.7
-     - 103.2
-     - 78.6
    * - ``sdram_clock``
      - 100
+     - 117.3
      - 107.1
-     - 110.2
-     - 115.8
-     - 111.9
 
-Every domain is bound by distance more than by logic depth. On the
-committed seed the critical paths are these, with routing 46 to 86% of
+Every domain is still bound by distance more than by logic depth. On the
+committed seed the critical paths are these, with routing 65 to 90% of
 each:
 
 .. list-table:: Critical path of each clock on seed 1
@@ -409,36 +393,48 @@ each:
    * - Clock
      - Path
      - Logic, routing (ns)
+     - Release 1.0, seed 1
    * - ``core_clock``
-     - inside a group reader, from its scan position through the distance sum into its round logic
-     - 4.95, 10.85
+     - from the client lane count in the core registers (X 71, Y 67) to group 2's demapper at X 34, then through its fill and excess carry chains into its length enable
+     - 3.97, 10.55
+     - inside a group reader, through the distance sum (4.95, 10.85)
    * - ``lane_clock[0]``
-     - inside trace capture FIFO 0's write side, across 23 columns
-     - 3.02, 7.48
+     - inside trace capture FIFO 0's write side, from its write pointer through the full test into its closed flag, within 5 columns
+     - 2.92, 5.46
+     - the same FIFO's write side, across 23 columns (3.02, 7.48)
    * - ``lane_clock[1]``
-     - from a right lane receiver's phase into trace capture FIFO 1, across 57 columns
-     - 2.12, 7.29
+     - the same path inside trace capture FIFO 1, within 3 columns
+     - 2.92, 5.33
+     - from a right lane receiver's phase into the same FIFO, across 57 columns (2.12, 7.29)
    * - ``tx_clock``
-     - inside client 1's transmitter, from its state logic at row 67 to its NCO at row 27 and back to row 63
-     - 1.29, 7.89
+     - from the tx side of the register crossing at the top centre (X 66, Y 4) into the tx register block's read data (X 119, Y 37)
+     - 1.29, 6.91
+     - inside client 1's transmitter, between its state logic and its NCO (1.29, 7.89)
    * - ``tx_right_clock``
-     - inside the right elastic FIFO, from its closed flag to its fetch
-     - 1.71, 4.84
+     - the tx_r reset, a single route from the reset block (X 54, Y 4) to the right elastic FIFO's read side (X 117, Y 89)
+     - 0.82, 7.41
+     - inside the right elastic FIFO (1.71, 4.84)
    * - ``sdram_clock``
-     - from the read port of trace capture FIFO 0's block RAM on row 70 to its head register at row 18
-     - 5.05, 4.29
+     - from the sdram side of the register crossing through the trace control's register decode into its capture enable, along the top edge (X 51 to 68)
+     - 2.33, 6.19
+     - from capture FIFO 0's block RAM read port on row 70 to its head register (5.05, 4.29)
    * - ``usb_clk``
-     - through the register crossings' answer logic into a reset counter's enable
-     - 2.75, 7.45
+     - inside the bridge, from its word count through the byte count and strobe logic into the I/O register of ``usb_data[0]``
+     - 2.85, 7.89
+     - from the register crossings' answer logic into a reset counter's enable (2.75, 7.45)
 
-The tx path is the one with the least margin across the seeds. Each
-transmitter's NCO sits near the tx register block at the top of the right
-edge and its state logic next to its client buffer, and one NCO step needs
-a round trip between them (93.6 MHz on seed 3 from the NCO's fill compare,
-and 99.9 MHz on seed 4 from the client buffer's fill). The sdram path is a block RAM read port, whose
-5.05 ns leaves only 4.95 ns for the route to a head register near the
-SDRAM pins. *Release 1.0 runs* in runs/ gives the fix for the first and
-the seeds of earlier runs.
+Apart from the capture FIFOs' write sides, the paths that limited release
+1.0 no longer appear. Each transmitter's NCO and state logic now exchange
+only flops, so tx is limited by the register crossing's route from the top
+centre to the tx register block on the right edge. The sdram critical path
+no longer starts at a block RAM read port, since every sdram-domain block
+RAM has its output register and every trace block is on row 22, and it runs
+through the trace control's register decode near the SDRAM pins. Both lane
+clocks are limited inside their own capture FIFO's write side, within a few
+tiles. The right transmit domain lost most, 152.7 to 121.6 MHz. It is
+limited by its reset, which crosses the device in one route from the reset
+block at the top centre to the elastic FIFO at the bottom right, and it
+still meets its target by 1.8 ns.
 
 Not checked
 -----------
@@ -447,6 +443,6 @@ The unit bands come from one placement, seed 1 of the release 1.1 run.
 Other seeds place the units elsewhere within the same broad layout, and
 the block RAM rows change from seed to seed. On seeds 2 to 4 of the same
 run one or two trace blocks land on row 46 or 70 again, and the client
-FIFOs take other columns of row 82. Hold timing
-and the handover to the right edge clock inside the DDR cells are outside
-this document (*Clock and reset plan*).
+FIFOs take other columns of row 82. Hold timing and the handover to the
+right edge clock inside the DDR cells are outside this document (*Clock and
+reset plan*).
