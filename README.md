@@ -46,9 +46,10 @@ bitstream (`pnr`), checks the routed delay of every clock crossing
 I/O cell (`io-register-check`), runs the full-frame simulation and the
 full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
-scenarios of `tests/cases/long` three side by side. The five of the release
-took about 10 minutes on an idle machine (`runs/full-length.md`), and
-`rules_latest_held_skew_full`, added since, runs 9 ms in 72 s alone, and `rules_latest_held_skew_14387_full` and `rules_latest_held_skew_limit_full` run 11.3 ms in about 100 s each. `make sim-asic` runs the
+scenarios of `tests/cases/long` three side by side, eight of them with one
+listed miss in 785 s in the release 1.1 run (`runs/full-length.md`). The
+place and route of the four seeds takes one to two hours a seed. `make
+sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers.
 
 ## Layout
@@ -70,20 +71,31 @@ stage reruns when the content of its inputs changes. Every stage of
 `make -f flow/flow.mk synth BUILD=/scratch/other` leaves `build/` alone, and
 the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the RTL of commit `7fcfca1`. Its release run is `make full`
-from a clean clone of that commit with an empty `build/`, started at 08:49
-UTC and ended at 11:39 with `full: PASS in 10209 s` (`runs/release-1.0.md`,
-run 3). The run before it, at `9240bb0`, passed as well, and the rate
-window fix of `7fcfca1` is the only RTL change between the two. CI figures
-come from `.ci/run` on a clean clone of `cce0c4c` with an empty HOME, whose
-RTL is that of the release, and later commits change only documents. Figures of other runs name their commit in the run records.
+Release 1.1 is the RTL of commit `8ee3897` with the crossing check of
+`fce3592`. Its release run is `make full` from a clean clone of `8ee3897`
+with an empty `build/`, started at 20:41 UTC (`runs/release-1.1.md`). Its
+simulations passed and seeds 1, 3 and 4 met every clock, and seed 2 was
+still routing when these figures were written, so the run had not ended.
+The crossing check as committed at `8ee3897` failed on seed 1's routed
+files, and the fixed check of `fce3592` passes on the same files. CI
+figures come from `.ci/run` on a clean clone of `dda19d7`, whose RTL is that
+of the release. Later commits change only documents and flow checks.
+Figures of other runs name their commit in the run records.
+
+Release 1.0 was the RTL of `7fcfca1`, whose release run passed in 10,209 s
+on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
+Release 1.1 changes the transmitter's NCO and state logic, the SDRAM address
+pins and the sdram domain's block RAM read ports, the later change's form,
+the SRAM models and their FPGA mapping, a disabled client's lanes, the USB
+flag inputs and the crossbar's inputs.
 
 ### Met
 
 - The whole function at full size: 16 lane receivers, framers and deskew
-  buffers (128 block RAMs, with parity counters and peak delay registers),
+  buffers (128 block RAMs, with parity error counters), the peak
+  differential delay of every member from the group readers' shared scan,
   one overhead decoder per member and one crossbar shared by the groups,
   4 group readers and resequencers with resize control, 4 GMP demappers
   with client FIFOs and rate NCOs, 16 client lane transmitters, the core
@@ -93,64 +105,88 @@ RTL is that of the release, and later commits change only documents. Figures of 
   Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
 - Place and route of the release (router1, static placer, every clock
   target of the LPF, no allow-fail option): the committed seed 1 meets every
-  clock with no hold violation (core 63.3 MHz against 50, lane 95.2 and
-  106.2 against 90, tx 109.0 and tx_r 152.7 against 100, bridge 98.0
-  against 60, SDRAM 107.1 against 100), and so does seed 2 (core 66.0, lane
-  122.2 and 102.1, tx 107.4, tx_r 132.1, bridge 88.7, SDRAM 110.2). Seeds 3
-  and 4 miss tx (93.6 and 99.9), below. Seed 1's bitstream packs
-  (1,703,814 bytes). The design packs into 61,518 of 83,640 logic cells
-  (73%), 48,271 flip-flops, 149 of 208 block RAMs and 115 I/O pins.
+  clock with no hold violation (core 68.9 MHz against 50, lane 119.4 and
+  121.3 against 90, tx 122.0 and tx_r 121.6 against 100, bridge 93.1
+  against 60, SDRAM 117.3 against 100), and so does seed 4 (core 65.0, lane
+  126.7 and 127.7, tx 119.0, tx_r 122.7, bridge 88.5, SDRAM 120.2) and
+  seed 3 (core 64.0, lane 136.6 and 105.3, tx 117.5, tx_r 143.0, bridge
+  89.9, SDRAM 115.7). Seed 2 was still routing when these figures were written (1,626 arcs left at 22:40 UTC).
+  Seed 1's bitstream packs (1,669,762 bytes). The design packs into 58,177
+  of 83,640 logic cells (69%), 48,765 flip-flops, 149 of 208 block RAMs
+  and 115 I/O pins. At release 1.0 tx missed on seeds 3 and 4 (93.6 and
+  99.9); the transmitter's round trip between its NCO and its state logic
+  no longer limits tx on any seed of the release run.
 - On the routed committed seed every clock crossing is listed,
-  synchronized and within its bound in the routed delays (3,510 paths into
-  2,904 pins, `make crossing-check`), and every timed port has its
-  register, and every member and USB data input its input delay, in its own
-  I/O cell (103 of 115 port bits, the other 12 untimed by the budget table,
-  `make io-register-check`).
-- CI (`make ci`) passed on a clean clone of `cce0c4c` with an empty HOME
-  in 5 min 20 s with nothing else running (9 min 44 s at `6c19423` beside
-  the last two seeds of the release run): 71 short-frame
-  scenarios against the bit-exact model with two listed misses
-  (`trace_overrun` below, and `client_disable_enable`, fixed since in the
-  lane scheduler, `runs/client-restart.md`), the
-  full-frame scenarios, 27 unit benches, lint, the four-state run,
-  synthesis with the pack check and the netlist cell check, the clock,
-  crossing and I/O register probes, and the planted faults (10 caught, 2
-  gone). The scenarios cover 99.0% of the RTL's countable lines. Its lanes
-  run side by side, and the longest are the coverage run (320 s) and
-  synthesis with its probes (247 s).
+  synchronized and within its bound in the routed delays (3,510 paths into 2,904 pins, `make crossing-check` with the fix of `fce3592`; as committed at `8ee3897` the check failed on the delay-only I/O cell of `usb_txe_n`, which it took for a clocked one), and
+  every timed port has its register, and every member and USB data input
+  and `usb_rxf_n` its input delay, in its own I/O cell (104 of 115 port bits, the other 11 untimed by the budget table, 26 behind their input delay, `make io-register-check`).
+- The later change (a parity error counter and a peak differential delay
+  register in every deskew buffer controller) takes 37.1 LUTs per
+  controller in the flattened synthesis and 38.9 by the hierarchical count,
+  against the specification's limit of 60, a tenth of the requirements'
+  600. It was 162.1 and 171.8 at release 1.0, where each controller had its
+  own peak register and select of its group's leading position
+  (`runs/deskew-additions-luts.md`, attempt 2 at c4cef0d, whose later-change
+  RTL is that of the release). The release run above places and routes this
+  form. A fresh review of the changed design before its RTL gave rows P1 to
+  P14 of the review table, each with its test, and one fault (P4, a sleep
+  shorter than 16 cycles) fixed.
+- router1 needed 824,918 iterations on seed 1 and 869,642 on seed 4 of
+  the release run, against 1,052,353 and 1,102,429 for the release 1.0 RTL
+  on the same machine (22% and 21% fewer), and took 2,827 and 3,671 s
+  against 5,596 and 7,200 s under a similar load. Seed 3 needed 7% more
+  (1,064,082 against 993,092, 5,101 s against 4,643 s). Seed 2 had needed 1,097,000 by 22:40 against 1,092,265 in all at release 1.0. The crossbar's member byte nets,
+  3% of the arcs, took 13 to 15% of router1's routings at release 1.0, and
+  each member now sends one copy of its byte per group (`runs/router-time.md`).
+- CI (`make ci`) passed on a clean clone of `dda19d7` with an empty HOME in
+  12 min 43 s beside the release run's routing (9 min 9 s at `5f818ec`
+  beside its simulations): 80 short-frame scenarios against the bit-exact
+  model with one listed miss (`trace_overrun` below), the full-frame
+  scenarios, 41 unit benches, lint, the four-state run, synthesis with the
+  pack check and the netlist cell check, the clock, crossing, I/O register
+  and SRAM collision probes, and the planted faults (10 caught, 2 gone).
+  The scenarios cover 99.1% of the RTL's countable lines.
+- A client disabled and enabled in service keeps its lanes and markers
+  while disabled, so a receiver downstream stays aligned and the first data
+  after the enable starts a column, 4.2 to 5.6 µs plus three column periods
+  after the write (*Receiver interface*, section Disabled client;
+  `client_disable_enable`, `client_disable_enable_phase`,
+  `client_reenable_marker_phase`, `runs/client-restart.md`). The other
+  clients stay bit-exact throughout.
+- The SRAM models return an unknown word and stop the run when a read meets
+  a write of its word, as the macro leaves that read undefined. Every
+  scenario, full-length run and unit bench runs with the check, the counter
+  bank's one collision is fixed, and both macros map without the collision
+  logic (`no_rw_check`), 1,397 LUTs fewer in the flattened synthesis
+  (`runs/sram-collision.md`). The deskew buffer gives each of its block
+  RAMs its own write registers, without which nextpnr's static placer never
+  finished placing (`runs/static-placer-block-rams.md`).
+- A parity error on a VCOH or JC byte rejects the packet or copy it belongs
+  to, as *Receiver interface* (section Parity errors) now says, and the
+  model predicts the counts and the client bytes of a frame whose every JC
+  copy is rejected (`parity_burst`, `parity_burst_catchup`,
+  `runs/parity-overhead.md`).
 - The full-length runs at full size pass (`make sim-long` in the release
-  run, `runs/full-length.md`). A 16-member client at 674 MB/s with the sides
-  100 ppm apart and the group 100 ppm slow, and again 100 ppm fast, ran for
-  50 ms each: every member at its member byte rate within 0.82 ppm, the
-  reader in 89.90% and 89.92% of core cycles, the client within 0.4 ppm
-  of its source, the client FIFO between 156 and 179 entries with its mean
-  moved by at most 0.1 entries, and every client byte out 6.22 to 6.71 µs
-  after the latest member carried it. Four members were captured at 180.02 MB/s beside
-  burst reads at 49.5 MB/s with no overrun and every ring exact, with 79.2%
-  of the SDRAM's busy cycles carrying data. The full-size ring (8 MB a
-  channel, 186 ms) wraps at full address width, and a lost member and a
-  lost right clock at full frame were flagged after 49.1 and 14.7 µs,
-  squelched only their own clients, and the groups re-formed 260 to 292 µs
-  after the return.
-- The synthesized netlist of the release passes the smoke test
-  (`netlist_smoke`, two groups over both sides at 256 columns) and the
-  full-rate 16-member scenario at full frame in the top-level testbench,
-  the second with the same result lines as the RTL
-  (`runs/netlist-smoke.md`).
+  run, `runs/full-length.md`): the 50 ms drift runs both ways, capture at
+  180 MB/s with readback, the full-width ring wrap, loss and recovery at
+  full frame, and the latest idle member held out at 9 ms and at 14,387
+  bytes of skew, where the reader was back at its hold 7,494 µs after the
+  loss against the 7,549 µs that *Receiver interface* derives.
+- The synthesized netlist of the release passes the smoke test and the
+  full-rate 16-member scenario in the top-level testbench (`sim-netlist` in
+  the release run).
 - No output is unknown after power-on reset in the four-state Icarus run.
+  Every short-frame scenario passes on the ASIC mapping of the clock
+  wrappers (`make sim-asic` at `ca374f2`, release RTL: 80 passed and the
+  listed miss; the three that failed at release 1.0 are in
+  `runs/asic-mapping.md`).
 - The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
-  (`make model`, 1 min 49 s, `runs/model-checking.md`).
+  (`make model` at `5f818ec`, whose models are those of the release).
 - No gated or fabric-divided clock reaches the netlist, and the clock gate
-  and divider wrappers map to clock enables and the PLL. The units of
-  unprovisioned members and of groups without a member (group readers
-  included) sleep behind their clock gates, and a disabled client's
-  demapper stops its column data line (`runs/clock-gating.md`).
-- After the latest idle member is held out, the client returns within 20 µs
-  of the latest included member once the reader has closed up, with no byte
-  lost or repeated (`rules_latest_idle_held`, `rules_latest_held_skew`). A
-  member lost only briefly returns without a hit, and one that comes back
-  too late re-forms its group without host action (review rows H1 to H6).
+  and divider wrappers map to clock enables and the PLL.
+- `usb_rxf_n` has its register and input delay in its I/O cell, and every
+  stage of `flow/flow.mk` writes under `BUILD`.
 - Each external interface has a timing budget with its assumed figures
   marked (`doc/budgets.rst`), and the hand-off has the pin and bank plan,
   the clock and reset plan, the floorplan of the release run and the
@@ -158,73 +194,64 @@ RTL is that of the release, and later commits change only documents. Figures of 
 
 ### Known issues
 
-- The tx clock has little margin on some placements. Seeds 3 and 4 of the
-  release miss it (93.6 and 99.9 MHz), as did seed 2 of the run before
-  (88.2), and on every seed the tx critical path was a round trip in one
-  transmitter between its NCO, near the top of the right edge, and its
-  state logic, next to its client buffer (`runs/release-1.0.md`). Since the
-  release the two halves exchange only flops, with outputs cycle-identical
-  to those of the release (`runs/tx-closure.md`, NCO and state logic). The
-  change is timed out of context only, and the whole design has not been
-  placed and routed with it.
-- The sdram clock depends on the placement. On the release's seed 1 a
-  capture FIFO's block RAM on row 70 fed its head register at row 18
-  (5.05 ns read port, 107.1 MHz). Every block RAM read port of the sdram
-  domain now has an output register of its own (`runs/sdram-closure.md`,
-  out of context only, the whole design not placed and routed since).
-  Seed 4 of the run before missed SDRAM by 0.5 MHz (99.5) on the route from
-  the controller's second address register at the top of the device to the
-  I/O register of `sdram_a[11]` in bank 4 at the bottom (9.48 ns).
-  `sdram_a[11:10]` are now on bank 1, next to the rest of the address bits.
-- router1 takes 6,100 to 11,900 s a seed on the release netlist, against
-  3,840 to 5,179 s on run I's (`runs/release-1.0.md`). The crossbar's 128
-  member byte nets, 3% of the arcs, took 13 to 15% of its routings, and the
-  gate enables came second (`runs/router-time.md`). With a copy of each
-  member byte per group, router1 needs 17 to 25% fewer iterations in the
-  first half of routing. Seed 1 finished in 11% fewer and met every clock,
-  but seed 3 lost the gain after 100,000 arcs left, so the slow end of
-  routing is not removed and its nets are not yet known. router2 does not
-  converge on this design.
+- The slow end of routing (the last 50,000 arcs) still goes mostly to the
+  crossbar region: 28% of routings on 8% of the loads, and a third of the
+  ripped-up wires in 8% of the tiles, counted on a placement of the netlist
+  before the deskew change. Splitting the demappers' gate enables per byte
+  lane did not shorten it, and synthesis merged the decoder's own byte
+  register into group 0's copy (`runs/router-time.md`). A region per
+  crossbar plane was not tried.
+- tx on seed 4 of the release run is limited by a client FIFO's block RAM
+  read port (5.05 ns clock-to-output, 119.0 MHz), which, unlike those of the
+  sdram domain, has no output register of its own. The right transmit reset
+  crosses the device to the right bank (tx_r 121.6 MHz on seed 1, 152.7 at
+  release 1.0).
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
-  328 µs plus the excess over 512 bytes at 1.9 bytes per µs, up to 8.2 ms at
-  the skew limit. No reader that keeps every client byte can close up
-  faster than its 15-of-16 pacing allows, which the output lanes' 5.1% of
-  spare slots bound (`doc/interface.rst`, Failed members). At 14,387
-  bytes (320 µs) at full frame the reader was back at the capped hold
-  7,494 µs after the loss, 185 µs ahead of the model's return time
-  (`rules_latest_held_skew_14387_full`, `runs/full-length.md`).
+  328 µs plus the excess over 512 bytes at 1.9 bytes per µs. No reader that
+  keeps every client byte can close up faster than its 15-of-16 pacing
+  allows, which the output lanes' 5.1% of spare slots bound
+  (`doc/interface.rst`, Failed members). At 14,387 bytes (320 µs) at full
+  frame the reader was back at the capped hold 7,494 µs after the loss.
 - Listed miss `rules_latest_held_skew_limit_full`: at exactly 15,360 bytes
   the latest idle member's position stops with its lane, so the skew passes
   the limit and the group drops (cause bit 17) 16 µs after the loss, before
   the framer takes the member out of frame and the reader could hold it out.
-  The group then waits for the member, so its client stays squelched. How
-  far below the limit a loss is still held out depends on how soon the
-  framer drops the member, and it was not searched.
+  The group then waits for the member, so its client stays squelched. This
+  contradicts *Receiver interface*, section Failed members. How far below
+  the limit a loss is still held out depends on how soon the framer drops
+  the member, and it was not searched.
 - While a hold is in force each 32-cycle reader stop still moves the client
   FIFO fill by up to 26 entries and `TX_RATE` by about 2.5%, within the
-  stated 41 entries. Before `7fcfca1` the rate window reloaded from one
-  frame in every window and the fill left the 41 entries at 64 columns
-  (77 to 169 against a target of 120); `rules_held_client_fill` covers it
-  (`runs/tx-rate-hold.md`).
+  stated 41 entries (`runs/tx-rate-hold.md`).
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
   capture and at most 60 MB/s of readback against 333 MB/s usable).
-- The later change's parity error counter and peak delay register took
-  162.1 LUTs per deskew buffer controller in the release's RTL, against the
-  specification's 60 (a tenth of the requirements' 600). Since then a second
-  form takes each member's peak sample from the group readers' shared scan
-  and keeps the 16 peaks in a small memory in the register block, with the
-  parity pending count sized by the counter bank's service interval. It takes
-  37.1 LUTs per controller in the flattened synthesis and 38.9 by the
-  hierarchical count, 40.8 with its five distributed RAMs counted as 6 LUT
-  places each, so the target is met in synthesis (c4cef0d,
-  `runs/deskew-additions-luts.md`). The second form has not been placed and
-  routed, and the release run has not been repeated with it. A `PEAK_DELAY`
-  access now completes 5 to 20 core cycles after its strobe instead of 5
-  (`doc/interface.rst`, Core access timing).
-- Sizes against the estimates: 59,053 LUTs by the hierarchical count at 7deaa6e (61,451 packed logic cells at the release, 73% of the device) against the estimate of 49,700. The group path (18,401 against 7,200) and the demappers (15,440 against 8,800) are about twice their estimates, and the lane, member and deskew rows are 13,952 under (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers against 8. The hierarchical count gives a deskew buffer controller 165 LUTs while `deskew_buffer` synthesized alone gives 242 to 249, because flattening puts both ports of each `sram_2kx9` on one clock and yosys then builds the macro's old-word read on a write collision in fabric. The placed design is flattened, so it has this logic, 82.1 LUTs and 108 flip-flops per controller (1,314 LUTs in all, flattened synthesis at 7deaa6e with and without `no_rw_check` on `sram_2kx9`, `runs/deskew-additions-luts.md`), which the hierarchical count does not show. It could go if every caller is shown to keep the gap between a write and a read of one word that the macro asks for, and that has not been checked.
+- Sizes against the estimates: 57,214 LUTs by the hierarchical count at
+  `8ee3897` (54,509 in the flattened synthesis, 58,177 packed logic cells,
+  69% of the device) against the estimate of 49,700. The group path (18,310
+  against 7,200) and the demappers (15,712 against 8,800) are about twice
+  their estimates, and the lane, member and deskew rows are 14,944 under
+  (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146
+  and 4 multipliers against 8.
+- nextpnr's static placer needs the deskew buffer's per-block write
+  registers (2,256 flip-flops in all) to spread the block RAMs, and the heap
+  placer failed to legalise seed 2 of the same netlist
+  (`runs/static-placer-block-rams.md`). Placement is sensitive to how block
+  RAMs share nets, and a future change there should be placed before it is
+  released.
+- A disabled client keeps its lane range, so where ranges overlap its lanes
+  count as its own, and the host must write its lane count to 0 before
+  giving those lanes to another client (*Receiver interface*, Disabled
+  client). No scenario gives a disabled client's lanes to another client.
+  Overlapping lane ranges of enabled clients and a `CLIENT_CONFIG` lane
+  change while the client is enabled are not defined and not tested.
+- A frame whose JC copies are all rejected is demapped with the kept Cn, so
+  about 1,500 bytes of the next frame reach the client out of place without
+  a squelch, as the specification now states. A scenario with `jc_errors`
+  on every active member and a read of `GROUP_CN` while a Cn is kept are
+  not written.
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).
@@ -232,26 +259,18 @@ RTL is that of the release, and later commits change only documents. Figures of 
   for speed grade 7, not from the data sheet, and every SDRAM, line card, USB
   bridge and board figure is assumed. The database has no clock insertion
   delay and no DELAYG tap delay, so the member and USB data inputs close on
-  the assumption, from the vendor's description of the ECLK_CENTERED and
-  SCLK_ZEROHOLD modes, that the delay matches the insertion. The USB bridge
+  the assumption that the delay matches the insertion. The USB bridge
   outputs close only if the primary clock insertion is at most 2.07 ns.
-  Since the release `usb_rxf_n` has its register and delay in its I/O cell,
-  and `usb_txe_n`, which must act in the cycle it arrives, has the delay in
-  its I/O cell ahead of the fabric, so it closes only if that delay exceeds
-  the insertion by at most 1.24 ns (`runs/io-registers.md`). The design has
-  not been placed and routed with the new bridge, so `make io-register-check`
-  has not run against the new rows of its table.
+  `usb_txe_n` must act in the cycle it arrives, so it goes through its I/O
+  cell's delay to the fabric and closes only if that delay exceeds the
+  insertion by at most 1.24 ns (`runs/io-registers.md`).
 - Not run: the full trace ring filled (its wrap is shown from a preset
   position), the full-length runs on the ASIC mapping of the clock
   wrappers, more than two scenarios on the netlist (which runs with zero
   delays), and a burst read of ring positions that capture is writing.
-  Overlapping client lane ranges and a `CLIENT_CONFIG` lane change while the
-  client is enabled are not defined and not tested; the host must avoid them.
-- Only unit benches reach some cases: the cycle window of an APPLY that meets
-  a failing member and the counter bank's read ordering. A frame whose JC
-  copies are all rejected is reached at the top level through parity errors
-  only (`parity_burst`, `parity_burst_catchup`), not through `jc_errors` on
-  every active member, and no scenario reads `GROUP_CN` while a Cn is kept.
+- Only unit benches reach some cases: the cycle window of an APPLY that
+  meets a failing member, the counter bank's read ordering, a peak clear in
+  the cycle of a new largest sample, and a read in a peak's update cycle.
 - The SRAM models compare a read with a write of its word only at the same
   simulation instant. For the crossing FIFOs, whose ports are on two clocks,
   a real macro also fails for edges a setup time apart, and there the FIFO's

@@ -66,5 +66,7 @@ ERROR: Unable to find legal placement for cell 'core.crossbar.group[0].select_TR
 ```
 
 Seeds 1, 3 and 4 placed in 536 to 601 s of analytic placement and about
-11 minutes of annealing and went on to route. Their results are in the
-release record.
+11 minutes of annealing and went on to route. Seed 1 needed 1,300,073
+router1 iterations and 7,507 s and missed lane_clock[0] (82.0 MHz), and
+seeds 3 and 4 were still routing at landing (`runs/release-1.1.md`). The
+static placer with the fix above stays the flow's default.
