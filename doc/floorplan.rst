@@ -332,7 +332,7 @@ Placement constraints
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
    * - Region constraints
      - none
-     - every clock met its target without them on seeds 1, 3 and 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run, whose tx round trip in one transmitter was fixed in the RTL rather than by a region
+     - every clock met its target without them on seeds 1 to 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run, whose tx round trip in one transmitter was fixed in the RTL rather than by a region
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -343,10 +343,8 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-Seeds 1, 3 and 4 of the release 1.1 run routed in 3,815, 6,051 and 4,743 s
-and met every clock with no hold violation. Seed 2 had not finished
-routing, so the table has seeds 1, 3 and 4, beside seed 1 of the release
-1.0 run.
+The four seeds of the release 1.1 run routed in 3,815 to 7,196 s each, and
+every seed met every clock with no hold violation.
 
 .. list-table:: Achieved clock frequencies of the release 1.1 run, MHz
    :header-rows: 1
@@ -354,48 +352,56 @@ routing, so the table has seeds 1, 3 and 4, beside seed 1 of the release
    * - Clock
      - Target
      - Seed 1
+     - Seed 2
      - Seed 3
      - Seed 4
      - Release 1.0, seed 1
    * - ``core_clock``
      - 50
      - 68.9
+     - 65.0
      - 64.0
      - 65.0
      - 63.3
    * - ``lane_clock[0]``
      - 90
      - 119.4
+     - 139.1
      - 136.6
      - 126.7
      - 95.2
    * - ``lane_clock[1]``
      - 90
      - 121.3
+     - 112.0
      - 105.3
      - 127.7
      - 106.2
    * - ``tx_clock``
      - 100
      - 122.0
+     - 107.4
      - 117.5
      - 119.0
      - 109.0
    * - ``tx_right_clock``
      - 100
      - 121.6
+     - 151.3
      - 143.0
      - 122.7
      - 152.7
    * - ``usb_clk``
      - 60
      - 93.1
+     - 95.8
      - 89.9
      - 88.5
      - 98.0
    * - ``sdram_clock``
      - 100
      - 117.3
+     - 113.6
      - 115.7
      - 120.2
      - 107.1
@@ -451,10 +457,11 @@ clocks are limited inside their own capture FIFO's write side, within a few
 tiles. The right transmit domain lost most, 152.7 to 121.6 MHz. It is
 limited by its reset, which crosses the device in one route from the reset
 block at the top centre to the elastic FIFO at the bottom right, and it
-still meets its target by 1.8 ns. Seeds 3 and 4 have the same tx_r path
-(6.18 and 7.33 ns of routing). Seed 4's tx path is the read port of a block RAM of
-group 0's client FIFO (5.05 ns) and a 3.36 ns route to the head register 41
-columns away, the kind of path that limited sdram in release 1.0.
+still meets its target by 1.8 ns. Seeds 2 to 4 have the same tx_r path
+(5.79 to 7.33 ns of routing). Seed 4's tx path is the read port of a block
+RAM of group 0's client FIFO (5.05 ns) and a 3.36 ns route to the head
+register 41 columns away, the kind of path that limited sdram in release
+1.0.
 
 Not checked
 -----------
