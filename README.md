@@ -75,13 +75,15 @@ the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
 Release 1.1 is the RTL of commit `8ee3897` with the crossing check of
 `fce3592`. Its release run is `make full` from a clean clone of `8ee3897`
-with an empty `build/`, started at 20:41 UTC (`runs/release-1.1.md`). Its
-simulations passed and seeds 1, 3 and 4 met every clock, and seed 2 was
-still routing when these figures were written, so the run had not ended.
-The crossing check as committed at `8ee3897` failed on seed 1's routed
-files, and the fixed check of `fce3592` passes on the same files. CI
-figures come from `.ci/run` on a clean clone of `dda19d7`, whose RTL is that
-of the release. Later commits change only documents and flow checks.
+with an empty `build/`, started at 20:41 UTC and ended at 22:48 with
+`full: FAIL in 7626 s` (`runs/release-1.1.md`). Every simulation passed,
+every seed met every clock with no hold violation, the bitstream packed and
+the I/O register check passed. The crossing check as committed at `8ee3897`
+failed on seed 1's routed files, because it took the delay-only I/O cell of
+`usb_txe_n` for a clocked cell, and the fixed check of `fce3592` passes on
+the same files. CI figures come from `.ci/run` on a clean clone of
+`dda19d7`, whose RTL is that of the release. Later commits change only
+documents and flow checks.
 Figures of other runs name their commit in the run records.
 
 Release 1.0 was the RTL of `7fcfca1`, whose release run passed in 10,209 s
@@ -107,10 +109,11 @@ flag inputs and the crossbar's inputs.
   target of the LPF, no allow-fail option): the committed seed 1 meets every
   clock with no hold violation (core 68.9 MHz against 50, lane 119.4 and
   121.3 against 90, tx 122.0 and tx_r 121.6 against 100, bridge 93.1
-  against 60, SDRAM 117.3 against 100), and so does seed 4 (core 65.0, lane
-  126.7 and 127.7, tx 119.0, tx_r 122.7, bridge 88.5, SDRAM 120.2) and
-  seed 3 (core 64.0, lane 136.6 and 105.3, tx 117.5, tx_r 143.0, bridge
-  89.9, SDRAM 115.7). Seed 2 was still routing when these figures were written (1,626 arcs left at 22:40 UTC).
+  against 60, SDRAM 117.3 against 100), and so do seed 2 (core 65.0, lane
+  139.1 and 112.0, tx 107.4, tx_r 151.3, bridge 95.8, SDRAM 113.6), seed 3
+  (core 64.0, lane 136.6 and 105.3, tx 117.5, tx_r 143.0, bridge 89.9,
+  SDRAM 115.7) and seed 4 (core 65.0, lane 126.7 and 127.7, tx 119.0, tx_r
+  122.7, bridge 88.5, SDRAM 120.2).
   Seed 1's bitstream packs (1,669,762 bytes). The design packs into 58,177
   of 83,640 logic cells (69%), 48,765 flip-flops, 149 of 208 block RAMs
   and 115 I/O pins. At release 1.0 tx missed on seeds 3 and 4 (93.6 and
@@ -135,7 +138,9 @@ flag inputs and the crossbar's inputs.
   the release run, against 1,052,353 and 1,102,429 for the release 1.0 RTL
   on the same machine (22% and 21% fewer), and took 2,827 and 3,671 s
   against 5,596 and 7,200 s under a similar load. Seed 3 needed 7% more
-  (1,064,082 against 993,092, 5,101 s against 4,643 s). Seed 2 had needed 1,097,000 by 22:40 against 1,092,265 in all at release 1.0. The crossbar's member byte nets,
+  (1,064,082 against 993,092, 5,101 s against 4,643 s) and seed 2 about
+  the same (1,100,553 against 1,092,265, 6,338 s against 7,013 s). The
+  crossbar's member byte nets,
   3% of the arcs, took 13 to 15% of router1's routings at release 1.0, and
   each member now sends one copy of its byte per group (`runs/router-time.md`).
 - CI (`make ci`) passed on a clean clone of `dda19d7` with an empty HOME in

@@ -25,7 +25,7 @@ router1's iteration count does not depend on the load.
 | baseline | 1a1f60a (RTL of release 1.0) | 16:58 | `make -f flow/flow.mk pnr-seeds`: every clock of every seed exactly as in release 1.0 run 3 |
 | 1 | 5f818ec | 19:08 | stopped at 20:06, no seed left the static placer (`runs/static-placer-block-rams.md`) |
 | heap | 74e642f (RTL of 5f818ec) | 20:07 | `PLACER=heap make full`: seed 2 failed to place, seed 1 routed in 1,300,073 iterations and 7,507 s and missed lane_clock[0] (82.0 MHz), seeds 3 and 4 still routing at landing |
-| 2 | 8ee3897 | 20:41 | seeds 1, 3 and 4 meet every clock with no hold violation, seed 2 still routing at landing; the crossing check as committed fails on an I/O cell without a clock and passes on the same routed seed 1 with the fix of fce3592 |
+| 2 | 8ee3897 | 20:41 | `full: FAIL in 7626 s`: every seed meets every clock with no hold violation, the crossing check as committed fails on an I/O cell without a clock and passes on the same routed seed 1 with the fix of fce3592 |
 
 ## What changed since release 1.0
 
@@ -43,14 +43,20 @@ router1's iteration count does not depend on the load.
 
 ## Run 2, at 8ee3897
 
-It started at 20:41 UTC. Synthesis took 401 s and the simulations ended at
-21:11. Placement took 545 to 732 s of annealing after the static placer's
-562 to 564 iterations, and seeds 1, 4 and 3 finished routing at 21:58,
-22:14 and 22:35, after 3,815 to 6,051 s each. Seed 2 was still routing at
-22:40, with 1,626 arcs left after 1,097,000 iterations, when this record was
-written, so `make full` had not ended and its `pnr`, `crossing-check` and
-`io-register-check` targets had not run. We ran their commands on seed 1's
-routed files ourselves, with the results below.
+It started at 20:41 UTC and ended at 22:48 with `full: FAIL in 7626 s`.
+Synthesis took 401 s and the simulations ended at 21:11. Placement took
+545 to 732 s of annealing after the static placer's 562 to 564 iterations,
+and the seeds finished routing between 21:58 and 22:47, after 3,815 to
+7,196 s each. Every seed met every clock with no hold violation.
+
+```
+pnr-seeds: committed seed 1 met, 3 other seed(s) met
+==== pnr-seeds: PASS (7599 s, at 7599 s)
+==== pnr: PASS (4 s, at 7603 s)
+==== crossing-check: FAIL (19 s, at 7622 s)
+==== io-register-check: PASS (4 s, at 7626 s)
+full: FAIL in 7626 s
+```
 
 The crossing check at 8ee3897 fails on seed 1:
 
@@ -62,24 +68,23 @@ crossing_check: FAIL, 1 failure(s)
 `usb_txe_n` now goes through the input delay of its I/O cell with no
 register there, and the check took every I/O logic cell for a clocked one.
 An I/O cell without a clock is now treated as combinational (fce3592), and
-the check passes on the same routed files. So `make full` at 8ee3897 would
-end in FAIL on this target alone, and the release is 8ee3897's RTL with the
-check of fce3592.
+the check passes on the same routed files. So the run failed on this target
+alone, and the release is 8ee3897's RTL with the check of fce3592.
 
 | Clock | Target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clock | 50.0 | 68.9 | – | 64.0 | 65.0 |
-| lane_clock[0] | 90.0 | 119.4 | – | 136.6 | 126.7 |
-| lane_clock[1] | 90.0 | 121.3 | – | 105.3 | 127.7 |
-| tx_clock | 100.0 | 122.0 | – | 117.5 | 119.0 |
-| tx_right_clock | 100.0 | 121.6 | – | 143.0 | 122.7 |
-| usb_clk | 60.0 | 93.1 | – | 89.9 | 88.5 |
-| sdram_clock | 100.0 | 117.3 | – | 115.7 | 120.2 |
-| osc_clk | 100.0 | 374.7 | – | 354.9 | 376.2 |
-| hold violations | | 0 | – | 0 | 0 |
-| router1 | | 2,827 s | – | 5,101 s | 3,671 s |
-| wall time | | 3,815 s | – | 6,051 s | 4,743 s |
-| result | | met | – | met | met |
+| core_clock | 50.0 | 68.9 | 65.0 | 64.0 | 65.0 |
+| lane_clock[0] | 90.0 | 119.4 | 139.1 | 136.6 | 126.7 |
+| lane_clock[1] | 90.0 | 121.3 | 112.0 | 105.3 | 127.7 |
+| tx_clock | 100.0 | 122.0 | 107.4 | 117.5 | 119.0 |
+| tx_right_clock | 100.0 | 121.6 | 151.3 | 143.0 | 122.7 |
+| usb_clk | 60.0 | 93.1 | 95.8 | 89.9 | 88.5 |
+| sdram_clock | 100.0 | 117.3 | 113.6 | 115.7 | 120.2 |
+| osc_clk | 100.0 | 374.7 | 501.5 | 354.9 | 376.2 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router1 | | 2,827 s | 6,338 s | 5,101 s | 3,671 s |
+| wall time | | 3,815 s | 7,196 s | 6,051 s | 4,743 s |
+| result | | met | met | met | met |
 
 Figures in MHz, missed targets in bold.
 
@@ -88,17 +93,17 @@ Figures in MHz, missed targets in bold.
 | `sim-full` | PASS, 2 full-frame scenarios | 98 s |
 | `sim-long` | PASS, 7 full-length scenarios and the listed miss `rules_latest_held_skew_limit_full` | 785 s |
 | `sim-netlist` | PASS, `netlist_smoke` and `full_rate_16member` on the synthesized netlist | 895 s, 129 s of it the scenarios |
-| `pnr-seeds` | seeds 1, 3 and 4 met (committed seed and two others), seed 2 routing at landing | |
-| `pnr` | seed 1 packs (1,669,762 bytes with `ecppack --compress` on the committed seed's configuration) | 3 s |
-| `crossing-check` | FAIL at 8ee3897 on the I/O cell of `usb_txe_n`; PASS with fce3592 on the same files: 3,510 crossing paths into 2,904 pins, none unmatched or over its bound | |
-| `io-register-check` | PASS on seed 1: 115 port bits, 104 with their registers in the I/O cell (26 behind their input delay), 11 without one by the table, no fault | |
+| `pnr-seeds` | PASS: committed seed 1 met, 3 other seeds met | 7,599 s |
+| `pnr` | PASS, seed 1 packed (1,669,762 bytes) | 4 s |
+| `crossing-check` | FAIL at 8ee3897 on the I/O cell of `usb_txe_n`; PASS with fce3592 on the same files: 3,510 crossing paths into 2,904 pins, none unmatched or over its bound | 19 s |
+| `io-register-check` | PASS on seed 1: 115 port bits, 104 with their registers in the I/O cell (26 behind their input delay), 11 without one by the table, no fault | 4 s |
 
 The design packs into 58,177 of 83,640 logic cells (69%), 48,765
 flip-flops, 149 of 208 block RAMs, 4 multipliers, 2 PLLs and 115 I/O pins.
 
 ### What limits each clock
 
-The transmitter no longer limits tx on either finished seed. On seed 1 the
+The transmitter's round trip no longer limits tx on any seed. On seed 1 the
 tx critical path is the transmit register block's read multiplexer, fed
 from the register crossing 53 columns away:
 
@@ -132,13 +137,13 @@ baseline run on this machine gave every clock of every seed exactly as run
 
 | Clock | Target | 1.0 seed 1 | 1.1 seed 1 | 1.0 seed 2 | 1.1 seed 2 | 1.0 seed 3 | 1.1 seed 3 | 1.0 seed 4 | 1.1 seed 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core_clock | 50.0 | 63.3 | 68.9 | 66.0 | – | 66.7 | 64.0 | 64.5 | 65.0 |
-| lane_clock[0] | 90.0 | 95.2 | 119.4 | 122.2 | – | 120.5 | 136.6 | 122.5 | 126.7 |
-| lane_clock[1] | 90.0 | 106.2 | 121.3 | 102.1 | – | 107.3 | 105.3 | 119.2 | 127.7 |
-| tx_clock | 100.0 | 109.0 | 122.0 | 107.4 | – | **93.6** | 117.5 | **99.9** | 119.0 |
-| tx_right_clock | 100.0 | 152.7 | 121.6 | 132.1 | – | 143.2 | 143.0 | 136.4 | 122.7 |
-| usb_clk | 60.0 | 98.0 | 93.1 | 88.7 | – | 103.2 | 89.9 | 78.6 | 88.5 |
-| sdram_clock | 100.0 | 107.1 | 117.3 | 110.2 | – | 115.8 | 115.7 | 111.9 | 120.2 |
+| core_clock | 50.0 | 63.3 | 68.9 | 66.0 | 65.0 | 66.7 | 64.0 | 64.5 | 65.0 |
+| lane_clock[0] | 90.0 | 95.2 | 119.4 | 122.2 | 139.1 | 120.5 | 136.6 | 122.5 | 126.7 |
+| lane_clock[1] | 90.0 | 106.2 | 121.3 | 102.1 | 112.0 | 107.3 | 105.3 | 119.2 | 127.7 |
+| tx_clock | 100.0 | 109.0 | 122.0 | 107.4 | 107.4 | **93.6** | 117.5 | **99.9** | 119.0 |
+| tx_right_clock | 100.0 | 152.7 | 121.6 | 132.1 | 151.3 | 143.2 | 143.0 | 136.4 | 122.7 |
+| usb_clk | 60.0 | 98.0 | 93.1 | 88.7 | 95.8 | 103.2 | 89.9 | 78.6 | 88.5 |
+| sdram_clock | 100.0 | 107.1 | 117.3 | 110.2 | 113.6 | 115.8 | 115.7 | 111.9 | 120.2 |
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -159,7 +164,7 @@ against run 2:
 | Seed | 1.0 router1 | 1.0 iterations | 1.1 router1 | 1.1 iterations |
 |---|---|---|---|---|
 | 1 | 5,596 s | 1,052,353 | 2,827 s | 824,918 (22% fewer) |
-| 2 | 7,013 s | 1,092,265 | – | – |
+| 2 | 7,013 s | 1,092,265 | 6,338 s | 1,100,553 (1% more) |
 | 3 | 4,643 s | 993,092 | 5,101 s | 1,064,082 (7% more) |
 | 4 | 7,200 s | 1,102,429 | 3,671 s | 869,642 (21% fewer) |
 
