@@ -144,8 +144,9 @@ flag inputs and the crossbar's inputs.
   3% of the arcs, took 13 to 15% of router1's routings at release 1.0, and
   each member now sends one copy of its byte per group (`runs/router-time.md`).
 - CI (`make ci`) passed on a clean clone of `dda19d7` with an empty HOME in
-  12 min 43 s beside the release run's routing (9 min 9 s at `5f818ec`
-  beside its simulations): 80 short-frame scenarios against the bit-exact
+  12 min 43 s beside the release run's routing, and on one of `b2ba3c3`,
+  whose later changes are the crossing check's fix and documents, in 8 min
+  32 s beside its last seed: 80 short-frame scenarios against the bit-exact
   model with one listed miss (`trace_overrun` below), the full-frame
   scenarios, 41 unit benches, lint, the four-state run, synthesis with the
   pack check and the netlist cell check, the clock, crossing, I/O register
