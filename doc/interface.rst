@@ -277,10 +277,35 @@ A client takes its lanes when it is enabled. It holds them while its enable
 is cleared, so a disabled client goes on sending markers, and it gives them
 up when its first lane or lane count is written with another value, after a
 core reset (which clears ``CLIENT_CONFIG``) and at a tx reset. A lane that
-belongs to no client sends idle in every slot, markers included. The lanes
-of a disabled client count as its own where ranges overlap, so to give them
-to another client the host first writes the disabled client's
-``CLIENT_CONFIG`` with a lane count of 0.
+belongs to no client sends idle in every slot, markers included.
+
+The receiver keeps the lane ranges of the four clients apart. A client's
+range is its first lane for its lane count, and a lane count of 0 is an empty
+range. The core refuses a write to ``CLIENT_CONFIG`` that would break one of
+these rules, leaves the register as it was, and records the refusal in
+``CLIENT_REFUSALS``:
+
+.. list-table:: Refused ``CLIENT_CONFIG`` writes
+   :header-rows: 1
+
+   * - Reason code
+     - The write is refused when
+   * - 1
+     - the client is enabled and the write changes its first lane or lane count
+   * - 2
+     - the written range shares a lane with the range of another client, enabled or not
+   * - 3
+     - the written lane count is more than 16, or the first lane plus the lane count is more than 16
+
+A write that only sets or clears the enable is always taken, and so is a
+write that clears the enable and changes the lanes of a disabled client. So
+to move client 1's lanes to client 0, the host disables client 1, writes its
+lane count 0, and then writes client 0's new range with the enable set. The
+core takes each write in the order that the bridge delivers it, so the write
+that frees the lanes is seen by the next one, however closely it follows.
+On the output lanes a freed lane goes idle before the client that takes it
+sends its first symbol there, so no lane is ever sent by two clients, and
+every lane of an enabled or disabled client carries its markers.
 
 A client is squelched while its group is not aligned, while the client is not
 enabled and while its FIFO fills to its target after the group comes up or
@@ -361,6 +386,36 @@ last started, and on whether the member carries payload in the applied set.
      - not active (IDLE, ADD or DNU)
      - the member is held out of the reader and the group stays up
      - ``HELD`` 1, MST FAIL
+
+A failed member stops counting in the group's skew once it is taken out of
+the reader, but its skew can pass the limit first, because a member whose
+lane or clock stops no longer writes at the group's rate. The skew limit
+therefore drops the group only once the skew has stayed above 15,360 bytes
+for 8,192 core cycles (164 µs), which is longer than the receiver takes to
+see a member fail:
+
+.. list-table:: Time from a member's loss to its exclusion
+   :header-rows: 1
+
+   * - Loss
+     - Seen by
+     - Worst time
+   * - forwarded clock of its side stopped
+     - the side's clock monitor (lane lost)
+     - 6 µs
+   * - lane held at one level, clock running
+     - the framer, at the fourth errored FAS
+     - 4 frames and 6 bytes, 91.3 µs
+   * - bad data, clock running
+     - the framer, at four errored FAS or two unexpected MFAS in a row
+     - 91.3 µs
+
+An idle member of an aligned group that fails at any skew up to the limit is
+therefore held out and the group stays up, whichever side it is on and
+whether it is the latest member or the earliest. A skew that stays over the
+limit for 164 µs with every included member in frame drops the group with
+cause bit 17. The deskew overflow check (cause bit 21) still acts at once, so
+no member ever writes over bytes that the reader has yet to read.
 
 So a group that loses a member before it first aligns stays down until that
 member is back in frame, or until the host removes it from the provisioned
@@ -1031,7 +1086,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 16
      - an active member out of frame while the group is aligned
    * - 17
-     - skew above 15,360 bytes
+     - skew above 15,360 bytes for 8,192 core cycles (164 µs), or at once when a member's distance from the reader is a quarter of the extended ring or more (65,536 bytes at full frame)
    * - 18
      - MFI2 differs between members
    * - 19
@@ -1069,13 +1124,13 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 12:8
      - RW
      - 0
-     - lane count, 1 to 16. With 0 or more than 16 the client carries no data.
+     - lane count, 1 to 16. With 0 the client carries no data.
    * - 
      -
      - 3:0
      - RW
      - 0
-     - first lane. The first lane plus the lane count must not exceed 16.
+     - first lane. A write that breaks the lane rules of section Client output lanes is refused.
    * - 1
      - ``CLIENT_BYTES``
      - 31:0
@@ -1088,6 +1143,18 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - R
      - 0
      - client FIFO overflows
+   * - 3
+     - ``CLIENT_REFUSALS``
+     - 31:30
+     - R
+     - 0
+     - reason code of the last refused ``CLIENT_CONFIG`` write (section Client output lanes), 0 before any
+   * - 
+     -
+     - 15:0
+     - R
+     - 0
+     - refused ``CLIENT_CONFIG`` writes, wrapping
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -1737,12 +1804,21 @@ Groups and output lanes
    * - resize handshake against member failures, reader stalls and an APPLY
      - as in *Resize*
      - the ``resize_*`` scenarios, ``model/handshake.m``, ``model/pipeline.m``, ``tb_group_path``
-   * - two clients holding lanes whose ranges overlap
-     - each shared lane sends the markers and idles of the lowest-numbered client, and its data symbols are not defined. The host must keep the ranges apart, and a disabled client holds its lanes until its lane count is written 0 (section Client output lanes).
-     - not tested
+   * - a ``CLIENT_CONFIG`` write whose range overlaps another client's range, enabled or disabled
+     - refused with reason code 2 (section Client output lanes), every client carries on as before
+     - ``lanes_overlap_refused``
    * - ``CLIENT_CONFIG`` lanes changed while the client is enabled
-     - the client's output is not defined until it is disabled and enabled again, so the host clears enable, then writes the new lanes with enable set
-     - not tested
+     - refused with reason code 1, the client carries on as before
+     - ``lanes_change_enabled_refused``
+   * - the lanes of a disabled client given to another client
+     - the host writes the disabled client's lane count 0, then the other client's range. The freed lanes go idle, then carry the new client's markers and data, and no lane is sent by two clients.
+     - ``lanes_moved_from_disabled``
+   * - an enable in the first access after the write that frees its lanes
+     - taken, since the core applies writes in order, with the output as in the row above
+     - ``lanes_enable_after_free``
+   * - an idle member of an aligned group lost at any skew up to 15,360 bytes, by a lane held at one level or by its side's forwarded clock, on either side, as the latest or the earliest member
+     - held out, and the group stays up (section Failed members), because the skew limit waits 164 µs and every such loss is seen sooner
+     - ``rules_latest_held_skew_limit_full``, ``rules_clock_lost_limit_left_full``, ``rules_clock_lost_limit_right_full``, ``rules_clock_lost_below_limit_left_full``, ``rules_clock_lost_below_limit_right_full``, ``rules_lane_lost_below_limit_right_full``, ``tb_group_reader_skew``
    * - held-out member readmission against reader stalls and other exclusions
      - as in Failed members: the outcome follows the bounds of the return table, decided again at every exclusion and readmission, with the grace time and the re-formation (cause bit 25)
      - the ``rules_*`` scenarios of held-out members, ``rules_latest_idle_*``, ``rules_two_held``

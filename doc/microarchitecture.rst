@@ -408,6 +408,49 @@ group is aligned and bit 24 before. The group's aligned flag stays set from
 the first good apply until the reader drops, so "before" means since the
 reader last started.
 
+The skew check takes each round's skew over the included members, and the
+group drops with cause bit 17 once the skew has been over 15,360 bytes at
+every check for 8,192 cycles (164 µs). A round with a far distance drops it
+at once. The delay is there because a member that fails pushes the skew up
+before it leaves frame, and at the limit the smallest push is enough:
+
+- A stopped forwarded clock stops every member of its side. The clock
+  monitor sees no toggle for 256 cycles, its state and the lane lost flag
+  take a few cycles more, so the framers drop out of frame within 6 µs. A
+  member on the other side writes 6 x 44.96 = 270 bytes meanwhile.
+- A lane held at 0 or 1 with its clock running keeps the framer writing,
+  since the framer starts a frame after two fill bytes of 0x00, or at once
+  on any other byte. The member then writes 1,026 or 1,024 byte times per
+  frame against the group's 1,024 to 1,026, so it slips by at most 2 bytes a
+  frame. Out of frame comes at the fourth errored FAS at the latest, 4
+  frames and 6 bytes after the loss (4 x 1,026 + 6 = 4,110 byte times,
+  91.3 µs), or earlier at two unexpected MFAS in a row. The slip is at most
+  10 bytes by then.
+- Bad data with the clock running behaves in the same way, because a frame
+  can start early only at a byte other than 0x00 in the fill, and late by at
+  most the two fill bytes.
+
+Exclusion follows out of frame within a round and the three cycles of the
+check, so 164 µs leaves 72 µs of margin over the slowest case. The overflow
+check bounds what the delay costs. At the skew limit the earliest member's
+distance is the skew plus the reader's distance behind the latest member,
+at most 15,360 + 72 + 35 = 15,467 bytes, and the group drops on overflow at
+16,128 bytes, which leaves 661 bytes (14.7 µs of writing). A stopped clock
+uses at most 270 of them before its members are excluded, and a held lane
+at most 10. Each exclusion or readmission while the hold is whole moves the
+reader back by up to 80 bytes more (*Receiver interface*, section Failed
+members), so at the skew limit a group rides out four of them in the grace
+time, with 661 - 270 - 4 x 80 = 71 bytes to spare, and drops on overflow at
+a later one. Reads never overtake writes, because the reader advances only
+while every included member is at least 67 bytes ahead, and an excluded
+member's bytes are not used. Writes never reach unread bytes, because the
+overflow check stops the group 256 bytes short of the buffer.
+
+A skew that is over the limit with every member in frame (a member that
+drifts, or the skew measured across an exclusion) drops the group 164 µs
+later than it would without the delay, with no effect on the data, since
+the overflow check guards the buffer meanwhile.
+
 The reader never reads in more than 15 of every 16 core cycles. A member
 writes 44.96 / 50 = 0.899 bytes a cycle, so the reader can still gain
 0.9375 - 0.899 = 0.038 bytes a cycle (1.9 bytes per µs) on its members, 4.26%
