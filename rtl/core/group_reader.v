@@ -90,6 +90,7 @@ module group_reader #(
     localparam HOLD_MARGIN      = 48;
     localparam HOLD_LIMIT       = 512;
     localparam GRACE_BITS       = 14;
+    localparam SKEW_WAIT_BITS   = 13;
 
     localparam [EB-1:0] THRESHOLD_VALUE = THRESHOLD;
     localparam [EB-1:0] OVERFLOW_VALUE  = OVERFLOW_LIMIT;
@@ -377,6 +378,31 @@ module group_reader #(
         end
     end
 
+    // Skew limit wait. A member that fails pushes the skew up before it leaves
+    // frame, so the limit drops the group only after 8,192 cycles over it at
+    // every check, by which time such a member has been excluded. A far round
+    // still drops at once.
+    reg                     skew_waiting;
+    reg  [SKEW_WAIT_BITS:0] skew_wait;
+    wire                    skew_expired = skew_wait[SKEW_WAIT_BITS];
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
+            skew_waiting <= 1'b0;
+            skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
+        end else if (clock_enable) begin
+            if (!running || (check && !skew_over)) begin
+                skew_waiting <= 1'b0;
+                skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
+            end else begin
+                if (check)
+                    skew_waiting <= 1'b1;
+                if (skew_waiting && !skew_expired)
+                    skew_wait <= skew_wait + 1'b1;
+            end
+        end
+    end
+
     // Peak delay sample
     // The member's distance behind the leading member of the round before.
     // Both distances are taken against their own snapshot's reader position,
@@ -505,7 +531,7 @@ module group_reader #(
                         bad_set,
                         gid_mismatch,
                         mfi2_mismatch,
-                        check && running && round_any && skew_over,
+                        (check && running && round_any && round_far) || skew_expired,
                         group_aligned && (failing & active_members) != 16'h0};
 
     // Start frame: the first frame start at or after every fresh start
@@ -667,14 +693,14 @@ module group_reader #(
 
 `ifndef SYNTHESIS
     // No flop behind a shut gate may change
-    wire [$bits({state, position, excluded, write_sample, frame_sample, distance, ahead, overrun, advance_ok, any_overrun, scan_member, scan_reference, scan_start, write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame, aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start, round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor, round_start_any, round_start, have_round, check_delay, skew_over, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound, held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace, read_enable, read_position, running, provisioned, included, drop, aligned_drop, overflow, drop_cause, skew, latency, sampled_distance, peak_counted, peak_sample})-1:0] gated_state = {
+    wire [$bits({state, position, excluded, write_sample, frame_sample, distance, ahead, overrun, advance_ok, any_overrun, scan_member, scan_reference, scan_start, write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame, aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start, round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor, round_start_any, round_start, have_round, check_delay, skew_over, skew_waiting, skew_wait, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound, held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace, read_enable, read_position, running, provisioned, included, drop, aligned_drop, overflow, drop_cause, skew, latency, sampled_distance, peak_counted, peak_sample})-1:0] gated_state = {
         state, position, excluded, write_sample, frame_sample, distance, ahead, overrun,
         advance_ok, any_overrun, scan_member, scan_reference, scan_start,
         write_snapshot, frame_snapshot, snapshot_reference, scan_write, scan_snapshot_frame,
         aged, steady, acc_any, acc_far, acc_min, acc_max, acc_anchor, acc_start_any, acc_start,
         round_done, round_skip, round_any, round_far, round_min, round_max, round_anchor,
-        round_start_any, round_start, have_round, check_delay, skew_over, hold_reached,
-        seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound,
+        round_start_any, round_start, have_round, check_delay, skew_over, skew_waiting,
+        skew_wait, hold_reached, seek_round, hold_distance, hold_valid, hold_pending, late_bound, early_bound,
         held_reason, reform_wanted, reform_count, grace, settle, steady_count, holdoff, pace,
         read_enable, read_position, running, provisioned, included, drop, aligned_drop,
         overflow, drop_cause, skew, latency, sampled_distance, peak_counted, peak_sample
