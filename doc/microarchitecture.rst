@@ -451,6 +451,12 @@ drifts, or the skew measured across an exclusion) drops the group 164 µs
 later than it would without the delay, with no effect on the data, since
 the overflow check guards the buffer meanwhile.
 
+The wait starts at the first check over the limit, and a check within the
+limit or a stop of the reader ends it. Cause bit 17 is raised 8,193 cycles
+after that first check, which is the cycle after the 513th check in a row
+when no round is skipped. The two rounds skipped after a change of the
+included set have no check, and the wait runs on through them.
+
 The reader never reads in more than 15 of every 16 core cycles. A member
 writes 44.96 / 50 = 0.899 bytes a cycle, so the reader can still gain
 0.9375 - 0.899 = 0.038 bytes a cycle (1.9 bytes per µs) on its members, 4.26%

@@ -1102,7 +1102,7 @@ for it.
    * - ``rules_latest_held_skew_14387_full``
      - the same with the latest idle member 14,387 bytes (320 µs) behind on the side of the other two, so the catch-up takes about 7.4 ms. ``expect_catch_up`` gives the first microsecond at which ``GROUP_LATENCY`` is back at the capped hold, which must come no later than the model's return time.
    * - ``rules_latest_held_skew_limit_full``
-     - the same at the skew limit, 15,360 bytes. It is a listed miss, because the group drops on its skew before the member is held out.
+     - the same at the skew limit, 15,360 bytes, where the skew passes the limit before the member leaves frame, so the group stays up only because the skew limit waits 164 µs
 
 Misses of these runs are listed in ``tests/cases/long/known_misses.txt``.
 

@@ -220,14 +220,6 @@ flag inputs and the crossbar's inputs.
   allows, which the output lanes' 5.1% of spare slots bound
   (`doc/interface.rst`, Failed members). At 14,387 bytes (320 µs) at full
   frame the reader was back at the capped hold 7,494 µs after the loss.
-- Listed miss `rules_latest_held_skew_limit_full`: at exactly 15,360 bytes
-  the latest idle member's position stops with its lane, so the skew passes
-  the limit and the group drops (cause bit 17) 16 µs after the loss, before
-  the framer takes the member out of frame and the reader could hold it out.
-  The group then waits for the member, so its client stays squelched. This
-  contradicts *Receiver interface*, section Failed members. How far below
-  the limit a loss is still held out depends on how soon the framer drops
-  the member, and it was not searched.
 - While a hold is in force each 32-cycle reader stop still moves the client
   FIFO fill by up to 26 entries and `TX_RATE` by about 2.5%, within the
   stated 41 entries (`runs/tx-rate-hold.md`).
