@@ -1,0 +1,78 @@
+# Skew limit wait in the group reader
+
+At the skew limit a member whose lane stops also stops its write position,
+so the group's skew passed 15,360 bytes before the framer took the member
+out of frame. The group reader dropped the group with cause bit 17 about
+16 µs after the loss, and `rules_latest_held_skew_limit_full` was a listed
+miss. *Receiver interface*, section Failed members, now lets the skew stay
+over the limit for 8,192 core cycles (164 µs) before the drop, and a round
+with a far distance still drops at once.
+
+`group_reader` gained a flag that follows the skew check at each round and
+a 14-bit counter whose top bit ends the wait. The counter runs while the
+flag is set and the reader runs, and a check within the limit or a stop of
+the reader clears both. Cause bit 17 is now the far round at a check, or
+the top bit of the counter, which is a flip-flop. Both registers are in the reader's list for the clock
+gate check. The RTL is at commit e5b4bab.
+
+## Full-length runs
+
+```
+make build/tb/long/Varmidale_tb
+tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 1 3600 "" tests/cases/long/rules_latest_held_skew_limit_full.scn
+make sim-long TB_LONG_JOBS=3
+```
+
+The same scenario was run on the tree of 1eb4fc5 (no wait) and on a copy
+of e5b4bab with the wait cut to 16 cycles (`SKEW_WAIT_BITS` 4). Both failed as the listed miss
+did, with the client carrying no data after the drop:
+
+| Figure | 1eb4fc5 | wait of 16 cycles | e5b4bab |
+|---|---|---|---|
+| result | FAIL, 42 passed, 24 failed | FAIL, 42 passed, 24 failed | PASS, 66 passed |
+| `GROUP_LATENCY` at 1,100 µs (line 21) | 0 | 0 | 15,205 bytes |
+| group aligned | once, then dropped | once, then dropped | once, up to the end |
+| back at the capped hold | never | never | from 9,000 µs, 7,900 µs after 1,100 µs |
+| client data columns | 14,192 | 14,201 | 332,486 |
+
+```
+PASS  MST FAIL for member 2 after 1000.00 us: flagged after 47.53 us
+PASS  read 0x1107 (line 21): read 15205, expected 15160 to 15230
+PASS  client 0 latency within 20 us: 664972 bytes, 6.15 to 16.75 us
+PASS  group 0 catch-up (line 22): GROUP_LATENCY at or below 560 bytes from 9000.00 us, 7900.00 us after 1100.00 us, the stated return time 9190.99 us (-190.99 us)
+```
+
+The scenario took 107 s alone. `make sim-long` passed all eight
+full-length scenarios with no listed miss in 476 s of wall time, three
+side by side.
+
+## Out-of-context timing
+
+```
+make -f flow/flow.mk ooc UNIT=group_reader FREQ=67 SEED=<seed>
+```
+
+The run places with `--placer static`. The seed moves the result by more
+than the change does, so three seeds were run before (1eb4fc5) and after
+(e5b4bab):
+
+| Seed | Fmax before | Fmax after |
+|---|---|---|
+| 1 | 76.8 MHz | 87.3 MHz |
+| 2 | 84.1 MHz | 86.7 MHz |
+| 3 | 77.4 MHz | 88.2 MHz |
+
+Synthesis went from 1,455 to 1,468 LUT4, 327 to 333 CCU2C and 1,529 to
+1,544 flip-flops (2,277 to 2,304 TRELLIS_COMB). On both trees the critical
+path runs in the scanner, from the snapshot or the start accumulator
+through a carry chain into the round registers or the reader position, and
+not through the new counter.
+
+## Not covered
+
+No short-frame scenario reaches the wait, so its two counting lines show
+no hits in the coverage of `make ci` (3,000 of 3,032 lines, 98.9%). A wait
+that ends in a drop was only seen in the 16-cycle copy above. The exact
+drop cycle and a skew that stays over the limit with every member in frame
+are left to a unit bench of the reader, and the losses by a stopped
+forwarded clock at the limit to further full-length scenarios.
