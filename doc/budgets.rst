@@ -117,9 +117,9 @@ pipeline and the two-cycle read can never let a stale byte through.
 The margin matters when the reader stops. If the clock of the latest member
 is lost, that member stops writing and the reader stalls behind it, while
 the other members go on writing 44.96 bytes per microsecond. The loss is
-flagged after 5.3 µs (see `Loss detection`_), or 239 bytes, and drops the
-group well before the earliest member reaches the overflow limit. Even at
-the 10 µs limit, 450 bytes would fit.
+flagged after 1.5 µs (see `Loss detection`_), or 68 bytes, and the member is
+excluded or the group drops well before the earliest member reaches the
+overflow limit. Even at the 10 µs limit, 450 bytes would fit.
 
 The skew is compared with 15,360 bytes to the byte, because the
 ``skew_15360_accept`` and ``skew_15361_reject`` cases sit on either side of
@@ -141,8 +141,8 @@ A lost forwarded clock or member must be flagged within 100 µs.
      - Rule
      - Worst case
    * - Forwarded clock lost
-     - no activity toggle edge for 256 core cycles
-     - 5.3 µs
+     - no activity toggle edge for 64 core cycles
+     - 1.5 µs
    * - Member data lost or corrupted
      - four consecutive errored FAS, the fault starting just after a good one
      - 4 x 22.78 µs = 91.1 µs
@@ -151,11 +151,10 @@ A lost forwarded clock or member must be flagged within 100 µs.
      - 3 x 22.78 µs = 68.3 µs
 
 The activity toggle changes every 8 lane cycles (88.9 ns), and the loss
-timeout of 256 core cycles (5.12 µs) starts at the last edge seen through
-the two synchronizer flops, so a lost clock is flagged within 5.3 µs. The
-architecture asks for 10 µs in this case, which keeps a reader stalled
-behind the lost member clear of the overflow limit, 15.6 µs away at the
-largest skew.
+timeout of 64 core cycles (1.28 µs) starts at the last edge seen through
+the two synchronizer flops, so a lost clock is flagged within 1.5 µs. The
+architecture asks for 10 µs in this case, and the group reader needs it well
+inside the client FIFO's 4 µs (microarchitecture, Group reader).
 
 The group drops in the cycle in which its member is marked failed, and the
 squelch reaches tx through the group status handshake in well under a

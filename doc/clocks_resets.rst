@@ -1111,12 +1111,12 @@ average. The lane monitor in the core counts in core cycles:
      - 64 core cycles (1.28 µs) have passed, with the loss timeout ignored
    * - running
      - released
-     - no toggle edge for 256 core cycles (5.12 µs), back to stopped
+     - no toggle edge for 64 core cycles (1.28 µs), back to stopped
 
 The hold is counted in core cycles because the lane domain's own counters
 are held in reset, and the loss timeout is ignored during it so that it
 cannot restart itself. The 16-cycle gap rule catches a clock that stutters
-as it returns, which the 256-cycle timeout is too slow to see. While the
+as it returns, which the 64-cycle timeout is too slow to see. While the
 monitor is in any state but running, the side is marked stopped, its eight
 members are out of frame, and ``lane_reset`` is asserted. The monitor
 starts in stopped after a core reset, so a core reset also takes both lane

@@ -273,15 +273,16 @@ client, the client number and the fault bit, which is set while the client is
 squelched. A receiver deskews a client's lanes on its markers, so a client may
 span both output sides.
 
-A client takes its lanes when it is enabled. It holds them while its enable
-is cleared, so a disabled client goes on sending markers, and it gives them
-up when its first lane or lane count is written with another value, after a
-core reset (which clears ``CLIENT_CONFIG``) and at a tx reset. A lane that
-belongs to no client sends idle in every slot, markers included.
+A client's range is its first lane for its lane count, and a lane count of
+0 is an empty range. A client holds the lanes of its range from the write
+that sets it, whether it is enabled or not, so a disabled client goes on
+sending markers. It gives them up when its first lane or lane count is
+written with another value, and after a core reset, which clears
+``CLIENT_CONFIG``. A tx reset sends zeros on every lane while it lasts, and
+then every client sends its markers on its range again. A lane outside every
+range sends idle in every slot, markers included.
 
-The receiver keeps the lane ranges of the four clients apart. A client's
-range is its first lane for its lane count, and a lane count of 0 is an empty
-range. The core refuses a write to ``CLIENT_CONFIG`` that would break one of
+The receiver keeps the ranges of the four clients apart. The core refuses a write to ``CLIENT_CONFIG`` that would break one of
 these rules, leaves the register as it was, and records the refusal in
 ``CLIENT_REFUSALS``:
 
@@ -291,16 +292,23 @@ these rules, leaves the register as it was, and records the refusal in
    * - Reason code
      - The write is refused when
    * - 1
-     - the client is enabled and the write changes its first lane or lane count
+     - the client's enable (bit 31) is set, the write keeps it set, and the write changes the first lane or the lane count
    * - 2
      - the written range shares a lane with the range of another client, enabled or not
    * - 3
      - the written lane count is more than 16, or the first lane plus the lane count is more than 16
 
-A write that only sets or clears the enable is always taken, and so is a
-write that clears the enable and changes the lanes of a disabled client. So
-to move client 1's lanes to client 0, the host disables client 1, writes its
-lane count 0, and then writes client 0's new range with the enable set. The
+Where a write breaks more than one rule, the lowest code is recorded. A
+refused write is counted in ``CLIENT_REFUSALS`` of the client written to,
+completes with status 0x00 and does not count in ``ERROR_COUNT``, and a read
+of ``CLIENT_CONFIG`` after it returns the value from before. A write that
+only sets or clears the enable is always taken, and so is a write that
+clears the enable and changes the lanes at once, since the enable and the
+range reach the transmitter together. So to move client 1's lanes to client
+0, the host writes client 1's ``CLIENT_CONFIG`` with the enable clear and a
+lane count of 0, and then writes client 0's new range with the enable set.
+A client enabled with a lane count of 0 carries no data, and its lanes can
+only be set once its enable is cleared. The
 core takes each write in the order that the bridge delivers it, so the write
 that frees the lanes is seen by the next one, however closely it follows.
 On the output lanes a freed lane goes idle before the client that takes it
@@ -391,8 +399,8 @@ A failed member stops counting in the group's skew once it is taken out of
 the reader, but its skew can pass the limit first, because a member whose
 lane or clock stops no longer writes at the group's rate. The skew limit
 therefore drops the group only once the skew has stayed above 15,360 bytes
-for 8,192 core cycles (164 µs), which is longer than the receiver takes to
-see a member fail:
+for 8,192 core cycles (164 µs), counted again from every exclusion, which is
+longer than the receiver takes to see a member fail:
 
 .. list-table:: Time from a member's loss to its exclusion
    :header-rows: 1
@@ -401,8 +409,8 @@ see a member fail:
      - Seen by
      - Worst time
    * - forwarded clock of its side stopped
-     - the side's clock monitor (lane lost)
-     - 6 µs
+     - the side's clock monitor (lane lost), no toggle for 64 core cycles
+     - 2 µs
    * - lane held at one level, clock running
      - the framer, at the fourth errored FAS
      - 4 frames and 6 bytes, 91.3 µs
@@ -412,10 +420,30 @@ see a member fail:
 
 An idle member of an aligned group that fails at any skew up to the limit is
 therefore held out and the group stays up, whichever side it is on and
-whether it is the latest member or the earliest. A skew that stays over the
-limit for 164 µs with every included member in frame drops the group with
-cause bit 17. The deskew overflow check (cause bit 21) still acts at once, so
-no member ever writes over bytes that the reader has yet to read.
+whether it is the latest member or the earliest. Since the count starts
+again at each exclusion, losses that follow one another each get the whole
+164 µs. A skew that stays over the limit for 164 µs with every included
+member in frame drops the group with cause bit 17. The deskew overflow check
+(cause bit 21) still acts at once, so no member ever writes over bytes that
+the reader has yet to read.
+
+The overflow check bounds how many exclusions and readmissions a group at a
+large skew rides out. Each one while another member is held out moves the
+reader back by up to 80 bytes (see the delay rule below), and the group drops
+with cause bit 21 once its earliest member is 16,128 bytes ahead of the
+reader. With ``k`` of them since the last time no member was held out, a
+group stays up while its skew is at most 16,128 - 107 - 90 - 80 ``k``
+bytes, where 107 bytes is the reader's guard and hover behind the latest
+member and 90 bytes what the other side writes while a stopped clock is
+seen. That is 15,371 bytes for 7 and 15,291 for 8, so at the skew limit a
+group rides out 7 of them, and at 14,387 bytes (320 µs) more than the 15
+that a group can have.
+
+A forwarded clock that stops for less than 1.28 µs is not seen. If the line
+card then goes on with the bytes where it paused, the side's members are in
+frame but later by the bytes they missed, and the group's skew grows by that
+much until the fill takes it back at about one byte a frame. If that keeps
+the skew over the limit for 164 µs, the group drops with cause bit 17.
 
 So a group that loses a member before it first aligns stays down until that
 member is back in frame, or until the host removes it from the provisioned
@@ -1086,7 +1114,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
    * - 16
      - an active member out of frame while the group is aligned
    * - 17
-     - skew above 15,360 bytes for 8,192 core cycles (164 µs), or at once when a member's distance from the reader is a quarter of the extended ring or more (65,536 bytes at full frame)
+     - skew above 15,360 bytes for 8,192 core cycles (164 µs), or at once when an included member's distance from the reader is a quarter of the extended ring or more ahead or behind (65,536 bytes at full frame)
    * - 18
      - MFI2 differs between members
    * - 19
@@ -1154,7 +1182,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 15:0
      - R
      - 0
-     - refused ``CLIENT_CONFIG`` writes, wrapping
+     - refused ``CLIENT_CONFIG`` writes, a 16-bit count that wraps, which the configuration keeps counting while its group sleeps
 
 Parity errors
 ~~~~~~~~~~~~~

@@ -410,14 +410,16 @@ reader last started.
 
 The skew check takes each round's skew over the included members, and the
 group drops with cause bit 17 once the skew has been over 15,360 bytes at
-every check for 8,192 cycles (164 µs). A round with a far distance drops it
-at once. The delay is there because a member that fails pushes the skew up
+every check for 8,192 cycles (164 µs), counted from the later of the first
+such check and the last exclusion. A round with a far distance drops it at
+once. The delay is there because a member that fails pushes the skew up
 before it leaves frame, and at the limit the smallest push is enough:
 
 - A stopped forwarded clock stops every member of its side. The clock
-  monitor sees no toggle for 256 cycles, its state and the lane lost flag
-  take a few cycles more, so the framers drop out of frame within 6 µs. A
-  member on the other side writes 6 x 44.96 = 270 bytes meanwhile.
+  monitor sees no toggle edge for 64 cycles (an edge comes every 4.4
+  cycles), its synchronizer, state and the lane lost flag take a few cycles
+  more, so the framers drop out of frame within 2 µs. A member on the other
+  side writes 2 x 44.96 = 90 bytes meanwhile.
 - A lane held at 0 or 1 with its clock running keeps the framer writing,
   since the framer starts a frame after two fill bytes of 0x00, or at once
   on any other byte. The member then writes 1,026 or 1,024 byte times per
@@ -431,17 +433,26 @@ before it leaves frame, and at the limit the smallest push is enough:
   most the two fill bytes.
 
 Exclusion follows out of frame within a round and the three cycles of the
-check, so 164 µs leaves 72 µs of margin over the slowest case. The overflow
+check, so 164 µs leaves 72 µs of margin over the slowest case. The count
+starts again at each exclusion, so that two losses in a row, the second just
+before the first is seen, do not add up to the 164 µs.
+
+A stopped clock also stalls the reader behind its latest member until the
+loss is seen, then for a round, then while the remaining members write the
+48 bytes of the hold, about 1.3 + 0.6 + 1.1 = 3 µs in all, which the client
+FIFO's 4 µs of fill covers. The clock monitor's 64-cycle timeout was chosen
+for this, because the 256 cycles used before stalled the reader for about
+7 µs and underflowed the client. The overflow
 check bounds what the delay costs. At the skew limit the earliest member's
 distance is the skew plus the reader's distance behind the latest member,
 at most 15,360 + 72 + 35 = 15,467 bytes, and the group drops on overflow at
 16,128 bytes, which leaves 661 bytes (14.7 µs of writing). A stopped clock
-uses at most 270 of them before its members are excluded, and a held lane
-at most 10. Each exclusion or readmission while the hold is whole moves the
-reader back by up to 80 bytes more (*Receiver interface*, section Failed
-members), so at the skew limit a group rides out four of them in the grace
-time, with 661 - 270 - 4 x 80 = 71 bytes to spare, and drops on overflow at
-a later one. Reads never overtake writes, because the reader advances only
+uses at most 90 of them before its members are excluded, and a held lane
+at most 10. Each exclusion or readmission while another member is held out
+moves the reader back by up to 80 bytes more (*Receiver interface*, section
+Failed members), so at the skew limit a group rides out seven of them, with
+661 - 90 - 7 x 80 = 11 bytes to spare, and drops on overflow at a later
+one. Reads never overtake writes, because the reader advances only
 while every included member is at least 67 bytes ahead, and an excluded
 member's bytes are not used. Writes never reach unread bytes, because the
 overflow check stops the group 256 bytes short of the buffer.
