@@ -83,7 +83,11 @@ failed on seed 1's routed files, because it took the delay-only I/O cell of
 `usb_txe_n` for a clocked cell, and the fixed check of `fce3592` passes on
 the same files. CI figures come from `.ci/run` on a clean clone of
 `dda19d7`, whose RTL is that of the release. Later commits change only
-documents and flow checks.
+documents and flow checks. `make full` from a clean clone of `afec80c` (the
+release RTL with the fixed crossing check) passed as a whole on another
+machine of the same kind, `full: PASS in 16303 s`, with every seed's clocks
+exactly those of the release run, 3,510 crossing paths and 104 of 115 port
+bits in I/O cells (run 3 of `runs/release-1.1.md`).
 Figures of other runs name their commit in the run records.
 
 Release 1.0 was the RTL of `7fcfca1`, whose release run passed in 10,209 s

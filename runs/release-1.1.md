@@ -26,6 +26,12 @@ router1's iteration count does not depend on the load.
 | 1 | 5f818ec | 19:08 | stopped at 20:06, no seed left the static placer (`runs/static-placer-block-rams.md`) |
 | heap | 74e642f (RTL of 5f818ec) | 20:07 | `PLACER=heap make full`: seed 2 failed to place, seed 1 routed in 1,300,073 iterations and 7,507 s and missed lane_clock[0] (82.0 MHz), seeds 3 and 4 still routing at landing |
 | 2 | 8ee3897 | 20:41 | `full: FAIL in 7626 s`: every seed meets every clock with no hold violation, the crossing check as committed fails on an I/O cell without a clock and passes on the same routed seed 1 with the fix of fce3592 |
+| 3 | afec80c (RTL of 8ee3897, the crossing check of fce3592) | later, on another machine of the same kind | `full: PASS in 16303 s`: every seed's clocks exactly those of run 2, seeds taking 7,327 to 15,598 s, 3,510 crossing paths, 104 of 115 port bits in I/O cells |
+
+Run 3 is the release 1.1 run that passes as a whole at one commit. It was
+made on another machine of the same kind, and its figures are those reported
+for that run; its logs are not in this repository. Its seeds took about twice
+as long as run 2's on this machine.
 
 ## What changed since release 1.0
 
