@@ -463,10 +463,13 @@ later than it would without the delay, with no effect on the data, since
 the overflow check guards the buffer meanwhile.
 
 The wait starts at the first check over the limit, and a check within the
-limit or a stop of the reader ends it. Cause bit 17 is raised 8,193 cycles
-after that first check, which is the cycle after the 513th check in a row
-when no round is skipped. The two rounds skipped after a change of the
-included set have no check, and the wait runs on through them.
+limit or a stop of the reader ends it. An exclusion sets its count back to
+0 and leaves it waiting. Cause bit 17 is raised 8,193 cycles after the later
+of that first check and the cycle of the last exclusion. With no change of
+the included set meanwhile, this is the cycle after the 513th check in a
+row over the limit.
+The two rounds skipped after a change of the included set have no check,
+and the wait runs on through them.
 
 The reader never reads in more than 15 of every 16 core cycles. A member
 writes 44.96 / 50 = 0.899 bytes a cycle, so the reader can still gain

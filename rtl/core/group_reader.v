@@ -378,31 +378,6 @@ module group_reader #(
         end
     end
 
-    // Skew limit wait. A member that fails pushes the skew up before it leaves
-    // frame, so the limit drops the group only after 8,192 cycles over it at
-    // every check, by which time such a member has been excluded. A far round
-    // still drops at once.
-    reg                     skew_waiting;
-    reg  [SKEW_WAIT_BITS:0] skew_wait;
-    wire                    skew_expired = skew_wait[SKEW_WAIT_BITS];
-
-    always @(posedge gated_clock or posedge local_reset) begin
-        if (local_reset) begin
-            skew_waiting <= 1'b0;
-            skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
-        end else if (clock_enable) begin
-            if (!running || (check && !skew_over)) begin
-                skew_waiting <= 1'b0;
-                skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
-            end else begin
-                if (check)
-                    skew_waiting <= 1'b1;
-                if (skew_waiting && !skew_expired)
-                    skew_wait <= skew_wait + 1'b1;
-            end
-        end
-    end
-
     // Peak delay sample
     // The member's distance behind the leading member of the round before.
     // Both distances are taken against their own snapshot's reader position,
@@ -522,6 +497,34 @@ module group_reader #(
     wire [15:0] new_exclusion = failing & may_exclude;
     reg  [2:0]  settle;
     wire        settled       = settle == 3'd0;
+
+    // Skew limit wait. A member that fails pushes the skew up before it leaves
+    // frame, so the limit drops the group only after 8,192 cycles over it at
+    // every check, by which time such a member has been excluded. Each
+    // exclusion restarts the count, so that losses in a row each get the whole
+    // wait. A far round still drops at once.
+    reg                     skew_waiting;
+    reg  [SKEW_WAIT_BITS:0] skew_wait;
+    wire                    skew_expired = skew_wait[SKEW_WAIT_BITS];
+
+    always @(posedge gated_clock or posedge local_reset) begin
+        if (local_reset) begin
+            skew_waiting <= 1'b0;
+            skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
+        end else if (clock_enable) begin
+            if (!running || (check && !skew_over)) begin
+                skew_waiting <= 1'b0;
+                skew_wait    <= {(SKEW_WAIT_BITS+1){1'b0}};
+            end else begin
+                if (check)
+                    skew_waiting <= 1'b1;
+                if (new_exclusion != 16'h0)
+                    skew_wait <= {(SKEW_WAIT_BITS+1){1'b0}};
+                else if (skew_waiting && !skew_expired)
+                    skew_wait <= skew_wait + 1'b1;
+            end
+        end
+    end
 
     wire [9:0] cause = {reform,
                         !group_aligned && failing != 16'h0,
