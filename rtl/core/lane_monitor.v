@@ -6,7 +6,7 @@
 // let the side run. The lane reset is also held while the side is stopped,
 // so its crossing FIFOs are empty before the clock comes back.
 module lane_monitor #(
-    parameter LOSS_CYCLES = 256,
+    parameter LOSS_CYCLES = 64,
     parameter RUN_CYCLES  = 500,
     parameter HOLD_CYCLES = 64
 ) (

@@ -8,7 +8,7 @@
 // read sides and status crossings face the tx domain.
 module vcat_core #(
     parameter FRAME_COLUMNS = 256,
-    parameter LOSS_CYCLES   = 256,
+    parameter LOSS_CYCLES   = 64,
     parameter RUN_CYCLES    = 500,
     parameter HOLD_CYCLES   = 64,
     // derived, never set
