@@ -297,8 +297,9 @@ these rules, leaves the register as it was, and records the refusal in
    * - 3
      - the written lane count is more than 16, or the first lane plus the lane count is more than 16
 
-A write that only sets or clears the enable is always taken, and so is a
-write that clears the enable and changes the lanes of a disabled client. So
+A write that breaks more than one rule is recorded with the lowest of their
+codes. A write that only sets or clears the enable is always taken, and so is
+a write that clears the enable and changes the lanes of a disabled client. So
 to move client 1's lanes to client 0, the host disables client 1, writes its
 lane count 0, and then writes client 0's new range with the enable set. The
 core takes each write in the order that the bridge delivers it, so the write

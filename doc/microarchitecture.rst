@@ -729,6 +729,23 @@ client, then the register, then the family, so no stage has more than a
 16-to-1 multiplexer. ``local_done`` follows four cycles after the take, five
 after the strobe.
 
+A ``CLIENT_CONFIG`` write is checked against the lane rules of *Receiver
+interface* (section Client output lanes) in its take cycle, so it is applied
+in the same cycle as any other write and ``local_done`` keeps its timing. At
+the strobe the written range is decoded into a 16-lane mask, along with a
+flag for a first lane plus lane count above 16, and each client keeps the
+mask of its present range in flops beside its fields. In the take cycle the
+write gets code 1 if the client is enabled and the written first lane or lane
+count differs from its own, code 2 if the written mask meets the OR of the
+other three clients' masks, and code 3 on the flag. The lowest code wins. A
+range that runs past lane 15 is decoded up to lane 15, which is all that
+another range can share. A refused write leaves the fields and the mask as
+they were, adds one to the client's 16-bit refusal count and keeps the code.
+A core reset clears both, and ``CLIENT_REFUSALS`` reads them through the same
+three stages as ``CLIENT_CONFIG``. The check is a few LUT levels from flops,
+and out of context the block's worst path is still the take into the
+counter bank, as recorded in runs/ (lane guard).
+
 ``counter_bank`` keeps every core counter as a 32-bit word of one
 ``sram_512x36``. The units give events instead of counts. The framer pulses
 its FAS errors, MFAS errors and OOF events, the deskew buffer its read parity
@@ -962,7 +979,9 @@ cycles), inserts the marker columns and hands each lane its symbol. It
 works out the owner of each lane from the clients' lane ranges in three
 register stages. A client's range counts from its enable until the range
 changes or tx is reset, so a disabled client keeps its lanes and its
-markers. Where ranges overlap the lowest-numbered client owns the lane.
+markers. A lane stays with its owner while the owner's range covers it, and
+a free lane goes to the lowest-numbered client whose range covers it
+(section Lane hand-over).
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
 
@@ -1134,6 +1153,79 @@ selects the client and shifts by 0 to 3 bytes, the second shifts by 0, 4,
 consecutive cycles. The symbols are ready for the lane transmitters in
 cycles 2, 4, 6 and 8, which they take a cycle later again from their own
 registers.
+
+Lane hand-over
+~~~~~~~~~~~~~~
+
+The lane ranges reach ``lane_scheduler`` in the clients' status bundles, one
+``bundle_crossing`` per client, so each client's change takes its own time
+into tx. When the host moves lanes, the write that frees them (the old
+client's lane count 0) and the write that takes them (the new client's range
+with its enable) cross independently, and the take must not land first. It
+never does, because the bridge spaces two core writes further apart than the
+crossings' latencies can differ.
+
+A new ``CLIENT_CONFIG`` value takes this long from the core edge that writes
+it to the transmitter's ``status_landed_data``, with a core cycle of 20 ns, a
+tx cycle of 10 ns, and a synchronizer output that follows its input after
+more than one and at most three cycles of its clock:
+
+.. list-table:: Status latency into tx
+   :header-rows: 1
+
+   * - Step
+     - Shortest
+     - Longest
+   * - the demapper registers the status
+     - 20 ns
+     - 20 ns
+   * - the crossing takes the new status
+     - 20 ns, at the next core edge
+     - 240 ns, a whole handshake after it took the old one
+   * - the request passes the tx synchronizer and the data register
+     - 20 ns
+     - 40 ns
+   * - total
+     - 60 ns
+     - 300 ns
+
+The handshake takes at most 240 ns. The request crosses to tx (30 ns) and is
+acknowledged a cycle later (10 ns), the acknowledge crosses back (60 ns) and
+clears the request a cycle later (20 ns), and the return to zero takes the
+same 120 ns. From ``status_landed_data`` every client passes the same
+registers to its lanes (the scheduler's copy in the transmitter,
+``landed_*``, the ranges, ``covered`` and the owner), which adds nothing to
+the difference. A release therefore lands at most 240 ns later, counted from
+its write, than a take does.
+
+Two consecutive core writes are taken at least 560 ns apart. After the first
+write's take, ``local_done`` and the acknowledge of ``register_crossing`` take
+4 core cycles (80 ns). The acknowledge passes two bridge flops, and
+``register_master`` answers a cycle later. ``usb_bridge`` then writes the
+8-byte response and reads the 8-byte request of the next access before
+``register_master`` issues it, 24 bridge cycles in all (400 ns at 60 MHz).
+The request then needs 4 core cycles (80 ns) through the synchronizer, the
+strobe and the take. So when the take is the very next access after the
+release, the freed lanes are idle for at least 560 + 60 - 300 = 320 ns,
+about 14 slots, before the new client's range lands.
+
+A core reset frees every lane at once. Each crossing takes the cleared
+status in the first core cycle after the reset, which lands within 60 ns.
+The first write after the reset is taken no earlier than 130 ns after it
+(three bridge cycles to see the reset end and issue the access, and 80 ns
+into the core), so its range lands after 190 ns.
+
+The scheduler does not rely on this timing alone. A lane stays with its owner
+while the owner's range covers it, and a free lane goes to the lowest-numbered
+client whose range covers it, so a range that lands over another client's
+lanes waits for their release while the owner's markers go on. This matters
+after a tx reset alone, because each crossing then first delivers the last
+status that it took before or during the reset. If the host moves lanes
+while tx is held in reset, the old owner's stale range can land beside the
+new owner's range and stay until its fresh status lands, within about 300 ns.
+The lanes then stay with the old owner until that release, but the overlap
+is still there, and the testbench's lane check (*Verification*, section
+Hooks) fails such a run.
 Trace capture (rtl/trace)
 -------------------------
 

@@ -912,6 +912,19 @@ are watched with explicit edge events, because Verilator takes a plain
 ``always @(signal)`` on another module's net for combinational logic and
 runs it at every evaluation.
 
+The lane check watches ``lane_scheduler`` in every tx cycle. It takes each
+client's range from the scheduler's range stage, where a range counts from
+the client's enable until it changes or tx resets, and fails the run when
+two clients' ranges share a lane. In a marker slot, every lane of a range
+must carry a marker with its client and its lane index within the client,
+checked against the ranges of two cycles before, which are the ones that
+the slot's symbols come from. The fault bit is left to the output lane
+decoder. The check is not in the netlist build. It was seen to fail on two
+broken copies, run by hand: with code 2 of the lane rules removed from
+``core_registers`` and a write that overlaps another client's range, and with
+the scheduler giving a disabled client's lanes no owner. The runs are
+recorded in runs/ (lane guard).
+
 What is checked where
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -934,6 +947,8 @@ What is checked where
      - model
    * - no read passes a write, FIFO pops, demapper pipeline, counter bank pending counts
      - RTL assertions (``$error`` under ``ifndef SYNTHESIS``)
+   * - no lane in the tx ranges of two clients, every held lane's marker in a marker slot
+     - testbench, hooks
    * - no SRAM read meets a write of its word
      - SRAM models, which also return X for such a read (*Microarchitecture*, section SRAM macros)
 
@@ -1252,8 +1267,8 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios and in the SRAM form with its output register at two more, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count; the peak store through the core registers, with a sample every cycle in scan order, ``PEAK_DELAY`` reads and clears of random members, sleeps of 1 to 20 cycles at every phase and long ones, and a core reset in mid-run followed by an access in the first cycle the register block takes, every written-back peak and every answer checked against a reference; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one; the SRAM models, on one clock with each word read in the cycle after its write, and across two clocks with a read beside a write of another word at a shared edge and reads 5 ns and 30 ns after a write. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
-     - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a FIFO whose output register takes every read, a counter bank that drops the event of the take cycle, a parity pending count of 7 bits, a peak store whose clear drops the sample of its update, one without its sleep flags, a ``PEAK_DELAY`` access that does not wait for its member's update, a counter bank that reads the word being written, which the SRAM model must report, the SRAM bench with a collision on each macro and one at an edge shared by two clocks, each of which must read as X and be reported, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios and in the SRAM form with its output register at two more, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing, with a refused ``CLIENT_CONFIG`` write of each of the first two reason codes; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count, and random ``CLIENT_CONFIG`` writes taken or refused by a reference of the lane rules; the peak store through the core registers, with a sample every cycle in scan order, ``PEAK_DELAY`` reads and clears of random members, sleeps of 1 to 20 cycles at every phase and long ones, and a core reset in mid-run followed by an access in the first cycle the register block takes, every written-back peak and every answer checked against a reference; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one; the SRAM models, on one clock with each word read in the cycle after its write, and across two clocks with a read beside a write of another word at a shared edge and reads 5 ns and 30 ns after a write. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a FIFO whose output register takes every read, a counter bank that drops the event of the take cycle, core registers that take a write sharing a lane, and ones that rank reason code 2 above code 1, a parity pending count of 7 bits, a peak store whose clear drops the sample of its update, one without its sleep flags, a ``PEAK_DELAY`` access that does not wait for its member's update, a counter bank that reads the word being written, which the SRAM model must report, the SRAM bench with a collision on each macro and one at an edge shared by two clocks, each of which must read as X and be reported, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
    * - ``sram-collision-broken``
      - the SRAM model bench ``tb_sram`` in Verilator, as written and with its collisions planted
      - the planted build must be stopped by the model's ``$error`` at the first collision (run every time)

@@ -1,4 +1,4 @@
-// Testbench hooks into the design: held domain resets, SDRAM stalls and planted memory upsets
+// Testbench hooks into the design: held domain resets, SDRAM stalls, planted memory upsets and the tx lane ownership check
 `timescale 1fs / 1fs
 
 module tb_hooks;
@@ -108,6 +108,64 @@ module tb_hooks;
       end
     end
   end
+
+`ifndef TB_NETLIST
+  // Lane ownership in tx. The ranges are the scheduler's range stage, where a
+  // client's range counts from its enable until it changes or tx resets. No
+  // lane may lie in two such ranges, and in a marker slot every lane of a
+  // range must carry its client's marker. The symbols of a slot come from
+  // the ranges two cycles older, so those are checked against them.
+  bit [3:0]  lanes_kept [3];
+  bit [19:0] lanes_start [3];
+  bit [19:0] lanes_end [3];
+  bit        shared_reported = 0, marker_reported = 0;
+
+  function automatic bit [15:0] held_lanes(input bit kept, input bit [4:0] first, input bit [4:0] stop);
+    for (int l = 0; l < 16; l++) held_lanes[l] = kept && l >= first && l < stop;
+  endfunction
+
+  always @(posedge armidale_tb.dut.tx_clock) begin
+    bit [15:0] mask [4];
+    bit [8:0]  symbol;
+    int        first;
+
+    lanes_kept[0]  = armidale_tb.dut.transmit.scheduler.range_kept;
+    lanes_start[0] = armidale_tb.dut.transmit.scheduler.range_start;
+    lanes_end[0]   = armidale_tb.dut.transmit.scheduler.range_end;
+
+    if (!armidale_tb.dut.transmit.scheduler.local_reset) begin
+      for (int c = 0; c < 4; c++)
+        mask[c] = held_lanes(lanes_kept[0][c], lanes_start[0][5*c+:5], lanes_end[0][5*c+:5]);
+      for (int c = 0; c < 4; c++)
+        for (int d = c + 1; d < 4; d++)
+          if ((mask[c] & mask[d]) != 0 && !shared_reported) begin
+            tb_fail($sformatf("clients %0d and %0d both hold lanes 0x%04x in tx", c, d, mask[c] & mask[d]), $time);
+            shared_reported = 1;
+          end
+
+      if (armidale_tb.dut.transmit.scheduler.shift_done && armidale_tb.dut.transmit.scheduler.slot_is_marker)
+        for (int c = 0; c < 4; c++) begin
+          first = int'(lanes_start[2][5*c+:5]);
+          mask[c] = held_lanes(lanes_kept[2][c], lanes_start[2][5*c+:5], lanes_end[2][5*c+:5]);
+          for (int l = 0; l < 16; l++) begin
+            symbol = armidale_tb.dut.transmit.scheduler.symbol_next[9*l+:9];
+            if (mask[c][l] && (symbol[8:7] != 2'b11 || symbol[5:4] != c[1:0] || symbol[3:0] != 4'(l - first))
+                && !marker_reported) begin
+              tb_fail($sformatf("lane %0d of client %0d sends 0x%03x in a marker slot", l, c, symbol), $time);
+              marker_reported = 1;
+            end
+          end
+        end
+    end
+
+    lanes_kept[2]  = lanes_kept[1];
+    lanes_start[2] = lanes_start[1];
+    lanes_end[2]   = lanes_end[1];
+    lanes_kept[1]  = lanes_kept[0];
+    lanes_start[1] = lanes_start[0];
+    lanes_end[1]   = lanes_end[0];
+  end
+`endif
 
   // status_led, compared with the aligned bits of the reverse overhead
   initial begin

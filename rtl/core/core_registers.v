@@ -6,7 +6,9 @@
 // or once the bank has cleared its words after a reset, and a PEAK_DELAY
 // access only in its member's update of the store. Read data then passes one
 // registered stage for the member, group or client, one for the register and
-// one for the family, and local_done follows four cycles after the take.
+// one for the family, and local_done follows four cycles after the take. A
+// CLIENT_CONFIG write that would move an enabled client's lanes or give one
+// lane to two clients is refused in its take cycle and counted instead.
 module core_registers #(
     parameter EXTENDED_BITS = 18
 ) (
@@ -121,6 +123,19 @@ module core_registers #(
         end
     end
 
+    // Lanes of a CLIENT_CONFIG write, from its first lane for its lane count
+    function [15:0] lane_range;
+        input [3:0] first;
+        input [4:0] count;
+        reg   [5:0] stop;
+        integer     l;
+        begin
+            stop = {2'd0, first} + {1'b0, count};
+            for (l = 0; l < 16; l = l + 1)
+                lane_range[l] = l >= first && l < stop;
+        end
+    endfunction
+
     // Request, held until the access is taken
     reg        request_pending;
     reg        request_write;
@@ -135,6 +150,8 @@ module core_registers #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg [31:0] request_data;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg [15:0] request_lanes;
+    reg        request_past_end;
 
     wire       counters_ready;
     wire [3:0] update_member;
@@ -159,16 +176,47 @@ module core_registers #(
             request_peak     <= member_space && register == 4'd7;
             request_error    <= ~((member_space && register <= 4'd9)
                                 || (group_space && register <= 4'd7)
-                                || (client_space && register <= 4'd2));
+                                || (client_space && register <= 4'd3));
             request_index    <= index;
             request_register <= register;
             request_word     <= counter_word;
             request_data     <= local_write_data;
+            request_lanes    <= lane_range(local_write_data[3:0], local_write_data[12:8]);
+            request_past_end <= {2'd0, local_write_data[3:0]} + {1'b0, local_write_data[12:8]} > 6'd16;
         end
     end
 
     // Configuration writes
     wire write = take & request_write & ~request_error;
+
+    // Lane rules of a CLIENT_CONFIG write, checked against the present
+    // ranges in the take cycle, with the lowest reason code where several
+    // apply. The ranges are kept as lane masks beside the fields.
+    wire [1:0]  client_index  = request_index[1:0];
+    wire        client_write  = write && !request_member && !request_group && request_register == 4'd0;
+    reg  [63:0] client_lanes;
+    reg  [15:0] other_lanes;
+    integer     other;
+
+    always @(*) begin
+        other_lanes = 16'd0;
+        for (other = 0; other < 4; other = other + 1)
+            if (other[1:0] != client_index)
+                other_lanes = other_lanes | client_lanes[16*other +: 16];
+    end
+
+    wire moves_enabled = client_enable[client_index] &&
+                         (request_data[12:8] != client_lane_count[5*client_index +: 5] ||
+                          request_data[3:0]  != client_first_lane[4*client_index +: 4]);
+    wire shares_lane   = (request_lanes & other_lanes) != 16'd0;
+
+    wire [1:0] refusal = moves_enabled    ? 2'd1 :
+                         shares_lane      ? 2'd2 :
+                         request_past_end ? 2'd3 : 2'd0;
+    wire       refused = client_write && refusal != 2'd0;
+
+    reg [4*16-1:0] refusal_count;
+    reg [4*2-1:0]  refusal_reason;
 
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -177,15 +225,23 @@ module core_registers #(
             client_enable      <= 4'd0;
             client_lane_count  <= 20'd0;
             client_first_lane  <= 16'd0;
+            client_lanes       <= 64'd0;
+            refusal_count      <= 64'd0;
+            refusal_reason     <= 8'd0;
         end else begin
             if (write && request_member && request_register == 4'd0) begin
                 member_provisioned[request_index]  <= request_data[8];
                 member_group[2*request_index +: 2] <= request_data[1:0];
             end
-            if (write && !request_member && !request_group && request_register == 4'd0) begin
-                client_enable[request_index[1:0]]            <= request_data[31];
-                client_lane_count[5*request_index[1:0] +: 5] <= request_data[12:8];
-                client_first_lane[4*request_index[1:0] +: 4] <= request_data[3:0];
+            if (client_write && !refused) begin
+                client_enable[client_index]            <= request_data[31];
+                client_lane_count[5*client_index +: 5] <= request_data[12:8];
+                client_first_lane[4*client_index +: 4] <= request_data[3:0];
+                client_lanes[16*client_index +: 16]    <= request_lanes;
+            end
+            if (refused) begin
+                refusal_count[16*client_index +: 16] <= refusal_count[16*client_index +: 16] + 16'd1;
+                refusal_reason[2*client_index +: 2]  <= refusal;
             end
         end
     end
@@ -256,6 +312,7 @@ module core_registers #(
     reg [13:0]          group_cn_field;
     reg [EB-1:0]        group_latency_field;
     reg [9:0]           client_config;
+    reg [17:0]          client_refusals;
 
     always @(posedge core_clock) begin
         if (take) begin
@@ -273,6 +330,7 @@ module core_registers #(
             group_latency_field <= group_latency[EB*group_index +: EB];
             client_config       <= {client_enable[group_index], client_lane_count[5*group_index +: 5],
                                     client_first_lane[4*group_index +: 4]};
+            client_refusals     <= {refusal_reason[2*group_index +: 2], refusal_count[16*group_index +: 16]};
         end
     end
 
@@ -308,7 +366,10 @@ module core_registers #(
                 default: group_word <= {{(32-EB){1'b0}}, group_latency_field};
             endcase
 
-            client_word <= {client_config[9], 18'd0, client_config[8:4], 4'd0, client_config[3:0]};
+            if (request_register == 4'd3)
+                client_word <= {client_refusals[17:16], 14'd0, client_refusals[15:0]};
+            else
+                client_word <= {client_config[9], 18'd0, client_config[8:4], 4'd0, client_config[3:0]};
         end
     end
 

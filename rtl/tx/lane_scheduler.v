@@ -8,7 +8,8 @@
 // consecutive cycles, and merged by OR, because a column is zero above its
 // lane count and an idle column is cleared as it is shifted. Every slot whose
 // number is a multiple of 2,048 is a marker column on the lanes of each client
-// that has been enabled on its present lane range, disabled or not.
+// that has been enabled on its present lane range, disabled or not. A lane
+// passes to another client only once its owner's range has let it go.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -230,31 +231,41 @@ module lane_scheduler (
         end
     end
 
-    reg [15:0]     owned_next;
-    reg [2*16-1:0] owner_next;
-    reg [4*16-1:0] index_next;
-    integer        lane;
-    integer        candidate;
-
-    // lowest client wins where ranges overlap
-    always @(*) begin
-        owned_next = 16'd0;
-        owner_next = 32'd0;
-        index_next = 64'd0;
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
-                if (covered[16*candidate + lane]) begin
-                    owned_next[lane]        = 1'b1;
-                    owner_next[2*lane +: 2] = candidate[1:0];
-                    index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
-                end
-            end
-        end
-    end
-
     reg [15:0]     lane_owned;
     reg [2*16-1:0] lane_owner;
     reg [4*16-1:0] lane_index;
+
+    reg [15:0]     owned_next;
+    reg [2*16-1:0] owner_next;
+    reg [4*16-1:0] index_next;
+    reg [1:0]      holder;
+    integer        lane;
+    integer        candidate;
+
+    // A lane stays with its owner while the owner's range covers it, and a
+    // free lane goes to the lowest client that covers it. Each client's
+    // range comes through its own crossing, so a client given a lane can
+    // land before the one that gave it up lands the release. It then waits,
+    // and the owner's markers go on until the release lands.
+    always @(*) begin
+        owned_next = 16'd0;
+        owner_next = 32'd0;
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            holder = lane_owner[2*lane +: 2];
+            if (lane_owned[lane] && covered[16*holder + lane]) begin
+                owned_next[lane]        = 1'b1;
+                owner_next[2*lane +: 2] = holder;
+            end else begin
+                for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
+                    if (covered[16*candidate + lane]) begin
+                        owned_next[lane]        = 1'b1;
+                        owner_next[2*lane +: 2] = candidate[1:0];
+                    end
+                end
+            end
+            index_next[4*lane +: 4] = lane[3:0] - covered_start[4*owner_next[2*lane +: 2] +: 4];
+        end
+    end
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin

@@ -154,6 +154,26 @@ else
     fi
 fi
 
+# The counter bench must catch a CLIENT_CONFIG write that shares a lane and
+# is taken, and reason codes ranked in the wrong order.
+for plant in "lane_share:s/wire shares_lane   = (request_lanes \& other_lanes) != 16'd0;/wire shares_lane   = 1'b0;/" \
+    "lane_order:s/wire \[1:0\] refusal = moves_enabled    ? 2'd1 :/wire [1:0] refusal = shares_lane ? 2'd2 : moves_enabled ? 2'd1 :/"; do
+    name=core_registers_${plant%%:*}_broken
+    sed -e "${plant#*:}" rtl/core/core_registers.v > "$out/broken/$name.v"
+    if cmp -s rtl/core/core_registers.v "$out/broken/$name.v"; then
+        failed=$((failed + 1)); echo "FAIL  $name (the planted change no longer applies)"
+        continue
+    fi
+    iverilog -g2005 -o "$out/$name.vvp" tb/unit/tb_counter_bank.v "$out/broken/$name.v" rtl/core/peak_store.v \
+        rtl/core/counter_bank.v rtl/asic/sram_512x36.v rtl/common/reset_branch.v > "$out/$name.log" 2>&1
+    vvp -n "$out/$name.vvp" >> "$out/$name.log" 2>&1
+    if grep -q "^FAIL" "$out/$name.log"; then
+        passed=$((passed + 1)); echo "PASS  $name (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  $name (bench missed the planted fault)"
+    fi
+done
+
 # The SRAM models must return X and report each of the bench's three
 # planted collisions, two on one clock and one at an edge shared by two.
 iverilog -g2005 -Ptb_sram.PLANT=1 -o "$out/sram_collision.vvp" tb/unit/tb_sram.v rtl/asic/sram_2kx9.v \

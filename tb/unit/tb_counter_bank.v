@@ -122,8 +122,12 @@ module tb_counter_bank;
     reg [3:0]  model_enable;
     reg [19:0] model_lanes;
     reg [15:0] model_first;
+    reg [63:0] model_refusals;
+    reg [7:0]  model_reason;
 
     integer reads_checked, status_checked, writes_done, meets, forwards, resets, pokes, early;
+    integer refused [0:3];
+    reg [1:0] refusal;
 
     task check(input condition, input [8*48-1:0] what);
         if (!condition) begin
@@ -161,6 +165,8 @@ module tb_counter_bank;
                     4'd7: status_word = {{(32-EB){1'b0}}, latency[EB*unit +: EB]};
                     default: status_word = 32'd0;
                 endcase
+            end else if (a[3:0] == 4'd3) begin
+                status_word = {model_reason[2*unit +: 2], 14'd0, model_refusals[16*unit +: 16]};
             end else begin
                 status_word = {model_enable[unit], 18'd0, model_lanes[5*unit +: 5], 4'd0, model_first[4*unit +: 4]};
             end
@@ -171,9 +177,33 @@ module tb_counter_bank;
         begin
             for (k = 0; k < 116; k = k + 1) begin total[k] = 0; next_event[k] = 0; end
             model_provisioned = 0; model_group = 0; model_enable = 0; model_lanes = 0; model_first = 0;
+            model_refusals = 0; model_reason = 0;
             pending = 0;
         end
     endtask
+
+    // CLIENT_CONFIG write by the lane rules: the lowest code of those broken,
+    // or the write taken
+    function [1:0] lane_refusal(input [1:0] client, input [31:0] data);
+        integer other, lane;
+        reg     shared;
+        begin
+            shared = 0;
+            for (other = 0; other < 4; other = other + 1)
+                for (lane = 0; lane < 16; lane = lane + 1)
+                    if (other != client && lane >= data[3:0] && lane < data[3:0] + data[12:8]
+                        && lane >= model_first[4*other +: 4] && lane < model_first[4*other +: 4] + model_lanes[5*other +: 5])
+                        shared = 1;
+            if (model_enable[client] && (data[12:8] != model_lanes[5*client +: 5] || data[3:0] != model_first[4*client +: 4]))
+                lane_refusal = 1;
+            else if (shared)
+                lane_refusal = 2;
+            else if (data[3:0] + data[12:8] > 16)
+                lane_refusal = 3;
+            else
+                lane_refusal = 0;
+        end
+    endfunction
 
     // Choose an access. Counter reads go to a word whose event falls in this
     // cycle or the one before, to the word the sweep visits around the take,
@@ -204,14 +234,21 @@ module tb_counter_bank;
                 case (random_below(3))
                     0: pending_address = 16 * random_below(16) + (random_below(2) ? 1 : random_below(2) ? 8 : 0);
                     1: pending_address = 12'h100 + 16 * random_below(4) + (random_below(2) ? random_below(4) : 7);
-                    default: pending_address = 12'h200 + 16 * random_below(4);
+                    default: pending_address = 12'h200 + 16 * random_below(4) + (random_below(2) ? 3 : 0);
                 endcase
             end else if (choice < 95) begin
                 expect_kind = 3;
                 pending_write = 1;
                 case (random_below(4))
                     0: pending_address = 16 * random_below(16);
-                    1: pending_address = 12'h200 + 16 * random_below(4);
+                    1: begin
+                        // mostly short ranges, so that writes are taken as well as refused
+                        pending_address = 12'h200 + 16 * random_below(4);
+                        if (random_below(4) != 0) begin
+                            pending_data[12:8] = random_below(5);
+                            pending_data[31]   = random_below(3) == 0;
+                        end
+                    end
                     2: pending_address = 16 * random_below(16) + 8;
                     default: pending_address = counter_address(random_below(116));
                 endcase
@@ -221,7 +258,7 @@ module tb_counter_bank;
                 case (random_below(4))
                     0: pending_address = 16 * random_below(16) + 10 + random_below(6);
                     1: pending_address = 12'h100 + 16 * random_below(4) + 8 + random_below(8);
-                    2: pending_address = 12'h200 + 16 * random_below(4) + 3 + random_below(13);
+                    2: pending_address = 12'h200 + 16 * random_below(4) + 4 + random_below(12);
                     default: pending_address = 12'h300 + random_below(12'hd00);
                 endcase
             end
@@ -309,6 +346,7 @@ module tb_counter_bank;
     initial begin
         reads_checked = 0; status_checked = 0; writes_done = 0; meets = 0; forwards = 0; resets = 0;
         pokes = 0; early = 0;
+        for (k = 0; k < 4; k = k + 1) refused[k] = 0;
         reset_model;
         new_phase;
         ctrl = 0; sq = 0; psi = 0; group_active = 0; skew = 0; latency = 0; cn = 0;
@@ -392,9 +430,17 @@ module tb_counter_bank;
                     model_group[2*pending_address[7:4] +: 2] = pending_data[1:0];
                 end
                 if (expect_kind == 3 && pending_address[11:8] == 4'h2 && pending_address[3:0] == 4'd0) begin
-                    model_enable[pending_address[5:4]] = pending_data[31];
-                    model_lanes[5*pending_address[5:4] +: 5] = pending_data[12:8];
-                    model_first[4*pending_address[5:4] +: 4] = pending_data[3:0];
+                    refusal = lane_refusal(pending_address[5:4], pending_data);
+                    if (refusal != 0) begin
+                        model_refusals[16*pending_address[5:4] +: 16] = model_refusals[16*pending_address[5:4] +: 16] + 1;
+                        model_reason[2*pending_address[5:4] +: 2] = refusal;
+                        refused[refusal] = refused[refusal] + 1;
+                    end else begin
+                        model_enable[pending_address[5:4]] = pending_data[31];
+                        model_lanes[5*pending_address[5:4] +: 5] = pending_data[12:8];
+                        model_first[4*pending_address[5:4] +: 4] = pending_data[3:0];
+                        refused[0] = refused[0] + 1;
+                    end
                 end
             end
 
@@ -402,9 +448,9 @@ module tb_counter_bank;
             if (global % 3000 == 0) new_phase;
             if (errors >= 20) global = CYCLES;
         end
-        $display("%s counter_bank seed=%0d cycles=%0d counter_reads=%0d status_reads=%0d writes=%0d meets=%0d near_sweep=%0d resets=%0d early=%0d pokes=%0d errors=%0d",
+        $display("%s counter_bank seed=%0d cycles=%0d counter_reads=%0d status_reads=%0d writes=%0d meets=%0d near_sweep=%0d resets=%0d early=%0d pokes=%0d lanes_taken=%0d refused=%0d,%0d,%0d errors=%0d",
                  errors ? "FAIL" : "PASS", SEED, CYCLES, reads_checked, status_checked, writes_done, meets, forwards,
-                 resets, early, pokes, errors);
+                 resets, early, pokes, refused[0], refused[1], refused[2], refused[3], errors);
         $finish;
     end
 endmodule

@@ -46,11 +46,19 @@ module tb_regs;
         access(0, 12'h100, 0, q, e); if (q !== 32'h0104_0033) begin $display("ERROR group status %h", q); errors = errors + 1; end
         access(1, 12'h210, 32'h8000_0403, q, e);
         access(0, 12'h210, 0, q, e); if (q !== 32'h8000_0403) begin $display("ERROR client %h", q); errors = errors + 1; end
+        // refused: client 0 on lanes of client 1, then client 1's lanes moved while it is enabled
+        access(1, 12'h200, 32'h8000_0205, q, e);
+        access(0, 12'h200, 0, q, e); if (q !== 0) begin $display("ERROR client 0 %h", q); errors = errors + 1; end
+        access(0, 12'h203, 0, q, e); if (q !== 32'h8000_0001 || e) begin $display("ERROR refusals 0 %h", q); errors = errors + 1; end
+        access(1, 12'h210, 32'h8000_0503, q, e);
+        access(0, 12'h213, 0, q, e); if (q !== 32'h4000_0001 || e) begin $display("ERROR refusals 1 %h", q); errors = errors + 1; end
+        if (cen !== 4'b0010 || lc[9:5] !== 5'd4 || fl[7:4] !== 4'd3) begin $display("ERROR client outputs"); errors = errors + 1; end
         access(0, 12'h300, 0, q, e); if (!e) begin $display("ERROR no error 0x300"); errors = errors + 1; end
         access(0, 12'h037, 0, q, e); if (q !== 5) begin $display("ERROR peak %h", q); errors = errors + 1; end
         // local reset alone, then an access in the first cycle after it
         creset = 1; #200; @(posedge cclk) creset = 0;
         access(0, 12'h030, 0, q, e); if (q !== 0 || e) begin $display("ERROR after reset %h", q); errors = errors + 1; end
+        access(0, 12'h213, 0, q, e); if (q !== 0 || e) begin $display("ERROR refusals after reset %h", q); errors = errors + 1; end
         $display("%s regs errors=%0d", errors ? "FAIL" : "PASS", errors); $finish;
     end
 endmodule
