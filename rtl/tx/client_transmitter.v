@@ -29,6 +29,7 @@ module client_transmitter (
     output reg  [127:0] column_data,
 
     output wire         client_enable,
+    output wire         range_valid,
     output wire [3:0]   first_lane,
     output wire [4:0]   lane_count,
     output wire         squelched,
@@ -161,23 +162,27 @@ module client_transmitter (
     // from kept copies of its own. Otherwise it pulls the status flops, and
     // with them the state logic, away from the client buffer.
     reg       scheduler_enable;
+    reg       scheduler_range_valid;
     reg [3:0] scheduler_first_lane;
     reg [4:0] scheduler_lane_count;
 
     (* keep *)
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            scheduler_enable     <= 1'b0;
-            scheduler_first_lane <= 4'd0;
+            scheduler_enable      <= 1'b0;
+            scheduler_range_valid <= 1'b0;
+            scheduler_first_lane  <= 4'd0;
             scheduler_lane_count <= 5'd1;
         end else if (status_landed) begin
-            scheduler_enable     <= status_landed_data[12];
-            scheduler_first_lane <= status_landed_data[11:8];
+            scheduler_enable      <= status_landed_data[12];
+            scheduler_range_valid <= 1'b1;
+            scheduler_first_lane  <= status_landed_data[11:8];
             scheduler_lane_count <= status_landed_data[7:3];
         end
     end
 
     assign client_enable = scheduler_enable;
+    assign range_valid   = scheduler_range_valid;
     assign first_lane    = scheduler_first_lane;
     assign lane_count    = scheduler_lane_count;
 

@@ -7,8 +7,9 @@
 // first lane by two shifters of two stages, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
 // lane count and an idle column is cleared as it is shifted. Every slot whose
-// number is a multiple of 2,048 is a marker column on the lanes of each client
-// that has been enabled on its present lane range, disabled or not.
+// number is a multiple of 2,048 is a marker column on the lanes of each
+// client's present range, enabled or not. A lane passes to another client
+// only once its owner's range has let it go.
 module lane_scheduler (
     input  wire             tx_clock,
     input  wire             tx_reset,
@@ -18,7 +19,7 @@ module lane_scheduler (
 
     input  wire [3:0]       column_valid,
     input  wire [4*128-1:0] column_data,
-    input  wire [3:0]       client_enable,
+    input  wire [3:0]       range_valid,
     input  wire [4*4-1:0]   first_lane,
     input  wire [4*5-1:0]   lane_count,
     input  wire [3:0]       squelched,
@@ -154,7 +155,7 @@ module lane_scheduler (
     reg [4*128-1:0] landed_data;
     reg [3:0]       landed_valid;
     reg [3:0]       landed_squelched;
-    reg [3:0]       landed_enable;
+    reg [3:0]       landed_range_valid;
     reg [4*4-1:0]   landed_first_lane;
     reg [4*5-1:0]   landed_lane_count;
 
@@ -165,13 +166,13 @@ module lane_scheduler (
         if (local_reset) begin
             landed_valid      <= 4'd0;
             landed_squelched  <= 4'hf;
-            landed_enable     <= 4'd0;
+            landed_range_valid <= 4'd0;
             landed_first_lane <= 16'd0;
             landed_lane_count <= 20'd0;
         end else begin
             landed_valid      <= column_valid;
             landed_squelched  <= squelched;
-            landed_enable     <= client_enable;
+            landed_range_valid <= range_valid;
             landed_first_lane <= first_lane;
             landed_lane_count <= lane_count;
         end
@@ -182,30 +183,25 @@ module lane_scheduler (
     // Three register stages, since the configuration is static and this
     // compare and priority chain does not fit one tx cycle: the ranges, then
     // which clients cover each lane, then the winner and its lane index.
-    // A client keeps its lanes when its enable clears, so that its markers
-    // go on with the fault bit set, until its range changes or tx is reset.
+    // A client holds its range whether it is enabled or not, so that its
+    // markers go on with the fault bit set, from the first status that lands
+    // after a tx reset. The core keeps the ranges apart.
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
-    reg [4*5-1:0] range_count;
-    reg [3:0]     range_kept;
+    reg [3:0]     range_held;
     integer       client;
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
             range_start  <= 20'd0;
             range_end    <= 20'd0;
-            range_count  <= 20'd0;
-            range_kept   <= 4'd0;
+            range_held   <= 4'd0;
         end else begin
+            range_held <= landed_range_valid;
             for (client = 0; client < 4; client = client + 1) begin
                 range_start[5*client +: 5] <= {1'b0, landed_first_lane[4*client +: 4]};
                 range_end[5*client +: 5]   <= {1'b0, landed_first_lane[4*client +: 4]} +
                                               landed_lane_count[5*client +: 5];
-                range_count[5*client +: 5] <= landed_lane_count[5*client +: 5];
-                range_kept[client]         <= landed_enable[client] ||
-                                              (range_kept[client] &&
-                                               landed_first_lane[4*client +: 4] == range_start[5*client +: 4] &&
-                                               landed_lane_count[5*client +: 5] == range_count[5*client +: 5]);
             end
         end
     end
@@ -222,7 +218,7 @@ module lane_scheduler (
         end else begin
             for (cover_client = 0; cover_client < 4; cover_client = cover_client + 1) begin
                 for (cover_lane = 0; cover_lane < 16; cover_lane = cover_lane + 1)
-                    covered[16*cover_client + cover_lane] <= range_kept[cover_client] &&
+                    covered[16*cover_client + cover_lane] <= range_held[cover_client] &&
                                                              cover_lane >= range_start[5*cover_client +: 5] &&
                                                              cover_lane < range_end[5*cover_client +: 5];
                 covered_start[4*cover_client +: 4] <= range_start[5*cover_client +: 4];
@@ -230,31 +226,41 @@ module lane_scheduler (
         end
     end
 
-    reg [15:0]     owned_next;
-    reg [2*16-1:0] owner_next;
-    reg [4*16-1:0] index_next;
-    integer        lane;
-    integer        candidate;
-
-    // lowest client wins where ranges overlap
-    always @(*) begin
-        owned_next = 16'd0;
-        owner_next = 32'd0;
-        index_next = 64'd0;
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
-                if (covered[16*candidate + lane]) begin
-                    owned_next[lane]        = 1'b1;
-                    owner_next[2*lane +: 2] = candidate[1:0];
-                    index_next[4*lane +: 4] = lane[3:0] - covered_start[4*candidate +: 4];
-                end
-            end
-        end
-    end
-
     reg [15:0]     lane_owned;
     reg [2*16-1:0] lane_owner;
     reg [4*16-1:0] lane_index;
+
+    reg [15:0]     owned_next;
+    reg [2*16-1:0] owner_next;
+    reg [4*16-1:0] index_next;
+    reg [1:0]      holder;
+    integer        lane;
+    integer        candidate;
+
+    // A lane stays with its owner while the owner's range covers it, and a
+    // free lane goes to the lowest client that covers it. Each client's
+    // range comes through its own crossing, so a client given a lane can
+    // land before the one that gave it up lands the release. It then waits,
+    // and the owner's markers go on until the release lands.
+    always @(*) begin
+        owned_next = 16'd0;
+        owner_next = 32'd0;
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            holder = lane_owner[2*lane +: 2];
+            if (lane_owned[lane] && covered[16*holder + lane]) begin
+                owned_next[lane]        = 1'b1;
+                owner_next[2*lane +: 2] = holder;
+            end else begin
+                for (candidate = 3; candidate >= 0; candidate = candidate - 1) begin
+                    if (covered[16*candidate + lane]) begin
+                        owned_next[lane]        = 1'b1;
+                        owner_next[2*lane +: 2] = candidate[1:0];
+                    end
+                end
+            end
+            index_next[4*lane +: 4] = lane[3:0] - covered_start[4*owner_next[2*lane +: 2] +: 4];
+        end
+    end
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin

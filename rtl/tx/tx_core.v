@@ -27,6 +27,7 @@ module tx_core (
     wire [3:0]      column_valid;
     wire [4*128-1:0] column_data;
     wire [3:0]      client_enable;
+    wire [3:0]      range_valid;
     wire [4*4-1:0]  first_lane;
     wire [4*5-1:0]  lane_count;
     wire [3:0]      squelched;
@@ -54,6 +55,7 @@ module tx_core (
                 .column_valid    (column_valid[g]),
                 .column_data     (column_data[128*g +: 128]),
                 .client_enable   (client_enable[g]),
+                .range_valid     (range_valid[g]),
                 .first_lane      (first_lane[4*g +: 4]),
                 .lane_count      (lane_count[5*g +: 5]),
                 .squelched       (squelched[g]),
@@ -78,7 +80,7 @@ module tx_core (
         .slot_marker  (slot_marker),
         .column_valid (column_valid),
         .column_data  (column_data),
-        .client_enable(client_enable),
+        .range_valid  (range_valid),
         .first_lane   (first_lane),
         .lane_count   (lane_count),
         .squelched    (squelched),
