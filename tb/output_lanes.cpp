@@ -133,11 +133,17 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
     }
 
     if (marker_slot) {
+        if (slot_sink_) slot_sink_(lane, symbol, state.data_symbols, now_fs);
+        state.data_symbols = 0;
         if (kind == SYMBOL_DATA) {
             error(now_fs, lane_text(lane) + ": data in a marker slot");
             unlock(lane);
             return;
         }
+        // A lane that another client takes ends the client it belonged to, which must not
+        // take columns from it any longer.
+        if (kind == SYMBOL_MARKER && state.assigned && marker_client(state.marker) != marker_client(symbol))
+            release_lane(lane);
         if (kind == SYMBOL_MARKER) {
             state.assigned = true;
             state.marker = symbol;
@@ -167,21 +173,28 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
         return;
     }
 
+    if (kind == SYMBOL_DATA) state.data_symbols++;
+
     // data before the first marker of a newly enabled client is not decoded
     if (!state.assigned) return;
     state.queue.push_back({uint16_t(symbol), now_fs});
     assemble(marker_client(state.marker), now_fs);
 }
 
-void OutputDecoder::unlock(int lane) {
-    OutputLane &state = lanes_[lane];
+void OutputDecoder::release_lane(int lane) {
     for (int client = 0; client < CLIENTS; client++) {
         ClientState &cs = clients_[client];
         if (!cs.aligned) continue;
         for (int i = 0; i < cs.lane_count; i++)
             if (cs.lanes[i] == lane) drop_client(client);
     }
+}
+
+void OutputDecoder::unlock(int lane) {
+    OutputLane &state = lanes_[lane];
+    release_lane(lane);
     state.locked = false;
+    state.data_symbols = 0;
     state.slot_known = false;
     state.assigned = false;
     state.queue.clear();

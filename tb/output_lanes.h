@@ -49,6 +49,7 @@ struct OutputLane {
     bool assigned = false;
     unsigned marker = 0;
     std::deque<Symbol> queue;
+    int64_t data_symbols = 0;
 };
 
 struct ClientState {
@@ -67,9 +68,10 @@ public:
     using ColumnSink = std::function<void(int client, int kind, int lanes, const uint8_t *bytes,
                                           int fault, int64_t now_fs)>;
     using ErrorSink = std::function<void(int64_t now_fs, const std::string &message)>;
+    using SlotSink = std::function<void(int lane, unsigned symbol, int64_t data_symbols, int64_t now_fs)>;
 
-    OutputDecoder(ColumnSink column_sink, ErrorSink error_sink)
-        : column_sink_(column_sink), error_sink_(error_sink) {}
+    OutputDecoder(ColumnSink column_sink, ErrorSink error_sink, SlotSink slot_sink = nullptr)
+        : column_sink_(column_sink), error_sink_(error_sink), slot_sink_(slot_sink) {}
 
     void bits(int side, unsigned bits, int64_t now_fs);
     void disturb(int side);
@@ -80,6 +82,7 @@ private:
     void hunt(int lane, unsigned symbol, int64_t now_fs);
     void locked_symbol(int lane, unsigned symbol, int64_t now_fs);
     void unlock(int lane);
+    void release_lane(int lane);
     void check_phase(int lane, int64_t now_fs);
     void assemble(int client, int64_t now_fs);
     void try_align(int client, int64_t now_fs);
@@ -91,4 +94,5 @@ private:
     int64_t last_bits_fs_[2] = {-1, -1};
     ColumnSink column_sink_;
     ErrorSink error_sink_;
+    SlotSink slot_sink_;
 };

@@ -41,7 +41,10 @@ OutputDecoder outputs(
     [](int client, int kind, int lanes, const uint8_t *bytes, int fault, int64_t now_fs) {
         vm_client_column(model, client, kind, lanes, bytes, fault, now_fs);
     },
-    fail);
+    fail,
+    [](int lane, unsigned symbol, int64_t data_symbols, int64_t now_fs) {
+        vm_lane_slot(model, lane, symbol, data_symbols, now_fs);
+    });
 
 // status_led must show the aligned bits of the reverse overhead once both have
 // been still for two words.

@@ -29,6 +29,16 @@ void ClientCheck::note(const std::string &text)
 
 void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *bytes, int fault, int64_t now)
 {
+    // On lanes that the client has given up, the decoder may still hand it the columns of the
+    // client that takes them, up to that client's first marker.
+    if (now >= released_fs) {
+        if (kind != 2 || now < released_fs + policy::lane_settle_fs) {
+            released_columns++;
+            return;
+        }
+        released_fs = NEVER;
+    }
+
     if (lane_count != lanes) {
         if (lane_count_errors++ == 0)
             note("column of " + std::to_string(lane_count) + " lanes at " + us(now));
@@ -159,6 +169,8 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     if (state != CLIENT_SEARCH) {
         start_search(model, now);
         counted = candidates.empty() && (before == CLIENT_WAIT || disturbed) && strict;
+        if (counted && lanes_moved)
+            note("no byte carried since the enable holds the data at " + us(now));
         if (counted && bad_restarts++ < 3)
             note("no group frame holds the data at " + us(now));
     }
@@ -185,6 +197,8 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         int64_t start = candidates.front();
         state = CLIENT_RUN;
         column_restart = false;
+        moved_restarts += lanes_moved;
+        lanes_moved = false;
         restarts++;
         run_since_fs = now;
         if (first_run_fs == NEVER)
@@ -219,6 +233,10 @@ void ClientCheck::start_search(Model &model, int64_t now)
         int64_t high = group.frames.back().client_start;
         for (int64_t start = floor_index; start < high; start++)
             candidates.push_back(start);
+        return;
+    }
+    if (column_restart && lanes_moved) {
+        byte_starts(model, now);
         return;
     }
     if (column_restart) {
@@ -257,6 +275,34 @@ void ClientCheck::column_starts(Model &model, int64_t now)
             int64_t carried = model.latest_carry_fs(index, frame.n, pos);
             if (carried >= restart_after_fs && carried <= now)
                 candidates.push_back(start);
+        }
+    }
+}
+
+// Every client byte of a column that the latest member carried since the enable, less the 20 us
+// that a column may take to reach the demapper. The decoder misses the data that a client sends
+// on newly taken lanes before their first marker, so it may pick the stream up at any byte.
+void ClientCheck::byte_starts(Model &model, int64_t now)
+{
+    const Group &group = model.groups[index];
+    const int columns = model.frame_columns - 16;
+    for (const FrameInfo &frame : group.frames) {
+        if (frame.cn == 0 || frame.m == 0)
+            continue;
+        int64_t frame_first = model.latest_carry_fs(index, frame.n, 0);
+        int64_t frame_last = model.latest_carry_fs(index, frame.n, model.frame_bytes - 1);
+        if (frame_first < 0 || frame_first > now || frame_last < restart_after_fs)
+            continue;
+        for (int k = 0; k < columns * 4; k++) {
+            int64_t before = int64_t(k) * frame.m * frame.cn / frame.p;
+            int64_t after = int64_t(k + 1) * frame.m * frame.cn / frame.p;
+            int pos = (k / columns) * model.frame_columns + 16 + k % columns;
+            int64_t carried = model.latest_carry_fs(index, frame.n, pos);
+            if (carried < restart_after_fs || carried > now)
+                continue;
+            for (int64_t start = frame.client_start + before; start < frame.client_start + after; start++)
+                if (start >= floor_index)
+                    candidates.push_back(start);
         }
     }
 }
@@ -311,6 +357,11 @@ void ClientCheck::check_enable_delay(int64_t now)
     enables_timed++;
     enable_delay_min = std::min(enable_delay_min, earliest);
     enable_delay_max = std::max(enable_delay_max, latest);
+    if (lanes_moved) {
+        if (latest < policy::enable_first_data_min_fs && enable_errors++ == 0)
+            note("first data on new lanes at " + us(now) + ", " + us(latest) + " after the enable");
+        return;
+    }
     const int64_t limit = policy::enable_first_data_max_fs + policy::enable_first_data_columns * column_period_fs;
     if ((latest < policy::enable_first_data_min_fs || earliest > limit) && enable_errors++ == 0)
         note("first data at " + us(now) + ", " + us(earliest) + " to " + us(latest) + " after the enable");
@@ -460,6 +511,14 @@ void Model::finish_checks()
         for (const std::string &text : client.notes)
             notes += "; " + text;
 
+        // A client that was never enabled holds no lanes, so the decoder sees none of it.
+        if (!scenario.clients[g].configured && !client.ever_enabled) {
+            report.add(name + " never enabled, so nothing on the lanes", client.markers == 0 && client.data_bytes == 0,
+                       std::to_string(client.markers) + " markers, " + std::to_string(client.data_bytes) +
+                           " data bytes" + notes);
+            continue;
+        }
+
         if (scenario.groups[g].expect_no_data) {
             report.add(name + " carries no data", client.unexpected_data == 0 && client.markers > 0,
                        std::to_string(client.unexpected_data) + " data bytes, " + std::to_string(client.markers) +
@@ -469,7 +528,10 @@ void Model::finish_checks()
                        client.mismatches == 0 && client.bad_restarts == 0 && client.bytes_checked > 0,
                        std::to_string(client.bytes_checked) + " bytes checked, " + std::to_string(client.restarts) +
                            " starts, " + std::to_string(client.mismatches) + " wrong, " +
-                           std::to_string(client.bad_restarts) + " bad starts" + notes);
+                           std::to_string(client.bad_restarts) + " bad starts" +
+                           (client.moved_restarts ? ", " + std::to_string(client.moved_restarts) + " on new lanes" : "") +
+                           (client.released_columns ? ", " + std::to_string(client.released_columns) +
+                                                          " columns on given-up lanes left out" : "") + notes);
             char text[128];
             snprintf(text, sizeof text, "%lld bytes, %.2f to %.2f us", (long long)client.latency_checked,
                      client.latency_checked ? double(client.latency_min) / FS_PER_US : 0.0,
@@ -555,6 +617,7 @@ void Model::finish_checks()
     held_final_checks(end);
 
     finish_added();
+    finish_lanes();
     finish_measure();
 
     // host

@@ -74,7 +74,7 @@ void Model::queue_provision(int64_t due, int line)
     }
     for (int g = 0; g < GROUPS; g++) {
         const ClientSpec &spec = scenario.clients[g];
-        if (!spec.used)
+        if (!spec.used || !spec.configured)
             continue;
         HostAccess access;
         access.due_fs = due;
@@ -152,6 +152,15 @@ int Model::host_request(int64_t now, uint8_t request[8])
     access.tag = next_tag;
     next_tag = (next_tag + 1) & 0xFF;
     access.issued_fs = now;
+    const bool client_register_access = access.opcode < 0 && access.address >= 0x1200 && access.address < 0x1240;
+    if (client_register_access && access.write && (access.address & 15) == 0)
+        client_config_issued(access, now);
+    if (client_register_access && access.kind == EXPECT_CLIENT_CONFIG)
+        access.low = client_register[(access.address >> 4) & 3];
+    if (client_register_access && access.kind == EXPECT_REFUSALS) {
+        access.low = refusal_count[(access.address >> 4) & 3] & 0xFFFF;
+        access.high = refusal_reasons[(access.address >> 4) & 3];
+    }
     uint32_t data = access.write || access.opcode == 0x42 ? access.data : 0;
     note_request(access, now);
     if (access.trace_force)
@@ -411,9 +420,12 @@ void Model::host_response(int64_t now, const uint8_t response[8])
     std::string detail;
     bool passed = evaluate(access, response, detail);
     last_response_fs = now;
-    if (access.write && access.address >= 0x1200 && access.address < 0x1240 && (access.address & 15) == 0 &&
-        (access.data >> 31))
+    if (access.client_taken == 1 && (access.data >> 31))
         clients[(access.address >> 4) & 3].enable_answered_fs = now;
+    if (access.client_taken == 1)
+        for (LaneOwners &entry : lane_owners)
+            if (entry.from_fs == access.issued_fs && entry.certain_fs == NEVER)
+                entry.certain_fs = now + policy::lane_settle_fs;
     if (response[0] != 0)
         error_answers++;
     if (access.trace_force)

@@ -213,32 +213,57 @@ bool Model::execute_added(const Command &command)
         write.due_fs = now;
         write.write = true;
         write.address = uint16_t(0x1200 + 16 * g);
-        write.data = (enable ? 0x80000000u : 0u) | uint32_t(spec.lanes) << 8 | uint32_t(spec.first);
+        write.client_enable = enable ? 1 : 0;
         write.line = command.line;
         write.name = "CLIENT_CONFIG " + args[0] + (enable ? " enable" : " disable") + where;
         queue_access(write);
-        client_enabled[g] = enable;
-        ClientCheck &client = clients[g];
-        client.enabled = enable;
+        client_enable_changed(g, enable, now, args[0]);
+        return true;
+    }
 
-        // The group stays up, so only this client is disturbed, from the write until it carries
-        // data again. The bytes it sends before the squelch must still follow the source.
-        if (!enable) {
-            Disturbance event;
-            event.start_fs = now;
-            event.clean = true;
-            event.what = "client " + args[0] + " disabled at " + us(now);
-            client.disturbances.push_back(event);
+    if (verb == "client_config") {
+        int g = index_arg(GROUPS);
+        int count = int(number(args[1])), first = int(number(args[2]));
+        bool on = args[3] == "on";
+        int expect = 0;
+        if (args.size() == 6 && args[4] == "refused")
+            expect = int(number(args[5]));
+        if (number(args[0]) != g || count < 0 || count > 31 || first < 0 || first > 15 ||
+            (!on && args[3] != "off") || args.size() == 5 || (args.size() == 6 && (expect < 1 || expect > 3))) {
+            report.add("client_config" + where, false, "expected: client_config G L F on|off [refused C]");
             return true;
         }
-        end_disturbance(g, now, "enabled again at " + us(now));
-        if (client.state == CLIENT_RUN)
-            client.floor_index = client.next_index;
-        client.state = CLIENT_WAIT;
-        client.candidates.clear();
-        client.pending.clear();
-        client.column_restart = true;
-        client.restart_after_fs = now - policy::latency_limit_fs;
+        HostAccess write;
+        write.due_fs = now;
+        write.write = true;
+        write.address = uint16_t(0x1200 + 16 * g);
+        write.data = (on ? 0x80000000u : 0u) | uint32_t(count) << 8 | uint32_t(first);
+        write.client_expect = expect;
+        write.line = command.line;
+        write.name = "CLIENT_CONFIG " + args[0] + " lanes " + args[1] + " first " + args[2] + " " + args[3] + where;
+        queue_access(write);
+        return true;
+    }
+
+    if (verb == "check_client") {
+        int g = index_arg(GROUPS);
+        HostAccess read;
+        read.due_fs = now;
+        read.line = command.line;
+        read.address = uint16_t(0x1200 + 16 * g);
+        read.kind = EXPECT_CLIENT_CONFIG;
+        read.name = "CLIENT_CONFIG " + args[0] + where;
+        queue_access(read);
+        read.address = uint16_t(0x1203 + 16 * g);
+        read.kind = EXPECT_REFUSALS;
+        read.name = "CLIENT_REFUSALS " + args[0] + where;
+        queue_access(read);
+        return true;
+    }
+
+    if (verb == "watch_lanes") {
+        lane_watch_on = true;
+        lane_watch_from = now;
         return true;
     }
 
@@ -271,6 +296,13 @@ bool Model::execute_added(const Command &command)
         access.address = uint16_t(0x1103 + 16 * access.group);
         access.kind = EXPECT_CN;
         access.name = "GROUP_CN group " + args[0] + where;
+        access.cn_kept = args.size() == 2 && args[1] == "kept";
+        if (args.size() == 2 && !access.cn_kept) {
+            report.add("check_cn" + where, false, "expected: check_cn G [kept]");
+            return true;
+        }
+        if (access.cn_kept)
+            access.name += " with a kept Cn";
     } else if (verb == "check_errors") {
         access.address = 0x0005;
         access.kind = EXPECT_ERRORS;
@@ -306,9 +338,9 @@ void Model::note_request(const HostAccess &access, int64_t now)
         lane_event(access.sleeps_member, TRACE_FRAME, now);
         lane_event(access.sleeps_member, TRACE_MULTIFRAME, now);
     }
-    if (access.address >= 0x1200 && access.address < 0x1240 && (access.address & 15) == 0) {
+    if (access.client_enable_change != 0) {
         ClientCheck &client = clients[(access.address >> 4) & 3];
-        if (access.data >> 31) {
+        if (access.client_enable_change > 0) {
             if (client.disabled_from_fs != NEVER)
                 client.enable_written(true, now);
             client.disabled_from_fs = NEVER;
@@ -483,20 +515,59 @@ bool Model::evaluate_added(const HostAccess &access, uint32_t data, uint32_t pre
         return int64_t(data) >= low && int64_t(data) <= high;
     }
 
+    case EXPECT_CLIENT_CONFIG:
+        detail = "read " + hex(data) + ", expected " + hex(uint32_t(access.low)) + " from the writes taken";
+        return data == uint32_t(access.low);
+
+    case EXPECT_REFUSALS: {
+        bool reason = ((uint32_t(access.high) >> (data >> 30)) & 1) != 0;
+        std::string reasons;
+        for (int code = 0; code < 4; code++)
+            if ((access.high >> code) & 1)
+                reasons += (reasons.empty() ? "" : " or ") + std::to_string(code);
+        detail = "read " + hex(data) + ", expected " + std::to_string(access.low) + " refusals, last reason " +
+                 reasons;
+        return (data & 0xFFFF) == uint32_t(access.low) && reason && (data & 0x3FFF0000) == 0;
+    }
+
     case EXPECT_CN: {
         const Group &g = groups[access.group];
-        int64_t low = NEVER, high = -1;
+        int64_t low = NEVER, high = -1, own_low = NEVER, own_high = -1;
+        bool kept = true;
+        std::string unkept;
         size_t first = g.frames.size() > 400 ? g.frames.size() - 400 : 0;
         for (size_t f = first; f < g.frames.size(); f++) {
             int64_t carried = latest_carry_fs(access.group, g.frames[f].n, 0);
             if (carried < access.issued_fs - policy::cn_window_fs || carried > now_fs)
                 continue;
+
+            // A frame that the latest member has not begun is not read yet, and its JC copies are
+            // not all in.
+            bool begun = true;
+            for (int i = 0; i < MEMBERS && access.cn_kept; i++)
+                if (members[i].group == access.group && ((provisioned[access.group] >> i) & 1) &&
+                    !may_be_held(i, now_fs) && members[i].start_of(g.frames[f].n) == NEVER)
+                    begun = false;
+            if (!begun)
+                continue;
             int64_t cn = demapped_cn(access.group, g.frames[f].n);
             low = std::min(low, cn);
             high = std::max(high, cn);
+            own_low = std::min(own_low, g.frames[f].cn);
+            own_high = std::max(own_high, g.frames[f].cn);
+            if (!every_copy_rejected(access.group, g.frames[f].n - 1) && kept)
+                unkept = ", frame " + std::to_string(g.frames[f].n) + " started at " + us(carried) + " keeps none";
+            kept &= every_copy_rejected(access.group, g.frames[f].n - 1);
         }
         detail = "read " + std::to_string(data) + ", expected " + std::to_string(low) + " to " +
                  std::to_string(high) + " from the frames of the last " + us(policy::cn_window_fs);
+        if (access.cn_kept) {
+            // The read must fall where every frame of the window keeps one Cn, so it has one value.
+            detail += ", whose own Cn are " + std::to_string(own_low) + " to " + std::to_string(own_high);
+            if (!kept || low != high)
+                detail += ", but not every frame of the window is demapped with a kept Cn" + unkept;
+            return high >= 0 && kept && low == high && int64_t(data) == low;
+        }
         return high >= 0 && int64_t(data) >= low && int64_t(data) <= high;
     }
 

@@ -106,15 +106,18 @@ bool Model::setup(std::string &error)
         }
     }
 
+    record_lane_owners(0, 0);
     for (int g = 0; g < GROUPS; g++) {
         clients[g].index = g;
         clients[g].lanes = scenario.clients[g].lanes;
+        clients[g].first = scenario.clients[g].first;
         if (scenario.groups[g].rate_mbps > 0)
             clients[g].column_period_fs = int64_t(clients[g].lanes * double(FS_PER_US) / scenario.groups[g].rate_mbps);
         if (scenario.clients[g].used && !scenario.groups[g].used) {
             error = "client " + std::to_string(g) + " has no group";
             return false;
         }
+
     }
     return true;
 }
@@ -312,7 +315,8 @@ void Model::disturb(int group, int64_t start, int64_t end, const std::string &wh
     event.tx_reset = tx_reset;
     event.clean = clean;
     event.what = what;
-    if (end != NEVER && !scenario.groups[group].expect_no_data && scenario.clients[group].used)
+    const ClientSpec &client = scenario.clients[group];
+    if (end != NEVER && !scenario.groups[group].expect_no_data && client.used && (client.configured || client_enabled[group]))
         event.reform_check = report.add("client " + std::to_string(group) + " carries data again after " + what,
                                         false, "pending");
     clients[group].disturbances.push_back(event);
@@ -871,6 +875,11 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
                 disturb(g, now, release, label);
         side_lost(side, now, release);
     } else if (domain == 4) {
+        // At a tx reset every client gives up its lanes, and an enabled one takes them again.
+        for (int g = 0; g < GROUPS; g++)
+            client_holds[g] = (client_register[g] >> 31) != 0;
+        lane_watch_resets += lane_watch_on;
+        record_lane_owners(now, release + policy::lane_settle_fs);
         for (int g = 0; g < GROUPS; g++)
             if (scenario.clients[g].used)
                 disturb(g, now, release, label, true);
@@ -898,6 +907,14 @@ int64_t Model::response_start(const HostAccess &access) const
 void Model::core_reset_issued(int64_t now)
 {
     core_resets.push_back({now, NEVER});
+    for (int g = 0; g < GROUPS; g++) {
+        client_register[g] = 0;
+        client_holds[g] = false;
+        refusal_count[g] = 0;
+        refusal_reasons[g] = 1;
+    }
+    lane_watch_resets += lane_watch_on;
+    record_lane_owners(now, NEVER);
     for (int g = 0; g < GROUPS; g++) {
         ack_credits[g] = provisioned[g] ? 1 : 0;
         first_credit_given[g] = true;

@@ -58,6 +58,7 @@ struct MemberSpec {
 
 struct ClientSpec {
     bool used = false;
+    bool configured = true;  // CLIENT_CONFIG written with the enable set at provision
     int lanes = 1;
     int first = 0;
 };
@@ -236,7 +237,8 @@ struct SideTx {
 enum ExpectKind { EXPECT_NONE, EXPECT_EQUAL, EXPECT_RANGE, EXPECT_COUNTER, EXPECT_AFTER_RESET,
                   EXPECT_DELTA, EXPECT_SKEW, EXPECT_GROUP_STATUS, EXPECT_GROUP_MEMBERS, EXPECT_CAUSE,
                   EXPECT_RESIZES, EXPECT_CAUSE_EXACT, EXPECT_MEMBER, EXPECT_STEP, EXPECT_ERRORS,
-                  EXPECT_MEMBER_STATUS, EXPECT_PEAK, EXPECT_CN, EXPECT_TRACE_VALUE, EXPECT_TRACE_OVERRUNS };
+                  EXPECT_MEMBER_STATUS, EXPECT_PEAK, EXPECT_CN, EXPECT_TRACE_VALUE, EXPECT_TRACE_OVERRUNS,
+                  EXPECT_CLIENT_CONFIG, EXPECT_REFUSALS };
 
 struct HostAccess {
     int64_t due_fs = 0;
@@ -265,6 +267,15 @@ struct HostAccess {
     bool trace_tail = false;  // the preset words at a ring's end, kept for the comparison
     int sleeps_member = -1;  // a MEMBER_CONFIG write that puts an in-frame member to sleep
     int64_t peak_value = -1, peak_tolerance = 0;  // a PEAK_DELAY value given by the scenario
+    // CLIENT_CONFIG: an enable-only write (0 or 1) takes the lanes that the register holds at
+    // issue, the scenario's expected outcome (0 taken, else the reason code), and the model's
+    // decision (1 taken, 0 refused)
+    bool cn_kept = false;  // GROUP_CN read while every frame of the window is demapped with a kept Cn
+    int client_enable = -1;
+    int client_expect = -1;
+    int client_taken = -1;
+    int client_enable_change = 0;  // 1 enabled, -1 disabled by a write taken
+    unsigned client_reasons = 0;
     // filled in on issue
     int tag = 0;
     int64_t issued_fs = 0;
@@ -399,6 +410,8 @@ public:
     int index = 0;
     bool enabled = false;
     int lanes = 1;
+    int first = 0;
+    bool ever_enabled = false;
     ClientState state = CLIENT_WAIT;
     bool squelched = true;
     int64_t next_index = 0;
@@ -430,6 +443,13 @@ public:
     int64_t enable_errors = 0;
     int64_t enable_delay_min = NEVER;
     int64_t enable_delay_max = -NEVER;
+    // Lanes given up by a write: columns decoded on them are not the client's until it sends a
+    // marker again. Lanes taken since the client last ran: the decoder sees nothing before their
+    // first marker, so the restart may be at any byte of a column carried since the enable.
+    int64_t released_fs = NEVER;
+    int64_t released_columns = 0;
+    bool lanes_moved = false;
+    int64_t moved_restarts = 0;
     // inside a frame demapped with a kept Cn: its first client byte and the demapped bytes taken
     int64_t splice_start = -1;
     size_t splice_taken = 0;
@@ -462,11 +482,13 @@ public:
 
     void column(Model &model, int kind, int lane_count, const uint8_t *bytes, int fault, int64_t now);
     void enable_written(bool enable, int64_t now);
+    void lanes_changed(int count, int first_lane, double rate_mbps, int64_t now);
 
 private:
     void data_byte(Model &model, uint8_t value, int64_t now);
     void start_search(Model &model, int64_t now);
     void column_starts(Model &model, int64_t now);
+    void byte_starts(Model &model, int64_t now);
     void check_latency(Model &model, int64_t index, int64_t now);
     void check_marker_gap(int64_t now);
     void check_enable_delay(int64_t now);
@@ -513,6 +535,23 @@ struct IncludedDelays {
     int64_t possible_low = NEVER, possible_high = -NEVER;
 };
 
+// Output lane owners after a CLIENT_CONFIG write or a reset, in effect from some time between
+// from_fs and certain_fs. owner is the client that holds the lane, or -1 for idle.
+struct LaneOwners {
+    int64_t from_fs = 0;
+    int64_t certain_fs = 0;
+    int8_t owner[16];
+    int8_t index[16];
+};
+
+struct LaneWatch {
+    int64_t last_slot_fs = -1;
+    int64_t slots = 0;
+    int64_t checked = 0;
+    int64_t wrong = 0;
+    int64_t idle_checked = 0;
+};
+
 // model
 
 class Model {
@@ -533,6 +572,21 @@ public:
     uint16_t provisioned[GROUPS] = {0, 0, 0, 0};
     int member_group[MEMBERS];
     bool client_enabled[GROUPS] = {false, false, false, false};
+
+    // CLIENT_CONFIG as the core holds it after the writes issued so far, the lanes that each
+    // client holds, and CLIENT_REFUSALS with the reason codes its last refusal may show (bit c
+    // for code c)
+    uint32_t client_register[GROUPS] = {0, 0, 0, 0};
+    bool client_holds[GROUPS] = {false, false, false, false};
+    uint32_t refusal_count[GROUPS] = {0, 0, 0, 0};
+    unsigned refusal_reasons[GROUPS] = {1, 1, 1, 1};
+    std::vector<LaneOwners> lane_owners;
+    bool lane_watch_on = false;
+    int64_t lane_watch_from = 0;
+    LaneWatch lane_watch[16];
+    std::string lane_note;
+    int64_t lane_notes = 0;
+    int64_t lane_watch_resets = 0;
 
     std::deque<HostAccess> host_pending;
     std::deque<HostAccess> host_issued;
@@ -641,6 +695,14 @@ public:
     void watch_mst(int member, int64_t now);
     void core_reset_issued(int64_t now);
     void lane_event(int member, int event, int64_t time_fs);
+
+    // CLIENT_CONFIG rules and the output lanes
+    unsigned client_refusal(int client, uint32_t data) const;
+    void client_config_issued(HostAccess &access, int64_t now);
+    void client_enable_changed(int client, bool enable, int64_t now, const std::string &where);
+    void record_lane_owners(int64_t from, int64_t certain);
+    void lane_slot(int lane, unsigned symbol, int64_t data_symbols, int64_t now);
+    void finish_lanes();
 
     // held-out members
     void idle_member_failed(int member, int64_t now, int64_t early, int64_t late, int64_t back_fs = NEVER,

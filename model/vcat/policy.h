@@ -64,6 +64,10 @@ constexpr int64_t group_latency_high = 900;
 // bridge, the status crossing and the transmitter's flush.
 constexpr int64_t client_off_settle_fs = 10 * US;
 
+// A CLIENT_CONFIG write reaches the output lanes within this time of its response, so the lanes'
+// owners are certain from then on.
+constexpr int64_t lane_settle_fs = 5 * US;
+
 // A client keeps its marker columns while it is disabled, so from the disabling write until its
 // first data column after the enable they come exactly 2,048 slots of 22.5 ns apart. The
 // tolerance is one slot, which covers the lanes' sampling and a tx clock 100 ppm off.

@@ -100,6 +100,12 @@ void vm_client_column(int h, int client, int kind, int lanes, const uint8_t *byt
         model->client_column(client, kind, lanes, bytes, fault, now_fs);
 }
 
+void vm_lane_slot(int h, int lane, unsigned symbol, int64_t data_symbols, int64_t now_fs)
+{
+    if (vcat::Model *model = get(h))
+        model->lane_slot(lane, symbol, data_symbols, now_fs);
+}
+
 int vm_done(int h, int64_t now_fs)
 {
     vcat::Model *model = get(h);

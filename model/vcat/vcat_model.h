@@ -32,6 +32,10 @@ void     vm_reverse_word(int h, int side, uint64_t word, int64_t now_fs);
 void     vm_client_column(int h, int client, int kind, int lanes, const uint8_t *bytes, int fault,
                           int64_t now_fs);
 
+/* One marker slot of a locked output lane whose slot count is known: the 9-bit symbol, and the
+ * data symbols the lane carried since its previous marker slot */
+void     vm_lane_slot(int h, int lane, unsigned symbol, int64_t data_symbols, int64_t now_fs);
+
 int      vm_done(int h, int64_t now_fs);
 int      vm_report(int h);
 
