@@ -53,8 +53,8 @@ The first statements set up the run and the line card:
      - group ``G`` with its source offset, its client rate in MB/s, its control mode, its GID pattern and the MFI of the frame sent at time 0. ``swing S`` adds ``S`` to Cn in odd group frames and takes it off in even ones, so Cn changes in every frame. ``no_data`` marks a group that must never align.
    * - ``member I group G [sq S] [delay D] [offset B] [idle] [unprovisioned]``
      - member ``I`` of group ``G``, its SQ, its delay in bytes of extended position, the bit offset of its bytes on the lane, whether it starts idle, and whether the host leaves it out of the provisioned set
-   * - ``client G lanes L first F``
-     - output lanes of the client of group ``G``
+   * - ``client G lanes L first F``, ``client G unconfigured``
+     - output lanes of the client of group ``G``. An unconfigured client is checked like any other, but ``provision`` leaves its ``CLIENT_CONFIG`` at 0, so it holds no lanes until a ``client_config`` write enables it.
 
 Members that are not declared send 0x00. A delay ``D`` sends frame ``n`` of the
 member when a member with no delay sends frame ``n + D div FRAME_BYTES``, plus
@@ -71,7 +71,13 @@ Timed statements begin with ``at T`` and must be in time order:
    * - ``provision [I ...]``
      - reads ``ID`` and ``VERSION``, then writes ``MEMBER_CONFIG`` of every provisioned member and ``CLIENT_CONFIG`` of every client. With member numbers it writes only ``MEMBER_CONFIG`` of those members, which provisions them again after ``deprovision``.
    * - ``client_off G``, ``client_on G``
-     - writes ``CLIENT_CONFIG`` of client ``G`` with its lanes and the enable cleared or set
+     - writes ``CLIENT_CONFIG`` of client ``G`` with the lanes the register holds when the write is issued and the enable cleared or set
+   * - ``client_config G L F on|off [refused C]``
+     - writes ``CLIENT_CONFIG`` of client ``G`` with lane count ``L``, first lane ``F`` and the enable. The model decides by the lane rules whether the write is taken, and the report fails where that differs from the scenario's statement (taken, or refused with code ``C``).
+   * - ``check_client G``
+     - reads ``CLIENT_CONFIG`` and ``CLIENT_REFUSALS`` of client ``G`` against the writes the model has taken and refused
+   * - ``watch_lanes``
+     - from now on, checks every marker slot of every output lane against the client that holds the lane
    * - ``write A D [status S]``
      - register write, with the expected status (0x00 if not given)
    * - ``read A [equals V] [mask M] [range L H] [delta D] [step L H] [status S] [within T]``
@@ -132,8 +138,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``MEMBER_STATUS`` against the model's in frame, MST, active, CTRL, SQ and, for a GID of ones or zeros, GID
    * - ``check_peak I [V [T]]``
      - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear, and against ``V`` within ``T`` bytes (8 if not given) where ``V`` is given
-   * - ``check_cn G``
-     - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs
+   * - ``check_cn G [kept]``
+     - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs. With ``kept`` every one of those frames must be demapped with a kept Cn, and the read must equal it.
    * - ``trace_select M0 M1 M2 M3``
      - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
    * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
@@ -239,6 +245,45 @@ and its response, so it takes the lower bound from the issue and the upper
 from the response, which loosens both by the bridge's latency (0.3 µs to
 3 µs in the scenarios). An enable followed by another disable with no data
 in between fails as well.
+
+The model keeps ``CLIENT_CONFIG`` of every client as the core holds it, and
+takes each write to it in the order of issue, which is the order in which
+the bridge delivers them. It refuses a write by the lane rules of the
+receiver interface (section Client output lanes), keeps the register, and
+counts the refusal with its reason code. Where a write breaks two rules at
+once, for example a new range past lane 15 for an enabled client, the
+specification gives no order between the codes, so the model accepts any
+code that applies as the last reason. ``check_client`` then reads
+``CLIENT_CONFIG`` exactly and ``CLIENT_REFUSALS`` with its count and an
+allowed reason, and a refused write must answer with status 0x00, since the
+status table has no other code for it. A refused write changes nothing else,
+so a refused write that would clear the enable leaves the client running,
+and a squelch is then a failure.
+
+The model also keeps which client holds each output lane. A client takes its
+range when a write that sets its enable is taken, keeps it while disabled,
+and gives it up when a write changes its range, at a core reset and at a tx
+reset. With ``watch_lanes`` the testbench hands the model every marker slot
+of every locked lane with a known slot count, with the data symbols the lane
+carried since its previous marker slot. A held lane must carry its client's
+marker with its index in the range, and a free lane an idle. A lane that was
+certainly free since its previous marker slot must have carried no data.
+After a write the owners are uncertain from its issue until 5 µs after its
+response, and either the old or the new owner may show in that window. Every
+lane must have been checked at least once while certain, and a core or tx
+reset during the watch fails the check, because the model does not follow
+the owners through it.
+
+A client that gives up its lanes ignores the columns the decoder hands it
+from then until its next marker column at least 5 µs after the write, since
+the client that takes the lanes may send data before its first marker there,
+and the decoder still counts those lanes as the old client's. A client that
+comes back on lanes it did not hold when it last ran cannot be seen before
+its first marker on them, so its first data column may start at any byte of
+a column that the latest member carried no earlier than 20 µs before the
+enable, at or after the byte where it stopped. Only the lower bound of the
+re-enable timing applies to it, and the marker period check stops at the
+write that moves its lanes. The report counts both cases.
 
 A member outside every provisioned set sleeps, so ``check_member_status``
 expects exactly 0x00000050 for it, and errors injected into it are not
@@ -516,6 +561,11 @@ and then the next frame from its first client byte. A restart search never
 starts at such a frame. The report gives how many frames kept a Cn, how many
 of them with a Cn other than their own, and how many of those the client
 check went through byte by byte. ``check_cn`` expects the kept Cn as well.
+With ``kept`` it counts only frames that the latest member has begun, since
+a frame that only the earlier members have begun is not read yet and its JC
+copies are not all in, and it fails where any frame of the window still
+uses its own Cn. A read placed there checks the one value that ``GROUP_CN``
+must show, the Cn of the group frame being read.
 
 Held resets have the effects of ``domain_reset``. A reset of the bridge
 clears ``ERROR_COUNT``, ``SCRATCH`` and ``DOMAIN_RESET`` and must touch no
@@ -528,6 +578,10 @@ What it leaves out
 
 The model does not place a member in another group, so a member moved by
 the host, which stays awake, is not tested at the top level.
+It does not check the data symbols on a lane while its owner is uncertain,
+nor which client's data a downstream receiver would take from a lane that
+another client took since its last marker (see the lane scenarios below).
+``CLIENT_REFUSALS`` is not read past its wrap at 65,536 refusals.
 It does not predict when the receiver aligns, only a bound on it, and
 it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
 ``TX_RATE``, ``TX_COLUMNS``, ``TX_UNDERFLOWS`` or ``CLIENT_BYTES``, which
@@ -700,13 +754,62 @@ the host can make after a unit goes to sleep or wakes.
      - a change of ``TX_RATE`` while disabled, because the group's rate is constant, and the first flag of the new FIFO entry, which is not seen at the ports
    * - ``client_reenable_marker_phase``
      - client 1 disabled and enabled six times and client 2 once, with the write reaching the core just after a marker slot (client 1 and the right-side client 2), and the first data column 12 slots before and 4 to 37 slots after a marker slot. Each disable spans a marker slot.
-     - a first data column within 3 slots of a marker slot, which the scenario could not place, and lanes taken over from a disabled client by another client
+     - a first data column within 3 slots of a marker slot, which the scenario could not place
    * - ``gated_member_group``
      - a member that has always slept with frames on its lane, and another with 0x00 on it: every member register read, and written where it can be. Two groups that have always slept, one of them with an enabled client. Group 1 put to sleep by taking out both members, errored FAS sent to a sleeping member, and both members provisioned again, each step with reads right behind the writes, then the group forming with both members and ``PSI`` back at 0x08
      - the exact cycles ``S`` + 2 to ``S`` + 5, which the host cannot reach, and a member taken out and back in before it sleeps, which the interface rules out
    * - ``gated_trace_events``
      - an idle member and an active member taken out while in frame, as a loss of frame and a loss of multiframe trigger, with the trigger positions and the ``OOF_EVENTS`` that must not count, and both provisioned again
      - a member moved to another group, which stays awake, because the model cannot move a member between groups
+
+Tests of output lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+These scenarios follow the lane rules of the receiver interface, section
+Client output lanes, and its table of group and lane resources. All four
+share one line card: clients 0 to 2 of three running groups on lanes 0 and
+1, 4 to 6 and 9 and 10, and an unconfigured client 3 whose group runs as
+well, so that a write taken by mistake puts a running client on the lanes.
+Every client is checked byte for byte throughout and ``watch_lanes`` checks
+every marker slot. Each has a copy at full frame with the name ending in
+``_full``, which ``make sim-full`` runs.
+
+.. list-table:: Scenarios of output lanes
+   :header-rows: 1
+
+   * - Scenario
+     - What it drives
+     - What it does not reach
+   * - ``lanes_moved_from_disabled``
+     - client 1 disabled, its lane count written 0, lanes 4 to 6 free for three marker slots, then client 3 enabled on them and client 1 enabled on the free lanes 11 to 13 of the other side, with ``CLIENT_CONFIG`` and ``CLIENT_REFUSALS`` read after every write and ``TX_STATUS`` and ``CLIENT_BYTES`` of client 3
+     - the new client's data before its first marker on the lanes, which a downstream receiver cannot place
+   * - ``lanes_overlap_refused``
+     - writes of client 3, disabled with no lanes, whose ranges overlap each running client, all of client 0's range and client 1's range while client 1 is disabled and holds it, writes of disabled client 1 over clients 0 and 2, and a range of client 3 that it has never held refusing client 1. Each must be refused with code 2 and leave every register and client as it was.
+     - an overlap refused while the other client is being enabled, since the host cannot place two writes in one core cycle
+   * - ``lanes_change_enabled_refused``
+     - lane count and first lane changes to free lanes written to enabled clients 0 and 2, one of them clearing the enable and one with a count of 0, all refused with code 1 and the clients running on. Ranges that end past lane 15 on disabled client 3 (``F`` + ``L`` of 17 and 18, ``L`` of 17 and 31 from lane 15, whose sum a 5-bit adder would wrap to 0 and 14), refused with code 3. Two writes that break two rules at once, and the same writes with the lanes held, which are taken.
+     - the order of the reason codes, which the specification does not give
+   * - ``lanes_enable_after_free``
+     - the write that frees lanes 4 to 6 and the enable that takes them queued together, so the bridge takes the enable as its next request, once with a lane count of 0 and once with a move of the disabled client to lanes 12 to 14, which then takes them with ``client_on``
+     - a gap of less than one request between the two writes, which the bridge cannot deliver
+
+Tests of the kept Cn
+~~~~~~~~~~~~~~~~~~~~
+
+The receiver interface (section Parity errors) keeps the Cn of the last frame
+with a good JC copy while every active member's copy is rejected.
+``parity_burst`` reaches it through parity errors, and the scenario below
+through JC CRC errors.
+
+.. list-table:: Scenarios of the kept Cn
+   :header-rows: 1
+
+   * - Scenario
+     - What it drives
+     - What it does not reach
+   * - ``jc_errors_all_members``, ``jc_errors_all_members_full``
+     - JC CRC errors on every active member of a three-member group for 30 frames (12 at full frame), whose Cn swings by 20 in every frame, with an idle member's good copies passed over. About half the frames demapped with the kept Cn differ from their own and are checked byte by byte. ``check_cn 0 kept`` reads ``GROUP_CN`` while every frame of its window keeps the Cn, and ``JC_ERRORS`` counts every copy. A second burst leaves one member's copies good, so every frame keeps its own Cn.
+     - copies rejected on the active members in different frames, which leaves no frame without a good copy
 
 Testbench
 ---------
@@ -855,7 +958,11 @@ slot, markers with the same fault bit on every lane. The columns go to the
 model in order, each with the time of its last symbol, and for a marker
 column the low 8 bits of each lane's marker. A marker column of idles ends
 the client, since the client was disabled, and a change of fields or of the
-lanes claiming the client forms it again.
+lanes claiming the client forms it again. A marker of another client on one
+of a client's lanes ends that client at once, so that two clients never
+take columns from one lane. Every marker slot of a locked lane whose slot
+count is known also goes to the model, with the number of data symbols the
+lane carried since its previous marker slot, for ``watch_lanes``.
 
 A tx reset restarts the slot numbering, and a board reset or a gap of more
 than 4 ns in a forwarded clock can move the bit phase. The testbench sees the
@@ -1278,6 +1385,12 @@ testbench and the model were written from the specification by others.
    * - ``client_disable_enable``, ``gated_member_group``, ``gated_trace_events``
      - the register values and client output of the receiver interface for sleeping units and a disabled client
      - a copy that ignores the client enable in the demapper, a copy whose members and groups never sleep, and a demapper that packs without waiting for its data line to refill (scratch copies, ``runs/clock-gating.md``)
+   * - ``lanes_moved_from_disabled``, ``lanes_overlap_refused``, ``lanes_change_enabled_refused``, ``lanes_enable_after_free`` and their ``_full`` copies
+     - the lane rules, ``CLIENT_REFUSALS`` and the lane owners at every marker slot
+     - the RTL of 1eb4fc5, which has no ``CLIENT_REFUSALS`` and takes every ``CLIENT_CONFIG`` write, and a model copy in which a disabled client holds no lanes (run once by hand)
+   * - ``jc_errors_all_members``, ``jc_errors_all_members_full``
+     - the kept Cn in the client bytes and ``GROUP_CN``
+     - a model copy that demaps every frame with its own Cn, and a ``check_cn 0 kept`` placed before the kept frames (run once by hand)
    * - ``client_disable_enable``, ``client_reenable_marker_phase``: marker period and re-enable timing
      - a disabled client's markers one period apart, and its first data column after the enable within the re-enable timing
      - the lane scheduler of release 1.0, which sends idle on a disabled client's lanes (``runs/client-restart.md``)
