@@ -250,13 +250,11 @@ The model keeps ``CLIENT_CONFIG`` of every client as the core holds it, and
 takes each write to it in the order of issue, which is the order in which
 the bridge delivers them. It refuses a write by the lane rules of the
 receiver interface (section Client output lanes), keeps the register, and
-counts the refusal with its reason code. Where a write breaks two rules at
-once, for example a new range past lane 15 for an enabled client, the
-specification gives no order between the codes, so the model accepts any
-code that applies as the last reason. ``check_client`` then reads
-``CLIENT_CONFIG`` exactly and ``CLIENT_REFUSALS`` with its count and an
-allowed reason, and a refused write must answer with status 0x00, since the
-status table has no other code for it. A refused write changes nothing else,
+counts the refusal with its reason code, the lowest one where a write breaks
+two rules at once (for example a new range past lane 15 for an enabled
+client). ``check_client`` then reads ``CLIENT_CONFIG`` and
+``CLIENT_REFUSALS`` exactly, and a refused write must answer with status
+0x00, since the status table has no other code for it. A refused write changes nothing else,
 so a refused write that would clear the enable leaves the client running,
 and a squelch is then a failure.
 
@@ -787,8 +785,8 @@ every marker slot. Each has a copy at full frame with the name ending in
      - writes of client 3, disabled with no lanes, whose ranges overlap each running client, all of client 0's range and client 1's range while client 1 is disabled and holds it, writes of disabled client 1 over clients 0 and 2, and a range of client 3 that it has never held refusing client 1. Each must be refused with code 2 and leave every register and client as it was.
      - an overlap refused while the other client is being enabled, since the host cannot place two writes in one core cycle
    * - ``lanes_change_enabled_refused``
-     - lane count and first lane changes to free lanes written to enabled clients 0 and 2, one of them clearing the enable and one with a count of 0, all refused with code 1 and the clients running on. Ranges that end past lane 15 on disabled client 3 (``F`` + ``L`` of 17 and 18, ``L`` of 17 and 31 from lane 15, whose sum a 5-bit adder would wrap to 0 and 14), refused with code 3. Two writes that break two rules at once, and the same writes with the lanes held, which are taken.
-     - the order of the reason codes, which the specification does not give
+     - lane count and first lane changes to free lanes written to enabled clients 0 and 2, one of them clearing the enable and one with a count of 0, all refused with code 1 and the clients running on. Ranges that end past lane 15 on disabled client 3 (``F`` + ``L`` of 17 and 18, ``L`` of 17 and 31 from lane 15, whose sum a 5-bit adder would wrap to 0 and 14), refused with code 3. Writes that break codes 1 and 2, 1 and 3, 2 and 3 and all three at once, recorded with the lowest code, and the same writes with the lanes held, which are taken.
+     - the count's wrap at 65,536 refusals
    * - ``lanes_enable_after_free``
      - the write that frees lanes 4 to 6 and the enable that takes them queued together, so the bridge takes the enable as its next request, once with a lane count of 0 and once with a move of the disabled client to lanes 12 to 14, which then takes them with ``client_on``
      - a gap of less than one request between the two writes, which the bridge cannot deliver

@@ -27,8 +27,7 @@ std::string codes(unsigned reasons)
 
 }  // namespace
 
-// Reason codes that refuse a write of data to CLIENT_CONFIG of client, bit c for code c. The
-// specification gives no order among them, so every code that applies is allowed.
+// Reason codes that refuse a write of data to CLIENT_CONFIG of client, bit c for code c
 unsigned Model::client_refusal(int client, uint32_t data) const
 {
     const uint32_t held = client_register[client];
@@ -68,7 +67,9 @@ void Model::client_config_issued(HostAccess &access, int64_t now)
         if (now >= reset.hold_fs && now < reset.release_fs)
             return;
 
-    const unsigned reasons = client_refusal(g, access.data);
+    // A write that breaks several rules is recorded with the lowest code.
+    unsigned reasons = client_refusal(g, access.data);
+    reasons &= 0u - reasons;
     access.client_reasons = reasons;
     if (access.client_expect >= 0) {
         bool agrees = access.client_expect == 0 ? reasons == 0 : ((reasons >> access.client_expect) & 1) != 0;
