@@ -1385,10 +1385,10 @@ testbench and the model were written from the specification by others.
      - a copy that ignores the client enable in the demapper, a copy whose members and groups never sleep, and a demapper that packs without waiting for its data line to refill (scratch copies, ``runs/clock-gating.md``)
    * - ``lanes_moved_from_disabled``, ``lanes_overlap_refused``, ``lanes_change_enabled_refused``, ``lanes_enable_after_free`` and their ``_full`` copies
      - the lane rules, ``CLIENT_REFUSALS`` and the lane owners at every marker slot
-     - the RTL of 1eb4fc5, which has no ``CLIENT_REFUSALS`` and takes every ``CLIENT_CONFIG`` write, and a model copy in which a disabled client holds no lanes (run once by hand)
+     - the RTL of 1eb4fc5, which has no ``CLIENT_REFUSALS`` and takes every ``CLIENT_CONFIG`` write, and a model copy in which a disabled client holds no lanes (run once by hand, ``runs/lane-rules.md``)
    * - ``jc_errors_all_members``, ``jc_errors_all_members_full``
      - the kept Cn in the client bytes and ``GROUP_CN``
-     - a model copy that demaps every frame with its own Cn, and a ``check_cn 0 kept`` placed before the kept frames (run once by hand)
+     - a model copy that demaps every frame with its own Cn, and a ``check_cn 0 kept`` placed before the kept frames (run once by hand, ``runs/lane-rules.md``)
    * - ``client_disable_enable``, ``client_reenable_marker_phase``: marker period and re-enable timing
      - a disabled client's markers one period apart, and its first data column after the enable within the re-enable timing
      - the lane scheduler of release 1.0, which sends idle on a disabled client's lanes (``runs/client-restart.md``)
