@@ -111,7 +111,7 @@ module tb_hooks;
 
 `ifndef TB_NETLIST
   // Lane ownership in tx. The ranges are the scheduler's range stage, where a
-  // client's range counts from its enable until it changes or tx resets. No
+  // client's range counts from its first status after a tx reset. No
   // lane may lie in two such ranges, and in a marker slot every lane of a
   // range must carry its client's marker. The symbols of a slot come from
   // the ranges two cycles older, so those are checked against them.
@@ -129,7 +129,7 @@ module tb_hooks;
     bit [8:0]  symbol;
     int        first;
 
-    lanes_kept[0]  = armidale_tb.dut.transmit.scheduler.range_kept;
+    lanes_kept[0]  = armidale_tb.dut.transmit.scheduler.range_held;
     lanes_start[0] = armidale_tb.dut.transmit.scheduler.range_start;
     lanes_end[0]   = armidale_tb.dut.transmit.scheduler.range_end;
 
