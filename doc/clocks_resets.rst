@@ -42,7 +42,7 @@ Clocks
      - ``tx_right_clock``
      - 100 MHz
      - right PLL, whose 200 MHz output drives the bank 3 ECLKSYNCB
-     - right elastic FIFO read side, right ODDRX2F
+     - right elastic FIFO read side with its reset synchronizer (``right_bank_reset``), right ODDRX2F
    * - sdram
      - ``sdram_clock``
      - 100 MHz
@@ -475,6 +475,12 @@ delay allowed from the source flop to the first destination flop.
      - same FIFO
      - 1 tx_r + 4 tx cycles
      - Gray pointer bits 10 ns
+   * - tx
+     - tx_r
+     - tx reset, which asserts and releases the tx_r reset beside the right bank
+     - ``right_bank_reset`` in ``right_lane_elastic``
+     - asserted at once, released 2 tx_r cycles after ``tx_reset``, and each unit's copy one cycle later
+     - release path one domain period
    * - bridge
      - core, lane_l, lane_r, tx, sdram
      - register access, and the burst read command into sdram
@@ -640,6 +646,18 @@ two states. The monitor sees only the spacing of toggle edges and cannot
 tell the difference. We still hold these paths to one period of the
 monitored clock, as for the release of a domain reset.
 
+The tx_r reset is the one domain reset that crosses the device as a
+crossing rather than inside its domain. ``tx_reset`` leaves the tx root in
+the reset block and reaches the two flops of ``right_bank_reset`` beside
+bank 3, which release ``tx_right_reset`` on ``tx_right_clock``. The first
+flop may go metastable, as in any two-flop synchronizer, and the second
+gives it a cycle to settle. The route only delays the release, and we hold
+it to one tx_r period like the other reset causes. The paths from
+``tx_right_reset`` to its users then stay near the bank. Before, the root of
+tx_r sat in the reset block, and its single route to the elastic FIFO was
+the tx_r critical path of the release 1.1 run (7.41 ns of routing on seed 1,
+*Floorplan*, section Timing by clock domain).
+
 The resequencer's ``aligned`` is the AND of four core flops (``running``,
 ``packet_ok``, ``set_valid`` and ``cn_ok``), and it can glitch when two of
 them change on the same core edge. ``armidale_top`` therefore registers the
@@ -752,6 +770,10 @@ its bound covers the registers at both ends:
      - release path
      - any cell
      - any flop of a ``domain_reset``, at its asynchronous reset pin
+   * - ``right_bank_reset``
+     - release path
+     - ``reset_out`` of a ``domain_reset``
+     - ``meta`` and ``stable`` of a ``right_bank_reset``
    * - ``clock_plan``
      - whole bound
      - any flop of ``clock_plan``
@@ -802,19 +824,20 @@ report that place a cell of the critical paths differently.
 
 ``crossing-check-broken`` shows that the check fails. It places and routes
 ``tests/cases/crossing/crossing_probe.v``, an ``async_fifo``, two
-``sync_bit`` and a ``sync_pulse`` between a 90 MHz and a 50 MHz clock, and
-checks it against the probe's own table in ``tests/cases/crossing``. The
-same probe with ``PLANT_UNSYNCHRONIZED`` defined takes one level straight
-into a flop of the other clock, and a copy of the table bounds the Gray
-pointer bits at 0.5 ns. Both must fail with the lines in the matching
+``sync_bit``, a ``sync_pulse`` and a ``right_bank_reset`` between a 90 MHz
+and a 50 MHz clock, and checks it against the probe's own table in
+``tests/cases/crossing``. The same probe with ``PLANT_UNSYNCHRONIZED``
+defined takes one level straight into a flop of the other clock, a copy of
+the table bounds the Gray pointer bits at 0.5 ns, and another leaves out the
+row of the bank reset. Each must fail with the lines in the matching
 ``.expected`` file, as must a report without its net timings and a missing
-netlist. The target takes about 7 seconds.
+netlist. The target takes about 10 seconds.
 
 The probe's table lists the FIFO's reset and closed flags in rows of their
 own, and the check fails the probe on them if those rows are taken out. The
-probe needs ``rtl/common/reset_branch.v`` since the FIFO gained its reset
-branches, and its figures below were taken with that file added to
-``CROSSING_RTL`` on the make command line.
+probe's figures below come from ``make -f flow/flow.mk crossing-check-broken``
+with ``rtl/shell/right_bank_reset.v`` in ``CROSSING_RTL``, on the branch
+that added it (runs/tx-right-reset.md).
 
 .. list-table:: Crossing check with the rows above (``make crossing-check-broken``, and the check on two whole-design runs)
    :header-rows: 1
@@ -825,19 +848,24 @@ branches, and its figures below were taken with that file added to
      - Over bound
      - Result
    * - probe, against its own table
-     - 18
+     - 20
      - 0
      - 0
      - pass
    * - probe with ``PLANT_UNSYNCHRONIZED``
-     - 18
+     - 20
      - 1 (into ``other_seen``)
      - 0
      - fail, as required
    * - probe, Gray pointer bits bounded at 0.5 ns
-     - 18
+     - 20
      - 0
      - 5
+     - fail, as required
+   * - probe, table without the row of ``right_bank_reset``
+     - 20
+     - 2 (into ``meta`` and ``stable``)
+     - 0
      - fail, as required
    * - probe report without net timings, missing netlist
      - none read
@@ -967,11 +995,14 @@ reset hold, so a lane side is cleared before it opens again.
 Resets
 ------
 
-Every domain reset is built in ``reset_plan`` by a ``domain_reset`` from the
-causes in the table below. It is asserted asynchronously, released on the
-domain's own clock through two flops, and lasts at least 16 cycles of that
-clock. The power-on reset is ``reset_n`` passed through the same module on
-the oscillator, which needs no PLL.
+Every domain reset but tx_r's is built in ``reset_plan`` by a
+``domain_reset`` from the causes in the table below. It is asserted
+asynchronously, released on the domain's own clock through two flops, and
+lasts at least 16 cycles of that clock. The power-on reset is ``reset_n``
+passed through the same module on the oscillator, which needs no PLL. The
+tx_r reset is ``tx_reset`` passed through the two flops of
+``right_bank_reset`` in the right elastic FIFO, so it has the causes of tx
+and lasts at least as long, 16 cycles of the same frequency.
 
 .. list-table:: Reset causes
    :header-rows: 1
@@ -991,9 +1022,12 @@ the oscillator, which needs no PLL.
    * - ``lane_reset[side]``
      - power-on reset, the side's lane monitor, ``DOMAIN_RESET`` bit 2 or 3
      - the side's ``lane_clock``
-   * - ``tx_reset``, ``tx_right_reset``
+   * - ``tx_reset``
      - power-on reset, ``tx_edge_ready`` low, ``DOMAIN_RESET`` bit 4
-     - ``tx_clock`` and ``tx_right_clock``
+     - ``tx_clock``
+   * - ``tx_right_reset``
+     - ``tx_reset``
+     - ``tx_right_clock``, two cycles after ``tx_reset``
    * - ``sdram_reset``
      - power-on reset, left PLL not locked, ``DOMAIN_RESET`` bit 5
      - ``sdram_clock``
@@ -1053,12 +1087,41 @@ to 7, and nextpnr hands out globals in the order of the DCCA names, so a
 reset would get one of them only by the accident of its name. We did not try
 it, because the branches need no help from the router.
 
+The tx_r domain is small and sits at the right edge, next to bank 3: the
+elastic FIFO's read side and the right DDR cells. Its root used to be a
+``domain_reset`` in ``reset_plan``, which the placer kept beside the other
+roots and the reset causes at the top of the device, because nothing but one
+net pulled it towards its users. Its root is now the second flop of
+``right_bank_reset``, and both flops are placed by BEL attributes in the
+tile at X 121, Y 80, beside the I/O cell of ``lane_r_clk`` and in the middle
+of the lane_r pins (Y 53 to 92). A fixed place is needed, because a root
+that the placer may move can end up anywhere along its single route, and
+tx_r then has a long path of its own again. The attributes name a tile of
+the LFE5U-85F, so they must be moved if the right lanes move to other pins.
+
+.. list-table:: right_bank_reset ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clock``
+     - in
+     - ``tx_right_clock``
+   * - ``root_reset``
+     - in
+     - ``tx_reset``, from the tx root
+   * - ``local_reset``
+     - out
+     - ``tx_right_reset``, set at once by ``root_reset`` and cleared on the second clock edge after it is released
+
 The reset rules hold with the branches:
 
 - Assertion stays asynchronous, because the root sets every branch without a
   clock.
 - Release stays synchronous to the domain clock, and every copy lasts one
-  cycle longer than its root, so at least 17 cycles.
+  cycle longer than its root, so at least 17 cycles. In tx_r the copies
+  last three cycles longer than ``tx_reset``.
 - Each FIFO side samples the other side's branch, so the handshake of `FIFO
   reset`_ is unchanged.
 - The units of a domain leave reset together, one cycle after the root. A
@@ -1076,7 +1139,8 @@ While ``reset_n`` is low every domain and every activity divider is held.
 When it rises, the power-on reset ends 18 oscillator cycles later, the
 dividers start, and the bridge comes out of reset on ``usb_clk``. Core and
 sdram leave reset when the left PLL has locked. tx and tx_r wait until both
-PLLs have locked and the transmit edge clock restart has finished.
+PLLs have locked and the transmit edge clock restart has finished, and tx_r
+follows tx by two of its cycles.
 ``DOMAIN_RESET`` is a bridge register and clears only with the bridge, so a
 domain that the host holds stays held until power-on.
 

@@ -1,9 +1,12 @@
 Floorplan
 =========
 
-The receiver has no region constraints. Only the package pins and the two
-PLLs are fixed, and nextpnr's static placer arranges the fabric logic
-around them. The placement, block RAM rows and I/O cells below are those of
+The receiver has no region constraints. Only the package pins, the two
+PLLs and the two flops of the tx_r reset synchronizer are fixed, and
+nextpnr's static placer arranges the fabric logic around them. The
+synchronizer (``right_bank_reset``) is placed by BEL attributes in the tile
+at X 121, Y 80, beside the I/O cell of ``lane_r_clk`` (*Clock and reset
+plan*, section Distribution). The release 1.1 run below predates it. The placement, block RAM rows and I/O cells below are those of
 the release 1.1 run, ``make full`` from a clean clone of commit
 ``8ee3897``, whose place and route step runs seeds 1 to 4 side by side
 (``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
@@ -462,6 +465,12 @@ still meets its target by 1.8 ns. Seeds 2 to 4 have the same tx_r path
 RAM of group 0's client FIFO (5.05 ns) and a 3.36 ns route to the head
 register 41 columns away, the kind of path that limited sdram in release
 1.0.
+
+Both paths are gone from the RTL since this run, which has not been placed
+and routed at full size again. The tx_r root now sits beside bank 3 and
+takes ``tx_reset`` across the device as a crossing, and the client FIFO's
+head register is the block RAM's own output register, whose clock to
+output is 0.84 ns (runs/tx-right-reset.md).
 
 Not checked
 -----------

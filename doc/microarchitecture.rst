@@ -9,7 +9,9 @@ Conventions
 
 The RTL is Verilog-2005. Resets are active high and named ``*_reset``. Every
 domain reset is asserted asynchronously and released synchronously to its own
-clock by ``domain_reset``, and lasts at least 16 cycles of its clock. Each unit
+clock by ``domain_reset``, and lasts at least 16 cycles of its clock. tx_r's
+reset is the tx reset, synchronized by ``right_bank_reset`` beside the right
+transmit bank. Each unit
 resets its flops from its own ``reset_branch`` copy of the domain reset
 (*Clock and reset plan*, section Distribution). Flip-flops that hold only data
 have no reset. Signals that cross a clock domain do so only
@@ -31,12 +33,25 @@ I/O and LVDS buffers.
 SRAM macros
 ~~~~~~~~~~~
 
-Two macros are used, ``sram_2kx9`` (2,048 words of 9 bits) and
-``sram_512x36`` (512 words of 36 bits). Each is a simple dual-port RAM with
-a write port and a read port, each on its own clock, and a registered read.
-The word read at a rising edge with ``read_enable`` high appears after that
-edge and holds until the next read. On the FPGA each macro maps to one
-DP16KD.
+Three macros are used, ``sram_2kx9`` (2,048 words of 9 bits),
+``sram_512x36`` (512 words of 36 bits) and ``sram_512x36_pipelined``. Each
+is a simple dual-port RAM with a write port and a read port, each on its own
+clock, and a registered read. The word read at a rising edge with
+``read_enable`` high appears after that edge and holds until the next read.
+On the FPGA each macro maps to one DP16KD.
+
+``sram_512x36_pipelined`` adds an output register behind the read register.
+It loads the read register's word at a rising edge with ``output_enable``
+high, and ``read_data`` is the output register. Yosys does not infer the
+DP16KD's own output register, so the wrapper instantiates the block RAM in
+the FPGA synthesis (``SYNTHESIS`` defined, ``ASIC`` not) with the pins that
+yosys gives ``sram_512x36`` and REGMODE ``OUTREG`` on both halves. Every
+simulation uses the model, which is ``sram_512x36`` with a register behind
+it. The block RAM's clock to output is then 0.84 ns instead of 5.05 ns
+(Trellis timing database, speed 7). Note that the output register's
+behaviour in the 36-bit form, with ``OCEB`` enabling both halves, is taken
+from nextpnr's lowering of the PDPW16KD primitive and from our testbench
+model of the DP16KD, not from a board.
 
 The macro leaves a read undefined when it meets a write of the same address
 at the same edge, so a caller must never read a word in the cycle in which
@@ -64,7 +79,7 @@ not read a word until the write of it has been handed across the crossing.
      - ``sdram_clock`` on both ports
      - A slot is read only once its last word is written and it has entered the queue, and written again only after its last word was fetched. A new capture starts only once the writer is empty.
    * - ``async_fifo`` with ``MEMORY`` = "sram" (client FIFOs, trace capture and readback FIFOs)
-     - ``sram_512x36``, or ``sram_2kx9`` above 512 words
+     - ``sram_512x36``, ``sram_512x36_pipelined`` with ``HEAD_IN_SRAM`` (client FIFOs), or ``sram_2kx9`` above 512 words
      - write and read clocks of the crossing
      - A word is read only after the write pointer that covers it has crossed to the read side, and written only after the read pointer that freed it has crossed to the write side.
 
@@ -156,7 +171,7 @@ Clock domains
      - 100 MHz, divided from the left 200 MHz edge clock
    * - tx_r
      - ``tx_right_clock``
-     - ``tx_right_reset``
+     - ``tx_right_reset``, inside ``right_lane_elastic``
      - 100 MHz from a second PLL, with the right 200 MHz edge clock
    * - sdram
      - ``sdram_clock``
@@ -250,6 +265,14 @@ cycle, and the route to a head register by a reader far away then gets a
 cycle of its own. A new word reaches ``read_valid`` one more read clock
 later, a pop every cycle is still served, and ``read_fill`` can reach
 ``DEPTH`` + 3. Trace capture uses it for its capture FIFOs.
+
+With ``HEAD_IN_SRAM`` set to 1 (512 words or fewer, no ``OUTPUT_REGISTER``),
+the head register is the output register of ``sram_512x36_pipelined``. It
+loads on the same condition as the head register in flops, from the same
+read register, so every port of the FIFO behaves exactly as without the
+parameter, cycle for cycle. The head word then leaves the block RAM 0.84 ns
+after the clock and has the rest of the cycle for the route to its reader.
+The client FIFOs use it, which also saves their 576 head flops.
 
 FIFO reset
 ~~~~~~~~~~
@@ -667,7 +690,8 @@ demapper also sums Cn and counts core cycles over each 16-frame window for
 the rate NCO.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
-``sram_512x36`` wrappers, read through ``client_buffer``, two entries in
+``sram_512x36_pipelined`` wrappers, with its head word in their output
+registers (``HEAD_IN_SRAM``), read through ``client_buffer``, two entries in
 flops on the tx side. The SRAM wrappers have separate write and read clocks
 for this use. The buffer and its ports are described under Tx domain. ``vcat_core`` also carries each client's status (window
 Cn sum, window cycles, live, enable and lane range) into the tx domain through
@@ -935,7 +959,7 @@ needs at most one long route in a cycle.
    * - From
      - To
      - Registered at the receiving end
-   * - client FIFO SRAM side
+   * - client FIFO SRAM side, entry from the block RAMs' output registers
      - ``client_buffer``
      - entry, valid and fill (``landing_*``)
    * - ``client_buffer``

@@ -43,6 +43,7 @@ PARTS = {
     ("register_crossing", "answer fields"): (("register_crossing", {"answer_number", "answer_data",
                                                                     "answer_error"}), ANY),
     ("domain_reset", "release path"): (ANY, ("domain_reset", ANY)),
+    ("right_bank_reset", "release path"): (("domain_reset", {"reset_out"}), ("right_bank_reset", {"meta", "stable"})),
     ("clock_plan", ""): (("clock_plan", ANY), ANY),
 }
 

@@ -182,10 +182,11 @@ crossing-check:
 
 # The crossing check must pass a small two-clock probe through the crossing
 # modules, and fail it with one synchronizer replaced by a bare flop, with a
-# bound that the probe's routing cannot meet, and without its inputs.
+# bound that the probe's routing cannot meet, with the row of its bank reset
+# taken out, and without its inputs.
 CROSSING_CASES := tests/cases/crossing
 CROSSING_RTL   := rtl/common/reset_branch.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/sync_pulse.v \
-                  rtl/common/domain_reset.v $(CROSSING_CASES)/crossing_probe.v
+                  rtl/common/domain_reset.v rtl/shell/right_bank_reset.v $(CROSSING_CASES)/crossing_probe.v
 CROSSING_BUILD := $(BUILD)/crossing-check
 
 # Probe through yosys and nextpnr: $(1) build name, $(2) yosys defines
@@ -208,7 +209,7 @@ endef
 
 crossing-check-broken:
 	@mkdir -p $(CROSSING_BUILD)
-	@rm -f $(CROSSING_BUILD)/*.json $(CROSSING_BUILD)/*.txt
+	@rm -f $(CROSSING_BUILD)/*.json $(CROSSING_BUILD)/*.txt $(CROSSING_BUILD)/*.rst
 	$(call crossing_probe,clean,)
 	$(call crossing_probe,planted,-DPLANT_UNSYNCHRONIZED)
 	python3 flow/crossing_check.py --table $(CROSSING_CASES)/crossings.rst \
@@ -219,6 +220,11 @@ crossing-check-broken:
 	$(call crossing_must_fail,tight_bound,--table $(CROSSING_CASES)/crossings_tight.rst \
 		--routed $(CROSSING_BUILD)/clean_routed.json --report $(CROSSING_BUILD)/clean_report.json,\
 		$(CROSSING_CASES)/tight_bound.expected)
+	sed '/^   \* - a$$/{N;N;/right bank/{N;N;d}}' $(CROSSING_CASES)/crossings.rst > $(CROSSING_BUILD)/crossings_without_bank.rst
+	! cmp -s $(CROSSING_CASES)/crossings.rst $(CROSSING_BUILD)/crossings_without_bank.rst
+	$(call crossing_must_fail,unlisted_bank_reset,--table $(CROSSING_BUILD)/crossings_without_bank.rst \
+		--routed $(CROSSING_BUILD)/clean_routed.json --report $(CROSSING_BUILD)/clean_report.json,\
+		$(CROSSING_CASES)/unlisted_bank_reset.expected)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["detailed_net_timings"]; \
 		json.dump(report, open(sys.argv[2], "w"))' $(CROSSING_BUILD)/clean_report.json $(CROSSING_BUILD)/plain_report.json
 	$(call crossing_must_fail,plain_report,--table $(CROSSING_CASES)/crossings.rst \
@@ -227,7 +233,7 @@ crossing-check-broken:
 	$(call crossing_must_fail,missing_netlist,--table $(CROSSING_CASES)/crossings.rst \
 		--routed $(CROSSING_BUILD)/missing.json --report $(CROSSING_BUILD)/clean_report.json,\
 		$(CROSSING_CASES)/missing_netlist.expected)
-	@echo "crossing-check-broken: PASS, the probe passed and its four broken inputs failed"
+	@echo "crossing-check-broken: PASS, the probe passed and its five broken inputs failed"
 
 # Every timed port of the routed run for SEED against the I/O registers
 # table of the budgets: its first or last flop must sit in the I/O cell, with

@@ -36,13 +36,8 @@ module tb_hooks;
         else release armidale_tb.dut.resets.lane_left.reset_in;
         if (hold[LANE_R]) force armidale_tb.dut.resets.lane_right.reset_in = 1'b1;
         else release armidale_tb.dut.resets.lane_right.reset_in;
-        if (hold[TX]) begin
-          force armidale_tb.dut.resets.transmit.reset_in = 1'b1;
-          force armidale_tb.dut.resets.transmit_right.reset_in = 1'b1;
-        end else begin
-          release armidale_tb.dut.resets.transmit.reset_in;
-          release armidale_tb.dut.resets.transmit_right.reset_in;
-        end
+        if (hold[TX]) force armidale_tb.dut.resets.transmit.reset_in = 1'b1;
+        else release armidale_tb.dut.resets.transmit.reset_in;
         if (hold[SDRAM]) force armidale_tb.dut.resets.sdram.reset_in = 1'b1;
         else release armidale_tb.dut.resets.sdram.reset_in;
 `endif

@@ -1,7 +1,8 @@
 // Transmit path wrapper for out-of-context timing only
 //
 // tx_path is the four client FIFOs, tx_core and the right lane elastic FIFO,
-// with their domain resets built as in reset_plan. The FIFOs' write side
+// with their domain resets built as in reset_plan and tx_r's in the elastic
+// FIFO. The FIFOs' write side
 // takes its entries from ports, so only the read side and tx are exercised.
 module tx_path (
     input  wire              core_clock,
@@ -27,13 +28,11 @@ module tx_path (
     output wire [31:0]       left_lane_bits,
 
     input  wire              tx_right_clock,
-    input  wire              tx_right_reset_cause,
     output wire [31:0]       right_lane_bits
 );
 
     wire core_reset;
     wire tx_reset;
-    wire tx_right_reset;
 
     domain_reset core (
         .clock    (core_clock),
@@ -45,12 +44,6 @@ module tx_path (
         .clock    (tx_clock),
         .reset_in (tx_reset_cause),
         .reset_out(tx_reset)
-    );
-
-    domain_reset transmit_right (
-        .clock    (tx_right_clock),
-        .reset_in (tx_right_reset_cause),
-        .reset_out(tx_right_reset)
     );
 
     // Client FIFOs
@@ -110,7 +103,6 @@ module tx_path (
         .tx_reset      (tx_reset),
         .tx_bits       (lane_bits[63:32]),
         .tx_right_clock(tx_right_clock),
-        .tx_right_reset(tx_right_reset),
         .tx_right_bits (right_lane_bits)
     );
 

@@ -8,11 +8,14 @@
 // wrappers, the next word waits in the wrapper's read register and the head
 // word in a head register. OUTPUT_REGISTER puts one more register between
 // the two, for a block RAM that may be placed far from the reader.
+// HEAD_IN_SRAM makes the head register the output register of the SRAM
+// macro itself, in the 512-word form without OUTPUT_REGISTER.
 module async_fifo #(
     parameter WIDTH           = 8,
     parameter DEPTH_LOG2      = 4,
     parameter MEMORY          = "registers",
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    parameter HEAD_IN_SRAM    = 0
 ) (
     input  wire                  write_clock,
     input  wire                  write_reset,
@@ -32,6 +35,7 @@ module async_fifo #(
     localparam DEPTH        = 1 << DEPTH_LOG2;
     localparam POINTER_BITS = DEPTH_LOG2 + 1;
     localparam USE_SRAM     = (MEMORY == "sram") && (DEPTH_LOG2 <= 11);
+    localparam SRAM_HEAD    = USE_SRAM && (HEAD_IN_SRAM != 0) && (DEPTH_LOG2 <= 9) && (OUTPUT_REGISTER == 0);
 
     function [POINTER_BITS-1:0] to_gray;
         input [POINTER_BITS-1:0] value;
@@ -269,15 +273,19 @@ module async_fifo #(
             end
 
             // Prefetch and head registers
-            // The head word is held in flops, so the reader's pop decision never
-            // waits for the SRAM's clock to output. The word behind it waits in
-            // the SRAM read register, so the reader can still pop every cycle.
+            // The head word is held in flops or in the macro's output register,
+            // so the reader's pop decision never waits for the read register's
+            // clock to output. The word behind it waits in the read register,
+            // so the reader can still pop every cycle.
             reg              prefetch_valid;
             reg              head_valid;
-            reg  [WIDTH-1:0] head_data;
+            wire [WIDTH-1:0] head_data;
             wire             staged_load;
             wire             staged_valid;
+            // not read when the head is in the macro
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [WIDTH-1:0] staged_data;
+            /* verilator lint_on UNUSEDSIGNAL */
             wire             output_held;
 
             wire head_load = staged_valid & (~head_valid | pop);
@@ -297,9 +305,21 @@ module async_fifo #(
                 end
             end
 
-            always @(posedge read_clock) begin
-                if (head_load)
-                    head_data <= staged_data;
+            // Head register
+            // In the macro, it loads on head_load from the read register,
+            // exactly as the fabric head does, so the FIFO's ports behave the
+            // same in both forms.
+            if (SRAM_HEAD) begin : macro_head
+                assign head_data = slice_read_data[WIDTH-1:0];
+            end else begin : fabric_head
+                reg [WIDTH-1:0] head_word;
+
+                always @(posedge read_clock) begin
+                    if (head_load)
+                        head_word <= staged_data;
+                end
+
+                assign head_data = head_word;
             end
 
             // Output register
@@ -337,7 +357,19 @@ module async_fifo #(
 
             genvar s;
             for (s = 0; s < SLICES; s = s + 1) begin : slice
-                if (DEPTH_LOG2 <= 9) begin : wide
+                if (SRAM_HEAD) begin : registered
+                    sram_512x36_pipelined ram (
+                        .write_clock  (write_clock),
+                        .write_enable (push),
+                        .write_address(slice_write_address),
+                        .write_data   (slice_write_data[36*s +: 36]),
+                        .read_clock   (read_clock),
+                        .read_enable  (fetch),
+                        .read_address (slice_read_address),
+                        .output_enable(head_load),
+                        .read_data    (slice_read_data[36*s +: 36])
+                    );
+                end else if (DEPTH_LOG2 <= 9) begin : wide
                     sram_512x36 ram (
                         .write_clock  (write_clock),
                         .write_enable (push),

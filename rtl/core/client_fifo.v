@@ -4,7 +4,9 @@
 // (client_buffer), and never the SRAM side directly. The buffer asks the SRAM
 // side for entries by a request that is registered at both ends, so an entry
 // comes back three cycles after it is asked for, and no path from the
-// reader's pop decision reaches the block RAMs in the same cycle.
+// reader's pop decision reaches the block RAMs in the same cycle. The SRAM
+// side's head register is the output register of its block RAMs, so the
+// words leave them 0.8 ns after the clock for the landing register.
 module client_fifo (
     input  wire         write_clock,
     input  wire         write_reset,
@@ -39,9 +41,10 @@ module client_fifo (
     reg  [9:0]   fifo_fill_held;
 
     async_fifo #(
-        .WIDTH     (144),
-        .DEPTH_LOG2(9),
-        .MEMORY    ("sram")
+        .WIDTH       (144),
+        .DEPTH_LOG2  (9),
+        .MEMORY      ("sram"),
+        .HEAD_IN_SRAM(1)
     ) fifo (
         .write_clock (write_clock),
         .write_reset (write_reset),

@@ -84,7 +84,6 @@ module armidale_top #(
     wire       core_reset;
     wire [1:0] lane_reset;
     wire       tx_reset;
-    wire       tx_right_reset;
     wire       sdram_reset;
     wire       bridge_reset;
     wire [1:0] lane_hold_reset;
@@ -100,14 +99,12 @@ module armidale_top #(
         .core_clock        (core_clock),
         .lane_clock        (lane_clock),
         .tx_clock          (tx_clock),
-        .tx_right_clock    (tx_right_clock),
         .sdram_clock       (sdram_clock),
         .bridge_clock      (bridge_clock),
         .power_on_reset    (power_on_reset),
         .core_reset        (core_reset),
         .lane_reset        (lane_reset),
         .tx_reset          (tx_reset),
-        .tx_right_reset    (tx_right_reset),
         .sdram_reset       (sdram_reset),
         .bridge_reset      (bridge_reset)
     );
@@ -303,7 +300,6 @@ module armidale_top #(
         .tx_reset       (tx_reset),
         .tx_bits        (lane_bits[63:32]),
         .tx_right_clock (tx_right_clock),
-        .tx_right_reset (tx_right_reset),
         .tx_right_bits  (right_lane_bits)
     );
 

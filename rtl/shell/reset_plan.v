@@ -4,7 +4,8 @@
 // released on its own clock by domain_reset. The board reset resets every
 // domain; a PLL that loses lock resets the domains it clocks; the core holds
 // a lane side in reset after its clock returns; and the host can hold any
-// domain but the bridge through DOMAIN_RESET.
+// domain but the bridge through DOMAIN_RESET. tx_r follows the tx reset
+// through right_bank_reset in the right elastic FIFO.
 module reset_plan (
     input  wire       osc_clk,
     input  wire       reset_n,
@@ -16,7 +17,6 @@ module reset_plan (
     input  wire       core_clock,
     input  wire [1:0] lane_clock,
     input  wire       tx_clock,
-    input  wire       tx_right_clock,
     input  wire       sdram_clock,
     input  wire       bridge_clock,
 
@@ -24,7 +24,6 @@ module reset_plan (
     output wire       core_reset,
     output wire [1:0] lane_reset,
     output wire       tx_reset,
-    output wire       tx_right_reset,
     output wire       sdram_reset,
     output wire       bridge_reset
 );
@@ -60,17 +59,11 @@ module reset_plan (
         .reset_out (lane_reset[1])
     );
 
-    // Both transmit domains wait for the edge clock restart.
+    // tx, and tx_r behind it, wait for the edge clock restart.
     domain_reset transmit (
         .clock     (tx_clock),
         .reset_in  (power_on_reset | ~tx_edge_ready | host_domain_reset[4]),
         .reset_out (tx_reset)
-    );
-
-    domain_reset transmit_right (
-        .clock     (tx_right_clock),
-        .reset_in  (power_on_reset | ~tx_edge_ready | host_domain_reset[4]),
-        .reset_out (tx_right_reset)
     );
 
     domain_reset sdram (

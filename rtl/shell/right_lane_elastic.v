@@ -4,7 +4,8 @@
 // to absorb their fixed phase offset. The reader waits for START_FILL words
 // before it starts, then takes one word every cycle and never catches the
 // writer. If the FIFO ever runs dry, after a reset of either side, the
-// reader sends zeros and waits for the preset fill again.
+// reader sends zeros and waits for the preset fill again. The tx_r reset is
+// made here from the tx reset, beside the bank (right_bank_reset).
 module right_lane_elastic #(
     parameter WIDTH      = 32,
     parameter DEPTH_LOG2 = 4,
@@ -15,9 +16,16 @@ module right_lane_elastic #(
     input  wire [WIDTH-1:0] tx_bits,
 
     input  wire             tx_right_clock,
-    input  wire             tx_right_reset,
     output reg  [WIDTH-1:0] tx_right_bits
 );
+
+    wire tx_right_reset;
+
+    right_bank_reset right_reset (
+        .clock      (tx_right_clock),
+        .root_reset (tx_reset),
+        .local_reset(tx_right_reset)
+    );
 
     wire                  read_valid;
     wire [WIDTH-1:0]      read_data;

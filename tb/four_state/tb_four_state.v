@@ -281,7 +281,7 @@ module tb_four_state;
 
     always @(dut.tx_right_clock or dut.tx_right_edge_clock) begin
         #(SAMPLE_DELAY);
-        if (dut.tx_right_reset === 1'b0)
+        if (dut.right_elastic.tx_right_reset === 1'b0)
             right_on = 1'b1;
         if (right_on) begin
             right_checks = right_checks + 1;
@@ -308,7 +308,7 @@ module tb_four_state;
     always @(negedge dut.core_reset)      if (core_release == 0.0)   core_release = $realtime;
     always @(negedge dut.sdram_reset)     if (sdram_release == 0.0)  sdram_release = $realtime;
     always @(negedge dut.tx_reset)        if (tx_release == 0.0)     tx_release = $realtime;
-    always @(negedge dut.tx_right_reset)  if (right_release == 0.0)  right_release = $realtime;
+    always @(negedge dut.right_elastic.tx_right_reset)  if (right_release == 0.0)  right_release = $realtime;
     always @(negedge dut.lane_reset[0])   if (left_release == 0.0)   left_release = $realtime;
     always @(negedge dut.lane_reset[1])   if (lane_r_release == 0.0) lane_r_release = $realtime;
 

@@ -1,8 +1,8 @@
 // Testbench model of the ECP5 DP16KD for the netlist run, since yosys ships the cell as a black box
 //
-// Only what synth_ecp5 maps the design's RAMs to is modelled: both ports of
-// one width (9, 18, or 36 as write port A and read port B), no output
-// register and no chip select decode. Any other setting stops the run at
+// Only what the design uses is modelled: both ports of one width (9, 18, or
+// 36 as write port A and read port B), the output register only in the
+// 36-bit form, and no chip select decode. Any other setting stops the run at
 // time zero, so an unmodelled mode is never simulated as something else.
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
@@ -67,10 +67,18 @@ module DP16KD #(
     reg  [17:0] data_out_a = 18'd0;
     reg  [17:0] data_out_b = 18'd0;
 
+    // Output register of the 36-bit form. Every read pin of that form is on
+    // port B, so OCEB loads both halves, as nextpnr's lowering of a PDPW16KD
+    // (OCER on OCEB, REGMODE on both halves) implies.
+    localparam REGISTERED = REGMODE_A == "OUTREG" && REGMODE_B == "OUTREG";
+
+    reg  [17:0] registered_a = 18'd0;
+    reg  [17:0] registered_b = 18'd0;
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = data_out_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGISTERED ? registered_a : data_out_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_out_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGISTERED ? registered_b : data_out_b;
 
     // Storage in 9-bit units. A 9-bit port addresses a unit with ADx[13:3],
     // an 18-bit port two units with ADx[13:4] and byte enables ADx[1:0], and
@@ -96,7 +104,7 @@ module DP16KD #(
     // modes this model covers
     localparam WIDE = DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36;
     localparam WIDTHS_OK = WIDE || (DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18));
-    localparam MODES_OK = REGMODE_A == "NOREG" && REGMODE_B == "NOREG"
+    localparam MODES_OK = ((REGMODE_A == "NOREG" && REGMODE_B == "NOREG") || (WIDE && REGISTERED))
                           && CSDECODE_A == "0b000" && CSDECODE_B == "0b000"
                           && (RESETMODE == "SYNC" || RESETMODE == "ASYNC")
                           && (CLKAMUX == "CLKA" || CLKAMUX == "INV") && (CLKBMUX == "CLKB" || CLKBMUX == "INV");
@@ -154,6 +162,16 @@ module DP16KD #(
                         $error("DP16KD model: write on the read port of a 36-bit pair");
                     data_out_a <= {unit[{address_b[13:5], 2'd1}], unit[{address_b[13:5], 2'd0}]};
                     data_out_b <= {unit[{address_b[13:5], 2'd3}], unit[{address_b[13:5], 2'd2}]};
+                end
+
+            // the output register takes the read latch as it was before the edge
+            always @(posedge clock_b or posedge async_reset_b)
+                if (async_reset_b || RSTB) begin
+                    registered_a <= 18'd0;
+                    registered_b <= 18'd0;
+                end else if (OCEB) begin
+                    registered_a <= data_out_a;
+                    registered_b <= data_out_b;
                 end
         end else begin : narrow
             always @(posedge clock_a or posedge async_reset_a)

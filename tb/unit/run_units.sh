@@ -18,16 +18,24 @@ run() {
     fi
 }
 
-# async FIFO: each side reset alone in mid-traffic, both memories, and the
-# SRAM form with its output register as trace capture uses it
-for config in "8 4 registers 20.0 11.1 0" "8 4 registers 11.1 20.0 0" "144 9 sram 20.0 10.0 0" "144 9 sram 10.0 20.0 0" \
-    "8 11 sram 20.0 11.1 0" "36 9 sram 11.1 10.0 1" "36 9 sram 10.0 20.0 1"; do
+# async FIFO: each side reset alone in mid-traffic, both memories, the SRAM
+# form with its output register as trace capture uses it, and the head in
+# the SRAM macro as the client FIFOs have it, against a twin with the head in
+# flops. The last two also run on the block RAM of the FPGA mapping, through
+# the DP16KD model of the netlist run.
+for config in "8 4 registers 20.0 11.1 0 0" "8 4 registers 11.1 20.0 0 0" "144 9 sram 20.0 10.0 0 0" "144 9 sram 10.0 20.0 0 0" \
+    "8 11 sram 20.0 11.1 0 0" "36 9 sram 11.1 10.0 1 0" "36 9 sram 10.0 20.0 1 0" \
+    "144 9 sram 20.0 10.0 0 1" "144 9 sram 10.0 20.0 0 1" "144 9 sram 20.0 10.0 0 1 block" "144 9 sram 10.0 20.0 0 1 block"; do
     set -- $config
     name="async_fifo_$1x$2_$3_$4"
     [ "$6" = 1 ] && name="${name}_output_register"
+    [ "$7" = 1 ] && name="${name}_head_in_sram"
+    mapping=""
+    [ "${8:-}" = block ] && { name="${name}_block_ram"; mapping="-DSYNTHESIS tb/netlist/DP16KD.v"; }
     run "$name" -Ptb_async_fifo.WIDTH=$1 -Ptb_async_fifo.DEPTH_LOG2=$2 \
         -Ptb_async_fifo.MEMORY=\"$3\" -Ptb_async_fifo.WPERIOD=$4 -Ptb_async_fifo.RPERIOD=$5 \
-        -Ptb_async_fifo.OUTPUT_REGISTER=$6 tb/unit/tb_async_fifo.v rtl/common/*.v rtl/asic/*.v
+        -Ptb_async_fifo.OUTPUT_REGISTER=$6 -Ptb_async_fifo.HEAD_IN_SRAM=$7 $mapping \
+        tb/unit/tb_async_fifo.v rtl/common/*.v rtl/asic/*.v
 done
 
 for columns in 64 256; do
@@ -135,6 +143,24 @@ else
         passed=$((passed + 1)); echo "PASS  async_fifo_output_register_broken (bench caught the planted fault)"
     else
         failed=$((failed + 1)); echo "FAIL  async_fifo_output_register_broken (bench missed the planted fault)"
+    fi
+fi
+
+# It must also catch a block RAM whose output register loads at every edge,
+# which the bench sees as a head word that changes under the reader.
+sed -e 's/\.OCEB (output_enable),/.OCEB (1'"'"'b1),/' rtl/asic/sram_512x36_pipelined.v > "$out/broken/sram_512x36_pipelined.v"
+if cmp -s rtl/asic/sram_512x36_pipelined.v "$out/broken/sram_512x36_pipelined.v"; then
+    failed=$((failed + 1)); echo "FAIL  async_fifo_head_in_sram_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_head_in_sram.vvp" -Ptb_async_fifo.WIDTH=144 -Ptb_async_fifo.DEPTH_LOG2=9 \
+        -Ptb_async_fifo.MEMORY=\"sram\" -Ptb_async_fifo.HEAD_IN_SRAM=1 -DSYNTHESIS tb/netlist/DP16KD.v \
+        tb/unit/tb_async_fifo.v "$out/broken/sram_512x36_pipelined.v" rtl/common/*.v \
+        $(ls rtl/asic/*.v | grep -v sram_512x36_pipelined) > "$out/broken_head_in_sram.log" 2>&1
+    vvp -n "$out/broken_head_in_sram.vvp" >> "$out/broken_head_in_sram.log" 2>&1
+    if grep -q "^FAIL" "$out/broken_head_in_sram.log" && grep -q "differs from the twin" "$out/broken_head_in_sram.log"; then
+        passed=$((passed + 1)); echo "PASS  async_fifo_head_in_sram_broken (bench caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  async_fifo_head_in_sram_broken (bench missed the planted fault)"
     fi
 fi
 

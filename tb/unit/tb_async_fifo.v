@@ -4,6 +4,7 @@ module tb_async_fifo;
     parameter DEPTH_LOG2 = 4;
     parameter MEMORY = "registers";
     parameter OUTPUT_REGISTER = 0;
+    parameter HEAD_IN_SRAM = 0;
     parameter real WPERIOD = 20.0;
     parameter real RPERIOD = 11.1;
     parameter integer SEED = 1;
@@ -23,7 +24,8 @@ module tb_async_fifo;
     domain_reset wr (.clock(write_clock), .reset_in(write_reset_in), .reset_out(write_reset));
     domain_reset rr (.clock(read_clock), .reset_in(read_reset_in), .reset_out(read_reset));
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MEMORY(MEMORY), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MEMORY(MEMORY), .OUTPUT_REGISTER(OUTPUT_REGISTER),
+                 .HEAD_IN_SRAM(HEAD_IN_SRAM)) dut (
         .write_clock(write_clock), .write_reset(write_reset), .write_enable(write_enable),
         .write_data(write_data), .write_ready(write_ready), .write_fill(write_fill),
         .read_clock(read_clock), .read_reset(read_reset), .read_enable(read_enable),
@@ -48,6 +50,58 @@ module tb_async_fifo;
     wire [31:0] head_number = read_data[CHECK_BITS-1:0];
 
     always @(*) write_data = {(WIDTH+31)/32{seq[31:0]}};
+
+    integer mismatches = 0;
+
+    // With the head in the SRAM macro, a twin with the head in flops takes
+    // the same inputs and the same late captures, and every port of the two
+    // must agree at every edge.
+    generate
+        if (HEAD_IN_SRAM != 0) begin : twin_check
+            wire                twin_write_ready, twin_read_valid;
+            wire [WIDTH-1:0]    twin_read_data;
+            wire [DEPTH_LOG2:0] twin_write_fill, twin_read_fill;
+
+            async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MEMORY(MEMORY)) twin (
+                .write_clock(write_clock), .write_reset(write_reset), .write_enable(write_enable),
+                .write_data(write_data), .write_ready(twin_write_ready), .write_fill(twin_write_fill),
+                .read_clock(read_clock), .read_reset(read_reset), .read_enable(read_enable),
+                .read_data(twin_read_data), .read_valid(twin_read_valid), .read_fill(twin_read_fill));
+
+            always @(posedge write_clock)
+                if (twin_write_ready !== write_ready || twin_write_fill !== write_fill) begin
+                    if (mismatches < 10)
+                        $display("ERROR %0t write side differs from the twin: ready %b/%b fill %0d/%0d", $time,
+                                 write_ready, twin_write_ready, write_fill, twin_write_fill);
+                    mismatches = mismatches + 1; errors = errors + 1;
+                end
+
+            always @(posedge read_clock)
+                if (twin_read_valid !== read_valid || twin_read_fill !== read_fill
+                    || (read_valid && twin_read_data !== read_data)) begin
+                    if (mismatches < 10)
+                        $display("ERROR %0t read side differs from the twin: valid %b/%b fill %0d/%0d", $time,
+                                 read_valid, twin_read_valid, read_fill, twin_read_fill);
+                    mismatches = mismatches + 1; errors = errors + 1;
+                end
+
+            always @(posedge twin.write_local_reset) if (late_capture) begin
+                force twin.write_reset_meta = 1'b0;
+                force twin.write_closed_meta = 1'b0;
+                repeat (2) @(posedge read_clock);
+                #0.1 release twin.write_reset_meta;
+                release twin.write_closed_meta;
+            end
+
+            always @(posedge twin.read_local_reset) if (late_capture) begin
+                force twin.read_reset_meta = 1'b0;
+                force twin.read_closed_meta = 1'b0;
+                repeat (2) @(posedge write_clock);
+                #0.1 release twin.read_reset_meta;
+                release twin.read_closed_meta;
+            end
+        end
+    endgenerate
 
     // writer
     always @(posedge write_clock) begin
@@ -136,9 +190,12 @@ module tb_async_fifo;
             #3000 hold_enables = 0;
         end
         #5000;
-        $display("%s %0s%0s W=%0d D=%0d pushes=%0d pops=%0d resets=%0d first-cycle writes=%0d reads=%0d errors=%0d",
-                 errors == 0 && pops > 1000 ? "PASS" : "FAIL", MEMORY, OUTPUT_REGISTER ? " with output register" : "", WIDTH, DEPTH_LOG2, pushes, pops, resets,
+        $display("%s %0s%0s%0s W=%0d D=%0d pushes=%0d pops=%0d resets=%0d first-cycle writes=%0d reads=%0d errors=%0d",
+                 errors == 0 && pops > 1000 ? "PASS" : "FAIL", MEMORY, OUTPUT_REGISTER ? " with output register" : "",
+                 HEAD_IN_SRAM ? " with the head in the macro" : "", WIDTH, DEPTH_LOG2, pushes, pops, resets,
                  first_write_after, first_read_after, errors);
+        if (HEAD_IN_SRAM)
+            $display("twin with the head in flops: %0d differing edges", mismatches);
         $finish;
     end
 endmodule

@@ -10,6 +10,7 @@ LOCATE COMP "fifo_parity" SITE "AA24";
 LOCATE COMP "level_seen" SITE "AB25";
 LOCATE COMP "pulse_seen" SITE "AA25";
 LOCATE COMP "other_seen" SITE "AE25";
+LOCATE COMP "bank_seen" SITE "AA23";
 IOBUF PORT "clock_a" IO_TYPE=LVCMOS33;
 IOBUF PORT "clock_b" IO_TYPE=LVCMOS33;
 IOBUF PORT "reset_n" IO_TYPE=LVCMOS33;
@@ -17,3 +18,4 @@ IOBUF PORT "fifo_parity" IO_TYPE=LVCMOS33;
 IOBUF PORT "level_seen" IO_TYPE=LVCMOS33;
 IOBUF PORT "pulse_seen" IO_TYPE=LVCMOS33;
 IOBUF PORT "other_seen" IO_TYPE=LVCMOS33;
+IOBUF PORT "bank_seen" IO_TYPE=LVCMOS33;

@@ -6,7 +6,8 @@ module crossing_probe (
     output reg  fifo_parity,
     output wire level_seen,
     output wire pulse_seen,
-    output reg  other_seen
+    output reg  other_seen,
+    output reg  bank_seen
 );
 
     // Domain resets
@@ -105,5 +106,23 @@ module crossing_probe (
     always @(posedge clock_b)
         other_seen <= other_at_b;
 `endif
+
+    // The reset of clock_a, taken into clock_b through the right bank's
+    // synchronizer as tx_r takes the tx reset
+
+    wire reset_a_at_b;
+
+    right_bank_reset bank_reset (
+        .clock      (clock_b),
+        .root_reset (reset_a),
+        .local_reset(reset_a_at_b)
+    );
+
+    always @(posedge clock_b or posedge reset_a_at_b) begin
+        if (reset_a_at_b)
+            bank_seen <= 1'b0;
+        else
+            bank_seen <= 1'b1;
+    end
 
 endmodule

@@ -33,7 +33,7 @@ make ci
 | `ci-synth` | yosys `synth_ecp5` of the whole design at full frame size, cell counts checked, every clock pin traced to a clock input or clock primitive, and the netlist packed for the device with the pin constraints (`nextpnr-ecp5 --pack-only`) |
 | `netlist-cells`, `netlist-cells-broken` | every cell type of the synthesized netlist has a simulation model in the netlist smoke test's file list, and the list without the `DELAYG` model must fail |
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
-| `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and four broken inputs it must fail |
+| `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and five broken inputs it must fail |
 | `io-register-check-broken` | a small routed probe with its registers and input delays in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, the probe without its input delays, a table without one of its ports and a missing netlist, which it must fail |
 | `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch. The scenario run of a fault stops at its first failing scenario, and a line that other edits have moved is followed |
 
@@ -208,10 +208,13 @@ flag inputs and the crossbar's inputs.
   register into group 0's copy (`runs/router-time.md`). A region per
   crossbar plane was not tried.
 - tx on seed 4 of the release run is limited by a client FIFO's block RAM
-  read port (5.05 ns clock-to-output, 119.0 MHz), which, unlike those of the
-  sdram domain, has no output register of its own. The right transmit reset
-  crosses the device to the right bank (tx_r 121.6 MHz on seed 1, 152.7 at
-  release 1.0).
+  read port (5.05 ns clock-to-output, 119.0 MHz), and tx_r on seed 1 by the
+  right transmit reset's route across the device (121.6 MHz, 152.7 at
+  release 1.0). Both are changed in the RTL since (the head register in the
+  block RAM's output register, the tx_r reset synchronized beside bank 3,
+  `runs/tx-right-reset.md`) but not yet placed and routed at full size.
+  The output register's behaviour in the 36-bit block RAM form rests on
+  nextpnr's lowering of PDPW16KD and our DP16KD model, not on a board.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
