@@ -245,6 +245,7 @@ module lane_scheduler (
     always @(*) begin
         owned_next = 16'd0;
         owner_next = 32'd0;
+        candidate  = 0;
         for (lane = 0; lane < 16; lane = lane + 1) begin
             holder = lane_owner[2*lane +: 2];
             if (lane_owned[lane] && covered[16*holder + lane]) begin
