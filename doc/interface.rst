@@ -315,6 +315,15 @@ On the output lanes a freed lane goes idle before the client that takes it
 sends its first symbol there, so no lane is ever sent by two clients, and
 every lane of an enabled or disabled client carries its markers.
 
+A client that is enabled on lanes it has only just taken sends its first
+data column within the re-enable timing of section Disabled client, about
+5 µs after the write, but its first marker on those lanes can come up to one
+marker period (2,048 slots, 46.08 µs) after its range was written. A
+downstream receiver cannot place the data that comes before that marker. To
+avoid this, the host writes the new range with the enable clear, waits one
+marker period after that write completes, and then sets the enable, so that
+the client's fault markers are on its lanes before its first data column.
+
 A client is squelched while its group is not aligned, while the client is not
 enabled and while its FIFO fills to its target after the group comes up or
 after an underflow. While the tx domain is in reset, every output lane sends
@@ -1835,15 +1844,24 @@ Groups and output lanes
    * - a ``CLIENT_CONFIG`` write whose range overlaps another client's range, enabled or disabled
      - refused with reason code 2 (section Client output lanes), every client carries on as before
      - ``lanes_overlap_refused``
-   * - ``CLIENT_CONFIG`` lanes changed while the client is enabled
+   * - ``CLIENT_CONFIG`` lanes changed by a write that keeps the enable set
      - refused with reason code 1, the client carries on as before
      - ``lanes_change_enabled_refused``
+   * - ``CLIENT_CONFIG`` lanes changed by a write that clears the enable
+     - taken, the client stops and holds its new range with fault markers
+     - ``lanes_change_enabled_refused``, ``lanes_held_without_enable``
+   * - a range written with the enable clear to a client that has never been enabled, and a tx reset while disabled clients hold lanes
+     - the client holds its range with fault markers, and after the tx reset every client's markers come back on its range
+     - ``lanes_held_without_enable``
    * - the lanes of a disabled client given to another client
      - the host writes the disabled client's lane count 0, then the other client's range. The freed lanes go idle, then carry the new client's markers and data, and no lane is sent by two clients.
      - ``lanes_moved_from_disabled``
    * - an enable in the first access after the write that frees its lanes
      - taken, since the core applies writes in order, with the output as in the row above
      - ``lanes_enable_after_free``
+   * - a client enabled in the write that gives it new lanes, or one marker period after its range was written with the enable clear
+     - in the first case its data may come before its first marker on the lanes, in the second its markers come first and its data starts at the first byte of a column within the re-enable timing
+     - ``lanes_enable_after_free``, ``lanes_change_enabled_refused``
    * - an idle member of an aligned group lost at any skew up to 15,360 bytes, by a lane held at one level or by its side's forwarded clock, on either side, as the latest or the earliest member
      - held out, and the group stays up (section Failed members), because the skew limit waits 164 µs and every such loss is seen sooner
      - ``rules_latest_held_skew_limit_full``, ``rules_clock_lost_limit_left_full``, ``rules_clock_lost_limit_right_full``, ``rules_clock_lost_below_limit_left_full``, ``rules_clock_lost_below_limit_right_full``, ``rules_lane_lost_below_limit_right_full``, ``tb_group_reader_skew``

@@ -54,7 +54,7 @@ The first statements set up the run and the line card:
    * - ``member I group G [sq S] [delay D] [offset B] [idle] [unprovisioned]``
      - member ``I`` of group ``G``, its SQ, its delay in bytes of extended position, the bit offset of its bytes on the lane, whether it starts idle, and whether the host leaves it out of the provisioned set
    * - ``client G lanes L first F``, ``client G unconfigured``
-     - output lanes of the client of group ``G``. An unconfigured client is checked like any other, but ``provision`` leaves its ``CLIENT_CONFIG`` at 0, so it holds no lanes until a ``client_config`` write enables it.
+     - output lanes of the client of group ``G``. An unconfigured client is checked like any other, but ``provision`` leaves its ``CLIENT_CONFIG`` at 0, so it holds no lanes until a ``client_config`` write gives it a range.
 
 Members that are not declared send 0x00. A delay ``D`` sends frame ``n`` of the
 member when a member with no delay sends frame ``n + D div FRAME_BYTES``, plus
@@ -252,36 +252,47 @@ the bridge delivers them. It refuses a write by the lane rules of the
 receiver interface (section Client output lanes), keeps the register, and
 counts the refusal with its reason code, the lowest one where a write breaks
 two rules at once (for example a new range past lane 15 for an enabled
-client). ``check_client`` then reads ``CLIENT_CONFIG`` and
-``CLIENT_REFUSALS`` exactly, and a refused write must answer with status
-0x00, since the status table has no other code for it. A refused write changes nothing else,
-so a refused write that would clear the enable leaves the client running,
-and a squelch is then a failure.
+client). Code 1 needs the enable set both in the register and in the write,
+so a write that clears the enable and moves the lanes is taken.
+``check_client`` then reads ``CLIENT_CONFIG`` and ``CLIENT_REFUSALS``
+exactly, and a refused write must answer with status 0x00, since the status
+table has no other code for it. A refused write changes nothing else, so a
+refused write that would clear the enable leaves the client running, and a
+squelch is then a failure.
 
-The model also keeps which client holds each output lane. A client takes its
-range when a write that sets its enable is taken, keeps it while disabled,
-and gives it up when a write changes its range, at a core reset and at a tx
-reset. With ``watch_lanes`` the testbench hands the model every marker slot
-of every locked lane with a known slot count, with the data symbols the lane
-carried since its previous marker slot. A held lane must carry its client's
-marker with its index in the range, and a free lane an idle. A lane that was
-certainly free since its previous marker slot must have carried no data.
-After a write the owners are uncertain from its issue until 5 µs after its
-response, and either the old or the new owner may show in that window. Every
-lane must have been checked at least once while certain, and a core or tx
-reset during the watch fails the check, because the model does not follow
-the owners through it.
+The model also keeps which client holds each output lane. Every client holds
+the range in its register, enabled or not, from the write that sets it until
+a write changes it or a core reset clears it. A tx reset leaves the ranges
+as they were. With ``watch_lanes`` the testbench hands the model every marker
+slot of every locked lane with a known slot count, with the data symbols the
+lane carried since its previous marker slot. A held lane must carry its
+client's marker with its index in the range, and a free lane an idle. A lane
+that was certainly free since its previous marker slot must have carried no
+data. After a write the owners are uncertain from its issue until 5 µs after
+its response, and either the old or the new owner may show in that window.
+The decoders lose lock during a tx reset and lock again on the markers after
+it, so the check picks the lanes up again with the same owners. Every lane
+must have been checked at least once while certain, and a core reset during
+the watch fails the check, because the model does not follow the owners
+through it.
 
 A client that gives up its lanes ignores the columns the decoder hands it
 from then until its next marker column at least 5 µs after the write, since
 the client that takes the lanes may send data before its first marker there,
-and the decoder still counts those lanes as the old client's. A client that
-comes back on lanes it did not hold when it last ran cannot be seen before
-its first marker on them, so its first data column may start at any byte of
-a column that the latest member carried no earlier than 20 µs before the
-enable, at or after the byte where it stopped. Only the lower bound of the
-re-enable timing applies to it, and the marker period check stops at the
-write that moves its lanes. The report counts both cases.
+and the decoder still counts those lanes as the old client's. Where that
+marker column comes while the client is disabled, its new lanes are placed
+before any data, and its next enable is checked as any other re-enable. A
+client enabled on new lanes before their first marker cannot be seen before
+that marker, so its first data column may start at any byte of a column that
+the latest member carried no earlier than 20 µs before the enable, at or
+after the byte where it stopped. Only the lower bound of the re-enable timing
+applies to it, and the marker period check stops at the write that moves its
+lanes. The report counts both cases, and for the second gives the longest
+time from the write to the first marker on the new lanes. A client of the
+scenario that is never enabled must send no data and no marker without the
+fault bit, and once it has held a range for three marker periods its markers
+must have been seen. A client enabled
+with a lane count of 0 carries no data, so no first data column is awaited.
 
 A member outside every provisioned set sleeps, so ``check_member_status``
 expects exactly 0x00000050 for it, and errors injected into it are not
@@ -579,6 +590,7 @@ the host, which stays awake, is not tested at the top level.
 It does not check the data symbols on a lane while its owner is uncertain,
 nor which client's data a downstream receiver would take from a lane that
 another client took since its last marker (see the lane scenarios below).
+A range that the host writes while tx is held in reset is not tested.
 ``CLIENT_REFUSALS`` is not read past its wrap at 65,536 refusals.
 It does not predict when the receiver aligns, only a bound on it, and
 it does not predict ``LANE_STATUS``, ``LANE_REALIGNS``, ``TX_STATUS``,
@@ -615,7 +627,12 @@ after it, ``HELD`` 2 and the re-formation for a return after the catch-up,
 both outcomes for a return during it, and ``HELD`` 3 and ``HELD`` 2 without a
 re-formation beyond the skew limit on either side. It follows a capture
 with one word kept between two runs of lost words, and refuses it with the
-kept word changed, sent before the gap or written twice. It then runs the
+kept word changed, sent before the gap or written twice. It puts a series of
+``CLIENT_CONFIG`` writes through the lane rules and checks the reason code of
+each, the register kept on a refusal, the lowest code where several apply,
+and the lane owners after the writes taken, among them a move that clears
+the enable, a range held by a client never enabled and lanes written to a
+client enabled with a lane count of 0. It then runs the
 scenarios through an ideal receiver (``loopback.cpp``) that frames the lanes,
 checks MFAS against its own count, aligns on MFI, demaps and answers the host.
 It shows that a wrong client byte, an RS-Ack that never toggles, an RS-Ack
@@ -764,7 +781,7 @@ Tests of output lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
 These scenarios follow the lane rules of the receiver interface, section
-Client output lanes, and its table of group and lane resources. All four
+Client output lanes, and its table of group and lane resources. All five
 share one line card: clients 0 to 2 of three running groups on lanes 0 and
 1, 4 to 6 and 9 and 10, and an unconfigured client 3 whose group runs as
 well, so that a write taken by mistake puts a running client on the lanes.
@@ -780,16 +797,19 @@ every marker slot. Each has a copy at full frame with the name ending in
      - What it does not reach
    * - ``lanes_moved_from_disabled``
      - client 1 disabled, its lane count written 0, lanes 4 to 6 free for three marker slots, then client 3 enabled on them and client 1 enabled on the free lanes 11 to 13 of the other side, with ``CLIENT_CONFIG`` and ``CLIENT_REFUSALS`` read after every write and ``TX_STATUS`` and ``CLIENT_BYTES`` of client 3
-     - the new client's data before its first marker on the lanes, which a downstream receiver cannot place
+     - the enable a marker period after the range, which ``lanes_enable_after_free`` shows
    * - ``lanes_overlap_refused``
-     - writes of client 3, disabled with no lanes, whose ranges overlap each running client, all of client 0's range and client 1's range while client 1 is disabled and holds it, writes of disabled client 1 over clients 0 and 2, and a range of client 3 that it has never held refusing client 1. Each must be refused with code 2 and leave every register and client as it was.
+     - writes of client 3, disabled with no lanes, whose ranges overlap each running client, all of client 0's range and client 1's range while client 1 is disabled and holds it, writes of disabled client 1 over clients 0 and 2, and a range of client 3, which it holds with the enable clear, refusing client 1. Each must be refused with code 2 and leave every register and client as it was.
      - an overlap refused while the other client is being enabled, since the host cannot place two writes in one core cycle
    * - ``lanes_change_enabled_refused``
-     - lane count and first lane changes to free lanes written to enabled clients 0 and 2, one of them clearing the enable and one with a count of 0, all refused with code 1 and the clients running on. Ranges that end past lane 15 on disabled client 3 (``F`` + ``L`` of 17 and 18, ``L`` of 17 and 31 from lane 15, whose sum a 5-bit adder would wrap to 0 and 14), refused with code 3. Writes that break codes 1 and 2, 1 and 3, 2 and 3 and all three at once, recorded with the lowest code, and the same writes with the lanes held, which are taken.
+     - lane count and first lane changes to free lanes written to enabled clients 0 and 2 with the enable kept set, all refused with code 1 and the clients running on. Ranges that end past lane 15 on disabled client 3 (``F`` + ``L`` of 17 and 18, ``L`` of 17 and 31 from lane 15, whose sum a 5-bit adder would wrap to 0 and 14), refused with code 3. Writes that break codes 1 and 2, 1 and 3, 2 and 3 and all three at once, recorded with the lowest code, and the same writes with the lanes held, which are taken. Then writes that clear the enable and move client 2 or give up client 0's lanes, both taken, client 0 enabled with a lane count of 0 and refused lanes with code 1, given them with the enable clear and enabled two marker periods later, and client 2 moved back with the enable set.
      - the count's wrap at 65,536 refusals
    * - ``lanes_enable_after_free``
-     - the write that frees lanes 4 to 6 and the enable that takes them queued together, so the bridge takes the enable as its next request, once with a lane count of 0 and once with a move of the disabled client to lanes 12 to 14, which then takes them with ``client_on``
+     - the write that frees lanes 4 to 6 and the enable that takes them queued together, so the bridge takes the enable as its next request, once with a lane count of 0 and once with a move of the disabled client to lanes 12 to 14. Client 3, enabled in the write that takes lanes 4 to 6, sends data before its first marker there. Moved to lanes 12 to 14 with the enable clear, it sends fault markers there and is enabled 60 µs later, so its first data column must start a column within the re-enable timing and within a marker period of its last marker.
      - a gap of less than one request between the two writes, which the bridge cannot deliver
+   * - ``lanes_held_without_enable``
+     - client 3, never enabled, given lanes 14 and 15 with the enable clear, which must carry its fault markers and refuse with code 2 a write of client 1 that would also clear client 1's enable. Client 1 stopped and moved from lanes 4 to 6 to 11 to 13 in one write. A tx reset of 2 µs while both hold their lanes disabled, after which ``watch_lanes`` checks the same owners again, and client 1 enabled on its new lanes 240 µs later, checked as a plain re-enable.
+     - a range written while tx is held in reset
 
 Tests of the kept Cn
 ~~~~~~~~~~~~~~~~~~~~
@@ -1398,9 +1418,9 @@ testbench and the model were written from the specification by others.
    * - ``client_disable_enable``, ``gated_member_group``, ``gated_trace_events``
      - the register values and client output of the receiver interface for sleeping units and a disabled client
      - a copy that ignores the client enable in the demapper, a copy whose members and groups never sleep, and a demapper that packs without waiting for its data line to refill (scratch copies, ``runs/clock-gating.md``)
-   * - ``lanes_moved_from_disabled``, ``lanes_overlap_refused``, ``lanes_change_enabled_refused``, ``lanes_enable_after_free`` and their ``_full`` copies
-     - the lane rules, ``CLIENT_REFUSALS`` and the lane owners at every marker slot
-     - the RTL of 1eb4fc5, which has no ``CLIENT_REFUSALS`` and takes every ``CLIENT_CONFIG`` write, and a model copy in which a disabled client holds no lanes (run once by hand, ``runs/lane-rules.md``)
+   * - ``lanes_moved_from_disabled``, ``lanes_overlap_refused``, ``lanes_change_enabled_refused``, ``lanes_enable_after_free``, ``lanes_held_without_enable`` and their ``_full`` copies
+     - the lane rules, ``CLIENT_REFUSALS``, the lane owners at every marker slot and through a tx reset, fault markers only from a client never enabled, and the first data of a client enabled on lanes whose markers came first
+     - the RTL of 1eb4fc5, which has no ``CLIENT_REFUSALS`` and takes every ``CLIENT_CONFIG`` write, and a model copy in which a disabled client holds no lanes. Against the lane guard RTL, the model of the earlier lane rules (code 1 for any write to an enabled client, lanes held only from an enable), core registers that refuse with code 1 a write that clears the enable, a transmitter that holds a range only once its client has been enabled since the tx reset, and a model copy that takes lanes as placed at their first marker even after the enable (each run once by hand, ``runs/lane-rules.md``)
    * - ``jc_errors_all_members``, ``jc_errors_all_members_full``
      - the kept Cn in the client bytes and ``GROUP_CN``
      - a model copy that demaps every frame with its own Cn, and a ``check_cn 0 kept`` placed before the kept frames (run once by hand, ``runs/lane-rules.md``)

@@ -36,6 +36,16 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
             released_columns++;
             return;
         }
+
+        // First marker on the new lanes. Where it comes before the enable, the decoder has placed
+        // the lanes before any data, so the enable is checked as a plain re-enable.
+        if (lanes_moved && !enabled) {
+            lanes_moved = false;
+            lanes_marked_first++;
+            marker_watch_fs = now;
+        } else if (lanes_moved) {
+            moved_marker_delay_max = std::max(moved_marker_delay_max, now - released_fs);
+        }
         released_fs = NEVER;
     }
 
@@ -57,6 +67,8 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
     // markers
     if (kind == 2) {
         markers++;
+        if (!fault && !ever_enabled && !model.scenario.clients[index].configured)
+            clear_markers_unenabled++;
         check_marker_gap(now);
         bool bad = false;
         for (int i = 0; i < lane_count; i++) {
@@ -511,11 +523,17 @@ void Model::finish_checks()
         for (const std::string &text : client.notes)
             notes += "; " + text;
 
-        // A client that was never enabled holds no lanes, so the decoder sees none of it.
+        // A client that has never been enabled sends fault markers on the range it holds and
+        // nothing else. One that has held a range for three marker periods must have been seen.
         if (!scenario.clients[g].configured && !client.ever_enabled) {
-            report.add(name + " never enabled, so nothing on the lanes", client.markers == 0 && client.data_bytes == 0,
-                       std::to_string(client.markers) + " markers, " + std::to_string(client.data_bytes) +
-                           " data bytes" + notes);
+            const bool held = client.held_from_fs != NEVER && end - client.held_from_fs > 3 * policy::marker_period_fs;
+            report.add(name + " never enabled, so fault markers only",
+                       client.data_bytes == 0 && client.clear_markers_unenabled == 0 &&
+                           (client.ever_held ? !held || client.markers > 0 : client.markers == 0),
+                       std::to_string(client.markers) + " markers, " + std::to_string(client.clear_markers_unenabled) +
+                           " without fault, " + std::to_string(client.data_bytes) + " data bytes, " +
+                           (client.held_from_fs == NEVER ? "no range held at the end"
+                                                         : "range held from " + us(client.held_from_fs)) + notes);
             continue;
         }
 
@@ -530,6 +548,10 @@ void Model::finish_checks()
                            " starts, " + std::to_string(client.mismatches) + " wrong, " +
                            std::to_string(client.bad_restarts) + " bad starts" +
                            (client.moved_restarts ? ", " + std::to_string(client.moved_restarts) + " on new lanes" : "") +
+                           (client.moved_marker_delay_max >= 0 ? " (first marker there up to " +
+                                                                     us(client.moved_marker_delay_max) + " after the write)" : "") +
+                           (client.lanes_marked_first ? ", " + std::to_string(client.lanes_marked_first) +
+                                                            " on new lanes marked before the enable" : "") +
                            (client.released_columns ? ", " + std::to_string(client.released_columns) +
                                                           " columns on given-up lanes left out" : "") + notes);
             char text[128];

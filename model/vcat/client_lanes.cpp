@@ -36,7 +36,7 @@ unsigned Model::client_refusal(int client, uint32_t data) const
     const bool moves = ((held ^ data) & 0x1F0F) != 0;
     unsigned reasons = 0;
 
-    if ((held >> 31) && moves)
+    if ((held >> 31) && (data >> 31) && moves)
         reasons |= 1u << 1;
 
     for (int other = 0; other < GROUPS; other++) {
@@ -87,14 +87,9 @@ void Model::client_config_issued(HostAccess &access, int64_t now)
     access.client_taken = 1;
     const uint32_t held = client_register[g];
     const uint32_t written = access.data & 0x80001F0F;
-    const bool moves = ((held ^ written) & 0x1F0F) != 0;
     const bool enable = (written >> 31) != 0;
     access.client_enable_change = enable == ((held >> 31) != 0) ? 0 : enable ? 1 : -1;
     client_register[g] = written;
-    if (moves)
-        client_holds[g] = false;
-    if (enable)
-        client_holds[g] = true;
     record_lane_owners(now, NEVER);
 
     if (!scenario.clients[g].used)
@@ -150,12 +145,15 @@ void ClientCheck::lanes_changed(int count, int first_lane, double rate_mbps, int
     first = first_lane;
     column_period_fs = count > 0 && rate_mbps > 0 ? int64_t(count * double(FS_PER_US) / rate_mbps) : 0;
     released_fs = now;
+    held_from_fs = count > 0 ? now : NEVER;
+    ever_held |= count > 0;
     lanes_moved = true;
     marker_watch_fs = NEVER;
     last_marker_fs = -1;
 }
 
-// Lane owners from the register and the holds, kept only when they change
+// Lane owners from the registers, kept only when they change. A client holds its range whether
+// enabled or not, and a tx reset leaves the ranges as they are.
 void Model::record_lane_owners(int64_t from, int64_t certain)
 {
     LaneOwners entry;
@@ -164,8 +162,6 @@ void Model::record_lane_owners(int64_t from, int64_t certain)
     std::fill(entry.owner, entry.owner + 16, int8_t(-1));
     std::fill(entry.index, entry.index + 16, int8_t(-1));
     for (int g = 0; g < GROUPS; g++) {
-        if (!client_holds[g])
-            continue;
         const int count = int(client_register[g] >> 8) & 31;
         const int first = int(client_register[g] & 15);
         for (int lane = first; lane < first + count && lane < 16; lane++) {
@@ -254,9 +250,9 @@ void Model::finish_lanes()
                          " marker periods of a free lane, " + std::to_string(wrong) + " wrong";
     if (!unchecked.empty())
         detail += ", never checked:" + unchecked;
-    if (lane_watch_resets > 0)
-        detail += ", a core or tx reset during the watch, which the lane owners do not follow";
-    report.add("output lanes follow CLIENT_CONFIG", wrong == 0 && unchecked.empty() && lane_watch_resets == 0,
+    if (lane_watch_core_resets > 0)
+        detail += ", a core reset during the watch, which the lane owners do not follow";
+    report.add("output lanes follow CLIENT_CONFIG", wrong == 0 && unchecked.empty() && lane_watch_core_resets == 0,
                detail + (lane_note.empty() ? "" : "; " + lane_note));
 }
 

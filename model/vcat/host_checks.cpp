@@ -341,7 +341,8 @@ void Model::note_request(const HostAccess &access, int64_t now)
     if (access.client_enable_change != 0) {
         ClientCheck &client = clients[(access.address >> 4) & 3];
         if (access.client_enable_change > 0) {
-            if (client.disabled_from_fs != NEVER)
+            // A client enabled with a lane count of 0 carries no data, so no first data is awaited.
+            if (client.disabled_from_fs != NEVER && ((access.data >> 8) & 31) != 0)
                 client.enable_written(true, now);
             client.disabled_from_fs = NEVER;
         } else if (client.disabled_from_fs == NEVER) {

@@ -875,11 +875,6 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
                 disturb(g, now, release, label);
         side_lost(side, now, release);
     } else if (domain == 4) {
-        // At a tx reset every client gives up its lanes, and an enabled one takes them again.
-        for (int g = 0; g < GROUPS; g++)
-            client_holds[g] = (client_register[g] >> 31) != 0;
-        lane_watch_resets += lane_watch_on;
-        record_lane_owners(now, release + policy::lane_settle_fs);
         for (int g = 0; g < GROUPS; g++)
             if (scenario.clients[g].used)
                 disturb(g, now, release, label, true);
@@ -909,11 +904,10 @@ void Model::core_reset_issued(int64_t now)
     core_resets.push_back({now, NEVER});
     for (int g = 0; g < GROUPS; g++) {
         client_register[g] = 0;
-        client_holds[g] = false;
         refusal_count[g] = 0;
         refusal_reasons[g] = 1;
     }
-    lane_watch_resets += lane_watch_on;
+    lane_watch_core_resets += lane_watch_on;
     record_lane_owners(now, NEVER);
     for (int g = 0; g < GROUPS; g++) {
         ack_credits[g] = provisioned[g] ? 1 : 0;

@@ -444,12 +444,19 @@ public:
     int64_t enable_delay_min = NEVER;
     int64_t enable_delay_max = -NEVER;
     // Lanes given up by a write: columns decoded on them are not the client's until it sends a
-    // marker again. Lanes taken since the client last ran: the decoder sees nothing before their
-    // first marker, so the restart may be at any byte of a column carried since the enable.
+    // marker again. Lanes taken since the client last ran: unless their first marker came before
+    // the enable, the decoder sees nothing before it, so the restart may be at any byte of a
+    // column carried since the enable.
     int64_t released_fs = NEVER;
     int64_t released_columns = 0;
     bool lanes_moved = false;
     int64_t moved_restarts = 0;
+    int64_t moved_marker_delay_max = -1;
+    int64_t lanes_marked_first = 0;
+    // a client that has never been enabled: fault markers only, on the range it holds
+    int64_t held_from_fs = NEVER;
+    bool ever_held = false;
+    int64_t clear_markers_unenabled = 0;
     // inside a frame demapped with a kept Cn: its first client byte and the demapped bytes taken
     int64_t splice_start = -1;
     size_t splice_taken = 0;
@@ -573,11 +580,9 @@ public:
     int member_group[MEMBERS];
     bool client_enabled[GROUPS] = {false, false, false, false};
 
-    // CLIENT_CONFIG as the core holds it after the writes issued so far, the lanes that each
-    // client holds, and CLIENT_REFUSALS with the reason codes its last refusal may show (bit c
-    // for code c)
+    // CLIENT_CONFIG as the core holds it after the writes issued so far, and CLIENT_REFUSALS with
+    // the reason codes its last refusal may show (bit c for code c)
     uint32_t client_register[GROUPS] = {0, 0, 0, 0};
-    bool client_holds[GROUPS] = {false, false, false, false};
     uint32_t refusal_count[GROUPS] = {0, 0, 0, 0};
     unsigned refusal_reasons[GROUPS] = {1, 1, 1, 1};
     std::vector<LaneOwners> lane_owners;
@@ -586,7 +591,7 @@ public:
     LaneWatch lane_watch[16];
     std::string lane_note;
     int64_t lane_notes = 0;
-    int64_t lane_watch_resets = 0;
+    int64_t lane_watch_core_resets = 0;
 
     std::deque<HostAccess> host_pending;
     std::deque<HostAccess> host_issued;

@@ -580,6 +580,44 @@ void test_capture_gaps()
     expect(!follow_capture(lane, twice, 100, 8, pieces, failed_at), "a word written twice fails");
 }
 
+// CLIENT_CONFIG writes decided by the lane rules, and the lane owners after the writes taken
+void test_lane_rules()
+{
+    Model model;
+    if (!build(model, "frame_columns 64\n"))
+        return;
+    auto code = [&](int client, uint32_t data) {
+        HostAccess access;
+        access.write = true;
+        access.address = uint16_t(0x1200 + 16 * client);
+        access.data = data;
+        model.client_config_issued(access, 0);
+        return access.client_taken == 1 ? 0 : __builtin_ctz(access.client_reasons);
+    };
+    auto owner = [&](int lane) { return int(model.lane_owners.back().owner[lane]); };
+
+    code(0, 0x80000200);
+    expect(code(0, 0x80000302) == 1 && model.client_register[0] == 0x80000200 && model.refusal_count[0] == 1,
+           "an enabled client's lanes moved by a write that keeps the enable: code 1, register kept");
+    expect(code(0, 0x00000302) == 0 && model.client_register[0] == 0x00000302,
+           "the same move with the enable cleared is taken");
+    expect(owner(2) == 0 && owner(4) == 0 && owner(0) == -1, "a disabled client holds its new range");
+
+    expect(code(3, 0x0000020E) == 0 && owner(14) == 3 && owner(15) == 3,
+           "a range written with the enable clear to a client never enabled is held");
+    expect(code(1, 0x8000030D) == 2 && code(1, 0x0000030D) == 2, "a range over a disabled client's lanes: code 2");
+
+    code(1, 0x80000000);
+    expect(code(1, 0x80000206) == 1, "lanes written to a client enabled with a lane count of 0: code 1");
+    expect(code(1, 0x00000206) == 0 && code(1, 0x80000206) == 0 && owner(6) == 1,
+           "the lanes taken with the enable clear, then the enable alone");
+    expect(code(1, 0x80001001) == 1 && model.refusal_reasons[1] == 2,
+           "a write that breaks codes 1, 2 and 3 is recorded with code 1");
+    expect(code(2, 0x0000110F) == 2, "code 2 ahead of code 3");
+    expect(code(3, 0x00000000) == 0 && owner(14) == -1 && code(2, 0x0000110F) == 3,
+           "code 3 alone once client 3 gives up lanes 14 and 15");
+}
+
 void test_loopback(const std::string &cases)
 {
     const char *clean[] = {"basic_three_members", "four_groups", "drift_100ppm", "skew_15360_accept",
@@ -626,6 +664,7 @@ int main(int argc, char **argv)
     test_handshake();
     test_held();
     test_capture_gaps();
+    test_lane_rules();
     test_loopback(cases);
     printf("%d passed, %d failed\n", passed, failed);
     return failed != 0;
