@@ -60,3 +60,88 @@ client's first marker, as it once did not for a re-enabled client
 (`runs/client-restart.md`).
 
 Not run: `make ci`, the coverage build and the netlist and ASIC runs.
+
+## Lane rules of the reviewed specification
+
+The lane guard RTL merged in ebffe04 follows the lane rules as the
+specification gives them since d08580c: code 1 only for a write that keeps
+the enable set, and every client holding its range whether enabled or not,
+again from the first status after a tx reset. The model of 973c5b4 still
+followed the earlier rules, so on main at 64 columns
+`lanes_change_enabled_refused` failed 14 checks (the writes at 324 and
+325 µs, which clear the enable, were taken by the RTL) and
+`lanes_enable_after_free` failed one, the fault markers of client 3 on the
+lanes it had moved to while disabled:
+
+```
+FAIL  CLIENT_CONFIG 0 (line 53): read 0x00000000, expected 0x80000200 from the writes taken
+FAIL  output lanes follow CLIENT_CONFIG: 445 marker slots with one owner, 206 marker periods of a free lane, 3 wrong; lane 12 symbol 0x1F0 with 0 data symbols before it at 739.92 us; ...
+```
+
+In f26b268 the model gives code 1 only where the enable is set in the
+register and in the write, every client holds the range in its register, and
+a tx reset leaves the owners as they were, so `watch_lanes` picks the lanes
+up again once the decoders have locked after it. A client whose first marker
+on new lanes comes while it is disabled is checked at its next enable as a
+plain re-enable (first data at the start of a column, within the re-enable
+timing and within a marker period of its last marker). A client enabled in
+the write that moves it keeps the looser check and the report gives the
+time from the write to its first marker there. `lanes_change_enabled_refused`
+now has the two enable-clearing writes taken, followed by an enable with a
+lane count of 0, a lane write refused with code 1, the lanes taken with the
+enable clear and the enable 100 µs later. The new `lanes_held_without_enable`
+gives client 3, never enabled, lanes 14 and 15 with the enable clear, moves
+client 1 to lanes 11 to 13 in the write that stops it, holds tx in reset for
+2 µs and then enables client 1. The self-test checks the codes and owners of
+a series of writes.
+
+```
+make -s sim-build FRAME_COLUMNS=64
+tb/run_scenarios.sh build/tb/fc64/Varmidale_tb 64 3 1800 "" tests/cases/*.scn
+TB_JOBS=3 make sim-full
+g++ -std=c++17 -O2 -Imodel/vcat model/vcat/*.cpp -o build/model/model_test; build/model/model_test tests/cases
+make docs-check
+```
+
+| Run (RTL of main 973c5b4) | model of 973c5b4 | model of f26b268 |
+|---|---|---|
+| short scenarios, 64 columns | lane, client and tx reset scenarios only: 2 of 9 fail (above) | 86 passed, `trace_overrun` listed miss |
+| `make sim-full` | not run | 8 of 8 |
+| new `lanes_change_enabled_refused` | FAIL, 21 checks | PASS |
+| `lanes_held_without_enable` | FAIL, 11 checks, among them the lane check after the tx reset | PASS |
+| model self-test | 4 of the 10 lane rule checks fail | 91 of 91 |
+| `make docs-check` | | 10 documents, 0 warnings |
+
+Each new check was also run against a broken copy at 64 columns (scratch
+copies under `build/`, not kept):
+
+| Broken copy | Scenario | Result |
+|---|---|---|
+| core registers refusing with code 1 a write that clears the enable | `lanes_change_enabled_refused`, `lanes_held_without_enable` | FAIL, 16 and 11 checks |
+| transmitter holding a range only once its client has been enabled since the tx reset | `lanes_held_without_enable` | FAIL, 4 checks: client 3 sent no markers, 50 wrong lane slots, client 1's first data 38.6 µs after its enable with 3 bad starts |
+| same | `lanes_enable_after_free` | PASS, both clients there are enabled before they hold lanes |
+| model taking new lanes as placed at their first marker even after the enable | `lanes_enable_after_free`, `lanes_moved_from_disabled` | FAIL, 2 checks each (first data 35 to 40 µs after the enable, a restart off a column start) |
+
+## Enabling a client on new lanes
+
+The runs show both orders that the specification now describes in
+*Receiver interface*, section Client output lanes. A client enabled in the
+write that gives it lanes sends data before its first marker there, which
+the decoder cannot place, and one enabled a marker period after its range
+was written with the enable clear starts at a column boundary within the
+re-enable timing (64 columns, the same within 0.3 µs at 256):
+
+| Scenario, client | Order | First marker on the lanes after the write | First decoded data after the enable |
+|---|---|---|---|
+| `lanes_enable_after_free`, client 3 at 400 µs | enable in the same write | 17.2 µs | not timed, any byte |
+| `lanes_enable_after_free`, client 1 at 700 µs | enable in the same write | 39.8 µs | 38.6 to 39.8 µs |
+| `lanes_change_enabled_refused`, client 2 at 440 µs | enable in the same write | 23.4 µs | 22.6 to 23.5 µs |
+| `lanes_enable_after_free`, client 3 at 760 µs | range at 700 µs, enable clear | before the enable | 4.36 to 5.09 µs |
+| `lanes_change_enabled_refused`, client 0 at 480 µs | range at 380 µs, enable clear | before the enable | 4.18 to 4.88 µs |
+| `lanes_held_without_enable`, client 1 at 700 µs | range at 340 µs, tx reset at 460 µs | before the enable | 4.59 to 5.24 µs |
+
+Not checked: a range written while tx is held in reset, the first marker
+slot right after a tx reset (the decoders are still hunting then), a core
+reset during `watch_lanes`, and a downstream receiver that needs more than
+one marker to lock, for which one marker period is not enough. Not run:
+`make ci`, the coverage build, `sim-long`, the netlist and ASIC runs.
