@@ -194,7 +194,7 @@ module tb_counter_bank;
                     if (other != client && lane >= data[3:0] && lane < data[3:0] + data[12:8]
                         && lane >= model_first[4*other +: 4] && lane < model_first[4*other +: 4] + model_lanes[5*other +: 5])
                         shared = 1;
-            if (model_enable[client] && (data[12:8] != model_lanes[5*client +: 5] || data[3:0] != model_first[4*client +: 4]))
+            if (model_enable[client] && data[31] && (data[12:8] != model_lanes[5*client +: 5] || data[3:0] != model_first[4*client +: 4]))
                 lane_refusal = 1;
             else if (shared)
                 lane_refusal = 2;
