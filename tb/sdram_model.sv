@@ -92,6 +92,14 @@ module sdram_model #(
   // Read beats due, by cycle
   bit [31:0] due_word[longint];
 
+`ifdef TB_MIX_BURST
+  // Planted fault for the lap check of burst reads: the first read of a burst written in the
+  // last 2 us returns its last word as it was before that write.
+  bit [31:0] overwritten[int unsigned];
+  longint    written_at[int unsigned];
+  bit        mixed = 1'b0;
+`endif
+
   // Bus use, read by the testbench's rate measurement. A cycle with a data
   // word counts once, whichever way the word goes.
   longint data_cycles = 0;
@@ -204,6 +212,9 @@ module sdram_model #(
         word = stored(address);
         for (int i = 0; i < 4; i++)
           if (!sdram_dqm[i]) word[8*i+:8] = sdram_dq[8*i+:8];
+`ifdef TB_MIX_BURST
+        overwritten[address] = stored(address);
+`endif
         memory[address] = word;
       end
 
@@ -275,12 +286,26 @@ module sdram_model #(
                                ($time - last_data_change) / PS, T_IS));
               for (int i = 0; i < 4; i++)
                 if (!sdram_dqm[i]) word[8*i+:8] = sdram_dq[8*i+:8];
+`ifdef TB_MIX_BURST
+              overwritten[address] = stored(address);
+              written_at[burst_base] = cycle;
+`endif
               memory[address] = word;
             end
           end else begin
             read_at[bank] = cycle;
             for (int i = 0; i < BURST_LENGTH; i++)
               due_word[cycle + CAS_LATENCY + i] = stored(burst_base | ((burst_column + i) % BURST_LENGTH));
+`ifdef TB_MIX_BURST
+            if (!mixed && written_at.exists(burst_base) && cycle - written_at[burst_base] < 200
+                && overwritten.exists(burst_base | 7)) begin
+              mixed = 1'b1;
+              due_word[cycle + CAS_LATENCY + (BURST_LENGTH - 1 - burst_column) % BURST_LENGTH] =
+                  overwritten[burst_base | 7];
+              $display("sdram model: TB_MIX_BURST returns word 7 of burst %06h from before its write %0d cycles ago",
+                       burst_base, cycle - written_at[burst_base]);
+            end
+`endif
           end
         end
 

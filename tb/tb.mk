@@ -31,7 +31,7 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader  coverage sim-netlist sim-rate-trace \
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader sim-mixed-burst  coverage sim-netlist sim-rate-trace \
         netlist-cells netlist-cells-broken
 
 # builds
@@ -165,6 +165,25 @@ sim-broken-reader: $(TB_BUILD)/broken-reader/Varmidale_tb
 	else \
 	  tail -5 $(TB_BUILD)/broken-reader.log; \
 	  echo "sim-broken-reader: FAIL, the assertion did not fire"; exit 1; \
+	fi
+
+# The SDRAM model returns one word of a burst from before its write, once,
+# and the lap check of the overlapping burst reads must find the mix.
+TB_MIXED_SCENARIO ?= tests/cases/trace_readback_overlap.scn
+
+$(TB_BUILD)/mixed-burst/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),64,+define+TB_MIX_BURST)
+
+sim-mixed-burst: $(TB_BUILD)/mixed-burst/Varmidale_tb
+	@timeout $(TB_TIMEOUT) $< +scenario=$(TB_MIXED_SCENARIO) > $(TB_BUILD)/mixed-burst.log 2>&1 || true
+	@if grep -q "TB_MIX_BURST returns word 7" $(TB_BUILD)/mixed-burst.log \
+	  && grep -q "^FAIL .*bursts wholly old or new.* 1 mixed or foreign" $(TB_BUILD)/mixed-burst.log \
+	  && grep -q "^tb: RESULT FAIL" $(TB_BUILD)/mixed-burst.log; then \
+	  grep -m1 "bursts wholly old or new.* 1 mixed" $(TB_BUILD)/mixed-burst.log; \
+	  echo "sim-mixed-burst: PASS, the mixed burst was found"; \
+	else \
+	  grep -E "TB_MIX_BURST|bursts wholly|RESULT" $(TB_BUILD)/mixed-burst.log | head -8; \
+	  echo "sim-mixed-burst: FAIL, the mixed burst was not found"; exit 1; \
 	fi
 
 # every short-frame scenario in the coverage build, and the line coverage of rtl/ over them

@@ -10,7 +10,7 @@ module tb_measure;
   // kinds, as in vcat_model.h
   localparam int LANE_BYTES = 0, FRAME_BYTES = 1, CORE_CYCLES = 2, READS = 3, FILL = 4, FILL_LOW = 5,
                  FILL_HIGH = 6, LATENCY_LOW = 7, LATENCY_HIGH = 8, SDRAM_CYCLES = 9, SDRAM_DATA = 10,
-                 SDRAM_WRITES = 11, SDRAM_READS = 12, SDRAM_BUSY = 13;
+                 SDRAM_WRITES = 11, SDRAM_READS = 12, SDRAM_BUSY = 13, TRACE_WRAPPED = 14;
 
   localparam longint SAMPLE_FS = 1_000_000_000;
 
@@ -110,6 +110,9 @@ module tb_measure;
       tb_measure(SDRAM_DATA, 0, armidale_tb.sdram.data_cycles, $time);
       tb_measure(SDRAM_WRITES, 0, armidale_tb.sdram.write_beats, $time);
       tb_measure(SDRAM_READS, 0, armidale_tb.sdram.read_beats, $time);
+      for (int c = 0; c < 4; c++)
+        tb_measure(TRACE_WRAPPED, c, longint'(armidale_tb.dut.trace.writer.channel_wrapped[c]), $time);
+      // SDRAM_BUSY goes last, since it completes the sample
       tb_measure(SDRAM_BUSY, 0, sdram_busy, $time);
     end
   end

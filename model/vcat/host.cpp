@@ -156,6 +156,8 @@ int Model::host_request(int64_t now, uint8_t request[8])
     note_request(access, now);
     if (access.trace_force)
         trace_setup.force_issued_fs = now;
+    if (access.trace_arm)
+        trace_setup.arm_issued_fs = now;
 
     if (access.write && access.address == 0x0004) {
         if ((data >> 1) & 1)
@@ -418,6 +420,8 @@ void Model::host_response(int64_t now, const uint8_t response[8])
         error_answers++;
     if (access.trace_force)
         trace_setup.force_answered_fs = now;
+    if (access.trace_arm)
+        trace_setup.arm_answered_fs = now;
     if (access.sleeps_member >= 0)
         for (LaneEvent &event : lane_events)
             if (event.member == access.sleeps_member && event.time_fs == access.issued_fs)

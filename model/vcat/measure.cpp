@@ -68,6 +68,17 @@ bool Model::execute_measure(const Command &command)
         squelch_watches.push_back(watch);
         return true;
     }
+    if (command.verb == "expect_wrap") {
+        if (trace_setup.armed_fs < 0) {
+            report.add("expect_wrap (line " + std::to_string(command.line) + ")", false, "no trace_arm before it");
+            return true;
+        }
+        WrapWatch watch;
+        watch.setup = trace_setup;
+        watch.line = command.line;
+        wrap_watches.push_back(watch);
+        return true;
+    }
     if (command.verb == "expect_catch_up") {
         CatchUpWatch watch;
         watch.group = int(strtol(command.args[0].c_str(), nullptr, 0));
@@ -99,6 +110,23 @@ void Model::measure(int kind, int index, int64_t value, int64_t now)
     for (int g = 0; g < GROUPS; g++)
         sample.client_bytes[g] = clients[g].data_bytes;
     samples_seen++;
+
+    // first sample with each channel wrapped, once its arm has been answered
+    for (WrapWatch &watch : wrap_watches) {
+        if (trace_setup.armed_fs == watch.setup.armed_fs) {
+            watch.setup.arm_issued_fs = trace_setup.arm_issued_fs;
+            watch.setup.arm_answered_fs = trace_setup.arm_answered_fs;
+        }
+        if (watch.setup.arm_answered_fs < 0 || now <= watch.setup.arm_answered_fs)
+            continue;
+        for (int c = 0; c < 4; c++) {
+            if (watch.setup.member[c] >= 0 && watch.wrapped_fs[c] < 0 && sample.value[MEASURE_TRACE_WRAPPED][c]) {
+                watch.wrapped_fs[c] = now;
+                watch.before_fs[c] = watch.last_sample_fs;
+            }
+        }
+        watch.last_sample_fs = now;
+    }
 
     // first sample with the reader closed up
     for (CatchUpWatch &watch : catch_up_watches) {
@@ -329,6 +357,41 @@ void Model::finish_measure()
                        ", " + us(watch.caught_fs - watch.from_fs) + " after " + us(watch.from_fs) + ", " + stated +
                        format(" (%+.2f us)", double(watch.caught_fs - watch.return_fs) / FS_PER_US));
     }
+    // The wrap cannot come before the ring's words were sent after the arm was issued, nor later
+    // than that after its response plus the FIFO time of the side and a sample.
+    for (const WrapWatch &watch : wrap_watches) {
+        const TraceSetup &setup = watch.setup;
+        const int64_t words = setup.preset > 0 ? setup.preset : trace_ring_words;
+        for (int c = 0; c < 4; c++) {
+            if (setup.member[c] < 0)
+                continue;
+            const std::string name = "trace channel " + std::to_string(c) + " wrap (line " + std::to_string(watch.line) + ")";
+            if (!samples_seen || setup.arm_answered_fs < 0 || watch.wrapped_fs[c] < 0) {
+                report.add(name, false,
+                           !samples_seen                ? std::string("the testbench sends no samples (build with TB_MEASURE)")
+                           : setup.arm_answered_fs < 0 ? std::string("the arm was never answered")
+                                                       : "never wrapped, the last sample at " + us(watch.last_sample_fs));
+                continue;
+            }
+            const int side = setup.member[c] / LANES_PER_SIDE;
+            const int64_t expected = words * 4 * byte_time(side);
+            const int64_t low = setup.arm_issued_fs + expected;
+            const int64_t high = setup.arm_answered_fs + expected + capture_backlog_fs(setup, c) + policy::US;
+            const bool inside = watch.wrapped_fs[c] >= low && watch.before_fs[c] < high;
+            report.add(name, inside,
+                       format("first sample with the wrap at %.3f ms, %.4f ms after the arm (its write issued at %.3f us, "
+                              "answered %.2f us later), expected %.4f ms for ",
+                              double(watch.wrapped_fs[c]) * 1e-12, double(watch.wrapped_fs[c] - setup.arm_issued_fs) * 1e-12,
+                              double(setup.arm_issued_fs) / FS_PER_US,
+                              double(setup.arm_answered_fs - setup.arm_issued_fs) / FS_PER_US,
+                              double(expected) * 1e-12) +
+                           std::to_string(words) + format(" words at %.5f MB/s, allowed from %.4f to %.4f ms",
+                                                          1e9 / double(byte_time(side)),
+                                                          double(low - setup.arm_issued_fs) * 1e-12,
+                                                          double(high - setup.arm_issued_fs) * 1e-12));
+        }
+    }
+
     if (trace_setup.preset > 0 && !trace_setup.preset_taken)
         report.add("trace ring preset", false, "the testbench never took it");
 }

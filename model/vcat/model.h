@@ -263,6 +263,8 @@ struct HostAccess {
     bool trace_force = false;
     bool unwritten = false;
     bool trace_tail = false;  // the preset words at a ring's end, kept for the comparison
+    bool trace_arm = false;   // an arm that the model takes
+    bool capture = false;     // every burst of the read wholly from one lap of the capture
     int sleeps_member = -1;  // a MEMBER_CONFIG write that puts an in-frame member to sleep
     int64_t peak_value = -1, peak_tolerance = 0;  // a PEAK_DELAY value given by the scenario
     // filled in on issue
@@ -294,6 +296,8 @@ struct TraceSetup {
     int64_t force_answered_fs = -1;
     int64_t preset = 0;  // words before the ring's end at which the testbench starts every channel
     bool preset_taken = false;
+    int64_t arm_issued_fs = -1;
+    int64_t arm_answered_fs = -1;
 };
 
 enum TraceValue { TRACE_RING_VALUE, TRACE_STATUS_VALUE, TRACE_WRITE_VALUE, TRACE_TRIGGER_VALUE, TRACE_VALUES };
@@ -307,7 +311,8 @@ struct TraceCheck {
     int line = 0;
     int overrun_gaps = -1;  // runs of words lost in a stall, once the ring has been compared
     int blocks = 0;         // blocks read from the ring's start, or 0 for the whole ring
-    std::vector<uint8_t> tail;  // the preset words at the ring's end, read first
+    int end_blocks = 0;     // blocks read from the ring's end as well, for a capture that wrapped
+    std::vector<uint8_t> tail;  // the preset words or end blocks of the ring, read first
 };
 
 // A stretch of a capture that the member sent back to back
@@ -342,7 +347,7 @@ struct LaneEvent {
 enum MeasureKind { MEASURE_LANE_BYTES, MEASURE_FRAME_BYTES, MEASURE_CORE_CYCLES, MEASURE_READS, MEASURE_FILL,
                    MEASURE_FILL_LOW, MEASURE_FILL_HIGH, MEASURE_LATENCY_LOW, MEASURE_LATENCY_HIGH,
                    MEASURE_SDRAM_CYCLES, MEASURE_SDRAM_DATA, MEASURE_SDRAM_WRITES, MEASURE_SDRAM_READS,
-                   MEASURE_SDRAM_BUSY, MEASURE_KINDS };
+                   MEASURE_SDRAM_BUSY, MEASURE_TRACE_WRAPPED, MEASURE_KINDS };
 
 struct MeasureSample {
     int64_t time_fs = -1;
@@ -366,6 +371,15 @@ struct SquelchWatch {
     int64_t from_fs = 0;
     int64_t last_data_fs = -1;
     int64_t marker_fs = -1;
+    int line = 0;
+};
+
+// time from an arm to each channel's wrap, from the wrapped bits sampled every microsecond
+struct WrapWatch {
+    TraceSetup setup;
+    int64_t wrapped_fs[4] = {-1, -1, -1, -1};
+    int64_t before_fs[4] = {-1, -1, -1, -1};  // the sample before, in which the bit was clear
+    int64_t last_sample_fs = -1;
     int line = 0;
 };
 
@@ -602,6 +616,7 @@ public:
     std::vector<MeasureWindow> windows;
     std::vector<SquelchWatch> squelch_watches;
     std::vector<CatchUpWatch> catch_up_watches;
+    std::vector<WrapWatch> wrap_watches;
     int64_t samples_seen = 0;
 
     size_t next_command = 0;
@@ -745,6 +760,8 @@ private:
     int64_t response_start(const HostAccess &access) const;
     void trace_command(const Command &command);
     void check_trace_data(TraceCheck &check, const uint8_t *data, int64_t bytes);
+    void check_readback_laps(const HostAccess &access, const uint8_t *data, int64_t bytes, int64_t header_fs);
+    int64_t capture_backlog_fs(const TraceSetup &setup, int channel) const;
 };
 
 }  // namespace vcat

@@ -27,10 +27,10 @@ const VerbShape verbs[] = {
     {"hold_reset", 2, 5},    {"upset", 1, 2},        {"check_member_status", 1, 1}, {"check_peak", 1, 3},
     {"check_cn", 1, 1},      {"check_errors", 0, 0}, {"request", 2, 5},
     {"trace_select", 4, 4}, {"trace_trigger", 1, 4}, {"trace_arm", 0, 2},
-    {"trace_stop", 0, 0},    {"trace_force", 0, 0},  {"check_trace", 1, 5},  {"trace_readback", 2, 7},
+    {"trace_stop", 0, 0},    {"trace_force", 0, 0},  {"check_trace", 1, 7},  {"trace_readback", 2, 7},
     {"sdram_stall", 1, 1},   {"check_overruns", 0, 0}, {"client_off", 1, 1},    {"client_on", 1, 1},
     {"measure_start", 0, 0}, {"check_rates", 0, 0},  {"expect_squelch", 1, 1}, {"expect_catch_up", 2, 2},
-    {"parity_burst", 3, 4},  {"check_parity", 1, 1},
+    {"parity_burst", 3, 4},  {"check_parity", 1, 1}, {"expect_wrap", 0, 0},
 };
 
 bool number(const std::string &text, double &value)

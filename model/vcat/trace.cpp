@@ -200,15 +200,17 @@ void Model::trace_command(const Command &command)
         write.name = "TRACE_POST" + where;
         queue_access(write);
     } else if (verb == "trace_arm" || verb == "trace_stop" || verb == "trace_force") {
+        const bool preset = verb == "trace_arm" && args.size() == 2 && args[0] == "preset";
+        const int64_t preset_words = preset ? number(args[1]) : 0;
+        const bool bad_arm = verb == "trace_arm" && !args.empty() && !(args.size() == 1 && args[0] == "ignored") &&
+                             !(preset && preset_words > 0 && preset_words % 256 == 0 && preset_words < trace_ring_words);
         write.address = TRACE_CONTROL;
         write.data = verb == "trace_arm" ? 1 : verb == "trace_stop" ? 2 : 4;
         write.trace_force = verb == "trace_force";
+        write.trace_arm = verb == "trace_arm" && !bad_arm && (args.empty() || preset);
         write.name = "TRACE_CONTROL " + verb.substr(6) + where;
         queue_access(write);
-        const bool preset = verb == "trace_arm" && args.size() == 2 && args[0] == "preset";
-        const int64_t preset_words = preset ? number(args[1]) : 0;
-        if (verb == "trace_arm" && !args.empty() && !(args.size() == 1 && args[0] == "ignored") &&
-            !(preset && preset_words > 0 && preset_words % 256 == 0 && preset_words < trace_ring_words)) {
+        if (bad_arm) {
             report.add("trace_arm" + where, false,
                        "expected: trace_arm [ignored | preset W], W a multiple of 256 below the ring size");
         } else if (verb == "trace_arm" && (args.empty() || preset)) {
@@ -232,14 +234,19 @@ void Model::trace_command(const Command &command)
                 check.gaps = int(number(args[i + 1]));
             else if (i + 1 < args.size() && args[i] == "blocks")
                 check.blocks = int(number(args[i + 1]));
+            else if (i + 1 < args.size() && args[i] == "end")
+                check.end_blocks = int(number(args[i + 1]));
             else
                 check.channel = -1;
         }
+        const bool bad_end = check.end_blocks != 0 && (check.end_blocks < 0 || check.blocks <= 0 || trace_setup.preset > 0 ||
+                                                       int64_t(check.blocks + check.end_blocks) * 256 > trace_ring_words);
         if (check.channel < 0 || check.channel > 3 || trace_ring_words < 256 || check.blocks < 0 ||
-            int64_t(check.blocks) * 256 > trace_ring_words) {
+            int64_t(check.blocks) * 256 > trace_ring_words || bad_end) {
             report.add("check_trace" + where, false,
                        trace_ring_words < 256 ? "the testbench gave no ring size"
-                                              : "expected: check_trace C [gaps N] [blocks B]");
+                                              : "expected: check_trace C [gaps N] [blocks B [end E]], no end with a "
+                                                "preset, and B + E blocks within the ring");
             return;
         }
         check.setup = trace_setup;
@@ -266,10 +273,11 @@ void Model::trace_command(const Command &command)
         burst.line = command.line;
         burst.opcode = 0x42;
         burst.trace_check = index;
-        if (check.blocks > 0 && trace_setup.preset > 0) {
-            burst.blocks = int(trace_setup.preset / 256);
+        const int64_t tail_words = trace_setup.preset > 0 ? trace_setup.preset : int64_t(check.end_blocks) * 256;
+        if (check.blocks > 0 && tail_words > 0) {
+            burst.blocks = int(tail_words / 256);
             burst.address = uint16_t(burst.blocks);
-            burst.data = uint32_t(check.channel) << 21 | uint32_t(trace_ring_words - trace_setup.preset);
+            burst.data = uint32_t(check.channel) << 21 | uint32_t(trace_ring_words - tail_words);
             burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks) * 1024 * policy::burst_byte_fs;
             burst.trace_tail = true;
             burst.name = "check_trace " + args[0] + " ring end" + where;
@@ -316,9 +324,21 @@ void Model::trace_command(const Command &command)
                 burst.expect_status = int(number(args[++i]));
             else if (args[i] == "rate" && i + 1 < args.size())
                 burst.least_rate = strtod(args[++i].c_str(), nullptr);
+            else if (args[i] == "capture")
+                burst.capture = true;
             else
                 report.add("trace_readback" + where, false, "unknown option " + args[i]);
         }
+        const int64_t position = int64_t(burst.data) & ((int64_t(1) << 21) - 1);
+        if (burst.capture && (trace_setup.armed_fs < 0 || trace_ring_words < 256 ||
+                              trace_setup.member[burst.data >> 21 & 3] < 0 ||
+                              position + int64_t(burst.blocks) * 256 > trace_ring_words)) {
+            report.add("trace_readback" + where, false,
+                       "capture: the read must lie in the ring of a channel enabled at the last arm");
+            burst.capture = false;
+        }
+        burst.member = burst.capture ? trace_setup.member[burst.data >> 21 & 3] : -1;
+        burst.low = trace_setup.armed_fs;
         burst.response_limit = policy::response_limit_fs + int64_t(burst.blocks & 0xFFFF) * 1024 * policy::burst_byte_fs;
         burst.name = "trace_readback " + args[0] + " " + args[1] + where;
         queue_access(burst);
@@ -423,6 +443,9 @@ void Model::host_burst(int64_t now, int64_t header_fs, const uint8_t *response, 
                        (wrong ? ", the first at word " + std::to_string(first_wrong) : std::string()));
     }
 
+    if (passed && status == 0 && access.capture)
+        check_readback_laps(access, response + 8, data_bytes, header_fs);
+
     if (passed && status == 0 && access.trace_check >= 0 && access.trace_tail)
         trace_checks[size_t(access.trace_check)].tail.assign(response + 8, response + 8 + data_bytes);
     else if (passed && status == 0 && access.trace_check >= 0)
@@ -458,11 +481,12 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
         return;
     }
 
-    // Capture, oldest word first. A partial read covers the preset words at the ring's end, if any,
-    // and the first B blocks, and the capture must lie inside them.
+    // Capture, oldest word first. A partial read covers the preset words or the end blocks at the
+    // ring's end, if any, and the first B blocks, and the capture must lie inside them.
     const int64_t write = check.values[TRACE_WRITE_VALUE] % ring;
     const bool wrapped = (status >> (4 + check.channel)) & 1;
     const int64_t preset = check.setup.preset;
+    const int64_t tail_words = preset > 0 ? preset : int64_t(check.end_blocks) * 256;
     int64_t words = wrapped ? ring : write;
     int64_t oldest = wrapped ? write : 0;
     std::vector<uint8_t> capture;
@@ -473,18 +497,20 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
             wrong = "the ring positions were never preset";
         else if (preset > 0 && !wrapped)
             wrong = "not wrapped after the preset";
-        else if (preset > 0 && int64_t(check.tail.size()) != preset * 4)
+        else if (tail_words > 0 && !wrapped)
+            wrong = "not wrapped, but the ring's end was read";
+        else if (tail_words > 0 && int64_t(check.tail.size()) != tail_words * 4)
             wrong = "the ring's end was not read";
-        else if (preset == 0 && wrapped)
+        else if (tail_words == 0 && wrapped)
             wrong = "wrapped, but only the ring's start was read";
-        else if (write > head || write > ring - preset)
+        else if (write > head || write > ring - tail_words)
             wrong = "write position beyond the blocks read";
         if (!wrong.empty()) {
             report.add(name, false, wrong + ", write position " + std::to_string(write) + ", " + state);
             return;
         }
-        words = preset + write;
-        oldest = (ring - preset) % ring;
+        words = tail_words + write;
+        oldest = (ring - tail_words) % ring;
         capture = check.tail;
         capture.insert(capture.end(), data, data + 4 * write);
     } else {
@@ -508,11 +534,7 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
     // Stalls of the controller since the arm. A word lost in one was sent after the stall began,
     // and no later than the side's FIFO time after it ended.
     const TraceSetup &setup = check.setup;
-    const int side = member / LANES_PER_SIDE;
-    int channels = 0;
-    for (int c = 0; c < 4; c++)
-        channels += setup.member[c] >= 0 && setup.member[c] / LANES_PER_SIDE == side;
-    const int64_t backlog = CAPTURE_FIFO_WORDS * 4 * byte_time(side) / std::max(channels, 1);
+    const int64_t backlog = capture_backlog_fs(setup, check.channel);
     std::vector<const SdramStall *> stalls;
     for (const SdramStall &stall : sdram_stalls)
         if (stall.end_fs > setup.armed_fs && stall.start_fs <= now_fs)
@@ -651,6 +673,145 @@ void Model::check_trace_data(TraceCheck &check, const uint8_t *data, int64_t byt
         report.add(name + " stops after TRACE_POST", write == expected,
                    "write position " + std::to_string(write) + ", expected " + std::to_string(expected));
     }
+}
+
+// time in which a channel's side fills its capture FIFO
+int64_t Model::capture_backlog_fs(const TraceSetup &setup, int channel) const
+{
+    const int side = setup.member[channel] / LANES_PER_SIDE;
+    int channels = 0;
+    for (int c = 0; c < 4; c++)
+        channels += setup.member[c] >= 0 && setup.member[c] / LANES_PER_SIDE == side;
+    return CAPTURE_FIFO_WORDS * 4 * byte_time(side) / std::max(channels, 1);
+}
+
+// A burst read beside the capture. Lap k of ring position p holds the member's lane bytes from
+// s + 4 (p + k R), where s is the capture's first byte, and a burst never written holds the
+// unwritten pattern (lap -1). Every 8-word burst must be wholly one lap, no older than the lap
+// that was surely written before the request and no newer than the bytes sent before the last
+// data byte.
+void Model::check_readback_laps(const HostAccess &access, const uint8_t *data, int64_t bytes, int64_t header_fs)
+{
+    const std::string name = access.name + " bursts wholly old or new";
+    const TraceSetup &setup = trace_setup;
+    if (setup.armed_fs != access.low || setup.arm_issued_fs < 0 || setup.arm_answered_fs < 0) {
+        report.add(name, false, "the capture was armed again, or its arm not answered, before the read ended");
+        return;
+    }
+    const int channel = int(access.data >> 21 & 3);
+    const int64_t ring = trace_ring_words;
+    const int64_t first_position = int64_t(access.data) & ((int64_t(1) << 21) - 1);
+    const int64_t backlog = capture_backlog_fs(setup, channel);
+    const std::vector<uint8_t> &lane = lane_bytes[access.member];
+    const std::vector<int64_t> &times = lane_times[access.member];
+    const int64_t sent = int64_t(lane.size());
+    const int64_t bursts = bytes / 32;
+
+    auto word_at = [&](int64_t j, int w) {
+        const uint8_t *word = data + 32 * j + 4 * w;
+        return uint32_t(word[0]) << 24 | uint32_t(word[1]) << 16 | uint32_t(word[2]) << 8 | word[3];
+    };
+    auto never_written = [&](int64_t j, int w) {
+        const uint32_t address = uint32_t(channel) << 21 | uint32_t(first_position + 8 * j + w);
+        return word_at(j, w) == (address ^ 0xA5A50000u);
+    };
+    auto index_at = [&](int64_t time) {
+        return int64_t(std::lower_bound(times.begin(), times.end(), time) - times.begin());
+    };
+
+    // first byte of the capture, from the first burst found in the lane bytes
+    const int64_t start_low = index_at(setup.arm_issued_fs - backlog);
+    const int64_t start_high = index_at(setup.arm_answered_fs + backlog);
+    int64_t start = -1;
+    for (int64_t j = 0; j < bursts && start < 0; j++) {
+        const int64_t position = first_position + 8 * j;
+        for (int64_t lap = 0; start < 0; lap++) {
+            const int64_t low = start_low + 4 * (position + lap * ring);
+            if (low + 32 > sent)
+                break;
+            const int64_t high = std::min(start_high + 4 * (position + lap * ring), sent - 32);
+            for (int64_t i = low; i <= high; i++) {
+                if (memcmp(&lane[size_t(i)], data + 32 * j, 32) == 0) {
+                    start = i - 4 * (position + lap * ring);
+                    break;
+                }
+            }
+        }
+    }
+    auto lap_index = [&](int64_t position, int64_t lap) { return start + 4 * (position + lap * ring); };
+
+    // lap of each burst
+    int64_t wrong = 0, stale = 0, early = 0, read_before = 0, read_after = 0;
+    std::string first_wrong, first_late;
+    std::vector<std::pair<int64_t, int64_t>> runs;  // first position and lap of each run of bursts
+    for (int64_t j = 0; j < bursts; j++) {
+        const int64_t position = first_position + 8 * j;
+        int64_t lap = -2;
+        bool unwritten = true;
+        for (int w = 0; w < 8; w++)
+            unwritten &= never_written(j, w);
+        if (unwritten)
+            lap = -1;
+        for (int64_t k = 0; lap == -2 && start >= 0 && lap_index(position, k) + 32 <= sent; k++)
+            if (memcmp(&lane[size_t(lap_index(position, k))], data + 32 * j, 32) == 0)
+                lap = k;
+
+        // a mix: the lap of each word
+        if (lap == -2) {
+            if (wrong++ == 0) {
+                first_wrong = "position " + std::to_string(position) + " has words of laps";
+                for (int w = 0; w < 8; w++) {
+                    std::string word_lap = never_written(j, w) ? "-1" : "?";
+                    for (int64_t k = 0; word_lap == "?" && start >= 0 && lap_index(position + w, k) + 4 <= sent; k++)
+                        if (memcmp(&lane[size_t(lap_index(position + w, k))], data + 32 * j + 4 * w, 4) == 0)
+                            word_lap = std::to_string(k);
+                    first_wrong += " " + word_lap;
+                }
+            }
+            continue;
+        }
+        if (runs.empty() || runs.back().second != lap)
+            runs.push_back({position, lap});
+
+        // The bytes of this lap were sent before the read ended, and those of the next lap were not
+        // surely in the ring before the request.
+        if (lap >= 0 && times[size_t(lap_index(position, lap))] > now_fs && early++ == 0)
+            first_late = "position " + std::to_string(position) + " holds bytes sent after the read";
+        if (lap >= 0 && times[size_t(lap_index(position, lap))] >= access.issued_fs)
+            read_after++;
+        const int64_t next = lap_index(position, lap + 1);
+        if (start >= 0 && next + 32 <= sent) {
+            const int64_t next_sent = times[size_t(next + 31)];
+            if (next_sent + 2 * backlog < access.issued_fs) {
+                if (stale++ == 0 && first_late.empty())
+                    first_late = "position " + std::to_string(position) + " reads lap " + std::to_string(lap) +
+                                 ", but lap " + std::to_string(lap + 1) + " was sent by " + us(next_sent);
+            } else if (next_sent <= now_fs) {
+                read_before++;
+            }
+        }
+    }
+
+    std::string detail = std::to_string(bursts) + " bursts from position " + std::to_string(first_position);
+    for (size_t r = 0; r < runs.size() && r < 8; r++)
+        detail += (r ? ", " : ": ") + std::string("lap ") + std::to_string(runs[r].second) + " from " +
+                  std::to_string(runs[r].first);
+    if (runs.size() > 8)
+        detail += ", " + std::to_string(runs.size() - 8) + " more runs";
+    detail += ", " + std::to_string(wrong) + " mixed or foreign, " + std::to_string(stale) + " stale, " +
+              std::to_string(early) + " from bytes sent after the read";
+    if (!first_wrong.empty())
+        detail += ", the first at " + first_wrong;
+    if (!first_late.empty())
+        detail += ", " + first_late;
+    report.add(name, wrong == 0 && stale == 0 && early == 0, detail);
+
+    char text[200];
+    snprintf(text, sizeof text,
+             "%lld bursts read before the capture wrote them while the read ran, %lld written after the request "
+             "and read after, response from %s to %s",
+             (long long)read_before, (long long)read_after, us(header_fs).c_str(), us(now_fs).c_str());
+    report.add(access.name + " meets the capture's writes", start >= 0 && read_before + read_after > 0, text);
 }
 
 }  // namespace vcat
