@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Full-size runs: place and route on every seed beside the full-frame and
-# full-length simulations, then the checks that read the committed seed's run
+# full-length simulations of both mappings, then the checks that read the
+# committed seed's run
 #
 # Every target runs even when another fails, its output goes to
 # build/full/TARGET.log, and the run fails if any target fails.
@@ -21,12 +22,17 @@ run() {
     fi
 }
 
-# place and route beside the simulations, which need about a core each
+# Place and route beside the simulations, which need about a core each. The
+# full-length runs on the ASIC mapping go beside the FPGA ones, because the
+# full ring fill alone takes most of an hour in each.
 run pnr-seeds &
 pnr=$!
+run sim-long-asic &
+asic=$!
 run sim-full || status=1
 run sim-long || status=1
 run sim-netlist || status=1
+wait $asic || status=1
 wait $pnr || status=1
 
 # the committed seed's bitstream and its routed checks
@@ -34,7 +40,7 @@ run pnr || status=1
 run crossing-check || status=1
 run io-register-check || status=1
 
-for target in pnr-seeds sim-full sim-long sim-netlist pnr crossing-check io-register-check; do
+for target in pnr-seeds sim-full sim-long sim-long-asic sim-netlist pnr crossing-check io-register-check; do
     echo "==== $target"
     tail -n 25 "$out/$target.log"
 done

@@ -31,7 +31,7 @@ define tb_build
 	  || { rm -f $(1)/Varmidale_tb; tail -40 $(1)/build.log; echo "verilator: build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-asic sim-broken-reader sim-mixed-burst  coverage sim-netlist sim-rate-trace \
+.PHONY: sim-build sim-build-debug sim sim-all sim-full sim-long sim-long-asic sim-asic sim-broken-reader sim-mixed-burst  coverage sim-netlist sim-rate-trace \
         netlist-cells netlist-cells-broken
 
 # builds
@@ -85,7 +85,7 @@ sim-full:
 # Full-length runs at full size, outside CI: full frames, the full trace ring
 # and the rate counters that tb_measure samples
 TB_LONG_JOBS ?= 3
-TB_LONG_TIMEOUT ?= 3600
+TB_LONG_TIMEOUT ?= 7200
 
 $(TB_BUILD)/long/Varmidale_tb: TRACE_ROW_BITS = 12
 $(TB_BUILD)/long/Varmidale_tb: $(TB_DEPENDS)
@@ -95,6 +95,16 @@ sim-long:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/long/Varmidale_tb || true
 	KNOWN_MISSES=tests/cases/long/known_misses.txt \
 	  tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
+
+# the full-length runs on the ASIC mapping, outside CI
+$(TB_BUILD)/long-asic/Varmidale_tb: TRACE_ROW_BITS = 12
+$(TB_BUILD)/long-asic/Varmidale_tb: $(TB_DEPENDS)
+	$(call tb_build,$(@D),256,--threads $(TB_THREADS) +define+ASIC +define+TB_MEASURE -CFLAGS -DTB_MEASURE)
+
+sim-long-asic:
+	@$(MAKE) --no-print-directory $(TB_BUILD)/long-asic/Varmidale_tb || true
+	KNOWN_MISSES=tests/cases/long/known_misses.txt \
+	  tb/run_scenarios.sh $(TB_BUILD)/long-asic/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
 
 # every short-frame scenario on the ASIC mapping, outside CI
 sim-asic:
