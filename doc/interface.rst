@@ -677,7 +677,7 @@ one burst.
      - ``trace_clock_loss``
    * - burst read while capturing
      - carried out, as above
-     - ``trace_loss_of_frame`` (an unwritten area of a bank in use). Not tested: a burst read of ring positions that the capture is writing.
+     - ``trace_loss_of_frame`` (an unwritten area of a bank in use), ``trace_one_side_readback`` (other rows of every bank in use), ``trace_readback_overlap`` (ring positions that the capture is writing)
    * - register access during the controller's power-up
      - carried out, with ready clear in ``TRACE_STATUS``
      - ``trace_loss_of_frame``, ``reset_held_sdram``
@@ -1719,7 +1719,7 @@ Values wider than one read
      - every ``check_trace`` reads after the stop
    * - burst read of ring positions that the capture is writing
      - each burst of 8 words is read before or after the capture writes it, never a mix within one burst
-     - not tested
+     - ``trace_readback_overlap``
    * - reverse overhead word while MST, RS-Ack or the aligned bits change
      - the fields are taken at the start of each word, so every word is one snapshot under its CRC, and a change goes out in the next word
      - ``reverse_overhead_fields``, and the word decoder in every scenario

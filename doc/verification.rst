@@ -140,10 +140,10 @@ Timed statements begin with ``at T`` and must be in time order:
      - writes ``TRACE_TRIGGER`` with that event and ``TRACE_POST`` with ``P`` (0 if not given)
    * - ``trace_arm [ignored | preset W]``, ``trace_stop``, ``trace_force``
      - writes ``TRACE_CONTROL`` with the arm, stop or trigger command. ``ignored`` marks an arm that the receiver must not take (while armed, or before the controller is ready), so the model keeps the setup of the arm before it. ``preset W`` has the testbench move every channel's ring position to ``W`` words before the end of the ring as soon as the arm has cleared it (``W`` a multiple of 256), which needs the measurement build.
-   * - ``check_trace C [gaps N] [blocks B]``
-     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below. With ``blocks B`` only the first ``B`` blocks of the ring are read, and the preset words at its end before them, so the capture must lie inside those.
-   * - ``trace_readback A L [status S] [rate R] [unwritten]``
-     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored.
+   * - ``check_trace C [gaps N] [blocks B [end E]]``
+     - reads ``TRACE_RING``, ``TRACE_STATUS``, and ``TRACE_WRITE_POSITION`` and ``TRACE_TRIGGER_POSITION`` of channel ``C``, then reads channel ``C``'s whole ring with one burst read and compares the capture with the lane bytes of its member, as described below. With ``blocks B`` only the first ``B`` blocks of the ring are read, and the preset words at its end before them, so the capture must lie inside those. Without a preset, ``end E`` reads the last ``E`` blocks of the ring as well, so that a capture that wrapped is compared across its wrap from ``E`` blocks before it to its write position.
+   * - ``trace_readback A L [status S] [rate R] [unwritten] [capture]``
+     - one burst read of ``L`` blocks from word address ``A``, with the expected status (0x00 if not given) and, for status 0x00, a rate of at least ``R`` MB/s. With ``unwritten`` every word must read as a word the SDRAM model has never stored. With ``capture`` the read lies in the ring of a channel of the last arm while the capture writes it, and every 8-word burst must be wholly one lap of the ring, as described under Trace capture below.
    * - ``sdram_stall T``
      - holds the SDRAM controller's command port not ready for ``T``, as a memory that cannot keep up would
    * - ``check_overruns``
@@ -152,6 +152,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - open and close a measurement window, in which the rates, occupancy, fill and latency of `Full-length runs`_ are checked. They need the measurement build.
    * - ``expect_squelch G``
      - the client of group ``G`` must send its last data column within 100 µs of now and then a marker with the fault bit, given on the line of the loss that should squelch it
+   * - ``expect_wrap``
+     - given after ``trace_arm``, every enabled channel must wrap within the bounds described under Trace capture below, and the result gives the first 1 µs sample at which its wrapped bit was set. It needs the measurement build.
    * - ``expect_catch_up G B``
      - while a member of group ``G`` is held out, ``GROUP_LATENCY`` must fall to ``B`` bytes or below no later than the return time that the model states for the hold in force now, and the result gives the first 1 µs sample at which it did. It needs the measurement build.
 
@@ -402,10 +404,28 @@ member's side, and the report gives how long after it the word was sent
 after the relock on the side that was reset). The clock loss event gets no
 position check.
 
-No load from the host or the line card can overrun a capture. Four channels
-need 180 MB/s, and the host adds at most the bridge's 60 MB/s of burst
-reads, which the controller carries with room to spare (*Budgets*, section
-Trace capture). We make the overrun with ``sdram_stall`` instead, which
+No cause that the specification allows can overrun a capture at the top
+level. Four channels need 180 MB/s (180.02 MB/s with the lanes 100 ppm
+fast), and the host adds at most the bridge's 60 MB/s of burst reads, 240
+MB/s against the 333 MB/s that the controller carries with writes first
+(*Budgets*, section Trace capture). In the unit bench, with refresh
+throughout and a readback of 152.8 MB/s that changes rows in the banks being
+written, no write burst waited more than 49 cycles (0.49 µs). A side's
+capture FIFO of 512 words lasts 45.5 µs divided by the channels on that
+side, at least 11.4 µs with all four channels on one side, which is 23
+times that wait. A stalled readback only fills its own FIFO and stops
+issuing reads, a cut readback follows a reset or lost clock of the sdram
+domain, and that reset stops the capture and leaves it unarmed, while a
+lane reset or a lost forwarded clock empties the side's FIFO, which the
+specification does not count as an overrun. ``trace_one_side_readback``
+runs the heaviest load on one FIFO (four left channels, the left side 100
+ppm fast, four burst reads back to back) and loses no word, and
+``trace_overrun`` stays a listed miss. The overrun indication is covered by
+the unit bench ``tb_trace_capture`` (a controller stand-in that takes a
+burst only every 40 cycles, and one stalled for 60 µs) and at the top level
+by ``trace_overrun_stalled``, which uses the testbench's stall hook.
+
+We make the overrun with ``sdram_stall``, which
 holds the controller's command port so that the capture FIFOs fill. A gap in
 a ring counts as an overrun when it skips a whole number of words and its
 skipped bytes were sent after a stall began and no later than the side's
@@ -421,6 +441,31 @@ words must be counted once and every count must be a gap in a ring.
 A burst read must be answered within 50 µs plus 50 ns per data byte (a rate
 of 20 MB/s). The model reports the rate of every burst read, data bytes over
 the time from the first header byte to the last data byte.
+
+A burst read with ``capture`` is checked against the laps of the ring. With
+``s`` the member's first lane byte in the capture, lap ``k`` of ring
+position ``p`` holds the bytes from ``s + 4 (p + k R)``. The model finds
+``s`` from the first burst that occurs in the lane bytes sent within the
+side's FIFO time of the arm's write, and then every 8-word burst of the
+response must be exactly one lap, or the pattern of a word never written
+(lap -1). A burst that is none of these fails, and the report gives the lap
+of each of its words, so a burst read half before and half after its write
+shows as two laps. The lap read must also not be stale, meaning the next lap
+was sent more than twice the FIFO time before the request, and its bytes
+must have been sent before the last data byte. The read must meet the
+capture, with at least one burst that the capture wrote while the read ran.
+``make sim-mixed-burst`` builds the testbench with ``TB_MIX_BURST``, which
+makes the SDRAM model return word 7 of the first burst read within 2 µs of
+its write as it was before that write, and passes only if
+``trace_readback_overlap`` then fails on exactly one mixed burst.
+
+``expect_wrap`` takes the channels' wrapped bits from ``tb_measure`` every
+microsecond. A channel cannot wrap before its ring's words (``R``, or ``W``
+after ``preset W``) were sent at the side's byte rate after the arm's write
+was issued, nor later than that after the arm's response plus the side's
+FIFO time and one sample. With the full ring the bounds are about 23 µs
+wide, so the check tells a side 100 ppm fast from one 100 ppm slow, which
+differ by 37 µs.
 
 ``GROUP_SKEW`` is allowed 8 bytes either way, since fill moves a member by up
 to 2 bytes and the two sides' member FIFOs cross at different core cycles.
@@ -967,7 +1012,11 @@ Running it
    * - ``sim-build-debug``
      - builds with ``--x-assign unique --x-initial unique``, to be run with ``+verilator+rand+reset+2``
    * - ``sim-long`` (outside CI)
-     - builds ``build/tb/long/Varmidale_tb`` at full size (256 columns, ``TRACE_ROW_BITS`` = 12, with ``tb_measure``) and runs the scenarios of ``tests/cases/long``, three side by side, each with a limit of an hour
+     - builds ``build/tb/long/Varmidale_tb`` at full size (256 columns, ``TRACE_ROW_BITS`` = 12, with ``tb_measure``) and runs the scenarios of ``tests/cases/long``, three side by side (``TB_LONG_JOBS``), each with a limit of two hours (``TB_LONG_TIMEOUT``)
+   * - ``sim-long-asic`` (outside CI)
+     - the same on the ASIC mapping of the clock wrappers, in ``build/tb/long-asic``
+   * - ``sim-mixed-burst``
+     - builds the design with ``TB_MIX_BURST`` in the SDRAM model and passes only if the lap check of ``trace_readback_overlap`` finds the one mixed burst
    * - ``sim-netlist``
      - builds the testbench on the synthesized netlist in ``build/tb/netlist`` and runs ``NETLIST_SCENARIOS`` (``netlist_smoke`` and ``full_rate_16member`` by default) on it, as described under Netlist smoke test below
    * - ``netlist-cells``, ``netlist-cells-broken``
@@ -1080,7 +1129,9 @@ clears them, so the capture crosses from the last row of its bank to the
 first at full address width within microseconds, and ``check_trace C blocks
 B`` reads only the preset words and the first ``B`` blocks. The testbench
 writes the counts between two clock edges, so nothing in the RTL is changed
-for it.
+for it. ``trace_ring_full`` fills the rings from position 0 instead, as the
+host would, and reads only their last and first blocks with ``check_trace C
+blocks B end E``. It is the longest run of ``sim-long``.
 
 .. list-table:: Full-length scenarios
    :header-rows: 1
@@ -1095,6 +1146,8 @@ for it.
      - four members (two per side, sides +100 ppm) captured at 180 MB/s for 3.7 ms beside the same client, with three burst reads of 64 KB from other rows of the channels' banks back to back, then every ring compared for 180 blocks and no overrun
    * - ``trace_wrap_full``
      - every channel preset 2,048 words before the end of its ring and triggered about 500 words after the wrap, with the capture compared across the wrap and the trigger and write positions checked at full width
+   * - ``trace_ring_full``
+     - four channels armed at ring position 0 with the left side 100 ppm fast and the right 100 ppm slow, captured for 186.6 ms until every channel has wrapped, the time from the arm to each wrap checked with ``expect_wrap``, then a host trigger, and each ring compared from 1,024 words before its wrap to its write position
    * - ``loss_recovery_full``
      - three groups at full frame, a member of the left group lost and returned, then the right forwarded clock stopped and restarted under the right group and a group on both sides. Each loss must be flagged (MST) within 111 µs and squelch only its own clients within 100 µs, and the groups must re-form without the host.
    * - ``rules_latest_held_skew_full``
@@ -1284,6 +1337,12 @@ testbench and the model were written from the specification by others.
    * - ``sim-asic`` (outside CI)
      - every short-frame scenario on the ASIC mapping of the clock wrappers
      - a demapper gate without the drain of stages D to F, which corrupted client bytes in two scenarios
+   * - ``sim-long-asic`` (outside CI, in ``make full``)
+     - the full-length scenarios of ``tests/cases/long`` on the ASIC mapping of the clock wrappers, with the list of known misses of ``sim-long``
+     - the checks of the full-length runs, as for ``sim-long``
+   * - ``sim-mixed-burst`` (outside CI)
+     - ``trace_readback_overlap`` with ``TB_MIX_BURST``, which returns one burst with its last word from before its write
+     - the build without the planted mix, in which the scenario passes (the target fails unless the lap check finds exactly one mixed burst)
    * - ``pin-check``
      - the pin plan generator again, compared with the committed constraints and pin plan
      - planted fault 1 of ``tests/cases/planted_faults.csv``
