@@ -453,7 +453,9 @@ of each of its words, so a burst read half before and half after its write
 shows as two laps. The lap read must also not be stale, meaning the next lap
 was sent more than twice the FIFO time before the request, and its bytes
 must have been sent before the last data byte. The read must meet the
-capture, with at least one burst that the capture wrote while the read ran.
+capture, with at least one burst that the capture wrote while the read ran,
+and must end before any trigger or stop can have come, since the laps after
+the capture's last word are never written.
 ``make sim-mixed-burst`` builds the testbench with ``TB_MIX_BURST``, which
 makes the SDRAM model return word 7 of the first burst read within 2 µs of
 its write as it was before that write, and passes only if

@@ -698,6 +698,19 @@ void Model::check_readback_laps(const HostAccess &access, const uint8_t *data, i
         report.add(name, false, "the capture was armed again, or its arm not answered, before the read ended");
         return;
     }
+
+    // Once the capture may have stopped, the laps after its last word are never written, so the
+    // read must end while the capture runs.
+    bool may_stop = setup.stopped_by_host || (setup.force_issued_fs >= 0 && setup.force_issued_fs <= now_fs) ||
+                    setup.event == TRACE_CLOCK;
+    for (const LaneEvent &event : lane_events)
+        may_stop |= setup.event != TRACE_HOST && event.event == setup.event && event.member == setup.source &&
+                    event.time_fs >= setup.armed_fs && event.time_fs <= now_fs;
+    if (may_stop) {
+        report.add(name, false, "a trigger or stop may have come before the read ended, so the laps are not known");
+        return;
+    }
+
     const int channel = int(access.data >> 21 & 3);
     const int64_t ring = trace_ring_words;
     const int64_t first_position = int64_t(access.data) & ((int64_t(1) << 21) - 1);
