@@ -87,6 +87,11 @@ sim-full:
 TB_LONG_JOBS ?= 3
 TB_LONG_TIMEOUT ?= 7200
 
+# The ring fill goes first, since it takes about as long as all the others
+# together on the two remaining slots.
+TB_LONG_SCENARIOS = tests/cases/long/trace_ring_full.scn \
+	$(filter-out tests/cases/long/trace_ring_full.scn,$(wildcard tests/cases/long/*.scn))
+
 $(TB_BUILD)/long/Varmidale_tb: TRACE_ROW_BITS = 12
 $(TB_BUILD)/long/Varmidale_tb: $(TB_DEPENDS)
 	$(call tb_build,$(@D),256,--threads $(TB_THREADS) +define+TB_MEASURE -CFLAGS -DTB_MEASURE)
@@ -94,7 +99,7 @@ $(TB_BUILD)/long/Varmidale_tb: $(TB_DEPENDS)
 sim-long:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/long/Varmidale_tb || true
 	KNOWN_MISSES=tests/cases/long/known_misses.txt \
-	  tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
+	  tb/run_scenarios.sh $(TB_BUILD)/long/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" $(TB_LONG_SCENARIOS)
 
 # the full-length runs on the ASIC mapping, outside CI
 $(TB_BUILD)/long-asic/Varmidale_tb: TRACE_ROW_BITS = 12
@@ -104,7 +109,7 @@ $(TB_BUILD)/long-asic/Varmidale_tb: $(TB_DEPENDS)
 sim-long-asic:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/long-asic/Varmidale_tb || true
 	KNOWN_MISSES=tests/cases/long/known_misses.txt \
-	  tb/run_scenarios.sh $(TB_BUILD)/long-asic/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" tests/cases/long/*.scn
+	  tb/run_scenarios.sh $(TB_BUILD)/long-asic/Varmidale_tb 256 $(TB_LONG_JOBS) $(TB_LONG_TIMEOUT) "" $(TB_LONG_SCENARIOS)
 
 # every short-frame scenario on the ASIC mapping, outside CI
 sim-asic:
