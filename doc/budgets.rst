@@ -540,6 +540,15 @@ full-length run ``trace_wrap_full`` shows this on the full-size build, with
 the positions preset 2,048 words before the end (see *Verification*, section
 Full-length runs), at commit 1ebc08d.
 
+``trace_ring_full`` fills the rings from position 0 at full rate. The first
+1 µs sample with the wrapped bit set came 186.398 ms after the arm's write on
+the left side, 100 ppm fast, and 186.436 ms after it on the right side, 100
+ppm slow. The ring's bytes take 186.395 and 186.432 ms at those rates, and
+the rest is the arm's 2.75 µs through the bridge, the capture path and the
+sample. The measured depth therefore agrees with the 186.4 ms above, and
+exceeds the requirements' 180 ms. The run is the scenario alone on the
+full-size build at commit 171eac5 (``runs/full-length.md``).
+
 The full-length run ``trace_readback_full`` measures the controller in the
 whole design: four channels at 180.0 MB/s and three burst reads at 49.5
 MB/s, the bridge's rate, for 3.7 ms. 57.4% of the cycles carry a data word,

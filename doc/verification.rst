@@ -1192,6 +1192,9 @@ machine while other jobs were running on it, so they are a guide only.
    * - a 16-member full-length run (52.2 ms), three runs side by side
      - 420 s
      - 124 µs
+   * - ``trace_ring_full`` (190 ms, four members), beside up to three other runs
+     - 1,552 to 1,871 s
+     - 102 to 122 µs
    * - a build of the design with the model
      - 75 to 90 s
      -

@@ -50,7 +50,9 @@ scenarios of `tests/cases/long` three side by side, eight of them with one
 listed miss in 785 s in the release 1.1 run (`runs/full-length.md`). The
 place and route of the four seeds takes one to two hours a seed. `make
 sim-asic` runs the
-short-frame scenarios on the ASIC mapping of the clock wrappers.
+short-frame scenarios on the ASIC mapping of the clock wrappers, and `make
+sim-long-asic`, which `make full` runs beside `sim-long`, the full-length
+ones.
 
 ## Layout
 
@@ -178,6 +180,13 @@ flag inputs and the crossbar's inputs.
   full frame, and the latest idle member held out at 9 ms and at 14,387
   bytes of skew, where the reader was back at its hold 7,494 µs after the
   loss against the 7,549 µs that *Receiver interface* derives.
+- The full trace ring fills from the arm in 186.398 ms with the lanes
+  100 ppm fast and 186.436 ms with them 100 ppm slow, against the 186.4 ms
+  of *Budgets* and the requirements' 180 ms, and compares exactly across its
+  wrap. Burst reads across the capture's write position return every 8-word
+  burst wholly old or new, and every full-length scenario passes on the ASIC
+  mapping too (`make sim-long` at `a65be74`, `make sim-long-asic` at
+  `171eac5`, `runs/full-length.md`).
 - The synthesized netlist of the release passes the smoke test and the
   full-rate 16-member scenario in the top-level testbench (`sim-netlist` in
   the release run).
@@ -233,7 +242,10 @@ flag inputs and the crossbar's inputs.
   stated 41 entries (`runs/tx-rate-hold.md`).
 - Listed miss `trace_overrun`: it expects host and line-card load to overrun
   the capture, which the specification's bandwidth cannot do (180 MB/s of
-  capture and at most 60 MB/s of readback against 333 MB/s usable).
+  capture and at most 60 MB/s of readback against 333 MB/s usable). No
+  other cause that the specification allows overruns it either
+  (*Verification*, section Trace capture), so the overrun indication is
+  shown only with the testbench's stall hook.
 - Sizes against the estimates: 57,214 LUTs by the hierarchical count at
   `8ee3897` (54,509 in the flattened synthesis, 58,177 packed logic cells,
   69% of the device) against the estimate of 49,700. The group path (18,310
@@ -270,10 +282,9 @@ flag inputs and the crossbar's inputs.
   `usb_txe_n` must act in the cycle it arrives, so it goes through its I/O
   cell's delay to the fabric and closes only if that delay exceeds the
   insertion by at most 1.24 ns (`runs/io-registers.md`).
-- Not run: the full trace ring filled (its wrap is shown from a preset
-  position), the full-length runs on the ASIC mapping of the clock
-  wrappers, more than two scenarios on the netlist (which runs with zero
-  delays), and a burst read of ring positions that capture is writing.
+- Not run: more than two scenarios on the netlist (which runs with zero
+  delays), `make full` with `sim-long-asic` beside `sim-long`, and burst
+  reads across the write position of a full-size ring.
 - Only unit benches reach some cases: the cycle window of an APPLY that
   meets a failing member, the counter bank's read ordering, a peak clear in
   the cycle of a new largest sample, and a read in a peak's update cycle.

@@ -360,3 +360,175 @@ Not run: `make sim-long` as a whole with the two new scenarios, the
 largest skew below 15,360 bytes at which a loss is still held out, and a
 loss by a stopped clock rather than a dead lane, which the framer may take
 out of frame sooner or later.
+
+## Full ring, reads across the write position, and the ASIC mapping
+
+Three items of *Not checked* above stood open: the full ring was never
+filled, no burst read met the capture's write position, and `sim-long` had
+not run on the ASIC mapping. The new checks (`expect_wrap`, `check_trace C
+blocks B end E` and `trace_readback ... capture`) are in 116981f and bda069c,
+the scenarios in 171eac5, and the targets in 702e2a2 and a65be74, all on the
+RTL of afec80c. Verilator 5.046 ran on the 15-core machine beside other
+work, with at most four of our simulations at once.
+
+```
+LOG_DIR=build/tb/long/ring1 tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 1 7200 "" tests/cases/long/trace_ring_full.scn
+make sim-long-asic          # at 171eac5
+make sim-long               # at a65be74
+make sim-all TB_JOBS=2      # on the sources of 171eac5
+make sim-mixed-burst        # at bda069c
+make docs-check
+```
+
+`trace_ring_full` alone ran on the sources of 171eac5 before its commit.
+`make sim-all TB_JOBS=2` gave 82 passed and `trace_overrun` listed (6 min
+46 s). bda069c changes only the lap check, after which
+`trace_readback_overlap` passed again alone and `sim-mixed-burst` passed.
+
+### Ring filled from the arm
+
+`trace_ring_full` arms four channels at ring position 0 (members 1 and 6 on
+the left side at +100 ppm, 9 and 14 on the right at -100 ppm) and captures
+until every channel has wrapped. `expect_wrap` bounds each wrap from below
+by the ring's 8,388,608 bytes at the side's byte rate after the arm's write
+was issued, and from above by the same after its response plus the side's
+FIFO time (22.7 µs with two channels a side) and one 1 µs sample.
+
+| Channel | Side | Expected | First sample with the wrap, after the arm | Bounds |
+|---|---|---|---|---|
+| 0, 2 | left, +100 ppm (45.00450 MB/s) | 186.3949 ms | 186.3979 ms | 186.3949 to 186.4214 ms |
+| 1, 3 | right, -100 ppm (44.99549 MB/s) | 186.4322 ms | 186.4359 ms | 186.4322 to 186.4587 ms |
+
+*Budgets* (section Ring depth) derives 186.4 ms for a ring at 45 MB/s
+against the requirements' 180 ms. The measured depths lie 3.0 and 3.7 µs
+above the bytes' own time, which is the 2.75 µs of the arm through the
+bridge, the capture path and the sample. `TRACE_STATUS` read no wrapped bit
+at 186.5 ms and all four at 186.8 ms. After a host trigger at 186.9 ms each
+channel stopped on its count (trigger positions 2,842 left and 2,421 right,
+write positions 3,872 and 3,448 as expected), and each ring was read from
+1,024 words before its end to its write position: 4,896 words on the left
+and 4,472 on the right, sent from 186,556.56 and 186,593.84 µs, matched
+their members byte for byte across the wrap with no gap, and
+`TRACE_OVERRUNS` read 0. The run took 1,552 s for 190 ms, 122 µs of
+simulated time per second, and the simulator's resident size was about
+1 GB at two thirds of the way, most of it the model's record of every lane
+byte.
+
+### Burst reads across the write position
+
+`trace_readback_overlap` (short frame, in CI) reads three whole CI rings
+back to back from 486 µs while four channels capture. The SDRAM-side reader
+runs a FIFO of 488 words ahead of the bridge, and each read meets its writer
+in a different way:
+
+| Read | Response | Laps by ring position |
+|---|---|---|
+| channel 0 | 486.54 to 652.09 µs, 49.5 MB/s | lap 1 from 0, then laps 0 and 1 in turn every burst from 1,472 to about 1,536 as reader and writer pass each other, then lap 0 |
+| channel 1 | 652.44 to 821.01 µs, 48.6 MB/s | lap 2 from 0, lap 1 from 432 (the reader passed the writer as its FIFO filled) |
+| channel 2 | 821.41 to 989.11 µs, 48.8 MB/s | lap 3 from 0, lap 2 from 272 |
+
+Every one of the 768 bursts was wholly one lap, none stale and none newer
+than the bytes sent by the end of its response, and each read had bursts
+that the capture wrote while it ran. The rings compared whole after the
+stop, and `TRACE_OVERRUNS` read 0. The counts of bursts read before and
+after their write in the report are loose, since a read of a whole ring
+lasts about a lap, and the lap pattern above is the real evidence.
+
+### Overrun
+
+No top-level cause that the specification allows overruns the capture, by
+the arithmetic now in *Verification* (section Trace capture): 240 MB/s at
+most against 333 MB/s, a write wait of at most 0.49 µs against a FIFO time
+of at least 11.4 µs, and resets and lost clocks that either stop the
+capture or are not counted. `trace_one_side_readback` ran the heaviest load
+on one FIFO, all four channels on left members at +100 ppm with four
+back-to-back burst reads of other rows (48.8 to 49.7 MB/s), and lost no
+word (status 0x10FF6, `TRACE_OVERRUNS` 0, every ring exact).
+`trace_overrun` stays a listed miss.
+
+### ASIC mapping
+
+`make sim-long-asic` passed every full-length scenario, with the listed
+miss failing as listed:
+
+```
+PASS  drift_fast_16member  508 s, 52200.0 us simulated, 102.76 us/s
+PASS  drift_slow_16member  514 s, 52200.0 us simulated, 101.54 us/s
+PASS  loss_recovery_full  80 s, 8200.0 us simulated, 102.35 us/s
+PASS  rules_latest_held_skew_14387_full  94 s, 11300.0 us simulated, 119.69 us/s
+PASS  rules_latest_held_skew_full  87 s, 9000.0 us simulated, 103.23 us/s
+MISS (listed)  rules_latest_held_skew_limit_full  96 s, model: 42 passed, 24 failed, 0 testbench errors
+PASS  trace_readback_full  172 s, 21000.0 us simulated, 121.75 us/s
+PASS  trace_ring_full  1871 s, 190000.0 us simulated, 101.54 us/s
+PASS  trace_wrap_full  23 s, 2700.0 us simulated, 116.64 us/s
+8 passed, 0 failed, 1 listed misses
+make sim-long-asic wall 2465.48 s
+```
+
+The FPGA mapping gave the same list at a65be74, which starts the ring fill
+first:
+
+```
+PASS  trace_ring_full  1733 s, 190000.0 us simulated, 109.66 us/s
+PASS  drift_fast_16member  493 s, 52200.0 us simulated, 105.89 us/s
+PASS  drift_slow_16member  491 s, 52200.0 us simulated, 106.37 us/s
+...
+8 passed, 0 failed, 1 listed misses
+make sim-long wall 1738.55 s
+```
+
+The two mappings agree to the digit on every trace figure and within a
+count or a few nanoseconds elsewhere:
+
+| Figure | FPGA mapping (a65be74) | ASIC mapping (171eac5) | Bound |
+|---|---|---|---|
+| reader occupancy, slow / fast | 89.903% (-1) / 89.921% (-2) | 89.903% (+1) / 89.921% (-1) | 64 bytes |
+| client output rate, slow / fast | -0.4 / +0.1 ppm | -0.4 / +0.1 ppm | 400 ppm |
+| client FIFO fill, slow / fast | 156 to 179 / 157 to 179 entries | same | 1 to 511 |
+| end-to-end latency, slow | 6.24 to 6.71 µs, 34,828,992 bytes | 6.25 to 6.74 µs, same bytes | 20 µs |
+| end-to-end latency, fast | 6.24 to 6.74 µs | 6.23 to 6.72 µs | 20 µs |
+| trace capture, SDRAM efficiency | 180.025 MB/s (+27 bytes), 79.08% of 72.57% busy | same | 4,608 bytes, 70% |
+| member 3 lost: flagged, last data | 49.08 µs, 38.99 µs | 49.07 µs, 39.15 µs | 111 µs, 100 µs |
+| right clock stopped: flagged | 14.72 µs | 14.71 µs | 111 µs |
+| held skew 14,387 bytes: back at the hold | 8,495 µs (return time 8,678.88 µs) | same | return time |
+| ring wrap after the arm, left / right | 186.3979 / 186.4359 ms | same | as above |
+
+The core clock is `tx_clock` divided by two on the ASIC mapping and measured
+50.0000 MHz in both. The ASIC run took 2,465 s with the ring fill started
+eighth of nine, and its ring fill alone 1,871 s.
+
+### Time in make full
+
+`flow/full.sh` now runs `sim-long-asic` beside the chain of `sim-full`,
+`sim-long` and `sim-netlist`. Each long target is set by its ring fill, 26
+to 31 minutes here with the ring first, against the release's 2 hours of
+`pnr-seeds`. The chain comes to about 98 + 1,740 + 895 s (the release 1.1
+figures for `sim-full` and `sim-netlist`), about 45 minutes, and the ASIC
+target runs beside it, so the simulations take six cores beside the four
+routers and finish well inside the place and route. Two long targets in a
+row would take about 75 minutes before `sim-netlist`, still inside, but with
+little room if the machine is busier. `make full` itself was not run.
+
+### Shown to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| lap check of `trace_readback ... capture` | `make sim-mixed-burst`: word 7 of one burst returned from before its write | `1 mixed or foreign ... the first at position 624 has words of laps 1 1 1 1 1 1 1 0` |
+| the read meets the capture | scratch copy of `trace_readback_overlap` reading one block 1,200 words ahead of the writer | `meets the capture's writes: 0 bursts read before ..., 0 written after the request` |
+| the read ends while the capture runs | scratch copy with the host trigger before the reads | `a trigger or stop may have come before the read ended, so the laps are not known` |
+| `expect_wrap` bounds | scratch model expecting 64 words more, `trace_wrap_full` | `0.1859 ms after the arm ..., allowed from 0.1877 to 0.2142 ms` |
+| `check_trace ... end E` | scratch model reading the end blocks one block too early, `trace_ring_wrap` | `trace channel 3 (line 30) matches member 11: 4768 bytes, differs at byte 2048` |
+
+The scratch copies were not committed.
+
+### Not checked
+
+- The depth is measured from the arm to the wrap. The time span held by a
+  whole ring is not read back, since a burst read of one ring takes 140 ms.
+- Only the last 4 and first 20 blocks of each full ring are compared, so a
+  fault in the middle rows of a bank would show only through the write
+  position and the wrap time.
+- The reads across the write position run on the CI ring only. At full size
+  the reader and writer pass each other the same way, but it was not run.
+- `make full` was not run with the new target, so the wall time beside place
+  and route is the estimate above.
