@@ -397,7 +397,10 @@ guard, 35 of hover and 48 for every exclusion and readmission since the
 group may last have had no member held out. From then on every byte must
 leave within 20 µs of the latest included member, so a reader that does not
 close up, or closes up too slowly, fails the latency check. Until then
-``check_latency`` also accepts ``GROUP_LATENCY`` up to the lag.
+``check_latency`` also accepts ``GROUP_LATENCY`` up to the lag. A member lost
+with its side's clock or in a lane reset keeps the reader waiting behind it
+until it is excluded, which may take 2 µs, so its lag also counts the bytes
+that the other side writes meanwhile (90 at 45 MB/s).
 
 The bounds of the delay rule take the capped hold into account. The model
 takes the hold as whole when the member has settled before the grace time of
@@ -669,10 +672,11 @@ MFAS, the drift between sides, and each handshake step. It checks the ``HELD``
 prediction for a return with the same delay, one 200 bytes later and one
 within the band, for a failure before alignment and for a drop for another
 cause, and that ``check_member`` refuses wrong answers. For the latest member
-of a group it checks the return time and that the held place stops counting
-after it, ``HELD`` 2 and the re-formation for a return after the catch-up,
-both outcomes for a return during it, and ``HELD`` 3 and ``HELD`` 2 without a
-re-formation beyond the skew limit on either side. It follows a capture
+of a group it checks the return time, also after a stopped clock, and that
+the held place stops counting after it, ``HELD`` 2 and the re-formation for
+a return after the catch-up, both outcomes for a return during it, and
+``HELD`` 3 and ``HELD`` 2 without a re-formation beyond the skew limit on
+either side. It follows a capture
 with one word kept between two runs of lost words, and refuses it with the
 kept word changed, sent before the gap or written twice. It puts a series of
 ``CLIENT_CONFIG`` writes through the lane rules and checks the reason code of

@@ -102,7 +102,8 @@ int64_t Model::grace_end_early(int group, int64_t at) const
 // Time by which the reader has certainly closed up to the hold limit behind the latest included
 // member, for the holds known so far, even those still to come: the grace time of the last plus
 // the reader's lag over 512 bytes at 1.9 bytes per us. The lag counts the held place, the guard,
-// the hover and 48 bytes for every hold since the group last had no member held out.
+// the hover and 48 bytes for every hold since the group last had no member held out. After a
+// stopped side the held place is further back by what the other side writes before the exclusion.
 int64_t Model::held_return_fs(int group, int64_t at, int skip, int64_t skip_from, int64_t *lag_bytes) const
 {
     const bool cached = skip < 0 && !lag_bytes;
@@ -118,7 +119,7 @@ int64_t Model::held_return_fs(int group, int64_t at, int skip, int64_t skip_from
             at < record.failed_fs || at >= record.cleared_fs ||
             (record.back && at >= record.settle_fs && record.settled_values == HELD_ZERO))
             continue;
-        place = std::max(place, record.reference_delay);
+        place = std::max({place, record.reference_delay, record.stalled_place});
         from = std::min(from, record.failed_fs);
     }
     int64_t result = -NEVER;
@@ -410,6 +411,12 @@ void Model::side_lost(int side, int64_t now, int64_t back_fs)
             settle = back_fs + policy::clock_return_fs + policy::held_settle_frames * groups[group].period_fs +
                      policy::held_settle_bytes * byte_time(side) + policy::held_settle_fs;
         idle_member_failed(member, now, now, now + policy::lane_loss_fs, back_fs, settle);
+
+        // bytes that the other side writes while the reader still waits for this member
+        const int64_t other = byte_time(1 - side);
+        if (held[member].failed_fs == now)
+            held[member].stalled_place =
+                members[member].delay + (policy::side_loss_exclusion_fs + other - 1) / other;
     }
 }
 

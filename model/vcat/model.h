@@ -532,6 +532,7 @@ struct HeldRecord {
     int64_t back_fs = NEVER;
     int64_t settle_fs = NEVER;
     int64_t reference_delay = 0;
+    int64_t stalled_place = -NEVER;  // own delay plus the reader's wait before the exclusion
     int64_t return_delay = 0;
     bool delay_unknown = false;
     int exclusion_event = -1;

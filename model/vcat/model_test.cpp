@@ -471,6 +471,19 @@ void test_held()
            "after the return time the same delay shows HELD 2 and re-forms the group 328 us later",
            "HELD mask " + std::to_string(held_two) + (reformed ? ", re-formed" : ", no re-formation"));
 
+    // The same member lost with its side's clock: the reader waits for it until it is excluded, so
+    // 2 us of writing on the left (90 bytes) put the return time about 47 us later, near 771 us.
+    Model stopped;
+    if (!build(stopped, "end 1500\n" + base + "at 300 clock_stop right\n"))
+        return expect(false, "stopped clock scenario");
+    stopped.advance(250 * us);
+    aligned(stopped);
+    stopped.advance(400 * us);
+    int64_t stopped_return = stopped.held_return_fs(0, 400 * us);
+    expect(stopped.held[9].mode == HELD_OUT && stopped_return > 760 * us && stopped_return < 785 * us,
+           "a stopped side's wait before the exclusion counts in the return time",
+           "return time " + std::to_string(stopped_return / us) + " us");
+
     Model between;
     if (!build(between, "end 1500\n" + base + "at 300 member_off 9\nat 700 member_on 9\n"))
         return expect(false, "catch-up return scenario");

@@ -133,6 +133,10 @@ constexpr int oof_frames_late = 5;
 // A lost clock or a lane reset takes the side's members out of frame within this time.
 constexpr int64_t lane_loss_fs = 10 * US;
 
+// The reader waits behind a member of a stopped side until it is excluded, which takes at most
+// 2 us, so the members that remain get that much further ahead of it.
+constexpr int64_t side_loss_exclusion_fs = 2 * US;
+
 // A restarted clock is seen after the lane monitor's run time and a lane reset hold.
 constexpr int64_t clock_return_fs = 30 * US;
 
