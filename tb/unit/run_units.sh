@@ -53,6 +53,8 @@ run counter_bank tb/unit/tb_counter_bank.v rtl/core/core_registers.v rtl/core/co
     rtl/asic/sram_512x36.v rtl/common/reset_branch.v
 run peak_store tb/unit/tb_peak_store.v rtl/core/core_registers.v rtl/core/counter_bank.v rtl/core/peak_store.v \
     rtl/asic/sram_512x36.v rtl/common/reset_branch.v
+run group_reader_skew tb/unit/tb_group_reader_skew.v rtl/core/group_reader.v rtl/common/reset_branch.v \
+    rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v
 
 # The group path bench runs in Verilator, because Icarus needs more than a
 # quarter of an hour for the crossbar's per-bit logic.

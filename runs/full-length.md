@@ -532,3 +532,137 @@ The scratch copies were not committed.
   the reader and writer pass each other the same way, but it was not run.
 - `make full` was not run with the new target, so the wall time beside place
   and route is the estimate above.
+
+## Idle member lost at and below the skew limit
+
+The group reader now lets the skew stay over 15,360 bytes for 8,192 core
+cycles, counted again from every exclusion, before it drops the group with
+cause bit 17, so that a member whose lane or clock stops is excluded first
+(066cf90), and the clock monitor sees a stopped clock after 64 core cycles
+instead of 256 (89df23d). We searched the largest skew at which a loss is
+still held out on the RTL of 1eb4fc5 (before) and of 066cf90 (after), ran
+five new full-frame scenarios on 1eb4fc5, 066cf90 and acc5cf3, which holds
+both changes, and drove `group_reader` alone with a new unit bench. The long
+testbench was built from each tree with the model of this branch, on the
+15-core machine beside other jobs. The list of misses was empty for the
+searches, so that every failure shows.
+
+```
+make build/tb/long/Varmidale_tb
+KNOWN_MISSES=build/search/no_misses.txt tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 3 900 "" SCENARIO...
+KNOWN_MISSES=tests/cases/long/known_misses.txt tb/run_scenarios.sh build/tb/long/Varmidale_tb 256 3 900 "" \
+    tests/cases/long/rules_clock_lost_*.scn tests/cases/long/rules_lane_lost_below_limit_right_full.scn
+```
+
+### Search
+
+Each step ran copies of `rules_latest_held_skew_14387_full` with member 2 at
+another delay, cut at 1,250 µs, with `check_member 2` and `check_group 0
+aligned` at 1,100 and 1,200 µs. A second search did the same with copies of
+`rules_clock_lost_limit_left_full` (idle member 2 on the left, member 9 on
+the right 360 bytes ahead of it). The copies stayed in `build/search`. Three
+ran at a time, about 12 s each.
+
+| Loss | RTL | Held out at | Dropped (cause bit 17) at |
+|---|---|---|---|
+| lane stopped (`member_off`), all on the left | 1eb4fc5 | 14,387, 14,874, 14,996, 15,117, 15,239, 15,270, 15,300, 15,330, 15,340, 15,350, 15,355, 15,357, 15,358, 15,359 | 15,360 (squelch at 1,016.27 µs) |
+| the same | 066cf90 | 15,360 (MST FAIL 47.53 µs after the loss) | none |
+| left clock stopped, members 8 and 9 on the right | 1eb4fc5 | 15,050, 15,100, 15,125, 15,150 | 15,156, 15,162, 15,168, 15,175, 15,200 |
+| the same | 066cf90 | 15,360 (`rules_clock_lost_limit_left_full`) | none |
+
+Before the change a dead lane was held out up to one byte below the limit.
+So the member's position does not stop with its lane, as the section above
+read it. The framer goes on writing the 0x00 bytes, and by the time it took
+the member out of frame (42 to 48 µs) its position had slipped by at most one
+byte. A stopped clock costs more, because the reader waits behind the
+stopped member until it is excluded while the other side writes on, about
+205 bytes here. After the change both losses are held out at 15,360 bytes.
+
+### New scenarios
+
+| Scenario | 1eb4fc5 | 066cf90 | acc5cf3 |
+|---|---|---|---|
+| `rules_clock_lost_limit_left_full` | FAIL, dropped at 693.71 µs, before the loss | FAIL, latency | PASS, 21 s |
+| `rules_clock_lost_limit_right_full` | FAIL, not aligned until 2,550.77 µs | FAIL, latency | PASS, 22 s |
+| `rules_clock_lost_below_limit_left_full` | FAIL, latency | FAIL, latency | PASS, 21 s |
+| `rules_clock_lost_below_limit_right_full` | FAIL, latency | FAIL, latency | PASS, 23 s |
+| `rules_lane_lost_below_limit_right_full` | PASS | PASS | PASS, 38 s |
+
+On 066cf90 and acc5cf3 every lost member showed MST FAIL 11.37 µs after a
+clock stop (42.09 µs after the lane stop) and `HELD` 1 until its return. No
+group dropped (`GROUP_DROPS` 0), no client byte was lost or repeated, and
+each returning member was readmitted (`HELD` 0) with `GROUP_SKEW` back at
+its delay. With the 256-cycle monitor the clock scenarios failed only on how
+far the reader fell behind:
+
+| Figure | 066cf90 | acc5cf3 | Bound |
+|---|---|---|---|
+| `GROUP_LATENCY` at 1,100 and 1,300 µs | 707 to 730 bytes | 548 to 560 bytes | 605 bytes (470 to 610 checked) |
+| back at the capped hold | 1,410 to 1,426 µs | at 1,100 µs | 1,397.63 to 1,398.15 µs |
+| client latency, every byte | 5.90 to 19.72 µs | 5.99 to 16.86 µs | 20 µs after the return time |
+
+*Receiver interface*, section Failed members, gives 2 µs from a stopped
+clock to the exclusion. With 256 cycles (5.12 µs) the reader waited behind
+the stopped member about 5 µs, and the other side wrote about 230 bytes
+where the bound allows 90. A copy of 066cf90 with `LOSS_CYCLES` 64 in
+`lane_monitor` and `vcat_core` gave the figures of acc5cf3 to the byte. In
+`rules_lane_lost_below_limit_right_full` `GROUP_LATENCY` read 14,839, 10,939
+and 9,020 bytes at 1,100, 3,400 and 4,400 µs, 1.92 bytes per µs, with client
+latency 6.15 to 7.98 µs.
+
+Across two sides a skew of exactly 15,360 bytes reads 15,360 or 15,361 by
+the phase of the two lane clocks. On 1eb4fc5 that alone dropped the left
+group soon after it aligned and kept the right one from starting, so the two
+limit scenarios fail there before the clock stops. After the change each run
+over the limit is far shorter than 8,192 cycles.
+
+The model took the held place as the member's delay. After a stopped clock
+the reader waits behind the member until it is excluded, so it now adds
+what the other side writes in the 2 µs of the specification (90 bytes) to
+the lag, which moves the return time from 1,350.26 to 1,397.63 µs here. Its
+self-test has a check that gives 771 µs for a stopped clock, and 723 µs,
+where it fails, without the change.
+
+### Unit bench
+
+`tb_group_reader_skew` drives `group_reader` at 256 columns with members that
+write 0.8992 bytes a cycle.
+
+```
+iverilog -g2005 -o build/unit/grs.vvp tb/unit/tb_group_reader_skew.v rtl/core/group_reader.v \
+    rtl/common/reset_branch.v rtl/asic/clock_gate.v rtl/asic/clock_gate_check.v && vvp -n build/unit/grs.vvp
+```
+
+| Case | 1eb4fc5 | 52784b0 | 066cf90 |
+|---|---|---|---|
+| 15,360 bytes for 10,000 cycles | no drop | no drop | no drop |
+| over the limit, every member in frame (8,192 to 8,256 cycles allowed) | drop after 34 cycles, FAIL | 8,227 cycles | 8,227 cycles |
+| over for 8,000 cycles, back, over for 6,000, back, then over | drop at once, FAIL | 8,223 cycles into the last | 8,223 cycles into the last |
+| idle member 3 excluded 6,000 cycles into a skew over the limit | drop at once, FAIL | 2,213 cycles after the exclusion, FAIL | 8,192 cycles after it |
+| member 100,000 bytes behind the reader | 23 cycles, bit 17 | the same | the same |
+| member 70,000 bytes ahead | 5 cycles, bit 21 | the same | the same |
+| latest idle member's writes stopped, out of frame 300 cycles later | drop after 35 cycles, FAIL | held out | excluded 3 cycles after, `HELD` 1, group up 11,200 cycles more |
+| latest idle member slipping two bytes a frame, out of frame 4,565 cycles later | drop after 435 cycles, FAIL | held out | held out, skew 15,370 at the exclusion |
+| earliest idle member's writes stopped | held out | held out | held out |
+
+The bench printed `FAIL tb_group_reader_skew: 5 errors` on 1eb4fc5,
+`1 errors` on 52784b0 and `PASS` on 066cf90 (36 s in Icarus), whose group
+reader acc5cf3 keeps. A member far ahead is also an overflow, which the
+check of every cycle sees first, so only the member behind the reader shows
+the far rule's own cause.
+
+On acc5cf3 with the model of this branch `make sim-all TB_JOBS=3` gave 86
+passed with `trace_overrun` listed (5 min 35 s), `tb/unit/run_units.sh` 49
+passed and 0 failed (5 min 52 s), and the model's self-test passed 92
+checks.
+
+Not run: `make sim-long` as a whole. Each search used one seed and one loss
+time, and the slip before out of frame depends on where in the fill the lane
+stops. With the 64-cycle monitor the reader is already at the capped hold
+when `expect_catch_up` starts, so the clock scenarios then check the hold
+by the `GROUP_LATENCY` range alone. After a stopped clock the reader sits up
+to 90 bytes further back than the return table of *Receiver interface*
+assumes, so a member returning up to that much later than `D` + 96 + 80 `n`
+may be readmitted where the table says `HELD` 2. No scenario returns a member
+with a new delay after a clock stop.
+
