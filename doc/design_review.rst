@@ -437,3 +437,103 @@ the host can cause, and a note is a gap in the documents.
      - None needed. A non-negative 18-bit difference is below 2^17, and a running group stays within 16,128 bytes.
      - simulation check of every sample in ``vcat_core``
      - passed (CI run at dda19d7, release 1.1 RTL)
+
+Review of the hold-out at the skew limit and the lane guard
+-----------------------------------------------------------
+
+The skew limit now waits 164 µs before it drops a group, so that an idle
+member lost at the limit is held out, and the core refuses ``CLIENT_CONFIG``
+writes that would share a lane or move an enabled client's lanes. Both
+changes were reviewed from the requirements and the changed documents alone,
+before their RTL was written, by working the cases below. Rows S1 to S6 are
+about the skew limit and L1 to L5 about the lanes. The documents were changed
+for each fault before the RTL, and L6 was found later while the lane
+scenarios were written. The cases that held up include a loss at the limit
+on either side by a stopped clock or a lane held at 0 or 1, the latest or
+the earliest member lost, a loss during the catch-up from an earlier hold, a
+member returning while held, two members lost on one side or on opposite
+sides, an active member lost at the limit, a freeing write followed at once
+by a taking one, and writes during a reset or to a group that is down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Three idle members at the skew limit fail one after another by bad data, each going out of frame about 68 µs after its first slip, the next one failing just before the previous one is seen. The skew stays over the limit without a break for about 205 µs, so a count that runs from the first over-limit check drops the group at 164 µs, although every member was excluded within 69 µs of its loss.
+     - moderate
+     - The count starts again at every exclusion, so losses in a row each get the whole 164 µs (*Receiver interface*, Failed members; *Microarchitecture*, the group reader).
+     - ``tb_group_reader_skew``: an exclusion restarts the count, a skew over the limit for 8,000 and then 6,000 cycles with a return between does not drop, and one held over drops between 8,192 and 8,256 cycles
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - S2
+     - At the skew limit, each exclusion or readmission while another member is held out moves the reader back by up to 80 bytes, and the deskew overflow check drops the group at 16,128 bytes. Eight idle members of one side coming back one by one after a clock loss would drop the group with cause bit 21 at the fourth to seventh readmission, while the documents said the group stays up with no bound.
+     - minor
+     - The bound is stated in *Receiver interface*, Failed members: with k events since no member was last held out the group stays up while its skew is at most 16,128 - 107 - 90 - 80 k bytes, 15,371 for 7 and 15,291 for 8. At 14,387 bytes (320 µs) no group can reach the bound. The hold at a readmission is not changed.
+     - not tested: no scenario runs five or more events at the limit
+     - stated, not tested
+   * - S3
+     - The latest idle member's clock is lost. The reader stands behind it for the 5.12 µs of the clock monitor's timeout, a scan round and the 48 bytes of the hold, about 7 µs without a client byte against the client FIFO's 4 µs, so the client underflows although the group stays up.
+     - moderate
+     - The clock monitor's timeout is 64 core cycles (1.28 µs) instead of 256, which brings the stall to about 3 µs (*Microarchitecture*, the group reader; *Budgets*, Loss detection).
+     - ``rules_clock_lost_limit_left_full``, ``rules_clock_lost_limit_right_full``, ``rules_clock_lost_below_limit_left_full`` and ``rules_clock_lost_below_limit_right_full``, with no squelch outside a disturbance and every client byte compared with the model. With the 256-cycle timeout all four failed on the reader's distance (``GROUP_LATENCY`` 707 to 730 bytes against 605).
+     - passed in the release 1.2 run (``make full`` at afadb86, ``runs/release-1.2.md``)
+   * - S4
+     - A forwarded clock stops for less than the monitor's timeout, or stutters (5 µs off, 1 µs on). The first is never seen, and if the line card resumes where it paused the side's members stay in frame but later by the missed bytes. The second keeps the monitor from ever flagging the clock, the members crawl at a sixth of their rate, and the group drops on overflow again and again with MST showing OK.
+     - minor
+     - The first case is stated in *Receiver interface*, Failed members: the skew grows by the missed bytes, and the group drops with cause bit 17 if that keeps it over the limit for 164 µs. The stuttering clock is a known issue, with no fix in this release.
+     - not tested
+     - open, listed in the README's known issues
+   * - S5
+     - A lane held at one level goes out of frame within 91.3 µs, which ``MEMBER_STATUS`` shows within the 100 µs of the requirements, but MST reaches the line card only with the next reverse overhead word, up to about 11 µs later.
+     - note
+     - None. The requirement's flag is taken as ``MEMBER_STATUS``; the reverse overhead word's timing is unchanged.
+     - the loss scenarios check MST FAIL in ``MEMBER_STATUS`` within the model's flag limit
+     - note, unchanged
+   * - S6
+     - The cause bit 17 row said that any member's distance of a quarter of the extended ring drops the group at once. A held-out member whose clock stopped is frozen and the reader passes it within about 2 µs, so its distance wraps, and read literally the group would drop at every such hold-out.
+     - minor
+     - The row now says an included member's distance, ahead or behind. The RTL already took only included members.
+     - the four ``rules_clock_lost_*`` scenarios, whose held-out member stays frozen behind the reader for 700 µs, and ``tb_group_reader_skew`` (a member 100,000 bytes behind the reader drops at once with bit 17 alone)
+     - passed (CI run at afadb86, release 1.2 RTL); the scenarios in the release 1.2 run (``make full`` at afadb86, ``runs/release-1.2.md``)
+   * - L1
+     - Client 1 frees lanes 4 to 7 and client 0 takes them in the next access. Each client's range crosses into tx in its own crossing, so the take can land before the release, and a marker slot in between would show the wrong client's marker or a lane with two owners.
+     - minor
+     - In tx a lane stays with its owner while the owner's range covers it, and a free lane goes to the lowest client that covers it. Two core writes are at least 560 ns apart against crossings of 60 to 300 ns, so the freed lanes are idle for at least 320 ns before the take lands (*Microarchitecture*, Lane hand-over). A testbench check fails on any lane held by two clients in tx and on any held lane without its marker in a marker slot.
+     - ``lanes_enable_after_free``, ``lanes_moved_from_disabled``, and the lane check in every scenario
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - L2
+     - Markers were missing on a range written to a client that was never enabled since, on a disabled client's lanes after a tx reset, and on a disabled client's moved range, while the refusal rules treated all of them as owned.
+     - minor
+     - A client holds its range whether enabled or not, from the write that sets it, and after a tx reset from its first status in tx (*Receiver interface*, Client output lanes).
+     - ``lanes_held_without_enable``: a range written with the enable clear to a client never enabled, a disabled client moved in one write, and a tx reset while both hold lanes, with the lane check through the reset
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - L3
+     - A write that clears the enable and moves the lanes of an enabled client was refused as a whole by the first reading of code 1, so the client kept sending data.
+     - minor
+     - Code 1 applies only when the write keeps the enable set. The enable and the range cross into tx together, so tx squelches no later than it moves.
+     - ``lanes_change_enabled_refused`` and ``lanes_held_without_enable``
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - L4
+     - A client enabled with a lane count of 0 carries no data, and whether it counts as enabled for code 1 was not defined.
+     - note
+     - Enabled means bit 31 alone, so its lanes can be set only once the enable is cleared.
+     - ``lanes_change_enabled_refused``: an enable with a lane count of 0, then a lane write refused with code 1
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - L5
+     - The documents did not say which code is recorded for a write that breaks two rules, the bridge status of a refused write, whether ``ERROR_COUNT`` counts it, which client counts it, that the count is 16 bits against the rule of 32-bit counters, or what a sleeping group's client reads.
+     - note
+     - All stated in *Receiver interface*: the lowest code, status 0x00, no ``ERROR_COUNT``, the client written to, a 16-bit count that keeps counting while its group sleeps, and ``CLIENT_CONFIG`` read back unchanged.
+     - ``lanes_change_enabled_refused`` (writes breaking two rules), ``registers_readback`` (``CLIENT_REFUSALS``), ``tb_counter_bank`` (random writes against a reference of the rules)
+     - passed (CI run at afadb86, release 1.2 RTL)
+   * - L6
+     - A client enabled in the write that gives it new lanes sends data about 5 µs after the enable, but its first marker on those lanes comes at the next marker slot, up to 46 µs later, so a downstream receiver cannot place the data before it. Found while the lane scenarios were written.
+     - minor
+     - *Receiver interface*, Client output lanes, gives the host a procedure: write the range with the enable clear, wait one marker period (46.08 µs), then enable. A client enabled at once is allowed, and its data before the first marker is stated as lost to a downstream receiver.
+     - ``lanes_enable_after_free`` (both orders: the first marker 17 to 40 µs after an immediate enable, and first data 4.18 to 5.24 µs after the enable by the procedure)
+     - passed (CI run at afadb86, release 1.2 RTL)
