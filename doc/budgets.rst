@@ -1310,8 +1310,8 @@ the demapper path, the group frame size ``m`` x 960, has a constant factor.
 Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-and flip-flops from a synthesis of the RTL of commit 8ee3897, that of
-release 1.1, which keeps the hierarchy. It has 46 distributed RAMs
+and flip-flops from a synthesis of the RTL of commit afadb86, that of
+release 1.2, which keeps the hierarchy. It has 46 distributed RAMs
 (TRELLIS_DPR16X4) besides, which the table does not count as LUTs: 32 in the
 member FIFOs, 8 in the right lane elastic buffer, 5 in the peak store and
 1 in the trace writer. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
@@ -1354,32 +1354,32 @@ and fails on a module that has none.
      - 3,360
    * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
-     - 4,578
+     - 4,611
      - 1,800
-     - 18,310
+     - 18,442
      - 7,200
-     - 11,556
+     - 11,616
    * - GMP demapper, client FIFO and rate NCO
      - 4
-     - 3,928
+     - 3,936
      - 2,200
-     - 15,712
+     - 15,744
      - 8,800
-     - 20,136
+     - 19,564
    * - Client lane transmitter, with the shared lane scheduler spread over 16
      - 16
-     - 179
+     - 181
      - 150
-     - 2,859
+     - 2,894
      - 2,400
-     - 2,422
+     - 2,404
    * - Host bridge, registers and counters
      - 1
-     - 4,306
+     - 4,779
      - 3,000
-     - 4,306
+     - 4,779
      - 3,000
-     - 2,763
+     - 2,942
    * - Group read address multiplexers and status (core glue)
      - 1
      - 1,513
@@ -1396,22 +1396,25 @@ and fails on a module that has none.
      - 3,077
    * - Clocks, resets, lane monitors, reverse overhead and top glue
      - 1
-     - 310
+     - 293
      - none
-     - 310
+     - 293
      - 0
-     - 228
+     - 217
    * - Total
      -
      -
      -
-     - 57,214
+     - 57,869
      - 49,700
-     - 49,666
+     - 49,304
 
-The design comes to 57,214 LUTs by this count, 7,514 (15%) above the
-estimate. The group path and the demappers are 18,022 LUTs over their
-estimates, while the lane, member and deskew rows are 14,944 under. The
+The design comes to 57,869 LUTs by this count, 8,169 (16%) above the
+estimate. The group path and the demappers are 18,186 LUTs over their
+estimates, while the lane, member and deskew rows are 14,944 under. Release
+1.1 (8ee3897) came to 57,214. Since then the lane guard added 473 LUTs to
+the register block, and the client FIFO's head word moved into the block
+RAM's output register, 572 flip-flops fewer in the demapper row. The
 block RAMs of the rows agree with the Block RAM table, 149 in all.
 
 The flattened synthesis that is placed (``make synth`` at 8ee3897, in the

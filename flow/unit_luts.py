@@ -40,7 +40,7 @@ BY_PARENT = {
 PARTS = {
     "async_fifo", "bundle_crossing", "client_buffer", "clock_activity", "clock_gate", "clock_gate_check",
     "crc8", "domain_reset", "rate_window", "register_crossing", "reset_branch", "sdram_timer",
-    "sram_2kx9", "sram_512x36", "sync_bit", "sync_pulse",
+    "right_bank_reset", "sram_2kx9", "sram_512x36", "sram_512x36_pipelined", "sync_bit", "sync_pulse",
 }
 
 # Primitives: LUTs they count for, and the other columns
