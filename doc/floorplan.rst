@@ -6,13 +6,15 @@ PLLs and the two flops of the tx_r reset synchronizer are fixed, and
 nextpnr's static placer arranges the fabric logic around them. The
 synchronizer (``right_bank_reset``) is placed by BEL attributes in the tile
 at X 121, Y 80, beside the I/O cell of ``lane_r_clk`` (*Clock and reset
-plan*, section Distribution). The release 1.1 run below predates it. The placement, block RAM rows and I/O cells below are those of
-the release 1.1 run, ``make full`` from a clean clone of commit
-``8ee3897``, whose place and route step runs seeds 1 to 4 side by side
-(``make -f flow/flow.mk pnr-seeds``). Seed 1 is the committed seed, and
-every placement and critical path figure is from it. The release 1.0 run,
-``make full`` from a clean clone of commit ``7fcfca1``, is given for
-comparison.
+plan*, section Distribution).
+
+Every figure below is from the release 1.2 run, ``make full`` from a clean
+clone of commit ``afadb86``, unless it names another run. Its place and
+route step runs seeds 1 to 4 side by side (``make -f flow/flow.mk
+pnr-seeds``). Seed 1 is the committed seed, and every placement and critical
+path figure is from it. The release 1.1 run (``make full`` at ``8ee3897``)
+and the release 1.0 run (``make full`` at ``7fcfca1``), both on seed 1, are
+given for comparison.
 
 Device
 ------
@@ -20,9 +22,10 @@ Device
 Coordinates are nextpnr's tile grid, with X from 0 at the left edge to 126
 at the right and Y from 0 at the top to 95 at the bottom. The facts below
 come from the Project Trellis database for the LFE5U-85F (tile grid and I/O
-database) and from the placed design.
+database), and the Used column from the placed and routed seed 1 of the
+release 1.2 run (``nextpnr.log`` and ``routed.json``).
 
-.. list-table:: Device resources that the floorplan uses
+.. list-table:: Device resources that the floorplan uses, release 1.2 run, seed 1
    :header-rows: 1
 
    * - Resource
@@ -33,7 +36,7 @@ database) and from the placed design.
      - 149 of 208
    * - Multipliers (MULT18X18D)
      - three DSP rows at Y 10, 34 and 58
-     - 4, one per resequencer, all on row 58
+     - 4, one per resequencer, group 2's on row 34 (X 14) and the other three on row 58
    * - PLLs (EHXPLLL)
      - one in each corner: UL and UR at Y 4, LL and LR at Y 95
      - UL and UR
@@ -59,16 +62,17 @@ database) and from the placed design.
 Placement of the units
 ----------------------
 
-.. figure:: ../runs/release-1.1-placement.png
+.. figure:: ../runs/release-1.2-placement.png
 
-   Placement of the release 1.1 run, commit ``8ee3897``, seed 1, drawn by
+   Placement of the release 1.2 run, commit ``afadb86``, seed 1, drawn by
    ``flow/placement_picture.py`` from the dump that
    ``flow/placement_dump.py`` writes before routing. Each tile is coloured
    by the unit with most cells in it: lane receivers orange, trace capture
    and SDRAM dark orange, framers and member FIFOs light blue, deskew
    buffers blue, group readers pink, overhead decoders, resequencers and
    crossbar brown, demappers and client FIFOs green, transmit yellow,
-   registers, bridge and resets grey.
+   registers, bridge and resets grey. The release 1.1 picture is kept as
+   ``runs/release-1.1-placement.png``.
 
 The data flows from the top of the device to the bottom. The member lanes
 enter on the left and right edges near the top, the receive half of the
@@ -76,10 +80,10 @@ design fills the top third, and the group path and demappers fill the
 middle and the bottom. The transmit logic sits on the right and along the
 bottom, between its two output banks. The table gives the band that holds
 the middle 80% of each unit's cells (10th to 90th percentile of X and Y),
-as ``flow/placement_bands.py`` prints it from
-``build/pnr/seed1/placement.tsv``.
+as ``python3 flow/placement_bands.py build/pnr/seed1/placement.tsv`` prints
+it.
 
-.. list-table:: Placement of the release 1.1 run, seed 1
+.. list-table:: Placement of the release 1.2 run, commit afadb86, seed 1
    :header-rows: 1
 
    * - Unit
@@ -88,133 +92,137 @@ as ``flow/placement_bands.py`` prints it from
      - Y
      - Region
    * - Lane receivers 0 to 7
-     - 998
-     - 10 to 18
-     - 11 to 20
+     - 1,002
+     - 7 to 15
+     - 9 to 18
      - top left, beside the top of bank 7
    * - Lane receivers 8 to 15
-     - 1,020
-     - 112 to 123
-     - 3 to 14
+     - 998
+     - 114 to 123
+     - 4 to 11
      - top right corner, beside the top of bank 2
    * - Lane registers, left
-     - 735
-     - 27 to 34
-     - 9 to 16
+     - 729
+     - 18 to 27
+     - 7 to 13
      - top left
    * - Lane registers, right
-     - 716
-     - 94 to 100
-     - 4 to 11
+     - 735
+     - 89 to 96
+     - 3 to 9
      - top edge, right of the centre
    * - Trace capture and SDRAM controller
-     - 7,123
-     - 14 to 106
-     - 3 to 16
+     - 6,791
+     - 12 to 106
+     - 3 to 15
      - top edge, below banks 0 and 1
    * - Framers and member FIFOs
-     - 7,610
-     - 7 to 119
-     - 11 to 28
+     - 7,641
+     - 5 to 107
+     - 13 to 30
      - top quarter, around block RAM row 22
    * - Deskew buffers
-     - 5,962
-     - 31 to 106
-     - 21 to 66
-     - between block RAM rows 22 and 70
+     - 5,968
+     - 28 to 101
+     - 23 to 50
+     - between block RAM rows 22 and 46
    * - Registers, bridge and resets
-     - 6,632
-     - 39 to 76
-     - 5 to 55
+     - 6,271
+     - 38 to 85
+     - 4 to 47
      - top and centre
    * - Overhead decoders, resequencers and crossbar
-     - 18,806
-     - 9 to 81
-     - 32 to 67
+     - 18,483
+     - 8 to 82
+     - 39 to 68
      - left and centre of the middle
    * - Group readers
-     - 11,536
-     - 63 to 106
-     - 24 to 54
-     - right half, upper middle
+     - 14,060
+     - 41 to 104
+     - 28 to 52
+     - centre and right, upper middle
    * - Demappers and client FIFOs
-     - 28,969
-     - 8 to 111
-     - 56 to 88
+     - 28,422
+     - 9 to 115
+     - 60 to 89
      - lower third, around block RAM rows 70 and 82
    * - Client transmitters
-     - 6,584
-     - 68 to 123
-     - 33 to 85
-     - right edge, middle and lower half
+     - 6,251
+     - 87 to 123
+     - 23 to 85
+     - right edge, from the upper middle down
    * - Lane scheduler
-     - 3,665
-     - 62 to 86
-     - 81 to 92
+     - 4,018
+     - 62 to 97
+     - 84 to 93
      - bottom edge, centre
    * - Lane transmitters
      - 848
-     - 71 to 94
-     - 77 to 92
+     - 66 to 105
+     - 84 to 92
      - bottom edge, right of the centre
    * - Right elastic FIFO
-     - 356
-     - 118 to 124
-     - 76 to 93
-     - right edge, beside the lower half of bank 3
+     - 361
+     - 120 to 124
+     - 83 to 93
+     - right edge, beside the bottom of bank 3
    * - Tx registers
      - 762
-     - 111 to 120
-     - 27 to 37
-     - right edge, upper middle
+     - 108 to 117
+     - 18 to 28
+     - right side, upper quarter
 
 Cells are nextpnr's packed cells (LUT, carry half and flip-flop), assigned
 to a unit by the name that nextpnr gives them. That name follows the net a
 cell drives, so cells on the edge between two units can be counted with
-either. On this seed the receivers' lock logic takes the name of the lane
-registers' error inputs, which is why the lane registers count about 700
-cells each against 56 and 64 in release 1.0, and the receivers 650 to 680
-fewer. The other 4,666 cells are mostly the carry chain ends that nextpnr
-adds (3,390), the member inclusion flags, side monitors and scan index of
-the core (1,139) and the top level.
+either. As in release 1.1, the receivers' lock logic takes the name of the
+lane registers' error inputs (694 cells on the left, 698 on the right),
+which is why the lane registers count over 700 cells each against 56 and
+64 in release 1.0. The other 3,913 cells are the carry chain ends that
+nextpnr adds (3,464), the member inclusion flags, side monitors and scan
+index of the core (301) and the top level.
 
-The broad layout is that of release 1.0. The changes since then moved
-these parts:
+The layout is that of release 1.1. The changes since then moved these
+parts:
 
-- The deskew buffers count 5,962 cells against 8,612. Each block RAM's own
-  copy of the write address and word is new (2,608 cells), while the lead
-  distances (1,510 cells in release 1.0) and the old-word bypasses that
-  ``no_rw_check`` removed are gone. A copy sits a median 5 tiles from its
-  block RAM, and 90% of them within 27. With more deskew blocks on row 70
-  the band now reaches down to Y 66, against Y 47.
-- The peak store (``core.registers.peaks``, 127 cells, its distributed RAM
-  at X 85 to 87 and Y 41 to 43) sits among the group readers that give it
-  their samples. In release 1.0 the 16 peak registers (1,272 cells) and the
-  deskew buffers' lead distances sat along the top right at Y 19 to 31.
-- The crossbar's per-group byte copies (512 flip-flops, 128 a group) follow
-  their plane. The copies for groups 1 to 3 sit at X 17 to 28, beside their
-  planes on the left (X 3 to 27), and those for group 0 at X 38 to 63,
-  between the overhead decoders and group 0's plane at X 76 to 93.
-- The I/O registers of ``sdram_a[11:10]`` are on the top edge at X 69 in
-  bank 1, next to the controller, where release 1.0 had them at the bottom
-  edge (X 107 and 110).
-- The right receivers sit in the top right corner beside their bank
-  instead of along the top edge right of the centre (X 75 to 123, Y 3 to 9).
+- The two flops of ``right_bank_reset`` are in the tile at X 121, Y 80
+  (``SLICEA.FF0`` and ``FF1``), as their BEL attributes ask. The rest of
+  the right elastic FIFO sits below them at Y 83 to 93, against Y 76 to 93
+  in release 1.1, and the tx root (``resets.transmit``) stays in the reset
+  block at X 58, Y 9.
+- The group readers count 14,060 cells against 11,536 and reach further
+  left (X 41, against X 63). Their RTL grew by about 33 LUTs each for the
+  skew limit's wait (*Budgets*, section Multipliers and LUTs), and the
+  placed cells of the whole design by only 265, so most of the difference
+  is cells at the readers' edge that now take their net names. The peak
+  store's distributed RAM is at X 77 to 79, Y 36 to 38, still among the
+  readers (X 85 to 87, Y 41 to 43 in release 1.1).
+- The deskew buffers' band ends at Y 50 instead of Y 66, because 99 of
+  their 128 block RAMs are now on rows 22 and 46 (96 in release 1.1) and
+  29 on row 70 (32).
+- The client transmitters have drawn in to the right edge (X 87 to 123,
+  against X 68 to 123) and up to Y 23, and the tx register block above
+  them has moved up from Y 27 to 37 to Y 18 to 28. Clients 0 and 1 sit at
+  X 89 to 124. Clients 2 and 3 stretch from X 56 to 120, towards the block
+  RAMs of their client FIFOs left of the centre (see `Block RAM rows`_).
+- Group 2's multiplier is on DSP row 34 (X 14), beside group 2's crossbar
+  plane (X 3 to 20, Y 32 to 45). The other three are on row 58, where all
+  four were in release 1.1.
 
-The client transmitters are again the widest spread, though lower on the
-right edge than in release 1.0. The tx register block has moved down from
-Y 8 to 17 to Y 27 to 37, the NCOs and fill terms sit below it at Y 35 to 55
-(Y 9 to 31 in release 1.0), and the dividers at Y 49 to 77. The column
-registers sit with the client buffer that feeds them. The client
-FIFOs of groups 1, 2 and 3 have their block RAMs left of the centre (see
-`Block RAM rows`_), so the column registers of clients 1 to 3 stretch from
-X 38 to 118 (Y 59 to 92), between those block RAMs and their transmitters
-on the right edge.
+The release 1.1 changes against release 1.0 are still in place. The
+crossbar's per-group byte copies (512 flip-flops, 128 a group) follow their
+plane. The copies for groups 1 to 3 sit at X 15 to 30, beside their planes
+on the left (X 3 to 36), and those for group 0 at X 33 to 62, between the
+overhead decoders (X 28 to 65) and group 0's plane at X 77 to 96. The I/O
+registers of ``sdram_a[11:10]`` are on the top edge at X 69 in bank 1,
+where release 1.0 had them at the bottom edge. The right receivers sit in
+the top right corner beside their bank, where release 1.0 had them along
+the top edge right of the centre.
 
 Block RAM rows
 --------------
 
-.. list-table:: Block RAM rows of the release 1.1 run, seed 1
+.. list-table:: Block RAM rows of the release 1.2 run, commit afadb86, seed 1
    :header-rows: 1
 
    * - Row
@@ -222,26 +230,29 @@ Block RAM rows
      - Units
    * - Y 22
      - 52 of 52
-     - 47 deskew blocks, trace capture FIFO 0 (X 24), the core counter bank (X 28), the trace readback FIFO (X 46), the trace writer's buffer (X 87) and trace capture FIFO 1 (X 107)
+     - 48 deskew blocks, trace capture FIFO 0 (X 22), the trace writer's buffer (X 62), the core counter bank (X 80) and the trace readback FIFO (X 102)
    * - Y 46
-     - 49 of 52
-     - 49 deskew blocks
+     - 52 of 52
+     - 51 deskew blocks and trace capture FIFO 1 (X 64)
    * - Y 70
-     - 33 of 52
-     - 32 deskew blocks and one block of group 1's client FIFO (X 37)
+     - 30 of 52
+     - 29 deskew blocks and one block of group 1's client FIFO (X 98)
    * - Y 82
      - 15 of 52
-     - the rest of the four client FIFOs: group 2 at X 19 to 33, group 1 at X 35 to 40, group 3 at X 51 to 62 and group 0 at X 96 to 102
+     - the rest of the four client FIFOs: group 2 at X 40 to 55, group 3 at X 44 to 51, group 1 at X 82 to 89 and group 0 at X 105 to 114
 
 The 128 deskew blocks fill most of the two upper rows and more than half of
 the third, which is why the deskew buffers and their framers take the top
 half. The client FIFOs take the bottom row, next to the demappers that write
-them and the transmit logic that reads them. Every trace block is on row 22
-on this seed, near the SDRAM pins, where release 1.0 had the writer's
-buffer on row 46 and capture FIFO 0 on row 70. Group 1's client FIFO has
-moved left of the centre, beside those of groups 2 and 3, so only group 0's
-is on the right. Row 46 has 3 blocks free, row 70 has 19 and row 82 has 37,
-so a later unit with block RAM has room mostly in the lower half.
+them and the transmit logic that reads them. Three trace blocks are on row
+22, near the SDRAM pins, and trace capture FIFO 1 is on row 46 in the
+middle of the device, where release 1.1 had every trace block on row 22.
+The readback FIFO has moved right from X 46 to X 102, and its fabric with
+it (X 73 to 112 along the top edge), which lengthens the bridge's critical
+path (see `Timing by clock domain`_). Group 1's client FIFO is right of the
+centre again, as in release 1.0, while those of groups 2 and 3 share X 40
+to 55. Rows 22 and 46 are full, row 70 has 22 blocks free and row 82 has
+37, so a later unit with block RAM has room only in the lower half.
 
 I/O banks and edge clocks
 -------------------------
@@ -251,7 +262,7 @@ lanes, and each of those banks has its own edge clock. The pin plan
 (*Pin and bank plan*) gives every pin, and the clock plan (*Clock and reset
 plan*, section Clocks) gives the frequencies.
 
-.. list-table:: Banks, edge clocks and I/O cells of the release 1.1 run
+.. list-table:: Banks, edge clocks and I/O cells of the release 1.2 run, commit afadb86, seed 1
    :header-rows: 1
 
    * - Bank
@@ -333,9 +344,12 @@ Placement constraints
    * - Right PLL on EHXPLL_UR (X125/Y4)
      - ``BEL`` attribute in ``clock_plan``
      - a PLL reaches only the edge clocks of its own side, and bank 3 is on the right
+   * - Both flops of the tx_r reset synchronizer on X121/Y80, SLICEA.FF0 and FF1
+     - ``BEL`` attributes in ``right_bank_reset``
+     - a root that the placer may move can sit anywhere along its one route, and in the release 1.1 run it stayed in the reset block at the top, where its route limited tx_r
    * - Region constraints
      - none
-     - every clock met its target without them on seeds 1 to 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run, whose tx round trip in one transmitter was fixed in the RTL rather than by a region
+     - every clock met its target without them on seeds 1 and 4 of the release 1.2 run, on seeds 1 to 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -346,139 +360,151 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-The four seeds of the release 1.1 run routed in 3,815 to 7,196 s each, and
-every seed met every clock with no hold violation.
+Seeds 1 and 4 of the release 1.2 run met every clock with no hold
+violation. Seed 1 placed and routed in 3,546 s (2,672 s of it in router1)
+and seed 4 in 4,106 s (3,251 s). Seeds 2 and 3 were still routing when this
+table was filled in, so their columns are left out.
 
-.. list-table:: Achieved clock frequencies of the release 1.1 run, MHz
+.. list-table:: Achieved clock frequencies of the release 1.2 run, commit afadb86, MHz
    :header-rows: 1
 
    * - Clock
      - Target
      - Seed 1
-     - Seed 2
-     - Seed 3
      - Seed 4
+     - Release 1.1, seed 1
      - Release 1.0, seed 1
    * - ``core_clock``
      - 50
+     - 66.1
+     - 66.3
      - 68.9
-     - 65.0
-     - 64.0
-     - 65.0
      - 63.3
    * - ``lane_clock[0]``
      - 90
+     - 127.0
+     - 130.8
      - 119.4
-     - 139.1
-     - 136.6
-     - 126.7
      - 95.2
    * - ``lane_clock[1]``
      - 90
+     - 112.6
+     - 123.5
      - 121.3
-     - 112.0
-     - 105.3
-     - 127.7
      - 106.2
    * - ``tx_clock``
      - 100
+     - 125.7
+     - 122.7
      - 122.0
-     - 107.4
-     - 117.5
-     - 119.0
      - 109.0
    * - ``tx_right_clock``
      - 100
+     - 202.6
+     - 216.0
      - 121.6
-     - 151.3
-     - 143.0
-     - 122.7
      - 152.7
    * - ``usb_clk``
      - 60
+     - 81.2
+     - 89.1
      - 93.1
-     - 95.8
-     - 89.9
-     - 88.5
      - 98.0
    * - ``sdram_clock``
      - 100
+     - 118.9
+     - 110.3
      - 117.3
-     - 113.6
-     - 115.7
-     - 120.2
      - 107.1
+   * - ``osc_clk``
+     - 100
+     - 426.4
+     - 408.7
+     - 374.7
+     - 334.6
 
-Every domain is still bound by distance more than by logic depth. On the
-committed seed the critical paths are these, with routing 65 to 90% of
-each:
+Every domain except tx_r and osc is bound by distance more than by logic
+depth. On the committed seed the critical paths are these, from
+the ``Critical path report for clock`` sections of ``nextpnr.log``, with
+routing 68 to 90% of each of those six:
 
-.. list-table:: Critical path of each clock on seed 1
+.. list-table:: Critical path of each clock on seed 1 of the release 1.2 run
    :header-rows: 1
 
    * - Clock
      - Path
      - Logic, routing (ns)
-     - Release 1.0, seed 1
+     - Release 1.1, seed 1
    * - ``core_clock``
-     - from the client lane count in the core registers (X 71, Y 67) to group 2's demapper at X 34, then through its fill and excess carry chains into its length enable
-     - 3.97, 10.55
-     - inside a group reader, through the distance sum (4.95, 10.85)
+     - inside group 0's reader, from its scan register (X 88, Y 36) through the distance subtraction and the minimum and maximum comparisons into an accumulator's enable (X 93, Y 55)
+     - 4.68, 10.45
+     - from the client lane count in the core registers into group 2's demapper (3.97, 10.55)
    * - ``lane_clock[0]``
-     - inside trace capture FIFO 0's write side, from its write pointer through the full test into its closed flag, within 5 columns
-     - 2.92, 5.46
-     - the same FIFO's write side, across 23 columns (3.02, 7.48)
+     - from trace packer 0's synchronized capture settings (X 63, Y 11), 47 columns to the packer's arrival logic of channel 3 (X 16, Y 14) and into trace capture FIFO 0's write side
+     - 1.92, 5.96
+     - inside trace capture FIFO 0's write side, within 5 columns (2.92, 5.46)
    * - ``lane_clock[1]``
-     - the same path inside trace capture FIFO 1, within 3 columns
-     - 2.92, 5.33
-     - from a right lane receiver's phase into the same FIFO, across 57 columns (2.12, 7.29)
+     - inside trace capture FIFO 1's write side, from its write pointer through the pointer carry chain into its closed flag, within 6 columns (X 107 to 112)
+     - 2.86, 6.03
+     - the same path, within 3 columns (2.92, 5.33)
    * - ``tx_clock``
-     - from the tx side of the register crossing at the top centre (X 66, Y 4) into the tx register block's read data (X 119, Y 37)
-     - 1.29, 6.91
-     - inside client 1's transmitter, between its state logic and its NCO (1.29, 7.89)
+     - the tx reset, a single route from the tx root in the reset block (X 58, Y 9) to lane transmitter 15 at the bottom edge (X 107, Y 93)
+     - 0.82, 7.14
+     - from the register crossing at the top centre into the tx register block's read data (1.29, 6.91)
    * - ``tx_right_clock``
-     - the tx_r reset, a single route from the reset block (X 54, Y 4) to the right elastic FIFO's read side (X 117, Y 89)
-     - 0.82, 7.41
-     - inside the right elastic FIFO (1.71, 4.84)
+     - inside the right elastic FIFO's read side, from its read pointer (X 124, Y 91) through the fetch carry chain into a read-side flop (X 122, Y 89)
+     - 2.24, 2.70
+     - the tx_r reset, a single route from the reset block (X 54, Y 4) to the right elastic FIFO (0.82, 7.41)
    * - ``sdram_clock``
-     - from the sdram side of the register crossing through the trace control's register decode into its capture enable, along the top edge (X 51 to 68)
-     - 2.33, 6.19
-     - from capture FIFO 0's block RAM read port on row 70 to its head register (5.05, 4.29)
+     - from a flop of the trace port (X 21, Y 3) through the SDRAM controller's command choice and bank 0's activate logic into the enable of a controller register, in the top left corner (X 6 to 21)
+     - 1.92, 6.49
+     - from the register crossing through the trace control's register decode into its capture enable (2.33, 6.19)
    * - ``usb_clk``
-     - inside the bridge, from its word count through the byte count and strobe logic into the I/O register of ``usb_data[0]``
-     - 2.85, 7.89
-     - from the register crossings' answer logic into a reset counter's enable (2.75, 7.45)
+     - inside the bridge, from its word count (X 64, Y 4) out to a LUT beside the trace readback FIFO at X 90 and back to its byte count at X 56, then through the strobe logic into the I/O register of ``usb_data[1]``
+     - 2.64, 9.68
+     - the bridge's word count through its byte count and strobe logic into the I/O register of ``usb_data[0]`` (2.85, 7.89)
+   * - ``osc_clk``
+     - inside the power-on reset (X 100, Y 6 to 7)
+     - 0.88, 1.47
+     - not recorded
 
-Apart from the capture FIFOs' write sides, the paths that limited release
-1.0 no longer appear. Each transmitter's NCO and state logic now exchange
-only flops, so tx is limited by the register crossing's route from the top
-centre to the tx register block on the right edge. The sdram critical path
-no longer starts at a block RAM read port, since every sdram-domain block
-RAM has its output register and every trace block is on row 22, and it runs
-through the trace control's register decode near the SDRAM pins. Both lane
-clocks are limited inside their own capture FIFO's write side, within a few
-tiles. The right transmit domain lost most, 152.7 to 121.6 MHz. It is
-limited by its reset, which crosses the device in one route from the reset
-block at the top centre to the elastic FIFO at the bottom right, and it
-still meets its target by 1.8 ns. Seeds 2 to 4 have the same tx_r path
-(5.79 to 7.33 ns of routing). Seed 4's tx path is the read port of a block
-RAM of group 0's client FIFO (5.05 ns) and a 3.36 ns route to the head
-register 41 columns away, the kind of path that limited sdram in release
-1.0.
+The tx_r reset no longer limits tx_r, which gains 81 MHz over release 1.1
+on seed 1 and is now bound inside its elastic FIFO, within two columns. The long
+route is now the crossing from the tx root to the first flop of
+``right_bank_reset`` at X 121, Y 80, which takes 7.65 ns (0.82 ns logic,
+6.84 ns routing) in nextpnr's cross-domain report against its bound of one
+tx_r period (*Clock and reset plan*, section Crossings). tx itself is now
+limited by its own reset in the same way that tx_r was in release 1.1, one
+net from the root at the top centre to a lane transmitter at the bottom,
+with 2.04 ns to spare. On seed 4 tx is limited instead by client 0's
+transmitter, whose carry at X 116, Y 29 reaches the read enable of its
+client FIFO at X 67, Y 79 (1.08 ns logic, 7.07 ns routing), and the
+crossing into ``right_bank_reset`` takes 8.10 ns. Each client FIFO's head
+word is now its block RAMs' output register (``runs/tx-right-reset.md``),
+and no block RAM read port appears among the critical paths of seeds 1
+and 4.
 
-Both paths are gone from the RTL since this run, which has not been placed
-and routed at full size again. The tx_r root now sits beside bank 3 and
-takes ``tx_reset`` across the device as a crossing, and the client FIFO's
-head register is the block RAM's own output register, whose clock to
-output is 0.84 ns (runs/tx-right-reset.md).
+On seed 1, usb lost most, 93.1 to 81.2 MHz. Its path leaves the bridge for a LUT at
+X 90, beside the trace readback FIFO, whose block RAM moved from X 46 to
+X 102 on row 22, and the two routes there and back take 3.90 ns. The core
+clock is bound inside a group reader again, as in release 1.0 (4.95 ns
+logic, 10.85 ns routing then), and lane_clock[0] by a 47-column route into
+a capture FIFO's packer, the kind of path that limited lane_clock[1] in
+release 1.0. lane_clock[1] keeps the path of release 1.1 with 0.70 ns more
+routing, and sdram is limited in the top left corner beside the SDRAM
+control pins.
 
 Not checked
 -----------
 
-The unit bands come from one placement, seed 1 of the release 1.1 run.
+The unit bands come from one placement, seed 1 of the release 1.2 run.
 Other seeds place the units elsewhere within the same broad layout, and
-the block RAM rows change from seed to seed. On seeds 2 to 4 of the same
-run one or two trace blocks land on row 46 or 70 again, and the client
-FIFOs take other columns of row 82. Hold timing and the handover to the
+the block RAM rows change from seed to seed. The timing of seeds 2 and 3
+is not given here. The 7.65 and 8.10 ns of the crossing into
+``right_bank_reset`` on seeds 1 and 4 are nextpnr's figures, and the routed
+crossing check of the run, which holds the crossing to its bound, is not
+part of this document. Which cells make up the group
+readers' 2,524 extra cells was not traced, because the placement dump of
+the release 1.1 run is not at hand. Hold timing and the handover to the
 right edge clock inside the DDR cells are outside this document (*Clock and
 reset plan*).
