@@ -1417,10 +1417,12 @@ the register block, and the client FIFO's head word moved into the block
 RAM's output register, 572 flip-flops fewer in the demapper row. The
 block RAMs of the rows agree with the Block RAM table, 149 in all.
 
-The flattened synthesis that is placed (``make synth`` at 8ee3897, in the
-release 1.1 run) has 44,745 LUT4 and 4,882 CCU2C, 54,509 LUTs by the same
-count, and 48,914 flip-flops, and nextpnr packs it into 58,177 TRELLIS_COMB
-cells, 69% of the device, and 48,765 TRELLIS_FF. The first release 1.0 run
+The flattened synthesis that is placed (``make synth`` at afadb86, in the
+release 1.2 run) has 45,112 LUT4 and 4,951 CCU2C, 55,014 LUTs by the same
+count, and 48,600 flip-flops, and nextpnr packs it into 58,756 TRELLIS_COMB
+cells, 70% of the device, and 48,451 TRELLIS_FF. Release 1.1 (8ee3897) had
+54,509 LUTs and 48,914 flip-flops and packed into 58,177 cells and 48,765
+TRELLIS_FF. The first release 1.0 run
 (86358ea) had 57,711 LUTs and packed into 61,363 cells. Until ec88a50 that netlist had
 logic that this count does not show. ``deskew_buffer`` alone at 86358ea
 (``synth_ecp5 -nowidelut``, full frame size) has 194 LUT4, 26 CCU2C and 213

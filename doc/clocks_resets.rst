@@ -656,7 +656,9 @@ it to one tx_r period like the other reset causes. The paths from
 ``tx_right_reset`` to its users then stay near the bank. Before, the root of
 tx_r sat in the reset block, and its single route to the elastic FIFO was
 the tx_r critical path of the release 1.1 run (7.41 ns of routing on seed 1,
-*Floorplan*, section Timing by clock domain).
+*Floorplan*, section Timing by clock domain). In the release 1.2 run the
+crossing into ``right_bank_reset`` measured 7.30 ns on seed 1 in the routed
+crossing check, against its bound of 10 ns.
 
 The resequencer's ``aligned`` is the AND of four core flops (``running``,
 ``packet_ok``, ``set_valid`` and ``cn_ok``), and it can glitch when two of

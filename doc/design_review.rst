@@ -31,7 +31,7 @@ Findings
      - serious
      - The core sends the Cn sum of each 16-frame window together with the core cycles that the window took. The NCO uses their ratio as feed-forward and a fill term holds its target fill.
      - ``drift_100ppm`` at +100 and -100 ppm with the fill at both extremes, and the full-length runs ``drift_slow_16member`` and ``drift_fast_16member``
-     - short-frame run passed (CI run at afadb86, release 1.2 RTL). The full-length runs passed in the release 1.1 run at 8ee3897 (``make full``, ``runs/release-1.1.md``). Over 50 ms with the group 100 ppm slow and 100 ppm fast, the fill stayed between 156 and 179 entries and its mean moved by at most 0.1 entries
+     - short-frame run passed (CI run at afadb86, release 1.2 RTL). The full-length runs passed in the release 1.2 run at afadb86 (``make full``, ``runs/release-1.2.md``), on the FPGA and the ASIC mapping of the clock wrappers. Over 50 ms with the group 100 ppm slow and 100 ppm fast, the fill stayed between 156 and 179 entries and its mean moved by at most 0.1 entries
    * - R2
      - A four-member group whose latest member, 200 µs behind the other three, is removed by the handshake. A reader that trailed only the active members either jumped 200 µs ahead, which put about 25 kB of the three members' payload into the 8 KB client FIFO at once, or kept its place 206.7 µs behind them, far beyond 20 µs.
      - serious

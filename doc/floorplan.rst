@@ -349,7 +349,7 @@ Placement constraints
      - a root that the placer may move can sit anywhere along its one route, and in the release 1.1 run it stayed in the reset block at the top, where its route limited tx_r
    * - Region constraints
      - none
-     - every clock met its target without them on seeds 1 and 4 of the release 1.2 run, on seeds 1 to 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run
+     - every clock met its target without them on seeds 1 to 4 of the release 1.2 run, on seeds 1 to 4 of the release 1.1 run and on seeds 1 and 2 of the release 1.0 run
 
 Every other cell, block RAMs and multipliers included, is placed by the
 tools. Region constraints would be the next step if a later change puts a
@@ -360,10 +360,10 @@ right quarter.
 Timing by clock domain
 ----------------------
 
-Seeds 1 and 4 of the release 1.2 run met every clock with no hold
-violation. Seed 1 placed and routed in 3,546 s (2,672 s of it in router1)
-and seed 4 in 4,106 s (3,251 s). Seeds 2 and 3 were still routing when this
-table was filled in, so their columns are left out.
+Every seed of the release 1.2 run met every clock with no hold violation.
+Seed 1 placed and routed in 3,426 s (2,681 s of it in router1), seed 2 in
+5,685 s (4,973 s), seed 3 in 6,363 s (5,658 s) and seed 4 in 4,381 s
+(3,645 s), side by side (``runs/release-1.2.md``).
 
 .. list-table:: Achieved clock frequencies of the release 1.2 run, commit afadb86, MHz
    :header-rows: 1
@@ -371,54 +371,72 @@ table was filled in, so their columns are left out.
    * - Clock
      - Target
      - Seed 1
+     - Seed 2
+     - Seed 3
      - Seed 4
      - Release 1.1, seed 1
      - Release 1.0, seed 1
    * - ``core_clock``
      - 50
      - 66.1
+     - 59.5
+     - 57.2
      - 66.3
      - 68.9
      - 63.3
    * - ``lane_clock[0]``
      - 90
      - 127.0
+     - 125.6
+     - 126.1
      - 130.8
      - 119.4
      - 95.2
    * - ``lane_clock[1]``
      - 90
      - 112.6
+     - 118.5
+     - 122.5
      - 123.5
      - 121.3
      - 106.2
    * - ``tx_clock``
      - 100
      - 125.7
+     - 111.6
+     - 116.1
      - 122.7
      - 122.0
      - 109.0
    * - ``tx_right_clock``
      - 100
      - 202.6
+     - 209.4
+     - 199.7
      - 216.0
      - 121.6
      - 152.7
    * - ``usb_clk``
      - 60
      - 81.2
+     - 96.3
+     - 95.2
      - 89.1
      - 93.1
      - 98.0
    * - ``sdram_clock``
      - 100
      - 118.9
+     - 106.5
+     - 110.8
      - 110.3
      - 117.3
      - 107.1
    * - ``osc_clk``
      - 100
      - 426.4
+     - 362.7
+     - 493.1
      - 408.7
      - 374.7
      - 334.6
@@ -469,20 +487,26 @@ routing 68 to 90% of each of those six:
      - not recorded
 
 The tx_r reset no longer limits tx_r, which gains 81 MHz over release 1.1
-on seed 1 and is now bound inside its elastic FIFO, within two columns. The long
-route is now the crossing from the tx root to the first flop of
-``right_bank_reset`` at X 121, Y 80, which takes 7.65 ns (0.82 ns logic,
-6.84 ns routing) in nextpnr's cross-domain report against its bound of one
-tx_r period (*Clock and reset plan*, section Crossings). tx itself is now
-limited by its own reset in the same way that tx_r was in release 1.1, one
-net from the root at the top centre to a lane transmitter at the bottom,
-with 2.04 ns to spare. On seed 4 tx is limited instead by client 0's
-transmitter, whose carry at X 116, Y 29 reaches the read enable of its
-client FIFO at X 67, Y 79 (1.08 ns logic, 7.07 ns routing), and the
-crossing into ``right_bank_reset`` takes 8.10 ns. Each client FIFO's head
-word is now its block RAMs' output register (``runs/tx-right-reset.md``),
-and no block RAM read port appears among the critical paths of seeds 1
-and 4.
+on seed 1 and 57 to 93 MHz on every seed, and is bound inside its elastic
+FIFO's read side, within two columns, on all four. The long route is now
+the crossing from the tx root to the reset input of ``right_bank_reset``
+at X 121, Y 80. The routed crossing check of the run measures it at
+7.30 ns on seed 1 against its bound of one tx_r period (row 13, release
+path, *Clock and reset plan*, section Crossings), and nextpnr's
+cross-domain report gives 7.65 ns with the flop's setup on seed 1 and 7.92
+to 8.10 ns on seeds 2 to 4. tx itself is now limited by its own reset in
+the same way that tx_r was in release 1.1, one net from the root at the
+top centre to a lane transmitter at the bottom, with 2.04 ns to spare on
+seed 1, and on seed 3 (7.80 ns of routing from X 46, Y 11 to X 113, Y 90,
+116.1 MHz). On seed 4 tx is limited instead by client 0's transmitter,
+whose carry at X 116, Y 29 reaches the read enable of its client FIFO at
+X 67, Y 79 (1.08 ns logic, 7.07 ns routing), and on seed 2 by group 2's
+read buffer in front of its client FIFO (1.08 ns logic, 7.87 ns routing,
+111.6 MHz). Each client FIFO's head word is now its block RAMs' output
+register (``runs/tx-right-reset.md``), and no block RAM read port appears
+among the critical paths of any seed. On seeds 2 and 3 the core clock
+(59.5 and 57.2 MHz) is limited by the core register block's request index
+reaching a group across the device (14.70 and 15.35 ns of routing).
 
 On seed 1, usb lost most, 93.1 to 81.2 MHz. Its path leaves the bridge for a LUT at
 X 90, beside the trace readback FIFO, whose block RAM moved from X 46 to
@@ -499,11 +523,9 @@ Not checked
 
 The unit bands come from one placement, seed 1 of the release 1.2 run.
 Other seeds place the units elsewhere within the same broad layout, and
-the block RAM rows change from seed to seed. The timing of seeds 2 and 3
-is not given here. The 7.65 and 8.10 ns of the crossing into
-``right_bank_reset`` on seeds 1 and 4 are nextpnr's figures, and the routed
-crossing check of the run, which holds the crossing to its bound, is not
-part of this document. Which cells make up the group
+the block RAM rows change from seed to seed. The crossing check was run
+on seed 1 only; the figures of seeds 2 to 4 for the crossing into
+``right_bank_reset`` are nextpnr's. Which cells make up the group
 readers' 2,524 extra cells was not traced, because the placement dump of
 the release 1.1 run is not at hand. Hold timing and the handover to the
 right edge clock inside the DDR cells are outside this document (*Clock and

@@ -46,8 +46,8 @@ bitstream (`pnr`), checks the routed delay of every clock crossing
 I/O cell (`io-register-check`), runs the full-frame simulation and the
 full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
-scenarios of `tests/cases/long` three side by side, eight of them with one
-listed miss in 785 s in the release 1.1 run (`runs/full-length.md`). The
+scenarios of `tests/cases/long` three side by side, all 14 of them in
+1,823 s in the release 1.2 run (`runs/full-length.md`). The
 place and route of the four seeds takes one to two hours a seed. `make
 sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers, and `make
@@ -73,31 +73,33 @@ stage reruns when the content of its inputs changes. Every stage of
 `make -f flow/flow.mk synth BUILD=/scratch/other` leaves `build/` alone, and
 the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the RTL of commit `8ee3897` with the crossing check of
-`fce3592`. Its release run is `make full` from a clean clone of `8ee3897`
-with an empty `build/`, started at 20:41 UTC and ended at 22:48 with
-`full: FAIL in 7626 s` (`runs/release-1.1.md`). Every simulation passed,
-every seed met every clock with no hold violation, the bitstream packed and
-the I/O register check passed. The crossing check as committed at `8ee3897`
-failed on seed 1's routed files, because it took the delay-only I/O cell of
-`usb_txe_n` for a clocked cell, and the fixed check of `fce3592` passes on
-the same files. CI figures come from `.ci/run` on a clean clone of
-`dda19d7`, whose RTL is that of the release. Later commits change only
-documents and flow checks. `make full` from a clean clone of `afec80c` (the
-release RTL with the fixed crossing check) passed as a whole on another
-machine of the same kind, `full: PASS in 16303 s`, with every seed's clocks
-exactly those of the release run, 3,510 crossing paths and 104 of 115 port
-bits in I/O cells (run 3 of `runs/release-1.1.md`).
+Release 1.2 is the RTL of commit `afadb86`. Its release run is `make full`
+from a clean clone of `afadb86` with an empty `build/`, started at 07:38 UTC
+on 22 December and ended at 09:31 with `full: PASS in 6813 s`
+(`runs/release-1.2.md`). An earlier start of the same run was cut off when
+its machine was shut down. CI figures come from `.ci/run` on a
+clean clone of `afadb86`. Later commits change only documents and
+`flow/unit_luts.py`, which `make full` does not run. The routed checks read
+tables in *Clock and reset plan* and *Budgets*, whose prose changed after
+the release; with the later documents both checks give the same result on
+the release run's routed seed 1.
 Figures of other runs name their commit in the run records.
 
+Release 1.2 holds out an idle member lost at any skew up to the limit,
+refuses `CLIENT_CONFIG` writes that would share a lane or move an enabled
+client's lanes, synchronizes the tx_r reset beside its bank, and takes each
+client FIFO's head word from the block RAM's output register.
+
+Release 1.1 was the RTL of `8ee3897` with the crossing check of `fce3592`.
+Its release run at `8ee3897` met every clock on all four seeds and failed
+only on the crossing check, which was fixed, and `make full` from a clean
+clone of `afec80c` (that RTL with the fixed check) passed as a whole on
+another machine of the same kind, `full: PASS in 16303 s`, with every
+seed's clocks exactly those of the release run (`runs/release-1.1.md`).
 Release 1.0 was the RTL of `7fcfca1`, whose release run passed in 10,209 s
 on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
-Release 1.1 changes the transmitter's NCO and state logic, the SDRAM address
-pins and the sdram domain's block RAM read ports, the later change's form,
-the SRAM models and their FPGA mapping, a disabled client's lanes, the USB
-flag inputs and the crossbar's inputs.
 
 ### Met
 
@@ -112,100 +114,110 @@ flag inputs and the crossbar's inputs.
   every domain and a burst read of the SDRAM, and the reverse overhead port.
   Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
 - Place and route of the release (router1, static placer, every clock
-  target of the LPF, no allow-fail option): the committed seed 1 meets every
-  clock with no hold violation (core 68.9 MHz against 50, lane 119.4 and
-  121.3 against 90, tx 122.0 and tx_r 121.6 against 100, bridge 93.1
-  against 60, SDRAM 117.3 against 100), and so do seed 2 (core 65.0, lane
-  139.1 and 112.0, tx 107.4, tx_r 151.3, bridge 95.8, SDRAM 113.6), seed 3
-  (core 64.0, lane 136.6 and 105.3, tx 117.5, tx_r 143.0, bridge 89.9,
-  SDRAM 115.7) and seed 4 (core 65.0, lane 126.7 and 127.7, tx 119.0, tx_r
-  122.7, bridge 88.5, SDRAM 120.2).
-  Seed 1's bitstream packs (1,669,762 bytes). The design packs into 58,177
-  of 83,640 logic cells (69%), 48,765 flip-flops, 149 of 208 block RAMs
-  and 115 I/O pins. At release 1.0 tx missed on seeds 3 and 4 (93.6 and
-  99.9); the transmitter's round trip between its NCO and its state logic
-  no longer limits tx on any seed of the release run.
+  target of the LPF, no allow-fail option): every seed meets every clock
+  with no hold violation: the committed seed 1 (core 66.1 MHz against 50, lane 127.0 and
+  112.6 against 90, tx 125.7 and tx_r 202.6 against 100, bridge 81.2
+  against 60, SDRAM 118.9 against 100), seed 2 (core 59.5, lane 125.6 and
+  118.5, tx 111.6, tx_r 209.4, bridge 96.3, SDRAM 106.5), seed 3 (core
+  57.2, lane 126.1 and 122.5, tx 116.1, tx_r 199.7, bridge 95.2, SDRAM
+  110.8) and seed 4 (core 66.3, lane 130.8 and 123.5, tx 122.7, tx_r 216.0,
+  bridge 89.1, SDRAM 110.3).
+  Seed 1's bitstream packs (1,665,747 bytes). The design packs into
+  58,756 of 83,640 logic cells (70%), 48,451 flip-flops, 149 of 208
+  block RAMs and 115 I/O pins. tx_r on seed 1 went from 121.6 MHz at
+  release 1.1 to 202.6, since its reset is now released beside its bank, and the client FIFO's
+  block RAM read port no longer limits tx on any seed
+  (`runs/tx-right-reset.md`).
 - On the routed committed seed every clock crossing is listed,
-  synchronized and within its bound in the routed delays (3,510 paths into 2,904 pins, `make crossing-check` with the fix of `fce3592`; as committed at `8ee3897` the check failed on the delay-only I/O cell of `usb_txe_n`, which it took for a clocked one), and
-  every timed port has its register, and every member and USB data input
-  and `usb_rxf_n` its input delay, in its own I/O cell (104 of 115 port bits, the other 11 untimed by the budget table, 26 behind their input delay, `make io-register-check`).
-- The later change (a parity error counter and a peak differential delay
-  register in every deskew buffer controller) takes 37.1 LUTs per
-  controller in the flattened synthesis and 38.9 by the hierarchical count,
-  against the specification's limit of 60, a tenth of the requirements'
-  600. It was 162.1 and 171.8 at release 1.0, where each controller had its
-  own peak register and select of its group's leading position
-  (`runs/deskew-additions-luts.md`, attempt 2 at c4cef0d, whose later-change
-  RTL is that of the release). The release run above places and routes this
-  form. A fresh review of the changed design before its RTL gave rows P1 to
-  P14 of the review table, each with its test, and one fault (P4, a sleep
-  shorter than 16 cycles) fixed.
-- router1 needed 824,918 iterations on seed 1 and 869,642 on seed 4 of
-  the release run, against 1,052,353 and 1,102,429 for the release 1.0 RTL
-  on the same machine (22% and 21% fewer), and took 2,827 and 3,671 s
-  against 5,596 and 7,200 s under a similar load. Seed 3 needed 7% more
-  (1,064,082 against 993,092, 5,101 s against 4,643 s) and seed 2 about
-  the same (1,100,553 against 1,092,265, 6,338 s against 7,013 s). The
-  crossbar's member byte nets,
-  3% of the arcs, took 13 to 15% of router1's routings at release 1.0, and
-  each member now sends one copy of its byte per group (`runs/router-time.md`).
-- CI (`make ci`) passed on a clean clone of `dda19d7` with an empty HOME in
-  12 min 43 s beside the release run's routing, and on one of `b2ba3c3`,
-  whose later changes are the crossing check's fix and documents, in 8 min
-  32 s beside its last seed: 80 short-frame scenarios against the bit-exact
-  model with one listed miss (`trace_overrun` below), the full-frame
-  scenarios, 41 unit benches, lint, the four-state run, synthesis with the
-  pack check and the netlist cell check, the clock, crossing, I/O register
-  and SRAM collision probes, and the planted faults (10 caught, 2 gone).
-  The scenarios cover 99.1% of the RTL's countable lines.
-- A client disabled and enabled in service keeps its lanes and markers
-  while disabled, so a receiver downstream stays aligned and the first data
-  after the enable starts a column, 4.2 to 5.6 µs plus three column periods
-  after the write (*Receiver interface*, section Disabled client;
-  `client_disable_enable`, `client_disable_enable_phase`,
-  `client_reenable_marker_phase`, `runs/client-restart.md`). The other
-  clients stay bit-exact throughout.
-- The SRAM models return an unknown word and stop the run when a read meets
-  a write of its word, as the macro leaves that read undefined. Every
-  scenario, full-length run and unit bench runs with the check, the counter
-  bank's one collision is fixed, and both macros map without the collision
-  logic (`no_rw_check`), 1,397 LUTs fewer in the flattened synthesis
-  (`runs/sram-collision.md`). The deskew buffer gives each of its block
-  RAMs its own write registers, without which nextpnr's static placer never
-  finished placing (`runs/static-placer-block-rams.md`).
-- A parity error on a VCOH or JC byte rejects the packet or copy it belongs
-  to, as *Receiver interface* (section Parity errors) now says, and the
-  model predicts the counts and the client bytes of a frame whose every JC
-  copy is rejected (`parity_burst`, `parity_burst_catchup`,
-  `runs/parity-overhead.md`).
-- The full-length runs at full size pass (`make sim-long` in the release
-  run, `runs/full-length.md`): the 50 ms drift runs both ways, capture at
-  180 MB/s with readback, the full-width ring wrap, loss and recovery at
-  full frame, and the latest idle member held out at 9 ms and at 14,387
-  bytes of skew, where the reader was back at its hold 7,494 µs after the
-  loss against the 7,549 µs that *Receiver interface* derives.
+  synchronized and within its bound in the routed delays (3,491 paths
+  into 2,899 pins, the tx reset into the tx_r synchronizer 7.30 ns against
+  10, `make crossing-check`), and every timed port has its register, and every
+  member and USB data input and `usb_rxf_n` its input delay, in its own I/O
+  cell (104 of 115 port bits, the other 11 untimed by the budget table,
+  26 behind their input delay, `make io-register-check`).
+- An idle member lost at any skew up to the limit of 15,360 bytes is held
+  out and its group stays up, by a lane held at one level or by a stopped
+  forwarded clock, on either side (*Receiver interface*, Failed members).
+  The skew limit drops a group only after 164 µs over it, counted again at
+  every exclusion, and the clock monitor sees a stopped clock within 1.5 µs,
+  so the reader's stall stays inside the client FIFO. Before the change a
+  dead lane was held out up to 15,359 bytes and a stopped clock up to
+  15,150; now both are held out at 15,360 (`runs/full-length.md`, section
+  Idle member lost at and below the skew limit). The former listed miss
+  `rules_latest_held_skew_limit_full` passes, and so do full-length runs of
+  a forwarded clock lost at the limit and 360 bytes below it on each side
+  and of a lane lost below it (`rules_clock_lost_*_full`,
+  `rules_lane_lost_below_limit_right_full`), with every client byte compared
+  with the model, and the unit bench `tb_group_reader_skew`.
+- No sequence of `CLIENT_CONFIG` writes can give a lane to two clients or
+  leave a held lane without its markers. The core refuses a write that
+  would share a lane, move an enabled client's lanes or run past lane 15,
+  and counts it with its reason in `CLIENT_REFUSALS`. A client holds its
+  range whether enabled or not, and in tx a lane passes to another client
+  only once its owner lets it go (*Receiver interface*, Client output
+  lanes). The scenarios `lanes_moved_from_disabled`, `lanes_overlap_refused`,
+  `lanes_change_enabled_refused`, `lanes_enable_after_free` and
+  `lanes_held_without_enable` run in mid-traffic with the other clients
+  bit-exact, and a testbench check in every scenario fails on a lane held
+  by two clients in tx or a held lane without its marker
+  (`runs/lane-guard.md`, `runs/lane-rules.md`).
+- A fresh review of the two changes, from the requirements and the changed
+  documents alone and before their RTL, gave rows S1 to S6 and L1 to L6 of
+  the review table, each with its fix and test or a plain statement that it
+  is open.
 - The full trace ring fills from the arm in 186.398 ms with the lanes
   100 ppm fast and 186.436 ms with them 100 ppm slow, against the 186.4 ms
   of *Budgets* and the requirements' 180 ms, and compares exactly across its
   wrap. Burst reads across the capture's write position return every 8-word
-  burst wholly old or new, and every full-length scenario passes on the ASIC
-  mapping too (`make sim-long` at `a65be74`, `make sim-long-asic` at
-  `171eac5`, `runs/full-length.md`).
-- The synthesized netlist of the release passes the smoke test and the
-  full-rate 16-member scenario in the top-level testbench (`sim-netlist` in
-  the release run).
+  burst wholly old or new (`trace_readback_overlap`), and a frame whose
+  every JC copy is rejected is demapped with the kept Cn, which `GROUP_CN`
+  reads, as the model predicts (`jc_errors_all_members`).
+- The full-length runs pass on both mappings of the clock wrappers in the
+  release run (`sim-long` 14 passed in 1,823 s, `sim-long-asic` 14 passed in 2,071 s): the
+  50 ms drift runs both ways, capture at 180 MB/s with readback, the full
+  ring filled from empty, the full-width ring wrap, loss and recovery at
+  full frame, and the held-out member at 9 ms, at 14,387 bytes and at the
+  limit. The synthesized netlist passes the smoke test and the full-rate
+  16-member scenario (`sim-netlist`).
+- CI (`make ci`) passed on a clean clone of `afadb86` with an empty HOME in
+  16 min 38 s, beside two place-and-route runs and the release run's
+  simulations: 88 short-frame scenarios against the bit-exact model with
+  one listed miss (`trace_overrun` below), the full-frame scenarios, 49
+  unit benches, lint, the four-state run, synthesis with the pack check and
+  the netlist cell check, the clock, crossing, I/O register and SRAM
+  collision probes, and the planted faults (10 caught, 2 gone). The
+  scenarios cover 99.0% of the RTL's countable lines. Every short-frame
+  scenario passes on the ASIC mapping too (`make sim-asic` at `afadb86`, 88
+  passed and the listed miss).
+- The later change (a parity error counter and a peak differential delay
+  register in every deskew buffer controller) takes 37.1 LUTs per
+  controller in the flattened synthesis and 38.9 by the hierarchical count,
+  against the specification's limit of 60, a tenth of the requirements'
+  600 (`runs/deskew-additions-luts.md`, attempt 2 at c4cef0d, whose
+  later-change RTL is that of the release).
+- router1 needed 846,069 to 1,038,417 iterations a seed in the release
+  run (2,681 to 5,658 s), within 10% of release 1.1's count on every seed
+  (`runs/release-1.2.md`).
+- A client disabled and enabled in service keeps its lanes and markers
+  while disabled, so a receiver downstream stays aligned and the first data
+  after the enable starts a column, 4.2 to 5.6 µs plus three column periods
+  after the write (*Receiver interface*, section Disabled client). A client
+  given new lanes gets its markers there before its data when the host
+  writes the range with the enable clear and enables it one marker period
+  (46.08 µs) later, the procedure of *Receiver interface*, which
+  `lanes_enable_after_free` runs.
+- The SRAM models return an unknown word and stop the run when a read meets
+  a write of its word, as the macro leaves that read undefined, and both
+  macros map without the collision logic (`runs/sram-collision.md`). The
+  deskew buffer gives each of its block RAMs its own write registers,
+  without which nextpnr's static placer never finished placing
+  (`runs/static-placer-block-rams.md`).
 - No output is unknown after power-on reset in the four-state Icarus run.
-  Every short-frame scenario passes on the ASIC mapping of the clock
-  wrappers (`make sim-asic` at `ca374f2`, release RTL: 80 passed and the
-  listed miss; the three that failed at release 1.0 are in
-  `runs/asic-mapping.md`).
-- The Murphi models of the resize handshake, the resequencer's control
+  The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
-  (`make model` at `5f818ec`, whose models are those of the release).
+  (`make model` on a clean clone of `afadb86`).
 - No gated or fabric-divided clock reaches the netlist, and the clock gate
   and divider wrappers map to clock enables and the PLL.
-- `usb_rxf_n` has its register and input delay in its I/O cell, and every
-  stage of `flow/flow.mk` writes under `BUILD`.
 - Each external interface has a timing budget with its assumed figures
   marked (`doc/budgets.rst`), and the hand-off has the pin and bank plan,
   the clock and reset plan, the floorplan of the release run and the
@@ -220,13 +232,12 @@ flag inputs and the crossbar's inputs.
   lane did not shorten it, and synthesis merged the decoder's own byte
   register into group 0's copy (`runs/router-time.md`). A region per
   crossbar plane was not tried.
-- tx on seed 4 of the release run is limited by a client FIFO's block RAM
-  read port (5.05 ns clock-to-output, 119.0 MHz), and tx_r on seed 1 by the
-  right transmit reset's route across the device (121.6 MHz, 152.7 at
-  release 1.0). Both are changed in the RTL since (the head register in the
-  block RAM's output register, the tx_r reset synchronized beside bank 3,
-  `runs/tx-right-reset.md`) but not yet placed and routed at full size.
-  The output register's behaviour in the 36-bit block RAM form rests on
+- tx is now limited on seed 1 by the tx reset's route across the device to
+  the lane transmitters' reset flops (7.14 ns from (58,9) to (107,93),
+  125.7 MHz), the same kind of route that limited tx_r at release 1.1. The
+  tx_r reset flops are fixed by BEL attributes to a tile beside the
+  `lane_r_clk` pin, and nothing checks that tile if the pin plan changes.
+  The block RAM output register's behaviour in the 36-bit form rests on
   nextpnr's lowering of PDPW16KD and our DP16KD model, not on a board.
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
@@ -245,30 +256,47 @@ flag inputs and the crossbar's inputs.
   other cause that the specification allows overruns it either
   (*Verification*, section Trace capture), so the overrun indication is
   shown only with the testbench's stall hook.
-- Sizes against the estimates: 57,214 LUTs by the hierarchical count at
-  `8ee3897` (54,509 in the flattened synthesis, 58,177 packed logic cells,
-  69% of the device) against the estimate of 49,700. The group path (18,310
-  against 7,200) and the demappers (15,712 against 8,800) are about twice
-  their estimates, and the lane, member and deskew rows are 14,944 under
-  (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146
-  and 4 multipliers against 8.
+- Sizes against the estimates: 57,869 LUTs by the hierarchical count at
+  `afadb86` (55,014 in the flattened synthesis, 58,756 packed logic cells) against
+  the estimate of 49,700. The group path (18,442 against 7,200) and the
+  demappers (15,744 against 8,800) are about twice their estimates, and the
+  lane, member and deskew rows are 14,944 under (`doc/budgets.rst`,
+  `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers
+  against 8.
 - nextpnr's static placer needs the deskew buffer's per-block write
   registers (2,256 flip-flops in all) to spread the block RAMs, and the heap
   placer failed to legalise seed 2 of the same netlist
   (`runs/static-placer-block-rams.md`). Placement is sensitive to how block
   RAMs share nets, and a future change there should be placed before it is
   released.
-- A disabled client keeps its lane range, so where ranges overlap its lanes
-  count as its own, and the host must write its lane count to 0 before
-  giving those lanes to another client (*Receiver interface*, Disabled
-  client). No scenario gives a disabled client's lanes to another client.
-  Overlapping lane ranges of enabled clients and a `CLIENT_CONFIG` lane
-  change while the client is enabled are not defined and not tested.
+- A client enabled in the write that gives it new lanes sends data up to
+  one marker period (46.08 µs) before its first marker there, which a
+  downstream receiver cannot place. *Receiver interface* gives the host the
+  procedure that avoids it. Not tested: a range written while tx is held in
+  reset, a core reset during the lane check (the check then fails rather
+  than following the owners), and the 16-bit refusal count's wrap. The
+  register block grew by 473 LUTs for the guard.
+- At the skew limit a group rides out 7 exclusions and readmissions while a
+  member is held out, and drops with cause bit 21 at a later one (review row
+  S2, *Receiver interface*, Failed members). No scenario runs five or more
+  at the limit. At 14,387 bytes (320 µs) no group can reach the bound.
+- A forwarded clock that stutters (off for several µs, on for a few) is
+  never flagged by the clock monitor, and its side's members then crawl and
+  overrun the deskew buffer again and again with MST showing OK (review row
+  S4). A clock stop shorter than 1.28 µs is not seen at all. Not fixed.
+- The return table of *Receiver interface* (Failed members) does not count
+  the up to 90 bytes that the reader waits behind a member whose clock
+  stopped, so a member returning up to 90 bytes past its bound may be
+  readmitted where the table says `HELD` 2. Two members on opposite sides at
+  exactly 15,360 bytes read 15,360 or 15,361 depending on the clocks'
+  phase, and such a group stays up only because of the skew limit's wait.
+  The model's ideal receiver (`loopback.cpp`) still drops at once on skew.
+- A lane held at one level is out of frame in `MEMBER_STATUS` within
+  91.3 µs, but MST reaches the line card only with the next reverse
+  overhead word, up to about 11 µs later (review row S5).
 - A frame whose JC copies are all rejected is demapped with the kept Cn, so
   about 1,500 bytes of the next frame reach the client out of place without
-  a squelch, as the specification now states. A scenario with `jc_errors`
-  on every active member and a read of `GROUP_CN` while a Cn is kept are
-  not written.
+  a squelch, as the specification states (`jc_errors_all_members`).
 - The right transmit bank's divided clock comes from a second PLL rather than
   a CLKDIVF, so the handover to its edge clock inside the DDR cells is argued,
   not timed (`runs/clocking-probe.md`).
@@ -282,8 +310,9 @@ flag inputs and the crossbar's inputs.
   cell's delay to the fabric and closes only if that delay exceeds the
   insertion by at most 1.24 ns (`runs/io-registers.md`).
 - Not run: more than two scenarios on the netlist (which runs with zero
-  delays), `make full` with `sim-long-asic` beside `sim-long`, and burst
-  reads across the write position of a full-size ring.
+  delays), and burst reads across the write position of a full-size ring.
+  Of each full ring only the 20 blocks after the wrap and the 4 before it
+  are read back.
 - Only unit benches reach some cases: the cycle window of an APPLY that
   meets a failing member, the counter bank's read ordering, a peak clear in
   the cycle of a new largest sample, and a read in a peak's update cycle.

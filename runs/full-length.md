@@ -507,7 +507,10 @@ figures for `sim-full` and `sim-netlist`), about 45 minutes, and the ASIC
 target runs beside it, so the simulations take six cores beside the four
 routers and finish well inside the place and route. Two long targets in a
 row would take about 75 minutes before `sim-netlist`, still inside, but with
-little room if the machine is busier. `make full` itself was not run.
+little room if the machine is busier. In the release 1.2 run
+(`runs/release-1.2.md`, `make full` at afadb86) the chain took 132 +
+1,823 + 623 s and ended at 2,578 s, `sim-long-asic` took 2,071 s beside
+it, and `pnr-seeds` ended at 6,788 s.
 
 ### Shown to fail
 
@@ -530,8 +533,8 @@ The scratch copies were not committed.
   position and the wrap time.
 - The reads across the write position run on the CI ring only. At full size
   the reader and writer pass each other the same way, but it was not run.
-- `make full` was not run with the new target, so the wall time beside place
-  and route is the estimate above.
+- The wall time beside place and route was estimated before the release
+  1.2 run, whose figures are above.
 
 ## Idle member lost at and below the skew limit
 
@@ -656,7 +659,9 @@ passed with `trace_overrun` listed (5 min 35 s), `tb/unit/run_units.sh` 49
 passed and 0 failed (5 min 52 s), and the model's self-test passed 92
 checks.
 
-Not run: `make sim-long` as a whole. Each search used one seed and one loss
+`make sim-long` as a whole passed later, with these five runs among its
+14, in the release 1.2 run on both mappings of the clock wrappers
+(`runs/release-1.2.md`). Not checked: each search used one seed and one loss
 time, and the slip before out of frame depends on where in the fill the lane
 stops. With the 64-cycle monitor the reader is already at the capped hold
 when `expect_catch_up` starts, so the clock scenarios then check the hold

@@ -103,16 +103,26 @@ all, 121 s of it the scenarios). The packed design has 48,232 flip-flops
 (48,765 at release 1.1) and 58,079 logic cells (58,177), with 16 of the 149
 DP16KD in REGMODE OUTREG.
 
+## Full size
+
+The release 1.2 run (`runs/release-1.2.md`, `make full` at afadb86) placed
+and routed the change at full size. On seed 1 tx_r went from 121.6 MHz at
+release 1.1 to 202.6, limited inside the elastic FIFO's read side within
+two columns (2.24 ns logic, 2.70 ns routing), and the crossing from the tx
+root at (58,9) into the reset input of `right_bank_reset` at (121,80) took
+7.65 ns (0.82 ns logic, 6.84 ns routing) against its bound of one tx_r
+period. tx is now limited on seed 1
+by the same kind of route, the tx reset from its root to lane transmitter
+15 at the bottom edge (0.82 ns logic, 7.14 ns routing, 125.7 MHz). No
+client FIFO block RAM read port is among the critical paths of any seed.
+
 ## Not run or not checked
 
-- No full-size place and route. Whether tx_r is then limited elsewhere, and
-  the routed delay of the new crossing from the tx root to X 121, Y 80
-  against its 10 ns bound, are not known. The old route over about the same
-  distance took 7.87 ns with its clock to output.
 - The output register's behaviour in the 36-bit form, with OCEB enabling
   both halves, rests on nextpnr's lowering of PDPW16KD and on our DP16KD
   model, not on a board.
 - The BEL attributes name a tile of the LFE5U-85F. Nothing checks that they
   stay beside the lane_r pins if the pin plan changes.
-- `sim-long`, `sim-asic` and the routed crossing and I/O register checks on
-  a whole-design run.
+- `sim-long`, `sim-long-asic` and the routed crossing and I/O register
+  checks passed on the whole design in the release 1.2 run; `make sim-asic`
+  passed at afadb86 (88 scenarios and the listed miss).
