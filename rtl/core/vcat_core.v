@@ -417,7 +417,9 @@ module vcat_core #(
     // and 40 cycles before, once the group's included members have been in
     // frame and unchanged for 127 cycles and each wrote at least 30 bytes in
     // the 40. The bound is that of the sample, 16 bytes low and 2 high,
-    // widened by 3 bytes of write jitter either way.
+    // widened by 3 bytes of write jitter either way. Where the member and
+    // the leading member both fell short of 33 bytes, as when their side's
+    // clock pauses, the sample may read up to 15 high instead of 2.
     localparam HISTORY = 40;
 
     reg [16*EB-1:0] position_history [0:HISTORY-1];
@@ -443,6 +445,39 @@ module vcat_core #(
         end
     endfunction
 
+    // member of the set furthest ahead of the given one
+    function [3:0] leader_of;
+        input [16*EB-1:0] positions;
+        input [15:0]      members;
+        input [3:0]       own;
+        integer           k;
+        integer           best;
+        reg [EB-1:0]      offset;
+        begin
+            leader_of = own;
+            best      = 0;
+            for (k = 0; k < 16; k = k + 1) begin
+                offset = positions[EB*k +: EB] - positions[EB*own +: EB];
+                if (members[k] && $signed({{(32-EB){offset[EB-1]}}, offset}) > best) begin
+                    best      = $signed({{(32-EB){offset[EB-1]}}, offset});
+                    leader_of = k[3:0];
+                end
+            end
+        end
+    endfunction
+
+    // bytes that one member wrote between the two
+    function integer written_by;
+        input [16*EB-1:0] now_positions;
+        input [16*EB-1:0] old_positions;
+        input [3:0]       index;
+        reg [EB-1:0]      written;
+        begin
+            written    = now_positions[EB*index +: EB] - old_positions[EB*index +: EB];
+            written_by = {{(32-EB){1'b0}}, written};
+        end
+    endfunction
+
     // largest distance of a member of the set ahead of the given one
     function integer lead_of;
         input [16*EB-1:0] positions;
@@ -464,6 +499,10 @@ module vcat_core #(
     wire [15:0] sample_set        = group_included[16*sample_group +: 16];
     wire [15:0] recently_included = included_history[1] | included_history[2] | included_history[3];
     wire [31:0] sample_value      = {{(33-EB){1'b0}}, peak_sample};
+    wire [3:0]  sample_leader     = leader_of(position_history[HISTORY-1], sample_set, peak_member);
+    wire        sample_paused     = written_by(write_position, position_history[HISTORY-1], peak_member) < 33
+                                    && written_by(write_position, position_history[HISTORY-1], sample_leader) < 33;
+    wire signed [31:0] sample_above = sample_paused ? 32'sd18 : 32'sd5;
 
     always @(posedge core_clock) begin
         for (h = HISTORY - 1; h > 0; h = h - 1)
@@ -487,7 +526,7 @@ module vcat_core #(
             if (steady_cycles[sample_group] == 7'd127 && sample_set[peak_member]
                 && all_writing(write_position, position_history[HISTORY-1], sample_set)) begin
                 if ($signed(sample_value) > max_of(lead_of(write_position, sample_set, peak_member),
-                                                   lead_of(position_history[HISTORY-1], sample_set, peak_member)) + 5
+                                                   lead_of(position_history[HISTORY-1], sample_set, peak_member)) + sample_above
                     || $signed(sample_value) + 19 < min_of(lead_of(write_position, sample_set, peak_member),
                                                            lead_of(position_history[HISTORY-1], sample_set, peak_member)))
                     $error("vcat_core: peak sample %0d for member %0d, distance %0d now and %0d 40 cycles before",
