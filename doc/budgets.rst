@@ -185,17 +185,30 @@ stages are:
    * - Resequencer and demapper
      - crossbar, sigma-delta marking and compaction pipelines
      - 0.3 µs
+   * - Client FIFO entry
+     - the first byte of an entry waits for the other ``L - 1``, at most 1 µs, after which the demapper writes a short entry
+     - 1 µs
    * - Client FIFO at its target fill
-     - target set in time
+     - target set in time, for a paced client
      - 4 µs
    * - Transmitter and markers
      - NCO, lane scheduler, serializer and one marker slot
      - 0.5 µs
    * - Total
      -
-     - 6.7 µs
+     - 7.7 µs
 
-The 13.3 µs left against 20 µs is room for the pipelining that timing
+A client sent direct (*Receiver interface*, section Client output lanes) has
+no target fill, so its bytes wait only for the entry and a free slot, 3.7 µs
+in all. A paced client has a target of at least 6 entries, so it carries at
+least 6 / (178 x 22.5 ns) = 1.5 columns per µs and its entries fill in
+0.67 µs or less. A client that is slow against its lane count would
+otherwise wait for whole entries (one byte per 256-column frame on 2 lanes
+waits 22.8 µs for its second byte), and a target fill of less than one entry
+would let its FIFO run dry between the frames' bytes. Both are why slow
+clients are sent direct with short entries.
+
+The 12.3 µs left against 20 µs is room for the pipelining that timing
 closure adds, at 20 ns per core stage and 10 ns per tx stage. The stages
 added so far are listed below. On the path of the client bytes, the deskew
 buffer's write register adds 20 ns, which the 0.1 µs of rounding in the
@@ -294,7 +307,8 @@ is the testbench's latency check (``check_latency``). It reads
 reader, which is the part of the budget that a resize or a member failure
 could move. After the latest member is held out, the reader keeps up to 547
 bytes (12.2 µs) behind the latest remaining member once it has closed up, so
-the total stays at most 12.2 + 5.3 + 1 µs of extra FIFO fill = 18.5 µs. The
+the total stays at most 12.2 + 5.3 + 1 µs of extra FIFO fill + 0.67 µs of
+entry fill = 19.2 µs for a paced client, and less for a direct one. The
 return itself, up to 8.2 ms long, is the known exception described in
 *Receiver interface* (Failed members).
 
@@ -303,9 +317,9 @@ Client FIFO
 
 A 16-member client carries 674.3 MB/s, which is 674.3 / 50 = 13.49 bytes per
 core cycle. The demapper writes at most one entry per cycle. An entry holds
-exactly ``L`` client bytes, ``L`` being the lane count, and since ``L`` is at
-least the number of active members, no column completes more than one
-entry. An entry therefore needs room for 16 bytes and their 16 flag bits,
+``L`` client bytes, ``L`` being the lane count, or fewer when the demapper
+closes it 1 µs after its first byte. Since ``L`` is at least the number of
+active members, no column completes more than one entry. An entry therefore needs room for 16 bytes and their 16 flag bits,
 144 bits, which is four 512 x 36 blocks side by side. Two blocks (72 bits,
 8 bytes a cycle) would carry only 400 MB/s.
 
@@ -337,25 +351,35 @@ One symbol slot lasts 9 / 400 Mb/s = 22.5 ns, which is 2.25 tx cycles or
 1.125 core cycles. For every window of 16 group frames the core sends the
 sum of Cn over the window (``Cn_sum``) and the core cycles that the window
 took (``cycles``). The client rate is ``Cn_sum`` / (``cycles`` x 20 ns), and
-each data column carries ``L`` bytes, so the fraction of slots that must
-carry data is
+each data column of a paced client carries ``L`` bytes, so the fraction of
+slots that must carry data is
 
    probability = ``Cn_sum`` x 1.125 / (``cycles`` x ``L``)
 
 For example, a 16-member client with Cn = 15,360 in every frame has
 ``Cn_sum`` = 245,760 and ``cycles`` = 16 x 22.78 µs x 50 MHz = 18,222. With
 16 lanes the NCO must send data in 245,760 x 1.125 / (18,222 x 16) = 94.8%
-of the slots. The NCO is not advanced in marker slots, so its increment is
-larger by 2,048 / 2,047, which gives 94.9%.
+of the slots. The NCO is not advanced in marker slots, so the window rate is
+scaled by 2,048 / 2,047, which gives 94.9%.
 
-The NCO phase has 24 fractional bits, and the transmitter works out the
-increment once per window with a sequential divider, in about 60 tx cycles.
+This probability is the window rate. The NCO phase has 24 fractional bits,
+and the transmitter works out the window rate once per window with a
+sequential divider, in about 60 tx cycles.
 Core and tx run from the same oscillator, so the ratio needs no conversion
 between clocks. The cycle count of a window is only known to one cycle in
 18,222 (55 ppm), but the windows meet end to end, so the error does not
 build up in the FIFO. A fill term adds 2^-10 of a column per slot for every
-entry above the target and settles in about 1,000 slots (23 µs). The target
-itself is the increment times 178 slots, and 178 x 22.5 ns = 4.005 µs.
+entry above the target and settles in about 1,000 slots (23 µs). The NCO
+increment is the window rate plus the fill term, and ``TX_RATE`` reads it.
+The target is the window rate times 178 slots, and 178 x 22.5 ns =
+4.005 µs. A client is paced by the NCO only while its target is at least 8
+entries, entering at 8 and leaving below 6, and is sent direct otherwise.
+
+A live period has no whole window at its start. The core then sends 16
+times the first frame's Cn over the nominal window, and after 1, 2, 4 and 8
+frames the sums so far scaled up to 16 frames, and whole windows from the
+16th frame on. A rate of a byte or so per frame, where one frame's Cn can be
+0 or twice the mean, is therefore corrected within two frames.
 
 Drift without the feed-forward
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

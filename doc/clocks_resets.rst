@@ -1203,7 +1203,7 @@ transfer while the logic behind it is in reset. The effect on traffic is:
      - What the host sees
      - How traffic recovers
    * - core
-     - Every group drops. The member FIFOs and client FIFOs close on their far side, so tx squelches every client. Both lane monitors restart, which holds both lane domains in reset. The reverse overhead outputs are held low.
+     - Every group drops. The member FIFOs and client FIFOs close on their far side, so tx squelches every client, and a paced client running when the reset comes may count one ``TX_UNDERFLOWS`` as its FIFO closes. Both lane monitors restart, which holds both lane domains in reset. The reverse overhead outputs are held low.
      - ``DOMAIN_STATUS`` bits 1 to 3 clear, core and lane register accesses answered with status 0x01, core counters cleared
      - After release the lane monitors wait 10 µs and hold for 1.28 µs, the aligners and framers lock, the groups re-form, and each client is unsquelched once its FIFO reaches its target fill.
    * - tx (with tx_r)

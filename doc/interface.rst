@@ -261,11 +261,18 @@ sends its symbols in the same slots, which are numbered from reset.
      - alignment marker: fault ``f``, client ``cc``, lane ``llll`` of the client
 
 Each client owns a contiguous range of lanes, from its first lane for its lane
-count. A column is one slot on all of a client's lanes. The client's bytes
-are striped over its lanes a column at a time. Column ``c`` carries bytes
-``c * L`` to ``c * L + L - 1`` of the client, on the client's lanes 0 to ``L -
-1`` in order, where ``L`` is the lane count. A column is either all data or
-all idle.
+count ``L``. A column is one slot on all of a client's lanes. The client's
+bytes are striped over its lanes a column at a time. A data column carries
+the client's next ``k`` bytes, 1 <= ``k`` <= ``L``, on the client's lanes 0
+to ``k - 1`` in order, and idle on lanes ``k`` to ``L - 1``. An idle column
+is idle on every lane. A receiver takes the data symbols of each column in
+lane order, so the client's bytes come out in order.
+
+A column is whole (``k`` = ``L``) unless the client's bytes come slowly. The
+demapper writes a client FIFO entry once it holds ``L`` bytes, or 1 µs after
+its first byte if it has not filled by then, and each entry goes out as one
+column. For example, a client of one byte per 64-column frame (5.7 µs) on 4
+lanes sends every byte in a column of its own, on its lane 0.
 
 Every slot whose number is a multiple of 2,048 is a marker column on every
 lane that a client holds. The marker carries the lane's index within its
@@ -278,9 +285,9 @@ A client's range is its first lane for its lane count, and a lane count of
 that sets it, whether it is enabled or not, so a disabled client goes on
 sending markers. It gives them up when its first lane or lane count is
 written with another value, and after a core reset, which clears
-``CLIENT_CONFIG``. A tx reset sends zeros on every lane while it lasts, and
-then every client sends its markers on its range again. A lane outside every
-range sends idle in every slot, markers included.
+``CLIENT_CONFIG``. A tx reset sends idle on every lane while it lasts, and
+every client's markers come first on its range after it. A lane outside
+every range sends idle in every slot, markers included.
 
 The receiver keeps the ranges of the four clients apart. The core refuses a write to ``CLIENT_CONFIG`` that would break one of
 these rules, leaves the register as it was, and records the refusal in
@@ -304,7 +311,9 @@ completes with status 0x00 and does not count in ``ERROR_COUNT``, and a read
 of ``CLIENT_CONFIG`` after it returns the value from before. A write that
 only sets or clears the enable is always taken, and so is a write that
 clears the enable and changes the lanes at once, since the enable and the
-range reach the transmitter together. So to move client 1's lanes to client
+range reach the transmitter together. A data column already on its way when
+such a write reaches the transmitter goes out whole on the old range or on
+the new one, or not at all, and the order is free. So to move client 1's lanes to client
 0, the host writes client 1's ``CLIENT_CONFIG`` with the enable clear and a
 lane count of 0, and then writes client 0's new range with the enable set.
 A client enabled with a lane count of 0 carries no data, and its lanes can
@@ -326,11 +335,29 @@ the client's fault markers are on its lanes before its first data column.
 
 A client is squelched while its group is not aligned, while the client is not
 enabled and while its FIFO fills to its target after the group comes up or
-after an underflow. While the tx domain is in reset, every output lane sends
-zeros, which carry no markers, so a downstream receiver loses its alignment.
-After a tx reset the client resumes at a later byte of its stream, never
-repeating one. A squelched
-client sends idle columns and markers with the fault bit set, and no data.
+after an underflow. A squelched client sends idle columns and markers with
+the fault bit set, and no data. A client whose group carries no byte (Cn 0
+in every frame) has no first FIFO entry, so it stays squelched, with fault
+markers and ``TX_STATUS`` bit 0 set, until its first entry.
+
+A client is sent paced or direct. While the target fill of its window
+(*Budgets*, section Rate NCO) is 8 entries or more, the rate NCO spreads its
+data columns evenly over the slots, and a column that the NCO wants while
+the FIFO is empty is an underflow. Below that the client is sent direct.
+Each FIFO entry then goes out in the first slot that is not a marker slot
+after it reaches the head of the FIFO, and an empty FIFO is no underflow. A
+live period starts paced or direct from its first target. A client changes
+to paced sending at a target of 8 entries or more and back to direct
+sending below 6. On the change to paced sending it sends idle columns,
+unsquelched, until its FIFO reaches the target fill.
+
+While the tx domain is in reset, every output lane sends idle and no
+marker. The symbol boundaries stay where they were, so a receiver keeps its
+symbol alignment. After the release the lanes stay idle until the transmitter
+has the status of every client, and the slot numbering then restarts from
+0, so a marker column goes out on every lane that a client holds before any
+data (*Clock and reset plan*, section Reset of one domain). After a tx reset
+the client resumes at a later byte of its stream, never repeating one.
 
 The lane count must be at least the largest number of active members that
 the group will have, because a lane carries 44.44 M symbols/s against 42.15
@@ -421,7 +448,7 @@ longer than the receiver takes to see a member fail:
      - the side's clock monitor (lane lost), no toggle for 64 core cycles
      - 2 µs
    * - lane held at one level, clock running
-     - the framer, at the fourth errored FAS
+     - the framer, at the second unexpected MFAS, at the latest at the fourth errored FAS
      - 4 frames and 6 bytes, 91.3 µs
    * - bad data, clock running
      - the framer, at four errored FAS or two unexpected MFAS in a row
@@ -897,9 +924,11 @@ Bridge registers
 Core registers
 ~~~~~~~~~~~~~~
 
-Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
-``g`` (0 to 3) has 16 at ``0x1100 + 16 * g + r``, and client ``g`` has 16 at
-``0x1200 + 16 * g + r``. Client ``g`` always carries group ``g``.
+Member ``i`` (0 to 15) has a block of 16 addresses at ``0x1000 + 16 * i +
+r``. Group ``g`` (0 to 3) has a block of 16 at ``0x1100 + 16 * g + r``, and
+client ``g`` a block of 16 at ``0x1200 + 16 * g + r``. The addresses that the
+tables below leave out answer status 0x02. Client ``g`` always carries group
+``g``.
 
 .. list-table:: Member registers
    :header-rows: 1
@@ -1047,7 +1076,7 @@ Member ``i`` (0 to 15) has 16 registers at ``0x1000 + 16 * i + r``. Group
      - 0
      - R
      - 0
-     - aligned
+     - aligned, set once the applied set is good and the group has taken its first Cn, at JC3 of the first frame after the APPLY, so up to three reverse overhead words (about 15 µs at full frame) after RS-Ack toggles at the group's formation
    * - 
      -
      - 1
@@ -1326,8 +1355,8 @@ Going to sleep is not an out-of-frame event, so ``OOF_EVENTS`` does not
 count it. The member's in-frame and multiframe levels fall with the reset,
 which trace capture sees as a loss of frame and a loss of multiframe of the
 member (trigger events 1 and 2). The member asks its lane for no byte
-boundary search while it sleeps, so ``LANE_REALIGNS`` of its lane counts only
-the searches of a lane reset. The reverse overhead shows the member as FAIL,
+boundary search while it sleeps, so ``LANE_REALIGNS`` of its lane does not
+count while it sleeps. The reverse overhead shows the member as FAIL,
 as for any unprovisioned member.
 
 .. list-table:: Registers of a sleeping group ``g``
@@ -1388,8 +1417,8 @@ the fault bit set in every marker slot, so a downstream receiver stays
 aligned on them. While the client is
 disabled, ``CLIENT_BYTES`` and ``TX_COLUMNS`` do not change,
 ``CLIENT_OVERFLOWS`` and ``TX_UNDERFLOWS`` do not count, ``TX_STATUS`` reads
-bit 0 set with the FIFO fill falling to 0, and ``TX_RATE`` keeps following
-the group's rate windows. The group stays aligned, its counters count, and
+bit 0 set with the FIFO fill falling to 0, and ``TX_RATE`` follows the
+group's rate windows less the fill term of the empty FIFO. The group stays aligned, its counters count, and
 the other clients are not disturbed.
 
 A write that enables client ``g`` again starts its column data loading at
@@ -1438,8 +1467,9 @@ matches the client rate.
 Lane registers
 ~~~~~~~~~~~~~~
 
-Lane ``i`` (0 to 7) of a side has 4 registers at ``0x2000 + 4 * i + r`` on
-the left and ``0x3000 + 4 * i + r`` on the right.
+Lane ``i`` (0 to 7) of a side has a block of 4 addresses at ``0x2000 + 4 *
+i + r`` on the left and ``0x3000 + 4 * i + r`` on the right. The addresses
+that the table leaves out answer status 0x02.
 
 .. list-table:: Lane registers
    :header-rows: 1
@@ -1467,12 +1497,13 @@ the left and ``0x3000 + 4 * i + r`` on the right.
      - 31:0
      - R
      - 0
-     - byte boundary searches started
+     - byte boundary searches asked for by the framer since the lane's reset (the search that follows the reset is not counted)
 
 Transmit registers
 ~~~~~~~~~~~~~~~~~~
 
-Client ``g`` has 4 registers at ``0x4000 + 4 * g + r``.
+Client ``g`` has a block of 4 addresses at ``0x4000 + 4 * g + r``, all of
+them in the table below.
 
 .. list-table:: Transmit registers
    :header-rows: 1
@@ -1500,7 +1531,7 @@ Client ``g`` has 4 registers at ``0x4000 + 4 * g + r``.
      - 31:0
      - R
      - 0
-     - data columns wanted with the FIFO empty
+     - data columns wanted by the NCO with the FIFO empty, in paced sending
    * - 2
      - ``TX_COLUMNS``
      - 31:0
@@ -1512,7 +1543,7 @@ Client ``g`` has 4 registers at ``0x4000 + 4 * g + r``.
      - 24:0
      - R
      - 0
-     - NCO increment in use
+     - NCO increment in use, the window's rate plus the fill term
 
 Trace registers
 ~~~~~~~~~~~~~~~
@@ -1581,7 +1612,7 @@ The sdram domain has its registers at ``0x5000 + r``. Channel ``c`` is 0 to 3.
      - 8 + ``c``
      - R
      - 0
-     - channel ``c`` has finished its post-trigger count, cleared by the next arm
+     - channel ``c`` has finished its post-trigger count, cleared by the next arm. For a channel that is not enabled the bit is free, either value.
    * - 
      -
      - 16

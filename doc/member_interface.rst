@@ -358,8 +358,9 @@ provisioned set is a host action at the receiver and re-forms the group.
 Failed members
 ~~~~~~~~~~~~~~
 
-When MST shows an active member as FAIL, the line card removes it as for a
-shrink, with CTRL = DNU in place of IDLE. The receiver treats DNU as IDLE. A
+When MST shows an active member as FAIL while the group's other active
+members show OK, the line card removes it as for a shrink, with CTRL = DNU in
+place of IDLE. The receiver treats DNU as IDLE. A
 group of FIXED members has no handshake and never changes its active set.
 
 The line card sends every CTRL value in at least one packet before it

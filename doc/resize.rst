@@ -30,7 +30,10 @@ NORM on the old EOS member in, say, frames 12 to 15. The receiver captures
 that packet at the CRC byte of frame 15 and applies it when the first byte of
 frame 16 reaches the crossbar. Frame 16 is the first group frame with
 ``m + 1`` members, on both ends. RS-Ack toggles in the same cycle as the
-apply.
+apply. The aligned bit of a forming group rises later, at JC3 of the first
+frame after the APPLY, once the group has taken its first Cn. At a group's
+formation RS-Ack therefore reaches the line card up to three reverse
+overhead words (about 15 µs at full frame) before the aligned bit.
 
 The receiver's control pipeline has two stages.
 
@@ -83,7 +86,7 @@ The line card runs one procedure at a time per group.
      - IDLE on Y, renumber the rest, EOS on the new highest
      - WAIT_ACK
    * - STEADY
-     - MST FAIL on active member Y, m at least 2
+     - MST FAIL on active member Y, m at least 2, while the group's other active members show OK
      - DNU on Y, renumber the rest, EOS on the new highest
      - WAIT_ACK
    * - STEADY
@@ -102,7 +105,17 @@ The line card runs one procedure at a time per group.
 A CTRL value is sent in at least one packet before the same member's next
 change. The line card samples the reverse word whenever it arrives, so it
 can see a change late or miss an intermediate value, never an invented one.
-An RS-Ack toggle seen outside WAIT_ACK is an error at the line card.
+An RS-Ack toggle seen outside WAIT_ACK is an error at the line card, with one
+exception. The last good set is empty after a core reset, so a group's first
+APPLY toggles RS-Ack and counts in ``GROUP_RESIZES``. The line card takes
+that toggle as its reference.
+
+While an aligned group is down for a failed active member, its reader is
+stopped, so every member of the group shows MST FAIL and the line card
+cannot tell which one to remove. That is why it acts on MST FAIL only while
+the group's other active members show OK. The group re-forms with its old
+set when the member returns, or without it once the host takes it out of
+the provisioned set, after which that member alone shows FAIL.
 
 The line card never removes the last active member. If that member fails,
 the group stays down until it is back. A grow whose member fails waits in
@@ -125,7 +138,7 @@ The receiver keeps a state per member (its last captured CTRL) and per group
    * - APPLY
      - applied set good, and every active member valid at the frame's first
        byte
-     - group up, client follows the set
+     - group up, client follows the set, aligned bit set at JC3 of the next frame once its first Cn is taken
    * - APPLY
      - good set that differs from the last good set in its members, their SQ
        or the EOS member
