@@ -13,7 +13,9 @@ module tx_path (
     output wire [4*10-1:0]   entry_fill,
 
     input  wire              tx_clock,
+    input  wire              tx_lane_reset_cause,
     input  wire              tx_reset_cause,
+    input  wire              tx_lane_idle,
     input  wire [4*50-1:0]   client_status,
     input  wire [3:0]        client_status_valid,
 
@@ -32,6 +34,7 @@ module tx_path (
 );
 
     wire core_reset;
+    wire tx_lane_reset;
     wire tx_reset;
 
     domain_reset core (
@@ -40,9 +43,15 @@ module tx_path (
         .reset_out(core_reset)
     );
 
+    domain_reset transmit_lanes (
+        .clock    (tx_clock),
+        .reset_in (tx_lane_reset_cause),
+        .reset_out(tx_lane_reset)
+    );
+
     domain_reset transmit (
         .clock    (tx_clock),
-        .reset_in (tx_reset_cause),
+        .reset_in (tx_lane_reset | tx_reset_cause),
         .reset_out(tx_reset)
     );
 
@@ -79,7 +88,9 @@ module tx_path (
 
     tx_core transmit_core (
         .tx_clock           (tx_clock),
+        .tx_lane_reset      (tx_lane_reset),
         .tx_reset           (tx_reset),
+        .tx_lane_idle       (tx_lane_idle),
         .client_status      (client_status),
         .client_status_valid(client_status_valid),
         .fifo_read_enable   (read_enable),
@@ -100,7 +111,7 @@ module tx_path (
 
     right_lane_elastic right_elastic (
         .tx_clock      (tx_clock),
-        .tx_reset      (tx_reset),
+        .tx_lane_reset (tx_lane_reset),
         .tx_bits       (lane_bits[63:32]),
         .tx_right_clock(tx_right_clock),
         .tx_right_bits (right_lane_bits)

@@ -83,7 +83,9 @@ module armidale_top #(
     wire       power_on_reset;
     wire       core_reset;
     wire [1:0] lane_reset;
+    wire       tx_lane_reset;
     wire       tx_reset;
+    wire       tx_lane_idle;
     wire       sdram_reset;
     wire       bridge_reset;
     wire [1:0] lane_hold_reset;
@@ -104,7 +106,9 @@ module armidale_top #(
         .power_on_reset    (power_on_reset),
         .core_reset        (core_reset),
         .lane_reset        (lane_reset),
+        .tx_lane_reset     (tx_lane_reset),
         .tx_reset          (tx_reset),
+        .tx_lane_idle      (tx_lane_idle),
         .sdram_reset       (sdram_reset),
         .bridge_reset      (bridge_reset)
     );
@@ -276,7 +280,9 @@ module armidale_top #(
 
     tx_core transmit (
         .tx_clock            (tx_clock),
+        .tx_lane_reset       (tx_lane_reset),
         .tx_reset            (tx_reset),
+        .tx_lane_idle        (tx_lane_idle),
         .client_status       (client_status),
         .client_status_valid (client_status_valid),
         .fifo_read_enable (client_read_enable),
@@ -297,7 +303,7 @@ module armidale_top #(
 
     right_lane_elastic right_elastic (
         .tx_clock       (tx_clock),
-        .tx_reset       (tx_reset),
+        .tx_lane_reset  (tx_lane_reset),
         .tx_bits        (lane_bits[63:32]),
         .tx_right_clock (tx_right_clock),
         .tx_right_bits  (right_lane_bits)

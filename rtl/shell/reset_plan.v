@@ -4,8 +4,11 @@
 // released on its own clock by domain_reset. The board reset resets every
 // domain; a PLL that loses lock resets the domains it clocks; the core holds
 // a lane side in reset after its clock returns; and the host can hold any
-// domain but the bridge through DOMAIN_RESET. tx_r follows the tx reset
-// through right_bank_reset in the right elastic FIFO.
+// domain but the bridge through DOMAIN_RESET. The output stage of the lanes
+// has a reset of its own, tx_lane_reset, which the host cannot reach, and
+// tx_r follows it through right_bank_reset in the right elastic FIFO. The
+// host's tx request is synchronized and asks the lanes for idle before it
+// asserts tx_reset.
 module reset_plan (
     input  wire       osc_clk,
     input  wire       reset_n,
@@ -23,7 +26,9 @@ module reset_plan (
     output wire       power_on_reset,
     output wire       core_reset,
     output wire [1:0] lane_reset,
+    output wire       tx_lane_reset,
     output wire       tx_reset,
+    output reg        tx_lane_idle,
     output wire       sdram_reset,
     output wire       bridge_reset
 );
@@ -59,10 +64,43 @@ module reset_plan (
         .reset_out (lane_reset[1])
     );
 
-    // tx, and tx_r behind it, wait for the edge clock restart.
+    // Lane output stage, and tx_r behind it, wait for the edge clock restart.
+    domain_reset transmit_lanes (
+        .clock     (tx_clock),
+        .reset_in  (power_on_reset | ~tx_edge_ready),
+        .reset_out (tx_lane_reset)
+    );
+
+    // Host tx request
+    wire tx_request;
+
+    sync_bit #(.RESET_VALUE(1'b1)) tx_request_sync (
+        .clock    (tx_clock),
+        .reset    (tx_lane_reset),
+        .data_in  (host_domain_reset[4]),
+        .data_out (tx_request)
+    );
+
+    // The request asserts tx_reset four cycles after the synchronizer, a
+    // cycle after the lane scheduler's symbol register has loaded idle, so no
+    // flop on that register's input path is cleared asynchronously while the
+    // serializers can still take a symbol from it. The idle request stays up
+    // from the request until tx_reset releases, however short the request.
+    reg [3:0] request_delay;
+
+    always @(posedge tx_clock or posedge tx_lane_reset) begin
+        if (tx_lane_reset) begin
+            request_delay <= 4'hf;
+            tx_lane_idle  <= 1'b1;
+        end else begin
+            request_delay <= {request_delay[2:0], tx_request};
+            tx_lane_idle  <= tx_request | (|request_delay) | tx_reset;
+        end
+    end
+
     domain_reset transmit (
         .clock     (tx_clock),
-        .reset_in  (power_on_reset | ~tx_edge_ready | host_domain_reset[4]),
+        .reset_in  (tx_lane_reset | request_delay[3]),
         .reset_out (tx_reset)
     );
 

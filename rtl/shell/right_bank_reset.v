@@ -1,9 +1,10 @@
 // Reset of tx_r, synchronized beside the right transmit bank
 //
-// The tx reset asserts it at once and its release passes two tx_right_clock
-// flops. Both flops are placed by BEL attributes in the tile beside the I/O
-// cell of lane_r_clk (bank 3), so the long route from the reset block is the
-// crossing into the first flop, and tx_r's own paths start next to the bank.
+// The transmit lane reset asserts it at once and its release passes two
+// tx_right_clock flops. Both flops are placed by BEL attributes in the tile
+// beside the I/O cell of lane_r_clk (bank 3), so the long route from the
+// reset block is the crossing into the first flop, and tx_r's own paths
+// start next to the bank.
 module right_bank_reset (
     input  wire clock,
     input  wire root_reset,

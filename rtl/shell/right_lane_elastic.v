@@ -4,15 +4,17 @@
 // to absorb their fixed phase offset. The reader waits for START_FILL words
 // before it starts, then takes one word every cycle and never catches the
 // writer. If the FIFO ever runs dry, after a reset of either side, the
-// reader sends zeros and waits for the preset fill again. The tx_r reset is
-// made here from the tx reset, beside the bank (right_bank_reset).
+// reader sends zeros and waits for the preset fill again. Both sides belong
+// to the lane output stage, so a tx reset leaves them running. The tx_r reset
+// is made here from the transmit lane reset, beside the bank
+// (right_bank_reset).
 module right_lane_elastic #(
     parameter WIDTH      = 32,
     parameter DEPTH_LOG2 = 4,
     parameter START_FILL = 4
 ) (
     input  wire             tx_clock,
-    input  wire             tx_reset,
+    input  wire             tx_lane_reset,
     input  wire [WIDTH-1:0] tx_bits,
 
     input  wire             tx_right_clock,
@@ -23,7 +25,7 @@ module right_lane_elastic #(
 
     right_bank_reset right_reset (
         .clock      (tx_right_clock),
-        .root_reset (tx_reset),
+        .root_reset (tx_lane_reset),
         .local_reset(tx_right_reset)
     );
 
@@ -47,7 +49,7 @@ module right_lane_elastic #(
         .MEMORY     ("registers")
     ) elastic (
         .write_clock  (tx_clock),
-        .write_reset  (tx_reset),
+        .write_reset  (tx_lane_reset),
         .write_enable (1'b1),
         .write_data   (held_bits),
         .write_ready  (),

@@ -6,17 +6,25 @@
 // registered here before use. The columns are shifted up to each client's
 // first lane by two shifters of two stages, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is cleared as it is shifted. Every slot whose
-// number is a multiple of 2,048 is a marker column on the lanes of each
-// client's present range, enabled or not. A lane passes to another client
-// only once its owner's range has let it go.
+// lane count and an idle column is cleared as it is shifted.
+// Every slot whose number is a multiple of 2,048 is a marker column on the
+// lanes of each client's present range, enabled or not. A lane passes to
+// another client only once its owner's range has let it go.
+//
+// The nine-cycle count and the symbol register belong to the lane output
+// stage, which only tx_lane_reset clears, so the lanes keep their symbol
+// phase through a tx reset and send idle while it lasts. After tx_reset the
+// slots start from 0, with a marker, once every client's status has landed.
 module lane_scheduler (
     input  wire             tx_clock,
+    input  wire             tx_lane_reset,
     input  wire             tx_reset,
+    input  wire             lane_idle,
 
     output reg              slot_request,
     output reg              slot_marker,
 
+    input  wire [3:0]       status_valid,
     input  wire [3:0]       column_valid,
     input  wire [4*128-1:0] column_data,
     input  wire [3:0]       range_valid,
@@ -29,7 +37,14 @@ module lane_scheduler (
     output reg  [16*9-1:0]  lane_symbol
 );
 
+    wire output_reset;
     wire local_reset;
+
+    reset_branch output_branch (
+        .clock      (tx_clock),
+        .root_reset (tx_lane_reset),
+        .local_reset(output_reset)
+    );
 
     reset_branch branch (
         .clock      (tx_clock),
@@ -39,9 +54,57 @@ module lane_scheduler (
 
     localparam [8:0] IDLE = 9'h100;
 
+    // Symbol timing
+
+    reg [3:0] cycle;
+    reg       idle_landed;
+
+    always @(posedge tx_clock or posedge output_reset) begin
+        if (output_reset) begin
+            cycle         <= 4'd0;
+            symbol_load   <= 1'b0;
+            symbol_offset <= 2'd0;
+            idle_landed   <= 1'b1;
+        end else begin
+            cycle <= (cycle == 4'd8) ? 4'd0 : cycle + 4'd1;
+
+            // registered, so these mark cycles 2, 4, 6 and 8
+            symbol_load   <= (cycle == 4'd1) || (cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7);
+            symbol_offset <= (cycle == 4'd1) ? 2'd0 :
+                             (cycle == 4'd3) ? 2'd1 :
+                             (cycle == 4'd5) ? 2'd2 : 2'd3;
+            idle_landed   <= lane_idle;
+        end
+    end
+
+    // Start after a reset
+
+    // The first status after a release can be the value that the crossing
+    // held through the reset, so the slots wait for the second one, which
+    // the core offered after the release and which carries the range that
+    // it holds now.
+    reg [3:0] status_landed;
+    reg [3:0] status_first;
+    reg [3:0] status_fresh;
+    reg       started;
+    reg [3:0] range_held;
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            status_landed <= 4'd0;
+            status_first  <= 4'd0;
+            status_fresh  <= 4'd0;
+            started       <= 1'b0;
+        end else begin
+            status_landed <= status_valid;
+            status_first  <= status_first | status_landed;
+            status_fresh  <= status_fresh | (status_landed & status_first);
+            started       <= started | (&status_fresh && &range_held);
+        end
+    end
+
     // Slot timing
 
-    reg [3:0]  cycle;
     reg [10:0] slot;
     reg        slot_due;
     reg        column_marker;
@@ -52,20 +115,17 @@ module lane_scheduler (
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            cycle         <= 4'd0;
             slot          <= 11'd0;
             slot_request  <= 1'b0;
             slot_due      <= 1'b0;
             slot_marker   <= 1'b1;
             column_marker <= 1'b0;
             shift_done    <= 1'b0;
-            symbol_load   <= 1'b0;
-            symbol_offset <= 2'd0;
         end else begin
-            cycle <= (cycle == 4'd8) ? 4'd0 : cycle + 4'd1;
             // registered, so requests fall on cycles 4, 6, 8 and 1, and each
             // transmitter sees its own copy a cycle later
-            slot_request <= (cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7) || (cycle == 4'd0);
+            slot_request <= started &&
+                            ((cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7) || (cycle == 4'd0));
             slot_due     <= slot_request;
             if (slot_due) begin
                 slot          <= slot + 11'd1;
@@ -73,12 +133,6 @@ module lane_scheduler (
                 column_marker <= slot_marker;
             end
             shift_done <= shift_third;
-
-            // registered, so these mark cycles 2, 4, 6 and 8
-            symbol_load   <= (cycle == 4'd1) || (cycle == 4'd3) || (cycle == 4'd5) || (cycle == 4'd7);
-            symbol_offset <= (cycle == 4'd1) ? 2'd0 :
-                             (cycle == 4'd3) ? 2'd1 :
-                             (cycle == 4'd5) ? 2'd2 : 2'd3;
         end
     end
 
@@ -184,11 +238,9 @@ module lane_scheduler (
     // compare and priority chain does not fit one tx cycle: the ranges, then
     // which clients cover each lane, then the winner and its lane index.
     // A client holds its range whether it is enabled or not, so that its
-    // markers go on with the fault bit set, from the first status that lands
-    // after a tx reset. The core keeps the ranges apart.
+    // markers go on with the fault bit set. The core keeps the ranges apart.
     reg [4*5-1:0] range_start;
     reg [4*5-1:0] range_end;
-    reg [3:0]     range_held;
     integer       client;
 
     always @(posedge tx_clock or posedge local_reset) begin
@@ -385,11 +437,22 @@ module lane_scheduler (
         end
     end
 
-    always @(posedge tx_clock or posedge local_reset) begin
-        if (local_reset)
+    // The symbol register is the lane output stage's. It loads idle while
+    // the lanes are asked to idle, so its input path may be reset then.
+    always @(posedge tx_clock or posedge output_reset) begin
+        if (output_reset)
+            lane_symbol <= {16{IDLE}};
+        else if (idle_landed)
             lane_symbol <= {16{IDLE}};
         else if (shift_done)
             lane_symbol <= symbol_next;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge tx_clock) begin
+        if (!output_reset && local_reset && lane_symbol != {16{IDLE}})
+            $error("lane_scheduler: symbol register not idle while tx is in reset");
+    end
+`endif
 
 endmodule

@@ -1,7 +1,7 @@
 // Nine-bit symbols to four bits a cycle, most significant bit first
 module lane_transmitter (
     input  wire       tx_clock,
-    input  wire       tx_reset,
+    input  wire       tx_lane_reset,
     input  wire       symbol_load,
     input  wire [1:0] symbol_offset,
     input  wire [8:0] symbol,
@@ -12,7 +12,7 @@ module lane_transmitter (
 
     reset_branch branch (
         .clock      (tx_clock),
-        .root_reset (tx_reset),
+        .root_reset (tx_lane_reset),
         .local_reset(local_reset)
     );
 

@@ -1,7 +1,9 @@
 // Transmit domain: client transmitters, lane scheduler and lane transmitters
 module tx_core (
     input  wire            tx_clock,
+    input  wire            tx_lane_reset,
     input  wire            tx_reset,
+    input  wire            tx_lane_idle,
 
     input  wire [4*50-1:0] client_status,
     input  wire [3:0]      client_status_valid,
@@ -75,9 +77,12 @@ module tx_core (
 
     lane_scheduler scheduler (
         .tx_clock     (tx_clock),
+        .tx_lane_reset(tx_lane_reset),
         .tx_reset     (tx_reset),
+        .lane_idle    (tx_lane_idle),
         .slot_request (slot_request),
         .slot_marker  (slot_marker),
+        .status_valid (client_status_valid),
         .column_valid (column_valid),
         .column_data  (column_data),
         .range_valid  (range_valid),
@@ -94,7 +99,7 @@ module tx_core (
         for (l = 0; l < 16; l = l + 1) begin : lane
             lane_transmitter transmitter (
                 .tx_clock     (tx_clock),
-                .tx_reset     (tx_reset),
+                .tx_lane_reset(tx_lane_reset),
                 .symbol_load  (symbol_load),
                 .symbol_offset(symbol_offset),
                 .symbol       (lane_symbol[9*l +: 9]),
