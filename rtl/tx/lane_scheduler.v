@@ -6,7 +6,7 @@
 // registered here before use. The columns are shifted up to each client's
 // first lane by two shifters of two stages, each serving two clients in
 // consecutive cycles, and merged by OR, because a column is zero above its
-// lane count and an idle column is cleared as it is shifted.
+// lane count and a column that may not go out is cleared as it is shifted.
 // Every slot whose number is a multiple of 2,048 is a marker column on the
 // lanes of each client's present range, enabled or not. A lane passes to
 // another client only once its owner's range has let it go.
@@ -27,6 +27,7 @@ module lane_scheduler (
     input  wire [3:0]       status_valid,
     input  wire [3:0]       column_valid,
     input  wire [4*128-1:0] column_data,
+    input  wire [4*5-1:0]   column_count,
     input  wire [3:0]       range_valid,
     input  wire [4*4-1:0]   first_lane,
     input  wire [4*5-1:0]   lane_count,
@@ -207,28 +208,31 @@ module lane_scheduler (
     // Register every input once before it meets any logic, because the
     // transmitters may sit far from here.
     reg [4*128-1:0] landed_data;
+    reg [4*5-1:0]   landed_count;
     reg [3:0]       landed_valid;
     reg [3:0]       landed_squelched;
     reg [3:0]       landed_range_valid;
     reg [4*4-1:0]   landed_first_lane;
     reg [4*5-1:0]   landed_lane_count;
 
-    always @(posedge tx_clock)
-        landed_data <= column_data;
+    always @(posedge tx_clock) begin
+        landed_data  <= column_data;
+        landed_count <= column_count;
+    end
 
     always @(posedge tx_clock or posedge local_reset) begin
         if (local_reset) begin
-            landed_valid      <= 4'd0;
-            landed_squelched  <= 4'hf;
+            landed_valid       <= 4'd0;
+            landed_squelched   <= 4'hf;
             landed_range_valid <= 4'd0;
-            landed_first_lane <= 16'd0;
-            landed_lane_count <= 20'd0;
+            landed_first_lane  <= 16'd0;
+            landed_lane_count  <= 20'd0;
         end else begin
-            landed_valid      <= column_valid;
-            landed_squelched  <= squelched;
+            landed_valid       <= column_valid;
+            landed_squelched   <= squelched;
             landed_range_valid <= range_valid;
-            landed_first_lane <= first_lane;
-            landed_lane_count <= lane_count;
+            landed_first_lane  <= first_lane;
+            landed_lane_count  <= lane_count;
         end
     end
 
@@ -327,10 +331,69 @@ module lane_scheduler (
         end
     end
 
+    // Settled ranges
+
+    // A client may send data only while its landed range has stayed the same
+    // and it has owned every lane of it for SETTLE_CYCLES. A range moves only
+    // with the enable clear, so the columns lost are those of a client being
+    // stopped. The range that shapes a column is sampled from its slot request,
+    // six cycles before the symbol register, to three cycles before it, and a
+    // window of 8 reaches four cycles further back than the request.
+    localparam [3:0] SETTLE_CYCLES = 4'd8;
+
+    reg [4*10-1:0] range_before;
+    reg [3:0]      range_moved;
+    reg [3:0]      range_owned;
+    reg [4*4-1:0]  settle;
+    reg [3:0]      client_clear;
+    reg [15:0]     owned_by;
+    reg [3:0]      range_owned_next;
+    integer        settle_client;
+    integer        owned_lane;
+
+    always @(*) begin
+        for (settle_client = 0; settle_client < 4; settle_client = settle_client + 1) begin
+            for (owned_lane = 0; owned_lane < 16; owned_lane = owned_lane + 1)
+                owned_by[owned_lane] = !covered[16*settle_client + owned_lane] ||
+                                       (lane_owned[owned_lane] &&
+                                        lane_owner[2*owned_lane +: 2] == settle_client[1:0]);
+            range_owned_next[settle_client] = &owned_by;
+        end
+    end
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset) begin
+            range_before <= 40'd0;
+            range_moved  <= 4'd0;
+            range_owned  <= 4'd0;
+            settle       <= {4{SETTLE_CYCLES}};
+            client_clear <= 4'd0;
+        end else begin
+            range_owned <= range_owned_next;
+            for (settle_client = 0; settle_client < 4; settle_client = settle_client + 1) begin
+                range_before[10*settle_client +: 10] <= {landed_range_valid[settle_client],
+                                                         landed_first_lane[4*settle_client +: 4],
+                                                         landed_lane_count[5*settle_client +: 5]};
+                range_moved[settle_client] <= {landed_range_valid[settle_client],
+                                               landed_first_lane[4*settle_client +: 4],
+                                               landed_lane_count[5*settle_client +: 5]} !=
+                                              range_before[10*settle_client +: 10];
+                if (range_moved[settle_client] || !range_owned[settle_client]) begin
+                    settle[4*settle_client +: 4] <= SETTLE_CYCLES;
+                    client_clear[settle_client]  <= 1'b0;
+                end else if (settle[4*settle_client +: 4] != 4'd0) begin
+                    settle[4*settle_client +: 4] <= settle[4*settle_client +: 4] - 4'd1;
+                    client_clear[settle_client]  <= settle[4*settle_client +: 4] == 4'd1;
+                end
+            end
+        end
+    end
+
     // Shift onto lanes
 
     // The first stage selects the client and shifts by up to three bytes,
-    // the second shifts by whole words of four and clears an idle column.
+    // the second shifts by whole words of four and clears a column that is
+    // idle or whose client is not clear to send.
     function [127:0] shift_low;
         input [127:0] value;
         input [1:0]   amount;
@@ -351,15 +414,24 @@ module lane_scheduler (
         end
     endfunction
 
-    // Each shifter's amount is chosen a cycle early from the registered
-    // ranges. Steps of one slot are at least two cycles apart, so the cycle
-    // after shift_first is always shift_second.
+    // The amounts of both clients of a shifter are taken in one cycle from
+    // covered_start, the register that gives the lane indexes, and the
+    // second client's waits a cycle for its turn.
     reg [3:0] low_amount;
     reg [3:0] high_amount;
+    reg [3:0] low_waiting;
+    reg [3:0] high_waiting;
 
     always @(posedge tx_clock) begin
-        low_amount  <= shift_first ? range_start[1*5 +: 4] : range_start[0*5 +: 4];
-        high_amount <= shift_first ? range_start[3*5 +: 4] : range_start[2*5 +: 4];
+        if (column_taken) begin
+            low_amount   <= covered_start[0*4 +: 4];
+            high_amount  <= covered_start[2*4 +: 4];
+            low_waiting  <= covered_start[1*4 +: 4];
+            high_waiting <= covered_start[3*4 +: 4];
+        end else if (shift_first) begin
+            low_amount   <= low_waiting;
+            high_amount  <= high_waiting;
+        end
     end
 
     wire [127:0] low_column  = {second_copy[1] ? landed_data[1*128+64 +: 64] : landed_data[0*128+64 +: 64],
@@ -381,8 +453,10 @@ module lane_scheduler (
         high_partial <= shift_low(high_column, high_amount[1:0]);
         low_rest     <= low_amount[3:2];
         high_rest    <= high_amount[3:2];
-        low_valid    <= second_copy[0] ? landed_valid[1] : landed_valid[0];
-        high_valid   <= second_copy[2] ? landed_valid[3] : landed_valid[2];
+        low_valid    <= second_copy[0] ? landed_valid[1] && client_clear[1] :
+                                         landed_valid[0] && client_clear[0];
+        high_valid   <= second_copy[2] ? landed_valid[3] && client_clear[3] :
+                                         landed_valid[2] && client_clear[2];
     end
 
     // Second stage
@@ -392,6 +466,7 @@ module lane_scheduler (
 
     reg [4*128-1:0] shifted;
     reg [3:0]       slot_valid;
+    reg [4*5-1:0]   slot_count;
     reg [3:0]       slot_squelched;
     reg             slot_is_marker;
 
@@ -409,9 +484,36 @@ module lane_scheduler (
             shifted[3*128 +: 128] <= high_pair;
         if (shift_second) begin
             slot_valid     <= landed_valid;
+            slot_count     <= landed_count;
             slot_squelched <= landed_squelched;
             slot_is_marker <= marker_taken;
         end
+    end
+
+    // Lanes with data
+
+    // A lane carries its owner's byte when the owner's column is valid, the
+    // owner is clear to send, and the lane's index is below the column's byte
+    // count. It is decided a cycle ahead from the owners of that cycle, which
+    // a clear owner keeps into the next.
+    reg [15:0] lane_data;
+    reg [15:0] data_next;
+    reg [1:0]  data_owner;
+    integer    data_lane;
+
+    always @(*) begin
+        for (data_lane = 0; data_lane < 16; data_lane = data_lane + 1) begin
+            data_owner = lane_owner[2*data_lane +: 2];
+            data_next[data_lane] = slot_valid[data_owner] && client_clear[data_owner] &&
+                                   {1'b0, lane_index[4*data_lane +: 4]} < slot_count[5*data_owner +: 5];
+        end
+    end
+
+    always @(posedge tx_clock or posedge local_reset) begin
+        if (local_reset)
+            lane_data <= 16'd0;
+        else
+            lane_data <= data_next;
     end
 
     // Symbols
@@ -430,7 +532,7 @@ module lane_scheduler (
                 symbol_next[9*slot_lane +: 9] = IDLE;
             else if (slot_is_marker)
                 symbol_next[9*slot_lane +: 9] = {2'b11, slot_squelched[owner], owner, lane_index[4*slot_lane +: 4]};
-            else if (slot_valid[owner])
+            else if (lane_data[slot_lane])
                 symbol_next[9*slot_lane +: 9] = {1'b0, lane_bytes[8*slot_lane +: 8]};
             else
                 symbol_next[9*slot_lane +: 9] = IDLE;
@@ -449,9 +551,48 @@ module lane_scheduler (
     end
 
 `ifndef SYNTHESIS
+    // Shift starts carried with each slot, to check them against the
+    // lane indexes that place it
+    reg [4*4-1:0] check_start_taken;
+    reg [4*4-1:0] check_start_first;
+    reg [4*4-1:0] check_start_done;
+    wire [1:0]    check_owner [0:15];
+    integer       check_lane;
+    integer       check_client;
+
+    genvar check;
+    generate
+        for (check = 0; check < 16; check = check + 1) begin : check_owners
+            assign check_owner[check] = lane_owner[2*check +: 2];
+        end
+    endgenerate
+
     always @(posedge tx_clock) begin
+        if (column_taken)
+            check_start_taken <= covered_start;
+        if (shift_first)
+            check_start_first <= check_start_taken;
+        if (shift_third)
+            check_start_done <= check_start_first;
+
         if (!output_reset && local_reset && lane_symbol != {16{IDLE}})
             $error("lane_scheduler: symbol register not idle while tx is in reset");
+
+        if (!local_reset && shift_done && !idle_landed && !slot_is_marker) begin
+            for (check_lane = 0; check_lane < 16; check_lane = check_lane + 1) begin
+                if (lane_owned[check_lane] && lane_data[check_lane]) begin
+                    if (lane_index[4*check_lane +: 4] != check_lane[3:0] - check_start_done[4*check_owner[check_lane] +: 4])
+                        $error("lane_scheduler: lane %0d of client %0d shifted from lane %0d, placed from lane %0d",
+                               check_lane, check_owner[check_lane], check_start_done[4*check_owner[check_lane] +: 4],
+                               check_lane[3:0] - lane_index[4*check_lane +: 4]);
+                    for (check_client = 0; check_client < 4; check_client = check_client + 1)
+                        if (check_client[1:0] != check_owner[check_lane] &&
+                            shifted[128*check_client + 8*check_lane +: 8] != 8'd0)
+                            $error("lane_scheduler: lane %0d of client %0d carries bytes of client %0d",
+                                   check_lane, check_owner[check_lane], check_client);
+                end
+            end
+        end
     end
 `endif
 

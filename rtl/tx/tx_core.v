@@ -28,6 +28,7 @@ module tx_core (
     wire            slot_marker;
     wire [3:0]      column_valid;
     wire [4*128-1:0] column_data;
+    wire [4*5-1:0]  column_count;
     wire [3:0]      client_enable;
     wire [3:0]      range_valid;
     wire [4*4-1:0]  first_lane;
@@ -69,6 +70,9 @@ module tx_core (
         end
     endgenerate
 
+    // Whole columns until the transmitters send short ones
+    assign column_count = lane_count;
+
     // Lanes
 
     wire            symbol_load;
@@ -85,6 +89,7 @@ module tx_core (
         .status_valid (client_status_valid),
         .column_valid (column_valid),
         .column_data  (column_data),
+        .column_count (column_count),
         .range_valid  (range_valid),
         .first_lane   (first_lane),
         .lane_count   (lane_count),
