@@ -477,9 +477,9 @@ delay allowed from the source flop to the first destination flop.
      - Gray pointer bits 10 ns
    * - tx
      - tx_r
-     - tx reset, which asserts and releases the tx_r reset beside the right bank
+     - transmit lane reset (``tx_lane_reset``), which asserts and releases the tx_r reset beside the right bank
      - ``right_bank_reset`` in ``right_lane_elastic``
-     - asserted at once, released 2 tx_r cycles after ``tx_reset``, and each unit's copy one cycle later
+     - asserted at once, released 2 tx_r cycles after ``tx_lane_reset``, and each unit's copy one cycle later
      - release path one domain period
    * - bridge
      - core, lane_l, lane_r, tx, sdram
@@ -511,9 +511,15 @@ delay allowed from the source flop to the first destination flop.
      - ``sync_bit`` in ``armidale_top``
      - 1 core + 2 bridge cycles
      - 16.7 ns
+   * - bridge
+     - tx
+     - host tx reset request (``DOMAIN_RESET`` bit 4), which idles the lanes and then asserts ``tx_reset``
+     - ``sync_bit`` in ``reset_plan``
+     - 2 tx cycles to the idle request, 4 more to ``tx_reset``
+     - 10 ns
    * - bridge, core, oscillator
      - each domain
-     - reset causes (host ``DOMAIN_RESET``, lane monitor hold, ``tx_edge_ready``, PLL lock, power-on reset)
+     - reset causes (host ``DOMAIN_RESET`` but its tx bit, lane monitor hold, ``tx_edge_ready``, PLL lock, power-on reset)
      - ``domain_reset`` in ``reset_plan``
      - asserted at once, released after 2 + 16 cycles of the domain, and each unit's copy one cycle later
      - release path one domain period
@@ -647,7 +653,7 @@ tell the difference. We still hold these paths to one period of the
 monitored clock, as for the release of a domain reset.
 
 The tx_r reset is the one domain reset that crosses the device as a
-crossing rather than inside its domain. ``tx_reset`` leaves the tx root in
+crossing rather than inside its domain. ``tx_lane_reset`` leaves its root in
 the reset block and reaches the two flops of ``right_bank_reset`` beside
 bank 3, which release ``tx_right_reset`` on ``tx_right_clock``. The first
 flop may go metastable, as in any two-flop synchronizer, and the second
@@ -659,6 +665,13 @@ the tx_r critical path of the release 1.1 run (7.41 ns of routing on seed 1,
 *Floorplan*, section Timing by clock domain). In the release 1.2 run the
 crossing into ``right_bank_reset`` measured 7.30 ns on seed 1 in the routed
 crossing check, against its bound of 10 ns.
+
+The host's tx request is the one bit of ``DOMAIN_RESET`` that does not go
+straight into a ``domain_reset``. It passes a ``sync_bit`` on ``tx_clock``,
+because the lanes must load idle at a known edge before ``tx_reset`` is
+asserted. The bit changes only when the host writes the register, so a late
+settle of the first flop only delays the idle and the reset by a cycle. Its
+path is bounded like any ``sync_bit`` input, by one tx period.
 
 The resequencer's ``aligned`` is the AND of four core flops (``running``,
 ``packet_ok``, ``set_valid`` and ``cn_ok``), and it can glitch when two of
@@ -1002,9 +1015,12 @@ Every domain reset but tx_r's is built in ``reset_plan`` by a
 asynchronously, released on the domain's own clock through two flops, and
 lasts at least 16 cycles of that clock. The power-on reset is ``reset_n``
 passed through the same module on the oscillator, which needs no PLL. The
-tx_r reset is ``tx_reset`` passed through the two flops of
-``right_bank_reset`` in the right elastic FIFO, so it has the causes of tx
-and lasts at least as long, 16 cycles of the same frequency.
+tx domain has two resets, the transmit lane reset ``tx_lane_reset`` of its
+lane output stage and ``tx_reset`` of everything else (see `Transmit lane
+reset`_). The tx_r reset is ``tx_lane_reset`` passed through the two flops
+of ``right_bank_reset`` in the right elastic FIFO, so it has the causes of
+the output stage and lasts at least as long, 16 cycles of the same
+frequency.
 
 .. list-table:: Reset causes
    :header-rows: 1
@@ -1024,12 +1040,15 @@ and lasts at least as long, 16 cycles of the same frequency.
    * - ``lane_reset[side]``
      - power-on reset, the side's lane monitor, ``DOMAIN_RESET`` bit 2 or 3
      - the side's ``lane_clock``
-   * - ``tx_reset``
-     - power-on reset, ``tx_edge_ready`` low, ``DOMAIN_RESET`` bit 4
+   * - ``tx_lane_reset``
+     - power-on reset, ``tx_edge_ready`` low
      - ``tx_clock``
+   * - ``tx_reset``
+     - ``tx_lane_reset``, ``DOMAIN_RESET`` bit 4 through its synchronizer and four more tx cycles
+     - ``tx_clock``, 18 cycles or more after ``tx_lane_reset``
    * - ``tx_right_reset``
-     - ``tx_reset``
-     - ``tx_right_clock``, two cycles after ``tx_reset``
+     - ``tx_lane_reset``
+     - ``tx_right_clock``, two cycles after ``tx_lane_reset``
    * - ``sdram_reset``
      - power-on reset, left PLL not locked, ``DOMAIN_RESET`` bit 5
      - ``sdram_clock``
@@ -1078,7 +1097,10 @@ started at the core reset flop. The synthesized netlist of commit dd19518
 hangs 13,387 flip-flop LSR pins on ``core_reset`` and 1,827 on ``tx_reset``,
 spread over the whole device. With the branches ``tx_reset`` reaches 45 pins
 and ``core_reset`` 5,058, of which 4,836 are in the four resequencers, which
-still use the root. The largest of the 122 branches is the core register
+still use the root. The lane output stage now takes ``tx_lane_reset``, and
+in the synthesized ``tx_path`` (the tx units with the client FIFOs' read
+side) ``tx_reset`` reaches 20 LSR and data pins and ``tx_lane_reset`` 23,
+where ``tx_reset`` alone reached 39. The largest of the 122 branches is the core register
 block's, with 1,514 pins inside that unit (runs/ooc-closure.md).
 
 A global net would have been the other way. nextpnr-ecp5 promotes a net to a
@@ -1112,7 +1134,7 @@ the LFE5U-85F, so they must be moved if the right lanes move to other pins.
      - ``tx_right_clock``
    * - ``root_reset``
      - in
-     - ``tx_reset``, from the tx root
+     - ``tx_lane_reset``, from its root in ``reset_plan``
    * - ``local_reset``
      - out
      - ``tx_right_reset``, set at once by ``root_reset`` and cleared on the second clock edge after it is released
@@ -1123,7 +1145,7 @@ The reset rules hold with the branches:
   clock.
 - Release stays synchronous to the domain clock, and every copy lasts one
   cycle longer than its root, so at least 17 cycles. In tx_r the copies
-  last three cycles longer than ``tx_reset``.
+  last three cycles longer than ``tx_lane_reset``.
 - Each FIFO side samples the other side's branch, so the handshake of `FIFO
   reset`_ is unchanged.
 - The units of a domain leave reset together, one cycle after the root. A
@@ -1140,9 +1162,11 @@ Power on
 While ``reset_n`` is low every domain and every activity divider is held.
 When it rises, the power-on reset ends 18 oscillator cycles later, the
 dividers start, and the bridge comes out of reset on ``usb_clk``. Core and
-sdram leave reset when the left PLL has locked. tx and tx_r wait until both
-PLLs have locked and the transmit edge clock restart has finished, and tx_r
-follows tx by two of its cycles.
+sdram leave reset when the left PLL has locked. The lane output stage and
+tx_r wait until both PLLs have locked and the transmit edge clock restart
+has finished, and tx_r follows the output stage by two of its cycles. The
+rest of tx follows the output stage 18 cycles later, so the lanes already
+send idle when the first slot is asked for.
 ``DOMAIN_RESET`` is a bridge register and clears only with the bridge, so a
 domain that the host holds stays held until power-on.
 
@@ -1150,6 +1174,80 @@ The lane domains come out last. Each lane monitor keeps ``lane_reset``
 asserted until its side's clock has run for 10 µs and the hold that follows
 has passed. The aligners then search for the byte boundary, the framers
 come into frame and the groups form by themselves.
+
+Transmit lane reset
+~~~~~~~~~~~~~~~~~~~
+
+The lane output stage keeps running through a tx reset, so a lane never
+stops in the middle of a symbol. The stage is the nine-cycle symbol timing
+(``cycle``, ``symbol_load`` and ``symbol_offset``) and the symbol register
+``lane_symbol`` in ``lane_scheduler``, the 16 ``lane_transmitter``
+serializers, both sides of ``right_lane_elastic`` with tx_r, and the DDR
+output cells, which take only the reset of the edge clock restart. It is
+reset by ``tx_lane_reset``, from the power-on reset and ``tx_edge_ready``,
+and the rest of tx by ``tx_reset``, which ``tx_lane_reset`` also asserts.
+
+The host's tx request (``DOMAIN_RESET`` bit 4) enters tx through a
+``sync_bit`` in ``reset_plan``. A cycle later ``reset_plan`` raises
+``tx_lane_idle``, the scheduler registers it in the output stage, and from
+then on the symbol register loads idle (9'h100) at every edge instead of the
+scheduler's symbols. Every lane changes to idle on the same edge, so a slot
+is either whole on all lanes or idle on all of them, and the symbol that a
+serializer is sending leaves whole. The request asserts ``tx_reset`` four
+cycles after the synchronizer, a cycle after the symbol register holds idle.
+The flops that feed the symbol register may then be cleared asynchronously,
+because the register loads only idle. ``tx_lane_idle`` stays up until
+``tx_reset`` is released, however short the request, so every lane sends
+idle in its usual slots for the whole reset.
+
+After the release the scheduler asks for no slot until two statuses of every
+client have landed and every client holds a range (``range_valid`` from its
+transmitter). A ``bundle_crossing`` whose destination was reset delivers its
+last value once more, and the status crossing held that value through the
+reset, so the first status does not show a ``CLIENT_CONFIG`` written while tx
+was in reset. The second was taken by the core after the release. The slots
+then start at 0 with the marker flag set, so the first column on the lanes
+is a marker on every lane of every client's present range. A client's data
+can only follow it, because the client needs its status and then its FIFO
+fill before it sends.
+
+With the core running, the core side holds its status request through the
+reset, so the first status reaches the scheduler three tx cycles after the
+release and the second one handshake later. A synchronizer output follows
+its input after at most three cycles of its clock, as in *Microarchitecture*,
+section Lane hand-over, and a core cycle is two tx cycles, so the steps take
+at most:
+
+.. list-table:: Release of tx_reset to the first marker
+   :header-rows: 1
+
+   * - Step
+     - tx cycles after the release, at most
+   * - first status at the scheduler (two synchronizer flops and the acknowledge flop, on a steady request)
+     - 3
+   * - acknowledge seen in core, request falls
+     - 11
+   * - request low seen in tx, acknowledge falls
+     - 15
+   * - acknowledge low seen in core, request rises with a fresh status
+     - 23
+   * - second status at the scheduler
+     - 27
+   * - status landed and counted, slots started
+     - 30
+   * - first slot request (requests are at most three cycles apart)
+     - 33
+   * - marker column in the symbol register
+     - 40
+
+The first marker column therefore enters the symbol register at most 40 tx
+cycles (0.4 µs) after ``tx_reset`` is released. In the scenario
+``reset_tx`` it took 30. The left lanes start to send it four cycles later,
+and the right lanes after the elastic FIFO as well. If the core is in reset
+at the release, its crossing offers nothing, and the slots start two
+statuses after the core comes out. Those statuses carry the empty ranges
+that a core reset leaves, so slot 0 carries no marker, and each client's
+markers start on the ranges that the host then writes.
 
 Lane monitor
 ~~~~~~~~~~~~
@@ -1206,10 +1304,10 @@ transfer while the logic behind it is in reset. The effect on traffic is:
      - Every group drops. The member FIFOs and client FIFOs close on their far side, so tx squelches every client. Both lane monitors restart, which holds both lane domains in reset. The reverse overhead outputs are held low.
      - ``DOMAIN_STATUS`` bits 1 to 3 clear, core and lane register accesses answered with status 0x01, core counters cleared
      - After release the lane monitors wait 10 µs and hold for 1.28 µs, the aligners and framers lock, the groups re-form, and each client is unsquelched once its FIFO reaches its target fill.
-   * - tx (with tx_r)
-     - Every output lane is held at 0, with no symbols and no markers, while the forwarded clocks keep running. The client FIFOs and the right elastic FIFO are reset as a unit, and the core side of each client FIFO closes synchronously. The demapper drops client bytes while its FIFO is closed and counts no overflow. Groups stay aligned.
-     - ``DOMAIN_STATUS`` bit 4 clear, tx register accesses answered with 0x01, tx counters cleared, ``CLIENT_BYTES`` stops counting
-     - After release the slot numbering restarts from 0, so a marker column goes out at once. The demapper starts each client with a new first entry, and each client is unsquelched once its FIFO reaches its target fill.
+   * - tx
+     - From the first symbol boundary three tx cycles after the request leaves its synchronizer, every output lane sends idle symbols in its usual slots, with no markers and no data, and the forwarded clocks keep running. The lane output stage, the right elastic FIFO and tx_r are not reset. The client FIFOs are reset as a unit, and the core side of each client FIFO closes synchronously. The demapper drops client bytes while its FIFO is closed and counts no overflow. Groups stay aligned.
+     - ``tx_reset`` is asserted six or seven tx cycles after the write reaches ``DOMAIN_RESET`` (two synchronizer flops and four more), so ``DOMAIN_STATUS`` bit 4 clears and tx register accesses are answered with 0x01 about 60 ns later than for the other domains. tx counters cleared, ``CLIENT_BYTES`` stops counting.
+     - After release the slot numbering restarts from 0 once every client's status has landed twice, so the first column is a marker on every client's range, at most 0.4 µs after the release (see `Transmit lane reset`_). The demapper starts each client with a new first entry, and each client is unsquelched once its FIFO reaches its target fill.
    * - lane_l or lane_r
      - The side's lane receivers stop, its member FIFOs close on the core side, and its eight members go out of frame. Groups that use one of them drop. Groups that use only the other side carry on.
      - ``DOMAIN_STATUS`` bit 2 or 3 clear, lane register accesses answered with 0x01, ``OOF_EVENTS`` and ``GROUP_DROPS`` counted, MST FAIL for the side's members

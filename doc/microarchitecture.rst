@@ -9,9 +9,10 @@ Conventions
 
 The RTL is Verilog-2005. Resets are active high and named ``*_reset``. Every
 domain reset is asserted asynchronously and released synchronously to its own
-clock by ``domain_reset``, and lasts at least 16 cycles of its clock. tx_r's
-reset is the tx reset, synchronized by ``right_bank_reset`` beside the right
-transmit bank. Each unit
+clock by ``domain_reset``, and lasts at least 16 cycles of its clock. The
+lane output stage of tx has a reset of its own, the transmit lane reset, and
+tx_r's reset is that reset synchronized by ``right_bank_reset`` beside the
+right transmit bank. Each unit
 resets its flops from its own ``reset_branch`` copy of the domain reset
 (*Clock and reset plan*, section Distribution). Flip-flops that hold only data
 have no reset. Signals that cross a clock domain do so only
@@ -167,11 +168,11 @@ Clock domains
      - 50 MHz, ``tx_clock`` divided by two on the ASIC
    * - tx
      - ``tx_clock``
-     - ``tx_reset``
+     - ``tx_reset``, and ``tx_lane_reset`` for the lane output stage
      - 100 MHz, divided from the left 200 MHz edge clock
    * - tx_r
      - ``tx_right_clock``
-     - ``tx_right_reset``, inside ``right_lane_elastic``
+     - ``tx_right_reset``, inside ``right_lane_elastic``, from ``tx_lane_reset``
      - 100 MHz from a second PLL, with the right 200 MHz edge clock
    * - sdram
      - ``sdram_clock``
@@ -1025,9 +1026,19 @@ register stages. A client's range counts from its enable until the range
 changes or tx is reset, so a disabled client keeps its lanes and its
 markers. A lane stays with its owner while the owner's range covers it, and
 a free lane goes to the lowest-numbered client whose range covers it
-(section Lane hand-over).
+(section Lane hand-over). A client's column carries its byte count
+(``column_count``, 1 to 16), and the lanes of the client's range at and
+above that count send idle in the slot.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
+
+The lane output stage is the scheduler's nine-cycle count, its symbol
+register and strobes, the lane transmitters, the right elastic FIFO and the
+DDR cells. It takes ``tx_lane_reset`` and keeps running through a tx reset,
+loading idle into the symbol register while ``tx_lane_idle`` from
+``reset_plan`` is up (*Clock and reset plan*, section Transmit lane reset).
+After ``tx_reset`` the scheduler asks for its first slot only when two
+statuses of every client have landed, and that slot is a marker column.
 
 In the full device these units do not sit together. The client FIFOs' block
 RAMs are placed with the demappers, the scheduler in the middle and the lanes
@@ -1055,7 +1066,13 @@ needs at most one long route in a cycle.
      - ``slot_landed``, ``column_load``, ``marker_landed``, ``nco_slot``, ``nco_marker``
    * - ``client_transmitter``
      - ``lane_scheduler``
-     - column, valid, squelch and lane range (``landed_*``)
+     - column, byte count, valid, squelch and lane range (``landed_*``)
+   * - status crossing
+     - ``lane_scheduler``
+     - status valid (``status_landed``)
+   * - ``reset_plan``
+     - ``lane_scheduler``
+     - idle request (``idle_landed``)
    * - ``lane_scheduler``
      - ``lane_transmitter``
      - symbol, load and offset (``landed_*``)
@@ -1193,10 +1210,19 @@ Slot timing
 and loads its column at that copy, and the scheduler takes the columns a
 further cycle later. Each of the two shifters has two stages. The first
 selects the client and shifts by 0 to 3 bytes, the second shifts by 0, 4,
-8 or 12 bytes and clears an idle column, and each serves its two clients in
-consecutive cycles. The symbols are ready for the lane transmitters in
-cycles 2, 4, 6 and 8, which they take a cycle later again from their own
-registers.
+8 or 12 bytes and clears a column that is idle or whose client may not send
+(section Lane hand-over), and each serves its two clients in consecutive
+cycles. The amounts of both clients of a shifter are taken in the same
+cycle from ``covered_start``, the register that also gives the lane
+indexes. A cycle before the symbols, each lane decides from its owner's
+valid bit, byte count and lane index whether it carries data. The symbols
+are ready for the lane transmitters in cycles 2, 4, 6 and 8, which they
+take a cycle later again from their own registers.
+
+The count runs from ``tx_lane_reset`` and never stops for a tx reset. While
+``tx_reset`` is asserted, and after it until the scheduler starts, no slot
+is asked for and the symbol register holds idle, so the lanes send idle in
+the slots of the same count.
 
 Lane hand-over
 ~~~~~~~~~~~~~~
@@ -1267,9 +1293,22 @@ after a tx reset alone, because each crossing then first delivers the last
 status that it took before or during the reset. If the host moves lanes
 while tx is held in reset, the old owner's stale range can land beside the
 new owner's range and stay until its fresh status lands, within about 300 ns.
-The lanes then stay with the old owner until that release, but the overlap
-is still there, and the testbench's lane check (*Verification*, section
-Hooks) fails such a run.
+The scheduler sends its first slot only after that fresh status, so no
+column goes out on a stale range, but the overlap is still there in the
+range stage, and the testbench's lane check (*Verification*, section Hooks)
+fails such a run.
+
+A column is in flight for six cycles from its slot request to the symbol
+register, and its shift and its placement sample the range at different
+times within that. A client may therefore send data only while its landed
+range has not moved and it has owned every lane of the range for the last 8
+cycles (``SETTLE_CYCLES``). Otherwise its column is cleared in the shifter,
+so its bytes cannot reach another client's lanes through the OR, and its
+lanes are idle in that slot. A range moves only with the enable clear, so
+the columns lost are those of a client being stopped, at most the few in
+flight as its status lands. A client that gains a lane from another also
+waits the 8 cycles, because until then a column of the old owner, shifted
+for its old range, can still be on that lane. Markers are not affected.
 Trace capture (rtl/trace)
 -------------------------
 
