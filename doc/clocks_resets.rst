@@ -515,7 +515,7 @@ delay allowed from the source flop to the first destination flop.
      - tx
      - host tx reset request (``DOMAIN_RESET`` bit 4), which idles the lanes and then asserts ``tx_reset``
      - ``sync_bit`` in ``reset_plan``
-     - 2 tx cycles to the idle request, 4 more to ``tx_reset``
+     - 2 tx cycles, then the idle request a cycle later and ``tx_reset`` four cycles later
      - 10 ns
    * - bridge, core, oscillator
      - each domain
@@ -1097,11 +1097,12 @@ started at the core reset flop. The synthesized netlist of commit dd19518
 hangs 13,387 flip-flop LSR pins on ``core_reset`` and 1,827 on ``tx_reset``,
 spread over the whole device. With the branches ``tx_reset`` reaches 45 pins
 and ``core_reset`` 5,058, of which 4,836 are in the four resequencers, which
-still use the root. The lane output stage now takes ``tx_lane_reset``, and
-in the synthesized ``tx_path`` (the tx units with the client FIFOs' read
-side) ``tx_reset`` reaches 20 LSR and data pins and ``tx_lane_reset`` 23,
-where ``tx_reset`` alone reached 39. The largest of the 122 branches is the core register
-block's, with 1,514 pins inside that unit (runs/ooc-closure.md).
+still use the root. The largest of the 122 branches is the core register
+block's, with 1,514 pins inside that unit (runs/ooc-closure.md). The lane
+output stage now takes ``tx_lane_reset``, and in the synthesized
+``tx_path`` (the tx units with the client FIFOs' read side) ``tx_reset``
+reaches 20 pins and ``tx_lane_reset`` 23, where ``tx_reset`` alone reached
+39.
 
 A global net would have been the other way. nextpnr-ecp5 promotes a net to a
 global only when it drives at least five clock pins, so a reset would need a
