@@ -1,4 +1,4 @@
-// Client FIFO, 512 entries of 16 bytes and 16 flag bits
+// Client FIFO, 512 entries of 16 bytes with their flags and byte count
 //
 // The reader pops a buffer of two entries in flops on the tx side
 // (client_buffer), and never the SRAM side directly. The buffer asks the SRAM

@@ -5,9 +5,11 @@
 // mod P and lo[s] = P - (s * Cn mod P), the number of client bytes among the
 // column's first s positions is floor(s * Cn / P) + (a >= lo[s]), so sixteen
 // comparisons against a per-frame table give every byte's rank at once. The
-// ranked bytes are compacted, packed into client FIFO entries of exactly L
-// bytes and written with their flags. The table is rebuilt at every frame
-// start while the column stream waits in a delay line.
+// ranked bytes are compacted, packed into client FIFO entries of L bytes and
+// written with their flags and byte count. An entry whose first byte has
+// waited 1 us goes out short with the bytes it has, so a slow client is not
+// held back by its lane count. The table is rebuilt at every frame start
+// while the column stream waits in a delay line.
 module gmp_demapper #(
     parameter FRAME_COLUMNS = 256
 ) (
@@ -367,6 +369,9 @@ module gmp_demapper #(
     reg         restart;
     reg         overflow_event;
 
+    reg         timeout;
+    reg  [5:0]  age;
+
     wire        keep        = c_live && enable_ok && line_ready && !restart && !overflow_hold && !overflow_event;
     wire        starting    = keep && !active && c_valid && (frame_seen || c_start);
     wire        packing     = keep && c_valid && (active || starting);
@@ -376,6 +381,23 @@ module gmp_demapper #(
     wire        emit        = total >= {1'b0, use_length};
     wire        excess      = packing && (total >= {use_length, 1'b0});
     wire [4:0]  fill_after  = emit ? total[4:0] - use_length : total[4:0];
+
+    // Short entries
+
+    // A timeout writes the partial entry with what it holds. A column packed
+    // in the same cycle joins it first, so no byte is held back or reordered,
+    // and if that completes the entry it goes out whole as usual. Without a
+    // column in the cycle the column byte count is stale, so the short
+    // length is the fill alone.
+    localparam [5:0] ENTRY_WAIT = 6'd50;
+
+    wire        whole        = packing && emit;
+    wire        timed_out    = timeout && keep && active;
+    wire        cut          = timed_out && !whole;
+    wire [4:0]  short_length = packing ? total[4:0] : fill;
+    wire [4:0]  fill_next    = cut ? 5'd0 : packing ? fill_after : fill;
+    wire        pending_next = keep && !excess && (active || starting) && (fill_next != 5'd0);
+    wire        fresh        = packing && (fill_before == 5'd0 || emit);
 
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset) begin
@@ -407,11 +429,28 @@ module gmp_demapper #(
 
             if (starting)
                 first_pending <= 1'b1;
-            if (packing && emit)
+            if (whole || cut)
                 first_pending <= 1'b0;
 
-            if (packing)
-                fill <= fill_after;
+            fill <= fill_next;
+        end
+    end
+
+    // The age counts core cycles from the one that put the entry's first
+    // byte in the partial entry, and timeout marks the 50th.
+    always @(posedge core_clock or posedge local_reset) begin
+        if (local_reset) begin
+            age     <= 6'd0;
+            timeout <= 1'b0;
+        end else if (!pending_next) begin
+            age     <= 6'd0;
+            timeout <= 1'b0;
+        end else if (fresh) begin
+            age     <= 6'd1;
+            timeout <= 1'b0;
+        end else begin
+            age     <= age + 6'd1;
+            timeout <= age == ENTRY_WAIT - 6'd1;
         end
     end
 
@@ -450,8 +489,8 @@ module gmp_demapper #(
             d_emit   <= 1'b0;
             d_excess <= 1'b0;
         end else begin
-            d_column <= packing;
-            d_emit   <= emit;
+            d_column <= packing || timed_out;
+            d_emit   <= emit || timed_out;
             d_excess <= excess;
         end
     end
@@ -460,7 +499,7 @@ module gmp_demapper #(
         d_first  <= starting | first_pending;
         d_period <= starting ? period + 3'd1 : period;
         d_fill   <= fill_before;
-        d_length <= use_length;
+        d_length <= cut ? short_length : use_length;
         d_data   <= c_data;
         d_mark   <= c_mark;
         d_shift  <= c_shift;
@@ -558,7 +597,7 @@ module gmp_demapper #(
         end
     end
 
-    assign gate_enable = packing | d_column | e_column | f_column;
+    assign gate_enable = packing | timed_out | d_column | e_column | f_column;
 
     always @(posedge gated_clock) if (clock_enable) begin
         f_first   <= e_first;
@@ -607,7 +646,7 @@ module gmp_demapper #(
     always @(posedge gated_clock) if (clock_enable) begin
         entry_first     <= f_first;
         entry_length    <= f_length;
-        fifo_write_data <= {12'd0, f_period, f_first, entry};
+        fifo_write_data <= {7'd0, f_length, f_period, f_first, entry};
     end
 
     // FIFO write and overflow
@@ -688,8 +727,29 @@ module gmp_demapper #(
         .state ({in_data, delay_flat, b_data, b_phase, c_data, c_above, c_column_bytes})
     );
 
+    // Short entries and lengths, a stage at a time beside the data path
+    reg [3:0]  cut_line;
+    reg [19:0] length_line;
+
+    always @(posedge core_clock) begin
+        cut_line    <= {cut_line[2:0], cut};
+        length_line <= {length_line[14:0], use_length};
+    end
+
+    wire [4:0] write_count = fifo_write_data[136:132];
+
     always @(posedge core_clock) begin
         if (checks_on) begin
+            if (fifo_write_enable && (write_count == 5'd0 || write_count > length_line[19:15]))
+                $error("gmp_demapper: entry of %0d bytes on %0d lanes", write_count, length_line[19:15]);
+            if (fifo_write_enable && !cut_line[3] && write_count != length_line[19:15])
+                $error("gmp_demapper: short entry of %0d bytes without a timeout", write_count);
+            if (fifo_write_enable && fifo_write_data[143:137] != 7'd0)
+                $error("gmp_demapper: entry flag bits above the count are set");
+            if (active && fill >= length)
+                $error("gmp_demapper: partial entry of %0d bytes on %0d lanes", fill, length);
+            if (active && fill != 5'd0 && (age == 6'd0 || age > ENTRY_WAIT))
+                $error("gmp_demapper: partial entry aged %0d cycles", age);
             if (fifo_write_enable && !fifo_write_ready && fifo_full && !overflow)
                 $error("gmp_demapper: entry dropped at a full FIFO without an overflow");
             if (frame_begin && in_live && ((|delay_valid) || b_valid || c_valid))
