@@ -4,10 +4,13 @@
 // marker, and a carry asks for a data column. The probability is the window
 // rate Cn_sum * 1.125 / (cycles * L) from a sequential divider, plus a term
 // proportional to the distance of the FIFO fill from its target of 4 µs.
+// A client whose target is under 8 entries is sent direct instead, every
+// entry in the first slot that is not a marker, with no NCO and no underflow.
 // After a squelch the FIFO is flushed up to the first entry of the period
-// that the core reports live, and data starts once the fill reaches target.
-// The NCO and the state logic next to the client buffer exchange only flops,
-// so that a cycle never needs a route there and back.
+// that the core reports live, and data starts once the fill reaches target,
+// or at once when direct. The NCO and the state logic next to the client
+// buffer exchange only flops, so that a cycle never needs a route there and
+// back.
 module client_transmitter (
     input  wire         tx_clock,
     input  wire         tx_reset,
@@ -16,7 +19,7 @@ module client_transmitter (
     input  wire [49:0]  status_data,
 
     output wire         fifo_read_enable,
-    // flag bits above the period are not used
+    // flag bits above the byte count are not used
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [143:0] fifo_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -27,6 +30,7 @@ module client_transmitter (
     input  wire         slot_marker,
     output reg          column_valid,
     output reg  [127:0] column_data,
+    output reg  [4:0]   column_count,
 
     output wire         client_enable,
     output wire         range_valid,
@@ -51,6 +55,7 @@ module client_transmitter (
     localparam FLUSH = 2'd0;
     localparam FILL  = 2'd1;
     localparam RUN   = 2'd2;
+    localparam HOLD  = 2'd3;
 
     localparam [24:0] ONE = 25'h1000000;
 
@@ -235,6 +240,13 @@ module client_transmitter (
     // 178 slots of 22.5 ns make the 4 µs target.
     localparam [8:0] TARGET_SLOTS = 9'd178;
 
+    // Paced sending from a target of 8 entries, direct again below 6. At 8
+    // entries the client needs 2 columns a microsecond, so an entry fills
+    // within the 1 µs that the demapper lets it wait, and the gap of two
+    // keeps a client near the threshold from changing at every window.
+    localparam [8:0] PACED_ENTER = 9'd8;
+    localparam [8:0] PACED_LEAVE = 9'd6;
+
     // The window tests are registered because they are wide and start far
     // from the divider. Status arrives at most once per crossing handshake,
     // several cycles apart, so the tests always match the values that the
@@ -313,18 +325,29 @@ module client_transmitter (
     end
 
     // The state logic compares the fill with its own copy of the target,
-    // loaded with target, so that the compare stays beside the buffer.
+    // loaded with target, so that the compare stays beside the buffer. The
+    // mode thresholds are judged as the copy loads, so the state logic reads
+    // them from flops in the same cycle as the new target.
     reg [9:0] state_target;
+    reg       target_high;
+    reg       target_low;
 
     (* keep *)
     always @(posedge gated_clock or posedge local_reset) begin
-        if (local_reset)
+        if (local_reset) begin
             state_target <= 10'd0;
-        else if (clock_enable) begin
-            if (divider_state == IDLE && divider_status_seen && window_changed && window_empty)
+            target_high  <= 1'b0;
+            target_low   <= 1'b1;
+        end else if (clock_enable) begin
+            if (divider_state == IDLE && divider_status_seen && window_changed && window_empty) begin
                 state_target <= 10'd0;
-            else if (divider_state == TARGET && divider_step == 6'd10)
+                target_high  <= 1'b0;
+                target_low   <= 1'b1;
+            end else if (divider_state == TARGET && divider_step == 6'd10) begin
                 state_target <= {1'b0, target_sum[32:24]};
+                target_high  <= target_sum[32:24] >= PACED_ENTER;
+                target_low   <= target_sum[32:24] < PACED_LEAVE;
+            end
         end
     end
 
@@ -388,10 +411,16 @@ module client_transmitter (
     reg  [1:0]  state;
     reg  [1:0]  state_next;
     reg         run;
+    reg         unsquelched;
+    reg         paced;
     reg  [23:0] phase;
     reg  [24:0] nco_increment;
 
     wire        running    = live & enable;
+
+    // A live period starts direct, so its first target alone decides, and
+    // later targets move the mode with the gap between the thresholds.
+    wire        paced_now  = target_high | (paced & ~target_low);
     wire        head_first = fifo_read_data[128];
     wire [2:0]  head_age   = fifo_read_data[131:129] - period;
     wire        head_next  = head_age == 3'd1;
@@ -412,8 +441,9 @@ module client_transmitter (
     always @(posedge gated_clock) if (clock_enable)
         {carry, phase_sum} <= {1'b0, phase_start} + nco_increment;
 
-    wire        wanted     = run && slot_landed && !marker_landed && carry;
+    wire        wanted     = run && slot_landed && !marker_landed && (carry || !paced);
     wire        send       = wanted && fifo_read_valid;
+    wire        underflow  = wanted && !fifo_read_valid && paced && paced_now;
 
     // Flush decision
 
@@ -466,7 +496,7 @@ module client_transmitter (
     assign gate_enable = gate_open;
 
     assign fifo_read_enable = (flush_pop | send) & fifo_read_valid;
-    assign squelched        = !run;
+    assign squelched        = !unsquelched;
 
     always @* begin
         state_next = state;
@@ -477,28 +507,41 @@ module client_transmitter (
             FILL:
                 if (!running)
                     state_next = FLUSH;
-                else if (rate_known && fifo_read_fill >= state_target)
+                else if (rate_known && (!paced_now || fifo_read_fill >= state_target))
                     state_next = RUN;
             RUN:
                 if (!running)
                     state_next = FLUSH;
-                else if (wanted && !fifo_read_valid)
+                else if (paced_now && !paced)
+                    state_next = HOLD;
+                else if (underflow)
                     state_next = FILL;
+            HOLD:
+                if (!running)
+                    state_next = FLUSH;
+                else if (!paced_now || fifo_read_fill >= state_target)
+                    state_next = RUN;
             default:
                 state_next = FLUSH;
         endcase
     end
 
-    // Kept, because run would otherwise merge with the NCO's copy.
+    // Kept, because run would otherwise merge with the NCO's copy. HOLD is
+    // the change from direct to paced sending, which waits for the paced
+    // target with idle columns but without the squelch.
     (* keep *)
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state        <= FLUSH;
             run          <= 1'b0;
+            unsquelched  <= 1'b0;
+            paced        <= 1'b0;
             column_valid <= 1'b0;
         end else if (clock_enable) begin
-            state <= state_next;
-            run   <= state_next == RUN;
+            state       <= state_next;
+            run         <= state_next == RUN;
+            unsquelched <= state_next == RUN || state_next == HOLD;
+            paced       <= state != FLUSH && paced_now;
 
             if (slot_landed)
                 column_valid <= send;
@@ -516,7 +559,7 @@ module client_transmitter (
             nco_started <= 1'b0;
         end else if (clock_enable) begin
             nco_run     <= state_next == RUN;
-            nco_started <= state == FILL && state_next == RUN;
+            nco_started <= (state == FILL || state == HOLD) && state_next == RUN;
         end
     end
 
@@ -547,7 +590,7 @@ module client_transmitter (
             columns     <= 32'd0;
         end else if (clock_enable) begin
             sent        <= send;
-            underflowed <= wanted && !fifo_read_valid;
+            underflowed <= underflow;
             if (sent)
                 columns <= columns + 32'd1;
             if (underflowed)
@@ -558,8 +601,10 @@ module client_transmitter (
     // No clear here, because send arrives late and would reach 128 flops.
     // The scheduler clears an idle column as it shifts it.
     always @(posedge tx_clock) begin
-        if (column_load)
-            column_data <= fifo_read_data[127:0];
+        if (column_load) begin
+            column_data  <= fifo_read_data[127:0];
+            column_count <= fifo_read_data[136:132];
+        end
     end
 
     // NCO increment
@@ -601,9 +646,19 @@ module client_transmitter (
     assign fill      = fill_copy;
 
 `ifndef SYNTHESIS
+    wire [4:0] head_count = fifo_read_data[136:132];
+
     always @(posedge tx_clock) begin
         if (fifo_read_enable && !fifo_read_valid)
             $error("client_transmitter: pop of an empty client FIFO");
+        if (send && running && (head_count == 5'd0 || head_count > status_lane_count))
+            $error("client_transmitter: column of %0d bytes on %0d lanes", head_count, status_lane_count);
+        if (clock_enable && state == RUN && !paced && state_next == FILL)
+            $error("client_transmitter: direct client squelched");
+        if (run && !paced && slot_landed && !marker_landed && fifo_read_valid && !send)
+            $error("client_transmitter: direct entry held at the head in a data slot");
+        if (state == HOLD && fifo_read_enable)
+            $error("client_transmitter: entry sent while waiting for the paced target");
     end
 `endif
 

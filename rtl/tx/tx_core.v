@@ -54,6 +54,9 @@ module tx_core (
                 .slot_marker     (slot_marker),
                 .column_valid    (column_valid[g]),
                 .column_data     (column_data[128*g +: 128]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .column_count    (),
+                /* verilator lint_on PINCONNECTEMPTY */
                 .client_enable   (client_enable[g]),
                 .range_valid     (range_valid[g]),
                 .first_lane      (first_lane[4*g +: 4]),

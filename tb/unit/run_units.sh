@@ -338,6 +338,26 @@ if grep -q "^module client_transmitter_reference (" tb/unit/reference/client_tra
     run client_transmitter tb/unit/tb_client_transmitter.v $transmitter_sources
     run client_transmitter_asic -DASIC -Ptb_client_transmitter.SEED=2 -Ptb_client_transmitter.CYCLES=100000 \
         tb/unit/tb_client_transmitter.v $transmitter_sources
+    run client_transmitter_direct -Ptb_client_transmitter.DIRECT=1 tb/unit/tb_client_transmitter.v $transmitter_sources
+
+    # The direct run must catch a client that waits for the NCO below the
+    # paced target.
+    sed -e 's/wire        wanted     = run \&\& slot_landed \&\& !marker_landed \&\& (carry || !paced);/wire        wanted     = run \&\& slot_landed \&\& !marker_landed \&\& carry;/' \
+        rtl/tx/client_transmitter.v > "$out/broken/client_transmitter_direct.v"
+    if cmp -s rtl/tx/client_transmitter.v "$out/broken/client_transmitter_direct.v"; then
+        failed=$((failed + 1)); echo "FAIL  client_transmitter_direct_broken (the planted change no longer applies)"
+    else
+        iverilog -g2005 -o "$out/broken_transmitter_direct.vvp" -Ptb_client_transmitter.DIRECT=1 -Ptb_client_transmitter.CYCLES=100000 \
+            tb/unit/tb_client_transmitter.v "$out/broken/client_transmitter_direct.v" $(echo $transmitter_sources | cut -d' ' -f2-) \
+            > "$out/broken_transmitter_direct.log" 2>&1
+        vvp -n "$out/broken_transmitter_direct.vvp" >> "$out/broken_transmitter_direct.log" 2>&1
+        if grep -q "^FAIL tb_client_transmitter: [0-9]* errors in direct sending" "$out/broken_transmitter_direct.log" \
+            && grep -q "direct client left its head entry" "$out/broken_transmitter_direct.log"; then
+            passed=$((passed + 1)); echo "PASS  client_transmitter_direct_broken (bench caught the planted fault)"
+        else
+            failed=$((failed + 1)); echo "FAIL  client_transmitter_direct_broken (bench missed the planted fault)"
+        fi
+    fi
 
     # It must catch a phase that is not cleared in the first cycle of RUN.
     sed -e 's/wire \[23:0\] phase_start = nco_started ? 24.d0 : phase;/wire [23:0] phase_start = phase;/' \
