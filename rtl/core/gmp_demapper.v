@@ -392,11 +392,9 @@ module gmp_demapper #(
     localparam [5:0] ENTRY_WAIT = 6'd50;
 
     wire        whole        = packing && emit;
-    wire        timed_out    = timeout && keep && active;
+    wire        timed_out    = timeout && keep && active && (fill != 5'd0);
     wire        cut          = timed_out && !whole;
     wire [4:0]  short_length = packing ? total[4:0] : fill;
-    wire [4:0]  fill_next    = cut ? 5'd0 : packing ? fill_after : fill;
-    wire        pending_next = keep && !excess && (active || starting) && (fill_next != 5'd0);
     wire        fresh        = packing && (fill_before == 5'd0 || emit);
 
     always @(posedge core_clock or posedge local_reset) begin
@@ -429,28 +427,28 @@ module gmp_demapper #(
 
             if (starting)
                 first_pending <= 1'b1;
-            if (whole || cut)
+            if (whole || timed_out)
                 first_pending <= 1'b0;
 
-            fill <= fill_next;
+            if (cut)
+                fill <= 5'd0;
+            else if (packing)
+                fill <= fill_after;
         end
     end
 
     // The age counts core cycles from the one that put the entry's first
-    // byte in the partial entry, and timeout marks the 50th.
+    // byte in the partial entry, and timeout marks the 50th. It runs on
+    // while no entry is pending, because only fresh restarts it and the fill
+    // test in timed_out ignores it meanwhile. That keeps the packing sum's
+    // compare out of the age's own logic.
     always @(posedge core_clock or posedge local_reset) begin
         if (local_reset) begin
             age     <= 6'd0;
             timeout <= 1'b0;
-        end else if (!pending_next) begin
-            age     <= 6'd0;
-            timeout <= 1'b0;
-        end else if (fresh) begin
-            age     <= 6'd1;
-            timeout <= 1'b0;
         end else begin
-            age     <= age + 6'd1;
-            timeout <= age == ENTRY_WAIT - 6'd1;
+            age     <= fresh ? 6'd1 : age + 6'd1;
+            timeout <= !fresh && age == ENTRY_WAIT - 6'd1;
         end
     end
 
