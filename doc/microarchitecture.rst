@@ -746,11 +746,57 @@ entry first.
 
 ``gmp_demapper`` (one per group) marks the client bytes of each column with
 the sigma-delta rule, compacts them and packs them into client FIFO entries of
-exactly ``L`` bytes, ``L`` being the client's lane count. An entry holds 16
-bytes and 16 flag bits. Flag bit 0 marks the first entry after the group
-became live, so the tx side can discard what it holds from before. The
-demapper also sums Cn and counts core cycles over each 16-frame window for
-the rate NCO.
+``L`` bytes, ``L`` being the client's lane count. An entry is written as soon
+as it holds ``L`` bytes, or short, with the bytes that it has, once its first
+byte has waited 50 core cycles (1 µs). Each entry goes out as one column, so
+without the timeout a client of one byte a frame on 4 lanes would hold its
+first byte for three frames. The FIFO word is laid out as follows:
+
+.. list-table:: Client FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 127:0
+     - client bytes, byte ``i`` in bits ``8i+7:8i``, zero from byte ``k`` up
+   * - 128
+     - first entry of a live period
+   * - 131:129
+     - period number
+   * - 136:132
+     - byte count ``k``, 1 to ``L``
+   * - 143:137
+     - 0
+
+The first flag lets the tx side discard what it holds from before the group
+became live. A short entry counts its ``k`` bytes in ``CLIENT_BYTES`` like
+any other, and a restart or an overflow drops a partial entry whether it has
+waited or not.
+
+The timeout is decided in stage C, where the packing state is kept. An age
+counter starts at the cycle in which stage C puts the first byte of an entry
+into the partial entry, and in the 50th cycle after it the partial entry is
+written with its byte count as the entry length. A column packed in that
+same cycle joins the partial entry first, so its bytes go out in order in
+the short entry, or in a whole entry with the rest carried into a new one
+when they complete it. Without a column in the cycle the short entry is
+made of the partial entry alone, and it passes stages D to F like a column
+with no client bytes. Both cases change only the length that follows the
+entry down the pipeline and the fill of stage C, so the pipeline depth and
+the packing loop are as before. For example, with 4 lanes and one client
+byte a frame, every entry is written 1 µs after its byte arrived, with a
+count of 1.
+
+The demapper also sums Cn and counts core cycles over each 16-frame window
+for the rate NCO (``rate_window``). A new live period has no measured rate,
+so at its first frame start the window reports 16 times that frame's Cn over
+the nominal cycles of 16 frames. It then reports the sums so far after 1, 2,
+4 and 8 frames, scaled by 16, 8, 4 and 2, and after 16 frames whole windows
+as before. A single frame is a poor estimate for a slow client, whose Cn
+alternates between two values (0 and 1 for 0.83 bytes a frame), but a whole
+window is too late for a fast one, whose FIFO would overflow first. Each
+report changes the Cn sum and the cycles together, at least a frame apart,
+so the divider in tx still sees one stable pair per status.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
 ``sram_512x36_pipelined`` wrappers, with its head word in their output
@@ -1018,6 +1064,9 @@ Tx domain (rtl/tx)
 whose feed-forward comes from the window Cn sum and core cycles, with a fill
 term holding the FIFO at its target fill of 4 µs. It sends a data column when
 the NCO asks for one and an entry is there, and an idle column otherwise.
+A slow client is sent direct instead (section Direct and paced sending).
+Each column carries its entry's byte count (``column_count``) to the
+scheduler, which sends idle on the client's lanes at and above it.
 ``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
 cycles), inserts the marker columns and hands each lane its symbol. It
 works out the owner of each lane from the clients' lane ranges in three
@@ -1117,11 +1166,12 @@ only flops and a cycle needs at most one route between them:
 The phase used to be cleared on the edge that enters RUN, which needed the
 fill compare in the NCO's cycle. We now clear it a cycle later, on
 ``nco_started``, and the adder takes zero in place of the phase in that
-cycle, so every sum and every carry are those of the earlier design. The
-outputs are cycle-identical to those of release 1.0 (commit 7fcfca1),
-which the unit bench ``tb_client_transmitter`` checks by running both side by
-side on random status, FIFO heads, fill and slots, with resets in
-mid-traffic.
+cycle, so every sum and every carry are those of the earlier design. While
+the client is paced, the outputs are cycle-identical to those of release 1.0
+(commit 7fcfca1), which the unit bench ``tb_client_transmitter`` checks by
+running both side by side on random status, FIFO heads, fill and slots, with
+resets in mid-traffic. The mode flag ``paced`` sits with the state logic and
+takes part in the pop as a plain input beside the carry.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
@@ -1131,6 +1181,60 @@ as one level, and fails above one. A client FIFO's SRAM side is one block,
 its buffer and transmitter another, and each lane transmitter, the
 scheduler, the register block and the elastic FIFO one each. The command is
 in runs/ (tx closure).
+
+Direct and paced sending
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target fill is the NCO's increment times 178 slots, so it is under one
+entry for a client slower than about ``L`` bytes per 4 µs, and such a client
+would run its FIFO dry between its frames' bytes. The transmitter therefore
+paces a client only while its target is at least 8 entries (2 columns a
+microsecond), and otherwise sends it direct: every entry goes out in the
+first slot that is not a marker once it is at the head of the FIFO. A direct
+client has no underflow, since an empty FIFO only means that no entry is
+due, and it is never squelched for one. Its latency is the demapper's 1 µs
+at most and a few slots.
+
+.. list-table:: Transmit states
+   :header-rows: 1
+
+   * - State
+     - Squelched
+     - Sends
+     - Leaves for
+   * - ``FLUSH``
+     - yes
+     - nothing, pops entries of older periods
+     - ``FILL`` at the first entry of the live period
+   * - ``FILL``
+     - yes
+     - nothing
+     - ``RUN`` once the rate is known and the client is direct or the fill has reached the target
+   * - ``RUN``
+     - no
+     - a column at each NCO carry when paced, at each data slot when direct
+     - ``HOLD`` when the client turns paced, ``FILL`` at a paced underflow
+   * - ``HOLD``
+     - no
+     - nothing
+     - ``RUN`` once the fill reaches the target, or at once if the client turns direct again
+
+Every state goes back to ``FLUSH`` when the client stops running. The mode
+is decided from ``state_target``, the state logic's copy of the divider's
+target. The divider loads two flags with it, ``target_high`` (8 entries or
+more) and ``target_low`` (under 6), and the mode is paced when
+``target_high`` is set, or when it was paced and ``target_low`` is clear.
+The mode is direct in ``FLUSH``, so a live period starts paced only from a
+first target of 8 or more. The gap between 6 and 8 keeps a client whose rate
+sits at the threshold from changing mode at every window. A client that
+turns paced while it runs waits in ``HOLD`` with idle columns and its markers'
+fault bit clear until its fill reaches the target, so the NCO starts from a
+full FIFO as after ``FILL``. A client that turns direct changes at once.
+The NCO and the fill term run in both modes, so ``TX_RATE`` reads the same
+increment either way, and a paced client behaves exactly as before, which
+the unit bench checks against release 1.0 with every target at 8 entries or
+more. A second run of the bench draws targets of 0 to about 12 entries and
+checks the direct sending, the waits in ``HOLD`` and the changes of mode.
 
 Client FIFO read side
 ~~~~~~~~~~~~~~~~~~~~~
