@@ -57,9 +57,7 @@ module tx_core (
                 .slot_marker     (slot_marker),
                 .column_valid    (column_valid[g]),
                 .column_data     (column_data[128*g +: 128]),
-                /* verilator lint_off PINCONNECTEMPTY */
-                .column_count    (),
-                /* verilator lint_on PINCONNECTEMPTY */
+                .column_count    (column_count[5*g +: 5]),
                 .client_enable   (client_enable[g]),
                 .range_valid     (range_valid[g]),
                 .first_lane      (first_lane[4*g +: 4]),
@@ -72,9 +70,6 @@ module tx_core (
             );
         end
     endgenerate
-
-    // Whole columns until the transmitters send short ones
-    assign column_count = lane_count;
 
     // Lanes
 
