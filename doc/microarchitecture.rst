@@ -1066,8 +1066,6 @@ whose feed-forward comes from the window Cn sum and core cycles, with a fill
 term holding the FIFO at its target fill of 4 µs. It sends a data column when
 the NCO asks for one and an entry is there, and an idle column otherwise.
 A slow client is sent direct instead (section Direct and paced sending).
-Each column carries its entry's byte count (``column_count``) to the
-scheduler, which sends idle on the client's lanes at and above it.
 ``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
 cycles), inserts the marker columns and hands each lane its symbol. It
 works out the owner of each lane from the clients' lane ranges in three
@@ -1075,7 +1073,7 @@ register stages. A client's range counts from its enable until the range
 changes or tx is reset, so a disabled client keeps its lanes and its
 markers. A lane stays with its owner while the owner's range covers it, and
 a free lane goes to the lowest-numbered client whose range covers it
-(section Lane hand-over). A client's column carries its byte count
+(section Lane hand-over). A client's column carries its entry's byte count
 (``column_count``, 1 to 16), and the lanes of the client's range at and
 above that count send idle in the slot.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
