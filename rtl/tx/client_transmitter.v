@@ -441,9 +441,12 @@ module client_transmitter (
     always @(posedge gated_clock) if (clock_enable)
         {carry, phase_sum} <= {1'b0, phase_start} + nco_increment;
 
-    wire        wanted     = run && slot_landed && !marker_landed && (carry || !paced);
+    // data_slot is run with a data slot landed, taken a cycle ahead so that
+    // the mode flag costs the carry no logic level on its way to the pop.
+    reg         data_slot;
+    wire        wanted     = data_slot && (carry || !paced);
     wire        send       = wanted && fifo_read_valid;
-    wire        underflow  = wanted && !fifo_read_valid && paced && paced_now;
+    wire        underflow  = data_slot && carry && paced && !fifo_read_valid;
 
     // Flush decision
 
@@ -536,10 +539,12 @@ module client_transmitter (
             run          <= 1'b0;
             unsquelched  <= 1'b0;
             paced        <= 1'b0;
+            data_slot    <= 1'b0;
             column_valid <= 1'b0;
         end else if (clock_enable) begin
             state       <= state_next;
             run         <= state_next == RUN;
+            data_slot   <= state_next == RUN && slot_request && !slot_marker;
             unsquelched <= state_next == RUN || state_next == HOLD;
             paced       <= state != FLUSH && paced_now;
 

@@ -342,7 +342,7 @@ if grep -q "^module client_transmitter_reference (" tb/unit/reference/client_tra
 
     # The direct run must catch a client that waits for the NCO below the
     # paced target.
-    sed -e 's/wire        wanted     = run \&\& slot_landed \&\& !marker_landed \&\& (carry || !paced);/wire        wanted     = run \&\& slot_landed \&\& !marker_landed \&\& carry;/' \
+    sed -e 's/wire        wanted     = data_slot \&\& (carry || !paced);/wire        wanted     = data_slot \&\& carry;/' \
         rtl/tx/client_transmitter.v > "$out/broken/client_transmitter_direct.v"
     if cmp -s rtl/tx/client_transmitter.v "$out/broken/client_transmitter_direct.v"; then
         failed=$((failed + 1)); echo "FAIL  client_transmitter_direct_broken (the planted change no longer applies)"
