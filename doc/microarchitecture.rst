@@ -1185,8 +1185,10 @@ cycle, so every sum and every carry are those of the earlier design. While
 the client is paced, the outputs are cycle-identical to those of release 1.0
 (commit 7fcfca1), which the unit bench ``tb_client_transmitter`` checks by
 running both side by side on random status, FIFO heads, fill and slots, with
-resets in mid-traffic. The mode flag ``paced`` sits with the state logic and
-takes part in the pop as a plain input beside the carry.
+resets in mid-traffic. The mode flag ``paced`` sits with the state logic, and
+the pop takes run and the landed data slot from one flop (``data_slot``)
+loaded a cycle ahead, so the mode adds no logic level between the carry and
+the pop.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
