@@ -117,12 +117,12 @@ module client_transmitter (
     // Slot requests
 
     // The scheduler asks a cycle early and each client keeps three copies of
-    // the request and two of the marker flag, for the NCO, the state logic
+    // the request and one of the marker flag, for the NCO, the state logic
     // and the 128 column enables, so none pulls another across the device.
-    // They are kept, because synthesis would merge the twins.
+    // They are kept, because synthesis would merge the twins. The pop reads
+    // the marker flag through data_slot instead.
     reg slot_landed;
     reg column_load;
-    reg marker_landed;
     reg nco_slot;
     reg nco_marker;
 
@@ -140,14 +140,6 @@ module client_transmitter (
             column_load <= 1'b0;
         else
             column_load <= slot_request;
-    end
-
-    (* keep *)
-    always @(posedge tx_clock or posedge local_reset) begin
-        if (local_reset)
-            marker_landed <= 1'b1;
-        else
-            marker_landed <= slot_marker;
     end
 
     (* keep *)
@@ -410,7 +402,6 @@ module client_transmitter (
 
     reg  [1:0]  state;
     reg  [1:0]  state_next;
-    reg         run;
     reg         unsquelched;
     reg         paced;
     reg  [23:0] phase;
@@ -441,7 +432,7 @@ module client_transmitter (
     always @(posedge gated_clock) if (clock_enable)
         {carry, phase_sum} <= {1'b0, phase_start} + nco_increment;
 
-    // data_slot is run with a data slot landed, taken a cycle ahead so that
+    // data_slot is RUN with a data slot landed, taken a cycle ahead so that
     // the mode flag costs the carry no logic level on its way to the pop.
     reg         data_slot;
     wire        wanted     = data_slot && (carry || !paced);
@@ -529,21 +520,20 @@ module client_transmitter (
         endcase
     end
 
-    // Kept, because run would otherwise merge with the NCO's copy. HOLD is
+    // Kept, because data_slot would otherwise merge with the NCO's copy of
+    // the state. HOLD is
     // the change from direct to paced sending, which waits for the paced
     // target with idle columns but without the squelch.
     (* keep *)
     always @(posedge gated_clock or posedge local_reset) begin
         if (local_reset) begin
             state        <= FLUSH;
-            run          <= 1'b0;
             unsquelched  <= 1'b0;
             paced        <= 1'b0;
             data_slot    <= 1'b0;
             column_valid <= 1'b0;
         end else if (clock_enable) begin
             state       <= state_next;
-            run         <= state_next == RUN;
             data_slot   <= state_next == RUN && slot_request && !slot_marker;
             unsquelched <= state_next == RUN || state_next == HOLD;
             paced       <= state != FLUSH && paced_now;
@@ -660,7 +650,7 @@ module client_transmitter (
             $error("client_transmitter: column of %0d bytes on %0d lanes", head_count, status_lane_count);
         if (clock_enable && state == RUN && !paced && state_next == FILL)
             $error("client_transmitter: direct client squelched");
-        if (run && !paced && slot_landed && !marker_landed && fifo_read_valid && !send)
+        if (data_slot && !paced && fifo_read_valid && !send)
             $error("client_transmitter: direct entry held at the head in a data slot");
         if (state == HOLD && fifo_read_enable)
             $error("client_transmitter: entry sent while waiting for the paced target");

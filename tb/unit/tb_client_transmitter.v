@@ -129,8 +129,8 @@ module tb_client_transmitter;
 
     // Direct sending, judged from the slot copies of the bench itself
 
-    reg        slot_copy = 0, marker_copy = 1, send_seen = 0;
-    reg [4:0]  head_count = 0, sent_count = 0;
+    reg        slot_copy = 0, marker_copy = 1;
+    reg [4:0]  sent_count = 0;
     reg [31:0] underflows_before = 0;
     reg        direct_before = 0, hold_before = 0;
     integer    direct_slots = 0, direct_sends = 0, hold_entries = 0, to_paced = 0, to_direct = 0;
@@ -140,13 +140,19 @@ module tb_client_transmitter;
     always @(posedge clk) begin
         slot_copy         <= slot_request;
         marker_copy       <= slot_marker;
-        head_count        <= fifo_read_data[136:132];
-        send_seen         <= dut_read_enable && dut.run;
         underflows_before <= dut_underflows;
         direct_before     <= dut_direct;
         hold_before       <= dut_hold;
-        if (slot_copy)
-            sent_count <= head_count;
+        if (dut.send)
+            sent_count <= fifo_read_data[136:132];
+    end
+
+    // every data column with the byte count of the entry it popped
+    always @(negedge clk) begin
+        if (!tx_reset && dut_column_valid && dut_column_count !== sent_count) begin
+            errors = errors + 1;
+            $display("ERROR %0t: column of %0d bytes from an entry of %0d", $time, dut_column_count, sent_count);
+        end
     end
 
     always @(negedge clk) begin
