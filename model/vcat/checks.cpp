@@ -49,7 +49,9 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         released_fs = NEVER;
     }
 
-    if (lane_count != lanes) {
+    // A short data column carries its bytes on the client's lowest lanes.
+    const bool short_column = kind == 1 && lane_count > 0 && lane_count < lanes;
+    if (lane_count != lanes && !short_column) {
         if (lane_count_errors++ == 0)
             note("column of " + std::to_string(lane_count) + " lanes at " + us(now));
         lane_count = std::min(lane_count, lanes);

@@ -267,6 +267,11 @@ bool Model::execute_added(const Command &command)
         return true;
     }
 
+    if (verb == "strict_lanes") {
+        strict_lanes = true;
+        return true;
+    }
+
     HostAccess access;
     access.due_fs = now;
     access.line = command.line;

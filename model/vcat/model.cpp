@@ -877,7 +877,7 @@ void Model::domain_reset(int domain, int64_t now, int64_t duration, int line, in
     } else if (domain == 4) {
         for (int g = 0; g < GROUPS; g++)
             if (scenario.clients[g].used)
-                disturb(g, now, release, label, true);
+                disturb(g, now, release, label, true, strict_lanes);
     }
 }
 

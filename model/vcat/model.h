@@ -608,6 +608,10 @@ public:
     int64_t lane_notes = 0;
     int64_t lane_watch_core_resets = 0;
 
+    // With strict_lanes the output decoder stays aligned through a tx reset, so a wrong byte
+    // around one is an error like any other.
+    bool strict_lanes = false;
+
     std::deque<HostAccess> host_pending;
     std::deque<HostAccess> host_issued;
     int next_tag = 1;

@@ -32,6 +32,7 @@ const VerbShape verbs[] = {
     {"measure_start", 0, 0}, {"check_rates", 0, 0},  {"expect_squelch", 1, 1}, {"expect_catch_up", 2, 2},
     {"parity_burst", 3, 4},  {"check_parity", 1, 1}, {"expect_wrap", 0, 0},
     {"client_config", 4, 6}, {"check_client", 1, 1}, {"watch_lanes", 0, 0},
+    {"strict_lanes", 0, 0},
 };
 
 bool number(const std::string &text, double &value)
