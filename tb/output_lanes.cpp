@@ -1,6 +1,7 @@
 // Client output lane decoder and deskew
 #include "output_lanes.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -12,6 +13,11 @@ constexpr size_t QUEUE_LIMIT = 3 * MARKER_PERIOD;
 constexpr int64_t BIT_GAP_FS = 4000000;
 constexpr int64_t SLOT_FS = 22500000;
 constexpr int ALIGN_ATTEMPTS = 6;
+
+// A symbol that the tx reset finds in the serializers, the right elastic FIFO or the output
+// cells still leaves whole, so idle is asked for only from ten slots after the reset.
+constexpr int64_t QUIET_MARGIN_FS = 10 * SLOT_FS;
+constexpr int64_t FIRST_MARKER_LIMIT_FS = 10000000000LL;
 
 std::string lane_text(int lane) { return "output lane " + std::to_string(lane); }
 
@@ -34,14 +40,90 @@ void trim_to_last_marker(std::deque<Symbol> &queue) {
 }  // namespace
 
 void OutputDecoder::bits(int side, unsigned bits, int64_t now_fs) {
-    if (last_bits_fs_[side] >= 0 && now_fs - last_bits_fs_[side] > BIT_GAP_FS) disturb(side);
+    if (last_bits_fs_[side] >= 0 && now_fs - last_bits_fs_[side] > BIT_GAP_FS) {
+        if (strict_ && lanes_[side * 8].locked)
+            error(now_fs, std::string("forwarded clock of the ") + (side ? "right" : "left") + " lanes stopped for " +
+                              std::to_string((now_fs - last_bits_fs_[side]) / 1000000) + " ns");
+        disturb(side);
+    }
     last_bits_fs_[side] = now_fs;
+    if (marker_due_) check_first_marker(now_fs);
 
     for (int i = 0; i < 8; i++) lane_bit(side * 8 + i, (bits >> i) & 1, now_fs);
 }
 
 void OutputDecoder::disturb(int side) {
     for (int i = 0; i < 8; i++) unlock(side * 8 + i);
+}
+
+void OutputDecoder::tx_reset(int level, int64_t now_fs) {
+    if (!strict_) return;
+    if (!level) {
+        tx_in_reset_ = false;
+        tx_release_fs_ = now_fs;
+        return;
+    }
+
+    tx_in_reset_ = true;
+    tx_quiet_from_fs_ = now_fs + QUIET_MARGIN_FS;
+    marker_due_ = false;
+    for (OutputLane &state : lanes_) {
+        marker_due_ |= state.locked && state.assigned;
+        state.after_tx_reset = true;
+        state.quiet = false;
+        state.reported = false;
+    }
+}
+
+// After the release the first marker must come soon, and ahead of any data.
+void OutputDecoder::check_first_marker(int64_t now_fs) {
+    if (tx_in_reset_ || tx_release_fs_ < 0 || now_fs - tx_release_fs_ <= FIRST_MARKER_LIMIT_FS) return;
+    error(now_fs, "no marker on any output lane within " + std::to_string(FIRST_MARKER_LIMIT_FS / 1000000000) +
+                      " us of the tx reset release");
+    marker_due_ = false;
+}
+
+void OutputDecoder::quiet_symbol(int lane, SymbolKind kind, unsigned symbol, int64_t now_fs) {
+    OutputLane &state = lanes_[lane];
+    if (state.reported || kind == SYMBOL_IDLE) return;
+    if (kind == SYMBOL_DATA)
+        error(now_fs, lane_text(lane) + ": data symbol " + hex(symbol) +
+                          (tx_in_reset_ ? " while tx is in reset" : " after the tx reset, ahead of the lane's first marker"));
+    else if (kind == SYMBOL_MARKER)
+        error(now_fs, lane_text(lane) + ": marker " + hex(symbol) + " while tx is in reset");
+    state.reported = true;
+}
+
+// The first marker after a tx reset restarts the slot count of its lane.
+void OutputDecoder::restart_marker(int lane, unsigned symbol, int64_t now_fs) {
+    OutputLane &state = lanes_[lane];
+    int client = marker_client(symbol);
+    if (marker_due_) {
+        std::printf("tb: %.3f us first marker after the tx reset, %.3f us after its release, on %s\n", now_fs * 1e-9,
+                    (now_fs - tx_release_fs_) * 1e-9, lane_text(lane).c_str());
+        marker_due_ = false;
+    }
+    state.after_tx_reset = false;
+    state.quiet = false;
+    state.slot_known = true;
+    state.slot = 0;
+    if (slot_sink_) slot_sink_(lane, symbol, state.data_symbols, now_fs);
+    state.data_symbols = 0;
+    state.last_period.clear();
+    state.period.assign(1, {uint16_t(symbol | 0x200), now_fs});
+
+    // A client whose range moved while tx was in reset regroups on its new lanes.
+    bool same = state.assigned && marker_client(state.marker) == client;
+    if (state.assigned && !same) release_lane(lane);
+    ClientState &cs = clients_[client];
+    if (cs.aligned && std::find(cs.lanes, cs.lanes + cs.lane_count, lane) == cs.lanes + cs.lane_count)
+        drop_client(client);
+    state.assigned = true;
+    state.marker = symbol;
+    if (!same) state.queue.clear();
+    state.queue.push_back({uint16_t(symbol | 0x200), now_fs});
+    if (state.queue.size() > QUEUE_LIMIT) trim_to_last_marker(state.queue);
+    assemble(client, now_fs);
 }
 
 void OutputDecoder::lane_bit(int lane, int bit, int64_t now_fs) {
@@ -88,6 +170,7 @@ void OutputDecoder::hunt(int lane, unsigned symbol, int64_t now_fs) {
             state.marker = symbol;
             state.queue.clear();
             state.queue.push_back({uint16_t(symbol | 0x200), now_fs});
+            if (strict_) state.period.assign(1, {uint16_t(symbol | 0x200), now_fs});
             check_phase(lane, now_fs);
             if (state.locked) assemble(marker_client(symbol), now_fs);
             return;
@@ -109,6 +192,27 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
     SymbolKind kind = symbol_kind(symbol);
     bool marker_slot = false;
 
+    // From shortly after a tx reset the lane carries idle alone until its first marker, whose
+    // slot is slot 0 of the restarted count.
+    if (state.after_tx_reset && now_fs >= tx_quiet_from_fs_) {
+        // every lane of the side at once, so none takes the old slot count from a sibling
+        if (!state.quiet) {
+            for (int other = lane / 8 * 8; other < lane / 8 * 8 + 8; other++) {
+                OutputLane &sibling = lanes_[other];
+                if (!sibling.after_tx_reset || sibling.quiet) continue;
+                sibling.quiet = true;
+                sibling.slot_known = false;
+                sibling.period.clear();
+                sibling.last_period.clear();
+            }
+        }
+        if (kind == SYMBOL_MARKER && !tx_in_reset_) {
+            restart_marker(lane, symbol, now_fs);
+            return;
+        }
+        quiet_symbol(lane, kind, symbol, now_fs);
+    }
+
     // a lane of no client takes the slot count from a lane of its side
     if (!state.slot_known) {
         int side = lane / 8;
@@ -126,6 +230,17 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
         marker_slot = state.slot == 0;
     }
 
+    if (strict_) {
+        if (marker_slot) {
+            state.last_period.swap(state.period);
+            state.period.clear();
+        }
+        if (state.slot_known)
+            state.period.push_back({uint16_t(symbol | (marker_slot ? 0x200 : 0)), now_fs});
+        else
+            state.period.clear();
+    }
+
     if (kind == SYMBOL_INVALID) {
         error(now_fs, lane_text(lane) + ": invalid symbol " + hex(symbol));
         unlock(lane);
@@ -135,6 +250,10 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
     if (marker_slot) {
         if (slot_sink_) slot_sink_(lane, symbol, state.data_symbols, now_fs);
         state.data_symbols = 0;
+        if (state.quiet && !tx_in_reset_) {
+            state.after_tx_reset = false;
+            state.quiet = false;
+        }
         if (kind == SYMBOL_DATA) {
             error(now_fs, lane_text(lane) + ": data in a marker slot");
             unlock(lane);
@@ -169,6 +288,10 @@ void OutputDecoder::locked_symbol(int lane, unsigned symbol, int64_t now_fs) {
         state.marker = symbol;
         state.queue.clear();
         state.queue.push_back({uint16_t(symbol | 0x200), now_fs});
+        if (strict_) {
+            state.last_period.clear();
+            state.period.assign(1, {uint16_t(symbol | 0x200), now_fs});
+        }
         assemble(marker_client(symbol), now_fs);
         return;
     }
@@ -198,10 +321,15 @@ void OutputDecoder::unlock(int lane) {
     state.slot_known = false;
     state.assigned = false;
     state.queue.clear();
+    state.period.clear();
+    state.last_period.clear();
     for (PhaseTracker &tracker : state.trackers) tracker = PhaseTracker();
 }
 
-void OutputDecoder::drop_client(int client) { clients_[client].aligned = false; }
+void OutputDecoder::drop_client(int client) {
+    clients_[client].aligned = false;
+    clients_[client].early_columns.clear();
+}
 
 // Every lane of one side shares the side's bit clock, so all its lanes must
 // find the same symbol boundary.
@@ -260,6 +388,76 @@ void OutputDecoder::try_align(int client, int64_t now_fs) {
     for (int i = 0; i < count; i++) cs.lanes[i] = by_index[i];
     cs.alignments++;
     cs.failed_attempts = 0;
+    if (strict_) take_early_columns(client);
+}
+
+// Lanes that were free in their previous marker slot may have carried the client's columns
+// before its first marker on them. Their slots line up, so those columns are kept and checked
+// after the marker like any other.
+void OutputDecoder::take_early_columns(int client) {
+    ClientState &cs = clients_[client];
+    cs.early_columns.clear();
+    for (int i = 0; i < cs.lane_count; i++) {
+        const OutputLane &state = lanes_[cs.lanes[i]];
+        if (state.last_period.size() != size_t(MARKER_PERIOD) || state.period.empty() ||
+            state.period.front().time_fs != state.queue.front().time_fs ||
+            symbol_kind(state.last_period.front().value & 0x1ff) != SYMBOL_IDLE)
+            return;
+    }
+    for (int slot = 1; slot < MARKER_PERIOD; slot++) {
+        std::vector<Symbol> column;
+        bool idle = true;
+        for (int i = 0; i < cs.lane_count; i++) {
+            const Symbol &symbol = lanes_[cs.lanes[i]].last_period[size_t(slot)];
+            column.push_back(symbol);
+            idle &= symbol_kind(symbol.value & 0x1ff) == SYMBOL_IDLE;
+        }
+        if (!idle || !cs.early_columns.empty()) cs.early_columns.push_back(column);
+    }
+    while (!cs.early_columns.empty()) {
+        bool idle = true;
+        for (const Symbol &symbol : cs.early_columns.back()) idle &= symbol_kind(symbol.value & 0x1ff) == SYMBOL_IDLE;
+        if (!idle) break;
+        cs.early_columns.pop_back();
+    }
+    if (!cs.early_columns.empty())
+        std::printf("tb: client %d: %zu columns on its new lanes ahead of their first marker\n", client,
+                    cs.early_columns.size());
+}
+
+// A data column carries k bytes on the client's lanes 0 to k - 1 and idle on the others, and
+// a column of k = 0 is idle.
+void OutputDecoder::send_column(int client, const Symbol *column, int64_t column_fs, bool early) {
+    ClientState &cs = clients_[client];
+    std::string name = "client " + std::to_string(client);
+    uint8_t bytes[OUTPUT_LANES];
+    int data = 0, idle_lane = -1, other = 0;
+    for (int i = 0; i < cs.lane_count; i++) {
+        unsigned value = column[i].value & 0x1ff;
+        switch (symbol_kind(value)) {
+        case SYMBOL_DATA:
+            if (idle_lane >= 0) {
+                error(column_fs, name + ": data on client lane " + std::to_string(i) + " above idle on client lane " +
+                                     std::to_string(idle_lane) + (early ? " ahead of its first marker" : ""));
+                return;
+            }
+            bytes[data++] = value & 0xff;
+            break;
+        case SYMBOL_IDLE:
+            if (idle_lane < 0) idle_lane = i;
+            break;
+        default: other++; break;
+        }
+    }
+    if (other) {
+        error(column_fs, name + ": column mixes data, idle and markers" + (early ? " ahead of its first marker" : ""));
+    } else if (data) {
+        column_sink_(client, 1, data, bytes, cs.fault, column_fs);
+        cs.data_columns++;
+    } else {
+        column_sink_(client, 0, cs.lane_count, bytes, cs.fault, column_fs);
+    }
+    cs.columns++;
 }
 
 void OutputDecoder::assemble(int client, int64_t now_fs) {
@@ -274,7 +472,7 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
 
         Symbol column[OUTPUT_LANES];
         int64_t column_fs = 0;
-        int markers = 0, idles = 0, data = 0, marker_slots = 0, faults = 0, foreign = 0;
+        int markers = 0, idles = 0, marker_slots = 0, faults = 0, foreign = 0;
         uint8_t bytes[OUTPUT_LANES];
         for (int i = 0; i < cs.lane_count; i++) {
             column[i] = lanes_[cs.lanes[i]].queue.front();
@@ -290,7 +488,7 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
                 if (marker_client(value) != client || marker_lane(value) != i) foreign++;
                 break;
             case SYMBOL_IDLE: idles++; break;
-            default: bytes[i] = value & 0xff; data++; break;
+            default: break;
             }
         }
 
@@ -302,6 +500,12 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
 
         if (marker_slots) {
             if (idles == cs.lane_count) {
+                drop_client(client);
+                return;
+            }
+            // In strict mode the lane watch checks every marker slot against the ranges, so idle
+            // beside the client's markers is taken as a range that moved onto lanes it shares.
+            if (strict_ && markers != cs.lane_count && markers + idles == cs.lane_count) {
                 drop_client(client);
                 return;
             }
@@ -331,18 +535,16 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
             cs.fault = faults ? 1 : 0;
             column_sink_(client, 2, cs.lane_count, bytes, cs.fault, column_fs);
             cs.columns++;
+            for (const std::vector<Symbol> &early : cs.early_columns) {
+                int64_t early_fs = 0;
+                for (const Symbol &symbol : early) early_fs = std::max(early_fs, symbol.time_fs);
+                send_column(client, early.data(), early_fs, true);
+            }
+            cs.early_columns.clear();
             continue;
         }
 
-        if (data == cs.lane_count) {
-            column_sink_(client, 1, cs.lane_count, bytes, cs.fault, column_fs);
-            cs.data_columns++;
-        } else if (idles == cs.lane_count) {
-            column_sink_(client, 0, cs.lane_count, bytes, cs.fault, column_fs);
-        } else {
-            error(column_fs, name + ": column mixes data, idle and markers");
-        }
-        cs.columns++;
+        send_column(client, column, column_fs, false);
     }
 }
 

@@ -4,6 +4,7 @@
 #include <deque>
 #include <functional>
 #include <string>
+#include <vector>
 
 constexpr int OUTPUT_LANES = 16;
 constexpr int CLIENTS = 4;
@@ -50,6 +51,13 @@ struct OutputLane {
     unsigned marker = 0;
     std::deque<Symbol> queue;
     int64_t data_symbols = 0;
+
+    // strict mode: symbols since the lane's last marker slot and in the period before it
+    std::vector<Symbol> period;
+    std::vector<Symbol> last_period;
+    bool after_tx_reset = false;
+    bool quiet = false;
+    bool reported = false;
 };
 
 struct ClientState {
@@ -61,6 +69,9 @@ struct ClientState {
     uint64_t data_columns = 0;
     uint64_t alignments = 0;
     int failed_attempts = 0;
+
+    // columns sent on newly taken lanes before their first marker, passed on after it
+    std::vector<std::vector<Symbol>> early_columns;
 };
 
 class OutputDecoder {
@@ -77,6 +88,12 @@ public:
     void disturb(int side);
     void summary() const;
 
+    // Strict mode keeps the lanes aligned through a tx reset, with idle alone on them from the
+    // reset until each lane's first marker after it.
+    void set_strict(bool on) { strict_ = on; }
+    bool strict() const { return strict_; }
+    void tx_reset(int level, int64_t now_fs);
+
 private:
     void lane_bit(int lane, int bit, int64_t now_fs);
     void hunt(int lane, unsigned symbol, int64_t now_fs);
@@ -87,6 +104,11 @@ private:
     void assemble(int client, int64_t now_fs);
     void try_align(int client, int64_t now_fs);
     void drop_client(int client);
+    void restart_marker(int lane, unsigned symbol, int64_t now_fs);
+    void quiet_symbol(int lane, SymbolKind kind, unsigned symbol, int64_t now_fs);
+    void check_first_marker(int64_t now_fs);
+    void send_column(int client, const Symbol *column, int64_t column_fs, bool early);
+    void take_early_columns(int client);
     void error(int64_t now_fs, const std::string &message) { error_sink_(now_fs, message); }
 
     OutputLane lanes_[OUTPUT_LANES];
@@ -95,4 +117,11 @@ private:
     ColumnSink column_sink_;
     ErrorSink error_sink_;
     SlotSink slot_sink_;
+
+    bool strict_ = false;
+    bool tx_in_reset_ = false;
+    int64_t tx_quiet_from_fs_ = -1;
+    int64_t tx_release_fs_ = -1;
+    bool marker_due_ = false;
+    bool marker_seen_ = false;
 };
