@@ -4,7 +4,9 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <fstream>
 #include <memory>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -90,6 +92,20 @@ int random_percent() {
     return stall_random % 100;
 }
 
+// strict_lanes keeps the output decoder aligned through tx resets from its time on.
+int64_t strict_lanes_fs = -1;
+
+void find_strict_lanes(const char *scenario) {
+    std::ifstream in(scenario);
+    std::string line;
+    while (std::getline(in, line)) {
+        std::istringstream words(line.substr(0, line.find('#')));
+        std::string at, time, verb;
+        if (words >> at >> time >> verb && at == "at" && verb == "strict_lanes")
+            strict_lanes_fs = int64_t(std::strtod(time.c_str(), nullptr) * 1e9);
+    }
+}
+
 // A reset of tx restarts the slot count and a reset of core the reverse
 // overhead word, so the decoders hunt again from the request on.
 void watch_request(const uint8_t *request) {
@@ -98,7 +114,7 @@ void watch_request(const uint8_t *request) {
     uint32_t data = (uint32_t(request[4]) << 24) | (request[5] << 16) | (request[6] << 8) | request[7];
     uint32_t changed = data ^ domain_reset;
     domain_reset = data;
-    if (changed & 0x10) {
+    if ((changed & 0x10) && !outputs.strict()) {
         outputs.disturb(0);
         outputs.disturb(1);
     }
@@ -190,7 +206,10 @@ int tb_done(long long now_fs) { return vm_done(model, now_fs); }
 int tb_member_bits(int side, long long now_fs) { return vm_member_bits(model, side, now_fs) & 0xff; }
 
 // output lanes and reverse overhead
-void tb_lane_bits(int side, int bits, long long now_fs) { outputs.bits(side, bits, now_fs); }
+void tb_lane_bits(int side, int bits, long long now_fs) {
+    if (strict_lanes_fs >= 0 && now_fs >= strict_lanes_fs && !outputs.strict()) outputs.set_strict(true);
+    outputs.bits(side, bits, now_fs);
+}
 
 void tb_overhead_edge(int side, int level, long long now_fs) { overheads[side].edge(level, now_fs); }
 
@@ -268,7 +287,7 @@ int tb_hook_hold(long long now_fs) {
     int hold = vm_hold_domains(model, now_fs);
     int changed = hold ^ held_domains;
     held_domains = hold;
-    if (changed & 0x10) {
+    if ((changed & 0x10) && !outputs.strict()) {
         outputs.disturb(0);
         outputs.disturb(1);
     }
@@ -307,6 +326,7 @@ void tb_hook_led(int value, long long now_fs) {
 
 void tb_hook_reset(int domain, int level, long long now_fs) {
     vm_reset_edge(model, domain, level, now_fs);
+    if (domain == 4) outputs.tx_reset(level, now_fs);
     if (level || domain < 0 || domain > 5) return;
     release_edge[domain] = usb_edges;
     release_fs[domain] = now_fs;
@@ -350,6 +370,7 @@ int main(int argc, char **argv) {
         return 1;
     }
     vm_trace_ring(model, int64_t(1) << (9 + TB_TRACE_ROW_BITS));
+    find_strict_lanes(scenario);
     if (const char *value = plusarg(argc, argv, "usb_stall")) stall_percent = std::atoi(value);
     for (int i = 1; i < argc; i++)
         if (!std::strcmp(argv[i], "+trace")) trace = true;
