@@ -15,9 +15,11 @@ constexpr int64_t SLOT_FS = 22500000;
 constexpr int ALIGN_ATTEMPTS = 6;
 
 // A symbol that the tx reset finds in the serializers, the right elastic FIFO or the output
-// cells still leaves whole, so idle is asked for only from ten slots after the reset.
+// cells still leaves whole, so idle is asked for only from ten slots after the reset. The
+// first marker enters the symbol register within 0.4 us of the release and gets the same
+// ten slots to reach the pins.
 constexpr int64_t QUIET_MARGIN_FS = 10 * SLOT_FS;
-constexpr int64_t FIRST_MARKER_LIMIT_FS = 10000000000LL;
+constexpr int64_t FIRST_MARKER_LIMIT_FS = 400000000 + QUIET_MARGIN_FS;
 
 std::string lane_text(int lane) { return "output lane " + std::to_string(lane); }
 
@@ -78,8 +80,8 @@ void OutputDecoder::tx_reset(int level, int64_t now_fs) {
 // After the release the first marker must come soon, and ahead of any data.
 void OutputDecoder::check_first_marker(int64_t now_fs) {
     if (tx_in_reset_ || tx_release_fs_ < 0 || now_fs - tx_release_fs_ <= FIRST_MARKER_LIMIT_FS) return;
-    error(now_fs, "no marker on any output lane within " + std::to_string(FIRST_MARKER_LIMIT_FS / 1000000000) +
-                      " us of the tx reset release");
+    error(now_fs, "no marker on any output lane within " + std::to_string(FIRST_MARKER_LIMIT_FS / 1000000) +
+                      " ns of the tx reset release");
     marker_due_ = false;
 }
 
