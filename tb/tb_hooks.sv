@@ -36,8 +36,8 @@ module tb_hooks;
         else release armidale_tb.dut.resets.lane_left.reset_in;
         if (hold[LANE_R]) force armidale_tb.dut.resets.lane_right.reset_in = 1'b1;
         else release armidale_tb.dut.resets.lane_right.reset_in;
-        if (hold[TX]) force armidale_tb.dut.resets.transmit.reset_in = 1'b1;
-        else release armidale_tb.dut.resets.transmit.reset_in;
+        if (hold[TX]) force armidale_tb.dut.resets.tx_request_sync.data_in = 1'b1;
+        else release armidale_tb.dut.resets.tx_request_sync.data_in;
         if (hold[SDRAM]) force armidale_tb.dut.resets.sdram.reset_in = 1'b1;
         else release armidale_tb.dut.resets.sdram.reset_in;
 `endif
@@ -77,16 +77,15 @@ module tb_hooks;
     if (armidale_tb.dut.bridge_reset && (!armidale_tb.usb_rd_n || !armidale_tb.usb_wr_n))
       tb_fail("bridge strobe while the bridge is in reset", $time);
 
-  // Outputs held at 0 in reset: the reverse overhead while core is in reset, and
-  // every output lane while tx is. They are sampled from 1 us into the reset,
-  // which leaves the output registers time to follow it.
-  longint core_reset_since = -1, tx_reset_since = -1;
-  bit     overhead_reported = 0, lanes_reported = 0;
+  // The reverse overhead is held low while core is in reset, sampled from 1 us
+  // into the reset, which leaves the output registers time to follow it. The
+  // output lanes send idle while tx is in reset, which the output decoder
+  // checks in strict mode.
+  longint core_reset_since = -1;
+  bit     overhead_reported = 0;
 
   always @(posedge armidale_tb.dut.core_reset or negedge armidale_tb.dut.core_reset)
     core_reset_since = armidale_tb.dut.core_reset ? $time : -1;
-  always @(posedge armidale_tb.dut.tx_reset or negedge armidale_tb.dut.tx_reset)
-    tx_reset_since = armidale_tb.dut.tx_reset ? $time : -1;
 
   initial begin
     forever begin
@@ -95,11 +94,6 @@ module tb_hooks;
           && (armidale_tb.overhead_l || armidale_tb.overhead_r)) begin
         tb_fail("reverse overhead not held low while core is in reset", $time);
         overhead_reported = 1;
-      end
-      if (tx_reset_since >= 0 && $time - tx_reset_since > 1_000_000_000 && !lanes_reported
-          && (armidale_tb.lane_l != 8'd0 || armidale_tb.lane_r != 8'd0)) begin
-        tb_fail("output lanes not held at 0 while tx is in reset", $time);
-        lanes_reported = 1;
       end
     end
   end
