@@ -456,6 +456,7 @@ void OutputDecoder::send_column(int client, const Symbol *column, int64_t column
     } else if (data) {
         column_sink_(client, 1, data, bytes, cs.fault, column_fs);
         cs.data_columns++;
+        if (data < cs.lane_count) cs.short_columns++;
     } else {
         column_sink_(client, 0, cs.lane_count, bytes, cs.fault, column_fs);
     }
@@ -553,10 +554,10 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
 void OutputDecoder::summary() const {
     for (int client = 0; client < CLIENTS; client++) {
         const ClientState &cs = clients_[client];
-        std::printf("tb: client %d: %s, %d lanes, %llu columns, %llu data columns, aligned %llu times\n",
+        std::printf("tb: client %d: %s, %d lanes, %llu columns, %llu data columns (%llu short), aligned %llu times\n",
                     client, cs.aligned ? "aligned" : "not aligned", cs.aligned ? cs.lane_count : 0,
                     (unsigned long long)cs.columns, (unsigned long long)cs.data_columns,
-                    (unsigned long long)cs.alignments);
+                    (unsigned long long)cs.short_columns, (unsigned long long)cs.alignments);
     }
     std::printf("tb: output lanes locked:");
     for (int lane = 0; lane < OUTPUT_LANES; lane++)

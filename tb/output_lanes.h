@@ -67,6 +67,7 @@ struct ClientState {
     int fault = 1;
     uint64_t columns = 0;
     uint64_t data_columns = 0;
+    uint64_t short_columns = 0;
     uint64_t alignments = 0;
     int failed_attempts = 0;
 
