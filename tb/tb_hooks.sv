@@ -251,4 +251,25 @@ module tb_hooks;
   endgenerate
 `endif
 
+  // First frame of each live period of a group, as the demapper's rate
+  // window takes it
+`ifndef TB_NETLIST
+  import "DPI-C" function void tb_hook_live(input int group, input int cn, input longint now_fs);
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : live
+      bit waiting = 1'b1;
+
+      always @(posedge armidale_tb.dut.core_clock)
+        if (!armidale_tb.dut.core.group[g].demapper.window.group_live)
+          waiting <= 1'b1;
+        else if (waiting && armidale_tb.dut.core.group[g].demapper.window.frame_start) begin
+          waiting <= 1'b0;
+          tb_hook_live(g, int'(armidale_tb.dut.core.group[g].demapper.window.frame_cn), $time);
+        end
+    end
+  endgenerate
+`endif
+
 endmodule

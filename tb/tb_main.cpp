@@ -314,6 +314,12 @@ void tb_hook_reset(int domain, int level, long long now_fs) {
     watched_release_edge = usb_edges;
 }
 
+// first frame of a live period in a group's demapper
+void tb_hook_live(int group, int cn, long long now_fs) {
+    std::printf("tb: %.3f us group %d live, first frame Cn %d\n", now_fs * 1e-9, group, cn);
+    vm_live_frame(model, group, cn, now_fs);
+}
+
 #ifdef TB_MEASURE
 // rate samples and the trace ring preset of the long runs
 void tb_measure(int kind, int index, long long value, long long now_fs) {

@@ -428,6 +428,13 @@ void Model::client_column(int client, int kind, int lanes, const uint8_t *bytes,
     squelch_column(client, kind, fault, now);
 }
 
+void Model::live_frame(int group, int cn, int64_t now)
+{
+    advance(now);
+    if (group >= 0 && group < GROUPS)
+        live_frames[group].push_back({now, cn});
+}
+
 // reverse overhead
 
 void Model::reverse(int side, uint64_t word, int64_t now)

@@ -261,6 +261,21 @@ bool Model::execute_added(const Command &command)
         return true;
     }
 
+    // The first frame of a group's latest live period, as the demapper's rate window took it
+    if (verb == "check_live_cn") {
+        int g = index_arg(GROUPS);
+        int64_t expected = int64_t(number(args[1]));
+        std::string detail = "no live period before " + us(now);
+        bool good = false;
+        if (!live_frames[g].empty()) {
+            const auto &last = live_frames[g].back();
+            good = last.second == expected;
+            detail = "live from " + us(last.first) + " with Cn " + std::to_string(last.second);
+        }
+        report.add("group " + args[0] + " live period starts with a frame of Cn " + args[1] + where, good, detail);
+        return true;
+    }
+
     if (verb == "watch_lanes") {
         lane_watch_on = true;
         lane_watch_from = now;

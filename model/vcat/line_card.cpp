@@ -25,9 +25,18 @@ void Group::setup(Model &model, int group_index)
     int64_t phase = int64_t(seed % uint64_t(frame_bytes));
     base_fs = -llround(phase * 8 * NOMINAL_BIT_FS) - START_FRAME * period_fs;
 
+    // A client given in bytes per frame keeps that mean exactly, whatever the
+    // group's ppm, and its rate follows from the frame period.
     double cn_mean = spec.rate_mbps * 1e6 * (period_fs * 1e-15);
+    if (spec.cn_per_frame >= 0) {
+        cn_mean = spec.cn_per_frame;
+        spec.rate_mbps = cn_mean / (period_fs * 1e-15) * 1e-6;
+        model.scenario.groups[group_index].rate_mbps = spec.rate_mbps;
+    }
     cn_mean_fixed = uint64_t(cn_mean * 4294967296.0);
     cn_accumulator = (seed >> 20) & 0xFFFFFFFFULL;
+    if (spec.cn_phase >= 0)
+        cn_accumulator = uint64_t(spec.cn_phase * 4294967296.0);
     gid_state = uint32_t(seed >> 40) & 0x7FF;
     if (gid_state == 0)
         gid_state = 0x5A5;

@@ -39,6 +39,8 @@ struct GroupSpec {
     bool used = false;
     double ppm = 0;
     double rate_mbps = 0;
+    double cn_per_frame = -1;
+    double cn_phase = -1;
     bool lcas = true;
     int gid_mode = 0;  // 0 pseudo-random, 1 all ones, 2 all zeros
     int mfi_start = -1;
@@ -805,9 +807,13 @@ public:
     bool execute_measure(const Command &command);
     void check_rates(MeasureWindow &window, int64_t now, int line);
     void squelch_column(int client, int kind, int fault, int64_t now);
+    void live_frame(int group, int cn, int64_t now);
     void finish_measure();
     bool loose_byte(int group, int64_t index, uint8_t value);
     int64_t loose_taken = 0;
+
+    // first frame of each live period of a group in the demapper, as Cn and time
+    std::vector<std::pair<int64_t, int>> live_frames[GROUPS];
 
 private:
     void execute(const Command &command);

@@ -32,6 +32,7 @@ const VerbShape verbs[] = {
     {"measure_start", 0, 0}, {"check_rates", 0, 0},  {"expect_squelch", 1, 1}, {"expect_catch_up", 2, 2},
     {"parity_burst", 3, 4},  {"check_parity", 1, 1}, {"expect_wrap", 0, 0},
     {"client_config", 4, 6}, {"check_client", 1, 1}, {"watch_lanes", 0, 0},
+    {"check_live_cn", 2, 2},
 };
 
 bool number(const std::string &text, double &value)
@@ -138,6 +139,10 @@ bool Scenario::parse_text(const std::string &text, std::string &error)
                     i++;
                 else if (word == "rate" && value_at(i + 1, group.rate_mbps))
                     i++;
+                else if (word == "cn" && value_at(i + 1, group.cn_per_frame))
+                    i++;
+                else if (word == "cn_phase" && value_at(i + 1, group.cn_phase))
+                    i++;
                 else if (word == "fixed")
                     group.lcas = false;
                 else if (word == "lcas")
@@ -161,6 +166,10 @@ bool Scenario::parse_text(const std::string &text, std::string &error)
             }
             if (group.ppm < -100 || group.ppm > 100)
                 return fail("group ppm must be within 100");
+            if (group.cn_per_frame >= 0 && group.rate_mbps > 0)
+                return fail("a group takes either rate or cn");
+            if (group.cn_phase >= 1)
+                return fail("cn_phase must be below 1");
             continue;
         }
 

@@ -179,6 +179,12 @@ int vm_trace_preset(int h, int64_t now_fs)
     return model ? model->take_preset(now_fs) : 0;
 }
 
+void vm_live_frame(int h, int group, int cn, int64_t now_fs)
+{
+    if (vcat::Model *model = get(h))
+        model->live_frame(group, cn, now_fs);
+}
+
 void vm_reset_edge(int h, int domain, int level, int64_t now_fs)
 {
     if (vcat::Model *model = get(h))

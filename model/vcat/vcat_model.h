@@ -66,6 +66,9 @@ void     vm_reset_edge(int h, int domain, int level, int64_t now_fs);
 void     vm_measure(int h, int kind, int index, int64_t value, int64_t now_fs);
 int      vm_trace_preset(int h, int64_t now_fs);
 
+/* The first frame of a live period of a group in the demapper, with its Cn */
+void     vm_live_frame(int h, int group, int cn, int64_t now_fs);
+
 #ifdef __cplusplus
 }
 #endif
