@@ -51,6 +51,8 @@ The first statements set up the run and the line card:
      - frequency offset of that side's forwarded clock, within 100 ppm
    * - ``group G ppm P rate R [lcas|fixed] [gid random|ones|zeros] [mfi M] [swing S] [no_data]``
      - group ``G`` with its source offset, its client rate in MB/s, its control mode, its GID pattern and the MFI of the frame sent at time 0. ``swing S`` adds ``S`` to Cn in odd group frames and takes it off in even ones, so Cn changes in every frame. ``no_data`` marks a group that must never align.
+   * - ``group G ppm P cn N [cn_phase F] ...``
+     - the same with the client rate given as a mean of ``N`` bytes a group frame, which the sigma-delta keeps exactly at any offset, so ``cn 1`` gives Cn 1 in every frame. ``cn_phase F`` starts the sigma-delta at the fraction ``F`` instead of one taken from the seed, which places the frames of a lower Cn.
    * - ``member I group G [sq S] [delay D] [offset B] [idle] [unprovisioned]``
      - member ``I`` of group ``G``, its SQ, its delay in bytes of extended position, the bit offset of its bytes on the lane, whether it starts idle, and whether the host leaves it out of the provisioned set
    * - ``client G lanes L first F``, ``client G unconfigured``
@@ -140,6 +142,8 @@ Timed statements begin with ``at T`` and must be in time order:
      - reads ``PEAK_DELAY`` against the largest distance of member ``I`` behind its group's leading member since the last clear, and against ``V`` within ``T`` bytes (8 if not given) where ``V`` is given
    * - ``check_cn G [kept]``
      - reads ``GROUP_CN`` against the Cn of the frames that the latest member started in the last 60 µs. With ``kept`` every one of those frames must be demapped with a kept Cn, and the read must equal it.
+   * - ``check_live_cn G N``
+     - the first frame of group ``G``'s latest live period, as the demapper's rate window takes it, must have Cn ``N``. It checks the premise of a scenario, not the receiver.
    * - ``trace_select M0 M1 M2 M3``
      - writes ``TRACE_SELECT`` with member ``Mc`` in channel ``c``, or the channel disabled where ``Mc`` is ``-``
    * - ``trace_trigger host|frame I|multiframe I|lane I|clock left|right [post P]``
@@ -879,6 +883,37 @@ through JC CRC errors.
    * - ``jc_errors_all_members``, ``jc_errors_all_members_full``
      - JC CRC errors on every active member of a three-member group for 30 frames (12 at full frame), whose Cn swings by 20 in every frame, with an idle member's good copies passed over. About half the frames demapped with the kept Cn differ from their own and are checked byte by byte. ``check_cn 0 kept`` reads ``GROUP_CN`` while every frame of its window keeps the Cn, and ``JC_ERRORS`` counts every copy. A second burst leaves one member's copies good, so every frame keeps its own Cn.
      - copies rejected on the active members in different frames, which leaves no frame without a good copy
+
+Tests of slow clients
+~~~~~~~~~~~~~~~~~~~~~
+
+A client of a byte or so a group frame fills a FIFO entry of ``L`` bytes
+slowly and carries far less than the 4 µs target fill. These scenarios
+carry one such client on one active member with no other traffic, and the
+per-byte latency check of section What it checks (every byte within 20 µs of
+the latest included member) does the main work. Each reads
+``TX_UNDERFLOWS`` of its client, which must stay at 0 because the client has
+a constant rate, and ``check_live_cn`` confirms the Cn of the frame on which
+the group goes live.
+
+.. list-table:: Scenarios of slow clients
+   :header-rows: 1
+
+   * - Scenario
+     - What it drives
+     - What it does not reach
+   * - ``slow_client_four_lanes``
+     - Cn 1 in every frame on 4 lanes, 64-column frames
+     - a group of more than one member
+   * - ``slow_client_two_lanes_full``
+     - Cn 1 in every frame on 2 lanes, 256-column frames
+     - the same
+   * - ``slow_client_one_lane``, ``slow_client_one_lane_full``
+     - Cn 1 in every frame on 1 lane, with ``TX_UNDERFLOWS`` read at 0 over 600 µs (64 columns) and 1 ms (256 columns) of steady state
+     - the same
+   * - ``slow_client_first_frame_empty``
+     - 0.83 bytes a frame (Cn 0 or 1) on 1 lane, 64-column frames, with Cn 0 in the frame on which the group goes live, so the first rate window starts from nothing
+     - a first frame of Cn 0 in a group of higher rate
 
 Testbench
 ---------
