@@ -27,7 +27,7 @@ void     vm_host_response(int h, int64_t now_fs, const uint8_t resp[8]);
 void     vm_reverse_word(int h, int side, uint64_t word, int64_t now_fs);
 
 /* One column of an enabled client: kind 0 idle, 1 data, 2 marker. For a data column bytes[i]
- * is the byte of client lane i. For a marker column bytes[i] is the low 8 bits of lane i's
+ * is the byte of client lane i, and a short one has fewer lanes than the client. For a marker column bytes[i] is the low 8 bits of lane i's
  * marker symbol (0x80 | f << 6 | client << 4 | lane), and fault is its f bit. */
 void     vm_client_column(int h, int client, int kind, int lanes, const uint8_t *bytes, int fault,
                           int64_t now_fs);
