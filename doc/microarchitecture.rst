@@ -9,9 +9,10 @@ Conventions
 
 The RTL is Verilog-2005. Resets are active high and named ``*_reset``. Every
 domain reset is asserted asynchronously and released synchronously to its own
-clock by ``domain_reset``, and lasts at least 16 cycles of its clock. tx_r's
-reset is the tx reset, synchronized by ``right_bank_reset`` beside the right
-transmit bank. Each unit
+clock by ``domain_reset``, and lasts at least 16 cycles of its clock. The
+lane output stage of tx has a reset of its own, the transmit lane reset, and
+tx_r's reset is that reset synchronized by ``right_bank_reset`` beside the
+right transmit bank. Each unit
 resets its flops from its own ``reset_branch`` copy of the domain reset
 (*Clock and reset plan*, section Distribution). Flip-flops that hold only data
 have no reset. Signals that cross a clock domain do so only
@@ -167,11 +168,11 @@ Clock domains
      - 50 MHz, ``tx_clock`` divided by two on the ASIC
    * - tx
      - ``tx_clock``
-     - ``tx_reset``
+     - ``tx_reset``, and ``tx_lane_reset`` for the lane output stage
      - 100 MHz, divided from the left 200 MHz edge clock
    * - tx_r
      - ``tx_right_clock``
-     - ``tx_right_reset``, inside ``right_lane_elastic``
+     - ``tx_right_reset``, inside ``right_lane_elastic``, from ``tx_lane_reset``
      - 100 MHz from a second PLL, with the right 200 MHz edge clock
    * - sdram
      - ``sdram_clock``
@@ -746,11 +747,57 @@ entry first.
 
 ``gmp_demapper`` (one per group) marks the client bytes of each column with
 the sigma-delta rule, compacts them and packs them into client FIFO entries of
-exactly ``L`` bytes, ``L`` being the client's lane count. An entry holds 16
-bytes and 16 flag bits. Flag bit 0 marks the first entry after the group
-became live, so the tx side can discard what it holds from before. The
-demapper also sums Cn and counts core cycles over each 16-frame window for
-the rate NCO.
+``L`` bytes, ``L`` being the client's lane count. An entry is written as soon
+as it holds ``L`` bytes, or short, with the bytes that it has, once its first
+byte has waited 50 core cycles (1 µs). Each entry goes out as one column, so
+without the timeout a client of one byte a frame on 4 lanes would hold its
+first byte for three frames. The FIFO word is laid out as follows:
+
+.. list-table:: Client FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 127:0
+     - client bytes, byte ``i`` in bits ``8i+7:8i``, zero from byte ``k`` up
+   * - 128
+     - first entry of a live period
+   * - 131:129
+     - period number
+   * - 136:132
+     - byte count ``k``, 1 to ``L``
+   * - 143:137
+     - 0
+
+The first flag lets the tx side discard what it holds from before the group
+became live. A short entry counts its ``k`` bytes in ``CLIENT_BYTES`` like
+any other, and a restart or an overflow drops a partial entry whether it has
+waited or not.
+
+The timeout is decided in stage C, where the packing state is kept. An age
+counter starts at the cycle in which stage C puts the first byte of an entry
+into the partial entry, and in the 50th cycle after it the partial entry is
+written with its byte count as the entry length. A column packed in that
+same cycle joins the partial entry first, so its bytes go out in order in
+the short entry, or in a whole entry with the rest carried into a new one
+when they complete it. Without a column in the cycle the short entry is
+made of the partial entry alone, and it passes stages D to F like a column
+with no client bytes. Both cases change only the length that follows the
+entry down the pipeline and the fill of stage C, so the pipeline depth and
+the packing loop are as before. For example, with 4 lanes and one client
+byte a frame, every entry is written 1 µs after its byte arrived, with a
+count of 1.
+
+The demapper also sums Cn and counts core cycles over each 16-frame window
+for the rate NCO (``rate_window``). A new live period has no measured rate,
+so at its first frame start the window reports 16 times that frame's Cn over
+the nominal cycles of 16 frames. It then reports the sums so far after 1, 2,
+4 and 8 frames, scaled by 16, 8, 4 and 2, and after 16 frames whole windows
+as before. A single frame is a poor estimate for a slow client, whose Cn
+alternates between two values (0 and 1 for 0.83 bytes a frame), but a whole
+window is too late for a fast one, whose FIFO would overflow first. Each
+report changes the Cn sum and the cycles together, at least a frame apart,
+so the divider in tx still sees one stable pair per status.
 
 ``client_fifo`` is an ``async_fifo`` of 512 entries of 144 bits on four
 ``sram_512x36_pipelined`` wrappers, with its head word in their output
@@ -1018,6 +1065,9 @@ Tx domain (rtl/tx)
 whose feed-forward comes from the window Cn sum and core cycles, with a fill
 term holding the FIFO at its target fill of 4 µs. It sends a data column when
 the NCO asks for one and an entry is there, and an idle column otherwise.
+A slow client is sent direct instead (section Direct and paced sending).
+Each column carries its entry's byte count (``column_count``) to the
+scheduler, which sends idle on the client's lanes at and above it.
 ``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
 cycles), inserts the marker columns and hands each lane its symbol. It
 works out the owner of each lane from the clients' lane ranges in three
@@ -1025,9 +1075,19 @@ register stages. A client's range counts from its enable until the range
 changes or tx is reset, so a disabled client keeps its lanes and its
 markers. A lane stays with its owner while the owner's range covers it, and
 a free lane goes to the lowest-numbered client whose range covers it
-(section Lane hand-over).
+(section Lane hand-over). A client's column carries its byte count
+(``column_count``, 1 to 16), and the lanes of the client's range at and
+above that count send idle in the slot.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
 cycle, oldest bit in bit 3.
+
+The lane output stage is the scheduler's nine-cycle count, its symbol
+register and strobes, the lane transmitters, the right elastic FIFO and the
+DDR cells. It takes ``tx_lane_reset`` and keeps running through a tx reset,
+loading idle into the symbol register while ``tx_lane_idle`` from
+``reset_plan`` is up (*Clock and reset plan*, section Transmit lane reset).
+After ``tx_reset`` the scheduler asks for its first slot only when two
+statuses of every client have landed, and that slot is a marker column.
 
 In the full device these units do not sit together. The client FIFOs' block
 RAMs are placed with the demappers, the scheduler in the middle and the lanes
@@ -1055,7 +1115,13 @@ needs at most one long route in a cycle.
      - ``slot_landed``, ``column_load``, ``marker_landed``, ``nco_slot``, ``nco_marker``
    * - ``client_transmitter``
      - ``lane_scheduler``
-     - column, valid, squelch and lane range (``landed_*``)
+     - column, byte count, valid, squelch and lane range (``landed_*``)
+   * - status crossing
+     - ``lane_scheduler``
+     - status valid (``status_landed``)
+   * - ``reset_plan``
+     - ``lane_scheduler``
+     - idle request (``idle_landed``)
    * - ``lane_scheduler``
      - ``lane_transmitter``
      - symbol, load and offset (``landed_*``)
@@ -1117,11 +1183,12 @@ only flops and a cycle needs at most one route between them:
 The phase used to be cleared on the edge that enters RUN, which needed the
 fill compare in the NCO's cycle. We now clear it a cycle later, on
 ``nco_started``, and the adder takes zero in place of the phase in that
-cycle, so every sum and every carry are those of the earlier design. The
-outputs are cycle-identical to those of release 1.0 (commit 7fcfca1),
-which the unit bench ``tb_client_transmitter`` checks by running both side by
-side on random status, FIFO heads, fill and slots, with resets in
-mid-traffic.
+cycle, so every sum and every carry are those of the earlier design. While
+the client is paced, the outputs are cycle-identical to those of release 1.0
+(commit 7fcfca1), which the unit bench ``tb_client_transmitter`` checks by
+running both side by side on random status, FIFO heads, fill and slots, with
+resets in mid-traffic. The mode flag ``paced`` sits with the state logic and
+takes part in the pop as a plain input beside the carry.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
@@ -1131,6 +1198,60 @@ as one level, and fails above one. A client FIFO's SRAM side is one block,
 its buffer and transmitter another, and each lane transmitter, the
 scheduler, the register block and the elastic FIFO one each. The command is
 in runs/ (tx closure).
+
+Direct and paced sending
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target fill is the NCO's increment times 178 slots, so it is under one
+entry for a client slower than about ``L`` bytes per 4 µs, and such a client
+would run its FIFO dry between its frames' bytes. The transmitter therefore
+paces a client only while its target is at least 8 entries (2 columns a
+microsecond), and otherwise sends it direct: every entry goes out in the
+first slot that is not a marker once it is at the head of the FIFO. A direct
+client has no underflow, since an empty FIFO only means that no entry is
+due, and it is never squelched for one. Its latency is the demapper's 1 µs
+at most and a few slots.
+
+.. list-table:: Transmit states
+   :header-rows: 1
+
+   * - State
+     - Squelched
+     - Sends
+     - Leaves for
+   * - ``FLUSH``
+     - yes
+     - nothing, pops entries of older periods
+     - ``FILL`` at the first entry of the live period
+   * - ``FILL``
+     - yes
+     - nothing
+     - ``RUN`` once the rate is known and the client is direct or the fill has reached the target
+   * - ``RUN``
+     - no
+     - a column at each NCO carry when paced, at each data slot when direct
+     - ``HOLD`` when the client turns paced, ``FILL`` at a paced underflow
+   * - ``HOLD``
+     - no
+     - nothing
+     - ``RUN`` once the fill reaches the target, or at once if the client turns direct again
+
+Every state goes back to ``FLUSH`` when the client stops running. The mode
+is decided from ``state_target``, the state logic's copy of the divider's
+target. The divider loads two flags with it, ``target_high`` (8 entries or
+more) and ``target_low`` (under 6), and the mode is paced when
+``target_high`` is set, or when it was paced and ``target_low`` is clear.
+The mode is direct in ``FLUSH``, so a live period starts paced only from a
+first target of 8 or more. The gap between 6 and 8 keeps a client whose rate
+sits at the threshold from changing mode at every window. A client that
+turns paced while it runs waits in ``HOLD`` with idle columns and its markers'
+fault bit clear until its fill reaches the target, so the NCO starts from a
+full FIFO as after ``FILL``. A client that turns direct changes at once.
+The NCO and the fill term run in both modes, so ``TX_RATE`` reads the same
+increment either way, and a paced client behaves exactly as before, which
+the unit bench checks against release 1.0 with every target at 8 entries or
+more. A second run of the bench draws targets of 0 to about 12 entries and
+checks the direct sending, the waits in ``HOLD`` and the changes of mode.
 
 Client FIFO read side
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1193,10 +1314,19 @@ Slot timing
 and loads its column at that copy, and the scheduler takes the columns a
 further cycle later. Each of the two shifters has two stages. The first
 selects the client and shifts by 0 to 3 bytes, the second shifts by 0, 4,
-8 or 12 bytes and clears an idle column, and each serves its two clients in
-consecutive cycles. The symbols are ready for the lane transmitters in
-cycles 2, 4, 6 and 8, which they take a cycle later again from their own
-registers.
+8 or 12 bytes and clears a column that is idle or whose client may not send
+(section Lane hand-over), and each serves its two clients in consecutive
+cycles. The amounts of both clients of a shifter are taken in the same
+cycle from ``covered_start``, the register that also gives the lane
+indexes. A cycle before the symbols, each lane decides from its owner's
+valid bit, byte count and lane index whether it carries data. The symbols
+are ready for the lane transmitters in cycles 2, 4, 6 and 8, which they
+take a cycle later again from their own registers.
+
+The count runs from ``tx_lane_reset`` and never stops for a tx reset. While
+``tx_reset`` is asserted, and after it until the scheduler starts, no slot
+is asked for and the symbol register holds idle, so the lanes send idle in
+the slots of the same count.
 
 Lane hand-over
 ~~~~~~~~~~~~~~
@@ -1267,9 +1397,22 @@ after a tx reset alone, because each crossing then first delivers the last
 status that it took before or during the reset. If the host moves lanes
 while tx is held in reset, the old owner's stale range can land beside the
 new owner's range and stay until its fresh status lands, within about 300 ns.
-The lanes then stay with the old owner until that release, but the overlap
-is still there, and the testbench's lane check (*Verification*, section
-Hooks) fails such a run.
+The scheduler sends its first slot only after that fresh status, so no
+column goes out on a stale range, but the overlap is still there in the
+range stage, and the testbench's lane check (*Verification*, section Hooks)
+fails such a run.
+
+A column is in flight for six cycles from its slot request to the symbol
+register, and its shift and its placement sample the range at different
+times within that. A client may therefore send data only while its landed
+range has not moved and it has owned every lane of the range for the last 8
+cycles (``SETTLE_CYCLES``). Otherwise its column is cleared in the shifter,
+so its bytes cannot reach another client's lanes through the OR, and its
+lanes are idle in that slot. A range moves only with the enable clear, so
+the columns lost are those of a client being stopped, at most the few in
+flight as its status lands. A client that gains a lane from another also
+waits the 8 cycles, because until then a column of the old owner, shifted
+for its old range, can still be on that lane. Markers are not affected.
 Trace capture (rtl/trace)
 -------------------------
 

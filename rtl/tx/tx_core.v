@@ -1,7 +1,9 @@
 // Transmit domain: client transmitters, lane scheduler and lane transmitters
 module tx_core (
     input  wire            tx_clock,
+    input  wire            tx_lane_reset,
     input  wire            tx_reset,
+    input  wire            tx_lane_idle,
 
     input  wire [4*50-1:0] client_status,
     input  wire [3:0]      client_status_valid,
@@ -26,6 +28,7 @@ module tx_core (
     wire            slot_marker;
     wire [3:0]      column_valid;
     wire [4*128-1:0] column_data;
+    wire [4*5-1:0]  column_count;
     wire [3:0]      client_enable;
     wire [3:0]      range_valid;
     wire [4*4-1:0]  first_lane;
@@ -54,6 +57,7 @@ module tx_core (
                 .slot_marker     (slot_marker),
                 .column_valid    (column_valid[g]),
                 .column_data     (column_data[128*g +: 128]),
+                .column_count    (column_count[5*g +: 5]),
                 .client_enable   (client_enable[g]),
                 .range_valid     (range_valid[g]),
                 .first_lane      (first_lane[4*g +: 4]),
@@ -75,11 +79,15 @@ module tx_core (
 
     lane_scheduler scheduler (
         .tx_clock     (tx_clock),
+        .tx_lane_reset(tx_lane_reset),
         .tx_reset     (tx_reset),
+        .lane_idle    (tx_lane_idle),
         .slot_request (slot_request),
         .slot_marker  (slot_marker),
+        .status_valid (client_status_valid),
         .column_valid (column_valid),
         .column_data  (column_data),
+        .column_count (column_count),
         .range_valid  (range_valid),
         .first_lane   (first_lane),
         .lane_count   (lane_count),
@@ -94,7 +102,7 @@ module tx_core (
         for (l = 0; l < 16; l = l + 1) begin : lane
             lane_transmitter transmitter (
                 .tx_clock     (tx_clock),
-                .tx_reset     (tx_reset),
+                .tx_lane_reset(tx_lane_reset),
                 .symbol_load  (symbol_load),
                 .symbol_offset(symbol_offset),
                 .symbol       (lane_symbol[9*l +: 9]),
