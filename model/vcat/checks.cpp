@@ -196,6 +196,8 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
                 kept.push_back(start);
         candidates.swap(kept);
         pending.push_back(bytes[i]);
+        pending_arrived.resize(offset);
+        pending_arrived.push_back(now);
     }
     // The first data column after a squelch, or after the host enables the client again, must
     // already start the restart, so a column that matches none is a failure there and not lost
@@ -217,8 +219,9 @@ void ClientCheck::column(Model &model, int kind, int lane_count, const uint8_t *
         run_since_fs = now;
         if (first_run_fs == NEVER)
             first_run_fs = now;
+        // A slow client's search can take several columns, so each byte keeps its own arrival.
         for (size_t k = 0; k < pending.size(); k++)
-            check_latency(model, start + int64_t(k), now);
+            check_latency(model, start + int64_t(k), pending_arrived[k]);
         bytes_checked += int64_t(pending.size());
         next_index = start + int64_t(pending.size());
         pending.clear();

@@ -434,6 +434,7 @@ public:
     int64_t floor_index = 0;
     std::vector<int64_t> candidates;
     std::vector<uint8_t> pending;
+    std::vector<int64_t> pending_arrived;
     int64_t pending_fs = 0;
     bool anywhere = false;
     // After the host enables the client again, it restarts at the first byte of a column carried
