@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci model full clean unit pin-check faults docs-check timing-summary-check
+.PHONY: all ci model full clean unit pin-check constraint-check constraint-check-broken faults docs-check \
+        timing-summary-check
 
 all: ci
 
@@ -21,7 +22,7 @@ ci:
 	  "faults" \
 	  "coverage" \
 	  "sim-full sim-broken-reader" \
-	  "docs-check timing-summary-check lint pin-check unit four-state four-state-broken sim-broken-sdram sram-collision-broken"
+	  "docs-check timing-summary-check lint pin-check constraint-check constraint-check-broken unit four-state four-state-broken sim-broken-sdram sram-collision-broken"
 
 # every document renders without a warning
 docs-check:
@@ -37,6 +38,29 @@ pin-check:
 	python3 flow/pin_plan.py --lpf build/pin-check/armidale.lpf --doc build/pin-check/pin_plan.rst
 	diff -u constraints/armidale.lpf build/pin-check/armidale.lpf
 	diff -u doc/pin_plan.rst build/pin-check/pin_plan.rst
+
+# the committed and the generated constraints against the requirements'
+# clock targets, I/O standards and bank supplies
+constraint-check:
+	@mkdir -p build/constraint-check
+	python3 flow/pin_plan.py --lpf build/constraint-check/armidale.lpf --doc build/constraint-check/pin_plan.rst
+	python3 flow/constraint_check.py constraints/armidale.lpf build/constraint-check/armidale.lpf
+
+# The constraint check must fail a copy of the constraints with five planted
+# faults, naming each, and a missing file.
+CONSTRAINT_CASES := tests/cases/constraints
+
+constraint-check-broken:
+	@mkdir -p build/constraint-check
+	python3 flow/constraint_check.py $(CONSTRAINT_CASES)/broken.lpf > build/constraint-check/broken.txt 2>&1 \
+	  && { cat build/constraint-check/broken.txt; echo "constraint-check-broken: FAIL, the broken constraints passed"; exit 1; } || true
+	@grep "FAIL" build/constraint-check/broken.txt
+	@while IFS= read -r line; do grep -qF -- "$$line" build/constraint-check/broken.txt \
+	  || { echo "constraint-check-broken: FAIL, the check does not say: $$line"; exit 1; }; done < $(CONSTRAINT_CASES)/broken.expected
+	python3 flow/constraint_check.py build/constraint-check/missing.lpf > build/constraint-check/missing.txt 2>&1 \
+	  && { echo "constraint-check-broken: FAIL, a missing file passed"; exit 1; } || true
+	@cat build/constraint-check/missing.txt
+	@echo "constraint-check-broken: PASS, the check failed the five planted faults and the missing file"
 
 # planted faults, each of which CI's checks must catch
 faults:

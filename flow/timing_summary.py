@@ -6,18 +6,14 @@ import json
 import re
 import sys
 
-# Clocks that drive fabric logic in the full design, with their targets in
-# MHz. The edge clocks drive only DDR cells and have no fabric paths to time.
-CLOCKS = {
-    "osc_clk": 100.0,
-    "usb_clk": 60.0,
-    "lane_clock[0]": 90.0,
-    "lane_clock[1]": 90.0,
-    "core_clock": 50.0,
-    "tx_clock": 100.0,
-    "tx_right_clock": 100.0,
-    "sdram_clock": 100.0,
-}
+from constraint_check import CLOCKS as TARGETS
+
+# Clocks that drive fabric logic in the full design, with the targets that
+# the constraint check holds. The edge clocks and the forwarded member clocks
+# drive only DDR cells and have no fabric paths to time.
+FABRIC_CLOCKS = ["osc_clk", "usb_clk", "lane_clock[0]", "lane_clock[1]", "core_clock", "tx_clock",
+                 "tx_right_clock", "sdram_clock"]
+CLOCKS = {name: TARGETS[name] for name in FABRIC_CLOCKS}
 
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
