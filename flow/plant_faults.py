@@ -28,14 +28,20 @@ RTL_OPERATORS = [
     ("invert_condition", r"if \(", "if (!"),
 ]
 
+# Each operator has a form for the generated LPF and one for the port
+# rules and bank supplies of its generator.
 CONSTRAINT_OPERATORS = [
     ("frequency_lowered", r"FREQUENCY (NET|PORT) \"([^\"]+)\" ([0-9.]+) MHz", None),
     ("io_type_changed", r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
+    ("io_type_changed", r"(\(\d, )\"LVDS\"", r'\1"LVCMOS25"'),
+    ("vccio_changed", r"VCCIO 2\.5 V", "VCCIO 3.3 V"),
+    ("vccio_changed", r"(\d: )\"2\.5\"", r'\1"3.3"'),
 ]
 
 RTL_GLOBS = ["rtl/core", "rtl/lane", "rtl/tx", "rtl/common", "rtl/trace"]
 RTL_CHECK = "rtl"
 CONSTRAINT_FILE = "constraints/armidale.lpf"
+CONSTRAINT_GENERATOR = "flow/pin_plan.py"
 CONSTRAINT_CHECK = "constraints"
 
 
@@ -94,20 +100,20 @@ def candidates_rtl():
 
 def candidates_constraints():
     found = []
-    path = CONSTRAINT_FILE
-    if not os.path.exists(os.path.join(ROOT, path)):
-        return found
-    for number, text in enumerate(open(os.path.join(ROOT, path)).read().split("\n"), start=1):
-        for operator, pattern, replacement in CONSTRAINT_OPERATORS:
-            match = re.search(pattern, text)
-            if not match:
-                continue
-            if replacement is None:
-                value = float(match.group(3))
-                planted = text.replace(match.group(3) + " MHz", "%g MHz" % (value * 0.8), 1)
-            else:
-                planted = re.sub(pattern, replacement, text, count=1)
-            found.append((path, number, operator, text, planted, CONSTRAINT_CHECK))
+    for path in (CONSTRAINT_FILE, CONSTRAINT_GENERATOR):
+        if not os.path.exists(os.path.join(ROOT, path)):
+            continue
+        for number, text in enumerate(open(os.path.join(ROOT, path)).read().split("\n"), start=1):
+            for operator, pattern, replacement in CONSTRAINT_OPERATORS:
+                match = re.search(pattern, text)
+                if not match:
+                    continue
+                if replacement is None:
+                    value = float(match.group(3))
+                    planted = text.replace(match.group(3) + " MHz", "%g MHz" % (value * 0.8), 1)
+                else:
+                    planted = re.sub(pattern, replacement, text, count=1)
+                found.append((path, number, operator, text, planted, CONSTRAINT_CHECK))
     return found
 
 
@@ -117,9 +123,9 @@ def draw(count, seed, under=None):
     taken = {(row["file"], row["line"]) for row in rows}
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
 
-    # A draw limited to one part of the RTL takes no constraint row.
+    # A draw limited to one part of the tree takes every row from there.
     if under:
-        pools = [[item for item in candidates_rtl() if item[0].startswith(under)]]
+        pools = [[item for item in candidates_constraints() + candidates_rtl() if item[0].startswith(under)]]
         wanted = [count]
     else:
         pools = [candidates_constraints(), candidates_rtl()]
@@ -164,12 +170,15 @@ def run_one(row):
     open(path, "w").write("\n".join(lines))
     os.makedirs(os.path.join(work, "build"), exist_ok=True)
 
+    # A fault in the generator reaches the constraints as make pins writes them.
     if row["check"] == CONSTRAINT_CHECK:
-        command = ["make", "pin-check"]
+        command = ["make", "-k", "pin-check", "constraint-check"]
     else:
         command = ["make", "lint", "sim-all", "TB_JOBS=2", "STOP_AT_FAILURE=1"]
     log = os.path.join(ROOT, "build", "faults", row["id"] + ".log")
     with open(log, "w") as handle:
+        if row["file"] == CONSTRAINT_GENERATOR:
+            subprocess.run(["make", "pins"], cwd=work, stdout=handle, stderr=subprocess.STDOUT)
         result = subprocess.run(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT)
     status = "caught" if result.returncode != 0 else "missed"
     return row, status, log
@@ -212,7 +221,7 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("--under", help="draw only RTL lines of files whose path starts with this")
+    draw_parser.add_argument("--under", help="draw only lines of files whose path starts with this")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--only", nargs="+", help="run only the rows with these ids")
