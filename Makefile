@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 
 .PHONY: all ci model full clean unit pin-check constraint-check constraint-check-broken faults docs-check \
-        timing-summary-check
+        timing-summary-check input-path-check
 
 all: ci
 
@@ -22,7 +22,7 @@ ci:
 	  "faults" \
 	  "coverage" \
 	  "sim-full sim-broken-reader" \
-	  "docs-check timing-summary-check lint pin-check constraint-check constraint-check-broken unit four-state four-state-broken sim-broken-sdram sram-collision-broken"
+	  "docs-check timing-summary-check input-path-check lint pin-check constraint-check constraint-check-broken unit four-state four-state-broken sim-broken-sdram sram-collision-broken"
 
 # every document renders without a warning
 docs-check:
@@ -70,6 +70,28 @@ faults:
 timing-summary-check:
 	python3 flow/timing_summary.py --log tests/cases/timing/clean.log
 	! python3 flow/timing_summary.py --log tests/cases/timing/hold_violation.log
+
+# The input path check must pass the routed SDF of a probe whose flag path is
+# within the budget of usb_txe_n, and fail the probe with a long path, the
+# probe without its flag, an SDF without interconnect delays and a missing
+# file, each for its own reason.
+input-path-check:
+	@mkdir -p build/input-path-check
+	python3 flow/input_path_check.py --table doc/budgets.rst --sdf tests/cases/input_path/within.sdf
+	sed 's/usb_txe_n/usb_flag_n/g' tests/cases/input_path/within.sdf > build/input-path-check/missing_port.sdf
+	grep -v INTERCONNECT tests/cases/input_path/within.sdf > build/input-path-check/no_interconnect.sdf
+	rm -f build/input-path-check/missing_file.sdf
+	cp tests/cases/input_path/over.sdf build/input-path-check/over.sdf
+	@for case in over missing_port no_interconnect missing_file; do \
+	  python3 flow/input_path_check.py --table doc/budgets.rst --sdf build/input-path-check/$$case.sdf \
+	    > build/input-path-check/$$case.txt 2>&1 \
+	    && { cat build/input-path-check/$$case.txt; echo "input-path-check: FAIL, $$case passed"; exit 1; }; \
+	  grep "FAIL," build/input-path-check/$$case.txt; \
+	  while IFS= read -r line; do grep -qF -- "$$line" build/input-path-check/$$case.txt \
+	    || { echo "input-path-check: FAIL, $$case does not say: $$line"; exit 1; }; \
+	  done < tests/cases/input_path/$$case.expected; \
+	done
+	@echo "input-path-check: PASS, the path within its budget passed and the four broken inputs failed"
 
 # full-size runs, outside CI
 full:

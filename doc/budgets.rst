@@ -1005,9 +1005,18 @@ the same way. After an edge whose outcome is unknown, the byte offered on
 the next edge must be the same one if the bridge was full and the next one
 if it was not, so offering either can repeat or skip a byte, and the only
 safe choice is to write every other cycle, which halves the burst reads.
-The ``usb_txe_n`` paths are timed by nextpnr from the input buffer to the
-last flop (``Max delay <async> -> posedge usb_clk``), with no figure for
-the delay itself.
+
+nextpnr does not time the ``usb_txe_n`` paths. It treats the output of the
+pin's I/O logic cell, which carries the delayed flag into the fabric, as a
+register output, and since that cell has no clock, no path starts there.
+``make full`` therefore measures them on every seed with
+``flow/input_path_check.py``. The script follows the flag from its I/O cell
+through the delays that nextpnr writes for the routed design (``--sdf``)
+to every register input that it reaches, adding routing, cell delays and
+the register's setup as nextpnr's timing report does, and it checks that
+every such register is clocked by ``usb_clk``. The longest of these paths
+is ``F`` in the budget below. On the probe of ``make input-path-cases``
+without the delay, whose flag paths nextpnr does time, both give 4.48 ns.
 
 The bridge may change its data 1.0 ns after its own clock edge, while our
 clock reaches the IREG ``G`` later than the pin, so the IREG hold needs the
@@ -1045,9 +1054,9 @@ and the budget carries ``D - G``.
    * - IREG hold, data delayed by ``D``
      - 2.456 + D - (2.055 + G) - 0.285
      - 0.12 ns + (D - G)
-   * - ``usb_txe_n`` setup, through the fabric in 7.68 ns (run I, seed 1, commit cddfaea) and delayed by ``D``
-     - 16.667 + 1.456 + G - (9.205 + D + 7.68)
-     - 1.24 ns - (D - G)
+   * - ``usb_txe_n`` setup, delayed by ``D`` and through the fabric in ``F``
+     - 16.667 + 1.456 + G - (9.205 + D + F)
+     - 8.92 ns - F - (D - G)
    * - ``usb_txe_n`` hold, shortest route ``R`` to a flop of 0.269 ns hold (Trellis)
      - 2.456 + D + R - (2.055 + G) - 0.269
      - 0.13 ns + (D - G) + R
@@ -1061,21 +1070,33 @@ is 8.16 ns. More generally the data inputs and ``usb_rxf_n`` close for any
 that window. Before the delay the hold closed for no real ``G`` at all.
 
 ``usb_txe_n`` has a narrower window, because the delay that protects its
-hold comes out of its setup margin. At the zero-hold value of ``D - G``
-(0.384 ns) its setup margin is 0.86 ns and its hold margin 0.52 ns + ``R``.
-It closes for any ``D - G`` from -0.13 ns - ``R`` to 1.24 ns, and ``R``,
-the shortest route from the I/O cell to a flop, only widens it. nextpnr
-reports no minimum delay for a path from an input buffer, so we take ``R``
-as 0. Without the delay the hold margin was 0.13 ns + ``R`` - ``G``, which
-closes only if the fabric route makes up for the whole clock insertion. The
-7.68 ns through the fabric is the flag path of run I, and the bridge has not
-been placed and routed since ``usb_rxf_n`` left the fabric.
+hold comes out of its setup margin. It closes for any ``D - G`` from
+-0.13 ns - ``R`` to 8.92 ns - ``F``, and ``R``, the shortest route from the
+I/O cell to a flop, only widens it, so we take ``R`` as 0. At the
+zero-hold value of ``D - G`` (0.384 ns) the hold margin is 0.52 ns + ``R``,
+and the setup closes as long as ``F`` is at most 8.918 - 0.384 = 8.53 ns.
+That is the
+budget of the path, and a seed whose ``F`` is over it, or whose figure
+cannot be read, fails in ``make full``. The check reads its budget from
+this table:
+
+.. list-table:: Input paths through the fabric
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Longest path
+   * - ``usb_txe_n``
+     - ``usb_clk``
+     - 8.53 ns
+
+In the release layout ``F`` is RELEASE_FIGURE.
 
 Two parts of this budget are still open. Our outputs close only for a
 primary clock insertion ``G`` of up to 2.07 ns, which is assumed until the
 data sheet gives ``G``. ``usb_txe_n`` closes only if the SCLK_ZEROHOLD delay
-exceeds ``G`` by no more than 1.24 ns, which is assumed from the vendor's
-description of the mode as for the data inputs.
+exceeds ``G`` by no more than 8.92 ns - ``F``, which is assumed from the
+vendor's description of the mode as for the data inputs.
 
 We drive ``usb_data`` no earlier than one cycle after ``usb_oe_n`` has gone
 high, 0.898 + 2.158 ns after our clock edge at the earliest, so the bridge
@@ -1212,6 +1233,11 @@ a minute and runs in CI.
      - 90
      - 13: ``overhead_l``, ``overhead_r``, ``usb_data[7:0]``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, each with no I/O logic cell
      - fail
+   * - release 1.2 run (commit afadb86, seed 1)
+     - 115
+     - 104, 26 of them behind their input delay, and 11 without a register by the table
+     - 0
+     - pass
    * - probe (commit 1e1bafa)
      - 6
      - 3, two of them behind their input delay
@@ -1242,10 +1268,9 @@ The check of run I was run with ``python3 flow/io_register_check.py --table
 doc/budgets.rst --lpf constraints/armidale.lpf --routed
 build/pnr/seed1/routed.json``, with the table as it was then, before the
 Input delay column. Against the present table run I would also fail on its
-24 data inputs without a delay. No routed run of the design with the new
-registers and delays has been made yet, so ``make io-register-check`` has
-not passed on the whole design. The packed netlist of the design was read
-instead (``runs/io-registers.md``).
+24 data inputs without a delay. ``make io-register-check`` passed on the
+whole design in the release 1.2 run (commit afadb86, seed 1), with every
+register and input delay of the table in place (``runs/release-1.2.md``).
 
 Resources
 ---------

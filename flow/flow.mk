@@ -1,7 +1,7 @@
 # FPGA flow for armidale-vcat. Run from the repository root:
 #   make -f flow/flow.mk lint | synth | netlist | ci-synth | clock-check-broken | pnr | pnr-seeds | crossing-check
 #                        | crossing-check-broken | io-register-check | io-register-check-broken
-#                        | ooc UNIT=<module> FREQ=<MHz> | unit-luts | unit-luts-broken
+#                        | input-path-cases | ooc UNIT=<module> FREQ=<MHz> | unit-luts | unit-luts-broken
 # Every stage keeps a hash of its inputs and reruns only when it changes.
 
 SHELL         := /bin/bash
@@ -18,7 +18,7 @@ MODELS   := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/armidale.lpf
 
 .PHONY: lint synth netlist ci-synth clock-check-broken pack-check pnr pnr-seeds crossing-check crossing-check-broken \
-        io-register-check io-register-check-broken ooc unit-luts unit-luts-broken pins FORCE
+        io-register-check io-register-check-broken input-path-cases ooc unit-luts unit-luts-broken pins FORCE
 
 # Input hash: rewritten only when the inputs' content changes
 define hash_inputs
@@ -146,22 +146,26 @@ pnr-seeds: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok
 $(BUILD)/pnr/seed%/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
 	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py,$* $(ROUTER) $(PLACER))
 
-# nextpnr's exit status is kept in the summary, which the timing summary
-# ends with its own verdict.
+# nextpnr's exit status is kept in the summary, followed by the timing
+# summary and the input path check, and the summary ends with their verdict.
+# nextpnr does not time usb_txe_n from its I/O cell into the fabric, because
+# the input delay leaves the path without a launch clock, so the check
+# follows it through the delays of the routed design in the SDF.
 $(BUILD)/pnr/seed%/summary.txt: $(BUILD)/pnr/seed%/inputs.sha256
-	rm -f $(@D)/armidale.config $(@D)/report.json $(@D)/routed.json $@
+	rm -f $(@D)/armidale.config $(@D)/report.json $(@D)/routed.json $(@D)/armidale.sdf $@
 	PLACEMENT_DUMP=$(@D)/placement.tsv /usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(@D)/time.txt \
 		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
 		--placer $(PLACER) --router $(ROUTER) --seed $* \
 		--pre-route flow/placement_dump.py \
 		--json $(BUILD)/synth/armidale.json \
 		--textcfg $(@D)/armidale.config --report $(@D)/report.json --detailed-timing-report \
-		--write $(@D)/routed.json --log $(@D)/nextpnr.log; \
+		--write $(@D)/routed.json --sdf $(@D)/armidale.sdf --log $(@D)/nextpnr.log; \
 	echo "nextpnr exit $$?" > $@.new
 	cat $(@D)/time.txt >> $@.new
 	-python3 flow/placement_picture.py $(@D)/placement.tsv $(@D)/placement.png > /dev/null
-	if python3 flow/timing_summary.py --log $(@D)/nextpnr.log >> $@.new 2>&1 \
-		&& grep -q "nextpnr exit 0" $@.new; then echo "result: met" >> $@.new; \
+	python3 flow/timing_summary.py --log $(@D)/nextpnr.log >> $@.new 2>&1; timing=$$?; \
+	python3 flow/input_path_check.py --table doc/budgets.rst --sdf $(@D)/armidale.sdf >> $@.new 2>&1; paths=$$?; \
+	if [ $$timing = 0 ] && [ $$paths = 0 ] && grep -q "nextpnr exit 0" $@.new; then echo "result: met" >> $@.new; \
 	else echo "result: not met" >> $@.new; fi
 	mv $@.new $@
 
@@ -281,6 +285,41 @@ io-register-check-broken:
 	$(call io_register_must_fail,missing_row,$(IO_BUILD)/missing_row.rst,$(IO_BUILD)/clean_routed.json)
 	$(call io_register_must_fail,missing_netlist,$(IO_CASES)/io_registers.rst,$(IO_BUILD)/missing.json)
 	@echo "io-register-check-broken: PASS, the probe passed and its four broken inputs failed"
+
+# SDF inputs of the input path check, written into the source tree: a small
+# probe with a bridge flag behind its input delay, and the same with a chain
+# of LUTs in the flag's path. The probe without the delay, whose paths
+# nextpnr times itself, must give nextpnr's own figure.
+INPUT_PATH_CASES := tests/cases/input_path
+INPUT_PATH_BUILD := $(BUILD)/input-path-cases
+
+# Probe through yosys and nextpnr: $(1) build name, $(2) yosys defines
+define input_path_probe
+	yosys -q -l $(INPUT_PATH_BUILD)/$(1)_yosys.log -p "read_verilog $(2) $(INPUT_PATH_CASES)/txe_probe.v; \
+		synth_ecp5 -nowidelut -top txe_probe -json $(INPUT_PATH_BUILD)/$(1).json"
+	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(INPUT_PATH_CASES)/txe_probe.lpf \
+		--seed 1 --json $(INPUT_PATH_BUILD)/$(1).json --sdf $(INPUT_PATH_BUILD)/$(1).sdf \
+		--log $(INPUT_PATH_BUILD)/$(1)_pnr.log
+endef
+
+input-path-cases:
+	@mkdir -p $(INPUT_PATH_BUILD)
+	@rm -f $(INPUT_PATH_BUILD)/*.json $(INPUT_PATH_BUILD)/*.sdf $(INPUT_PATH_BUILD)/*.txt
+	$(call input_path_probe,within,)
+	$(call input_path_probe,over,-DPLANT_LONG_PATH)
+	$(call input_path_probe,undelayed,-DPLANT_UNDELAYED)
+	python3 flow/input_path_check.py --table doc/budgets.rst --sdf $(INPUT_PATH_BUILD)/undelayed.sdf \
+		| tee $(INPUT_PATH_BUILD)/undelayed.txt
+	nextpnr=$$(sed -n 's/.*Max delay <async> *-> posedge [^:]*usb_clk[^:]*: *\([0-9.]*\) ns.*/\1/p' \
+		$(INPUT_PATH_BUILD)/undelayed_pnr.log | tail -1); \
+	check=$$(sed -n 's/^input path usb_txe_n: \([0-9.]*\) ns.*/\1/p' $(INPUT_PATH_BUILD)/undelayed.txt); \
+	echo "input-path-cases: undelayed flag $$check ns by the check, $$nextpnr ns by nextpnr"; \
+	[ -n "$$nextpnr" ] && [ "$$nextpnr" = "$$check" ]
+	for case in within over; do \
+		defines=$$([ $$case = over ] && echo " with PLANT_LONG_PATH"); \
+		{ echo "// Written by make input-path-cases from txe_probe.v$$defines and txe_probe.lpf. Do not edit."; \
+		  cat $(INPUT_PATH_BUILD)/$$case.sdf; } > $(INPUT_PATH_CASES)/$$case.sdf; \
+	done
 
 # Out-of-context timing of one module
 UNIT ?=
