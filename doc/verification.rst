@@ -1507,12 +1507,27 @@ testbench and the model were written from the specification by others.
    * - ``pin-check``
      - the pin plan generator again, compared with the committed constraints and pin plan
      - planted fault 1 of ``tests/cases/planted_faults.csv``
+   * - ``constraint-check``
+     - the committed constraints, and those that the pin plan generator writes, against the requirements: every clock target (lane clocks at 90 MHz from 180 MHz edge clocks, core at 50, tx and tx_r at 100 from 200 MHz edge clocks, SDRAM at 100, bridge at 60, and the oscillator at 100), LVDS for the members, their forwarded clocks, the reverse overhead and the client lanes with their clocks, on the left and right banks at 2.5 V, and every SDRAM and bridge pin in LVCMOS33 on the top and bottom banks at 3.3 V
+     - ``constraint-check-broken``, a copy of the constraints with five planted faults, each of which must be named, and a missing file (run every time), and planted faults 13 and 14
+   * - ``input-path-check``
+     - the input path check of ``make full`` (*Budgets*, USB FIFO bridge) on the SDF of a small routed probe whose bridge flag goes through its input delay into next-state logic and output registers, within the budget of ``usb_txe_n``
+     - the same probe with ten LUTs in the flag's path (10.18 ns against 8.53 ns), the probe without its flag, the SDF without its interconnect delays and a missing file, each with its own message (run every time)
    * - ``docs-check``
      - every document rendered with docutils, failing on any warning
      - a document with an unterminated inline literal
    * - ``faults``
-     - each planted fault in a copy of the tree, which lint, the scenarios or the pin check must catch
-     - a planted fault in the framer's MFAS rule was first missed, which led to the ``mfas_errors`` scenario
+     - each planted fault in a copy of the tree, which lint, the scenarios, the pin check or the constraint check must catch
+     - a planted fault in the framer's MFAS rule was first missed, which led to the ``mfas_errors`` scenario, and a fault in the pin plan generator passed the pin check alone
+
+``flow/plant_faults.py draw`` picks the lines of the planted faults at
+random from a fixed list of operators and adds them to
+``tests/cases/planted_faults.csv``, where rows already drawn stay. An RTL
+fault must be caught by lint or a short-frame scenario. A constraint fault
+changes a clock target, an LVDS standard or a 2.5 V bank supply, either in
+the committed constraints or in the pin plan generator. A fault in the
+generator is followed by ``make pins``, so the constraints and the pin plan
+agree again and only the constraint check can catch it.
 
 The FIFO bench checks every head word while ``read_valid`` is high, popped
 or not, against the next number of the writer's sequence. Its 8-bit

@@ -23,6 +23,8 @@ make ci
 | `timing-summary-check` | the timing summary passes a clean routed log and fails one with hold violations |
 | `lint` | Verilator `-Wall` on the whole RTL with the ECP5 primitive models, with the FPGA and the ASIC mapping of the clock wrappers |
 | `pin-check` | the committed constraints and pin plan are what `flow/pin_plan.py` writes from the device database |
+| `constraint-check`, `constraint-check-broken` | the committed and the generated constraints against the requirements' clock targets, LVDS standards and bank supplies, and a copy with five planted faults that it must fail |
+| `input-path-check` | the check of the `usb_txe_n` path into the fabric passes a small routed probe within the budget and fails it with a long path and three broken inputs |
 | `unit` | unit benches (Icarus, and Verilator for the group path): member path, crossing FIFOs, counter bank, peak store, SRAM models, SDRAM controller at three I/O corners, trace capture, burst read, group path, and the client transmitter against that of release 1.0 in both mappings of the clock gate, each with a planted fault it must catch |
 | `four-state`, `four-state-broken` | the whole design in Icarus after power-on reset with no unknown output, and a planted unknown it must catch |
 | `sim-full` | the full-frame scenario |
@@ -35,7 +37,7 @@ make ci
 | `clock-check-broken` | a small probe with a gated and a divided clock made in fabric, which the clock check must fail |
 | `crossing-check-broken` | a small routed probe, which the routed crossing check must pass, and five broken inputs it must fail |
 | `io-register-check-broken` | a small routed probe with its registers and input delays in the I/O cells, which the I/O register check must pass, and the same probe with its output register in the fabric, the probe without its input delays, a table without one of its ports and a missing netlist, which it must fail |
-| `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios or the pin check must catch. The scenario run of a fault stops at its first failing scenario, and a line that other edits have moved is followed |
+| `faults` | the planted faults of `tests/cases/planted_faults.csv`, each of which lint, the scenarios, the pin check or the constraint check must catch. A constraint fault in the pin plan generator is followed by `make pins`. The scenario run of a fault stops at its first failing scenario, and a line that other edits have moved is followed |
 
 Outside CI: `make model` runs the Murphi models of the resize handshake, the
 resequencer's control pipeline and the counter bank (rumur, about 2
@@ -44,7 +46,10 @@ by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
 (`crossing-check`), checks that every timed port has its register in the
 I/O cell (`io-register-check`), runs the full-frame simulation and the
-full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). `sim-long` builds the testbench at full size
+full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). Each seed's
+summary also gives the longest routed path of `usb_txe_n` from its I/O cell
+into the fabric, which nextpnr does not time, and a seed over its budget
+fails. `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
 scenarios of `tests/cases/long` three side by side, all 14 of them in
 1,823 s in the release 1.2 run (`runs/full-length.md`). The
@@ -308,7 +313,9 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   outputs close only if the primary clock insertion is at most 2.07 ns.
   `usb_txe_n` must act in the cycle it arrives, so it goes through its I/O
   cell's delay to the fabric and closes only if that delay exceeds the
-  insertion by at most 1.24 ns (`runs/io-registers.md`).
+  insertion by at most 8.92 ns less its routed path into the fabric, which
+  `make full` measures on every seed against 8.53 ns (*Budgets*, USB FIFO
+  bridge).
 - Not run: more than two scenarios on the netlist (which runs with zero
   delays), and burst reads across the write position of a full-size ring.
   Of each full ring only the 20 blocks after the wrap and the 4 before it
