@@ -1174,6 +1174,9 @@ only flops and a cycle needs at most one route between them:
    * - ``state_target``, ``rate_known``
      - the divider, as it loads ``target``
      - the fill compare that ends ``FILL``
+   * - ``target_high``, ``target_low``
+     - the divider, as it loads ``target``
+     - the choice of paced or direct sending
    * - ``divider_status_seen``
      - the status landing
      - the divider's start
