@@ -334,8 +334,9 @@ marker period after that write completes, and then sets the enable, so that
 the client's fault markers are on its lanes before its first data column.
 
 A client is squelched while its group is not aligned, while the client is not
-enabled and while its FIFO fills to its target after the group comes up or
-after an underflow. A squelched client sends idle columns and markers with
+enabled and, if it is paced, while its FIFO fills to its target after the
+group comes up or after an underflow. A client sent direct is unsquelched at
+its first FIFO entry. A squelched client sends idle columns and markers with
 the fault bit set, and no data. A client whose group carries no byte (Cn 0
 in every frame) has no first FIFO entry, so it stays squelched, with fault
 markers and ``TX_STATUS`` bit 0 set, until its first entry.
@@ -1427,7 +1428,8 @@ the end of ``S`` + 3, and the line is full 14 loads later, at the end of
 client byte is taken from the first column that reaches the packing stage
 in cycle ``S`` + 17 or later, and it opens a new FIFO entry with the first
 flag set, exactly as after the group comes up. The client is unsquelched once
-its FIFO has reached its target fill. Its stream resumes at a later byte of
+its FIFO has reached its target fill, or at that entry if it is sent direct.
+Its stream resumes at a later byte of
 the client, never repeating one, and ``CLIENT_BYTES`` and ``TX_COLUMNS``
 continue from the counts they held. Enabling a client whose group has no
 provisioned member starts nothing until the group is provisioned and
@@ -1450,17 +1452,19 @@ for 90 MB/s on 3 lanes).
      - Time
    * - column data line full
      - 17 core cycles (0.34 µs)
-   * - first FIFO entry written, with ``L`` client bytes
+   * - first FIFO entry written, with ``L`` client bytes or fewer after 1 µs
      - 4 core cycles, plus up to 16 overhead columns (0.36 µs at 45 MB/s per member) and ``T`` while the first client bytes arrive
    * - entry seen by the transmitter
      - 10 tx cycles (0.1 µs)
-   * - FIFO at its target fill
+   * - FIFO at its target fill, for a paced client
      - 178 slots of client data (4.0 µs), within 0.36 µs either way because the overhead columns bring no entry, plus up to ``T``
    * - first data column at the lane pins
      - the NCO's first carry, within ``T`` and one marker slot, and the scheduler and lane pipeline, at most 0.3 µs
 
-The first data column therefore follows ``S`` by at least 4.2 µs and by
-at most 5.6 µs + 3 ``T``, which is 5.7 µs for the example above. The steps
+The first data column of a paced client therefore follows ``S`` by at least
+4.2 µs and by at most 5.6 µs + 3 ``T``, which is 5.7 µs for the example
+above. A client sent direct skips the target fill, so its first data column
+comes about 4 µs sooner. The steps
 assume that the group stays aligned and that the rate window in force
 matches the client rate.
 
