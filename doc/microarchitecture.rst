@@ -1066,8 +1066,6 @@ whose feed-forward comes from the window Cn sum and core cycles, with a fill
 term holding the FIFO at its target fill of 4 µs. It sends a data column when
 the NCO asks for one and an entry is there, and an idle column otherwise.
 A slow client is sent direct instead (section Direct and paced sending).
-Each column carries its entry's byte count (``column_count``) to the
-scheduler, which sends idle on the client's lanes at and above it.
 ``lane_scheduler`` numbers the symbol slots (four per nine ``tx_clock``
 cycles), inserts the marker columns and hands each lane its symbol. It
 works out the owner of each lane from the clients' lane ranges in three
@@ -1075,7 +1073,7 @@ register stages. A client's range counts from its enable until the range
 changes or tx is reset, so a disabled client keeps its lanes and its
 markers. A lane stays with its owner while the owner's range covers it, and
 a free lane goes to the lowest-numbered client whose range covers it
-(section Lane hand-over). A client's column carries its byte count
+(section Lane hand-over). A client's column carries its entry's byte count
 (``column_count``, 1 to 16), and the lanes of the client's range at and
 above that count send idle in the slot.
 ``lane_transmitter`` (one per lane) turns 9-bit symbols into four bits per
@@ -1176,6 +1174,9 @@ only flops and a cycle needs at most one route between them:
    * - ``state_target``, ``rate_known``
      - the divider, as it loads ``target``
      - the fill compare that ends ``FILL``
+   * - ``target_high``, ``target_low``
+     - the divider, as it loads ``target``
+     - the choice of paced or direct sending
    * - ``divider_status_seen``
      - the status landing
      - the divider's start
@@ -1187,8 +1188,10 @@ cycle, so every sum and every carry are those of the earlier design. While
 the client is paced, the outputs are cycle-identical to those of release 1.0
 (commit 7fcfca1), which the unit bench ``tb_client_transmitter`` checks by
 running both side by side on random status, FIFO heads, fill and slots, with
-resets in mid-traffic. The mode flag ``paced`` sits with the state logic and
-takes part in the pop as a plain input beside the carry.
+resets in mid-traffic. The mode flag ``paced`` sits with the state logic, and
+the pop takes run and the landed data slot from one flop (``data_slot``)
+loaded a cycle ahead, so the mode adds no logic level between the carry and
+the pop.
 
 ``flow/ooc/crossing_levels.py`` checks the rule on the synthesized netlist of
 ``tx_path`` (``flow/ooc/tx_path.v``, the four client FIFOs, ``tx_core`` and
