@@ -15,9 +15,11 @@ constexpr int64_t SLOT_FS = 22500000;
 constexpr int ALIGN_ATTEMPTS = 6;
 
 // A symbol that the tx reset finds in the serializers, the right elastic FIFO or the output
-// cells still leaves whole, so idle is asked for only from ten slots after the reset.
+// cells still leaves whole, so idle is asked for only from ten slots after the reset. The
+// first marker enters the symbol register within 0.4 us of the release and gets the same
+// ten slots to reach the pins.
 constexpr int64_t QUIET_MARGIN_FS = 10 * SLOT_FS;
-constexpr int64_t FIRST_MARKER_LIMIT_FS = 10000000000LL;
+constexpr int64_t FIRST_MARKER_LIMIT_FS = 400000000 + QUIET_MARGIN_FS;
 
 std::string lane_text(int lane) { return "output lane " + std::to_string(lane); }
 
@@ -78,8 +80,8 @@ void OutputDecoder::tx_reset(int level, int64_t now_fs) {
 // After the release the first marker must come soon, and ahead of any data.
 void OutputDecoder::check_first_marker(int64_t now_fs) {
     if (tx_in_reset_ || tx_release_fs_ < 0 || now_fs - tx_release_fs_ <= FIRST_MARKER_LIMIT_FS) return;
-    error(now_fs, "no marker on any output lane within " + std::to_string(FIRST_MARKER_LIMIT_FS / 1000000000) +
-                      " us of the tx reset release");
+    error(now_fs, "no marker on any output lane within " + std::to_string(FIRST_MARKER_LIMIT_FS / 1000000) +
+                      " ns of the tx reset release");
     marker_due_ = false;
 }
 
@@ -454,6 +456,7 @@ void OutputDecoder::send_column(int client, const Symbol *column, int64_t column
     } else if (data) {
         column_sink_(client, 1, data, bytes, cs.fault, column_fs);
         cs.data_columns++;
+        if (data < cs.lane_count) cs.short_columns++;
     } else {
         column_sink_(client, 0, cs.lane_count, bytes, cs.fault, column_fs);
     }
@@ -551,10 +554,10 @@ void OutputDecoder::assemble(int client, int64_t now_fs) {
 void OutputDecoder::summary() const {
     for (int client = 0; client < CLIENTS; client++) {
         const ClientState &cs = clients_[client];
-        std::printf("tb: client %d: %s, %d lanes, %llu columns, %llu data columns, aligned %llu times\n",
+        std::printf("tb: client %d: %s, %d lanes, %llu columns, %llu data columns (%llu short), aligned %llu times\n",
                     client, cs.aligned ? "aligned" : "not aligned", cs.aligned ? cs.lane_count : 0,
                     (unsigned long long)cs.columns, (unsigned long long)cs.data_columns,
-                    (unsigned long long)cs.alignments);
+                    (unsigned long long)cs.short_columns, (unsigned long long)cs.alignments);
     }
     std::printf("tb: output lanes locked:");
     for (int lane = 0; lane < OUTPUT_LANES; lane++)
