@@ -10,7 +10,10 @@
 // register in the I/O cell, loaded with the next value of the fabric
 // register it copies. We learn of a read a cycle after its edge, so usb_rd_n
 // is held low only while the bytes read and the edge still open leave room
-// for one more byte of the request.
+// for one more byte of the request. Writes are decided in the flag's own
+// cycle, but usb_txe_n only picks the pin values from two sets prepared in
+// registers, and the bytes queued ahead of the pins and the burst read words
+// behind them follow the outcome a cycle later.
 module usb_bridge (
     input  wire        bridge_clock,
     input  wire        bridge_reset,
@@ -60,7 +63,9 @@ module usb_bridge (
     // usb_txe_n is used in the cycle it arrives, because the byte for the
     // next edge depends on it, and it is the only bridge input without an
     // I/O register. Its delay sets the hold at the pin to zero, as for the
-    // data inputs.
+    // data inputs. It only selects between two values prepared from
+    // registers for each register it reaches, and the rest of the bridge
+    // follows the outcome a cycle later from byte_sent.
     wire txe_delayed;
 
     DELAYG #(
@@ -70,7 +75,7 @@ module usb_bridge (
         .Z (txe_delayed)
     );
 
-    wire byte_written = (state == WRITE || state == STREAM) && !write_n && !txe_delayed;
+    wire byte_written = !write_n && !txe_delayed;
 
     // usb_rxf_n and usb_rd_n as they were at the last edge, so byte_read
     // says that a byte moved on it
@@ -83,29 +88,65 @@ module usb_bridge (
     // whose outcome is not yet known
     wire [3:0] read_credit = {1'b0, byte_index} + {3'd0, byte_read} + {3'd0, !read_n};
 
-    // Burst read words. The next word is loaded as the last byte of the
-    // one before goes out, so the bytes follow without a gap.
+    // Bytes ahead of the pins, oldest in the low byte. The oldest is the one
+    // offered at the last edge, and byte_sent says whether it went, so the
+    // bytes still unsent start one further on when it did.
+    reg         byte_sent;
+    reg  [23:0] ahead;
+    reg  [1:0]  ahead_count;
+
+    wire [23:0] unsent       = byte_sent ? {8'h00, ahead[23:8]} : ahead;
+    wire [1:0]  unsent_count = ahead_count - {1'b0, byte_sent};
+
+    // Burst read words. A word is fetched from the readback FIFO into
+    // prefetch whenever prefetch is empty, and moves on to the byte
+    // shifter as its last byte goes ahead.
     reg  [23:0] words_left;
+    reg  [31:0] prefetch;
+    reg         prefetch_valid;
     reg  [2:0]  word_bytes;
     reg  [31:0] word;
     reg         cut;
 
-    wire        streaming  = words_left != 24'd0 && (state == WRITE || state == STREAM);
-    wire        word_spent = word_bytes == 3'd0 || (word_bytes == 3'd1 && state == STREAM && byte_written);
-    wire        cutting    = cut || !stream_ready;
-    wire        word_load  = streaming && word_spent && (stream_valid || cutting);
-    wire [2:0]  bytes_next = word_load ? 3'd4 : word_bytes - {2'd0, state == STREAM && byte_written};
-    wire        more       = bytes_next != 3'd0;
+    wire        streaming     = words_left != 24'd0 && (state == WRITE || state == STREAM);
+    wire        cutting       = cut || !stream_ready;
+    wire        prefetch_load = streaming && !prefetch_valid && (stream_valid || cutting);
 
-    assign stream_read = word_load && !cutting;
+    assign stream_read = prefetch_load && !cutting;
+
+    // Next byte ahead, from the response or the word
+    wire        first        = state == WAIT && response_valid;
+    wire        source_valid = state == WRITE || (state == STREAM && word_bytes != 3'd0);
+    wire [7:0]  source       = (state == WRITE) ? message[63:56] : word[31:24];
+    wire        append       = source_valid && unsent_count != 2'd3;
+    wire        word_append  = append && state == STREAM;
+    wire        word_load    = prefetch_valid && (word_bytes == 3'd0 || (word_bytes == 3'd1 && word_append));
+    wire [2:0]  bytes_next   = word_load ? 3'd4 : word_bytes - {2'd0, word_append};
+
+    // The last byte of a response is on the pins, and once it has gone
+    // the bridge is idle.
+    wire        drained    = state == STREAM && !streaming && !prefetch_valid && word_bytes == 3'd0;
+    wire        final_byte = drained && unsent_count == 2'd1;
+    wire        finished   = drained && unsent_count == 2'd0;
+
+    // Pin values for the next edge, with the byte refused or taken. The
+    // header's first byte goes to the pins as the response arrives.
+    wire [7:0]  data_refused    = first ? response_status : unsent[7:0];
+    wire [7:0]  data_taken      = unsent[15:8];
+    wire        write_n_refused = !first && unsent_count == 2'd0;
+    wire        write_n_taken   = unsent_count < 2'd2;
+    wire        drive_refused   = first || drive;
+    wire        drive_taken     = drive && !final_byte;
+
+    wire [7:0]  data_next    = byte_written ? data_taken : data_refused;
+    wire        write_n_next = byte_written ? write_n_taken : write_n_refused;
+    wire        drive_next   = byte_written ? drive_taken : drive_refused;
 
     // Next state
     reg [2:0]  state_next;
     reg [2:0]  index_next;
     reg        read_n_next;
-    reg        write_n_next;
     reg        enable_n_next;
-    reg        drive_next;
     reg [23:0] words_next;
     reg        cut_next;
     reg        stream_cut_next;
@@ -114,10 +155,8 @@ module usb_bridge (
         state_next      = state;
         index_next      = byte_index;
         read_n_next     = read_n;
-        write_n_next    = write_n;
         enable_n_next   = enable_n;
-        drive_next      = drive;
-        words_next      = word_load ? words_left - 24'd1 : words_left;
+        words_next      = prefetch_load ? words_left - 24'd1 : words_left;
         cut_next        = cut;
         stream_cut_next = 1'b0;
 
@@ -155,39 +194,33 @@ module usb_bridge (
                 end
             end
 
+            // The first three header bytes go ahead at once.
             WAIT: begin
                 if (response_valid) begin
-                    drive_next   = 1'b1;
-                    write_n_next = 1'b0;
-                    words_next   = response_words;
-                    state_next   = WRITE;
+                    index_next = 3'd3;
+                    words_next = response_words;
+                    state_next = WRITE;
                 end
             end
 
             WRITE: begin
-                if (byte_written) begin
+                if (append) begin
                     index_next = byte_index + 3'd1;
-                    if (byte_index == 3'd7) begin
-                        if (words_left != 24'd0 || word_bytes != 3'd0) begin
-                            write_n_next = !more;
-                            state_next   = STREAM;
-                        end else begin
-                            write_n_next = 1'b1;
-                            drive_next   = 1'b0;
-                            state_next   = IDLE;
-                        end
-                    end
+                    if (byte_index == 3'd7)
+                        state_next = STREAM;
                 end
             end
 
-            // usb_wr_n is low only while a byte is ready.
+            // The cycle after the last byte went counts as idle, so the
+            // next request is read as soon as it would have been from IDLE.
             STREAM: begin
-                if (!more && words_left == 24'd0) begin
-                    write_n_next = 1'b1;
-                    drive_next   = 1'b0;
-                    state_next   = IDLE;
-                end else begin
-                    write_n_next = !more;
+                if (finished) begin
+                    index_next = 3'd0;
+                    state_next = IDLE;
+                    if (!rxf_seen) begin
+                        enable_n_next = 1'b0;
+                        state_next    = TURN_IN;
+                    end
                 end
             end
 
@@ -197,29 +230,35 @@ module usb_bridge (
 
     always @(posedge bridge_clock or posedge bridge_reset) begin
         if (bridge_reset) begin
-            state       <= IDLE;
-            byte_index  <= 3'd0;
-            read_n      <= 1'b1;
-            read_seen_n <= 1'b1;
-            write_n     <= 1'b1;
-            enable_n    <= 1'b1;
-            drive       <= 1'b0;
-            words_left  <= 24'd0;
-            word_bytes  <= 3'd0;
-            cut         <= 1'b0;
-            stream_cut  <= 1'b0;
+            state          <= IDLE;
+            byte_index     <= 3'd0;
+            read_n         <= 1'b1;
+            read_seen_n    <= 1'b1;
+            write_n        <= 1'b1;
+            byte_sent      <= 1'b0;
+            enable_n       <= 1'b1;
+            drive          <= 1'b0;
+            ahead_count    <= 2'd0;
+            words_left     <= 24'd0;
+            prefetch_valid <= 1'b0;
+            word_bytes     <= 3'd0;
+            cut            <= 1'b0;
+            stream_cut     <= 1'b0;
         end else begin
-            state       <= state_next;
-            byte_index  <= index_next;
-            read_n      <= read_n_next;
-            read_seen_n <= read_n;
-            write_n     <= write_n_next;
-            enable_n    <= enable_n_next;
-            drive       <= drive_next;
-            words_left  <= words_next;
-            word_bytes  <= bytes_next;
-            cut         <= cut_next;
-            stream_cut  <= stream_cut_next;
+            state          <= state_next;
+            byte_index     <= index_next;
+            read_n         <= read_n_next;
+            read_seen_n    <= read_n;
+            write_n        <= write_n_next;
+            byte_sent      <= byte_written;
+            enable_n       <= enable_n_next;
+            drive          <= drive_next;
+            ahead_count    <= first ? 2'd3 : unsent_count + {1'b0, append};
+            words_left     <= words_next;
+            prefetch_valid <= prefetch_load || (prefetch_valid && !word_load);
+            word_bytes     <= bytes_next;
+            cut            <= cut_next;
+            stream_cut     <= stream_cut_next;
         end
     end
 
@@ -242,33 +281,38 @@ module usb_bridge (
     end
 
     // Response bytes out, most significant first
-    reg [63:0] message_next;
-    reg [31:0] word_next;
+    wire [63:0] header = {response_status, request_tag, request_address, response_data};
+    reg  [63:0] message_next;
+    reg  [23:0] ahead_next;
 
     always @(*) begin
         message_next = message;
         if (byte_read)
             message_next = {message[55:0], data_captured};
-        else if (state == WAIT && response_valid)
-            message_next = {response_status, request_tag, request_address, response_data};
-        else if (byte_written)
+        else if (first)
+            message_next = {header[39:0], 24'd0};
+        else if (append && state == WRITE)
             message_next = {message[55:0], 8'h00};
     end
 
     always @(*) begin
-        word_next = word;
-        if (word_load)
-            word_next = cutting ? 32'd0 : stream_data;
-        else if (state == STREAM && byte_written)
-            word_next = {word[23:0], 8'h00};
+        ahead_next = unsent;
+        if (first)
+            ahead_next = {header[47:40], header[55:48], header[63:56]};
+        else if (append)
+            ahead_next[unsent_count * 8 +: 8] = source;
     end
 
     always @(posedge bridge_clock) begin
         message <= message_next;
-        word    <= word_next;
+        ahead   <= ahead_next;
+        if (prefetch_load)
+            prefetch <= cutting ? 32'd0 : stream_data;
+        if (word_load)
+            word <= prefetch;
+        else if (word_append)
+            word <= {word[23:0], 8'h00};
     end
-
-    wire [7:0] data_next = (state_next == STREAM) ? word_next[31:24] : message_next[63:56];
 
     // Flag register. It presets to the idle level, so the bridge does not
     // start a read as the reset ends.
@@ -356,5 +400,20 @@ module usb_bridge (
             );
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // Refused byte offered again
+    reg       refused;
+    reg [7:0] refused_data;
+
+    always @(posedge bridge_clock) begin
+        if (!bridge_reset && refused && (usb_wr_n || usb_data_out != refused_data))
+            $error("usb_bridge: the byte refused at the last edge is not offered again");
+        if (!bridge_reset && finished && drive)
+            $error("usb_bridge: usb_data still driven after the last byte went");
+        refused      <= !bridge_reset && !usb_wr_n && usb_txe_n;
+        refused_data <= usb_data_out;
+    end
+`endif
 
 endmodule

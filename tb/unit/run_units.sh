@@ -326,7 +326,7 @@ else
 fi
 broken trace_control rtl/trace/trace_control.v "if (stop) begin" "if (stop \&\& !event_seen) begin" \
     tb/unit/tb_trace_capture.v $(echo $trace_sources | tr ' ' '\n' | grep -v trace_control) rtl/common/*.v rtl/asic/*.v
-broken burst_read rtl/shell/usb_bridge.v "wire        cutting    = cut || !stream_ready;" "wire        cutting    = 1'b0;" \
+broken burst_read rtl/shell/usb_bridge.v "wire        cutting       = cut || !stream_ready;" "wire        cutting       = 1'b0;" \
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
     sim/ecp5/*.v
 
