@@ -58,7 +58,7 @@ module usb_bridge (
     reg        read_n;
     reg        write_n;
     reg        enable_n;
-    reg        drive;
+    reg        released;
 
     // usb_txe_n is used in the cycle it arrives, because the byte for the
     // next edge depends on it, and it is the only bridge input without an
@@ -131,16 +131,37 @@ module usb_bridge (
 
     // Pin values for the next edge, with the byte refused or taken. The
     // header's first byte goes to the pins as the response arrives.
-    wire [7:0]  data_refused    = first ? response_status : unsent[7:0];
-    wire [7:0]  data_taken      = unsent[15:8];
-    wire        write_n_refused = !first && unsent_count == 2'd0;
-    wire        write_n_taken   = unsent_count < 2'd2;
-    wire        drive_refused   = first || drive;
-    wire        drive_taken     = drive && !final_byte;
+    wire [7:0]  data_refused     = first ? response_status : unsent[7:0];
+    wire [7:0]  data_taken       = unsent[15:8];
+    wire        write_n_refused  = !first && unsent_count == 2'd0;
+    wire        write_n_taken    = unsent_count < 2'd2;
+    wire        released_refused = released && !first;
+    wire        released_taken   = released || final_byte;
 
-    wire [7:0]  data_next    = byte_written ? data_taken : data_refused;
-    wire        write_n_next = byte_written ? write_n_taken : write_n_refused;
-    wire        drive_next   = byte_written ? drive_taken : drive_refused;
+    // Each pin value is selected in a LUT4 of its own, with the flag and
+    // write_n as the select. Left to synthesis, byte_written is shared and
+    // a second LUT follows it, which the budget of the flag does not allow.
+    wire [9:0]  values_refused = {released_refused, write_n_refused, data_refused};
+    wire [9:0]  values_taken   = {released_taken, write_n_taken, data_taken};
+    wire [9:0]  values_next;
+    wire [7:0]  data_next     = values_next[7:0];
+    wire        write_n_next  = values_next[8];
+    wire        released_next = values_next[9];
+
+    genvar i;
+    generate
+        for (i = 0; i < 10; i = i + 1) begin : select
+            LUT4 #(
+                .INIT (16'hFE10)
+            ) pick (
+                .A (txe_delayed),
+                .B (write_n),
+                .C (values_taken[i]),
+                .D (values_refused[i]),
+                .Z (values_next[i])
+            );
+        end
+    endgenerate
 
     // Next state
     reg [2:0]  state_next;
@@ -237,7 +258,7 @@ module usb_bridge (
             write_n        <= 1'b1;
             byte_sent      <= 1'b0;
             enable_n       <= 1'b1;
-            drive          <= 1'b0;
+            released       <= 1'b1;
             ahead_count    <= 2'd0;
             words_left     <= 24'd0;
             prefetch_valid <= 1'b0;
@@ -252,7 +273,7 @@ module usb_bridge (
             write_n        <= write_n_next;
             byte_sent      <= byte_written;
             enable_n       <= enable_n_next;
-            drive          <= drive_next;
+            released       <= released_next;
             ahead_count    <= first ? 2'd3 : unsent_count + {1'b0, append};
             words_left     <= words_next;
             prefetch_valid <= prefetch_load || (prefetch_valid && !word_load);
@@ -360,7 +381,6 @@ module usb_bridge (
 
     // Data registers. The three registers of a pin share one I/O cell, and
     // with it one clock and one set/reset line.
-    genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : data_pin
             OFS1P3DX out_cell (
@@ -372,7 +392,7 @@ module usb_bridge (
             );
 
             OFS1P3BX release_cell (
-                .D    (!drive_next),
+                .D    (released_next),
                 .SP   (1'b1),
                 .SCLK (bridge_clock),
                 .PD   (bridge_reset),
@@ -409,7 +429,7 @@ module usb_bridge (
     always @(posedge bridge_clock) begin
         if (!bridge_reset && refused && (usb_wr_n || usb_data_out != refused_data))
             $error("usb_bridge: the byte refused at the last edge is not offered again");
-        if (!bridge_reset && finished && drive)
+        if (!bridge_reset && finished && !released)
             $error("usb_bridge: usb_data still driven after the last byte went");
         refused      <= !bridge_reset && !usb_wr_n && usb_txe_n;
         refused_data <= usb_data_out;
