@@ -990,6 +990,12 @@ pin and ``usb_rxf_n`` go through a DELAYG in SCLK_ZEROHOLD mode into an
 IREG, both in the pin's own I/O cell. ``usb_txe_n`` is the exception. It
 goes through the same delay in its I/O cell but then straight into the
 fabric, where it decides the next strobe and data values in the same cycle.
+There it is only the select of ten LUT4 cells, one for each data bit,
+``usb_wr_n`` and the data release, and each cell picks between two values
+that ``usb_bridge`` has prepared from registers, one for a refused byte and
+one for a taken byte. The cells load the I/O registers and three flops of
+the bridge, 20 register inputs in all, so ``F`` below is one LUT and its
+routing. The rest of the bridge follows the outcome a cycle later.
 
 The two flags differ because of what the bridge must decide before it knows
 the outcome of an edge. With ``usb_rxf_n`` registered, we learn a cycle

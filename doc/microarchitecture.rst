@@ -1424,14 +1424,61 @@ command through the burst read's crossing. Once the command is acknowledged
 it answers with the header, and ``usb_bridge`` then sends ``1,024 L`` bytes
 from the burst read FIFO. If the sdram domain stops being ready while these
 go out, ``usb_bridge`` sends the rest as 0x00 and pulses the cut counter, so
-it never waits for words that will not come. It keeps the cut once seen,
+it never waits for words that will not come. Words that it has already taken
+from the FIFO (at most two) still go out. It keeps the cut once seen,
 because a short reset may be over before the bridge next needs a word, and
 the reset has emptied the FIFO and the engine. The sdram clock comes from
 the left PLL, whose loss of lock resets the domain too, so a stopped clock
 never leaves words behind for the next burst read.
 
-The next word is loaded as the last byte of the word before goes out, so a
-burst read leaves the bridge at one byte per ``usb_clk`` cycle whenever the
+Each edge loads the output registers with the byte for the edge after it.
+That byte is the same one again if the USB chip refuses the byte on this
+edge and the next one if it takes it, and ``usb_txe_n`` tells which only in
+the cycle before this edge, so we keep the flag to one LUT in that cycle. It passes its delay in the I/O cell and is then the
+select of ten LUT4 cells next to the pins, one for each pin value, which pick
+between two values prepared from registers:
+
+.. list-table:: Registers loaded through ``usb_txe_n``
+   :header-rows: 1
+
+   * - Registers
+     - Byte refused or none offered
+     - Byte taken
+   * - ``usb_data`` output registers
+     - oldest unsent byte, or the status as the response arrives
+     - next unsent byte
+   * - ``usb_wr_n`` output register and ``write_n``
+     - low while a byte is unsent
+     - low while two are
+   * - data release registers and ``released``
+     - unchanged, low from the response's arrival
+     - high once the last byte goes
+   * - ``byte_sent``
+     - low
+     - high
+
+The bridge's other registers follow a cycle later, from ``byte_sent``. Up to
+three bytes wait ahead of the pins in ``ahead``, the oldest being the one
+offered at the last edge, so the unsent bytes, and with them both candidates,
+are known from registers. One byte joins them each cycle from the header
+shifter (``message``) or the burst read word (``word``) while fewer than
+three are unsent, which keeps the next byte ready at one byte per cycle. The
+word is loaded from a prefetch word, and the prefetch word pops the readback
+FIFO whenever it is empty, so the FIFO's read side runs from flops and never
+from the flag. The first three header bytes go ahead as the response
+arrives, the first straight to the pins, and the cycle after the last byte
+has gone counts as idle. A response therefore starts and ends on the same
+edges as with the flag used directly, and only the first data byte of a
+burst read that waits for the FIFO comes up to three cycles later.
+
+For example, if the chip refuses the fourth header byte, the pins keep it,
+and in the next cycle ``byte_sent`` is low, so the byte stays the oldest in
+``ahead`` and is offered again. If it is taken instead, the fifth byte is
+already the second unsent one and goes to the pins on that edge. A testbench
+assertion in ``usb_bridge`` checks that a refused byte is offered again
+unchanged.
+
+A burst read leaves the bridge at one byte per ``usb_clk`` cycle whenever the
 USB chip takes it. The capture side's 512-word FIFOs and the controller keep
 up with that while a four-channel capture runs (``trace_loss_of_frame`` with
 ``+usb_stall=0``: 59.9 MB/s).
