@@ -1460,7 +1460,7 @@ testbench and the model were written from the specification by others.
      - What it runs
      - Seen to fail on
    * - ``unit``
-     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios and in the SRAM form with its output register at two more, in the SRAM form with its head in the macro's output register at two more, each beside a twin with its head in flops whose every port must agree at every edge, and once more through the DP16KD model on the block RAM of the FPGA mapping, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing, with a refused ``CLIENT_CONFIG`` write of each of the first two reason codes; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count, and random ``CLIENT_CONFIG`` writes taken or refused by a reference of the lane rules; the peak store through the core registers, with a sample every cycle in scan order, ``PEAK_DELAY`` reads and clears of random members, sleeps of 1 to 20 cycles at every phase and long ones, and a core reset in mid-run followed by an access in the first cycle the register block takes, every written-back peak and every answer checked against a reference; the group reader at the skew limit, where a skew held over 15,360 bytes with every member in frame must drop the group with cause bit 17 no earlier than 8,192 cycles after it went over and at most 64 cycles later, a skew over the limit for 8,000 and then 6,000 cycles with a return in between must not, an exclusion 6,000 cycles into a skew over the limit must start the 8,192 cycles again, a member 100,000 bytes behind the reader must drop it at once (within 64 cycles) with bit 17 alone, one 70,000 bytes ahead with bit 17 or the overflow, and an idle member that leaves frame with the skew over the limit, 300 cycles after its writes stop as the latest or the earliest member or after 4,565 cycles of slipping two bytes a frame, must be held out with the group up for 10,000 cycles more; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one; the SRAM models, on one clock with each word read in the cycle after its write, and across two clocks with a read beside a write of another word at a shared edge and reads 5 ns and 30 ns after a write. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
+     - Icarus benches in ``tb/unit``: the crossing FIFO with each side reset alone in mid-traffic and an access in the first cycle after, in five sizes and clock ratios and in the SRAM form with its output register at two more, in the SRAM form with its head in the macro's output register at two more, each beside a twin with its head in flops whose every port must agree at every edge, and once more through the DP16KD model on the block RAM of the FPGA mapping, every head word checked while it is offered, and half the resets caught two edges late by the other side's reset flops; the framer at 64 and 256 columns; the deskew buffer; the lane receiver at all eight bit offsets; the lane monitor; the core registers through the register crossing, with a refused ``CLIENT_CONFIG`` write of each of the first two reason codes; the counter bank and core read path with every event at its fastest rate, reads landing on events, on the sweep and on the clear, and core resets in mid-run, every answer checked against a reference count, and random ``CLIENT_CONFIG`` writes taken or refused by a reference of the lane rules; the peak store through the core registers, with a sample every cycle in scan order, ``PEAK_DELAY`` reads and clears of random members, sleeps of 1 to 20 cycles at every phase and long ones, and a core reset in mid-run followed by an access in the first cycle the register block takes, every written-back peak and every answer checked against a reference; the group reader at the skew limit, where a skew held over 15,360 bytes with every member in frame must drop the group with cause bit 17 no earlier than 8,192 cycles after it went over and at most 64 cycles later, a skew over the limit for 8,000 and then 6,000 cycles with a return in between must not, an exclusion 6,000 cycles into a skew over the limit must start the 8,192 cycles again, a member 100,000 bytes behind the reader must drop it at once (within 64 cycles) with bit 17 alone, one 70,000 bytes ahead with bit 17 or the overflow, and an idle member that leaves frame with the skew over the limit, 300 cycles after its writes stop as the latest or the earliest member or after 4,565 cycles of slipping two bytes a frame, must be held out with the group up for 10,000 cycles more; the SDRAM controller with ``sdram_io`` and a timed SDRAM model at three I/O delay corners, with the data words at the controller's ports checked against those on the SDRAM bus; trace capture against a controller stand-in that keeps up and one that takes a burst only every 40 cycles, which must lose words, flag every run of them and keep the rest exact, and one stalled for 60 µs, at whose end a side's lower channel takes a single freed FIFO entry and loses its next words again, where each run must be counted exactly once, trigger events in the cycle of a stop, a host trigger and the arming cycles, and a host trigger and a stop in every cycle from 1 to 10 after the arm, each of which must be taken exactly when the armed bit shows in its cycle; burst reads through ``usb_bridge``, ``register_master`` and ``trace_readback`` with every status, and a reset of the sdram domain in the middle of one, with ``usb_txe_n`` high at about one edge in five, where the bridge's assertion that a refused byte is offered again must also fail a bridge that moves on past a refused byte; the SRAM models, on one clock with each word read in the cycle after its write, and across two clocks with a read beside a write of another word at a shared edge and reads 5 ns and 30 ns after a write. A Verilator bench of the group path (member decoders, resequencers and crossbar) against a line card table, covering the cases from the review of the shared crossbar in *Design review*
      - a FIFO whose read side ignores the write side's reset, a FIFO that takes the other side's pointer into its flags one flop after the synchronizer, a FIFO whose output register takes every read, a block RAM whose output register loads at every edge, a counter bank that drops the event of the take cycle, core registers that take a write sharing a lane, and ones that rank reason code 2 above code 1, a parity pending count of 7 bits, a peak store whose clear drops the sample of its update, one without its sleep flags, a ``PEAK_DELAY`` access that does not wait for its member's update, a counter bank that reads the word being written, which the SRAM model must report, the SRAM bench with a collision on each macro and one at an edge shared by two clocks, each of which must read as X and be reported, an SDRAM controller that writes one cycle too soon after a read, a packer that loses words without the gap flag, a trigger event that wins over a stop in its cycle, a bridge that ignores a reset of the sdram domain during a burst read, and an APPLY without the out-of-frame condition (all run every time)
    * - ``sram-collision-broken``
      - the SRAM model bench ``tb_sram`` in Verilator, as written and with its collisions planted

@@ -330,6 +330,24 @@ broken burst_read rtl/shell/usb_bridge.v "wire        cutting       = cut || !st
     tb/unit/tb_burst_read.v rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v \
     sim/ecp5/*.v
 
+# The bridge's assertion must catch a byte that moves on although usb_txe_n
+# refused it.
+sed -e 's/wire \[7:0\]  data_next     = values_next\[7:0\];/wire [7:0]  data_next     = !write_n ? values_taken[7:0] : values_refused[7:0];/' \
+    rtl/shell/usb_bridge.v > "$out/broken/usb_bridge_refused.v"
+if cmp -s rtl/shell/usb_bridge.v "$out/broken/usb_bridge_refused.v"; then
+    failed=$((failed + 1)); echo "FAIL  burst_read_refused_broken (the planted change no longer applies)"
+else
+    iverilog -g2005 -o "$out/broken_refused.vvp" tb/unit/tb_burst_read.v "$out/broken/usb_bridge_refused.v" \
+        rtl/shell/register_master.v rtl/trace/trace_readback.v rtl/common/*.v rtl/asic/*.v sim/ecp5/*.v \
+        > "$out/broken_refused.log" 2>&1
+    vvp -n "$out/broken_refused.vvp" >> "$out/broken_refused.log" 2>&1
+    if grep -q "^ERROR: .*usb_bridge: the byte refused at the last edge is not offered again" "$out/broken_refused.log"; then
+        passed=$((passed + 1)); echo "PASS  burst_read_refused_broken (assertion caught the planted fault)"
+    else
+        failed=$((failed + 1)); echo "FAIL  burst_read_refused_broken (assertion missed the planted fault)"
+    fi
+fi
+
 # The client transmitter against that of release 1.0, which its NCO and
 # state split retimed without changing any output. The reference is a
 # generated copy (tb/unit/reference/make_reference.sh).
