@@ -995,7 +995,10 @@ There it is only the select of ten LUT4 cells, one for each data bit,
 that ``usb_bridge`` has prepared from registers, one for a refused byte and
 one for a taken byte. The cells load the I/O registers and three flops of
 the bridge, 20 register inputs in all, so ``F`` below is one LUT and its
-routing. The rest of the bridge follows the outcome a cycle later.
+routing. The rest of the bridge follows the outcome a cycle later. Because
+nextpnr does not time the flag, its placer would pull the ten cells towards
+the rest of the bridge, so ``flow/bridge_region.py`` keeps them within four
+rows of the bridge pins before placement.
 
 The two flags differ because of what the bridge must decide before it knows
 the outcome of an edge. With ``usb_rxf_n`` registered, we learn a cycle

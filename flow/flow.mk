@@ -144,19 +144,20 @@ pnr-seeds: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok
 	[ $$status = 0 ] && [ $$others -ge 1 ]
 
 $(BUILD)/pnr/seed%/inputs.sha256: $(BUILD)/synth/armidale.json $(BUILD)/pins/pins.ok FORCE
-	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py,$* $(ROUTER) $(PLACER))
+	$(call hash_inputs,$(BUILD)/synth/armidale.json $(LPF) flow/placement_dump.py flow/bridge_region.py,$* $(ROUTER) $(PLACER))
 
 # nextpnr's exit status is kept in the summary, followed by the timing
 # summary and the input path check, and the summary ends with their verdict.
 # nextpnr does not time usb_txe_n from its I/O cell into the fabric, because
 # the input delay leaves the path without a launch clock, so the check
-# follows it through the delays of the routed design in the SDF.
+# follows it through the delays of the routed design in the SDF, and the
+# flag's select LUTs are placed by the bridge pins.
 $(BUILD)/pnr/seed%/summary.txt: $(BUILD)/pnr/seed%/inputs.sha256
 	rm -f $(@D)/armidale.config $(@D)/report.json $(@D)/routed.json $(@D)/armidale.sdf $@
 	PLACEMENT_DUMP=$(@D)/placement.tsv /usr/bin/time -f "pnr wall %e s, max rss %M kB" -o $(@D)/time.txt \
 		nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 7 --lpf $(LPF) \
 		--placer $(PLACER) --router $(ROUTER) --seed $* \
-		--pre-route flow/placement_dump.py \
+		--pre-place flow/bridge_region.py --pre-route flow/placement_dump.py \
 		--json $(BUILD)/synth/armidale.json \
 		--textcfg $(@D)/armidale.config --report $(@D)/report.json --detailed-timing-report \
 		--write $(@D)/routed.json --sdf $(@D)/armidale.sdf --log $(@D)/nextpnr.log; \
