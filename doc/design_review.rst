@@ -537,3 +537,45 @@ by a taking one, and writes during a reset or to a group that is down.
      - *Receiver interface*, Client output lanes, gives the host a procedure: write the range with the enable clear, wait one marker period (46.08 µs), then enable. A client enabled at once is allowed, and its data before the first marker is stated as lost to a downstream receiver.
      - ``lanes_enable_after_free`` (both orders: the first marker 17 to 40 µs after an immediate enable, and first data 4.18 to 5.24 µs after the enable by the procedure)
      - passed (CI run at afadb86, release 1.2 RTL)
+   * - T1
+     - A tx reset while client 0 holds 3 lanes from lane 2 and client 1 2 lanes from lane 10. tx took the lane owners from each client transmitter's copy of the range, which the reset cleared until the first client status landed, so slot 0 after the release was idle on every lane and the first marker came at slot 2,048, 46 µs later. An enabled client's data resumed 4.5 to 11 µs after the release with no marker in front of it. A range written while tx was held in reset ended the same way.
+     - serious
+     - The slots restart from 0 only once two statuses of every client have landed after the release, the second of which the core offered after it, at most 0.4 µs (*Clock and reset plan*, Reset of one domain). Slot 0 is then a marker column on every held lane.
+     - ``tx_reset_marker_first`` (resets of 3 and 30 µs, clients running), ``tx_reset_marker_first_disabled``, ``tx_reset_range_while_held``, each in the strict lane mode of the output decoder. All three failed on the release 1.2 RTL.
+     - STATUS_CI
+   * - T2
+     - A tx reset in mid-traffic. The reset cleared the serializers asynchronously, so the symbol in flight lost its last bits (a client byte 0xE3 arrived as 0xE2), and the lanes then carried 9-bit zeros, which are data symbols of byte 0x00, in every slot until the next marker.
+     - serious
+     - The lane output stage (symbol timing, symbol register, serializers, right elastic FIFO, tx_r) has a reset of its own that the host cannot reach. The host's tx request is synchronized, the symbol register loads idle at a symbol boundary, and ``tx_reset`` asserts four cycles later. The lanes send whole idle symbols through the reset.
+     - ``tx_reset_lanes_idle`` (a held and a requested reset, a client across both sides), and the assertion in ``lane_scheduler`` that the symbol register is idle while tx is in reset. It failed on the release 1.2 RTL with zeros read as client bytes and data on free lanes.
+     - STATUS_CI
+   * - T3
+     - Client 2 on 2 lanes from lane 0 is written 0x0000020E and, in the next access, 0x8000020E. The column in the shifter as the new range landed was shifted for the old range and placed by the new owners, so it went out as data 0x00 0x00 on lanes 14 and 15, with lanes 0 and 1 idle. Overlapping ranges put part of a column on one range and part on the other.
+     - serious
+     - The shift amounts come from the register that gives the lane indexes, and a client sends data only once its range has been unchanged and wholly its own for 8 tx cycles, so a column in flight at a move goes out whole on the old range or not at all.
+     - ``lanes_move_in_flight`` (the case above, four moves) and ``lanes_move_overlap_in_flight`` (eight moves onto shared lanes). Both failed on the release 1.2 RTL.
+     - STATUS_CI
+   * - T4
+     - A client of one byte a frame: on 4 lanes with 64-column frames its bytes left 31.2 µs after the latest member, on 2 lanes with 256-column frames 40.5 µs, against 20. On 1 lane it underflowed 5 times in 600 µs, each a squelch, and a client of 0.83 bytes a frame whose first frame had Cn 0 ran its first window on the fill term alone.
+     - serious
+     - The demapper writes a short entry 1 µs after its first byte, which goes out as a short column. A client whose target fill is under 8 entries is sent direct, each entry in the first free slot, with no NCO and no underflow. The first rate window takes the sums after 1, 2, 4 and 8 frames (*Budgets*, Latency and Rate NCO).
+     - ``slow_client_four_lanes``, ``slow_client_two_lanes_full``, ``slow_client_one_lane``, ``slow_client_one_lane_full``, ``slow_client_first_frame_empty`` and ``short_columns_slow_client``, with every client byte's latency checked against 20 µs in every scenario. All failed on the release 1.2 RTL.
+     - STATUS_CI
+   * - T5
+     - The ``usb_txe_n`` path from its I/O cell into the fabric was closed in *Budgets* on a figure from before the bridge's flags moved into I/O cells, and nextpnr does not time it. Placed on seed 1 it was 12.63 ns through 8 LUTs to 227 register inputs beside the readback FIFO, against its 8.53 ns, so a refused byte could be written or one skipped.
+     - serious
+     - ``make full`` measures the path on every seed from nextpnr's SDF and fails a seed over its budget. The bridge prepares each pin value for a refused and a taken byte from registers, and the flag only selects between them in one LUT, 20 register inputs in all, with the readback FIFO popped a cycle later through a prefetch word.
+     - ``input-path-check`` in CI (a routed probe within the budget, and a long path and three broken inputs that it must fail), ``burst_read_refused_broken``, and the path on every seed of the release run
+     - STATUS_FULL
+   * - T6
+     - A constraint fault made where the constraints are written (``flow/pin_plan.py`` giving ``usb_clk`` 48 MHz, or ``lane_l`` LVCMOS25) passed CI, because the pin check only compared the committed constraints with the generator's output.
+     - moderate
+     - A constraint check compares the committed and the generated constraints with the requirements' clock targets, I/O standards and bank supplies, and constraint faults are also drawn in the generator.
+     - ``constraint-check``, ``constraint-check-broken`` and planted faults 13 and 14
+     - STATUS_CI
+   * - T7
+     - The right forwarded clock of a group led by a right member pauses for well under 1.28 µs. Members 10 and 13 wrote exactly 30 bytes in the assertion's 40 cycles, so its guard let the pause through, and its bound of 5 bytes above was tighter than the 15 that *Receiver interface*, Core access timing, allows then.
+     - minor
+     - The assertion allows 15 bytes above, widened by the 3 of write jitter, where the member and its leading member both wrote under 33 bytes in the window. The peak itself was within its specification.
+     - ``peak_pause_right`` (pauses of 60 to 140 ns), which stopped on the assertion on both mappings of the clock wrappers on the release 1.2 RTL
+     - STATUS_CI

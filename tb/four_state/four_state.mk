@@ -34,15 +34,17 @@ four-state:
 	  echo "four-state: FAIL (exit $$(cat $(FOUR_STATE_BUILD)/run.rc)), see $(FOUR_STATE_BUILD)/run.log"; exit 1; \
 	fi
 
-# The bridge's write strobe loses its reset value in a copy of the RTL, and
-# the run passes only if the bench reports that strobe unknown.
+# The bridge's count of bytes ahead of the pins loses its reset value in a
+# copy of the RTL, and the run passes only if the bench reports the write
+# strobe unknown. The strobe's own flop recovers from an unknown start,
+# because both of its candidates are known after reset.
 FOUR_STATE_BROKEN := $(FOUR_STATE_BUILD)/broken
 
 four-state-broken:
 	@rm -rf $(FOUR_STATE_BROKEN)/rtl
 	@mkdir -p $(FOUR_STATE_BROKEN)/rtl
 	@cp -r rtl/* $(FOUR_STATE_BROKEN)/rtl/
-	@sed -i '/if (bridge_reset) begin/,/end else begin/{/write_n *<= 1.b1;/d}' $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v
+	@sed -i '/if (bridge_reset) begin/,/end else begin/{/ahead_count *<= 2.d0;/d}' $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v
 	@if cmp -s rtl/shell/usb_bridge.v $(FOUR_STATE_BROKEN)/rtl/shell/usb_bridge.v; then \
 	  echo "four-state-broken: FAIL, the planted change no longer applies"; exit 1; fi
 	$(call four_state_run,$(FOUR_STATE_BROKEN),$(FOUR_STATE_BROKEN)/rtl/*/*.v)
