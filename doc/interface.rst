@@ -644,8 +644,9 @@ reads 8 blocks (2,048 words, 8,192 bytes) from the start of bank 1, and the
 response begins ``00 07 00 08 00 20 00 00``.
 
 If the sdram domain is reset or its clock stops while the data is being
-sent, the bridge sends the rest of the response as 0x00 bytes, so that the
-response keeps its length, and counts the cut in ``READBACK_CUTS``. The host
+sent, the bridge sends the words that it has already fetched (at most two),
+then the rest of the response as 0x00 bytes, so that the response keeps its
+length, and counts the cut in ``READBACK_CUTS``. The host
 cannot cause this itself, because its own ``DOMAIN_RESET`` write waits behind
 the response, so it follows only a loss of PLL lock.
 
