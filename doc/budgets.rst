@@ -1368,8 +1368,8 @@ the demapper path, the group frame size ``m`` x 960, has a constant factor.
 Synthesis maps four products onto MULT18X18D, one in each resequencer.
 
 The design needs more LUTs than estimated. The table gives each unit's LUTs
-and flip-flops from a synthesis of the RTL of commit afadb86, that of
-release 1.2, which keeps the hierarchy. It has 46 distributed RAMs
+and flip-flops from a synthesis of the RTL of commit 2ec9559, that of
+release 1.3, which keeps the hierarchy. It has 46 distributed RAMs
 (TRELLIS_DPR16X4) besides, which the table does not count as LUTs: 32 in the
 member FIFOs, 8 in the right lane elastic buffer, 5 in the peak store and
 1 in the trace writer. ``make unit-luts`` runs ``synth_ecp5 -nowidelut
@@ -1412,32 +1412,32 @@ and fails on a module that has none.
      - 3,360
    * - Group reader, resequencer with resize control, and a quarter of the crossbar
      - 4
-     - 4,611
+     - 4,615
      - 1,800
-     - 18,442
+     - 18,458
      - 7,200
      - 11,616
    * - GMP demapper, client FIFO and rate NCO
      - 4
-     - 3,936
+     - 4,136
      - 2,200
-     - 15,744
+     - 16,544
      - 8,800
-     - 19,564
+     - 19,624
    * - Client lane transmitter, with the shared lane scheduler spread over 16
      - 16
-     - 181
+     - 215
      - 150
-     - 2,894
+     - 3,447
      - 2,400
-     - 2,404
+     - 2,531
    * - Host bridge, registers and counters
      - 1
-     - 4,779
+     - 4,832
      - 3,000
-     - 4,779
+     - 4,832
      - 3,000
-     - 2,942
+     - 3,002
    * - Group read address multiplexers and status (core glue)
      - 1
      - 1,513
@@ -1454,33 +1454,35 @@ and fails on a module that has none.
      - 3,077
    * - Clocks, resets, lane monitors, reverse overhead and top glue
      - 1
-     - 293
+     - 303
      - none
-     - 293
+     - 303
      - 0
-     - 217
+     - 231
    * - Total
      -
      -
      -
-     - 57,869
+     - 59,301
      - 49,700
-     - 49,304
+     - 49,565
 
-The design comes to 57,869 LUTs by this count, 8,169 (16%) above the
-estimate. The group path and the demappers are 18,186 LUTs over their
+The design comes to 59,301 LUTs by this count, 9,601 (19%) above the
+estimate. The group path and the demappers are 19,002 LUTs over their
 estimates, while the lane, member and deskew rows are 14,944 under. Release
-1.1 (8ee3897) came to 57,214. Since then the lane guard added 473 LUTs to
-the register block, and the client FIFO's head word moved into the block
-RAM's output register, 572 flip-flops fewer in the demapper row. The
-block RAMs of the rows agree with the Block RAM table, 149 in all.
+1.2 (afadb86) came to 57,869. Since then the short entries, direct sending
+and the first rate window added 800 LUTs to the demapper row, the lane
+output stage's own reset, the settled ranges and the short columns 553 to
+the transmitter row, and the bridge's prepared pin values 53 to the
+register row. The block RAMs of the rows agree with the Block RAM table,
+149 in all.
 
-The flattened synthesis that is placed (``make synth`` at afadb86, in the
-release 1.2 run) has 45,112 LUT4 and 4,951 CCU2C, 55,014 LUTs by the same
-count, and 48,600 flip-flops, and nextpnr packs it into 58,756 TRELLIS_COMB
-cells, 70% of the device, and 48,451 TRELLIS_FF. Release 1.1 (8ee3897) had
-54,509 LUTs and 48,914 flip-flops and packed into 58,177 cells and 48,765
-TRELLIS_FF. The first release 1.0 run
+The flattened synthesis that is placed (``make synth`` at 2ec9559, in the
+release 1.3 run) has 46,429 LUT4 and 5,025 CCU2C, 56,479 LUTs by the same
+count, and 48,921 flip-flops, and nextpnr packs it into 60,339 TRELLIS_COMB
+cells, 72% of the device, and 48,772 TRELLIS_FF. Release 1.2 (afadb86) had
+55,014 LUTs and 48,600 flip-flops and packed into 58,756 cells and 48,451
+TRELLIS_FF, and release 1.1 (8ee3897) 54,509 LUTs in 58,177 cells. The first release 1.0 run
 (86358ea) had 57,711 LUTs and packed into 61,363 cells. Until ec88a50 that netlist had
 logic that this count does not show. ``deskew_buffer`` alone at 86358ea
 (``synth_ecp5 -nowidelut``, full frame size) has 194 LUT4, 26 CCU2C and 213
@@ -1504,21 +1506,22 @@ all in the deskew buffers, 86.5 LUTs and 107.5 flip-flops per controller
 Each member decodes its own VCOH and JC bytes once (``member_overhead``,
 111 LUTs), and one crossbar serves the four groups. The crossbar still has a
 16 x 16 byte plane for each group (5,696 LUTs in all), and each group reader
-takes 2,125 LUTs and each resequencer 1,051, so the group path is 2.6 times
+takes 2,140 LUTs and each resequencer 1,051, so the group path is 2.6 times
 its estimate. One crossbar of 16 slots with a rotation per group would save
 about 2,200 LUTs, but a group's slots would then move whenever another
-group's members change, and it was not tried. Each demapper takes 2,842
-LUTs, its client FIFO 450 and its rate NCO (``client_transmitter``) 564.
+group's members change, and it was not tried. Each demapper takes 3,030
+LUTs, its client FIFO 469 and its rate NCO (``client_transmitter``) 633.
 
 The core counters sit in one block RAM (runs/ooc-registers.md). The register
-row is 1,582 LUTs above the estimate: ``core_registers`` takes 1,216 and its
-counter bank 1,479, with the parity error counters, while the bridge, the
-register master and the lane and transmit register blocks take 1,887.
+row is 1,832 LUTs above the estimate: ``core_registers`` takes 1,455, its
+counter bank 1,373 with the parity error counters and the peak store 73,
+while the bridge, the register master and the lane and transmit register
+blocks take 1,931.
 
-Trace capture comes to 3,359 LUTs: the two lane-side packers take 372 LUTs
-each, the burst writer 1,172, the registers and trigger logic 506, the
-burst read engine with its FIFO 413, and the capture FIFOs with the unit's
-own logic 524. The SDRAM controller and its pins add 916, so the unit is 22%
+Trace capture comes to 3,432 LUTs: the two lane-side packers take 372 LUTs
+each, the burst writer 1,174, the registers and trigger logic 508, the
+burst read engine with its FIFO 430, and the capture FIFOs with the unit's
+own logic 576. The SDRAM controller and its pins add 916, so the unit is 24%
 over its estimate. Most of the writer's LUTs are its per-channel positions
 and counters (four 21-bit entry positions, 18-bit write positions, trigger
 positions and 24-bit post-trigger counts), which a smaller
