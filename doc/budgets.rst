@@ -1123,7 +1123,7 @@ this table:
      - ``usb_clk``
      - 8.53 ns
 
-In the release layout ``F`` is RELEASE_FIGURE.
+In the release 1.3 run (``make full`` at 2ec9559) ``F`` is 3.33 ns on seed 1 and 2.98 to 3.33 ns over the four seeds, through one LUT to 20 register inputs.
 
 Two parts of this budget are still open. Our outputs close only for a
 primary clock insertion ``G`` of up to 2.07 ns, which is assumed until the
@@ -1271,6 +1271,11 @@ a minute and runs in CI.
      - 104, 26 of them behind their input delay, and 11 without a register by the table
      - 0
      - pass
+   * - release 1.3 run (commit 2ec9559, seed 1)
+     - 115
+     - 104, 26 of them behind their input delay, and 11 without a register by the table
+     - 0
+     - pass
    * - probe (commit 1e1bafa)
      - 6
      - 3, two of them behind their input delay
@@ -1302,8 +1307,10 @@ doc/budgets.rst --lpf constraints/armidale.lpf --routed
 build/pnr/seed1/routed.json``, with the table as it was then, before the
 Input delay column. Against the present table run I would also fail on its
 24 data inputs without a delay. ``make io-register-check`` passed on the
-whole design in the release 1.2 run (commit afadb86, seed 1), with every
-register and input delay of the table in place (``runs/release-1.2.md``).
+whole design in the release 1.2 run (commit afadb86, seed 1) and in the
+release 1.3 run (commit 2ec9559, seed 1), with every register and input
+delay of the table in place (``runs/release-1.2.md``,
+``runs/release-1.3.md``).
 
 Resources
 ---------

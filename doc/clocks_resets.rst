@@ -663,15 +663,17 @@ it to one tx_r period like the other reset causes. The paths from
 tx_r sat in the reset block, and its single route to the elastic FIFO was
 the tx_r critical path of the release 1.1 run (7.41 ns of routing on seed 1,
 *Floorplan*, section Timing by clock domain). In the release 1.2 run the
-crossing into ``right_bank_reset`` measured 7.30 ns on seed 1 in the routed
-crossing check, against its bound of 10 ns.
+crossing into ``right_bank_reset`` from the tx reset measured 7.30 ns on
+seed 1 in the routed crossing check, and in the release 1.3 run from
+``tx_lane_reset`` 5.00 ns, against its bound of 10 ns.
 
 The host's tx request is the one bit of ``DOMAIN_RESET`` that does not go
 straight into a ``domain_reset``. It passes a ``sync_bit`` on ``tx_clock``,
 because the lanes must load idle at a known edge before ``tx_reset`` is
 asserted. The bit changes only when the host writes the register, so a late
 settle of the first flop only delays the idle and the reset by a cycle. Its
-path is bounded like any ``sync_bit`` input, by one tx period.
+path is bounded like any ``sync_bit`` input, by one tx period, and was
+1.55 ns on seed 1 of the release 1.3 run.
 
 The resequencer's ``aligned`` is the AND of four core flops (``running``,
 ``packet_ok``, ``set_valid`` and ``cn_ok``), and it can glitch when two of

@@ -46,13 +46,13 @@ by side with every clock target (`pnr-seeds`), packs the committed seed's
 bitstream (`pnr`), checks the routed delay of every clock crossing
 (`crossing-check`), checks that every timed port has its register in the
 I/O cell (`io-register-check`), runs the full-frame simulation and the
-full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, about 11 minutes after synthesis, kept out of CI because its Verilator build alone takes about 10 of them), with the place-and-route runs beside the simulations (`flow/full.sh`). Each seed's
+full-length runs (`sim-long`) and the netlist smoke test (`sim-netlist`, the top-level testbench on the synthesized netlist, 15 minutes after synthesis in the release 1.3 run, kept out of CI because its Verilator build takes most of them), with the place-and-route runs beside the simulations (`flow/full.sh`). Each seed's
 summary also gives the longest routed path of `usb_txe_n` from its I/O cell
 into the fabric, which nextpnr does not time, and a seed over its budget
 fails. `sim-long` builds the testbench at full size
 (256 columns, the full trace ring) with its rate measurement and runs the
 scenarios of `tests/cases/long` three side by side, all 14 of them in
-1,823 s in the release 1.2 run (`runs/full-length.md`). The
+2,124 s in the release 1.3 run (`runs/release-1.3.md`). The
 place and route of the four seeds takes one to two hours a seed. `make
 sim-asic` runs the
 short-frame scenarios on the ASIC mapping of the clock wrappers, and `make
@@ -78,31 +78,28 @@ stage reruns when the content of its inputs changes. Every stage of
 `make -f flow/flow.mk synth BUILD=/scratch/other` leaves `build/` alone, and
 the netlist targets of `tb/tb.mk` read the synthesis of the same `BUILD`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the RTL of commit `afadb86`. Its release run is `make full`
-from a clean clone of `afadb86` with an empty `build/`, started at 07:38 UTC
-on 22 December and ended at 09:31 with `full: PASS in 6813 s`
-(`runs/release-1.2.md`). An earlier start of the same run was cut off when
-its machine was shut down. CI figures come from `.ci/run` on a
-clean clone of `afadb86`. Later commits change only documents and
-`flow/unit_luts.py`, which `make full` does not run. The routed checks read
-tables in *Clock and reset plan* and *Budgets*, whose prose changed after
-the release; with the later documents both checks give the same result on
-the release run's routed seed 1.
-Figures of other runs name their commit in the run records.
+Release 1.3 is the RTL of commit `2ec9559`. Its release run is `make full`
+from a clean clone of `2ec9559` with an empty `build/`, started at 06:35 UTC
+on 23 December and ended at 08:25 with `full: PASS in 6583 s`
+(`runs/release-1.3.md`). CI figures come from `.ci/run` on a clean clone of
+`4779a24`. Later commits than `2ec9559` change only documents, the
+four-state bench's planted fault and the review table, none of which
+`make full` runs, and the tables that the routed checks read in *Clock and
+reset plan* and *Budgets* are as they were at `2ec9559`. Figures of other
+runs name their commit in the run records.
 
-Release 1.2 holds out an idle member lost at any skew up to the limit,
-refuses `CLIENT_CONFIG` writes that would share a lane or move an enabled
-client's lanes, synchronizes the tx_r reset beside its bank, and takes each
-client FIFO's head word from the block RAM's output register.
+Release 1.3 sends idle on every output lane through a tx reset and a marker
+column first after it, sends a column in flight at a range change whole or
+not at all, sends slow clients direct in short columns within the latency
+limit, checks the `usb_txe_n` path into the fabric on every seed and keeps
+it to one LUT, and checks the constraints against the requirements.
 
-Release 1.1 was the RTL of `8ee3897` with the crossing check of `fce3592`.
-Its release run at `8ee3897` met every clock on all four seeds and failed
-only on the crossing check, which was fixed, and `make full` from a clean
-clone of `afec80c` (that RTL with the fixed check) passed as a whole on
-another machine of the same kind, `full: PASS in 16303 s`, with every
-seed's clocks exactly those of the release run (`runs/release-1.1.md`).
+Release 1.2 was the RTL of `afadb86`, whose release run passed in 6,813 s
+with every clock met on all four seeds (`runs/release-1.2.md`). Release 1.1
+was the RTL of `8ee3897` with the crossing check of `fce3592`, and passed
+from a clean clone of `afec80c` in 16,303 s (`runs/release-1.1.md`).
 Release 1.0 was the RTL of `7fcfca1`, whose release run passed in 10,209 s
 on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
 
@@ -117,110 +114,94 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   event counters in one block RAM, trace capture of any four members into
   the SDRAM with its controller, the USB FIFO bridge with a register bus for
   every domain and a burst read of the SDRAM, and the reverse overhead port.
-  Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`).
+  Every port is on its pin, bank and I/O standard (`doc/pin_plan.rst`), and
+  the constraints carry the requirements' clock targets, LVDS on the
+  member, overhead and client pins and the bank supplies
+  (`make constraint-check`).
 - Place and route of the release (router1, static placer, every clock
   target of the LPF, no allow-fail option): every seed meets every clock
-  with no hold violation: the committed seed 1 (core 66.1 MHz against 50, lane 127.0 and
-  112.6 against 90, tx 125.7 and tx_r 202.6 against 100, bridge 81.2
-  against 60, SDRAM 118.9 against 100), seed 2 (core 59.5, lane 125.6 and
-  118.5, tx 111.6, tx_r 209.4, bridge 96.3, SDRAM 106.5), seed 3 (core
-  57.2, lane 126.1 and 122.5, tx 116.1, tx_r 199.7, bridge 95.2, SDRAM
-  110.8) and seed 4 (core 66.3, lane 130.8 and 123.5, tx 122.7, tx_r 216.0,
-  bridge 89.1, SDRAM 110.3).
-  Seed 1's bitstream packs (1,665,747 bytes). The design packs into
-  58,756 of 83,640 logic cells (70%), 48,451 flip-flops, 149 of 208
-  block RAMs and 115 I/O pins. tx_r on seed 1 went from 121.6 MHz at
-  release 1.1 to 202.6, since its reset is now released beside its bank, and the client FIFO's
-  block RAM read port no longer limits tx on any seed
-  (`runs/tx-right-reset.md`).
+  with no hold violation: the committed seed 1 (core 67.1 MHz against 50, lane 120.2 and
+  136.7 against 90, tx 117.7 and tx_r 191.4 against 100, bridge 93.3
+  against 60, SDRAM 111.4 against 100), seed 2 (core 67.6, lane 125.4 and
+  122.7, tx 101.0, tx_r 181.5, bridge 96.3, SDRAM 112.3), seed 3 (core
+  63.3, lane 116.8 and 121.7, tx 118.7, tx_r 185.1, bridge 99.2, SDRAM
+  116.4) and seed 4 (core 68.8, lane 125.5 and 127.4, tx 102.7, tx_r 188.5,
+  bridge 89.8, SDRAM 120.4).
+  Seed 1's bitstream packs (1,693,692 bytes). The design packs into
+  60,339 of 83,640 logic cells (72%), 48,772 flip-flops, 149 of 208
+  block RAMs and 115 I/O pins.
+- The `usb_txe_n` path from its I/O cell into the fabric, which nextpnr
+  does not time, is measured on every seed from the routed SDF and is
+  2.98 to 3.33 ns against its 8.53 ns, through one LUT to 20 register
+  inputs. On release 1.2's bridge it was 9.61 ns routed through 8 LUTs to
+  227 register inputs (seed 1 of a layout of the same RTL with the old
+  bridge, `runs/release-1.3.md`), so a byte that the chip refused could be
+  written or one skipped.
 - On the routed committed seed every clock crossing is listed,
-  synchronized and within its bound in the routed delays (3,491 paths
-  into 2,899 pins, the tx reset into the tx_r synchronizer 7.30 ns against
-  10, `make crossing-check`), and every timed port has its register, and every
+  synchronized and within its bound in the routed delays (3,485 paths
+  into 2,900 pins, the host's tx request synchronizer 1.55 ns and the tx_r
+  reset's release path 5.00 ns against 10,
+  `make crossing-check`), and every timed port has its register, and every
   member and USB data input and `usb_rxf_n` its input delay, in its own I/O
   cell (104 of 115 port bits, the other 11 untimed by the budget table,
   26 behind their input delay, `make io-register-check`).
+- A tx reset sends whole idle symbols on every lane while it lasts, so a
+  receiver keeps its symbol alignment and takes no client data from it, and
+  the first slot after it is a marker column on every lane that a client
+  holds, 0.37 to 0.38 µs after the release in the scenarios against the
+  bound of 0.4 µs, before any data and on a range written during the reset
+  (`tx_reset_marker_first`, `tx_reset_marker_first_disabled`,
+  `tx_reset_range_while_held`, `tx_reset_lanes_idle`, each of which failed
+  on the release 1.2 RTL). A column in flight when a write clears the
+  enable and moves the range goes out whole on the old range or not at all
+  (`lanes_move_in_flight`, `lanes_move_overlap_in_flight`).
+- Every client byte leaves within 20 µs of the latest included member,
+  slow clients too. A client whose bytes come slowly is sent direct in
+  short columns, with no underflow at a constant rate: one byte a frame on
+  4 lanes at 64 columns leaves 3.4 to 3.5 µs after the member sent it
+  (31.2 µs before), on 2 lanes at 256 columns 3.5 to 3.6 µs (40.5 µs
+  before), on 1 lane 2.4 to 2.6 µs with `TX_UNDERFLOWS` 0 (5 in 600 µs
+  before), and a client of 0.83 bytes a frame whose first frame has Cn 0
+  2.4 to 2.5 µs (26.4 µs before). Every scenario checks the latency of every
+  client byte. Fast clients are unchanged within 0.16 µs, and the largest
+  latency of the full-length runs is 16.86 µs, with the latest member held
+  out (`rules_clock_lost_limit_*_full`).
 - An idle member lost at any skew up to the limit of 15,360 bytes is held
   out and its group stays up, by a lane held at one level or by a stopped
-  forwarded clock, on either side (*Receiver interface*, Failed members).
-  The skew limit drops a group only after 164 µs over it, counted again at
-  every exclusion, and the clock monitor sees a stopped clock within 1.5 µs,
-  so the reader's stall stays inside the client FIFO. Before the change a
-  dead lane was held out up to 15,359 bytes and a stopped clock up to
-  15,150; now both are held out at 15,360 (`runs/full-length.md`, section
-  Idle member lost at and below the skew limit). The former listed miss
-  `rules_latest_held_skew_limit_full` passes, and so do full-length runs of
-  a forwarded clock lost at the limit and 360 bytes below it on each side
-  and of a lane lost below it (`rules_clock_lost_*_full`,
-  `rules_lane_lost_below_limit_right_full`), with every client byte compared
-  with the model, and the unit bench `tb_group_reader_skew`.
-- No sequence of `CLIENT_CONFIG` writes can give a lane to two clients or
-  leave a held lane without its markers. The core refuses a write that
-  would share a lane, move an enabled client's lanes or run past lane 15,
-  and counts it with its reason in `CLIENT_REFUSALS`. A client holds its
-  range whether enabled or not, and in tx a lane passes to another client
-  only once its owner lets it go (*Receiver interface*, Client output
-  lanes). The scenarios `lanes_moved_from_disabled`, `lanes_overlap_refused`,
-  `lanes_change_enabled_refused`, `lanes_enable_after_free` and
-  `lanes_held_without_enable` run in mid-traffic with the other clients
-  bit-exact, and a testbench check in every scenario fails on a lane held
-  by two clients in tx or a held lane without its marker
-  (`runs/lane-guard.md`, `runs/lane-rules.md`).
-- A fresh review of the two changes, from the requirements and the changed
-  documents alone and before their RTL, gave rows S1 to S6 and L1 to L6 of
-  the review table, each with its fix and test or a plain statement that it
-  is open.
-- The full trace ring fills from the arm in 186.398 ms with the lanes
-  100 ppm fast and 186.436 ms with them 100 ppm slow, against the 186.4 ms
-  of *Budgets* and the requirements' 180 ms, and compares exactly across its
-  wrap. Burst reads across the capture's write position return every 8-word
-  burst wholly old or new (`trace_readback_overlap`), and a frame whose
-  every JC copy is rejected is demapped with the kept Cn, which `GROUP_CN`
-  reads, as the model predicts (`jc_errors_all_members`).
+  forwarded clock, on either side (*Receiver interface*, Failed members),
+  and no sequence of `CLIENT_CONFIG` writes can give a lane to two clients
+  or leave a held lane without its markers, as in release 1.2
+  (`runs/full-length.md`, `runs/lane-guard.md`, `runs/lane-rules.md`).
+- A review of the repair gave rows T1 to T7 of the review table, each with
+  its fix and test, and each test failed on the release 1.2 RTL.
+- The full trace ring fills from the arm and compares exactly across its
+  wrap, and burst reads across the capture's write position return every
+  8-word burst wholly old or new (`trace_ring_full`, `trace_readback_overlap`).
 - The full-length runs pass on both mappings of the clock wrappers in the
-  release run (`sim-long` 14 passed in 1,823 s, `sim-long-asic` 14 passed in 2,071 s): the
-  50 ms drift runs both ways, capture at 180 MB/s with readback, the full
-  ring filled from empty, the full-width ring wrap, loss and recovery at
-  full frame, and the held-out member at 9 ms, at 14,387 bytes and at the
-  limit. The synthesized netlist passes the smoke test and the full-rate
-  16-member scenario (`sim-netlist`).
-- CI (`make ci`) passed on a clean clone of `afadb86` with an empty HOME in
-  16 min 38 s, beside two place-and-route runs and the release run's
-  simulations: 88 short-frame scenarios against the bit-exact model with
-  one listed miss (`trace_overrun` below), the full-frame scenarios, 49
-  unit benches, lint, the four-state run, synthesis with the pack check and
-  the netlist cell check, the clock, crossing, I/O register and SRAM
-  collision probes, and the planted faults (10 caught, 2 gone). The
-  scenarios cover 99.0% of the RTL's countable lines. Every short-frame
-  scenario passes on the ASIC mapping too (`make sim-asic` at `afadb86`, 88
-  passed and the listed miss).
-- The later change (a parity error counter and a peak differential delay
-  register in every deskew buffer controller) takes 37.1 LUTs per
-  controller in the flattened synthesis and 38.9 by the hierarchical count,
-  against the specification's limit of 60, a tenth of the requirements'
-  600 (`runs/deskew-additions-luts.md`, attempt 2 at c4cef0d, whose
-  later-change RTL is that of the release).
-- router1 needed 846,069 to 1,038,417 iterations a seed in the release
-  run (2,681 to 5,658 s), within 10% of release 1.1's count on every seed
-  (`runs/release-1.2.md`).
-- A client disabled and enabled in service keeps its lanes and markers
-  while disabled, so a receiver downstream stays aligned and the first data
-  after the enable starts a column, 4.2 to 5.6 µs plus three column periods
-  after the write (*Receiver interface*, section Disabled client). A client
-  given new lanes gets its markers there before its data when the host
-  writes the range with the enable clear and enables it one marker period
-  (46.08 µs) later, the procedure of *Receiver interface*, which
-  `lanes_enable_after_free` runs.
-- The SRAM models return an unknown word and stop the run when a read meets
-  a write of its word, as the macro leaves that read undefined, and both
-  macros map without the collision logic (`runs/sram-collision.md`). The
-  deskew buffer gives each of its block RAMs its own write registers,
-  without which nextpnr's static placer never finished placing
-  (`runs/static-placer-block-rams.md`).
+  release run (`sim-long` 14 passed in 2,124 s, `sim-long-asic` 14 passed
+  in 2,435 s): the 50 ms drift runs both ways (client FIFO fill 156 to 179
+  entries, its mean moving by at most 0.1), capture at 180 MB/s with
+  readback, the full ring filled from empty, the full-width ring wrap, loss
+  and recovery at full frame, and the held-out member at 9 ms, at 14,387
+  bytes and at the limit. The synthesized netlist passes the smoke test and
+  the full-rate 16-member scenario (`sim-netlist`), and `sim-full` passes
+  its 10 full-frame scenarios.
+- CI (`make ci`) passed on a clean clone of `4779a24` with an empty HOME
+  in 13 min 26 s, beside the release run's place and route: 99 short-frame scenarios against the bit-exact model with
+  one listed miss (`trace_overrun` below), 10 full-frame scenarios, 52
+  unit benches, lint, the four-state run, synthesis with the pack check
+  and the netlist cell check, the constraint check, the clock, crossing,
+  I/O register, input path and SRAM collision probes, and the planted
+  faults (12 caught, 2 gone). The scenarios cover 99.1% of the RTL's
+  countable lines. Every short-frame scenario passes on the ASIC mapping
+  too (`make sim-asic` at `a389724`, whose RTL is the release's, 99 passed
+  and the listed miss).
+- router1 needed 845,555 to 1,119,159 iterations a seed in the release run
+  (3,255 to 5,242 s, `runs/release-1.3.md`).
 - No output is unknown after power-on reset in the four-state Icarus run.
   The Murphi models of the resize handshake, the resequencer's control
   pipeline and the counter bank pass, and twelve broken variants fail
-  (`make model` on a clean clone of `afadb86`).
+  (`make model` at `4779a24`, 1 min 47 s).
 - No gated or fabric-divided clock reaches the netlist, and the clock gate
   and divider wrappers map to clock enables and the PLL.
 - Each external interface has a timing budget with its assumed figures
@@ -230,20 +211,30 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
 
 ### Known issues
 
+- tx has little margin on some seeds: seeds 2 and 4 meet it at 101.0 and 102.7 MHz,
+  against 117.7 and 118.7 on seeds 1 and 3. The path runs from a
+  client FIFO's fill (`core.group[g].fifo.buffer.fill`) through the
+  transmitter's fill-against-target compare and its state logic, across
+  about 47 rows of the device from the FIFO buffer to the state flops
+  (*Floorplan*, Timing by clock domain). Registering the compare a cycle
+  ahead would take it off the path, and was not made in this release.
 - The slow end of routing (the last 50,000 arcs) still goes mostly to the
   crossbar region: 28% of routings on 8% of the loads, and a third of the
   ripped-up wires in 8% of the tiles, counted on a placement of the netlist
-  before the deskew change. Splitting the demappers' gate enables per byte
-  lane did not shorten it, and synthesis merged the decoder's own byte
-  register into group 0's copy (`runs/router-time.md`). A region per
-  crossbar plane was not tried.
-- tx is now limited on seed 1 by the tx reset's route across the device to
-  the lane transmitters' reset flops (7.14 ns from (58,9) to (107,93),
-  125.7 MHz), the same kind of route that limited tx_r at release 1.1. The
-  tx_r reset flops are fixed by BEL attributes to a tile beside the
-  `lane_r_clk` pin, and nothing checks that tile if the pin plan changes.
-  The block RAM output register's behaviour in the 36-bit form rests on
-  nextpnr's lowering of PDPW16KD and our DP16KD model, not on a board.
+  before the deskew change (`runs/router-time.md`). A region per crossbar
+  plane was not tried.
+- The ten `usb_txe_n` select LUTs are kept beside the bridge pins by a
+  pre-place step (`flow/bridge_region.py`), and the tx_r reset flops by BEL
+  attributes beside `lane_r_clk`. The step fails on a netlist without the
+  LUTs, but nothing checks either place against the pin plan if the pins
+  move. The block RAM output register's behaviour in the 36-bit form rests
+  on nextpnr's lowering of PDPW16KD and our DP16KD model, not on a board.
+- A slow client (target fill under 8 entries) is sent direct, so its
+  columns follow the frames' GMP pattern instead of the NCO's even spread,
+  and its entries are short. The first data byte of a burst read that waits
+  on the readback FIFO can come up to 3 bridge cycles later than before,
+  and a cut burst read still sends the words already fetched (at most two)
+  before its 0x00 bytes (*Receiver interface*, Burst read).
 - While the latest idle member is held out and the next one is more than
   about 400 bytes ahead of it, the clients follow the latest included member
   by more than 20 µs until the reader has closed up: the grace time of
@@ -261,13 +252,13 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   other cause that the specification allows overruns it either
   (*Verification*, section Trace capture), so the overrun indication is
   shown only with the testbench's stall hook.
-- Sizes against the estimates: 57,869 LUTs by the hierarchical count at
-  `afadb86` (55,014 in the flattened synthesis, 58,756 packed logic cells) against
-  the estimate of 49,700. The group path (18,442 against 7,200) and the
-  demappers (15,744 against 8,800) are about twice their estimates, and the
-  lane, member and deskew rows are 14,944 under (`doc/budgets.rst`,
-  `make unit-luts`). It uses 149 block RAMs against 146 and 4 multipliers
-  against 8.
+- Sizes against the estimates: 59,301 LUTs by the hierarchical count at
+  `2ec9559` (56,479 in the flattened synthesis, 60,339 packed logic cells)
+  against the estimate of 49,700. The group path (18,458 against 7,200)
+  and the demappers (16,544 against 8,800) are about twice their
+  estimates, and the lane, member and deskew rows are 14,944 under
+  (`doc/budgets.rst`, `make unit-luts`). It uses 149 block RAMs against 146
+  and 4 multipliers against 8.
 - nextpnr's static placer needs the deskew buffer's per-block write
   registers (2,256 flip-flops in all) to spread the block RAMs, and the heap
   placer failed to legalise seed 2 of the same netlist
@@ -277,10 +268,15 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
 - A client enabled in the write that gives it new lanes sends data up to
   one marker period (46.08 µs) before its first marker there, which a
   downstream receiver cannot place. *Receiver interface* gives the host the
-  procedure that avoids it. Not tested: a range written while tx is held in
-  reset, a core reset during the lane check (the check then fails rather
-  than following the owners), and the 16-bit refusal count's wrap. The
-  register block grew by 473 LUTs for the guard.
+  procedure that avoids it. Not tested: a core reset during a tx reset, a
+  core reset during the lane check (the check then fails rather than
+  following the owners), the 16-bit refusal count's wrap, the tx reset
+  scenarios at 256 columns, and a slow client in a group of more than one
+  member. The tx reset scenarios follow the lanes in the output decoder's
+  strict mode, and the older `reset_tx`, `reset_held_tx` and
+  `lanes_held_without_enable` still stop decoding at a tx reset, leaving
+  their lanes during it to the RTL assertion that the symbol register is
+  idle.
 - At the skew limit a group rides out 7 exclusions and readmissions while a
   member is held out, and drops with cause bit 21 at a later one (review row
   S2, *Receiver interface*, Failed members). No scenario runs five or more
@@ -310,12 +306,9 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   bridge and board figure is assumed. The database has no clock insertion
   delay and no DELAYG tap delay, so the member and USB data inputs close on
   the assumption that the delay matches the insertion. The USB bridge
-  outputs close only if the primary clock insertion is at most 2.07 ns.
-  `usb_txe_n` must act in the cycle it arrives, so it goes through its I/O
-  cell's delay to the fabric and closes only if that delay exceeds the
-  insertion by at most 8.92 ns less its routed path into the fabric, which
-  `make full` measures on every seed against 8.53 ns (*Budgets*, USB FIFO
-  bridge).
+  outputs close only if the primary clock insertion is at most 2.07 ns, and
+  `usb_txe_n` only if its delay exceeds the insertion by at most 8.92 ns
+  less its routed path (*Budgets*, USB FIFO bridge).
 - Not run: more than two scenarios on the netlist (which runs with zero
   delays), and burst reads across the write position of a full-size ring.
   Of each full ring only the 20 blocks after the wrap and the 4 before it
@@ -328,4 +321,4 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   a real macro also fails for edges a setup time apart, and there the FIFO's
   pointers are the only guard (`runs/sram-collision.md`).
 - Planted-fault rows 3 and 4 are gone, because their lines left the RTL;
-  rows 11 and 12 were drawn since.
+  rows 11 to 14 were drawn since, 13 and 14 in the pin plan generator.
