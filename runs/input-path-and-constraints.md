@@ -126,3 +126,10 @@ check alone.
 - A path from the flag straight to an output pin would fail the check as
   an input with no setup check. No probe has one, so that message was not
   seen.
+
+## Routed since
+
+The routed figures came with the release 1.3 run (`make full` at 2ec9559):
+2.98 to 3.33 ns over the four seeds, after the bridge change of
+`runs/usb-txe-path.md`, and 9.61 ns on a seed 1 layout with the old bridge
+(`runs/release-1.3.md`).

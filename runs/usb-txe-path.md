@@ -78,3 +78,11 @@ the cut read.
   long on this design before.
 - Seeds 2 to 4 were not placed.
 - `sim-all` ran on two jobs, not three, beside the placement.
+
+## Routed
+
+A layout of the repair with the old bridge (seed 1, before this change)
+routed the path at 9.61 ns through 8 LUTs to 227 register inputs, over its
+8.53 ns. The release 1.3 run (`make full` at 2ec9559, with this change)
+routed it at 3.33, 3.12, 2.99 and 2.98 ns on seeds 1 to 4, through one
+LUT to 20 register inputs (`runs/release-1.3.md`).
