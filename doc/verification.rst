@@ -1460,7 +1460,7 @@ with a testbench error, so nothing is skipped in silence.
      - run
    * - output lane decoder, reverse overhead decoder, bridge chip rules, ``status_led``
      - run, from the ports
-   * - no bridge strobe during a bridge reset, outputs held at 0 in core and tx resets, reset edges for timed accesses
+   * - no bridge strobe during a bridge reset, reverse overhead outputs held at 0 in a core reset, reset edges for timed accesses
      - run, from ``bridge_reset``, ``core_reset``, ``lane_reset``, ``tx_reset`` and ``sdram_reset``, which the flattened netlist keeps under their names
    * - held resets (``hold_reset``), SDRAM stalls (``sdram_stall``)
      - not run, because they force nets inside ``reset_plan`` and the SDRAM controller
