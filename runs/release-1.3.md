@@ -105,6 +105,9 @@ own (`Router1 time`) and `/usr/bin/time`'s for the whole nextpnr run.
 | `crossing-check` | PASS on seed 1: 8 domains, 3,485 crossing paths into 2,900 pins, none unmatched or over its bound | 16 s |
 | `io-register-check` | PASS on seed 1: 115 port bits, 104 with their registers in the I/O cell (26 behind their input delay), 11 without one by the table, no fault | 3 s |
 
+Seed 1's placement is drawn in `runs/release-1.3-placement.png`, and
+*Floorplan* gives its unit bands, block RAM rows and critical paths.
+
 Synthesis (`make synth`, flattened, 490 s) gives 46,429 LUT4, 5,025 CCU2C
 (56,479 LUTs, counting a CCU2C as two) and 48,921 flip-flops, with 149
 DP16KD. nextpnr packs it into 60,339 of 83,640 logic cells (72%), 48,772
