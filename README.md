@@ -134,8 +134,8 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   does not time, is measured on every seed from the routed SDF and is
   2.98 to 3.33 ns against its 8.53 ns, through one LUT to 20 register
   inputs. On release 1.2's bridge it was 9.61 ns routed through 8 LUTs to
-  227 register inputs (seed 1 of a layout of the same RTL with the old
-  bridge, `runs/release-1.3.md`), so a byte that the chip refused could be
+  227 register inputs (seed 1 of a layout of this release's other changes
+  with release 1.2's bridge, `runs/release-1.3.md`), so a byte that the chip refused could be
   written or one skipped.
 - On the routed committed seed every clock crossing is listed,
   synchronized and within its bound in the routed delays (3,485 paths
@@ -215,7 +215,7 @@ on seeds 1 and 2 with tx missed on seeds 3 and 4 (`runs/release-1.0.md`).
   against 117.7 and 118.7 on seeds 1 and 3. The path runs from a
   client FIFO's fill (`core.group[g].fifo.buffer.fill`) through the
   transmitter's fill-against-target compare and its state logic, across
-  about 47 rows of the device from the FIFO buffer to the state flops
+  16 to 47 rows of the device between the compare and the state logic
   (*Floorplan*, Timing by clock domain). Registering the compare a cycle
   ahead would take it off the path, and was not made in this release.
 - The slow end of routing (the last 50,000 arcs) still goes mostly to the
